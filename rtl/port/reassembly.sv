@@ -1,0 +1,843 @@
+// Fragment reassembly for one port.
+// A header finds its context by a CAM on the XGEM port ID (stage A); stage B
+// holds the byte-alignment slice of the context and packs payload bytes into
+// section words; stage C holds the rest (CRC, pages, descriptors, parsed
+// fields) and writes each word to its page. Each stage reads its slice of a
+// context into a working register when a header passes it and writes the slice
+// back when the next header passes, so a header for the context that the stage
+// still holds takes the working register instead of the stale table entry.
+module reassembly #(
+  parameter int CONTEXTS = fhr_pkg::CONTEXTS
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  test_mode,
+  input  logic [15:0]           slot_time,
+  input  logic [15:0]           age_limit,
+  input  logic [10:0]           page_cap,
+
+  input  logic                  ev_valid,
+  input  logic [1:0]            ev_kind,
+  input  logic [31:0]           ev_data,
+  input  logic [2:0]            ev_bytes,
+  input  logic [15:0]           ev_port_id,
+  input  logic                  ev_lf,
+  input  logic                  ev_key_bad,
+  input  logic                  ev_bad,
+  output logic                  ev_ready,
+
+  output logic                  write_valid,
+  output logic [15:0]           write_tag,
+  output logic [31:0]           write_data,
+  input  logic                  write_ready,
+
+  input  logic                  page_available,
+  input  logic [9:0]            page_id,
+  output logic                  page_take,
+  input  logic [2:0]            desc_count,
+  input  logic [7:0]            desc_id0,
+  input  logic [7:0]            desc_id1,
+  output logic                  desc_take_two,
+
+  output logic                  job_valid,
+  output fhr_pkg::section_job_t job,
+  input  logic                  job_ready,
+
+  output logic                  count_key_drop,
+  output logic                  count_context_full,
+  output logic                  count_reclaim,
+  output logic                  count_age_out
+);
+
+  import fhr_pkg::*;
+
+  localparam int INDEX_BITS = $clog2(CONTEXTS);
+
+  // pipeline kinds
+  localparam logic [1:0] KIND_HDR  = 2'd0;
+  localparam logic [1:0] KIND_DATA = 2'd1;
+  localparam logic [1:0] KIND_END  = 2'd2;
+  localparam logic [1:0] KIND_KILL = 2'd3;
+
+  // header modes
+  localparam logic [2:0] MODE_NEW    = 3'd0;
+  localparam logic [2:0] MODE_CONT   = 3'd1;
+  localparam logic [2:0] MODE_LAST   = 3'd2;
+  localparam logic [2:0] MODE_SINGLE = 3'd3;
+  localparam logic [2:0] MODE_DROP   = 3'd4;
+
+  // stage C slice of a context
+  typedef struct packed {
+    logic [7:0][9:0] pages;
+    logic [3:0]      page_slots;
+    logic [7:0]      desc0;
+    logic [7:0]      desc1;
+    logic            desc0_written;
+    logic [9:0]      words;
+    logic [31:0]     held;
+    logic [31:0]     crc;
+    logic            vlan;
+    logic            type_bad;
+    logic            too_long;
+    logic [15:0]     pc_id;
+    logic [7:0]      seq_id;
+  } context_t;
+
+  // stage B slice of a context
+  typedef struct packed {
+    logic [1:0]  count;
+    logic [23:0] bytes;
+  } residue_t;
+
+  // ---------------------------------------------------------------------------
+  // Stage A: directory and CAM
+
+  logic [CONTEXTS-1:0]   dir_valid;
+  logic [15:0]           dir_tag [CONTEXTS];
+  logic [15:0]           dir_open [CONTEXTS];
+  logic [15:0]           dir_last [CONTEXTS];
+
+  logic                  stall_up;
+  logic                  a_frag_open;
+  logic                  a_frag_has_context;
+  logic [INDEX_BITS-1:0] a_frag_index;
+
+  logic                  kill_pending;
+  logic [INDEX_BITS-1:0] kill_index;
+  logic [2:0]            kill_reason;
+  logic                  kill_insert;
+
+  logic [CONTEXTS-1:0]   hit_vector;
+  logic                  hit;
+  logic [INDEX_BITS-1:0] hit_index;
+  logic [CONTEXTS-1:0]   free_vector;
+  logic [CONTEXTS-1:0]   free_onehot;
+  logic                  free_any;
+  logic [INDEX_BITS-1:0] free_index;
+
+  always_comb begin
+    hit_index = '0;
+    free_index = '0;
+    for (int i = 0; i < CONTEXTS; i++) begin
+      hit_vector[i] = dir_valid[i] && (dir_tag[i] == ev_port_id);
+      if (hit_vector[i]) begin
+        hit_index = hit_index | INDEX_BITS'(i);
+      end
+      if (free_onehot[i]) begin
+        free_index = free_index | INDEX_BITS'(i);
+      end
+    end
+  end
+
+  assign hit = |hit_vector;
+  assign free_vector = ~dir_valid;
+  assign free_onehot = free_vector & (~free_vector + CONTEXTS'(1));
+  assign free_any = |free_vector;
+
+  // stage A decision
+  logic                  a_fire;
+  logic                  a_to_b;
+  logic [1:0]            a_kind;
+  logic [2:0]            a_mode;
+  logic [INDEX_BITS-1:0] a_index;
+  logic [2:0]            a_reason;
+  logic                  a_allocate;
+  logic                  a_touch;
+  logic                  a_close;
+  logic [INDEX_BITS-1:0] a_close_index;
+
+  assign kill_insert = kill_pending && !a_frag_open && !stall_up && dir_valid[kill_index];
+  assign ev_ready = !stall_up && !kill_insert;
+  assign a_fire = ev_valid && ev_ready;
+
+  always_comb begin
+    a_to_b = 1'b0;
+    a_kind = ev_kind;
+    a_mode = MODE_DROP;
+    a_index = hit_index;
+    a_reason = ev_bad ? END_ABORT : END_FRAME;
+    a_allocate = 1'b0;
+    a_touch = 1'b0;
+    a_close = 1'b0;
+    a_close_index = hit_index;
+    count_key_drop = 1'b0;
+    count_context_full = 1'b0;
+
+    if (kill_insert) begin
+      a_to_b = 1'b1;
+      a_kind = KIND_KILL;
+      a_index = kill_index;
+      a_reason = kill_reason;
+      a_close = 1'b1;
+      a_close_index = kill_index;
+    end else if (a_fire && ev_kind == EV_HDR && ev_key_bad) begin
+      // encrypted fragment: counted, and an open context ends bad
+      count_key_drop = 1'b1;
+      if (hit) begin
+        a_to_b = 1'b1;
+        a_kind = KIND_KILL;
+        a_reason = END_KEY;
+        a_close = 1'b1;
+      end
+    end else if (a_fire && ev_kind == EV_HDR) begin
+      a_to_b = 1'b1;
+      if (!ev_lf && hit) begin
+        a_mode = MODE_CONT;
+        a_touch = 1'b1;
+      end else if (!ev_lf && free_any) begin
+        a_mode = MODE_NEW;
+        a_index = free_index;
+        a_allocate = 1'b1;
+        a_touch = 1'b1;
+      end else if (!ev_lf) begin
+        a_mode = MODE_DROP;
+        count_context_full = 1'b1;
+      end else if (hit) begin
+        a_mode = MODE_LAST;
+        a_close = 1'b1;
+      end else begin
+        a_mode = MODE_SINGLE;
+      end
+    end else if (a_fire) begin
+      a_to_b = 1'b1;
+      // an aborted fragment closes its context
+      if (ev_kind == EV_END && ev_bad && a_frag_has_context) begin
+        a_close = 1'b1;
+        a_close_index = a_frag_index;
+      end
+    end
+  end
+
+  // directory flags and fragment tracking
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dir_valid <= '0;
+      a_frag_open <= 1'b0;
+      a_frag_has_context <= 1'b0;
+      a_frag_index <= '0;
+    end else begin
+      for (int i = 0; i < CONTEXTS; i++) begin
+        if (a_allocate && a_index == INDEX_BITS'(i)) begin
+          dir_valid[i] <= 1'b1;
+        end else if (a_close && a_close_index == INDEX_BITS'(i)) begin
+          dir_valid[i] <= 1'b0;
+        end
+      end
+      if (a_fire && ev_kind == EV_HDR && !ev_key_bad) begin
+        a_frag_open <= 1'b1;
+        a_frag_has_context <= (a_mode == MODE_NEW) || (a_mode == MODE_CONT);
+        a_frag_index <= a_index;
+      end else if (a_fire && ev_kind == EV_END) begin
+        a_frag_open <= 1'b0;
+        a_frag_has_context <= 1'b0;
+      end
+    end
+  end
+
+  // directory fields, clock gated per context
+  for (genvar i = 0; i < CONTEXTS; i++) begin : g_dir
+    logic tag_clk;
+    logic last_clk;
+    logic tag_enable;
+    logic last_enable;
+
+    assign tag_enable = !rst_n || (a_allocate && a_index == INDEX_BITS'(i));
+    assign last_enable = !rst_n || (a_touch && a_index == INDEX_BITS'(i));
+
+    fhr_clock_gate u_tag_gate (
+      .clk         (clk),
+      .enable      (tag_enable),
+      .test_enable (test_mode),
+      .gclk        (tag_clk)
+    );
+
+    fhr_clock_gate u_last_gate (
+      .clk         (clk),
+      .enable      (last_enable),
+      .test_enable (test_mode),
+      .gclk        (last_clk)
+    );
+
+    logic [15:0] tag;
+    logic [15:0] open_slot;
+    logic [15:0] last_slot;
+
+    always_ff @(posedge tag_clk) begin
+      if (!rst_n) begin
+        tag <= '0;
+        open_slot <= '0;
+      end else begin
+        tag <= ev_port_id;
+        open_slot <= slot_time;
+      end
+    end
+
+    always_ff @(posedge last_clk) begin
+      if (!rst_n) begin
+        last_slot <= '0;
+      end else begin
+        last_slot <= slot_time;
+      end
+    end
+
+    assign dir_tag[i] = tag;
+    assign dir_open[i] = open_slot;
+    assign dir_last[i] = last_slot;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Age scan and reclaim
+
+  logic [INDEX_BITS-1:0] scan_index;
+  logic                  scan_valid_q;
+  logic [INDEX_BITS-1:0] scan_index_q;
+  logic [15:0]           scan_last_q;
+  logic [15:0]           scan_open_q;
+  logic [15:0]           scan_idle;
+  logic [15:0]           scan_age;
+  logic                  best_valid;
+  logic [15:0]           best_age;
+  logic [INDEX_BITS-1:0] best_index;
+  logic                  oldest_valid;
+  logic [INDEX_BITS-1:0] oldest_index;
+  logic [10:0]           held_pages;
+  logic                  scan_is_older;
+  logic                  age_request;
+  logic                  reclaim_request;
+
+  assign scan_idle = slot_time - scan_last_q;
+  assign scan_age = slot_time - scan_open_q;
+  assign scan_is_older = !best_valid || (scan_age >= best_age);
+  assign age_request = scan_valid_q && (scan_idle > age_limit);
+  assign reclaim_request = (held_pages >= page_cap) && oldest_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      scan_index <= '0;
+      scan_valid_q <= 1'b0;
+      scan_index_q <= '0;
+      scan_last_q <= '0;
+      scan_open_q <= '0;
+      best_valid <= 1'b0;
+      best_age <= '0;
+      best_index <= '0;
+      oldest_valid <= 1'b0;
+      oldest_index <= '0;
+      kill_pending <= 1'b0;
+      kill_index <= '0;
+      kill_reason <= END_AGE;
+    end else begin
+      // read one directory entry a cycle
+      if (scan_index == INDEX_BITS'(CONTEXTS - 1)) begin
+        scan_index <= '0;
+      end else begin
+        scan_index <= scan_index + 1'b1;
+      end
+      scan_valid_q <= dir_valid[scan_index];
+      scan_index_q <= scan_index;
+      scan_last_q <= dir_last[scan_index];
+      scan_open_q <= dir_open[scan_index];
+
+      // oldest open context of each sweep
+      if (scan_index_q == INDEX_BITS'(CONTEXTS - 1)) begin
+        best_valid <= 1'b0;
+        if (scan_valid_q && scan_is_older) begin
+          oldest_valid <= 1'b1;
+          oldest_index <= scan_index_q;
+        end else begin
+          oldest_valid <= best_valid;
+          oldest_index <= best_index;
+        end
+      end else if (scan_valid_q && scan_is_older) begin
+        best_valid <= 1'b1;
+        best_age <= scan_age;
+        best_index <= scan_index_q;
+      end
+
+      // one kill at a time; a header that reuses the index cancels it
+      if (kill_insert) begin
+        kill_pending <= 1'b0;
+      end else if (kill_pending && !dir_valid[kill_index]) begin
+        kill_pending <= 1'b0;
+      end else if (kill_pending && a_allocate && a_index == kill_index) begin
+        kill_pending <= 1'b0;
+      end else if (kill_pending && a_touch && a_index == kill_index && kill_reason == END_AGE) begin
+        kill_pending <= 1'b0;
+      end else if (!kill_pending && age_request) begin
+        kill_pending <= 1'b1;
+        kill_index <= scan_index_q;
+        kill_reason <= END_AGE;
+      end else if (!kill_pending && reclaim_request) begin
+        kill_pending <= 1'b1;
+        kill_index <= oldest_index;
+        kill_reason <= END_RECLAIM;
+        oldest_valid <= 1'b0;
+      end
+
+      // a reused index is no longer the oldest
+      if (a_allocate && a_index == oldest_index) begin
+        oldest_valid <= 1'b0;
+      end
+    end
+  end
+
+  assign count_age_out = kill_insert && (kill_reason == END_AGE);
+  assign count_reclaim = kill_insert && (kill_reason == END_RECLAIM);
+
+  // ---------------------------------------------------------------------------
+  // Stage B: byte alignment
+
+  logic                  b_valid;
+  logic [1:0]            b_kind;
+  logic [2:0]            b_mode;
+  logic [INDEX_BITS-1:0] b_index;
+  logic [31:0]           b_data;
+  logic [2:0]            b_bytes;
+  logic                  b_lf;
+  logic                  b_bad;
+  logic [2:0]            b_reason;
+  logic [15:0]           b_slot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      b_valid <= 1'b0;
+      b_kind <= KIND_HDR;
+      b_mode <= MODE_DROP;
+      b_index <= '0;
+      b_data <= '0;
+      b_bytes <= '0;
+      b_lf <= 1'b0;
+      b_bad <= 1'b0;
+      b_reason <= END_FRAME;
+      b_slot <= '0;
+    end else if (!stall_up) begin
+      b_valid <= a_to_b;
+      b_kind <= a_kind;
+      b_mode <= a_mode;
+      b_index <= a_index;
+      b_data <= ev_data;
+      b_bytes <= ev_bytes;
+      b_lf <= ev_lf;
+      b_bad <= ev_bad;
+      b_reason <= a_reason;
+      b_slot <= slot_time;
+    end
+  end
+
+  residue_t              residue_table [CONTEXTS];
+  residue_t              bw;
+  logic                  bw_has_context;
+  logic [INDEX_BITS-1:0] bw_index;
+  residue_t              bw_next;
+  logic                  b_switch;
+  logic                  b_takes_context;
+  logic                  b_word_valid;
+  logic [31:0]           b_word;
+  logic [55:0]           b_merged;
+  logic [31:0]           b_data_masked;
+  logic [3:0]            b_total;
+
+  assign b_switch = b_valid && !stall_up && (b_kind == KIND_HDR || b_kind == KIND_KILL);
+  assign b_takes_context = (b_kind == KIND_KILL) || (b_mode == MODE_NEW) || (b_mode == MODE_CONT) || (b_mode == MODE_LAST);
+
+  // residue bytes first, then the new bytes
+  always_comb begin
+    b_data_masked = b_data;
+    for (int i = 1; i < 4; i++) begin
+      if (b_bytes <= 3'(i)) begin
+        b_data_masked[31 - 8 * i -: 8] = 8'h00;
+      end
+    end
+    b_merged = {bw.bytes, 32'h0};
+    case (bw.count)
+      2'd0: b_merged = {b_data_masked, 24'h0};
+      2'd1: b_merged[47:16] = b_data_masked;
+      2'd2: b_merged[39:8] = b_data_masked;
+      default: b_merged[31:0] = b_data_masked;
+    endcase
+    b_total = {2'b00, bw.count} + {1'b0, b_bytes};
+  end
+
+  always_comb begin
+    bw_next = bw;
+    b_word_valid = 1'b0;
+    b_word = b_merged[55:24];
+    if (b_valid && b_kind == KIND_DATA) begin
+      if (b_total >= 4'd4) begin
+        b_word_valid = 1'b1;
+        bw_next.count = 2'(b_total - 4'd4);
+        bw_next.bytes = b_merged[23:0];
+      end else begin
+        bw_next.count = 2'(b_total);
+        bw_next.bytes = b_merged[55:32];
+      end
+    end else if (b_valid && (b_kind == KIND_HDR || b_kind == KIND_KILL)) begin
+      if (!b_takes_context || b_mode == MODE_NEW) begin
+        bw_next = '0;
+      end else if (bw_has_context && bw_index == b_index) begin
+        bw_next = bw;
+      end else begin
+        bw_next = residue_table[b_index];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bw <= '0;
+      bw_has_context <= 1'b0;
+      bw_index <= '0;
+    end else if (b_valid && !stall_up) begin
+      bw <= bw_next;
+      if (b_switch) begin
+        bw_has_context <= b_takes_context;
+        bw_index <= b_index;
+      end
+    end
+  end
+
+  // residue table, written back when the next header passes
+  for (genvar i = 0; i < CONTEXTS; i++) begin : g_residue
+    logic entry_clk;
+    logic entry_enable;
+
+    assign entry_enable = !rst_n || (b_switch && bw_has_context && bw_index == INDEX_BITS'(i));
+
+    fhr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_enable),
+      .test_enable (test_mode),
+      .gclk        (entry_clk)
+    );
+
+    residue_t entry;
+
+    always_ff @(posedge entry_clk) begin
+      if (!rst_n) begin
+        entry <= '0;
+      end else begin
+        entry <= bw;
+      end
+    end
+
+    assign residue_table[i] = entry;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stage C: CRC, parse, pages and descriptors
+
+  logic                  c_valid;
+  logic [1:0]            c_kind;
+  logic [2:0]            c_mode;
+  logic [INDEX_BITS-1:0] c_index;
+  logic                  c_lf;
+  logic                  c_bad;
+  logic [2:0]            c_reason;
+  logic [15:0]           c_first_slot;
+  logic                  c_word_valid;
+  logic [31:0]           c_word;
+  residue_t              c_residue;
+  logic                  c_step;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      c_valid <= 1'b0;
+      c_kind <= KIND_HDR;
+      c_mode <= MODE_DROP;
+      c_index <= '0;
+      c_lf <= 1'b0;
+      c_bad <= 1'b0;
+      c_reason <= END_FRAME;
+      c_first_slot <= '0;
+      c_word_valid <= 1'b0;
+      c_word <= '0;
+      c_residue <= '0;
+      c_step <= 1'b0;
+    end else if (!stall_up) begin
+      c_valid <= b_valid;
+      c_kind <= b_kind;
+      c_mode <= b_mode;
+      c_index <= b_index;
+      c_lf <= b_lf;
+      c_bad <= b_bad;
+      c_reason <= b_reason;
+      if (b_mode == MODE_NEW || b_mode == MODE_SINGLE) begin
+        c_first_slot <= b_slot;
+      end else begin
+        c_first_slot <= dir_open[b_index];
+      end
+      c_word_valid <= b_word_valid;
+      c_word <= b_word;
+      c_residue <= bw;
+      c_step <= 1'b0;
+    end else if (c_valid && c_go && c_hold && c_kind == KIND_KILL) begin
+      // a kill loads its context, then ends it as an aborted frame
+      c_kind <= KIND_END;
+      c_bad <= 1'b1;
+    end else if (c_valid && c_go && c_hold) begin
+      c_step <= 1'b1;
+    end
+  end
+
+  context_t              context_table [CONTEXTS];
+  context_t              cw;
+  context_t              cw_next;
+  context_t              cw_loaded;
+  logic                  cw_active;
+  logic                  cw_has_context;
+  logic [INDEX_BITS-1:0] cw_index;
+  logic                  cw_lf;
+  logic [15:0]           cw_first_slot;
+
+  logic                  c_switch;
+  logic                  c_takes_context;
+  logic                  c_hold;
+  logic                  c_go;
+  logic                  need_write;
+  logic                  need_page;
+  logic                  need_descs;
+  logic                  need_job;
+  logic                  job_is_d0;
+  logic                  job_end;
+  logic                  active_next;
+  logic [9:0]            write_index;
+  logic [31:0]           write_word;
+  logic [9:0]            write_page;
+  logic                  writable;
+  logic [31:0]           final_mask;
+  logic                  frame_end;
+  logic [4:0]            release_pages;
+
+  assign c_switch = c_valid && (c_kind == KIND_HDR || c_kind == KIND_KILL);
+  assign c_takes_context = (c_kind == KIND_KILL) || (c_mode == MODE_NEW) || (c_mode == MODE_CONT) || (c_mode == MODE_LAST);
+  assign write_index = cw.words - 10'd1;
+  assign writable = cw_active && (cw.words != '0) && !cw.type_bad && !cw.too_long;
+  assign frame_end = c_valid && c_kind == KIND_END && cw_active && (c_bad || cw_lf);
+  assign release_pages = {1'b0, cw.page_slots} + (cw.desc0_written ? 5'd8 : 5'd0);
+
+  // bytes of the last word that belong to the section
+  always_comb begin
+    case (c_residue.count)
+      2'd1: final_mask = 32'hFF00_0000;
+      2'd2: final_mask = 32'hFFFF_0000;
+      2'd3: final_mask = 32'hFFFF_FF00;
+      default: final_mask = 32'hFFFF_FFFF;
+    endcase
+  end
+
+  // context load for a header or kill
+  always_comb begin
+    cw_loaded = '0;
+    cw_loaded.crc = CRC32_INIT;
+    if (c_takes_context && c_mode != MODE_NEW) begin
+      if (cw_has_context && cw_index == c_index) begin
+        cw_loaded = cw;
+      end else begin
+        cw_loaded = context_table[c_index];
+      end
+    end
+  end
+
+  always_comb begin
+    cw_next = cw;
+    active_next = cw_active;
+    need_write = 1'b0;
+    need_page = 1'b0;
+    need_descs = 1'b0;
+    need_job = 1'b0;
+    job_is_d0 = 1'b0;
+    job_end = 1'b0;
+    c_hold = 1'b0;
+    write_word = cw.held;
+
+    if (c_switch) begin
+      cw_next = cw_loaded;
+      active_next = (c_kind == KIND_KILL) || (c_mode != MODE_DROP);
+      c_hold = (c_kind == KIND_KILL);
+    end else if (c_valid && c_kind == KIND_DATA && cw_active && c_word_valid) begin
+      // write the held word once the next one arrives, so the FCS is never written
+      if (writable && write_index[9]) begin
+        cw_next.too_long = 1'b1;
+      end else if (writable) begin
+        need_write = 1'b1;
+        need_page = (write_index[4:0] == 5'd0);
+        need_descs = (write_index == 10'd256);
+        need_job = need_descs;
+        job_is_d0 = need_descs;
+      end
+      cw_next.crc = crc32_bytes(cw.crc, c_word, 4);
+      cw_next.held = c_word;
+      if (cw.words != 10'h3FF) begin
+        cw_next.words = cw.words + 10'd1;
+      end
+
+      // Ethernet, optional 802.1Q tag, eCPRI common header
+      case (cw.words)
+        10'd3: begin
+          if (c_word[31:16] == ETHERTYPE_VLAN) begin
+            cw_next.vlan = 1'b1;
+          end else if (c_word[31:16] != ETHERTYPE_ECPRI || c_word[15:8] != ECPRI_REVISION || c_word[7:0] != ECPRI_IQ_DATA) begin
+            cw_next.type_bad = 1'b1;
+          end
+        end
+        10'd4: begin
+          if (cw.vlan) begin
+            if (c_word[31:16] != ETHERTYPE_ECPRI || c_word[15:8] != ECPRI_REVISION || c_word[7:0] != ECPRI_IQ_DATA) begin
+              cw_next.type_bad = 1'b1;
+            end
+          end else begin
+            cw_next.pc_id = c_word[15:0];
+          end
+        end
+        10'd5: begin
+          if (cw.vlan) begin
+            cw_next.pc_id = c_word[15:0];
+          end else begin
+            cw_next.seq_id = c_word[31:24];
+            if (c_word[23:16] != ECPRI_SEQ_LAST) begin
+              cw_next.type_bad = 1'b1;
+            end
+          end
+        end
+        10'd6: begin
+          if (cw.vlan) begin
+            cw_next.seq_id = c_word[31:24];
+            if (c_word[23:16] != ECPRI_SEQ_LAST) begin
+              cw_next.type_bad = 1'b1;
+            end
+          end
+        end
+        default: begin
+        end
+      endcase
+    end else if (frame_end && !c_bad && !c_step && writable && c_residue.count != 2'd0) begin
+      // last section bytes, then the end job in the next cycle
+      c_hold = 1'b1;
+      write_word = cw.held & final_mask;
+      if (write_index[9]) begin
+        cw_next.too_long = 1'b1;
+      end else begin
+        need_write = 1'b1;
+        need_page = (write_index[4:0] == 5'd0);
+        need_descs = (write_index == 10'd256);
+        need_job = need_descs;
+        job_is_d0 = need_descs;
+      end
+    end else if (frame_end) begin
+      need_job = 1'b1;
+      job_end = 1'b1;
+      active_next = 1'b0;
+    end
+
+    // page and descriptor bookkeeping
+    if (need_descs) begin
+      cw_next.pages[0] = page_id;
+      cw_next.page_slots = 4'd1;
+      cw_next.desc0 = desc_id0;
+      cw_next.desc1 = desc_id1;
+      cw_next.desc0_written = 1'b1;
+    end else if (need_page) begin
+      cw_next.pages[write_index[7:5]] = page_id;
+      cw_next.page_slots = {1'b0, write_index[7:5]} + 4'd1;
+    end
+  end
+
+  assign write_page = need_page ? page_id : cw.pages[write_index[7:5]];
+
+  // resources
+  logic ok_write;
+  logic ok_page;
+  logic ok_descs;
+  logic ok_job;
+
+  assign ok_write = !need_write || write_ready;
+  assign ok_page = !need_page || page_available;
+  assign ok_descs = !need_descs || (desc_count >= 3'd2);
+  assign ok_job = !need_job || job_ready;
+  assign c_go = ok_write && ok_page && ok_descs && ok_job;
+  assign stall_up = c_valid && (!c_go || c_hold);
+
+  assign write_valid = need_write && ok_page && ok_descs && ok_job;
+  assign write_tag = {1'b0, write_page, write_index[4:0]};
+  assign write_data = write_word;
+  assign page_take = need_page && c_go;
+  assign desc_take_two = need_descs && c_go;
+  assign job_valid = need_job && ok_write && ok_page && ok_descs;
+
+  // job record
+  always_comb begin
+    job = '0;
+    job.d0_job = job_is_d0;
+    job.reason = c_bad ? c_reason : END_FRAME;
+    job.pages = cw.pages;
+    job.page_slots = cw.page_slots;
+    job.desc0 = job_is_d0 ? desc_id0 : cw.desc0;
+    job.desc1 = job_is_d0 ? desc_id1 : cw.desc1;
+    job.desc0_written = cw.desc0_written;
+    job.words = cw.words;
+    job.residue_bytes = c_residue.count;
+    job.residue = c_residue.bytes;
+    job.crc = cw.crc;
+    job.type_bad = cw.type_bad;
+    job.too_long = cw.too_long;
+    job.pc_id = cw.pc_id;
+    job.seq_id = cw.seq_id;
+    job.first_slot = cw_first_slot;
+    job.end_slot = slot_time;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cw <= '0;
+      cw_active <= 1'b0;
+      cw_has_context <= 1'b0;
+      cw_index <= '0;
+      cw_lf <= 1'b0;
+      cw_first_slot <= '0;
+      held_pages <= '0;
+    end else if (c_valid && c_go) begin
+      cw <= cw_next;
+      cw_active <= active_next;
+      if (c_switch) begin
+        cw_has_context <= c_takes_context;
+        cw_index <= c_index;
+        cw_lf <= (c_kind == KIND_KILL) || c_lf;
+        cw_first_slot <= c_first_slot;
+      end
+      // pages held by open contexts, for the reclaim cap
+      if (job_end && cw_has_context) begin
+        held_pages <= held_pages - 11'(release_pages);
+      end else if (page_take && cw_has_context) begin
+        held_pages <= held_pages + 11'd1;
+      end
+    end
+  end
+
+  // context table, written back when the next header passes
+  for (genvar i = 0; i < CONTEXTS; i++) begin : g_context
+    logic entry_clk;
+    logic entry_enable;
+
+    assign entry_enable = !rst_n || (c_switch && cw_has_context && cw_index == INDEX_BITS'(i));
+
+    fhr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_enable),
+      .test_enable (test_mode),
+      .gclk        (entry_clk)
+    );
+
+    context_t entry;
+
+    always_ff @(posedge entry_clk) begin
+      if (!rst_n) begin
+        entry <= '0;
+      end else begin
+        entry <= cw;
+      end
+    end
+
+    assign context_table[i] = entry;
+  end
+
+endmodule
