@@ -1,0 +1,22 @@
+# Commands of the four tools, for mk/*.mk. Thread counts are fixed so that runs repeat exactly.
+
+SYNTH_THREADS := 6
+PNR_THREADS := 6
+SIM_THREADS := 1
+EQUIV_THREADS := 6
+
+# Synthesis: the script reads SYNTH_* from the environment
+SYNTH := gatesyn tools/synth.tcl
+
+# Place and route: OpenROAD's command line and Tcl
+PNR := laypnr -no_init -no_splash -threads $(PNR_THREADS) -exit
+
+# Simulation, four-state
+SIM := poppy sim
+
+# Equivalence of the flow's last netlist against the RTL
+EQUIV_SETUP := tools/eqcheck/setup.sh
+EQUIV := eqcheck
+
+# Versions, for the stamps of the stages
+TOOL_VERSIONS = $(shell gatesyn --version 2>/dev/null | head -1; laypnr --version 2>/dev/null | head -1)
