@@ -1,0 +1,4 @@
+# Partition drivers and loads, in fF
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [all_outputs]
