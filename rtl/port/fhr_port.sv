@@ -300,6 +300,7 @@ module fhr_port (
   section_end u_section_end (
     .clk                  (clk),
     .rst_n                (core_reset_n),
+    .test_mode            (test_mode),
     .hold                 (hold),
     .budget               (budget),
     .job_valid            (job_valid),
@@ -336,6 +337,7 @@ module fhr_port (
   flow_table u_flow_table (
     .clk             (clk),
     .rst_n           (core_reset_n),
+    .test_mode       (test_mode),
     .lookup_pc_id    (lookup_pc_id),
     .hit             (flow_hit),
     .hit_index       (flow_hit_index),

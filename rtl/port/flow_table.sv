@@ -4,6 +4,7 @@ module flow_table #(
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          test_mode,
 
   input  logic [15:0]                   lookup_pc_id,
   output logic                          hit,
@@ -49,22 +50,37 @@ module flow_table #(
   end
 
   // entries are allocated once and kept until reset
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      entry_valid <= '0;
-      for (int i = 0; i < ENTRIES; i++) begin
-        entry_pc_id[i] <= '0;
-        entry_expected[i] <= '0;
-      end
-    end else if (update_valid) begin
-      for (int i = 0; i < ENTRIES; i++) begin
-        if (update_index == FLOW_BITS'(i)) begin
-          entry_valid[i] <= 1'b1;
-          entry_pc_id[i] <= update_pc_id;
-          entry_expected[i] <= update_expected;
-        end
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
+    logic        entry_clk;
+    logic        entry_enable;
+    logic        valid;
+    logic [15:0] pc_id;
+    logic [7:0]  expected;
+
+    assign entry_enable = !rst_n || (update_valid && update_index == FLOW_BITS'(i));
+
+    fhr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_enable),
+      .test_enable (test_mode),
+      .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (!rst_n) begin
+        valid <= 1'b0;
+        pc_id <= '0;
+        expected <= '0;
+      end else begin
+        valid <= 1'b1;
+        pc_id <= update_pc_id;
+        expected <= update_expected;
       end
     end
+
+    assign entry_valid[i] = valid;
+    assign entry_pc_id[i] = pc_id;
+    assign entry_expected[i] = expected;
   end
 
 endmodule

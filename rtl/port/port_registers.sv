@@ -74,13 +74,23 @@ module port_registers (
     end
   end
 
-  // counters wrap at 32 bits
+  // counters wrap at 32 bits; events are registered before the adders
+  logic [COUNTERS-1:0][1:0] increments_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      increments_q <= '0;
+    end else begin
+      increments_q <= increments;
+    end
+  end
+
   for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         counter[i] <= '0;
       end else begin
-        counter[i] <= counter[i] + 32'(increments[i]);
+        counter[i] <= counter[i] + 32'(increments_q[i]);
       end
     end
   end

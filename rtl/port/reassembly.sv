@@ -98,11 +98,14 @@ module reassembly #(
   logic [15:0]           dir_last [CONTEXTS];
 
   logic                  stall_up;
+  logic                  a_space;
   logic                  a_frag_open;
   logic                  a_frag_has_context;
   logic [INDEX_BITS-1:0] a_frag_index;
 
   logic                  kill_pending;
+  logic [CONTEXTS-1:0]   kill_onehot;
+  logic                  kill_live;
   logic [INDEX_BITS-1:0] kill_index;
   logic [2:0]            kill_reason;
   logic                  kill_insert;
@@ -131,8 +134,19 @@ module reassembly #(
 
   assign hit = |hit_vector;
   assign free_vector = ~dir_valid;
-  assign free_onehot = free_vector & (~free_vector + CONTEXTS'(1));
-  assign free_any = |free_vector;
+
+  // The first free context is found a cycle ahead. Two headers that open
+  // contexts are at least two cycles apart (each fragment ends with an end
+  // event), so the registered choice is never one that was just taken.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_onehot <= '0;
+      free_any <= 1'b0;
+    end else begin
+      free_onehot <= free_vector & (~free_vector + CONTEXTS'(1));
+      free_any <= |free_vector;
+    end
+  end
 
   // stage A decision
   logic                  a_fire;
@@ -144,10 +158,14 @@ module reassembly #(
   logic                  a_allocate;
   logic                  a_touch;
   logic                  a_close;
-  logic [INDEX_BITS-1:0] a_close_index;
+  logic                  a_close_hit;
+  logic [CONTEXTS-1:0]   close_vector;
+  logic [CONTEXTS-1:0]   allocate_vector;
+  logic [CONTEXTS-1:0]   touch_vector;
 
-  assign kill_insert = kill_pending && !a_frag_open && !stall_up && dir_valid[kill_index];
-  assign ev_ready = !stall_up && !kill_insert;
+  assign kill_live = |(kill_onehot & dir_valid);
+  assign kill_insert = kill_pending && kill_live && !a_frag_open && a_space;
+  assign ev_ready = a_space && !kill_insert;
   assign a_fire = ev_valid && ev_ready;
 
   always_comb begin
@@ -159,7 +177,7 @@ module reassembly #(
     a_allocate = 1'b0;
     a_touch = 1'b0;
     a_close = 1'b0;
-    a_close_index = hit_index;
+    a_close_hit = 1'b0;
     count_key_drop = 1'b0;
     count_context_full = 1'b0;
 
@@ -169,7 +187,6 @@ module reassembly #(
       a_index = kill_index;
       a_reason = kill_reason;
       a_close = 1'b1;
-      a_close_index = kill_index;
     end else if (a_fire && ev_kind == EV_HDR && ev_key_bad) begin
       // encrypted fragment: counted, and an open context ends bad
       count_key_drop = 1'b1;
@@ -177,7 +194,7 @@ module reassembly #(
         a_to_b = 1'b1;
         a_kind = KIND_KILL;
         a_reason = END_KEY;
-        a_close = 1'b1;
+        a_close_hit = 1'b1;
       end
     end else if (a_fire && ev_kind == EV_HDR) begin
       a_to_b = 1'b1;
@@ -194,7 +211,7 @@ module reassembly #(
         count_context_full = 1'b1;
       end else if (hit) begin
         a_mode = MODE_LAST;
-        a_close = 1'b1;
+        a_close_hit = 1'b1;
       end else begin
         a_mode = MODE_SINGLE;
       end
@@ -203,8 +220,18 @@ module reassembly #(
       // an aborted fragment closes its context
       if (ev_kind == EV_END && ev_bad && a_frag_has_context) begin
         a_close = 1'b1;
-        a_close_index = a_frag_index;
       end
+    end
+  end
+
+  // directory updates as vectors, to keep the index encoders off these paths
+  always_comb begin
+    for (int i = 0; i < CONTEXTS; i++) begin
+      allocate_vector[i] = a_allocate && free_onehot[i];
+      touch_vector[i] = allocate_vector[i] || (a_touch && !a_allocate && hit_vector[i]);
+      close_vector[i] = (a_close_hit && hit_vector[i])
+                     || (kill_insert && kill_onehot[i])
+                     || (a_close && !kill_insert && a_frag_index == INDEX_BITS'(i));
     end
   end
 
@@ -216,13 +243,7 @@ module reassembly #(
       a_frag_has_context <= 1'b0;
       a_frag_index <= '0;
     end else begin
-      for (int i = 0; i < CONTEXTS; i++) begin
-        if (a_allocate && a_index == INDEX_BITS'(i)) begin
-          dir_valid[i] <= 1'b1;
-        end else if (a_close && a_close_index == INDEX_BITS'(i)) begin
-          dir_valid[i] <= 1'b0;
-        end
-      end
+      dir_valid <= (dir_valid | allocate_vector) & ~close_vector;
       if (a_fire && ev_kind == EV_HDR && !ev_key_bad) begin
         a_frag_open <= 1'b1;
         a_frag_has_context <= (a_mode == MODE_NEW) || (a_mode == MODE_CONT);
@@ -241,8 +262,8 @@ module reassembly #(
     logic tag_enable;
     logic last_enable;
 
-    assign tag_enable = !rst_n || (a_allocate && a_index == INDEX_BITS'(i));
-    assign last_enable = !rst_n || (a_touch && a_index == INDEX_BITS'(i));
+    assign tag_enable = !rst_n || allocate_vector[i];
+    assign last_enable = !rst_n || touch_vector[i];
 
     fhr_clock_gate u_tag_gate (
       .clk         (clk),
@@ -325,6 +346,7 @@ module reassembly #(
       oldest_index <= '0;
       kill_pending <= 1'b0;
       kill_index <= '0;
+      kill_onehot <= '0;
       kill_reason <= END_AGE;
     end else begin
       // read one directory entry a cycle
@@ -354,28 +376,31 @@ module reassembly #(
         best_index <= scan_index_q;
       end
 
-      // one kill at a time; a header that reuses the index cancels it
+      // One kill at a time, for an open context only. A close, or a header
+      // that reuses the index, cancels it.
       if (kill_insert) begin
         kill_pending <= 1'b0;
-      end else if (kill_pending && !dir_valid[kill_index]) begin
+      end else if (kill_pending && !kill_live) begin
         kill_pending <= 1'b0;
-      end else if (kill_pending && a_allocate && a_index == kill_index) begin
+      end else if (kill_pending && (|(allocate_vector & kill_onehot))) begin
         kill_pending <= 1'b0;
-      end else if (kill_pending && a_touch && a_index == kill_index && kill_reason == END_AGE) begin
+      end else if (kill_pending && (|(touch_vector & kill_onehot)) && kill_reason == END_AGE) begin
         kill_pending <= 1'b0;
       end else if (!kill_pending && age_request) begin
         kill_pending <= 1'b1;
         kill_index <= scan_index_q;
+        kill_onehot <= CONTEXTS'(1) << scan_index_q;
         kill_reason <= END_AGE;
       end else if (!kill_pending && reclaim_request) begin
         kill_pending <= 1'b1;
         kill_index <= oldest_index;
+        kill_onehot <= CONTEXTS'(1) << oldest_index;
         kill_reason <= END_RECLAIM;
         oldest_valid <= 1'b0;
       end
 
       // a reused index is no longer the oldest
-      if (a_allocate && a_index == oldest_index) begin
+      if (allocate_vector[oldest_index]) begin
         oldest_valid <= 1'b0;
       end
     end
@@ -386,6 +411,62 @@ module reassembly #(
 
   // ---------------------------------------------------------------------------
   // Stage B: byte alignment
+
+  // Two-entry queue between stage A and stage B. Stage A writes it while it
+  // has room, so the directory updates and the delineator's ready depend on
+  // registers only, not on the stall from stage C.
+  typedef struct packed {
+    logic [1:0]            kind;
+    logic [2:0]            mode;
+    logic [INDEX_BITS-1:0] index;
+    logic [31:0]           data;
+    logic [2:0]            bytes;
+    logic                  lf;
+    logic                  bad;
+    logic [2:0]            reason;
+    logic [15:0]           slot;
+  } event_t;
+
+  event_t     a_queue [2];
+  logic       a_queue_write;
+  logic       a_queue_read;
+  logic [1:0] a_queue_count;
+  logic       b_pop;
+  event_t     a_event;
+  event_t     b_event;
+
+  assign a_space = (a_queue_count != 2'd2);
+
+  always_comb begin
+    a_event.kind = a_kind;
+    a_event.mode = a_mode;
+    a_event.index = a_index;
+    a_event.data = ev_data;
+    a_event.bytes = ev_bytes;
+    a_event.lf = ev_lf;
+    a_event.bad = ev_bad;
+    a_event.reason = a_reason;
+    a_event.slot = slot_time;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      a_queue[0] <= '0;
+      a_queue[1] <= '0;
+      a_queue_write <= 1'b0;
+      a_queue_read <= 1'b0;
+      a_queue_count <= '0;
+    end else begin
+      if (a_to_b) begin
+        a_queue[a_queue_write] <= a_event;
+        a_queue_write <= !a_queue_write;
+      end
+      if (b_pop) begin
+        a_queue_read <= !a_queue_read;
+      end
+      a_queue_count <= a_queue_count + 2'(a_to_b) - 2'(b_pop);
+    end
+  end
 
   logic                  b_valid;
   logic [1:0]            b_kind;
@@ -398,31 +479,18 @@ module reassembly #(
   logic [2:0]            b_reason;
   logic [15:0]           b_slot;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      b_valid <= 1'b0;
-      b_kind <= KIND_HDR;
-      b_mode <= MODE_DROP;
-      b_index <= '0;
-      b_data <= '0;
-      b_bytes <= '0;
-      b_lf <= 1'b0;
-      b_bad <= 1'b0;
-      b_reason <= END_FRAME;
-      b_slot <= '0;
-    end else if (!stall_up) begin
-      b_valid <= a_to_b;
-      b_kind <= a_kind;
-      b_mode <= a_mode;
-      b_index <= a_index;
-      b_data <= ev_data;
-      b_bytes <= ev_bytes;
-      b_lf <= ev_lf;
-      b_bad <= ev_bad;
-      b_reason <= a_reason;
-      b_slot <= slot_time;
-    end
-  end
+  assign b_event = a_queue[a_queue_read];
+  assign b_valid = (a_queue_count != 2'd0);
+  assign b_pop = b_valid && !stall_up;
+  assign b_kind = b_event.kind;
+  assign b_mode = b_event.mode;
+  assign b_index = b_event.index;
+  assign b_data = b_event.data;
+  assign b_bytes = b_event.bytes;
+  assign b_lf = b_event.lf;
+  assign b_bad = b_event.bad;
+  assign b_reason = b_event.reason;
+  assign b_slot = b_event.slot;
 
   residue_t              residue_table [CONTEXTS];
   residue_t              bw;
@@ -437,7 +505,7 @@ module reassembly #(
   logic [31:0]           b_data_masked;
   logic [3:0]            b_total;
 
-  assign b_switch = b_valid && !stall_up && (b_kind == KIND_HDR || b_kind == KIND_KILL);
+  assign b_switch = b_valid && (b_kind == KIND_HDR || b_kind == KIND_KILL);
   assign b_takes_context = (b_kind == KIND_KILL) || (b_mode == MODE_NEW) || (b_mode == MODE_CONT) || (b_mode == MODE_LAST);
 
   // residue bytes first, then the new bytes
@@ -487,7 +555,7 @@ module reassembly #(
       bw <= '0;
       bw_has_context <= 1'b0;
       bw_index <= '0;
-    end else if (b_valid && !stall_up) begin
+    end else if (b_pop) begin
       bw <= bw_next;
       if (b_switch) begin
         bw_has_context <= b_takes_context;
@@ -496,7 +564,9 @@ module reassembly #(
     end
   end
 
-  // residue table, written back when the next header passes
+  // Residue table, written back when the next header passes. A header that
+  // waits here for a stall writes the same value again each cycle, because bw
+  // only changes when stage B moves on.
   for (genvar i = 0; i < CONTEXTS; i++) begin : g_residue
     logic entry_clk;
     logic entry_enable;

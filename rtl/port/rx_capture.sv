@@ -18,9 +18,21 @@ module rx_capture (
   logic [17:0] fall_q;
   logic [17:0] rise_half;
   logic [17:0] fall_half;
+  logic        rise_rst_n;
+  logic        fall_rst_n;
+
+  // The capture flops take their reset through a local stage on each edge, so
+  // the loaded reset net never feeds a half-cycle path.
+  always_ff @(posedge clk) begin
+    rise_rst_n <= rst_n;
+  end
+
+  always_ff @(negedge clk) begin
+    fall_rst_n <= rise_rst_n;
+  end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rise_rst_n) begin
       rise_q <= '0;
     end else begin
       rise_q <= {rx_valid, rx_start, rx_data};
@@ -28,7 +40,7 @@ module rx_capture (
   end
 
   always_ff @(negedge clk) begin
-    if (!rst_n) begin
+    if (!fall_rst_n) begin
       fall_q <= '0;
     end else begin
       fall_q <= {rx_valid, rx_start, rx_data};

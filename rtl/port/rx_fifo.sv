@@ -52,7 +52,15 @@ module rx_fifo #(
   assign write_accept = write_valid && !full;
   assign write_binary_next = write_binary + PTR_BITS'(write_accept);
   assign write_gray_next = to_gray(write_binary_next);
-  assign full_next = (write_gray_next == {~read_gray_sync[PTR_BITS-1:PTR_BITS-2], read_gray_sync[PTR_BITS-3:0]});
+  // both outcomes are compared ahead of the write decision
+  logic [PTR_BITS-1:0] read_gray_full;
+  logic                full_if_write;
+  logic                full_if_hold;
+
+  assign read_gray_full = {~read_gray_sync[PTR_BITS-1:PTR_BITS-2], read_gray_sync[PTR_BITS-3:0]};
+  assign full_if_write = (to_gray(write_binary + 1'b1) == read_gray_full);
+  assign full_if_hold = (write_gray == read_gray_full);
+  assign full_next = write_accept ? full_if_write : full_if_hold;
 
   always_ff @(posedge write_clk) begin
     if (!write_rst_n) begin
@@ -72,14 +80,17 @@ module rx_fifo #(
     end
   end
 
+  // reset clears the entries through the shared write data
+  logic [WIDTH-1:0] write_masked;
+
+  assign write_masked = write_rst_n ? write_data : '0;
+
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic [WIDTH-1:0] entry;
 
     always_ff @(posedge write_clk) begin
-      if (!write_rst_n) begin
-        entry <= '0;
-      end else if (write_accept && write_binary[ADDR_BITS-1:0] == ADDR_BITS'(i)) begin
-        entry <= write_data;
+      if (!write_rst_n || (write_accept && write_binary[ADDR_BITS-1:0] == ADDR_BITS'(i))) begin
+        entry <= write_masked;
       end
     end
 
@@ -112,7 +123,13 @@ module rx_fifo #(
   assign read_take = !empty && (!read_valid || read_ready);
   assign read_binary_next = read_binary + PTR_BITS'(read_take);
   assign read_gray_next = to_gray(read_binary_next);
-  assign empty_next = (read_gray_next == write_gray_sync);
+  // both outcomes are compared ahead of the read decision
+  logic empty_if_read;
+  logic empty_if_hold;
+
+  assign empty_if_read = (to_gray(read_binary + 1'b1) == write_gray_sync);
+  assign empty_if_hold = (read_gray == write_gray_sync);
+  assign empty_next = read_take ? empty_if_read : empty_if_hold;
 
   fhr_sync #(
     .WIDTH  (PTR_BITS),

@@ -1,5 +1,5 @@
 // Section end sequencer.
-// Jobs from reassembly queue here in order. A D0 job writes the first
+// Jobs from reassembly are taken one at a time, in order. A D0 job writes the first
 // descriptor of a long section. An end job checks the FCS residue, length,
 // type and deadline, looks up the flow, and then either writes the last
 // descriptor and commits the section or frees every page and descriptor that
@@ -7,6 +7,7 @@
 module section_end (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          test_mode,
   input  logic [7:0]                    hold,
   input  logic [15:0]                   budget,
 
@@ -57,33 +58,38 @@ module section_end (
     S_FREE
   } state_t;
 
-  // job queue, processed in place at its head
-  section_job_t queue [2];
-  logic         queue_write;
-  logic         queue_read;
-  logic [1:0]   queue_count;
-  logic         queue_pop;
+  // one job at a time, held until its last message is sent
   section_job_t head;
+  logic         head_valid;
+  logic         job_done;
+  logic         head_clk;
+  logic         head_enable;
 
-  assign job_ready = (queue_count != 2'd2);
-  assign head = queue[queue_read];
+  assign job_ready = !head_valid;
+  assign head_enable = !rst_n || (job_valid && job_ready);
+
+  fhr_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_enable),
+    .test_enable (test_mode),
+    .gclk        (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    if (!rst_n) begin
+      head <= '0;
+    end else begin
+      head <= job;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      queue[0] <= '0;
-      queue[1] <= '0;
-      queue_write <= 1'b0;
-      queue_read <= 1'b0;
-      queue_count <= '0;
-    end else begin
-      if (job_valid && job_ready) begin
-        queue[queue_write] <= job;
-        queue_write <= !queue_write;
-      end
-      if (queue_pop) begin
-        queue_read <= !queue_read;
-      end
-      queue_count <= queue_count + 2'((job_valid && job_ready)) - 2'(queue_pop);
+      head_valid <= 1'b0;
+    end else if (job_valid && job_ready) begin
+      head_valid <= 1'b1;
+    end else if (job_done) begin
+      head_valid <= 1'b0;
     end
   end
 
@@ -229,7 +235,7 @@ module section_end (
 
   assign count_frames_ok = (state == S_COMMIT) && msg_ready;
   assign count_seq_gap = count_frames_ok && gap;
-  assign queue_pop = ((state == S_COMMIT) && msg_ready)
+  assign job_done = ((state == S_COMMIT) && msg_ready)
                   || ((state == S_DESC) && msg_ready && step == 2'd3 && head.d0_job)
                   || ((state == S_FREE) && (!free_item_valid || msg_ready) && !free_more);
 
@@ -255,7 +261,7 @@ module section_end (
         S_IDLE: begin
           step <= '0;
           free_item <= free_first;
-          if (queue_count != 2'd0) begin
+          if (head_valid) begin
             if (head.d0_job) begin
               state <= S_DESC;
             end else if (head.reason != END_FRAME) begin

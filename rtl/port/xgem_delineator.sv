@@ -45,6 +45,8 @@ module xgem_delineator (
   state_t      state;
   state_t      state_next;
   logic [31:0] header_a;
+  logic [11:0] header_a_bch;
+  logic        header_a_parity;
   logic [12:0] remaining;
   logic [12:0] remaining_next;
   logic [1:0]  tail_bytes;
@@ -78,7 +80,9 @@ module xgem_delineator (
   logic [1:0]  key_index;
 
   assign burst_hec_ok = (word[12:1] == hec_bch({32'h0, word[31:13]}, 51)) && !(^word);
-  assign xgem_hec_ok = (word[12:1] == hec_bch({header_a, word[31:13]}, 51)) && !(^{header_a, word});
+  // The BCH remainder is linear in the data bits, so word A's share is
+  // computed when it arrives and only word B's share is left for this cycle.
+  assign xgem_hec_ok = (word[12:1] == (header_a_bch ^ hec_bch({32'h0, word[31:13]}, 51))) && (header_a_parity == (^word));
   assign pli = header_a[31:18];
   assign pli_words = 13'(({1'b0, pli} + 15'd3) >> 2);
   assign key_index = header_a[17:16];
@@ -229,6 +233,8 @@ module xgem_delineator (
     if (!rst_n) begin
       state <= S_IDLE;
       header_a <= '0;
+      header_a_bch <= '0;
+      header_a_parity <= 1'b0;
       remaining <= '0;
       tail_bytes <= '0;
       bip <= '0;
@@ -240,6 +246,8 @@ module xgem_delineator (
       frag_open <= frag_open_next;
       if (take && state == S_HEADER_A && !word_first) begin
         header_a <= word;
+        header_a_bch <= hec_bch({word, 19'h0}, 51);
+        header_a_parity <= ^word;
       end
       if (take && state == S_HEADER_B && !word_first) begin
         tail_bytes <= pli[1:0];
