@@ -1,0 +1,49 @@
+# Port partition settings, by stage
+
+# Constraints
+set flow_sdc constraints/fhr_port_flow.sdc
+
+# Floorplan
+set flow_floorplan_tcl flow/fhr_port/floorplan.tcl
+set flow_utilization 0.58
+set flow_core_margin 0.54
+set flow_site asap7sc7p5t
+set flow_pins_tcl flow/fhr_port/pins.tcl
+set flow_bus_edge(fhr_port_south) bottom
+set flow_bus_edge(fhr_port_west) left
+set flow_link_edge(fhr_port_south) top
+set flow_link_edge(fhr_port_west) right
+set flow_pin_layer(bottom) M5
+set flow_pin_layer(top) M5
+set flow_pin_layer(left) M4
+set flow_pin_layer(right) M4
+
+# Routing layers
+set flow_min_layer M2
+set flow_max_layer M6
+set flow_min_clock_layer M4
+
+# Cells that repair must not pick: as in synthesis, but scan flops may be resized
+set flow_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN* *DFF*_ASAP7_75t_R *DFF*_ASAP7_75t_SL *SDF*_ASAP7_75t_R *SDF*_ASAP7_75t_SL}
+
+# Taps and power grid
+set flow_tap_cell TAPCELL_ASAP7_75t_L
+set flow_tap_distance 25
+set flow_pdn_tcl flow/fhr_port/pdn.tcl
+
+# Scan
+set flow_scan_chains 4
+set flow_scan_enable scan_en
+set flow_scan_in scan_in
+set flow_scan_out scan_out
+# A chain must not end on a synchronizer's first stage, which may then drive nothing but
+# the next stage
+set flow_scan_not_last {_sync[a-z_]*\.(stage|chain)\[0\]}
+
+# Capture column and its keep-out, before placement
+set flow_preplace_tcl flow/fhr_port/capture.tcl
+set flow_capture_fill 0.6
+set flow_capture_margin 1.08
+
+# Placement
+set flow_place_density 0.70

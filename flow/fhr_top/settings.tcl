@@ -1,0 +1,57 @@
+# Top level settings, by stage
+
+# Constraints
+set flow_sdc constraints/fhr_top_flow.sdc
+
+# Outline: an L whose notch belongs to the timing unit
+set flow_floorplan_tcl flow/fhr_top/floorplan.tcl
+set flow_utilization 0.52
+set flow_site asap7sc7p5t
+set flow_outline_grid 2.16
+set flow_core_margin 2.16
+
+# Partitions and SRAMs
+set flow_macros_tcl flow/fhr_top/macros.tcl
+set flow_partition_channel 12.0
+set flow_bank_pin_channel 15.12
+set flow_bank_back_gap 2.16
+set flow_bank_edge_gap 6.48
+set flow_macro_grid 0.432
+set flow_macro_halo {2.16 1.08}
+
+# Pins
+set flow_pins_tcl flow/fhr_top/pins.tcl
+set flow_pin_layer(bottom) M5
+set flow_pin_layer(top) M5
+set flow_pin_layer(left) M4
+set flow_pin_layer(right) M4
+
+# Routing layers
+set flow_min_layer M2
+set flow_max_layer M7
+set flow_min_clock_layer M4
+
+# Cells that repair must not pick: as in synthesis, but scan flops may be resized
+set flow_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN* *DFF*_ASAP7_75t_R *DFF*_ASAP7_75t_SL *SDF*_ASAP7_75t_R *SDF*_ASAP7_75t_SL}
+
+# Taps and power grid
+set flow_tap_cell TAPCELL_ASAP7_75t_L
+set flow_tap_distance 25
+set flow_pdn_tcl flow/fhr_top/pdn.tcl
+set flow_bump_pitch 50.0
+set flow_bump_pad 16.0
+
+# Scan: the top's own four chains are bits 35 to 32
+set flow_scan_chains 4
+set flow_scan_enable scan_en
+set flow_scan_in scan_in
+set flow_scan_out scan_out
+set flow_scan_first_bit 32
+set flow_scan_not_last {_sync[a-z_]*\.(stage|chain)\[0\]}
+
+# Channel blockages, before placement
+set flow_preplace_tcl flow/fhr_top/preplace.tcl
+set flow_bank_channel_density 60
+
+# Placement
+set flow_place_density 0.60

@@ -1,0 +1,101 @@
+# Scan chains by location: the core is cut into as many vertical strips as chains, each with
+# the same number of flops, and each strip is walked in a serpentine of horizontal bands.
+# Falling-edge flops lead their chain, so that no bit is lost where a chain changes edge.
+source [file join [file dirname [info script]] load.tcl]
+load_stage
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    lassign [$inst getLocation] x y
+    lappend flops [list $inst $x $y]
+  }
+}
+set count [llength $flops]
+set chains $flow_scan_chains
+set band [expr {round(5.4 * $dbu)}]
+
+set by_x [lsort -integer -index 1 $flops]
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set first [expr {$chain * $count / $chains}]
+  set last [expr {($chain + 1) * $count / $chains - 1}]
+  set strip [lrange $by_x $first $last]
+
+  # Serpentine: bands bottom to top, alternately left to right and right to left
+  set keyed {}
+  foreach flop $strip {
+    lassign $flop inst x y
+    set row [expr {$y / $band}]
+    set along [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $row $along $inst]
+  }
+  set ordered [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }]
+  set falling {}
+  set rising {}
+  foreach inst $ordered {
+    if {[string match SDFL* [[$inst getMaster] getName]]} {
+      lappend falling $inst
+    } else {
+      lappend rising $inst
+    }
+  }
+  set ordered [concat $falling $rising]
+
+  # No chain may end on a flop that must not drive a port, such as a synchronizer's first stage
+  set end [expr {[llength $ordered] - 1}]
+  while {$end > 0 && [regexp $flow_scan_not_last [[lindex $ordered $end] getName]]} {
+    incr end -1
+  }
+  if {$end < [llength $ordered] - 1} {
+    set ordered [concat [lrange $ordered 0 $end-1] [lrange $ordered $end+1 end] [list [lindex $ordered $end]]]
+  }
+
+  # Scan input port to the first SI
+  set in_term [$block findBTerm "$flow_scan_in\[$chain\]"]
+  set net [$in_term getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "$flow_scan_in\[$chain\]"]
+    $in_term connect $net
+  }
+  foreach inst $ordered {
+    [$inst findITerm SI] connect $net
+    set net [[$inst findITerm QN] getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "[$inst getName]_QN"]
+      [$inst findITerm QN] connect $net
+    }
+  }
+
+  # Last QN to the scan output port, in place of its tie cell
+  set out_term [$block findBTerm "$flow_scan_out\[$chain\]"]
+  set tie_net [$out_term getNet]
+  $out_term disconnect
+  if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0} {
+    set loads [lmap iterm [$tie_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {[llength $loads] == 0} {
+      foreach iterm [$tie_net getITerms] {
+        odb::dbInst_destroy [$iterm getInst]
+      }
+      odb::dbNet_destroy $tie_net
+    }
+  }
+  $out_term connect $net
+
+  set chain_list($chain) $ordered
+  puts [format "scan chain %d: %d flops, %d falling-edge" $chain [llength $ordered] [llength $falling]]
+}
+
+# Chain order for the shift simulation: one line a flop, chain number and instance
+set handle [open $::env(STAGE_OUT).chains w]
+for {set chain 0} {$chain < $chains} {incr chain} {
+  foreach inst $chain_list($chain) {
+    puts $handle "$chain [$inst getName]"
+  }
+}
+close $handle
+
+report_stage
+save_stage
