@@ -9,7 +9,7 @@ the stream to the packet engine and APB. This page gives every port,
 message, register and format, and the outcome wherever two requests can meet
 on one address or resource, so that the design can be verified from it. The
 structure and the derivations behind the numbers are in the design
-specification (doc/plan.rst).
+specification.
 
 Bit ranges are written high to low. Multi-byte fields on the port bus, in
 frames and in link data are big-endian, with bit 31 of a word first on the
