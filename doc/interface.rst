@@ -1046,8 +1046,8 @@ Resets at the ports
        ``init_done`` and starts granting. Each partition holds 16 credits.
    * - ``rx_rst_n[p]``
      - Port p ignores its bus. The fragment it was receiving ends bad and
-       is freed. Everything else goes on. A burst whose first half comes
-       4 ``rx_fwd_clk`` cycles after the reset rises is taken whole.
+       is freed. Everything else goes on. A burst that starts right after
+       the 4 ``rx_fwd_clk`` cycles that follow the reset is taken whole.
    * - ``presetn``
      - ``apb_pready`` = 1, ``apb_pslverr`` = 1 and ``apb_prdata`` = 0, so an
        access completes at once with an error. A write already passed to the
