@@ -196,8 +196,11 @@ This fault was found by working the link rules through, not by a review.
        as granted and unused and the port's queue is one short for good.
        After four such frames the port gets no descriptor and stops.
      - high
-     - The top also counts a descriptor as used on a FREE of type 1 from
-       that port.
+     - The DESC of index 0 carries how many descriptors the partition took
+       for it (2 for a continued D0, which takes D1 with it). The top counts
+       from that field alone. Counting a FREE of type 1 instead would still
+       stall a port whose open long sections hold their D1 between bursts,
+       because no frame end could complete while the queue stayed empty.
      - test=bad_long_frame with more than four such frames on one port, the
        port still committing and STATUS back at 224 free descriptors
        (planned)

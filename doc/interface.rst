@@ -554,7 +554,7 @@ its receive FIFO.
      - the word, bits 31:24 the first byte
      - write one word of a section, with bytes past the section's end 0
    * - 1 DESC
-     - {000000, desc[7:0], index[1:0]}
+     - {taken[1:0], 0000, desc[7:0], index[1:0]}
      - descriptor bits 32 x index + 31 to 32 x index
      - one quarter of a descriptor
    * - 2 COMMIT
@@ -626,8 +626,11 @@ Grants and slot time
 The top hands each partition page and descriptor numbers ahead of use, at
 most one grant per cycle. It never has more than 8 pages and 4 descriptors
 granted and unused at one partition. It counts a page as used when it sees a
-WRITE of word 0 from that port, and a descriptor when it sees a DESC of index
-0 or a FREE of type 1 from that port. Grants start once ``STATUS.init_done``
+WRITE of word 0 from that port. Descriptors are counted from the ``taken``
+field of a DESC of index 0, which gives how many descriptors the partition
+took from its queue for it: 2 for D0 of a two-descriptor section (D1 is taken
+with it), 1 for a one-descriptor section and 0 for D1's own DESC. The field is
+0 on the other indexes, and a FREE never counts. Grants start once ``STATUS.init_done``
 is 1 after core reset, go to every port whether enabled or not, and stop for
 a port whose held pages (used and granted) reach its ``QUOTA``.
 
