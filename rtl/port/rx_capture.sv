@@ -18,21 +18,17 @@ module rx_capture (
   logic [17:0] fall_q;
   logic [17:0] rise_half;
   logic [17:0] fall_half;
-  logic        rise_rst_n;
   logic        fall_rst_n;
 
-  // The capture flops take their reset through a local stage on each edge, so
-  // the loaded reset net never feeds a half-cycle path.
-  always_ff @(posedge clk) begin
-    rise_rst_n <= rst_n;
-  end
-
+  // The falling-edge flops take their reset through one falling-edge stage,
+  // so only that flop sits on a half-cycle path from the reset net. A further
+  // stage would release capture later than the PHY's four idle cycles allow.
   always_ff @(negedge clk) begin
-    fall_rst_n <= rise_rst_n;
+    fall_rst_n <= rst_n;
   end
 
   always_ff @(posedge clk) begin
-    if (!rise_rst_n) begin
+    if (!rst_n) begin
       rise_q <= '0;
     end else begin
       rise_q <= {rx_valid, rx_start, rx_data};
