@@ -187,6 +187,7 @@ module fhr_port (
   logic        ev_lf;
   logic        ev_key_bad;
   logic        ev_bad;
+  logic [15:0] ev_slot;
   logic        ev_ready;
   logic        count_burst;
   logic        count_burst_hec;
@@ -198,6 +199,7 @@ module fhr_port (
     .rst_n           (core_reset_n),
     .rx_abort        (!rx_reset_n_core),
     .enable          (enable),
+    .slot_time       (slot_time_q),
     .in_valid        (fifo_valid),
     .in_word         (fifo_word),
     .in_ready        (fifo_ready),
@@ -209,6 +211,7 @@ module fhr_port (
     .ev_lf           (ev_lf),
     .ev_key_bad      (ev_key_bad),
     .ev_bad          (ev_bad),
+    .ev_slot         (ev_slot),
     .ev_ready        (ev_ready),
     .count_burst     (count_burst),
     .count_burst_hec (count_burst_hec),
@@ -252,6 +255,7 @@ module fhr_port (
     .ev_lf              (ev_lf),
     .ev_key_bad         (ev_key_bad),
     .ev_bad             (ev_bad),
+    .ev_slot            (ev_slot),
     .ev_ready           (ev_ready),
     .write_valid        (write_valid),
     .write_tag          (write_tag),

@@ -24,6 +24,7 @@ module reassembly #(
   input  logic                  ev_lf,
   input  logic                  ev_key_bad,
   input  logic                  ev_bad,
+  input  logic [15:0]           ev_slot,
   output logic                  ev_ready,
 
   output logic                  write_valid,
@@ -289,7 +290,7 @@ module reassembly #(
         open_slot <= '0;
       end else begin
         tag <= ev_port_id;
-        open_slot <= slot_time;
+        open_slot <= ev_slot;
       end
     end
 
@@ -446,7 +447,7 @@ module reassembly #(
     a_event.lf = ev_lf;
     a_event.bad = ev_bad;
     a_event.reason = a_reason;
-    a_event.slot = slot_time;
+    a_event.slot = ev_slot;
   end
 
   always_ff @(posedge clk) begin
@@ -603,7 +604,7 @@ module reassembly #(
   logic                  c_lf;
   logic                  c_bad;
   logic [2:0]            c_reason;
-  logic [15:0]           c_first_slot;
+  logic [15:0]           c_slot;
   logic                  c_word_valid;
   logic [31:0]           c_word;
   residue_t              c_residue;
@@ -618,7 +619,7 @@ module reassembly #(
       c_lf <= 1'b0;
       c_bad <= 1'b0;
       c_reason <= END_FRAME;
-      c_first_slot <= '0;
+      c_slot <= '0;
       c_word_valid <= 1'b0;
       c_word <= '0;
       c_residue <= '0;
@@ -631,10 +632,11 @@ module reassembly #(
       c_lf <= b_lf;
       c_bad <= b_bad;
       c_reason <= b_reason;
-      if (b_mode == MODE_NEW || b_mode == MODE_SINGLE) begin
-        c_first_slot <= b_slot;
+      // first slot of the frame with a header, end slot with an end
+      if (b_kind == KIND_END || b_mode == MODE_NEW || b_mode == MODE_SINGLE) begin
+        c_slot <= b_slot;
       end else begin
-        c_first_slot <= dir_open[b_index];
+        c_slot <= dir_open[b_index];
       end
       c_word_valid <= b_word_valid;
       c_word <= b_word;
@@ -853,7 +855,7 @@ module reassembly #(
     job.pc_id = cw.pc_id;
     job.seq_id = cw.seq_id;
     job.first_slot = cw_first_slot;
-    job.end_slot = slot_time;
+    job.end_slot = c_slot;
   end
 
   always_ff @(posedge clk) begin
@@ -872,7 +874,7 @@ module reassembly #(
         cw_has_context <= c_takes_context;
         cw_index <= c_index;
         cw_lf <= (c_kind == KIND_KILL) || c_lf;
-        cw_first_slot <= c_first_slot;
+        cw_first_slot <= c_slot;
       end
       // pages held by open contexts, for the reclaim cap
       if (job_end && cw_has_context) begin

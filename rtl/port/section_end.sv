@@ -113,6 +113,7 @@ module section_end (
   logic [31:0] crc_final;
   logic [11:0] total_bytes;
   logic [10:0] length_minus_one;
+  logic [1:0]  taken;
   logic [15:0] slack;
   logic        late;
 
@@ -126,7 +127,18 @@ module section_end (
   end
 
   assign total_bytes = {head.words, head.residue_bytes};
-  assign length_minus_one = 11'(total_bytes - 12'd5);
+  // bytes held by the last descriptor, minus one: D1 holds all past 1,024
+  assign length_minus_one = head.desc0_written ? 11'(total_bytes - 12'd1029) : 11'(total_bytes - 12'd5);
+
+  // descriptors taken from the queue, counted by the top at index 0
+  always_comb begin
+    taken = 2'd0;
+    if (step == 2'd0 && head.d0_job) begin
+      taken = 2'd2;
+    end else if (step == 2'd0 && !head.desc0_written) begin
+      taken = 2'd1;
+    end
+  end
   assign slack = release_slot - deadline;
   assign late = (slack != 16'd0) && !slack[15];
   assign lookup_pc_id = head.pc_id;
@@ -170,7 +182,7 @@ module section_end (
   always_comb begin
     msg_valid = 1'b0;
     msg_kind = MSG_DESC;
-    msg_tag = {6'b0, descriptor_id, step};
+    msg_tag = {taken, 4'b0, descriptor_id, step};
     msg_data = descriptor[32 * step +: 32];
     case (state)
       S_DESC: begin
@@ -218,10 +230,10 @@ module section_end (
     if (state == S_DECIDE) begin
       if (length_bad) begin
         count_long_drop = 1'b1;
-      end else if (!fcs_ok) begin
-        count_fcs_err = 1'b1;
       end else if (head.type_bad) begin
         count_type_drop = 1'b1;
+      end else if (!fcs_ok) begin
+        count_fcs_err = 1'b1;
       end else if (late) begin
         count_late_drop = 1'b1;
       end else if (!lookup_hit && !lookup_free) begin

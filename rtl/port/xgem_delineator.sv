@@ -9,6 +9,7 @@ module xgem_delineator (
   input  logic        rst_n,
   input  logic        rx_abort,
   input  logic        enable,
+  input  logic [15:0] slot_time,
 
   input  logic        in_valid,
   input  logic [33:0] in_word,
@@ -22,6 +23,7 @@ module xgem_delineator (
   output logic        ev_lf,
   output logic        ev_key_bad,
   output logic        ev_bad,
+  output logic [15:0] ev_slot,
   input  logic        ev_ready,
 
   output logic        count_burst,
@@ -45,6 +47,8 @@ module xgem_delineator (
   state_t      state;
   state_t      state_next;
   logic [31:0] header_a;
+  logic [15:0] header_slot;
+  logic [15:0] payload_slot;
   logic [11:0] header_a_bch;
   logic        header_a_parity;
   logic [12:0] remaining;
@@ -155,7 +159,7 @@ module xgem_delineator (
         S_HEADER_B: begin
           take = 1'b1;
           if (word_last) begin
-            count_bip = (bip != word);
+            // the header reaches the trailer: the rest of the burst is discarded
             state_next = S_IDLE;
           end else if (!xgem_hec_ok) begin
             count_xgem_hec = 1'b1;
@@ -180,12 +184,13 @@ module xgem_delineator (
         end
         S_PAYLOAD: begin
           if (word_last) begin
-            // payload runs into the trailer: end the fragment bad and keep the trailer
+            // the payload reaches the trailer: the fragment ends bad and the
+            // trailer is discarded unchecked in the next cycle
             emit = 1'b1;
             emit_kind = EV_END;
             emit_bad = 1'b1;
             frag_open_next = 1'b0;
-            state_next = S_HEADER_A;
+            state_next = S_DISCARD;
           end else begin
             take = 1'b1;
             emit = 1'b1;
@@ -203,7 +208,6 @@ module xgem_delineator (
         S_SKIP: begin
           take = 1'b1;
           if (word_last) begin
-            count_bip = (bip != word);
             state_next = S_IDLE;
           end else begin
             bip_next = bip ^ word;
@@ -233,6 +237,8 @@ module xgem_delineator (
     if (!rst_n) begin
       state <= S_IDLE;
       header_a <= '0;
+      header_slot <= '0;
+      payload_slot <= '0;
       header_a_bch <= '0;
       header_a_parity <= 1'b0;
       remaining <= '0;
@@ -245,12 +251,17 @@ module xgem_delineator (
       bip <= bip_next;
       frag_open <= frag_open_next;
       if (take && state == S_HEADER_A && !word_first) begin
+        header_slot <= slot_time;
         header_a <= word;
         header_a_bch <= hec_bch({word, 19'h0}, 51);
         header_a_parity <= ^word;
       end
       if (take && state == S_HEADER_B && !word_first) begin
         tail_bytes <= pli[1:0];
+        payload_slot <= slot_time;
+      end
+      if (take && state == S_PAYLOAD && !word_first) begin
+        payload_slot <= slot_time;
       end
     end
   end
@@ -266,6 +277,7 @@ module xgem_delineator (
       ev_lf <= 1'b0;
       ev_key_bad <= 1'b0;
       ev_bad <= 1'b0;
+      ev_slot <= '0;
     end else if (out_free) begin
       ev_valid <= emit;
       ev_kind <= emit_kind;
@@ -275,6 +287,7 @@ module xgem_delineator (
       ev_lf <= word[13];
       ev_key_bad <= emit_key_bad;
       ev_bad <= emit_bad;
+      ev_slot <= (emit_kind == EV_HDR) ? header_slot : payload_slot;
     end
   end
 
