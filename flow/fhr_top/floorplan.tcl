@@ -1,4 +1,4 @@
-# L-shaped die sized for the starting utilization; rows only in the L
+# L-shaped die sized for the starting utilization, with rows only in the L
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -68,9 +68,9 @@ set core_polygon [list 0 0  [expr {$side - $m}] 0  [expr {$side - $m}] [expr {$n
   [expr {$notch - $m}] [expr {$notch - $m}]  [expr {$notch - $m}] [expr {$side - $m}]  0 [expr {$side - $m}]]
 initialize_floorplan -site $flow_site -die_area $die_polygon -core_area $core_polygon
 
-# Notch: no cells and no wires. Rows already stop at the L; the blockages keep repair and
-# the router out as well. The routing blockage stands back from the notch edges by a little
-# more than the wide-metal spacing, so the pins on those edges keep their clearance.
+# Notch: no cells and no wires. Rows already stop at the L, and the blockages keep repair
+# and the router out as well. The routing blockage stands 0.5 um back from the notch edges
+# so that the pins on those edges keep their clearance.
 set notch_keepout 0.5
 set notch_box [list [expr {round($notch * $dbu)}] [expr {round($notch * $dbu)}] \
   [expr {round($side * $dbu)}] [expr {round($side * $dbu)}]]

@@ -1,5 +1,5 @@
-# Partitions against their die edges; banks as mirrored pairs in an L around the inner corner;
-# descriptor and wheel SRAMs above the banks of the vertical arm
+# Partitions against their die edges, banks as mirrored pairs in an L around the inner corner,
+# and the descriptor and wheel SRAMs above the banks of the vertical arm
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -1,0 +1,36 @@
+# Layout stages of the top, through detailed placement. Included after mk/flow.mk; the
+# stages are the generic ones, with the top's own scripts named in flow/fhr_top/settings.tcl.
+
+TOP_DIR ?= $(BUILD_ROOT)/fhr_top
+TOP_NETLIST ?= $(BUILD_ROOT)/fhr_top/1_synth.v
+TOP_SETTINGS ?= flow/fhr_top/settings.tcl
+
+# Abstracts and timing views of the hardened partitions
+PARTITION_LEFS ?= $(BUILD_ROOT)/fhr_port_south/fhr_port_south.lef $(BUILD_ROOT)/fhr_port_west/fhr_port_west.lef
+PARTITION_LIBS ?= $(BUILD_ROOT)/fhr_port_south/fhr_port_south_slow.lib $(BUILD_ROOT)/fhr_port_west/fhr_port_west_slow.lib
+
+TOP_LEFS = $(LEFS_fhr_top) $(PARTITION_LEFS)
+TOP_LIBS = $(SYNTH_LIBS_fhr_top) $(PARTITION_LIBS)
+
+TOP_STAGES := 2_1_floorplan 2_2_scan_swap 2_3_tapcell 2_4_pdn 2_5_preplace \
+              3_1_place_global 3_2_scan_stitch 3_3_repair_timing 3_4_place_detail
+
+# $(call top_stage_rules,STAGE,PREVIOUS OUTPUT)
+define top_stage_rules
+$(TOP_DIR)/$1.stamp: FORCE
+	$$(call stamp,$$@,$2 flow/stages/$1.tcl flow/stages/load.tcl $$(wildcard flow/fhr_top/*.tcl) $(TOP_SETTINGS) $$(wildcard constraints/fhr_top_*.sdc) $(PARTITION_LEFS) $(PARTITION_LIBS),$(PNR_THREADS) $$(TOOL_VERSIONS))
+
+$(TOP_DIR)/$1.odb: $(TOP_DIR)/$1.stamp $2
+	DESIGN=fhr_top LEVEL=fhr_top STAGE=$1 STAGE_IN=$2 STAGE_OUT=$(TOP_DIR)/$1 \
+	FLOW_SETTINGS=$(TOP_SETTINGS) LIBS="$(TOP_LIBS)" LEFS="$(TOP_LEFS)" \
+	$$(PNR) -log $(TOP_DIR)/$1.log flow/stages/$1.tcl > /dev/null 2>&1 \
+	  || { tail -30 $(TOP_DIR)/$1.log; exit 1; }
+endef
+
+top_previous := $(TOP_NETLIST)
+$(foreach stage,$(TOP_STAGES),$(eval $(call top_stage_rules,$(stage),$(top_previous)))$(eval top_previous := $(TOP_DIR)/$(stage).odb))
+
+.PHONY: top-floorplan top-place-global top-place top-check-floorplan
+top-floorplan: $(TOP_DIR)/2_5_preplace.odb
+top-place-global: $(TOP_DIR)/3_2_scan_stitch.odb
+top-place: $(TOP_DIR)/3_4_place_detail.odb
