@@ -1,0 +1,31 @@
+// Register stages on a long partition link wire
+module link_stage #(
+  parameter int WIDTH  = 1,
+  parameter int STAGES = 2,
+  parameter bit RESET  = 1'b1
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic [WIDTH-1:0] stage [STAGES];
+
+  // Payload stages carry no reset, because a valid bit beside them is reset.
+  always_ff @(posedge clk) begin
+    if (RESET && !rst_n) begin
+      for (int i = 0; i < STAGES; i++) begin
+        stage[i] <= '0;
+      end
+    end else begin
+      stage[0] <= d;
+      for (int i = 1; i < STAGES; i++) begin
+        stage[i] <= stage[i - 1];
+      end
+    end
+  end
+
+  assign q = stage[STAGES - 1];
+
+endmodule

@@ -1,0 +1,119 @@
+// Write crossbar of the sixteen buffer banks.
+// Each bank has its own arbiter: a release read of its half row goes first,
+// then the eight ports in round robin. Port p offers its even-bank word on lane
+// 0 and its odd-bank word on lane 1, so a bank picks among eight words only.
+// The grant is registered, and the next cycle muxes the word, encodes it and
+// registers it at the bank pins.
+module write_crossbar (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic [1:0]  lane_valid [8],
+  input  logic [2:0]  lane_bank [8][2],
+  output logic [1:0]  lane_grant [8],
+  input  logic [31:0] issue_data [8][2],
+  input  logic [10:0] issue_row [8][2],
+
+  input  logic        read_valid,
+  input  logic        read_half,
+  input  logic [10:0] read_row,
+
+  output logic        bank_ce [16],
+  output logic        bank_we [16],
+  output logic [10:0] bank_addr [16],
+  output logic [38:0] bank_wdata [16]
+);
+
+  // arbitration
+  logic [7:0]  request [16];
+  logic [7:0]  winner [16];
+  logic [15:0] read_hit;
+
+  for (genvar b = 0; b < 16; b++) begin : g_arbiter
+    always_comb begin
+      read_hit[b] = read_valid && (read_half == b[3]);
+      for (int p = 0; p < 8; p++) begin
+        request[b][p] = lane_valid[p][b % 2] && (lane_bank[p][b % 2] == 3'(b / 2)) && !read_hit[b];
+      end
+    end
+
+    round_robin #(
+      .N (8)
+    ) u_round_robin (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .request (request[b]),
+      .advance (1'b1),
+      .grant   (winner[b])
+    );
+  end
+
+  // each lane asks one bank only
+  always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      for (int l = 0; l < 2; l++) begin
+        lane_grant[p][l] = winner[{lane_bank[p][l], l[0]}][p];
+      end
+    end
+  end
+
+  // registered grant
+  logic [7:0]  grant [16];
+  logic [15:0] grant_read;
+  logic [10:0] grant_row;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int b = 0; b < 16; b++) begin
+        grant[b] <= '0;
+      end
+      grant_read <= '0;
+    end else begin
+      for (int b = 0; b < 16; b++) begin
+        grant[b] <= winner[b];
+      end
+      grant_read <= read_hit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    grant_row <= read_row;
+  end
+
+  // mux, encode and bank pins
+  for (genvar b = 0; b < 16; b++) begin : g_bank
+    logic [31:0] word;
+    logic [10:0] row;
+    logic [38:0] code;
+
+    always_comb begin
+      word = '0;
+      row = '0;
+      for (int p = 0; p < 8; p++) begin
+        word = word | ({32{grant[b][p]}} & issue_data[p][b % 2]);
+        row = row | ({11{grant[b][p]}} & issue_row[p][b % 2]);
+      end
+    end
+
+    fhr_secded_enc u_encoder (
+      .data (word),
+      .code (code)
+    );
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        bank_ce[b] <= 1'b0;
+        bank_we[b] <= 1'b0;
+      end else begin
+        bank_ce[b] <= grant_read[b] || (grant[b] != 8'd0);
+        bank_we[b] <= (grant[b] != 8'd0);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      bank_addr[b] <= grant_read[b] ? grant_row : row;
+      bank_wdata[b] <= code;
+    end
+  end
+
+endmodule
