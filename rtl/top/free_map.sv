@@ -1,0 +1,129 @@
+// Free map with a two-level find-first and one candidate held ready.
+// Ids are split by their low bit into two ways, and successive candidates
+// alternate between the ways while both have free ids. The first stage picks
+// the first non-empty group of the preferred way and registers its bits; the
+// second picks the first bit, masking the id taken in the cycle before, since
+// the registered group was read before that id left the map.
+module free_map #(
+  parameter int GROUPS  = 32,
+  parameter int WIDTH   = 16,
+  parameter int ID_BITS = $clog2(2 * GROUPS * WIDTH)
+) (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               free_valid,
+  input  logic [ID_BITS-1:0] free_id,
+  input  logic               take,
+  output logic               candidate_valid,
+  output logic [ID_BITS-1:0] candidate_id,
+  output logic [ID_BITS:0]   free_count
+);
+
+  localparam int TOTAL      = 2 * GROUPS * WIDTH;
+  localparam int GROUP_BITS = $clog2(GROUPS);
+  localparam int INDEX_BITS = $clog2(WIDTH);
+
+  logic [TOTAL-1:0] map;
+
+  // stage 1: first non-empty group
+  logic [GROUPS-1:0] group_any [2];
+  logic              prefer;
+  logic              way;
+  logic [GROUPS-1:0] group_first;
+  logic [WIDTH-1:0]  group_bits;
+  logic [GROUP_BITS-1:0] group_index;
+
+  always_comb begin
+    for (int w = 0; w < 2; w++) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        group_any[w][g] = 1'b0;
+        for (int i = 0; i < WIDTH; i++) begin
+          group_any[w][g] = group_any[w][g] | map[(g * WIDTH + i) * 2 + w];
+        end
+      end
+    end
+    way = (group_any[prefer] != '0) ? prefer : !prefer;
+    group_first = group_any[way] & (~group_any[way] + 1'b1);
+    group_bits = '0;
+    group_index = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      if (group_first[g]) begin
+        group_index = GROUP_BITS'(g);
+        for (int i = 0; i < WIDTH; i++) begin
+          group_bits[i] = map[(g * WIDTH + i) * 2 + 32'(way)];
+        end
+      end
+    end
+  end
+
+  logic                  first_valid;
+  logic                  first_way;
+  logic [GROUP_BITS-1:0] first_group;
+  logic [WIDTH-1:0]      first_bits;
+
+  // stage 2: first free bit of that group
+  logic                  last_valid;
+  logic [ID_BITS-1:0]    last_id;
+  logic [WIDTH-1:0]      bits;
+  logic [WIDTH-1:0]      bit_first;
+  logic [INDEX_BITS-1:0] bit_index;
+  logic [ID_BITS-1:0]    found_id;
+  logic                  found;
+  logic                  load;
+
+  always_comb begin
+    bits = first_bits;
+    if (last_valid && (last_id[ID_BITS-1:INDEX_BITS+1] == first_group) && (last_id[0] == first_way)) begin
+      bits[last_id[INDEX_BITS:1]] = 1'b0;
+    end
+    bit_first = bits & (~bits + 1'b1);
+    bit_index = '0;
+    for (int i = 0; i < WIDTH; i++) begin
+      if (bit_first[i]) begin
+        bit_index = INDEX_BITS'(i);
+      end
+    end
+  end
+
+  assign found = first_valid && (bits != '0);
+  assign found_id = {first_group, bit_index, first_way};
+  assign load = found && (!candidate_valid || take);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      map <= '1;
+      prefer <= 1'b0;
+      first_valid <= 1'b0;
+      first_way <= 1'b0;
+      first_group <= '0;
+      first_bits <= '0;
+      last_valid <= 1'b0;
+      last_id <= '0;
+      candidate_valid <= 1'b0;
+      candidate_id <= '0;
+      free_count <= (ID_BITS + 1)'(TOTAL);
+    end else begin
+      first_valid <= (group_any[way] != '0);
+      first_way <= way;
+      first_group <= group_index;
+      first_bits <= group_bits;
+      last_valid <= load;
+      last_id <= found_id;
+      if (load) begin
+        map[found_id] <= 1'b0;
+        candidate_id <= found_id;
+        prefer <= !first_way;
+      end
+      if (free_valid) begin
+        map[free_id] <= 1'b1;
+      end
+      if (load) begin
+        candidate_valid <= 1'b1;
+      end else if (take) begin
+        candidate_valid <= 1'b0;
+      end
+      free_count <= free_count + (ID_BITS + 1)'(free_valid) - (ID_BITS + 1)'(take);
+    end
+  end
+
+endmodule

@@ -1,0 +1,381 @@
+// Page and descriptor allocator.
+// Two free maps hold a candidate each, which goes to a port whose grant queue
+// has room and, for pages, whose held pages are below its quota. Each map has
+// one free port per cycle: the release engine first, then the reclaim engine,
+// then FREE messages in round robin. The reclaim engine reads a written
+// descriptor and frees the pages it lists before the descriptor itself, and for
+// a section dropped at append it follows on to the second descriptor.
+module page_allocator (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        enable,
+
+  input  logic [7:0]  page_used,
+  input  logic [1:0]  desc_used [8],
+  input  logic [10:0] quota [8],
+  output logic [7:0]  grant_valid,
+  output logic [7:0]  grant_kind,
+  output logic [9:0]  grant_id [8],
+
+  input  logic [7:0]  link_free_valid,
+  input  logic [1:0]  link_free_type [8],
+  input  logic [9:0]  link_free_id [8],
+  output logic [7:0]  link_free_ack,
+
+  input  logic        release_page_valid,
+  input  logic [9:0]  release_page_id,
+  input  logic [2:0]  release_page_port,
+  input  logic        release_desc_valid,
+  input  logic [7:0]  release_desc_id,
+
+  input  logic        drop_valid,
+  input  logic [7:0]  drop_desc,
+  input  logic [2:0]  drop_port,
+  output logic        drop_ready,
+
+  output logic        reclaim_read_valid,
+  output logic [7:0]  reclaim_read_id,
+  input  logic        reclaim_read_grant,
+  input  logic        reclaim_read_done,
+  input  logic [79:0] reclaim_read_pages,
+  input  logic [2:0]  reclaim_read_last_page,
+  input  logic        reclaim_read_continued,
+  input  logic [7:0]  reclaim_read_next,
+
+  output logic [10:0] free_pages,
+  output logic [8:0]  free_descs,
+  output logic        buffer_empty
+);
+
+  import fhr_pkg::*;
+
+  // reclaim engine
+  typedef enum logic [2:0] {
+    RECLAIM_IDLE,
+    RECLAIM_READ,
+    RECLAIM_WAIT,
+    RECLAIM_PAGES,
+    RECLAIM_DESC
+  } reclaim_state_t;
+
+  reclaim_state_t reclaim_state;
+  logic [7:0]     reclaim_id;
+  logic           reclaim_follow;
+  logic [2:0]     reclaim_port;
+  logic [79:0]    reclaim_pages;
+  logic [3:0]     reclaim_left;
+  logic           reclaim_continued;
+  logic [7:0]     reclaim_next;
+  logic           reclaim_page_valid;
+  logic           reclaim_desc_valid;
+  logic           reclaim_page_ack;
+  logic           reclaim_desc_ack;
+
+  assign reclaim_read_valid = (reclaim_state == RECLAIM_READ);
+  assign reclaim_read_id = reclaim_id;
+  assign reclaim_page_valid = (reclaim_state == RECLAIM_PAGES);
+  assign reclaim_desc_valid = (reclaim_state == RECLAIM_DESC);
+
+  // type 2 frees and drops into the reclaim engine
+  logic [7:0] written_request;
+  logic [7:0] written_winner;
+  logic       written_take;
+  logic [7:0] written_id;
+  logic [2:0] written_port;
+
+  always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      written_request[p] = link_free_valid[p] && (link_free_type[p] == FREE_DESC_WRITTEN);
+    end
+    written_id = '0;
+    written_port = '0;
+    for (int p = 0; p < 8; p++) begin
+      if (written_winner[p]) begin
+        written_id = written_id | link_free_id[p][7:0];
+        written_port = written_port | 3'(p);
+      end
+    end
+  end
+
+  assign drop_ready = (reclaim_state == RECLAIM_IDLE);
+  assign written_take = (reclaim_state == RECLAIM_IDLE) && !drop_valid && (written_request != '0);
+
+  round_robin #(
+    .N (8)
+  ) u_written_arbiter (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .request (written_request),
+    .advance (written_take),
+    .grant   (written_winner)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reclaim_state <= RECLAIM_IDLE;
+      reclaim_id <= '0;
+      reclaim_follow <= 1'b0;
+      reclaim_port <= '0;
+      reclaim_pages <= '0;
+      reclaim_left <= '0;
+      reclaim_continued <= 1'b0;
+      reclaim_next <= '0;
+    end else begin
+      case (reclaim_state)
+        RECLAIM_IDLE: begin
+          if (drop_valid) begin
+            reclaim_id <= drop_desc;
+            reclaim_follow <= 1'b1;
+            reclaim_port <= drop_port;
+            reclaim_state <= RECLAIM_READ;
+          end else if (written_take) begin
+            reclaim_id <= written_id;
+            reclaim_follow <= 1'b0;
+            reclaim_port <= written_port;
+            reclaim_state <= RECLAIM_READ;
+          end
+        end
+        RECLAIM_READ: begin
+          if (reclaim_read_grant) begin
+            reclaim_state <= RECLAIM_WAIT;
+          end
+        end
+        RECLAIM_WAIT: begin
+          if (reclaim_read_done) begin
+            reclaim_pages <= reclaim_read_pages;
+            reclaim_left <= {1'b0, reclaim_read_last_page} + 4'd1;
+            reclaim_continued <= reclaim_read_continued;
+            reclaim_next <= reclaim_read_next;
+            reclaim_state <= RECLAIM_PAGES;
+          end
+        end
+        RECLAIM_PAGES: begin
+          if (reclaim_page_ack) begin
+            reclaim_pages <= reclaim_pages >> 10;
+            reclaim_left <= reclaim_left - 4'd1;
+            if (reclaim_left == 4'd1) begin
+              reclaim_state <= RECLAIM_DESC;
+            end
+          end
+        end
+        RECLAIM_DESC: begin
+          if (reclaim_desc_ack) begin
+            if (reclaim_follow && reclaim_continued) begin
+              reclaim_id <= reclaim_next;
+              reclaim_follow <= 1'b0;
+              reclaim_state <= RECLAIM_READ;
+            end else begin
+              reclaim_state <= RECLAIM_IDLE;
+            end
+          end
+        end
+        default: begin
+          reclaim_state <= RECLAIM_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // page free port
+  logic [7:0] page_free_request;
+  logic [7:0] page_free_winner;
+  logic       page_free_link;
+  logic       page_free_valid;
+  logic [9:0] page_free_id;
+  logic [2:0] page_free_port;
+
+  always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      page_free_request[p] = link_free_valid[p] && (link_free_type[p] == FREE_PAGE);
+    end
+    page_free_link = !release_page_valid && !reclaim_page_valid && (page_free_request != '0);
+    reclaim_page_ack = !release_page_valid && reclaim_page_valid;
+    page_free_valid = release_page_valid || reclaim_page_valid || (page_free_request != '0);
+    page_free_id = '0;
+    page_free_port = '0;
+    if (release_page_valid) begin
+      page_free_id = release_page_id;
+      page_free_port = release_page_port;
+    end else if (reclaim_page_valid) begin
+      page_free_id = reclaim_pages[9:0];
+      page_free_port = reclaim_port;
+    end else begin
+      for (int p = 0; p < 8; p++) begin
+        if (page_free_winner[p]) begin
+          page_free_id = page_free_id | link_free_id[p];
+          page_free_port = page_free_port | 3'(p);
+        end
+      end
+    end
+  end
+
+  round_robin #(
+    .N (8)
+  ) u_page_free_arbiter (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .request (page_free_request),
+    .advance (page_free_link),
+    .grant   (page_free_winner)
+  );
+
+  // descriptor free port
+  logic [7:0] desc_free_request;
+  logic [7:0] desc_free_winner;
+  logic       desc_free_link;
+  logic       desc_free_valid;
+  logic [7:0] desc_free_id;
+
+  always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      desc_free_request[p] = link_free_valid[p] && (link_free_type[p] == FREE_DESC);
+    end
+    desc_free_link = !release_desc_valid && !reclaim_desc_valid && (desc_free_request != '0);
+    reclaim_desc_ack = !release_desc_valid && reclaim_desc_valid;
+    desc_free_valid = release_desc_valid || reclaim_desc_valid || (desc_free_request != '0);
+    desc_free_id = '0;
+    if (release_desc_valid) begin
+      desc_free_id = release_desc_id;
+    end else if (reclaim_desc_valid) begin
+      desc_free_id = reclaim_id;
+    end else begin
+      for (int p = 0; p < 8; p++) begin
+        if (desc_free_winner[p]) begin
+          desc_free_id = desc_free_id | link_free_id[p][7:0];
+        end
+      end
+    end
+  end
+
+  round_robin #(
+    .N (8)
+  ) u_desc_free_arbiter (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .request (desc_free_request),
+    .advance (desc_free_link),
+    .grant   (desc_free_winner)
+  );
+
+  assign link_free_ack = ({8{page_free_link}} & page_free_winner)
+                       | ({8{desc_free_link}} & desc_free_winner)
+                       | ({8{written_take}} & written_winner);
+
+  // free maps
+  logic       page_candidate_valid;
+  logic [9:0] page_candidate;
+  logic       page_take;
+  logic       desc_candidate_valid;
+  logic [7:0] desc_candidate;
+  logic       desc_take;
+
+  free_map #(
+    .GROUPS (32),
+    .WIDTH  (16)
+  ) u_page_map (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .free_valid      (page_free_valid),
+    .free_id         (page_free_id),
+    .take            (page_take),
+    .candidate_valid (page_candidate_valid),
+    .candidate_id    (page_candidate),
+    .free_count      (free_pages)
+  );
+
+  free_map #(
+    .GROUPS (8),
+    .WIDTH  (16)
+  ) u_desc_map (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .free_valid      (desc_free_valid),
+    .free_id         (desc_free_id),
+    .take            (desc_take),
+    .candidate_valid (desc_candidate_valid),
+    .candidate_id    (desc_candidate),
+    .free_count      (free_descs)
+  );
+
+  // grant queues and quota
+  logic [3:0]  page_queue [8];
+  logic [2:0]  desc_queue [8];
+  logic [10:0] held [8];
+  logic [7:0]  page_request;
+  logic [7:0]  page_winner;
+  logic [7:0]  desc_request;
+  logic [7:0]  desc_winner;
+
+  always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      page_request[p] = enable && page_candidate_valid && (page_queue[p] < 4'(PAGE_QUEUE)) && (held[p] < quota[p]);
+      desc_request[p] = enable && desc_candidate_valid && (desc_queue[p] < 3'(DESC_QUEUE)) && !page_winner[p];
+    end
+  end
+
+  // Pages and descriptors queued at a partition count as free for
+  // buffer_empty, though not in the free counts.
+  logic [6:0] queued_pages;
+  logic [5:0] queued_descs;
+  logic [5:0] desc_used_total;
+
+  always_comb begin
+    desc_used_total = '0;
+    for (int p = 0; p < 8; p++) begin
+      desc_used_total = desc_used_total + 6'(desc_used[p]);
+    end
+  end
+
+  assign buffer_empty = ({1'b0, free_pages} + 12'(queued_pages) == 12'd1024)
+                     && ({1'b0, free_descs} + 10'(queued_descs) == 10'd256);
+
+  assign page_take = (page_winner != '0);
+  assign desc_take = (desc_winner != '0);
+
+  round_robin #(
+    .N (8)
+  ) u_page_grant_arbiter (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .request (page_request),
+    .advance (1'b1),
+    .grant   (page_winner)
+  );
+
+  round_robin #(
+    .N (8)
+  ) u_desc_grant_arbiter (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .request (desc_request),
+    .advance (1'b1),
+    .grant   (desc_winner)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queued_pages <= '0;
+      queued_descs <= '0;
+      grant_valid <= '0;
+      grant_kind <= '0;
+      for (int p = 0; p < 8; p++) begin
+        grant_id[p] <= '0;
+        page_queue[p] <= '0;
+        desc_queue[p] <= '0;
+        held[p] <= '0;
+      end
+    end else begin
+      queued_pages <= queued_pages + 7'(page_take) - 7'($countones(page_used));
+      queued_descs <= queued_descs + 6'(desc_take) - desc_used_total;
+      grant_valid <= page_winner | desc_winner;
+      grant_kind <= desc_winner;
+      for (int p = 0; p < 8; p++) begin
+        grant_id[p] <= page_winner[p] ? page_candidate : {2'b0, desc_candidate};
+        page_queue[p] <= page_queue[p] + 4'(page_winner[p]) - 4'(page_used[p]);
+        desc_queue[p] <= desc_queue[p] + 3'(desc_winner[p]) - 3'(desc_used[p]);
+        held[p] <= held[p] + 11'(page_winner[p]) - 11'(page_free_valid && (page_free_port == 3'(p)));
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,536 @@
+// Release engine: streams each due slot's sections to m_axis in commit order.
+// A fetcher walks the slot's list and reads descriptors ahead into the next
+// register (and the second descriptor of a long section into its own register);
+// while no slot is being walked it prefetches the head of the open slot. The
+// issuer reads one half row of eight banks per beat, frees each page after its
+// last beat, and for a slot started more than GRACE slots late frees the pages
+// without reading them. Beats land in a five-entry buffer, sized for the
+// read loop, and are corrected on their way into the output register.
+module release_engine (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         test_enable,
+  input  logic         init_done,
+
+  input  logic [25:6]  tod,
+  input  logic [3:0]   slot_shift,
+  input  logic [5:0]   grace,
+  input  logic         release_enable,
+  input  logic         buffer_empty,
+  output logic [15:0]  slot_time,
+
+  output logic [15:0]  next_slot,
+  output logic         next_slot_fixed,
+  output logic         next_slot_reset,
+  input  logic         open_valid,
+  input  logic         open_ready,
+  input  logic [7:0]   open_head,
+  input  logic [8:0]   open_count,
+  input  logic         open_head_gap,
+  output logic         slot_start,
+  output logic [7:0]   link_read_id,
+  input  logic [7:0]   link_next,
+  input  logic         link_next_gap,
+  output logic         section_valid,
+  output logic [2:0]   section_port,
+  output logic [5:0]   section_flow,
+  output logic         section_dropped,
+  input  logic         section_pending,
+
+  output logic         desc_read_valid,
+  output logic [7:0]   desc_read_id,
+  input  logic         desc_read_done,
+  input  logic [79:0]  desc_pages,
+  input  logic [9:0]   desc_length,
+  input  logic         desc_continued,
+  input  logic [7:0]   desc_next,
+  input  logic [5:0]   desc_flow,
+  input  logic [2:0]   desc_port,
+
+  output logic         read_valid,
+  output logic         read_half,
+  output logic [10:0]  read_row,
+  input  logic [38:0]  bank_rdata [16],
+
+  output logic         page_free_valid,
+  output logic [9:0]   page_free_id,
+  output logic [2:0]   page_free_port,
+  output logic         desc_free_valid,
+  output logic [7:0]   desc_free_id,
+
+  output logic [255:0] m_axis_tdata,
+  output logic [31:0]  m_axis_tkeep,
+  output logic         m_axis_tlast,
+  output logic [7:0]   m_axis_tuser,
+  output logic         m_axis_tvalid,
+  input  logic         m_axis_tready,
+
+  output logic         count_released,
+  output logic         count_late,
+  output logic         count_gap,
+  output logic [3:0]   count_corrected,
+  output logic [3:0]   count_uncorrectable
+);
+
+  // slot time
+  logic [25:6]  tod_q;
+  logic [15:0]  tod_shifted;
+
+  assign tod_shifted = 16'(tod_q >> (slot_shift - 4'd6));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tod_q <= '0;
+      slot_time <= '0;
+    end else begin
+      tod_q <= tod;
+      slot_time <= tod_shifted;
+    end
+  end
+
+  // next slot to read
+  logic [15:0] lag;
+  logic        due;
+  logic        late_now;
+
+  assign lag = slot_time - next_slot;
+  assign due = next_slot_fixed && release_enable && !lag[15];
+  assign late_now = (lag > {10'd0, grace});
+
+  // descriptor registers
+  typedef struct packed {
+    logic        valid;
+    logic [79:0] pages;
+    logic [9:0]  length;
+    logic        continued;
+    logic [7:0]  next;
+    logic [5:0]  flow;
+    logic [2:0]  port;
+    logic [7:0]  id;
+    logic        gap;
+    logic        late;
+    logic        prefetch;
+  } next_t;
+
+  typedef struct packed {
+    logic        valid;
+    logic [79:0] pages;
+    logic [9:0]  length;
+    logic [5:0]  flow;
+    logic [7:0]  id;
+  } second_t;
+
+  next_t   upcoming;
+  second_t second;
+
+  // slot walk
+  logic       walking;
+  logic [8:0] remaining;
+  logic       slot_late;
+  logic [7:0] walk_id;
+  logic       walk_gap;
+  logic       fetch_pending;
+  logic       take_prefetched;
+
+  assign take_prefetched = upcoming.valid && upcoming.prefetch;
+  assign slot_start = due && !walking && open_ready && !fetch_pending && !next_slot_reset;
+  assign link_read_id = slot_start ? open_head : walk_id;
+
+  // N follows the slot time until release is first enabled. A later enable
+  // with an empty buffer sets it again, and the wheel drops its open slot.
+  logic enable_q;
+
+  assign next_slot_reset = next_slot_fixed && release_enable && !enable_q && buffer_empty;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      next_slot <= '0;
+      next_slot_fixed <= 1'b0;
+      enable_q <= 1'b0;
+    end else begin
+      enable_q <= release_enable;
+      if (!next_slot_fixed || next_slot_reset) begin
+        next_slot <= slot_time;
+        next_slot_fixed <= release_enable && init_done;
+      end else if (slot_start) begin
+        next_slot <= next_slot + 16'd1;
+      end
+    end
+  end
+
+  // fetcher
+  logic issuer_take;
+  logic fetch_second;
+  logic fetch_walk;
+  logic fetch_prefetch;
+  logic fetch_to_second;
+  logic fetch_gap;
+  logic fetch_late;
+  logic fetch_is_prefetch;
+  logic [7:0] fetch_id;
+
+  assign fetch_second = !fetch_pending && upcoming.valid && upcoming.continued && !second.valid;
+  assign fetch_walk = !fetch_pending && !fetch_second && walking && (!upcoming.valid || issuer_take);
+  assign fetch_prefetch = !fetch_pending && !fetch_second && !walking && !slot_start && (!upcoming.valid || issuer_take)
+                       && open_valid && (open_count != 9'd0);
+  assign desc_read_valid = fetch_second || fetch_walk || fetch_prefetch;
+
+  always_comb begin
+    if (fetch_second) begin
+      desc_read_id = upcoming.next;
+    end else if (fetch_walk) begin
+      desc_read_id = walk_id;
+    end else begin
+      desc_read_id = open_head;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      walking <= 1'b0;
+      remaining <= '0;
+      slot_late <= 1'b0;
+      walk_id <= '0;
+      walk_gap <= 1'b0;
+      fetch_pending <= 1'b0;
+      fetch_to_second <= 1'b0;
+      fetch_gap <= 1'b0;
+      fetch_late <= 1'b0;
+      fetch_is_prefetch <= 1'b0;
+      fetch_id <= '0;
+    end else begin
+      if (slot_start) begin
+        slot_late <= late_now;
+        if (take_prefetched) begin
+          walking <= (open_count > 9'd1);
+          remaining <= open_count - 9'd1;
+          walk_id <= link_next;
+          walk_gap <= link_next_gap;
+        end else begin
+          walking <= (open_count != 9'd0);
+          remaining <= open_count;
+          walk_id <= open_head;
+          walk_gap <= open_head_gap;
+        end
+      end else if (fetch_walk) begin
+        walking <= (remaining > 9'd1);
+        remaining <= remaining - 9'd1;
+        walk_id <= link_next;
+        walk_gap <= link_next_gap;
+      end
+      if (desc_read_valid) begin
+        fetch_pending <= 1'b1;
+        fetch_to_second <= fetch_second;
+        fetch_gap <= fetch_walk ? walk_gap : open_head_gap;
+        fetch_late <= slot_late;
+        fetch_is_prefetch <= fetch_prefetch;
+        fetch_id <= desc_read_id;
+      end else if (desc_read_done) begin
+        fetch_pending <= 1'b0;
+      end
+    end
+  end
+
+  // issuer state
+  logic        current_valid;
+  logic [79:0] current_pages;
+  logic [9:0]  current_length;
+  logic        current_continued;
+  logic [2:0]  current_port;
+  logic        current_gap;
+  logic        current_late;
+  logic [4:0]  current_beat;
+  logic [9:0]  current_page;
+  logic        current_end;
+  logic        beat_last_of_desc;
+  logic        issue;
+  logic        finish;
+  logic        take_second;
+  logic        take_upcoming;
+  logic [2:0]  credits;
+  logic        upcoming_ready;
+  logic        upcoming_late;
+  logic [5:0]  upcoming_flow;
+
+  assign current_page = current_pages[10 * current_beat[4:2] +: 10];
+  assign beat_last_of_desc = current_late ? (current_beat[2:0] == current_length[9:7])
+                                          : (current_beat == current_length[9:5]);
+  assign issue = current_valid && !current_late && (credits != 3'd0);
+  assign finish = current_valid && (current_late || issue) && beat_last_of_desc;
+  assign current_end = !current_valid || (finish && !current_continued);
+  assign take_second = finish && current_continued;
+  assign upcoming_ready = upcoming.valid && (!upcoming.prefetch || slot_start)
+                       && (!upcoming.continued || second.valid);
+  assign take_upcoming = current_end && upcoming_ready;
+  assign issuer_take = take_upcoming;
+  assign upcoming_late = upcoming.prefetch ? late_now : upcoming.late;
+  assign upcoming_flow = upcoming.continued ? second.flow : upcoming.flow;
+
+  // section bookkeeping at the first descriptor
+  assign section_valid = take_upcoming;
+  assign section_port = upcoming.port;
+  assign section_flow = upcoming_flow;
+  assign section_dropped = upcoming_late;
+  assign count_released = take_upcoming && !upcoming_late;
+  assign count_late = take_upcoming && upcoming_late;
+  assign count_gap = count_released && (upcoming.gap || section_pending);
+
+  // frees: each page after its last beat, each descriptor when taken
+  assign page_free_valid = current_valid && (current_late || (issue && ((current_beat[1:0] == 2'd3) || beat_last_of_desc)));
+  assign page_free_id = current_late ? current_pages[10 * current_beat[2:0] +: 10] : current_page;
+  assign page_free_port = current_port;
+  assign desc_free_valid = take_upcoming || take_second;
+  assign desc_free_id = take_second ? second.id : upcoming.id;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      upcoming <= '0;
+      second <= '0;
+      current_valid <= 1'b0;
+      current_pages <= '0;
+      current_length <= '0;
+      current_continued <= 1'b0;
+      current_port <= '0;
+      current_gap <= 1'b0;
+      current_late <= 1'b0;
+      current_beat <= '0;
+    end else begin
+      // descriptor reads landing
+      if (take_upcoming) begin
+        upcoming.valid <= 1'b0;
+      end
+      if (slot_start) begin
+        upcoming.prefetch <= 1'b0;
+        upcoming.late <= late_now;
+      end
+      if (take_second) begin
+        second.valid <= 1'b0;
+      end
+      if (desc_read_done && fetch_pending) begin
+        if (fetch_to_second) begin
+          second.valid <= 1'b1;
+          second.pages <= desc_pages;
+          second.length <= desc_length;
+          second.flow <= desc_flow;
+          second.id <= fetch_id;
+        end else begin
+          upcoming.valid <= 1'b1;
+          upcoming.pages <= desc_pages;
+          upcoming.length <= desc_length;
+          upcoming.continued <= desc_continued;
+          upcoming.next <= desc_next;
+          upcoming.flow <= desc_flow;
+          upcoming.port <= desc_port;
+          upcoming.id <= fetch_id;
+          upcoming.gap <= fetch_gap;
+          upcoming.late <= fetch_late;
+          upcoming.prefetch <= fetch_is_prefetch;
+        end
+      end
+
+      // issuer
+      if (take_upcoming) begin
+        current_valid <= 1'b1;
+        current_pages <= upcoming.pages;
+        current_length <= upcoming.length;
+        current_continued <= upcoming.continued;
+        current_port <= upcoming.port;
+        current_gap <= upcoming.gap || section_pending;
+        current_late <= upcoming_late;
+        current_beat <= '0;
+      end else if (take_second) begin
+        current_pages <= second.pages;
+        current_length <= second.length;
+        current_continued <= 1'b0;
+        current_beat <= '0;
+      end else if (finish) begin
+        current_valid <= 1'b0;
+      end else if (current_late || issue) begin
+        current_beat <= current_beat + 5'd1;
+      end
+    end
+  end
+
+  // bank read request
+  logic last_beat;
+
+  assign read_valid = issue;
+  assign read_half = current_beat[0] ^ current_page[0];
+  assign read_row = {current_page, current_beat[1]};
+  assign last_beat = beat_last_of_desc && !current_continued;
+
+  // beat tags along the read pipeline: grant, bank pins, SRAM
+  typedef struct packed {
+    logic       valid;
+    logic       half;
+    logic       last;
+    logic [4:0] keep;
+    logic [2:0] port;
+    logic       gap;
+  } beat_t;
+
+  beat_t beat_issue;
+  beat_t beat_pipe [3];
+
+  always_comb begin
+    beat_issue.valid = issue;
+    beat_issue.half = read_half;
+    beat_issue.last = last_beat;
+    beat_issue.keep = last_beat ? current_length[4:0] : 5'd31;
+    beat_issue.port = current_port;
+    beat_issue.gap = current_gap;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int s = 0; s < 3; s++) begin
+        beat_pipe[s] <= '0;
+      end
+    end else begin
+      beat_pipe[0] <= beat_issue;
+      beat_pipe[1] <= beat_pipe[0];
+      beat_pipe[2] <= beat_pipe[1];
+    end
+  end
+
+  // beat buffer, raw words as read
+  localparam int BUFFER_DEPTH = 5;
+
+  typedef struct packed {
+    logic [7:0][38:0] words;
+    logic             last;
+    logic [4:0]       keep;
+    logic [2:0]       port;
+    logic             gap;
+  } stored_t;
+
+  stored_t    arriving;
+  stored_t    buffer_entry [BUFFER_DEPTH];
+  logic [2:0] buffer_write;
+  logic [2:0] buffer_read;
+  logic [2:0] buffer_count;
+  logic       buffer_push;
+  logic       buffer_pop;
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      arriving.words[i] = bank_rdata[{beat_pipe[2].half, 3'(i)}];
+    end
+    arriving.last = beat_pipe[2].last;
+    arriving.keep = beat_pipe[2].keep;
+    arriving.port = beat_pipe[2].port;
+    arriving.gap = beat_pipe[2].gap;
+  end
+
+  assign buffer_push = beat_pipe[2].valid;
+  assign buffer_pop = (buffer_count != 3'd0) && (!m_axis_tvalid || m_axis_tready);
+
+  for (genvar e = 0; e < BUFFER_DEPTH; e++) begin : g_buffer
+    logic    entry_clk;
+    stored_t stored;
+
+    fhr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (buffer_push && (buffer_write == 3'(e))),
+      .test_enable (test_enable),
+      .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored <= arriving;
+    end
+
+    assign buffer_entry[e] = stored;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      buffer_write <= '0;
+      buffer_read <= '0;
+      buffer_count <= '0;
+      credits <= 3'(BUFFER_DEPTH);
+    end else begin
+      if (buffer_push) begin
+        buffer_write <= (buffer_write == 3'(BUFFER_DEPTH - 1)) ? 3'd0 : buffer_write + 3'd1;
+      end
+      if (buffer_pop) begin
+        buffer_read <= (buffer_read == 3'(BUFFER_DEPTH - 1)) ? 3'd0 : buffer_read + 3'd1;
+      end
+      buffer_count <= buffer_count + 3'(buffer_push) - 3'(buffer_pop);
+      credits <= credits - 3'(issue) + 3'(buffer_pop);
+    end
+  end
+
+  // correction and output register
+  stored_t     head;
+  logic [31:0] word_data [8];
+  logic [7:0]  word_corrected;
+  logic [7:0]  word_uncorrectable;
+  logic [7:0]  word_valid;
+
+  assign head = buffer_entry[buffer_read];
+
+  for (genvar i = 0; i < 8; i++) begin : g_decode
+    fhr_secded_dec u_decoder (
+      .code          (head.words[i]),
+      .data          (word_data[i]),
+      .corrected     (word_corrected[i]),
+      .uncorrectable (word_uncorrectable[i])
+    );
+  end
+
+  // words past the section end in its last beat were never written
+  assign word_valid = 8'hFF >> (3'd7 - head.keep[4:2]);
+
+  always_comb begin
+    count_corrected = '0;
+    count_uncorrectable = '0;
+    if (buffer_pop) begin
+      for (int i = 0; i < 8; i++) begin
+        count_corrected = count_corrected + 4'(word_valid[i] && word_corrected[i]);
+        count_uncorrectable = count_uncorrectable + 4'(word_valid[i] && word_uncorrectable[i]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      m_axis_tvalid <= 1'b0;
+      m_axis_tlast <= 1'b0;
+      m_axis_tkeep <= '0;
+      m_axis_tuser <= '0;
+    end else if (buffer_pop) begin
+      m_axis_tvalid <= 1'b1;
+      m_axis_tlast <= head.last;
+      m_axis_tkeep <= lane_keep;
+      m_axis_tuser <= {3'b0, (word_valid & word_uncorrectable) != 8'd0, head.gap, head.port};
+    end else if (m_axis_tready) begin
+      m_axis_tvalid <= 1'b0;
+    end
+  end
+
+  // byte 0 of a word is its bits 31:24 and goes to the lowest lane, and lanes
+  // past the section end carry 0
+  logic [31:0]  lane_keep;
+  logic [255:0] lane_data;
+
+  assign lane_keep = 32'hFFFF_FFFF >> (5'd31 - head.keep);
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      lane_data[32 * i +: 32] = {word_data[i][7:0], word_data[i][15:8], word_data[i][23:16], word_data[i][31:24]};
+    end
+    for (int j = 0; j < 32; j++) begin
+      lane_data[8 * j +: 8] = lane_data[8 * j +: 8] & {8{lane_keep[j]}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (buffer_pop) begin
+      m_axis_tdata <= lane_data;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) buffer_push |-> (buffer_count < 3'(BUFFER_DEPTH)) || buffer_pop);
+
+endmodule
