@@ -1,7 +1,9 @@
 // Link to the top: message arbiter, credit count and grant queues.
-// Section-end messages go ahead of section words, so that a section's commit
-// or frees are never held behind the words of later frames. Every message
-// costs one credit; the top returns one per sec_credit pulse.
+// Section words go ahead of section-end messages, which take the cycles
+// between them: the port bus cannot be held, so the words must keep pace
+// with it, while a section's descriptors, commit and frees can wait in their
+// queue. Every message costs one credit; the top returns one per sec_credit
+// pulse.
 module link_tx (
   input  logic        clk,
   input  logic        rst_n,
@@ -48,8 +50,8 @@ module link_tx (
   logic       send;
 
   assign credit_ok = (credits != 5'd0);
-  assign msg_ready = credit_ok;
-  assign write_ready = credit_ok && !msg_valid;
+  assign write_ready = credit_ok;
+  assign msg_ready = credit_ok && !write_valid;
   assign send = credit_ok && (msg_valid || write_valid);
 
   always_ff @(posedge clk) begin
@@ -62,14 +64,14 @@ module link_tx (
     end else begin
       credits <= credits + 5'(credit_return) - 5'(send);
       sec_valid <= send;
-      if (msg_valid) begin
-        sec_kind <= msg_kind;
-        sec_data <= msg_data;
-        sec_tag <= msg_tag;
-      end else begin
+      if (write_valid) begin
         sec_kind <= MSG_WRITE;
         sec_data <= write_data;
         sec_tag <= write_tag;
+      end else begin
+        sec_kind <= msg_kind;
+        sec_data <= msg_data;
+        sec_tag <= msg_tag;
       end
     end
   end

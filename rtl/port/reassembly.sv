@@ -308,30 +308,17 @@ module reassembly #(
   end
 
   // ---------------------------------------------------------------------------
-  // Age scan and reclaim
+  // Age scan
 
   logic [INDEX_BITS-1:0] scan_index;
   logic                  scan_valid_q;
   logic [INDEX_BITS-1:0] scan_index_q;
   logic [15:0]           scan_last_q;
-  logic [15:0]           scan_open_q;
   logic [15:0]           scan_idle;
-  logic [15:0]           scan_age;
-  logic                  best_valid;
-  logic [15:0]           best_age;
-  logic [INDEX_BITS-1:0] best_index;
-  logic                  oldest_valid;
-  logic [INDEX_BITS-1:0] oldest_index;
-  logic [10:0]           held_pages;
-  logic                  scan_is_older;
   logic                  age_request;
-  logic                  reclaim_request;
 
   assign scan_idle = slot_time - scan_last_q;
-  assign scan_age = slot_time - scan_open_q;
-  assign scan_is_older = !best_valid || (scan_age >= best_age);
   assign age_request = scan_valid_q && (scan_idle > age_limit);
-  assign reclaim_request = (held_pages >= page_cap) && oldest_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -339,18 +326,7 @@ module reassembly #(
       scan_valid_q <= 1'b0;
       scan_index_q <= '0;
       scan_last_q <= '0;
-      scan_open_q <= '0;
-      best_valid <= 1'b0;
-      best_age <= '0;
-      best_index <= '0;
-      oldest_valid <= 1'b0;
-      oldest_index <= '0;
-      kill_pending <= 1'b0;
-      kill_index <= '0;
-      kill_onehot <= '0;
-      kill_reason <= END_AGE;
     end else begin
-      // read one directory entry a cycle
       if (scan_index == INDEX_BITS'(CONTEXTS - 1)) begin
         scan_index <= '0;
       end else begin
@@ -359,22 +335,91 @@ module reassembly #(
       scan_valid_q <= dir_valid[scan_index];
       scan_index_q <= scan_index;
       scan_last_q <= dir_last[scan_index];
-      scan_open_q <= dir_open[scan_index];
+    end
+  end
 
-      // oldest open context of each sweep
-      if (scan_index_q == INDEX_BITS'(CONTEXTS - 1)) begin
-        best_valid <= 1'b0;
-        if (scan_valid_q && scan_is_older) begin
-          oldest_valid <= 1'b1;
-          oldest_index <= scan_index_q;
-        end else begin
-          oldest_valid <= best_valid;
-          oldest_index <= best_index;
-        end
-      end else if (scan_valid_q && scan_is_older) begin
-        best_valid <= 1'b1;
-        best_age <= scan_age;
-        best_index <= scan_index_q;
+  // ---------------------------------------------------------------------------
+  // Opening order and reclaim
+
+  // Each open context keeps its rank in opening order, 0 for the oldest. A
+  // close lowers the ranks above it one cycle later, from registered values.
+  logic [INDEX_BITS-1:0] open_rank [CONTEXTS];
+  logic [INDEX_BITS:0]   open_count;
+  logic [CONTEXTS-1:0]   closed_q;
+  logic [INDEX_BITS-1:0] closed_rank;
+  logic                  reclaim_trigger;
+  logic [INDEX_BITS-1:0] reclaim_trigger_index;
+  logic                  reclaim_done;
+  logic                  reclaim_wanted;
+  logic                  reclaim_in_flight;
+  logic                  reclaim_busy;
+  logic [CONTEXTS-1:0]   reclaim_exclude;
+  logic [CONTEXTS-1:0]   oldest_vector;
+  logic [CONTEXTS-1:0]   second_vector;
+  logic [CONTEXTS-1:0]   victim_vector;
+  logic [INDEX_BITS-1:0] victim_index;
+  logic                  victim_ready;
+
+  always_comb begin
+    closed_rank = '0;
+    victim_index = '0;
+    for (int i = 0; i < CONTEXTS; i++) begin
+      if (closed_q[i]) begin
+        closed_rank = closed_rank | open_rank[i];
+      end
+      oldest_vector[i] = dir_valid[i] && (open_rank[i] == '0) && !reclaim_exclude[i];
+      second_vector[i] = dir_valid[i] && (open_rank[i] == INDEX_BITS'(1)) && !reclaim_exclude[i];
+    end
+    victim_vector = (|oldest_vector) ? oldest_vector : second_vector;
+    for (int i = 0; i < CONTEXTS; i++) begin
+      if (victim_vector[i]) begin
+        victim_index = victim_index | INDEX_BITS'(i);
+      end
+    end
+  end
+
+  // the victim is chosen once no rank update is pending
+  assign victim_ready = reclaim_wanted && !kill_pending && !(|closed_q);
+  assign reclaim_busy = reclaim_wanted || reclaim_in_flight || (kill_pending && kill_reason == END_RECLAIM);
+
+  for (genvar i = 0; i < CONTEXTS; i++) begin : g_rank
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        open_rank[i] <= '0;
+      end else if (allocate_vector[i]) begin
+        open_rank[i] <= open_count[INDEX_BITS-1:0];
+      end else if ((|closed_q) && (open_rank[i] > closed_rank)) begin
+        open_rank[i] <= open_rank[i] - 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      open_count <= '0;
+      closed_q <= '0;
+      reclaim_wanted <= 1'b0;
+      reclaim_in_flight <= 1'b0;
+      reclaim_exclude <= '0;
+      kill_pending <= 1'b0;
+      kill_index <= '0;
+      kill_onehot <= '0;
+      kill_reason <= END_AGE;
+    end else begin
+      open_count <= open_count + (INDEX_BITS + 1)'(|allocate_vector) - (INDEX_BITS + 1)'(|close_vector);
+      closed_q <= close_vector;
+
+      // a page needed past the cap asks for one reclaim at a time
+      if (reclaim_trigger && !reclaim_busy) begin
+        reclaim_wanted <= 1'b1;
+        reclaim_exclude <= CONTEXTS'(1) << reclaim_trigger_index;
+      end else if (victim_ready) begin
+        reclaim_wanted <= 1'b0;
+      end
+      if (kill_insert && kill_reason == END_RECLAIM) begin
+        reclaim_in_flight <= 1'b1;
+      end else if (reclaim_done) begin
+        reclaim_in_flight <= 1'b0;
       end
 
       // One kill at a time, for an open context only. A close, or a header
@@ -387,22 +432,16 @@ module reassembly #(
         kill_pending <= 1'b0;
       end else if (kill_pending && (|(touch_vector & kill_onehot)) && kill_reason == END_AGE) begin
         kill_pending <= 1'b0;
-      end else if (!kill_pending && age_request) begin
+      end else if (victim_ready && (|victim_vector)) begin
+        kill_pending <= 1'b1;
+        kill_index <= victim_index;
+        kill_onehot <= victim_vector;
+        kill_reason <= END_RECLAIM;
+      end else if (!kill_pending && !reclaim_wanted && age_request) begin
         kill_pending <= 1'b1;
         kill_index <= scan_index_q;
         kill_onehot <= CONTEXTS'(1) << scan_index_q;
         kill_reason <= END_AGE;
-      end else if (!kill_pending && reclaim_request) begin
-        kill_pending <= 1'b1;
-        kill_index <= oldest_index;
-        kill_onehot <= CONTEXTS'(1) << oldest_index;
-        kill_reason <= END_RECLAIM;
-        oldest_valid <= 1'b0;
-      end
-
-      // a reused index is no longer the oldest
-      if (allocate_vector[oldest_index]) begin
-        oldest_valid <= 1'b0;
       end
     end
   end
@@ -679,6 +718,7 @@ module reassembly #(
   logic [31:0]           final_mask;
   logic                  frame_end;
   logic [4:0]            release_pages;
+  logic [10:0]           held_pages;
 
   assign c_switch = c_valid && (c_kind == KIND_HDR || c_kind == KIND_KILL);
   assign c_takes_context = (c_kind == KIND_KILL) || (c_mode == MODE_NEW) || (c_mode == MODE_CONT) || (c_mode == MODE_LAST);
@@ -884,6 +924,11 @@ module reassembly #(
       end
     end
   end
+
+  // a context that needs a page past the cap reclaims the oldest other one
+  assign reclaim_trigger = page_take && cw_has_context && (held_pages >= page_cap);
+  assign reclaim_trigger_index = cw_index;
+  assign reclaim_done = job_valid && job_ready && job_end && c_bad && (c_reason == END_RECLAIM);
 
   // context table, written back when the next header passes
   for (genvar i = 0; i < CONTEXTS; i++) begin : g_context

@@ -1,5 +1,5 @@
 // Section end sequencer.
-// Jobs from reassembly are taken one at a time, in order. A D0 job writes the first
+// Jobs from reassembly are queued and worked on in order. A D0 job writes the first
 // descriptor of a long section. An end job checks the FCS residue, length,
 // type and deadline, looks up the flow, and then either writes the last
 // descriptor and commits the section or frees every page and descriptor that
@@ -50,7 +50,6 @@ module section_end (
 
   typedef enum logic [2:0] {
     S_IDLE,
-    S_CHECK,
     S_DECIDE,
     S_GET_DESC,
     S_DESC,
@@ -58,38 +57,60 @@ module section_end (
     S_FREE
   } state_t;
 
-  // one job at a time, held until its last message is sent
+  // Two-entry job queue, worked on in place at its head, so that reassembly
+  // can hand over the next job while this one still sends its messages.
+  section_job_t queue [2];
   section_job_t head;
+  logic         queue_write;
+  logic         queue_read;
+  logic [1:0]   queue_count;
   logic         head_valid;
   logic         job_done;
-  logic         head_clk;
-  logic         head_enable;
+  logic         job_accept;
 
-  assign job_ready = !head_valid;
-  assign head_enable = !rst_n || (job_valid && job_ready);
+  assign job_ready = (queue_count != 2'd2);
+  assign job_accept = job_valid && job_ready;
+  assign head_valid = (queue_count != 2'd0);
+  assign head = queue[queue_read];
 
-  fhr_clock_gate u_head_gate (
-    .clk         (clk),
-    .enable      (head_enable),
-    .test_enable (test_mode),
-    .gclk        (head_clk)
-  );
+  for (genvar i = 0; i < 2; i++) begin : g_queue
+    logic         entry_clk;
+    logic         entry_enable;
+    section_job_t entry;
 
-  always_ff @(posedge head_clk) begin
-    if (!rst_n) begin
-      head <= '0;
-    end else begin
-      head <= job;
+    assign entry_enable = !rst_n || (job_accept && queue_write == 1'(i));
+
+    fhr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_enable),
+      .test_enable (test_mode),
+      .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (!rst_n) begin
+        entry <= '0;
+      end else begin
+        entry <= job;
+      end
     end
+
+    assign queue[i] = entry;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head_valid <= 1'b0;
-    end else if (job_valid && job_ready) begin
-      head_valid <= 1'b1;
-    end else if (job_done) begin
-      head_valid <= 1'b0;
+      queue_write <= 1'b0;
+      queue_read <= 1'b0;
+      queue_count <= '0;
+    end else begin
+      if (job_accept) begin
+        queue_write <= !queue_write;
+      end
+      if (job_done) begin
+        queue_read <= !queue_read;
+      end
+      queue_count <= queue_count + 2'(job_accept) - 2'(job_done);
     end
   end
 
@@ -273,17 +294,14 @@ module section_end (
         S_IDLE: begin
           step <= '0;
           free_item <= free_first;
-          if (head_valid) begin
-            if (head.d0_job) begin
-              state <= S_DESC;
-            end else if (head.reason != END_FRAME) begin
-              state <= S_FREE;
-            end else begin
-              state <= S_CHECK;
-            end
+          if (head_valid && head.d0_job) begin
+            state <= S_DESC;
+          end else if (head_valid && head.reason != END_FRAME) begin
+            state <= S_FREE;
+          end else if (head_valid) begin
+            state <= S_DECIDE;
           end
-        end
-        S_CHECK: begin
+          // checks of an end job, taken while it starts
           fcs_ok <= (crc_final == CRC32_RESIDUE);
           length_bad <= head.too_long || (total_bytes > 12'(MAX_SECTION + 4)) || (total_bytes < 12'(MIN_SECTION + 4));
           release_slot <= head.end_slot + {8'h0, hold};
@@ -293,7 +311,6 @@ module section_end (
           lookup_expected <= flow_hit_expected;
           lookup_free <= flow_free_available;
           lookup_free_index <= flow_free_index;
-          state <= S_DECIDE;
         end
         S_DECIDE: begin
           gap <= lookup_hit && (head.seq_id != lookup_expected);
