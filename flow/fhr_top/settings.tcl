@@ -51,7 +51,6 @@ set flow_scan_not_last {_sync[a-z_]*\.(stage|chain)\[0\]}
 
 # Channel blockages, before placement
 set flow_preplace_tcl flow/fhr_top/preplace.tcl
-set flow_bank_channel_density 60
 
 # Placement
 set flow_place_density 0.60
