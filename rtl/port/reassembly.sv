@@ -298,7 +298,7 @@ module reassembly #(
       if (!rst_n) begin
         last_slot <= '0;
       end else begin
-        last_slot <= slot_time;
+        last_slot <= ev_slot;
       end
     end
 
