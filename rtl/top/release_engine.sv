@@ -299,7 +299,7 @@ module release_engine (
       if (take_upcoming) begin
         upcoming.valid <= 1'b0;
       end
-      if (slot_start) begin
+      if (slot_start && take_prefetched) begin
         upcoming.prefetch <= 1'b0;
         upcoming.late <= late_now;
       end
