@@ -15,7 +15,7 @@ PNR := laypnr -no_init -no_splash -threads $(PNR_THREADS) -exit
 SIM := poppy sim
 
 # Equivalence of the flow's last netlist against the RTL
-EQUIV_SETUP := tools/eqcheck/setup.sh
+EQUIV_SETUP := tools/eqcheck/prove.sh
 EQUIV := eqcheck
 
 # Versions, for the stamps of the stages
