@@ -28,6 +28,9 @@ COMMON_RTL ?= rtl/common/fhr_pkg.sv $(filter-out rtl/common/fhr_pkg.sv,$(sort $(
 PORT_RTL ?= $(COMMON_RTL) $(sort $(wildcard rtl/port/*.sv))
 TOP_RTL ?= $(PORT_RTL) $(sort $(wildcard rtl/top/*.sv))
 
+# Synthesis reads the clock gate as the kit's cell in place of its behavioural model
+synth_sources = $(patsubst rtl/common/fhr_clock_gate.sv,flow/cells/fhr_clock_gate.v,$1)
+
 # Per design
 LEVEL_fhr_port_south := fhr_port
 LEVEL_fhr_port_west := fhr_port
@@ -69,13 +72,13 @@ endef
 
 # Synthesis
 define synth_rules
-$(BUILD_ROOT)/$1/1_synth.stamp: FORCE $$(RTL_$1)
-	$$(call stamp,$$@,$$(RTL_$1) tools/synth.tcl $$(wildcard constraints/$(LEVEL_$1)_*.sdc),$(SYNTH_PARAMETERS_$(LEVEL_$1)) $(SYNTH_KEEP) $(SYNTH_THREADS) $$(TOOL_VERSIONS))
+$(BUILD_ROOT)/$1/1_synth.stamp: FORCE $$(call synth_sources,$$(RTL_$1))
+	$$(call stamp,$$@,$$(call synth_sources,$$(RTL_$1)) tools/synth.tcl $$(wildcard constraints/$(LEVEL_$1)_*.sdc),$(SYNTH_PARAMETERS_$(LEVEL_$1)) $(SYNTH_KEEP) $(SYNTH_THREADS) $$(TOOL_VERSIONS))
 
 $(BUILD_ROOT)/$1/1_synth.v: $(BUILD_ROOT)/$1/1_synth.stamp
 	@echo "$1: 1_synth"
 	@mkdir -p $$(@D)
-	@printf '%s\n' $$(RTL_$1) > $$(@D)/1_synth.f
+	@printf '%s\n' $$(call synth_sources,$$(RTL_$1)) > $$(@D)/1_synth.f
 	@SYNTH_TOP=$1 SYNTH_OUT_DIR=$$(@D)/1_synth SYNTH_FILE_LIST=$$(@D)/1_synth.f \
 	SYNTH_SDC=$(SYNTH_SDC_$(LEVEL_$1)) SYNTH_THREADS=$(SYNTH_THREADS) \
 	SYNTH_LIBS="$(SYNTH_LIBS_$(LEVEL_$1))" SYNTH_LEFS="$(LEFS_$(LEVEL_$1))" \

@@ -36,6 +36,7 @@ set flow_scan_chains 4
 set flow_scan_enable scan_en
 set flow_scan_in scan_in
 set flow_scan_out scan_out
+set flow_scan_first_port 0
 # A chain must not end on a synchronizer's first stage, which may then drive nothing but
 # the next stage
 set flow_scan_not_last {_sync[a-z_]*\.(stage|chain)\[0\]}

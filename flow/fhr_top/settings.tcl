@@ -46,7 +46,7 @@ set flow_scan_chains 4
 set flow_scan_enable scan_en
 set flow_scan_in scan_in
 set flow_scan_out scan_out
-set flow_scan_first_bit 32
+set flow_scan_first_port 32
 set flow_scan_not_last {_sync[a-z_]*\.(stage|chain)\[0\]}
 
 # Channel blockages, before placement

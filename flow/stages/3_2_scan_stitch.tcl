@@ -54,10 +54,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
 
   # Scan input port to the first SI
-  set in_term [$block findBTerm "$flow_scan_in\[$chain\]"]
+  set port [expr {$flow_scan_first_port + $chain}]
+  set in_term [$block findBTerm "$flow_scan_in\[$port\]"]
   set net [$in_term getNet]
   if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block "$flow_scan_in\[$chain\]"]
+    set net [odb::dbNet_create $block "$flow_scan_in\[$port\]"]
     $in_term connect $net
   }
   foreach inst $ordered {
@@ -70,7 +71,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
 
   # Last QN to the scan output port, in place of its tie cell
-  set out_term [$block findBTerm "$flow_scan_out\[$chain\]"]
+  set out_term [$block findBTerm "$flow_scan_out\[$port\]"]
   set tie_net [$out_term getNet]
   $out_term disconnect
   if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0} {
