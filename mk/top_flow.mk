@@ -34,3 +34,10 @@ $(foreach stage,$(TOP_STAGES),$(eval $(call top_stage_rules,$(stage),$(top_previ
 top-floorplan: $(TOP_DIR)/2_5_preplace.odb
 top-place-global: $(TOP_DIR)/3_2_scan_stitch.odb
 top-place: $(TOP_DIR)/3_4_place_detail.odb
+
+# Floorplan and scan targets on the stitched placement
+TOP_CHECK_DEF ?= $(TOP_DIR)/3_2_scan_stitch.def
+top-check-floorplan: top-place-global
+	python3 scripts/check_floorplan_top.py --settings flow/fhr_top/settings.tcl \
+	  --limits signoff/fhr_top.limits.toml --start $(TOP_DIR)/2_5_preplace.def \
+	  --placed $(TOP_CHECK_DEF) --lef $(TOP_LEFS)

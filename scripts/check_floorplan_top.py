@@ -232,7 +232,7 @@ def main():
         channel = float(setting(settings, "flow_partition_channel"))
         check(channel <= PARTITION_CHANNEL, f"partition channel set to {channel:.2f} um, at most {PARTITION_CHANNEL:.0f}")
         chains = int(setting(settings, "flow_scan_chains"))
-        first_bit = int(setting(settings, "flow_scan_first_bit"))
+        first_bit = int(setting(settings, "flow_scan_first_port"))
         check(chains == SCAN_CHAINS and first_bit == SCAN_FIRST_BIT,
               f"{chains} scan chains from bit {first_bit} set, target {SCAN_CHAINS} from bit {SCAN_FIRST_BIT}")
 
