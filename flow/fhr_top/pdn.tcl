@@ -36,7 +36,10 @@ add_pdn_connect -grid sram -layers {M5 M6}
 define_pdn_grid -name partition -macro -cells {fhr_port_south fhr_port_west} -voltage_domains CORE
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
 
-pdngen
+# Rails that run on past their last strap, as beside the inner corner and at the top ends of
+# the SRAM pin channels, get short straps of their own; without them the drop there was twice
+# that of the rest of the top.
+pdngen -feed_rail_ends
 
 # Bump sites: each rail on a square pitch, the other rail's sites at the centres between.
 # A site feeds every M9 strap of its net under its pad, at three points along each.
