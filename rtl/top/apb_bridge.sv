@@ -74,6 +74,10 @@ module apb_bridge (
     .q          (acknowledge_pclk)
   );
 
+  // The answer registers drive the APB outputs. Their reset values answer
+  // every access with PSLVERR while either reset is in force.
+  logic answer_ready;
+
   always_ff @(posedge pclk) begin
     if (!apb_ok) begin
       apb_state <= APB_IDLE;
@@ -81,19 +85,23 @@ module apb_bridge (
       held_write <= 1'b0;
       held_address <= '0;
       held_data <= '0;
+      answer_ready <= 1'b1;
+      answer_data <= '0;
+      answer_error <= 1'b1;
+    end else begin
+      answer_ready <= 1'b0;
       answer_data <= '0;
       answer_error <= 1'b0;
-    end else begin
       case (apb_state)
         APB_IDLE: begin
-          answer_data <= '0;
           if (apb_psel && !apb_penable) begin
             held_write <= apb_pwrite;
             held_address <= apb_paddr;
             held_data <= apb_pwdata;
             apb_state <= APB_REQUEST;
-          end else if (apb_psel && apb_penable) begin
+          end else if (apb_psel && apb_penable && !answer_ready) begin
             // an access whose setup phase fell in reset
+            answer_ready <= 1'b1;
             answer_error <= 1'b1;
             apb_state <= APB_DONE;
           end
@@ -107,23 +115,22 @@ module apb_bridge (
         APB_WAIT: begin
           if (acknowledge_pclk) begin
             request <= 1'b0;
+            answer_ready <= 1'b1;
             answer_data <= response_data;
             answer_error <= response_error;
             apb_state <= APB_DONE;
           end
         end
         default: begin
-          answer_data <= '0;
-          answer_error <= 1'b0;
           apb_state <= APB_IDLE;
         end
       endcase
     end
   end
 
-  assign apb_pready = (apb_state == APB_DONE) || !apb_ok;
-  assign apb_pslverr = ((apb_state == APB_DONE) && answer_error) || !apb_ok;
-  assign apb_prdata = apb_ok ? answer_data : '0;
+  assign apb_pready = answer_ready;
+  assign apb_pslverr = answer_error;
+  assign apb_prdata = answer_data;
 
   // core side
   typedef enum logic [1:0] {

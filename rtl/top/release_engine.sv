@@ -467,8 +467,18 @@ module release_engine (
   logic [7:0]  word_corrected;
   logic [7:0]  word_uncorrectable;
   logic [7:0]  word_valid;
+  logic [31:0] lane_keep;
 
-  assign head = buffer_entry[buffer_read];
+  always_comb begin
+    head = '0;
+    for (int e = 0; e < BUFFER_DEPTH; e++) begin
+      if (buffer_read == 3'(e)) begin
+        head = buffer_entry[e];
+      end
+    end
+  end
+
+  assign lane_keep = 32'hFFFF_FFFF >> (5'd31 - head.keep);
 
   for (genvar i = 0; i < 8; i++) begin : g_decode
     fhr_secded_dec u_decoder (
@@ -482,14 +492,26 @@ module release_engine (
   // words past the section end in its last beat were never written
   assign word_valid = 8'hFF >> (3'd7 - head.keep[4:2]);
 
+  // word error flags, counted a cycle later
+  logic [7:0] corrected_flags;
+  logic [7:0] uncorrectable_flags;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      corrected_flags <= '0;
+      uncorrectable_flags <= '0;
+    end else begin
+      corrected_flags <= {8{buffer_pop}} & word_valid & word_corrected;
+      uncorrectable_flags <= {8{buffer_pop}} & word_valid & word_uncorrectable;
+    end
+  end
+
   always_comb begin
     count_corrected = '0;
     count_uncorrectable = '0;
-    if (buffer_pop) begin
-      for (int i = 0; i < 8; i++) begin
-        count_corrected = count_corrected + 4'(word_valid[i] && word_corrected[i]);
-        count_uncorrectable = count_uncorrectable + 4'(word_valid[i] && word_uncorrectable[i]);
-      end
+    for (int i = 0; i < 8; i++) begin
+      count_corrected = count_corrected + 4'(corrected_flags[i]);
+      count_uncorrectable = count_uncorrectable + 4'(uncorrectable_flags[i]);
     end
   end
 
@@ -511,10 +533,7 @@ module release_engine (
 
   // byte 0 of a word is its bits 31:24 and goes to the lowest lane, and lanes
   // past the section end carry 0
-  logic [31:0]  lane_keep;
   logic [255:0] lane_data;
-
-  assign lane_keep = 32'hFFFF_FFFF >> (5'd31 - head.keep);
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
