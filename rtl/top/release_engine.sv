@@ -134,7 +134,8 @@ module release_engine (
 
   assign take_prefetched = upcoming.valid && upcoming.prefetch;
   assign slot_start = due && !walking && open_ready && !fetch_pending && !next_slot_reset;
-  assign link_read_id = slot_start ? open_head : walk_id;
+  // While walking no slot can start, so the walk register picks the link read
+  assign link_read_id = walking ? walk_id : open_head;
 
   // N follows the slot time until release is first enabled. A later enable
   // with an empty buffer sets it again, and the wheel drops its open slot.
@@ -252,7 +253,15 @@ module release_engine (
   logic        upcoming_late;
   logic [5:0]  upcoming_flow;
 
-  assign current_page = current_pages[10 * current_beat[4:2] +: 10];
+  // page of the next beat, kept in a register so the read request leaves
+  // the engine from flops
+  logic [4:0]  step_beat;
+  logic [2:0]  step_index;
+  logic [9:0]  step_page;
+
+  assign step_beat = current_beat + 5'd1;
+  assign step_index = current_late ? step_beat[2:0] : step_beat[4:2];
+  assign step_page = current_pages[10 * step_index +: 10];
   assign beat_last_of_desc = current_late ? (current_beat[2:0] == current_length[9:7])
                                           : (current_beat == current_length[9:5]);
   assign issue = current_valid && !current_late && (credits != 3'd0);
@@ -277,7 +286,7 @@ module release_engine (
 
   // frees: each page after its last beat, each descriptor when taken
   assign page_free_valid = current_valid && (current_late || (issue && ((current_beat[1:0] == 2'd3) || beat_last_of_desc)));
-  assign page_free_id = current_late ? current_pages[10 * current_beat[2:0] +: 10] : current_page;
+  assign page_free_id = current_page;
   assign page_free_port = current_port;
   assign desc_free_valid = take_upcoming || take_second;
   assign desc_free_id = take_second ? second.id : upcoming.id;
@@ -294,6 +303,7 @@ module release_engine (
       current_gap <= 1'b0;
       current_late <= 1'b0;
       current_beat <= '0;
+      current_page <= '0;
     end else begin
       // descriptor reads landing
       if (take_upcoming) begin
@@ -338,15 +348,18 @@ module release_engine (
         current_gap <= upcoming.gap || section_pending;
         current_late <= upcoming_late;
         current_beat <= '0;
+        current_page <= upcoming.pages[9:0];
       end else if (take_second) begin
         current_pages <= second.pages;
         current_length <= second.length;
         current_continued <= 1'b0;
         current_beat <= '0;
+        current_page <= second.pages[9:0];
       end else if (finish) begin
         current_valid <= 1'b0;
       end else if (current_late || issue) begin
-        current_beat <= current_beat + 5'd1;
+        current_beat <= step_beat;
+        current_page <= step_page;
       end
     end
   end
