@@ -28,11 +28,3 @@ set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks 
 set_false_path -hold -from [get_clocks rx_fwd_clk] -to [get_clocks core_clk]
 # The same holds in the other direction.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_fwd_clk]
-
-# Resets are asynchronous and synchronized in each domain. Bound each to one period of the
-# clock that it clears, so that assertion reaches its synchronizers within a cycle.
-set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] 964.506
-# The port reset clears the forwarded-clock domain first.
-set_max_delay -ignore_clock_latency -from [get_ports rx_rst_n] 1286.008
-# An asynchronous input has no hold relation to any clock.
-set_false_path -hold -from [get_ports {core_rst_n rx_rst_n}]

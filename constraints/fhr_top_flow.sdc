@@ -13,9 +13,20 @@ source [file join $here fhr_top_boundary.sdc]
 source /opt/signoff/sdc.tcl
 source [file join $here fhr_top_interfaces.sdc]
 
-# Scan ports and scan enable, as in shift mode
+# Scan ports and the test controls, on scan_clk as in shift mode
 set scan_side [at_mean_arrival scan_clk]
-set_input_delay {*}$scan_side -max 4000 [get_ports {scan_in[*] scan_en}]
-set_input_delay {*}$scan_side -min 0 [get_ports {scan_in[*] scan_en}]
+set_input_delay {*}$scan_side -max 4000 [get_ports {scan_in[*] scan_en test_mode}]
+set_input_delay {*}$scan_side -min 0 [get_ports {scan_in[*] scan_en test_mode}]
 set_output_delay {*}$scan_side -max 4000 [get_ports {scan_out[*]}]
 set_output_delay {*}$scan_side -min 0 [get_ports {scan_out[*]}]
+
+# Resets, with the functional bounds. With test_mode free they also reach every flop through
+# the synchronizers' test bypass, which the same bounds then cover.
+set_max_delay -ignore_clock_latency -from [get_ports {core_rst_n presetn}] 964.506
+# The port resets go straight to the partitions, which clear the forwarded-clock domain first.
+set_max_delay -ignore_clock_latency -from [get_ports {rx_rst_n[*]}] 1286.008
+# An asynchronous input has no hold relation to any clock.
+set_false_path -hold -from [get_ports {core_rst_n presetn rx_rst_n[*]}]
+# A reset reaches an output only through the test bypass, which shift mode times with its
+# own budget. Against the functional output delays it would be a path that never runs.
+set_false_path -from [get_ports {core_rst_n presetn}] -to [all_outputs]

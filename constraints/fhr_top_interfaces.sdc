@@ -45,13 +45,3 @@ set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks 
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks core_clk]
 # The same holds in the other direction.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks pclk]
-
-# Resets are asynchronous and synchronized for each domain that they clear, here and in the
-# partitions. Bound each to one period of the fastest clock that it clears.
-set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] 964.506
-# The APB reset clears the pclk side first.
-set_max_delay -ignore_clock_latency -from [get_ports presetn] 964.506
-# The port resets go straight to the partitions, which clear the forwarded-clock domain first.
-set_max_delay -ignore_clock_latency -from [get_ports {rx_rst_n[*]}] 1286.008
-# An asynchronous input has no hold relation to any clock.
-set_false_path -hold -from [get_ports {core_rst_n presetn rx_rst_n[*]}]
