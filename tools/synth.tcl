@@ -30,14 +30,14 @@ foreach lef [need SYNTH_LEFS] {
 #  - sub-unit drive cells, as the platform bars them for pin access
 #  - scan flops, which the layout swaps in after the floorplan
 #  - flops with a Q output or asynchronous set and clear, which have no scan twin
-#  - flops, latches and clock gates outside LVT, the base flavour for sequential cells
+#  - flops and latches outside LVT, the base flavour for sequential cells
+# Clock gates come only from the RTL, which names its cell.
 set_dont_use {
   *x1p*_ASAP7* *xp*_ASAP7*
   SDF*
   DFFHQx4_* DFFLQx4_* DFFASRHQN*
   DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL
   DHL*_ASAP7_75t_R DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_R DLL*_ASAP7_75t_SL
-  ICG*_ASAP7_75t_R ICG*_ASAP7_75t_SL
 }
 
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L} -per_port
