@@ -28,8 +28,9 @@ COMMON_RTL ?= rtl/common/fhr_pkg.sv $(filter-out rtl/common/fhr_pkg.sv,$(sort $(
 PORT_RTL ?= $(COMMON_RTL) $(sort $(wildcard rtl/port/*.sv))
 TOP_RTL ?= $(PORT_RTL) $(sort $(wildcard rtl/top/*.sv))
 
-# Synthesis reads the clock gate as the kit's cell in place of its behavioural model
-synth_sources = $(patsubst rtl/common/fhr_clock_gate.sv,flow/cells/fhr_clock_gate.v,$1)
+# Synthesis reads the RTL's cell-level modules in place of their behavioural models
+SYNTH_VIEWS := $(wildcard rtl/synthesis/*.sv)
+synth_sources = $(foreach file,$1,$(or $(filter %/$(notdir $(file)),$(SYNTH_VIEWS)),$(file)))
 
 # Per design
 LEVEL_fhr_port_south := fhr_port
@@ -124,11 +125,11 @@ place: $(DESIGN_DIR)/3_4_place_detail.odb
 
 # Landing run: through global placement with chains stitched, then the structural checks
 # Landing run: through global placement with chains stitched. It fails on a constraint that
-# matches nothing or does nothing, and on an unconstrained endpoint; the stages themselves
-# stop on an open supply or an illegal placement.
-STAGE_LOG_FAULTS := \] (port|pin|net|instance|clock|cell|lib cell) '.*' not found|does nothing|unconstrained endpoints
+# matches nothing or does nothing; the stages themselves stop on an unconstrained endpoint
+# and an open supply.
+STAGE_LOG_FAULTS := \] (port|pin|net|instance|clock|cell|lib cell) '.*' not found|does nothing
 place-ci: place-global
-	@if grep -E "$(STAGE_LOG_FAULTS)" $(foreach stage,2_1_floorplan 3_1_place_global,$(DESIGN_DIR)/$(stage).log); then \
+	@if grep -E "$(STAGE_LOG_FAULTS)" $(foreach stage,2_1_floorplan 3_2_scan_stitch,$(DESIGN_DIR)/$(stage).log); then \
 	  echo "$(DESIGN): constraints do not hold in the layout"; exit 1; fi
 
 # Floorplan and scan targets on the legal placement

@@ -199,40 +199,65 @@ def utilization(design, sizes, classes):
 
 
 def trace_chains(design, chains, not_last):
-    """Follows each chain from scan_in[k] through SI and QN to scan_out[k]."""
+    """Follows each chain from scan_in[k] through SI and QN, and through any buffers and
+    inverters that repair put on the way, to scan_out[k]."""
     faults = []
-    loads_of = {}
-    driver_of = {}
+    components = design["components"]
+    pins_on = {}
     for net, connections in design["nets"].items():
         for instance, pin in connections:
-            if instance == "PIN":
-                continue
-            if pin == "SI":
-                loads_of.setdefault(net, []).append(instance)
-            if pin == "QN":
-                driver_of[instance] = net
+            pins_on.setdefault(net, []).append((instance, pin))
+    output_of = {}
+    for net, connections in design["nets"].items():
+        for instance, pin in connections:
+            if instance != "PIN" and pin in ("Y", "QN"):
+                output_of[(instance, pin)] = net
+
+    def is_repeater(instance):
+        master = components.get(instance, {}).get("master", "")
+        return master.startswith(("BUF", "INV", "HB"))
+
+    def scan_loads(net):
+        """Scan inputs and the scan output port that a net reaches through repeaters."""
+        found, ports, front, visited = [], [], [net], {net}
+        while front:
+            current = front.pop()
+            for instance, pin in pins_on.get(current, []):
+                if instance == "PIN":
+                    ports.append(pin)
+                elif pin == "SI":
+                    found.append(instance)
+                elif pin == "A" and is_repeater(instance):
+                    after = output_of.get((instance, "Y"))
+                    if after and after not in visited:
+                        visited.add(after)
+                        front.append(after)
+        return found, ports
+
     port_net = {}
     for net, connections in design["nets"].items():
         for instance, pin in connections:
             if instance == "PIN":
                 port_net[pin] = net
-    scan_flops = {n for n, c in design["components"].items() if c["master"].startswith("SDF")}
+    scan_flops = {n for n, c in components.items() if c["master"].startswith("SDF")}
     seen = set()
     complete = 0
     for chain in range(chains):
         net = port_net.get(f"scan_in[{chain}]")
-        out_net = port_net.get(f"scan_out[{chain}]")
-        if net is None or out_net is None:
-            faults.append(f"chain {chain}: scan_in[{chain}] or scan_out[{chain}] has no net")
+        target = f"scan_out[{chain}]"
+        if net is None or target not in port_net:
+            faults.append(f"chain {chain}: scan_in[{chain}] or {target} has no net")
             continue
         length = 0
         last = None
+        ended = False
         while True:
-            loads = loads_of.get(net, [])
-            if net == out_net and not loads:
+            loads, ports = scan_loads(net)
+            if not loads and target in ports:
+                ended = True
                 break
             if len(loads) != 1:
-                faults.append(f"chain {chain}: net {net} drives {len(loads)} scan inputs after {length} flops")
+                faults.append(f"chain {chain}: net {net} reaches {len(loads)} scan inputs after {length} flops")
                 break
             last = loads[0]
             if last in seen:
@@ -240,13 +265,11 @@ def trace_chains(design, chains, not_last):
                 break
             seen.add(last)
             length += 1
-            net = driver_of.get(last)
+            net = output_of.get((last, "QN"))
             if net is None:
                 faults.append(f"chain {chain}: {last} drives nothing from QN")
                 break
-        else:
-            continue
-        if net == out_net:
+        if ended:
             complete += 1
             if last and not_last and re.search(not_last, last.replace("\\", "")):
                 faults.append(f"chain {chain} ends on {last}, a synchronizer's first stage")

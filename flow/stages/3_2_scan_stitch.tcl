@@ -75,10 +75,18 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set tie_net [$out_term getNet]
   $out_term disconnect
   if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0} {
-    set loads [lmap iterm [$tie_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
-    if {[llength $loads] == 0} {
-      foreach iterm [$tie_net getITerms] {
-        odb::dbInst_destroy [$iterm getInst]
+    set others {}
+    set ties {}
+    foreach iterm [$tie_net getITerms] {
+      if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+        lappend ties [$iterm getInst]
+      } else {
+        lappend others $iterm
+      }
+    }
+    if {[llength $others] == 0} {
+      foreach tie $ties {
+        odb::dbInst_destroy $tie
       }
       odb::dbNet_destroy $tie_net
     }
@@ -97,6 +105,29 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
 }
 close $handle
+
+# With the scan inputs joined, every endpoint must be constrained. An endpoint that only a
+# maximum delay from an asynchronous input times, such as a reset synchronizer's first
+# stage, counts as constrained, as it does at sign-off.
+check_setup -verbose -no_clock -loops -generated_clocks
+with_output_to_variable listing { check_setup -verbose -unconstrained_endpoints }
+set open {}
+foreach line [split $listing "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Warning* $name]} continue
+  set endpoint [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  if {$endpoint eq ""} {
+    set endpoint [get_ports -quiet [string map {[ \\[ ] \\]} $name]]
+  }
+  with_output_to_variable paths { report_checks -to $endpoint -format end }
+  if {![string match "*group path delay*" $paths]} {
+    lappend open $name
+  }
+}
+if {[llength $open]} {
+  puts "Error: [llength $open] unconstrained endpoints, such as [lrange $open 0 4]"
+  exit 1
+}
 
 report_stage
 save_stage
