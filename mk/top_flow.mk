@@ -6,8 +6,8 @@ TOP_NETLIST ?= $(BUILD_ROOT)/fhr_top/1_synth.v
 TOP_SETTINGS ?= flow/fhr_top/settings.tcl
 
 # Abstracts and timing views of the hardened partitions
-PARTITION_LEFS ?= $(BUILD_ROOT)/fhr_port_south/fhr_port_south.lef $(BUILD_ROOT)/fhr_port_west/fhr_port_west.lef
-PARTITION_LIBS ?= $(BUILD_ROOT)/fhr_port_south/fhr_port_south_slow.lib $(BUILD_ROOT)/fhr_port_west/fhr_port_west_slow.lib
+PARTITION_LEFS ?= $(BUILD_ROOT)/fhr_port_south/views/fhr_port_south.lef $(BUILD_ROOT)/fhr_port_west/views/fhr_port_west.lef
+PARTITION_LIBS ?= $(BUILD_ROOT)/fhr_port_south/views/fhr_port_south_SS.lib $(BUILD_ROOT)/fhr_port_west/views/fhr_port_west_SS.lib
 
 TOP_LEFS = $(LEFS_fhr_top) $(PARTITION_LEFS)
 TOP_LIBS = $(SYNTH_LIBS_fhr_top) $(PARTITION_LIBS)
