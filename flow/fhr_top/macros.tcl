@@ -56,10 +56,10 @@ foreach port {4 5 6 7} {
 }
 
 # Banks: pair k holds banks k and k+8, the two that feed lane k of the stream, so the
-# release mux of each lane stays in its pair's pin channel. In each pair the left bank is
-# mirrored so that both face the shared channel. Pairs 0 to 4 run along the bottom arm
-# from the inner corner, with their tops at the notch; pairs 5 to 7 run up the vertical
-# arm from the corner, their right side at the notch.
+# read mux of each lane can sit in its pair's pin channel. In each pair the left bank is
+# mirrored so that both face the shared channel. Pairs 0 to 4 stand in the bottom arm in a
+# row from the inner corner outward, their tops against the notch. Pairs 5 to 7 stand in the
+# vertical arm just above the corner, in a row from the notch's side toward the left edge.
 set banks [macros_by_index fakeram7_2048x39 {u_bank_([0-9]+)[./]u_ram$}]
 if {[dict size $banks] != 16} {
   puts "Error: expected 16 banks u_bank_N.u_ram, found [dict size $banks]"

@@ -1,6 +1,6 @@
-# Rails on M1 and M2, straps on M5 to M9; M8 and M9 carry no signals at the top, so they are
-# dense and wide. SRAMs join through M5 straps over their M4 pins, partitions through
-# M7 straps over their M6 pins. Bump sites on M9 feed the grid.
+# Rails on M1 and M2 and straps on M5 to M9. No signal runs above M7 at the top, so the M8 and
+# M9 straps are dense and wide. SRAMs join through M5 straps over their M4 pins, partitions
+# through M7 straps over their M6 pins, and bump sites on M9 feed the grid.
 
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground

@@ -1,12 +1,12 @@
-# Each partition's own top-level pins on the die edge in front of it; the stream on the top edge
-# of the vertical arm; tod beside the release engine, and APB, clocks and test at the inner corner,
-# on the notch edges
+# Pins by interface: each partition's port bus and chains on the die edge in front of it, the
+# stream on the top edge of the vertical arm, tod on the notch beside the release engine, and
+# APB, clocks and test on the notch edges at the inner corner
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set tech [ord::get_db_tech]
 
-# Die edges: bottom and left are the outer edges, notch_bottom and notch_side the notch's
+# Edges of the L: bottom, left and top are outer edges, notch_bottom and notch_side the notch's
 proc edge_geometry {edge} {
   global side notch
   switch $edge {
