@@ -4,7 +4,8 @@
 package fhr_pkg;
 
   // sizes
-  localparam int CONTEXTS        = 32;
+  // Set from trial synthesis: 25 contexts give the partition nearest 26,000 cells
+  localparam int CONTEXTS        = 25;
   localparam int FLOW_BITS       = 6;
   localparam int PORTS           = 8;
   localparam int PAGES           = 1024;

@@ -1,0 +1,6 @@
+run,date,commit,level,stage,contexts,cells,flops,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
+r001,2026-12-23,9f279eb,fhr_port_south,synthesis,32,29813,13105,,,,,,,trial synthesis at the slow corner
+r001,2026-12-23,9f279eb,fhr_port_south,synthesis,28,27894,11841,,,,,,,trial synthesis at the slow corner
+r001,2026-12-23,9f279eb,fhr_port_south,synthesis,26,26729,11209,,,,,,,trial synthesis at the slow corner
+r001,2026-12-23,9f279eb,fhr_port_south,synthesis,25,26266,10893,,,,,,,chosen: nearest 26000
+r001,2026-12-23,9f279eb,fhr_port_south,synthesis,24,25251,10577,,,,,,,trial synthesis at the slow corner
