@@ -531,6 +531,8 @@ def selftest():
             if hec_ok(header ^ (1 << bit), 51):
                 check(f"xgem hec single error {bit}", False)
     check("burst hec", hec_ok(burst_header(0x155, 0x0AA), 19))
+    check("burst header example", burst_header(5, 0) == 0x014013F1)
+    check("xgem header example", xgem_header(64, 0, 0x105, 1) == 0x010001050000363A)
     for data, nbits in ((0x2AAAA, 19), (rng.getrandbits(51), 51)):
         codeword = (data << 12) | (hec13(data, nbits) >> 1)
         check("hec codeword divisible by x^12+x^10+x^8+x^5+x^4+x^3+1",

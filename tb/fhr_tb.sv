@@ -1,0 +1,1470 @@
+// Top-level self-checking testbench of the fronthaul reassembler
+`timescale 1ns/1ps
+
+module fhr_tb;
+  import fhr_tb_pkg::*;
+
+
+
+  // DUT ports
+  logic core_clk = 1'b0;
+  logic pclk = 1'b0;
+  logic scan_clk = 1'b0;
+  logic [7:0] rx_fwd_clk;
+  logic [7:0] rx_rst_n = '0;
+  logic [127:0] rx_data;
+  logic [7:0] rx_start;
+  logic [7:0] rx_valid;
+  logic core_rst_n = 1'b0;
+  logic [63:0] tod = '0;
+  logic [255:0] m_axis_tdata;
+  logic [31:0] m_axis_tkeep;
+  logic m_axis_tlast;
+  logic [7:0] m_axis_tuser;
+  logic m_axis_tvalid;
+  logic m_axis_tready = 1'b1;
+  logic presetn = 1'b0;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [35:0] scan_in = '0;
+  logic [35:0] scan_out;
+
+  fhr_tb_apb_if apb_bus (.pclk(pclk));
+
+  fhr_top dut (
+    .rx_fwd_clk(rx_fwd_clk),
+    .rx_rst_n(rx_rst_n),
+    .rx_data(rx_data),
+    .rx_start(rx_start),
+    .rx_valid(rx_valid),
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .tod(tod),
+    .m_axis_tdata(m_axis_tdata),
+    .m_axis_tkeep(m_axis_tkeep),
+    .m_axis_tlast(m_axis_tlast),
+    .m_axis_tuser(m_axis_tuser),
+    .m_axis_tvalid(m_axis_tvalid),
+    .m_axis_tready(m_axis_tready),
+    .pclk(pclk),
+    .presetn(presetn),
+    .apb_psel(apb_bus.psel),
+    .apb_penable(apb_bus.penable),
+    .apb_pwrite(apb_bus.pwrite),
+    .apb_paddr(apb_bus.paddr),
+    .apb_pwdata(apb_bus.pwdata),
+    .apb_prdata(apb_bus.prdata),
+    .apb_pready(apb_bus.pready),
+    .apb_pslverr(apb_bus.pslverr),
+    .scan_clk(scan_clk),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Run options
+  fhr_scoreboard sb = new();
+  fhr_apb apb;
+  int seed = 1;
+  real core_period = 0.964506;
+  bit verdict_ready = 1'b0;
+
+  // Clocks
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
+  always #5.0 pclk = ~pclk;
+  always #5.0 scan_clk = ~scan_clk;
+
+  // PHY side of each port: clock and centre-aligned DDR data
+  bit mute[PORTS];
+  logic phy_clk[PORTS];
+  logic [15:0] phy_data[PORTS];
+  logic phy_start[PORTS];
+  logic phy_valid[PORTS];
+  bit phy_paired[PORTS];
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_phy
+    assign rx_fwd_clk[p] = phy_clk[p];
+    assign rx_data[16*p +: 16] = phy_data[p];
+    assign rx_start[p] = phy_start[p];
+    assign rx_valid[p] = phy_valid[p];
+  end
+
+  // Port p's clock lags port 0's by p eighths of a period, and its data changes a quarter period
+  // from each of its edges. All ports then share eight event times per period, which keeps the
+  // simulation four times faster than free-running phases would.
+  localparam int STEP_PS[8] = '{161, 161, 160, 161, 161, 160, 161, 161};
+
+  initial begin
+    for (int p = 0; p < PORTS; p++) begin
+      phy_clk[p] = 1'b0;
+      phy_data[p] = '0;
+      phy_start[p] = 1'b0;
+      phy_valid[p] = 1'b0;
+    end
+    #0.05;
+    forever
+      for (int step = 0; step < 8; step++) begin
+        for (int p = 0; p < PORTS; p++)
+          case ((step - p + 8) % 8)
+            0: phy_clk[p] = 1'b1;
+            2: drive_half(p, 1'b0);
+            4: phy_clk[p] = 1'b0;
+            6: drive_half(p, 1'b1);
+            default: ;
+          endcase
+        #(STEP_PS[step] * 1ps);
+      end
+  end
+
+  // Halves are queued in pairs, so a pair starts only at a rising-edge half
+  function automatic void drive_half(int p, bit rising);
+    half_t h;
+    if (mute[p] || sb.half_q[p].size() == 0 || (!rising && !phy_paired[p])) begin
+      phy_data[p] = 16'($urandom);
+      phy_start[p] = ($urandom_range(0, 15) == 0);
+      phy_valid[p] = 1'b0;
+      phy_paired[p] = 1'b0;
+      return;
+    end
+    h = sb.half_q[p].pop_front();
+    phy_paired[p] = rising;
+    phy_data[p] = h.valid ? h.data : 16'($urandom);
+    phy_start[p] = h.valid ? h.start : 1'b0;
+    phy_valid[p] = h.valid;
+    if (h.tag != 0)
+      sb.handle_tag(p, h.tag, $realtime + 0.32);
+  endfunction
+
+  final begin
+    if (verdict_ready && sb.errors == 0)
+      $display("BENCH PASS");
+    else if (verdict_ready)
+      $display("BENCH FAIL (%0d errors)", sb.errors);
+    else
+      $display("BENCH FAIL (%0d errors, run not completed)", sb.errors);
+  end
+
+  // Stream monitor
+  longint cycle = 0;
+  bytes_t current;
+  bit in_section = 1'b0;
+  int current_port;
+  logic [3:0] current_user;
+  longint current_first;
+  int current_slot;
+  longint idle_within;
+  longint idle_before;
+  int registered_slot;
+  logic [255:0] held_data;
+  logic [31:0] held_keep;
+  logic held_last;
+  logic [7:0] held_user;
+  bit held = 1'b0;
+  int tready_mode = 0;
+  int tready_percent = 100;
+  bit core_up = 1'b0;
+  int core_low_cycles = 0;
+
+  function automatic bit keep_ok(logic [31:0] keep, bit last);
+    if (!last)
+      return keep == '1;
+    return keep != 0 && ((keep + 32'd1) & keep) == 0;
+  endfunction
+
+  always @(posedge core_clk) begin
+    int s;
+    cycle <= cycle + 1;
+
+    // Slot due times as the registered time of day shows them
+    s = sb.slot_of(tod);
+    if (s != sb.due_last_slot) begin
+      if (sb.due_last_slot >= 0 && sb.sdiff(s, sb.due_last_slot) > 0 && sb.sdiff(s, sb.due_last_slot) < 300)
+        for (int k = 1; k <= sb.sdiff(s, sb.due_last_slot); k++)
+          sb.due_cycle[sb.wrap16(sb.due_last_slot + k)] = cycle + 1;
+      else
+        sb.due_cycle[s] = cycle + 1;
+      sb.due_last_slot = s;
+    end
+
+    if (!core_rst_n) begin
+      core_low_cycles++;
+      if (core_low_cycles > 4 && m_axis_tvalid === 1'b1)
+        sb.fail("m_axis_tvalid high during core reset");
+      in_section = 1'b0;
+      current.delete();
+      held = 1'b0;
+    end else begin
+      core_low_cycles = 0;
+      if (core_up && $isunknown(m_axis_tvalid))
+        sb.fail("m_axis_tvalid unknown");
+
+      // Stream rules: held beat, keep shape, user bits
+      if (held && !(m_axis_tvalid && m_axis_tdata == held_data && m_axis_tkeep == held_keep
+                    && m_axis_tlast == held_last && m_axis_tuser == held_user))
+        sb.fail("stream beat changed while tvalid was high and tready low");
+      if (m_axis_tvalid === 1'b1 && core_up) begin
+        if ($isunknown({m_axis_tkeep, m_axis_tlast, m_axis_tuser}))
+          sb.fail("stream control unknown while tvalid is high");
+        if (m_axis_tuser[7:5] != 0 || m_axis_tuser[4])
+          sb.fail($sformatf("tuser %h: reserved bits or uncorrectable mark set", m_axis_tuser));
+        if (!keep_ok(m_axis_tkeep, m_axis_tlast))
+          sb.fail($sformatf("tkeep %h on a beat with tlast %0d", m_axis_tkeep, m_axis_tlast));
+      end
+      if (m_axis_tvalid === 1'b1 && m_axis_tready) begin
+        if (!in_section) begin
+          in_section = 1'b1;
+          current_port = m_axis_tuser[2:0];
+          current_user = m_axis_tuser[3:0];
+          current_first = cycle - 1;
+          current_slot = registered_slot;
+          idle_within = 0;
+        end else if (m_axis_tuser[3:0] != current_user) begin
+          sb.fail($sformatf("tuser changed within a section: %h then %h", current_user, m_axis_tuser[3:0]));
+        end
+        for (int j = 0; j < 32; j++)
+          if (m_axis_tkeep[j])
+            current.push_back(m_axis_tdata[8*j +: 8]);
+        if (m_axis_tlast) begin
+          sb.section_out(current_port, current_user, current_first, cycle - 1, current_slot, current,
+                         idle_within, idle_before);
+          current.delete();
+          in_section = 1'b0;
+          idle_before = 0;
+        end
+      end else if (m_axis_tready && m_axis_tvalid !== 1'b1) begin
+        if (in_section)
+          idle_within++;
+        else
+          idle_before++;
+      end
+      held = (m_axis_tvalid === 1'b1 && !m_axis_tready);
+      held_data = m_axis_tdata;
+      held_keep = m_axis_tkeep;
+      held_last = m_axis_tlast;
+      held_user = m_axis_tuser;
+    end
+    if (!m_axis_tready)
+      sb.last_tready_low = cycle;
+
+    registered_slot = sb.slot_of(tod);
+    tod <= 64'(sb.tod_value($realtime));
+    case (tready_mode)
+      0: m_axis_tready <= 1'b1;
+      1: m_axis_tready <= ($urandom_range(1, 100) <= tready_percent);
+      default: m_axis_tready <= 1'b0;
+    endcase
+  end
+
+  // APB accesses are checked for unknown answers too
+  always @(posedge pclk)
+    if (presetn && apb_bus.psel && apb_bus.penable && core_up && $isunknown({apb_bus.pready, apb_bus.pslverr}))
+      sb.fail("apb_bus.pready or apb_bus.pslverr unknown");
+
+  task automatic wait_ports_idle(int limit_ns = 100000);
+    int waited;
+    waited = 0;
+    for (int p = 0; p < PORTS; p++)
+      while (sb.half_q[p].size() != 0) begin
+        #50;
+        waited += 50;
+        if (waited > limit_ns) begin
+          sb.fail("port queues did not drain");
+          return;
+        end
+      end
+    #20;
+  endtask
+
+  // Place a burst so that its last frame ends near a given time of day
+  task automatic send_ending_at(int p, burst_c b, longint tod_target);
+    real wait_ns;
+    int halves;
+    halves = 2;
+    foreach (b.frames[i])
+      halves += 4 + 2 * ((b.frames[i].payload.size() + 3) / 4);
+    wait_ns = real'(tod_target - sb.tod_value($realtime)) - (sb.half_q[p].size() + halves) * HALF_NS;
+    if (wait_ns > 0)
+      #(wait_ns);
+    sb.enqueue_burst(p, b, 4);
+  endtask
+
+  // Resets
+  task automatic rx_reset(int p, real length_ns);
+    mute[p] = 1'b1;
+    sb.half_q[p].delete();
+    phy_paired[p] = 1'b0;
+    sb.rx_reset_uncertain(p);
+    rx_rst_n[p] = 1'b0;
+    #(length_ns);
+    rx_rst_n[p] = 1'b1;
+    repeat (4) @(posedge rx_fwd_clk[p]);
+    #0.1;
+    mute[p] = 1'b0;
+  endtask
+
+  task automatic core_reset(real length_ns);
+    core_up = 1'b0;
+    core_rst_n = 1'b0;
+    sb.scoreboard_core_reset();
+    #(length_ns);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic wait_init_done(int limit = 40);
+    logic [31:0] status;
+    bit error;
+    for (int i = 0; i < limit; i++) begin
+      apb.access(1'b0, A_STATUS, 0, status, error);
+      if (!error && status[25]) begin
+        core_up = 1'b1;
+        return;
+      end
+      #100;
+    end
+    sb.fail("STATUS.init_done never rose");
+  endtask
+
+  // The bridge still holds its reset copies for 4 pclk cycles after a reset ends
+  task automatic first_access_after_reset(string which);
+    logic [31:0] value;
+    bit error;
+    apb.access(1'b0, A_ID, 0, value, error);
+    if (!error)
+      sb.fail($sformatf("access in the first cycle after %s answered without PSLVERR (data %h)", which, value));
+    repeat (5) @(posedge pclk);
+  endtask
+
+  // Start of every run: all resets, then defaults
+  task automatic power_up();
+    sb.clear_counters();
+    sb.scoreboard_core_reset();
+    for (int p = 0; p < PORTS; p++)
+      mute[p] = 1'b1;
+    #100;
+    presetn = 1'b1;
+    core_rst_n = 1'b1;
+    rx_rst_n = '1;
+    for (int p = 0; p < PORTS; p++)
+      repeat (4) @(posedge rx_fwd_clk[p]);
+    #1;
+    for (int p = 0; p < PORTS; p++)
+      mute[p] = 1'b0;
+    wait_init_done();
+  endtask
+
+  task automatic configure(int shift, int grace_slots);
+    apb.write(A_SLOT_SHIFT, shift);
+    sb.slot_shift = shift;
+    sb.due_cycle.delete();
+    sb.due_last_slot = -1;
+    apb.write(A_GRACE, grace_slots);
+    sb.grace = grace_slots;
+    for (int p = 0; p < PORTS; p++) begin
+      if (sb.hold[p] != 4)
+        apb.write(part_addr(p, P_HOLD), sb.hold[p]);
+      if (sb.budget[p] != 64)
+        apb.write(part_addr(p, P_BUDGET), sb.budget[p]);
+      if (sb.page_cap[p] != 96)
+        apb.write(part_addr(p, P_PAGE_CAP), sb.page_cap[p]);
+      if (sb.age_limit[p] != 32)
+        apb.write(part_addr(p, P_AGE_LIMIT), sb.age_limit[p]);
+      if (sb.quota[p] != 128)
+        apb.write(A_QUOTA + 12'(4 * p), sb.quota[p]);
+    end
+    apb.write(A_CTRL, 1);
+    sb.release_on = 1'b1;
+    for (int p = 0; p < PORTS; p++) begin
+      apb.write(part_addr(p, P_CTRL), 1);
+      sb.port_on[p] = 1'b1;
+    end
+  endtask
+
+  // Wait until every section that may still leave has had its slot
+  task automatic drain(int extra_slots = 3, int limit_ns = 60000);
+    int waited;
+    bit pending;
+    waited = 0;
+    forever begin
+      pending = 1'b0;
+      for (int p = 0; p < PORTS; p++)
+        foreach (sb.expected[p][i])
+          if (sb.sdiff(sb.slot_now(), sb.expected[p][i].r_hi + extra_slots) <= 0)
+            pending = 1'b1;
+      if (!pending && !in_section)
+        break;
+      #50;
+      waited += 50;
+      if (waited > limit_ns) begin
+        sb.fail("sections still pending after the drain time");
+        break;
+      end
+    end
+    repeat (50) @(posedge core_clk);
+    for (int p = 0; p < PORTS; p++) begin
+      foreach (sb.expected[p][i]) begin
+        section_c s;
+        s = sb.expected[p][i];
+        if (s.fate == MUST) begin
+          sb.fail($sformatf("section %0d (port %0d, flow %h, seq %0d, %0d bytes, release slot %0d..%0d) never released",
+                         s.id, p, s.pc_id, s.seq, s.data.size(), s.r_lo, s.r_hi));
+          sb.lost_words += (s.data.size() + 3) / 4;
+        end
+        s.dropped = 1'b1;
+      end
+      sb.expected[p].delete();
+    end
+  endtask
+
+  task automatic finish_run();
+    verdict_ready = 1'b1;
+    $finish;
+  endtask
+
+  task automatic set_defaults();
+    for (int p = 0; p < PORTS; p++) begin
+      sb.hold[p] = 4;
+      sb.budget[p] = 64;
+      sb.page_cap[p] = 96;
+      sb.age_limit[p] = 32;
+      sb.quota[p] = 128;
+    end
+  endtask
+
+  // Watchdog
+  real watchdog_ns = 80000.0;
+
+  initial begin
+    #1;
+    #(watchdog_ns);
+    sb.fail("watchdog: the run did not finish");
+    $finish;
+  end
+
+  task automatic wait_slots(int slots);
+    int start;
+    start = sb.slot_now();
+    while (sb.sdiff(sb.slot_now(), start) < slots)
+      #10;
+  endtask
+
+  // Workload: all ports at line rate, short and long sections, bursts cut across sites
+  task automatic test_workload();
+    real duration;
+    duration = 9000.0;
+    void'($value$plusargs("duration_ns=%f", duration));
+    power_up();
+    configure(7, 63);
+    sb.measure = 1'b1;
+    for (int p = 0; p < PORTS; p++)
+      sb.generate_traffic(p, duration);
+    wait_ports_idle();
+    drain();
+    apb.check_counters(1'b0);
+    if (sb.latency_samples == 0)
+      sb.fail("no slot start could be attributed, so release latency was not measured");
+    $display("FIGURE lost_words %0d", sb.lost_words);
+    $display("FIGURE release_stall_cycles %0d", sb.stall_cycles);
+    $display("FIGURE release_latency_cycles %0d", sb.latency_max > sb.latency_bound_max ? sb.latency_max : sb.latency_bound_max);
+    $display("workload: %0d sections released, %0d bursts, %0d latency samples, %0d idle cycles between sections of unknown slots",
+             sb.released_total, sb.burst_count, sb.latency_samples, sb.unclassified_idle);
+  endtask
+
+  // Errors: header and trailer checks, frame checks, key index, runts and long frames
+  task automatic test_errors();
+    burst_c b;
+    section_c s;
+    section_c list[$];
+    power_up();
+    configure(8, 63);
+    tready_mode = 1;
+    tready_percent = 80;
+
+    // Port 0: burst header HEC error between good bursts
+    b = sb.single_frames(0, 0, '{sb.good(0, 200, 0), sb.good(0, 64, 1)});
+    sb.enqueue_burst(0, b);
+    b = sb.single_frames(0, 1, '{sb.good(0, 300, 0), sb.good(0, 70, 1)});
+    b.header_bad = 1'b1;
+    foreach (b.frames[i]) sb.sections[b.frames[i].end_of].fault_mask = 1 << OUT_UNCOUNTED;
+    sb.enqueue_burst(0, b);
+    sb.enqueue_burst(0, sb.single_frames(0, 2, '{sb.good(0, 90, 0), sb.good(0, 120, 1)}));
+
+    // Port 1: XGEM header HEC error discards the rest of its burst
+    b = sb.single_frames(1, 0, '{sb.good(1, 100, 0), sb.good(1, 100, 1), sb.good(1, 500, 2), sb.good(1, 80, 0)});
+    b.frames[2].hec_bad = 1'b1;
+    sb.sections[b.frames[2].end_of].fault_mask = 1 << OUT_UNCOUNTED;
+    sb.sections[b.frames[3].end_of].fault_mask = 1 << OUT_UNCOUNTED;
+    sb.enqueue_burst(1, b);
+    sb.enqueue_burst(1, sb.single_frames(1, 1, '{sb.good(1, 100, 0), sb.good(1, 100, 1), sb.good(1, 100, 2)}));
+
+    // Port 2: BIP error and FCS errors
+    b = sb.single_frames(2, 0, '{sb.good(2, 150, 0), sb.good(2, 1500, 1)});
+    b.bip_bad = 1'b1;
+    sb.enqueue_burst(2, b);
+    list = '{sb.good(2, 200, 0), sb.good(2, 61, 1), sb.good(2, 900, 2), sb.good(2, 100, 0)};
+    sb.corrupt_fcs(list[0]);
+    sb.corrupt_fcs(list[2]);
+    sb.enqueue_burst(2, sb.single_frames(2, 1, list));
+    b = sb.new_burst(2, 2);
+    s = sb.good(2, 700, 1);
+    sb.corrupt_fcs(s);
+    sb.add_fragments(b, s, sb.xgem_id(2, 2), 3);
+    b.frames.push_back(sb.whole(sb.good(2, 80, 2), sb.xgem_id(2, 3)));
+    sb.enqueue_burst(2, b);
+    sb.enqueue_burst(2, sb.single_frames(2, 1, '{sb.good(2, 100, 1), sb.good(2, 100, 0)}));
+
+    // Port 3: EtherType, message type and eCPRI fragmentation
+    list = '{sb.bad_type(3, 0, 16'h0800, 0, 8'h80, 1'b0), sb.good(3, 100, 0),
+             sb.bad_type(3, 1, 16'hAEFE, 2, 8'h80, 1'b0), sb.good(3, 100, 1),
+             sb.bad_type(3, 2, 16'hAEFE, 0, 8'h00, 1'b1), sb.good(3, 100, 2, 1'b1),
+             sb.bad_type(3, 0, 16'h0800, 0, 8'h80, 1'b1), sb.good(3, 100, 0, 1'b1)};
+    sb.enqueue_burst(3, sb.single_frames(3, 0, list));
+    s = sb.good(3, 100, 1);
+    s.data = make_section(100, s.pc_id, s.seq, 1'b0, 16'hAEFE, 8'h20);
+    s.frame = make_frame(s.data);
+    s.fault_mask = 1 << OUT_ANY_DROP;
+    sb.enqueue_burst(3, sb.single_frames(3, 1, '{s, sb.good(3, 100, 1)}));
+
+    // Port 4: key index other than zero
+    b = sb.single_frames(4, 0, '{sb.good(4, 100, 0), sb.good(4, 100, 1), sb.good(4, 100, 2), sb.good(4, 100, 0),
+                              sb.good(4, 100, 1)});
+    for (int i = 1; i <= 3; i++) begin
+      b.frames[i].key_index = i;
+      sb.sections[b.frames[i].end_of].fault_mask = 1 << OUT_TYPE;
+    end
+    sb.enqueue_burst(4, b);
+    sb.enqueue_burst(4, sb.single_frames(4, 1, '{sb.good(4, 100, 0), sb.good(4, 100, 1), sb.good(4, 100, 2)}));
+
+    // Port 5: runts, the shortest and longest sections, too long
+    list = '{sb.good(5, 60, 0), sb.good(5, 59, 1), sb.good(5, 40, 1), sb.good(5, 2048, 2), sb.good(5, 2049, 0),
+             sb.good(5, 61, 0), sb.good(5, 2300, 1), sb.good(5, 61, 1)};
+    foreach (list[i])
+      if (list[i].data.size() < MIN_SECTION || list[i].data.size() > MAX_SECTION)
+        list[i].fault_mask = 1 << OUT_LONG;
+    sb.enqueue_burst(5, sb.single_frames(5, 0, list));
+    sb.enqueue_burst(5, sb.single_frames(5, 1, '{sb.good(5, 100, 2), sb.good(5, 100, 0), sb.good(5, 100, 1)}));
+
+    // Port 6: payload runs past the burst end
+    b = sb.single_frames(6, 0, '{sb.good(6, 100, 0), sb.good(6, 300, 1)});
+    b.cut_words = 3;
+    sb.enqueue_burst(6, b);
+    sb.enqueue_burst(6, sb.single_frames(6, 1, '{sb.good(6, 100, 1), sb.good(6, 100, 0)}));
+    b = sb.new_burst(6, 2);
+    s = sb.good(6, 1200, 2);
+    sb.add_fragments(b, s, sb.xgem_id(6, 2), 2);
+    b.cut_words = 20;
+    sb.enqueue_burst(6, b);
+    sb.enqueue_burst(6, sb.single_frames(6, 1, '{sb.good(6, 100, 2), sb.good(6, 100, 1)}));
+
+    // Port 7: idle frames, tagged frames and everything mixed
+    b = sb.new_burst(7, 0);
+    b.frames.push_back(sb.idle_frame());
+    b.frames.push_back(sb.whole(sb.good(7, 333, 0, 1'b1), sb.xgem_id(7, 0)));
+    b.frames.push_back(sb.idle_frame());
+    s = sb.good(7, 100, 1);
+    sb.corrupt_fcs(s);
+    b.frames.push_back(sb.whole(s, sb.xgem_id(7, 0)));
+    b.frames.push_back(sb.whole(sb.good(7, 100, 1, 1'b1), sb.xgem_id(7, 0)));
+    b.frames.push_back(sb.whole(sb.bad_type(7, 2, 16'h88F7, 0, 8'h80, 1'b0), sb.xgem_id(7, 0)));
+    b.frames.push_back(sb.whole(sb.good(7, 100, 2), sb.xgem_id(7, 0)));
+    b.frames.push_back(sb.idle_frame());
+    sb.enqueue_burst(7, b);
+    for (int i = 0; i < 4; i++) begin
+      b = sb.single_frames(7, 1 + i % 2, '{sb.good(7, $urandom_range(60, 600), i % 3), sb.good(7, 64, 2)});
+      b.falling = i[0];
+      sb.enqueue_burst(7, b);
+    end
+
+    wait_ports_idle();
+    tready_mode = 0;
+    drain();
+    apb.check_counters();
+  endtask
+
+  // Fragments: cuts across bursts and sites, contexts, age-out, reclaim, long bad frames
+  task automatic test_fragments();
+    burst_c b;
+    burst_c b2;
+    section_c s;
+    section_c open_list[$];
+    section_c held;
+    int length;
+    int offset;
+    set_defaults();
+    sb.age_limit[2] = 3;
+    sb.page_cap[3] = 8;
+    power_up();
+    configure(8, 63);
+    tready_mode = 1;
+    tready_percent = 90;
+
+    // Port 0: small pieces, falling-edge starts, three sites
+    sb.profile_fragment_percent = 80;
+    sb.profile_cross_percent = 90;
+    sb.profile_falling_percent = 50;
+    sb.profile_burst_bytes = 600;
+    sb.profile_sites = 3;
+    sb.profile_gap_halves = 10;
+    sb.generate_traffic(0, 3000.0);
+    for (int i = 0; i < 6; i++) begin
+      b = sb.new_burst(0, 3);
+      s = sb.good(0, $urandom_range(60, 200), i % 4);
+      offset = 0;
+      while (offset < s.frame.size()) begin
+        length = $urandom_range(1, 7);
+        if (offset + length >= s.frame.size())
+          length = s.frame.size() - offset;
+        b.frames.push_back(sb.fragment_of(s, sb.xgem_id(0, 3), offset, length, offset + length == s.frame.size()));
+        offset += length;
+      end
+      b.falling = i[0];
+      sb.enqueue_burst(0, b);
+    end
+
+    // Port 1: one context more than the table holds
+    b = sb.new_burst(1, 0);
+    for (int i = 0; i <= CONTEXTS; i++) begin
+      s = sb.good(1, 100, i % 8);
+      open_list.push_back(s);
+      b.frames.push_back(sb.fragment_of(s, 'h2000 + i, 0, 20, 1'b0));
+    end
+    sb.enqueue_burst(1, b);
+    sb.count(1, C_CONTEXT_FULL, 1'b1);
+    b = sb.new_burst(1, 1);
+    for (int i = 0; i < CONTEXTS; i++)
+      b.frames.push_back(sb.fragment_of(open_list[i], 'h2000 + i, 20, open_list[i].frame.size() - 20, 1'b1));
+    sb.enqueue_burst(1, b);
+
+    // Port 2: contexts that age out, one of them past eight pages
+    b = sb.new_burst(2, 0);
+    b.frames.push_back(sb.fragment_of(sb.good(2, 400, 0), sb.xgem_id(2, 0), 0, 200, 1'b0));
+    b.frames.push_back(sb.fragment_of(sb.good(2, 1400, 1), sb.xgem_id(2, 1), 0, 1200, 1'b0));
+    b.frames.push_back(sb.whole(sb.good(2, 100, 2), sb.xgem_id(2, 2)));
+    sb.enqueue_burst(2, b);
+    sb.count(2, C_AGE_OUTS, 1'b1, 2);
+
+    // Port 3: page cap reached, the oldest context is reclaimed
+    b = sb.new_burst(3, 0);
+    b.frames.push_back(sb.fragment_of(sb.good(3, 1000, 0), sb.xgem_id(3, 0), 0, 600, 1'b0));
+    sb.enqueue_burst(3, b);
+    s = sb.good(3, 1000, 1);
+    b = sb.new_burst(3, 1);
+    b.frames.push_back(sb.fragment_of(s, sb.xgem_id(3, 1), 0, 600, 1'b0));
+    sb.enqueue_burst(3, b);
+    b = sb.new_burst(3, 1);
+    b.frames.push_back(sb.fragment_of(s, sb.xgem_id(3, 1), 600, s.frame.size() - 600, 1'b1));
+    b.frames.push_back(sb.whole(sb.good(3, 300, 2), sb.xgem_id(3, 2)));
+    sb.enqueue_burst(3, b);
+    sb.count(3, C_RECLAIMS, 1'b1);
+
+    // Port 4: bad frames over 1,024 bytes, more of them than the quota covers
+    for (int i = 0; i < 20; i++) begin
+      s = sb.good(4, i % 5 == 4 ? 2048 : 1500, i % 3);
+      sb.corrupt_fcs(s);
+      b = sb.new_burst(4, i % 2);
+      b.frames.push_back(sb.fragment_of(s, sb.xgem_id(4, i % 2), 0, 600, 1'b0));
+      sb.enqueue_burst(4, b, 2);
+      b = sb.new_burst(4, i % 2);
+      b.frames.push_back(sb.fragment_of(s, sb.xgem_id(4, i % 2), 600, 500, 1'b0));
+      b.frames.push_back(sb.fragment_of(s, sb.xgem_id(4, i % 2), 1100, s.frame.size() - 1100, 1'b1));
+      sb.enqueue_burst(4, b, 2);
+    end
+    s = sb.good(4, 2100, 0);
+    s.fault_mask = 1 << OUT_LONG;
+    b = sb.new_burst(4, 2);
+    b.frames.push_back(sb.fragment_of(s, sb.xgem_id(4, 2), 0, 1000, 1'b0));
+    b.frames.push_back(sb.fragment_of(s, sb.xgem_id(4, 2), 1000, s.frame.size() - 1000, 1'b1));
+    sb.enqueue_burst(4, b);
+    for (int i = 0; i < 4; i++) begin
+      b = sb.new_burst(4, 3);
+      sb.add_fragments(b, sb.good(4, 1500, i % 3), sb.xgem_id(4, 3), 2);
+      sb.enqueue_burst(4, b);
+    end
+
+    // Port 5: the middle fragment is lost with an XGEM header error
+    s = sb.good(5, 900, 0);
+    s.fault_mask = 1 << OUT_FCS;
+    b = sb.new_burst(5, 0);
+    b.frames.push_back(sb.fragment_of(s, sb.xgem_id(5, 0), 0, 300, 1'b0));
+    sb.enqueue_burst(5, b);
+    b = sb.new_burst(5, 1);
+    b.frames.push_back(sb.whole(sb.good(5, 100, 1), sb.xgem_id(5, 1)));
+    held = sb.good(5, 100, 2);
+    held.fault_mask = 1 << OUT_UNCOUNTED;
+    b.frames.push_back(sb.whole(held, sb.xgem_id(5, 1)));
+    b.frames[1].hec_bad = 1'b1;
+    b.frames.push_back(sb.fragment_of(s, sb.xgem_id(5, 0), 300, 300, 1'b0));
+    sb.enqueue_burst(5, b);
+    b = sb.new_burst(5, 0);
+    b.frames.push_back(sb.fragment_of(s, sb.xgem_id(5, 0), 600, s.frame.size() - 600, 1'b1));
+    b.frames.push_back(sb.whole(sb.good(5, 100, 2), sb.xgem_id(5, 0)));
+    sb.enqueue_burst(5, b);
+
+    // Port 6: eight sites, most frames cut across bursts, bursts back to back
+    sb.profile_fragment_percent = 30;
+    sb.profile_cross_percent = 95;
+    sb.profile_falling_percent = 20;
+    sb.profile_burst_bytes = 900;
+    sb.profile_sites = 8;
+    sb.profile_gap_halves = 0;
+    sb.generate_traffic(6, 3500.0);
+
+    // Port 7: a payload cut by the burst end, after a context past eight pages
+    s = sb.good(7, 1300, 0);
+    b = sb.new_burst(7, 0);
+    b.frames.push_back(sb.fragment_of(s, sb.xgem_id(7, 0), 0, 1100, 1'b0));
+    sb.enqueue_burst(7, b);
+    b = sb.new_burst(7, 0);
+    b.frames.push_back(sb.fragment_of(s, sb.xgem_id(7, 0), 1100, s.frame.size() - 1100, 1'b1));
+    b.cut_words = 10;
+    sb.enqueue_burst(7, b);
+    sb.enqueue_burst(7, sb.single_frames(7, 1, '{sb.good(7, 100, 0), sb.good(7, 1300, 1)}));
+
+    wait_ports_idle();
+
+    // Port 2 contexts age out while the others drain
+    wait_slots(3 * sb.age_limit[2] + 4);
+    sb.enqueue_burst(2, sb.single_frames(2, 3, '{sb.good(2, 100, 0), sb.good(2, 700, 1)}));
+
+    // Port 7: flow table full
+    while (sb.flows_lo[7] < CONTEXTS) begin
+      s = sb.new_section(7, 80, 'hE000 + sb.flows_lo[7]);
+      sb.enqueue_burst(7, sb.single_frames(7, 2, '{s}));
+      wait_ports_idle();
+    end
+    s = sb.new_section(7, 80, 'hEFFF);
+    sb.enqueue_burst(7, sb.single_frames(7, 2, '{s, sb.good(7, 90, 0)}));
+    wait_ports_idle();
+    if (s.fate != NEVER)
+      sb.fail("bench: the flow over the table size was not expected to be dropped");
+    tready_mode = 0;
+    drain();
+    apb.check_counters();
+  endtask
+
+  // Late: TREADY held past GRACE with HOLD 192, drops at append and at release
+  task automatic test_late();
+    section_c big;
+    section_c s;
+    burst_c b;
+    int start_slot;
+    int stall_slot;
+    int seen_slot;
+    bit flow_x_done;
+    set_defaults();
+    sb.hold[0] = 192;
+    sb.budget[0] = 300;
+    sb.hold[1] = 2;
+    power_up();
+    configure(6, 63);
+    sb.check_timely = 1'b0;
+    start_slot = sb.wrap16(sb.slot_now() + 2);
+    flow_x_done = 1'b0;
+
+    // Flow X on port 0: one section every four slots
+    fork
+      for (int k = 0; k < 24; k++) begin
+        s = sb.new_section(0, 80, 'h0A00);
+        b = sb.new_burst(0, 0);
+        b.frames.push_back(sb.whole(s, sb.xgem_id(0, 0)));
+        send_ending_at(0, b, sb.slot_start_tod(start_slot + 4 * k) + 24);
+      end
+      flow_x_done = 1'b1;
+    join_none
+
+    // Port 1: a long section in slot S, then flow Y in the slots after it
+    big = sb.new_section(1, 2048, 'h0B00);
+    b = sb.new_burst(1, 0);
+    b.frames.push_back(sb.whole(big, sb.xgem_id(1, 0)));
+    send_ending_at(1, b, sb.slot_start_tod(start_slot + 8) + 24);
+    for (int k = 1; k <= 3; k++) begin
+      s = sb.new_section(1, 70, 'h0B01);
+      b = sb.new_burst(1, 1);
+      b.frames.push_back(sb.whole(s, sb.xgem_id(1, 1)));
+      send_ending_at(1, b, sb.slot_start_tod(start_slot + 8 + k) + 24);
+    end
+
+    // Stop the stream at the first beat of slot S
+    wait (m_axis_tvalid === 1'b1);
+    tready_mode = 2;
+    @(posedge core_clk);
+    seen_slot = registered_slot;
+    stall_slot = big.r_lo;
+    sb.append_check = 1'b1;
+    sb.append_n_lo = sb.wrap16(stall_slot + 1);
+    sb.append_n_hi = sb.wrap16(seen_slot + 1);
+    while (sb.sdiff(sb.slot_now(), seen_slot) < 70)
+      #20;
+
+    // Slots S+1 on are started more than GRACE late
+    sb.classify_release_late(sb.slot_now(), 4, big);
+    tready_mode = 0;
+    sb.append_n_hi = sb.wrap16(sb.slot_now() + 1);
+    for (int k = 0; k < 4; k++) begin
+      s = sb.new_section(1, 70, 'h0B01);
+      b = sb.new_burst(1, 1);
+      b.frames.push_back(sb.whole(s, sb.xgem_id(1, 1)));
+      send_ending_at(1, b, sb.slot_start_tod(sb.slot_now() + 2) + 24);
+    end
+    wait_slots(6);
+    sb.append_check = 1'b0;
+    wait (flow_x_done);
+    wait_ports_idle();
+    drain(3, 30000);
+    apb.check_counters();
+  endtask
+
+  // Prefetch: commits into the slot after a prefetched one, with 64 ns slots and HOLD 2
+  task automatic test_prefetch();
+    section_c s;
+    burst_c b;
+    int target;
+    int p;
+    set_defaults();
+    for (int i = 0; i < PORTS; i++)
+      sb.hold[i] = 2;
+    power_up();
+    configure(6, 8);
+    for (int i = 0; i < 20; i++) begin
+      p = i % PORTS;
+      target = sb.wrap16(sb.slot_now() + 3);
+
+      // Some slots already hold a section before the late commit lands
+      if (i % 3 == 1) begin
+        s = sb.new_section((p + 4) % PORTS, 200, 'hD000 + i);
+        b = sb.new_burst((p + 4) % PORTS, 0);
+        b.frames.push_back(sb.whole(s, sb.xgem_id((p + 4) % PORTS, 0)));
+        send_ending_at((p + 4) % PORTS, b, sb.slot_start_tod(target - 1) + 20);
+      end
+      s = sb.new_section(p, 64 + 8 * i, 'hD100 + i);
+      b = sb.new_burst(p, 1);
+      b.frames.push_back(sb.whole(s, sb.xgem_id(p, 1)));
+      send_ending_at(p, b, sb.slot_start_tod(target) - 40 + 3 * i);
+      wait_ports_idle();
+    end
+    drain();
+    apb.check_counters();
+  endtask
+
+  // Time of day stepped forward, then backward
+  task automatic test_tod_step();
+    section_c z;
+    burst_c b;
+    int slot_before;
+    set_defaults();
+    sb.age_limit[4] = 1000;
+    power_up();
+    configure(7, 8);
+    sb.profile_burst_bytes = 400;
+    sb.profile_gap_halves = 200;
+    sb.profile_cross_percent = 0;
+    sb.profile_jumbo_percent = 0;
+    sb.profile_long_max = 400;
+    for (int p = 0; p < 4; p++)
+      sb.generate_traffic(p, 1200.0);
+    z = sb.good(4, 600, 0);
+    b = sb.new_burst(4, 0);
+    b.frames.push_back(sb.fragment_of(z, sb.xgem_id(4, 0), 0, 300, 1'b0));
+    sb.enqueue_burst(4, b);
+    wait_ports_idle();
+    #300;
+
+    // Forward by 100 slots: filed sections are started late and dropped
+    sb.tod_offset += longint'(100) << sb.slot_shift;
+    sb.due_cycle.delete();
+    sb.due_last_slot = -1;
+    sb.classify_release_late(sb.slot_now(), 4);
+    #100;
+    b = sb.new_burst(4, 0);
+    b.frames.push_back(sb.fragment_of(z, sb.xgem_id(4, 0), 300, z.frame.size() - 300, 1'b1));
+    sb.enqueue_burst(4, b);
+    for (int p = 0; p < 4; p++)
+      sb.generate_traffic(p, 1000.0);
+    wait_ports_idle();
+    #300;
+
+    // Backward by 12 slots: filed sections wait, new ones fall outside the window
+    slot_before = sb.slot_now();
+    sb.tod_offset -= longint'(12) << sb.slot_shift;
+    sb.epoch++;
+    sb.due_cycle.delete();
+    sb.due_last_slot = -1;
+    sb.append_check = 1'b1;
+    sb.append_n_lo = slot_before;
+    sb.append_n_hi = sb.wrap16(slot_before + 1);
+    for (int p = 0; p < 4; p++)
+      sb.generate_traffic(p, 2200.0);
+    while (sb.sdiff(sb.slot_now(), slot_before) < 2)
+      #20;
+    sb.append_check = 1'b0;
+    wait_ports_idle();
+    drain();
+    apb.check_counters();
+  endtask
+
+  // Registers: values, defaults, the write rule and unmapped addresses
+  task automatic test_apb();
+    logic [31:0] value;
+    logic [31:0] shift_before;
+    bit error;
+    int bad_shifts[4] = '{0, 5, 11, 15};
+    int bad_holds[4] = '{0, 1, 193, 255};
+    logic [11:0] unmapped[14] = '{12'h018, 12'h01C, 12'h058, 12'h0FC, 12'h100, 12'h3F0, 12'h7FC,
+                                  12'h814, 12'h91C, 12'hA5C, 12'hFFC, 12'h005, 12'h806, 12'h013};
+    section_c list[$];
+    power_up();
+    apb.expect_value(A_ID, 32'h4648_5201);
+    apb.expect_value(A_CTRL, 0);
+    apb.expect_value(A_PORT_EN, 0);
+    apb.expect_value(A_SLOT_SHIFT, 8);
+    apb.expect_value(A_GRACE, 8);
+    #200;
+    apb.check_pool();
+    for (int p = 0; p < PORTS; p++) begin
+      apb.expect_value(A_QUOTA + 12'(4 * p), 128, 32'h7FF);
+      apb.expect_value(part_addr(p, P_CTRL), 0, 32'h1);
+      apb.expect_value(part_addr(p, P_HOLD), 4, 32'hFF);
+      apb.expect_value(part_addr(p, P_BUDGET), 64, 32'hFFFF);
+      apb.expect_value(part_addr(p, P_PAGE_CAP), 96, 32'h7FF);
+      apb.expect_value(part_addr(p, P_AGE_LIMIT), 32, 32'hFFFF);
+    end
+    for (int k = 0; k < 6; k++)
+      apb.expect_value(A_RELEASED + 12'(4 * k), 0);
+    for (int k = 0; k < COUNTERS; k++)
+      apb.expect_value(part_addr(k % PORTS, P_COUNTERS + 4 * k), 0);
+
+    // Read and write, unused bits read 0
+    apb.write(A_GRACE, 32'h2A);
+    apb.expect_value(A_GRACE, 32'h2A);
+    apb.write(A_GRACE, 32'hFFFF_FFFF);
+    apb.expect_value(A_GRACE, 32'h3F);
+    apb.write(A_CTRL, 32'hFFFF_FFFE);
+    apb.expect_value(A_CTRL, 0);
+    apb.write(part_addr(4, P_CTRL), 32'hFFFF_FFFE);
+    apb.expect_value(part_addr(4, P_CTRL), 0);
+    apb.expect_value(A_PORT_EN, 0);
+    apb.write(A_QUOTA + 12'd28, 32'hFFFF_FFFF);
+    apb.expect_value(A_QUOTA + 12'd28, 32'h7FF);
+    apb.write(A_QUOTA + 12'd28, 128);
+    apb.write(A_QUOTA + 12'd12, 32'h155);
+    apb.expect_value(A_QUOTA + 12'd12, 32'h155, 32'h7FF);
+    apb.write(A_QUOTA + 12'd12, 128);
+    apb.write(part_addr(5, P_PAGE_CAP), 50);
+    apb.expect_value(part_addr(5, P_PAGE_CAP), 50, 32'h7FF);
+    apb.write(part_addr(5, P_PAGE_CAP), 96);
+    apb.write(part_addr(6, P_AGE_LIMIT), 16'h1234);
+    apb.expect_value(part_addr(6, P_AGE_LIMIT), 16'h1234, 32'hFFFF);
+    apb.write(part_addr(6, P_AGE_LIMIT), 32);
+    for (int shift = 6; shift <= 10; shift++) begin
+      apb.write(A_SLOT_SHIFT, shift);
+      apb.expect_value(A_SLOT_SHIFT, shift);
+    end
+    foreach (bad_holds[i]) begin
+      apb.write(part_addr(6, P_HOLD), bad_holds[i], 1'b1);
+      apb.expect_value(part_addr(6, P_HOLD), 4);
+    end
+    apb.write(part_addr(6, P_HOLD), 2);
+    apb.expect_value(part_addr(6, P_HOLD), 2);
+    apb.write(part_addr(6, P_HOLD), 4);
+    apb.write(part_addr(2, P_HOLD), 192);
+    apb.expect_value(part_addr(2, P_HOLD), 192, 32'hFF);
+    apb.write(part_addr(2, P_HOLD), 4);
+    apb.write(part_addr(2, P_BUDGET), 16'hABCD);
+    apb.expect_value(part_addr(2, P_BUDGET), 16'hABCD, 32'hFFFF);
+    apb.write(part_addr(2, P_BUDGET), 64);
+
+    // Back-to-back accesses
+    apb.chain = 1'b1;
+    apb.expect_value(A_ID, 32'h4648_5201);
+    apb.write(A_GRACE, 5);
+    apb.expect_value(part_addr(7, P_HOLD), 4, 32'hFF);
+    apb.expect_value(A_GRACE, 5, 32'h3F);
+    apb.chain = 1'b0;
+    apb.expect_value(A_ID, 32'h4648_5201);
+
+    // Slot shift outside 6..10
+    apb.read(A_SLOT_SHIFT, shift_before);
+    foreach (bad_shifts[i]) begin
+      apb.write(A_SLOT_SHIFT, bad_shifts[i], 1'b1);
+      apb.expect_value(A_SLOT_SHIFT, shift_before, 32'hF);
+    end
+
+    // Unmapped addresses and read-only registers
+    foreach (unmapped[i]) begin
+      apb.access(1'b0, unmapped[i], 0, value, error);
+      if (!error || value != 0)
+        sb.fail($sformatf("unmapped read of %h: PSLVERR %0d, data %h", unmapped[i], error, value));
+      apb.write(unmapped[i], 32'hFFFF_FFFF, 1'b1);
+    end
+    apb.write(A_ID, 32'h1234_5678);
+    apb.expect_value(A_ID, 32'h4648_5201);
+    apb.write(A_RELEASED, 32'h1234_5678);
+    apb.expect_value(A_RELEASED, 0);
+    apb.write(A_STATUS, 32'h0);
+    apb.check_pool();
+    apb.write(part_addr(1, P_COUNTERS + 4 * C_FRAMES_OK), 32'h55);
+    apb.expect_value(part_addr(1, P_COUNTERS + 4 * C_FRAMES_OK), 0);
+
+    // Release is first enabled with the slot shift that the rest of the run keeps, because the
+    // outcome of a later change of SLOT_SHIFT on the next slot to be read is not specified.
+    apb.write(A_SLOT_SHIFT, 6);
+    sb.slot_shift = 6;
+
+    // Write rule: a port enabled
+    apb.write(part_addr(3, P_CTRL), 1);
+    apb.expect_value(A_PORT_EN, 32'h08, 32'hFF);
+    apb.write(A_SLOT_SHIFT, 9, 1'b1);
+    apb.write(part_addr(0, P_HOLD), 9, 1'b1);
+    apb.expect_value(part_addr(0, P_HOLD), 4, 32'hFF);
+    apb.expect_value(A_SLOT_SHIFT, 6, 32'hF);
+    apb.write(part_addr(3, P_CTRL), 0);
+    apb.expect_value(A_PORT_EN, 0, 32'hFF);
+
+    // Write rule: sections still in the buffer
+    apb.write(part_addr(0, P_HOLD), 40);
+    apb.write(part_addr(1, P_HOLD), 40);
+    sb.hold[0] = 40;
+    sb.hold[1] = 40;
+    apb.write(A_CTRL, 1);
+    sb.release_on = 1'b1;
+    apb.write(part_addr(0, P_CTRL), 1);
+    apb.write(part_addr(1, P_CTRL), 1);
+    sb.port_on[0] = 1'b1;
+    sb.port_on[1] = 1'b1;
+    apb.expect_value(A_PORT_EN, 32'h03, 32'hFF);
+    sb.check_timely = 1'b0;
+    sb.enqueue_burst(0, sb.single_frames(0, 0, '{sb.good(0, 300, 0), sb.good(0, 1600, 1)}));
+    sb.enqueue_burst(1, sb.single_frames(1, 0, '{sb.good(1, 100, 0), sb.good(1, 70, 1)}));
+    wait_ports_idle();
+    #300;
+    apb.write(part_addr(0, P_CTRL), 0);
+    apb.write(part_addr(1, P_CTRL), 0);
+    sb.port_on[0] = 1'b0;
+    sb.port_on[1] = 1'b0;
+    apb.write(A_CTRL, 0);
+    apb.read(A_STATUS, value);
+    if (value[24] || value[10:0] == 1024)
+      sb.fail($sformatf("STATUS %h shows an empty buffer while sections are filed", value));
+    apb.write(A_SLOT_SHIFT, 7, 1'b1);
+    apb.write(part_addr(1, P_BUDGET), 70, 1'b1);
+    apb.expect_value(part_addr(1, P_BUDGET), 64, 32'hFFFF);
+    apb.expect_value(A_SLOT_SHIFT, 6, 32'hF);
+    apb.write(A_CTRL, 1);
+    drain();
+
+    // Write rule: release enabled, with the ports off and the buffer empty
+    apb.write(A_SLOT_SHIFT, 9, 1'b1);
+    apb.write(part_addr(2, P_HOLD), 9, 1'b1);
+    apb.write(part_addr(2, P_BUDGET), 99, 1'b1);
+    apb.expect_value(A_SLOT_SHIFT, 6, 32'hF);
+    apb.expect_value(part_addr(2, P_HOLD), 4, 32'hFF);
+    apb.expect_value(part_addr(2, P_BUDGET), 64, 32'hFFFF);
+    apb.write(A_CTRL, 0);
+    sb.release_on = 1'b0;
+    apb.write(A_SLOT_SHIFT, 6);
+    apb.write(part_addr(0, P_HOLD), 4);
+    apb.write(part_addr(1, P_HOLD), 4);
+    sb.hold[0] = 4;
+    sb.hold[1] = 4;
+
+    // Counters read while traffic runs
+    apb.write(A_CTRL, 1);
+    sb.release_on = 1'b1;
+    for (int p = 0; p < PORTS; p++) begin
+      apb.write(part_addr(p, P_CTRL), 1);
+      sb.port_on[p] = 1'b1;
+    end
+    apb.expect_value(A_PORT_EN, 32'hFF, 32'hFF);
+    sb.check_timely = 1'b1;
+    sb.profile_burst_bytes = 1000;
+    for (int p = 0; p < PORTS; p++)
+      sb.generate_traffic(p, 1500.0);
+    for (int i = 0; i < 6; i++) begin
+      logic [31:0] earlier;
+      apb.read(part_addr(i, P_COUNTERS + 4 * C_BURSTS), earlier);
+      #200;
+      apb.read(part_addr(i, P_COUNTERS + 4 * C_BURSTS), value);
+      if (value < earlier)
+        sb.fail($sformatf("port %0d BURSTS went back from %0d to %0d", i, earlier, value));
+    end
+    wait_ports_idle();
+    drain();
+    apb.check_counters(1'b0);
+  endtask
+
+  // Rx reset of one port in mid-traffic
+  task automatic test_reset_rx();
+    section_c s;
+    burst_c b;
+    power_up();
+    configure(8, 63);
+    sb.profile_cross_percent = 0;
+    sb.profile_burst_bytes = 1500;
+    for (int p = 0; p < PORTS; p++)
+      sb.generate_traffic(p, p == 5 ? 1500.0 : 3000.0);
+
+    // Port 2 in the middle of a burst, then a burst at the first allowed cycle
+    #1200;
+    wait (rx_valid[2] === 1'b1);
+    #3;
+    rx_reset(2, 100.0);
+    sb.enqueue_burst(2, sb.single_frames(2, 0, '{sb.good(2, 100, 0), sb.good(2, 300, 1)}));
+    sb.generate_traffic(2, 1000.0);
+
+    // Port 5 while a frame past eight pages is open across bursts
+    while (sb.half_q[5].size() != 0)
+      #10;
+    s = sb.good(5, 1800, 0);
+    b = sb.new_burst(5, 0);
+    b.frames.push_back(sb.fragment_of(s, sb.xgem_id(5, 0), 0, 1200, 1'b0));
+    sb.enqueue_burst(5, b);
+    b = sb.new_burst(5, 0);
+    b.frames.push_back(sb.fragment_of(s, sb.xgem_id(5, 0), 1200, s.frame.size() - 1200, 1'b1));
+    sb.enqueue_burst(5, b);
+    while (sb.half_q[5].size() > 200)
+      #2;
+    rx_reset(5, 100.0);
+    sb.enqueue_burst(5, sb.single_frames(5, 1, '{sb.good(5, 100, 0), sb.good(5, 900, 1)}));
+    wait_ports_idle();
+    drain();
+    apb.check_counters();
+  endtask
+
+  // Core reset in mid-traffic, with APB accesses in flight, during and right after it
+  task automatic test_reset_core();
+    logic [31:0] value;
+    bit error;
+    set_defaults();
+    sb.hold[0] = 6;
+    power_up();
+    configure(8, 63);
+    tready_mode = 1;
+    tready_percent = 85;
+    for (int p = 0; p < PORTS; p++)
+      sb.generate_traffic(p, 2500.0);
+    #1500;
+
+    // Access in flight when the reset asserts ends with PSLVERR
+    fork
+      begin
+        apb.access(1'b0, part_addr(3, P_COUNTERS), 0, value, error);
+        if (!error)
+          sb.fail("APB access in flight across a core reset ended without PSLVERR");
+      end
+      begin
+        wait (apb_bus.penable === 1'b1);
+        #1;
+        core_reset(100.0);
+      end
+    join
+    wait (core_rst_n === 1'b1);
+    #1;
+    first_access_after_reset("core reset");
+    wait_init_done();
+    #200;
+    apb.check_pool();
+    apb.expect_value(A_CTRL, 0, 32'h1);
+    apb.expect_value(A_PORT_EN, 0, 32'hFF);
+    apb.expect_value(part_addr(0, P_HOLD), 4, 32'hFF);
+    apb.expect_value(part_addr(0, P_COUNTERS + 4 * C_FRAMES_OK), 0);
+    apb.expect_value(A_RELEASED, 0);
+
+    // Core reset while APB is idle, with an access during it
+    wait_ports_idle();
+    core_up = 1'b0;
+    core_rst_n = 1'b0;
+    sb.scoreboard_core_reset();
+    #30;
+    apb.access(1'b0, A_ID, 0, value, error);
+    if (!error)
+      sb.fail("APB access during core reset answered without PSLVERR");
+    #40;
+    core_rst_n = 1'b1;
+    first_access_after_reset("core reset");
+    wait_init_done();
+
+    tready_mode = 0;
+    configure(8, 63);
+    for (int p = 0; p < PORTS; p++)
+      sb.generate_traffic(p, 1500.0);
+    wait_ports_idle();
+    drain();
+    apb.check_counters();
+  endtask
+
+  // APB reset in mid-traffic: the core keeps its state
+  task automatic test_reset_apb();
+    logic [31:0] value;
+    bit error;
+    set_defaults();
+    sb.hold[3] = 7;
+    power_up();
+    configure(8, 63);
+    for (int p = 0; p < PORTS; p++)
+      sb.generate_traffic(p, 2500.0);
+    #800;
+    fork
+      begin
+        apb.access(1'b0, part_addr(3, P_HOLD), 0, value, error);
+        if (!error && value[7:0] != 7)
+          sb.fail($sformatf("access across an APB reset read HOLD %h without PSLVERR", value));
+      end
+      begin
+        wait (apb_bus.penable === 1'b1);
+        @(posedge pclk);
+        presetn = 1'b0;
+      end
+    join
+    apb.access(1'b0, A_ID, 0, value, error);
+    if (!error || value != 0)
+      sb.fail($sformatf("APB access during APB reset answered PSLVERR %0d, data %h", error, value));
+    #60;
+    presetn = 1'b1;
+    first_access_after_reset("APB reset");
+    apb.expect_value(A_ID, 32'h4648_5201);
+    apb.expect_value(part_addr(3, P_HOLD), 7, 32'hFF);
+    apb.expect_value(A_CTRL, 1, 32'h1);
+    apb.expect_value(A_PORT_EN, 32'hFF, 32'hFF);
+    apb.expect_value(A_SLOT_SHIFT, 8, 32'hF);
+    wait_ports_idle();
+    drain();
+    apb.check_counters();
+  endtask
+
+  // Resets at their minimum length: alone, together, from a random state, across transfers
+  task automatic test_reset_min();
+    logic [31:0] value;
+    bit error;
+    int port;
+    real length;
+    length = 64.0;
+    set_defaults();
+    for (int p = 0; p < PORTS; p++)
+      sb.hold[p] = $urandom_range(2, 12);
+    power_up();
+    configure($urandom_range(6, 8), $urandom_range(8, 63));
+    tready_mode = 1;
+    tready_percent = $urandom_range(50, 100);
+    for (int p = 0; p < PORTS; p++)
+      sb.generate_traffic(p, $urandom_range(300, 1500));
+    #($urandom_range(100, 1200));
+
+    // Each alone
+    port = $urandom_range(0, PORTS - 1);
+    rx_reset(port, length);
+    sb.generate_traffic(port, 300.0);
+    #($urandom_range(20, 200));
+    fork
+      apb.access(1'b0, part_addr($urandom_range(0, 7), P_HOLD), 0, value, error);
+      begin
+        #($urandom_range(1, 40));
+        presetn = 1'b0;
+        #(length);
+        presetn = 1'b1;
+      end
+    join
+    first_access_after_reset("APB reset");
+    apb.expect_value(A_CTRL, 1);
+    #($urandom_range(20, 200));
+    core_reset(length);
+    first_access_after_reset("core reset");
+    wait_init_done();
+    wait_ports_idle();
+    apb.check_pool();
+
+    // All together
+    tready_mode = 0;
+    configure(8, 63);
+    for (int p = 0; p < PORTS; p++)
+      sb.generate_traffic(p, 600.0);
+    #($urandom_range(100, 500));
+    for (int p = 0; p < PORTS; p++) begin
+      mute[p] = 1'b1;
+      sb.half_q[p].delete();
+      phy_paired[p] = 1'b0;
+    end
+    core_up = 1'b0;
+    rx_rst_n = '0;
+    presetn = 1'b0;
+    core_rst_n = 1'b0;
+    sb.scoreboard_core_reset();
+    #(length);
+    rx_rst_n = '1;
+    presetn = 1'b1;
+    core_rst_n = 1'b1;
+    for (int p = 0; p < PORTS; p++)
+      repeat (4) @(posedge rx_fwd_clk[p]);
+    #0.1;
+    for (int p = 0; p < PORTS; p++)
+      mute[p] = 1'b0;
+    first_access_after_reset("all resets");
+    wait_init_done();
+    #200;
+    apb.check_pool();
+
+    // Rx reset in each half of the last words of a burst crossing to the core
+    configure(8, 63);
+    for (int k = 0; k < 8; k++) begin
+      sb.enqueue_burst(k, sb.single_frames(k, 0, '{sb.good(k, 120, 0), sb.good(k, 64, 1)}));
+      while (sb.half_q[k].size() > 2 + 3 * k)
+        #0.2;
+      rx_reset(k, length);
+      sb.enqueue_burst(k, sb.single_frames(k, 1, '{sb.good(k, 100, 0)}));
+    end
+    wait_ports_idle();
+    drain();
+    apb.check_counters();
+
+    // Core reset in each core cycle of an APB access to a partition
+    for (int k = 0; k < 14; k++) begin
+      fork
+        apb.access(1'b0, part_addr(k % PORTS, P_HOLD), 0, value, error);
+        begin
+          wait (apb_bus.penable === 1'b1);
+          repeat (k) @(posedge core_clk);
+          core_reset(length);
+        end
+      join
+      if (!error && value[7:0] != 4 && value[7:0] != sb.hold[k % PORTS])
+        sb.fail($sformatf("access across core reset %0d read HOLD %h without PSLVERR", k, value));
+      wait (core_rst_n === 1'b1);
+      first_access_after_reset("core reset");
+      wait_init_done();
+    end
+
+    // APB reset in each core cycle of an access to a partition
+    for (int p = 0; p < PORTS; p++) begin
+      apb.write(part_addr(p, P_HOLD), 10 + p);
+      sb.hold[p] = 10 + p;
+    end
+    for (int k = 0; k < 14; k++) begin
+      fork
+        apb.access(1'b0, part_addr(k % PORTS, P_HOLD), 0, value, error);
+        begin
+          wait (apb_bus.penable === 1'b1);
+          repeat (k) @(posedge core_clk);
+          presetn = 1'b0;
+          #(length);
+          presetn = 1'b1;
+        end
+      join
+      if (!error && value[7:0] != 10 + k % PORTS)
+        sb.fail($sformatf("access across APB reset %0d read HOLD %h without PSLVERR", k, value));
+      wait (presetn === 1'b1);
+      first_access_after_reset("APB reset");
+      apb.expect_value(part_addr((k + 3) % PORTS, P_HOLD), 10 + (k + 3) % PORTS, 32'hFF);
+    end
+
+    // Traffic once more after it all
+    configure(7, 63);
+    for (int p = 0; p < PORTS; p++)
+      sb.generate_traffic(p, 500.0);
+    wait_ports_idle();
+    drain();
+    apb.check_counters();
+  endtask
+
+  // Short run for the four-state simulator: no control output unknown after reset
+  task automatic test_xcheck();
+    power_up();
+    configure(7, 63);
+    sb.enqueue_burst(0, sb.single_frames(0, 0, '{sb.good(0, 100, 0), sb.good(0, 300, 1)}));
+    sb.enqueue_burst(5, sb.single_frames(5, 0, '{sb.good(5, 64, 0)}));
+    wait_ports_idle();
+    drain();
+    apb.check_pool();
+  endtask
+
+  // Header, CRC and BIP functions against the specification's examples and the model's vectors
+  logic [63:0] known[0:255];
+
+  task automatic check_helpers();
+    int index;
+    int count;
+    bytes_t message;
+    logic [63:0] header;
+    logic [31:0] bip;
+    message = '{8'h31, 8'h32, 8'h33, 8'h34, 8'h35, 8'h36, 8'h37, 8'h38, 8'h39};
+    if (crc32(message) != 32'hCBF4_3926)
+      sb.fail("bench CRC-32 misses its check value");
+    if (burst_header(5, 0) != 32'h0140_13F1)
+      sb.fail("bench burst header misses the specification's example");
+    if (xgem_header(64, 0, 'h105, 1, 0) != 64'h0100_0105_0000_363A)
+      sb.fail("bench XGEM header misses the specification's example");
+    for (int i = 0; i < 256; i++)
+      known[i] = 'x;
+    $readmemh("tests/cases/fhr_kat.hex", known);
+    index = 0;
+    count = int'(known[index++]);
+    if (count == 0 || $isunknown(known[0]))
+      sb.fail("known-answer vectors tests/cases/fhr_kat.hex missing or empty");
+    repeat (count) begin
+      if (burst_header(int'(known[index] >> 9), int'(known[index] & 'h1FF)) != known[index+1])
+        sb.fail($sformatf("bench burst header of %h differs from the model", known[index]));
+      index += 2;
+    end
+    count = int'(known[index++]);
+    repeat (count) begin
+      header = xgem_header(int'(known[index] >> 37), int'((known[index] >> 35) & 3),
+                           int'((known[index] >> 19) & 'hFFFF), int'(known[index] & 1),
+                           int'((known[index] >> 1) & 'h3FFFF));
+      if (header != known[index+1])
+        sb.fail($sformatf("bench XGEM header of %h differs from the model", known[index]));
+      index += 2;
+    end
+    count = int'(known[index++]);
+    repeat (count) begin
+      int length;
+      length = int'(known[index++]);
+      message.delete();
+      for (int i = 0; i < length; i++)
+        message.push_back(known[index + i / 8][63 - 8 * (i % 8) -: 8]);
+      index += (length + 7) / 8;
+      if (crc32(message) != known[index][31:0])
+        sb.fail($sformatf("bench CRC-32 of a %0d-byte message differs from the model", length));
+      index++;
+    end
+    count = int'(known[index++]);
+    bip = '0;
+    repeat (count) bip ^= known[index++][31:0];
+    if (count == 0 || bip != known[index][31:0])
+      sb.fail("bench BIP-32 differs from the model");
+  endtask
+
+  // Run selection
+  initial begin
+    apb = new(apb_bus, sb);
+    apb_bus.psel = 1'b0;
+    apb_bus.penable = 1'b0;
+    apb_bus.pwrite = 1'b0;
+    apb_bus.paddr = '0;
+    apb_bus.pwdata = '0;
+    void'($value$plusargs("test=%s", sb.test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    check_helpers();
+    set_defaults();
+    case (sb.test_name)
+      "workload": test_workload();
+      "errors": test_errors();
+      "fragments": test_fragments();
+      "late": test_late();
+      "prefetch": test_prefetch();
+      "tod_step": test_tod_step();
+      "apb": test_apb();
+      "reset_rx": test_reset_rx();
+      "reset_core": test_reset_core();
+      "reset_apb": test_reset_apb();
+      "reset_min": test_reset_min();
+      "xcheck": test_xcheck();
+      default: sb.fail($sformatf("unknown test %s", sb.test_name));
+    endcase
+    $display("%s: %0d sections released, %0d errors", sb.test_name, sb.released_total, sb.errors);
+    finish_run();
+  end
+
+endmodule
