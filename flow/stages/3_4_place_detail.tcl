@@ -13,6 +13,7 @@ report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -for
 report_checks -path_delay max -group_path_count 200 -format end >> $report
 report_worst_slack -max
 report_tns
+report_worst_slack -min
 report_design_area
 report_stage
 save_stage

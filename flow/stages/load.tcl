@@ -39,11 +39,14 @@ proc save_stage {} {
   file rename -force $out.odb.tmp $out.odb
 }
 
-# Summary lines that the make rules and the run records quote
+# Cell count and utilization over the rows, which also suit a core that is no rectangle
 proc report_stage {} {
   set block [ord::get_db_block]
-  set core [$block getCoreArea]
-  set core_area [expr {double([$core dx]) * [$core dy]}]
+  set core_area 0.0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set core_area [expr {$core_area + double([$box dx]) * [$box dy]}]
+  }
   set cell_area 0.0
   set cells 0
   foreach inst [$block getInsts] {
