@@ -4,5 +4,9 @@ load_stage
 
 global_placement -timing_driven -density $flow_place_density
 
+# Legal positions for the stitching and the repair estimates: the global placer leaves some
+# cells in blockages and fences, which only the detailed placer clears
+detailed_placement
+
 report_stage
 save_stage

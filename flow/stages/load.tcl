@@ -25,6 +25,10 @@ proc load_stage {} {
   }
   read_sdc $::flow_sdc
   source $::platform_dir/setRC.tcl
+  # The platform gives M8 and M9 no resistance, which stops power-grid analysis on a grid
+  # that reaches them; these are the extraction rules' values.
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
   set_dont_use $::flow_dont_use
   if {[llength [[ord::get_db_block] getRows]]} {
     set_routing_layers -signal $::flow_min_layer-$::flow_max_layer -clock $::flow_min_clock_layer-$::flow_max_layer
