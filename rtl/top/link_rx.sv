@@ -162,14 +162,15 @@ module link_rx (
   assign done_now[0] = window_done[0] || (lane_grant[0] && !lane_second[0]) || (lane_grant[1] && !lane_second[1]);
   assign done_now[1] = window_done[1] || (lane_grant[0] && lane_second[0]) || (lane_grant[1] && lane_second[1]);
 
-  // head messages into the holding registers
+  // Head messages move only into an empty holding register, so that no
+  // consumer's acknowledge reaches the FIFO pointers in the same cycle.
   logic head_move;
 
   always_comb begin
     case (window[0].kind)
-      MSG_DESC:   head_move = !desc_valid || desc_ack;
-      MSG_COMMIT: head_move = !commit_valid || commit_ack;
-      MSG_FREE:   head_move = !free_valid || free_ack;
+      MSG_DESC:   head_move = !desc_valid;
+      MSG_COMMIT: head_move = !commit_valid;
+      MSG_FREE:   head_move = !free_valid;
       default:    head_move = 1'b0;
     endcase
     head_move = head_move && enable && window_valid[0];

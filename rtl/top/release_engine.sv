@@ -88,14 +88,26 @@ module release_engine (
     end
   end
 
-  // next slot to read
-  logic [15:0] lag;
-  logic        due;
+  // The due and late tests are registered, made for the slot time and N of
+  // the next cycle.
+  logic [15:0] next_slot_next;
+  logic [15:0] lag_next;
+  logic        due_slot;
   logic        late_now;
+  logic        due;
 
-  assign lag = slot_time - next_slot;
-  assign due = next_slot_fixed && release_enable && !lag[15];
-  assign late_now = (lag > {10'd0, grace});
+  assign lag_next = tod_shifted - next_slot_next;
+  assign due = next_slot_fixed && release_enable && due_slot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      due_slot <= 1'b0;
+      late_now <= 1'b0;
+    end else begin
+      due_slot <= !lag_next[15];
+      late_now <= (lag_next > {10'd0, grace});
+    end
+  end
 
   // descriptor registers
   typedef struct packed {
@@ -133,7 +145,6 @@ module release_engine (
   logic       take_prefetched;
 
   assign take_prefetched = upcoming.valid && upcoming.prefetch;
-  assign slot_start = due && !walking && open_ready && !fetch_pending && !next_slot_reset;
   // While walking no slot can start, so the walk register picks the link read
   assign link_read_id = walking ? walk_id : open_head;
 
@@ -143,6 +154,16 @@ module release_engine (
 
   assign next_slot_reset = next_slot_fixed && release_enable && !enable_q && buffer_empty;
 
+  always_comb begin
+    if (!next_slot_fixed || next_slot_reset) begin
+      next_slot_next = slot_time;
+    end else if (slot_start) begin
+      next_slot_next = next_slot + 16'd1;
+    end else begin
+      next_slot_next = next_slot;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       next_slot <= '0;
@@ -150,11 +171,9 @@ module release_engine (
       enable_q <= 1'b0;
     end else begin
       enable_q <= release_enable;
-      if (!next_slot_fixed || next_slot_reset) begin
-        next_slot <= slot_time;
+      next_slot <= next_slot_next;
+      if (!next_slot_fixed) begin
         next_slot_fixed <= release_enable && init_done;
-      end else if (slot_start) begin
-        next_slot <= next_slot + 16'd1;
       end
     end
   end
@@ -258,6 +277,12 @@ module release_engine (
   logic [4:0]  step_beat;
   logic [2:0]  step_index;
   logic [9:0]  step_page;
+
+  // A slot starts once the sections of the slot before it have all been
+  // issued, so a slot held up behind a TREADY stall is judged late when it
+  // really starts.
+  assign slot_start = due && !walking && open_ready && !fetch_pending && !next_slot_reset
+                   && !current_valid && !(upcoming.valid && !upcoming.prefetch);
 
   assign step_beat = current_beat + 5'd1;
   assign step_index = current_late ? step_beat[2:0] : step_beat[4:2];
