@@ -33,6 +33,21 @@ proc place_edge_pin {name edge position layer_name} {
   set origin [expr {double($origin) / $dbu}]
   set pitch [expr {double($pitch) / $dbu}]
   set along [expr {$origin + round(($position - $origin) / $pitch) * $pitch}]
+
+  # A partition's pins on two of its edges can land on one track of the die edge: keep a free
+  # track between pins, moving to the nearest one that is open
+  global used_tracks
+  if {![info exists used_tracks($edge)]} { set used_tracks($edge) {} }
+  for {set step 0} {$step < 1000} {incr step} {
+    set trial [expr {$along + (($step + 1) / 2) * ($step % 2 ? 1 : -1) * $pitch}]
+    set clear 1
+    foreach taken $used_tracks($edge) {
+      if {abs($taken - $trial) < 1.5 * $pitch} { set clear 0; break }
+    }
+    if {$clear} break
+  }
+  set along $trial
+  lappend used_tracks($edge) $along
   set width [expr {double([$layer getWidth]) / $dbu}]
   set inward [expr {$coordinate - $outward * 0.096}]
   if {$orientation eq "horizontal"} {
@@ -96,14 +111,16 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Stream out along the top edge of the vertical arm, lane by lane from the left, with its
-# side-band and handshake after the data
-set stream [concat [lreverse [bus_bits m_axis_tdata 255 0]] [lreverse [bus_bits m_axis_tkeep 31 0]] \
-  m_axis_tlast [lreverse [bus_bits m_axis_tuser 7 0]] m_axis_tvalid m_axis_tready]
+# Stream out along the top edge of the vertical arm, byte lanes in order from the left with
+# each half's keep bits beside it. The handshake and side-band sit in the middle, because
+# tready enables every output register of the stream. The pins are packed at a narrow pitch
+# so that the output registers, fenced against them, stay within tready's reach.
+set stream [concat [lreverse [bus_bits m_axis_tdata 127 0]] [lreverse [bus_bits m_axis_tkeep 15 0]] \
+  m_axis_tvalid m_axis_tready m_axis_tlast [lreverse [bus_bits m_axis_tuser 7 0]] \
+  [lreverse [bus_bits m_axis_tkeep 31 16]] [lreverse [bus_bits m_axis_tdata 255 128]]]
 set arm_width [expr {$notch - $flow_core_margin}]
-set stream_pitch [expr {floor(0.95 * $arm_width / [llength $stream] / 0.048) * 0.048}]
-set stream_start [expr {($arm_width - $stream_pitch * ([llength $stream] - 1)) / 2}]
-place_pin_row $stream top $stream_start $stream_pitch $flow_pin_layer(top)
+set stream_start [expr {($arm_width - $flow_stream_pin_pitch * ([llength $stream] - 1)) / 2}]
+place_pin_row $stream top $stream_start $flow_stream_pin_pitch $flow_pin_layer(top)
 
 # Time of day on the notch side, centred on the release engine above the banks
 set tod_pitch 1.44

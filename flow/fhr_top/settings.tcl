@@ -25,6 +25,7 @@ set flow_pin_layer(bottom) M5
 set flow_pin_layer(top) M5
 set flow_pin_layer(left) M4
 set flow_pin_layer(right) M4
+set flow_stream_pin_pitch 0.48
 
 # Routing layers
 set flow_min_layer M2
@@ -49,8 +50,9 @@ set flow_scan_out scan_out
 set flow_scan_first_port 32
 set flow_scan_not_last {_sync[a-z_]*\.(stage|chain)\[0\]}
 
-# Channel blockages, before placement
+# Channel blockages and the stream's output fence, before placement
 set flow_preplace_tcl flow/fhr_top/preplace.tcl
+set flow_stream_fence_depth 10.8
 
 # Placement
 set flow_place_density 0.60
