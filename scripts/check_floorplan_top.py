@@ -92,6 +92,24 @@ def read_def(path):
             })
     design["blockages"] = blockages
 
+    regions = {}
+    if re.search(r"^REGIONS\s", text, re.M):
+        for statement in statements(text, "REGIONS"):
+            match = re.match(r"-\s+(\S+)\s+(.*)", statement, re.S)
+            boxes = re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", match.group(2))
+            regions[match.group(1)] = [tuple(int(v) / scale for v in box) for box in boxes]
+    design["regions"] = regions
+
+    groups = {}
+    if re.search(r"^GROUPS\s", text, re.M):
+        for statement in statements(text, "GROUPS"):
+            head, _, options = statement.partition("+")
+            words = head.split()
+            region = re.search(r"REGION\s+(\S+)", options)
+            groups[words[1]] = {"members": [w.replace("\\", "") for w in words[2:]],
+                                "region": region.group(1) if region else None}
+    design["groups"] = groups
+
     special_layers = set()
     for statement in statements(text, "SPECIALNETS"):
         special_layers.update(re.findall(r"(?:ROUTED|NEW)\s+(\S+)", statement))
@@ -350,6 +368,35 @@ def main():
         channel_boxes += [(0, west[i][3], west[i][2], west[i + 1][1]) for i in range(3)]
         unblocked = [c for c in channel_boxes if not any(covers(s, c, slack=TOUCH) for s in soft)]
         check(not unblocked, f"soft blockages over the six channels between partitions ({len(unblocked)} open)")
+
+        # Fences: the release engine above the banks of the vertical arm, the stream's output
+        # registers against the top edge, and no cell in the notch
+        for name, where in (("release", "above the banks of the vertical arm"), ("stream_out", "against the stream pins")):
+            group = placed["groups"].get(name)
+            boxes_of = placed["regions"].get(group["region"] if group else name, [])
+            if not group or not boxes_of:
+                check(False, f"fence {name} {where} present")
+                continue
+            outside_fence = []
+            for member in group["members"]:
+                component = components.get(member)
+                if component is None or component["at"] is None:
+                    outside_fence.append(member)
+                    continue
+                x, y = component["at"]
+                if not any(b[0] - TOUCH <= x <= b[2] + TOUCH and b[1] - TOUCH <= y <= b[3] + TOUCH for b in boxes_of):
+                    outside_fence.append(member)
+            check(group["members"] and not outside_fence,
+                  f"{len(group['members'])} cells fenced {where}, {len(outside_fence)} outside")
+            if name == "release":
+                box = boxes_of[0]
+                check(box[1] >= vertical_top - TOUCH and box[2] <= notch + TOUCH, "release fence above the banks of the vertical arm")
+            else:
+                box = boxes_of[0]
+                check(box[3] >= side - 3.0 and box[2] <= notch + TOUCH, "stream fence along the top edge of the vertical arm")
+        in_notch = [n for n, c in components.items() if c["at"] and c["at"][0] >= notch - TOUCH and c["at"][1] >= notch - TOUCH
+                    and not classes.get(c["master"], "CORE").startswith("BLOCK")]
+        check(not in_notch, f"no cell in the notch ({len(in_notch)} found)")
 
         # Pins: sides by interface
         pins = {n: p for n, p in placed["pins"].items() if not p["special"]}
