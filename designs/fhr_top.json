@@ -43,7 +43,42 @@
       "target_ns": 0.964506
     },
     {
-      "port": "rx_fwd_clk",
+      "port": "rx_fwd_clk[0]",
+      "period_ns": 1.286008,
+      "target_ns": 1.286008
+    },
+    {
+      "port": "rx_fwd_clk[1]",
+      "period_ns": 1.286008,
+      "target_ns": 1.286008
+    },
+    {
+      "port": "rx_fwd_clk[2]",
+      "period_ns": 1.286008,
+      "target_ns": 1.286008
+    },
+    {
+      "port": "rx_fwd_clk[3]",
+      "period_ns": 1.286008,
+      "target_ns": 1.286008
+    },
+    {
+      "port": "rx_fwd_clk[4]",
+      "period_ns": 1.286008,
+      "target_ns": 1.286008
+    },
+    {
+      "port": "rx_fwd_clk[5]",
+      "period_ns": 1.286008,
+      "target_ns": 1.286008
+    },
+    {
+      "port": "rx_fwd_clk[6]",
+      "period_ns": 1.286008,
+      "target_ns": 1.286008
+    },
+    {
+      "port": "rx_fwd_clk[7]",
       "period_ns": 1.286008,
       "target_ns": 1.286008
     },

@@ -7,9 +7,9 @@ design = "designs/fhr_port_$variant.json"
 variant = "south"
 
 [files]
-synth = "build/fhr_port_$variant/synth/netlist.v"
-def = "build/fhr_port_$variant/final/final.def"
-gds = "build/fhr_port_$variant/final/final.gds"
+synth = "build/fhr_port_$variant/1_synth.v"
+def = "build/fhr_port_$variant/5_route.def"
+gds = "build/fhr_port_$variant/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -36,3 +36,35 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the layout flow after the floorplan"
+
+# Ports that the specification leaves to the implementation. The partition registers
+# every link, grant, slot and cfg pin, so each side of the top's link gets half a period.
+[[timing.port]]
+name = ["sec_*", "grant_*", "slot_time*", "cfg_*"]
+modes = ["func"]
+input_ns = [0.0, 0.482]
+output_ns = [0.0, 0.482]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*", "scan_en", "test_mode"]
+modes = ["func"]
+input_ns = [0.0, 0.482]
+output_ns = [0.0, 0.482]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["core_clk", "scan_clk", "core_rst_n", "rx_rst_n"]
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_L"
+
+# Shift mode: every port against scan_clk
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0

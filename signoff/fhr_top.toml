@@ -4,9 +4,9 @@ design = "designs/fhr_top.json"
 patience = 4
 
 [files]
-synth = "build/fhr_top/synth/netlist.v"
-def = "build/fhr_top/final/final.def"
-gds = "build/fhr_top/final/final.gds"
+synth = "build/fhr_top/1_synth.v"
+def = "build/fhr_top/5_route.def"
+gds = "build/fhr_top/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -50,3 +50,26 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops of the top's own chains are swapped in and stitched by the layout flow"
+
+# Ports that the specification leaves to the implementation
+[[timing.port]]
+name = ["scan_in*", "scan_out*", "scan_en", "test_mode"]
+modes = ["func"]
+input_ns = [0.0, 0.482]
+output_ns = [0.0, 0.482]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["core_clk", "pclk", "scan_clk", "core_rst_n", "presetn", "rx_rst_n*"]
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_L"
+
+# Shift mode: every port against scan_clk
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
