@@ -68,11 +68,14 @@
       "rtl/top/timing_wheel.sv",
       "rtl/top/top_registers.sv",
       "rtl/top/write_crossbar.sv",
+      "tb/fhr_tb_apb_if.sv",
       "tb/fhr_tb_pkg.sv",
       "tb/fhr_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/fhr_kat.hex"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -85,7 +88,8 @@
       "+test=reset_rx",
       "+test=reset_core",
       "+test=reset_apb",
-      "+test=reset_min +seed=3"
+      "+test=reset_min +seed=1",
+      "+test=reset_min +seed=2"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_port_0"
