@@ -15,7 +15,6 @@ set flow_macros_tcl flow/fhr_top/macros.tcl
 set flow_partition_channel 12.0
 set flow_bank_pin_channel 15.12
 set flow_bank_back_gap 2.16
-set flow_bank_edge_gap 6.48
 set flow_macro_grid 0.432
 set flow_macro_halo {2.16 1.08}
 
