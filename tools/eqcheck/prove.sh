@@ -1,9 +1,11 @@
 #!/usr/bin/env bash
-# Proves the flow's stitched netlist equal to the RTL in functional mode: scan_en is held at 0
-# and the scan outputs, which the RTL ties low, are taken off both designs.
+# Proves the flow's stitched netlist equal to the RTL in functional mode, in two steps whose
+# chain covers the whole: the RTL against the synthesized netlist, guided by the synthesis
+# stages, then the synthesized netlist against the stitched one. scan_en is held at 0, and
+# the scan outputs, which the RTL ties low, are taken off every design.
 set -euo pipefail
 
-for name in DESIGN RTL LIBS THREADS NETLIST WORK STAGES; do
+for name in DESIGN RTL LIBS THREADS SYNTH_NETLIST NETLIST WORK STAGES; do
   if [ -z "${!name:-}" ]; then
     echo "prove.sh: $name is not set" >&2
     exit 2
@@ -28,10 +30,11 @@ gatesyn ref --top "$DESIGN" $(for lib in $LIBS; do echo --lib "$lib"; done) \
   -o "$work/ref/ref.v" "${sources[@]}" > "$work/ref.log" 2>&1 \
   || { tail -5 "$work/ref.log"; exit 2; }
 
-# Netlist copy without the scan outputs
-python3 "$here/drop_ports.py" scan_out < "$root/$NETLIST" > "$work/net/net.v"
+# Netlist copies without the scan outputs
+python3 "$here/drop_ports.py" scan_out < "$root/$SYNTH_NETLIST" > "$work/net/synth.v"
+python3 "$here/drop_ports.py" scan_out < "$root/$NETLIST" > "$work/net/layout.v"
 
-# Synthesis stages guide the search; plain copies, since the checker refuses links
+# Synthesis stages guide the first step; plain copies, since the checker refuses links
 cp -r "$(realpath "$STAGES")" "$work/stages"
 
 # Libraries unpacked
@@ -44,6 +47,8 @@ for lib in $LIBS; do
   esac
   names+=("'libs/$base'")
 done
+joined=$(IFS=,; echo "${names[*]}")
+clock_list=$(echo $CLOCKS | sed "s/\([^ ]*\)/'\1'/g; s/ /, /g")
 
 # An unknown or undriven value of the RTL lets any value pass only where the findings show one
 golden_x=free
@@ -51,20 +56,23 @@ if grep -qE '^(x|undriven|full_case|parallel_case)\b' "$work/ref/findings.txt"; 
   golden_x=dont_care
 fi
 
-joined=$(IFS=,; echo "${names[*]}")
-clock_list=$(echo $CLOCKS | sed "s/\([^ ]*\)/'\1'/g; s/ /, /g")
-sed -e "s|@TOP@|$DESIGN|g" -e "s|@LIBS@|$joined|" -e "s|@CLOCKS@|$clock_list|" \
-    -e "s|@THREADS@|$THREADS|" -e "s|@WALL@|$WALL|" -e "s|@GOLDEN_X@|$golden_x|" \
-    "$here/job.yaml.in" > "$work/job.yaml"
+# job NAME GOLDEN GOLDEN_X CANDIDATE COARSE_CELLS HINTS
+job() {
+  sed -e "s|@TOP@|$DESIGN|g" -e "s|@LIBS@|$joined|" -e "s|@CLOCKS@|$clock_list|" \
+      -e "s|@THREADS@|$THREADS|" -e "s|@WALL@|$WALL|" -e "s|@GOLDEN_X@|$3|" \
+      -e "s|@NAME@|$1|g" -e "s|@GOLDEN@|$2|" -e "s|@CANDIDATE@|$4|" -e "s|@COARSE@|$5|" \
+      -e "s|@HINTS@|$6|" "$here/job.yaml.in" > "$work/$1.yaml"
+  (cd "$work" && eqcheck --config "$1.yaml")
+}
 
-cd "$work"
-set +e
-eqcheck --config job.yaml
-status=$?
-set -e
+status=0
+job rtl_synth "'ref/ref.v', 'ref/ref.v.boxes'" "$golden_x" "'net/synth.v', 'ref/ref.v.boxes'" true "'stages'" || status=$?
+if [ $status -eq 0 ]; then
+  job synth_layout "'net/synth.v'" free "'net/layout.v'" false "" || status=$?
+fi
 case $status in
-  0) echo "equivalent: $NETLIST and the RTL of $DESIGN (scan_en held at 0, golden_x $golden_x)" ;;
-  1) echo "NOT equivalent: see $work/eqcheck.log and report.json" ;;
-  *) echo "no answer (exit $status): see $work/eqcheck.log" ;;
+  0) echo "equivalent: $NETLIST and the RTL of $DESIGN (scan_en held at 0, golden_x $golden_x for the RTL)" ;;
+  1) echo "NOT equivalent: see the logs in $work" ;;
+  *) echo "no answer (exit $status): see the logs in $work" ;;
 esac
 exit $status
