@@ -141,8 +141,9 @@ check-floorplan: place
 
 # Equivalence of the stitched netlist against the RTL
 equivalence: place-global
-	DESIGN=$(DESIGN) RTL="$(RTL_$(DESIGN))" LIBS="$(LIBS_SS)" THREADS=$(EQUIV_THREADS) \
-	NETLIST=$(DESIGN_DIR)/3_2_scan_stitch.v STAGES=$(DESIGN_DIR)/1_synth/stages WORK=$(DESIGN_DIR)/equivalence \
+	DESIGN=$(DESIGN) RTL="$(call synth_sources,$(RTL_$(DESIGN)))" LIBS="$(LIBS_SS)" THREADS=$(EQUIV_THREADS) \
+	SYNTH_NETLIST=$(DESIGN_DIR)/1_synth.v NETLIST=$(DESIGN_DIR)/3_2_scan_stitch.v \
+	STAGES=$(DESIGN_DIR)/1_synth/stages WORK=$(DESIGN_DIR)/equivalence \
 	$(EQUIV_SETUP)
 
 clean-flow:
