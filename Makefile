@@ -25,7 +25,7 @@ ci:
 
 # Protocol models, outside CI
 model:
-	$(MAKE) -f model/murphi/Makefile.inc murphi-all
+	bash model/murphi/run.sh
 
 # Early sign-off: the placed database where this flow has one, else the synthesized netlist
 EARLY_INPUT_fhr_port_south = $(BUILD_ROOT)/fhr_port_south/3_2_scan_stitch.def
