@@ -52,3 +52,12 @@ signoff-port:
 signoff-top: signoff-port
 	$(MAKE) top-place
 	signoff run signoff/fhr_top.toml -j $(SIGNOFF_JOBS)
+
+# Layout picture of the top for the README, from its latest placed DEF
+PICTURE_DEF ?= $(TOP_DIR)/3_4_place_detail.def
+PICTURE_PNG ?= doc/images/fhr_top_placement.png
+.PHONY: picture
+picture: $(PICTURE_DEF)
+	@mkdir -p $(dir $(PICTURE_PNG))
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(PICTURE_DEF) \
+	PICTURE_PNG=$(abspath $(PICTURE_PNG)) PICTURE_WIDTH=700 openroad -no_splash -exit scripts/layout_picture.tcl
