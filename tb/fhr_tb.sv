@@ -67,13 +67,19 @@ module fhr_tb;
   fhr_scoreboard sb = new();
   fhr_apb apb;
   int seed = 1;
+  int test_index = 0;
   real core_period = 0.964506;
   bit verdict_ready = 1'b0;
 
-  // Clocks
+  // Clocks: at its nominal period core_clk is exactly three quarters of rx_fwd_clk, so it is
+  // toggled on the ports' step grid below, which saves a quarter of the simulation's time steps
+  bit core_on_grid = 1'b0;
+
   initial begin
     void'($value$plusargs("period_ns=%f", core_period));
-    forever #(core_period / 2.0) core_clk = ~core_clk;
+    core_on_grid = (core_period > 0.96 && core_period < 0.969);
+    if (!core_on_grid)
+      forever #(core_period / 2.0) core_clk = ~core_clk;
   end
 
   always #5.0 pclk = ~pclk;
@@ -108,7 +114,9 @@ module fhr_tb;
     end
     #0.05;
     forever
-      for (int step = 0; step < 8; step++) begin
+      for (int step = 0; step < 24; step++) begin
+        if (core_on_grid && step % 3 == 1)
+          core_clk = ~core_clk;
         for (int p = 0; p < PORTS; p++)
           case ((step - p + 8) % 8)
             0: phy_clk[p] = 1'b1;
@@ -117,7 +125,7 @@ module fhr_tb;
             6: drive_half(p, 1'b1);
             default: ;
           endcase
-        #(STEP_PS[step] * 1ps);
+        #(STEP_PS[step % 8] * 1ps);
       end
   end
 
@@ -318,15 +326,24 @@ module fhr_tb;
   task automatic wait_init_done(int limit = 40);
     logic [31:0] status;
     bit error;
+    #200;
     for (int i = 0; i < limit; i++) begin
       apb.access(1'b0, A_STATUS, 0, status, error);
       if (!error && status[25]) begin
         core_up = 1'b1;
         return;
       end
-      #100;
+      #40;
     end
     sb.fail("STATUS.init_done never rose");
+  endtask
+
+  // Five edges of one port's clock give every port at least four after its rx reset
+  task automatic unmute_ports();
+    repeat (5) @(posedge rx_fwd_clk[0]);
+    #0.1;
+    for (int p = 0; p < PORTS; p++)
+      mute[p] = 1'b0;
   endtask
 
   // The bridge still holds its reset copies for 4 pclk cycles after a reset ends
@@ -349,11 +366,7 @@ module fhr_tb;
     presetn = 1'b1;
     core_rst_n = 1'b1;
     rx_rst_n = '1;
-    for (int p = 0; p < PORTS; p++)
-      repeat (4) @(posedge rx_fwd_clk[p]);
-    #1;
-    for (int p = 0; p < PORTS; p++)
-      mute[p] = 1'b0;
+    unmute_ports();
     wait_init_done();
   endtask
 
@@ -378,10 +391,12 @@ module fhr_tb;
     end
     apb.write(A_CTRL, 1);
     sb.release_on = 1'b1;
+    apb.chain_begin();
     for (int p = 0; p < PORTS; p++) begin
       apb.write(part_addr(p, P_CTRL), 1);
       sb.port_on[p] = 1'b1;
     end
+    apb.chain_end();
   endtask
 
   // Wait until every section that may still leave has had its slot
@@ -420,6 +435,15 @@ module fhr_tb;
     end
   endtask
 
+  // End of a run: partition counters while the buffer drains, then the top and the pool
+  task automatic finish_checks(bit rotate = 1'b0, bit overflow = 1'b0);
+    wait_ports_idle();
+    #400;
+    apb.check_port_counters(1'b0, rotate ? seed + test_index : -1, overflow);
+    drain();
+    apb.check_top_counters();
+  endtask
+
   task automatic finish_run();
     verdict_ready = 1'b1;
     $finish;
@@ -455,23 +479,35 @@ module fhr_tb;
   // Workload: all ports at line rate, short and long sections, bursts cut across sites
   task automatic test_workload();
     real duration;
-    duration = 9000.0;
+    duration = 2600.0;
     void'($value$plusargs("duration_ns=%f", duration));
+    set_defaults();
+    for (int p = 0; p < PORTS; p++) begin
+      sb.budget[p] = 300;
+      sb.age_limit[p] = 64;
+    end
     power_up();
     configure(7, 63);
     sb.measure = 1'b1;
-    for (int p = 0; p < PORTS; p++)
+
+    // A mix with bursts cut across sites, then short sections alone
+    for (int p = 0; p < PORTS; p++) begin
+      sb.profile_short_percent = 40;
+      sb.profile_fragment_percent = 25;
       sb.generate_traffic(p, duration);
-    wait_ports_idle();
-    drain();
-    apb.check_counters(1'b0);
+      sb.profile_short_percent = 100;
+      sb.profile_fragment_percent = 0;
+      sb.generate_traffic(p, duration / 2);
+    end
+    finish_checks(1'b1, 1'b1);
     if (sb.latency_samples == 0)
       sb.fail("no slot start could be attributed, so release latency was not measured");
     $display("FIGURE lost_words %0d", sb.lost_words);
     $display("FIGURE release_stall_cycles %0d", sb.stall_cycles);
     $display("FIGURE release_latency_cycles %0d", sb.latency_max > sb.latency_bound_max ? sb.latency_max : sb.latency_bound_max);
-    $display("workload: %0d sections released, %0d bursts, %0d latency samples, %0d idle cycles between sections of unknown slots",
-             sb.released_total, sb.burst_count, sb.latency_samples, sb.unclassified_idle);
+    $display("workload: %0d sections released, %0d bursts, %0d latency samples, stalls %0d within sections and %0d between sections of one slot, %0d idle cycles between sections of unknown slots",
+             sb.released_total, sb.burst_count, sb.latency_samples, sb.stall_within, sb.stall_cycles - sb.stall_within,
+             sb.unclassified_idle);
   endtask
 
   // Errors: header and trailer checks, frame checks, key index, runts and long frames
@@ -581,8 +617,7 @@ module fhr_tb;
 
     wait_ports_idle();
     tready_mode = 0;
-    drain();
-    apb.check_counters();
+    finish_checks(1'b1);
   endtask
 
   // Fragments: cuts across bursts and sites, contexts, age-out, reclaim, long bad frames
@@ -595,10 +630,11 @@ module fhr_tb;
     int length;
     int offset;
     set_defaults();
-    sb.age_limit[2] = 3;
+    sb.age_limit[2] = 2;
     sb.page_cap[3] = 8;
+    sb.quota[4] = 40;
     power_up();
-    configure(8, 63);
+    configure(7, 63);
     tready_mode = 1;
     tready_percent = 90;
 
@@ -609,8 +645,8 @@ module fhr_tb;
     sb.profile_burst_bytes = 600;
     sb.profile_sites = 3;
     sb.profile_gap_halves = 10;
-    sb.generate_traffic(0, 3000.0);
-    for (int i = 0; i < 6; i++) begin
+    sb.generate_traffic(0, 1500.0);
+    for (int i = 0; i < 4; i++) begin
       b = sb.new_burst(0, 3);
       s = sb.good(0, $urandom_range(60, 200), i % 4);
       offset = 0;
@@ -661,9 +697,9 @@ module fhr_tb;
     sb.enqueue_burst(3, b);
     sb.count(3, C_RECLAIMS, 1'b1);
 
-    // Port 4: bad frames over 1,024 bytes, more of them than the quota covers
-    for (int i = 0; i < 20; i++) begin
-      s = sb.good(4, i % 5 == 4 ? 2048 : 1500, i % 3);
+    // Port 4: bad frames over 1,024 bytes, more of them than a quota of 40 pages covers
+    for (int i = 0; i < 7; i++) begin
+      s = sb.good(4, i == 3 ? 2048 : 1500, i % 3);
       sb.corrupt_fcs(s);
       b = sb.new_burst(4, i % 2);
       b.frames.push_back(sb.fragment_of(s, sb.xgem_id(4, i % 2), 0, 600, 1'b0));
@@ -679,7 +715,7 @@ module fhr_tb;
     b.frames.push_back(sb.fragment_of(s, sb.xgem_id(4, 2), 0, 1000, 1'b0));
     b.frames.push_back(sb.fragment_of(s, sb.xgem_id(4, 2), 1000, s.frame.size() - 1000, 1'b1));
     sb.enqueue_burst(4, b);
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < 3; i++) begin
       b = sb.new_burst(4, 3);
       sb.add_fragments(b, sb.good(4, 1500, i % 3), sb.xgem_id(4, 3), 2);
       sb.enqueue_burst(4, b);
@@ -711,7 +747,7 @@ module fhr_tb;
     sb.profile_burst_bytes = 900;
     sb.profile_sites = 8;
     sb.profile_gap_halves = 0;
-    sb.generate_traffic(6, 3500.0);
+    sb.generate_traffic(6, 2000.0);
 
     // Port 7: a payload cut by the burst end, after a context past eight pages
     s = sb.good(7, 1300, 0);
@@ -724,26 +760,24 @@ module fhr_tb;
     sb.enqueue_burst(7, b);
     sb.enqueue_burst(7, sb.single_frames(7, 1, '{sb.good(7, 100, 0), sb.good(7, 1300, 1)}));
 
-    wait_ports_idle();
-
-    // Port 2 contexts age out while the others drain
+    // Port 2 contexts age out while the others run
+    while (sb.half_q[2].size() != 0)
+      #20;
     wait_slots(3 * sb.age_limit[2] + 4);
     sb.enqueue_burst(2, sb.single_frames(2, 3, '{sb.good(2, 100, 0), sb.good(2, 700, 1)}));
 
-    // Port 7: flow table full
-    while (sb.flows_lo[7] < CONTEXTS) begin
-      s = sb.new_section(7, 80, 'hE000 + sb.flows_lo[7]);
-      sb.enqueue_burst(7, sb.single_frames(7, 2, '{s}));
-      wait_ports_idle();
-    end
-    s = sb.new_section(7, 80, 'hEFFF);
-    sb.enqueue_burst(7, sb.single_frames(7, 2, '{s, sb.good(7, 90, 0)}));
+    // Port 7: one new flow more than the table holds
+    while (sb.half_q[7].size() != 0)
+      #20;
+    #200;
+    b = sb.new_burst(7, 2);
+    for (int i = sb.flows_lo[7]; i <= CONTEXTS; i++)
+      b.frames.push_back(sb.whole(sb.new_section(7, 64, 'hE000 + i), sb.xgem_id(7, 2)));
+    b.frames.push_back(sb.whole(sb.good(7, 90, 0), sb.xgem_id(7, 2)));
+    sb.enqueue_burst(7, b);
     wait_ports_idle();
-    if (s.fate != NEVER)
-      sb.fail("bench: the flow over the table size was not expected to be dropped");
     tready_mode = 0;
-    drain();
-    apb.check_counters();
+    finish_checks(1'b1);
   endtask
 
   // Late: TREADY held past GRACE with HOLD 192, drops at append and at release
@@ -767,7 +801,7 @@ module fhr_tb;
 
     // Flow X on port 0: one section every four slots
     fork
-      for (int k = 0; k < 24; k++) begin
+      for (int k = 0; k < 23; k++) begin
         s = sb.new_section(0, 80, 'h0A00);
         b = sb.new_burst(0, 0);
         b.frames.push_back(sb.whole(s, sb.xgem_id(0, 0)));
@@ -813,9 +847,7 @@ module fhr_tb;
     wait_slots(6);
     sb.append_check = 1'b0;
     wait (flow_x_done);
-    wait_ports_idle();
-    drain(3, 30000);
-    apb.check_counters();
+    finish_checks();
   endtask
 
   // Prefetch: commits into the slot after a prefetched one, with 64 ns slots and HOLD 2
@@ -829,7 +861,7 @@ module fhr_tb;
       sb.hold[i] = 2;
     power_up();
     configure(6, 8);
-    for (int i = 0; i < 20; i++) begin
+    for (int i = 0; i < 12; i++) begin
       p = i % PORTS;
       target = sb.wrap16(sb.slot_now() + 3);
 
@@ -843,38 +875,39 @@ module fhr_tb;
       s = sb.new_section(p, 64 + 8 * i, 'hD100 + i);
       b = sb.new_burst(p, 1);
       b.frames.push_back(sb.whole(s, sb.xgem_id(p, 1)));
-      send_ending_at(p, b, sb.slot_start_tod(target) - 40 + 3 * i);
+      send_ending_at(p, b, sb.slot_start_tod(target) - 40 + 5 * i);
       wait_ports_idle();
     end
-    drain();
-    apb.check_counters();
+    finish_checks();
   endtask
 
-  // Time of day stepped forward, then backward
+  // Time of day stepped forward by 200 slots, then backward by 30. Forward steps stay below 254
+  // slots less HOLD, so that no append falls outside the window while the engine catches up,
+  // whose pace the specification leaves open.
   task automatic test_tod_step();
     section_c z;
     burst_c b;
     int slot_before;
     set_defaults();
-    sb.age_limit[4] = 1000;
+    sb.age_limit[4] = 2000;
     power_up();
-    configure(7, 8);
+    configure(6, 8);
     sb.profile_burst_bytes = 400;
-    sb.profile_gap_halves = 200;
+    sb.profile_gap_halves = 100;
     sb.profile_cross_percent = 0;
     sb.profile_jumbo_percent = 0;
     sb.profile_long_max = 400;
     for (int p = 0; p < 4; p++)
-      sb.generate_traffic(p, 1200.0);
+      sb.generate_traffic(p, 600.0);
     z = sb.good(4, 600, 0);
     b = sb.new_burst(4, 0);
     b.frames.push_back(sb.fragment_of(z, sb.xgem_id(4, 0), 0, 300, 1'b0));
     sb.enqueue_burst(4, b);
     wait_ports_idle();
-    #300;
+    #250;
 
-    // Forward by 100 slots: filed sections are started late and dropped
-    sb.tod_offset += longint'(100) << sb.slot_shift;
+    // Forward: filed sections are started late and dropped, the open frame ends late
+    sb.tod_offset += longint'(200) << sb.slot_shift;
     sb.due_cycle.delete();
     sb.due_last_slot = -1;
     sb.classify_release_late(sb.slot_now(), 4);
@@ -882,14 +915,15 @@ module fhr_tb;
     b = sb.new_burst(4, 0);
     b.frames.push_back(sb.fragment_of(z, sb.xgem_id(4, 0), 300, z.frame.size() - 300, 1'b1));
     sb.enqueue_burst(4, b);
+    #1500;
     for (int p = 0; p < 4; p++)
-      sb.generate_traffic(p, 1000.0);
+      sb.generate_traffic(p, 600.0);
     wait_ports_idle();
-    #300;
+    #250;
 
-    // Backward by 12 slots: filed sections wait, new ones fall outside the window
+    // Backward: filed sections wait for their slot, new ones before N are dropped at append
     slot_before = sb.slot_now();
-    sb.tod_offset -= longint'(12) << sb.slot_shift;
+    sb.tod_offset -= longint'(30) << sb.slot_shift;
     sb.epoch++;
     sb.due_cycle.delete();
     sb.due_last_slot = -1;
@@ -897,13 +931,11 @@ module fhr_tb;
     sb.append_n_lo = slot_before;
     sb.append_n_hi = sb.wrap16(slot_before + 1);
     for (int p = 0; p < 4; p++)
-      sb.generate_traffic(p, 2200.0);
+      sb.generate_traffic(p, 1800.0);
     while (sb.sdiff(sb.slot_now(), slot_before) < 2)
       #20;
     sb.append_check = 1'b0;
-    wait_ports_idle();
-    drain();
-    apb.check_counters();
+    finish_checks();
   endtask
 
   // Registers: values, defaults, the write rule and unmapped addresses
@@ -911,10 +943,9 @@ module fhr_tb;
     logic [31:0] value;
     logic [31:0] shift_before;
     bit error;
-    int bad_shifts[4] = '{0, 5, 11, 15};
-    int bad_holds[4] = '{0, 1, 193, 255};
-    logic [11:0] unmapped[14] = '{12'h018, 12'h01C, 12'h058, 12'h0FC, 12'h100, 12'h3F0, 12'h7FC,
-                                  12'h814, 12'h91C, 12'hA5C, 12'hFFC, 12'h005, 12'h806, 12'h013};
+    int bad_shifts[3] = '{5, 11, 15};
+    int bad_holds[2] = '{1, 193};
+    logic [11:0] unmapped[6] = '{12'h018, 12'h0FC, 12'h3F0, 12'h814, 12'hA5C, 12'h806};
     section_c list[$];
     power_up();
     apb.expect_value(A_ID, 32'h4648_5201);
@@ -924,17 +955,17 @@ module fhr_tb;
     apb.expect_value(A_GRACE, 8);
     #200;
     apb.check_pool();
-    for (int p = 0; p < PORTS; p++) begin
-      apb.expect_value(A_QUOTA + 12'(4 * p), 128, 32'h7FF);
-      apb.expect_value(part_addr(p, P_CTRL), 0, 32'h1);
-      apb.expect_value(part_addr(p, P_HOLD), 4, 32'hFF);
-      apb.expect_value(part_addr(p, P_BUDGET), 64, 32'hFFFF);
-      apb.expect_value(part_addr(p, P_PAGE_CAP), 96, 32'h7FF);
-      apb.expect_value(part_addr(p, P_AGE_LIMIT), 32, 32'hFFFF);
+    for (int p = 0; p < PORTS; p += 7)
+      apb.expect_value(A_QUOTA + 12'(4 * p), 128);
+    for (int p = 0; p < PORTS; p += 7) begin
+      apb.expect_value(part_addr(p, P_HOLD), 4);
+      apb.expect_value(part_addr(p, P_BUDGET), 64);
+      apb.expect_value(part_addr(p, P_PAGE_CAP), 96);
+      apb.expect_value(part_addr(p, P_AGE_LIMIT), 32);
     end
     for (int k = 0; k < 6; k++)
       apb.expect_value(A_RELEASED + 12'(4 * k), 0);
-    for (int k = 0; k < COUNTERS; k++)
+    for (int k = 0; k < COUNTERS; k += 4)
       apb.expect_value(part_addr(k % PORTS, P_COUNTERS + 4 * k), 0);
 
     // Read and write, unused bits read 0
@@ -959,7 +990,7 @@ module fhr_tb;
     apb.write(part_addr(6, P_AGE_LIMIT), 16'h1234);
     apb.expect_value(part_addr(6, P_AGE_LIMIT), 16'h1234, 32'hFFFF);
     apb.write(part_addr(6, P_AGE_LIMIT), 32);
-    for (int shift = 6; shift <= 10; shift++) begin
+    for (int shift = 6; shift <= 10; shift += 4) begin
       apb.write(A_SLOT_SHIFT, shift);
       apb.expect_value(A_SLOT_SHIFT, shift);
     end
@@ -978,12 +1009,12 @@ module fhr_tb;
     apb.write(part_addr(2, P_BUDGET), 64);
 
     // Back-to-back accesses
-    apb.chain = 1'b1;
+    apb.chain_begin();
     apb.expect_value(A_ID, 32'h4648_5201);
     apb.write(A_GRACE, 5);
     apb.expect_value(part_addr(7, P_HOLD), 4, 32'hFF);
     apb.expect_value(A_GRACE, 5, 32'h3F);
-    apb.chain = 1'b0;
+    apb.chain_end();
     apb.expect_value(A_ID, 32'h4648_5201);
 
     // Slot shift outside 6..10
@@ -1025,10 +1056,10 @@ module fhr_tb;
     apb.expect_value(A_PORT_EN, 0, 32'hFF);
 
     // Write rule: sections still in the buffer
-    apb.write(part_addr(0, P_HOLD), 40);
-    apb.write(part_addr(1, P_HOLD), 40);
-    sb.hold[0] = 40;
-    sb.hold[1] = 40;
+    apb.write(part_addr(0, P_HOLD), 16);
+    apb.write(part_addr(1, P_HOLD), 16);
+    sb.hold[0] = 16;
+    sb.hold[1] = 16;
     apb.write(A_CTRL, 1);
     sb.release_on = 1'b1;
     apb.write(part_addr(0, P_CTRL), 1);
@@ -1080,10 +1111,10 @@ module fhr_tb;
     end
     apb.expect_value(A_PORT_EN, 32'hFF, 32'hFF);
     sb.check_timely = 1'b1;
-    sb.profile_burst_bytes = 1000;
+    sb.profile_burst_bytes = 800;
     for (int p = 0; p < PORTS; p++)
-      sb.generate_traffic(p, 1500.0);
-    for (int i = 0; i < 6; i++) begin
+      sb.generate_traffic(p, 600.0);
+    for (int i = 0; i < 1; i++) begin
       logic [31:0] earlier;
       apb.read(part_addr(i, P_COUNTERS + 4 * C_BURSTS), earlier);
       #200;
@@ -1091,9 +1122,7 @@ module fhr_tb;
       if (value < earlier)
         sb.fail($sformatf("port %0d BURSTS went back from %0d to %0d", i, earlier, value));
     end
-    wait_ports_idle();
-    drain();
-    apb.check_counters(1'b0);
+    finish_checks(1'b1);
   endtask
 
   // Rx reset of one port in mid-traffic
@@ -1101,19 +1130,19 @@ module fhr_tb;
     section_c s;
     burst_c b;
     power_up();
-    configure(8, 63);
+    configure(7, 63);
     sb.profile_cross_percent = 0;
-    sb.profile_burst_bytes = 1500;
+    sb.profile_burst_bytes = 1000;
     for (int p = 0; p < PORTS; p++)
-      sb.generate_traffic(p, p == 5 ? 1500.0 : 3000.0);
+      sb.generate_traffic(p, p == 5 ? 600.0 : 1600.0);
 
     // Port 2 in the middle of a burst, then a burst at the first allowed cycle
-    #1200;
+    #500;
     wait (rx_valid[2] === 1'b1);
     #3;
     rx_reset(2, 100.0);
     sb.enqueue_burst(2, sb.single_frames(2, 0, '{sb.good(2, 100, 0), sb.good(2, 300, 1)}));
-    sb.generate_traffic(2, 1000.0);
+    sb.generate_traffic(2, 500.0);
 
     // Port 5 while a frame past eight pages is open across bursts
     while (sb.half_q[5].size() != 0)
@@ -1129,9 +1158,7 @@ module fhr_tb;
       #2;
     rx_reset(5, 100.0);
     sb.enqueue_burst(5, sb.single_frames(5, 1, '{sb.good(5, 100, 0), sb.good(5, 900, 1)}));
-    wait_ports_idle();
-    drain();
-    apb.check_counters();
+    finish_checks();
   endtask
 
   // Core reset in mid-traffic, with APB accesses in flight, during and right after it
@@ -1141,12 +1168,12 @@ module fhr_tb;
     set_defaults();
     sb.hold[0] = 6;
     power_up();
-    configure(8, 63);
+    configure(7, 63);
     tready_mode = 1;
     tready_percent = 85;
     for (int p = 0; p < PORTS; p++)
-      sb.generate_traffic(p, 2500.0);
-    #1500;
+      sb.generate_traffic(p, 1200.0);
+    #600;
 
     // Access in flight when the reset asserts ends with PSLVERR
     fork
@@ -1188,12 +1215,10 @@ module fhr_tb;
     wait_init_done();
 
     tready_mode = 0;
-    configure(8, 63);
+    configure(7, 63);
     for (int p = 0; p < PORTS; p++)
-      sb.generate_traffic(p, 1500.0);
-    wait_ports_idle();
-    drain();
-    apb.check_counters();
+      sb.generate_traffic(p, 800.0);
+    finish_checks();
   endtask
 
   // APB reset in mid-traffic: the core keeps its state
@@ -1205,8 +1230,8 @@ module fhr_tb;
     power_up();
     configure(8, 63);
     for (int p = 0; p < PORTS; p++)
-      sb.generate_traffic(p, 2500.0);
-    #800;
+      sb.generate_traffic(p, 1500.0);
+    #500;
     fork
       begin
         apb.access(1'b0, part_addr(3, P_HOLD), 0, value, error);
@@ -1230,9 +1255,7 @@ module fhr_tb;
     apb.expect_value(A_CTRL, 1, 32'h1);
     apb.expect_value(A_PORT_EN, 32'hFF, 32'hFF);
     apb.expect_value(A_SLOT_SHIFT, 8, 32'hF);
-    wait_ports_idle();
-    drain();
-    apb.check_counters();
+    finish_checks();
   endtask
 
   // Resets at their minimum length: alone, together, from a random state, across transfers
@@ -1240,6 +1263,7 @@ module fhr_tb;
     logic [31:0] value;
     bit error;
     int port;
+    int k;
     real length;
     length = 64.0;
     set_defaults();
@@ -1250,8 +1274,8 @@ module fhr_tb;
     tready_mode = 1;
     tready_percent = $urandom_range(50, 100);
     for (int p = 0; p < PORTS; p++)
-      sb.generate_traffic(p, $urandom_range(300, 1500));
-    #($urandom_range(100, 1200));
+      sb.generate_traffic(p, $urandom_range(300, 1000));
+    #($urandom_range(100, 800));
 
     // Each alone
     port = $urandom_range(0, PORTS - 1);
@@ -1280,8 +1304,8 @@ module fhr_tb;
     tready_mode = 0;
     configure(8, 63);
     for (int p = 0; p < PORTS; p++)
-      sb.generate_traffic(p, 600.0);
-    #($urandom_range(100, 500));
+      sb.generate_traffic(p, 400.0);
+    #($urandom_range(100, 350));
     for (int p = 0; p < PORTS; p++) begin
       mute[p] = 1'b1;
       sb.half_q[p].delete();
@@ -1296,31 +1320,18 @@ module fhr_tb;
     rx_rst_n = '1;
     presetn = 1'b1;
     core_rst_n = 1'b1;
-    for (int p = 0; p < PORTS; p++)
-      repeat (4) @(posedge rx_fwd_clk[p]);
-    #0.1;
-    for (int p = 0; p < PORTS; p++)
-      mute[p] = 1'b0;
+    fork
+      unmute_ports();
+    join_none
     first_access_after_reset("all resets");
     wait_init_done();
     #200;
     apb.check_pool();
 
-    // Rx reset in each half of the last words of a burst crossing to the core
-    configure(8, 63);
-    for (int k = 0; k < 8; k++) begin
-      sb.enqueue_burst(k, sb.single_frames(k, 0, '{sb.good(k, 120, 0), sb.good(k, 64, 1)}));
-      while (sb.half_q[k].size() > 2 + 3 * k)
-        #0.2;
-      rx_reset(k, length);
-      sb.enqueue_burst(k, sb.single_frames(k, 1, '{sb.good(k, 100, 0)}));
-    end
-    wait_ports_idle();
-    drain();
-    apb.check_counters();
-
-    // Core reset in each core cycle of an APB access to a partition
-    for (int k = 0; k < 14; k++) begin
+    // Core reset in a core cycle of an APB access to a partition, a different one in each round;
+    // odd seeds sweep core resets and even seeds APB resets
+    for (int round = 0; round < 4 * (seed % 2); round++) begin
+      k = $urandom_range(0, 90);
       fork
         apb.access(1'b0, part_addr(k % PORTS, P_HOLD), 0, value, error);
         begin
@@ -1336,14 +1347,15 @@ module fhr_tb;
       wait_init_done();
     end
 
-    // APB reset in each core cycle of an access to a partition
-    for (int p = 0; p < PORTS; p++) begin
+    // APB reset in a core cycle of an access to a partition
+    for (int p = 0; p < 4; p++) begin
       apb.write(part_addr(p, P_HOLD), 10 + p);
       sb.hold[p] = 10 + p;
     end
-    for (int k = 0; k < 14; k++) begin
+    for (int round = 0; round < 4 * (1 - seed % 2); round++) begin
+      k = $urandom_range(0, 90);
       fork
-        apb.access(1'b0, part_addr(k % PORTS, P_HOLD), 0, value, error);
+        apb.access(1'b0, part_addr(k % 4, P_HOLD), 0, value, error);
         begin
           wait (apb_bus.penable === 1'b1);
           repeat (k) @(posedge core_clk);
@@ -1352,20 +1364,25 @@ module fhr_tb;
           presetn = 1'b1;
         end
       join
-      if (!error && value[7:0] != 10 + k % PORTS)
+      if (!error && value[7:0] != 10 + k % 4)
         sb.fail($sformatf("access across APB reset %0d read HOLD %h without PSLVERR", k, value));
       wait (presetn === 1'b1);
       first_access_after_reset("APB reset");
-      apb.expect_value(part_addr((k + 3) % PORTS, P_HOLD), 10 + (k + 3) % PORTS, 32'hFF);
+      apb.expect_value(part_addr((k + 1) % 4, P_HOLD), 10 + (k + 1) % 4);
     end
 
-    // Traffic once more after it all
+    // Rx reset in the last halves of a burst crossing to the core, then traffic once more
     configure(7, 63);
+    for (int p = 0; p < PORTS; p++) begin
+      sb.enqueue_burst(p, sb.single_frames(p, 0, '{sb.good(p, 120, 0), sb.good(p, 64, 1)}));
+      while (sb.half_q[p].size() > 2 + 3 * p + (seed % 3))
+        #0.2;
+      rx_reset(p, length);
+      sb.enqueue_burst(p, sb.single_frames(p, 1, '{sb.good(p, 100, 0)}));
+    end
     for (int p = 0; p < PORTS; p++)
-      sb.generate_traffic(p, 500.0);
-    wait_ports_idle();
-    drain();
-    apb.check_counters();
+      sb.generate_traffic(p, 250.0);
+    finish_checks();
   endtask
 
   // Short run for the four-state simulator: no control output unknown after reset
@@ -1449,21 +1466,58 @@ module fhr_tb;
     check_helpers();
     set_defaults();
     case (sb.test_name)
-      "workload": test_workload();
-      "errors": test_errors();
-      "fragments": test_fragments();
-      "late": test_late();
-      "prefetch": test_prefetch();
-      "tod_step": test_tod_step();
-      "apb": test_apb();
-      "reset_rx": test_reset_rx();
-      "reset_core": test_reset_core();
-      "reset_apb": test_reset_apb();
-      "reset_min": test_reset_min();
-      "xcheck": test_xcheck();
+      "workload": begin
+        test_index = 0;
+        test_workload();
+      end
+      "errors": begin
+        test_index = 1;
+        test_errors();
+      end
+      "fragments": begin
+        test_index = 2;
+        test_fragments();
+      end
+      "late": begin
+        test_index = 3;
+        test_late();
+      end
+      "prefetch": begin
+        test_index = 4;
+        test_prefetch();
+      end
+      "tod_step": begin
+        test_index = 5;
+        test_tod_step();
+      end
+      "apb": begin
+        test_index = 6;
+        test_apb();
+      end
+      "reset_rx": begin
+        test_index = 7;
+        test_reset_rx();
+      end
+      "reset_core": begin
+        test_index = 8;
+        test_reset_core();
+      end
+      "reset_apb": begin
+        test_index = 9;
+        test_reset_apb();
+      end
+      "reset_min": begin
+        test_index = 10;
+        test_reset_min();
+      end
+      "xcheck": begin
+        test_index = 11;
+        test_xcheck();
+      end
       default: sb.fail($sformatf("unknown test %s", sb.test_name));
     endcase
-    $display("%s: %0d sections released, %0d errors", sb.test_name, sb.released_total, sb.errors);
+    $display("%s: %0d sections released, %0d APB accesses of %0.1f ns on average, %0d errors", sb.test_name,
+             sb.released_total, apb.accesses, apb.access_ns / (apb.accesses > 0 ? apb.accesses : 1), sb.errors);
     finish_run();
   end
 

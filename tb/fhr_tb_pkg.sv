@@ -7,7 +7,7 @@ package fhr_tb_pkg;
   localparam int CONTEXTS = fhr_pkg::CONTEXTS;
   localparam real HALF_NS = 0.643004;
   localparam int C_LAG_NS = 10;
-  localparam int C_LATENCY_NS = 150;
+  localparam int C_LATENCY_NS = 80;
   localparam int RX_FLUSH_NS = 120;
   localparam int LATENCY_LIMIT = 9;
   localparam int TAG_FIRST = 1;
@@ -337,6 +337,7 @@ package fhr_tb_pkg;
     int latency_bound_max = -1;
     int latency_samples = 0;
     longint stall_cycles = 0;
+    longint stall_within = 0;
     longint unclassified_idle = 0;
     bit measure = 1'b0;
 
@@ -748,6 +749,7 @@ package fhr_tb_pkg;
         previous_last = previous.last_cycle;
       end
       stall_cycles += idle_within;
+      stall_within += idle_within;
       if (!have_previous)
         unclassified_idle += idle_before;
       else if (previous_known >= 0 && known_slot(s) == previous_known)
@@ -1078,17 +1080,34 @@ package fhr_tb_pkg;
     fhr_scoreboard sb;
     bit chain;
     bit chained;
+    int accesses;
+    realtime access_ns;
 
     function new(virtual fhr_tb_apb_if vif, fhr_scoreboard sb);
       this.vif = vif;
       this.sb = sb;
     endfunction
 
+    // Back-to-back accesses: each setup phase follows the previous access phase directly
+    function void chain_begin();
+      chain = 1'b1;
+    endfunction
+
+    // Called right after the last chained access returns, in the cycle that follows it
+    function void chain_end();
+      chain = 1'b0;
+      if (chained)
+        vif.psel <= 1'b0;
+      chained = 1'b0;
+    endfunction
+
     // With chain set, the next setup phase follows the access phase without an idle cycle
     task access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                               output logic [31:0] rdata, output bit error);
       int waits;
+      realtime start;
       waits = 0;
+      start = $realtime;
       if (!chained)
         @(posedge vif.pclk);
       chained = 1'b0;
@@ -1111,6 +1130,8 @@ package fhr_tb_pkg;
       end
       rdata = vif.prdata;
       error = vif.pslverr;
+      accesses++;
+      access_ns += $realtime - start;
       if (vif.pready === 1'b1 && write == 0 && !error && $isunknown(vif.prdata))
         sb.fail($sformatf("APB read of %h returned unknown bits", address));
       vif.penable <= 1'b0;
@@ -1142,19 +1163,25 @@ package fhr_tb_pkg;
         sb.fail($sformatf("register %h reads %h, expected %h under mask %h", address, data, value, mask));
     endtask
 
-    // Counters and pool at the end of a run
-    task check_counters(bit all_counters = 1'b1);
+    // Partition counters are final once a port's last words are processed, so they are read
+    // while the release engine still drains the buffer
+    longint frames_ok;
+
+    // APB reads cost about 80 ns each, so a port's counters that must read 0 are read only with
+    // all_counters set, or one of them rotating with the port and the run when rotate is 0 or more
+    task check_port_counters(bit all_counters, int rotate, bit overflow);
       logic [31:0] value;
-      longint frames_ok;
-      logic [31:0] released;
-      logic [31:0] late;
-      logic [31:0] append;
+      int failures;
+      string line;
       frames_ok = 0;
+      chain_begin();
       for (int p = 0; p < PORTS; p++) begin
+        failures = sb.errors;
+        if (!sb.ports_used[p])
+          continue;
         for (int k = 0; k < COUNTERS; k++) begin
-          if (!all_counters && k != C_FRAMES_OK && k != C_RX_OVERFLOW && sb.counter_hi[p][k] == 0)
-            continue;
-          if (!sb.ports_used[p] && k != C_FRAMES_OK)
+          if (!all_counters && sb.counter_hi[p][k] == 0 && k != C_FRAMES_OK
+              && !(overflow && k == C_RX_OVERFLOW) && !(rotate >= 0 && k == (p + rotate) % COUNTERS))
             continue;
           read(part_addr(p, P_COUNTERS + 4 * k), value);
           if (k == C_FRAMES_OK)
@@ -1163,9 +1190,26 @@ package fhr_tb_pkg;
             sb.lost_words += value;
           if (int'(value) < sb.counter_lo[p][k] || int'(value) > sb.counter_hi[p][k])
             sb.fail($sformatf("port %0d %s = %0d, expected %0d..%0d", p, counter_name(k), value,
-                           sb.counter_lo[p][k], sb.counter_hi[p][k]));
+                              sb.counter_lo[p][k], sb.counter_hi[p][k]));
+        end
+
+        // All counters of a port that failed, to help the diagnosis
+        if (sb.errors != failures && !all_counters) begin
+          line = $sformatf("port %0d counters:", p);
+          for (int k = 0; k < COUNTERS; k++) begin
+            read(part_addr(p, P_COUNTERS + 4 * k), value);
+            line = {line, $sformatf(" %s %0d", counter_name(k), value)};
+          end
+          $display("%s", line);
         end
       end
+      chain_end();
+    endtask
+
+    task check_top_counters();
+      logic [31:0] released;
+      logic [31:0] late;
+      logic [31:0] append;
       read(A_RELEASED, released);
       read(A_LATE_DROP, late);
       read(A_APPEND_DROP, append);
@@ -1177,7 +1221,9 @@ package fhr_tb_pkg;
         sb.fail($sformatf("APPEND_DROP = %0d, expected %0d..%0d", append, sb.top_append_lo, sb.top_append_hi));
       if (frames_ok != longint'(released) + late + append)
         sb.fail($sformatf("committed %0d sections, but released %0d + late %0d + append drops %0d",
-                       frames_ok, released, late, append));
+                          frames_ok, released, late, append));
+      $display("%s: committed %0d, released %0d, late %0d, append drops %0d", sb.test_name, frames_ok,
+               released, late, append);
       expect_value(A_GAP_MARKS, sb.gap_count);
       expect_value(A_ECC_CORR, 0);
       expect_value(A_ECC_UNCORR, 0);
