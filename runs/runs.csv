@@ -4,3 +4,5 @@ r001,2026-12-23,9f279eb,fhr_port_south,synthesis,28,27894,11841,,,,,,,trial synt
 r001,2026-12-23,9f279eb,fhr_port_south,synthesis,26,26729,11209,,,,,,,trial synthesis at the slow corner
 r001,2026-12-23,9f279eb,fhr_port_south,synthesis,25,26266,10893,,,,,,,chosen: nearest 26000
 r001,2026-12-23,9f279eb,fhr_port_south,synthesis,24,25251,10577,,,,,,,trial synthesis at the slow corner
+r002,2026-12-23,ff0b6cb,fhr_port_south,detailed placement,25,27708,10766,0.0449,0.000,0.0177,0.0996,,9851,ideal clocks; SS with 5% derates and uncertainty
+r002,2026-12-23,ff0b6cb,fhr_port_west,detailed placement,25,27708,10766,0.0505,0.000,0.0145,0.0961,,9851,ideal clocks; SS with 5% derates and uncertainty
