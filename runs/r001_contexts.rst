@@ -5,15 +5,15 @@ The partition RTL at commit 9f279eb was synthesized for ``fhr_port_south`` at th
 slow corner with CONTEXTS set to 24, 25, 26, 28 and 32 in a scratch copy of the
 package, with the project's synthesis script and three threads.
 
-========  ======  =====  ==============
-CONTEXTS  Cells   Flops  Against 26,000
-========  ======  =====  ==============
-24        25,251  10,577 -2.9%
-25        26,266  10,893 +1.0%
-26        26,729  11,209 +2.8%
-28        27,894  11,841 +7.3%
-32        29,813  13,105 +14.7%
-========  ======  =====  ==============
+========  ======  ======  ==============
+CONTEXTS  Cells   Flops   Against 26,000
+========  ======  ======  ==============
+24        25,251  10,577  -2.9%
+25        26,266  10,893  +1.0%
+26        26,729  11,209  +2.8%
+28        27,894  11,841  +7.3%
+32        29,813  13,105  +14.7%
+========  ======  ======  ==============
 
 Each context costs about 520 cells and 316 flops, of which the context table
 and the flow table entry take most. At the planned 32 contexts the partition
