@@ -123,6 +123,48 @@ floorplan: $(DESIGN_DIR)/2_5_preplace.odb
 place-global: $(DESIGN_DIR)/3_2_scan_stitch.odb
 place: $(DESIGN_DIR)/3_4_place_detail.odb
 
+# Views of a partition for the top, from its legal placement: the abstract, and a timing view
+# of each corner, each written in a session of its own with only that corner's kit loaded.
+# Clocks are still ideal, so the views stand for the block only until it is routed.
+LIBS_TT := $(foreach vt,$(FLAVOURS),\
+  $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib \
+  $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_TT_nldm_211120.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_AO_$(vt)_TT_nldm_211120.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_OA_$(vt)_TT_nldm_211120.lib.gz)
+LIBS_FF := $(foreach vt,$(FLAVOURS),\
+  $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib \
+  $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_AO_$(vt)_FF_nldm_211120.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_OA_$(vt)_FF_nldm_211120.lib.gz)
+VIEW_CORNERS := SS TT FF
+VIEW_TEST_MODE_fhr_port := test_mode
+VIEW_RESETS_fhr_port := core_rst_n rx_rst_n
+
+# $(call view_rules,DESIGN,VIEW,FILE,LIBS)
+define view_rules
+$(BUILD_ROOT)/$1/views/$3.stamp: FORCE $(BUILD_ROOT)/$1/3_4_place_detail.odb
+	$$(call stamp,$$@,$(BUILD_ROOT)/$1/3_4_place_detail.odb flow/stages/3_5_views.tcl flow/stages/load.tcl $$(wildcard flow/$(LEVEL_$1)/*.tcl) $$(wildcard constraints/$(LEVEL_$1)_*.sdc) $4,$2 $(VIEW_TEST_MODE_$(LEVEL_$1)) $(VIEW_RESETS_$(LEVEL_$1)) $(PNR_THREADS) $$(TOOL_VERSIONS))
+
+$(BUILD_ROOT)/$1/views/$3: $(BUILD_ROOT)/$1/views/$3.stamp $(BUILD_ROOT)/$1/3_4_place_detail.odb
+	@echo "$1: views/$3"
+	@DESIGN=$1 LEVEL=$(LEVEL_$1) STAGE=3_5_views STAGE_IN=$(BUILD_ROOT)/$1/3_4_place_detail.odb \
+	STAGE_OUT=$(BUILD_ROOT)/$1/views/$1 FLOW_SETTINGS=flow/$(LEVEL_$1)/settings.tcl \
+	VIEW=$2 VIEW_TEST_MODE="$(VIEW_TEST_MODE_$(LEVEL_$1))" VIEW_RESETS="$(VIEW_RESETS_$(LEVEL_$1))" \
+	LIBS="$4" LEFS="$(LEFS_$(LEVEL_$1))" \
+	$$(PNR) -log $(BUILD_ROOT)/$1/views/$3.log flow/stages/3_5_views.tcl > /dev/null 2>&1 \
+	  || { tail -30 $(BUILD_ROOT)/$1/views/$3.log; exit 1; }
+endef
+view_files = $(BUILD_ROOT)/$1/views/$1.lef $(foreach corner,$(VIEW_CORNERS),$(BUILD_ROOT)/$1/views/$1_$(corner).lib)
+$(foreach design,fhr_port_south fhr_port_west,\
+  $(eval $(call view_rules,$(design),abstract,$(design).lef,$(LIBS_SS)))\
+  $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_rules,$(design),$(corner),$(design)_$(corner).lib,$(LIBS_$(corner))))))
+
+.PHONY: views views-all
+views: $(call view_files,$(DESIGN))
+views-all: $(call view_files,fhr_port_south) $(call view_files,fhr_port_west)
+
 # Landing run: through global placement with chains stitched, then the structural checks
 # Landing run: through global placement with chains stitched. It fails on a constraint that
 # matches nothing or does nothing; the stages themselves stop on an unconstrained endpoint
