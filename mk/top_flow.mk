@@ -5,7 +5,8 @@ TOP_DIR ?= $(BUILD_ROOT)/fhr_top
 TOP_NETLIST ?= $(BUILD_ROOT)/fhr_top/1_synth.v
 TOP_SETTINGS ?= flow/fhr_top/settings.tcl
 
-# Abstracts and timing views of the hardened partitions
+# Abstracts and timing views of the hardened partitions, as the partitions' own flow writes
+# them from their legal placement. Every stage of the top depends on them.
 PARTITION_LEFS ?= $(BUILD_ROOT)/fhr_port_south/views/fhr_port_south.lef $(BUILD_ROOT)/fhr_port_west/views/fhr_port_west.lef
 PARTITION_LIBS ?= $(BUILD_ROOT)/fhr_port_south/views/fhr_port_south_SS.lib $(BUILD_ROOT)/fhr_port_west/views/fhr_port_west_SS.lib
 
@@ -17,7 +18,7 @@ TOP_STAGES := 2_1_floorplan 2_2_scan_swap 2_3_tapcell 2_4_pdn 2_5_preplace \
 
 # $(call top_stage_rules,STAGE,PREVIOUS OUTPUT)
 define top_stage_rules
-$(TOP_DIR)/$1.stamp: FORCE
+$(TOP_DIR)/$1.stamp: FORCE $(PARTITION_LEFS) $(PARTITION_LIBS)
 	$$(call stamp,$$@,$2 flow/stages/$1.tcl flow/stages/load.tcl $$(wildcard flow/fhr_top/*.tcl) $(TOP_SETTINGS) $$(wildcard constraints/fhr_top_*.sdc) $(PARTITION_LEFS) $(PARTITION_LIBS),$(PNR_THREADS) $$(TOOL_VERSIONS))
 
 $(TOP_DIR)/$1.odb: $(TOP_DIR)/$1.stamp $2
