@@ -456,15 +456,34 @@ An Ethernet frame is the concatenation of the XGEM payloads of one PORT_ID,
 fragments with LF = 0 followed by one with LF = 1. A fragment with LF = 0 and
 no open context for its PORT_ID opens one. A fragment with LF = 1 closes its
 context, and with no open context it is a whole frame by itself. A partition
-has ``CONTEXTS`` contexts (32).
+has ``CONTEXTS`` contexts (25).
 
-A context that has seen no fragment for more than ``AGE_LIMIT`` slots is
-closed as bad and counted in ``AGE_OUTS``. The pages held by a partition's
-open contexts are capped at ``PAGE_CAP``. When a context needs a page beyond
-the cap, the oldest other open context (by the order in which they were
-opened) is closed as bad and counted in ``RECLAIMS``. A context that is the
-only one open goes on past the cap. An rx reset closes the
-fragment being received as bad, and the port's other open contexts go on.
+Fragments of one PORT_ID are matched to contexts in the order they arrive,
+however close together. A fragment sees the context that an earlier fragment
+opened or closed even while that fragment is still being processed, so one
+PORT_ID never holds two contexts and two first fragments never take one free
+context.
+
+A context is closed as bad and counted in ``AGE_OUTS`` when
+(``slot_time`` - S) mod 2^16 exceeds ``AGE_LIMIT``, with S the slot time at
+header word A of its last fragment. The age scan visits one context a cycle,
+so the close follows within ``CONTEXTS`` cycles. The pages held by a
+partition's open contexts are capped at ``PAGE_CAP``. When a frame with a
+context takes a page while these pages are at or above the cap, the oldest
+other open context (by the order in which they were opened) is closed as bad
+and counted in ``RECLAIMS``. A context that is the only one open goes on past
+the cap. Only one reclaim is outstanding at a time, and a page taken past the
+cap meanwhile asks for none, so the held pages can exceed ``PAGE_CAP`` while
+a reclaim is outstanding. An rx reset closes the fragment being received as
+bad, and the port's other open contexts go on.
+
+Age-out and reclaim close a context between fragments, one at a time, in
+order with the fragments. An age-out is cancelled when a fragment of the
+context arrives before it takes effect, and the context stays open. A
+reclaim is not. A fragment that arrives before it takes effect joins the
+context and is freed with it. A later fragment of the same PORT_ID finds no
+context and starts a new frame, which ends as any frame with a lost fragment
+does.
 
 Accepted frames
 ---------------
@@ -537,9 +556,10 @@ Messages
 --------
 
 A partition sends at most one message per core cycle, and every message
-costs one credit. After core reset it holds 16 credits. The top returns a
-credit, as a one-cycle pulse on ``sec_credit``, for each message that leaves
-its receive FIFO.
+costs one credit. After core reset it holds ``LINK_FIFO_DEPTH`` credits
+(16). The top returns a credit, as a one-cycle pulse on ``sec_credit``, for
+each message that leaves its receive FIFO, at most one a cycle, so the
+credits of messages that leave together come back over the following cycles.
 
 .. list-table::
    :header-rows: 1
@@ -569,8 +589,14 @@ its receive FIFO.
 
 The four DESCs of a descriptor are sent as index 0, 1, 2 and 3 in that
 order. Other messages may come between them, but never a DESC of another
-descriptor. A section's DESCs and WRITEs all come before its COMMIT. The top
-acts on a port's messages in the order sent.
+descriptor. A section's DESCs and WRITEs all come before its COMMIT.
+
+The top writes a port's WRITEs to their banks in any order among the four
+oldest messages in its receive FIFO, but a DESC, COMMIT or FREE acts only
+once every older WRITE of that port has been granted to its bank. So a COMMIT
+never files a section with a word still unwritten, and a FREE never returns
+a page while a WRITE to it is still waiting. Messages other than WRITE act in
+the order sent.
 
 A section of up to 8 pages has one descriptor, written once the frame has
 ended good. A section of 9 to 16 pages has two. D0 is written when the ninth
@@ -603,7 +629,9 @@ address.
    * - 99:92
      - next descriptor, valid when continued
    * - 105:100
-     - flow entry
+     - flow entry, 0 in D0 of a two-descriptor section, which is written
+       before the frame's flow is looked up. The top takes a section's flow
+       from its COMMIT at append and from D1 at release.
    * - 108:106
      - port, written 0 by the partition and set by the top from the link
    * - 127:109
@@ -635,7 +663,7 @@ is 1 after core reset, go to every port whether enabled or not, and stop for
 a port whose held pages (used and granted) reach its ``QUOTA``.
 
 ``slot_time`` is the top's slot time, ``tod[SLOT_SHIFT+15:SLOT_SHIFT]`` of
-the registered time of day, sent every cycle. A partition sees it 3 cycles
+the registered time of day, sent every cycle. A partition sees it 2 cycles
 after the top does.
 
 cfg bus
@@ -988,7 +1016,7 @@ Filing
 
 A COMMIT files the section under R = ``release_slot``. Let N be the next slot
 that the release engine will start. The top accepts the section when
-(R - N) mod 2^16 is 0 to 254 and appends it to the tail of slot R's list. A
+(R - N) mod 2^16 is 0 to 255 and appends it to the tail of slot R's list. A
 section outside that window is dropped there, its pages and descriptors are
 freed, it is counted in ``APPEND_DROP`` and its flow's append-pending bit is
 set. An accepted section takes the gap mark when the partition marked it or
@@ -1001,16 +1029,20 @@ which is free, and the testbench checks the order within each port only.
 Starting a slot
 ---------------
 
-Slot N is due when (``slot_time`` - N) mod 2^16 is 0 to 32,767. When
-``release_enable`` is 1 and slot N is due, the engine starts it and N moves
-to N + 1 in that cycle. From then on an append to slot N is outside the
-window. If the engine starts slot N with (``slot_time`` - N) mod 2^16 above
+Slot N is due when (``slot_time`` - N) mod 2^16 is 0 to 32,767. The engine
+starts slot N when ``release_enable`` is 1, slot N is due and every section
+of slot N - 1 has had the read of its last beat issued to the banks or has
+been dropped. N moves to N + 1 in that cycle, and from then on an append to
+slot N is outside the window. While ``m_axis_tready`` is low the stream stops
+inside a slot, so the next slot waits and is judged when it really starts.
+If the engine starts slot N with (``slot_time`` - N) mod 2^16 above
 ``GRACE``, every section of the slot is dropped late, freed, counted in
 ``LATE_DROP``, and its flow's release-pending bit is set. Otherwise every
 section streams. A streamed section carries the gap mark when it took one at
-append or its flow's release-pending bit is set, and clears that bit. Pages
-are freed after a section's last beat is read from the banks, descriptors
-after their last use. The engine never skips a slot.
+append or its flow's release-pending bit is set, and clears that bit. A page
+is freed when the read of its last beat is issued to the banks, and a page
+of a dropped section without being read. Descriptors are freed after their
+last use. The engine never skips a slot.
 
 At the first cycle that ``release_enable`` is 1 after core reset, N is set to
 ``slot_time``. When ``release_enable`` rises later, N is set to
@@ -1046,7 +1078,8 @@ Resets at the ports
        Buffered and open sections are lost and counters read 0. APB answers
        PSLVERR, and an access waiting for the core side ends with PSLVERR.
        After release the top sweeps the wheel for 256 cycles, then sets
-       ``init_done`` and starts granting. Each partition holds 16 credits.
+       ``init_done`` and starts granting. Each partition holds
+       ``LINK_FIFO_DEPTH`` credits.
    * - ``rx_rst_n[p]``
      - Port p ignores its bus. The fragment it was receiving ends bad and
        is freed. Everything else goes on. A burst that starts right after
@@ -1076,17 +1109,22 @@ Where requests meet
    * - Bank
      - half-row read of the release engine, writes of up to 8 ports
      - The read wins. Among writes, the bank's round robin grants the port
-       after the one it granted last. A port wins at most two banks a cycle,
-       oldest words of its window first, and a word that loses waits. A read
-       and a write never meet on one word, since a page is written only
-       before its commit and read only after it.
+       after the one it granted last. A port offers at most four words a
+       cycle, one for each bank mod 4, each the oldest unwritten WRITE of
+       those banks among its four oldest messages, and a word that loses
+       waits. A read and a write never meet on one word, since a page is
+       written only before its commit and read only after it.
    * - Wheel slot entry
      - appends, the engine's read or prefetch, the sweep after reset
-     - One append per cycle, in commit order. A second append to one slot in
-       the next cycle links after the first. An append to the prefetched
-       slot in the cycle of the prefetch read is in the engine's copy. An
-       append to a started slot is outside the window and dropped. The
-       sweep runs before any append.
+     - Appends and the engine's take of the next slot pass one read and
+       write of the entry each, one at a time, the take first and appends
+       in round robin over ports. Each therefore sees the entry as the one
+       before it left it. An append to the taken slot goes into the
+       engine's copy. An append to a started slot is outside the window and
+       dropped. An append to the last slot of the window uses the entry of
+       the slot being walked, which its take cleared and which the engine
+       walks from its own copy, so it starts a new list. The sweep runs
+       before any append.
    * - Next-link and gap register file
      - append writing the old tail's link, engine reading a link
      - The engine reads links only of started slots, which take no appends,
@@ -1103,8 +1141,11 @@ Where requests meet
      - frees (after release, FREE, reclaim) and grants in one cycle
      - A grant uses the map as it stood at the start of the cycle. A number
        freed in cycle t counts as free and can be granted from cycle t + 1,
-       so a free and a grant in one cycle never name the same number. Every
-       free in a cycle takes effect.
+       so a free and a grant in one cycle never name the same number. Each
+       map takes one free a cycle, the release engine's first, then those
+       from reading written descriptors, then FREE messages in round robin
+       over ports. A free that waits is held until it is taken, so every
+       free takes effect.
    * - Flow entry
      - lookup by one frame, update by the frame before it of the same flow
      - The outcome is as if frames were checked one at a time in
@@ -1112,9 +1153,13 @@ Where requests meet
        new entry.
    * - Context
      - a fragment, the age scan, a reclaim, an rx reset
-     - A fragment that arrives in the cycle the scan would close its context
-       keeps the context open. A reclaim never closes the context that asked
-       for the page. An rx reset closes only the fragment being received.
+     - Fragments find contexts in arrival order, so two fragments of one
+       PORT_ID, however close, share one context. Age-out and reclaim close
+       a context between fragments, one at a time. A fragment that arrives
+       before an age-out takes effect keeps the context open. A reclaim
+       never closes the context that asked for the page, and a fragment
+       that arrives before the reclaim takes effect is freed with the
+       context. An rx reset closes only the fragment being received.
    * - Pending-gap bits
      - set by a drop, cleared by the flow's next section
      - The append-pending bits are set and cleared by the append stage only,
