@@ -5,9 +5,14 @@ Design review
 The plan was reviewed before any design work by readers who had no part in
 it and had only the requirements and the plan. They worked concrete cases
 through it and reported the faults that they could show. A second review
-later worked four more cases through the plan. Each fault is listed below
-with its fix in the specification and the bench run or flow run that will
-cover it. Nothing has run yet, so every such entry is planned.
+later worked four more cases through the plan, and the protocol models and
+the first runs of the testbench and synthesis found more after it. Each fault
+is listed below with its fix in the specification and the testbench run,
+protocol model or flow run that covers it. The testbench runs carry the names
+that the testbench gives them. A run is marked planned until it has passed
+on the design as it now stands. The protocol models were run with
+``make model``, and where a row names one, its passing run and the failing
+case of the earlier rule were both seen in that run's output.
 
 Plan review
 ===========
@@ -28,9 +33,10 @@ Plan review
        early in every burst.
      - high
      - A 16-entry receive FIFO per port with the window at its head, and
-       credits equal to its depth. The loop is counted at 10 cycles.
-     - test=workload with all ports at line rate, ``bench_lost_words`` = 0,
-       no FIFO overflow, credits never below zero (planned)
+       credits equal to its depth. The loop is counted at 8 cycles with one
+       link stage each way (L2).
+     - workload with all ports at line rate, ``bench_lost_words`` = 0, no
+       FIFO overflow, credits never below zero (planned)
    * - R2
      - One deadline per burst forces ``HOLD`` to cover a whole burst, which
        fills the 5.3 us buffer for bursts over about 4 us and stretches the
@@ -41,8 +47,8 @@ Plan review
        commit. The largest ``HOLD`` and ``BUDGET`` are derived for the
        workload. Latency counts from the later of the slot falling due and
        the previous slot's last beat.
-     - test=workload, latency at most 9 and no stall cycles, and
-       test=cut_frames (planned)
+     - workload, latency at most 9 and no stall cycles, and fragments
+       (planned)
    * - R3
      - A section dropped after the partition's sequence check, late at
        release or at append, leaves the flow's next section unmarked, so
@@ -51,7 +57,7 @@ Plan review
      - The descriptor carries the flow, the top keeps pending-gap bits per
        port and flow, and only a committed section advances the expected
        SEQ_ID.
-     - test=tready_hold and test=frame_checks (planned)
+     - late and errors (planned)
    * - R4
      - With ``HOLD`` up to 255 and a walk a few slots behind, a commit lands
        in the entry being walked. It leaves a lap early or cuts the list, and
@@ -60,9 +66,10 @@ Plan review
      - high
      - ``HOLD`` at most 192 and ``GRACE`` at most 63. The top tests each
        append against the next slot to start, drops and frees outside a
-       254-slot window, slots are at least 64 ns, and no slot is skipped.
-     - test=tready_hold at ``HOLD`` = 192 with TREADY low for over 63 slots,
-       and a protocol model of the append and release race (planned)
+       window of 0 to 255 slots (L3), slots are at least 64 ns, and no slot
+       is skipped.
+     - late at ``HOLD`` = 192 with TREADY low for over 63 slots (planned).
+       Link model, no error.
    * - R5
      - Writing ``SLOT_SHIFT`` in operation makes the slot time jump by
        thousands of slots, so queued sections hold the pool for a long time
@@ -72,7 +79,7 @@ Plan review
      - ``SLOT_SHIFT``, ``HOLD`` and ``BUDGET`` are written only with ports
        and release disabled and the buffer empty, with PSLVERR otherwise.
        The outcome of a step in either direction is specified.
-     - test=apb_rules and test=tod_step (planned)
+     - apb and tod_step (planned)
    * - R6
      - A burst at the first edge after an rx reset loses its header while
        the capture is still held by its synchronizer. A fragment cut by an
@@ -81,9 +88,8 @@ Plan review
      - The PHY keeps ``rx_valid`` low during an rx reset and for 4 cycles
        after it. An rx reset closes the open fragment as bad, and every end
        of a context without a commit sends FREE.
-     - test=reset_rx with a burst at the first allowed cycle, and
-       test=cut_frames with age-outs, both ending at the idle free counts
-       (planned)
+     - reset_rx with a burst at the first allowed cycle, and fragments
+       with age-outs, both ending at the idle free counts (planned)
    * - R7
      - Open contexts hold pages until the site's next burst. 256 open frames
        of about 6 pages need 1,536 pages against 1,024, so new traffic is
@@ -91,8 +97,8 @@ Plan review
      - medium
      - A page quota per port at the top, and a cap on the pages of a
        partition's open contexts with reclaim of the oldest, counted.
-     - test=cut_frames with many sites per port, reclaims counted and the
-       pool back to full (planned)
+     - fragments with many sites per port, reclaims counted and the pool
+       back to full (planned)
    * - R8
      - 32 contexts of about 310 bits make 10,000 flops, about a 100 um
        square at 58%, and four such partitions from 170 um out run past a
@@ -100,9 +106,11 @@ Plan review
      - medium
      - Eight pages per context, a footprint taken from the flop count, rows
        from 112 um and an L of about 610 um, all re-derived after the first
-       synthesis.
-     - first synthesis cell and flop counts, and the floorplan check in CI
-       (planned)
+       synthesis. At 25 contexts the partition's core is 99.1 x 99.4 um
+       (run r002) and the L 613.44 um.
+     - Trial synthesis, run r001 (made: 25 contexts, 26,266 cells, 10,893
+       flops), both variants placed in run r002 (made: 57.9% starting
+       utilization), and the floorplan check in CI (planned)
    * - R9
      - The locked cell counts are twice the planned sizes, and the locks
        carry no goal on clock insertion or skew.
@@ -112,8 +120,8 @@ Plan review
        ``CONTEXTS``. Sign-off counts one level's clock sinks only, so
        insertion and skew across the levels are measured by the project's
        flat timing script and stay pending until met.
-     - first synthesis count against 26,000 and 19,000, and the flat timing
-       script (planned)
+     - Run r001 for the partition, and the top's count in L7. The flat
+       timing script (planned)
 
 The review also worked the lane capture at SS and FF, the grant-to-bank
 path, the far bank to release path and the partition pin counts by hand, and
@@ -142,7 +150,9 @@ All four cases held for the plan as it stood.
      - FREE carries a type. For type 2 the top reads the written descriptor,
        frees its pages and then the descriptor. Type 1 frees an unwritten
        descriptor and type 0 one page.
-     - test=bad_long_frame, ending at the idle free counts (planned)
+     - fragments with bad frames over 1,024 bytes, ending at the idle free
+       counts (planned). Link model, no error, and its case with FREE
+       untyped fails as it must.
    * - S2
      - Whole-row reads block all sixteen banks. With three-beat sections
        (65 to 96 bytes) a port gets one write cycle in three, 0.67 words
@@ -152,8 +162,8 @@ All four cases held for the plan as it stood.
      - A beat reads only its half row, odd pages start in the other half,
        and the 16-entry receive FIFO covers the credit loop and the longest
        run of reads on one half (2 cycles).
-     - test=short_sections and test=workload with a quarter of short
-       sections (planned)
+     - workload, whose second phase has only short sections (planned). Its
+       first run lost words with two write lanes (L1).
    * - S3
      - With ``HOLD`` = 192, ``GRACE`` = 63 and ``BUDGET`` = 300, a drop at
        append sets the flow's one pending bit. The flow's next released
@@ -163,7 +173,8 @@ All four cases held for the plan as it stood.
      - Two bits per port and flow. A drop at append marks the flow's next
        appended section, and a drop in the release engine its next released
        section.
-     - test=tready_hold with the case's settings (planned)
+     - late (planned). Link model, no error, and its case with one pending
+       bit fails as it must.
    * - S4
      - With 64 ns slots and ``HOLD`` = 2, a COMMIT for slot 102 arrives
        after the engine prefetched slot 102 as empty. Either the section is
@@ -173,7 +184,8 @@ All four cases held for the plan as it stood.
      - A prefetched slot stays open until it starts. Each append to it
        updates the engine's copy, and the head descriptor is read again if
        the slot was empty.
-     - test=prefetch_append (planned)
+     - prefetch (planned). Link model, no error, and its case with a stale
+       prefetched copy fails as it must.
 
 Found while writing the specification
 =====================================
@@ -201,6 +213,133 @@ This fault was found by working the link rules through, not by a review.
        from that field alone. Counting a FREE of type 1 instead would still
        stall a port whose open long sections hold their D1 between bursts,
        because no frame end could complete while the queue stayed empty.
-     - test=bad_long_frame with more than four such frames on one port, the
-       port still committing and STATUS back at 224 free descriptors
+     - fragments, with more than four such frames on one port, the port
+       still committing and STATUS back at 224 free descriptors (planned).
+       Link model, no error, and its case counting only at DESC index 0
+       fails as it must. The model counts a descriptor at the first message
+       that names it, which comes to the same as the ``taken`` field.
+
+Later changes
+=============
+
+These changes came after the plan's review, from the first testbench run,
+the protocol models, synthesis and the layout. Each would have gone before
+the same review, and each is entered here in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run that covers it
+   * - L1
+     - With a two-lane write window (even and odd banks), a port that has
+       fallen behind writes at most two words in a cycle whose half of the
+       banks is free. While a slot streams each half is free every other
+       cycle, and other ports take some of those cycles, so the port
+       catches up at about the 0.75 words a cycle that keep arriving. The
+       first full workload run (RTL at commit 8277798) counted
+       ``RX_OVERFLOW`` of 2, 1 and 13 words on ports 0, 2 and 5, mostly
+       with short sections only, and each loss cut the rest of a burst. A
+       cycle model of the crossbar gave a largest backlog of 9 to 16 words
+       a port, against about 12 that the partition's FIFO holds.
+     - high
+     - Four lanes, one per bank mod 4, over the four oldest entries of the
+       receive FIFO, entries retired in order. The bank mux stays 8:1. The
+       cycle model gives 5 to 6 words of backlog, for about 86 flops a
+       port.
+     - workload, ``bench_lost_words`` = 0 and no ``RX_OVERFLOW`` on any port
        (planned)
+   * - L2
+     - Two register stages each way on every link make the credit loop 10
+       cycles and cost 640 registers on a top that is already over its
+       ceiling (L7). They are not needed: the far partitions are about
+       400 um from the corner, and one stage midway leaves about 200 um of
+       wire a cycle. That is the timing case the single stage must meet.
+       Each half of the link, from the partition's pin register to the
+       stage and from the stage to the FIFO write and lane offer in
+       ``link_rx``, and the same way back for credits and grants, must meet
+       core_clk setup at SS with its routed wire.
+     - medium
+     - One stage each way, placed midway between the partition's link pins
+       and the corner. The credit loop is 8 cycles, and the receive FIFO
+       depth is derived again from it in the plan.
+     - Setup of the link paths in the top's timing after placement with the
+       partitions' own views, and after routing (planned). workload for the
+       loop (planned).
+   * - L3
+     - With ``HOLD`` = 192 and ``GRACE`` = 63 and the slot time exactly 63
+       slots past N, which is not late, a section completing then has
+       R - N = 255. The window of 0 to 254 slots dropped it at append,
+       although it was on time. The link model found it at its scaled
+       corner.
+     - medium
+     - The window is 0 to 255 slots from N. Slot N + 255 shares its wheel
+       entry with the slot being walked, which its take cleared and which
+       the engine walks from its own copy, so an append there is safe.
+     - Link model, no error at both corners, and its case with the 254
+       window fails as it must. late with model case 6 (planned).
+   * - L4
+     - WRITE P0 then FREE P0 of a bad frame. The FREE acts while the WRITE
+       still waits for its bank, P0 returns to the pool and may go to
+       another port, and the late word lands in it. Likewise a COMMIT can
+       file a section whose last word is still in the window.
+     - high
+     - DESC, COMMIT and FREE act only at the head of the receive FIFO,
+       after every older WRITE of that port has been granted to its bank.
+       Entries retire in order, and ``link_rx`` asserts the rule.
+     - Link model, no error, and its case that acts on messages inside the
+       window fails as it must. workload and fragments with model case 4
+       (planned).
+   * - L5
+     - A first fragment of port ID 0 with PLI = 0 opens context 0, and the
+       next fragment of port ID 0, two cycles later, looks up the CAM before
+       context 0 is written back. It misses and opens a second context for
+       the same port ID, or with LF = 1 is taken as a whole frame. Two first
+       fragments of different port IDs can take one free context the same
+       way.
+     - high
+     - The lookup sees every context that fragments still in the pipeline
+       opened or closed. The directory is updated at the lookup itself.
+     - Pipeline model, no error, and its case with a blind lookup fails as
+       it must. fragments with model case 7 (planned).
+   * - L6
+     - The age scan reclaims context 0 by writing the context table while
+       the next fragment of its port ID is in the read stage. The fragment
+       takes the write-back stage's copy, continues the reclaimed context,
+       and its frame later frees pages that the reclaim already freed.
+     - high
+     - Age-out, the page-cap reclaim and an rx reset end a context through
+       the pipeline, as a kill between fragments, one at a time.
+     - Pipeline model, no error, and its case with a direct reclaim fails
+       as it must. fragments with model case 8 (planned).
+   * - L7
+     - Synthesis of the top with the partitions as black boxes (RTL at
+       commit 61c8561) gives 57,871 cells and 18,243 registers, against the
+       requirement's 19,000, our 26,000, the locked ceiling of 38,000 and
+       the 57,000 that the sign-off's size check allows. Synthesized alone,
+       the eight link receivers take 20,784 cells, the page allocator
+       9,721, the timing wheel 7,108, the crossbar 6,914 and the release
+       engine 6,817.
+     - high
+     - None yet, and the size is open. The plan's storage alone is about
+       12,000 registers. The single link stage saves about 640 registers, a
+       12-entry receive FIFO would save about 3,000 cells, and the allocator
+       and the wheel are the next places to cut, without dropping a
+       function of the plan.
+     - Synthesis of the top and the sign-off's size check, which fails at
+       the count above
+   * - L8
+     - TREADY held low inside slot S for 70 slots with ``GRACE`` = 63. The
+       engine started slots S + 1 to S + 3 meanwhile, so their sections
+       streamed about 70 slots after they fell due instead of being dropped
+       late, and N moved on, so a section with ``HOLD`` = 192 was appended
+       that should have been dropped. The testbench's late run found it.
+     - medium
+     - A slot starts only once every section of the slot before it has had
+       its last read issued to the banks, so a slot behind a stall is judged
+       when it really starts.
+     - late (planned)
