@@ -414,9 +414,11 @@ that fails decides its counter.
      - frame discarded, the context of its PORT_ID (if open) ends bad
      - ``TYPE_DROP``
    * - Header or payload reaching the trailer
-     - rest of the burst discarded, the fragment's open context ends bad
+     - rest of the burst discarded without a BIP-32 check. A payload ends
+       its fragment's context bad, and a header touches no context.
      -
-   * - BIP-32 mismatch
+   * - BIP-32 mismatch, in a burst that reached its trailer without a
+       header error
      - counted only
      - ``BIP_ERR``
    * - First fragment (LF = 0, no open context) with every context open
