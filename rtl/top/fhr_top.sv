@@ -1,5 +1,5 @@
 // Ulua-FHR top: eight port partitions, the buffer banks, the release path and APB.
-// Each partition link passes two register stages each way. The links write
+// Each partition link passes one register stage each way. The links write
 // sections straight into the banks through the crossbar, descriptors into the
 // descriptor store and commits into the timing wheel, and the release engine
 // streams due slots to m_axis.
@@ -362,11 +362,11 @@ module fhr_top (
   logic [9:0]  grant_id [8];
   logic [7:0]  page_used;
   logic [1:0]  desc_used [8];
-  logic [1:0]  lane_valid [8];
-  logic [2:0]  lane_bank [8][2];
-  logic [1:0]  lane_grant [8];
-  logic [31:0] issue_data [8][2];
-  logic [10:0] issue_row [8][2];
+  logic [3:0]  lane_valid [8];
+  logic [1:0]  lane_bank [8][4];
+  logic [3:0]  lane_grant [8];
+  logic [31:0] issue_data [8][4];
+  logic [10:0] issue_row [8][4];
   logic [7:0]  desc_write_valid;
   logic [7:0]  desc_write_half;
   logic [7:0]  desc_write_id [8];
@@ -386,7 +386,7 @@ module fhr_top (
   for (genvar p = 0; p < 8; p++) begin : g_link
     link_stage #(
       .WIDTH  (1),
-      .STAGES (2),
+      .STAGES (1),
       .RESET  (1'b1)
     ) u_in_valid (
       .clk   (clk),
@@ -397,7 +397,7 @@ module fhr_top (
 
     link_stage #(
       .WIDTH  (50),
-      .STAGES (2),
+      .STAGES (1),
       .RESET  (1'b0)
     ) u_in_payload (
       .clk   (clk),
@@ -408,7 +408,7 @@ module fhr_top (
 
     link_stage #(
       .WIDTH  (18),
-      .STAGES (2),
+      .STAGES (1),
       .RESET  (1'b1)
     ) u_out_control (
       .clk   (clk),
@@ -419,7 +419,7 @@ module fhr_top (
 
     link_stage #(
       .WIDTH  (11),
-      .STAGES (2),
+      .STAGES (1),
       .RESET  (1'b0)
     ) u_out_payload (
       .clk   (clk),

@@ -1,10 +1,10 @@
 // Receive side of one partition link.
 // Every message lands in a FIFO of LINK_FIFO_DEPTH entries, and each entry
-// popped returns one credit. WRITE words in the two head positions are offered
-// to the crossbar on two lanes, one for even and one for odd banks, so they can
-// be written in either order, but entries always pop in order. DESC, COMMIT and
-// FREE at the head move into small holding registers for the descriptor store,
-// the timing wheel and the allocator.
+// popped returns one credit. The four oldest entries form the write window:
+// each of four lanes (bank mod 4) offers the oldest WRITE of its banks that is
+// not yet written, and entries pop in order, up to four a cycle, once written.
+// DESC, COMMIT and FREE at the head move into small holding registers for the
+// descriptor store, the timing wheel and the allocator.
 module link_rx (
   input  logic        clk,
   input  logic        rst_n,
@@ -20,11 +20,11 @@ module link_rx (
   output logic        page_used,
   output logic [1:0]  desc_used,
 
-  output logic [1:0]  lane_valid,
-  output logic [2:0]  lane_bank [2],
-  input  logic [1:0]  lane_grant,
-  output logic [31:0] issue_data [2],
-  output logic [10:0] issue_row [2],
+  output logic [3:0]  lane_valid,
+  output logic [1:0]  lane_bank [4],
+  input  logic [3:0]  lane_grant,
+  output logic [31:0] issue_data [4],
+  output logic [10:0] issue_row [4],
 
   output logic        desc_valid,
   output logic        desc_half,
@@ -47,7 +47,11 @@ module link_rx (
 
   import fhr_pkg::*;
 
+  // The FIFO is four interleaved columns: entry i sits in column i mod 4 and
+  // row i / 4, so each window position comes from a different column.
   localparam int DEPTH = LINK_FIFO_DEPTH;
+  localparam int ROWS = DEPTH / 4;
+  localparam int ROW_BITS = (ROWS > 1) ? $clog2(ROWS) : 1;
 
   // Entry: kind, data and a 15-bit tag. COMMIT drops its always-zero tag bit 6
   // and FREE keeps only its type and id, so that every kind fits.
@@ -57,17 +61,24 @@ module link_rx (
     logic [14:0] tag;
   } entry_t;
 
+  // Fields the window logic looks at: a WRITE's lane is its bank mod 4, and
+  // bank = {word[3] ^ page[0], word[2:0]}
   typedef struct packed {
-    logic [1:0] kind;
-    logic [3:0] bank;
+    logic       write;
+    logic [1:0] lane;
+    logic [1:0] bank;
   } head_t;
 
-  // bank of word w in page p: (w + 8 * p[0]) mod 16
   function automatic head_t head_fields(input logic [1:0] kind, input logic page_low, input logic [3:0] word_low);
     head_t h;
-    h.kind = kind;
-    h.bank = {word_low[3] ^ page_low, word_low[2:0]};
+    h.write = (kind == MSG_WRITE);
+    h.lane = word_low[1:0];
+    h.bank = {word_low[3] ^ page_low, word_low[2]};
     return h;
+  endfunction
+
+  function automatic logic [ROW_BITS-1:0] next_row(input logic [ROW_BITS-1:0] row);
+    return (row == ROW_BITS'(ROWS - 1)) ? '0 : row + 1'b1;
   endfunction
 
   // grant queue use: word 0 of a page, and the taken count of a DESC index 0
@@ -76,6 +87,7 @@ module link_rx (
 
   // incoming entry
   entry_t incoming;
+  head_t  incoming_head;
 
   always_comb begin
     incoming.kind = msg_kind;
@@ -87,143 +99,253 @@ module link_rx (
     endcase
   end
 
+  assign incoming_head = head_fields(incoming.kind, incoming.tag[5], incoming.tag[3:0]);
+
+  // pointers as row and column
+  logic [ROW_BITS-1:0] write_row;
+  logic [1:0]          write_column;
+  logic [ROW_BITS-1:0] read_row;
+  logic [1:0]          read_column;
+  logic [4:0]          count;
+
   // FIFO storage, one clock gate per entry
-  logic [3:0] write_ptr;
-  logic [3:0] read_ptr;
-  logic [4:0] count;
-  entry_t     entry [DEPTH];
+  entry_t entry [4][ROWS];
 
-  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    logic   entry_clk;
-    entry_t stored;
+  for (genvar c = 0; c < 4; c++) begin : g_column
+    for (genvar r = 0; r < ROWS; r++) begin : g_row
+      logic   entry_clk;
+      entry_t stored;
 
-    fhr_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (msg_valid && (write_ptr == 4'(i))),
-      .test_enable (test_enable),
-      .gclk        (entry_clk)
-    );
+      fhr_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (msg_valid && (write_column == 2'(c)) && (write_row == ROW_BITS'(r))),
+        .test_enable (test_enable),
+        .gclk        (entry_clk)
+      );
 
-    always_ff @(posedge entry_clk) begin
-      stored <= incoming;
+      always_ff @(posedge entry_clk) begin
+        stored <= incoming;
+      end
+
+      assign entry[c][r] = stored;
     end
-
-    assign entry[i] = stored;
   end
 
-  // head window
-  logic [31:0] head_data;
-  logic [14:0] head_tag;
-  logic [31:0] second_data;
-  logic [10:0] second_row;
-  head_t      source [4];
-  head_t      window [2];
-  logic [1:0] window_done;
-  logic [1:0] window_valid;
+  // Each column's entry in the window, and the one behind it, which the
+  // window reaches once the column's window entry pops.
+  entry_t column_entry [4];
+  head_t  column_head [4];
+  head_t  column_behind [4];
 
-  assign head_data = entry[read_ptr].data;
-  assign head_tag = entry[read_ptr].tag;
-  assign second_data = entry[read_ptr + 4'd1].data;
-  assign second_row = entry[read_ptr + 4'd1].tag[14:4];
-  assign window_valid[0] = (count != 5'd0);
-  assign window_valid[1] = (count > 5'd1);
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      logic [ROW_BITS-1:0] row;
+      row = (2'(c) < read_column) ? next_row(read_row) : read_row;
+      column_entry[c] = entry[c][row];
+      column_head[c] = head_fields(column_entry[c].kind, column_entry[c].tag[5], column_entry[c].tag[3:0]);
+      column_behind[c] = head_fields(entry[c][next_row(row)].kind, entry[c][next_row(row)].tag[5], entry[c][next_row(row)].tag[3:0]);
+    end
+  end
 
-  // A word pushed this cycle is not in storage yet, so it is taken from the
-  // link directly when it becomes one of the next head positions.
+  // positions 0 to 7 from the head, in age order
+  head_t position [8];
+  logic  stored_valid [8];
+
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      logic [1:0] c;
+      c = read_column + 2'(s);
+      position[s] = (s < 4) ? column_head[c] : column_behind[c];
+      stored_valid[s] = (5'(s) < count);
+    end
+  end
+
+  // Lane offers are registered: lane l offers the entry at window position
+  // offer_position[l]. Within a lane, entries are written in age order, so
+  // every WRITE of lane l in the window ahead of its offer is written, and all
+  // of them are when the lane offers nothing.
+  logic [3:0] offer_valid;
+  logic [1:0] offer_position [4];
+  logic [1:0] offer_bank [4];
+
+  // written before this cycle
+  logic [3:0] written_before;
+  logic [3:0] offered_here [4];
+
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      if (msg_valid && (write_ptr == read_ptr + 4'(k))) begin
-        source[k] = head_fields(msg_kind, msg_tag[5], msg_tag[3:0]);
-      end else begin
-        source[k] = head_fields(entry[read_ptr + 4'(k)].kind, entry[read_ptr + 4'(k)].tag[5], entry[read_ptr + 4'(k)].tag[3:0]);
+      logic [1:0] l;
+      l = position[k].lane;
+      written_before[k] = !offer_valid[l] || (2'(k) < offer_position[l]);
+      for (int m = 0; m < 4; m++) begin
+        offered_here[m][k] = offer_valid[m] && (offer_position[m] == 2'(k));
       end
     end
   end
 
-  // lanes: the oldest undone WRITE of each bank parity
-  logic [1:0] pending;
-  logic [1:0] lane_second;
+  // the head entry, for the holding registers
+  logic [31:0] head_data;
+  logic [14:0] head_tag;
+  logic [1:0]  head_kind;
 
-  always_comb begin
-    for (int j = 0; j < 2; j++) begin
-      pending[j] = window_valid[j] && (window[j].kind == MSG_WRITE) && !window_done[j];
-    end
-    for (int l = 0; l < 2; l++) begin
-      lane_second[l] = !(pending[0] && (window[0].bank[0] == l[0]));
-      lane_valid[l] = enable && ((pending[0] && (window[0].bank[0] == l[0]))
-                                 || (pending[1] && (window[1].bank[0] == l[0])));
-      lane_bank[l] = lane_second[l] ? window[1].bank[3:1] : window[0].bank[3:1];
-    end
-  end
-
-  // words written by now
-  logic [1:0] done_now;
-
-  assign done_now[0] = window_done[0] || (lane_grant[0] && !lane_second[0]) || (lane_grant[1] && !lane_second[1]);
-  assign done_now[1] = window_done[1] || (lane_grant[0] && lane_second[0]) || (lane_grant[1] && lane_second[1]);
+  assign head_data = column_entry[read_column].data;
+  assign head_tag = column_entry[read_column].tag;
+  assign head_kind = column_entry[read_column].kind;
 
   // Head messages move only into an empty holding register, so that no
   // consumer's acknowledge reaches the FIFO pointers in the same cycle.
   logic head_move;
 
   always_comb begin
-    case (window[0].kind)
+    case (head_kind)
       MSG_DESC:   head_move = !desc_valid;
       MSG_COMMIT: head_move = !commit_valid;
       MSG_FREE:   head_move = !free_valid;
       default:    head_move = 1'b0;
     endcase
-    head_move = head_move && enable && window_valid[0];
+    head_move = head_move && enable && stored_valid[0];
   end
 
-  // pop in order, at most two
-  logic       pop_first;
-  logic       pop_second;
-  logic [1:0] pop_count;
+  // pop in order: a WRITE once written, by now or in this cycle
+  logic [3:0] written_now;
+  logic [3:0] retire;
+  logic [4:0] pop;
 
-  assign pop_first = window_valid[0] && ((window[0].kind == MSG_WRITE) ? done_now[0] : head_move);
-  assign pop_second = pop_first && pending[1] && done_now[1];
-  assign pop_count = {1'b0, pop_first} + {1'b0, pop_second};
-
-  // pointers, window and credits
-  logic [4:0] owed;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      write_ptr <= '0;
-      read_ptr <= '0;
-      count <= '0;
-      window[0] <= '0;
-      window[1] <= '0;
-      window_done <= '0;
-      owed <= '0;
-      credit <= 1'b0;
-    end else begin
-      write_ptr <= write_ptr + 4'(msg_valid);
-      read_ptr <= read_ptr + 4'(pop_count);
-      count <= count + 5'(msg_valid) - 5'(pop_count);
-      window[0] <= source[pop_count];
-      window[1] <= source[pop_count + 2'd1];
-      case (pop_count)
-        2'd0: window_done <= done_now;
-        2'd1: window_done <= {1'b0, done_now[1]};
-        default: window_done <= 2'b00;
-      endcase
-      owed <= owed + 5'(pop_count) - 5'(owed != 5'd0);
-      credit <= (owed != 5'd0);
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      written_now[k] = written_before[k];
+      for (int m = 0; m < 4; m++) begin
+        written_now[k] = written_now[k] || (lane_grant[m] && offered_here[m][k]);
+      end
     end
   end
 
-  // lane words for the crossbar's mux stage
-  always_ff @(posedge clk) begin
-    for (int l = 0; l < 2; l++) begin
-      if (lane_second[l]) begin
-        issue_data[l] <= second_data;
-        issue_row[l] <= second_row;
-      end else begin
-        issue_data[l] <= head_data;
-        issue_row[l] <= head_tag[14:4];
+  assign retire[0] = stored_valid[0] && (position[0].write ? written_now[0] : head_move);
+  assign retire[1] = retire[0] && stored_valid[1] && position[1].write && written_now[1];
+  assign retire[2] = retire[1] && stored_valid[2] && position[2].write && written_now[2];
+  assign retire[3] = retire[2] && stored_valid[3] && position[3].write && written_now[3];
+
+  always_comb begin
+    pop[0] = !retire[0];
+    pop[1] = retire[0] && !retire[1];
+    pop[2] = retire[1] && !retire[2];
+    pop[3] = retire[2] && !retire[3];
+    pop[4] = retire[3];
+  end
+
+  // Next offer of each lane: its offer again if not granted, otherwise the
+  // lane's next WRITE in age order, when it lies in the next window. The
+  // search and every shift are made ahead, and the pop count picks late.
+  logic [3:0] next_offer_valid;
+  logic [1:0] next_offer_position [4];
+  logic [1:0] next_offer_bank [4];
+
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      logic [2:0] start;
+      logic       found;
+      logic [2:0] found_position;
+      logic [1:0] found_bank;
+      start = offer_valid[l] ? {1'b0, offer_position[l]} + 3'd1 : 3'd4;
+      found = 1'b0;
+      found_position = '0;
+      found_bank = '0;
+      for (int s = 7; s >= 0; s--) begin
+        if ((3'(s) >= start) && stored_valid[s] && position[s].write && (position[s].lane == 2'(l))) begin
+          found = 1'b1;
+          found_position = 3'(s);
+          found_bank = position[s].bank;
+        end
       end
+      // the entry arriving now lands behind every stored one
+      if (!found && msg_valid && incoming_head.write && (incoming_head.lane == 2'(l)) && (count < 5'd8)) begin
+        found = 1'b1;
+        found_position = count[2:0];
+        found_bank = incoming_head.bank;
+      end
+
+      next_offer_valid[l] = 1'b0;
+      next_offer_position[l] = '0;
+      next_offer_bank[l] = found_bank;
+      for (int p = 0; p <= 4; p++) begin
+        if (pop[p]) begin
+          if (offer_valid[l] && !lane_grant[l]) begin
+            next_offer_valid[l] = 1'b1;
+            next_offer_position[l] = 2'({1'b0, offer_position[l]} - 3'(p));
+          end else begin
+            next_offer_valid[l] = found && ({1'b0, found_position} < 4'(p + 4));
+            next_offer_position[l] = 2'(found_position - 3'(p));
+          end
+        end
+      end
+      if (offer_valid[l] && !lane_grant[l]) begin
+        next_offer_bank[l] = offer_bank[l];
+      end
+    end
+  end
+
+  assign lane_valid = offer_valid & {4{enable}};
+  assign lane_bank = offer_bank;
+
+  // pointers, count and credits, each step made ahead
+  logic [4:0]          owed;
+  logic [ROW_BITS-1:0] read_row_next;
+  logic [1:0]          read_column_next;
+  logic [4:0]          count_next;
+  logic [4:0]          owed_next;
+
+  always_comb begin
+    read_row_next = read_row;
+    read_column_next = read_column;
+    count_next = count + 5'(msg_valid);
+    owed_next = owed - 5'(owed != 5'd0);
+    for (int p = 1; p <= 4; p++) begin
+      if (pop[p]) begin
+        read_column_next = read_column + 2'(p);
+        read_row_next = ({1'b0, read_column} + 3'(p) >= 3'd4) ? next_row(read_row) : read_row;
+        count_next = count + 5'(msg_valid) - 5'(p);
+        owed_next = owed - 5'(owed != 5'd0) + 5'(p);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_row <= '0;
+      write_column <= '0;
+      read_row <= '0;
+      read_column <= '0;
+      count <= '0;
+      owed <= '0;
+      credit <= 1'b0;
+      offer_valid <= '0;
+      for (int l = 0; l < 4; l++) begin
+        offer_position[l] <= '0;
+        offer_bank[l] <= '0;
+      end
+    end else begin
+      if (msg_valid) begin
+        write_column <= write_column + 2'd1;
+        if (write_column == 2'd3) begin
+          write_row <= next_row(write_row);
+        end
+      end
+      read_row <= read_row_next;
+      read_column <= read_column_next;
+      count <= count_next;
+      owed <= owed_next;
+      credit <= (owed != 5'd0);
+      offer_valid <= next_offer_valid;
+      offer_position <= next_offer_position;
+      offer_bank <= next_offer_bank;
+    end
+  end
+
+  // lane words for the crossbar's mux stage, a cycle behind the offers
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 4; l++) begin
+      issue_data[l] <= column_entry[read_column + offer_position[l]].data;
+      issue_row[l] <= column_entry[read_column + offer_position[l]].tag[14:4];
     end
   end
 
@@ -259,7 +381,7 @@ module link_rx (
         free_valid <= 1'b0;
       end
       if (head_move) begin
-        case (window[0].kind)
+        case (head_kind)
           MSG_DESC: begin
             desc_id <= head_tag[9:2];
             if (head_tag[0]) begin

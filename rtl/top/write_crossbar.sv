@@ -1,18 +1,18 @@
 // Write crossbar of the sixteen buffer banks.
 // Each bank has its own arbiter: a release read of its half row goes first,
-// then the eight ports in round robin. Port p offers its even-bank word on lane
-// 0 and its odd-bank word on lane 1, so a bank picks among eight words only.
+// then the eight ports in round robin. Port p offers on lane l a word for a
+// bank b with b mod 4 = l, so a bank picks among eight words only.
 // The grant is registered, and the next cycle muxes the word, encodes it and
 // registers it at the bank pins.
 module write_crossbar (
   input  logic        clk,
   input  logic        rst_n,
 
-  input  logic [1:0]  lane_valid [8],
-  input  logic [2:0]  lane_bank [8][2],
-  output logic [1:0]  lane_grant [8],
-  input  logic [31:0] issue_data [8][2],
-  input  logic [10:0] issue_row [8][2],
+  input  logic [3:0]  lane_valid [8],
+  input  logic [1:0]  lane_bank [8][4],
+  output logic [3:0]  lane_grant [8],
+  input  logic [31:0] issue_data [8][4],
+  input  logic [10:0] issue_row [8][4],
 
   input  logic        read_valid,
   input  logic        read_half,
@@ -33,7 +33,7 @@ module write_crossbar (
     always_comb begin
       read_hit[b] = read_valid && (read_half == b[3]);
       for (int p = 0; p < 8; p++) begin
-        request[b][p] = lane_valid[p][b % 2] && (lane_bank[p][b % 2] == 3'(b / 2)) && !read_hit[b];
+        request[b][p] = lane_valid[p][b % 4] && (lane_bank[p][b % 4] == 2'(b / 4)) && !read_hit[b];
       end
     end
 
@@ -51,8 +51,8 @@ module write_crossbar (
   // each lane asks one bank only
   always_comb begin
     for (int p = 0; p < 8; p++) begin
-      for (int l = 0; l < 2; l++) begin
-        lane_grant[p][l] = winner[{lane_bank[p][l], l[0]}][p];
+      for (int l = 0; l < 4; l++) begin
+        lane_grant[p][l] = winner[{lane_bank[p][l], 2'(l)}][p];
       end
     end
   end
@@ -90,8 +90,8 @@ module write_crossbar (
       word = '0;
       row = '0;
       for (int p = 0; p < 8; p++) begin
-        word = word | ({32{grant[b][p]}} & issue_data[p][b % 2]);
-        row = row | ({11{grant[b][p]}} & issue_row[p][b % 2]);
+        word = word | ({32{grant[b][p]}} & issue_data[p][b % 4]);
+        row = row | ({11{grant[b][p]}} & issue_row[p][b % 4]);
       end
     end
 
