@@ -183,12 +183,15 @@ module apb_bridge (
   assign reg_address = held_address[7:0];
   assign reg_write_data = held_data[10:0];
 
+  // A core reset during an access clears the answer before the pclk side
+  // sees its reset, and an acknowledge still on its way there would take the
+  // answer as good. The error flag therefore resets to 1.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       core_state <= CORE_IDLE;
       acknowledge <= 1'b0;
       response_data <= '0;
-      response_error <= 1'b0;
+      response_error <= 1'b1;
       cfg_req <= '0;
       cfg_write <= 1'b0;
       cfg_addr <= '0;
