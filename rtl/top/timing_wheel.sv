@@ -82,7 +82,11 @@ module timing_wheel (
   assign take_needed = next_slot_fixed && !open_valid
                     && !(read_stage.valid && read_stage.take)
                     && !(write_stage.valid && write_stage.take);
-  assign commit_take = init_done && !read_stage.valid && !take_needed && !drop_valid && (commit_valid != '0);
+  // A drop waits in one register for the reclaim engine, so no commit is
+  // taken while one is waiting or being decided.
+  logic dropping;
+
+  assign commit_take = init_done && !read_stage.valid && !take_needed && !drop_valid && !dropping && (commit_valid != '0);
   assign commit_ack = {8{commit_take}} & commit_winner;
 
   round_robin #(
@@ -182,7 +186,6 @@ module timing_wheel (
   logic [8:0]  new_count;
   logic        new_head_gap;
   logic        appending;
-  logic        dropping;
   logic [7:0]  open_tail;
 
   assign distance = write_stage.slot - next_slot;
