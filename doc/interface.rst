@@ -469,7 +469,9 @@ context.
 A context is closed as bad and counted in ``AGE_OUTS`` when
 (``slot_time`` - S) mod 2^16 exceeds ``AGE_LIMIT``, with S the slot time at
 header word A of its last fragment. The age scan visits one context a cycle,
-so the close follows within ``CONTEXTS`` cycles. The pages held by a
+so the close comes up to ``CONTEXTS`` cycles after the limit passes, and
+later while a fragment is being received, because a close waits for the gap
+between fragments. The pages held by a
 partition's open contexts are capped at ``PAGE_CAP``. When a frame with a
 context takes a page while these pages are at or above the cap, the oldest
 other open context (by the order in which they were opened) is closed as bad
