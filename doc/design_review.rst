@@ -259,9 +259,9 @@ the same review, and each is entered here in the same form.
    * - L2
      - Two register stages each way on every link make the credit loop 10
        cycles and cost 640 registers on a top that is already over its
-       ceiling (L7). They are not needed: the far partitions are about
-       400 um from the corner, and one stage midway leaves about 200 um of
-       wire a cycle. That is the timing case the single stage must meet.
+       ceiling (L7). They are not needed, because the far partitions are
+       about 400 um from the corner and one stage midway leaves about
+       200 um of wire a cycle. That is the timing case the single stage must meet.
        Each half of the link, from the partition's pin register to the
        stage and from the stage to the FIFO write and lane offer in
        ``link_rx``, and the same way back for credits and grants, must meet
