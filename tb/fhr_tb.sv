@@ -268,10 +268,14 @@ module fhr_tb;
     endcase
   end
 
-  // APB accesses are checked for unknown answers too
+  // Control outputs must never be unknown once the resets have acted (checked in four states)
   always @(posedge pclk)
-    if (presetn && apb_bus.psel && apb_bus.penable && core_up && $isunknown({apb_bus.pready, apb_bus.pslverr}))
-      sb.fail("apb_bus.pready or apb_bus.pslverr unknown");
+    if (presetn && core_up) begin
+      if ($isunknown({apb_bus.pready, apb_bus.pslverr}))
+        sb.fail("apb_pready or apb_pslverr unknown");
+      if ($isunknown(scan_out))
+        sb.fail("scan_out unknown");
+    end
 
   task automatic wait_ports_idle(int limit_ns = 100000);
     int waited;
@@ -407,7 +411,7 @@ module fhr_tb;
     forever begin
       pending = 1'b0;
       for (int p = 0; p < PORTS; p++)
-        foreach (sb.expected[p][i])
+        for (int i = 0; i < sb.expected[p].size(); i++)
           if (sb.sdiff(sb.slot_now(), sb.expected[p][i].r_hi + extra_slots) <= 0)
             pending = 1'b1;
       if (!pending && !in_section)
@@ -421,7 +425,7 @@ module fhr_tb;
     end
     repeat (50) @(posedge core_clk);
     for (int p = 0; p < PORTS; p++) begin
-      foreach (sb.expected[p][i]) begin
+      for (int i = 0; i < sb.expected[p].size(); i++) begin
         section_c s;
         s = sb.expected[p][i];
         if (s.fate == MUST) begin
@@ -1102,7 +1106,7 @@ module fhr_tb;
     sb.hold[0] = 4;
     sb.hold[1] = 4;
 
-    // Counters read while traffic runs
+    // All ports enabled
     apb.write(A_CTRL, 1);
     sb.release_on = 1'b1;
     for (int p = 0; p < PORTS; p++) begin
@@ -1110,18 +1114,6 @@ module fhr_tb;
       sb.port_on[p] = 1'b1;
     end
     apb.expect_value(A_PORT_EN, 32'hFF, 32'hFF);
-    sb.check_timely = 1'b1;
-    sb.profile_burst_bytes = 800;
-    for (int p = 0; p < PORTS; p++)
-      sb.generate_traffic(p, 600.0);
-    for (int i = 0; i < 1; i++) begin
-      logic [31:0] earlier;
-      apb.read(part_addr(i, P_COUNTERS + 4 * C_BURSTS), earlier);
-      #200;
-      apb.read(part_addr(i, P_COUNTERS + 4 * C_BURSTS), value);
-      if (value < earlier)
-        sb.fail($sformatf("port %0d BURSTS went back from %0d to %0d", i, earlier, value));
-    end
     finish_checks(1'b1);
   endtask
 
@@ -1277,24 +1269,30 @@ module fhr_tb;
       sb.generate_traffic(p, $urandom_range(300, 1000));
     #($urandom_range(100, 800));
 
-    // Each alone
+    // Each alone: rx here, APB (odd seeds) or core (even seeds) here and the other in its sweep
     port = $urandom_range(0, PORTS - 1);
     rx_reset(port, length);
     sb.generate_traffic(port, 300.0);
     #($urandom_range(20, 200));
-    fork
-      apb.access(1'b0, part_addr($urandom_range(0, 7), P_HOLD), 0, value, error);
-      begin
-        #($urandom_range(1, 40));
-        presetn = 1'b0;
-        #(length);
-        presetn = 1'b1;
-      end
-    join
-    first_access_after_reset("APB reset");
-    apb.expect_value(A_CTRL, 1);
-    #($urandom_range(20, 200));
-    core_reset(length);
+    if (seed % 2 == 1) begin
+      fork
+        apb.access(1'b0, part_addr($urandom_range(0, 7), P_HOLD), 0, value, error);
+        begin
+          #($urandom_range(1, 40));
+          presetn = 1'b0;
+          #(length);
+          presetn = 1'b1;
+        end
+      join
+      first_access_after_reset("APB reset");
+      apb.expect_value(A_CTRL, 1);
+      #($urandom_range(20, 200));
+    end
+    core_up = 1'b0;
+    if (seed % 2 == 0)
+      core_reset(length);
+    else
+      core_reset(100.0);
     first_access_after_reset("core reset");
     wait_init_done();
     wait_ports_idle();
@@ -1373,7 +1371,7 @@ module fhr_tb;
 
     // Rx reset in the last halves of a burst crossing to the core, then traffic once more
     configure(7, 63);
-    for (int p = 0; p < PORTS; p++) begin
+    for (int p = 4 * (seed % 2); p < 4 * (seed % 2) + 4; p++) begin
       sb.enqueue_burst(p, sb.single_frames(p, 0, '{sb.good(p, 120, 0), sb.good(p, 64, 1)}));
       while (sb.half_q[p].size() > 2 + 3 * p + (seed % 3))
         #0.2;

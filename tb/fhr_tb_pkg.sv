@@ -539,7 +539,7 @@ package fhr_tb_pkg;
     // Sections still filed when the release engine starts their slot late
     function void classify_release_late(int slot, int walk_slots, section_c streaming = null);
       for (int p = 0; p < PORTS; p++)
-        foreach (expected[p][i]) begin
+        for (int i = 0; i < expected[p].size(); i++) begin
           section_c s;
           s = expected[p][i];
           if (s.released || s.fate == NEVER || s == streaming)
@@ -562,7 +562,7 @@ package fhr_tb_pkg;
       int cut_burst_counters[7] = '{C_BURSTS, C_BURST_HEC, C_XGEM_HEC, C_BIP, C_FCS, C_TYPE, C_LONG};
       realtime now;
       now = $realtime;
-      foreach (recent[p][i]) begin
+      for (int i = 0; i < recent[p].size(); i++) begin
         section_c s;
         s = recent[p][i];
         if (now - s.t_end > RX_FLUSH_NS || s.released)
@@ -580,7 +580,7 @@ package fhr_tb_pkg;
         if (s.fate == MUST)
           s.fate = MAY;
       end
-      foreach (recent_burst_time[p][i]) begin
+      for (int i = 0; i < recent_burst_time[p].size(); i++) begin
         if (now - recent_burst_time[p][i] > RX_FLUSH_NS)
           continue;
         if (recent_burst_lo[p][i] & 'b1) counter_lo[p][C_BURSTS]--;
@@ -599,7 +599,7 @@ package fhr_tb_pkg;
     // Core reset clears every section, flow and counter
     function void scoreboard_core_reset();
       for (int p = 0; p < PORTS; p++) begin
-        foreach (expected[p][i])
+        for (int i = 0; i < expected[p].size(); i++)
           expected[p][i].dropped = 1'b1;
         expected[p].delete();
         recent[p].delete();
@@ -655,7 +655,7 @@ package fhr_tb_pkg;
       longint start;
       section_c s;
       index = -1;
-      foreach (expected[port][i])
+      for (int i = 0; i < expected[port].size(); i++)
         if (same_bytes(expected[port][i].data, current)) begin
           index = i;
           break;
@@ -788,7 +788,7 @@ package fhr_tb_pkg;
     endfunction
 
     function int find_index(int port, section_c s);
-      foreach (expected[port][i])
+      for (int i = 0; i < expected[port].size(); i++)
         if (expected[port][i] == s)
           return i;
       return 0;
