@@ -22,7 +22,8 @@ $(TOP_DIR)/$1.stamp: FORCE $(PARTITION_LEFS) $(PARTITION_LIBS)
 	$$(call stamp,$$@,$2 flow/stages/$1.tcl flow/stages/load.tcl $$(wildcard flow/fhr_top/*.tcl) $(TOP_SETTINGS) $$(wildcard constraints/fhr_top_*.sdc) $(PARTITION_LEFS) $(PARTITION_LIBS),$(PNR_THREADS) $$(TOOL_VERSIONS))
 
 $(TOP_DIR)/$1.odb: $(TOP_DIR)/$1.stamp $2
-	DESIGN=fhr_top LEVEL=fhr_top STAGE=$1 STAGE_IN=$2 STAGE_OUT=$(TOP_DIR)/$1 \
+	@echo "fhr_top: $1"
+	@DESIGN=fhr_top LEVEL=fhr_top STAGE=$1 STAGE_IN=$2 STAGE_OUT=$(TOP_DIR)/$1 \
 	FLOW_SETTINGS=$(TOP_SETTINGS) LIBS="$(TOP_LIBS)" LEFS="$(TOP_LEFS)" \
 	$$(PNR) -log $(TOP_DIR)/$1.log flow/stages/$1.tcl > /dev/null 2>&1 \
 	  || { tail -30 $(TOP_DIR)/$1.log; exit 1; }
