@@ -561,7 +561,7 @@ Messages
 
 A partition sends at most one message per core cycle, and every message
 costs one credit. After core reset it holds ``LINK_FIFO_DEPTH`` credits
-(16). The top returns a credit, as a one-cycle pulse on ``sec_credit``, for
+(12). The top returns a credit, as a one-cycle pulse on ``sec_credit``, for
 each message that leaves its receive FIFO, at most one a cycle, so the
 credits of messages that leave together come back over the following cycles.
 
