@@ -9,7 +9,7 @@ four more cases through the plan, and the protocol models and the first runs
 of the testbench and synthesis found more after it. Each fault is listed below
 with its fix in the specification and the testbench run, protocol model or
 flow run that covers it. The testbench runs carry the names that the testbench
-gives them. Those marked passed did so in the bench run at commit 9241c4d,
+gives them. Those marked passed did so in the bench run at commit afbac8b,
 made from a clean checkout, in which all twelve runs passed. That design still
 had the append window of 0 to 254 slots (L3). A case that no run holds yet is
 marked planned. The protocol models were run with ``make model``, and where a
@@ -34,9 +34,9 @@ Plan review
        words a cycle against 0.75 arriving, and its receive FIFO overflows
        early in every burst.
      - high
-     - A 16-entry receive FIFO per port with the window at its head, and
-       credits equal to its depth. The loop is counted at 8 cycles with one
-       link stage each way (L2).
+     - A receive FIFO per port with the window at its head, and credits
+       equal to its depth. It had 16 entries over a 10-cycle loop, and has
+       12 over the 8-cycle loop of one link stage each way (L2).
      - workload with all ports at line rate, ``bench_lost_words`` = 0, no
        FIFO overflow (passed)
    * - R2
@@ -49,7 +49,7 @@ Plan review
        commit. The largest ``HOLD`` and ``BUDGET`` are derived for the
        workload. Latency counts from the later of the slot falling due and
        the previous slot's last beat.
-     - workload, latency 7 cycles (passed), but 59 stall cycles between
+     - workload, latency 7 cycles (passed), but 54 stall cycles between
        sections of one slot against 0 (open). fragments (passed)
    * - R3
      - A section dropped after the partition's sequence check, late at
@@ -162,7 +162,7 @@ All four cases held for the plan as it stood.
        32 bytes does not arise, since sections are at least 60 bytes.
      - high
      - A beat reads only its half row, odd pages start in the other half,
-       and the 16-entry receive FIFO covers the credit loop and the longest
+       and the receive FIFO covers the credit loop and the longest
        run of reads on one half (2 cycles).
      - workload, whose second phase has only short sections (passed). Its
        first run lost words with two write lanes (L1).
@@ -261,15 +261,16 @@ the same review, and each is entered here in the same form.
        cycles and cost 640 registers on a top that is already over its
        ceiling (L7). They are not needed, because the far partitions are
        about 400 um from the corner and one stage midway leaves about
-       200 um of wire a cycle. That is the timing case the single stage must meet.
-       Each half of the link, from the partition's pin register to the
-       stage and from the stage to the FIFO write and lane offer in
+       200 um of wire a cycle. That is the timing case the single stage
+       must meet. Each half of the link, from the partition's pin register
+       to the stage and from the stage to the FIFO write and lane offer in
        ``link_rx``, and the same way back for credits and grants, must meet
        core_clk setup at SS with its routed wire.
      - medium
      - One stage each way, placed midway between the partition's link pins
-       and the corner. The credit loop is 8 cycles, and the receive FIFO
-       depth is derived again from it in the plan.
+       and the corner. The credit loop is 8 cycles, and with four write
+       lanes the receive FIFO is 12 entries, derived again from it in the
+       plan.
      - Setup of the link paths in the top's timing after placement with the
        partitions' own views, and after routing (planned). workload for the
        loop (passed).
@@ -328,11 +329,11 @@ the same review, and each is entered here in the same form.
        9,721, the timing wheel 7,108, the crossbar 6,914 and the release
        engine 6,817.
      - high
-     - None yet, and the size is open. The plan's storage alone is about
-       12,000 registers. The single link stage saves about 640 registers, a
-       12-entry receive FIFO would save about 3,000 cells, and the allocator
-       and the wheel are the next places to cut, without dropping a
-       function of the plan.
+     - None yet, and the size is open. The plan's storage alone was about
+       12,000 registers. The single link stage takes out about 640 and the
+       12-entry receive FIFO up to 1,568, and the allocator and the wheel
+       are the next places to cut, without dropping a function of the plan.
+       No synthesis has been recorded since these changes.
      - Synthesis of the top and the sign-off's size check, which fails at
        the count above
    * - L8
