@@ -109,10 +109,12 @@ Plan review
      - Eight pages per context, a footprint taken from the flop count, rows
        from 112 um and an L of about 610 um, all re-derived after the first
        synthesis. At 25 contexts the partition's core is 99.1 x 99.4 um
-       (run r002) and the L 613.44 um.
+       (run r002), and the L is 613.44 um, 617.76 um with the four-lane
+       window (run r003).
      - Trial synthesis, run r001 (made: 25 contexts, 26,266 cells, 10,893
        flops), both variants placed in run r002 (made: 57.9% starting
-       utilization), and the floorplan check in CI (planned)
+       utilization), the top's floorplan check on both runs of r003
+       (passed), and the floorplan check in CI (planned)
    * - R9
      - The locked cell counts are twice the planned sizes, and the locks
        carry no goal on clock insertion or skew.
@@ -260,20 +262,21 @@ the same review, and each is entered here in the same form.
      - Two register stages each way on every link make the credit loop 10
        cycles and cost 640 registers on a top that is already over its
        ceiling (L7). They are not needed, because the far partitions are
-       about 400 um from the corner and one stage midway leaves about
-       200 um of wire a cycle. That is the timing case the single stage
+       about 400 um from the corner and one stage between them leaves
+       about 200 um of wire a cycle. That is the timing case the single stage
        must meet. Each half of the link, from the partition's pin register
        to the stage and from the stage to the FIFO write and lane offer in
        ``link_rx``, and the same way back for credits and grants, must meet
        core_clk setup at SS with its routed wire.
      - medium
-     - One stage each way, placed midway between the partition's link pins
-       and the corner. The credit loop is 8 cycles, and with four write
-       lanes the receive FIFO is 12 entries, derived again from it in the
-       plan.
-     - Setup of the link paths in the top's timing after placement with the
-       partitions' own views, and after routing (planned). workload for the
-       loop (passed).
+     - One stage each way, which the placer puts between the partition's
+       link pins and the corner. The credit loop is 8 cycles, and with four
+       write lanes the receive FIFO is 12 entries, derived again from it in
+       the plan.
+     - Top placed on the partitions' own views, run r003 run B: core_clk
+       meets at SS with ideal clocks, worst +12.3 ps on a register read
+       path, not a link path (passed at placement). After the clock tree
+       and routing (planned). workload for the loop (passed).
    * - L3
      - With ``HOLD`` = 192 and ``GRACE`` = 63 and the slot time exactly 63
        slots past N, which is not late, a section completing then has
@@ -321,10 +324,12 @@ the same review, and each is entered here in the same form.
      - Pipeline model, no error, and its case with a direct reclaim fails
        as it must. fragments with model case 8 (planned).
    * - L7
-     - Synthesis of the top with the partitions as black boxes (RTL at
-       commit 61c8561) gives 57,871 cells and 18,243 registers, against the
-       requirement's 19,000, our 26,000, the locked ceiling of 38,000 and
-       the 57,000 that the sign-off's size check allows. Synthesized alone,
+     - Synthesis of the top with the partitions as black boxes gives
+       57,871 cells and 18,243 registers with two link stages (run r003 run
+       A) and 60,171 cells and 18,339 registers with the four-lane window
+       and one stage (run B), against the requirement's 19,000, our 26,000,
+       the locked ceiling of 38,000 and the 57,000 that the sign-off's size
+       check allows. Synthesized alone,
        the eight link receivers take 20,784 cells, the page allocator
        9,721, the timing wheel 7,108, the crossbar 6,914 and the release
        engine 6,817.
@@ -333,9 +338,9 @@ the same review, and each is entered here in the same form.
        12,000 registers. The single link stage takes out about 640 and the
        12-entry receive FIFO up to 1,568, and the allocator and the wheel
        are the next places to cut, without dropping a function of the plan.
-       No synthesis has been recorded since these changes.
+       No recorded synthesis has the 12-entry FIFO yet.
      - Synthesis of the top and the sign-off's size check, which fails at
-       the count above
+       the counts above
    * - L8
      - TREADY held low inside slot S for 70 slots with ``GRACE`` = 63. The
        engine started slots S + 1 to S + 3 meanwhile, so their sections
