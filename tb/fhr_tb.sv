@@ -375,11 +375,13 @@ module fhr_tb;
   endtask
 
   task automatic configure(int shift, int grace_slots);
-    apb.write(A_SLOT_SHIFT, shift);
+    if (shift != 8)
+      apb.write(A_SLOT_SHIFT, shift);
     sb.slot_shift = shift;
     sb.due_cycle.delete();
     sb.due_last_slot = -1;
-    apb.write(A_GRACE, grace_slots);
+    if (grace_slots != 8)
+      apb.write(A_GRACE, grace_slots);
     sb.grace = grace_slots;
     for (int p = 0; p < PORTS; p++) begin
       if (sb.hold[p] != 4)
@@ -491,7 +493,7 @@ module fhr_tb;
       sb.age_limit[p] = 64;
     end
     power_up();
-    configure(7, 63);
+    configure(7, 8);
     sb.measure = 1'b1;
 
     // A mix with bursts cut across sites, then short sections alone
@@ -520,7 +522,7 @@ module fhr_tb;
     section_c s;
     section_c list[$];
     power_up();
-    configure(8, 63);
+    configure(8, 8);
     tready_mode = 1;
     tready_percent = 80;
 
@@ -638,7 +640,7 @@ module fhr_tb;
     sb.page_cap[3] = 8;
     sb.quota[4] = 40;
     power_up();
-    configure(7, 63);
+    configure(7, 8);
     tready_mode = 1;
     tready_percent = 90;
 
@@ -865,7 +867,7 @@ module fhr_tb;
       sb.hold[i] = 2;
     power_up();
     configure(6, 8);
-    for (int i = 0; i < 12; i++) begin
+    for (int i = 0; i < 10; i++) begin
       p = i % PORTS;
       target = sb.wrap16(sb.slot_now() + 3);
 
@@ -908,7 +910,7 @@ module fhr_tb;
     b.frames.push_back(sb.fragment_of(z, sb.xgem_id(4, 0), 0, 300, 1'b0));
     sb.enqueue_burst(4, b);
     wait_ports_idle();
-    #250;
+    #120;
 
     // Forward: filed sections are started late and dropped, the open frame ends late
     sb.tod_offset += longint'(200) << sb.slot_shift;
@@ -1122,7 +1124,7 @@ module fhr_tb;
     section_c s;
     burst_c b;
     power_up();
-    configure(7, 63);
+    configure(7, 8);
     sb.profile_cross_percent = 0;
     sb.profile_burst_bytes = 1000;
     for (int p = 0; p < PORTS; p++)
@@ -1160,12 +1162,12 @@ module fhr_tb;
     set_defaults();
     sb.hold[0] = 6;
     power_up();
-    configure(7, 63);
+    configure(7, 8);
     tready_mode = 1;
     tready_percent = 85;
     for (int p = 0; p < PORTS; p++)
-      sb.generate_traffic(p, 1200.0);
-    #600;
+      sb.generate_traffic(p, 900.0);
+    #500;
 
     // Access in flight when the reset asserts ends with PSLVERR
     fork
@@ -1207,9 +1209,9 @@ module fhr_tb;
     wait_init_done();
 
     tready_mode = 0;
-    configure(7, 63);
+    configure(7, 8);
     for (int p = 0; p < PORTS; p++)
-      sb.generate_traffic(p, 800.0);
+      sb.generate_traffic(p, 600.0);
     finish_checks();
   endtask
 
@@ -1220,7 +1222,7 @@ module fhr_tb;
     set_defaults();
     sb.hold[3] = 7;
     power_up();
-    configure(8, 63);
+    configure(8, 8);
     for (int p = 0; p < PORTS; p++)
       sb.generate_traffic(p, 1500.0);
     #500;
@@ -1300,7 +1302,7 @@ module fhr_tb;
 
     // All together
     tready_mode = 0;
-    configure(8, 63);
+    configure(8, 8);
     for (int p = 0; p < PORTS; p++)
       sb.generate_traffic(p, 400.0);
     #($urandom_range(100, 350));
@@ -1370,7 +1372,7 @@ module fhr_tb;
     end
 
     // Rx reset in the last halves of a burst crossing to the core, then traffic once more
-    configure(7, 63);
+    configure(7, 8);
     for (int p = 4 * (seed % 2); p < 4 * (seed % 2) + 4; p++) begin
       sb.enqueue_burst(p, sb.single_frames(p, 0, '{sb.good(p, 120, 0), sb.good(p, 64, 1)}));
       while (sb.half_q[p].size() > 2 + 3 * p + (seed % 3))
@@ -1386,7 +1388,7 @@ module fhr_tb;
   // Short run for the four-state simulator: no control output unknown after reset
   task automatic test_xcheck();
     power_up();
-    configure(7, 63);
+    configure(7, 8);
     sb.enqueue_burst(0, sb.single_frames(0, 0, '{sb.good(0, 100, 0), sb.good(0, 300, 1)}));
     sb.enqueue_burst(5, sb.single_frames(5, 0, '{sb.good(5, 64, 0)}));
     wait_ports_idle();

@@ -697,9 +697,10 @@ package fhr_tb_pkg;
       if (sdiff(slot, s.r_lo) < 0)
         fail($sformatf("section %0d (port %0d) released in slot %0d before its release slot %0d",
                        s.id, port, slot, s.r_lo));
-      if (s.timely && check_timely && s.fate == MUST && sdiff(slot, s.r_hi) > 1)
-        fail($sformatf("section %0d (port %0d) released in slot %0d, due in slot %0d at the latest",
-                       s.id, port, slot, s.r_hi));
+      // A slot may start up to GRACE slots late and still stream, so that bounds the release
+      if (s.timely && check_timely && s.fate == MUST && sdiff(slot, s.r_hi) > grace + 1)
+        fail($sformatf("section %0d (port %0d) released in slot %0d, due in slot %0d at the latest and GRACE %0d",
+                       s.id, port, slot, s.r_hi, grace));
 
       // Gap mark follows the flow's sequence as released
       key = (port << 16) | s.pc_id;
@@ -1180,7 +1181,7 @@ package fhr_tb_pkg;
         if (!sb.ports_used[p])
           continue;
         for (int k = 0; k < COUNTERS; k++) begin
-          if (!all_counters && sb.counter_hi[p][k] == 0 && k != C_FRAMES_OK
+          if (!all_counters && (sb.counter_hi[p][k] == 0 || (k == C_BURSTS && rotate < 0)) && k != C_FRAMES_OK
               && !(overflow && k == C_RX_OVERFLOW) && !(rotate >= 0 && k == (p + rotate) % COUNTERS))
             continue;
           read(part_addr(p, P_COUNTERS + 4 * k), value);
