@@ -655,16 +655,16 @@ word 0 of a page before any other word of it.
 Grants and slot time
 --------------------
 
-The top hands each partition page and descriptor numbers ahead of use, at
-most one grant per cycle. It never has more than 8 pages and 4 descriptors
-granted and unused at one partition. It counts a page as used when it sees a
-WRITE of word 0 from that port. Descriptors are counted from the ``taken``
-field of a DESC of index 0, which gives how many descriptors the partition
-took from its queue for it: 2 for D0 of a two-descriptor section (D1 is taken
-with it), 1 for a one-descriptor section and 0 for D1's own DESC. The field is
-0 on the other indexes, and a FREE never counts. Grants start once ``STATUS.init_done``
-is 1 after core reset, go to every port whether enabled or not, and stop for
-a port whose held pages (used and granted) reach its ``QUOTA``.
+The top hands each partition page and descriptor numbers ahead of use, at most
+one grant per cycle. It never has more than 8 pages and 4 descriptors granted
+and unused at one partition. It counts a page as used when it sees a WRITE of
+word 0 from that port. Descriptors are counted from the ``taken`` field of a
+DESC of index 0, which gives how many descriptors the partition took from its
+queue for it: 2 for D0 of a two-descriptor section (D1 is taken with it), 1
+for a one-descriptor section and 0 for D1's own DESC. The field is 0 on the
+other indexes, and a FREE never counts. Grants start once ``STATUS.init_done``
+is 1 after core reset, go to every port whether enabled or not, and stop for a
+port whose held pages (used and granted) reach its ``QUOTA``.
 
 ``slot_time`` is the top's slot time, ``tod[SLOT_SHIFT+15:SLOT_SHIFT]`` of
 the registered time of day, sent every cycle. A partition sees it 2 cycles
