@@ -299,16 +299,17 @@ class Partition:
         if not hec_ok(words[0], 19):
             count["burst_hec_err"] += 1
             return committed
-        if bip32(words[:-1]) != words[-1]:
-            count["bip_err"] += 1
         position = 1
         end = len(words) - 1
+        whole_burst = True
         while position < end:
             if position + 1 >= end:
+                whole_burst = False
                 break
             header = (words[position] << 32) | words[position + 1]
             if not hec_ok(header, 51):
                 count["xgem_hec_err"] += 1
+                whole_burst = False
                 break
             pli = header >> 50
             key_index = (header >> 48) & 3
@@ -320,6 +321,7 @@ class Partition:
             if position > end:
                 if port_id in self.open:
                     self._close(port_id)
+                whole_burst = False
                 break
             if port_id == IDLE_PORT_ID:
                 continue
@@ -351,6 +353,10 @@ class Partition:
             section = self._frame_end(frame, first_slot, end_slot)
             if section is not None:
                 committed.append(section)
+
+        # A burst cut short by a header error or an overrun is not checked against its trailer
+        if whole_burst and bip32(words[:-1]) != words[-1]:
+            count["bip_err"] += 1
         return committed
 
     def _frame_end(self, frame, first_slot, end_slot):

@@ -81,6 +81,12 @@ def test_key_index_and_header_errors():
     words = m.Burst(1, [m.XgemFrame(8, frame)], bip_error=True).words()
     assert len(partition.burst(words, 0)) == 1
     assert partition.counters["bip_err"] == 1
+    words = m.Burst(1, [m.XgemFrame(7, frame, hec_error=True)], bip_error=True).words()
+    partition.burst(words, 0)
+    assert partition.counters["bip_err"] == 1
+    words = m.Burst(1, [m.XgemFrame(8, frame)], bip_error=True).words()
+    partition.burst(words[:-3] + [m.bip32(words[:-3]) ^ 1], 0)
+    assert partition.counters["bip_err"] == 1
 
 
 def test_sequence_gap_after_partition_drop():
