@@ -9,30 +9,33 @@ variant (``make views-all``), and the top's stages depend on them, so
 What was run
 ------------
 
-The views were written by ``make views-all PNR_THREADS=4 SYNTH_THREADS=4`` at
-commit 616cb56 from ``3_4_place_detail.odb`` of both variants, whose inputs
-are those of run r002 (partition RTL at 8277798, 25 contexts). Each variant
-gets ``fhr_port_VARIANT.lef`` and ``fhr_port_VARIANT_SS.lib``, ``_TT.lib`` and
-``_FF.lib`` under ``build/fhr_port_VARIANT/views/``. Every file comes from a
-session of its own with only its corner's cell libraries loaded, from a copy of
-the partition's flow constraints without ``set_driving_cell``. The partitions
-have no clock tree yet, so their clocks are ideal and every arc is an estimate
-until the partition is routed.
+Each variant gets ``fhr_port_VARIANT.lef`` and ``fhr_port_VARIANT_SS.lib``,
+``_TT.lib`` and ``_FF.lib`` under ``build/fhr_port_VARIANT/views/``, written
+from ``3_4_place_detail.odb``. Every file comes from a session of its own with
+only its corner's cell libraries loaded, from a copy of the partition's flow
+constraints without ``set_driving_cell``. The partitions have no clock tree
+yet, so their clocks are ideal and every arc is an estimate until the partition
+is routed.
 
-``make top-place PNR_THREADS=4 SYNTH_THREADS=4`` then ran from a clean export
-of two commits, because the working tree held RTL that was not committed yet:
+``make top-place PNR_THREADS=4 SYNTH_THREADS=4`` ran from a clean export of
+three commits, because the working tree held RTL that was not committed yet:
 
-* run A at 9fce0a2, with the top RTL of 61c8561 (two link stages each way)
+* run A at 9fce0a2, with the top RTL of 61c8561 (two link stages each way) and
+  views written by ``make views-all`` from the partitions of run r002
 * run B at 668232a, after the four-lane link with one register stage each way
-  (0a0ab36) and two smaller top RTL commits; synthesis ran again here
+  (0a0ab36) and two smaller top RTL commits, on the same views
+* run C at 781e41e, after the receive FIFO and the partition's initial credits
+  went to 12 entries (23c1e5f). This changed the partition RTL, so the one
+  make call synthesized and placed both partitions again and wrote their views
+  before the top; ``make views-all`` then added the TT and FF views.
 
 For comparison, views with the reset arcs as first written (the stage run by
 hand with an empty ``VIEW_RESETS``) went to a scratch folder, and the top of
 run A was placed on them with ``PARTITION_LIBS`` and ``TOP_DIR`` on the make
 line. All runs go from synthesis through detailed placement, and
-``make top-check-floorplan`` passed on runs A and B. Timing is at SS with the
-5% derates and the uncertainty of the constraints, ideal clocks and placement
-parasitics, with the partitions' SS views.
+``make top-check-floorplan`` passed on runs A, B and C. Timing is at SS with
+the 5% derates and the uncertainty of the constraints, ideal clocks and
+placement parasitics, with the partitions' SS views.
 
 Results
 -------
@@ -50,38 +53,60 @@ A                      71,909       +24.8 ps /   +178.8 ps /  +31.1 ps    0.099 
                                     0            0                                  52.6%
 B                      74,180       +12.3 ps /   +142.0 ps /  +30.1 ps    0.098     51.6% /
                                     0            0                                  52.0%
+C                      70,689       -5.4 ps /    +165.6 ps /  +28.3 ps    0.099     52.0% /
+                                    -5.4 ps      0                                  52.4%
 =====================  ===========  ===========  ===========  ==========  ========  ===========
 
-The cells are standard cells after repair, without taps; synthesis gave 57,871
-cells with 18,243 registers for A and 60,171 with 18,339 for B (SLVT 3.2%).
-Utilization counts cells, SRAMs and partition footprints over the L, from the
-floorplan check on ``2_5_preplace.def`` and ``3_2_scan_stitch.def``. Run B's
-outline grew with its netlist to a 617.76 um square less a 308.88 um notch
-(286,221 um2, against 282,231 um2 before). The run table gives the L's area
-and the core_clk slack. Other groups in run B all meet: rx_fwd_clk +72.1 ps on
-the south lanes and +78.9 ps on the west, pclk +4.83 ns, scan_clk +291 ps. Hold
-is the worst end of any group at ideal clocks.
+The cells are standard cells after repair, without taps. Synthesis gave 57,871
+cells with 18,243 registers for A, 60,171 with 18,339 for B and 58,195 with
+16,771 for C (SLVT 3.1 to 3.2%). Utilization counts cells, SRAMs and partition
+footprints over the L, from the floorplan check on ``2_5_preplace.def`` and
+``3_2_scan_stitch.def``. The outline follows the netlist: a 613.44 um square
+less a 306.72 um notch (282,231 um2) for A and C, 617.76 and 308.88 um
+(286,221 um2) for B. The run table gives the L's area and the core_clk slack.
+Other groups in run C all meet: rx_fwd_clk +71.4 ps on the south lanes and
++79.2 ps on the west, pclk +4.85 ns, scan_clk +419 ps. Hold is the worst end of
+any group at ideal clocks.
 
-Worst paths across the partition edge in run B:
+The partitions of run C, at the same settings as r002:
 
-* out: ``u_port_3/cfg_rdata[31]``, 428 ps after the partition's clock in its
-  view, then 230 ps of repeaters along the bottom arm and the read select into
-  ``u_apb_bridge.response_data[31]``, +12.3 ps. This is the worst core_clk path
-  of the top.
-* in: ``u_apb_bridge.cfg_addr[7]`` to ``u_port_3/cfg_addr[7]``, arriving at
-  725 ps against an 81 ps setup in the view, +129.3 ps.
-* reset: ``core_rst_n`` to ``u_port_3/core_rst_n``, 571 ps of wire and
-  repeaters from the inner corner against a 251 ps setup, +142.0 ps.
+=======  ======  ==========  ==========  =======  ========  ===========
+Variant  Cells   core_clk    rx_fwd_clk  Hold     Placer    Utilization
+                 WNS         WNS                  overflow  placed
+=======  ======  ==========  ==========  =======  ========  ===========
+south    27,731  +57.1 ps    +71.6 ps    +18.3    0.0995    59.7%
+                                         ps
+west     27,642  +47.8 ps    +79.3 ps    +16.0    0.0961    59.4%
+                                         ps
+=======  ======  ==========  ==========  =======  ========  ===========
+
+Worst paths across the partition edge in run C:
+
+* out: ``u_port_3/cfg_rdata[20]``, 420 ps after the partition's clock in its
+  view, then about 500 ps of repeaters along the bottom arm with the 8:1 read
+  select spread over them, into ``u_apb_bridge.response_data[20]``: -5.4 ps,
+  the only failing end of the top. Runs A and B had the same path at +53 and
+  +12 ps.
+* in: ``u_apb_bridge.cfg_wdata[14]`` to ``u_port_7/cfg_wdata[14]``, arriving at
+  719 ps against an 80 ps setup in the view, +137.0 ps.
+* reset: ``core_rst_n`` to ``u_port_3/core_rst_n``, 531 ps of wire and
+  repeaters from the inner corner against a 268 ps setup, +165.6 ps.
+
+The register bus is the one partition interface that crosses an arm with no
+register stage, and its read side spends more than the half period that the
+partition leaves outside it. The RTL designer has a note on it (register each
+partition's read data at the bridge before the select).
+
+The link register stages were placed between each partition and the corner
+without help (in run B, for port 3 their centres sit 100 to 130 um from the
+middle of its link edge, toward the corner), so no placement by query was
+added.
 
 The early sign-off, ``signoff run signoff/fhr_top.toml -j 4 --early`` on run
 B's ``3_4_place_detail.def`` with the views that the configuration names, gave
 SIGNOFF PARTIAL: placement (taps), exceptions, constrained and sdc pass, with
 78,169 timed endpoints. The lock was not compared, because the run was made
 from the export.
-
-The link register stages were placed between each partition and the corner
-without help (for port 3 their centres sit 100 to 130 um from the middle of its
-link edge, toward the corner), so no placement by query was added.
 
 Reset budget
 ------------
@@ -113,21 +138,21 @@ view twice in one session, once with the test controls free and once with
 ``test_mode`` held at 0, and takes the arcs of the reset pins (``core_rst_n``,
 ``rx_rst_n``) from the second. The reset keeps its functional bound of one core
 period at the top, and no constraint of either level was changed. The reset
-now meets with 142 ps to spare, and repair reaches the core_clk paths.
+now meets with 142 to 179 ps to spare, and repair reaches the core_clk paths.
 
 Not checked
 -----------
 
 * The views rest on ideal clocks and placement parasitics of unrouted
-  partitions. They are estimates, and the top's core_clk margin of 12 ps
-  (register read bus) is smaller than the skew that the clock tree will add.
-* The top's flow times SS only. The FF views were read once, in a session of
-  their own on run B's database with the FF cell libraries (the SRAMs have one
-  view), at ideal clocks: hold across the partition edge is +35.3 ps out of the
-  partitions (into ``g_link[0].u_in_payload``) and +37.7 ps into them
-  (``grant_id``). The top's own SRAM write data misses hold there by 11.8 ps
-  (``u_bank_7.u_ram/wd_in[1]``), which the flow does not repair yet. No session
-  has read the TT views.
+  partitions. They are estimates, and the clock tree's skew will come on top of
+  the register read bus, which already misses by 5 ps.
+* The top's flow times SS only. The FF views were read in a session of their
+  own on the databases of runs B and C with the FF cell libraries (the SRAMs
+  have one view), at ideal clocks. In run C, hold across the partition edge is
+  +39.4 ps out of the partitions (into ``g_link[5].u_in_payload``) and +38.8 ps
+  into them (``grant_id``). The top's own SRAM write data misses hold there by
+  up to 11.3 ps at 12 ends (``u_bank_5.u_ram/wd_in[5]``), which the flow does
+  not repair yet. No session has read the TT views.
 * With the functional reset arcs the top no longer sees the partition's test
   bypass in shift mode. Flat, that path is the top wire plus the bypass, about
   0.57 + 0.82 ns against the 5 ns shift bound, and the partition's own shift

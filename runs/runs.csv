@@ -9,3 +9,6 @@ r002,2026-12-23,ff0b6cb,fhr_port_west,detailed placement,25,27708,10766,0.0505,0
 r003,2026-12-23,9fce0a2,fhr_top,detailed placement,25,70794,18243,-0.0549,-0.850,0.0144,0.0968,,282231,partition views with the reset arcs as first written (test bypass); reset to partitions -0.1205 ns; ideal clocks; SS with 5% derates and uncertainty
 r003,2026-12-23,9fce0a2,fhr_top,detailed placement,25,71909,18243,0.0248,0.000,0.0311,0.0992,,282231,run A: partition views with functional reset arcs; top RTL of 61c8561; ideal clocks; SS with 5% derates and uncertainty
 r003,2026-12-23,668232a,fhr_top,detailed placement,25,74180,18339,0.0123,0.000,0.0301,0.0979,,286221,run B: four-lane link with one stage each way; ideal clocks; SS with 5% derates and uncertainty
+r003,2026-12-23,781e41e,fhr_port_south,detailed placement,25,27731,10766,0.0571,0.000,0.0183,0.0995,,9851,partition RTL of 23c1e5f (initial credits 12); ideal clocks; SS with 5% derates and uncertainty
+r003,2026-12-23,781e41e,fhr_port_west,detailed placement,25,27642,10766,0.0478,0.000,0.0160,0.0961,,9851,partition RTL of 23c1e5f (initial credits 12); ideal clocks; SS with 5% derates and uncertainty
+r003,2026-12-23,781e41e,fhr_top,detailed placement,25,70689,16771,-0.0054,-0.005,0.0283,0.0990,,282231,run C: receive FIFO at 12 entries; one failing end (register read bus); ideal clocks; SS with 5% derates and uncertainty
