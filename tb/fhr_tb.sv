@@ -396,7 +396,6 @@ module fhr_tb;
         apb.write(A_QUOTA + 12'(4 * p), sb.quota[p]);
     end
     apb.write(A_CTRL, 1);
-    sb.release_on = 1'b1;
     apb.chain_begin();
     for (int p = 0; p < PORTS; p++) begin
       apb.write(part_addr(p, P_CTRL), 1);
@@ -910,6 +909,9 @@ module fhr_tb;
     b.frames.push_back(sb.fragment_of(z, sb.xgem_id(4, 0), 0, 300, 1'b0));
     sb.enqueue_burst(4, b);
     wait_ports_idle();
+    for (int p = 0; p < 4; p++)
+      sb.enqueue_burst(p, sb.single_frames(p, 3, '{sb.good(p, 64, 0), sb.good(p, 64, 1)}));
+    wait_ports_idle();
     #120;
 
     // Forward: filed sections are started late and dropped, the open frame ends late
@@ -1067,7 +1069,6 @@ module fhr_tb;
     sb.hold[0] = 16;
     sb.hold[1] = 16;
     apb.write(A_CTRL, 1);
-    sb.release_on = 1'b1;
     apb.write(part_addr(0, P_CTRL), 1);
     apb.write(part_addr(1, P_CTRL), 1);
     sb.port_on[0] = 1'b1;
@@ -1101,7 +1102,6 @@ module fhr_tb;
     apb.expect_value(part_addr(2, P_HOLD), 4, 32'hFF);
     apb.expect_value(part_addr(2, P_BUDGET), 64, 32'hFFFF);
     apb.write(A_CTRL, 0);
-    sb.release_on = 1'b0;
     apb.write(A_SLOT_SHIFT, 6);
     apb.write(part_addr(0, P_HOLD), 4);
     apb.write(part_addr(1, P_HOLD), 4);
@@ -1110,7 +1110,6 @@ module fhr_tb;
 
     // All ports enabled
     apb.write(A_CTRL, 1);
-    sb.release_on = 1'b1;
     for (int p = 0; p < PORTS; p++) begin
       apb.write(part_addr(p, P_CTRL), 1);
       sb.port_on[p] = 1'b1;

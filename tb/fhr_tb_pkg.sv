@@ -199,7 +199,6 @@ package fhr_tb_pkg;
   class section_c;
     int id;
     int port;
-    int xgem_id;
     int pc_id;
     int seq;
     bytes_t data;
@@ -297,9 +296,7 @@ package fhr_tb_pkg;
     int recent_burst_lo[PORTS][$];
     bit burst_open[PORTS];
     bit burst_on[PORTS];
-    int burst_open_header_bad[PORTS];
     bit port_on[PORTS];
-    bit release_on;
     int hold[PORTS];
     int budget[PORTS];
     int page_cap[PORTS];
@@ -382,7 +379,6 @@ package fhr_tb_pkg;
         TAG_BURST_START: begin
           burst_open[p] = port_on[p];
           burst_on[p] = port_on[p];
-          burst_open_header_bad[p] = tag & 1;
         end
         default: burst_end(p, tag % (1 << 24));
       endcase
@@ -622,7 +618,6 @@ package fhr_tb_pkg;
       top_append_hi = 0;
       released_count = 0;
       gap_count = 0;
-      release_on = 1'b0;
       previous = null;
     endfunction
 
