@@ -363,6 +363,7 @@ module fhr_top (
   logic [7:0]  page_used;
   logic [1:0]  desc_used [8];
   logic [3:0]  lane_valid [8];
+  logic [7:0]  lane_urgent;
   logic [1:0]  lane_bank [8][4];
   logic [3:0]  lane_grant [8];
   logic [31:0] issue_data [8][4];
@@ -441,6 +442,7 @@ module fhr_top (
       .page_used    (page_used[p]),
       .desc_used    (desc_used[p]),
       .lane_valid   (lane_valid[p]),
+      .urgent       (lane_urgent[p]),
       .lane_bank    (lane_bank[p]),
       .lane_grant   (lane_grant[p]),
       .issue_data   (issue_data[p]),
@@ -477,6 +479,7 @@ module fhr_top (
     .clk        (clk),
     .rst_n      (rst_n),
     .lane_valid (lane_valid),
+    .urgent     (lane_urgent),
     .lane_bank  (lane_bank),
     .lane_grant (lane_grant),
     .issue_data (issue_data),

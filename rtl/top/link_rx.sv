@@ -21,6 +21,7 @@ module link_rx (
   output logic [1:0]  desc_used,
 
   output logic [3:0]  lane_valid,
+  output logic        urgent,
   output logic [1:0]  lane_bank [4],
   input  logic [3:0]  lane_grant,
   output logic [31:0] issue_data [4],
@@ -64,6 +65,7 @@ module link_rx (
   // Fields the window logic looks at: a WRITE's lane is its bank mod 4, and
   // bank = {word[3] ^ page[0], word[2:0]}
   typedef struct packed {
+    logic [1:0] kind;
     logic       write;
     logic [1:0] lane;
     logic [1:0] bank;
@@ -71,6 +73,7 @@ module link_rx (
 
   function automatic head_t head_fields(input logic [1:0] kind, input logic page_low, input logic [3:0] word_low);
     head_t h;
+    h.kind = kind;
     h.write = (kind == MSG_WRITE);
     h.lane = word_low[1:0];
     h.bank = {word_low[3] ^ page_low, word_low[2]};
@@ -101,6 +104,17 @@ module link_rx (
 
   assign incoming_head = head_fields(incoming.kind, incoming.tag[5], incoming.tag[3:0]);
 
+  // A local copy of the enable keeps its fan-out out of the bank arbiter loop.
+  logic enabled;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      enabled <= 1'b0;
+    end else begin
+      enabled <= enable;
+    end
+  end
+
   // pointers as row and column
   logic [ROW_BITS-1:0] write_row;
   logic [1:0]          write_column;
@@ -108,8 +122,13 @@ module link_rx (
   logic [1:0]          read_column;
   logic [4:0]          count;
 
-  // FIFO storage, one clock gate per entry
+  // FIFO storage, one clock gate per entry. Entries are kept inverted: the
+  // kit's flops have only an inverted output, so the inverters then sit once
+  // on the shared write bus instead of at every stored bit.
   entry_t entry [4][ROWS];
+  entry_t incoming_inverted;
+
+  assign incoming_inverted = ~incoming;
 
   for (genvar c = 0; c < 4; c++) begin : g_column
     for (genvar r = 0; r < ROWS; r++) begin : g_row
@@ -124,39 +143,48 @@ module link_rx (
       );
 
       always_ff @(posedge entry_clk) begin
-        stored <= incoming;
+        stored <= incoming_inverted;
       end
 
-      assign entry[c][r] = stored;
+      assign entry[c][r] = ~stored;
     end
   end
 
-  // Each column's entry in the window, and the one behind it, which the
-  // window reaches once the column's window entry pops.
+  // Each column's entry in the window, and the fields of the one two rows
+  // behind it, which reaches the window's lookahead after a pop
   entry_t column_entry [4];
-  head_t  column_head [4];
-  head_t  column_behind [4];
+  head_t  column_far [4];
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
       logic [ROW_BITS-1:0] row;
+      logic [ROW_BITS-1:0] far_row;
       row = (2'(c) < read_column) ? next_row(read_row) : read_row;
+      far_row = next_row(next_row(row));
       column_entry[c] = entry[c][row];
-      column_head[c] = head_fields(column_entry[c].kind, column_entry[c].tag[5], column_entry[c].tag[3:0]);
-      column_behind[c] = head_fields(entry[c][next_row(row)].kind, entry[c][next_row(row)].tag[5], entry[c][next_row(row)].tag[3:0]);
+      column_far[c] = head_fields(entry[c][far_row].kind, entry[c][far_row].tag[5], entry[c][far_row].tag[3:0]);
     end
   end
 
-  // positions 0 to 7 from the head, in age order
+  // The fields of positions 0 to 7 from the head are kept in registers, so
+  // that the window logic starts from flops. Positions 8 to 11 and the entry
+  // arriving now refill them after a pop.
   head_t position [8];
   logic  stored_valid [8];
+  head_t source [12];
 
   always_comb begin
     for (int s = 0; s < 8; s++) begin
-      logic [1:0] c;
-      c = read_column + 2'(s);
-      position[s] = (s < 4) ? column_head[c] : column_behind[c];
       stored_valid[s] = (5'(s) < count);
+    end
+    for (int s = 0; s < 12; s++) begin
+      if (msg_valid && (count == 5'(s))) begin
+        source[s] = incoming_head;
+      end else if (s < 8) begin
+        source[s] = position[s % 8];
+      end else begin
+        source[s] = column_far[2'(read_column + 2'(s))];
+      end
     end
   end
 
@@ -190,7 +218,7 @@ module link_rx (
 
   assign head_data = column_entry[read_column].data;
   assign head_tag = column_entry[read_column].tag;
-  assign head_kind = column_entry[read_column].kind;
+  assign head_kind = position[0].kind;
 
   // Head messages move only into an empty holding register, so that no
   // consumer's acknowledge reaches the FIFO pointers in the same cycle.
@@ -203,7 +231,7 @@ module link_rx (
       MSG_FREE:   head_move = !free_valid;
       default:    head_move = 1'b0;
     endcase
-    head_move = head_move && enable && stored_valid[0];
+    head_move = head_move && enabled && stored_valid[0];
   end
 
   // pop in order: a WRITE once written, by now or in this cycle
@@ -284,7 +312,7 @@ module link_rx (
     end
   end
 
-  assign lane_valid = offer_valid & {4{enable}};
+  assign lane_valid = offer_valid & {4{enabled}};
   assign lane_bank = offer_bank;
 
   // pointers, count and credits, each step made ahead
@@ -318,7 +346,11 @@ module link_rx (
       count <= '0;
       owed <= '0;
       credit <= 1'b0;
+      urgent <= 1'b0;
       offer_valid <= '0;
+      for (int j = 0; j < 8; j++) begin
+        position[j] <= '0;
+      end
       for (int l = 0; l < 4; l++) begin
         offer_position[l] <= '0;
         offer_bank[l] <= '0;
@@ -335,6 +367,14 @@ module link_rx (
       count <= count_next;
       owed <= owed_next;
       credit <= (owed != 5'd0);
+      urgent <= (count_next >= 5'(DEPTH / 2));
+      for (int j = 0; j < 8; j++) begin
+        for (int p = 0; p <= 4; p++) begin
+          if (pop[p]) begin
+            position[j] <= source[j + p];
+          end
+        end
+      end
       offer_valid <= next_offer_valid;
       offer_position <= next_offer_position;
       offer_bank <= next_offer_bank;
@@ -349,24 +389,27 @@ module link_rx (
     end
   end
 
-  // holding registers
-  logic [31:0] desc_even;
-  logic [31:0] desc_odd;
+  // Holding registers. The descriptor halves and the commit slot are held
+  // inverted, because the kit's flops have only an inverted output.
+  logic [31:0] desc_even_inverted;
+  logic [31:0] desc_odd_inverted;
+  logic [15:0] commit_slot_inverted;
 
-  assign desc_data = {desc_odd, desc_even};
+  assign desc_data = ~{desc_odd_inverted, desc_even_inverted};
+  assign commit_slot = ~commit_slot_inverted;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       desc_valid <= 1'b0;
       desc_half <= 1'b0;
       desc_id <= '0;
-      desc_even <= '0;
-      desc_odd <= '0;
+      desc_even_inverted <= '1;
+      desc_odd_inverted <= '1;
       commit_valid <= 1'b0;
       commit_desc <= '0;
       commit_gap <= 1'b0;
       commit_flow <= '0;
-      commit_slot <= '0;
+      commit_slot_inverted <= '1;
       free_valid <= 1'b0;
       free_type <= '0;
       free_id <= '0;
@@ -385,16 +428,16 @@ module link_rx (
           MSG_DESC: begin
             desc_id <= head_tag[9:2];
             if (head_tag[0]) begin
-              desc_odd <= head_data;
+              desc_odd_inverted <= ~head_data;
               desc_half <= head_tag[1];
               desc_valid <= 1'b1;
             end else begin
-              desc_even <= head_data;
+              desc_even_inverted <= ~head_data;
             end
           end
           MSG_COMMIT: begin
             commit_valid <= 1'b1;
-            commit_slot <= head_data[31:16];
+            commit_slot_inverted <= ~head_data[31:16];
             commit_desc <= head_tag[14:7];
             commit_gap <= head_tag[6];
             commit_flow <= head_tag[5:0];

@@ -1,6 +1,7 @@
 // Write crossbar of the sixteen buffer banks.
 // Each bank has its own arbiter: a release read of its half row goes first,
-// then the eight ports in round robin. Port p offers on lane l a word for a
+// then the eight ports in round robin, ports whose receive FIFO is half full
+// ahead of the others. Port p offers on lane l a word for a
 // bank b with b mod 4 = l, so a bank picks among eight words only.
 // The grant is registered, and the next cycle muxes the word, encodes it and
 // registers it at the bank pins.
@@ -9,6 +10,7 @@ module write_crossbar (
   input  logic        rst_n,
 
   input  logic [3:0]  lane_valid [8],
+  input  logic [7:0]  urgent,
   input  logic [1:0]  lane_bank [8][4],
   output logic [3:0]  lane_grant [8],
   input  logic [31:0] issue_data [8][4],
@@ -26,6 +28,8 @@ module write_crossbar (
 
   // arbitration
   logic [7:0]  request [16];
+  logic [7:0]  request_urgent [16];
+  logic [7:0]  contest [16];
   logic [7:0]  winner [16];
   logic [15:0] read_hit;
 
@@ -33,19 +37,28 @@ module write_crossbar (
     always_comb begin
       read_hit[b] = read_valid && (read_half == b[3]);
       for (int p = 0; p < 8; p++) begin
-        request[b][p] = lane_valid[p][b % 4] && (lane_bank[p][b % 4] == 2'(b / 4)) && !read_hit[b];
+        request[b][p] = lane_valid[p][b % 4] && (lane_bank[p][b % 4] == 2'(b / 4));
       end
+      request_urgent[b] = request[b] & urgent;
+      contest[b] = (request_urgent[b] != 8'd0) ? request_urgent[b] : request[b];
     end
+
+    // The read blocks the bank after the round robin, which keeps the read
+    // request out of the arbiter's own depth. A blocked bank grants no one
+    // and its round robin stays.
+    logic [7:0] pick;
 
     round_robin #(
       .N (8)
     ) u_round_robin (
       .clk     (clk),
       .rst_n   (rst_n),
-      .request (request[b]),
-      .advance (1'b1),
-      .grant   (winner[b])
+      .request (contest[b]),
+      .advance (!read_hit[b]),
+      .grant   (pick)
     );
+
+    assign winner[b] = pick & {8{!read_hit[b]}};
   end
 
   // each lane asks one bank only
@@ -110,10 +123,18 @@ module write_crossbar (
       end
     end
 
+    // The pin registers hold the complement, because the kit's flops have
+    // only an inverted output and the SRAM pins want the true value.
+    logic [10:0] addr_inverted;
+    logic [38:0] wdata_inverted;
+
     always_ff @(posedge clk) begin
-      bank_addr[b] <= grant_read[b] ? grant_row : row;
-      bank_wdata[b] <= code;
+      addr_inverted <= ~(grant_read[b] ? grant_row : row);
+      wdata_inverted <= ~code;
     end
+
+    assign bank_addr[b] = ~addr_inverted;
+    assign bank_wdata[b] = ~wdata_inverted;
   end
 
 endmodule
