@@ -24,6 +24,11 @@ module free_map #(
   localparam int INDEX_BITS = $clog2(WIDTH);
 
   logic [TOTAL-1:0] map;
+  logic [TOTAL-1:0] used;
+
+  // The register holds used bits, the complement of the map, because the
+  // kit's flops have only an inverted output.
+  assign map = ~used;
 
   // stage 1: first non-empty group
   logic [GROUPS-1:0] group_any [2];
@@ -89,9 +94,39 @@ module free_map #(
   assign found_id = {first_group, bit_index, first_way};
   assign load = found && (!candidate_valid || take);
 
+  // Set and clear masks from row and column decodes, so that each map bit
+  // takes a small gate rather than an enable and a decode of its own. The
+  // reset comes in through the set decode and sets every bit.
+  localparam int ROWS = TOTAL / 16;
+
+  logic [ROWS-1:0]  set_row;
+  logic [15:0]      set_column;
+  logic [ROWS-1:0]  clear_row;
+  logic [15:0]      clear_column;
+  logic [TOTAL-1:0] set_mask;
+  logic [TOTAL-1:0] clear_mask;
+
+  always_comb begin
+    for (int r = 0; r < ROWS; r++) begin
+      set_row[r] = !rst_n || (free_valid && (free_id[ID_BITS-1:4] == (ID_BITS - 4)'(r)));
+      clear_row[r] = load && (found_id[ID_BITS-1:4] == (ID_BITS - 4)'(r));
+    end
+    for (int c = 0; c < 16; c++) begin
+      set_column[c] = !rst_n || (free_id[3:0] == 4'(c));
+      clear_column[c] = (found_id[3:0] == 4'(c));
+    end
+    for (int i = 0; i < TOTAL; i++) begin
+      set_mask[i] = set_row[i / 16] && set_column[i % 16];
+      clear_mask[i] = clear_row[i / 16] && clear_column[i % 16];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    used <= (used & ~set_mask) | clear_mask;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      map <= '1;
       prefer <= 1'b0;
       first_valid <= 1'b0;
       first_way <= 1'b0;
@@ -110,12 +145,8 @@ module free_map #(
       last_valid <= load;
       last_id <= found_id;
       if (load) begin
-        map[found_id] <= 1'b0;
         candidate_id <= found_id;
         prefer <= !first_way;
-      end
-      if (free_valid) begin
-        map[free_id] <= 1'b1;
       end
       if (load) begin
         candidate_valid <= 1'b1;

@@ -582,11 +582,17 @@ module release_engine (
     end
   end
 
+  // The output register holds the complement, because the kit's flops have
+  // only an inverted output and the port wants the true value.
+  logic [255:0] tdata_inverted;
+
   always_ff @(posedge clk) begin
     if (buffer_pop) begin
-      m_axis_tdata <= lane_data;
+      tdata_inverted <= ~lane_data;
     end
   end
+
+  assign m_axis_tdata = ~tdata_inverted;
 
   assert property (@(posedge clk) disable iff (!rst_n) buffer_push |-> (buffer_count < 3'(BUFFER_DEPTH)) || buffer_pop);
 
