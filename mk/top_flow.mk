@@ -32,6 +32,9 @@ endef
 top_previous := $(TOP_NETLIST)
 $(foreach stage,$(TOP_STAGES),$(eval $(call top_stage_rules,$(stage),$(top_previous)))$(eval top_previous := $(TOP_DIR)/$(stage).odb))
 
+# Every corner's view comes from the same partition database as the ones that the top reads
+$(TOP_DIR)/3_4_place_detail.odb: | $(call view_files,fhr_port_south) $(call view_files,fhr_port_west)
+
 .PHONY: top-floorplan top-place-global top-place top-check-floorplan
 top-floorplan: $(TOP_DIR)/2_5_preplace.odb
 top-place-global: $(TOP_DIR)/3_2_scan_stitch.odb
