@@ -102,11 +102,15 @@ without help (in run B, for port 3 their centres sit 100 to 130 um from the
 middle of its link edge, toward the corner), so no placement by query was
 added.
 
-The early sign-off, ``signoff run signoff/fhr_top.toml -j 4 --early`` on run
-B's ``3_4_place_detail.def`` with the views that the configuration names, gave
-SIGNOFF PARTIAL: placement (taps), exceptions, constrained and sdc pass, with
-78,169 timed endpoints. The lock was not compared, because the run was made
-from the export.
+The early sign-off, ``signoff run signoff/fhr_top.toml -j 4 --early`` on the
+``3_4_place_detail.def`` of runs B and C with the views that the configuration
+names, gave SIGNOFF PARTIAL both times: placement (taps), exceptions,
+constrained and sdc pass, with 78,169 and 71,835 timed endpoints. The lock was
+not compared, because the runs were made from the export.
+
+A global route of run C's placement on M2 to M7, made by hand as an estimate
+and not by a flow stage, used 6.3% of the tracks and left two gcell edges on M6
+over capacity, at the inner corner (306.7, 278.2 um).
 
 Reset budget
 ------------
@@ -166,4 +170,5 @@ Not checked
   ``3_4_place_detail.def`` it finds no complete chain, because the trace stops
   at the repair buffer on each ``scan_in``, so the chains were not checked
   after detailed placement.
-* There is no global route yet, so the overflow is the placer's.
+* The overflow in the table is the placer's. The flow has no routing stage
+  yet, and the one global route above was not repeated for runs A and B.
