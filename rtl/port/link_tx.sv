@@ -44,10 +44,15 @@ module link_tx (
   localparam int PAGE_PTR_BITS = $clog2(PAGE_QUEUE);
   localparam int DESC_PTR_BITS = $clog2(DESC_QUEUE);
 
-  // credits
+  // credits, with both counts made ahead of the late send decision
   logic [4:0] credits;
+  logic [4:0] credits_kept;
+  logic [4:0] credits_spent;
   logic       credit_ok;
   logic       send;
+
+  assign credits_kept = credits + 5'(credit_return);
+  assign credits_spent = credits_kept - 5'd1;
 
   assign credit_ok = (credits != 5'd0);
   assign write_ready = credit_ok;
@@ -62,7 +67,7 @@ module link_tx (
       sec_data <= '0;
       sec_tag <= '0;
     end else begin
-      credits <= credits + 5'(credit_return) - 5'(send);
+      credits <= send ? credits_spent : credits_kept;
       sec_valid <= send;
       if (write_valid) begin
         sec_kind <= MSG_WRITE;

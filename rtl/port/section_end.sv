@@ -120,7 +120,7 @@ module section_end (
   logic [7:0]            last_desc;
   logic                  gap;
   logic [FLOW_BITS-1:0]  flow_index;
-  logic                  fcs_ok;
+  logic [31:0]           crc_check;
   logic                  length_bad;
   logic [15:0]           release_slot;
   logic [15:0]           deadline;
@@ -132,6 +132,7 @@ module section_end (
 
   // checks
   logic [31:0] crc_final;
+  logic        fcs_ok;
   logic [11:0] total_bytes;
   logic [10:0] length_minus_one;
   logic [1:0]  taken;
@@ -147,6 +148,7 @@ module section_end (
     endcase
   end
 
+  assign fcs_ok = (crc_check == CRC32_RESIDUE);
   assign total_bytes = {head.words, head.residue_bytes};
   // bytes held by the last descriptor, minus one: D1 holds all past 1,024
   assign length_minus_one = head.desc0_written ? 11'(total_bytes - 12'd1029) : 11'(total_bytes - 12'd5);
@@ -280,7 +282,7 @@ module section_end (
       last_desc <= '0;
       gap <= 1'b0;
       flow_index <= '0;
-      fcs_ok <= 1'b0;
+      crc_check <= '0;
       length_bad <= 1'b0;
       release_slot <= '0;
       deadline <= '0;
@@ -301,8 +303,10 @@ module section_end (
           end else if (head_valid) begin
             state <= S_DECIDE;
           end
-          // checks of an end job, taken while it starts
-          fcs_ok <= (crc_final == CRC32_RESIDUE);
+          // Checks of an end job, taken while it starts. The CRC is compared
+          // with the residue in the next cycle, because the last bytes' CRC
+          // and the compare do not fit one cycle together.
+          crc_check <= crc_final;
           length_bad <= head.too_long || (total_bytes > 12'(MAX_SECTION + 4)) || (total_bytes < 12'(MIN_SECTION + 4));
           release_slot <= head.end_slot + {8'h0, hold};
           deadline <= head.first_slot + budget;

@@ -83,10 +83,39 @@ module xgem_delineator (
   logic [15:0] port_id;
   logic [1:0]  key_index;
 
-  assign burst_hec_ok = (word[12:1] == hec_bch({32'h0, word[31:13]}, 51)) && !(^word);
-  // The BCH remainder is linear in the data bits, so word A's share is
-  // computed when it arrives and only word B's share is left for this cycle.
-  assign xgem_hec_ok = (word[12:1] == (header_a_bch ^ hec_bch({32'h0, word[31:13]}, 51))) && (header_a_parity == (^word));
+  // The BCH remainder is linear in the data bits: check bit r is the parity
+  // of the data bits under a fixed mask. Written so, each check bit is a
+  // balanced parity tree rather than the long chain of the shift register.
+  function automatic logic [12*51-1:0] bch_masks();
+    logic [12*51-1:0] masks;
+    logic [11:0]      remainder;
+    masks = '0;
+    for (int i = 0; i < 51; i++) begin
+      remainder = hec_bch(51'(1) << i, 51);
+      for (int r = 0; r < 12; r++) begin
+        masks[51 * r + i] = remainder[r];
+      end
+    end
+    return masks;
+  endfunction
+
+  localparam logic [12*51-1:0] BCH_MASKS = bch_masks();
+
+  function automatic logic [11:0] bch_of(input logic [50:0] data);
+    logic [11:0] remainder;
+    for (int r = 0; r < 12; r++) begin
+      remainder[r] = ^(data & BCH_MASKS[51 * r +: 51]);
+    end
+    return remainder;
+  endfunction
+
+  logic [11:0] word_b_bch;
+
+  assign word_b_bch = bch_of({32'h0, word[31:13]});
+  assign burst_hec_ok = (word[12:1] == word_b_bch) && !(^word);
+  // Word A's share is computed when it arrives and only word B's share is
+  // left for this cycle.
+  assign xgem_hec_ok = (word[12:1] == (header_a_bch ^ word_b_bch)) && (header_a_parity == (^word));
   assign pli = header_a[31:18];
   assign pli_words = 13'(({1'b0, pli} + 15'd3) >> 2);
   assign key_index = header_a[17:16];
@@ -253,7 +282,7 @@ module xgem_delineator (
       if (take && state == S_HEADER_A && !word_first) begin
         header_slot <= slot_time;
         header_a <= word;
-        header_a_bch <= hec_bch({word, 19'h0}, 51);
+        header_a_bch <= bch_of({word, 19'h0});
         header_a_parity <= ^word;
       end
       if (take && state == S_HEADER_B && !word_first) begin
