@@ -19,7 +19,7 @@ MIN_SECTION = 60
 PAGE_BYTES = 128
 PAGES = 1024
 DESCS = 256
-APPEND_WINDOW = 254
+APPEND_WINDOW = 255
 IDLE_PORT_ID = 0xFFFF
 ETHERTYPE_ECPRI = 0xAEFE
 TPID = 0x8100
@@ -593,7 +593,7 @@ def check_case3(check):
     base = 1000
     top.enable(base)
     released = []
-    stall_from, stall_to = base + 64, base + 130
+    stall_from, stall_to = base + 64, base + 140
     for slot in range(base, base + 500):
         if not stall_from <= slot < stall_to:
             released += top.run_until(slot)

@@ -132,7 +132,7 @@ def test_release_order_late_and_window():
     top = m.Top(grace=2)
     top.enable(50)
     sections = [m.Section(p, bytes(60), 0, s, p, 0, 0, 0, r)
-                for p, s, r in [(0, 0, 52), (1, 0, 51), (0, 1, 52), (2, 0, 50 + 255)]]
+                for p, s, r in [(0, 0, 52), (1, 0, 51), (0, 1, 52), (2, 0, 50 + 256)]]
     assert [top.append(s) for s in sections] == [True, True, True, False]
     assert top.run_until(51) == [sections[1]]
     assert top.run_until(60) == []

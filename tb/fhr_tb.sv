@@ -632,6 +632,7 @@ module fhr_tb;
     section_c s;
     section_c open_list[$];
     section_c held;
+    section_c aged;
     int length;
     int offset;
     set_defaults();
@@ -666,23 +667,36 @@ module fhr_tb;
       sb.enqueue_burst(0, b);
     end
 
+    // Port 0: an empty first fragment, then a 4-byte one, headers a few cycles apart
+    b = sb.new_burst(0, 3);
+    s = sb.good(0, 90, 1);
+    b.frames.push_back(sb.fragment_of(s, sb.xgem_id(0, 3), 0, 0, 1'b0));
+    b.frames.push_back(sb.fragment_of(s, sb.xgem_id(0, 3), 0, 4, 1'b0));
+    b.frames.push_back(sb.fragment_of(s, sb.xgem_id(0, 3), 4, s.frame.size() - 4, 1'b1));
+    sb.enqueue_burst(0, b);
+
     // Port 1: one context more than the table holds
     b = sb.new_burst(1, 0);
+    // The last two first fragments are of 4 bytes, so their headers are three cycles apart and
+    // the second finds the table full while the first is still in flight
     for (int i = 0; i <= CONTEXTS; i++) begin
       s = sb.good(1, 100, i % 8);
       open_list.push_back(s);
-      b.frames.push_back(sb.fragment_of(s, 'h2000 + i, 0, 20, 1'b0));
+      b.frames.push_back(sb.fragment_of(s, 'h2000 + i, 0, i >= CONTEXTS - 1 ? 4 : 20, 1'b0));
     end
     sb.enqueue_burst(1, b);
     sb.count(1, C_CONTEXT_FULL, 1'b1);
     b = sb.new_burst(1, 1);
-    for (int i = 0; i < CONTEXTS; i++)
-      b.frames.push_back(sb.fragment_of(open_list[i], 'h2000 + i, 20, open_list[i].frame.size() - 20, 1'b1));
+    for (int i = 0; i < CONTEXTS; i++) begin
+      offset = i >= CONTEXTS - 1 ? 4 : 20;
+      b.frames.push_back(sb.fragment_of(open_list[i], 'h2000 + i, offset, open_list[i].frame.size() - offset, 1'b1));
+    end
     sb.enqueue_burst(1, b);
 
     // Port 2: contexts that age out, one of them past eight pages
     b = sb.new_burst(2, 0);
-    b.frames.push_back(sb.fragment_of(sb.good(2, 400, 0), sb.xgem_id(2, 0), 0, 200, 1'b0));
+    aged = sb.good(2, 400, 0);
+    b.frames.push_back(sb.fragment_of(aged, sb.xgem_id(2, 0), 0, 200, 1'b0));
     b.frames.push_back(sb.fragment_of(sb.good(2, 1400, 1), sb.xgem_id(2, 1), 0, 1200, 1'b0));
     b.frames.push_back(sb.whole(sb.good(2, 100, 2), sb.xgem_id(2, 2)));
     sb.enqueue_burst(2, b);
@@ -745,6 +759,25 @@ module fhr_tb;
     b.frames.push_back(sb.whole(sb.good(5, 100, 2), sb.xgem_id(5, 0)));
     sb.enqueue_burst(5, b);
 
+    // Port 5: four long frames open across bursts, each past its ninth page, with short frames between
+    open_list.delete();
+    for (int i = 0; i < 4; i++) begin
+      s = sb.good(5, 1600, i % 3);
+      open_list.push_back(s);
+      b = sb.new_burst(5, 2 + i);
+      b.frames.push_back(sb.fragment_of(s, sb.xgem_id(5, 2 + i), 0, 1200, 1'b0));
+      sb.enqueue_burst(5, b, 2);
+    end
+    b = sb.new_burst(5, 6);
+    for (int i = 0; i < 6; i++)
+      b.frames.push_back(sb.whole(sb.good(5, 64, i % 3), sb.xgem_id(5, 6)));
+    sb.enqueue_burst(5, b, 2);
+    for (int i = 0; i < 4; i++) begin
+      b = sb.new_burst(5, 2 + i);
+      b.frames.push_back(sb.fragment_of(open_list[i], sb.xgem_id(5, 2 + i), 1200, open_list[i].frame.size() - 1200, 1'b1));
+      sb.enqueue_burst(5, b, 2);
+    end
+
     // Port 6: eight sites, most frames cut across bursts, bursts back to back
     sb.profile_fragment_percent = 30;
     sb.profile_cross_percent = 95;
@@ -770,6 +803,13 @@ module fhr_tb;
       #20;
     wait_slots(3 * sb.age_limit[2] + 4);
     sb.enqueue_burst(2, sb.single_frames(2, 3, '{sb.good(2, 100, 0), sb.good(2, 700, 1)}));
+
+    // The rest of an aged-out frame arrives with no context and is judged as a frame of its own
+    aged.fault_mask = 1 << OUT_ANY_DROP;
+    b = sb.new_burst(2, 0);
+    b.frames.push_back(sb.fragment_of(aged, sb.xgem_id(2, 0), 200, aged.frame.size() - 200, 1'b1));
+    b.frames.push_back(sb.whole(sb.good(2, 100, 2), sb.xgem_id(2, 0)));
+    sb.enqueue_burst(2, b);
 
     // Port 7: one new flow more than the table holds
     while (sb.half_q[7].size() != 0)
@@ -798,6 +838,7 @@ module fhr_tb;
     sb.hold[0] = 192;
     sb.budget[0] = 300;
     sb.hold[1] = 2;
+    sb.hold[2] = 2;
     power_up();
     configure(6, 63);
     sb.check_timely = 1'b0;
@@ -815,16 +856,16 @@ module fhr_tb;
       flow_x_done = 1'b1;
     join_none
 
-    // Port 1: a long section in slot S, then flow Y in the slots after it
+    // Port 1: a long section in slot S; port 2: flow Y in the slots after it
     big = sb.new_section(1, 2048, 'h0B00);
     b = sb.new_burst(1, 0);
     b.frames.push_back(sb.whole(big, sb.xgem_id(1, 0)));
     send_ending_at(1, b, sb.slot_start_tod(start_slot + 8) + 24);
     for (int k = 1; k <= 3; k++) begin
-      s = sb.new_section(1, 70, 'h0B01);
-      b = sb.new_burst(1, 1);
-      b.frames.push_back(sb.whole(s, sb.xgem_id(1, 1)));
-      send_ending_at(1, b, sb.slot_start_tod(start_slot + 8 + k) + 24);
+      s = sb.new_section(2, 70, 'h0B01);
+      b = sb.new_burst(2, 1);
+      b.frames.push_back(sb.whole(s, sb.xgem_id(2, 1)));
+      send_ending_at(2, b, sb.slot_start_tod(start_slot + 8 + k) + 24);
     end
 
     // Stop the stream at the first beat of slot S
@@ -840,14 +881,14 @@ module fhr_tb;
       #20;
 
     // Slots S+1 on are started more than GRACE late
-    sb.classify_release_late(sb.slot_now(), 4, big);
+    sb.classify_release_late(sb.slot_now(), 4, stall_slot, seen_slot);
     tready_mode = 0;
     sb.append_n_hi = sb.wrap16(sb.slot_now() + 1);
     for (int k = 0; k < 4; k++) begin
-      s = sb.new_section(1, 70, 'h0B01);
-      b = sb.new_burst(1, 1);
-      b.frames.push_back(sb.whole(s, sb.xgem_id(1, 1)));
-      send_ending_at(1, b, sb.slot_start_tod(sb.slot_now() + 2) + 24);
+      s = sb.new_section(2, 70, 'h0B01);
+      b = sb.new_burst(2, 1);
+      b.frames.push_back(sb.whole(s, sb.xgem_id(2, 1)));
+      send_ending_at(2, b, sb.slot_start_tod(sb.slot_now() + 2) + 24);
     end
     wait_slots(6);
     sb.append_check = 1'b0;
@@ -915,10 +956,11 @@ module fhr_tb;
     #120;
 
     // Forward: filed sections are started late and dropped, the open frame ends late
+    slot_before = sb.slot_now();
     sb.tod_offset += longint'(200) << sb.slot_shift;
     sb.due_cycle.delete();
     sb.due_last_slot = -1;
-    sb.classify_release_late(sb.slot_now(), 4);
+    sb.classify_release_late(sb.slot_now(), 4, sb.wrap16(slot_before - 1), slot_before);
     #100;
     b = sb.new_burst(4, 0);
     b.frames.push_back(sb.fragment_of(z, sb.xgem_id(4, 0), 300, z.frame.size() - 300, 1'b1));

@@ -10,6 +10,7 @@ package fhr_tb_pkg;
   localparam int C_LATENCY_NS = 80;
   localparam int RX_FLUSH_NS = 120;
   localparam int LATENCY_LIMIT = 9;
+  localparam int APPEND_WINDOW = 255;
   localparam int TAG_FIRST = 1;
   localparam int TAG_END = 2;
   localparam int TAG_BURST_START = 3;
@@ -518,9 +519,9 @@ package fhr_tb_pkg;
       int far;
       near = sdiff(s.r_lo, append_n_hi);
       far = sdiff(s.r_hi, append_n_lo);
-      if (near >= 0 && far <= 254)
+      if (near >= 0 && far <= APPEND_WINDOW)
         return;
-      if (far < 0 || near > 254) begin
+      if (far < 0 || near > APPEND_WINDOW) begin
         s.fate = NEVER;
         top_append_lo++;
         top_append_hi++;
@@ -533,14 +534,19 @@ package fhr_tb_pkg;
     endfunction
 
     // Sections still filed when the release engine starts their slot late
-    function void classify_release_late(int slot, int walk_slots, section_c streaming = null);
+    // Slots up to started_lo were started on time and stream; those up to started_hi may have been
+    function void classify_release_late(int slot, int walk_slots, int started_lo, int started_hi);
       for (int p = 0; p < PORTS; p++)
         for (int i = 0; i < expected[p].size(); i++) begin
           section_c s;
           s = expected[p][i];
-          if (s.released || s.fate == NEVER || s == streaming)
+          if (s.released || s.fate == NEVER || sdiff(s.r_hi, started_lo) <= 0)
             continue;
-          if (sdiff(slot, s.r_hi) > grace) begin
+          if (sdiff(s.r_lo, started_hi) <= 0) begin
+            s.fate = MAY;
+            top_late_hi++;
+            flow_unsure[(s.port << 16) | s.pc_id] = 1'b1;
+          end else if (sdiff(slot, s.r_hi) > grace) begin
             s.fate = NEVER;
             top_late_lo++;
             top_late_hi++;
