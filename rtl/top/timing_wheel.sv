@@ -121,6 +121,50 @@ module timing_wheel (
     end
   end
 
+  // The window tests and the pending-bit lookup of an append are made in the
+  // read stage, for N as it is then and for N one slot on. Between the stages
+  // N moves by at most one slot, which always flips its low bit, so the write
+  // stage picks by that bit. Only a step of the time of day before release is
+  // first enabled moves N further, and then no slot is started.
+  logic [15:0] read_distance;
+  logic        read_in_window;
+  logic        read_in_window_moved;
+  logic        read_is_next;
+  logic        read_is_next_moved;
+  logic        read_pending;
+  logic        stage_in_window;
+  logic        stage_in_window_moved;
+  logic        stage_is_next;
+  logic        stage_is_next_moved;
+  logic        stage_pending;
+  logic        stage_slot_low;
+  logic        stage_moved;
+
+  assign read_distance = read_stage.slot - next_slot;
+  assign read_in_window = (read_distance <= 16'd254);
+  assign read_in_window_moved = (read_distance != 16'd0) && (read_distance <= 16'd255);
+  assign read_is_next = (read_distance == 16'd0);
+  assign read_is_next_moved = (read_distance == 16'd1);
+  assign stage_moved = (next_slot[0] != stage_slot_low);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_in_window <= 1'b0;
+      stage_in_window_moved <= 1'b0;
+      stage_is_next <= 1'b0;
+      stage_is_next_moved <= 1'b0;
+      stage_pending <= 1'b0;
+      stage_slot_low <= 1'b0;
+    end else begin
+      stage_in_window <= read_in_window;
+      stage_in_window_moved <= read_in_window_moved;
+      stage_is_next <= read_is_next;
+      stage_is_next_moved <= read_is_next_moved;
+      stage_pending <= read_pending;
+      stage_slot_low <= next_slot[0];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_stage <= '0;
@@ -148,6 +192,12 @@ module timing_wheel (
   logic                      append_flow_known;
   logic                      section_flow_known;
 
+  logic [PENDING_BITS-1:0]   read_flow;
+  logic                      read_flow_known;
+
+  assign read_flow = PENDING_BITS'(int'(read_stage.port) * CONTEXTS + int'(read_stage.flow));
+  assign read_flow_known = (int'(read_stage.flow) < CONTEXTS);
+  assign read_pending = read_flow_known && append_pending[read_flow];
   assign append_flow = PENDING_BITS'(int'(write_stage.port) * CONTEXTS + int'(write_stage.flow));
   assign section_index = PENDING_BITS'(int'(section_port) * CONTEXTS + int'(section_flow));
   assign append_flow_known = (int'(write_stage.flow) < CONTEXTS);
@@ -174,7 +224,6 @@ module timing_wheel (
   );
 
   // append decision in stage 2
-  logic [15:0] distance;
   logic        in_window;
   logic        to_open;
   logic        gap_mark;
@@ -188,10 +237,9 @@ module timing_wheel (
   logic        appending;
   logic [7:0]  open_tail;
 
-  assign distance = write_stage.slot - next_slot;
-  assign in_window = (distance <= 16'd254);
-  assign to_open = open_valid && (write_stage.slot == next_slot);
-  assign gap_mark = write_stage.gap || (append_flow_known && append_pending[append_flow]);
+  assign in_window = stage_moved ? stage_in_window_moved : stage_in_window;
+  assign to_open = open_valid && (stage_moved ? stage_is_next_moved : stage_is_next);
+  assign gap_mark = write_stage.gap || stage_pending;
   assign appending = write_stage.valid && !write_stage.take && in_window;
   assign dropping = write_stage.valid && !write_stage.take && !in_window;
 
