@@ -18,7 +18,7 @@ yet, so their clocks are ideal and every arc is an estimate until the partition
 is routed.
 
 ``make top-place PNR_THREADS=4 SYNTH_THREADS=4`` ran from a clean export of
-three commits, because the working tree held RTL that was not committed yet:
+four commits, because the working tree held RTL that was not committed yet:
 
 * run A at 9fce0a2, with the top RTL of 61c8561 (two link stages each way) and
   views written by ``make views-all`` from the partitions of run r002
@@ -28,12 +28,18 @@ three commits, because the working tree held RTL that was not committed yet:
   went to 12 entries (23c1e5f). This changed the partition RTL, so the one
   make call synthesized and placed both partitions again and wrote their views
   before the top; ``make views-all`` then added the TT and FF views.
+* run D at 8c879ae, after two more top RTL commits (1d9fe48 holds the free
+  maps, bank pin registers and stream data as complements; 8de599a changes the
+  bank priority and the link window), on the views of run C
 
 For comparison, views with the reset arcs as first written (the stage run by
 hand with an empty ``VIEW_RESETS``) went to a scratch folder, and the top of
 run A was placed on them with ``PARTITION_LIBS`` and ``TOP_DIR`` on the make
 line. All runs go from synthesis through detailed placement, and
-``make top-check-floorplan`` passed on runs A, B and C. Timing is at SS with
+``make top-check-floorplan`` passed on runs A to D. In runs C and D the check
+placed the top a second time, because each top stage hashed its input before
+make had rebuilt it; the second placement gave the same slacks, and the stamps
+now wait for their inputs (73a05c5). Timing is at SS with
 the 5% derates and the uncertainty of the constraints, ideal clocks and
 placement parasitics, with the partitions' SS views.
 
@@ -55,14 +61,16 @@ B                      74,180       +12.3 ps /   +142.0 ps /  +30.1 ps    0.098 
                                     0            0                                  52.0%
 C                      70,689       -5.4 ps /    +165.6 ps /  +28.3 ps    0.099     52.0% /
                                     -5.4 ps      0                                  52.4%
+D                      72,122       -177.5 ps /  +193.6 ps /  +15.5 ps    0.100     52.1% /
+                                    -4.01 ns     0                                  52.4%
 =====================  ===========  ===========  ===========  ==========  ========  ===========
 
 The cells are standard cells after repair, without taps. Synthesis gave 57,871
 cells with 18,243 registers for A, 60,171 with 18,339 for B and 58,195 with
-16,771 for C (SLVT 3.1 to 3.2%). Utilization counts cells, SRAMs and partition
+16,771 for C (SLVT 3.1 to 3.2%), and 56,650 with 17,219 for D (SLVT 4.7%). Utilization counts cells, SRAMs and partition
 footprints over the L, from the floorplan check on ``2_5_preplace.def`` and
 ``3_2_scan_stitch.def``. The outline follows the netlist: a 613.44 um square
-less a 306.72 um notch (282,231 um2) for A and C, 617.76 and 308.88 um
+less a 306.72 um notch (282,231 um2) for A, C and D, 617.76 and 308.88 um
 (286,221 um2) for B. The run table gives the L's area and the core_clk slack.
 Other groups in run C all meet: rx_fwd_clk +71.4 ps on the south lanes and
 +79.2 ps on the west, pclk +4.85 ns, scan_clk +419 ps. Hold is the worst end of
@@ -96,6 +104,33 @@ The register bus is the one partition interface that crosses an arm with no
 register stage, and its read side spends more than the half period that the
 partition leaves outside it. The RTL designer has a note on it (register each
 partition's read data at the bridge before the select).
+
+Run D misses inside the top, not at the partition edge, where its worst
+paths meet (+36.1 ps out, +139.6 ps in). Its 81 failing ends run from the
+release engine's skid-buffer read through the ECC check into the stream output
+registers:
+
+::
+
+     9    7.75   36.42   61.39   61.39 v u_release_engine.buffer_read[1]$_DFFE_PP_/QN (SDFHx4_ASAP7_75t_L)
+     1    0.71   19.34   32.56  259.87 ^ _071768_/Y (OA331x2_ASAP7_75t_SL)
+     1   24.11  140.13   74.36  385.63 v load_slew31834/Y (BUFx2_ASAP7_75t_R)
+     1   18.58  238.50  180.99  566.62 ^ rebuffer28098/Y (INVx1_ASAP7_75t_SL)
+     2    8.03   70.99  131.58  698.20 ^ load_slew31747/Y (BUFx2_ASAP7_75t_R)
+     2    3.31   24.72   41.60  756.25 ^ remap28949/Y (XOR2x2_ASAP7_75t_SL)
+                 23.21    0.08 1083.08 ^ u_release_engine.m_axis_tuser[4]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)
+                               -177.45   slack (VIOLATED)
+
+The wire from the read select at (214, 471) um goes up to the stream fence at
+(226, 600), over to the syndrome logic at (130, 558) and back to the flag
+register at (224, 602), through an INVx1 that drives it at a 238 ps slew.
+The same end had +24.8, +32.1 and +6.1 ps in runs A, B and C, so this path was
+near the limit before the complement change pushed it over. A repair allowed
+to spend more area for each picosecond, tried by hand on run D's stitched
+database, left -128 ps on another SRAM input and a larger TNS, so a repair
+setting alone does not close it. The RTL designer
+has a note: a register between the ECC check and the stream output registers,
+or the flags computed a cycle earlier.
 
 The link register stages were placed between each partition and the corner
 without help (in run B, for port 3 their centres sit 100 to 130 um from the

@@ -12,3 +12,4 @@ r003,2026-12-23,668232a,fhr_top,detailed placement,25,74180,18339,0.0123,0.000,0
 r003,2026-12-23,781e41e,fhr_port_south,detailed placement,25,27731,10766,0.0571,0.000,0.0183,0.0995,,9851,partition RTL of 23c1e5f (initial credits 12); ideal clocks; SS with 5% derates and uncertainty
 r003,2026-12-23,781e41e,fhr_port_west,detailed placement,25,27642,10766,0.0478,0.000,0.0160,0.0961,,9851,partition RTL of 23c1e5f (initial credits 12); ideal clocks; SS with 5% derates and uncertainty
 r003,2026-12-23,781e41e,fhr_top,detailed placement,25,70689,16771,-0.0054,-0.005,0.0283,0.0990,,282231,run C: receive FIFO at 12 entries; one failing end (register read bus); ideal clocks; SS with 5% derates and uncertainty
+r003,2026-12-23,8c879ae,fhr_top,detailed placement,25,72122,17219,-0.1775,-4.013,0.0155,0.0997,,282231,run D: complement registers and new bank priority; 81 ends miss from the release skid buffer through ECC to the stream registers; ideal clocks; SS with 5% derates and uncertainty
