@@ -510,9 +510,9 @@ module fhr_tb;
     $display("FIGURE lost_words %0d", sb.lost_words);
     $display("FIGURE release_stall_cycles %0d", sb.stall_cycles);
     $display("FIGURE release_latency_cycles %0d", sb.latency_max > sb.latency_bound_max ? sb.latency_max : sb.latency_bound_max);
-    $display("workload: %0d sections released, %0d bursts, %0d latency samples, stalls %0d within sections and %0d between sections of one slot, %0d idle cycles between sections of unknown slots",
+    $display("workload: %0d sections released, %0d bursts, %0d latency samples, stalls %0d within sections and %0d in %0d gaps (longest %0d) between sections of one slot, %0d idle cycles between sections of unknown slots",
              sb.released_total, sb.burst_count, sb.latency_samples, sb.stall_within, sb.stall_cycles - sb.stall_within,
-             sb.unclassified_idle);
+             sb.stall_gaps, sb.stall_gap_max, sb.unclassified_idle);
   endtask
 
   // Errors: header and trailer checks, frame checks, key index, runts and long frames

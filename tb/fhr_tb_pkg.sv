@@ -336,6 +336,8 @@ package fhr_tb_pkg;
     int latency_samples = 0;
     longint stall_cycles = 0;
     longint stall_within = 0;
+    int stall_gaps = 0;
+    longint stall_gap_max = 0;
     longint unclassified_idle = 0;
     bit measure = 1'b0;
 
@@ -754,11 +756,14 @@ package fhr_tb_pkg;
       stall_within += idle_within;
       if (!have_previous)
         unclassified_idle += idle_before;
-      else if (previous_known >= 0 && known_slot(s) == previous_known)
+      else if ((previous_known >= 0 && known_slot(s) == previous_known)
+               || sdiff(upper_slot(s), previous_lo) <= 0) begin
         stall_cycles += idle_before;
-      else if (sdiff(upper_slot(s), previous_lo) <= 0)
-        stall_cycles += idle_before;
-      else
+        if (idle_before > 0)
+          stall_gaps++;
+        if (idle_before > stall_gap_max)
+          stall_gap_max = idle_before;
+      end else
         unclassified_idle += idle_before;
 
       n = known_slot(s);
