@@ -39,9 +39,9 @@ line. All runs go from synthesis through detailed placement, and
 ``make top-check-floorplan`` passed on runs A to D. In runs C and D the check
 placed the top a second time, because each top stage hashed its input before
 make had rebuilt it; the second placement gave the same slacks, and the stamps
-now wait for their inputs (73a05c5). Timing is at SS with
-the 5% derates and the uncertainty of the constraints, ideal clocks and
-placement parasitics, with the partitions' SS views.
+now wait for their inputs (73a05c5). Timing is at SS with the 5% derates and
+the uncertainty of the constraints, ideal clocks and placement parasitics, with
+the partitions' SS views.
 
 Results
 -------
@@ -67,9 +67,9 @@ D                      72,122       -177.5 ps /  +193.6 ps /  +15.5 ps    0.100 
 
 The cells are standard cells after repair, without taps. Synthesis gave 57,871
 cells with 18,243 registers for A, 60,171 with 18,339 for B and 58,195 with
-16,771 for C (SLVT 3.1 to 3.2%), and 56,650 with 17,219 for D (SLVT 4.7%). Utilization counts cells, SRAMs and partition
-footprints over the L, from the floorplan check on ``2_5_preplace.def`` and
-``3_2_scan_stitch.def``. The outline follows the netlist: a 613.44 um square
+16,771 for C (SLVT 3.1 to 3.2%), and 56,650 with 17,219 for D (SLVT 4.7%).
+Utilization counts cells, SRAMs and partition footprints over the L, from the
+floorplan check on ``2_5_preplace.def`` and ``3_2_scan_stitch.def``. The outline follows the netlist: a 613.44 um square
 less a 306.72 um notch (282,231 um2) for A, C and D, 617.76 and 308.88 um
 (286,221 um2) for B. The run table gives the L's area and the core_clk slack.
 Other groups in run C all meet: rx_fwd_clk +71.4 ps on the south lanes and
@@ -128,9 +128,9 @@ The same end had +24.8, +32.1 and +6.1 ps in runs A, B and C, so this path was
 near the limit before the complement change pushed it over. A repair allowed
 to spend more area for each picosecond, tried by hand on run D's stitched
 database, left -128 ps on another SRAM input and a larger TNS, so a repair
-setting alone does not close it. The RTL designer
-has a note: a register between the ECC check and the stream output registers,
-or the flags computed a cycle earlier.
+setting alone does not close it. The RTL designer has a note: a register
+between the ECC check and the stream output registers, or the flags computed a
+cycle earlier.
 
 The link register stages were placed between each partition and the corner
 without help (in run B, for port 3 their centres sit 100 to 130 um from the
@@ -177,7 +177,7 @@ view twice in one session, once with the test controls free and once with
 ``test_mode`` held at 0, and takes the arcs of the reset pins (``core_rst_n``,
 ``rx_rst_n``) from the second. The reset keeps its functional bound of one core
 period at the top, and no constraint of either level was changed. The reset
-now meets with 142 to 179 ps to spare, and repair reaches the core_clk paths.
+now meets with 142 to 194 ps to spare, and repair reaches the core_clk paths.
 
 Not checked
 -----------
@@ -190,7 +190,7 @@ Not checked
   have one view), at ideal clocks. In run C, hold across the partition edge is
   +39.4 ps out of the partitions (into ``g_link[5].u_in_payload``) and +38.8 ps
   into them (``grant_id``). The top's own SRAM write data misses hold there by
-  up to 11.3 ps at 12 ends (``u_bank_5.u_ram/wd_in[5]``), which the flow does
+  up to 11.3 ps (``u_bank_5.u_ram/wd_in[5]``), which the flow does
   not repair yet. No session has read the TT views.
 * With the functional reset arcs the top no longer sees the partition's test
   bypass in shift mode. Flat, that path is the top wire plus the bypass, about
@@ -206,4 +206,4 @@ Not checked
   at the repair buffer on each ``scan_in``, so the chains were not checked
   after detailed placement.
 * The overflow in the table is the placer's. The flow has no routing stage
-  yet, and the one global route above was not repeated for runs A and B.
+  yet, and the one global route above was not repeated for the other runs.
