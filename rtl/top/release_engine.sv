@@ -450,9 +450,24 @@ module release_engine (
   logic       buffer_push;
   logic       buffer_pop;
 
+  // Each word is stored with its syndrome in place of its check bits, so
+  // that the parity trees sit before the buffer and only the correction
+  // follows it.
+  logic [38:0] read_word [8];
+  logic [38:0] recomputed [8];
+
+  for (genvar i = 0; i < 8; i++) begin : g_syndrome
+    assign read_word[i] = bank_rdata[{beat_pipe[2].half, 3'(i)}];
+
+    fhr_secded_enc u_encoder (
+      .data (read_word[i][31:0]),
+      .code (recomputed[i])
+    );
+  end
+
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      arriving.words[i] = bank_rdata[{beat_pipe[2].half, 3'(i)}];
+      arriving.words[i] = {read_word[i][38:32] ^ recomputed[i][38:32], read_word[i][31:0]};
     end
     arriving.last = beat_pipe[2].last;
     arriving.keep = beat_pipe[2].keep;
@@ -518,13 +533,19 @@ module release_engine (
 
   assign lane_keep = 32'hFFFF_FFFF >> (5'd31 - head.keep);
 
+  // The decoder gets the syndrome as check bits and zero data, so its data
+  // output is the correction pattern.
+  logic [31:0] word_flip [8];
+
   for (genvar i = 0; i < 8; i++) begin : g_decode
     fhr_secded_dec u_decoder (
-      .code          (head.words[i]),
-      .data          (word_data[i]),
+      .code          ({head.words[i][38:32], 32'h0}),
+      .data          (word_flip[i]),
       .corrected     (word_corrected[i]),
       .uncorrectable (word_uncorrectable[i])
     );
+
+    assign word_data[i] = head.words[i][31:0] ^ word_flip[i];
   end
 
   // words past the section end in its last beat were never written
