@@ -66,7 +66,6 @@ module link_rx (
   // bank = {word[3] ^ page[0], word[2:0]}
   typedef struct packed {
     logic [1:0] kind;
-    logic       write;
     logic [1:0] lane;
     logic [1:0] bank;
   } head_t;
@@ -74,7 +73,6 @@ module link_rx (
   function automatic head_t head_fields(input logic [1:0] kind, input logic page_low, input logic [3:0] word_low);
     head_t h;
     h.kind = kind;
-    h.write = (kind == MSG_WRITE);
     h.lane = word_low[1:0];
     h.bank = {word_low[3] ^ page_low, word_low[2]};
     return h;
@@ -84,9 +82,18 @@ module link_rx (
     return (row == ROW_BITS'(ROWS - 1)) ? '0 : row + 1'b1;
   endfunction
 
-  // grant queue use: word 0 of a page, and the taken count of a DESC index 0
-  assign page_used = msg_valid && (msg_kind == MSG_WRITE) && (msg_tag[4:0] == 5'd0);
-  assign desc_used = (msg_valid && (msg_kind == MSG_DESC) && (msg_tag[1:0] == 2'd0)) ? msg_tag[15:14] : 2'd0;
+  // Grant queue use: word 0 of a page, and the taken count of a DESC index 0.
+  // They are registered, so the allocator counts a use a cycle late and
+  // grants no more than it would otherwise.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      page_used <= 1'b0;
+      desc_used <= '0;
+    end else begin
+      page_used <= msg_valid && (msg_kind == MSG_WRITE) && (msg_tag[4:0] == 5'd0);
+      desc_used <= (msg_valid && (msg_kind == MSG_DESC) && (msg_tag[1:0] == 2'd0)) ? msg_tag[15:14] : 2'd0;
+    end
+  end
 
   // incoming entry
   entry_t incoming;
@@ -248,10 +255,10 @@ module link_rx (
     end
   end
 
-  assign retire[0] = stored_valid[0] && (position[0].write ? written_now[0] : head_move);
-  assign retire[1] = retire[0] && stored_valid[1] && position[1].write && written_now[1];
-  assign retire[2] = retire[1] && stored_valid[2] && position[2].write && written_now[2];
-  assign retire[3] = retire[2] && stored_valid[3] && position[3].write && written_now[3];
+  assign retire[0] = stored_valid[0] && ((position[0].kind == MSG_WRITE) ? written_now[0] : head_move);
+  assign retire[1] = retire[0] && stored_valid[1] && (position[1].kind == MSG_WRITE) && written_now[1];
+  assign retire[2] = retire[1] && stored_valid[2] && (position[2].kind == MSG_WRITE) && written_now[2];
+  assign retire[3] = retire[2] && stored_valid[3] && (position[3].kind == MSG_WRITE) && written_now[3];
 
   always_comb begin
     pop[0] = !retire[0];
@@ -279,14 +286,14 @@ module link_rx (
       found_position = '0;
       found_bank = '0;
       for (int s = 7; s >= 0; s--) begin
-        if ((3'(s) >= start) && stored_valid[s] && position[s].write && (position[s].lane == 2'(l))) begin
+        if ((3'(s) >= start) && stored_valid[s] && (position[s].kind == MSG_WRITE) && (position[s].lane == 2'(l))) begin
           found = 1'b1;
           found_position = 3'(s);
           found_bank = position[s].bank;
         end
       end
       // the entry arriving now lands behind every stored one
-      if (!found && msg_valid && incoming_head.write && (incoming_head.lane == 2'(l)) && (count < 5'd8)) begin
+      if (!found && msg_valid && (incoming_head.kind == MSG_WRITE) && (incoming_head.lane == 2'(l)) && (count < 5'd8)) begin
         found = 1'b1;
         found_position = count[2:0];
         found_bank = incoming_head.bank;
@@ -320,18 +327,21 @@ module link_rx (
   logic [ROW_BITS-1:0] read_row_next;
   logic [1:0]          read_column_next;
   logic [4:0]          count_next;
+  logic                urgent_next;
   logic [4:0]          owed_next;
 
   always_comb begin
     read_row_next = read_row;
     read_column_next = read_column;
     count_next = count + 5'(msg_valid);
+    urgent_next = (count + 5'(msg_valid) >= 5'(DEPTH / 2));
     owed_next = owed - 5'(owed != 5'd0);
     for (int p = 1; p <= 4; p++) begin
       if (pop[p]) begin
         read_column_next = read_column + 2'(p);
         read_row_next = ({1'b0, read_column} + 3'(p) >= 3'd4) ? next_row(read_row) : read_row;
         count_next = count + 5'(msg_valid) - 5'(p);
+        urgent_next = (count + 5'(msg_valid) >= 5'(DEPTH / 2 + p));
         owed_next = owed - 5'(owed != 5'd0) + 5'(p);
       end
     end
@@ -367,7 +377,7 @@ module link_rx (
       count <= count_next;
       owed <= owed_next;
       credit <= (owed != 5'd0);
-      urgent <= (count_next >= 5'(DEPTH / 2));
+      urgent <= urgent_next;
       for (int j = 0; j < 8; j++) begin
         for (int p = 0; p <= 4; p++) begin
           if (pop[p]) begin

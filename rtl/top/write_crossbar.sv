@@ -28,8 +28,6 @@ module write_crossbar (
 
   // arbitration
   logic [7:0]  request [16];
-  logic [7:0]  request_urgent [16];
-  logic [7:0]  contest [16];
   logic [7:0]  winner [16];
   logic [15:0] read_hit;
 
@@ -39,26 +37,53 @@ module write_crossbar (
       for (int p = 0; p < 8; p++) begin
         request[b][p] = lane_valid[p][b % 4] && (lane_bank[p][b % 4] == 2'(b / 4));
       end
-      request_urgent[b] = request[b] & urgent;
-      contest[b] = (request_urgent[b] != 8'd0) ? request_urgent[b] : request[b];
     end
 
-    // The read blocks the bank after the round robin, which keeps the read
-    // request out of the arbiter's own depth. A blocked bank grants no one
-    // and its round robin stays.
+    // Round robin in two classes: urgent ports above the last winner, any
+    // urgent port, others above the last winner, any other. The four class
+    // tests run side by side. The read blocks the bank after the pick, which
+    // keeps the read request out of the arbiter's depth. A blocked bank
+    // grants no one and its round robin stays.
+    logic [7:0] above;
+    logic [7:0] urgent_above;
+    logic [7:0] urgent_any;
+    logic [7:0] other_above;
     logic [7:0] pick;
+    logic [7:0] first;
 
-    round_robin #(
-      .N (8)
-    ) u_round_robin (
-      .clk     (clk),
-      .rst_n   (rst_n),
-      .request (contest[b]),
-      .advance (!read_hit[b]),
-      .grant   (pick)
-    );
+    assign urgent_any = request[b] & urgent;
+    assign urgent_above = urgent_any & above;
+    assign other_above = request[b] & above;
 
-    assign winner[b] = pick & {8{!read_hit[b]}};
+    always_comb begin
+      if (urgent_above != 8'd0) begin
+        pick = urgent_above;
+      end else if (urgent_any != 8'd0) begin
+        pick = urgent_any;
+      end else if (other_above != 8'd0) begin
+        pick = other_above;
+      end else begin
+        pick = request[b];
+      end
+    end
+
+    assign first = pick & (~pick + 1'b1);
+    assign winner[b] = first & {8{!read_hit[b]}};
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        above <= '0;
+      end else if (winner[b] != 8'd0) begin
+        for (int i = 0; i < 8; i++) begin
+          above[i] <= 1'b0;
+          for (int j = 0; j < i; j++) begin
+            if (first[j]) begin
+              above[i] <= 1'b1;
+            end
+          end
+        end
+      end
+    end
   end
 
   // each lane asks one bank only
