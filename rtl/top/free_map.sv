@@ -35,6 +35,7 @@ module free_map #(
   logic              prefer;
   logic              way;
   logic [GROUPS-1:0] group_first;
+  logic [GROUPS-1:0] way_first [2];
   logic [WIDTH-1:0]  group_bits;
   logic [GROUP_BITS-1:0] group_index;
 
@@ -47,15 +48,23 @@ module free_map #(
         end
       end
     end
+    // both ways are searched at once, and the way is picked after
+    for (int w = 0; w < 2; w++) begin
+      way_first[w] = group_any[w] & (~group_any[w] + 1'b1);
+    end
     way = (group_any[prefer] != '0) ? prefer : !prefer;
-    group_first = group_any[way] & (~group_any[way] + 1'b1);
+    group_first = way_first[way];
     group_bits = '0;
     group_index = '0;
     for (int g = 0; g < GROUPS; g++) begin
       if (group_first[g]) begin
         group_index = GROUP_BITS'(g);
+      end
+    end
+    for (int w = 0; w < 2; w++) begin
+      for (int g = 0; g < GROUPS; g++) begin
         for (int i = 0; i < WIDTH; i++) begin
-          group_bits[i] = map[(g * WIDTH + i) * 2 + 32'(way)];
+          group_bits[i] = group_bits[i] | (way_first[w][g] && (way == w[0]) && map[(g * WIDTH + i) * 2 + w]);
         end
       end
     end

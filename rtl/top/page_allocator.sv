@@ -326,8 +326,16 @@ module page_allocator (
     end
   end
 
-  assign buffer_empty = ({1'b0, free_pages} + 12'(queued_pages) == 12'd1024)
-                     && ({1'b0, free_descs} + 10'(queued_descs) == 10'd256);
+  // Registered, so that the release engine's reload of N and the register
+  // lock start from a flop.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      buffer_empty <= 1'b1;
+    end else begin
+      buffer_empty <= ({1'b0, free_pages} + 12'(queued_pages) == 12'd1024)
+                      && ({1'b0, free_descs} + 10'(queued_descs) == 10'd256);
+    end
+  end
 
   assign page_take = (page_winner != '0);
   assign desc_take = (desc_winner != '0);
