@@ -9,7 +9,7 @@ include mk/top_flow.mk
 
 SIGNOFF_JOBS ?= 8
 
-.PHONY: help ci model early signoff signoff-port signoff-top
+.PHONY: help ci model early signoff signoff-port signoff-top xcheck
 
 help:
 	@echo "make ci                 landing checks (function, model, partition flow to global placement, equivalence, early constraints)"
@@ -17,11 +17,16 @@ help:
 	@echo "make place DESIGN=...   partition layout through detailed placement (fhr_port_south, fhr_port_west)"
 	@echo "make top-place          top layout through detailed placement"
 	@echo "make early DESIGN=...   sign-off of constraints and taps before routing"
+	@echo "make xcheck             four-state run: no control output unknown after reset"
 	@echo "make model              protocol models (outside CI)"
 	@echo "make signoff            every level, then the sign-off command on each"
 
 ci:
 	scripts/ci.sh
+
+# Four-state run: no control output unknown after reset
+xcheck:
+	tools/xcheck.sh
 
 # Protocol models, outside CI
 model:

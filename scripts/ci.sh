@@ -34,8 +34,9 @@ step signoff_top_function signoff run signoff/fhr_top.toml -j "$jobs" \
 step signoff_port_function signoff run signoff/fhr_port.toml -D variant=south -j "$jobs" \
     --only lock,design,bench,mutants --out build/signoff_ci/fhr_port-south
 
-# Reference model
+# Reference model, and the four-state run
 step model_tests python3 -m pytest -q model
+step four_state make xcheck
 
 # Flow of the main partition through global placement
 step flow_port_south make place-ci DESIGN=fhr_port_south
