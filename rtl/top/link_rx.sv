@@ -157,40 +157,36 @@ module link_rx (
     end
   end
 
-  // Each column's entry in the window, and the fields of the one two rows
-  // behind it, which reaches the window's lookahead after a pop
+  // each column's entry in the window
   entry_t column_entry [4];
-  head_t  column_far [4];
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
       logic [ROW_BITS-1:0] row;
-      logic [ROW_BITS-1:0] far_row;
       row = (2'(c) < read_column) ? next_row(read_row) : read_row;
-      far_row = next_row(next_row(row));
       column_entry[c] = entry[c][row];
-      column_far[c] = head_fields(entry[c][far_row].kind, entry[c][far_row].tag[5], entry[c][far_row].tag[3:0]);
     end
   end
 
-  // The fields of positions 0 to 7 from the head are kept in registers, so
-  // that the window logic starts from flops. Positions 8 to 11 and the entry
-  // arriving now refill them after a pop.
-  head_t position [8];
+  // The fields of every entry are also kept in registers in age order, so
+  // that the window logic starts from flops and never reads the storage.
+  // After a pop they shift toward the head, and the entry arriving now lands
+  // behind the stored ones.
+  head_t position [DEPTH];
   logic  stored_valid [8];
-  head_t source [12];
+  head_t source [DEPTH + 4];
 
   always_comb begin
     for (int s = 0; s < 8; s++) begin
       stored_valid[s] = (5'(s) < count);
     end
-    for (int s = 0; s < 12; s++) begin
+    for (int s = 0; s < DEPTH + 4; s++) begin
       if (msg_valid && (count == 5'(s))) begin
         source[s] = incoming_head;
-      end else if (s < 8) begin
-        source[s] = position[s % 8];
+      end else if (s < DEPTH) begin
+        source[s] = position[s % DEPTH];
       end else begin
-        source[s] = column_far[2'(read_column + 2'(s))];
+        source[s] = incoming_head;
       end
     end
   end
@@ -358,7 +354,7 @@ module link_rx (
       credit <= 1'b0;
       urgent <= 1'b0;
       offer_valid <= '0;
-      for (int j = 0; j < 8; j++) begin
+      for (int j = 0; j < DEPTH; j++) begin
         position[j] <= '0;
       end
       for (int l = 0; l < 4; l++) begin
@@ -378,7 +374,7 @@ module link_rx (
       owed <= owed_next;
       credit <= (owed != 5'd0);
       urgent <= urgent_next;
-      for (int j = 0; j < 8; j++) begin
+      for (int j = 0; j < DEPTH; j++) begin
         for (int p = 0; p <= 4; p++) begin
           if (pop[p]) begin
             position[j] <= source[j + p];

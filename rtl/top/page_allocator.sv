@@ -301,6 +301,9 @@ module page_allocator (
   logic [3:0]  page_queue [8];
   logic [2:0]  desc_queue [8];
   logic [10:0] held [8];
+  logic [10:0] held_kept [8];
+  logic [10:0] held_granted [8];
+  logic [7:0]  below_quota;
   logic [7:0]  page_request;
   logic [7:0]  page_winner;
   logic [7:0]  desc_request;
@@ -308,8 +311,19 @@ module page_allocator (
 
   always_comb begin
     for (int p = 0; p < 8; p++) begin
-      page_request[p] = enable && page_candidate_valid && (page_queue[p] < 4'(PAGE_QUEUE)) && (held[p] < quota[p]);
+      page_request[p] = enable && page_candidate_valid && (page_queue[p] < 4'(PAGE_QUEUE)) && below_quota[p];
       desc_request[p] = enable && desc_candidate_valid && (desc_queue[p] < 3'(DESC_QUEUE)) && !page_winner[p];
+    end
+  end
+
+  // The quota test is registered for the next cycle, made ahead for both
+  // outcomes of this cycle's grant, so that no compare lies between the held
+  // count and the grant arbiter. It leaves out a page freed in this cycle,
+  // which can delay a grant by one cycle but never lets a port pass its quota.
+  always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      held_kept[p] = held[p] - 11'(page_free_valid && (page_free_port == 3'(p)));
+      held_granted[p] = held_kept[p] + 11'd1;
     end
   end
 
@@ -371,6 +385,7 @@ module page_allocator (
         page_queue[p] <= '0;
         desc_queue[p] <= '0;
         held[p] <= '0;
+        below_quota[p] <= 1'b1;
       end
     end else begin
       queued_pages <= queued_pages + 7'(page_take) - 7'($countones(page_used));
@@ -381,7 +396,8 @@ module page_allocator (
         grant_id[p] <= page_winner[p] ? page_candidate : {2'b0, desc_candidate};
         page_queue[p] <= page_queue[p] + 4'(page_winner[p]) - 4'(page_used[p]);
         desc_queue[p] <= desc_queue[p] + 3'(desc_winner[p]) - 3'(desc_used[p]);
-        held[p] <= held[p] + 11'(page_winner[p]) - 11'(page_free_valid && (page_free_port == 3'(p)));
+        held[p] <= page_winner[p] ? held_granted[p] : held_kept[p];
+        below_quota[p] <= page_winner[p] ? (held[p] + 11'd1 < quota[p]) : (held[p] < quota[p]);
       end
     end
   end

@@ -76,7 +76,28 @@ module release_engine (
   logic [25:6]  tod_q;
   logic [15:0]  tod_shifted;
 
-  assign tod_shifted = 16'(tod_q >> (slot_shift - 4'd6));
+  // The shift is picked by a registered one-hot copy of SLOT_SHIFT, which
+  // changes only while release is disabled.
+  logic [4:0] shift_select;
+
+  always_comb begin
+    tod_shifted = '0;
+    for (int k = 0; k < 5; k++) begin
+      if (shift_select[k]) begin
+        tod_shifted = tod_shifted | 16'(tod_q >> k);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      shift_select <= 5'b00100;
+    end else begin
+      for (int k = 0; k < 5; k++) begin
+        shift_select[k] <= (slot_shift == 4'(6 + k));
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -445,7 +466,7 @@ module release_engine (
   stored_t    arriving;
   stored_t    buffer_entry [BUFFER_DEPTH];
   logic [2:0] buffer_write;
-  logic [2:0] buffer_read;
+  logic [BUFFER_DEPTH-1:0] buffer_read_select;
   logic [2:0] buffer_count;
   logic       buffer_push;
   logic       buffer_pop;
@@ -499,7 +520,7 @@ module release_engine (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       buffer_write <= '0;
-      buffer_read <= '0;
+      buffer_read_select <= BUFFER_DEPTH'(1);
       buffer_count <= '0;
       credits <= 3'(BUFFER_DEPTH);
     end else begin
@@ -507,7 +528,7 @@ module release_engine (
         buffer_write <= (buffer_write == 3'(BUFFER_DEPTH - 1)) ? 3'd0 : buffer_write + 3'd1;
       end
       if (buffer_pop) begin
-        buffer_read <= (buffer_read == 3'(BUFFER_DEPTH - 1)) ? 3'd0 : buffer_read + 3'd1;
+        buffer_read_select <= {buffer_read_select[BUFFER_DEPTH-2:0], buffer_read_select[BUFFER_DEPTH-1]};
       end
       buffer_count <= buffer_count + 3'(buffer_push) - 3'(buffer_pop);
       credits <= credits - 3'(issue) + 3'(buffer_pop);
@@ -525,7 +546,7 @@ module release_engine (
   always_comb begin
     head = '0;
     for (int e = 0; e < BUFFER_DEPTH; e++) begin
-      if (buffer_read == 3'(e)) begin
+      if (buffer_read_select[e]) begin
         head = buffer_entry[e];
       end
     end
