@@ -141,8 +141,8 @@ module timing_wheel (
   logic        stage_moved;
 
   assign read_distance = read_stage.slot - next_slot;
-  assign read_in_window = (read_distance <= 16'd254);
-  assign read_in_window_moved = (read_distance != 16'd0) && (read_distance <= 16'd255);
+  assign read_in_window = (read_distance <= 16'd255);
+  assign read_in_window_moved = (read_distance != 16'd0) && (read_distance <= 16'd256);
   assign read_is_next = (read_distance == 16'd0);
   assign read_is_next_moved = (read_distance == 16'd1);
   assign stage_moved = (next_slot[0] != stage_slot_low);
