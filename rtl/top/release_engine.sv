@@ -452,11 +452,15 @@ module release_engine (
     end
   end
 
-  // beat buffer, raw words as read
+  // Beat buffer. Words are corrected as they arrive from the banks and kept
+  // with their error flags, so that only a select lies between the buffer and
+  // the stream registers.
   localparam int BUFFER_DEPTH = 5;
 
   typedef struct packed {
-    logic [7:0][38:0] words;
+    logic [7:0][31:0] words;
+    logic [7:0]       corrected;
+    logic [7:0]       uncorrectable;
     logic             last;
     logic [4:0]       keep;
     logic [2:0]       port;
@@ -471,30 +475,19 @@ module release_engine (
   logic       buffer_push;
   logic       buffer_pop;
 
-  // Each word is stored with its syndrome in place of its check bits, so
-  // that the parity trees sit before the buffer and only the correction
-  // follows it.
-  logic [38:0] read_word [8];
-  logic [38:0] recomputed [8];
-
-  for (genvar i = 0; i < 8; i++) begin : g_syndrome
-    assign read_word[i] = bank_rdata[{beat_pipe[2].half, 3'(i)}];
-
-    fhr_secded_enc u_encoder (
-      .data (read_word[i][31:0]),
-      .code (recomputed[i])
+  for (genvar i = 0; i < 8; i++) begin : g_decode
+    fhr_secded_dec u_decoder (
+      .code          (bank_rdata[{beat_pipe[2].half, 3'(i)}]),
+      .data          (arriving.words[i]),
+      .corrected     (arriving.corrected[i]),
+      .uncorrectable (arriving.uncorrectable[i])
     );
   end
 
-  always_comb begin
-    for (int i = 0; i < 8; i++) begin
-      arriving.words[i] = {read_word[i][38:32] ^ recomputed[i][38:32], read_word[i][31:0]};
-    end
-    arriving.last = beat_pipe[2].last;
-    arriving.keep = beat_pipe[2].keep;
-    arriving.port = beat_pipe[2].port;
-    arriving.gap = beat_pipe[2].gap;
-  end
+  assign arriving.last = beat_pipe[2].last;
+  assign arriving.keep = beat_pipe[2].keep;
+  assign arriving.port = beat_pipe[2].port;
+  assign arriving.gap = beat_pipe[2].gap;
 
   assign buffer_push = beat_pipe[2].valid;
   assign buffer_pop = (buffer_count != 3'd0) && (!m_axis_tvalid || m_axis_tready);
@@ -535,7 +528,7 @@ module release_engine (
     end
   end
 
-  // correction and output register
+  // output register
   stored_t     head;
   logic [31:0] word_data [8];
   logic [7:0]  word_corrected;
@@ -550,24 +543,14 @@ module release_engine (
         head = buffer_entry[e];
       end
     end
+    for (int i = 0; i < 8; i++) begin
+      word_data[i] = head.words[i];
+    end
   end
 
+  assign word_corrected = head.corrected;
+  assign word_uncorrectable = head.uncorrectable;
   assign lane_keep = 32'hFFFF_FFFF >> (5'd31 - head.keep);
-
-  // The decoder gets the syndrome as check bits and zero data, so its data
-  // output is the correction pattern.
-  logic [31:0] word_flip [8];
-
-  for (genvar i = 0; i < 8; i++) begin : g_decode
-    fhr_secded_dec u_decoder (
-      .code          ({head.words[i][38:32], 32'h0}),
-      .data          (word_flip[i]),
-      .corrected     (word_corrected[i]),
-      .uncorrectable (word_uncorrectable[i])
-    );
-
-    assign word_data[i] = head.words[i][31:0] ^ word_flip[i];
-  end
 
   // words past the section end in its last beat were never written
   assign word_valid = 8'hFF >> (3'd7 - head.keep[4:2]);
