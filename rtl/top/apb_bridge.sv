@@ -186,6 +186,25 @@ module apb_bridge (
   // A core reset during an access clears the answer before the pclk side
   // sees its reset, and an acknowledge still on its way there would take the
   // answer as good. The error flag therefore resets to 1.
+  // The answers of each arm's partitions are combined and registered before
+  // the bridge uses them, because the far partitions' read data spends most
+  // of a cycle on the wire. Only the partition with the one outstanding
+  // request answers, and the others drive zero, so an OR makes the select.
+  logic [1:0]  arm_ack;
+  logic [31:0] arm_rdata [2];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arm_ack <= '0;
+      arm_rdata[0] <= '0;
+      arm_rdata[1] <= '0;
+    end else begin
+      arm_ack <= {cfg_ack[7:4] != 4'd0, cfg_ack[3:0] != 4'd0};
+      arm_rdata[0] <= cfg_rdata[0] | cfg_rdata[1] | cfg_rdata[2] | cfg_rdata[3];
+      arm_rdata[1] <= cfg_rdata[4] | cfg_rdata[5] | cfg_rdata[6] | cfg_rdata[7];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       core_state <= CORE_IDLE;
@@ -224,8 +243,8 @@ module apb_bridge (
           end
         end
         CORE_PARTITION: begin
-          if (cfg_ack[pending_partition]) begin
-            response_data <= cfg_write ? '0 : cfg_rdata[pending_partition];
+          if (arm_ack != 2'b00) begin
+            response_data <= cfg_write ? '0 : (arm_rdata[0] | arm_rdata[1]);
             response_error <= 1'b0;
             core_state <= CORE_ANSWER;
           end

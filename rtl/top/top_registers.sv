@@ -36,6 +36,23 @@ module top_registers (
   import fhr_pkg::*;
 
   logic [7:0]  port_enable;
+  logic        released_event;
+  logic        late_event;
+  logic        gap_event;
+
+  // The release engine's counts come late in its cycle, so they are
+  // registered before the counters add them.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      released_event <= 1'b0;
+      late_event <= 1'b0;
+      gap_event <= 1'b0;
+    end else begin
+      released_event <= count_released;
+      late_event <= count_late;
+      gap_event <= count_gap;
+    end
+  end
   logic [31:0] released;
   logic [31:0] late_drops;
   logic [31:0] append_drops;
@@ -127,12 +144,12 @@ module top_registers (
       uncorrectable <= '0;
       gap_marks <= '0;
     end else begin
-      released <= released + 32'(count_released);
-      late_drops <= late_drops + 32'(count_late);
+      released <= released + 32'(released_event);
+      late_drops <= late_drops + 32'(late_event);
       append_drops <= append_drops + 32'(count_append_drop);
       corrected <= corrected + 32'(count_corrected);
       uncorrectable <= uncorrectable + 32'(count_uncorrectable);
-      gap_marks <= gap_marks + 32'(count_gap);
+      gap_marks <= gap_marks + 32'(gap_event);
     end
   end
 
