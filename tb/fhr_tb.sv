@@ -635,8 +635,12 @@ module fhr_tb;
     section_c aged;
     int length;
     int offset;
+    int first_flow;
+    int reclaimed;
     set_defaults();
     sb.age_limit[2] = 2;
+    sb.page_cap[1] = CONTEXTS - 1;
+    sb.age_limit[1] = 64;
     sb.page_cap[3] = 8;
     sb.quota[4] = 40;
     power_up();
@@ -675,22 +679,48 @@ module fhr_tb;
     b.frames.push_back(sb.fragment_of(s, sb.xgem_id(0, 3), 4, s.frame.size() - 4, 1'b1));
     sb.enqueue_burst(0, b);
 
-    // Port 1: one context more than the table holds
+    // Port 1: every context open at once and one first fragment more. Two contexts belong to long
+    // frames. Each context but the newest then holds one page, which is PAGE_CAP, because a
+    // 4-byte fragment may still be the FCS and leaves no section byte written.
     b = sb.new_burst(1, 0);
     // The last two first fragments are of 4 bytes, so their headers are three cycles apart and
     // the second finds the table full while the first is still in flight
     for (int i = 0; i <= CONTEXTS; i++) begin
-      s = sb.good(1, 100, i % 8);
+      s = sb.good(1, i == CONTEXTS - 3 || i == CONTEXTS - 2 ? 2040 : 100, i % 8);
       open_list.push_back(s);
-      b.frames.push_back(sb.fragment_of(s, 'h2000 + i, 0, i >= CONTEXTS - 1 ? 4 : 20, 1'b0));
+      length = i == CONTEXTS - 3 || i == CONTEXTS - 2 ? 128 : i >= CONTEXTS - 1 ? 4 : 20;
+      b.frames.push_back(sb.fragment_of(s, 'h2000 + i, 0, length, 1'b0));
     end
     sb.enqueue_burst(1, b);
     sb.count(1, C_CONTEXT_FULL, 1'b1);
-    b = sb.new_burst(1, 1);
-    for (int i = 0; i < CONTEXTS; i++) begin
-      offset = i >= CONTEXTS - 1 ? 4 : 20;
-      b.frames.push_back(sb.fragment_of(open_list[i], 'h2000 + i, offset, open_list[i].frame.size() - offset, 1'b1));
+
+    // Each fragment of a long frame starts a page past the cap, which reclaims the oldest other
+    // open context. The rest of that frame follows at once and must find no context. The first
+    // long frame reclaims the 15 oldest, the second the next 7, so the ranks of all but the two
+    // long frames pass through each low value.
+    reclaimed = 0;
+    for (int phase = 0; phase < 2; phase++) begin
+      b = sb.new_burst(1, 1 + phase);
+      for (int k = 1; k <= (phase == 0 ? 15 : 7); k++) begin
+        s = open_list[CONTEXTS - 3 + phase];
+        b.frames.push_back(sb.fragment_of(s, 'h2000 + CONTEXTS - 3 + phase, 128 * k, k == 15 ? 80 : 128, 1'b0));
+        s = open_list[reclaimed];
+        s.fault_mask = 1 << OUT_ANY_DROP;
+        b.frames.push_back(sb.fragment_of(s, 'h2000 + reclaimed, 20, s.frame.size() - 20, 1'b1));
+        reclaimed++;
+      end
+      sb.enqueue_burst(1, b);
     end
+    sb.count(1, C_RECLAIMS, 1'b1, reclaimed);
+
+    // The long frames and the newest context end good
+    b = sb.new_burst(1, 3);
+    s = open_list[CONTEXTS - 3];
+    b.frames.push_back(sb.fragment_of(s, 'h2000 + CONTEXTS - 3, 2000, s.frame.size() - 2000, 1'b1));
+    s = open_list[CONTEXTS - 2];
+    b.frames.push_back(sb.fragment_of(s, 'h2000 + CONTEXTS - 2, 1024, s.frame.size() - 1024, 1'b1));
+    s = open_list[CONTEXTS - 1];
+    b.frames.push_back(sb.fragment_of(s, 'h2000 + CONTEXTS - 1, 4, s.frame.size() - 4, 1'b1));
     sb.enqueue_burst(1, b);
 
     // Port 2: contexts that age out, one of them past eight pages
@@ -810,6 +840,23 @@ module fhr_tb;
     b.frames.push_back(sb.fragment_of(aged, sb.xgem_id(2, 0), 200, aged.frame.size() - 200, 1'b1));
     b.frames.push_back(sb.whole(sb.good(2, 100, 2), sb.xgem_id(2, 0)));
     sb.enqueue_burst(2, b);
+
+    // Port 1: the flow table filled to one flow over, then the next section of every flow,
+    // each of which must follow its flow's SEQ_ID without a mark
+    while (sb.half_q[1].size() != 0)
+      #20;
+    #200;
+    first_flow = sb.flows_lo[1];
+    b = sb.new_burst(1, 4);
+    for (int i = first_flow; i <= CONTEXTS; i++)
+      b.frames.push_back(sb.whole(sb.new_section(1, 64, 'hE000 + i), sb.xgem_id(1, 3)));
+    sb.enqueue_burst(1, b);
+    b = sb.new_burst(1, 5);
+    for (int i = 0; i < 8; i++)
+      b.frames.push_back(sb.whole(sb.good(1, 64, i), sb.xgem_id(1, 4)));
+    for (int i = first_flow; i <= CONTEXTS; i++)
+      b.frames.push_back(sb.whole(sb.new_section(1, 64, 'hE000 + i), sb.xgem_id(1, 4)));
+    sb.enqueue_burst(1, b);
 
     // Port 7: one new flow more than the table holds
     while (sb.half_q[7].size() != 0)
