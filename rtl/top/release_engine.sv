@@ -314,28 +314,56 @@ module release_engine (
   assign finish = current_valid && (current_late || issue) && beat_last_of_desc;
   assign current_end = !current_valid || (finish && !current_continued);
   assign take_second = finish && current_continued;
-  assign upcoming_ready = upcoming.valid && (!upcoming.prefetch || slot_start)
-                       && (!upcoming.continued || second.valid);
+
+  // A one-descriptor section of the slot being walked can be taken straight
+  // from the descriptor read in the cycle it lands, so that a two-beat section
+  // is followed without an idle cycle. Others wait in the next register.
+  next_t landing;
+  /* verilator lint_off UNUSEDSIGNAL */
+  // a second descriptor is fetched from the held register only
+  next_t offered;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic  landing_direct;
+
+  always_comb begin
+    landing.valid = desc_read_done && fetch_pending && !fetch_to_second;
+    landing.pages = desc_pages;
+    landing.length = desc_length;
+    landing.continued = desc_continued;
+    landing.next = desc_next;
+    landing.flow = desc_flow;
+    landing.port = desc_port;
+    landing.id = fetch_id;
+    landing.gap = fetch_gap;
+    landing.late = fetch_late;
+    landing.prefetch = fetch_is_prefetch;
+  end
+
+  assign landing_direct = landing.valid && !landing.prefetch && !landing.continued && !upcoming.valid;
+  assign offered = upcoming.valid ? upcoming : (landing_direct ? landing : '0);
+
+  assign upcoming_ready = offered.valid && (!offered.prefetch || slot_start)
+                       && (!offered.continued || second.valid);
   assign take_upcoming = current_end && upcoming_ready;
   assign issuer_take = take_upcoming;
-  assign upcoming_late = upcoming.prefetch ? late_now : upcoming.late;
-  assign upcoming_flow = upcoming.continued ? second.flow : upcoming.flow;
+  assign upcoming_late = offered.prefetch ? late_now : offered.late;
+  assign upcoming_flow = offered.continued ? second.flow : offered.flow;
 
   // section bookkeeping at the first descriptor
   assign section_valid = take_upcoming;
-  assign section_port = upcoming.port;
+  assign section_port = offered.port;
   assign section_flow = upcoming_flow;
   assign section_dropped = upcoming_late;
   assign count_released = take_upcoming && !upcoming_late;
   assign count_late = take_upcoming && upcoming_late;
-  assign count_gap = count_released && (upcoming.gap || section_pending);
+  assign count_gap = count_released && (offered.gap || section_pending);
 
   // frees: each page after its last beat, each descriptor when taken
   assign page_free_valid = current_valid && (current_late || (issue && ((current_beat[1:0] == 2'd3) || beat_last_of_desc)));
   assign page_free_id = current_page;
   assign page_free_port = current_port;
   assign desc_free_valid = take_upcoming || take_second;
-  assign desc_free_id = take_second ? second.id : upcoming.id;
+  assign desc_free_id = take_second ? second.id : offered.id;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -369,7 +397,7 @@ module release_engine (
           second.length <= desc_length;
           second.flow <= desc_flow;
           second.id <= fetch_id;
-        end else begin
+        end else if (!(landing_direct && take_upcoming)) begin
           upcoming.valid <= 1'b1;
           upcoming.pages <= desc_pages;
           upcoming.length <= desc_length;
@@ -387,14 +415,14 @@ module release_engine (
       // issuer
       if (take_upcoming) begin
         current_valid <= 1'b1;
-        current_pages <= upcoming.pages;
-        current_length <= upcoming.length;
-        current_continued <= upcoming.continued;
-        current_port <= upcoming.port;
-        current_gap <= upcoming.gap || section_pending;
+        current_pages <= offered.pages;
+        current_length <= offered.length;
+        current_continued <= offered.continued;
+        current_port <= offered.port;
+        current_gap <= offered.gap || section_pending;
         current_late <= upcoming_late;
         current_beat <= '0;
-        current_page <= upcoming.pages[9:0];
+        current_page <= offered.pages[9:0];
       end else if (take_second) begin
         current_pages <= second.pages;
         current_length <= second.length;
