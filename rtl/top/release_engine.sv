@@ -210,14 +210,22 @@ module release_engine (
   logic fetch_is_prefetch;
   logic [7:0] fetch_id;
 
+  // The second descriptor of a long section is read in the cycle its first
+  // one lands, when the second register is free, one cycle before the first
+  // reaches the next register.
+  logic fetch_second_early;
+
+  assign fetch_second_early = desc_read_done && fetch_pending && !fetch_to_second && desc_continued && !second.valid;
   assign fetch_second = !fetch_pending && upcoming.valid && upcoming.continued && !second.valid;
   assign fetch_walk = !fetch_pending && !fetch_second && walking && (!upcoming.valid || issuer_take);
   assign fetch_prefetch = !fetch_pending && !fetch_second && !walking && !slot_start && (!upcoming.valid || issuer_take)
                        && open_valid && (open_count != 9'd0);
-  assign desc_read_valid = fetch_second || fetch_walk || fetch_prefetch;
+  assign desc_read_valid = fetch_second_early || fetch_second || fetch_walk || fetch_prefetch;
 
   always_comb begin
-    if (fetch_second) begin
+    if (fetch_second_early) begin
+      desc_read_id = desc_next;
+    end else if (fetch_second) begin
       desc_read_id = upcoming.next;
     end else if (fetch_walk) begin
       desc_read_id = walk_id;
@@ -261,7 +269,7 @@ module release_engine (
       end
       if (desc_read_valid) begin
         fetch_pending <= 1'b1;
-        fetch_to_second <= fetch_second;
+        fetch_to_second <= fetch_second_early || fetch_second;
         fetch_gap <= fetch_walk ? walk_gap : open_head_gap;
         fetch_late <= slot_late;
         fetch_is_prefetch <= fetch_prefetch;
