@@ -520,6 +520,7 @@ module fhr_tb;
     burst_c b;
     section_c s;
     section_c list[$];
+    int lost;
     power_up();
     configure(8, 8);
     tready_mode = 1;
@@ -620,6 +621,32 @@ module fhr_tb;
       sb.enqueue_burst(7, b);
     end
 
+    // Port 3: the receive FIFO overfilled. With QUOTA at 1 the port gets no page past the eight
+    // in its grant queue, so it stops at the fifth frame and the rest of the burst is lost.
+    while (sb.half_q[3].size() != 0)
+      #20;
+    #500;
+    apb.write(A_QUOTA + 12'd12, 1);
+    list = '{sb.good(3, 200, 0), sb.good(3, 200, 1), sb.good(3, 200, 2), sb.good(3, 200, 0),
+             sb.good(3, 1000, 1), sb.good(3, 300, 2), sb.good(3, 300, 0), sb.good(3, 300, 1)};
+    lost = 1;
+    for (int i = 4; i < list.size(); i++) begin
+      list[i].fault_mask = (1 << OUT_UNCOUNTED) | (1 << OUT_ANY_DROP);
+      lost += 2 + (list[i].frame.size() + 3) / 4;
+    end
+    sb.enqueue_burst(3, sb.single_frames(3, 2, list));
+    while (sb.half_q[3].size() != 0)
+      #20;
+    #100;
+    apb.write(A_QUOTA + 12'd12, 128);
+    #300;
+    sb.count(3, C_RX_OVERFLOW, 1'b1, lost - RX_OVERFLOW_SLACK);
+    sb.count(3, C_RX_OVERFLOW, 1'b0, RX_OVERFLOW_SLACK);
+
+    // Later bursts are whole, and each flow that lost a section is marked on its next one
+    sb.enqueue_burst(3, sb.single_frames(3, 3, '{sb.good(3, 100, 0), sb.good(3, 700, 1), sb.good(3, 100, 2)}));
+    sb.enqueue_burst(3, sb.single_frames(3, 0, '{sb.good(3, 100, 1), sb.good(3, 100, 0)}));
+
     wait_ports_idle();
     tready_mode = 0;
     finish_checks(1'b1);
@@ -637,11 +664,13 @@ module fhr_tb;
     int offset;
     int first_flow;
     int reclaimed;
+    int quota_ports[2] = '{4, 3};
     set_defaults();
     sb.age_limit[2] = 2;
     sb.page_cap[1] = CONTEXTS - 1;
     sb.age_limit[1] = 64;
     sb.page_cap[3] = 8;
+    sb.quota[3] = 40;
     sb.quota[4] = 40;
     power_up();
     configure(7, 8);
@@ -746,28 +775,34 @@ module fhr_tb;
     sb.enqueue_burst(3, b);
     sb.count(3, C_RECLAIMS, 1'b1);
 
-    // Port 4: bad frames over 1,024 bytes, more of them than a quota of 40 pages covers
-    for (int i = 0; i < 7; i++) begin
-      s = sb.good(4, i == 3 ? 2048 : 1500, i % 3);
-      sb.corrupt_fcs(s);
-      b = sb.new_burst(4, i % 2);
-      b.frames.push_back(sb.fragment_of(s, sb.xgem_id(4, i % 2), 0, 600, 1'b0));
-      sb.enqueue_burst(4, b, 2);
-      b = sb.new_burst(4, i % 2);
-      b.frames.push_back(sb.fragment_of(s, sb.xgem_id(4, i % 2), 600, 500, 1'b0));
-      b.frames.push_back(sb.fragment_of(s, sb.xgem_id(4, i % 2), 1100, s.frame.size() - 1100, 1'b1));
-      sb.enqueue_burst(4, b, 2);
-    end
-    s = sb.good(4, 2100, 0);
-    s.fault_mask = 1 << OUT_LONG;
-    b = sb.new_burst(4, 2);
-    b.frames.push_back(sb.fragment_of(s, sb.xgem_id(4, 2), 0, 1000, 1'b0));
-    b.frames.push_back(sb.fragment_of(s, sb.xgem_id(4, 2), 1000, s.frame.size() - 1000, 1'b1));
-    sb.enqueue_burst(4, b);
-    for (int i = 0; i < 3; i++) begin
-      b = sb.new_burst(4, 3);
-      sb.add_fragments(b, sb.good(4, 1500, i % 3), sb.xgem_id(4, 3), 2);
-      sb.enqueue_burst(4, b);
+    // Ports 4 and 3: bad frames over 1,024 bytes, more of them than a quota of 40 pages covers.
+    // Their frees fill the port's receive FIFO at the top while the words of the next frame
+    // follow, so the partition runs out of credits.
+    foreach (quota_ports[n]) begin
+      int p;
+      p = quota_ports[n];
+      for (int i = 0; i < 7; i++) begin
+        s = sb.good(p, i == 3 ? 2048 : 1500, i % 3);
+        sb.corrupt_fcs(s);
+        b = sb.new_burst(p, 4 + i % 2);
+        b.frames.push_back(sb.fragment_of(s, sb.xgem_id(p, 4 + i % 2), 0, 600, 1'b0));
+        sb.enqueue_burst(p, b, 2);
+        b = sb.new_burst(p, 4 + i % 2);
+        b.frames.push_back(sb.fragment_of(s, sb.xgem_id(p, 4 + i % 2), 600, 500, 1'b0));
+        b.frames.push_back(sb.fragment_of(s, sb.xgem_id(p, 4 + i % 2), 1100, s.frame.size() - 1100, 1'b1));
+        sb.enqueue_burst(p, b, 2);
+      end
+      s = sb.good(p, 2100, 0);
+      s.fault_mask = 1 << OUT_LONG;
+      b = sb.new_burst(p, 6);
+      b.frames.push_back(sb.fragment_of(s, sb.xgem_id(p, 6), 0, 1000, 1'b0));
+      b.frames.push_back(sb.fragment_of(s, sb.xgem_id(p, 6), 1000, s.frame.size() - 1000, 1'b1));
+      sb.enqueue_burst(p, b);
+      for (int i = 0; i < 3; i++) begin
+        b = sb.new_burst(p, 7);
+        sb.add_fragments(b, sb.good(p, 1500, i % 3), sb.xgem_id(p, 7), 2);
+        sb.enqueue_burst(p, b);
+      end
     end
 
     // Port 5: the middle fragment is lost with an XGEM header error

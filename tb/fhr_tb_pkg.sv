@@ -9,6 +9,7 @@ package fhr_tb_pkg;
   localparam int C_LAG_NS = 10;
   localparam int C_LATENCY_NS = 80;
   localparam int RX_FLUSH_NS = 120;
+  localparam int RX_OVERFLOW_SLACK = 32;
   localparam int LATENCY_LIMIT = 9;
   localparam int APPEND_WINDOW = 255;
   localparam int TAG_FIRST = 1;
