@@ -9,10 +9,9 @@ four more cases through the plan, and the protocol models and the first runs
 of the testbench and synthesis found more after it. Each fault is listed below
 with its fix in the specification and the testbench run, protocol model or
 flow run that covers it. The testbench runs carry the names that the testbench
-gives them. Those marked passed did so in the bench run at commit afbac8b,
-made from a clean checkout, in which all twelve runs passed. That design still
-had the append window of 0 to 254 slots (L3). A case that no run holds yet is
-marked planned. The protocol models were run with ``make model``, and where a
+gives them. Those marked passed did so in the bench run at RTL commit
+36ebba1, with a testbench newer than its last commit, in which all twelve runs
+passed. A case that no run holds yet is marked planned. The protocol models were run with ``make model``, and where a
 row names one, its passing run and the failing case of the earlier rule were
 both seen in that run's output.
 
@@ -49,8 +48,8 @@ Plan review
        commit. The largest ``HOLD`` and ``BUDGET`` are derived for the
        workload. Latency counts from the later of the slot falling due and
        the previous slot's last beat.
-     - workload, latency 7 cycles (passed), but 54 stall cycles between
-       sections of one slot against 0 (open). fragments (passed)
+     - workload, latency 7 cycles (passed), but 77 stall cycles between
+       sections of one slot against 0 on seed 1 (open). fragments (passed)
    * - R3
      - A section dropped after the partition's sequence check, late at
        release or at append, leaves the flow's next section unmarked, so
@@ -329,18 +328,19 @@ the same review, and each is entered here in the same form.
        A) and 60,171 cells and 18,339 registers with the four-lane window
        and one stage (run B), against the requirement's 19,000, our 26,000,
        the locked ceiling of 38,000 and the 57,000 that the sign-off's size
-       check allows. Synthesized alone,
+       check allows. At RTL commit 36ebba1 the top gives 55,658 cells, not
+       counting buffers and ties. Synthesized alone,
        the eight link receivers take 20,784 cells, the page allocator
        9,721, the timing wheel 7,108, the crossbar 6,914 and the release
        engine 6,817.
      - high
-     - None yet, and the size is open. The plan's storage alone was about
-       12,000 registers. The single link stage takes out about 640 and the
-       12-entry receive FIFO up to 1,568, and the allocator and the wheel
-       are the next places to cut, without dropping a function of the plan.
-       No recorded synthesis has the 12-entry FIFO yet.
-     - Synthesis of the top and the sign-off's size check, which fails at
-       the counts above
+     - The single link stage, the 12-entry receive FIFO and smaller logic
+       bring the top to 55,658 cells, under 57,000 but 46% over 38,000, so
+       the size is open. The plan's storage alone was about 12,000
+       registers, and the allocator and the wheel are the next places to
+       cut, without dropping a function of the plan.
+     - Synthesis of the top at 36ebba1 (55,658 cells). The sign-off's size
+       check fails at the counts of run r003 and was not run at 36ebba1
    * - L8
      - TREADY held low inside slot S for 70 slots with ``GRACE`` = 63. The
        engine started slots S + 1 to S + 3 meanwhile, so their sections
@@ -352,3 +352,13 @@ the same review, and each is entered here in the same form.
        its last read issued to the banks, so a slot behind a stall is judged
        when it really starts.
      - late (passed)
+   * - L9
+     - With four write lanes, 12 receive entries and plain round robin at
+       every bank, a later version of the testbench's workload run lost 2
+       words on seed 1 (``RX_OVERFLOW`` of 2 on port 4), and the rest of
+       that burst was discarded.
+     - high
+     - After the release read, each bank serves first the ports whose
+       receive FIFO holds at least 6 of its 12 entries, in round robin, and
+       then the others in round robin.
+     - workload, seed 1 with ``bench_lost_words`` = 0 (passed)

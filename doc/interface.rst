@@ -658,13 +658,15 @@ Grants and slot time
 The top hands each partition page and descriptor numbers ahead of use, at most
 one grant per cycle. It never has more than 8 pages and 4 descriptors granted
 and unused at one partition. It counts a page as used when it sees a WRITE of
-word 0 from that port. Descriptors are counted from the ``taken`` field of a
-DESC of index 0, which gives how many descriptors the partition took from its
-queue for it: 2 for D0 of a two-descriptor section (D1 is taken with it), 1
-for a one-descriptor section and 0 for D1's own DESC. The field is 0 on the
-other indexes, and a FREE never counts. Grants start once ``STATUS.init_done``
-is 1 after core reset, go to every port whether enabled or not, and stop for a
-port whose held pages (used and granted) reach its ``QUOTA``.
+word 0 from that port, one cycle after the WRITE enters its receive FIFO.
+Descriptors are counted from the ``taken`` field of a DESC of index 0, which
+gives how many descriptors the partition took from its queue for it: 2 for D0
+of a two-descriptor section (D1 is taken with it), 1 for a one-descriptor
+section and 0 for D1's own DESC. The field is 0 on the other indexes, and a
+FREE never counts. A DESC is counted with the same one-cycle delay as a WRITE.
+Grants start once ``STATUS.init_done`` is 1 after core reset, go to every port
+whether enabled or not, and stop for a port whose held pages (used and
+granted) reach its ``QUOTA``.
 
 ``slot_time`` is the top's slot time, ``tod[SLOT_SHIFT+15:SLOT_SHIFT]`` of
 the registered time of day, sent every cycle. A partition sees it 2 cycles
@@ -674,11 +676,13 @@ cfg bus
 =======
 
 The top sends a request as a one-cycle ``cfg_req`` with ``cfg_write``,
-``cfg_addr`` (a byte address, 0x00 to 0xFC, word aligned) and
-``cfg_wdata``. The partition answers with a one-cycle ``cfg_ack`` 1 to 4
-cycles later at its pins, with ``cfg_rdata`` for a read and 0 for a write. At
-most one request per partition is outstanding. The partition ignores writes
-to its read-only registers.
+``cfg_addr`` (a byte address, 0x00 to 0xFC, word aligned) and ``cfg_wdata``.
+The partition answers with a one-cycle ``cfg_ack`` 1 to 4 cycles later at its
+pins, with ``cfg_rdata`` for a read and 0 for a write. The bridge registers
+the answers of each arm's four partitions before it uses them, so a partition
+register read takes one core cycle more than the partition's answer. At most
+one request per partition is outstanding. The partition ignores writes to its
+read-only registers.
 
 APB and registers
 =================
@@ -817,12 +821,17 @@ Top registers
      - 0
      - sections streamed with the gap mark
 
-Pages and descriptors that sit granted and unused in a partition count as
-used in the free counts and as free for ``buffer_empty``. At idle, with every
-grant queue full, STATUS shows 960 free pages, 224 free descriptors,
-``buffer_empty`` = 1 and ``init_done`` = 1. A change of ``QUOTA`` takes effect
-at the next grant. A port above a lowered quota gets no page until it falls
-below it.
+Pages and descriptors that sit granted and unused in a partition count as used
+in the free counts and as free for ``buffer_empty``. At idle, with every grant
+queue full, STATUS shows 960 free pages, 224 free descriptors,
+``buffer_empty`` = 1 and ``init_done`` = 1. STATUS follows the free maps and
+the grant queues one cycle late. ``buffer_empty`` is registered, and the write
+rule below and the reload of N when ``release_enable`` rises use the same
+registered value. A page freed in a cycle counts for the quota from the next
+cycle, which can delay a port's grant by one cycle but never lets it exceed
+its ``QUOTA``. A port above a lowered quota gets no page until it falls below
+it. ``RELEASED``, ``LATE_DROP`` and ``GAP_MARKS`` count one cycle after the
+event.
 
 Partition registers
 -------------------
@@ -1112,8 +1121,10 @@ Where requests meet
      - Outcome
    * - Bank
      - half-row read of the release engine, writes of up to 8 ports
-     - The read wins. Among writes, the bank's round robin grants the port
-       after the one it granted last. A port offers at most four words a
+     - The read wins. Among writes, the bank first serves the ports whose
+       receive FIFO holds at least ``LINK_FIFO_DEPTH`` / 2 (6) entries and
+       then the others, within each group in round robin from the port after
+       the one it granted last. A port offers at most four words a
        cycle, one for each bank mod 4, each the oldest unwritten WRITE of
        those banks among its four oldest messages, and a word that loses
        waits. A read and a write never meet on one word, since a page is
@@ -1172,7 +1183,8 @@ Where requests meet
    * - Register and its use
      - APB write and hardware use in one cycle
      - The hardware uses the old value in that cycle. ``GRACE`` applies to
-       slots started after the write, ``QUOTA`` to the next grant.
+       slots started after the write. ``QUOTA`` and ``SLOT_SHIFT`` take
+       effect one cycle after the write.
    * - Counter
      - count and APB read in one cycle
      - The read returns the value before the count.
