@@ -491,7 +491,7 @@ module release_engine (
   // Beat buffer. Words are corrected as they arrive from the banks and kept
   // with their error flags, so that only a select lies between the buffer and
   // the stream registers.
-  localparam int BUFFER_DEPTH = 5;
+  localparam int BUFFER_DEPTH = 6;
 
   typedef struct packed {
     logic [7:0][31:0] words;
@@ -511,21 +511,51 @@ module release_engine (
   logic       buffer_push;
   logic       buffer_pop;
 
+  // The beat's half row is registered beside the bank pairs before the long
+  // wire to the engine, so that the wire and the correction share a cycle
+  // and the SRAM's output delay is not added to them.
+  logic [38:0] beat_code [8];
+  /* verilator lint_off UNUSEDSIGNAL */
+  beat_t       beat_arrived;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        code_clk;
+
+  fhr_clock_gate u_code_gate (
+    .clk         (clk),
+    .enable      (beat_pipe[2].valid),
+    .test_enable (test_enable),
+    .gclk        (code_clk)
+  );
+
+  for (genvar i = 0; i < 8; i++) begin : g_half
+    always_ff @(posedge code_clk) begin
+      beat_code[i] <= bank_rdata[{beat_pipe[2].half, 3'(i)}];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_arrived <= '0;
+    end else begin
+      beat_arrived <= beat_pipe[2];
+    end
+  end
+
   for (genvar i = 0; i < 8; i++) begin : g_decode
     fhr_secded_dec u_decoder (
-      .code          (bank_rdata[{beat_pipe[2].half, 3'(i)}]),
+      .code          (beat_code[i]),
       .data          (arriving.words[i]),
       .corrected     (arriving.corrected[i]),
       .uncorrectable (arriving.uncorrectable[i])
     );
   end
 
-  assign arriving.last = beat_pipe[2].last;
-  assign arriving.keep = beat_pipe[2].keep;
-  assign arriving.port = beat_pipe[2].port;
-  assign arriving.gap = beat_pipe[2].gap;
+  assign arriving.last = beat_arrived.last;
+  assign arriving.keep = beat_arrived.keep;
+  assign arriving.port = beat_arrived.port;
+  assign arriving.gap = beat_arrived.gap;
 
-  assign buffer_push = beat_pipe[2].valid;
+  assign buffer_push = beat_arrived.valid;
   assign buffer_pop = (buffer_count != 3'd0) && (!m_axis_tvalid || m_axis_tready);
 
   for (genvar e = 0; e < BUFFER_DEPTH; e++) begin : g_buffer
