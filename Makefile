@@ -65,4 +65,4 @@ PICTURE_PNG ?= doc/images/fhr_top_placement.png
 picture: $(PICTURE_DEF)
 	@mkdir -p $(dir $(PICTURE_PNG))
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(PICTURE_DEF) \
-	PICTURE_PNG=$(abspath $(PICTURE_PNG)) PICTURE_WIDTH=700 openroad -no_splash -exit scripts/layout_picture.tcl
+	PICTURE_PNG=$(abspath $(PICTURE_PNG)) PICTURE_WIDTH=2000 openroad -no_splash -exit scripts/layout_picture.tcl

@@ -13,3 +13,7 @@ r003,2026-12-23,781e41e,fhr_port_south,detailed placement,25,27731,10766,0.0571,
 r003,2026-12-23,781e41e,fhr_port_west,detailed placement,25,27642,10766,0.0478,0.000,0.0160,0.0961,,9851,partition RTL of 23c1e5f (initial credits 12); ideal clocks; SS with 5% derates and uncertainty
 r003,2026-12-23,781e41e,fhr_top,detailed placement,25,70689,16771,-0.0054,-0.005,0.0283,0.0990,,282231,run C: receive FIFO at 12 entries; one failing end (register read bus); ideal clocks; SS with 5% derates and uncertainty
 r003,2026-12-23,8c879ae,fhr_top,detailed placement,25,72122,17219,-0.1775,-4.013,0.0155,0.0997,,282231,run D: complement registers and new bank priority; 81 ends miss from the release skid buffer through ECC to the stream registers; ideal clocks; SS with 5% derates and uncertainty
+r004,2026-12-23,36ebba1,fhr_port_south,detailed placement,25,27648,10924,0.0653,0.000,0.0177,0.0988,,9851,synthesis 26242 cells; ideal clocks; SS with 5% derates and uncertainty
+r004,2026-12-23,36ebba1,fhr_port_west,detailed placement,25,27694,10924,0.0569,0.000,0.0092,0.0948,,9851,synthesis 26242 cells; ideal clocks; SS with 5% derates and uncertainty
+r004,2026-12-23,36ebba1,fhr_top,detailed placement,25,69857,17419,-0.2378,-128.932,0.0164,0.0960,,282231,correction on arrival from the banks: the half-row select and the long wire in one cycle with the decoder; 1410 buffer ends miss
+r004,2026-12-23,c285bb4,fhr_top,detailed placement,25,69657,18027,0.0077,0.000,0.0101,0.0966,,282231,half row registered beside the bank pairs; core_clk met; scan_clk -50.3 ps on scan_en into the partitions' falling-edge flops (0.5% of 10 ns)
