@@ -48,7 +48,7 @@ Plan review
        commit. The largest ``HOLD`` and ``BUDGET`` are derived for the
        workload. Latency counts from the later of the slot falling due and
        the previous slot's last beat.
-     - workload, latency 7 cycles (passed), but 77 stall cycles between
+     - workload, latency 8 cycles at c285bb4 (passed), but 77 stall cycles between
        sections of one slot against 0 on seed 1 (open). fragments (passed)
    * - R3
      - A section dropped after the partition's sequence check, late at
