@@ -708,12 +708,29 @@ module fhr_tb;
     b.frames.push_back(sb.fragment_of(s, sb.xgem_id(0, 3), 4, s.frame.size() - 4, 1'b1));
     sb.enqueue_burst(0, b);
 
-    // Port 1: every context open at once and one first fragment more. Two contexts belong to long
-    // frames. Each context but the newest then holds one page, which is PAGE_CAP, because a
-    // 4-byte fragment may still be the FCS and leaves no section byte written.
+    // Port 1: one context more than the table holds, then every frame ends on its own context
     b = sb.new_burst(1, 0);
     // The last two first fragments are of 4 bytes, so their headers are three cycles apart and
     // the second finds the table full while the first is still in flight
+    for (int i = 0; i <= CONTEXTS; i++) begin
+      s = sb.good(1, 100, i % 8);
+      open_list.push_back(s);
+      b.frames.push_back(sb.fragment_of(s, 'h2000 + i, 0, i >= CONTEXTS - 1 ? 4 : 20, 1'b0));
+    end
+    sb.enqueue_burst(1, b);
+    sb.count(1, C_CONTEXT_FULL, 1'b1);
+    b = sb.new_burst(1, 1);
+    for (int i = 0; i < CONTEXTS; i++) begin
+      offset = i >= CONTEXTS - 1 ? 4 : 20;
+      b.frames.push_back(sb.fragment_of(open_list[i], 'h2000 + i, offset, open_list[i].frame.size() - offset, 1'b1));
+    end
+    sb.enqueue_burst(1, b);
+    open_list.delete();
+
+    // Port 1 again: every context open at once and one first fragment more. Two contexts belong
+    // to long frames. Each context but the newest then holds one page, which is PAGE_CAP, because
+    // a 4-byte fragment may still be the FCS and leaves no section byte written.
+    b = sb.new_burst(1, 2);
     for (int i = 0; i <= CONTEXTS; i++) begin
       s = sb.good(1, i == CONTEXTS - 3 || i == CONTEXTS - 2 ? 2040 : 100, i % 8);
       open_list.push_back(s);
@@ -729,7 +746,7 @@ module fhr_tb;
     // long frames pass through each low value.
     reclaimed = 0;
     for (int phase = 0; phase < 2; phase++) begin
-      b = sb.new_burst(1, 1 + phase);
+      b = sb.new_burst(1, 3 + phase);
       for (int k = 1; k <= (phase == 0 ? 15 : 7); k++) begin
         s = open_list[CONTEXTS - 3 + phase];
         b.frames.push_back(sb.fragment_of(s, 'h2000 + CONTEXTS - 3 + phase, 128 * k, k == 15 ? 80 : 128, 1'b0));
@@ -743,7 +760,7 @@ module fhr_tb;
     sb.count(1, C_RECLAIMS, 1'b1, reclaimed);
 
     // The long frames and the newest context end good
-    b = sb.new_burst(1, 3);
+    b = sb.new_burst(1, 5);
     s = open_list[CONTEXTS - 3];
     b.frames.push_back(sb.fragment_of(s, 'h2000 + CONTEXTS - 3, 2000, s.frame.size() - 2000, 1'b1));
     s = open_list[CONTEXTS - 2];
@@ -882,11 +899,11 @@ module fhr_tb;
       #20;
     #200;
     first_flow = sb.flows_lo[1];
-    b = sb.new_burst(1, 4);
+    b = sb.new_burst(1, 6);
     for (int i = first_flow; i <= CONTEXTS; i++)
       b.frames.push_back(sb.whole(sb.new_section(1, 64, 'hE000 + i), sb.xgem_id(1, 3)));
     sb.enqueue_burst(1, b);
-    b = sb.new_burst(1, 5);
+    b = sb.new_burst(1, 7);
     for (int i = 0; i < 8; i++)
       b.frames.push_back(sb.whole(sb.good(1, 64, i), sb.xgem_id(1, 4)));
     for (int i = first_flow; i <= CONTEXTS; i++)
