@@ -188,24 +188,26 @@ module page_allocator (
     for (int p = 0; p < 8; p++) begin
       page_free_request[p] = link_free_valid[p] && (link_free_type[p] == FREE_PAGE);
     end
-    page_free_link = !release_page_valid && !reclaim_page_valid && (page_free_request != '0);
-    reclaim_page_ack = !release_page_valid && reclaim_page_valid;
+    // A link's FREE holds the words behind it in the receive FIFO, so it goes
+    // ahead of the reclaim of a written descriptor, which holds nothing.
+    page_free_link = !release_page_valid && (page_free_request != '0);
+    reclaim_page_ack = !release_page_valid && (page_free_request == '0) && reclaim_page_valid;
     page_free_valid = release_page_valid || reclaim_page_valid || (page_free_request != '0);
     page_free_id = '0;
     page_free_port = '0;
     if (release_page_valid) begin
       page_free_id = release_page_id;
       page_free_port = release_page_port;
-    end else if (reclaim_page_valid) begin
-      page_free_id = reclaim_pages[9:0];
-      page_free_port = reclaim_port;
-    end else begin
+    end else if (page_free_request != '0) begin
       for (int p = 0; p < 8; p++) begin
         if (page_free_winner[p]) begin
           page_free_id = page_free_id | link_free_id[p];
           page_free_port = page_free_port | 3'(p);
         end
       end
+    end else begin
+      page_free_id = reclaim_pages[9:0];
+      page_free_port = reclaim_port;
     end
   end
 
@@ -230,20 +232,20 @@ module page_allocator (
     for (int p = 0; p < 8; p++) begin
       desc_free_request[p] = link_free_valid[p] && (link_free_type[p] == FREE_DESC);
     end
-    desc_free_link = !release_desc_valid && !reclaim_desc_valid && (desc_free_request != '0);
-    reclaim_desc_ack = !release_desc_valid && reclaim_desc_valid;
+    desc_free_link = !release_desc_valid && (desc_free_request != '0);
+    reclaim_desc_ack = !release_desc_valid && (desc_free_request == '0) && reclaim_desc_valid;
     desc_free_valid = release_desc_valid || reclaim_desc_valid || (desc_free_request != '0);
     desc_free_id = '0;
     if (release_desc_valid) begin
       desc_free_id = release_desc_id;
-    end else if (reclaim_desc_valid) begin
-      desc_free_id = reclaim_id;
-    end else begin
+    end else if (desc_free_request != '0) begin
       for (int p = 0; p < 8; p++) begin
         if (desc_free_winner[p]) begin
           desc_free_id = desc_free_id | link_free_id[p][7:0];
         end
       end
+    end else begin
+      desc_free_id = reclaim_id;
     end
   end
 
