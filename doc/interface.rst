@@ -1157,10 +1157,11 @@ Where requests meet
      - A grant uses the map as it stood at the start of the cycle. A number
        freed in cycle t counts as free and can be granted from cycle t + 1,
        so a free and a grant in one cycle never name the same number. Each
-       map takes one free a cycle, the release engine's first, then those
-       from reading written descriptors, then FREE messages in round robin
-       over ports. A free that waits is held until it is taken, so every
-       free takes effect.
+       map takes one free a cycle, the release engine's first, then FREE
+       messages in round robin over ports, then those from reading written
+       descriptors. A FREE goes ahead of the reclaim because the words behind
+       it in its receive FIFO hold the port's credits. A free that waits is
+       held until it is taken, so every free takes effect.
    * - Flow entry
      - lookup by one frame, update by the frame before it of the same flow
      - The outcome is as if frames were checked one at a time in
