@@ -362,3 +362,14 @@ the same review, and each is entered here in the same form.
        receive FIFO holds at least 6 of its 12 entries, in round robin, and
        then the others in round robin.
      - workload, seed 1 with ``bench_lost_words`` = 0 (passed)
+   * - L10
+     - Seven bad long frames on one port freed their written descriptors
+       through the reclaim, which took the page free map ahead of the port's
+       own FREE messages. The FREE at the head of the receive FIFO held the
+       words behind it until the port ran out of credits, and 3 words were
+       lost at its partition (fragments run, port 4).
+     - high
+     - The free maps serve the release engine, then FREE messages, then the
+       reclaim, which holds no words.
+     - fragments, 25 of 25 bench items at 40f91bc against 24 of 25 before
+       (passed)
