@@ -56,3 +56,13 @@ a 613.44 um square less a 306.72 um notch (282,231 um2), starting utilization
 52.2% and 52.6% placed, channels of 11.88 to 11.99 um, four complete chains of
 4,417 flops. Not checked: clock trees, hold after the trees, routing, and the
 top's FF and TT corners.
+
+Run r005 placed the top again at d7100e5, after the free maps began serving a
+link's FREE ahead of the reclaim of a written descriptor (40f91bc). Synthesis
+gave 56,337 cells (56,273 without buffers and ties). Every group met: core_clk
++80.7 ps (worst end ``u_page_allocator.u_page_map.free_count[10]``), scan_clk
++56.0 ps, the reset to the partitions +118.7 ps, rx_fwd_clk +76.6 and
++79.1 ps, pclk +4.79 ns, hold at ideal clocks +16.5 ps, placer overflow 0.098.
+The scan_clk miss of c285bb4 came and went with the placement of the
+``scan_en`` repeaters, so it rests on placement alone and will be judged again
+after the clock tree.

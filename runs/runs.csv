@@ -17,3 +17,4 @@ r004,2026-12-23,36ebba1,fhr_port_south,detailed placement,25,27648,10924,0.0653,
 r004,2026-12-23,36ebba1,fhr_port_west,detailed placement,25,27694,10924,0.0569,0.000,0.0092,0.0948,,9851,synthesis 26242 cells; ideal clocks; SS with 5% derates and uncertainty
 r004,2026-12-23,36ebba1,fhr_top,detailed placement,25,69857,17419,-0.2378,-128.932,0.0164,0.0960,,282231,correction on arrival from the banks: the half-row select and the long wire in one cycle with the decoder; 1410 buffer ends miss
 r004,2026-12-23,c285bb4,fhr_top,detailed placement,25,69657,18027,0.0077,0.000,0.0101,0.0966,,282231,half row registered beside the bank pairs; core_clk met; scan_clk -50.3 ps on scan_en into the partitions' falling-edge flops (0.5% of 10 ns)
+r005,2026-12-23,d7100e5,fhr_top,detailed placement,25,69064,18027,0.0807,0.000,0.0165,0.0983,,282231,link FREEs ahead of the reclaim at the free maps; every group met incl. scan_clk +56.0 ps; ideal clocks; SS with 5% derates and uncertainty
