@@ -65,19 +65,27 @@ Closed:
 - Constraints of both levels in the `func` and `shift` modes. The early
   sign-off passes lock, placement taps, sdc, constrained and exceptions at both
   levels.
-- The landing check (`make ci`): lock, design and bench at both levels,
-  mutants of the partition's RTL, the reference model's tests, the four-state
-  run, the partition's flow through global placement with its floorplan check
-  and an equivalence proof of the stitched netlist against the RTL, and the
-  early sign-off of every level.
+- The landing check (`make ci`, about 12 minutes on 8 cores): lock, design
+  and bench at both levels, mutants of the partition's RTL (29 of 30 caught
+  over all modules and 18 of 20 in control logic, against 26 and 14), the
+  reference model's tests, the four-state run, the partition's flow through
+  global placement with its floorplan check and an equivalence proof of the
+  stitched netlist against the RTL, and the early sign-off of every level.
+  Its last trial before this landing (commit 497f6ae) ended with 10 passed
+  and 0 failed.
+- The two surviving control mutants and one other that remain are explained in
+  the testbench plan ([tb/test_plan.rst](tb/test_plan.rst)): two cannot be
+  reached from the ports, and the partition's credit-count bit 4 shows only
+  when a top receive FIFO fills, which the current RTL no longer lets happen
+  in the bench.
 
 Open:
 
-- Mutants of the partition's RTL: the last run before this landing caught 25
-  of 30 over all modules (85% needed); the survivors and their tests are
-  listed in `signoff/pending`. The top's own mutant build compiles the
-  whole flattened design into one model, which had not finished compiling
-  after 80 minutes, so it is left to `make signoff`.
+- Mutants of the top's own RTL: the sign-off's mutant build of the top
+  compiles the whole flattened design into one model, which had not finished
+  compiling after 80 minutes, so it is left to `make signoff` and has no
+  result yet. The landing check runs the mutants of the partition's RTL, whose
+  bench is the same.
 - 77 idle cycles between sections of one slot against the locked goal of 0.
 - The top's own logic is 56,273 cells against the requirements' estimate of
   19,000 and the locked planned size of 38,000; the sign-off allows 57,000.
