@@ -26,11 +26,12 @@ step() {
     tail -n 15 "$log/$name.log"
 }
 
-# Function: lock, design and bench at each level, mutants of the partition's RTL.
+# Function: lock, design and bench at each level, coverage of the whole RTL, and the
+# mutants of the partition's RTL.
 # The top's own mutant build compiles the whole flattened design and takes over an
 # hour, so it runs with make signoff and not here.
 step signoff_top_function signoff run signoff/fhr_top.toml -j "$jobs" \
-    --only lock,design,bench --out build/signoff_ci/fhr_top
+    --only lock,design,bench,coverage --out build/signoff_ci/fhr_top
 step signoff_port_function signoff run signoff/fhr_port.toml -D variant=south -j "$jobs" \
     --only lock,design,bench,mutants --out build/signoff_ci/fhr_port-south
 

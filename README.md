@@ -33,7 +33,7 @@ are in [runs/](runs/runs.csv).
 | rx_fwd_clk 777.6 MHz, capture | WNS +76.7 ps (south), +79.2 ps (west) | r004, placement | met at placement |
 | scan_clk 100 MHz, top | WNS +56.0 ps | r005, placement | met at placement |
 | Partition about 26,000 cells, CONTEXTS 16 to 48 | 26,242 cells at CONTEXTS = 25 | r001, r004 | set |
-| Top about 19,000 cells | 56,273 cells without buffers and ties (sign-off ceiling 57,000) | r005, synthesis | open: 3 times the estimate |
+| Top about 19,000 cells | 56,273 cells without buffers and ties; the sign-off's size check (at most 1.5 times the locked 38,000) passes | r005, synthesis | open: 3 times the estimate |
 | Starting utilization 58% / 52% | 57.9% partition, 52.2% top (L of 613.44 um less a 306.72 um notch) | r002, r004 | met |
 | Channels between partitions at most 12 um | 11.88 to 11.99 um | r004 | met |
 | SLVT at most 28% of cells | 1.9% partition, 2.4% top, at synthesis | r004, r005 | met at synthesis |
@@ -65,8 +65,9 @@ Closed:
 - Constraints of both levels in the `func` and `shift` modes. The early
   sign-off passes lock, placement taps, sdc, constrained and exceptions at both
   levels.
-- The landing check (`make ci`, about 12 minutes on 8 cores): lock, design
-  and bench at both levels, mutants of the partition's RTL (29 of 30 caught
+- The landing check (`make ci`, about 13 minutes on 8 cores): lock, design
+  and bench at both levels, coverage of the whole RTL (98.3% of lines and
+  97.0% of branches at f2e7a65, against 90%), mutants of the partition's RTL (29 of 30 caught
   over all modules and 18 of 20 in control logic, against 26 and 14), the
   reference model's tests, the four-state run, the partition's flow through
   global placement with its floorplan check and an equivalence proof of the
@@ -103,7 +104,7 @@ The design is not signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The landing check (the test command): lock, design and bench at both levels with mutants at the top, the reference model's tests, the partition flow through global placement with its floorplan check and an equivalence proof, and the early sign-off of every level |
+| `make ci` | The landing check (the test command): lock, design and bench at both levels, coverage, mutants of the partition's RTL, the reference model's tests, the partition flow through global placement with its floorplan check and an equivalence proof, and the early sign-off of every level |
 | `make synth-all` | Synthesis of both partition variants and the top |
 | `make place DESIGN=fhr_port_south` | A partition variant through detailed placement (also `fhr_port_west`) |
 | `make top-place` | The top through detailed placement |
