@@ -72,8 +72,8 @@ Closed:
   reference model's tests, the four-state run, the partition's flow through
   global placement with its floorplan check and an equivalence proof of the
   stitched netlist against the RTL, and the early sign-off of every level.
-  Its last trial before this landing (commit 497f6ae) ended with 10 passed
-  and 0 failed.
+  Its last trial before this landing, on a clean clone of commit b6aed27,
+  ended with 10 passed and 0 failed in about 12 minutes.
 - The two surviving control mutants and one other that remain are explained in
   the testbench plan ([tb/test_plan.rst](tb/test_plan.rst)): two cannot be
   reached from the ports, and the partition's credit-count bit 4 shows only
