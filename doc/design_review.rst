@@ -339,8 +339,9 @@ the same review, and each is entered here in the same form.
        the size is open. The plan's storage alone was about 12,000
        registers, and the allocator and the wheel are the next places to
        cut, without dropping a function of the plan.
-     - Synthesis of the top at 36ebba1 (55,658 cells). The sign-off's size
-       check fails at the counts of run r003 and was not run at 36ebba1
+     - Synthesis of the top at d7100e5 (run r005): 56,273 cells without
+       buffers and ties, and the sign-off's size check passes on it (at most
+       1.5 times 38,000). The gap to the estimate stays open
    * - L8
      - TREADY held low inside slot S for 70 slots with ``GRACE`` = 63. The
        engine started slots S + 1 to S + 3 meanwhile, so their sections
