@@ -14,6 +14,9 @@ PNR := laypnr -no_init -no_splash -threads $(PNR_THREADS) -exit
 # Simulation, four-state
 SIM := poppy sim
 
+# Gate-level runs with the kit's cell models, without their specify paths and checks
+SIM_GATES := --threads $(SIM_THREADS) --timescale 1ns/1ps -nospecify
+
 # Equivalence of the flow's last netlist against the RTL
 EQUIV_SETUP := tools/eqcheck/prove.sh
 EQUIV := eqcheck
