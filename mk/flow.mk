@@ -60,7 +60,7 @@ SYNTH_SDC_fhr_top := constraints/fhr_top_flow.sdc
 LEVEL = $(LEVEL_$(DESIGN))
 DESIGN_DIR = $(BUILD_ROOT)/$(DESIGN)
 
-.PHONY: FORCE synth synth-all floorplan place-global place-ci place report-place check-floorplan equivalence clean-flow
+.PHONY: FORCE synth synth-all floorplan place-global place-ci place cts global-route route final report-place check-floorplan equivalence clean-flow
 FORCE:
 
 # Content stamps: $(call stamp,FILE,INPUTS,WORDS) rewrites FILE only when the
@@ -96,7 +96,8 @@ synth-all: $(BUILD_ROOT)/fhr_port_south/1_synth.v $(BUILD_ROOT)/fhr_port_west/1_
 
 # Layout stages. A stage script reads STAGE_IN and writes STAGE_OUT.odb, .def and .v.
 PORT_STAGES := 2_1_floorplan 2_2_scan_swap 2_3_tapcell 2_4_pdn 2_5_preplace \
-               3_1_place_global 3_2_scan_stitch 3_3_repair_timing 3_4_place_detail
+               3_1_place_global 3_2_scan_stitch 3_3_repair_timing 3_4_place_detail \
+               4_1_cts 5_1_global_route 5_2_detail_route 5_3_route_eco 6_1_final
 
 # $(call stage_rules,DESIGN,STAGE,PREVIOUS OUTPUT)
 define stage_rules
@@ -122,10 +123,15 @@ $(foreach design,fhr_port_south fhr_port_west,$(eval $(call stage_chain,$(design
 floorplan: $(DESIGN_DIR)/2_5_preplace.odb
 place-global: $(DESIGN_DIR)/3_2_scan_stitch.odb
 place: $(DESIGN_DIR)/3_4_place_detail.odb
+cts: $(DESIGN_DIR)/4_1_cts.odb
+global-route: $(DESIGN_DIR)/5_1_global_route.odb
+route: $(DESIGN_DIR)/5_3_route_eco.odb
+final: $(DESIGN_DIR)/6_1_final.odb
 
-# Views of a partition for the top, from its legal placement: the abstract, and a timing view
-# of each corner, each written in a session of its own with only that corner's kit loaded.
-# Clocks are still ideal, so the views stand for the block only until it is routed.
+# Views of a partition for the top, from its finished layout with extracted parasitics: the
+# abstract, and a timing view of each corner, each written in a session of its own with only
+# that corner's kit loaded.
+VIEW_SOURCE ?= 6_1_final
 LIBS_TT := $(foreach vt,$(FLAVOURS),\
   $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib \
   $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib.gz \
@@ -144,12 +150,12 @@ VIEW_RESETS_fhr_port := core_rst_n rx_rst_n
 
 # $(call view_rules,DESIGN,VIEW,FILE,LIBS)
 define view_rules
-$(BUILD_ROOT)/$1/views/$3.stamp: FORCE $(BUILD_ROOT)/$1/3_4_place_detail.odb
-	$$(call stamp,$$@,$(BUILD_ROOT)/$1/3_4_place_detail.odb flow/stages/3_5_views.tcl flow/stages/load.tcl $$(wildcard flow/$(LEVEL_$1)/*.tcl) $$(wildcard constraints/$(LEVEL_$1)_*.sdc) $4,$2 $(VIEW_TEST_MODE_$(LEVEL_$1)) $(VIEW_RESETS_$(LEVEL_$1)) $(PNR_THREADS) $$(TOOL_VERSIONS))
+$(BUILD_ROOT)/$1/views/$3.stamp: FORCE $(BUILD_ROOT)/$1/$(VIEW_SOURCE).odb
+	$$(call stamp,$$@,$(BUILD_ROOT)/$1/$(VIEW_SOURCE).odb flow/stages/3_5_views.tcl flow/stages/load.tcl $$(wildcard flow/$(LEVEL_$1)/*.tcl) $$(wildcard constraints/$(LEVEL_$1)_*.sdc) $4,$2 $(VIEW_TEST_MODE_$(LEVEL_$1)) $(VIEW_RESETS_$(LEVEL_$1)) $(PNR_THREADS) $$(TOOL_VERSIONS))
 
-$(BUILD_ROOT)/$1/views/$3: $(BUILD_ROOT)/$1/views/$3.stamp $(BUILD_ROOT)/$1/3_4_place_detail.odb
+$(BUILD_ROOT)/$1/views/$3: $(BUILD_ROOT)/$1/views/$3.stamp $(BUILD_ROOT)/$1/$(VIEW_SOURCE).odb
 	@echo "$1: views/$3"
-	@DESIGN=$1 LEVEL=$(LEVEL_$1) STAGE=3_5_views STAGE_IN=$(BUILD_ROOT)/$1/3_4_place_detail.odb \
+	@DESIGN=$1 LEVEL=$(LEVEL_$1) STAGE=3_5_views STAGE_IN=$(BUILD_ROOT)/$1/$(VIEW_SOURCE).odb \
 	STAGE_OUT=$(BUILD_ROOT)/$1/views/$1 FLOW_SETTINGS=flow/$(LEVEL_$1)/settings.tcl \
 	VIEW=$2 VIEW_TEST_MODE="$(VIEW_TEST_MODE_$(LEVEL_$1))" VIEW_RESETS="$(VIEW_RESETS_$(LEVEL_$1))" \
 	LIBS="$4" LEFS="$(LEFS_$(LEVEL_$1))" \
@@ -160,6 +166,32 @@ view_files = $(BUILD_ROOT)/$1/views/$1.lef $(foreach corner,$(VIEW_CORNERS),$(BU
 $(foreach design,fhr_port_south fhr_port_west,\
   $(eval $(call view_rules,$(design),abstract,$(design).lef,$(LIBS_SS)))\
   $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_rules,$(design),$(corner),$(design)_$(corner).lib,$(LIBS_$(corner))))))
+
+# Finished layout of a partition: netlist, DEF, parasitics, constraints and GDS
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_EMPTY_fhr_port :=
+GDS_EMPTY_fhr_top := fakeram.*
+
+# $(call final_rules,DESIGN,LEFS,GDS FILES)
+define final_rules
+$(BUILD_ROOT)/$1/final/$1.v: $(BUILD_ROOT)/$1/6_1_final.odb
+	@mkdir -p $$(@D)
+	@for ext in v def spef sdc; do cp $(BUILD_ROOT)/$1/6_1_final.$$$$ext $$(@D)/$1.$$$$ext.tmp; done
+	@for ext in def spef sdc v; do mv $$(@D)/$1.$$$$ext.tmp $$(@D)/$1.$$$$ext; done
+
+$(BUILD_ROOT)/$1/final/$1.gds: $(BUILD_ROOT)/$1/final/$1.v scripts/gds_merge.py $3
+	@echo "$1: GDS"
+	@QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/gds_merge.py -rd tech=$(KLAYOUT_TECH) \
+	  -rd def=$(BUILD_ROOT)/$1/final/$1.def -rd top=$1 -rd lefs="$2" -rd cells="$3" \
+	  -rd allow_empty='$(GDS_EMPTY_$(LEVEL_$1))' -rd out=$$(@:.gds=.tmp.gds) > $(BUILD_ROOT)/$1/final/gds.log 2>&1 \
+	  || { tail -20 $(BUILD_ROOT)/$1/final/gds.log; exit 1; }
+	@mv $$(@:.gds=.tmp.gds) $$@
+endef
+$(foreach design,fhr_port_south fhr_port_west,$(eval $(call final_rules,$(design),$(LEFS_fhr_port),$(CELL_GDS))))
+
+.PHONY: gds
+gds: $(DESIGN_DIR)/final/$(DESIGN).gds
 
 .PHONY: views views-all
 views: $(call view_files,$(DESIGN))

@@ -8,8 +8,8 @@ variant = "south"
 
 [files]
 synth = "build/fhr_port_$variant/1_synth.v"
-def = "build/fhr_port_$variant/5_route.def"
-gds = "build/fhr_port_$variant/6_final.gds"
+def = "build/fhr_port_$variant/final/fhr_port_$variant.def"
+gds = "build/fhr_port_$variant/final/fhr_port_$variant.gds"
 
 [[mode]]
 name = "func"

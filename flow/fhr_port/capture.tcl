@@ -97,5 +97,19 @@ set group [odb::dbGroup_create $region capture_column]
 foreach inst $capture {
   $group addInst $inst
 }
+
+# The forwarded clock's mux stands in the column too, so that the pin, the mux and the
+# capture flops' own clock buffer lie within a few microns
+set clock_mux_cells 0
+foreach inst [$block getInsts] {
+  if {[string match $flow_capture_clock_mux [$inst getName]] && [[$inst getMaster] getType] eq "CORE"} {
+    $group addInst $inst
+    incr clock_mux_cells
+  }
+}
+if {$clock_mux_cells == 0} {
+  puts "Error: no cell of $flow_capture_clock_mux"
+  exit 1
+}
 puts [format "capture column: %d flops in %.3f x %.3f um" [llength $capture] \
   [expr {double([lindex $fence 2] - [lindex $fence 0]) / $dbu}] [expr {double([lindex $fence 3] - [lindex $fence 1]) / $dbu}]]

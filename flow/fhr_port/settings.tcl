@@ -45,6 +45,34 @@ set flow_scan_not_last {_sync[a-z_]*\.(stage|chain)\[0\]}
 set flow_preplace_tcl flow/fhr_port/capture.tcl
 set flow_capture_fill 0.6
 set flow_capture_margin 1.08
+set flow_capture_clock_mux {u_port.u_rx_clock_mux.*}
 
 # Placement
 set flow_place_density 0.70
+
+# Clock trees, with the capture flops on a buffer of their own
+set flow_cts_post_tcl flow/fhr_port/capture_clock.tcl
+set flow_capture_clock_buffer BUFx12f_ASAP7_75t_L
+set flow_capture_clock_port rx_fwd_clk
+set flow_clock_rc_layer M5
+set flow_cts_root_buf BUFx12f_ASAP7_75t_L
+set flow_cts_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set flow_cts_max_skew 20
+set flow_cts_cluster_size 24
+set flow_cts_cluster_diameter 40
+
+# Repair after the tree
+set flow_setup_margin 10
+set flow_hold_margin 12
+
+# Routing and the ECO on the routed database
+set flow_eco_setup_margin 5
+set flow_eco_hold_margin 8
+
+# Fillers and decaps, largest first
+set flow_fill_cells {}
+foreach flavour {L R SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend flow_fill_cells ${cell}_ASAP7_75t_$flavour
+  }
+}

@@ -37,7 +37,11 @@ if {![file exists $flow_sdc]} {
 puts "view $view: $removed set_driving_cell lines left out of $sdc_dir"
 
 load_stage
-estimate_parasitics -placement
+if {[llength [get_cells -quiet FILLER*]] || [llength [get_cells -quiet DECAP*]]} {
+  extract_for_timing ${view_out}_$view.spef
+} else {
+  estimate_parasitics -placement
+}
 
 # Abstract
 if {$view eq "abstract"} {

@@ -23,7 +23,15 @@ proc load_stage {} {
   } else {
     read_db $::env(STAGE_IN)
   }
+  # Behind a clock tree, port delays count from the tree's mean arrival
+  set tree_built [expr {[llength [get_cells -quiet clkbuf_*]] > 0}]
+  if {$tree_built} {
+    set ::clock_tree_built 1
+  }
   read_sdc $::flow_sdc
+  if {$tree_built} {
+    set_propagated_clock [all_clocks]
+  }
   source $::platform_dir/setRC.tcl
   # The platform gives M8 and M9 no resistance, which stops power-grid analysis on a grid
   # that reaches them; these are the extraction rules' values.
@@ -35,12 +43,28 @@ proc load_stage {} {
   }
 }
 
-proc save_stage {} {
+# A stage that goes on after saving passes 0 and calls commit_stage at its end, so that the
+# database only stands once every output of the stage does
+proc save_stage {{commit 1}} {
   set out $::env(STAGE_OUT)
   write_db $out.odb.tmp
   write_def $out.def
   write_verilog $out.v
+  if {$commit} {
+    commit_stage
+  }
+}
+
+proc commit_stage {} {
+  set out $::env(STAGE_OUT)
   file rename -force $out.odb.tmp $out.odb
+}
+
+# Parasitics of the routed layout for the timer, which takes them from the SPEF
+proc extract_for_timing {spef} {
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
 }
 
 # Cell count and utilization over the rows, which also suit a core that is no rectangle
