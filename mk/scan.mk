@@ -49,3 +49,31 @@ scan-sim:
 	if [ $$status -ne 0 ] || [ "$$last" != "SCAN PASS" ]; then \
 	  tail -n 5 $(SCAN_DIR)/scan_sim.err; echo "scan-sim: $(DESIGN) FAIL (exit $$status, log $(SCAN_DIR)/scan_sim.log)"; exit 1; fi; \
 	echo "scan-sim: $(DESIGN) PASS"
+
+# Bank bit errors: the testbench's run +test=ecc forces the bank wrappers' read data, which
+# only the RTL has, so it is built with FHR_TB_BANK_ERRORS and runs here, outside sign-off.
+# The kit's SRAM models OR a write into the old word, so the run takes copies that write it whole.
+ECC_DIR := $(BUILD_ROOT)/tb_ecc
+ECC_SEED ?= 1
+ECC_RAMS := fakeram7_2048x39 fakeram_256x64 fakeram7_256x32
+
+.PHONY: bench-ecc
+bench-ecc:
+	@mkdir -p $(ECC_DIR)
+	@for ram in $(ECC_RAMS); do \
+	  sed 's/(wd_in) | (mem\[addr_in\])/wd_in/' $(PLATFORM_DIR)/verilog/$$ram.v > $(ECC_DIR)/$$ram.v; \
+	  grep -q 'mem\[addr_in\] <= wd_in;' $(ECC_DIR)/$$ram.v \
+	    || { echo "bench-ecc: cannot correct the write of $$ram"; exit 1; }; \
+	done
+	@python3 -c 'import json; design = json.load(open("designs/fhr_top.json")); \
+	  print("\n".join(design["files"] + design["bench"]["files"])); \
+	  print("+period_ns=%s" % design["clocks"][0]["period_ns"])' > $(ECC_DIR)/files.f
+	@printf '%s\n' +define+FHR_TB_BANK_ERRORS $(foreach ram,$(ECC_RAMS),$(ECC_DIR)/$(ram).v) >> $(ECC_DIR)/files.f
+	@$(SIM) $(SIM_GATES) -f $(ECC_DIR)/files.f --top fhr_tb +test=ecc +seed=$(ECC_SEED) \
+	  > $(ECC_DIR)/ecc.log 2> $(ECC_DIR)/ecc.err; \
+	status=$$?; \
+	grep -E '^ecc: |ERROR' $(ECC_DIR)/ecc.log | head -n 20; \
+	last=$$(grep -v '^\s*$$' $(ECC_DIR)/ecc.log | tail -n 1); \
+	if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then \
+	  echo "bench-ecc: FAIL (exit $$status, log $(ECC_DIR)/ecc.log)"; exit 1; fi; \
+	echo "bench-ecc: PASS"

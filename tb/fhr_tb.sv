@@ -177,6 +177,7 @@ module fhr_tb;
   int tready_percent = 100;
   bit core_up = 1'b0;
   int core_low_cycles = 0;
+  bit bank_errors = 1'b0;
 
   function automatic bit keep_ok(logic [31:0] keep, bit last);
     if (!last)
@@ -186,6 +187,7 @@ module fhr_tb;
 
   always @(posedge core_clk) begin
     int s;
+    logic [255:0] beat_data;
     cycle <= cycle + 1;
 
     // Slot due times as the registered time of day shows them
@@ -218,12 +220,17 @@ module fhr_tb;
       if (m_axis_tvalid === 1'b1 && core_up) begin
         if ($isunknown({m_axis_tkeep, m_axis_tlast, m_axis_tuser}))
           sb.fail("stream control unknown while tvalid is high");
-        if (m_axis_tuser[7:5] != 0 || m_axis_tuser[4])
+        if (m_axis_tuser[7:5] != 0 || (m_axis_tuser[4] && !bank_errors))
           sb.fail($sformatf("tuser %h: reserved bits or uncorrectable mark set", m_axis_tuser));
         if (!keep_ok(m_axis_tkeep, m_axis_tlast))
           sb.fail($sformatf("tkeep %h on a beat with tlast %0d", m_axis_tkeep, m_axis_tlast));
       end
       if (m_axis_tvalid === 1'b1 && m_axis_tready) begin
+        beat_data = m_axis_tdata;
+`ifdef FHR_TB_BANK_ERRORS
+        if (bank_errors)
+          beat_data = check_flipped_beat(m_axis_tdata, m_axis_tkeep, m_axis_tlast, m_axis_tuser[4]);
+`endif
         if (!in_section) begin
           in_section = 1'b1;
           current_port = m_axis_tuser[2:0];
@@ -236,7 +243,7 @@ module fhr_tb;
         end
         for (int j = 0; j < 32; j++)
           if (m_axis_tkeep[j])
-            current.push_back(m_axis_tdata[8*j +: 8]);
+            current.push_back(beat_data[8*j +: 8]);
         if (m_axis_tlast) begin
           sb.section_out(current_port, current_user, current_first, cycle - 1, current_slot, current,
                          idle_within, idle_before);
@@ -1536,6 +1543,227 @@ module fhr_tb;
     apb.check_pool();
   endtask
 
+`ifdef FHR_TB_BANK_ERRORS
+  // Bank bit errors. Bits of a bank word are flipped on their way out of the SRAM by forcing
+  // the wrapper's read data for the cycle after the read. Only the RTL has that wrapper, and
+  // the sign-off bench must not reach inside the design, so this part builds only with
+  // FHR_TB_BANK_ERRORS defined and runs outside sign-off.
+  logic [38:0] flip_plan [8][$];
+  logic [38:0] flip_code [8][$];
+  logic [38:0] flip_mask [8][$];
+  bit bank_read [16];
+  logic [10:0] bank_row [16];
+  bit bank_forced [16];
+  logic [38:0] bank_forced_code [16];
+  int ecc_corrected_expected = 0;
+  int ecc_uncorrectable_expected = 0;
+
+  // Each beat reads one bank of each lane (bank b holds lane b mod 8), so every read while
+  // bank_errors is set leaves one record per lane and beat, with the mask that was applied.
+`define FHR_TB_FLIP_BANK(n) \
+  always @(negedge core_clk) begin \
+    bank_read[n] = dut.u_bank_``n``.ce && !dut.u_bank_``n``.we; \
+    bank_row[n] = dut.u_bank_``n``.addr; \
+  end \
+  always @(posedge core_clk) begin \
+    #0.05; \
+    if (bank_forced[n]) begin \
+      release dut.u_bank_``n``.rdata; \
+      bank_forced[n] = 1'b0; \
+    end \
+    if (bank_errors && bank_read[n]) begin \
+      logic [38:0] code; \
+      logic [38:0] mask; \
+      code = dut.u_bank_``n``.u_ram.mem[bank_row[n]]; \
+      mask = flip_plan[n % 8].size() != 0 ? flip_plan[n % 8].pop_front() : 39'd0; \
+      flip_code[n % 8].push_back(code); \
+      flip_mask[n % 8].push_back(mask); \
+      if (mask != 0) begin \
+        bank_forced_code[n] = code ^ mask; \
+        force dut.u_bank_``n``.rdata = bank_forced_code[n]; \
+        bank_forced[n] = 1'b1; \
+      end \
+    end \
+  end
+
+  `FHR_TB_FLIP_BANK(0)
+  `FHR_TB_FLIP_BANK(1)
+  `FHR_TB_FLIP_BANK(2)
+  `FHR_TB_FLIP_BANK(3)
+  `FHR_TB_FLIP_BANK(4)
+  `FHR_TB_FLIP_BANK(5)
+  `FHR_TB_FLIP_BANK(6)
+  `FHR_TB_FLIP_BANK(7)
+  `FHR_TB_FLIP_BANK(8)
+  `FHR_TB_FLIP_BANK(9)
+  `FHR_TB_FLIP_BANK(10)
+  `FHR_TB_FLIP_BANK(11)
+  `FHR_TB_FLIP_BANK(12)
+  `FHR_TB_FLIP_BANK(13)
+  `FHR_TB_FLIP_BANK(14)
+  `FHR_TB_FLIP_BANK(15)
+
+  // A corrected word must arrive as written and be counted. An uncorrectable one must arrive
+  // as read, be counted and mark its beat. Words past the section's end are neither. The
+  // words that arrive as read are put back, so that the scoreboard still matches the section.
+  function automatic logic [255:0] check_flipped_beat(logic [255:0] data, logic [31:0] keep, logic last,
+                                                      logic mark);
+    int words;
+    bit expect_mark;
+    words = last ? ($countones(keep) + 3) / 4 : 8;
+    expect_mark = 1'b0;
+    for (int lane = 0; lane < 8; lane++) begin
+      logic [38:0] code;
+      logic [38:0] mask;
+      logic [31:0] word;
+      logic [31:0] kept;
+      logic [31:0] expected;
+      if (flip_code[lane].size() == 0) begin
+        sb.fail($sformatf("beat on the stream without a bank read in lane %0d", lane));
+        continue;
+      end
+      code = flip_code[lane].pop_front();
+      mask = flip_mask[lane].pop_front();
+      if (lane >= words || mask == 0)
+        continue;
+      for (int k = 0; k < 4; k++) begin
+        word[31 - 8 * k -: 8] = data[32 * lane + 8 * k +: 8];
+        kept[31 - 8 * k -: 8] = {8{keep[4 * lane + k]}};
+      end
+      case ($countones(mask))
+        1: begin
+          ecc_corrected_expected++;
+          expected = code[31:0];
+        end
+        2: begin
+          ecc_uncorrectable_expected++;
+          expect_mark = 1'b1;
+          expected = code[31:0] ^ mask[31:0];
+          for (int k = 0; k < 4; k++)
+            data[32 * lane + 8 * k +: 8] ^= mask[31 - 8 * k -: 8];
+        end
+        default: sb.fail($sformatf("bench flips %0d bits of one word", $countones(mask)));
+      endcase
+      if ((word & kept) != (expected & kept))
+        sb.fail($sformatf("lane %0d with flips %h arrived as %h, expected %h (stored %h)", lane, mask, word,
+                          expected, code[31:0]));
+    end
+    if (mark != expect_mark)
+      sb.fail($sformatf("tuser[4] %0d on a beat, expected %0d", mark, expect_mark));
+    return data;
+  endfunction
+
+  // One section of a port with a list of flips for each lane, one mask a beat, then wait for it
+  // to leave, so that the banks are read for no other section in the meantime
+  task automatic release_with_flips(int p, int length, logic [38:0] masks [8][$]);
+    int released;
+    int waited;
+    for (int lane = 0; lane < 8; lane++)
+      flip_plan[lane] = masks[lane];
+    released = sb.released_total;
+    sb.enqueue_burst(p, sb.single_frames(p, 0, '{sb.good(p, length, 0)}));
+    waited = 0;
+    while (sb.released_total == released && waited < 5000) begin
+      #10;
+      waited += 10;
+    end
+    if (sb.released_total == released)
+      sb.fail($sformatf("section of %0d bytes on port %0d never left", length, p));
+    repeat (20) @(posedge core_clk);
+    for (int lane = 0; lane < 8; lane++) begin
+      if (flip_plan[lane].size() != 0)
+        sb.fail($sformatf("%0d flips planned in lane %0d found no bank read", flip_plan[lane].size(), lane));
+      if (flip_code[lane].size() != 0)
+        sb.fail($sformatf("%0d bank reads in lane %0d found no beat", flip_code[lane].size(), lane));
+      flip_plan[lane].delete();
+      flip_code[lane].delete();
+      flip_mask[lane].delete();
+    end
+  endtask
+
+  function automatic logic [38:0] flip_bits(int first, int second = -1);
+    flip_bits = 39'd1 << first;
+    if (second >= 0)
+      flip_bits |= 39'd1 << second;
+  endfunction
+
+  // ECC: single and double flips in data and check bits, several lanes in one beat, a section
+  // across two pages, and flips in words past a section's end
+  task automatic test_ecc();
+    logic [38:0] masks [8][$];
+    logic [31:0] value;
+    int first;
+    int second;
+    power_up();
+    configure(7, 8);
+    bank_errors = 1'b1;
+
+    // One flip a beat: data bits 0 and 31 and check bit 35, then none
+    foreach (masks[lane])
+      masks[lane].delete();
+    masks[2] = '{flip_bits(0), 39'd0, flip_bits(35), flip_bits(31)};
+    release_with_flips(0, 128, masks);
+
+    // Two data bits: passed as read and marked
+    foreach (masks[lane])
+      masks[lane].delete();
+    masks[5] = '{flip_bits(4, 17)};
+    release_with_flips(5, 96, masks);
+
+    // A data and a check bit, then two check bits, whose word keeps its data
+    foreach (masks[lane])
+      masks[lane].delete();
+    masks[0] = '{39'd0, flip_bits(9, 36)};
+    masks[7] = '{flip_bits(32, 38)};
+    release_with_flips(1, 64, masks);
+
+    // 100 bytes: the last beat holds one word, so lanes 3 and 7 flip past the end there
+    foreach (masks[lane])
+      masks[lane].delete();
+    masks[3] = '{flip_bits(6), flip_bits(22), flip_bits(33), flip_bits(12)};
+    masks[7] = '{flip_bits(1, 30), flip_bits(2, 37), flip_bits(24, 25), flip_bits(3, 4)};
+    masks[0] = '{39'd0, 39'd0, 39'd0, flip_bits(15)};
+    release_with_flips(4, 100, masks);
+
+    // Each of the 39 bits once, one word a bit
+    foreach (masks[lane])
+      masks[lane].delete();
+    for (int word = 0; word < 40; word++)
+      masks[word % 8].push_back(word < 39 ? flip_bits(word) : 39'd0);
+    release_with_flips(2, 160, masks);
+
+    // Every lane of every beat of a section across two pages, single and double at random
+    foreach (masks[lane])
+      masks[lane].delete();
+    for (int lane = 0; lane < 8; lane++)
+      for (int beat = 0; beat < 7; beat++) begin
+        first = $urandom_range(0, 38);
+        second = (first + $urandom_range(1, 38)) % 39;
+        masks[lane].push_back($urandom_range(0, 1) ? flip_bits(first) : flip_bits(first, second));
+      end
+    release_with_flips(7, 200, masks);
+
+    bank_errors = 1'b0;
+    wait_ports_idle();
+    #400;
+    apb.check_port_counters(1'b0, -1, 1'b0);
+    drain();
+    apb.read(A_RELEASED, value);
+    if (value != sb.released_count)
+      sb.fail($sformatf("RELEASED = %0d, the stream carried %0d sections", value, sb.released_count));
+    apb.expect_value(A_GAP_MARKS, sb.gap_count);
+    apb.read(A_ECC_CORR, value);
+    $display("ecc: ECC_CORR %0d, expected %0d", value, ecc_corrected_expected);
+    if (value != ecc_corrected_expected)
+      sb.fail($sformatf("ECC_CORR = %0d, expected %0d", value, ecc_corrected_expected));
+    apb.read(A_ECC_UNCORR, value);
+    $display("ecc: ECC_UNCORR %0d, expected %0d", value, ecc_uncorrectable_expected);
+    if (value != ecc_uncorrectable_expected)
+      sb.fail($sformatf("ECC_UNCORR = %0d, expected %0d", value, ecc_uncorrectable_expected));
+    apb.check_pool();
+  endtask
+`endif
+
   // Header, CRC and BIP functions against the specification's examples and the model's vectors
   logic [63:0] known[0:255];
 
@@ -1654,6 +1882,12 @@ module fhr_tb;
         test_index = 11;
         test_xcheck();
       end
+`ifdef FHR_TB_BANK_ERRORS
+      "ecc": begin
+        test_index = 12;
+        test_ecc();
+      end
+`endif
       default: sb.fail($sformatf("unknown test %s", sb.test_name));
     endcase
     $display("%s: %0d sections released, %0d APB accesses of %0.1f ns on average, %0d errors", sb.test_name,
