@@ -1,11 +1,11 @@
 // Release engine: streams each due slot's sections to m_axis in commit order.
-// A fetcher walks the slot's list and reads descriptors ahead into the next
-// register (and the second descriptor of a long section into its own register);
-// while no slot is being walked it prefetches the head of the open slot. The
-// issuer reads one half row of eight banks per beat, frees each page after its
-// last beat, and for a slot started more than GRACE slots late frees the pages
-// without reading them. Beats land in a five-entry buffer, sized for the
-// read loop, and are corrected on their way into the output register.
+// A fetcher walks the slot's list ahead of the issuer and prefetches the open
+// slot's head while no slot is being walked. A long section starts on its
+// first descriptor and settles its flow, and so its gap mark, when the second
+// one lands. The issuer reads one half row of eight banks per beat and frees
+// each page after its last beat, or without reading it in a slot started more
+// than GRACE slots late. Beats land in a six-entry buffer sized for the read
+// loop and are corrected on their way into the output register.
 module release_engine (
   input  logic         clk,
   input  logic         rst_n,
@@ -162,6 +162,8 @@ module release_engine (
   logic       slot_late;
   logic [7:0] walk_id;
   logic       walk_gap;
+  logic       walk_read;
+  logic       walk_skip;
   logic       fetch_pending;
   logic       take_prefetched;
 
@@ -201,10 +203,13 @@ module release_engine (
 
   // fetcher
   logic issuer_take;
+  logic landing_taken;
   logic fetch_second;
   logic fetch_walk;
   logic fetch_prefetch;
   logic fetch_to_second;
+  logic fetch_free;
+  logic fetch_start;
   logic fetch_gap;
   logic fetch_late;
   logic fetch_is_prefetch;
@@ -215,18 +220,31 @@ module release_engine (
   // reaches the next register.
   logic fetch_second_early;
 
+  // The walk may read again in the cycle a read lands when that read needs
+  // no register (a second descriptor, or a section taken straight to the
+  // issuer), so that two-beat sections follow each other without a gap.
+  assign fetch_free = !fetch_pending || (desc_read_done && (fetch_to_second || landing_taken));
   assign fetch_second_early = desc_read_done && fetch_pending && !fetch_to_second && desc_continued && !second.valid;
   assign fetch_second = !fetch_pending && upcoming.valid && upcoming.continued && !second.valid;
-  assign fetch_walk = !fetch_pending && !fetch_second && walking && (!upcoming.valid || issuer_take);
+  assign fetch_walk = fetch_free && !fetch_second_early && !fetch_second && walking && !walk_read
+                   && (!upcoming.valid || issuer_take);
   assign fetch_prefetch = !fetch_pending && !fetch_second && !walking && !slot_start && (!upcoming.valid || issuer_take)
                        && open_valid && (open_count != 9'd0);
-  assign desc_read_valid = fetch_second_early || fetch_second || fetch_walk || fetch_prefetch;
+
+  // The prefetched head is always taken as its slot starts. The slot's second
+  // section is read in that cycle, from the head's link, and the walk then
+  // steps past it unread.
+  assign fetch_start = slot_start && take_prefetched && (open_count > 9'd1) && !fetch_second;
+  assign walk_skip = walking && walk_read;
+  assign desc_read_valid = fetch_second_early || fetch_second || fetch_walk || fetch_prefetch || fetch_start;
 
   always_comb begin
     if (fetch_second_early) begin
       desc_read_id = desc_next;
     end else if (fetch_second) begin
       desc_read_id = upcoming.next;
+    end else if (fetch_start) begin
+      desc_read_id = link_next;
     end else if (fetch_walk) begin
       desc_read_id = walk_id;
     end else begin
@@ -241,6 +259,7 @@ module release_engine (
       slot_late <= 1'b0;
       walk_id <= '0;
       walk_gap <= 1'b0;
+      walk_read <= 1'b0;
       fetch_pending <= 1'b0;
       fetch_to_second <= 1'b0;
       fetch_gap <= 1'b0;
@@ -255,23 +274,32 @@ module release_engine (
           remaining <= open_count - 9'd1;
           walk_id <= link_next;
           walk_gap <= link_next_gap;
+          walk_read <= fetch_start;
         end else begin
           walking <= (open_count != 9'd0);
           remaining <= open_count;
           walk_id <= open_head;
           walk_gap <= open_head_gap;
+          walk_read <= 1'b0;
         end
-      end else if (fetch_walk) begin
+      end else if (fetch_walk || walk_skip) begin
         walking <= (remaining > 9'd1);
         remaining <= remaining - 9'd1;
         walk_id <= link_next;
         walk_gap <= link_next_gap;
+        walk_read <= 1'b0;
       end
       if (desc_read_valid) begin
         fetch_pending <= 1'b1;
         fetch_to_second <= fetch_second_early || fetch_second;
-        fetch_gap <= fetch_walk ? walk_gap : open_head_gap;
-        fetch_late <= slot_late;
+        if (fetch_start) begin
+          fetch_gap <= link_next_gap;
+        end else if (fetch_walk) begin
+          fetch_gap <= walk_gap;
+        end else begin
+          fetch_gap <= open_head_gap;
+        end
+        fetch_late <= slot_start ? late_now : slot_late;
         fetch_is_prefetch <= fetch_prefetch;
         fetch_id <= desc_read_id;
       end else if (desc_read_done) begin
@@ -299,7 +327,9 @@ module release_engine (
   logic [2:0]  credits;
   logic        upcoming_ready;
   logic        upcoming_late;
-  logic [5:0]  upcoming_flow;
+  logic        owed;
+  logic        settle;
+  logic        section_gap;
 
   // page of the next beat, kept in a register so the read request leaves
   // the engine from flops
@@ -323,9 +353,9 @@ module release_engine (
   assign current_end = !current_valid || (finish && !current_continued);
   assign take_second = finish && current_continued;
 
-  // A one-descriptor section of the slot being walked can be taken straight
-  // from the descriptor read in the cycle it lands, so that a two-beat section
-  // is followed without an idle cycle. Others wait in the next register.
+  // A section of the slot being walked can be taken straight from the
+  // descriptor read in the cycle it lands, so that a two-beat section is
+  // followed without an idle cycle. Others wait in the next register.
   next_t landing;
   /* verilator lint_off UNUSEDSIGNAL */
   // a second descriptor is fetched from the held register only
@@ -347,24 +377,30 @@ module release_engine (
     landing.prefetch = fetch_is_prefetch;
   end
 
-  assign landing_direct = landing.valid && !landing.prefetch && !landing.continued && !upcoming.valid;
+  assign landing_direct = landing.valid && !landing.prefetch && !upcoming.valid;
   assign offered = upcoming.valid ? upcoming : (landing_direct ? landing : '0);
 
-  assign upcoming_ready = offered.valid && (!offered.prefetch || slot_start)
-                       && (!offered.continued || second.valid);
+  // A long section needs no wait for its second descriptor, whose read is
+  // always issued by the time its first one is taken (asserted below).
+  assign upcoming_ready = offered.valid && (!offered.prefetch || slot_start);
   assign take_upcoming = current_end && upcoming_ready;
   assign issuer_take = take_upcoming;
+  assign landing_taken = landing_direct && take_upcoming;
   assign upcoming_late = offered.prefetch ? late_now : offered.late;
-  assign upcoming_flow = offered.continued ? second.flow : offered.flow;
 
-  // section bookkeeping at the first descriptor
-  assign section_valid = take_upcoming;
-  assign section_port = offered.port;
-  assign section_flow = upcoming_flow;
-  assign section_dropped = upcoming_late;
-  assign count_released = take_upcoming && !upcoming_late;
-  assign count_late = take_upcoming && upcoming_late;
-  assign count_gap = count_released && (offered.gap || section_pending);
+  // Section bookkeeping. A one-descriptor section is settled when it is
+  // taken. A long section owes its flow until the second descriptor is in
+  // its register, at most three cycles after the take, and the beats issued
+  // meanwhile take the gap mark when they reach the beat buffer.
+  assign settle = owed && second.valid;
+  assign section_valid = (take_upcoming && !offered.continued) || settle;
+  assign section_port = owed ? current_port : offered.port;
+  assign section_flow = owed ? second.flow : offered.flow;
+  assign section_dropped = owed ? current_late : upcoming_late;
+  assign section_gap = owed ? current_gap : offered.gap;
+  assign count_released = section_valid && !section_dropped;
+  assign count_late = section_valid && section_dropped;
+  assign count_gap = count_released && (section_gap || section_pending);
 
   // frees: each page after its last beat, each descriptor when taken
   assign page_free_valid = current_valid && (current_late || (issue && ((current_beat[1:0] == 2'd3) || beat_last_of_desc)));
@@ -386,6 +422,7 @@ module release_engine (
       current_late <= 1'b0;
       current_beat <= '0;
       current_page <= '0;
+      owed <= 1'b0;
     end else begin
       // descriptor reads landing
       if (take_upcoming) begin
@@ -427,7 +464,7 @@ module release_engine (
         current_length <= offered.length;
         current_continued <= offered.continued;
         current_port <= offered.port;
-        current_gap <= offered.gap || section_pending;
+        current_gap <= offered.gap || (section_pending && !offered.continued);
         current_late <= upcoming_late;
         current_beat <= '0;
         current_page <= offered.pages[9:0];
@@ -442,6 +479,15 @@ module release_engine (
       end else if (current_late || issue) begin
         current_beat <= step_beat;
         current_page <= step_page;
+      end
+
+      if (take_upcoming && offered.continued) begin
+        owed <= 1'b1;
+      end else if (settle) begin
+        owed <= 1'b0;
+      end
+      if (settle && section_pending) begin
+        current_gap <= 1'b1;
       end
     end
   end
@@ -462,6 +508,7 @@ module release_engine (
     logic [4:0] keep;
     logic [2:0] port;
     logic       gap;
+    logic       owed;
   } beat_t;
 
   beat_t beat_issue;
@@ -474,6 +521,7 @@ module release_engine (
     beat_issue.keep = last_beat ? current_length[4:0] : 5'd31;
     beat_issue.port = current_port;
     beat_issue.gap = current_gap;
+    beat_issue.owed = owed;
   end
 
   always_ff @(posedge clk) begin
@@ -553,7 +601,7 @@ module release_engine (
   assign arriving.last = beat_arrived.last;
   assign arriving.keep = beat_arrived.keep;
   assign arriving.port = beat_arrived.port;
-  assign arriving.gap = beat_arrived.gap;
+  assign arriving.gap = beat_arrived.gap || (beat_arrived.owed && current_gap);
 
   assign buffer_push = beat_arrived.valid;
   assign buffer_pop = (buffer_count != 3'd0) && (!m_axis_tvalid || m_axis_tready);
@@ -686,5 +734,17 @@ module release_engine (
   assign m_axis_tdata = ~tdata_inverted;
 
   assert property (@(posedge clk) disable iff (!rst_n) buffer_push |-> (buffer_count < 3'(BUFFER_DEPTH)) || buffer_pop);
+
+  // A long section is taken only with its second descriptor held, in flight
+  // or read in that cycle, and that descriptor is in its register before the
+  // first one ends.
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   (take_upcoming && offered.continued) |-> second.valid || (fetch_pending && fetch_to_second)
+                                                            || fetch_second || fetch_second_early);
+  assert property (@(posedge clk) disable iff (!rst_n) take_second |-> second.valid);
+
+  // A beat that left before its section settled reaches the buffer while
+  // that section is still the issuer's, already settled.
+  assert property (@(posedge clk) disable iff (!rst_n) (beat_arrived.valid && beat_arrived.owed) |-> (current_continued && !owed));
 
 endmodule
