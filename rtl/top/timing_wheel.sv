@@ -188,7 +188,6 @@ module timing_wheel (
   logic [PORTS*CONTEXTS-1:0] append_pending;
   logic [PORTS*CONTEXTS-1:0] release_pending;
   logic [PENDING_BITS-1:0]   append_flow;
-  logic [PENDING_BITS-1:0]   section_index;
   logic                      append_flow_known;
   logic                      section_flow_known;
 
@@ -199,10 +198,21 @@ module timing_wheel (
   assign read_flow_known = (int'(read_stage.flow) < CONTEXTS);
   assign read_pending = read_flow_known && append_pending[read_flow];
   assign append_flow = PENDING_BITS'(int'(write_stage.port) * CONTEXTS + int'(write_stage.flow));
-  assign section_index = PENDING_BITS'(int'(section_port) * CONTEXTS + int'(section_flow));
   assign append_flow_known = (int'(write_stage.flow) < CONTEXTS);
   assign section_flow_known = (int'(section_flow) < CONTEXTS);
-  assign section_pending = section_flow_known && release_pending[section_index];
+
+  // The release engine's lookup and update select by port and flow without
+  // forming an index sum, because its flow can come straight from a
+  // descriptor read.
+  localparam int FLOW_SELECT_BITS = $clog2(CONTEXTS);
+
+  logic [CONTEXTS-1:0] port_release_pending [PORTS];
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_port_pending
+    assign port_release_pending[p] = release_pending[p * CONTEXTS +: CONTEXTS];
+  end
+
+  assign section_pending = section_flow_known && port_release_pending[section_port][FLOW_SELECT_BITS'(section_flow)];
 
   // wheel SRAM
   logic        ram_ce;
@@ -342,8 +352,12 @@ module timing_wheel (
       if (write_stage.valid && !write_stage.take && append_flow_known) begin
         append_pending[append_flow] <= dropping;
       end
-      if (section_valid && section_flow_known) begin
-        release_pending[section_index] <= section_dropped;
+      for (int p = 0; p < PORTS; p++) begin
+        for (int f = 0; f < CONTEXTS; f++) begin
+          if (section_valid && (section_port == 3'(p)) && (section_flow == 6'(f))) begin
+            release_pending[p * CONTEXTS + f] <= section_dropped;
+          end
+        end
       end
     end
   end
