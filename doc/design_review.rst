@@ -48,8 +48,8 @@ Plan review
        commit. The largest ``HOLD`` and ``BUDGET`` are derived for the
        workload. Latency counts from the later of the slot falling due and
        the previous slot's last beat.
-     - workload, latency 8 cycles at c285bb4 (passed), but 77 stall cycles between
-       sections of one slot against 0 on seed 1 (open). fragments (passed)
+     - workload, latency 8 cycles and no idle cycle between sections of
+       one slot at 2a3d3f5 (passed, L11). fragments (passed)
    * - R3
      - A section dropped after the partition's sequence check, late at
        release or at append, leaves the flow's next section unmarked, so
@@ -374,3 +374,25 @@ the same review, and each is entered here in the same form.
        reclaim, which holds no words.
      - fragments, 25 of 25 bench items at 40f91bc against 24 of 25 before
        (passed)
+   * - L11
+     - The workload run (seed 1) at 73c114f counted 77 idle cycles in 57
+       gaps between sections of one slot with TREADY held 1, against the
+       goal of 0. A long section waited up to three cycles for its second
+       descriptor, which alone carries its flow. A section taken straight
+       from its descriptor read held the next read back for a cycle, so each
+       two-beat section after it left an idle cycle, and so did the second
+       section of a slot.
+     - medium
+     - A long section starts on its first descriptor, and its flow's
+       release-pending bit is looked up when the second descriptor lands.
+       Its beats read before then take the gap mark at the beat buffer. The
+       walk reads again in the cycle a read lands when that descriptor needs
+       no register, and a slot's second section is read as its head is
+       taken. The wheel selects the release-pending bit without an index
+       sum, which shortens the lookup from a descriptor read.
+     - workload with seeds 1 to 3, no idle cycle between sections of one
+       slot and latency 8 cycles at 2a3d3f5 (passed). Three assertions in
+       the release engine held in all twelve runs with the simulator's
+       assertions compiled in, and each failed on a deliberately broken
+       copy of the engine. A long section as the first of its flow after a
+       drop at release (planned)
