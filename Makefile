@@ -6,6 +6,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 include mk/flow.mk
 include mk/top_flow.mk
+include mk/scan.mk
 
 SIGNOFF_JOBS ?= 8
 

@@ -8,6 +8,10 @@ source [file join $here fhr_port_clocks.sdc]
 # mux, and never both at once.
 set_clock_groups -logically_exclusive -group {core_clk rx_fwd_clk} -group {scan_clk}
 
+# test_mode is static in every mode and set before the clocks start. With it free here, the
+# timer would check it as a gate against scan_clk at each clock mux.
+set_disable_inferred_clock_gating [get_cells *_clock_mux.u_mux]
+
 source [file join $here fhr_port_boundary.sdc]
 source /opt/signoff/sdc.tcl
 source [file join $here fhr_port_interfaces.sdc]

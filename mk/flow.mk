@@ -102,13 +102,13 @@ PORT_STAGES := 2_1_floorplan 2_2_scan_swap 2_3_tapcell 2_4_pdn 2_5_preplace \
 # $(call stage_rules,DESIGN,STAGE,PREVIOUS OUTPUT)
 define stage_rules
 $(BUILD_ROOT)/$1/$2.stamp: FORCE $3
-	$$(call stamp,$$@,$3 flow/stages/$2.tcl flow/stages/load.tcl $$(wildcard flow/$(LEVEL_$1)/*.tcl) $$(wildcard constraints/$(LEVEL_$1)_*.sdc),$(PNR_THREADS) $$(TOOL_VERSIONS))
+	$$(call stamp,$$@,$3 flow/stages/$2.tcl flow/stages/load.tcl $$(wildcard flow/$(LEVEL_$1)/*.tcl) $$(wildcard constraints/$(LEVEL_$1)_*.sdc),$(PNR_THREADS) $$(TOOL_VERSIONS) $$(notdir $$(FAST_LIBS_$(LEVEL_$1))))
 
 $(BUILD_ROOT)/$1/$2.odb: $(BUILD_ROOT)/$1/$2.stamp $3
 	@echo "$1: $2"
 	@DESIGN=$1 LEVEL=$(LEVEL_$1) STAGE=$2 STAGE_IN=$3 STAGE_OUT=$(BUILD_ROOT)/$1/$2 \
 	FLOW_SETTINGS=flow/$(LEVEL_$1)/settings.tcl \
-	LIBS="$(SYNTH_LIBS_$(LEVEL_$1))" LEFS="$(LEFS_$(LEVEL_$1))" \
+	LIBS="$(SYNTH_LIBS_$(LEVEL_$1))" LIBS_FAST="$$(FAST_LIBS_$(LEVEL_$1))" LEFS="$(LEFS_$(LEVEL_$1))" \
 	$$(PNR) -log $(BUILD_ROOT)/$1/$2.log flow/stages/$2.tcl > /dev/null 2>&1 \
 	  || { tail -30 $(BUILD_ROOT)/$1/$2.log; exit 1; }
 endef
@@ -145,6 +145,10 @@ LIBS_FF := $(foreach vt,$(FLAVOURS),\
   $(KIT_LIB_DIR)/asap7sc7p5t_AO_$(vt)_FF_nldm_211120.lib.gz \
   $(KIT_LIB_DIR)/asap7sc7p5t_OA_$(vt)_FF_nldm_211120.lib.gz)
 VIEW_CORNERS := SS TT FF
+
+# Fast corner of each stage, for hold; the SRAMs have one view only
+FAST_LIBS_fhr_port = $(LIBS_FF)
+FAST_LIBS_fhr_top = $(LIBS_FF) $(SRAM_LIBS)
 VIEW_TEST_MODE_fhr_port := test_mode
 VIEW_RESETS_fhr_port := core_rst_n rx_rst_n
 

@@ -12,19 +12,21 @@ PARTITION_LIBS ?= $(BUILD_ROOT)/fhr_port_south/views/fhr_port_south_SS.lib $(BUI
 
 TOP_LEFS = $(LEFS_fhr_top) $(PARTITION_LEFS)
 TOP_LIBS = $(SYNTH_LIBS_fhr_top) $(PARTITION_LIBS)
+TOP_FAST_LIBS = $(FAST_LIBS_fhr_top) $(PARTITION_LIBS:_SS.lib=_FF.lib)
 
 TOP_STAGES := 2_1_floorplan 2_2_scan_swap 2_3_tapcell 2_4_pdn 2_5_preplace \
-              3_1_place_global 3_2_scan_stitch 3_3_repair_timing 3_4_place_detail
+              3_1_place_global 3_2_scan_stitch 3_3_repair_timing 3_4_place_detail \
+              4_1_cts 5_1_global_route 5_2_detail_route 5_3_route_eco 6_1_final
 
 # $(call top_stage_rules,STAGE,PREVIOUS OUTPUT)
 define top_stage_rules
 $(TOP_DIR)/$1.stamp: FORCE $2 $(PARTITION_LEFS) $(PARTITION_LIBS)
-	$$(call stamp,$$@,$2 flow/stages/$1.tcl flow/stages/load.tcl $$(wildcard flow/fhr_top/*.tcl) $(TOP_SETTINGS) $$(wildcard constraints/fhr_top_*.sdc) $(PARTITION_LEFS) $(PARTITION_LIBS),$(PNR_THREADS) $$(TOOL_VERSIONS))
+	$$(call stamp,$$@,$2 flow/stages/$1.tcl flow/stages/load.tcl $$(wildcard flow/fhr_top/*.tcl) $(TOP_SETTINGS) $$(wildcard constraints/fhr_top_*.sdc) $(PARTITION_LEFS) $(PARTITION_LIBS) $(PARTITION_LIBS:_SS.lib=_FF.lib),$(PNR_THREADS) $$(TOOL_VERSIONS) $$(notdir $$(TOP_FAST_LIBS)))
 
 $(TOP_DIR)/$1.odb: $(TOP_DIR)/$1.stamp $2
 	@echo "fhr_top: $1"
 	@DESIGN=fhr_top LEVEL=fhr_top STAGE=$1 STAGE_IN=$2 STAGE_OUT=$(TOP_DIR)/$1 \
-	FLOW_SETTINGS=$(TOP_SETTINGS) LIBS="$(TOP_LIBS)" LEFS="$(TOP_LEFS)" \
+	FLOW_SETTINGS=$(TOP_SETTINGS) LIBS="$(TOP_LIBS)" LIBS_FAST="$(TOP_FAST_LIBS)" LEFS="$(TOP_LEFS)" \
 	$$(PNR) -log $(TOP_DIR)/$1.log flow/stages/$1.tcl > /dev/null 2>&1 \
 	  || { tail -30 $(TOP_DIR)/$1.log; exit 1; }
 endef
@@ -35,10 +37,19 @@ $(foreach stage,$(TOP_STAGES),$(eval $(call top_stage_rules,$(stage),$(top_previ
 # Every corner's view comes from the same partition database as the ones that the top reads
 $(TOP_DIR)/3_4_place_detail.odb: | $(call view_files,fhr_port_south) $(call view_files,fhr_port_west)
 
-.PHONY: top-floorplan top-place-global top-place top-check-floorplan
+# Finished top: the partitions' GDS go into its own
+PARTITION_GDS := $(BUILD_ROOT)/fhr_port_south/final/fhr_port_south.gds $(BUILD_ROOT)/fhr_port_west/final/fhr_port_west.gds
+$(eval $(call final_rules,fhr_top,$(TOP_LEFS),$(CELL_GDS) $(PARTITION_GDS)))
+
+.PHONY: top-floorplan top-place-global top-place top-cts top-global-route top-route top-final top-gds top-check-floorplan
 top-floorplan: $(TOP_DIR)/2_5_preplace.odb
 top-place-global: $(TOP_DIR)/3_2_scan_stitch.odb
 top-place: $(TOP_DIR)/3_4_place_detail.odb
+top-cts: $(TOP_DIR)/4_1_cts.odb
+top-global-route: $(TOP_DIR)/5_1_global_route.odb
+top-route: $(TOP_DIR)/5_3_route_eco.odb
+top-final: $(TOP_DIR)/6_1_final.odb
+top-gds: $(TOP_DIR)/final/fhr_top.gds
 
 # Floorplan and scan targets on the stitched placement
 TOP_CHECK_DEF ?= $(TOP_DIR)/3_2_scan_stitch.def

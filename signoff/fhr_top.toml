@@ -5,8 +5,8 @@ patience = 4
 
 [files]
 synth = "build/fhr_top/1_synth.v"
-def = "build/fhr_top/5_route.def"
-gds = "build/fhr_top/6_final.gds"
+def = "build/fhr_top/final/fhr_top.def"
+gds = "build/fhr_top/final/fhr_top.gds"
 
 [[mode]]
 name = "func"
@@ -28,14 +28,14 @@ name = "fakeram7_256x32"
 [[macro]]
 name = "fhr_port_south"
 lef = "build/fhr_port_south/views/fhr_port_south.lef"
-gds = "build/fhr_port_south/final/final.gds"
+gds = "build/fhr_port_south/final/fhr_port_south.gds"
 lib = { slow = "build/fhr_port_south/views/fhr_port_south_SS.lib", typical = "build/fhr_port_south/views/fhr_port_south_TT.lib", fast = "build/fhr_port_south/views/fhr_port_south_FF.lib" }
 report = "build/signoff/fhr_port-south/report.json"
 
 [[macro]]
 name = "fhr_port_west"
 lef = "build/fhr_port_west/views/fhr_port_west.lef"
-gds = "build/fhr_port_west/final/final.gds"
+gds = "build/fhr_port_west/final/fhr_port_west.gds"
 lib = { slow = "build/fhr_port_west/views/fhr_port_west_SS.lib", typical = "build/fhr_port_west/views/fhr_port_west_TT.lib", fast = "build/fhr_port_west/views/fhr_port_west_FF.lib" }
 report = "build/signoff/fhr_port-west/report.json"
 

@@ -48,6 +48,7 @@ set flow_capture_margin 1.08
 set flow_capture_clock_mux {u_port.u_rx_clock_mux.*}
 
 # Placement
+set flow_port_buffer BUFx4_ASAP7_75t_L
 set flow_place_density 0.70
 
 # Clock trees, with the capture flops on a buffer of their own

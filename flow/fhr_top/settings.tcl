@@ -54,4 +54,32 @@ set flow_preplace_tcl flow/fhr_top/preplace.tcl
 set flow_stream_fence_depth 10.8
 
 # Placement
+set flow_port_buffer BUFx4_ASAP7_75t_L
 set flow_place_density 0.60
+
+# Clock trees: SRAMs hang on the register tree, forwarded clocks pass straight through
+set flow_cts_pre_tcl flow/fhr_top/clock_tree.tcl
+set flow_cts_post_tcl flow/fhr_top/clock_tree_post.tcl
+set flow_sram_clock_pin clk
+set flow_direct_clock_ports {rx_fwd_clk*}
+set flow_clock_rc_layer M5
+set flow_cts_root_buf BUFx12f_ASAP7_75t_L
+set flow_cts_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set flow_cts_max_skew 20
+set flow_cts_cluster_size 24
+set flow_cts_cluster_diameter 40
+
+# Repair after the tree, and the ECO on the routed database. SRAM inputs need hold room at
+# the fast corner, which these SS runs do not see.
+set flow_setup_margin 10
+set flow_hold_margin 15
+set flow_eco_setup_margin 5
+set flow_eco_hold_margin 10
+
+# Fillers and decaps, largest first
+set flow_fill_cells {}
+foreach flavour {L R SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend flow_fill_cells ${cell}_ASAP7_75t_$flavour
+  }
+}

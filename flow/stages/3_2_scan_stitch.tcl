@@ -5,6 +5,7 @@ source [file join [file dirname [info script]] load.tcl]
 load_stage
 
 set block [ord::get_db_block]
+set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
 set flops {}
@@ -61,6 +62,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set net [odb::dbNet_create $block "$flow_scan_in\[$port\]"]
     $in_term connect $net
   }
+  # Behind the port's own buffer, where it has one
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+  }
   foreach inst $ordered {
     [$inst findITerm SI] connect $net
     set net [[$inst findITerm QN] getNet]
@@ -70,10 +76,18 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
   }
 
-  # Last QN to the scan output port, in place of its tie cell
+  # Last QN to the scan output port, or to the port's own buffer, in place of its tie cell
   set out_term [$block findBTerm "$flow_scan_out\[$port\]"]
-  set tie_net [$out_term getNet]
-  $out_term disconnect
+  set target $out_term
+  set port_net [$out_term getNet]
+  if {$port_net ne "NULL"} {
+    set driver [$port_net getFirstOutput]
+    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      set target [[$driver getInst] findITerm A]
+    }
+  }
+  set tie_net [$target getNet]
+  $target disconnect
   if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0} {
     set others {}
     set ties {}
@@ -91,11 +105,24 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       odb::dbNet_destroy $tie_net
     }
   }
-  $out_term connect $net
+  if {$target eq $out_term} {
+    # A tied port has no buffer of its own yet: give it one at the pin
+    set buffer [odb::dbInst_create $block [$db findMaster $flow_port_buffer] "scan_out_buffer_$port"]
+    set box [[lindex [$out_term getBPins] 0] getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block "scan_out_buffered_$port"]
+    [$buffer findITerm Y] connect $net
+  }
+  $target connect $net
 
   set chain_list($chain) $ordered
   puts [format "scan chain %d: %d flops, %d falling-edge" $chain [llength $ordered] [llength $falling]]
 }
+
+global_connect
+detailed_placement
 
 # Chain order for the shift simulation: one line a flop, chain number and instance
 set handle [open $::env(STAGE_OUT).chains w]

@@ -14,8 +14,20 @@ proc load_stage {} {
   foreach lef $::env(LEFS) {
     read_lef $lef
   }
-  foreach lib $::env(LIBS) {
-    read_liberty $lib
+  # Hold is repaired at the fast corner as well, where the stage is given its views
+  if {[info exists ::env(LIBS_FAST)] && $::env(LIBS_FAST) ne ""} {
+    define_corners slow fast
+    set ::flow_fast_corner 1
+    foreach lib $::env(LIBS) {
+      read_liberty -corner slow $lib
+    }
+    foreach lib $::env(LIBS_FAST) {
+      read_liberty -corner fast $lib
+    }
+  } else {
+    foreach lib $::env(LIBS) {
+      read_liberty $lib
+    }
   }
   if {[file extension $::env(STAGE_IN)] eq ".v"} {
     read_verilog $::env(STAGE_IN)
@@ -64,7 +76,13 @@ proc commit_stage {} {
 proc extract_for_timing {spef} {
   extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
   write_spef $spef
-  read_spef $spef
+  if {[info exists ::flow_fast_corner]} {
+    foreach corner {slow fast} {
+      read_spef -corner $corner $spef
+    }
+  } else {
+    read_spef $spef
+  }
 }
 
 # Cell count and utilization over the rows, which also suit a core that is no rectangle
