@@ -394,5 +394,9 @@ the same review, and each is entered here in the same form.
        slot and latency 8 cycles at 2a3d3f5 (passed). Three assertions in
        the release engine held in all twelve runs with the simulator's
        assertions compiled in, and each failed on a deliberately broken
-       copy of the engine. A long section as the first of its flow after a
-       drop at release (planned)
+       copy of the engine. The late run checks the gap mark from the first
+       beat of a 2,048-byte section that is the first of its flow after a
+       drop at release and is taken as its first descriptor lands (passed in
+       the sign-off bench at RTL commit 88495ad). It failed on copies of the
+       engine without the lookup at the second descriptor and without the
+       mark at the beat buffer.

@@ -178,6 +178,10 @@ module fhr_tb;
   bit core_up = 1'b0;
   int core_low_cycles = 0;
   bit bank_errors = 1'b0;
+  bit watch_armed = 1'b0;
+  int watch_port;
+  longint watch_cycle = -1;
+  logic [3:0] watch_user;
 
   function automatic bit keep_ok(logic [31:0] keep, bit last);
     if (!last)
@@ -238,6 +242,11 @@ module fhr_tb;
           current_first = cycle - 1;
           current_slot = registered_slot;
           idle_within = 0;
+          if (watch_armed && current_port == watch_port) begin
+            watch_armed = 1'b0;
+            watch_cycle = current_first;
+            watch_user = current_user;
+          end
         end else if (m_axis_tuser[3:0] != current_user) begin
           sb.fail($sformatf("tuser changed within a section: %h then %h", current_user, m_axis_tuser[3:0]));
         end
@@ -935,7 +944,14 @@ module fhr_tb;
   task automatic test_late();
     section_c big;
     section_c s;
+    section_c z_before;
+    section_c z_dropped;
+    section_c z_long;
+    section_c z_ahead;
     burst_c b;
+    burst_c z_burst;
+    burst_c ahead_burst;
+    int z_slot;
     int start_slot;
     int stall_slot;
     int seen_slot;
@@ -962,6 +978,20 @@ module fhr_tb;
       flow_x_done = 1'b1;
     join_none
 
+    // Flow Z on port 3: one section released before slot S, one filed after it
+    fork
+      begin
+        z_before = sb.new_section(3, 70, 'h0B02);
+        z_burst = sb.new_burst(3, 0);
+        z_burst.frames.push_back(sb.whole(z_before, sb.xgem_id(3, 0)));
+        send_ending_at(3, z_burst, sb.slot_start_tod(start_slot + 2) + 24);
+        z_dropped = sb.new_section(3, 70, 'h0B02);
+        z_burst = sb.new_burst(3, 0);
+        z_burst.frames.push_back(sb.whole(z_dropped, sb.xgem_id(3, 0)));
+        send_ending_at(3, z_burst, sb.slot_start_tod(start_slot + 9) + 24);
+      end
+    join_none
+
     // Port 1: a long section in slot S; port 2: flow Y in the slots after it
     big = sb.new_section(1, 2048, 'h0B00);
     b = sb.new_burst(1, 0);
@@ -974,8 +1004,8 @@ module fhr_tb;
       send_ending_at(2, b, sb.slot_start_tod(start_slot + 8 + k) + 24);
     end
 
-    // Stop the stream at the first beat of slot S
-    wait (m_axis_tvalid === 1'b1);
+    // Stop the stream at the first beat of port 1's section in slot S
+    wait (m_axis_tvalid === 1'b1 && m_axis_tuser[2:0] == 3'd1);
     tready_mode = 2;
     @(posedge core_clk);
     seen_slot = registered_slot;
@@ -988,8 +1018,29 @@ module fhr_tb;
 
     // Slots S+1 on are started more than GRACE late
     sb.classify_release_late(sb.slot_now(), 4, stall_slot, seen_slot);
+    if (z_dropped == null || z_dropped.fate != NEVER)
+      sb.fail("flow Z's section after slot S is not certain to be dropped late, so the long section case did not arise");
     tready_mode = 0;
     sb.append_n_hi = sb.wrap16(sb.slot_now() + 1);
+
+    // Flow Z's next section is long and follows a two-beat section of port 4 in one slot, so it
+    // is taken as soon as its first descriptor lands. The top finds the flow only in the second
+    // descriptor, after the first beats have been read, and still every beat must carry the mark.
+    z_long = sb.new_section(3, 2048, 'h0B02);
+    z_burst = sb.new_burst(3, 0);
+    z_burst.frames.push_back(sb.whole(z_long, sb.xgem_id(3, 0)));
+    z_ahead = sb.new_section(4, 64, 'h0B03);
+    ahead_burst = sb.new_burst(4, 0);
+    ahead_burst.frames.push_back(sb.whole(z_ahead, sb.xgem_id(4, 0)));
+    z_slot = sb.wrap16(sb.slot_now() + 14);
+    watch_port = 3;
+    watch_armed = 1'b1;
+    fork
+      begin
+        send_ending_at(3, z_burst, sb.slot_start_tod(z_slot) + 40);
+        send_ending_at(4, ahead_burst, sb.slot_start_tod(z_slot) + 16);
+      end
+    join_none
     for (int k = 0; k < 4; k++) begin
       s = sb.new_section(2, 70, 'h0B01);
       b = sb.new_burst(2, 1);
@@ -1000,6 +1051,12 @@ module fhr_tb;
     sb.append_check = 1'b0;
     wait (flow_x_done);
     finish_checks();
+    if (!z_long.released || watch_cycle != z_long.first_cycle)
+      sb.fail("the long section of flow Z after the drop at release did not leave as the port's next section");
+    else if (!watch_user[3])
+      sb.fail("the long section of flow Z after the drop at release left without the gap mark on its first beat");
+    if (!z_ahead.released || z_ahead.last_cycle + 1 != z_long.first_cycle)
+      sb.fail("the long section of flow Z did not follow port 4's section without an idle cycle, so it was not taken as its first descriptor landed");
   endtask
 
   // Prefetch: commits into the slot after a prefetched one, with 64 ns slots and HOLD 2
