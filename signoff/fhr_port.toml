@@ -28,8 +28,20 @@ reason = "asynchronous reset inputs, each synchronized for every domain that it 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["rx_rst_n", "core_rst_n"]
-reason = "each reset is also carried into the other clock domain through a synchronizer"
+from = ["u_port.u_rx_fifo.write_gray", "u_port.u_rx_fifo.read_gray", "u_port.u_rx_fifo.drop_gray"]
+reason = "receive FIFO pointers and drop count, Gray coded, each bit into a three-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_port.u_rx_fifo.g_entry[*].entry"]
+to = ["u_port.u_rx_fifo.read_data"]
+reason = "FIFO words, read in the core domain only at entries that the synchronized write pointer has passed"
+
+# Unused inputs
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "the partition's writable registers are 16 bits wide; the top's configuration write bus carries 32 bits to every port"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -62,10 +62,22 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set net [odb::dbNet_create $block "$flow_scan_in\[$port\]"]
     $in_term connect $net
   }
-  # Behind the port's own buffer, where it has one
+  # Behind the port's own buffer, or one made here for a port that drove nothing before
   set loads [$net getITerms]
   if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
     set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+  } elseif {[llength $loads] == 0} {
+    set buffer [odb::dbInst_create $block [$db findMaster $flow_port_buffer] "scan_in_buffer_$port"]
+    $buffer setDoNotTouch 1
+    set box [[lindex [$in_term getBPins] 0] getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block "scan_in_buffered_$port"]
+    [$buffer findITerm Y] connect $net
+  } else {
+    puts "Error: $flow_scan_in\[$port\] already drives [llength $loads] pins"
+    exit 1
   }
   foreach inst $ordered {
     [$inst findITerm SI] connect $net
@@ -108,6 +120,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   if {$target eq $out_term} {
     # A tied port has no buffer of its own yet: give it one at the pin
     set buffer [odb::dbInst_create $block [$db findMaster $flow_port_buffer] "scan_out_buffer_$port"]
+    $buffer setDoNotTouch 1
     set box [[lindex [$out_term getBPins] 0] getBBox]
     $buffer setLocation [$box xMin] [$box yMin]
     $buffer setPlacementStatus PLACED
