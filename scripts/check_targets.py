@@ -204,12 +204,14 @@ def read_ir(path, top):
     if not drops or abs(max(drops.values()) - figure) > 1e-4 * max(abs(figure), 1e-3):
         raise Unreadable(f"{path}: the nets' drops {drops} do not give the figure ir_drop_pct {figure}")
 
-    # Every build file that the run read must be unchanged since
+    # Every build file that the run read must be unchanged since. The run hashes its inputs
+    # as it ends, so a file rewritten during the run is caught only by its time.
     changed = []
+    written = Path(path).stat().st_mtime
     for name, digest in report.get("inputs", {}).items():
         if name.startswith("build/"):
             try:
-                if file_hash(name) != digest:
+                if file_hash(name) != digest or Path(name).stat().st_mtime > written:
                     changed.append(name)
             except OSError:
                 changed.append(name)
