@@ -112,7 +112,7 @@ proc clock_sinks {clock} {
   set registers {}
   foreach edge {rise fall} {
     foreach pin [all_registers -${edge}_clock $clock -edge_triggered -clock_pins] {
-      if {[get_property [get_property $pin instance] is_clock_gate]} continue
+      if {[get_property [get_cells -of_objects $pin] is_clock_gate]} continue
       set latency [clock_latency $pin $clock $edge]
       if {$latency ne ""} {
         lappend registers [get_full_name $pin] $latency

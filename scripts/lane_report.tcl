@@ -5,7 +5,7 @@ set lane_report [open $::env(LANE_REPORT).tmp w]
 puts $lane_report "lane report, mode $mode, corner $corner"
 puts $lane_report "columns lane port edge pin setup_ps hold_ps clock_ps data_ps data_minus_clock_ps"
 
-# Worst path of each endpoint of one port, captured by the given clock: {pin {slack delay}}.
+# Worst path of each endpoint of one port, captured by the given clock: {name {slack delay pin}}.
 # The delay runs from the port's arrival on the launching edge, the one less than half a
 # period before the arrival at the pin. Path points are not used, because the router's timer
 # refuses them after about a thousand path ends in one session.
@@ -28,13 +28,14 @@ proc port_paths {port clock side} {
         set delay [expr {$arrival - $start}]
       }
     }
-    set pin [get_full_name [get_property $end endpoint]]
+    set endpoint [get_property $end endpoint]
+    set pin [get_full_name $endpoint]
     if {$delay eq ""} {
       error "no launching edge of $clock at [get_full_name $port] fits the arrival $arrival at $pin"
     }
     set slack [get_property $end slack]
     if {![dict exists $found $pin] || $slack < [lindex [dict get $found $pin] 0]} {
-      dict set found $pin [list $slack $delay]
+      dict set found $pin [list $slack $delay $endpoint]
     }
   }
   return $found
@@ -52,7 +53,7 @@ for {set lane 0} {$lane < 8} {incr lane} {
   set registers {}
   foreach edge {rise fall} {
     foreach pin [all_registers -${edge}_clock $clock -edge_triggered -clock_pins] {
-      dict set registers [get_full_name [get_property $pin instance]] [list $edge $pin]
+      dict set registers [get_full_name [get_cells -of_objects $pin]] [list $edge $pin]
     }
   }
 
@@ -63,14 +64,14 @@ for {set lane 0} {$lane < 8} {incr lane} {
     set hold [port_paths [get_ports $port] $clock min]
     set edges {}
     dict for {pin values} $setup {
-      set instance [get_full_name [get_property [get_pins $pin] instance]]
+      lassign $values setup_slack data_delay endpoint
+      set instance [get_full_name [get_cells -of_objects $endpoint]]
       if {![dict exists $registers $instance] || ![dict exists $hold $pin]} {
         puts $lane_report "error lane $lane port $port reaches $pin, which is no register of $clock with both checks"
         continue
       }
       lassign [dict get $registers $instance] edge clock_pin
       lappend edges $edge
-      lassign [dict get $setup $pin] setup_slack data_delay
       set hold_slack [lindex [dict get $hold $pin] 0]
       set latency [clock_latency $clock_pin $clock $edge]
       lappend flops [list $port $edge $pin $setup_slack $hold_slack $latency $data_delay [expr {$data_delay - $latency}]]
