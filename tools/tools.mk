@@ -11,6 +11,10 @@ SYNTH := gatesyn tools/synth.tcl
 # Place and route: OpenROAD's command line and Tcl
 PNR := laypnr -no_init -no_splash -threads $(PNR_THREADS) -exit
 
+# Extraction of a layout that still has router violations keeps its parasitics, so that a
+# dirty layout reaches GDS and sign-off, where the violations are counted
+export FLOW_EXTRACT_OPTIONS := -allow_connection_faults
+
 # Simulation, four-state
 SIM := poppy sim
 
