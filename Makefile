@@ -7,10 +7,12 @@ include tools/tools.mk
 include mk/flow.mk
 include mk/top_flow.mk
 include mk/scan.mk
+include mk/checks.mk
+include mk/targets.mk
 
 SIGNOFF_JOBS ?= 8
 
-.PHONY: help ci model early signoff signoff-port signoff-top xcheck
+.PHONY: help ci model early signoff xcheck
 
 help:
 	@echo "make ci                 landing checks (function, model, partition flow to global placement, equivalence, early constraints)"
@@ -20,7 +22,8 @@ help:
 	@echo "make early DESIGN=...   sign-off of constraints and taps before routing"
 	@echo "make xcheck             four-state run: no control output unknown after reset"
 	@echo "make model              protocol models (outside CI)"
-	@echo "make signoff            every level, then the sign-off command on each"
+	@echo "make handoff            every level to GDS, with the hand-off views"
+	@echo "make signoff            the hand-off, the sign-off command on each level, and the own checks"
 
 ci:
 	scripts/ci.sh
@@ -46,18 +49,29 @@ early: $(EARLY_INPUT_$(DESIGN))
 
 $(BUILD_ROOT)/fhr_port_south/3_2_scan_stitch.def: $(BUILD_ROOT)/fhr_port_south/3_2_scan_stitch.odb
 
-# Whole sign-off of every level, partitions first
-signoff: signoff-port signoff-top
+# Hand-off views: GDS, LEF, Liberty of each corner, netlist, SPEF and SDC of the top, and the
+# partitions' own GDS, LEF and Liberty
+.PHONY: handoff
+handoff: top-gds top-views views-all $(BUILD_ROOT)/fhr_port_south/final/fhr_port_south.gds $(BUILD_ROOT)/fhr_port_west/final/fhr_port_west.gds
+	@ls -l $(TOP_DIR)/final/fhr_top.gds $(TOP_DIR)/final/fhr_top.v $(TOP_DIR)/final/fhr_top.spef \
+	  $(TOP_DIR)/final/fhr_top.sdc $(TOP_VIEWS) $(call view_files,fhr_port_south) $(call view_files,fhr_port_west)
 
-signoff-port:
-	$(MAKE) place DESIGN=fhr_port_south
-	$(MAKE) place DESIGN=fhr_port_west
-	signoff run signoff/fhr_port.toml -D variant=south -j $(SIGNOFF_JOBS)
-	signoff run signoff/fhr_port.toml -D variant=west -j $(SIGNOFF_JOBS)
-
-signoff-top: signoff-port
-	$(MAKE) top-place
-	signoff run signoff/fhr_top.toml -j $(SIGNOFF_JOBS)
+# Whole sign-off of every level, partitions first, then the project's own checks. Each step
+# runs even after a miss, and the target fails if any step failed.
+SIGNOFF_OUT ?= $(BUILD_ROOT)/signoff
+signoff: handoff
+	@status=0; \
+	signoff run signoff/fhr_port.toml -D variant=south -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/fhr_port-south || status=1; \
+	signoff run signoff/fhr_port.toml -D variant=west -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/fhr_port-west || status=1; \
+	signoff run signoff/fhr_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/fhr_top || status=1; \
+	$(MAKE) flat-timing || status=1; \
+	$(MAKE) lane-report || status=1; \
+	$(MAKE) check-targets || status=1; \
+	for design in fhr_port_south fhr_port_west fhr_top; do \
+	  $(MAKE) scan-sim DESIGN=$$design SCAN_NETLIST='$(BUILD_ROOT)/%/final/%.v' || status=1; \
+	done; \
+	$(MAKE) xcheck || status=1; \
+	exit $$status
 
 # Layout picture of the top for the README, from its latest placed DEF
 PICTURE_DEF ?= $(TOP_DIR)/3_4_place_detail.def

@@ -57,3 +57,30 @@ top-check-floorplan: top-place-global
 	python3 scripts/check_floorplan_top.py --settings flow/fhr_top/settings.tcl \
 	  --limits signoff/fhr_top.limits.toml --start $(TOP_DIR)/2_5_preplace.def \
 	  --placed $(TOP_CHECK_DEF) --lef $(TOP_LEFS)
+
+# Hand-off views of the top: abstract and a timing view of each corner, from the finished
+# layout, as for the partitions
+VIEW_TEST_MODE_fhr_top := test_mode
+VIEW_RESETS_fhr_top := core_rst_n presetn
+TOP_VIEW_LIBS_SS = $(LIBS_SS) $(SRAM_LIBS) $(PARTITION_LIBS)
+TOP_VIEW_LIBS_TT = $(LIBS_TT) $(SRAM_LIBS) $(PARTITION_LIBS:_SS.lib=_TT.lib)
+TOP_VIEW_LIBS_FF = $(LIBS_FF) $(SRAM_LIBS) $(PARTITION_LIBS:_SS.lib=_FF.lib)
+
+# $(call top_view_rules,VIEW,FILE,LIBS)
+define top_view_rules
+$(TOP_DIR)/views/$2: $(TOP_DIR)/6_1_final.odb flow/stages/3_5_views.tcl
+	@echo "fhr_top: views/$2"
+	@mkdir -p $(TOP_DIR)/views
+	@DESIGN=fhr_top LEVEL=fhr_top STAGE=3_5_views STAGE_IN=$(TOP_DIR)/6_1_final.odb \
+	STAGE_OUT=$(TOP_DIR)/views/fhr_top FLOW_SETTINGS=$(TOP_SETTINGS) \
+	VIEW=$1 VIEW_TEST_MODE="$(VIEW_TEST_MODE_fhr_top)" VIEW_RESETS="$(VIEW_RESETS_fhr_top)" \
+	LIBS="$3" LEFS="$(TOP_LEFS)" \
+	$$(PNR) -log $(TOP_DIR)/views/$2.log flow/stages/3_5_views.tcl > /dev/null 2>&1 \
+	  || { tail -30 $(TOP_DIR)/views/$2.log; exit 1; }
+endef
+$(eval $(call top_view_rules,abstract,fhr_top.lef,$(TOP_VIEW_LIBS_SS)))
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call top_view_rules,$(corner),fhr_top_$(corner).lib,$(TOP_VIEW_LIBS_$(corner)))))
+TOP_VIEWS := $(TOP_DIR)/views/fhr_top.lef $(foreach corner,$(VIEW_CORNERS),$(TOP_DIR)/views/fhr_top_$(corner).lib)
+
+.PHONY: top-views
+top-views: $(TOP_VIEWS)

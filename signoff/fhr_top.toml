@@ -39,11 +39,57 @@ gds = "build/fhr_port_west/final/fhr_port_west.gds"
 lib = { slow = "build/fhr_port_west/views/fhr_port_west_SS.lib", typical = "build/fhr_port_west/views/fhr_port_west_TT.lib", fast = "build/fhr_port_west/views/fhr_port_west_FF.lib" }
 report = "build/signoff/fhr_port-west/report.json"
 
+# Raw resets into the partitions, which synchronize them for each of their own domains (the
+# partitions' own sign-off checks those chains)
+[[crossing]]
+scheme = "other"
+from = ["rx_rst_n", "core_rst_n"]
+to = ["u_port_*.rx_rst_n", "u_port_*.core_rst_n"]
+modes = ["func"]
+reason = "each partition synchronizes its resets inside, where the top cannot see"
+
 [[crossing]]
 scheme = "reset"
 from = ["rx_rst_n", "core_rst_n", "presetn"]
 modes = ["func"]
 reason = "asynchronous reset inputs, each synchronized for every domain that it clears"
+
+# APB bridge: a four-phase handshake between pclk and core_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.request", "u_apb_bridge.acknowledge"]
+reason = "handshake request and acknowledge, each into a synchronizer of the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.held_address", "u_apb_bridge.held_data", "u_apb_bridge.held_write"]
+reason = "the access is held in pclk while the request is up and taken in core_clk behind the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.response_data", "u_apb_bridge.response_error"]
+to = ["u_apb_bridge.answer_data", "u_apb_bridge.answer_error"]
+reason = "the response is held in core_clk while the acknowledge is up and taken in pclk behind the synchronized acknowledge"
+
+# Partition pins. Both sides run on core_clk in functional mode. The partitions' timing views
+# are written with test_mode free, so their pins also carry scan_clk, which the check then
+# reads as a second clock.
+[[crossing]]
+scheme = "other"
+from = ["g_link[*].u_out_control.stage", "g_link[*].u_out_payload.stage", "u_apb_bridge.cfg_write", "u_apb_bridge.cfg_wdata", "u_apb_bridge.cfg_req", "u_apb_bridge.cfg_addr"]
+to = ["u_port_*.*"]
+reason = "link and configuration pins of the partitions, registered on core_clk at both ends; scan_clk reaches them only in shift mode"
+
+[[crossing]]
+scheme = "other"
+from = ["u_port_*.cfg_rdata", "u_port_*.cfg_ack", "u_port_*.sec_valid", "u_port_*.sec_data", "u_port_*.sec_kind", "u_port_*.sec_tag"]
+reason = "partition outputs registered on core_clk inside, into core_clk registers of the top; scan_clk reaches them only in shift mode"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_port_*.scan_in"]
+reason = "scan chain inputs of the partitions, which only shift in shift mode on scan_clk"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -50,6 +50,12 @@ proc place_edge_pin {name edge position layer_name} {
   lappend used_tracks($edge) $along
   set width [expr {double([$layer getWidth]) / $dbu}]
   set inward [expr {$coordinate - $outward * 0.096}]
+  # On the notch edges the router keeps line-end spacing to the notch's blockage, so those
+  # pins stand back from the edge by that much
+  if {[string match notch* $edge]} {
+    global flow_notch_pin_inset
+    set inward [expr {$inward - $outward * $flow_notch_pin_inset}]
+  }
   if {$orientation eq "horizontal"} {
     set location [list $along $inward]
     set size [list $width 0.192]
@@ -92,22 +98,24 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
     set bterms [$net getBTerms]
     if {[llength $bterms] != 1} continue
+    # The top's pin is the partition's own pin shape, which meets the die edge, so the two
+    # join without a wire in the narrow gap between the partition and the edge
     set box [$iterm getBBox]
-    set layer_name $flow_pin_layer($edge)
+    set layer_name {}
     foreach mpin [[$iterm getMTerm] getMPins] {
       foreach shape [$mpin getGeometry] {
-        set layer [$shape getTechLayer]
-        if {$layer ne "NULL" && [$layer getDirection] eq [expr {$edge eq "bottom" ? "VERTICAL" : "HORIZONTAL"}]} {
-          set layer_name [$layer getName]
+        if {[$shape getTechLayer] ne "NULL"} {
+          set layer_name [[$shape getTechLayer] getName]
         }
       }
     }
-    if {$edge eq "bottom"} {
-      set position [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    } else {
-      set position [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    if {$layer_name eq {}} {
+      puts "Error: [$inst getName]/[[$iterm getMTerm] getName] has no pin shape"
+      exit 1
     }
-    place_edge_pin [[lindex $bterms 0] getName] $edge $position $layer_name
+    set centre [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    set size [list [expr {double([$box dx]) / $dbu}] [expr {double([$box dy]) / $dbu}]]
+    place_pin -pin_name [[lindex $bterms 0] getName] -layer $layer_name -location $centre -pin_size $size
   }
 }
 

@@ -25,6 +25,7 @@ set flow_pin_layer(top) M5
 set flow_pin_layer(left) M4
 set flow_pin_layer(right) M4
 set flow_stream_pin_pitch 0.48
+set flow_notch_pin_inset 0.1
 
 # Routing layers
 set flow_min_layer M2

@@ -74,7 +74,11 @@ proc commit_stage {} {
 
 # Parasitics of the routed layout for the timer, which takes them from the SPEF
 proc extract_for_timing {spef} {
-  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  set options {}
+  if {[info exists ::env(FLOW_EXTRACT_OPTIONS)]} {
+    set options $::env(FLOW_EXTRACT_OPTIONS)
+  }
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules {*}$options
   write_spef $spef
   if {[info exists ::flow_fast_corner]} {
     foreach corner {slow fast} {
