@@ -376,6 +376,10 @@ module fhr_tb;
     repeat (5) @(posedge pclk);
   endtask
 
+  // Registers start at random values in netlist runs, so the design's own assertions are
+  // off until every reset has been held
+  initial $assertoff;
+
   // Start of every run: all resets, then defaults
   task automatic power_up();
     sb.clear_counters();
@@ -383,6 +387,7 @@ module fhr_tb;
     for (int p = 0; p < PORTS; p++)
       mute[p] = 1'b1;
     #100;
+    $asserton;
     presetn = 1'b1;
     core_rst_n = 1'b1;
     rx_rst_n = '1;
