@@ -6,6 +6,7 @@ load_stage
 
 set block [ord::get_db_block]
 set db [ord::get_db]
+set kept_buffers {}
 set dbu [$block getDbUnitsPerMicron]
 
 set flops {}
@@ -68,13 +69,13 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
   } elseif {[llength $loads] == 0} {
     set buffer [odb::dbInst_create $block [$db findMaster $flow_port_buffer] "scan_in_buffer_$port"]
-    $buffer setDoNotTouch 1
     set box [[lindex [$in_term getBPins] 0] getBBox]
     $buffer setLocation [$box xMin] [$box yMin]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $net
     set net [odb::dbNet_create $block "scan_in_buffered_$port"]
     [$buffer findITerm Y] connect $net
+    lappend kept_buffers $buffer
   } else {
     puts "Error: $flow_scan_in\[$port\] already drives [llength $loads] pins"
     exit 1
@@ -120,13 +121,13 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   if {$target eq $out_term} {
     # A tied port has no buffer of its own yet: give it one at the pin
     set buffer [odb::dbInst_create $block [$db findMaster $flow_port_buffer] "scan_out_buffer_$port"]
-    $buffer setDoNotTouch 1
     set box [[lindex [$out_term getBPins] 0] getBBox]
     $buffer setLocation [$box xMin] [$box yMin]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $net
     set net [odb::dbNet_create $block "scan_out_buffered_$port"]
     [$buffer findITerm Y] connect $net
+    lappend kept_buffers $buffer
   }
   $target connect $net
 
@@ -136,6 +137,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 
 global_connect
 detailed_placement
+
+# Repair must keep the buffers made here, once every pin of theirs is joined
+foreach buffer $kept_buffers {
+  $buffer setDoNotTouch 1
+}
 
 # Chain order for the shift simulation: one line a flop, chain number and instance
 set handle [open $::env(STAGE_OUT).chains w]
