@@ -91,6 +91,12 @@ from = ["scan_in"]
 to = ["u_port_*.scan_in"]
 reason = "scan chain inputs of the partitions, which only shift in shift mode on scan_clk"
 
+# Unused inputs
+[[allow]]
+what = "unread_input"
+names = ["tod[0]", "tod[1]", "tod[2]", "tod[3]", "tod[4]", "tod[5]", "tod[26]", "tod[27]", "tod[28]", "tod[29]", "tod[30]", "tod[31]", "tod[32]", "tod[33]", "tod[34]", "tod[35]", "tod[36]", "tod[37]", "tod[38]", "tod[39]", "tod[40]", "tod[41]", "tod[42]", "tod[43]", "tod[44]", "tod[45]", "tod[46]", "tod[47]", "tod[48]", "tod[49]", "tod[50]", "tod[51]", "tod[52]", "tod[53]", "tod[54]", "tod[55]", "tod[56]", "tod[57]", "tod[58]", "tod[59]", "tod[60]", "tod[61]", "tod[62]", "tod[63]"]
+reason = "the slot time is tod[SLOT_SHIFT+15:SLOT_SHIFT] with SLOT_SHIFT from 6 to 10, so the release engine reads tod[25:6] only"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out*"]
