@@ -107,12 +107,13 @@ proc clock_latency {pin clock edge} {
 }
 
 # Register and memory clock pins of a clock with their latency, {pin latency ...} for each.
-# Memories have no register in their view, so they are found apart, on the rising edge.
+# Memories are kept apart and taken on the rising edge, as their views clock them.
 proc clock_sinks {clock} {
   set registers {}
   foreach edge {rise fall} {
     foreach pin [all_registers -${edge}_clock $clock -edge_triggered -clock_pins] {
-      if {[get_property [get_cells -of_objects $pin] is_clock_gate]} continue
+      set cell [get_cells -of_objects $pin]
+      if {[get_property $cell is_clock_gate] || [get_property $cell is_memory]} continue
       set latency [clock_latency $pin $clock $edge]
       if {$latency ne ""} {
         lappend registers [get_full_name $pin] $latency

@@ -21,7 +21,7 @@ proc port_paths {port clock side} {
   set found {}
   foreach end [find_timing_paths -from $port -path_delay $side -group_path_count 1000 -endpoint_path_count 1] {
     if {[get_name [get_property $end endpoint_clock]] ne $clock} continue
-    set arrival [get_property $end arrival]
+    set arrival [sta::time_sta_ui [$end data_arrival_time]]
     set delay {}
     foreach start $starts {
       if {$arrival >= $start && $arrival - $start < $half} {
