@@ -3,6 +3,7 @@
 # once the resets have acted. Exits 0 only on the simulator's exit 0 and a last
 # line of BENCH PASS.
 set -euo pipefail
+FLOW_HOME="${FLOW_HOME:-/opt/orfs/flow}"
 cd "$(dirname "$0")/.."
 
 out=build/xcheck
