@@ -17,7 +17,8 @@ LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 BUS_PINS = ["rx_valid"] + [f"rx_data[{i}]" for i in range(15, 7, -1)] + ["rx_fwd_clk"] + \
     [f"rx_data[{i}]" for i in range(7, -1, -1)] + ["rx_start"]
 LINK_PREFIXES = ("sec_", "grant_", "slot_time", "cfg_", "core_clk", "core_rst_n",
-                 "scan_", "test_mode")
+                 "scan_clk", "scan_en", "test_mode")
+CHAIN_PINS = [f"scan_in[{i}]" for i in range(4)] + [f"scan_out[{i}]" for i in range(4)]
 
 
 class Unreadable(Exception):
@@ -336,11 +337,12 @@ def main():
         signal_pins = {n: p for n, p in pins.items() if not p["special"]}
         unplaced = [n for n, p in signal_pins.items() if p["at"] is None]
         check(not unplaced, f"every signal pin placed ({len(unplaced)} not)")
-        missing = [n for n in BUS_PINS + ["rx_rst_n"] if n not in signal_pins]
+        phy_pins = BUS_PINS + ["rx_rst_n"] + CHAIN_PINS
+        missing = [n for n in phy_pins if n not in signal_pins]
         if missing:
-            raise Unreadable(f"port bus pins missing from the DEF: {' '.join(missing)}")
-        wrong = [n for n in BUS_PINS + ["rx_rst_n"] if edge_of(signal_pins[n]["at"], die) != BUS_EDGE[args.design]]
-        check(not wrong, f"port bus and rx_rst_n on the {BUS_EDGE[args.design]} edge ({len(wrong)} elsewhere)")
+            raise Unreadable(f"port bus or chain pins missing from the DEF: {' '.join(missing)}")
+        wrong = [n for n in phy_pins if edge_of(signal_pins[n]["at"], die) != BUS_EDGE[args.design]]
+        check(not wrong, f"port bus, rx_rst_n and the chain ports on the {BUS_EDGE[args.design]} edge ({len(wrong)} elsewhere)")
         along = 0 if BUS_EDGE[args.design] in ("bottom", "top") else 1
         order = sorted(BUS_PINS, key=lambda n: signal_pins[n]["at"][along])
         middle = order.index("rx_fwd_clk")

@@ -50,7 +50,7 @@ reason = "each partition synchronizes its resets inside, where the top cannot se
 
 [[crossing]]
 scheme = "reset"
-from = ["rx_rst_n", "core_rst_n", "presetn"]
+from = ["core_rst_n", "presetn"]
 modes = ["func"]
 reason = "asynchronous reset inputs, each synchronized for every domain that it clears"
 

@@ -1,5 +1,5 @@
-# Port bus on the PHY edge with rx_fwd_clk in the middle of its 18 pins; link, grant, register
-# bus, clocks and test on the edge that faces the top's corner
+# Port bus and chain ports on the PHY edge with rx_fwd_clk in the middle of the bus's 18 pins;
+# link, grant, register bus, clocks and test controls on the edge that faces the top's corner
 
 set bus_edge $flow_bus_edge($design)
 set link_edge $flow_link_edge($design)
@@ -51,12 +51,15 @@ if {$bus_edge in {bottom top}} { set bus_pitch 1.44; set bus_length $die_width }
 set bus_pins [concat rx_valid [bus_bits rx_data 15 8] rx_fwd_clk [bus_bits rx_data 7 0] rx_start]
 set bus_start [expr {$bus_length / 2 - 9 * $bus_pitch}]
 place_pin_row rx_rst_n $bus_edge [expr {$bus_start - 4 * $bus_pitch}] $bus_pitch
-place_pin_row $bus_pins $bus_edge $bus_start $bus_pitch
+set bus_end [place_pin_row $bus_pins $bus_edge $bus_start $bus_pitch]
+
+# Chain ports on the die edge too, where the top's scan ports abut them
+place_pin_row [concat [bus_bits scan_in 3 0] [bus_bits scan_out 3 0]] $bus_edge [expr {$bus_end + 3 * $bus_pitch}] $bus_pitch
 
 # Link side, by interface, with the clocks and test pins in the middle
 if {$link_edge in {bottom top}} { set link_length $die_width } else { set link_length $die_height }
 set register_bus [concat cfg_req cfg_write [bus_bits cfg_addr 7 0] [bus_bits cfg_wdata 31 0] cfg_ack [bus_bits cfg_rdata 31 0]]
-set clocks_and_test [concat core_rst_n scan_clk test_mode core_clk scan_en [bus_bits scan_in 3 0] [bus_bits scan_out 3 0]]
+set clocks_and_test [concat core_rst_n scan_clk test_mode core_clk scan_en]
 set link [concat sec_valid [bus_bits sec_kind 1 0] [bus_bits sec_tag 15 0] [bus_bits sec_data 31 0] sec_credit \
   grant_valid grant_kind [bus_bits grant_id 9 0] [bus_bits slot_time 15 0]]
 set link_pins [concat $register_bus $clocks_and_test $link]
