@@ -44,9 +44,9 @@ set side [expr {round($side / $step) * $step}]
 
 # Each partition row starts past the other arm's row and must fit in its arm
 set bank_height [expr {double([[$db findMaster fakeram7_2048x39] getHeight]) / $dbu}]
-set south_row [expr {$west_width + $flow_partition_channel + 4 * $south_width + 3 * $flow_partition_channel}]
-set west_row [expr {$south_height + $flow_partition_channel + 4 * $west_height + 3 * $flow_partition_channel}]
-set arm_depth [expr {2 * (max($south_height, $west_width) + $flow_partition_channel + $bank_height + $flow_core_margin)}]
+set south_row [expr {$flow_partition_edge_gap + $west_width + $flow_partition_channel + 4 * $south_width + 3 * $flow_partition_channel}]
+set west_row [expr {$flow_partition_edge_gap + $south_height + $flow_partition_channel + 4 * $west_height + 3 * $flow_partition_channel}]
+set arm_depth [expr {2 * ($flow_partition_edge_gap + max($south_height, $west_width) + $flow_partition_channel + $bank_height + $flow_core_margin)}]
 set side_min [expr {max($south_row, $west_row) + $flow_core_margin}]
 set side_min [expr {ceil(max($side_min, $arm_depth) / $step) * $step}]
 if {$side < $side_min} {

@@ -44,14 +44,15 @@ if {[dict size $south] != 4 || [dict size $west] != 4} {
   puts "Error: expected u_port_0..3 of fhr_port_south and u_port_4..7 of fhr_port_west"
   exit 1
 }
-set x [snap_down [expr {$west_width + $flow_partition_channel}]]
+set gap $flow_partition_edge_gap
+set x [snap_down [expr {$gap + $west_width + $flow_partition_channel}]]
 foreach port {0 1 2 3} {
-  place_locked [dict get $south $port] $x 0 R0
+  place_locked [dict get $south $port] $x $gap R0
   set x [snap_down [expr {$x + $south_width + $flow_partition_channel}]]
 }
-set y [snap_down [expr {$south_height + $flow_partition_channel}]]
+set y [snap_down [expr {$gap + $south_height + $flow_partition_channel}]]
 foreach port {4 5 6 7} {
-  place_locked [dict get $west $port] 0 $y R0
+  place_locked [dict get $west $port] $gap $y R0
   set y [snap_down [expr {$y + $west_height + $flow_partition_channel}]]
 }
 

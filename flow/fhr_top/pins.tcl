@@ -83,7 +83,8 @@ proc bus_bits {name high low} {
 }
 
 # Partition pins that are top ports (the port bus, its reset and the partition's scan chains)
-# get their top pin straight in front, on the same layer when it suits the edge
+# get their top pin straight in front, on the same layer when it suits the edge. The partition
+# stands a little back from the edge, so each is one straight wire.
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {$master_name eq "fhr_port_south"} {
@@ -98,24 +99,22 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
     set bterms [$net getBTerms]
     if {[llength $bterms] != 1} continue
-    # The top's pin is the partition's own pin shape, which meets the die edge, so the two
-    # join without a wire in the narrow gap between the partition and the edge
     set box [$iterm getBBox]
-    set layer_name {}
+    set layer_name $flow_pin_layer($edge)
     foreach mpin [[$iterm getMTerm] getMPins] {
       foreach shape [$mpin getGeometry] {
-        if {[$shape getTechLayer] ne "NULL"} {
-          set layer_name [[$shape getTechLayer] getName]
+        set layer [$shape getTechLayer]
+        if {$layer ne "NULL" && [$layer getDirection] eq [expr {$edge eq "bottom" ? "VERTICAL" : "HORIZONTAL"}]} {
+          set layer_name [$layer getName]
         }
       }
     }
-    if {$layer_name eq {}} {
-      puts "Error: [$inst getName]/[[$iterm getMTerm] getName] has no pin shape"
-      exit 1
+    if {$edge eq "bottom"} {
+      set position [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    } else {
+      set position [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
     }
-    set centre [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-    set size [list [expr {double([$box dx]) / $dbu}] [expr {double([$box dy]) / $dbu}]]
-    place_pin -pin_name [[lindex $bterms 0] getName] -layer $layer_name -location $centre -pin_size $size
+    place_edge_pin [[lindex $bterms 0] getName] $edge $position $layer_name
   }
 }
 
