@@ -2,6 +2,7 @@
 """Holds a placed partition and its flow settings to the floorplan and scan targets."""
 
 import argparse
+import fnmatch
 import re
 import sys
 import tomllib
@@ -366,7 +367,12 @@ def main():
         if region:
             group = placed["groups"].get("capture_column", {"members": []})
             members = set(group["members"])
-            check(len(members) == 36, f"{len(members)} capture flops in the fence, target 36")
+            flops = [n for n in members if placed["components"].get(n, {}).get("master", "").startswith("SDF")]
+            others = sorted(set(members) - set(flops))
+            check(len(flops) == 36, f"{len(flops)} capture flops in the fence, target 36")
+            mux = setting(settings, "flow_capture_clock_mux")
+            strays = [n for n in others if not fnmatch.fnmatchcase(n, mux) and n != "capture_clock_buffer"]
+            check(not strays, f"the fence holds only the capture flops, the forwarded clock's mux and its buffer ({' '.join(strays[:3]) or 'no other cell'})")
             core = placed["core"]
             box = region["boxes"][0]
             side = {"bottom": box[1] - core[1], "top": core[3] - box[3],

@@ -158,9 +158,11 @@ def covers(outer, inner, slack=0.0):
             and outer[2] >= inner[2] - slack and outer[3] >= inner[3] - slack)
 
 
-def pin_edge(box, side, notch):
-    """The die edge that a pin's shape touches."""
+def pin_edge(box, side, notch, notch_inset=0.0):
+    """The die edge that a pin's shape touches, or on the notch edges stands back from by
+    the set inset."""
     x0, y0, x1, y1 = box
+    reach = TOUCH + notch_inset
     if abs(y0) < TOUCH:
         return "bottom"
     if abs(x0) < TOUCH:
@@ -169,9 +171,9 @@ def pin_edge(box, side, notch):
         return "top"
     if abs(x1 - side) < TOUCH and y1 <= notch + TOUCH:
         return "right"
-    if abs(y1 - notch) < TOUCH and x0 >= notch - TOUCH:
+    if notch - reach < y1 < notch + TOUCH and x0 >= notch - TOUCH:
         return "notch_bottom"
-    if abs(x1 - notch) < TOUCH and y0 >= notch - TOUCH:
+    if notch - reach < x1 < notch + TOUCH and y0 >= notch - TOUCH:
         return "notch_side"
     return None
 
@@ -192,10 +194,36 @@ def trace_chain(design, scan_in, scan_out):
                 loads_of.setdefault(net, []).append(instance)
             elif pin == "QN":
                 driver_of[instance] = net
+    # Repeaters, such as the ports' own buffers, pass a chain on
+    repeats = {}
+    for instance, component in design["components"].items():
+        if component["master"].startswith(("BUF", "INV", "HB")):
+            repeats[instance] = {}
+    for net, connections in design["nets"].items():
+        for instance, pin in connections:
+            if instance in repeats:
+                repeats[instance][pin] = net
+    repeated = {}
+    for pins in repeats.values():
+        if "A" in pins and "Y" in pins:
+            repeated.setdefault(pins["A"], []).append(pins["Y"])
+
+    def forward(net, depth=4):
+        """The net behind at most a few repeaters that reaches a scan input or the output
+        port; the net itself where none does."""
+        if loads_of.get(net) or net == out_net or depth == 0:
+            return net
+        for after in repeated.get(net, []):
+            found = forward(after, depth - 1)
+            if loads_of.get(found) or found == out_net:
+                return found
+        return net
+
     net, out_net = port_net.get(scan_in), port_net.get(scan_out)
     if net is None or out_net is None:
         return [], f"{scan_in} or {scan_out} has no net"
     flops = []
+    net = forward(net)
     while not (net == out_net and not loads_of.get(net)):
         loads = loads_of.get(net, [])
         if len(loads) != 1:
@@ -206,6 +234,7 @@ def trace_chain(design, scan_in, scan_out):
         net = driver_of.get(loads[0])
         if net is None:
             return flops, f"{loads[0]} drives nothing from QN"
+        net = forward(net)
     return flops, None
 
 
@@ -315,8 +344,9 @@ def main():
         masters = [macros[f"u_port_{p}"]["master"] for p in range(8)]
         check(masters == ["fhr_port_south"] * 4 + ["fhr_port_west"] * 4, "u_port_0..3 are fhr_port_south, u_port_4..7 fhr_port_west")
         check(all(macros[f"u_port_{p}"]["orient"] == "N" for p in range(8)), "partitions unrotated and unmirrored")
-        check(all(abs(b[1]) < TOUCH for b in south), "ports 0 to 3 abut the bottom edge")
-        check(all(abs(b[0]) < TOUCH for b in west), "ports 4 to 7 abut the left edge")
+        edge_gap = float(setting(settings, "flow_partition_edge_gap"))
+        check(all(abs(b[1] - edge_gap) < TOUCH for b in south), f"ports 0 to 3 stand {edge_gap:.3f} um from the bottom edge")
+        check(all(abs(b[0] - edge_gap) < TOUCH for b in west), f"ports 4 to 7 stand {edge_gap:.3f} um from the left edge")
         gaps = [south[0][0] - west[0][2]] + [south[i + 1][0] - south[i][2] for i in range(3)]
         gaps += [west[0][1] - south[0][3]] + [west[i + 1][1] - west[i][3] for i in range(3)]
         check(all(0 < g <= PARTITION_CHANNEL + TOUCH for g in gaps),
@@ -364,8 +394,8 @@ def main():
                     break
         check(near == 0, f"no row within the macro halo of {halo_x} x {halo_y} um ({near} found)")
         soft = [b["box"] for b in placed["blockages"] if b["layer"] is None and b["soft"]]
-        channel_boxes = [(south[i][2], 0, south[i + 1][0], south[i][3]) for i in range(3)]
-        channel_boxes += [(0, west[i][3], west[i][2], west[i + 1][1]) for i in range(3)]
+        channel_boxes = [(south[i][2], south[i][1], south[i + 1][0], south[i][3]) for i in range(3)]
+        channel_boxes += [(west[i][0], west[i][3], west[i][2], west[i + 1][1]) for i in range(3)]
         unblocked = [c for c in channel_boxes if not any(covers(s, c, slack=TOUCH) for s in soft)]
         check(not unblocked, f"soft blockages over the six channels between partitions ({len(unblocked)} open)")
 
@@ -402,7 +432,8 @@ def main():
         pins = {n: p for n, p in placed["pins"].items() if not p["special"]}
         unplaced = [n for n, p in pins.items() if p["box"] is None]
         check(not unplaced, f"every signal pin placed ({len(unplaced)} not)")
-        edges = {n: pin_edge(p["box"], side, notch) for n, p in pins.items() if p["box"]}
+        notch_inset = float(setting(settings, "flow_notch_pin_inset"))
+        edges = {n: pin_edge(p["box"], side, notch, notch_inset) for n, p in pins.items() if p["box"]}
         off_edge = [n for n, e in edges.items() if e is None]
         check(not off_edge, f"every signal pin on a die edge ({' '.join(off_edge[:5]) or 'all'})")
 
