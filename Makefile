@@ -73,11 +73,12 @@ signoff: handoff
 	$(MAKE) xcheck || status=1; \
 	exit $$status
 
-# Layout picture of the top for the README, from its latest placed DEF
-PICTURE_DEF ?= $(TOP_DIR)/3_4_place_detail.def
-PICTURE_PNG ?= doc/images/fhr_top_placement.png
+# Layout picture of the top for the README, from its routed DEF
+PICTURE_DEF ?= $(TOP_DIR)/final/fhr_top.def
+PICTURE_PNG ?= doc/images/fhr_top_routed.png
+PICTURE_WIDTH ?= 1000
 .PHONY: picture
 picture: $(PICTURE_DEF)
 	@mkdir -p $(dir $(PICTURE_PNG))
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(PICTURE_DEF) \
-	PICTURE_PNG=$(abspath $(PICTURE_PNG)) PICTURE_WIDTH=2000 openroad -no_splash -exit scripts/layout_picture.tcl
+	PICTURE_PNG=$(abspath $(PICTURE_PNG)) PICTURE_WIDTH=$(PICTURE_WIDTH) openroad -no_splash -exit scripts/layout_picture.tcl

@@ -6,7 +6,7 @@ foreach lef $::env(PICTURE_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-# Cells, macros and pins; no power grid or routing, so the placement reads clearly
+# Cells, macros, pins and signal wires; no power grid, so the floorplan reads clearly
 set options [list \
     -display_option [list "Nets/Power" false] \
     -display_option [list "Nets/Ground" false] \

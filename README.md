@@ -9,7 +9,7 @@ files each one under its release slot in a timing wheel, and streams it to the
 packet engine on a 256-bit AXI4-Stream when the slot falls due, dropping the
 late ones and marking every sequence gap.
 
-![Top placement](doc/images/fhr_top_placement.png)
+![Top layout](doc/images/fhr_top_routed.png)
 
 The picture is the top's floorplan after detailed placement (run r005): the
 eight partitions on their PHY edges, the sixteen banks in mirrored pairs
