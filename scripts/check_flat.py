@@ -66,12 +66,14 @@ def read_report(path, header, check):
             return None
         if text == "end":
             ended = True
-        elif words[:1] in (["input"], ["partition"], ["note"], ["columns"], ["runtime"]):
-            if words[0] == "partition":
-                report.setdefault("partitions", []).append(words[1])
+        elif words[:1] == ["partition"] and len(words) >= 2:
+            report.setdefault("partitions", []).append(words[1])
+        elif words[:1] in (["input"], ["note"], ["columns"], ["runtime"]):
+            pass
         elif words[:1] == ["figure"] and len(words) >= 3 and re.fullmatch(NUMBER, words[2]):
             report["figures"][words[1]] = float(words[2])
-        elif words[:1] == ["flop"] and len(words) == 10 and all(re.fullmatch(NUMBER, word) for word in words[5:]):
+        elif words[:1] == ["flop"] and len(words) == 10 and words[1].isdigit() \
+                and all(re.fullmatch(NUMBER, word) for word in words[5:]):
             report["flops"].append({
                 "lane": int(words[1]), "port": words[2], "edge": words[3], "pin": words[4],
                 "setup": float(words[5]), "hold": float(words[6]),

@@ -404,7 +404,7 @@ def main():
         check(complete == SCAN_CHAINS and not chain_faults,
               f"{complete} complete scan chains, target {SCAN_CHAINS}" + "".join(f"; {f}" for f in chain_faults[:5]))
     except Unreadable as error:
-        print(f"ERROR cannot read: {error}")
+        print(f"FAIL  cannot read: {error}")
         return 2
 
     if faults:

@@ -208,15 +208,19 @@ def trace_chain(design, scan_in, scan_out):
         if "A" in pins and "Y" in pins:
             repeated.setdefault(pins["A"], []).append(pins["Y"])
 
-    def forward(net, depth=4):
-        """The net behind at most a few repeaters that reaches a scan input or the output
-        port; the net itself where none does."""
-        if loads_of.get(net) or net == out_net or depth == 0:
-            return net
-        for after in repeated.get(net, []):
-            found = forward(after, depth - 1)
-            if loads_of.get(found) or found == out_net:
-                return found
+    def forward(net):
+        """The net behind any repeaters that reaches a scan input or the output port; the
+        net itself where none does. After timing repair, as many as eleven buffers stand
+        between a chain's last flop and its output port."""
+        front, seen = [net], {net}
+        while front:
+            current = front.pop()
+            if loads_of.get(current) or current == out_net:
+                return current
+            for after in repeated.get(current, []):
+                if after not in seen:
+                    seen.add(after)
+                    front.append(after)
         return net
 
     net, out_net = port_net.get(scan_in), port_net.get(scan_out)
@@ -503,7 +507,7 @@ def main():
         check(complete == SCAN_CHAINS and scan_flops <= chained,
               f"{complete} complete scan chains, target {SCAN_CHAINS}, {len(scan_flops - chained)} scan flops in none")
     except Unreadable as error:
-        print(f"ERROR cannot read: {error}")
+        print(f"FAIL  cannot read: {error}")
         return 2
 
     if faults:

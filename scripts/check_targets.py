@@ -177,6 +177,8 @@ def read_ir(path, top):
         raise Unreadable(f"{path}: {error.strerror}")
     except json.JSONDecodeError as error:
         raise Unreadable(f"{path}: not JSON ({error})")
+    if not isinstance(report, dict):
+        raise Unreadable(f"{path}: not a report object")
     if report.get("top") != top:
         raise Unreadable(f"{path}: a report of {report.get('top')!r}, not of {top}")
     if "ir" in report.get("not_run", []):
@@ -187,6 +189,8 @@ def read_ir(path, top):
 
     drops, statuses, limit = {}, {}, None
     for item in ir["items"]:
+        if not isinstance(item, dict):
+            raise Unreadable(f"{path}: ir item {item!r} is no object")
         net = item.get("name", "").removeprefix("drop/")
         if not item.get("name", "").startswith("drop/"):
             raise Unreadable(f"{path}: unexpected ir item {item.get('name')!r}: {item.get('text')}")
