@@ -4,6 +4,7 @@
     "rtl/common/fhr_pkg.sv",
     "rtl/common/fhr_clock_gate.sv",
     "rtl/common/fhr_clock_mux.sv",
+    "rtl/common/fhr_reset_mux.sv",
     "rtl/common/fhr_reset_sync.sv",
     "rtl/common/fhr_secded_dec.sv",
     "rtl/common/fhr_secded_enc.sv",

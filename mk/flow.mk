@@ -49,8 +49,8 @@ LEFS_fhr_top := $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)
 SYNTH_PARAMETERS_fhr_port ?=
 SYNTH_PARAMETERS_fhr_top ?=
 
-# Clock wrappers, built apart from the logic around them
-SYNTH_KEEP ?= fhr_clock_mux fhr_clock_gate
+# Clock and reset wrappers, built apart from the logic around them
+SYNTH_KEEP ?= fhr_clock_mux fhr_clock_gate fhr_reset_mux
 
 # Synthesis times the flow's constraints, in which the test controls are free and scan_clk
 # is exclusive with the functional clocks behind the clock muxes

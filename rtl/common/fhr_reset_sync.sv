@@ -20,6 +20,11 @@ module fhr_reset_sync #(
     end
   end
 
-  assign rst_n = test_mode ? arst_n : chain[STAGES - 1];
+  fhr_reset_mux u_bypass (
+    .func_rst_n (chain[STAGES - 1]),
+    .test_rst_n (arst_n),
+    .test_mode  (test_mode),
+    .rst_n      (rst_n)
+  );
 
 endmodule
