@@ -3,6 +3,12 @@
 set here [file dirname [info script]]
 source [file join $here fhr_top_clocks.sdc]
 
+# The partitions' timing views are written with test_mode free, so each of their registers
+# carries its functional clock and scan_clk at once, and the case on test_mode cannot reach
+# inside them. Each register sees only one of the two, through its clock mux.
+set_clock_groups -logically_exclusive \
+  -group [get_clocks {core_clk pclk rx_fwd_clk_*}] -group [get_clocks scan_clk]
+
 # Test mode off: every clock mux passes its functional clock
 set_case_analysis 0 [get_ports test_mode]
 # Scan enable off in this mode
@@ -18,6 +24,10 @@ set_input_delay {*}$core_outside -max 482 [get_ports {scan_in[*]}]
 set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core_outside -max 482 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
+# The partitions' views keep the scan-input and chain-output arcs, which the case on scan_en
+# cannot reach inside, so the paths through the chain ends are cut by name in this mode.
+set_false_path -from [get_ports {scan_in[*]}]
+set_false_path -to [get_ports {scan_out[*]}]
 
 # Resets are asynchronous and synchronized for each domain that they clear, here and in the
 # partitions. Bound each to one period of the fastest clock that it clears.

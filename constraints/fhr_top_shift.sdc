@@ -3,6 +3,12 @@
 set here [file dirname [info script]]
 source [file join $here fhr_top_clocks.sdc]
 
+# The partitions' timing views are written with test_mode free, so each of their registers
+# carries its functional clock and scan_clk at once, and the case on test_mode cannot reach
+# inside them. Each register sees only one of the two, through its clock mux.
+set_clock_groups -logically_exclusive \
+  -group [get_clocks {core_clk pclk rx_fwd_clk_*}] -group [get_clocks scan_clk]
+
 # Test mode on: every clock mux passes scan_clk and the reset synchronizers are bypassed
 set_case_analysis 1 [get_ports test_mode]
 # Scan enable on: every flop takes its scan input
