@@ -13,9 +13,9 @@ set flow_core_margin 2.16
 # Partitions and SRAMs
 set flow_macros_tcl flow/fhr_top/macros.tcl
 set flow_partition_channel 12.0
-# Partitions stand back from their PHY edge by this much, so that the top reaches each of
-# their pins there with one straight wire
-set flow_partition_edge_gap 1.296
+# Partitions stand back from their PHY edge by this much, so that past the macro halo a few
+# rows (a narrow column on the left edge) hold the port buffers straight in front of their pins
+set flow_partition_edge_gap 3.456
 set flow_bank_pin_channel 15.12
 set flow_bank_back_gap 2.16
 set flow_macro_grid 0.432
