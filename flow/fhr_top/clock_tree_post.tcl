@@ -1,4 +1,6 @@
-# SRAM clock pins onto the nearest leaf of the tree that drove their net
+# SRAM clock pins onto the tree that drove their net, each through a buffer of its own at the
+# level of the nearest leaf. Hung on the leaf itself, three SRAMs and their long wires gave
+# that leaf's flops 194 ps of clock slew.
 
 set block [ord::get_db_block]
 proc leaf_nets_under {net} {
@@ -49,10 +51,20 @@ foreach entry $sram_clocks {
     puts "Error: no leaf under $net_name for [[$iterm getInst] getName]"
     exit 1
   }
-  $iterm connect $best
+  set leaf_buffer [[$best getFirstOutput] getInst]
+  set feed [[$leaf_buffer findITerm A] getNet]
+  set sram [[$iterm getInst] getName]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $flow_sram_clock_buffer] "clkbuf_sram_$attached"]
+  $buffer setLocation [expr {round($px)}] [expr {round($py)}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $feed
+  set sram_net [odb::dbNet_create $block "clknet_sram_$attached"]
+  $sram_net setSigType CLOCK
+  [$buffer findITerm Y] connect $sram_net
+  $iterm connect $sram_net
   incr attached
 }
-puts "clock tree: $attached SRAM clock pins on the register tree"
+puts "clock tree: $attached SRAM clock pins on buffers of their own beside the register tree's leaves"
 
 # The forwarded clocks run from their ports straight into the partitions
 set removed 0
