@@ -32,8 +32,10 @@ add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offs
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 
-# Partitions: their grids end in M6 straps, which the core grid's M7 straps cross
-define_pdn_grid -name partition -macro -cells {fhr_port_south fhr_port_west} -voltage_domains CORE
+# Partitions: their grids end in M6 straps, which the core grid's M7 straps cross. Their
+# abstracts block all of M1 to M6, so the core's M5 and M6 straps stop short of them.
+define_pdn_grid -name partition -macro -cells {fhr_port_south fhr_port_west} -voltage_domains CORE \
+  -halo $flow_partition_grid_halo
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
 
 # Rails that run on past their last strap, as beside the inner corner and at the top ends of

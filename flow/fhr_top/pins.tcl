@@ -35,12 +35,18 @@ proc place_edge_pin {name edge position layer_name} {
   set along [expr {$origin + round(($position - $origin) / $pitch) * $pitch}]
 
   # A partition's pins on two of its edges can land on one track of the die edge: keep a free
-  # track between pins, moving to the nearest one that is open
+  # track between pins, and clear of the power straps, moving to the nearest one that is open
   global used_tracks
   if {![info exists used_tracks($edge)]} { set used_tracks($edge) {} }
   for {set step 0} {$step < 1000} {incr step} {
     set trial [expr {$along + (($step + 1) / 2) * ($step % 2 ? 1 : -1) * $pitch}]
     set clear 1
+    global flow_pin_strap_zone
+    if {$edge eq "bottom" && [info exists flow_pin_strap_zone($layer_name)]} {
+      lassign $flow_pin_strap_zone($layer_name) zone_pitch zone_start zone_end
+      set phase [expr {fmod($trial, $zone_pitch)}]
+      if {$phase >= $zone_start && $phase <= $zone_end} { set clear 0 }
+    }
     foreach taken $used_tracks($edge) {
       if {abs($taken - $trial) < 1.5 * $pitch} { set clear 0; break }
     }

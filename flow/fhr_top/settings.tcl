@@ -29,6 +29,9 @@ set flow_pin_layer(left) M4
 set flow_pin_layer(right) M4
 set flow_stream_pin_pitch 0.48
 set flow_notch_pin_inset 0.1
+# The core reaches the bottom edge, so the grid's M5 strap pairs run down to the pins there.
+# Pins keep off each pair with its spacing: pitch, then the span from the grid's origin.
+set flow_pin_strap_zone(M5) {5.4 0.1 0.812}
 
 # Routing layers
 set flow_min_layer M2
@@ -43,6 +46,7 @@ set flow_tap_cell TAPCELL_ASAP7_75t_L
 set flow_tap_distance 25
 set flow_pdn_tcl flow/fhr_top/pdn.tcl
 set flow_bump_pitch 50.0
+set flow_partition_grid_halo {0.5 0.5}
 set flow_bump_pad 16.0
 
 # Scan: the top's own four chains are bits 35 to 32
