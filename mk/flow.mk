@@ -49,8 +49,9 @@ LEFS_fhr_top := $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)
 SYNTH_PARAMETERS_fhr_port ?=
 SYNTH_PARAMETERS_fhr_top ?=
 
-# Clock and reset wrappers, built apart from the logic around them
-SYNTH_KEEP ?= fhr_clock_mux fhr_clock_gate fhr_reset_mux
+# Clock wrappers, built apart from the logic around them. The reset bypass is kit cells too,
+# but kept apart it slowed every reset path and grew the top past its size limit.
+SYNTH_KEEP ?= fhr_clock_mux fhr_clock_gate
 
 # Synthesis times the flow's constraints, in which the test controls are free and scan_clk
 # is exclusive with the functional clocks behind the clock muxes
