@@ -24,6 +24,15 @@ set_input_delay {*}$scan_side -min 0 [get_ports {scan_in[*] scan_en test_mode}]
 set_output_delay {*}$scan_side -max 4000 [get_ports {scan_out[*]}]
 set_output_delay {*}$scan_side -min 0 [get_ports {scan_out[*]}]
 
+# The tester holds the functional ports during shift with the budget of shift mode. Both
+# budgets stand on each port, so that repair also sees these paths under scan_clk.
+set functional_inputs [get_ports {rx_data[*] rx_start[*] rx_valid[*] tod[*] m_axis_tready apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set functional_outputs [get_ports {m_axis_tdata[*] m_axis_tkeep[*] m_axis_tlast m_axis_tuser[*] m_axis_tvalid apb_prdata[*] apb_pready apb_pslverr}]
+set_input_delay {*}$scan_side -max 4000 -add_delay $functional_inputs
+set_input_delay {*}$scan_side -min 0 -add_delay $functional_inputs
+set_output_delay {*}$scan_side -max 4000 -add_delay $functional_outputs
+set_output_delay {*}$scan_side -min 0 -add_delay $functional_outputs
+
 # Resets, with the functional bounds. With test_mode free they also reach every flop through
 # the synchronizers' test bypass, which the same bounds then cover.
 set_max_delay -ignore_clock_latency -from [get_ports {core_rst_n presetn}] 964.506
