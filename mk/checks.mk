@@ -20,15 +20,16 @@ FLAT_TOOL ?= $(PNR)
 
 FLAT_INPUTS = $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(filter-out fhr_port_south fhr_port_west,$(FLAT_BLOCKS))
 FLAT_SCRIPTS := scripts/flat_timing.tcl scripts/lane_report.tcl
+FLAT_CROSSINGS := constraints/flat_partition_crossings.sdc
 
 # $(call flat_rules,MODE,CORNER): one session a mode and corner; the functional ones also
 # write the lane report
 define flat_rules
-$(FLAT_DIR)/$1_$2.rpt $(if $(filter func,$1),$(FLAT_DIR)/lanes_$2.rpt) &: $(FLAT_SCRIPTS) $(wildcard constraints/fhr_top_*.sdc) $(FLAT_INPUTS)
+$(FLAT_DIR)/$1_$2.rpt $(if $(filter func,$1),$(FLAT_DIR)/lanes_$2.rpt) &: $(FLAT_SCRIPTS) $(FLAT_CROSSINGS) $(wildcard constraints/fhr_top_*.sdc) $(FLAT_INPUTS)
 	@echo "flat timing: $1 $2"
 	@mkdir -p $(FLAT_DIR)
 	@rm -f $(FLAT_DIR)/$1_$2.rpt $(if $(filter func,$1),$(FLAT_DIR)/lanes_$2.rpt)
-	@FLAT_MODE=$1 FLAT_CORNER=$2 FLAT_SDC=constraints/fhr_top_$1.sdc \
+	@FLAT_MODE=$1 FLAT_CORNER=$2 FLAT_SDC="constraints/fhr_top_$1.sdc $(FLAT_CROSSINGS)" \
 	FLAT_LEFS="$(FLAT_LEFS)" FLAT_LIBS="$(FLAT_LIBS_$2)" \
 	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_BLOCKS="$(FLAT_BLOCKS)" \
 	FLAT_REPORT=$(FLAT_DIR)/$1_$2.rpt $(if $(filter func,$1),LANE_REPORT=$(FLAT_DIR)/lanes_$2.rpt) \

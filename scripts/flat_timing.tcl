@@ -64,7 +64,9 @@ with_output_to_variable annotation {report_parasitic_annotation}
 # Constraints of the mode on the built tree. The SDC's port budgets measure the clock
 # arrival at the registers, so the flag and the parasitics must come first.
 set ::clock_tree_built 1
-read_sdc $::env(FLAT_SDC)
+foreach sdc $::env(FLAT_SDC) {
+  read_sdc $sdc
+}
 set_propagated_clock [all_clocks]
 set loaded [clock milliseconds]
 
@@ -153,7 +155,9 @@ puts $report "input top $::env(FLAT_TOP_NETLIST) $::env(FLAT_TOP_SPEF)"
 foreach {module netlist spef} $::env(FLAT_BLOCKS) {
   puts $report "input block $module $netlist $spef"
 }
-puts $report "input sdc $::env(FLAT_SDC)"
+foreach sdc $::env(FLAT_SDC) {
+  puts $report "input sdc $sdc"
+}
 foreach lib $::env(FLAT_LIBS) {
   puts $report "input liberty $lib"
 }
