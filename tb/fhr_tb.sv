@@ -542,6 +542,7 @@ module fhr_tb;
     section_c s;
     section_c list[$];
     int lost;
+    int overflow_ports[3] = '{3, 4, 0};
     power_up();
     configure(8, 8);
     tready_mode = 1;
@@ -642,35 +643,182 @@ module fhr_tb;
       sb.enqueue_burst(7, b);
     end
 
-    // Port 3: the receive FIFO overfilled. With QUOTA at 1 the port gets no page past the eight
-    // in its grant queue, so it stops at the fifth frame and the rest of the burst is lost.
-    while (sb.half_q[3].size() != 0)
-      #20;
-    #500;
-    apb.write(A_QUOTA + 12'd12, 1);
-    list = '{sb.good(3, 200, 0), sb.good(3, 200, 1), sb.good(3, 200, 2), sb.good(3, 200, 0),
-             sb.good(3, 1000, 1), sb.good(3, 300, 2), sb.good(3, 300, 0), sb.good(3, 300, 1)};
-    lost = 1;
-    for (int i = 4; i < list.size(); i++) begin
-      list[i].fault_mask = (1 << OUT_UNCOUNTED) | (1 << OUT_ANY_DROP);
-      lost += 2 + (list[i].frame.size() + 3) / 4;
+    // Ports 4 and 0: the middle fragment of a frame runs into the trailer, so its context ends
+    // bad. A whole frame and a frame in three fragments follow on the same PORT_ID, and must
+    // find no context left open.
+    for (int p = 0; p < PORTS; p += 4) begin
+      s = sb.good(p, 800, 0);
+      b = sb.new_burst(p, 4);
+      b.frames.push_back(sb.fragment_of(s, sb.xgem_id(p, 4), 0, 300, 1'b0));
+      sb.enqueue_burst(p, b);
+      b = sb.new_burst(p, 4);
+      b.frames.push_back(sb.fragment_of(s, sb.xgem_id(p, 4), 300, 300, 1'b0));
+      b.cut_words = 12;
+      sb.enqueue_burst(p, b);
+      b = sb.new_burst(p, 4);
+      b.frames.push_back(sb.whole(sb.good(p, 100, 1), sb.xgem_id(p, 4)));
+      sb.add_fragments(b, sb.good(p, 400, 2), sb.xgem_id(p, 4), 3);
+      sb.enqueue_burst(p, b);
     end
-    sb.enqueue_burst(3, sb.single_frames(3, 2, list));
-    while (sb.half_q[3].size() != 0)
-      #20;
+
+    // Ports 3, 4 and 0: the receive FIFO overfilled. With QUOTA at 1 a port gets no page past
+    // the eight in its grant queue, so it stops at the fifth frame and the rest of the burst is
+    // lost. Ports 4 and 0 take the same burst at once, one partition of each layout.
+    foreach (overflow_ports[n])
+      while (sb.half_q[overflow_ports[n]].size() != 0)
+        #20;
+    #500;
+    foreach (overflow_ports[n])
+      apb.write(A_QUOTA + 12'(4 * overflow_ports[n]), 1);
+    foreach (overflow_ports[n]) begin
+      int p;
+      p = overflow_ports[n];
+      list = '{sb.good(p, 200, 0), sb.good(p, 200, 1), sb.good(p, 200, 2), sb.good(p, 200, 0),
+               sb.good(p, 1000, 1), sb.good(p, 300, 2), sb.good(p, 300, 0), sb.good(p, 300, 1)};
+      lost = 1;
+      for (int i = 4; i < list.size(); i++) begin
+        list[i].fault_mask = (1 << OUT_UNCOUNTED) | (1 << OUT_ANY_DROP);
+        lost += 2 + (list[i].frame.size() + 3) / 4;
+      end
+      sb.enqueue_burst(p, sb.single_frames(p, 2, list));
+      sb.count(p, C_RX_OVERFLOW, 1'b1, lost - RX_OVERFLOW_SLACK);
+      sb.count(p, C_RX_OVERFLOW, 1'b0, RX_OVERFLOW_SLACK);
+    end
+    foreach (overflow_ports[n])
+      while (sb.half_q[overflow_ports[n]].size() != 0)
+        #20;
     #100;
-    apb.write(A_QUOTA + 12'd12, 128);
+    foreach (overflow_ports[n])
+      apb.write(A_QUOTA + 12'(4 * overflow_ports[n]), 128);
     #300;
-    sb.count(3, C_RX_OVERFLOW, 1'b1, lost - RX_OVERFLOW_SLACK);
-    sb.count(3, C_RX_OVERFLOW, 1'b0, RX_OVERFLOW_SLACK);
 
     // Later bursts are whole, and each flow that lost a section is marked on its next one
-    sb.enqueue_burst(3, sb.single_frames(3, 3, '{sb.good(3, 100, 0), sb.good(3, 700, 1), sb.good(3, 100, 2)}));
-    sb.enqueue_burst(3, sb.single_frames(3, 0, '{sb.good(3, 100, 1), sb.good(3, 100, 0)}));
+    foreach (overflow_ports[n]) begin
+      int p;
+      p = overflow_ports[n];
+      sb.enqueue_burst(p, sb.single_frames(p, 3, '{sb.good(p, 100, 0), sb.good(p, 700, 1), sb.good(p, 100, 2)}));
+      sb.enqueue_burst(p, sb.single_frames(p, 0, '{sb.good(p, 100, 1), sb.good(p, 100, 0)}));
+    end
 
     wait_ports_idle();
     tready_mode = 0;
     finish_checks(1'b1);
+  endtask
+
+  // Every context of ports 0 and 4 (one partition of each layout) open at once, three times:
+  // short frames, frames of eight pages with the complementary PORT_IDs, so that each key bit
+  // is matched both ways, then reclaim of the oldest as on port 1
+  task automatic every_context();
+    int ports[2] = '{0, 4};
+    int cuts[4] = '{0, 310, 620, 915};
+    int keys[CONTEXTS + 1];
+    section_c open_list[2][$];
+    burst_c b;
+    section_c s;
+    int p;
+    int length;
+    int offset;
+    int reclaimed;
+    for (int i = 0; i <= CONTEXTS; i++)
+      keys[i] = 16'((i + 1) * 'h9E37);
+
+    // Earlier traffic of both ports is over and its pages are back
+    foreach (ports[n])
+      while (sb.half_q[ports[n]].size() != 0)
+        #20;
+    #1000;
+    foreach (ports[n]) begin
+      p = ports[n];
+      apb.write(A_QUOTA + 12'(4 * p), 256);
+      apb.write(part_addr(p, P_PAGE_CAP), 256);
+      sb.quota[p] = 256;
+      sb.page_cap[p] = 256;
+    end
+
+    // Short frames on every context, one first fragment too many
+    foreach (ports[n]) begin
+      p = ports[n];
+      open_list[n].delete();
+      b = sb.new_burst(p, 0);
+      for (int i = 0; i <= CONTEXTS; i++) begin
+        s = sb.good(p, 100, i % 8);
+        open_list[n].push_back(s);
+        b.frames.push_back(sb.fragment_of(s, keys[i], 0, i >= CONTEXTS - 1 ? 4 : 20, 1'b0));
+      end
+      sb.enqueue_burst(p, b);
+      sb.count(p, C_CONTEXT_FULL, 1'b1);
+      b = sb.new_burst(p, 1);
+      for (int i = 0; i < CONTEXTS; i++) begin
+        offset = i >= CONTEXTS - 1 ? 4 : 20;
+        b.frames.push_back(sb.fragment_of(open_list[n][i], keys[i], offset,
+                                          open_list[n][i].frame.size() - offset, 1'b1));
+      end
+      sb.enqueue_burst(p, b);
+    end
+
+    // Frames of eight pages on every context, with the complementary keys, one round of
+    // fragments a burst
+    foreach (ports[n]) begin
+      p = ports[n];
+      open_list[n].delete();
+      for (int i = 0; i < CONTEXTS; i++)
+        open_list[n].push_back(sb.good(p, $urandom_range(930, 1020), i % 8));
+      for (int round = 0; round < 4; round++) begin
+        b = sb.new_burst(p, 2 + round % 2);
+        for (int i = 0; i < CONTEXTS; i++) begin
+          s = open_list[n][i];
+          length = round == 3 ? s.frame.size() - cuts[3] : cuts[round + 1] - cuts[round];
+          b.frames.push_back(sb.fragment_of(s, 16'(~keys[i]), cuts[round], length, round == 3));
+        end
+        sb.enqueue_burst(p, b);
+      end
+    end
+
+    // Reclaim of the oldest open context, with every context but the newest holding one page
+    foreach (ports[n])
+      while (sb.half_q[ports[n]].size() != 0)
+        #20;
+    #500;
+    foreach (ports[n]) begin
+      p = ports[n];
+      apb.write(part_addr(p, P_PAGE_CAP), CONTEXTS - 1);
+      sb.page_cap[p] = CONTEXTS - 1;
+    end
+    foreach (ports[n]) begin
+      p = ports[n];
+      open_list[n].delete();
+      b = sb.new_burst(p, 4);
+      for (int i = 0; i <= CONTEXTS; i++) begin
+        s = sb.good(p, i == CONTEXTS - 3 || i == CONTEXTS - 2 ? 2040 : 100, i % 8);
+        open_list[n].push_back(s);
+        length = i == CONTEXTS - 3 || i == CONTEXTS - 2 ? 128 : i >= CONTEXTS - 1 ? 4 : 20;
+        b.frames.push_back(sb.fragment_of(s, keys[i], 0, length, 1'b0));
+      end
+      sb.enqueue_burst(p, b);
+      sb.count(p, C_CONTEXT_FULL, 1'b1);
+      reclaimed = 0;
+      for (int phase = 0; phase < 2; phase++) begin
+        b = sb.new_burst(p, 5 + phase);
+        for (int k = 1; k <= (phase == 0 ? 15 : 7); k++) begin
+          s = open_list[n][CONTEXTS - 3 + phase];
+          b.frames.push_back(sb.fragment_of(s, keys[CONTEXTS - 3 + phase], 128 * k, k == 15 ? 80 : 128, 1'b0));
+          s = open_list[n][reclaimed];
+          s.fault_mask = 1 << OUT_ANY_DROP;
+          b.frames.push_back(sb.fragment_of(s, keys[reclaimed], 20, s.frame.size() - 20, 1'b1));
+          reclaimed++;
+        end
+        sb.enqueue_burst(p, b);
+      end
+      sb.count(p, C_RECLAIMS, 1'b1, reclaimed);
+      b = sb.new_burst(p, 7);
+      s = open_list[n][CONTEXTS - 3];
+      b.frames.push_back(sb.fragment_of(s, keys[CONTEXTS - 3], 2000, s.frame.size() - 2000, 1'b1));
+      s = open_list[n][CONTEXTS - 2];
+      b.frames.push_back(sb.fragment_of(s, keys[CONTEXTS - 2], 1024, s.frame.size() - 1024, 1'b1));
+      s = open_list[n][CONTEXTS - 1];
+      b.frames.push_back(sb.fragment_of(s, keys[CONTEXTS - 1], 4, s.frame.size() - 4, 1'b1));
+      sb.enqueue_burst(p, b);
+    end
   endtask
 
   // Fragments: cuts across bursts and sites, contexts, age-out, reclaim, long bad frames
@@ -693,6 +841,10 @@ module fhr_tb;
     sb.page_cap[3] = 8;
     sb.quota[3] = 40;
     sb.quota[4] = 40;
+    for (int p = 0; p < PORTS; p += 4) begin
+      sb.budget[p] = 300;
+      sb.age_limit[p] = 64;
+    end
     power_up();
     configure(7, 8);
     tready_mode = 1;
@@ -940,6 +1092,8 @@ module fhr_tb;
       b.frames.push_back(sb.whole(sb.new_section(7, 64, 'hE000 + i), sb.xgem_id(7, 2)));
     b.frames.push_back(sb.whole(sb.good(7, 90, 0), sb.xgem_id(7, 2)));
     sb.enqueue_burst(7, b);
+
+    every_context();
     wait_ports_idle();
     tready_mode = 0;
     finish_checks(1'b1);
@@ -1175,12 +1329,33 @@ module fhr_tb;
     apb.check_pool();
     for (int p = 0; p < PORTS; p += 7)
       apb.expect_value(A_QUOTA + 12'(4 * p), 128);
-    for (int p = 0; p < PORTS; p += 7) begin
+
+    // Every partition register of every port: its reset value, then each bit the other way
+    // with the unused bits set, then the reset value again. HOLD takes two values, because it
+    // must stay within 2 to 192.
+    apb.chain_begin();
+    for (int p = 0; p < PORTS; p++) begin
+      apb.expect_value(part_addr(p, P_CTRL), 0);
       apb.expect_value(part_addr(p, P_HOLD), 4);
       apb.expect_value(part_addr(p, P_BUDGET), 64);
       apb.expect_value(part_addr(p, P_PAGE_CAP), 96);
       apb.expect_value(part_addr(p, P_AGE_LIMIT), 32);
+      apb.write(part_addr(p, P_HOLD), 8'hAA);
+      apb.expect_value(part_addr(p, P_HOLD), 8'hAA);
+      apb.write(part_addr(p, P_HOLD), 8'h53);
+      apb.expect_value(part_addr(p, P_HOLD), 8'h53);
+      apb.write(part_addr(p, P_BUDGET), ~32'd64);
+      apb.write(part_addr(p, P_PAGE_CAP), ~32'd96);
+      apb.write(part_addr(p, P_AGE_LIMIT), ~32'd32);
+      apb.expect_value(part_addr(p, P_BUDGET), 16'hFFBF);
+      apb.expect_value(part_addr(p, P_PAGE_CAP), 11'h79F);
+      apb.expect_value(part_addr(p, P_AGE_LIMIT), 16'hFFDF);
+      apb.write(part_addr(p, P_HOLD), 4);
+      apb.write(part_addr(p, P_BUDGET), 64);
+      apb.write(part_addr(p, P_PAGE_CAP), 96);
+      apb.write(part_addr(p, P_AGE_LIMIT), 32);
     end
+    apb.chain_end();
     for (int k = 0; k < 6; k++)
       apb.expect_value(A_RELEASED + 12'(4 * k), 0);
     for (int k = 0; k < COUNTERS; k += 4)
