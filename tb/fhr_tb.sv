@@ -707,7 +707,8 @@ module fhr_tb;
 
   // Every context of ports 0 and 4 (one partition of each layout) open at once, three times:
   // short frames, frames of eight pages with the complementary PORT_IDs, so that each key bit
-  // is matched both ways, then reclaim of the oldest as on port 1
+  // is matched both ways, then reclaim of the oldest as on port 1. Last, the flow table of both
+  // ports one flow over full, as on port 1.
   task automatic every_context();
     int ports[2] = '{0, 4};
     int cuts[4] = '{0, 310, 620, 915};
@@ -719,6 +720,7 @@ module fhr_tb;
     int length;
     int offset;
     int reclaimed;
+    int first_flow;
     for (int i = 0; i <= CONTEXTS; i++)
       keys[i] = 16'((i + 1) * 'h9E37);
 
@@ -817,6 +819,26 @@ module fhr_tb;
       b.frames.push_back(sb.fragment_of(s, keys[CONTEXTS - 2], 1024, s.frame.size() - 1024, 1'b1));
       s = open_list[n][CONTEXTS - 1];
       b.frames.push_back(sb.fragment_of(s, keys[CONTEXTS - 1], 4, s.frame.size() - 4, 1'b1));
+      sb.enqueue_burst(p, b);
+    end
+
+    // The flow table one flow over full, then the next section of every flow, none of them marked
+    foreach (ports[n])
+      while (sb.half_q[ports[n]].size() != 0)
+        #20;
+    #200;
+    foreach (ports[n]) begin
+      p = ports[n];
+      first_flow = sb.flows_lo[p];
+      b = sb.new_burst(p, 8);
+      for (int i = first_flow; i <= CONTEXTS; i++)
+        b.frames.push_back(sb.whole(sb.new_section(p, 64, 'hE000 + i), sb.xgem_id(p, 8)));
+      sb.enqueue_burst(p, b);
+      b = sb.new_burst(p, 9);
+      for (int i = 0; i < 8; i++)
+        b.frames.push_back(sb.whole(sb.good(p, 64, i), sb.xgem_id(p, 9)));
+      for (int i = first_flow; i <= CONTEXTS; i++)
+        b.frames.push_back(sb.whole(sb.new_section(p, 64, 'hE000 + i), sb.xgem_id(p, 9)));
       sb.enqueue_burst(p, b);
     end
   endtask
