@@ -68,17 +68,17 @@ Closed:
 - The landing check (`make ci`, about 13 minutes on 8 cores): lock, design
   and bench at both levels, coverage of the whole RTL (98.3% of lines and
   97.0% of branches at f2e7a65, against 90%), mutants of the partition's RTL (29 of 30 caught
-  over all modules and 18 of 20 in control logic, against 26 and 14), the
+  over all modules and 19 of 20 in control logic on both layouts at 9c874e0, against 26 and 14), the
   reference model's tests, the four-state run, the partition's flow through
   global placement with its floorplan check and an equivalence proof of the
   stitched netlist against the RTL, and the early sign-off of every level.
   Its last trial before this landing, on a clean clone of commit b6aed27,
   ended with 10 passed and 0 failed in about 12 minutes.
-- The two surviving control mutants and one other that remain are explained in
-  the testbench plan ([tb/test_plan.rst](tb/test_plan.rst)): two cannot be
-  reached from the ports, and the partition's credit-count bit 4 shows only
-  when a top receive FIFO fills, which the current RTL no longer lets happen
-  in the bench.
+- The surviving mutants are explained in the testbench plan
+  ([tb/test_plan.rst](tb/test_plan.rst)). Of the default draw, one acts only
+  in test mode and one cannot be reached from the ports. A second draw
+  (seed 2) leaves 23 and 24 of 30 caught on the two layouts, below the bar,
+  and its open cases are listed there.
 
 Open:
 
