@@ -10,6 +10,9 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $flow_eco_setup_margin
 repair_timing -hold -hold_margin $flow_eco_hold_margin
+# Hold buffers go in after the slew repair, and sign-off's extraction reads a few percent
+# slower than this one: repair slews again with a margin
+repair_design -slew_margin $flow_eco_slew_margin
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $::env(STAGE_OUT).drc.rpt -droute_end_iter 64 -verbose 1
