@@ -20,7 +20,7 @@ TOP_STAGES := 2_1_floorplan 2_2_scan_swap 2_3_tapcell 2_4_pdn 2_5_preplace \
 
 # $(call top_stage_rules,STAGE,PREVIOUS OUTPUT)
 define top_stage_rules
-$(TOP_DIR)/$1.stamp: FORCE $2 $(PARTITION_LEFS) $(PARTITION_LIBS)
+$(TOP_DIR)/$1.stamp: FORCE $2 $(PARTITION_LEFS) $(PARTITION_LIBS) $(PARTITION_LIBS:_SS.lib=_FF.lib)
 	$$(call stamp,$$@,$2 flow/stages/$1.tcl flow/stages/load.tcl $$(wildcard flow/fhr_top/*.tcl) $(TOP_SETTINGS) $$(wildcard constraints/fhr_top_*.sdc) $(PARTITION_LEFS) $(PARTITION_LIBS) $(PARTITION_LIBS:_SS.lib=_FF.lib),$(PNR_THREADS) $$(TOOL_VERSIONS) $$(notdir $$(TOP_FAST_LIBS)))
 
 $(TOP_DIR)/$1.odb: $(TOP_DIR)/$1.stamp $2
