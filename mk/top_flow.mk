@@ -68,7 +68,7 @@ TOP_VIEW_LIBS_FF = $(LIBS_FF) $(SRAM_LIBS) $(PARTITION_LIBS:_SS.lib=_FF.lib)
 
 # $(call top_view_rules,VIEW,FILE,LIBS)
 define top_view_rules
-$(TOP_DIR)/views/$2: $(TOP_DIR)/6_1_final.odb flow/stages/3_5_views.tcl
+$(TOP_DIR)/views/$2: $(TOP_DIR)/6_1_final.odb flow/stages/3_5_views.tcl $3
 	@echo "fhr_top: views/$2"
 	@mkdir -p $(TOP_DIR)/views
 	@DESIGN=fhr_top LEVEL=fhr_top STAGE=3_5_views STAGE_IN=$(TOP_DIR)/6_1_final.odb \
