@@ -18,3 +18,6 @@ r004,2026-12-23,36ebba1,fhr_port_west,detailed placement,25,27694,10924,0.0569,0
 r004,2026-12-23,36ebba1,fhr_top,detailed placement,25,69857,17419,-0.2378,-128.932,0.0164,0.0960,,282231,correction on arrival from the banks: the half-row select and the long wire in one cycle with the decoder; 1410 buffer ends miss
 r004,2026-12-23,c285bb4,fhr_top,detailed placement,25,69657,18027,0.0077,0.000,0.0101,0.0966,,282231,half row registered beside the bank pairs; core_clk met; scan_clk -50.3 ps on scan_en into the partitions' falling-edge flops (0.5% of 10 ns)
 r005,2026-12-23,d7100e5,fhr_top,detailed placement,25,69064,18027,0.0807,0.000,0.0165,0.0983,,282231,link FREEs ahead of the reclaim at the free maps; every group met incl. scan_clk +56.0 ps; ideal clocks; SS with 5% derates and uncertainty
+r007,2026-12-23,7a044fb,fhr_port_south,sign-off,25,37159,10924,0.0457,0.000,0.0101,,0,9856,routed and filled; extracted SS setup and FF hold from the sign-off; SIGNOFF PASS
+r007,2026-12-23,7a044fb,fhr_port_west,sign-off,25,36642,10924,0.0595,0.000,0.0109,,0,9856,routed and filled; extracted SS setup and FF hold from the sign-off; SIGNOFF PASS
+r007,2026-12-23,7a044fb,fhr_top_flat,flat timing,25,,,0.0130,0.000,0.0106,,,282231,both levels' netlists and parasitics; SS setup and FF hold over func and shift; every figure within its target
