@@ -462,10 +462,10 @@ module fhr_tb;
   endtask
 
   // End of a run: partition counters while the buffer drains, then the top and the pool
-  task automatic finish_checks(bit rotate = 1'b0, bit overflow = 1'b0);
+  task automatic finish_checks(bit rotate = 1'b0, bit overflow = 1'b0, bit all_counters = 1'b0);
     wait_ports_idle();
     #400;
-    apb.check_port_counters(1'b0, rotate ? seed + test_index : -1, overflow);
+    apb.check_port_counters(all_counters, rotate ? seed + test_index : -1, overflow);
     drain();
     apb.check_top_counters();
   endtask
@@ -1118,7 +1118,7 @@ module fhr_tb;
     every_context();
     wait_ports_idle();
     tready_mode = 0;
-    finish_checks(1'b1);
+    finish_checks(1'b1, 1'b0, 1'b1);
   endtask
 
   // Late: TREADY held past GRACE with HOLD 192, drops at append and at release
@@ -1380,8 +1380,11 @@ module fhr_tb;
     apb.chain_end();
     for (int k = 0; k < 6; k++)
       apb.expect_value(A_RELEASED + 12'(4 * k), 0);
-    for (int k = 0; k < COUNTERS; k += 4)
-      apb.expect_value(part_addr(k % PORTS, P_COUNTERS + 4 * k), 0);
+    apb.chain_begin();
+    for (int p = 0; p < PORTS; p++)
+      for (int k = 0; k < COUNTERS; k++)
+        apb.expect_value(part_addr(p, P_COUNTERS + 4 * k), 0);
+    apb.chain_end();
 
     // Read and write, unused bits read 0
     apb.write(A_GRACE, 32'h2A);
