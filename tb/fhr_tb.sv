@@ -536,17 +536,53 @@ module fhr_tb;
              sb.stall_gaps, sb.stall_gap_max, sb.unclassified_idle);
   endtask
 
+  // Every context of every port open at once, then each frame ends more than BUDGET slots after
+  // its first fragment, so that all of them must be dropped late. The runs that call this keep
+  // BUDGET small. One first fragment more finds no context.
+  task automatic late_contexts();
+    burst_c b;
+    section_c open_list[PORTS][$];
+    section_c s;
+    for (int p = 0; p < PORTS; p++) begin
+      b = sb.new_burst(p, 6);
+      for (int i = 0; i <= CONTEXTS; i++) begin
+        s = sb.good(p, 100, i % 8);
+        open_list[p].push_back(s);
+        b.frames.push_back(sb.fragment_of(s, 16'(~((i + 1) * 'h9E37)), 0, 20, 1'b0));
+      end
+      sb.enqueue_burst(p, b);
+      sb.count(p, C_CONTEXT_FULL, 1'b1);
+    end
+    wait_ports_idle();
+    wait_slots(sb.budget[0] - sb.hold[0] + 4);
+    for (int p = 0; p < PORTS; p++) begin
+      b = sb.new_burst(p, 7);
+      for (int i = 0; i < CONTEXTS; i++) begin
+        s = open_list[p][i];
+        b.frames.push_back(sb.fragment_of(s, 16'(~((i + 1) * 'h9E37)), 20, s.frame.size() - 20, 1'b1));
+      end
+      sb.enqueue_burst(p, b);
+    end
+  endtask
+
   // Errors: header and trailer checks, frame checks, key index, runts and long frames
   task automatic test_errors();
     burst_c b;
     section_c s;
     section_c list[$];
     int lost;
-    int overflow_ports[3] = '{3, 4, 0};
+    int whole_lost;
+    burst_c lost_burst;
+    for (int p = 0; p < PORTS; p++)
+      sb.budget[p] = 10;
     power_up();
     configure(8, 8);
     tready_mode = 1;
     tready_percent = 80;
+
+    // With BUDGET at 10 and slot time bits 15:13 at 0b100, every context of every port takes a
+    // late frame
+    late_contexts();
 
     // Port 0: burst header HEC error between good bursts
     b = sb.single_frames(0, 0, '{sb.good(0, 200, 0), sb.good(0, 64, 1)});
@@ -643,10 +679,10 @@ module fhr_tb;
       sb.enqueue_burst(7, b);
     end
 
-    // Ports 4 and 0: the middle fragment of a frame runs into the trailer, so its context ends
+    // Every port: the middle fragment of a frame runs into the trailer, so its context ends
     // bad. A whole frame and a frame in three fragments follow on the same PORT_ID, and must
     // find no context left open.
-    for (int p = 0; p < PORTS; p += 4) begin
+    for (int p = 0; p < PORTS; p++) begin
       s = sb.good(p, 800, 0);
       b = sb.new_burst(p, 4);
       b.frames.push_back(sb.fragment_of(s, sb.xgem_id(p, 4), 0, 300, 1'b0));
@@ -661,18 +697,17 @@ module fhr_tb;
       sb.enqueue_burst(p, b);
     end
 
-    // Ports 3, 4 and 0: the receive FIFO overfilled. With QUOTA at 1 a port gets no page past
-    // the eight in its grant queue, so it stops at the fifth frame and the rest of the burst is
-    // lost. Ports 4 and 0 take the same burst at once, one partition of each layout.
-    foreach (overflow_ports[n])
-      while (sb.half_q[overflow_ports[n]].size() != 0)
-        #20;
+    // Every port: the receive FIFO overfilled. With QUOTA at 1 a port gets no page past the
+    // eight in its grant queue, so it stops at the fifth frame and the rest of the burst is
+    // lost. A second burst follows a few idle halves later, while the FIFO is still full, and
+    // must be lost whole, so that the full flag is also tested in cycles without a write.
+    wait_ports_idle();
     #500;
-    foreach (overflow_ports[n])
-      apb.write(A_QUOTA + 12'(4 * overflow_ports[n]), 1);
-    foreach (overflow_ports[n]) begin
-      int p;
-      p = overflow_ports[n];
+    apb.chain_begin();
+    for (int p = 0; p < PORTS; p++)
+      apb.write(A_QUOTA + 12'(4 * p), 1);
+    apb.chain_end();
+    for (int p = 0; p < PORTS; p++) begin
       list = '{sb.good(p, 200, 0), sb.good(p, 200, 1), sb.good(p, 200, 2), sb.good(p, 200, 0),
                sb.good(p, 1000, 1), sb.good(p, 300, 2), sb.good(p, 300, 0), sb.good(p, 300, 1)};
       lost = 1;
@@ -680,40 +715,53 @@ module fhr_tb;
         list[i].fault_mask = (1 << OUT_UNCOUNTED) | (1 << OUT_ANY_DROP);
         lost += 2 + (list[i].frame.size() + 3) / 4;
       end
-      sb.enqueue_burst(p, sb.single_frames(p, 2, list));
+      sb.enqueue_burst(p, sb.single_frames(p, 2, list), 4);
       sb.count(p, C_RX_OVERFLOW, 1'b1, lost - RX_OVERFLOW_SLACK);
       sb.count(p, C_RX_OVERFLOW, 1'b0, RX_OVERFLOW_SLACK);
+
+      // The second burst never reaches the delineator, so it is not counted in BURSTS
+      lost_burst = sb.single_frames(p, 1, '{sb.good(p, 120, 0), sb.good(p, 64, 1)});
+      whole_lost = 2;
+      foreach (lost_burst.frames[i]) begin
+        sb.sections[lost_burst.frames[i].end_of].fault_mask = 1 << OUT_UNCOUNTED;
+        whole_lost += 2 + (lost_burst.frames[i].payload.size() + 3) / 4;
+      end
+      sb.enqueue_burst(p, lost_burst);
+      sb.count(p, C_RX_OVERFLOW, 1'b1, whole_lost);
+      sb.count(p, C_BURSTS, 1'b1, -1);
     end
-    foreach (overflow_ports[n])
-      while (sb.half_q[overflow_ports[n]].size() != 0)
-        #20;
+    wait_ports_idle();
     #100;
-    foreach (overflow_ports[n])
-      apb.write(A_QUOTA + 12'(4 * overflow_ports[n]), 128);
+    apb.chain_begin();
+    for (int p = 0; p < PORTS; p++)
+      apb.write(A_QUOTA + 12'(4 * p), 128);
+    apb.chain_end();
     #300;
 
     // Later bursts are whole, and each flow that lost a section is marked on its next one
-    foreach (overflow_ports[n]) begin
-      int p;
-      p = overflow_ports[n];
+    for (int p = 0; p < PORTS; p++) begin
       sb.enqueue_burst(p, sb.single_frames(p, 3, '{sb.good(p, 100, 0), sb.good(p, 700, 1), sb.good(p, 100, 2)}));
       sb.enqueue_burst(p, sb.single_frames(p, 0, '{sb.good(p, 100, 1), sb.good(p, 100, 0)}));
     end
 
     wait_ports_idle();
     tready_mode = 0;
-    finish_checks(1'b1);
+    finish_checks(1'b1, 1'b0, 1'b1);
   endtask
 
-  // Every context of ports 0 and 4 (one partition of each layout) open at once, three times:
-  // short frames, frames of eight pages with the complementary PORT_IDs, so that each key bit
-  // is matched both ways, then reclaim of the oldest as on port 1. Last, the flow table of both
-  // ports one flow over full, as on port 1.
+  // Every context of every port open at once, three times: short frames, frames with the
+  // complementary PORT_IDs, so that each key bit is matched both ways, then reclaim of the
+  // oldest as on port 1. Last, the flow table of every port one flow over full, as on port 1.
+  // The frames of the second round have eight pages in four fragments on ports 0 and 4, one
+  // partition of each layout, and two fragments on the others.
   task automatic every_context();
-    int ports[2] = '{0, 4};
-    int cuts[4] = '{0, 310, 620, 915};
+    int ports[PORTS] = '{0, 1, 2, 3, 4, 5, 6, 7};
+    int long_cuts[4] = '{0, 310, 620, 915};
+    int short_cuts[4] = '{0, 60, 0, 0};
+    int cuts[4];
+    int rounds;
     int keys[CONTEXTS + 1];
-    section_c open_list[2][$];
+    section_c open_list[PORTS][$];
     burst_c b;
     section_c s;
     int p;
@@ -729,13 +777,17 @@ module fhr_tb;
       while (sb.half_q[ports[n]].size() != 0)
         #20;
     #1000;
+    apb.chain_begin();
     foreach (ports[n]) begin
       p = ports[n];
       apb.write(A_QUOTA + 12'(4 * p), 256);
       apb.write(part_addr(p, P_PAGE_CAP), 256);
+      apb.write(part_addr(p, P_AGE_LIMIT), 64);
       sb.quota[p] = 256;
       sb.page_cap[p] = 256;
+      sb.age_limit[p] = 64;
     end
+    apb.chain_end();
 
     // Short frames on every context, one first fragment too many
     foreach (ports[n]) begin
@@ -758,19 +810,21 @@ module fhr_tb;
       sb.enqueue_burst(p, b);
     end
 
-    // Frames of eight pages on every context, with the complementary keys, one round of
-    // fragments a burst
+    // Frames with the complementary keys on every context, one round of fragments a burst
     foreach (ports[n]) begin
       p = ports[n];
+      cuts = p % 4 == 0 ? long_cuts : short_cuts;
+      rounds = p % 4 == 0 ? 4 : 2;
       open_list[n].delete();
       for (int i = 0; i < CONTEXTS; i++)
-        open_list[n].push_back(sb.good(p, $urandom_range(930, 1020), i % 8));
-      for (int round = 0; round < 4; round++) begin
+        open_list[n].push_back(p % 4 == 0 ? sb.good(p, $urandom_range(930, 1020), i % 8)
+                                          : sb.good(p, $urandom_range(150, 250), i % 8));
+      for (int round = 0; round < rounds; round++) begin
         b = sb.new_burst(p, 2 + round % 2);
         for (int i = 0; i < CONTEXTS; i++) begin
           s = open_list[n][i];
-          length = round == 3 ? s.frame.size() - cuts[3] : cuts[round + 1] - cuts[round];
-          b.frames.push_back(sb.fragment_of(s, 16'(~keys[i]), cuts[round], length, round == 3));
+          length = round == rounds - 1 ? s.frame.size() - cuts[round] : cuts[round + 1] - cuts[round];
+          b.frames.push_back(sb.fragment_of(s, 16'(~keys[i]), cuts[round], length, round == rounds - 1));
         end
         sb.enqueue_burst(p, b);
       end
@@ -781,11 +835,13 @@ module fhr_tb;
       while (sb.half_q[ports[n]].size() != 0)
         #20;
     #500;
+    apb.chain_begin();
     foreach (ports[n]) begin
       p = ports[n];
       apb.write(part_addr(p, P_PAGE_CAP), CONTEXTS - 1);
       sb.page_cap[p] = CONTEXTS - 1;
     end
+    apb.chain_end();
     foreach (ports[n]) begin
       p = ports[n];
       open_list[n].delete();
@@ -1247,10 +1303,16 @@ module fhr_tb;
     int target;
     int p;
     set_defaults();
-    for (int i = 0; i < PORTS; i++)
+    for (int i = 0; i < PORTS; i++) begin
       sb.hold[i] = 2;
+      sb.budget[i] = 10;
+    end
     power_up();
     configure(6, 8);
+
+    // Slot time bits 15:13 at 0b011 here, the other way from the errors run
+    late_contexts();
+    wait_ports_idle();
     for (int i = 0; i < 10; i++) begin
       p = i % PORTS;
       target = sb.wrap16(sb.slot_now() + 3);
