@@ -1686,12 +1686,51 @@ module fhr_tb;
     finish_checks();
   endtask
 
-  // APB reset in mid-traffic: the core keeps its state
+  // The whole buffer in use at once. Each port files sections of exactly QUOTA (128) pages and
+  // 28 descriptors, which with the grant queues are all 1,024 pages and all 256 descriptors,
+  // and HOLD keeps them filed until every port is done. So every page and descriptor number is
+  // granted, and the descriptors of each slot are linked in long lists. Run twice, the second
+  // fill needs every page that the first one freed.
+  task automatic pool_fill();
+    int lengths[$];
+    int room;
+    int site;
+    burst_c b;
+    wait_ports_idle();
+    #400;
+    for (int p = 0; p < PORTS; p++) begin
+      lengths.delete();
+      repeat (16) lengths.push_back(768);
+      repeat (8) lengths.push_back(256);
+      repeat (4) lengths.push_back(512);
+      lengths.shuffle();
+      b = null;
+      room = 0;
+      site = 0;
+      foreach (lengths[i]) begin
+        if (room < lengths[i] + 12) begin
+          if (b != null)
+            sb.enqueue_burst(p, b, 2);
+          site = (site + 1) % 4;
+          b = sb.new_burst(p, site);
+          room = 2400;
+        end
+        b.frames.push_back(sb.whole(sb.good(p, lengths[i], i % 8), sb.xgem_id(p, site)));
+        room -= lengths[i] + 12;
+      end
+      sb.enqueue_burst(p, b, 2);
+    end
+  endtask
+
+  // APB reset in mid-traffic: the core keeps its state. Then the whole buffer is filled twice,
+  // with HOLD set for that.
   task automatic test_reset_apb();
     logic [31:0] value;
     bit error;
     set_defaults();
-    sb.hold[3] = 7;
+    for (int p = 0; p < PORTS; p++)
+      sb.hold[p] = 28;
+    sb.hold[3] = 29;
     power_up();
     configure(8, 8);
     for (int p = 0; p < PORTS; p++)
@@ -1700,7 +1739,7 @@ module fhr_tb;
     fork
       begin
         apb.access(1'b0, part_addr(3, P_HOLD), 0, value, error);
-        if (!error && value[7:0] != 7)
+        if (!error && value[7:0] != 29)
           sb.fail($sformatf("access across an APB reset read HOLD %h without PSLVERR", value));
       end
       begin
@@ -1716,10 +1755,15 @@ module fhr_tb;
     presetn = 1'b1;
     first_access_after_reset("APB reset");
     apb.expect_value(A_ID, 32'h4648_5201);
-    apb.expect_value(part_addr(3, P_HOLD), 7, 32'hFF);
+    apb.expect_value(part_addr(3, P_HOLD), 29, 32'hFF);
     apb.expect_value(A_CTRL, 1, 32'h1);
     apb.expect_value(A_PORT_EN, 32'hFF, 32'hFF);
     apb.expect_value(A_SLOT_SHIFT, 8, 32'hF);
+    finish_checks();
+
+    pool_fill();
+    finish_checks();
+    pool_fill();
     finish_checks();
   endtask
 
