@@ -2093,12 +2093,13 @@ module fhr_tb;
     masks[0] = '{39'd0, 39'd0, 39'd0, flip_bits(15)};
     release_with_flips(4, 100, masks);
 
-    // Each of the 39 bits once, one word a bit
+    // Each of the 39 bits once in every lane, lane l starting at bit 5l, in a section of 39 beats
     foreach (masks[lane])
       masks[lane].delete();
-    for (int word = 0; word < 40; word++)
-      masks[word % 8].push_back(word < 39 ? flip_bits(word) : 39'd0);
-    release_with_flips(2, 160, masks);
+    for (int beat = 0; beat < 39; beat++)
+      for (int lane = 0; lane < 8; lane++)
+        masks[lane].push_back(flip_bits((beat + 5 * lane) % 39));
+    release_with_flips(2, 39 * 32, masks);
 
     // Every lane of every beat of a section across two pages, single and double at random
     foreach (masks[lane])
