@@ -21,3 +21,4 @@ r005,2026-12-23,d7100e5,fhr_top,detailed placement,25,69064,18027,0.0807,0.000,0
 r007,2026-12-23,7a044fb,fhr_port_south,sign-off,25,37159,10924,0.0457,0.000,0.0101,,0,9856,routed and filled; extracted SS setup and FF hold from the sign-off; SIGNOFF PASS
 r007,2026-12-23,7a044fb,fhr_port_west,sign-off,25,36642,10924,0.0595,0.000,0.0109,,0,9856,routed and filled; extracted SS setup and FF hold from the sign-off; SIGNOFF PASS
 r007,2026-12-23,7a044fb,fhr_top_flat,flat timing,25,,,0.0130,0.000,0.0106,,,282231,both levels' netlists and parasitics; SS setup and FF hold over func and shift; every figure within its target
+r007,2026-12-23,7a044fb,fhr_top,sign-off,25,55560,18033,0.0165,0.000,0.0127,,,282231,routed clean; run stopped in DRC; mutants 21 of 30 and constrained (scan_clk crossings) fail

@@ -36,17 +36,17 @@ uncertainty, on extracted parasitics. The runs are in
 | core_clk insertion 595 ps | 571.0 ps (SS, an SRAM clock pin) | r007, flat timing | met |
 | core_clk skew 80 ps in a level, 100 ps across | 70.1 ps top, 17.7 ps partition, 70.1 ps across | r007, flat timing | met |
 | Partition about 26,000 cells | 26,198 cells at CONTEXTS = 25 | r007, synthesis | met |
-| Top about 19,000 cells | TOP_CELLS | r007, sign-off size | TOP_CELLS_STATE |
+| Top about 19,000 cells | 55,560 cells in synthesis, buffers and ties included; the size check (at most 57,000 of the top's own logic) passes | r007 | open: about 3 times the estimate |
 | Starting utilization 58% / 52% | 57.9% partition, 52.2% top | r002, r007 | met |
-| Channels between partitions at most 12 um | 11.66 to 11.88 um | r007, floorplan check | met |
-| SLVT at most 28% of cells | SLVT_FIGURES | r007, target check | SLVT_STATE |
-| Static IR drop 3% (2% top, 1% partition) | IR_FIGURES | r007, sign-off and target check | IR_STATE |
+| Channels between partitions at most 12 um | 11.61 to 11.88 um | r007, floorplan check | met |
+| SLVT at most 28% of cells | 3.15% south, 2.27% west, 12.94% top, 5.03% over the block | r007, target check | met |
+| Static IR drop 3% (2% top, 1% partition) | partitions 0.42% (VDD) and 0.39% (VSS) at most; the top's ir check passed, but its figure and the sum per rail were not written | r007 | partitions met, sum open |
 | No word lost at line rate on eight ports | `bench_lost_words` 0 | r007, bench | met |
 | Release latency at most 9 cycles | 8 cycles | r007, bench | met |
 | One beat per cycle while a slot streams | `bench_release_stall_cycles` 0 | r007, bench | met |
 | Routing to M6 / M7 | 0 router violations at both levels | r007 | met |
 | Sign-off, partitions | SIGNOFF PASS on both variants, 26 checks each | r007 | met |
-| Sign-off, top | TOP_VERDICT | r007 | TOP_VERDICT_STATE |
+| Sign-off, top | 24 checks passed; mutants (21 of 30) and constrained (unbounded scan_clk crossings) failed; drc, levels and goals not judged, the run stopped in DRC | r007 | open |
 
 ## State
 
@@ -77,14 +77,29 @@ Closed:
   SS and FF, the lane report, the clock-tree figures, the floorplan checks of
   both levels and the four-state run (`make xcheck`) all pass on these
   layouts. Each check was seen to fail on bad inputs (run r008).
-- Coverage runs in the landing check (`make ci`): 98.4% of lines and 97.1% of
-  branches over the whole RTL, against 90%.
+- Coverage runs in the landing check (`make ci`): 98.4% of lines and 97.2% of
+  branches over the whole RTL with the bench as landed, against 90%.
 - The specification ([doc/plan.rst](doc/plan.rst)), the interface
   ([doc/interface.rst](doc/interface.rst)) and the review table
   ([doc/design_review.rst](doc/design_review.rst)), kept to the RTL as built.
 
 Open:
 
+- The top's whole sign-off run on 7a044fb: 24 checks passed, among them
+  slack (all 36 items, setup +16.5 ps at SS and hold +12.7 ps at FF), clocks,
+  electrical, crossings, lvs, ir, grid, macros, power and gatesim. Two
+  failed and three were not judged, each listed in `signoff/pending`:
+  - constrained: the crossings between `scan_clk` and the functional clocks
+    that the partitions' views show in shift mode, and the functional-mode
+    paths into the partitions' `scan_in` pins, have no bound. The modes cut
+    them with a clock group and false paths, where the check wants a
+    `set_max_delay` bound on each. The constraint is not yet written.
+  - mutants, below.
+  - drc, levels and goals: the run was stopped for the landing after 374 of
+    its 769 DRC windows. The partitions' DRC passes.
+- The sum of each rail's IR drop over the levels (3%) could not be computed,
+  because the top's stopped run wrote no report. The top's own ir check
+  passed in that run.
 - The top's mutant check caught 21 of 30 against the bar of 85% (listed in
   `signoff/pending`), on the bench of 7a044fb, whose hardest partition cases
   ran on ports 0 and 4 only. The bench now runs them on every port and reads
@@ -100,7 +115,7 @@ Open:
 - A second draw of the partition's mutants (seed 2) caught 23 and 24 of 30 on
   the two layouts, below the bar. The default draw, which the sign-off runs,
   passes. The open cases are in the testbench plan.
-- The top's own logic is TOP_CELLS_SHORT cells against the requirements'
+- The top's synthesized netlist is 55,560 cells against the requirements'
   estimate of 19,000 and the locked planned size of 38,000. The size check
   allows 57,000 and passes.
 - The top's tree is built by the tree builder with the partitions' clock pins
