@@ -36,8 +36,9 @@ def model_latency(path):
 
 
 def flat_latency(path):
-    """Least and most core_clk latency at the registers of both levels, in a flat report. The
-    SRAMs' clock pins are left out, since the view counts registers only."""
+    """Least and most core_clk latency over every sink of both levels, in a flat report. The
+    flat figure counts the SRAMs' clock pins with the registers; the view's latency counts
+    registers only, which is one reason why these rows are for information and not judged."""
     figures = {}
     for line in open(path):
         words = line.split()
