@@ -218,11 +218,20 @@ At TT and FF the extremes are registers of the top, in the input stage of
 ``g_link[0]`` and in the release engine's buffer. At SS they are the clock
 pins of two SRAMs, ``u_bank_1`` and ``u_bank_13``. The view's clock tree path
 is shorter than flat timing at both ends, by 16.8 to 26.7 ps at the latest pin
-and by 27.1 to 40.5 ps at the earliest. At FF, where the latest pin is a
-register, the view is 16.8 ps short of it. A chip that balances on the view's
-mean latency would clock the block 22 to 34 ps early. We did not find out why
-the view's clock tree path falls short. The port arcs, which are what the
-chip times, agree within 4 ps (Views read back).
+and by 27.1 to 40.5 ps at the earliest. A one-off run of flat timing on the
+build of r011 at TT, with the 5% derates taken out of a scratch copy of the
+constraints, showed the two causes. The view's clock tree path carries no
+derate, and the timer adds none to it in the wrapper: without derates, flat
+timing puts the latest register at 418.8 ps, against the view's 419.4. The
+view's least path is the earliest early arrival at any register, 357.3 ps in
+that run against the view's 357.1, while the table's earliest figure is the
+least late arrival under the late derate. A chip that balances its tree on
+the view should therefore apply its own 5% late derate to the view's clock
+tree path. 1.05 times the view's most lies within 1.1 ps of flat timing's
+latest pin at every corner (at SS against the SRAM pin). Taken without that
+derate, the view's mean latency would clock the block 22 to 34 ps early. The
+port arcs, which are what the chip times, agree within 4 ps (Views read
+back).
 
 The forwarded clocks run from their pins into the partitions without a top
 tree. Their insertion to the capture flops is 77.0 to 89.6 ps at SS and 44.6
