@@ -1360,6 +1360,230 @@ module fhr_tb;
     $display("FIGURE cut_sections_missing %0d", missing);
   endtask
 
+  // Frame ends that drop long sections: on each port every late section has all of its bytes but
+  // the FCS written in bursts of its own, and the last burst closes them one after the other in
+  // the shortest XGEM frames (the FCS alone), followed by whole short frames. Each late section
+  // of 1,921 to 2,048 bytes then frees D0, D1 and 8 pages, 10 FREEs. +drop_ports, +drop_count,
+  // +drop_min, +drop_max and +drop_followers change the ports, the late sections a port, their
+  // length and the whole frames behind them.
+  section_c drop_list[$];
+  section_c drop_follow_list[$];
+  int drop_counter_list[6] = '{C_BURSTS, C_XGEM_HEC, C_FRAMES_OK, C_LATE, C_AGE_OUTS, C_RX_OVERFLOW};
+
+  task automatic test_drop_tails();
+    int ports;
+    int count;
+    int length_min;
+    int length_max;
+    int followers;
+    int pages;
+    section_c open_list[PORTS][$];
+    section_c s;
+    burst_c b;
+    ports = PORTS;
+    count = 7;
+    length_min = 1921;
+    length_max = MAX_SECTION;
+    followers = 4;
+    void'($value$plusargs("drop_ports=%d", ports));
+    void'($value$plusargs("drop_count=%d", count));
+    void'($value$plusargs("drop_min=%d", length_min));
+    void'($value$plusargs("drop_max=%d", length_max));
+    void'($value$plusargs("drop_followers=%d", followers));
+
+    // The late sections stay within the buffer, with every grant queue full beside them
+    pages = (length_max + 127) / 128;
+    if (ports < 1 || ports > PORTS || count < 1 || count > CONTEXTS || length_min > length_max
+        || ports * (count * pages + followers + 8) > 1024) begin
+      sb.fail($sformatf("drop_tails: %0d ports of %0d late sections of %0d to %0d bytes and %0d whole frames do not fit the buffer",
+                        ports, count, length_min, length_max, followers));
+      return;
+    end
+    set_defaults();
+    for (int p = 0; p < PORTS; p++) begin
+      sb.budget[p] = 10;
+      sb.age_limit[p] = 400;
+      sb.page_cap[p] = 1024;
+      sb.quota[p] = count * pages + followers + 16;
+    end
+    power_up();
+    configure(7, 8);
+
+    // Late sections, one burst each
+    for (int p = 0; p < ports; p++)
+      for (int i = 0; i < count; i++) begin
+        s = sb.good(p, $urandom_range(length_min, length_max), i % 8);
+        open_list[p].push_back(s);
+        drop_list.push_back(s);
+        b = sb.new_burst(p, i % 4);
+        b.frames.push_back(sb.fragment_of(s, 'h3000 + i, 0, s.frame.size() - 4, 1'b0));
+        sb.enqueue_burst(p, b);
+      end
+    wait_ports_idle();
+    wait_slots(sb.budget[0] - sb.hold[0] + 4);
+
+    // Last burst of every port at once: each FCS alone, then whole short frames
+    for (int p = 0; p < ports; p++) begin
+      b = sb.new_burst(p, 4);
+      for (int i = 0; i < count; i++) begin
+        s = open_list[p][i];
+        b.frames.push_back(sb.fragment_of(s, 'h3000 + i, s.frame.size() - 4, 4, 1'b1));
+      end
+      for (int i = 0; i < followers; i++) begin
+        s = sb.good(p, $urandom_range(60, 96), i % 8);
+        drop_follow_list.push_back(s);
+        b.frames.push_back(sb.whole(s, sb.xgem_id(p, 4)));
+      end
+      sb.enqueue_burst(p, b);
+    end
+    wait_ports_idle();
+    finish_checks(1'b0, 1'b0, 1'b1);
+    drop_figures(ports, count);
+  endtask
+
+  task automatic drop_figures(int ports, int count);
+    int released;
+    int missing;
+    int late_missing;
+    int late_counted;
+    longint overflow;
+    longint lost;
+    string line;
+    overflow = 0;
+    released = 0;
+    missing = 0;
+    late_missing = 0;
+    late_counted = 0;
+    lost = 0;
+    foreach (drop_follow_list[i])
+      if (drop_follow_list[i].released) begin
+        released++;
+      end else if (drop_follow_list[i].fate == MUST) begin
+        missing++;
+        lost += (drop_follow_list[i].data.size() + 3) / 4;
+      end
+    for (int p = 0; p < ports; p++) begin
+      overflow += apb.counter_value[p][C_RX_OVERFLOW];
+      late_counted += apb.counter_value[p][C_LATE];
+      if (int'(apb.counter_value[p][C_LATE]) < count)
+        late_missing += count - int'(apb.counter_value[p][C_LATE]);
+      line = $sformatf("drop_tails: port %0d", p);
+      foreach (drop_counter_list[k])
+        line = {line, $sformatf(" %s %0d", counter_name(drop_counter_list[k]), apb.counter_value[p][drop_counter_list[k]])};
+      $display("%s", line);
+    end
+    $display("drop_tails: %0d late sections, %0d counted late; %0d of %0d following sections released, %0d that had to leave missing; RX_OVERFLOW %0d",
+             drop_list.size(), late_counted, released, drop_follow_list.size(), missing, overflow);
+    $display("FIGURE drop_lost_words %0d", lost + overflow);
+    $display("FIGURE drop_sections_missing %0d", missing + late_missing);
+  endtask
+
+  // Commits behind the queues: 25 frames open on every port close in one burst a port, all ports
+  // at once, with 64 ns slots and HOLD 2 (+hold_slot_shift, +hold_slots) and frame-ending
+  // fragments of 4 to 32 bytes (+hold_tail_min, +hold_tail_max). The bench cannot see when a
+  // commit reaches the wheel, so each section may leave or be dropped at append. One that leaves
+  // must leave within GRACE of its release slot, and every committed one that does not leave
+  // must be counted.
+  section_c hold_list[$];
+
+  task automatic test_commit_hold();
+    int tail_min;
+    int tail_max;
+    int hold;
+    int shift;
+    int tails[PORTS][CONTEXTS];
+    int released;
+    int in_slot;
+    int late_most;
+    int lateness;
+    longint overflow;
+    logic [31:0] append;
+    logic [31:0] late;
+    section_c s;
+    burst_c b;
+    tail_min = 4;
+    tail_max = 32;
+    hold = 2;
+    shift = 6;
+    void'($value$plusargs("hold_tail_min=%d", tail_min));
+    void'($value$plusargs("hold_tail_max=%d", tail_max));
+    void'($value$plusargs("hold_slots=%d", hold));
+    void'($value$plusargs("hold_slot_shift=%d", shift));
+    set_defaults();
+    for (int p = 0; p < PORTS; p++) begin
+      sb.hold[p] = hold;
+      sb.budget[p] = 300;
+      sb.age_limit[p] = 400;
+      sb.page_cap[p] = 256;
+    end
+    power_up();
+    configure(shift, 63);
+
+    // First fragments: every frame less its tail
+    for (int p = 0; p < PORTS; p++) begin
+      b = sb.new_burst(p, 0);
+      for (int i = 0; i < CONTEXTS; i++) begin
+        s = sb.new_section(p, $urandom_range(60, 96), 'hF000 + i);
+        hold_list.push_back(s);
+        tails[p][i] = $urandom_range(tail_min, tail_max);
+        if (tails[p][i] > s.frame.size() - 4)
+          tails[p][i] = s.frame.size() - 4;
+        b.frames.push_back(sb.fragment_of(s, 16'((i + 1) * 'h9E37), 0, s.frame.size() - tails[p][i], 1'b0));
+      end
+      sb.enqueue_burst(p, b);
+    end
+    wait_ports_idle();
+
+    // A commit may reach the wheel at any time up to 64 slots after its frame end
+    sb.append_check = 1'b1;
+    sb.append_n_lo = sb.slot_now();
+    sb.append_n_hi = sb.wrap16(sb.slot_now() + 64);
+
+    // Closing burst of every port at once
+    for (int p = 0; p < PORTS; p++) begin
+      b = sb.new_burst(p, 1);
+      for (int i = 0; i < CONTEXTS; i++) begin
+        s = hold_list[p * CONTEXTS + i];
+        b.frames.push_back(sb.fragment_of(s, 16'((i + 1) * 'h9E37), s.frame.size() - tails[p][i], tails[p][i], 1'b1));
+      end
+      sb.enqueue_burst(p, b);
+    end
+    wait_ports_idle();
+    finish_checks(1'b0, 1'b0, 1'b1);
+    sb.append_check = 1'b0;
+
+    // Every section released in its slot or counted as dropped at append
+    released = 0;
+    in_slot = 0;
+    late_most = 0;
+    foreach (hold_list[i]) begin
+      s = hold_list[i];
+      if (!s.released)
+        continue;
+      released++;
+      lateness = sb.sdiff(s.r_seen, s.r_hi);
+      if (lateness <= 0)
+        in_slot++;
+      if (lateness > late_most)
+        late_most = lateness;
+      if (lateness > sb.grace + 1)
+        sb.fail($sformatf("section %0d (port %0d) released in slot %0d, %0d slots after its release slot %0d",
+                          s.id, s.port, s.r_seen, lateness, s.r_hi));
+    end
+    apb.read(A_APPEND_DROP, append);
+    apb.read(A_LATE_DROP, late);
+    overflow = 0;
+    for (int p = 0; p < PORTS; p++)
+      overflow += apb.counter_value[p][C_RX_OVERFLOW];
+    $display("commit_hold: %0d of %0d sections committed, %0d released, %0d of them by the end of their release slot range, at most %0d slots after it; APPEND_DROP %0d, LATE_DROP %0d, RX_OVERFLOW %0d",
+             apb.frames_ok, hold_list.size(), released, in_slot, late_most, append, late, overflow);
+    $display("FIGURE hold_append_drops %0d", append);
+    $display("FIGURE hold_sections_uncounted %0d", apb.frames_ok - released - append - late);
+    $display("FIGURE hold_lost_words %0d", overflow);
+    if (append == 0)
+      sb.fail("commit_hold: no section was dropped at append, so no commit reached the wheel after its slot had started");
+  endtask
+
 
 
   // Late: TREADY held past GRACE with HOLD 192, drops at append and at release
@@ -2571,6 +2795,14 @@ module fhr_tb;
       "xcheck": begin
         test_index = 11;
         test_xcheck();
+      end
+      "drop_tails": begin
+        test_index = 12;
+        test_drop_tails();
+      end
+      "commit_hold": begin
+        test_index = 13;
+        test_commit_hold();
       end
       default: sb.fail($sformatf("unknown test %s", sb.test_name));
     endcase
