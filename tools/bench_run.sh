@@ -34,7 +34,7 @@ poppy sim --threads 1 --timescale 1ns/1ps -nospecify -f "$out/files.f" --top fhr
     "$@" +period_ns=0.964506 > "$out/run.log" 2> "$out/run.err"
 status=$?
 set -e
-grep -E '^(cut|fragments)' "$out/run.log" | tail -n 12 || true
+grep -E '^(cut|fragments|drop_tails|commit_hold|FIGURE)' "$out/run.log" | tail -n 14 || true
 last=$(grep -v '^\s*$' "$out/run.log" | tail -n 1)
 if [ "$status" -ne 0 ] || [ "$last" != "BENCH PASS" ]; then
     echo "$name: FAIL (exit $status, log $out/run.log)"
