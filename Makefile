@@ -13,7 +13,7 @@ include mk/readback.mk
 
 SIGNOFF_JOBS ?= 8
 
-.PHONY: help ci model early signoff xcheck bench-short-tails
+.PHONY: help ci model early signoff xcheck bench-short-tails bench-drop-tails bench-commit-hold
 
 help:
 	@echo "make ci                 landing checks (function, model, partition flow to global placement, equivalence, early constraints)"
@@ -39,6 +39,16 @@ xcheck:
 # listed miss of the design (signoff/pending, bench_short_tails)
 bench-short-tails:
 	tools/bench_run.sh short_tails +test=fragments +seed=1 +cut_tail_max=4
+
+# Late long sections closed in the shortest XGEM frames, seven a port on all eight ports at once,
+# a listed miss of the design (signoff/pending, bench_drop_tails)
+bench-drop-tails:
+	tools/bench_run.sh drop_tails +test=drop_tails +seed=1
+
+# Commits behind the queues with HOLD 2 and 64 ns slots on all eight ports at once, a listed
+# miss of the design (signoff/pending, bench_commit_hold)
+bench-commit-hold:
+	tools/bench_run.sh commit_hold +test=commit_hold +seed=1
 
 # Protocol models, outside CI
 model:
