@@ -458,12 +458,17 @@ did not have.
        frame ends in a row would lose words. No test sends drops among
        short frame ends.
      - high
-     - Open. The case is derived, not run. A drop of a long section needs
+     - Open. The run in the last column confirms the case on one port and
+       finds it worse on eight ports at once. A drop of a long section needs
        the long section's data first, so such drops cannot come as densely
        as committed frame ends of earlier-opened contexts, but a burst that
        ends many 1 KB sections that are all late is legal input. Listed in
        the README.
-     - none yet
+     - drop_tails probe (``make bench-drop-tails``, outside sign-off, bench
+       of commit 37bd67a). One port takes four late 2 KB sections in a row
+       (seeds 1 to 5) and loses 2 words at five (seeds 1, 3 and 4). Eight
+       ports lose 594 to 616 words with seven each and 233 to 239 with one
+       each (seeds 1 to 3). Fails, listed (``bench_drop_tails``).
    * - F5
      - A dropped job sends no DESC, so it might never take D1, and its FREE
        list would then be 9 messages, or D1 would be taken but not counted.
@@ -487,7 +492,12 @@ did not have.
        lap late. The specification now gives the longer commit path and says
        that with ``HOLD`` of 2 and the shortest slots such a section can be
        dropped at append.
-     - no run holds a commit in the queue while its slot starts (open)
+     - commit_hold probe (``make bench-commit-hold``, outside sign-off,
+       bench of commit 37bd67a), seeds 1 to 5. Of 164 to 175 committed
+       sections, 98 to 119 were dropped at append, each of them counted, and
+       none was released more than one slot after its release slot range.
+       The run fails on 42 to 56 words lost at the ports (listed,
+       ``bench_commit_hold``).
    * - F7
      - If DESC, FREE and COMMIT shared one holding register, a commit waiting
        for the wheel would block DESC and FREE at the head.

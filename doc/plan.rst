@@ -609,7 +609,13 @@ the 4- and 6-entry builds), which the frozen outline does not hold, or fewer mes
 This case stands as an open item of the design, on one port and on all
 eight. So does a burst of frame ends that drop long sections, which send up
 to 10 FREEs each and by the same count would lose words after 4 or 5 in a
-row. It is derived and not run.
+row. The testbench's drop_tails probe bears this out on one port, which
+loses words at five such frame ends in a row. On all eight ports at once a
+single late 2 KB section a port already loses words, which points at the
+top's one free a cycle for all ports (Testbench plan, Late long sections in a
+burst). Its commit_hold probe, with ``HOLD`` 2 and 64 ns slots, finds
+commits dropped at append and counted as stated above, and words lost at the
+ports in the same burst (Testbench plan, Commits behind the queues).
 
 Buffer residency and the workload mix
 -------------------------------------

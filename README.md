@@ -46,7 +46,7 @@ uncertainty, on extracted parasitics. The sign-off's figures are in
 | Channels between partitions at most 12 um | 11.61 to 11.66 um | r011, floorplan check | met |
 | SLVT at most 28% of cells | 2.03% south, 1.68% west, 13.62% top, 4.66% over the block | r011, target check | met |
 | Static IR drop 3% per rail (2% top, 1% partition) | VDD 1.15% (0.26% partition + 0.89% top), VSS 1.46% (0.38% + 1.08%), the top fed at its 108 VDD and 95 VSS bump sites | r011, sign-off and target check | VDD 1.15% (0.26% partition + 0.89% top), VSS 1.46% (0.38% + 1.08%), the top fed at its 108 VDD and 95 VSS bump sites_STATE |
-| No word lost at line rate on eight ports | `bench_lost_words` 0 on the workload, and no word lost in the cut frames with frame ends of 4 to 64 bytes on all eight ports (seeds 1 to 5); with every frame end at 4 bytes, 13 or 14 words a port are lost | r011, bench; `make bench-short-tails` | met for frame ends of 4 to 64 bytes, open for the shortest frame ends in a row |
+| No word lost at line rate on eight ports | `bench_lost_words` 0 on the workload, and no word lost in the cut frames with frame ends of 4 to 64 bytes on all eight ports (seeds 1 to 5); with every frame end at 4 bytes, 13 or 14 words a port are lost | r011, bench; `make bench-short-tails` | met for frame ends of 4 to 64 bytes, open for the shortest frame ends in a row and for late long sections closing in a burst (`make bench-drop-tails`) |
 | Release latency at most 9 cycles | 8 cycles | r011, bench | met |
 | One beat per cycle while a slot streams | `bench_release_stall_cycles` 0 | r011, bench | met |
 | Routing to M6 / M7 | 0 router violations at both levels | r011, sign-off | met |
@@ -128,12 +128,16 @@ Open:
   `signoff/pending`): with all 25 frame ends of a port in 12-byte XGEM frames,
   13 or 14 words a port are lost. They need about 16 job entries in the
   partition (about 14% of its cell area, more than the frozen outline holds)
-  or fewer link messages for each frame end. Frame ends that drop long
-  sections in a row would lose words after 4 or 5 by the same count; that
-  case is derived and not run (review F4).
-- A commit that waits in the top's commit queue can be dropped at append
-  when `HOLD` is 2 with the shortest slots; no run holds a commit in the queue
-  while its slot starts (review F6).
+  or fewer link messages for each frame end.
+- Frame ends that drop late long sections in a row lose words
+  (`bench_drop_tails` in `signoff/pending`, review F4): one port takes four
+  in a row and loses 2 words at five, and all eight ports at once lose 594 to
+  616 words with seven each, and 233 to 239 with a single one each
+  (`make bench-drop-tails`).
+- Commits that wait behind the top's commit queues with `HOLD` 2 and 64 ns
+  slots are dropped at append and all counted, but the same burst loses 42 to
+  56 words at the ports (`bench_commit_hold` in `signoff/pending`, review F6,
+  `make bench-commit-hold`).
 - Mutants that survive, each with its reason in the test plan: at the top 11
   (read-side reset of port 1's receive FIFO) and 23 (port 4's forwarded clock
   inverted); in the partition's default draw 12, 92, 97 and 99 (south) and 12
@@ -167,6 +171,8 @@ Open:
 | `make scan-sim DESIGN=...` | The scan shift simulation of one level |
 | `make xcheck` | The four-state run: no control output unknown after reset |
 | `make bench-short-tails` | The cut frames with every frame end in the shortest XGEM frame, a listed miss |
+| `make bench-drop-tails` | Late long sections closed in the shortest XGEM frames on all eight ports at once, a listed miss |
+| `make bench-commit-hold` | Commits behind the queues with `HOLD` 2 and 64 ns slots on all eight ports at once, a listed miss |
 | `make power-sources` | Copies the top grid's bump feed points into its sign-off configuration |
 | `make synth-all`, `make place DESIGN=...`, `make top-place` | Synthesis and layout stages on their own |
 | `make early DESIGN=...` | The sign-off of constraints and taps before routing |
