@@ -1534,7 +1534,7 @@ module fhr_tb;
     end
     wait_ports_idle();
 
-    // A commit may reach the wheel at any time up to 64 slots after its frame end
+    // When a commit lands, the next slot to start may lie anywhere from now to 64 slots on
     sb.append_check = 1'b1;
     sb.append_n_lo = sb.slot_now();
     sb.append_n_hi = sb.wrap16(sb.slot_now() + 64);
