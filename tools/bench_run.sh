@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # One run of the bench outside sign-off: tools/bench_run.sh NAME +test=... [plusargs].
-# Exits 0 only on the simulator's exit 0 and a last line of BENCH PASS.
+# Exits 0 only on the simulator's exit 0 and a last line of BENCH PASS, the link monitor's
+# lines aside.
 set -euo pipefail
 FLOW_HOME="${FLOW_HOME:-/opt/orfs/flow}"
 cd "$(dirname "$0")/.."
@@ -25,7 +26,7 @@ import json, sys
 design = json.load(open("designs/fhr_top.json"))
 files = design["files"] + design["bench"]["files"]
 with open(sys.argv[1], "w") as listing:
-    listing.write("\n".join(["tb/fhr_bank_model.sv"] + files) + "\n")
+    listing.write("\n".join(["tb/fhr_bank_model.sv"] + files + ["tb/fhr_link_monitor.sv"]) + "\n")
 PY
 ls "$out"/fakeram*.v >> "$out/files.f"
 
@@ -35,7 +36,8 @@ poppy sim --threads 1 --timescale 1ns/1ps -nospecify -f "$out/files.f" --top fhr
 status=$?
 set -e
 grep -E '^(cut|fragments|drop_tails|commit_hold|FIGURE)' "$out/run.log" | tail -n 14 || true
-last=$(grep -v '^\s*$' "$out/run.log" | tail -n 1)
+grep -E '^link_monitor: .*(first word lost|cycles before|top )' "$out/run.log" || true
+last=$(grep -v -e '^\s*$' -e '^link_monitor: ' "$out/run.log" | tail -n 1)
 if [ "$status" -ne 0 ] || [ "$last" != "BENCH PASS" ]; then
     echo "$name: FAIL (exit $status, log $out/run.log)"
     exit 1
