@@ -463,12 +463,22 @@ did not have.
        the long section's data first, so such drops cannot come as densely
        as committed frame ends of earlier-opened contexts, but a burst that
        ends many 1 KB sections that are all late is legal input. Listed in
-       the README.
+       the README. On eight ports the link monitor finds that the chain
+       starts at the top, though not where it was first supposed. The FREE of each written D0 waits up to 148 cycles for the
+       single reclaim engine, which frees one descriptor's pages at a time
+       in about 20 cycles. Page and descriptor FREEs never wait, and the
+       page map's free port is idle in 96% of the cycles. The waiting FREE
+       stops its link FIFO, and the port loses its first word 14 to 26
+       cycles later. The page map's one free a cycle limits only sections
+       that free pages alone (11 to 27 words lost). On one port the job
+       queue is the limit, with no wait at the top.
      - drop_tails probe (``make bench-drop-tails``, outside sign-off, bench
        of commit 37bd67a). One port takes four late 2 KB sections in a row
        (seeds 1 to 5) and loses 2 words at five (seeds 1, 3 and 4). Eight
        ports lose 594 to 616 words with seven each and 233 to 239 with one
-       each (seeds 1 to 3). Fails, listed (``bench_drop_tails``).
+       each (seeds 1 to 3). Fails, listed (``bench_drop_tails``). Link
+       monitor of commit 27d0430, seeds 1 and 2 (test plan, Late long
+       sections in a burst).
    * - F5
      - A dropped job sends no DESC, so it might never take D1, and its FREE
        list would then be 9 messages, or D1 would be taken but not counted.
@@ -497,7 +507,12 @@ did not have.
        sections, 98 to 119 were dropped at append, each of them counted, and
        none was released more than one slot after its release slot range.
        The run fails on 42 to 56 words lost at the ports (listed,
-       ``bench_commit_hold``).
+       ``bench_commit_hold``). The link monitor of commit 27d0430 (seeds 1
+       and 2) finds the job queue full before every lost word, about half
+       of the words lost before any COMMIT waits, and the rest while
+       COMMITs wait 118 to 325 cycles a port behind a wheel that takes no
+       commit while a drop at append waits for the reclaim engine (451 to
+       567 cycles a port).
    * - F7
      - If DESC, FREE and COMMIT shared one holding register, a commit waiting
        for the wheel would block DESC and FREE at the head.
@@ -531,3 +546,65 @@ did not have.
        the sequencer. The reset runs sweep ``core_rst_n`` with the pool
        checked idle afterwards.
      - reset_core, reset_min (pool idle after every core reset)
+
+Changes that the link monitor points to
+---------------------------------------
+
+The link monitor's runs (test plan, Late long sections in a burst and Commits
+behind the queues) point to the changes below. None of them has been built or
+run, and the costs are rough counts from the RTL at commit 62b64fa, not
+synthesis results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 40 32
+
+   * - Change
+     - What it would address
+     - Rough cost
+   * - A queue of its own in each ``link_rx`` for FREEs of written
+       descriptors, so that a FREE waiting for the reclaim engine no longer
+       holds the link FIFO
+     - F4 on eight ports, where that wait is the head of the chain. The
+       reclaim engine still needs about 20 cycles a descriptor, so the
+       pages come back later, but no words wait for them.
+     - 8 entries of 8 bits, pointers and a count, about 75 flops and 8
+       clock gates a port, 600 flops for eight ports. A bound for any input
+       needs one entry per context (25), about 215 flops a port.
+   * - A second free port on the page map, for the reclaim engine or for a
+       second port's FREE
+     - The reclaim engine's yielding to link FREEs (437 of its 885 page
+       cycles in the default drop_tails run), and the page-only cases that
+       wait at one free a cycle (11 to 27 words).
+     - A second row and column decode (80 terms), one more gate on each of
+       the 1,024 map bits, and the free count and the held page counts
+       taking two frees a cycle: roughly 1,500 to 2,500 cells, 2 to 4% of
+       the top's 61,370.
+   * - A FREE queue of 2 entries behind the holding register, as COMMIT has
+     - The holding register takes a FREE only every other cycle (74 head
+       cycles for 70 FREEs on one port), which adds to F4 on one port.
+     - 2 entries of 12 bits and a count, about 27 flops and 2 clock gates a
+       port, 220 flops for eight ports.
+   * - A drop message: the partition writes D1 of a dropped long section
+       and sends one FREE of the unused type 3 naming D0, and the reclaim
+       engine frees both descriptors' pages, following D0 to D1 as it does
+       for a drop at append
+     - Five link messages a drop instead of ten, which halves what a drop
+       costs the job queue on one port. On eight ports it puts all 16 page frees
+       on the single reclaim engine, so it helps only together with the
+       queue for written descriptors above.
+     - No new storage. A path through the DESC states for dropped jobs in
+       ``section_end`` and a follow bit from the link request in the
+       reclaim engine, a few tens of cells.
+   * - A queue for drops at append between the wheel and the reclaim
+       engine, so that the wheel keeps taking commits while a drop waits
+     - F6: the wheel takes no commit in 451 to 567 of a port's held cycles
+       in the commit_hold run. The words lost before any COMMIT waits come
+       from the job queue (F2), which this does not change.
+     - 4 entries of an 8-bit descriptor and a 3-bit port, with pointers,
+       about 50 flops.
+
+The page allocator's opening comment gives the order of its free port as the
+release engine, then the reclaim engine, then FREE messages. The RTL, and the
+interface specification (Where requests meet), take FREE messages ahead of the
+reclaim engine, and the monitor's figures follow the RTL.
