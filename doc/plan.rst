@@ -611,11 +611,17 @@ eight. So does a burst of frame ends that drop long sections, which send up
 to 10 FREEs each and by the same count would lose words after 4 or 5 in a
 row. The testbench's drop_tails probe bears this out on one port, which
 loses words at five such frame ends in a row. On all eight ports at once a
-single late 2 KB section a port already loses words, which points at the
-top's one free a cycle for all ports (Testbench plan, Late long sections in a
-burst). Its commit_hold probe, with ``HOLD`` 2 and 64 ns slots, finds
-commits dropped at append and counted as stated above, and words lost at the
-ports in the same burst (Testbench plan, Commits behind the queues).
+single late 2 KB section a port already loses words. This was first read as
+the top's one free a cycle for all ports, but the probe's link monitor shows
+otherwise: the FREE of each written first descriptor waits up to about 150
+cycles for the top's single reclaim engine, and holds its port's link FIFO and
+credits meanwhile, while the page map's free port stays mostly idle. Only
+sections that free pages alone wait at the one free a cycle (Testbench plan,
+Late long sections in a burst). Its commit_hold probe, with ``HOLD`` 2 and 64
+ns slots, finds commits dropped at append and counted as stated above, and
+words lost at the ports in the same burst, first while the job queue is full
+and then also while commits wait behind a wheel that stops for each drop at
+append (Testbench plan, Commits behind the queues).
 
 Buffer residency and the workload mix
 -------------------------------------

@@ -133,11 +133,13 @@ Open:
   (`bench_drop_tails` in `signoff/pending`, review F4): one port takes four
   in a row and loses 2 words at five, and all eight ports at once lose 594 to
   616 words with seven each, and 233 to 239 with a single one each
-  (`make bench-drop-tails`).
+  (`make bench-drop-tails`). On eight ports the FREEs of written descriptors
+  wait for the top's single reclaim engine and stop their ports' link FIFOs.
 - Commits that wait behind the top's commit queues with `HOLD` 2 and 64 ns
   slots are dropped at append and all counted, but the same burst loses 42 to
   56 words at the ports (`bench_commit_hold` in `signoff/pending`, review F6,
-  `make bench-commit-hold`).
+  `make bench-commit-hold`), first while the partitions' job queues are full
+  and then while commits wait behind a wheel that stops for each drop at append.
 - Mutants that survive, each with its reason in the test plan: at the top 11
   (read-side reset of port 1's receive FIFO) and 23 (port 4's forwarded clock
   inverted); in the partition's default draw 12, 92, 97 and 99 (south) and 12
