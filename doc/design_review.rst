@@ -551,9 +551,9 @@ Changes that the link monitor points to
 ---------------------------------------
 
 The link monitor's runs (test plan, Late long sections in a burst and Commits
-behind the queues) point to the changes below. None of them has been built or
-run, and the costs are rough counts from the RTL at commit 62b64fa, not
-synthesis results.
+behind the queues) point to the changes below. Only the first has been built
+and run (below). The costs are rough counts from the RTL at commit 62b64fa,
+not synthesis results.
 
 .. list-table::
    :header-rows: 1
@@ -603,6 +603,19 @@ synthesis results.
        from the job queue (F2), which this does not change.
      - 4 entries of an 8-bit descriptor and a 3-bit port, with pointers,
        about 50 flops.
+
+The first change was built with 4 entries on the branch
+``written-free-queue`` (commit c4d341b), which release 1.0 does not hold, and
+run on the RTL only. With one late 2 KB section a port on eight ports, words
+lost fell from 238, 233 and 239 to 44, 53 and 57 (seeds 1 to 3). No written
+descriptor then waits at the link FIFO's head. What is left is page FREEs
+waiting at the page map's single free port, 28 to 45 cycles a port and at most
+6 at a time, so the queue closes F4 only together with the second free port.
+With seven late sections a port, 566, 577 and 556 words were lost (601, 616
+and 594 before), and commit_hold and short_tails lost as many words as before.
+Queues of 2 and 8 entries gave the same figures as 4. The top synthesized to
+61,124 cells against 61,397 for the release RTL in the same build. No layout
+was made of it.
 
 The page allocator's opening comment gives the order of its free port as the
 release engine, then the reclaim engine, then FREE messages. The RTL, and the
