@@ -746,6 +746,12 @@ module fhr_tb;
       sb.enqueue_burst(p, sb.single_frames(p, 0, '{sb.good(p, 100, 1), sb.good(p, 100, 0)}));
     end
 
+    // Every port: four late sections of about 2 KB closed in one burst, with nothing behind them.
+    // The FREE of each written D0 waits at the top for the one reclaim engine while the other
+    // FREEs queue behind it, so the top's link FIFO fills and the partition must stop at zero
+    // credits. A message sent past them would overwrite a FREE, and the pool would not return.
+    late_long_sections(PORTS, 4, 1921, MAX_SECTION, 0);
+
     wait_ports_idle();
     tready_mode = 0;
     finish_checks(1'b1, 1'b0, 1'b1);
@@ -1370,6 +1376,41 @@ module fhr_tb;
   section_c drop_follow_list[$];
   int drop_counter_list[6] = '{C_BURSTS, C_XGEM_HEC, C_FRAMES_OK, C_LATE, C_AGE_OUTS, C_RX_OVERFLOW};
 
+  // Late long sections on the first ports: each is sent whole but for its FCS, one burst each,
+  // and once it is late the last burst of every port carries the FCS alone, one after the
+  // other, then whole short frames
+  task automatic late_long_sections(int ports, int count, int length_min, int length_max, int followers);
+    section_c open_list[PORTS][$];
+    section_c s;
+    burst_c b;
+    for (int p = 0; p < ports; p++)
+      for (int i = 0; i < count; i++) begin
+        s = sb.good(p, $urandom_range(length_min, length_max), i % 8);
+        open_list[p].push_back(s);
+        drop_list.push_back(s);
+        b = sb.new_burst(p, i % 4);
+        b.frames.push_back(sb.fragment_of(s, 'h3000 + i, 0, s.frame.size() - 4, 1'b0));
+        sb.enqueue_burst(p, b);
+      end
+    wait_ports_idle();
+    wait_slots(sb.budget[0] - sb.hold[0] + 4);
+
+    // Last burst of every port at once: each FCS alone, then whole short frames
+    for (int p = 0; p < ports; p++) begin
+      b = sb.new_burst(p, 4);
+      for (int i = 0; i < count; i++) begin
+        s = open_list[p][i];
+        b.frames.push_back(sb.fragment_of(s, 'h3000 + i, s.frame.size() - 4, 4, 1'b1));
+      end
+      for (int i = 0; i < followers; i++) begin
+        s = sb.good(p, $urandom_range(60, 96), i % 8);
+        drop_follow_list.push_back(s);
+        b.frames.push_back(sb.whole(s, sb.xgem_id(p, 4)));
+      end
+      sb.enqueue_burst(p, b);
+    end
+  endtask
+
   task automatic test_drop_tails();
     int ports;
     int count;
@@ -1377,9 +1418,6 @@ module fhr_tb;
     int length_max;
     int followers;
     int pages;
-    section_c open_list[PORTS][$];
-    section_c s;
-    burst_c b;
     ports = PORTS;
     count = 7;
     length_min = 1921;
@@ -1409,33 +1447,7 @@ module fhr_tb;
     power_up();
     configure(7, 8);
 
-    // Late sections, one burst each
-    for (int p = 0; p < ports; p++)
-      for (int i = 0; i < count; i++) begin
-        s = sb.good(p, $urandom_range(length_min, length_max), i % 8);
-        open_list[p].push_back(s);
-        drop_list.push_back(s);
-        b = sb.new_burst(p, i % 4);
-        b.frames.push_back(sb.fragment_of(s, 'h3000 + i, 0, s.frame.size() - 4, 1'b0));
-        sb.enqueue_burst(p, b);
-      end
-    wait_ports_idle();
-    wait_slots(sb.budget[0] - sb.hold[0] + 4);
-
-    // Last burst of every port at once: each FCS alone, then whole short frames
-    for (int p = 0; p < ports; p++) begin
-      b = sb.new_burst(p, 4);
-      for (int i = 0; i < count; i++) begin
-        s = open_list[p][i];
-        b.frames.push_back(sb.fragment_of(s, 'h3000 + i, s.frame.size() - 4, 4, 1'b1));
-      end
-      for (int i = 0; i < followers; i++) begin
-        s = sb.good(p, $urandom_range(60, 96), i % 8);
-        drop_follow_list.push_back(s);
-        b.frames.push_back(sb.whole(s, sb.xgem_id(p, 4)));
-      end
-      sb.enqueue_burst(p, b);
-    end
+    late_long_sections(ports, count, length_min, length_max, followers);
     wait_ports_idle();
     finish_checks(1'b0, 1'b0, 1'b1);
     drop_figures(ports, count);
