@@ -2029,6 +2029,33 @@ module fhr_tb;
     burst_c b;
     power_up();
     configure(7, 8);
+
+    // Every port: a burst short enough to lie whole in the receive FIFO, read out, then an rx
+    // reset. The reset must clear the FIFO's write side as well as its read side, or the read
+    // side takes the stale burst again from entry 0 and BURSTS counts it twice.
+    for (int p = 0; p < PORTS; p++) begin
+      b = sb.new_burst(p, 0);
+      b.frames.push_back(sb.idle_frame());
+      sb.enqueue_burst(p, b);
+    end
+    wait_ports_idle();
+    #(RX_FLUSH_NS);
+    fork
+      begin
+        for (int p = 0; p < PORTS; p++)
+          fork
+            automatic int port = p;
+            rx_reset(port, 100.0);
+          join_none
+        wait fork;
+      end
+    join
+    #200;
+    apb.chain_begin();
+    for (int p = 0; p < PORTS; p++)
+      apb.expect_value(part_addr(p, P_COUNTERS + 4 * C_BURSTS), 1);
+    apb.chain_end();
+
     sb.profile_cross_percent = 0;
     sb.profile_burst_bytes = 1000;
     for (int p = 0; p < PORTS; p++)
