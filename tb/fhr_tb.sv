@@ -129,9 +129,14 @@ module fhr_tb;
       end
   end
 
+  // In test mode the bench drives the port bus on scan_clk instead (scan_bursts)
+  bit scan_drive = 1'b0;
+
   // Halves are queued in pairs, so a pair starts only at a rising-edge half
   function automatic void drive_half(int p, bit rising);
     half_t h;
+    if (scan_drive)
+      return;
     if (mute[p] || sb.half_q[p].size() == 0 || (!rising && !phy_paired[p])) begin
       phy_data[p] = 16'($urandom);
       phy_start[p] = ($urandom_range(0, 15) == 0);
@@ -1819,6 +1824,8 @@ module fhr_tb;
   task automatic test_apb();
     logic [31:0] value;
     logic [31:0] shift_before;
+    logic [31:0] bursts[PORTS];
+    burst_c b;
     bit error;
     int bad_shifts[3] = '{5, 11, 15};
     int bad_holds[2] = '{1, 193};
@@ -2021,6 +2028,53 @@ module fhr_tb;
     apb.expect_value(A_ID, 32'h4648_5201);
     for (int p = 0; p < PORTS; p++)
       apb.expect_value(part_addr(p, P_HOLD), sb.hold[p], 32'hFF);
+
+    // Capture and the receive FIFO run on scan_clk too, with the raw resets, so a short burst
+    // on every port bus is counted in BURSTS
+    for (int p = 0; p < PORTS; p++)
+      apb.read(part_addr(p, P_COUNTERS + 4 * C_BURSTS), bursts[p]);
+    scan_drive = 1'b1;
+    for (int p = 0; p < PORTS; p++) begin
+      b = sb.new_burst(p, 0);
+      b.frames.push_back(sb.idle_frame());
+      sb.enqueue_burst(p, b);
+    end
+    scan_bursts();
+    #500;
+    for (int p = 0; p < PORTS; p++)
+      apb.expect_value(part_addr(p, P_COUNTERS + 4 * C_BURSTS), bursts[p] + 1);
+  endtask
+
+  // Port bus on scan_clk: each half is driven a quarter period before the edge that takes it,
+  // the rising half of a pair first
+  task automatic scan_bursts();
+    half_t h;
+    bit more;
+    do begin
+      more = 1'b0;
+      for (int e = 0; e < 2; e++) begin
+        if (e == 0)
+          @(negedge scan_clk);
+        else
+          @(posedge scan_clk);
+        #2.5;
+        for (int p = 0; p < PORTS; p++) begin
+          if (sb.half_q[p].size() == 0) begin
+            phy_data[p] = 16'($urandom);
+            phy_start[p] = 1'b0;
+            phy_valid[p] = 1'b0;
+            continue;
+          end
+          h = sb.half_q[p].pop_front();
+          more = 1'b1;
+          phy_data[p] = h.valid ? h.data : 16'($urandom);
+          phy_start[p] = h.valid ? h.start : 1'b0;
+          phy_valid[p] = h.valid;
+          if (h.tag != 0)
+            sb.handle_tag(p, h.tag, $realtime);
+        end
+      end
+    end while (more);
   endtask
 
   // Rx reset of one port in mid-traffic
