@@ -1825,6 +1825,7 @@ module fhr_tb;
     logic [31:0] value;
     logic [31:0] shift_before;
     logic [31:0] bursts[PORTS];
+    logic [31:0] header_errors[PORTS];
     burst_c b;
     bit error;
     int bad_shifts[3] = '{5, 11, 15};
@@ -2031,8 +2032,10 @@ module fhr_tb;
 
     // Capture and the receive FIFO run on scan_clk too, with the raw resets, so a short burst
     // on every port bus is counted in BURSTS
-    for (int p = 0; p < PORTS; p++)
+    for (int p = 0; p < PORTS; p++) begin
       apb.read(part_addr(p, P_COUNTERS + 4 * C_BURSTS), bursts[p]);
+      apb.read(part_addr(p, P_COUNTERS + 4 * C_XGEM_HEC), header_errors[p]);
+    end
     scan_drive = 1'b1;
     for (int p = 0; p < PORTS; p++) begin
       b = sb.new_burst(p, 0);
@@ -2041,8 +2044,10 @@ module fhr_tb;
     end
     scan_bursts();
     #500;
-    for (int p = 0; p < PORTS; p++)
+    for (int p = 0; p < PORTS; p++) begin
       apb.expect_value(part_addr(p, P_COUNTERS + 4 * C_BURSTS), bursts[p] + 1);
+      apb.expect_value(part_addr(p, P_COUNTERS + 4 * C_XGEM_HEC), header_errors[p]);
+    end
   endtask
 
   // Port bus on scan_clk: each half is driven a quarter period before the edge that takes it,
