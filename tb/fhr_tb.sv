@@ -2099,16 +2099,16 @@ module fhr_tb;
     end
     wait_ports_idle();
     #(RX_FLUSH_NS);
-    fork
-      begin
-        for (int p = 0; p < PORTS; p++)
-          fork
-            automatic int port = p;
-            rx_reset(port, 100.0);
-          join_none
-        wait fork;
-      end
-    join
+    for (int p = 0; p < PORTS; p++) begin
+      mute[p] = 1'b1;
+      phy_paired[p] = 1'b0;
+      phy_valid[p] = 1'b0;
+      sb.rx_reset_uncertain(p);
+    end
+    rx_rst_n = '0;
+    #100;
+    rx_rst_n = '1;
+    unmute_ports();
     #200;
     apb.chain_begin();
     for (int p = 0; p < PORTS; p++)
