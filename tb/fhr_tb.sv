@@ -2018,6 +2018,14 @@ module fhr_tb;
     apb.expect_value(A_PORT_EN, 32'hFF, 32'hFF);
     finish_checks(1'b1);
 
+    // Counters for the test-mode burst below, read while the bridge is fast
+    apb.chain_begin();
+    for (int p = 0; p < PORTS; p++) begin
+      apb.read(part_addr(p, P_COUNTERS + 4 * C_BURSTS), bursts[p]);
+      apb.read(part_addr(p, P_COUNTERS + 4 * C_XGEM_HEC), header_errors[p]);
+    end
+    apb.chain_end();
+
     // Test mode with scan_en at 0: every register runs on scan_clk and every reset
     // synchronizer passes its raw reset, so each partition still answers its registers.
     // test_mode rises just after a falling edge of scan_clk, so that no clock gets an extra
@@ -2032,10 +2040,6 @@ module fhr_tb;
 
     // Capture and the receive FIFO run on scan_clk too, with the raw resets, so a short burst
     // on every port bus is counted in BURSTS
-    for (int p = 0; p < PORTS; p++) begin
-      apb.read(part_addr(p, P_COUNTERS + 4 * C_BURSTS), bursts[p]);
-      apb.read(part_addr(p, P_COUNTERS + 4 * C_XGEM_HEC), header_errors[p]);
-    end
     scan_drive = 1'b1;
     for (int p = 0; p < PORTS; p++) begin
       b = sb.new_burst(p, 0);
@@ -2044,10 +2048,12 @@ module fhr_tb;
     end
     scan_bursts();
     #500;
+    apb.chain_begin();
     for (int p = 0; p < PORTS; p++) begin
       apb.expect_value(part_addr(p, P_COUNTERS + 4 * C_BURSTS), bursts[p] + 1);
       apb.expect_value(part_addr(p, P_COUNTERS + 4 * C_XGEM_HEC), header_errors[p]);
     end
+    apb.chain_end();
   endtask
 
   // Port bus on scan_clk: each half is driven a quarter period before the edge that takes it,
