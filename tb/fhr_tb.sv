@@ -129,9 +129,14 @@ module fhr_tb;
       end
   end
 
+  // In test mode the bench drives the port bus on scan_clk instead (scan_bursts)
+  bit scan_drive = 1'b0;
+
   // Halves are queued in pairs, so a pair starts only at a rising-edge half
   function automatic void drive_half(int p, bit rising);
     half_t h;
+    if (scan_drive)
+      return;
     if (mute[p] || sb.half_q[p].size() == 0 || (!rising && !phy_paired[p])) begin
       phy_data[p] = 16'($urandom);
       phy_start[p] = ($urandom_range(0, 15) == 0);
@@ -745,6 +750,12 @@ module fhr_tb;
       sb.enqueue_burst(p, sb.single_frames(p, 3, '{sb.good(p, 100, 0), sb.good(p, 700, 1), sb.good(p, 100, 2)}));
       sb.enqueue_burst(p, sb.single_frames(p, 0, '{sb.good(p, 100, 1), sb.good(p, 100, 0)}));
     end
+
+    // Every port: four late sections of about 2 KB closed in one burst, with nothing behind them.
+    // The FREE of each written D0 waits at the top for the one reclaim engine while the other
+    // FREEs queue behind it, so the top's link FIFO fills and the partition must stop at zero
+    // credits. A message sent past them would overwrite a FREE, and the pool would not return.
+    late_long_sections(PORTS, 4, 1921, MAX_SECTION, 0);
 
     wait_ports_idle();
     tready_mode = 0;
@@ -1370,6 +1381,41 @@ module fhr_tb;
   section_c drop_follow_list[$];
   int drop_counter_list[6] = '{C_BURSTS, C_XGEM_HEC, C_FRAMES_OK, C_LATE, C_AGE_OUTS, C_RX_OVERFLOW};
 
+  // Late long sections on the first ports: each is sent whole but for its FCS, one burst each,
+  // and once it is late the last burst of every port carries the FCS alone, one after the
+  // other, then whole short frames
+  task automatic late_long_sections(int ports, int count, int length_min, int length_max, int followers);
+    section_c open_list[PORTS][$];
+    section_c s;
+    burst_c b;
+    for (int p = 0; p < ports; p++)
+      for (int i = 0; i < count; i++) begin
+        s = sb.good(p, $urandom_range(length_min, length_max), i % 8);
+        open_list[p].push_back(s);
+        drop_list.push_back(s);
+        b = sb.new_burst(p, i % 4);
+        b.frames.push_back(sb.fragment_of(s, 'h3000 + i, 0, s.frame.size() - 4, 1'b0));
+        sb.enqueue_burst(p, b);
+      end
+    wait_ports_idle();
+    wait_slots(sb.budget[0] - sb.hold[0] + 4);
+
+    // Last burst of every port at once: each FCS alone, then whole short frames
+    for (int p = 0; p < ports; p++) begin
+      b = sb.new_burst(p, 4);
+      for (int i = 0; i < count; i++) begin
+        s = open_list[p][i];
+        b.frames.push_back(sb.fragment_of(s, 'h3000 + i, s.frame.size() - 4, 4, 1'b1));
+      end
+      for (int i = 0; i < followers; i++) begin
+        s = sb.good(p, $urandom_range(60, 96), i % 8);
+        drop_follow_list.push_back(s);
+        b.frames.push_back(sb.whole(s, sb.xgem_id(p, 4)));
+      end
+      sb.enqueue_burst(p, b);
+    end
+  endtask
+
   task automatic test_drop_tails();
     int ports;
     int count;
@@ -1377,9 +1423,6 @@ module fhr_tb;
     int length_max;
     int followers;
     int pages;
-    section_c open_list[PORTS][$];
-    section_c s;
-    burst_c b;
     ports = PORTS;
     count = 7;
     length_min = 1921;
@@ -1409,33 +1452,7 @@ module fhr_tb;
     power_up();
     configure(7, 8);
 
-    // Late sections, one burst each
-    for (int p = 0; p < ports; p++)
-      for (int i = 0; i < count; i++) begin
-        s = sb.good(p, $urandom_range(length_min, length_max), i % 8);
-        open_list[p].push_back(s);
-        drop_list.push_back(s);
-        b = sb.new_burst(p, i % 4);
-        b.frames.push_back(sb.fragment_of(s, 'h3000 + i, 0, s.frame.size() - 4, 1'b0));
-        sb.enqueue_burst(p, b);
-      end
-    wait_ports_idle();
-    wait_slots(sb.budget[0] - sb.hold[0] + 4);
-
-    // Last burst of every port at once: each FCS alone, then whole short frames
-    for (int p = 0; p < ports; p++) begin
-      b = sb.new_burst(p, 4);
-      for (int i = 0; i < count; i++) begin
-        s = open_list[p][i];
-        b.frames.push_back(sb.fragment_of(s, 'h3000 + i, s.frame.size() - 4, 4, 1'b1));
-      end
-      for (int i = 0; i < followers; i++) begin
-        s = sb.good(p, $urandom_range(60, 96), i % 8);
-        drop_follow_list.push_back(s);
-        b.frames.push_back(sb.whole(s, sb.xgem_id(p, 4)));
-      end
-      sb.enqueue_burst(p, b);
-    end
+    late_long_sections(ports, count, length_min, length_max, followers);
     wait_ports_idle();
     finish_checks(1'b0, 1'b0, 1'b1);
     drop_figures(ports, count);
@@ -1807,6 +1824,9 @@ module fhr_tb;
   task automatic test_apb();
     logic [31:0] value;
     logic [31:0] shift_before;
+    logic [31:0] bursts[PORTS];
+    logic [31:0] header_errors[PORTS];
+    burst_c b;
     bit error;
     int bad_shifts[3] = '{5, 11, 15};
     int bad_holds[2] = '{1, 193};
@@ -1998,6 +2018,14 @@ module fhr_tb;
     apb.expect_value(A_PORT_EN, 32'hFF, 32'hFF);
     finish_checks(1'b1);
 
+    // Counters for the test-mode burst below, read while the bridge is fast
+    apb.chain_begin();
+    for (int p = 0; p < PORTS; p++) begin
+      apb.read(part_addr(p, P_COUNTERS + 4 * C_BURSTS), bursts[p]);
+      apb.read(part_addr(p, P_COUNTERS + 4 * C_XGEM_HEC), header_errors[p]);
+    end
+    apb.chain_end();
+
     // Test mode with scan_en at 0: every register runs on scan_clk and every reset
     // synchronizer passes its raw reset, so each partition still answers its registers.
     // test_mode rises just after a falling edge of scan_clk, so that no clock gets an extra
@@ -2009,6 +2037,55 @@ module fhr_tb;
     apb.expect_value(A_ID, 32'h4648_5201);
     for (int p = 0; p < PORTS; p++)
       apb.expect_value(part_addr(p, P_HOLD), sb.hold[p], 32'hFF);
+
+    // Capture and the receive FIFO run on scan_clk too, with the raw resets, so a short burst
+    // on every port bus is counted in BURSTS
+    scan_drive = 1'b1;
+    for (int p = 0; p < PORTS; p++) begin
+      b = sb.new_burst(p, 0);
+      b.frames.push_back(sb.idle_frame());
+      sb.enqueue_burst(p, b);
+    end
+    scan_bursts();
+    #500;
+    apb.chain_begin();
+    for (int p = 0; p < PORTS; p++) begin
+      apb.expect_value(part_addr(p, P_COUNTERS + 4 * C_BURSTS), bursts[p] + 1);
+      apb.expect_value(part_addr(p, P_COUNTERS + 4 * C_XGEM_HEC), header_errors[p]);
+    end
+    apb.chain_end();
+  endtask
+
+  // Port bus on scan_clk: each half is driven a quarter period before the edge that takes it,
+  // the rising half of a pair first
+  task automatic scan_bursts();
+    half_t h;
+    bit more;
+    do begin
+      more = 1'b0;
+      for (int e = 0; e < 2; e++) begin
+        if (e == 0)
+          @(negedge scan_clk);
+        else
+          @(posedge scan_clk);
+        #2.5;
+        for (int p = 0; p < PORTS; p++) begin
+          if (sb.half_q[p].size() == 0) begin
+            phy_data[p] = 16'($urandom);
+            phy_start[p] = 1'b0;
+            phy_valid[p] = 1'b0;
+            continue;
+          end
+          h = sb.half_q[p].pop_front();
+          more = 1'b1;
+          phy_data[p] = h.valid ? h.data : 16'($urandom);
+          phy_start[p] = h.valid ? h.start : 1'b0;
+          phy_valid[p] = h.valid;
+          if (h.tag != 0)
+            sb.handle_tag(p, h.tag, $realtime);
+        end
+      end
+    end while (more);
   endtask
 
   // Rx reset of one port in mid-traffic
@@ -2017,6 +2094,33 @@ module fhr_tb;
     burst_c b;
     power_up();
     configure(7, 8);
+
+    // Every port: a burst short enough to lie whole in the receive FIFO, read out, then an rx
+    // reset. The reset must clear the FIFO's write side as well as its read side, or the read
+    // side takes the stale burst again from entry 0 and BURSTS counts it twice.
+    for (int p = 0; p < PORTS; p++) begin
+      b = sb.new_burst(p, 0);
+      b.frames.push_back(sb.idle_frame());
+      sb.enqueue_burst(p, b);
+    end
+    wait_ports_idle();
+    #(RX_FLUSH_NS);
+    for (int p = 0; p < PORTS; p++) begin
+      mute[p] = 1'b1;
+      phy_paired[p] = 1'b0;
+      phy_valid[p] = 1'b0;
+      sb.rx_reset_uncertain(p);
+    end
+    rx_rst_n = '0;
+    #100;
+    rx_rst_n = '1;
+    unmute_ports();
+    #200;
+    apb.chain_begin();
+    for (int p = 0; p < PORTS; p++)
+      apb.expect_value(part_addr(p, P_COUNTERS + 4 * C_BURSTS), 1);
+    apb.chain_end();
+
     sb.profile_cross_percent = 0;
     sb.profile_burst_bytes = 1000;
     for (int p = 0; p < PORTS; p++)
