@@ -32,3 +32,7 @@ r011,2026-12-24,f37148e,fhr_port_south,sign-off,25,37122,10893,0.0339,0.000,0.01
 r011,2026-12-24,f37148e,fhr_port_west,sign-off,25,37388,10893,0.0534,0.000,0.0106,,0,10137,closing run from a clean checkout; SIGNOFF PASS; DRC seeds 2 to 4 clean
 r011,2026-12-24,f37148e,fhr_top_flat,flat timing,25,,,0.0010,0.000,0.0071,,,282231,every sink in the skew: 66.0 ps top and block; insertion 581.7 ps; every figure within its target
 r011,2026-12-24,f37148e,fhr_top,sign-off,25,93364,,0.0242,0.000,0.0038,,0,282231,closing run; run again alone after running out of memory beside a DRC draw; IR at the bump sites; DRC on 769 of 3844 windows; SIGNOFF PASS
+r012,2026-12-24,3071a37,fhr_port_south,sign-off,25,37122,10893,0.0339,0.000,0.0114,,0,10137,release 1.0 from a clean checkout; SIGNOFF PASS with the release bars; record within 2%; layout equal to r011
+r012,2026-12-24,3071a37,fhr_port_west,sign-off,25,37388,10893,0.0534,0.000,0.0106,,0,10137,release 1.0 from a clean checkout; SIGNOFF PASS with the release bars; record within 2%; layout equal to r011
+r012,2026-12-24,3071a37,fhr_top_flat,flat timing,25,,,0.0010,0.000,0.0071,,,282231,release 1.0; every figure equal to r011
+r012,2026-12-24,3071a37,fhr_top,sign-off,25,93364,,0.0242,0.000,0.0038,,0,282231,release 1.0 from a clean checkout; SIGNOFF PASS with the release bars (31 checks); record within 2%; DRC on 769 of 3844 windows
