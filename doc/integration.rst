@@ -11,7 +11,10 @@ and its derivations are in the design specification, and what is seen at the
 pins and registers in the interface specification.
 
 Every figure here names the run it comes from. Run r011 is the closing run
-at commit f37148e, and every level passed its sign-off. The read-back
+at commit f37148e, and every level passed its sign-off. Release 1.0 is
+commit 3071a37, whose release run r012 built the same layouts, views and
+figures as r011 and passed the sign-off with its release bars at every
+level, so every r011 figure here holds for the release. The read-back
 is our own run of ``make readback`` on the build of r011, which it only
 reads. Its flat timing at SS and FF equals r011's own flat timing. Tables
 that a script writes say so, and are renewed with ``make readback-tables``
