@@ -177,8 +177,11 @@ Open:
   Since the release, new steps of the errors, reset_rx and APB runs catch
   92, 99 and 12 in hand-made copies of those mutants at every port of their
   layout (test plan, Default draws of the partition), and 97 is left with its
-  reason; the sign-off's mutant check has not yet run on that bench. The
-  partition's second draw (seed 2, south) left 13, 17, 33, 92, 106 and 108.
+  reason. On that bench, in the landing check's trial on commit 848c284, the
+  sign-off's mutant check of the south partition's default draw caught 30 of
+  30 and 19 of 20, with 97 the only survivor. The west draw and the top's
+  were not run on it. The partition's second draw (seed 2, south) left 13, 17,
+  33, 92, 106 and 108 on the bench of release 1.0.
 - The drop-count crossing of the receive FIFO is not swept by the reset runs.
 - The bench's twelve runs take 71 to 74 s together in r012, with the other
   level's run beside them, against the 40 s that the sign-off advises, which
