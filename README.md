@@ -179,8 +179,8 @@ Open:
   layout (test plan, Default draws of the partition), and 97 is left with its
   reason. On that bench, in the landing check's trial on commit 848c284, the
   sign-off's mutant check of the south partition's default draw caught 30 of
-  30 and 19 of 20, with 97 the only survivor. The west draw and the top's
-  were not run on it. The partition's second draw (seed 2, south) left 13, 17,
+  30 and 19 of 20, with 97 the only survivor, and the west draw, run on its
+  own at commit 4f8c7d8, gave the same. The top's draw was not run on it. The partition's second draw (seed 2, south) left 13, 17,
   33, 92, 106 and 108 on the bench of release 1.0.
 - The drop-count crossing of the receive FIFO is not swept by the reset runs.
 - The bench's twelve runs take 71 to 74 s together in r012, with the other
