@@ -94,6 +94,20 @@ record, and the top's figures equal r011's as well
 (setup +24.2 ps SS, hold +3.8 ps FF, power 268.1 mW, IR 0.89% and 1.08%,
 mutants 28 of 30 and 20 of 20 with the same survivors).
 
+Further draw
+------------
+
+After the run, the top's DRC check ran on the seed-2 draw of this build
+(``make drc-draws DRC_SEEDS=2 DRC_LEVELS=fhr_top DRC_JOBS=8``, 6,553 s):
+
+::
+
+  PASS  drc          3 of 3 items passed, 6553 s
+        note: the deck ran on 769 of the die's 3844 windows; --seed draws others
+        note: 573135 markers lie in 14 rules that stock blocks break too, and are not judged
+
+How far the two draws overlap was not measured.
+
 Not run
 -------
 
@@ -101,6 +115,5 @@ Not run
   ``bench-commit-hold``) are outside the sign-off and were not part of this
   run. Their figures in ``signoff/pending`` come from runs on the bench of
   later commits, which does not change the design.
-- The top's DRC beyond its default draw of 769 of 3,844 windows. The draw with seed 2
-  was started on this build after the run.
+- The top's DRC on windows outside its default draw and the seed-2 draw.
 - Flat timing at TT (only the read-back runs it).

@@ -36,3 +36,4 @@ r012,2026-12-24,3071a37,fhr_port_south,sign-off,25,37122,10893,0.0339,0.000,0.01
 r012,2026-12-24,3071a37,fhr_port_west,sign-off,25,37388,10893,0.0534,0.000,0.0106,,0,10137,release 1.0 from a clean checkout; SIGNOFF PASS with the release bars; record within 2%; layout equal to r011
 r012,2026-12-24,3071a37,fhr_top_flat,flat timing,25,,,0.0010,0.000,0.0071,,,282231,release 1.0; every figure equal to r011
 r012,2026-12-24,3071a37,fhr_top,sign-off,25,93364,,0.0242,0.000,0.0038,,0,282231,release 1.0 from a clean checkout; SIGNOFF PASS with the release bars (31 checks); record within 2%; DRC on 769 of 3844 windows
+r012,2026-12-24,3071a37,fhr_top,drc seed 2,25,,,,,,,0,282231,the top's DRC on the seed-2 draw of 769 of 3844 windows after the release run; PASS

@@ -143,6 +143,9 @@ Closed:
 - DRC on further draws of both partition variants: seeds 2, 3 and 4, 36 of
   121 windows each beside the default draw, with no marker (r011, the same
   layout as r012).
+- DRC on the top's seed-2 draw, 769 more of its 3,844 windows, on the build
+  of r012 after the run (`make drc-draws DRC_SEEDS=2 DRC_LEVELS=fhr_top`):
+  PASS, with no judged marker.
 - The top's sign-off feeds its grid at the bump sites
   ([signoff/fhr_top_power.toml](signoff/fhr_top_power.toml), held equal to the
   grid stage's output), where before every M9 strap was fed.
@@ -186,7 +189,8 @@ Open:
 - The bench's twelve runs take 71 to 74 s together in r012, with the other
   level's run beside them, against the 40 s that the sign-off advises, which
   slows gate-level runs and mutants.
-- The top's DRC ran on its default draw only (769 of 3,844 windows).
+- The top's DRC ran on two draws of 769 of its 3,844 windows each (the default
+  and seed 2), and not on the rest.
 - The flat setup margin at SS is 0.98 ps, on the functional-mode bound of a
   scan input into a partition's receive FIFO, and the top's hold margin at FF
   is 3.8 ps.
