@@ -592,23 +592,58 @@ credits of messages that leave together come back over the following cycles.
      - {0, page[9:0], word[4:0]}
      - the word, bits 31:24 the first byte
      - write one word of a section, with bytes past the section's end 0
-   * - 1 DESC
-     - {taken[1:0], 0000, desc[7:0], index[1:0]}
-     - descriptor bits 32 x index + 31 to 32 x index
-     - one quarter of a descriptor
+   * - 1 DESC, first
+     - {1, last, taken[1:0], desc[7:0], image[35:32]}
+     - image[31:0]
+     - the first part of a descriptor
+   * - 1 DESC, later
+     - {0, last, part[45:32]}
+     - part[31:0]
+     - the next 46 bits of the descriptor image
    * - 2 COMMIT
      - {desc[7:0], gap, 0, flow[5:0]}
      - {release_slot[15:0], 0x0000}
      - file a section under its head descriptor
-   * - 3 FREE
-     - {type[1:0], 0000, id[9:0]}
+   * - 3 FREE, type 0
+     - {0, 0, count[1:0], 00, page0[9:0]}
+     - {00, page3[9:0], page2[9:0], page1[9:0]}
+     - return count + 1 pages (1 to 4), unused page fields 0
+   * - 3 FREE, type 2
+     - {1, 0, 0000, 00, desc[7:0]}
      - 0
-     - return a page (type 0), an unwritten descriptor (type 1) or a written
-       descriptor with its pages (type 2)
+     - reclaim a written section: the descriptor, the pages it lists, and
+       the next descriptor with its pages when it is continued
 
-The four DESCs of a descriptor are sent as index 0, 1, 2 and 3 in that
-order. Other messages may come between them, but never a DESC of another
-descriptor. A section's DESCs and WRITEs all come before its COMMIT.
+A descriptor is sent as 1 to 3 DESCs that carry its image, first part first,
+and the one that carries ``last`` = 1 ends it. Other messages may come
+between them, but never a DESC of another descriptor. A section's DESCs and
+WRITEs all come before its COMMIT or its FREE of type 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Image bits
+     - Field
+   * - 9:0
+     - bytes held by this descriptor minus one (descriptor bits 89:80)
+   * - 15:10
+     - flow entry (descriptor bits 105:100)
+   * - 25:16 and 35:26
+     - pages 0 and 1: the first DESC ends here
+   * - 75:36 (second DESC, bits 39:0 of its part)
+     - pages 2 to 5, 10 bits each from page 2 up; part bits 45:40 are 0
+   * - 101:82 (third DESC, bits 19:0 of its part)
+     - pages 6 and 7
+   * - 102 (third DESC, part bit 20)
+     - continued (descriptor bit 91)
+   * - 110:103 (third DESC, part bits 28:21)
+     - next descriptor (descriptor bits 99:92); part bits 45:29 are 0
+
+A descriptor that lists up to 2 pages takes one DESC, 3 to 6 pages two, and
+7 or 8 pages, or a continued D0, three. The top writes the descriptor when
+the last part arrives, with unsent image bits as 0, descriptor bit 90 as 0
+and the port in bits 108:106.
 
 The top writes a port's WRITEs to their banks in any order among the four
 oldest messages in its receive FIFO, but a DESC, COMMIT or FREE acts only
@@ -619,12 +654,18 @@ the order sent.
 
 A section of up to 8 pages has one descriptor, written once the frame has
 ended good. A section of 9 to 16 pages has two. D0 is written when the ninth
-page opens and names D1 as its next descriptor, and D1 is written at the good
-end. A section that ends bad sends D0 as FREE type 2 if it was written, D1 as
-type 1 if it was taken, and each page it still holds as type 0. On a type 2
-FREE the top reads the descriptor, frees the pages it lists (the count comes
-from its length field), and then frees the descriptor. It never follows the
-next link.
+page opens and names D1 as its next descriptor, and D1 is written at the end,
+good or bad. A section that ends bad sends one message if it holds no written
+descriptor: a FREE of type 0 with its pages, or two if it holds 5 to 8. A
+section whose D0 is written first writes D1, with a length that lists the
+pages D1 holds (128 x pages - 1), and then sends one FREE of type 2 naming
+D0. A section that holds nothing sends nothing. On a FREE of type 2 the top
+marks the descriptor in its reclaim set, which takes one mark a cycle and
+never refuses one, and a reclaim engine works through the set in the
+background: it reads each marked descriptor, frees the pages it lists (the
+count comes from its length field) and then the descriptor, and follows the
+next link when the descriptor is continued. A section dropped at append is
+marked in the same set.
 
 Descriptor
 ----------
@@ -642,7 +683,8 @@ address.
      - page i, i = 0 to 7, unused pages 0
    * - 90:80
      - bytes held by this descriptor minus one. L - 1 for a one-descriptor
-       section, 1,023 in D0 and L - 1,025 in D1
+       section, 1,023 in D0 and L - 1,025 in D1, and 128 x pages - 1 in a
+       D1 that a bad section writes before its FREE. Bit 90 is always 0
    * - 91
      - continued, 1 in D0 of a two-descriptor section
    * - 99:92
@@ -674,11 +716,11 @@ The top hands each partition page and descriptor numbers ahead of use, at most
 one grant per cycle. It never has more than 8 pages and 4 descriptors granted
 and unused at one partition. It counts a page as used when it sees a WRITE of
 word 0 from that port, one cycle after the WRITE enters its receive FIFO.
-Descriptors are counted from the ``taken`` field of a DESC of index 0, which
-gives how many descriptors the partition took from its queue for it: 2 for D0
-of a two-descriptor section (D1 is taken with it), 1 for a one-descriptor
-section and 0 for D1's own DESC. The field is 0 on the other indexes, and a
-FREE never counts. A DESC is counted with the same one-cycle delay as a WRITE.
+Descriptors are counted from the ``taken`` field of the first DESC of a
+descriptor, which gives how many descriptors the partition took from its
+queue for it: 2 for D0 of a two-descriptor section (D1 is taken with it), 1
+for a one-descriptor section and 0 for D1's own DESC. Later DESCs carry no
+such field, and a FREE never counts. A DESC is counted with the same one-cycle delay as a WRITE.
 Grants start once ``STATUS.init_done`` is 1 after core reset, go to every port
 whether enabled or not, and stop for a port whose held pages (used and
 granted) reach its ``QUOTA``.
@@ -1162,23 +1204,28 @@ Where requests meet
      - The engine reads links only of started slots, which take no appends,
        so the two never meet on one entry.
    * - Descriptor
-     - write after a DESC of index 3, release read, reclaim read for a FREE
-       of type 2
+     - write after the last DESC, release read, reclaim read of a marked
+       descriptor
      - The SRAM port takes the release read first, then writes in round
        robin over ports, then reclaim reads. They never meet on one
        descriptor. A descriptor is written only by the port it was granted
        to, read for release only after its COMMIT, and read for reclaim
-       only on its own port's FREE, which follows its DESCs.
+       only after it was marked, by its own port's FREE of type 2, which
+       follows its DESCs and those of its next descriptor, or by a drop at
+       append, which follows the COMMIT.
    * - Page or descriptor free map
      - frees (after release, FREE, reclaim) and grants in one cycle
      - A grant uses the map as it stood at the start of the cycle. A number
        freed in cycle t counts as free and can be granted from cycle t + 1,
        so a free and a grant in one cycle never name the same number. Each
-       map takes one free a cycle, the release engine's first, then FREE
-       messages in round robin over ports, then those from reading written
-       descriptors. A FREE goes ahead of the reclaim because the words behind
-       it in its receive FIFO hold the port's credits. A free that waits is
-       held until it is taken, so every free takes effect.
+       map takes one free a cycle, the release engine's first, then the pages of
+       FREE messages of type 0 in round robin over ports, then those of the
+       reclaim engine. A FREE goes ahead of the reclaim because the words
+       behind it in its receive FIFO hold the port's credits. A free that
+       waits is held until it is taken, so every free takes effect. A FREE
+       of type 2 waits for no free: it marks its descriptor in the reclaim
+       set, which takes one mark a cycle from the ports in round robin,
+       after a drop at append.
    * - Flow entry
      - lookup by one frame, update by the frame before it of the same flow
      - The outcome is as if frames were checked one at a time in

@@ -127,8 +127,10 @@ on it in this order.
      - Takes each frame end, kill and first descriptor of a long section
        from reassembly as a job, checks it and decides it in the next cycle,
        and keeps up to ``JOB_QUEUE`` decided jobs. It sends their
-       descriptors, COMMITs and FREEs in order, each job starting in the
-       cycle after the last message of the one before.
+       descriptors (1 to 3 DESCs each), COMMITs and FREEs in order, each
+       job starting in the cycle after the last message of the one before.
+       A drop frees its pages in FREEs of up to 4 pages, or writes D1 and
+       sends one FREE of D0 when D0 is written.
    * - ``flow_table``
      - core_clk
      - ``CONTEXTS`` entries found by a CAM on the eAxC ID, each with the next
@@ -201,7 +203,9 @@ The top units are these.
        lane per bank mod 4. Each lane offers the oldest unwritten WRITE of
        its banks in the window, and entries retire in order, up to four a
        cycle. DESC, COMMIT and FREE act only at the head of the FIFO (see
-       Link order below). Descriptor assembly and credit return.
+       Link order below). Descriptor assembly from 1 to 3 DESCs, a FREE
+       register that frees a FREE's pages one at a time or marks its
+       descriptor for reclaim, and credit return.
    * - ``write_crossbar``
      - Per bank an arbiter (release read first, then round robin over the
        ports whose receive FIFO is at least half full, then round robin over
@@ -213,17 +217,21 @@ The top units are these.
      - 1,024-bit page free map and 256-bit descriptor free map with
        two-level find-first, per-port grant queues and the per-port page
        quota. Each map takes one free per cycle, from the release engine
-       first, then from the reading of written descriptors, then from FREE
-       messages in round robin over the ports. A port's grant queue is
+       first, then from FREE messages in round robin over the ports, then
+       from the reclaim engine. A 256-bit reclaim set takes the descriptors
+       of FREEs of type 2 and of drops at append, one a cycle, and the
+       reclaim engine reads each marked descriptor, frees its pages and
+       itself, and follows its next link. A port's grant queue is
        refilled as it is used. A page counts as used at the WRITE of its
-       word 0, and descriptors by the ``taken`` field of a DESC of index 0
+       word 0, and descriptors by the ``taken`` field of a first DESC
        (2 for a D0 that took D1 with it, 1 for a single descriptor, 0 for
        D1's own DESC). A FREE never counts, so a bad long frame leaves no
        count behind and open long sections holding their D1 do not starve
        the queue.
    * - Descriptor store
      - ``u_desc_a`` and ``u_desc_b`` at one address make a 128-bit
-       descriptor. FREE of a written descriptor reads it to free its pages.
+       descriptor. The reclaim engine reads a marked descriptor to free its
+       pages.
    * - ``timing_wheel``
      - ``u_wheel`` holds 256 slot entries (head, tail, count and the gap
        mark of the head section). The entry of the next slot to start is
@@ -468,160 +476,193 @@ COMMIT that filed a section whose last word was not yet written.
 Frame ends back to back
 -----------------------
 
-The hardest input for a partition is a burst in which many frames end one
-after the other in the shortest XGEM frames. Such a frame is its 8-byte
-header and 4 payload bytes, often the FCS alone, so it takes 3 forwarded
-cycles, which is 4 core cycles. At most ``CONTEXTS`` = 25 open frames can end
-in one burst, so the worst run is 25 frame ends in 100 cycles. Each of them
-needs these link messages.
+The hardest inputs for the link are bursts in which many frames end one after
+the other in the shortest XGEM frames. Such a frame is its 8-byte header and
+4 payload bytes, often the FCS alone, so it takes 3 forwarded cycles, which
+is 4 core cycles. At most ``CONTEXTS`` = 25 open frames can end in one burst,
+so the worst run is 25 frame ends in 100 cycles, and on all eight ports at
+once 200 in those 100 cycles. Three inputs take this run to its limit: frame
+ends that commit, frame ends that drop long sections, and frame ends whose
+commits must reach the timing wheel before their slot starts. This section
+derives each at its worst legal case against the resources it uses.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 14 64
+   :widths: 40 60
+
+   * - Resource
+     - Rate
+   * - Link of one port
+     - one message a cycle; section words go first
+   * - Descriptor store
+     - one descriptor written a cycle for the block (the two halves in
+       their two SRAMs at once), after the release read
+   * - Timing wheel
+     - one commit every two cycles for the block (read and write of the
+       single-port slot SRAM), less two cycles for each slot's take
+   * - Page map, descriptor map
+     - one free a cycle each, the release engine's first
+   * - Reclaim engine
+     - one descriptor read at a time, then one page a cycle
+
+Each frame end needs these link messages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 20 38
 
    * - Message
-     - Count
+     - Release 1.0
+     - Now
      - Carries
    * - WRITE
      - 1 or 2
-     - the last full word, held until the next word shows it is not the FCS,
-       and the partial last word when the section does not end on a word
-       boundary
+     - 1 or 2
+     - the last full word, held until the next word shows it is not the
+       FCS, and the partial last word when the section does not end on a
+       word boundary
    * - DESC
      - 4
-     - the last descriptor, the first of them taking a descriptor from the
-       grant queue
+     - 1 to 3
+     - the last descriptor: 1 for up to 2 pages, 2 for 3 to 6, 3 for 7 or 8
    * - COMMIT
+     - 1
      - 1
      - release slot, flow and gap mark
    * - FREE, for a drop instead of DESC and COMMIT
      - up to 10
-     - D0, D1 and up to eight pages
+     - 1 or 2, or 2 to 4
+     - pages, up to 4 a FREE, for a section with no written descriptor; D1's
+       DESCs and one FREE of D0 for a section whose D0 is written
 
-A committed frame end thus needs 6 or 7 messages in 4 cycles, against the
-link's one message a cycle. Words go first, so the section-end messages get
-2 or 3 of every 4 cycles, which is 0.4 to 0.6 of a job's five messages. Each
-frame end leaves 0.4 to 0.6 jobs behind, and 25 of them leave 10 to 15 jobs
-waiting, 15 in the cut-frame run, whose 190-byte sections end off a word
-boundary. Where the top's receive head, at about 6 cycles a job, sets the
-pace instead of the link, the backlog reaches 12 to 17 jobs.
+Shortest frame ends
+~~~~~~~~~~~~~~~~~~~
 
-The rest of the path keeps up with one port. The 12 credits cover the
-8-cycle loop at one message a cycle, and in the one-port run with 25 of the
-shortest frame ends the credit count never reaches 0. The sequencer takes one descriptor
-at the first DESC of each committed job, the top counts it at that DESC and
-refills the queue of ``DESC_QUEUE`` = 4, and no run has waited for a
-descriptor. ``link_rx`` moves DESC, COMMIT and FREE only at the head of its
-FIFO, each kind into its own holding register, and DESC and FREE only when
-theirs is empty, so the second half of a
-descriptor waits a cycle for the descriptor store and a job takes about 6
-head cycles. After the burst a port alone drains its backlog at one job every
-5 to 6 cycles, with the credit count at 1 (trial build with 32 entries,
-below).
+Words go first, so the section-end messages get 2 or 3 of every 4 cycles. In
+release 1.0 a committed frame end needed 6 or 7 messages in 4 cycles, 150 to
+175 for the 25 frame ends, 50 to 75 more than the burst gives. That is 10 to
+15 jobs waiting against a job queue of 4 and a receive FIFO of about 12 words,
+and the ports lost 13 or 14 words each with every frame end at 4 bytes
+(``bench_short_tails``).
 
-With all eight ports at once the timing wheel is the limit. It takes one
-commit every two cycles for the whole block (the read and write of its
-pipeline, whose slot SRAM has one port), less the two cycles that each slot's
-take costs, about 3% at 64 ns slots. The ports' commits are served in round
-robin. Eight ports ending a frame every 4 cycles offer 2 commits a cycle
-against 0.5, so each port gets one commit in 16 cycles while all are busy. With one commit register a port, a COMMIT that
-waited for its register held the head of the receive FIFO and every message
-behind it, the port's credits ran out, and its words stopped as well. Each
-``link_rx`` therefore keeps a queue of ``COMMIT_QUEUE`` = 8 commits of 31
-bits (slot, descriptor, gap mark and flow) behind its holding register, and
-moves a COMMIT off the FIFO head whenever the queue has room. The holding
-register refills from the queue, or straight from the head when the queue is
-empty, so a lone commit still reaches the wheel a cycle after it reaches the
-head. The wheel keeps its rate and serves the queued commits after the
-burst, so a commit can now wait about 9 turns of 16 cycles behind the others
-of its port, and the commit path grows from about 40 cycles to about 190.
-That is more than ``HOLD`` = 2 slots of 64 ns (132 cycles), so with the
-shortest hold and slots a section that ends in such a burst can find its
-slot started and is dropped at append, counted in ``APPEND_DROP``, never
-filed a lap late (the window test takes R - N modulo 2^16). The 2,232 flops
-of the queues and their registers took the top's synthesis from 55,533 to
-61,370 cells and its starting utilization on the frozen L from 52.2% to
-52.75%.
+A DESC now carries 36 bits of the descriptor in its first part and 46 in
+each later one, because only the first names the descriptor and its
+``taken`` count, and the image puts the length and flow first (interface
+specification, Messages). A section of up to 2 pages (256 bytes) takes one
+DESC, so its frame end needs 3 or 4 messages in 4 cycles and the link keeps
+up with the burst. Longer sections take more. A port's sections hold at most
+its ``QUOTA`` of pages less its grant queue, 120 of the default 128, and the
+25 frame ends need the most DESCs when their sections hold 3 pages (2 DESCs)
+and, with the pages left, 7 (3 DESCs): 61 DESCs, 25 COMMITs and up to 50
+WRITEs, 136 messages in 100 cycles. The 36 over the burst are about 7 jobs
+of 5 messages. The job queue of 4 holds four of them, and the receive FIFO
+takes the rest while reassembly waits: each message left over costs 0.75
+words, and the 3 jobs past the queue cost about 12 words. That case is at
+the edge of the receive FIFO and is run by the bench (Verification).
 
-Whatever the link cannot take waits first in the sequencer's job queue. When
-that is full, reassembly stalls and the words wait in the partition's receive
-FIFO, which holds about 12 words (4 of the shortest frames) before a word is
-lost. The queue has ``JOB_QUEUE`` = 4 entries of 145 bits, each holding only
-what the messages need: pages, descriptor numbers, length, release slot and
-the decision (drop, gap mark and flow), which is made in the cycle after the
-job enters. That is the size that the frozen partition outline takes.
-Synthesis of the south partition gave 26,534 cells (0.8% more cell area) at 4
-entries and 27,117 (3.0% more) at 6, against 26,198 with the earlier
-sequencer, and the outline allows one point of utilization, 1.7% of cell
-area.
+All eight ports at once bring 200 frame ends to the top in 100 cycles. The
+descriptor store writes them in 200 cycles and the wheel files them in about
+400, so each port has about 6 of its 25 commits filed by the end of the burst
+and the rest wait: up to 9 in its commit queue and holding register, and the
+others at the head of its link FIFO, in the link FIFO behind them, and in the
+partition's job queue. The sum of these, 8 + 1 + 12 messages + 4 jobs, is
+about the 19 that the burst leaves, so this case too is at the edge and is
+run by the bench on all eight ports at once. Every further job of buffering
+costs about 290 cells a port in the job queue (from the synthesis of 4 and 6
+entries) or 31 registers a port in the commit queue.
 
-The testbench's cut-frame probe (a run outside sign-off at commit 9952450,
-with the options named below, since folded into the fragments run) measured
-the cases below at ``JOB_QUEUE`` = 4, first with one commit register a port and then
-with the commit queue of 8. The largest job queue fill comes from trial
-builds with 32 entries, which are not kept.
+Frame ends that drop long sections
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.0 a dropped section of 9 to 16 pages sent FREEs for D0, D1 and
+up to 8 pages, 10 messages. The top read D0 in a single reclaim engine that
+served one descriptor at a time in about 20 cycles, and the FREE of D0 waited
+in ``link_rx``'s one FREE register until the engine was free. With seven late
+2 KB sections a port on all eight ports at once, that FREE waited up to about
+150 cycles, its port's link FIFO and credits filled behind it, and the ports
+lost 594 to 616 words (``bench_drop_tails``), while the page map's free port
+was idle in 96% of the cycles.
+
+A drop now writes D1 like a committed frame end (up to 3 DESCs, its length
+listing the pages it holds) and sends one FREE of type 2 for D0. The top
+marks D0 in a reclaim set of 256 bits, one mark a cycle from the ports in
+round robin, and the FREE leaves the link FIFO at once. The reclaim engine
+works through the set in the background and follows D0's link to D1. So the
+drop costs the link 3 to 6 messages in 4 cycles, the same as a committed
+frame end with 7 or 8 pages, and the top's free rate no longer reaches the
+link. The engine needs about 4 cycles for a read and one cycle a page, 20
+cycles for a 16-page section and 2 x 8 = 16 of them page frees; eight ports
+that each end such a section every 700 cycles or so (2 KB at 0.75 words a
+cycle) need 0.18 page frees a cycle, so the engine keeps up about five times
+over once the burst has passed. While it works, the marked pages and
+descriptors are not free, and the grant queues run on the free ones: seven
+2 KB sections on each of eight ports hold 896 pages, and 64 more sit in the
+grant queues, which leaves the 32 short sections after them their pages.
+
+A drop of a section with no written descriptor sends its pages in FREEs of
+type 0, up to four a FREE, which the page map takes ahead of the reclaim
+engine, one page a cycle, in round robin over the ports.
+
+Commits and the shortest hold
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A section's release slot is R = C + ``HOLD``, where C is the slot in which
+its frame ended, so its COMMIT must reach the wheel within ``HOLD`` - 1 slots
+of the frame end, whatever part of slot C is left. After the 200 frame ends
+above, the last commit of the burst is filed about 400 cycles later, and with
+the sequencer and link about 440 cycles after its frame end (measured below).
+So the block files every section that ends in time when (``HOLD`` - 1) x slot
+is at least 440 cycles, 425 ns: ``HOLD`` at least 8 with 64 ns slots, 5 with
+128 ns, 3 with 256 ns and 2 with 512 ns or more. With smaller settings, a
+section that ends in such a burst can find its slot started and is dropped at
+append and counted in ``APPEND_DROP``, never filed a lap late. The interface
+specification narrows the allowed range of ``HOLD`` to these values. In
+release 1.0 a drop at append also stopped the wheel while it waited for the
+reclaim engine, 451 to 567 of a port's held cycles in ``bench_commit_hold``.
+The wheel now marks the section's head descriptor in the reclaim set and goes
+on in the next cycle.
+
+Options
+~~~~~~~
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 34 26
+   :widths: 26 20 14 14 26
 
-   * - Case
-     - Result at 4 entries
-     - Largest fill at 32 entries
-   * - One port, frame ends of 4 to 64 bytes (``+ports=1``, seeds 1 to 8)
-     - met, no word lost
-     -
-   * - Four to seven ports at once, the same (``+ports=4`` to ``7``, seeds
-       1 to 8)
-     - met, no word lost
-     -
-   * - Eight ports, the same (full run, seeds 1 to 8)
-     - with one commit register, not met on seeds 1, 5 and 6 (3, 12 and 2
-       words lost in all); with the commit queue, met on seeds 1 to 8, the
-       commit queue filling to at most 6 of its 8 (and met on seeds 1, 5
-       and 6 with a trial queue of 4)
-     - 7, no word lost
-   * - One port, the first 6 frames of the burst ending in the FCS alone
-       (``+ports=1 +short_tails=6``, seeds 1 to 8)
-     - met, no word lost (7 such frames lose 2 words on seed 7, 8 lose 1
-       on seeds 2 and 3)
-     -
-   * - One port, all 25 ending in the FCS alone (``+ports=1
-       +short_tails=25``)
-     - not met, 12 words lost
-     - 16, no word lost
-   * - Eight ports, all 25 ending in the FCS alone (``+short_tails=25``)
-     - not met, 20 to 23 words lost a port with one commit register, 13 or
-       14 with the commit queue
-     - 17, still 1 word lost, credits at 0 for 176 to 189 cycles a port
-       (one commit register)
-
-In the eight-port full run at seed 1 the ports end their 25 frames within
-265 to 385 cycles, and the wheel takes the 200 commits in about 400 cycles at
-its full rate. Port 3, whose frames end fastest, needs a commit every 10.6
-cycles against its share of one in 16, and it lost words until the commit
-queue took the difference. What is left is the link itself. A port whose
-frames all end in the shortest XGEM frames needs 6 or 7 messages every 4
-cycles, so 25 of them need 50 to 75 more link cycles than the burst gives,
-which is 10 to 17 jobs that must wait in the partition. That takes about 16
-job entries, 2,320 flops and about 14% of the partition's cell area (from
-the 4- and 6-entry builds), which the frozen outline does not hold, or fewer messages for each frame end, which changes the link.
-This case stands as an open item of the design, on one port and on all
-eight. So does a burst of frame ends that drop long sections, which send up
-to 10 FREEs each and by the same count would lose words after 4 or 5 in a
-row. The testbench's drop_tails probe bears this out on one port, which
-loses words at five such frame ends in a row. On all eight ports at once a
-single late 2 KB section a port already loses words. This was first read as
-the top's one free a cycle for all ports, but the probe's link monitor shows
-otherwise: the FREE of each written first descriptor waits up to about 150
-cycles for the top's single reclaim engine, and holds its port's link FIFO and
-credits meanwhile, while the page map's free port stays mostly idle. Only
-sections that free pages alone wait at the one free a cycle (Testbench plan,
-Late long sections in a burst). Its commit_hold probe, with ``HOLD`` 2 and 64
-ns slots, finds commits dropped at append and counted as stated above, and
-words lost at the ports in the same burst, first while the job queue is full
-and then also while commits wait behind a wheel that stops for each drop at
-append (Testbench plan, Commits behind the queues).
+   * - Option
+     - Cells
+     - Pins a partition
+     - Link bits
+     - Result
+   * - Job queue of 10 entries, release 1.0's link
+     - about +1,740 a partition (+6.6%)
+     - 188
+     - 48
+     - short frame ends met (trial run, seed 1), drops not; the partition
+       outline grows about 6%
+   * - Job queue of 16, release 1.0's link
+     - about +3,480 a partition (+13%)
+     - 188
+     - 48
+     - short frame ends and commits met at ``HOLD`` 2 with 64 ns slots
+       (trial run, seed 1, with 146 sections dropped at append), drops lost
+       1,164 words
+   * - DESC data widened to 64 bits
+     - about +3,600 registers at the top (+0.5 point of utilization)
+     - 220
+     - 80
+     - 2 DESCs a descriptor; the top passes its one point
+   * - Queue of 4 written-descriptor FREEs in each ``link_rx``
+     - +320 registers at the top
+     - 188
+     - 48
+     - one 2 KB drop a port still lost 44 to 57 words (RTL-only trial)
+   * - Chosen: packed DESCs, drop as D1 and one FREE, reclaim set, FREEs of
+       up to 4 pages
+     - see the figures below
+     - 188
+     - 48
+     - the link and top limits above
 
 Buffer residency and the workload mix
 -------------------------------------
