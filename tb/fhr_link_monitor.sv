@@ -450,13 +450,14 @@ module fhr_link_monitor;
   logic       wheel_stage_busy;
 
   assign page_winner = fhr_tb.dut.u_page_allocator.page_free_winner;
-  assign desc_winner = fhr_tb.dut.u_page_allocator.desc_free_winner;
+  // no link message frees a descriptor at the map since the reclaim set
+  assign desc_winner = '0;
   assign page_release = fhr_tb.dut.u_page_allocator.release_page_valid;
   assign page_reclaim = fhr_tb.dut.u_page_allocator.reclaim_page_ack;
   assign page_link = fhr_tb.dut.u_page_allocator.page_free_link;
   assign desc_release = fhr_tb.dut.u_page_allocator.release_desc_valid;
   assign desc_reclaim = fhr_tb.dut.u_page_allocator.reclaim_desc_ack;
-  assign desc_link = fhr_tb.dut.u_page_allocator.desc_free_link;
+  assign desc_link = 1'b0;
   assign reclaim_busy = (fhr_tb.dut.u_page_allocator.reclaim_state != 3'd0);
   assign wheel_drop = fhr_tb.dut.u_timing_wheel.drop_valid || fhr_tb.dut.u_timing_wheel.dropping;
   assign wheel_take = fhr_tb.dut.u_timing_wheel.take_needed;
@@ -474,7 +475,7 @@ module fhr_link_monitor;
   logic       reclaim_start;
 
   assign reclaim_state = fhr_tb.dut.u_page_allocator.reclaim_state;
-  assign reclaim_start = fhr_tb.dut.u_page_allocator.written_take || (!reclaim_busy && fhr_tb.dut.u_page_allocator.drop_valid);
+  assign reclaim_start = fhr_tb.dut.u_page_allocator.reclaim_start;
 
   initial begin
     foreach (page_port[k])

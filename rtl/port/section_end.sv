@@ -3,9 +3,11 @@
 // length, type, deadline and the flow lookup), and then wait in a queue of
 // JOB_QUEUE compact entries until the link takes their messages. The sender
 // moves from one job to the next with no free cycle. A committed section
-// writes its last descriptor and a COMMIT, a dropped one frees every page and
-// descriptor that it holds, and a D0 job writes the first descriptor of a long
-// section.
+// writes its last descriptor in 1 to 3 DESCs and sends a COMMIT. A dropped
+// section with no written descriptor frees its pages in FREEs of up to four
+// pages; one whose D0 is written writes D1 and sends one FREE of D0, which the
+// top reclaims with D1. A D0 job writes the first descriptor of a long section
+// in 3 DESCs.
 module section_end (
   input  logic                          clk,
   input  logic                          rst_n,
@@ -54,11 +56,12 @@ module section_end (
 
   // sender states
   typedef enum logic [2:0] {
-    S_IDLE     = 3'd0,
-    S_GET_DESC = 3'd2,
-    S_DESC     = 3'd3,
-    S_COMMIT   = 3'd4,
-    S_FREE     = 3'd5
+    S_IDLE         = 3'd0,
+    S_GET_DESC     = 3'd2,
+    S_DESC         = 3'd3,
+    S_COMMIT       = 3'd4,
+    S_FREE_PAGES   = 3'd5,
+    S_FREE_WRITTEN = 3'd6
   } state_t;
 
   typedef struct packed {
@@ -287,12 +290,12 @@ module section_end (
   assign head = queue[read_index];
   assign head_decision = decisions[read_index];
 
-  // first state of a decided job
+  // first state of a decided job: a drop with a written D0 writes D1 first
   function automatic state_t first_state(input decision_t decision, input logic d0_job, input logic desc0_written);
-    if (decision.drop) begin
-      return S_FREE;
-    end else if (d0_job || desc0_written) begin
+    if (d0_job || desc0_written) begin
       return S_DESC;
+    end else if (decision.drop) begin
+      return S_FREE_PAGES;
     end
     return S_GET_DESC;
   endfunction
@@ -302,27 +305,41 @@ module section_end (
   logic [INDEX_BITS-1:0] following_index;
   logic                  following_ready;
   state_t                following_state;
-  logic                  following_desc0_written;
   logic                  head_ready;
   state_t                head_state;
 
   assign following_index = index_after(read_index);
   assign following_ready = (queue_count > (INDEX_BITS + 1)'(1)) && !(decide_valid && decide_index == following_index);
-  assign following_desc0_written = queue[following_index].desc0_written;
-  assign following_state = first_state(decisions[following_index], queue[following_index].d0_job, following_desc0_written);
+  assign following_state = first_state(decisions[following_index], queue[following_index].d0_job, queue[following_index].desc0_written);
   assign head_ready = head_valid && !(decide_valid && decide_index == read_index);
   assign head_state = first_state(decisions[read_index], head.d0_job, head.desc0_written);
 
   // sender, working on the head entry
-  logic [1:0]           step;
-  logic [3:0]           free_item;
-  logic [7:0]           last_desc;
-  logic                 desc_granted;
-  logic [1:0]           taken;
+  logic [1:0] step;
+  logic [1:0] last_step;
+  logic       last_part;
+  logic       free_group;
+  logic [7:0] last_desc;
+  logic       desc_granted;
+  logic [1:0] taken;
 
   assign desc_granted = (desc_count != 3'd0);
 
-  // descriptors taken from the grant queue, counted by the top at index 0
+  // DESCs of a descriptor: one for up to 2 pages, two for 3 to 6, three for
+  // 7 or 8 and for D0, which also carries its next link
+  always_comb begin
+    if (head.d0_job || (head.page_slots > 4'd6)) begin
+      last_step = 2'd2;
+    end else if (head.page_slots > 4'd2) begin
+      last_step = 2'd1;
+    end else begin
+      last_step = 2'd0;
+    end
+  end
+
+  assign last_part = (step == last_step);
+
+  // descriptors taken from the grant queue, counted by the top at the first DESC
   always_comb begin
     taken = 2'd0;
     if (state == S_GET_DESC) begin
@@ -332,35 +349,54 @@ module section_end (
     end
   end
 
-  // free list of a dropped section: D0, D1, then the pages it holds
-  logic       free_item_valid;
-  logic [3:0] free_after;
+  // pages of a dropped section with no written descriptor, four a FREE
+  logic       free_valid_now;
   logic       free_more;
+  logic [3:0] free_first;
+  logic [3:0] free_left;
+  logic [1:0] free_count;
 
-  assign free_after = free_item + 4'd1;
-  assign free_more = (free_after < 4'd2) || (free_after < (head.page_slots + 4'd2));
-  assign free_item_valid = (free_item < 4'd2) ? head.desc0_written : (free_item < (head.page_slots + 4'd2));
+  assign free_first = {free_group, 2'b00};
+  assign free_valid_now = (head.page_slots > free_first);
+  assign free_more = !free_group && (head.page_slots > 4'd4);
+  assign free_left = head.page_slots - free_first;
+  assign free_count = (free_left > 4'd4) ? 2'd3 : 2'(free_left - 4'd1);
 
-  // descriptor being written
-  logic [127:0] descriptor;
-  logic [7:0]   descriptor_id;
+  // descriptor image: length and flow first, then the pages, then the next
+  // link, so that short sections take few DESCs
+  logic [127:0]    image;
+  logic [7:0][9:0] image_pages;
+  logic [7:0]      descriptor_id;
 
   always_comb begin
-    descriptor = '0;
+    image_pages = '0;
+    for (int i = 0; i < 8; i++) begin
+      if (head.d0_job || (4'(i) < head.page_slots)) begin
+        image_pages[i] = head.pages[i];
+      end
+    end
+    image = '0;
+    image[25:16] = image_pages[0];
+    image[35:26] = image_pages[1];
+    image[45:36] = image_pages[2];
+    image[55:46] = image_pages[3];
+    image[65:56] = image_pages[4];
+    image[75:66] = image_pages[5];
+    image[91:82] = image_pages[6];
+    image[101:92] = image_pages[7];
     if (head.d0_job) begin
-      descriptor[79:0] = head.pages;
-      descriptor[90:80] = 11'd1023;
-      descriptor[91] = 1'b1;
-      descriptor[99:92] = head.desc1;
+      image[9:0] = 10'd1023;
+      image[102] = 1'b1;
+      image[110:103] = head.desc1;
       descriptor_id = head.desc0;
     end else begin
-      for (int i = 0; i < 8; i++) begin
-        if (4'(i) < head.page_slots) begin
-          descriptor[10 * i +: 10] = head.pages[i];
-        end
+      if (head_decision.drop) begin
+        // a D1 written only to be reclaimed lists the pages it holds
+        image[9:0] = 10'({head.page_slots, 7'b0} - 11'd1);
+      end else begin
+        image[9:0] = head.length_minus_one[9:0];
+        image[15:10] = head_decision.flow;
       end
-      descriptor[90:80] = head.length_minus_one;
-      descriptor[105:100] = head_decision.flow;
       if (head.desc0_written) begin
         descriptor_id = head.desc1;
       end else if (state == S_GET_DESC) begin
@@ -375,8 +411,20 @@ module section_end (
   always_comb begin
     msg_valid = 1'b0;
     msg_kind = MSG_DESC;
-    msg_tag = {taken, 4'b0, descriptor_id, step};
-    msg_data = descriptor[32 * step +: 32];
+    case (step)
+      2'd0: begin
+        msg_tag = {1'b0, last_part, taken, descriptor_id, image[35:32]};
+        msg_data = image[31:0];
+      end
+      2'd1: begin
+        msg_tag = {1'b0, last_part, image[81:68]};
+        msg_data = image[67:36];
+      end
+      default: begin
+        msg_tag = {1'b0, last_part, image[127:114]};
+        msg_data = image[113:82];
+      end
+    endcase
     case (state)
       S_GET_DESC: begin
         msg_valid = desc_granted;
@@ -390,16 +438,26 @@ module section_end (
         msg_tag = {head.desc0_written ? head.desc0 : last_desc, head_decision.gap, 1'b0, head_decision.flow};
         msg_data = {head.release_slot, 16'h0};
       end
-      S_FREE: begin
-        msg_valid = free_item_valid;
+      S_FREE_PAGES: begin
+        msg_valid = free_valid_now;
         msg_kind = MSG_FREE;
-        if (free_item == 4'd0) begin
-          msg_tag = {FREE_DESC_WRITTEN, 4'b0, 2'b0, head.desc0};
-        end else if (free_item == 4'd1) begin
-          msg_tag = {FREE_DESC, 4'b0, 2'b0, head.desc1};
-        end else begin
-          msg_tag = {FREE_PAGE, 4'b0, head.pages[3'(free_item - 4'd2)]};
+        msg_tag = {FREE_PAGE, free_count, 2'b0, head.pages[free_first[2:0]]};
+        msg_data = {2'b0, head.pages[free_first[2:0] + 3'd3], head.pages[free_first[2:0] + 3'd2], head.pages[free_first[2:0] + 3'd1]};
+        // fields past the count are 0
+        if (free_count < 2'd3) begin
+          msg_data[29:20] = '0;
         end
+        if (free_count < 2'd2) begin
+          msg_data[19:10] = '0;
+        end
+        if (free_count < 2'd1) begin
+          msg_data[9:0] = '0;
+        end
+      end
+      S_FREE_WRITTEN: begin
+        msg_valid = 1'b1;
+        msg_kind = MSG_FREE;
+        msg_tag = {FREE_DESC_WRITTEN, 4'b0, 2'b0, head.desc0};
         msg_data = '0;
       end
       default: begin
@@ -413,49 +471,58 @@ module section_end (
 
   assert property (@(posedge clk) disable iff (!rst_n) !(desc_take_one && desc_take_two));
 
+  // A dropped section whose D0 is written holds at least the ninth page in D1.
+  assert property (@(posedge clk) disable iff (!rst_n) (state == S_DESC && !head.d0_job && head.desc0_written) |-> (head.page_slots != 4'd0));
+
   assign count_frames_ok = (state == S_COMMIT) && msg_ready;
   assign count_seq_gap = count_frames_ok && head_decision.gap;
   assign job_done = ((state == S_COMMIT) && msg_ready)
-                  || ((state == S_DESC) && msg_ready && step == 2'd3 && head.d0_job)
-                  || ((state == S_FREE) && (!free_item_valid || msg_ready) && !free_more);
+                  || ((state == S_FREE_WRITTEN) && msg_ready)
+                  || ((state == S_DESC) && msg_ready && last_part && head.d0_job)
+                  || ((state == S_FREE_PAGES) && (!free_valid_now || msg_ready) && !free_more);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= S_IDLE;
       step <= '0;
-      free_item <= '0;
+      free_group <= 1'b0;
       last_desc <= '0;
     end else if (job_done) begin
       state <= following_ready ? following_state : S_IDLE;
       step <= '0;
-      free_item <= following_desc0_written ? 4'd0 : 4'd2;
+      free_group <= 1'b0;
     end else begin
       case (state)
         S_IDLE: begin
           if (head_ready) begin
             state <= head_state;
             step <= '0;
-            free_item <= head.desc0_written ? 4'd0 : 4'd2;
+            free_group <= 1'b0;
           end
         end
         S_GET_DESC: begin
           if (desc_granted && msg_ready) begin
             last_desc <= desc_id0;
-            step <= 2'd1;
-            state <= S_DESC;
+            if (last_part) begin
+              state <= S_COMMIT;
+            end else begin
+              step <= 2'd1;
+              state <= S_DESC;
+            end
           end
         end
         S_DESC: begin
           if (msg_ready) begin
             step <= step + 2'd1;
-            if (step == 2'd3) begin
-              state <= S_COMMIT;
+            if (last_part) begin
+              step <= '0;
+              state <= head_decision.drop ? S_FREE_WRITTEN : S_COMMIT;
             end
           end
         end
-        S_FREE: begin
-          if (!free_item_valid || msg_ready) begin
-            free_item <= free_after;
+        S_FREE_PAGES: begin
+          if (!free_valid_now || msg_ready) begin
+            free_group <= 1'b1;
           end
         end
         default: begin

@@ -1,9 +1,10 @@
 // Descriptor store: SRAM A holds descriptor bits 63:0 and SRAM B bits 127:64.
 // A read takes both memories at one address. The release engine reads first,
 // then the links write, and the reclaim engine reads only when no link is
-// waiting. Writes come from the links as halves, so A and B each take one
-// link's half in round robin. The B half gets the link's port number in bits
-// 108:106.
+// waiting. A link offers both halves of a descriptor at once, and A and B
+// each take one link's half in round robin, so the two halves of one
+// descriptor may be written in different cycles. The B half gets the link's
+// port number in bits 108:106.
 module desc_store (
   input  logic         clk,
   input  logic         rst_n,
@@ -17,11 +18,13 @@ module desc_store (
   output logic         reclaim_read_done,
   output logic [127:0] read_data,
 
-  input  logic [7:0]   write_valid,
-  input  logic [7:0]   write_half,
+  input  logic [7:0]   write_valid_a,
+  input  logic [7:0]   write_valid_b,
   input  logic [7:0]   write_id [8],
-  input  logic [63:0]  write_data [8],
-  output logic [7:0]   write_ack
+  input  logic [63:0]  write_data_a [8],
+  input  logic [63:0]  write_data_b [8],
+  output logic [7:0]   write_ack_a,
+  output logic [7:0]   write_ack_b
 );
 
   // arbitration
@@ -32,12 +35,13 @@ module desc_store (
   logic [7:0] winner_a;
   logic [7:0] winner_b;
 
-  assign reclaim_read_grant = reclaim_read_valid && !release_read_valid && (write_valid == '0);
+  assign reclaim_read_grant = reclaim_read_valid && !release_read_valid && (write_valid_a == '0) && (write_valid_b == '0);
   assign read_now = release_read_valid || reclaim_read_grant;
   assign read_id = release_read_valid ? release_read_id : reclaim_read_id;
-  assign request_a = write_valid & ~write_half & {8{!release_read_valid}};
-  assign request_b = write_valid & write_half & {8{!release_read_valid}};
-  assign write_ack = winner_a | winner_b;
+  assign request_a = write_valid_a & {8{!release_read_valid}};
+  assign request_b = write_valid_b & {8{!release_read_valid}};
+  assign write_ack_a = winner_a;
+  assign write_ack_b = winner_b;
 
   round_robin #(
     .N (8)
@@ -73,8 +77,8 @@ module desc_store (
     for (int p = 0; p < 8; p++) begin
       id_a = id_a | ({8{winner_a[p]}} & write_id[p]);
       id_b = id_b | ({8{winner_b[p]}} & write_id[p]);
-      data_a = data_a | ({64{winner_a[p]}} & write_data[p]);
-      data_b = data_b | ({64{winner_b[p]}} & {write_data[p][63:45], 3'(p), write_data[p][41:0]});
+      data_a = data_a | ({64{winner_a[p]}} & write_data_a[p]);
+      data_b = data_b | ({64{winner_b[p]}} & {write_data_b[p][63:45], 3'(p), write_data_b[p][41:0]});
     end
   end
 

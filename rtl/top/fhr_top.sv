@@ -368,11 +368,13 @@ module fhr_top (
   logic [3:0]  lane_grant [8];
   logic [31:0] issue_data [8][4];
   logic [10:0] issue_row [8][4];
-  logic [7:0]  desc_write_valid;
-  logic [7:0]  desc_write_half;
+  logic [7:0]  desc_write_valid_a;
+  logic [7:0]  desc_write_valid_b;
   logic [7:0]  desc_write_id [8];
-  logic [63:0] desc_write_data [8];
-  logic [7:0]  desc_write_ack;
+  logic [63:0] desc_write_data_a [8];
+  logic [63:0] desc_write_data_b [8];
+  logic [7:0]  desc_write_ack_a;
+  logic [7:0]  desc_write_ack_b;
   logic [7:0]  commit_valid;
   logic [7:0]  commit_desc [8];
   logic [7:0]  commit_gap;
@@ -447,11 +449,13 @@ module fhr_top (
       .lane_grant   (lane_grant[p]),
       .issue_data   (issue_data[p]),
       .issue_row    (issue_row[p]),
-      .desc_valid   (desc_write_valid[p]),
-      .desc_half    (desc_write_half[p]),
+      .desc_valid_a (desc_write_valid_a[p]),
+      .desc_valid_b (desc_write_valid_b[p]),
       .desc_id      (desc_write_id[p]),
-      .desc_data    (desc_write_data[p]),
-      .desc_ack     (desc_write_ack[p]),
+      .desc_data_a  (desc_write_data_a[p]),
+      .desc_data_b  (desc_write_data_b[p]),
+      .desc_ack_a   (desc_write_ack_a[p]),
+      .desc_ack_b   (desc_write_ack_b[p]),
       .commit_valid (commit_valid[p]),
       .commit_desc  (commit_desc[p]),
       .commit_gap   (commit_gap[p]),
@@ -647,8 +651,6 @@ module fhr_top (
   logic [7:0]   release_desc_id;
   logic         drop_valid;
   logic [7:0]   drop_desc;
-  logic [2:0]   drop_port;
-  logic         drop_ready;
   logic         reclaim_read_valid;
   logic [7:0]   reclaim_read_id;
   logic         reclaim_read_grant;
@@ -682,8 +684,6 @@ module fhr_top (
     .release_desc_id        (release_desc_id),
     .drop_valid             (drop_valid),
     .drop_desc              (drop_desc),
-    .drop_port              (drop_port),
-    .drop_ready             (drop_ready),
     .reclaim_read_valid     (reclaim_read_valid),
     .reclaim_read_id        (reclaim_read_id),
     .reclaim_read_grant     (reclaim_read_grant),
@@ -692,6 +692,7 @@ module fhr_top (
     .reclaim_read_last_page (desc_read_data[89:87]),
     .reclaim_read_continued (desc_read_data[91]),
     .reclaim_read_next      (desc_read_data[99:92]),
+    .reclaim_read_port      (desc_read_data[108:106]),
     .free_pages             (free_pages),
     .free_descs             (free_descs),
     .buffer_empty           (buffer_empty)
@@ -713,11 +714,13 @@ module fhr_top (
     .release_read_done  (release_read_done),
     .reclaim_read_done  (reclaim_read_done),
     .read_data          (desc_read_data),
-    .write_valid        (desc_write_valid),
-    .write_half         (desc_write_half),
+    .write_valid_a      (desc_write_valid_a),
+    .write_valid_b      (desc_write_valid_b),
     .write_id           (desc_write_id),
-    .write_data         (desc_write_data),
-    .write_ack          (desc_write_ack)
+    .write_data_a       (desc_write_data_a),
+    .write_data_b       (desc_write_data_b),
+    .write_ack_a        (desc_write_ack_a),
+    .write_ack_b        (desc_write_ack_b)
   );
 
   // timing wheel
@@ -770,8 +773,6 @@ module fhr_top (
     .section_pending (section_pending),
     .drop_valid      (drop_valid),
     .drop_desc       (drop_desc),
-    .drop_port       (drop_port),
-    .drop_ready      (drop_ready),
     .append_drop     (count_append_drop)
   );
 

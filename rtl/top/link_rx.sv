@@ -3,9 +3,10 @@
 // popped returns one credit. The four oldest entries form the write window:
 // each of four lanes (bank mod 4) offers the oldest WRITE of its banks that is
 // not yet written, and entries pop in order, up to four a cycle, once written.
-// DESC, COMMIT and FREE at the head move into small holding registers for the
-// descriptor store, the timing wheel (behind a short commit queue) and the
-// allocator.
+// DESC, COMMIT and FREE at the head move into small holding registers: a
+// descriptor assembled from its 1 to 3 DESCs for the descriptor store, a
+// commit for the timing wheel (behind a short commit queue), and a FREE for
+// the allocator, which frees a FREE's pages one at a time.
 module link_rx (
   input  logic        clk,
   input  logic        rst_n,
@@ -28,11 +29,13 @@ module link_rx (
   output logic [31:0] issue_data [4],
   output logic [10:0] issue_row [4],
 
-  output logic        desc_valid,
-  output logic        desc_half,
+  output logic        desc_valid_a,
+  output logic        desc_valid_b,
   output logic [7:0]  desc_id,
-  output logic [63:0] desc_data,
-  input  logic        desc_ack,
+  output logic [63:0] desc_data_a,
+  output logic [63:0] desc_data_b,
+  input  logic        desc_ack_a,
+  input  logic        desc_ack_b,
 
   output logic        commit_valid,
   output logic [7:0]  commit_desc,
@@ -55,8 +58,9 @@ module link_rx (
   localparam int ROWS = DEPTH / 4;
   localparam int ROW_BITS = (ROWS > 1) ? $clog2(ROWS) : 1;
 
-  // Entry: kind, data and a 15-bit tag. COMMIT drops its always-zero tag bit 6
-  // and FREE keeps only its type and id, so that every kind fits.
+  // Entry: kind, data and a 15-bit tag. WRITE and DESC drop their always-zero
+  // tag bit 15, COMMIT its always-zero tag bit 6, and FREE keeps its type,
+  // page count and first id, so that every kind fits.
   typedef struct packed {
     logic [1:0]  kind;
     logic [31:0] data;
@@ -83,16 +87,23 @@ module link_rx (
     return (row == ROW_BITS'(ROWS - 1)) ? '0 : row + 1'b1;
   endfunction
 
-  // Grant queue use: word 0 of a page, and the taken count of a DESC index 0.
-  // They are registered, so the allocator counts a use a cycle late and
-  // grants no more than it would otherwise.
+  // Grant queue use: word 0 of a page, and the taken count of the first DESC
+  // of a descriptor, which is the DESC after the last one of the descriptor
+  // before. They are registered, so the allocator counts a use a cycle late
+  // and grants no more than it would otherwise.
+  logic arrive_first;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       page_used <= 1'b0;
       desc_used <= '0;
+      arrive_first <= 1'b1;
     end else begin
       page_used <= msg_valid && (msg_kind == MSG_WRITE) && (msg_tag[4:0] == 5'd0);
-      desc_used <= (msg_valid && (msg_kind == MSG_DESC) && (msg_tag[1:0] == 2'd0)) ? msg_tag[15:14] : 2'd0;
+      desc_used <= (msg_valid && (msg_kind == MSG_DESC) && arrive_first) ? msg_tag[13:12] : 2'd0;
+      if (msg_valid && (msg_kind == MSG_DESC)) begin
+        arrive_first <= msg_tag[14];
+      end
     end
   end
 
@@ -105,7 +116,7 @@ module link_rx (
     incoming.data = msg_data;
     case (msg_kind)
       MSG_COMMIT: incoming.tag = {msg_tag[15:7], msg_tag[5:0]};
-      MSG_FREE:   incoming.tag = {3'b0, msg_tag[15:14], msg_tag[9:0]};
+      MSG_FREE:   incoming.tag = {1'b0, msg_tag[13:12], msg_tag[15:14], msg_tag[9:0]};
       default:    incoming.tag = msg_tag[14:0];
     endcase
   end
@@ -232,7 +243,7 @@ module link_rx (
 
   always_comb begin
     case (head_kind)
-      MSG_DESC:   head_move = !desc_valid;
+      MSG_DESC:   head_move = !desc_valid_a && !desc_valid_b;
       MSG_COMMIT: head_move = !commit_queue_full;
       MSG_FREE:   head_move = !free_valid;
       default:    head_move = 1'b0;
@@ -398,48 +409,113 @@ module link_rx (
     end
   end
 
-  // Holding registers. The descriptor halves and the commit slot are held
-  // inverted, because the kit's flops have only an inverted output.
-  logic [31:0] desc_even_inverted;
-  logic [31:0] desc_odd_inverted;
+  // Holding registers. The commit slot is held inverted, because the kit's
+  // flops have only an inverted output.
   logic [15:0] commit_slot_inverted;
 
-  assign desc_data = ~{desc_odd_inverted, desc_even_inverted};
   assign commit_slot = ~commit_slot_inverted;
+
+  // Descriptor assembly. The first DESC carries the length, the flow and
+  // pages 0 and 1, the second pages 2 to 5, the third pages 6 and 7 with the
+  // continued bit and next link. Parts not sent stay 0. The store takes the
+  // two halves at once, each in its own SRAM.
+  logic [1:0]      head_part;
+  logic [7:0][9:0] desc_pages;
+  logic [9:0]      desc_length;
+  logic [5:0]      desc_flow;
+  logic            desc_continued;
+  logic [7:0]      desc_next;
+  logic [127:0]    descriptor;
+
+  always_comb begin
+    descriptor = '0;
+    descriptor[79:0] = desc_pages;
+    descriptor[89:80] = desc_length;
+    descriptor[91] = desc_continued;
+    descriptor[99:92] = desc_next;
+    descriptor[105:100] = desc_flow;
+  end
+
+  assign desc_data_a = descriptor[63:0];
+  assign desc_data_b = descriptor[127:64];
+
+  // FREE register: a FREE of type 0 frees its count + 1 pages one at a time
+  logic [29:0] free_more;
+  logic [1:0]  free_left;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      desc_valid <= 1'b0;
-      desc_half <= 1'b0;
+      desc_valid_a <= 1'b0;
+      desc_valid_b <= 1'b0;
       desc_id <= '0;
-      desc_even_inverted <= '1;
-      desc_odd_inverted <= '1;
+      head_part <= '0;
+      desc_pages <= '0;
+      desc_length <= '0;
+      desc_flow <= '0;
+      desc_continued <= 1'b0;
+      desc_next <= '0;
       free_valid <= 1'b0;
       free_type <= '0;
       free_id <= '0;
+      free_more <= '0;
+      free_left <= '0;
     end else begin
-      if (desc_ack) begin
-        desc_valid <= 1'b0;
+      if (desc_ack_a) begin
+        desc_valid_a <= 1'b0;
+      end
+      if (desc_ack_b) begin
+        desc_valid_b <= 1'b0;
       end
       if (free_ack) begin
-        free_valid <= 1'b0;
+        if ((free_type == FREE_PAGE) && (free_left != 2'd0)) begin
+          free_id <= free_more[9:0];
+          free_more <= free_more >> 10;
+          free_left <= free_left - 2'd1;
+        end else begin
+          free_valid <= 1'b0;
+        end
       end
       if (head_move) begin
         case (head_kind)
           MSG_DESC: begin
-            desc_id <= head_tag[9:2];
-            if (head_tag[0]) begin
-              desc_odd_inverted <= ~head_data;
-              desc_half <= head_tag[1];
-              desc_valid <= 1'b1;
-            end else begin
-              desc_even_inverted <= ~head_data;
+            head_part <= head_tag[14] ? 2'd0 : head_part + 2'd1;
+            if (head_tag[14]) begin
+              desc_valid_a <= 1'b1;
+              desc_valid_b <= 1'b1;
             end
+            case (head_part)
+              2'd0: begin
+                desc_id <= head_tag[11:4];
+                desc_length <= head_data[9:0];
+                desc_flow <= head_data[15:10];
+                desc_pages[0] <= head_data[25:16];
+                desc_pages[1] <= {head_tag[3:0], head_data[31:26]};
+                for (int i = 2; i < 8; i++) begin
+                  desc_pages[i] <= '0;
+                end
+                desc_continued <= 1'b0;
+                desc_next <= '0;
+              end
+              2'd1: begin
+                desc_pages[2] <= head_data[9:0];
+                desc_pages[3] <= head_data[19:10];
+                desc_pages[4] <= head_data[29:20];
+                desc_pages[5] <= {head_tag[7:0], head_data[31:30]};
+              end
+              default: begin
+                desc_pages[6] <= head_data[9:0];
+                desc_pages[7] <= head_data[19:10];
+                desc_continued <= head_data[20];
+                desc_next <= head_data[28:21];
+              end
+            endcase
           end
           MSG_FREE: begin
             free_valid <= 1'b1;
             free_type <= head_tag[11:10];
             free_id <= head_tag[9:0];
+            free_more <= head_data[29:0];
+            free_left <= head_tag[13:12];
           end
           default: begin
           end

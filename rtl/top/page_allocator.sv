@@ -1,10 +1,12 @@
 // Page and descriptor allocator.
 // Two free maps hold a candidate each, which goes to a port whose grant queue
 // has room and, for pages, whose held pages are below its quota. Each map has
-// one free port per cycle: the release engine first, then the reclaim engine,
-// then FREE messages in round robin. The reclaim engine reads a written
-// descriptor and frees the pages it lists before the descriptor itself, and for
-// a section dropped at append it follows on to the second descriptor.
+// one free port per cycle: the release engine first, then the pages of FREE
+// messages in round robin over the ports, then the reclaim engine. A FREE of a
+// written descriptor and a section dropped at append only mark the descriptor
+// in a reclaim set, one mark a cycle, the drop first. The reclaim engine takes
+// marked descriptors one at a time, reads each, frees the pages it lists and
+// then the descriptor, and follows the next link of a continued one.
 module page_allocator (
   input  logic        clk,
   input  logic        rst_n,
@@ -30,8 +32,6 @@ module page_allocator (
 
   input  logic        drop_valid,
   input  logic [7:0]  drop_desc,
-  input  logic [2:0]  drop_port,
-  output logic        drop_ready,
 
   output logic        reclaim_read_valid,
   output logic [7:0]  reclaim_read_id,
@@ -41,6 +41,7 @@ module page_allocator (
   input  logic [2:0]  reclaim_read_last_page,
   input  logic        reclaim_read_continued,
   input  logic [7:0]  reclaim_read_next,
+  input  logic [2:0]  reclaim_read_port,
 
   output logic [10:0] free_pages,
   output logic [8:0]  free_descs,
@@ -48,6 +49,73 @@ module page_allocator (
 );
 
   import fhr_pkg::*;
+
+  // reclaim set: FREEs of written descriptors from the ports in round robin,
+  // and drops at append ahead of them
+  logic [7:0]   written_request;
+  logic [7:0]   written_winner;
+  logic         written_take;
+  logic [7:0]   written_id;
+  logic [255:0] marked;
+  logic [255:0] mark_now;
+  logic         marked_any;
+  logic [7:0]   marked_first;
+
+  always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      written_request[p] = link_free_valid[p] && (link_free_type[p] != FREE_PAGE);
+    end
+    written_id = '0;
+    for (int p = 0; p < 8; p++) begin
+      if (written_winner[p]) begin
+        written_id = written_id | link_free_id[p][7:0];
+      end
+    end
+  end
+
+  assign written_take = !drop_valid && (written_request != '0);
+
+  round_robin #(
+    .N (8)
+  ) u_written_arbiter (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .request (written_request),
+    .advance (written_take),
+    .grant   (written_winner)
+  );
+
+  always_comb begin
+    for (int d = 0; d < 256; d++) begin
+      mark_now[d] = (drop_valid && (drop_desc == 8'(d))) || (written_take && (written_id == 8'(d)));
+    end
+  end
+
+  // lowest marked descriptor, found in two levels of sixteen
+  logic [15:0] group_any;
+  logic [3:0]  group_first;
+  logic [3:0]  member_first;
+
+  always_comb begin
+    for (int g = 0; g < 16; g++) begin
+      group_any[g] = (marked[16 * g +: 16] != '0);
+    end
+    group_first = '0;
+    for (int g = 15; g >= 0; g--) begin
+      if (group_any[g]) begin
+        group_first = 4'(g);
+      end
+    end
+    member_first = '0;
+    for (int m = 15; m >= 0; m--) begin
+      if (marked[16 * group_first + m]) begin
+        member_first = 4'(m);
+      end
+    end
+  end
+
+  assign marked_any = (group_any != '0);
+  assign marked_first = {group_first, member_first};
 
   // reclaim engine
   typedef enum logic [2:0] {
@@ -60,7 +128,6 @@ module page_allocator (
 
   reclaim_state_t reclaim_state;
   logic [7:0]     reclaim_id;
-  logic           reclaim_follow;
   logic [2:0]     reclaim_port;
   logic [79:0]    reclaim_pages;
   logic [3:0]     reclaim_left;
@@ -70,51 +137,32 @@ module page_allocator (
   logic           reclaim_desc_valid;
   logic           reclaim_page_ack;
   logic           reclaim_desc_ack;
+  logic           reclaim_start;
 
   assign reclaim_read_valid = (reclaim_state == RECLAIM_READ);
   assign reclaim_read_id = reclaim_id;
   assign reclaim_page_valid = (reclaim_state == RECLAIM_PAGES);
   assign reclaim_desc_valid = (reclaim_state == RECLAIM_DESC);
+  assign reclaim_start = (reclaim_state == RECLAIM_IDLE) && marked_any;
 
-  // type 2 frees and drops into the reclaim engine
-  logic [7:0] written_request;
-  logic [7:0] written_winner;
-  logic       written_take;
-  logic [7:0] written_id;
-  logic [2:0] written_port;
-
-  always_comb begin
-    for (int p = 0; p < 8; p++) begin
-      written_request[p] = link_free_valid[p] && (link_free_type[p] == FREE_DESC_WRITTEN);
-    end
-    written_id = '0;
-    written_port = '0;
-    for (int p = 0; p < 8; p++) begin
-      if (written_winner[p]) begin
-        written_id = written_id | link_free_id[p][7:0];
-        written_port = written_port | 3'(p);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      marked <= '0;
+    end else begin
+      for (int d = 0; d < 256; d++) begin
+        if (mark_now[d]) begin
+          marked[d] <= 1'b1;
+        end else if (reclaim_start && (marked_first == 8'(d))) begin
+          marked[d] <= 1'b0;
+        end
       end
     end
   end
-
-  assign drop_ready = (reclaim_state == RECLAIM_IDLE);
-  assign written_take = (reclaim_state == RECLAIM_IDLE) && !drop_valid && (written_request != '0);
-
-  round_robin #(
-    .N (8)
-  ) u_written_arbiter (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .request (written_request),
-    .advance (written_take),
-    .grant   (written_winner)
-  );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reclaim_state <= RECLAIM_IDLE;
       reclaim_id <= '0;
-      reclaim_follow <= 1'b0;
       reclaim_port <= '0;
       reclaim_pages <= '0;
       reclaim_left <= '0;
@@ -123,15 +171,8 @@ module page_allocator (
     end else begin
       case (reclaim_state)
         RECLAIM_IDLE: begin
-          if (drop_valid) begin
-            reclaim_id <= drop_desc;
-            reclaim_follow <= 1'b1;
-            reclaim_port <= drop_port;
-            reclaim_state <= RECLAIM_READ;
-          end else if (written_take) begin
-            reclaim_id <= written_id;
-            reclaim_follow <= 1'b0;
-            reclaim_port <= written_port;
+          if (reclaim_start) begin
+            reclaim_id <= marked_first;
             reclaim_state <= RECLAIM_READ;
           end
         end
@@ -146,6 +187,7 @@ module page_allocator (
             reclaim_left <= {1'b0, reclaim_read_last_page} + 4'd1;
             reclaim_continued <= reclaim_read_continued;
             reclaim_next <= reclaim_read_next;
+            reclaim_port <= reclaim_read_port;
             reclaim_state <= RECLAIM_PAGES;
           end
         end
@@ -160,9 +202,8 @@ module page_allocator (
         end
         RECLAIM_DESC: begin
           if (reclaim_desc_ack) begin
-            if (reclaim_follow && reclaim_continued) begin
+            if (reclaim_continued) begin
               reclaim_id <= reclaim_next;
-              reclaim_follow <= 1'b0;
               reclaim_state <= RECLAIM_READ;
             end else begin
               reclaim_state <= RECLAIM_IDLE;
@@ -221,46 +262,15 @@ module page_allocator (
     .grant   (page_free_winner)
   );
 
-  // descriptor free port
-  logic [7:0] desc_free_request;
-  logic [7:0] desc_free_winner;
-  logic       desc_free_link;
+  // descriptor free port: the release engine first, then the reclaim engine
   logic       desc_free_valid;
   logic [7:0] desc_free_id;
 
-  always_comb begin
-    for (int p = 0; p < 8; p++) begin
-      desc_free_request[p] = link_free_valid[p] && (link_free_type[p] == FREE_DESC);
-    end
-    desc_free_link = !release_desc_valid && (desc_free_request != '0);
-    reclaim_desc_ack = !release_desc_valid && (desc_free_request == '0) && reclaim_desc_valid;
-    desc_free_valid = release_desc_valid || reclaim_desc_valid || (desc_free_request != '0);
-    desc_free_id = '0;
-    if (release_desc_valid) begin
-      desc_free_id = release_desc_id;
-    end else if (desc_free_request != '0) begin
-      for (int p = 0; p < 8; p++) begin
-        if (desc_free_winner[p]) begin
-          desc_free_id = desc_free_id | link_free_id[p][7:0];
-        end
-      end
-    end else begin
-      desc_free_id = reclaim_id;
-    end
-  end
-
-  round_robin #(
-    .N (8)
-  ) u_desc_free_arbiter (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .request (desc_free_request),
-    .advance (desc_free_link),
-    .grant   (desc_free_winner)
-  );
+  assign reclaim_desc_ack = !release_desc_valid && reclaim_desc_valid;
+  assign desc_free_valid = release_desc_valid || reclaim_desc_valid;
+  assign desc_free_id = release_desc_valid ? release_desc_id : reclaim_id;
 
   assign link_free_ack = ({8{page_free_link}} & page_free_winner)
-                       | ({8{desc_free_link}} & desc_free_winner)
                        | ({8{written_take}} & written_winner);
 
   // free maps

@@ -41,8 +41,6 @@ module timing_wheel (
 
   output logic        drop_valid,
   output logic [7:0]  drop_desc,
-  output logic [2:0]  drop_port,
-  input  logic        drop_ready,
   output logic        append_drop
 );
 
@@ -82,11 +80,11 @@ module timing_wheel (
   assign take_needed = next_slot_fixed && !open_valid
                     && !(read_stage.valid && read_stage.take)
                     && !(write_stage.valid && write_stage.take);
-  // A drop waits in one register for the reclaim engine, so no commit is
-  // taken while one is waiting or being decided.
+  // A drop at append only marks its head descriptor in the allocator's
+  // reclaim set, which never refuses a mark, so the wheel goes on.
   logic dropping;
 
-  assign commit_take = init_done && !read_stage.valid && !take_needed && !drop_valid && !dropping && (commit_valid != '0);
+  assign commit_take = init_done && !read_stage.valid && !take_needed && (commit_valid != '0);
   assign commit_ack = {8{commit_take}} & commit_winner;
 
   round_robin #(
@@ -335,19 +333,14 @@ module timing_wheel (
     if (!rst_n) begin
       drop_valid <= 1'b0;
       drop_desc <= '0;
-      drop_port <= '0;
       append_drop <= 1'b0;
       append_pending <= '0;
       release_pending <= '0;
     end else begin
       append_drop <= dropping;
-      if (drop_ready) begin
-        drop_valid <= 1'b0;
-      end
+      drop_valid <= dropping;
       if (dropping) begin
-        drop_valid <= 1'b1;
         drop_desc <= write_stage.desc;
-        drop_port <= write_stage.port;
       end
       if (write_stage.valid && !write_stage.take && append_flow_known) begin
         append_pending[append_flow] <= dropping;
