@@ -1,10 +1,14 @@
-// Descriptor store: SRAM A holds descriptor bits 63:0 and SRAM B bits 127:64.
-// A read takes both memories at one address. The release engine reads first,
-// then the links write, and the reclaim engine reads only when no link is
-// waiting. A link offers both halves of a descriptor at once, and A and B
-// each take one link's half in round robin, so the two halves of one
-// descriptor may be written in different cycles. The B half gets the link's
-// port number in bits 108:106.
+// Descriptor store: SRAMs A and B of 256 x 64 at one address. A descriptor
+// is kept as a head half (pages 0 to 3, length, flow, continued, port) and a
+// tail half (pages 4 to 7, next link). A long descriptor, of more than 4
+// pages or continued, has its head in A and its tail in B. A short one has
+// only its head, in whichever SRAM takes it first, and a map of 256 bits
+// records which. So the store writes two short descriptors a cycle. A read
+// takes both memories at one address and returns the descriptor in the
+// layout of the interface specification. The release engine reads first,
+// then the links write, each SRAM taking one link in round robin, and the
+// reclaim engine reads only when no link is waiting. The head gets the link's
+// port number.
 module desc_store (
   input  logic         clk,
   input  logic         rst_n,
@@ -18,16 +22,18 @@ module desc_store (
   output logic         reclaim_read_done,
   output logic [127:0] read_data,
 
-  input  logic [7:0]   write_valid_a,
-  input  logic [7:0]   write_valid_b,
+  input  logic [7:0]   write_valid_head,
+  input  logic [7:0]   write_valid_tail,
+  input  logic [7:0]   write_short,
   input  logic [7:0]   write_id [8],
-  input  logic [63:0]  write_data_a [8],
-  input  logic [63:0]  write_data_b [8],
-  output logic [7:0]   write_ack_a,
-  output logic [7:0]   write_ack_b
+  input  logic [63:0]  write_head [8],
+  input  logic [63:0]  write_tail [8],
+  output logic [7:0]   write_ack_head,
+  output logic [7:0]   write_ack_tail
 );
 
-  // arbitration
+  // arbitration: A takes heads, B takes tails and the heads of short
+  // descriptors that A does not take in the same cycle
   logic       read_now;
   logic [7:0] read_id;
   logic [7:0] request_a;
@@ -35,13 +41,13 @@ module desc_store (
   logic [7:0] winner_a;
   logic [7:0] winner_b;
 
-  assign reclaim_read_grant = reclaim_read_valid && !release_read_valid && (write_valid_a == '0) && (write_valid_b == '0);
+  assign reclaim_read_grant = reclaim_read_valid && !release_read_valid && (write_valid_head == '0) && (write_valid_tail == '0);
   assign read_now = release_read_valid || reclaim_read_grant;
   assign read_id = release_read_valid ? release_read_id : reclaim_read_id;
-  assign request_a = write_valid_a & {8{!release_read_valid}};
-  assign request_b = write_valid_b & {8{!release_read_valid}};
-  assign write_ack_a = winner_a;
-  assign write_ack_b = winner_b;
+  assign request_a = write_valid_head & {8{!release_read_valid}};
+  assign request_b = (write_valid_tail | (write_valid_head & write_short & ~winner_a)) & {8{!release_read_valid}};
+  assign write_ack_head = winner_a | (winner_b & write_short);
+  assign write_ack_tail = winner_b & ~write_short;
 
   round_robin #(
     .N (8)
@@ -63,22 +69,44 @@ module desc_store (
     .grant   (winner_b)
   );
 
-  // write mux
+  // write mux, the port number into the head
   logic [7:0]  id_a;
   logic [7:0]  id_b;
   logic [63:0] data_a;
   logic [63:0] data_b;
+  logic        head_in_b;
 
   always_comb begin
     id_a = '0;
     id_b = '0;
     data_a = '0;
     data_b = '0;
+    head_in_b = 1'b0;
     for (int p = 0; p < 8; p++) begin
+      logic [63:0] head;
+      head = {write_head[p][63:60], 3'(p), write_head[p][56:0]};
       id_a = id_a | ({8{winner_a[p]}} & write_id[p]);
       id_b = id_b | ({8{winner_b[p]}} & write_id[p]);
-      data_a = data_a | ({64{winner_a[p]}} & write_data_a[p]);
-      data_b = data_b | ({64{winner_b[p]}} & {write_data_b[p][63:45], 3'(p), write_data_b[p][41:0]});
+      data_a = data_a | ({64{winner_a[p]}} & head);
+      data_b = data_b | ({64{winner_b[p]}} & (write_short[p] ? head : write_tail[p]));
+      head_in_b = head_in_b | (winner_b[p] & write_short[p]);
+    end
+  end
+
+  // where each head is: 1 for B
+  logic [255:0] head_place;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_place <= '0;
+    end else begin
+      for (int d = 0; d < 256; d++) begin
+        if ((winner_b != '0) && head_in_b && (id_b == 8'(d))) begin
+          head_place[d] <= 1'b1;
+        end else if ((winner_a != '0) && (id_a == 8'(d))) begin
+          head_place[d] <= 1'b0;
+        end
+      end
     end
   end
 
@@ -112,6 +140,33 @@ module desc_store (
     end
   end
 
+  logic [1:0] place_pipe;
+  logic [63:0] data_out_a;
+  logic [63:0] data_out_b;
+  logic [63:0] head_out;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      place_pipe <= '0;
+    end else begin
+      place_pipe <= {place_pipe[0], head_place[read_id]};
+    end
+  end
+
+  assign head_out = place_pipe[1] ? data_out_b : data_out_a;
+
+  // layout of the interface specification
+  always_comb begin
+    read_data = '0;
+    read_data[39:0] = head_out[39:0];
+    read_data[79:40] = data_out_b[39:0];
+    read_data[89:80] = head_out[49:40];
+    read_data[91] = head_out[56];
+    read_data[99:92] = data_out_b[47:40];
+    read_data[105:100] = head_out[55:50];
+    read_data[108:106] = head_out[59:57];
+  end
+
   always_ff @(posedge clk) begin
     addr_a <= read_now ? read_id : id_a;
     addr_b <= read_now ? read_id : id_b;
@@ -128,7 +183,7 @@ module desc_store (
     .we    (we_a),
     .addr  (addr_a),
     .wdata (wdata_a),
-    .rdata (read_data[63:0])
+    .rdata (data_out_a)
   );
 
   fhr_sram_256x64 u_desc_b (
@@ -137,7 +192,7 @@ module desc_store (
     .we    (we_b),
     .addr  (addr_b),
     .wdata (wdata_b),
-    .rdata (read_data[127:64])
+    .rdata (data_out_b)
   );
 
 endmodule

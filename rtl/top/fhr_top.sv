@@ -368,13 +368,14 @@ module fhr_top (
   logic [3:0]  lane_grant [8];
   logic [31:0] issue_data [8][4];
   logic [10:0] issue_row [8][4];
-  logic [7:0]  desc_write_valid_a;
-  logic [7:0]  desc_write_valid_b;
+  logic [7:0]  desc_write_valid_head;
+  logic [7:0]  desc_write_valid_tail;
+  logic [7:0]  desc_write_short;
   logic [7:0]  desc_write_id [8];
-  logic [63:0] desc_write_data_a [8];
-  logic [63:0] desc_write_data_b [8];
-  logic [7:0]  desc_write_ack_a;
-  logic [7:0]  desc_write_ack_b;
+  logic [63:0] desc_write_head [8];
+  logic [63:0] desc_write_tail [8];
+  logic [7:0]  desc_write_ack_head;
+  logic [7:0]  desc_write_ack_tail;
   logic [7:0]  commit_valid;
   logic [7:0]  commit_desc [8];
   logic [7:0]  commit_gap;
@@ -449,13 +450,14 @@ module fhr_top (
       .lane_grant   (lane_grant[p]),
       .issue_data   (issue_data[p]),
       .issue_row    (issue_row[p]),
-      .desc_valid_a (desc_write_valid_a[p]),
-      .desc_valid_b (desc_write_valid_b[p]),
+      .desc_valid_head (desc_write_valid_head[p]),
+      .desc_valid_tail (desc_write_valid_tail[p]),
+      .desc_short   (desc_write_short[p]),
       .desc_id      (desc_write_id[p]),
-      .desc_data_a  (desc_write_data_a[p]),
-      .desc_data_b  (desc_write_data_b[p]),
-      .desc_ack_a   (desc_write_ack_a[p]),
-      .desc_ack_b   (desc_write_ack_b[p]),
+      .desc_head    (desc_write_head[p]),
+      .desc_tail    (desc_write_tail[p]),
+      .desc_ack_head (desc_write_ack_head[p]),
+      .desc_ack_tail (desc_write_ack_tail[p]),
       .commit_valid (commit_valid[p]),
       .commit_desc  (commit_desc[p]),
       .commit_gap   (commit_gap[p]),
@@ -714,13 +716,14 @@ module fhr_top (
     .release_read_done  (release_read_done),
     .reclaim_read_done  (reclaim_read_done),
     .read_data          (desc_read_data),
-    .write_valid_a      (desc_write_valid_a),
-    .write_valid_b      (desc_write_valid_b),
+    .write_valid_head   (desc_write_valid_head),
+    .write_valid_tail   (desc_write_valid_tail),
+    .write_short        (desc_write_short),
     .write_id           (desc_write_id),
-    .write_data_a       (desc_write_data_a),
-    .write_data_b       (desc_write_data_b),
-    .write_ack_a        (desc_write_ack_a),
-    .write_ack_b        (desc_write_ack_b)
+    .write_head         (desc_write_head),
+    .write_tail         (desc_write_tail),
+    .write_ack_head     (desc_write_ack_head),
+    .write_ack_tail     (desc_write_ack_tail)
   );
 
   // timing wheel

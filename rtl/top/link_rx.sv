@@ -29,13 +29,14 @@ module link_rx (
   output logic [31:0] issue_data [4],
   output logic [10:0] issue_row [4],
 
-  output logic        desc_valid_a,
-  output logic        desc_valid_b,
+  output logic        desc_valid_head,
+  output logic        desc_valid_tail,
+  output logic        desc_short,
   output logic [7:0]  desc_id,
-  output logic [63:0] desc_data_a,
-  output logic [63:0] desc_data_b,
-  input  logic        desc_ack_a,
-  input  logic        desc_ack_b,
+  output logic [63:0] desc_head,
+  output logic [63:0] desc_tail,
+  input  logic        desc_ack_head,
+  input  logic        desc_ack_tail,
 
   output logic        commit_valid,
   output logic [7:0]  commit_desc,
@@ -243,7 +244,7 @@ module link_rx (
 
   always_comb begin
     case (head_kind)
-      MSG_DESC:   head_move = !desc_valid_a && !desc_valid_b;
+      MSG_DESC:   head_move = !desc_valid_head && !desc_valid_tail;
       MSG_COMMIT: head_move = !commit_queue_full;
       MSG_FREE:   head_move = !free_valid;
       default:    head_move = 1'b0;
@@ -417,27 +418,20 @@ module link_rx (
 
   // Descriptor assembly. The first DESC carries the length, the flow and
   // pages 0 and 1, the second pages 2 to 5, the third pages 6 and 7 with the
-  // continued bit and next link. Parts not sent stay 0. The store takes the
-  // two halves at once, each in its own SRAM.
+  // continued bit and next link. Parts not sent stay 0. The store keeps a
+  // descriptor as a head half (length, flow, continued, pages 0 to 3) and a
+  // tail half (pages 4 to 7, next link). A short descriptor, of up to 4 pages
+  // and not continued, has only its head written.
   logic [1:0]      head_part;
   logic [7:0][9:0] desc_pages;
   logic [9:0]      desc_length;
   logic [5:0]      desc_flow;
   logic            desc_continued;
   logic [7:0]      desc_next;
-  logic [127:0]    descriptor;
 
-  always_comb begin
-    descriptor = '0;
-    descriptor[79:0] = desc_pages;
-    descriptor[89:80] = desc_length;
-    descriptor[91] = desc_continued;
-    descriptor[99:92] = desc_next;
-    descriptor[105:100] = desc_flow;
-  end
-
-  assign desc_data_a = descriptor[63:0];
-  assign desc_data_b = descriptor[127:64];
+  assign desc_head = {7'b0, desc_continued, desc_flow, desc_length, desc_pages[3], desc_pages[2], desc_pages[1], desc_pages[0]};
+  assign desc_tail = {16'b0, desc_next, desc_pages[7], desc_pages[6], desc_pages[5], desc_pages[4]};
+  assign desc_short = !desc_length[9] && !desc_continued;
 
   // FREE register: a FREE of type 0 frees its count + 1 pages one at a time
   logic [29:0] free_more;
@@ -445,8 +439,8 @@ module link_rx (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      desc_valid_a <= 1'b0;
-      desc_valid_b <= 1'b0;
+      desc_valid_head <= 1'b0;
+      desc_valid_tail <= 1'b0;
       desc_id <= '0;
       head_part <= '0;
       desc_pages <= '0;
@@ -460,11 +454,11 @@ module link_rx (
       free_more <= '0;
       free_left <= '0;
     end else begin
-      if (desc_ack_a) begin
-        desc_valid_a <= 1'b0;
+      if (desc_ack_head) begin
+        desc_valid_head <= 1'b0;
       end
-      if (desc_ack_b) begin
-        desc_valid_b <= 1'b0;
+      if (desc_ack_tail) begin
+        desc_valid_tail <= 1'b0;
       end
       if (free_ack) begin
         if ((free_type == FREE_PAGE) && (free_left != 2'd0)) begin
@@ -479,9 +473,11 @@ module link_rx (
         case (head_kind)
           MSG_DESC: begin
             head_part <= head_tag[14] ? 2'd0 : head_part + 2'd1;
+            // the tail is written when the length passes 4 pages or the
+            // descriptor is continued, both known by the last part
             if (head_tag[14]) begin
-              desc_valid_a <= 1'b1;
-              desc_valid_b <= 1'b1;
+              desc_valid_head <= 1'b1;
+              desc_valid_tail <= ((head_part == 2'd0) ? head_data[9] : desc_length[9]) || ((head_part == 2'd2) && head_data[20]);
             end
             case (head_part)
               2'd0: begin
