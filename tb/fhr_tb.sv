@@ -1287,12 +1287,16 @@ module fhr_tb;
   // Cut frames: every context of every port holds a two-page frame cut at bytes 70, 140 and 190,
   // one round of fragments a burst, so that the last burst of each port closes 25 frames one
   // after the other, with frame-ending fragments of 4 to 64 bytes (+cut_tail_min raises the 4,
-  // +cut_tail_max lowers the 64)
+  // +cut_tail_max lowers the 64). With +cut_pages=37, 11 contexts of each port hold 7-page
+  // frames cut at bytes 280, 560 and 830, and the other 14 3-page frames cut at 100, 200 and 300,
+  // the mix that needs the most DESCs within a port's default QUOTA of 128 pages.
   section_c cut_list[$];
   int cut_counter_list[6] = '{C_BURSTS, C_XGEM_HEC, C_FRAMES_OK, C_FCS, C_AGE_OUTS, C_RX_OVERFLOW};
 
   task automatic cut_frames();
     int cuts[4] = '{0, 70, 140, 190};
+    int cut_at[CONTEXTS][4];
+    int cut_pages;
     int tail_min;
     int tail_max;
     int length;
@@ -1304,6 +1308,17 @@ module fhr_tb;
     tail_max = 64;
     void'($value$plusargs("cut_tail_min=%d", tail_min));
     void'($value$plusargs("cut_tail_max=%d", tail_max));
+    cut_pages = 2;
+    void'($value$plusargs("cut_pages=%d", cut_pages));
+    for (int i = 0; i < CONTEXTS; i++) begin
+      if (cut_pages == 37 && (i * 11) % CONTEXTS < 11) begin
+        cut_at[i] = '{0, 280, 560, 830};
+      end else if (cut_pages == 37) begin
+        cut_at[i] = '{0, 100, 200, 300};
+      end else begin
+        cut_at[i] = cuts;
+      end
+    end
 
     // 25 open frames of two pages fit under the cap
     wait_ports_idle();
@@ -1321,7 +1336,7 @@ module fhr_tb;
         if (key >> 16 == p)
           flows.push_back(key & 16'hFFFF);
       for (int i = 0; i < CONTEXTS; i++) begin
-        s = sb.new_section(p, $urandom_range(cuts[3] - 4 + tail_min, cuts[3] - 4 + tail_max),
+        s = sb.new_section(p, $urandom_range(cut_at[i][3] - 4 + tail_min, cut_at[i][3] - 4 + tail_max),
                            flows.size() != 0 ? flows[i % flows.size()] : sb.flow_id(p, i % 8));
         open_list[p].push_back(s);
         cut_list.push_back(s);
@@ -1330,8 +1345,8 @@ module fhr_tb;
         b = sb.new_burst(p, round);
         for (int i = 0; i < CONTEXTS; i++) begin
           s = open_list[p][i];
-          length = round == 3 ? s.frame.size() - cuts[round] : cuts[round + 1] - cuts[round];
-          b.frames.push_back(sb.fragment_of(s, 16'((i + 1) * 'h9E37), cuts[round], length, round == 3));
+          length = round == 3 ? s.frame.size() - cut_at[i][round] : cut_at[i][round + 1] - cut_at[i][round];
+          b.frames.push_back(sb.fragment_of(s, 16'((i + 1) * 'h9E37), cut_at[i][round], length, round == 3));
         end
         sb.enqueue_burst(p, b);
       end
