@@ -386,17 +386,22 @@ header words 0x01000105 and 0x0000363A.
 An XGEM frame that ends an Ethernet frame may carry as little as the FCS.
 The partition checks and decides each closed frame in the cycle after it
 ends, and it sends the frame's last descriptor and COMMIT, or its FREEs, in
-the link cycles that section words leave free, holding closed frames in a
-short queue meanwhile. Words that arrive while both that queue and the
-receive FIFO are full are lost and counted in ``RX_OVERFLOW``. This can
-happen when more than six frames in a row end in 12-byte XGEM frames on a
-port. That falls short of taking every burst at line rate, which the block's
-requirements ask for, and stands as an open item of the design (see the
-design specification, Frame ends back to back).
-When many frames end at once on all eight ports, a section's commit can
-wait about 190 core cycles at the top, so with ``HOLD`` = 2 and the shortest
-slots such a section can be dropped at append and counted in
-``APPEND_DROP``.
+the link cycles that section words leave free, holding up to 8 closed frames
+in a queue meanwhile. Words that arrive while both that queue and the
+receive FIFO are full are lost and counted in ``RX_OVERFLOW``. The block
+takes every burst at line rate, with no word lost, when every open frame of
+every port ends in a 12-byte XGEM frame in one burst, with each port's
+``QUOTA`` at most 128 (the default). With a higher ``QUOTA`` one port can
+close longer sections in such a burst than the design specification derives
+(Frame ends back to back), and words can be lost.
+
+A section is filed in time for its release slot R = C + ``HOLD`` when
+(``HOLD`` - 1) x slot is at least 320 ns: ``HOLD`` at least 7 with 64 ns
+slots, 4 with 128 ns, 3 with 256 ns and 2 with 512 ns or 1,024 ns. With these
+settings no section is dropped at append, however many frames end at once.
+With smaller ones, which the write rules below still accept, a section that
+ends in a burst of frame ends on many ports can find its slot started; it is
+dropped at append and counted in ``APPEND_DROP``, never filed a lap late.
 
 Frame checks
 ------------
@@ -593,7 +598,7 @@ credits of messages that leave together come back over the following cycles.
      - the word, bits 31:24 the first byte
      - write one word of a section, with bytes past the section's end 0
    * - 1 DESC, first
-     - {1, last, taken[1:0], desc[7:0], image[35:32]}
+     - {0, last, taken[1:0], desc[7:0], image[35:32]}
      - image[31:0]
      - the first part of a descriptor
    * - 1 DESC, later
@@ -615,8 +620,9 @@ credits of messages that leave together come back over the following cycles.
        the next descriptor with its pages when it is continued
 
 A descriptor is sent as 1 to 3 DESCs that carry its image, first part first,
-and the one that carries ``last`` = 1 ends it. Other messages may come
-between them, but never a DESC of another descriptor. A section's DESCs and
+and the one that carries ``last`` = 1 ends it, so the DESC after it is the
+first of the next descriptor. Other messages may come between them, but
+never a DESC of another descriptor. A section's DESCs and
 WRITEs all come before its COMMIT or its FREE of type 2.
 
 .. list-table::
@@ -670,8 +676,14 @@ marked in the same set.
 Descriptor
 ----------
 
-``u_desc_a`` holds bits 63:0 and ``u_desc_b`` bits 127:64, at the same
-address.
+The fields below are the descriptor as the top reads it. ``u_desc_a`` and
+``u_desc_b`` hold it at the same address as a head half (pages 0 to 3 in bits
+39:0, the length in 49:40, the flow in 55:50, continued in 56, the port in
+59:57) and a tail half (pages 4 to 7 in bits 39:0, the next link in 47:40). A
+descriptor of more than 4 pages, or continued, has its head in ``u_desc_a``
+and its tail in ``u_desc_b``. A shorter one has only its head, written in
+whichever of the two takes it first, and a 256-bit register beside them
+records which, so that the store writes two short descriptors a cycle.
 
 .. list-table::
    :header-rows: 1
@@ -1034,7 +1046,9 @@ Write rules and errors
 ``CTRL.release_enable`` = 0, every ``PORT_EN`` bit is 0 and
 ``STATUS.buffer_empty`` = 1. Otherwise the write answers PSLVERR, changes
 nothing and is not forwarded to the partition. The same holds for a
-``SLOT_SHIFT`` outside 6 to 10 and a ``HOLD`` outside 2 to 192. ``GRACE``,
+``SLOT_SHIFT`` outside 6 to 10 and a ``HOLD`` outside 2 to 192. A ``HOLD``
+below the value that the slot length needs (Bursts and XGEM frames, above) is
+accepted, and sections can then be dropped at append. ``GRACE``,
 ``QUOTA``, ``PAGE_CAP``, ``AGE_LIMIT`` and both ``CTRL`` registers can be
 written at any time.
 

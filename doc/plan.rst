@@ -242,7 +242,7 @@ The top units are these.
        no read of the descriptor SRAMs. Takes and appends pass a two-cycle
        pipeline (read the entry, write it back), one at a time, with commits
        waiting in each port's ``link_rx``, in a holding register behind a
-       queue of ``COMMIT_QUEUE`` = 8. Two pending-gap bits per
+       queue of ``COMMIT_QUEUE`` = 16. Two pending-gap bits per
        port and flow entry.
    * - ``release_engine``
      - Finds due slots, walks each list in commit order, reads half rows,
@@ -495,8 +495,9 @@ derives each at its worst legal case against the resources it uses.
    * - Link of one port
      - one message a cycle; section words go first
    * - Descriptor store
-     - one descriptor written a cycle for the block (the two halves in
-       their two SRAMs at once), after the release read
+     - in release 1.0 one descriptor written a cycle for the block (its two
+       halves in the two SRAMs); now two a cycle of up to 4 pages, one in
+       each SRAM, after the release read
    * - Timing wheel
      - one commit every two cycles for the block (read and write of the
        single-port slot SRAM), less two cycles for each slot's take
@@ -549,27 +550,68 @@ A DESC now carries 36 bits of the descriptor in its first part and 46 in
 each later one, because only the first names the descriptor and its
 ``taken`` count, and the image puts the length and flow first (interface
 specification, Messages). A section of up to 2 pages (256 bytes) takes one
-DESC, so its frame end needs 3 or 4 messages in 4 cycles and the link keeps
-up with the burst. Longer sections take more. A port's sections hold at most
+DESC, so its frame end needs 3 or 4 messages in 4 cycles, at or just inside
+the link's rate. Longer sections take more. A port's sections hold at most
 its ``QUOTA`` of pages less its grant queue, 120 of the default 128, and the
-25 frame ends need the most DESCs when their sections hold 3 pages (2 DESCs)
-and, with the pages left, 7 (3 DESCs): 61 DESCs, 25 COMMITs and up to 50
-WRITEs, 136 messages in 100 cycles. The 36 over the burst are about 7 jobs
-of 5 messages. The job queue of 4 holds four of them, and the receive FIFO
-takes the rest while reassembly waits: each message left over costs 0.75
-words, and the 3 jobs past the queue cost about 12 words. That case is at
-the edge of the receive FIFO and is run by the bench (Verification).
+25 frame ends need the most DESCs when 14 sections hold 3 pages (2 DESCs)
+and 11 hold 7 (3 DESCs): 61 DESCs, 25 COMMITs and up to 50 WRITEs, 136
+messages in 100 cycles, 36 more than the burst gives, about 7 jobs of 5
+messages. Those jobs wait in the partition's job queue, and once it is full
+reassembly waits and the receive FIFO takes the port's words, 0.75 words for
+each message still to send. With ``QUOTA`` above 128 a single port can hold
+longer sections and needs more than this derivation gives, so the line-rate
+figure below holds for ``QUOTA`` up to 128, the default and an eighth of the
+buffer.
 
-All eight ports at once bring 200 frame ends to the top in 100 cycles. The
-descriptor store writes them in 200 cycles and the wheel files them in about
-400, so each port has about 6 of its 25 commits filed by the end of the burst
-and the rest wait: up to 9 in its commit queue and holding register, and the
-others at the head of its link FIFO, in the link FIFO behind them, and in the
-partition's job queue. The sum of these, 8 + 1 + 12 messages + 4 jobs, is
-about the 19 that the burst leaves, so this case too is at the edge and is
-run by the bench on all eight ports at once. Every further job of buffering
-costs about 290 cells a port in the job queue (from the synthesis of 4 and 6
-entries) or 31 registers a port in the commit queue.
+All eight ports at once bring 200 frame ends to the top in 100 cycles. With
+release 1.0's store of one descriptor a cycle, the link FIFO heads waited
+behind DESCs for the store in 38 to 42 of the 64 cycles before each lost word,
+once the DESCs were packed. The store now keeps a descriptor as a head half
+(length, flow, continued, port and pages 0 to 3) and a tail half (pages 4 to
+7 and the next link). A descriptor of up to 4 pages that is not continued has
+only its head, written in whichever SRAM takes it first, and a 256-bit
+register records which, so two such descriptors are written a cycle, the rate
+of the burst. The wheel files one commit every two cycles, so by the end of
+the burst each port has about 6 of its 25 commits filed and up to 19 wait. A
+COMMIT that finds its port's commit queue full holds the link FIFO head, the
+port's credits and its words. So the commit queue now has ``COMMIT_QUEUE`` =
+16 entries of 31 bits behind its holding register, 17 commits a port, which
+with the 6 filed leaves about 2 in the link FIFO and the job queue.
+
+The job queue holds what the link cannot send in time, and the bench measured
+the depth on seeds 1 to 5, with the commit queue of 16, every frame end at 4
+bytes, all eight ports at once (``+cut_tail_max=4``, and ``+cut_pages=37``
+for the 3- and 7-page mix), and counted the words lost in the receive FIFOs
+(``RX_OVERFLOW``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Case, seeds 1 to 5
+     - 4 entries
+     - 6 entries
+     - 8 entries
+     - 10 entries
+   * - 2-page sections (the cut frames)
+     - 3 to 6 words a port
+     - 1 word on seeds 2 and 4
+     - none
+     - none
+   * - 3- and 7-page mix
+     - 4 to 6 words a port (seeds 1 to 3)
+     - 1 word on seed 5
+     - none
+     - none
+
+``JOB_QUEUE`` is therefore 8. The partition's synthesis gave 26,857 cells
+(area 4,960.6 um²) at 4 entries with the new sequencer and 27,921 (5,271.1
+um²) at 10, so each entry costs about 52 um², 1.0% of the cell area. Release
+1.0's partition was 26,534 cells (4,952.5 um²). At 8 entries the cell area is
+about 4.3% above release 1.0's, more than the one point of utilization (about
+1.7% of cell area) that the frozen outline allows, so the partitions' outline
+grows at 58% starting utilization and the L with it (Partition footprint, Top
+outline).
 
 Frame ends that drop long sections
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -608,19 +650,28 @@ Commits and the shortest hold
 
 A section's release slot is R = C + ``HOLD``, where C is the slot in which
 its frame ended, so its COMMIT must reach the wheel within ``HOLD`` - 1 slots
-of the frame end, whatever part of slot C is left. After the 200 frame ends
-above, the last commit of the burst is filed about 400 cycles later, and with
-the sequencer and link about 440 cycles after its frame end (measured below).
-So the block files every section that ends in time when (``HOLD`` - 1) x slot
-is at least 440 cycles, 425 ns: ``HOLD`` at least 8 with 64 ns slots, 5 with
-128 ns, 3 with 256 ns and 2 with 512 ns or more. With smaller settings, a
-section that ends in such a burst can find its slot started and is dropped at
-append and counted in ``APPEND_DROP``, never filed a lap late. The interface
-specification narrows the allowed range of ``HOLD`` to these values. In
-release 1.0 a drop at append also stopped the wheel while it waited for the
-reclaim engine, 451 to 567 of a port's held cycles in ``bench_commit_hold``.
-The wheel now marks the section's head descriptor in the reclaim set and goes
-on in the next cycle.
+of the frame end, whatever part of slot C is left. The wheel serves the ports'
+commit queues in round robin, one commit every two cycles, so a round of all
+eight ports takes at most 16 cycles. A commit has at most 16 others of its
+port ahead of it in the queue and holding register, so it waits at most 17
+rounds, 272 cycles, plus the slot takes (about 3%) and about 40 cycles of
+sequencer and link, about 330 cycles or 320 ns. So the block files every
+section that ends in time when (``HOLD`` - 1) x slot is at least 320 ns:
+``HOLD`` at least 7 with 64 ns slots, 4 with 128 ns, 3 with 256 ns and 2
+with 512 ns or more. The interface specification narrows the range of
+``HOLD`` for which it promises no drop at append to these values. With
+smaller settings a section that ends in such a burst can find its slot
+started and is dropped at append and counted in ``APPEND_DROP``, never filed
+a lap late. The bench's commit-hold probe (frame-ending fragments of 4 to 32
+bytes, all eight ports) measured, on seeds 1 to 5: ``HOLD`` 2 with 64 ns
+slots 1 to 5 drops at append, ``HOLD`` 2 with 128 ns 1, and ``HOLD`` 3 with 64
+ns, 4 with 64 ns, 3 with 128 ns and 2 with 256 ns none, and no word lost at 8
+job entries and 16 commit entries.
+
+In release 1.0 a drop at append also stopped the wheel while it waited for
+the reclaim engine, 451 to 567 of a port's held cycles in
+``bench_commit_hold``. The wheel now marks the section's head descriptor in
+the reclaim set and goes on in the next cycle.
 
 Options
 ~~~~~~~
@@ -657,12 +708,31 @@ Options
      - 188
      - 48
      - one 2 KB drop a port still lost 44 to 57 words (RTL-only trial)
-   * - Chosen: packed DESCs, drop as D1 and one FREE, reclaim set, FREEs of
-       up to 4 pages
-     - see the figures below
+   * - Packed DESCs, drop as D1 and one FREE, reclaim set, FREEs of up to 4
+       pages, with release 1.0's store and queues
+     - +323 a partition; top 66,223 (+4,826)
      - 188
      - 48
-     - the link and top limits above
+     - drops met; short frame ends lost 5 to 8 words a port behind the
+       store (RTL run, seed 1)
+   * - Chosen: the same, with a store that writes two short descriptors a
+       cycle, a job queue of 8 and a commit queue of 16
+     - partition about +4.3% cell area, outline grows; top about +2,000
+       registers more for the commit queues
+     - 188
+     - 48
+     - every probe met on seeds 1 to 5 (RTL runs)
+
+The chosen design cuts the work at its sources: fewer DESCs a frame end, a
+drop as one message where release 1.0 sent up to 10, a free rate at the top
+that no longer reaches the link, and a store and wheel that take the burst's
+rate or queue it at the top in 31-bit commits. What remains is the link's
+own shortfall for long sections, which only buffering covers. A job entry
+holds a whole descriptor (137 bits), so the cheapest buffer per frame end is
+a deeper job queue, and 8 entries are the fewest that lost no word on any
+seed. No option kept the partition inside its frozen outline: the fewer
+messages alone leave 3 to 6 words lost a port, and a wider link costs the
+top more than its one point.
 
 Buffer residency and the workload mix
 -------------------------------------
