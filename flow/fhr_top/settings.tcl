@@ -6,8 +6,11 @@ set flow_sdc constraints/fhr_top_flow.sdc
 # Outline: an L whose notch belongs to the timing unit
 set flow_floorplan_tcl flow/fhr_top/floorplan.tcl
 set flow_utilization 0.52
-# The outline was frozen with the RTL: its side no longer follows the held area
-set flow_die_side 613.44
+# The outline was frozen with the RTL at 613.44 um. Release 1.1's partitions grew at 58%
+# (a job queue of 8 for frame ends at line rate, design specification, Frame ends back to
+# back), and the held area then needs a side of 628.37 um for 52%; 626.40 um is the grid
+# step below it, 52.3%
+set flow_die_side 626.40
 set flow_site asap7sc7p5t
 set flow_outline_grid 2.16
 set flow_core_margin 2.16
