@@ -549,10 +549,17 @@ module link_rx (
   assign commit_head.gap = head_tag[6];
   assign commit_head.flow = head_tag[5:0];
 
+  // A commit goes to the wheel only once no descriptor of this port waits for
+  // the store, so that the release engine, which may read an appended
+  // section's descriptors at once, never reads one before it is written. The
+  // descriptor that waits is this section's own, its D1, or a later one's.
+  logic desc_waiting;
+
+  assign desc_waiting = desc_valid_head || desc_valid_tail;
   assign commit_arrives = head_move && (head_kind == MSG_COMMIT);
   assign commit_queue_full = (commit_count == (COMMIT_INDEX_BITS + 1)'(COMMIT_QUEUE));
-  assign commit_refill = !commit_valid && (commit_count != '0);
-  assign commit_direct = commit_arrives && !commit_valid && (commit_count == '0);
+  assign commit_refill = !commit_valid && (commit_count != '0) && !desc_waiting;
+  assign commit_direct = commit_arrives && !commit_valid && (commit_count == '0) && !desc_waiting;
   assign commit_push = commit_arrives && !commit_direct;
 
   for (genvar i = 0; i < COMMIT_QUEUE; i++) begin : g_commit
