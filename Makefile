@@ -35,20 +35,17 @@ ci:
 xcheck:
 	tools/xcheck.sh
 
-# Cut frames whose frame ends are all the shortest XGEM frames (4 bytes, the FCS alone), a
-# listed miss of the design (signoff/pending, bench_short_tails)
+# Phases of the sign-off's runs, alone: cut frames with every frame end in a 12-byte XGEM frame
+# (fragments run), late long sections closing on all eight ports (errors run), and frame-end
+# bursts at the shortest HOLD of each slot length and below it (tod_step run)
 bench-short-tails:
-	tools/bench_run.sh short_tails +test=fragments +seed=1 +cut_tail_max=4
+	tools/bench_run.sh short_tails +test=fragments +seed=1
 
-# Late long sections closed in the shortest XGEM frames, seven a port on all eight ports at once,
-# a listed miss of the design (signoff/pending, bench_drop_tails)
 bench-drop-tails:
-	tools/bench_run.sh drop_tails +test=drop_tails +seed=1
+	tools/bench_run.sh drop_tails +test=errors +seed=1
 
-# Commits behind the queues with HOLD 2 and 64 ns slots on all eight ports at once, a listed
-# miss of the design (signoff/pending, bench_commit_hold)
 bench-commit-hold:
-	tools/bench_run.sh commit_hold +test=commit_hold +seed=1
+	tools/bench_run.sh commit_hold +test=tod_step +seed=1
 
 # Protocol models, outside CI
 model:

@@ -580,6 +580,7 @@ module fhr_tb;
     int lost;
     int whole_lost;
     burst_c lost_burst;
+    logic [31:0] overflow_before[PORTS];
     for (int p = 0; p < PORTS; p++)
       sb.budget[p] = 10;
     power_up();
@@ -751,15 +752,30 @@ module fhr_tb;
       sb.enqueue_burst(p, sb.single_frames(p, 0, '{sb.good(p, 100, 1), sb.good(p, 100, 0)}));
     end
 
-    // Every port: four late sections of about 2 KB closed in one burst, with nothing behind them.
-    // The FREE of each written D0 waits at the top for the one reclaim engine while the other
-    // FREEs queue behind it, so the top's link FIFO fills and the partition must stop at zero
-    // credits. A message sent past them would overwrite a FREE, and the pool would not return.
-    late_long_sections(PORTS, 4, 1921, MAX_SECTION, 0);
+    // Every port: seven late sections of 1,921 to 2,048 bytes closed in one burst of 12-byte
+    // XGEM frames, all eight ports at once, with four short frames behind them. Each drop writes
+    // D1 and sends one FREE of D0 for the top's reclaim set, and the short frames must arrive
+    // whole. RX_OVERFLOW already counts the QUOTA stop above, so it must not move from here on.
+    wait_ports_idle();
+    apb.chain_begin();
+    for (int p = 0; p < PORTS; p++)
+      apb.read(part_addr(p, P_COUNTERS + 4 * C_RX_OVERFLOW), overflow_before[p]);
+    for (int p = 0; p < PORTS; p++) begin
+      apb.write(part_addr(p, P_PAGE_CAP), 1024);
+      sb.page_cap[p] = 1024;
+    end
+    apb.chain_end();
+    late_long_sections(PORTS, 7, 1921, MAX_SECTION, 4);
 
     wait_ports_idle();
     tready_mode = 0;
     finish_checks(1'b1, 1'b0, 1'b1);
+    for (int p = 0; p < PORTS; p++)
+      if (apb.counter_value[p][C_RX_OVERFLOW] != overflow_before[p])
+        sb.fail($sformatf("errors: port %0d lost %0d words behind the late long sections (RX_OVERFLOW %0d, was %0d)",
+                          p, apb.counter_value[p][C_RX_OVERFLOW] - overflow_before[p],
+                          apb.counter_value[p][C_RX_OVERFLOW], overflow_before[p]));
+    drop_summary();
   endtask
 
   function automatic int rank_key(int i);
@@ -1277,26 +1293,34 @@ module fhr_tb;
     sb.enqueue_burst(7, b);
 
     every_context();
-    cut_frames();
+    cut_frames(2);
+
+    // The 200 long sections of the mix fall due in one or two slots and take about 27 slots
+    // of 128 ns to stream, so GRACE is raised to keep the release side from dropping them
+    wait_ports_idle();
+    apb.write(A_GRACE, 63);
+    sb.grace = 63;
+    cut_frames(37);
     wait_ports_idle();
     tready_mode = 0;
     finish_checks(1'b1, 1'b0, 1'b1);
     cut_figures();
   endtask
 
-  // Cut frames: every context of every port holds a two-page frame cut at bytes 70, 140 and 190,
-  // one round of fragments a burst, so that the last burst of each port closes 25 frames one
-  // after the other, with frame-ending fragments of 4 to 64 bytes (+cut_tail_min raises the 4,
-  // +cut_tail_max lowers the 64). With +cut_pages=37, 11 contexts of each port hold 7-page
-  // frames cut at bytes 280, 560 and 830, and the other 14 3-page frames cut at 100, 200 and 300,
-  // the mix that needs the most DESCs within a port's default QUOTA of 128 pages.
+  // Cut frames: every context of every port holds a frame cut in four rounds, one round of
+  // fragments a burst, so that the last burst of each port closes 25 frames one after the other.
+  // With 2 pages, the frames of 190 to 250 section bytes are cut at bytes 70 and 140; with 37,
+  // 11 contexts of each port hold 7-page frames of 830 to 890 bytes cut at 280 and 560, and the
+  // other 14 3-page frames of 300 to 360 bytes cut at 100 and 200, the mix that needs the most
+  // DESCs within a port's default QUOTA of 128 pages. The last cut leaves the frame-ending
+  // fragment at 4 bytes, the FCS alone (+cut_tail_min and +cut_tail_max widen it to 64), and
+  // every section ends inside a word, so that each frame end takes two WRITEs.
   section_c cut_list[$];
   int cut_counter_list[6] = '{C_BURSTS, C_XGEM_HEC, C_FRAMES_OK, C_FCS, C_AGE_OUTS, C_RX_OVERFLOW};
 
-  task automatic cut_frames();
-    int cuts[4] = '{0, 70, 140, 190};
+  task automatic cut_frames(int cut_pages);
     int cut_at[CONTEXTS][4];
-    int cut_pages;
+    int tails[PORTS][CONTEXTS];
     int tail_min;
     int tail_max;
     int length;
@@ -1305,22 +1329,19 @@ module fhr_tb;
     section_c s;
     burst_c b;
     tail_min = 4;
-    tail_max = 64;
+    tail_max = 4;
     void'($value$plusargs("cut_tail_min=%d", tail_min));
     void'($value$plusargs("cut_tail_max=%d", tail_max));
-    cut_pages = 2;
-    void'($value$plusargs("cut_pages=%d", cut_pages));
     for (int i = 0; i < CONTEXTS; i++) begin
-      if (cut_pages == 37 && (i * 11) % CONTEXTS < 11) begin
+      if (cut_pages == 37 && (i * 11) % CONTEXTS < 11)
         cut_at[i] = '{0, 280, 560, 830};
-      end else if (cut_pages == 37) begin
+      else if (cut_pages == 37)
         cut_at[i] = '{0, 100, 200, 300};
-      end else begin
-        cut_at[i] = cuts;
-      end
+      else
+        cut_at[i] = '{0, 70, 140, 190};
     end
 
-    // 25 open frames of two pages fit under the cap
+    // Every open frame fits under the cap
     wait_ports_idle();
     apb.chain_begin();
     for (int p = 0; p < PORTS; p++) begin
@@ -1336,8 +1357,11 @@ module fhr_tb;
         if (key >> 16 == p)
           flows.push_back(key & 16'hFFFF);
       for (int i = 0; i < CONTEXTS; i++) begin
-        s = sb.new_section(p, $urandom_range(cut_at[i][3] - 4 + tail_min, cut_at[i][3] - 4 + tail_max),
-                           flows.size() != 0 ? flows[i % flows.size()] : sb.flow_id(p, i % 8));
+        length = $urandom_range(cut_at[i][3], cut_at[i][3] + 60);
+        if (length % 4 == 0)
+          length += $urandom_range(1, 3);
+        s = sb.new_section(p, length, flows.size() != 0 ? flows[i % flows.size()] : sb.flow_id(p, i % 8));
+        tails[p][i] = $urandom_range(tail_min, tail_max);
         open_list[p].push_back(s);
         cut_list.push_back(s);
       end
@@ -1345,8 +1369,14 @@ module fhr_tb;
         b = sb.new_burst(p, round);
         for (int i = 0; i < CONTEXTS; i++) begin
           s = open_list[p][i];
-          length = round == 3 ? s.frame.size() - cut_at[i][round] : cut_at[i][round + 1] - cut_at[i][round];
-          b.frames.push_back(sb.fragment_of(s, 16'((i + 1) * 'h9E37), cut_at[i][round], length, round == 3));
+          case (round)
+            3: b.frames.push_back(sb.fragment_of(s, 16'((i + 1) * 'h9E37), s.frame.size() - tails[p][i],
+                                                 tails[p][i], 1'b1));
+            2: b.frames.push_back(sb.fragment_of(s, 16'((i + 1) * 'h9E37), cut_at[i][2],
+                                                 s.frame.size() - tails[p][i] - cut_at[i][2], 1'b0));
+            default: b.frames.push_back(sb.fragment_of(s, 16'((i + 1) * 'h9E37), cut_at[i][round],
+                                                       cut_at[i][round + 1] - cut_at[i][round], 1'b0));
+          endcase
         end
         sb.enqueue_burst(p, b);
       end
@@ -1510,52 +1540,111 @@ module fhr_tb;
     $display("FIGURE drop_sections_missing %0d", missing + late_missing);
   endtask
 
-  // Commits behind the queues: 25 frames open on every port close in one burst a port, all ports
-  // at once, with 64 ns slots and HOLD 2 (+hold_slot_shift, +hold_slots) and frame-ending
-  // fragments of 4 to 32 bytes (+hold_tail_min, +hold_tail_max). The bench cannot see when a
-  // commit reaches the wheel, so each section may leave or be dropped at append. One that leaves
-  // must leave within GRACE of its release slot, and every committed one that does not leave
-  // must be counted.
-  section_c hold_list[$];
+  // The late long sections and their followers as seen on the stream and in LATE_DROP
+  task automatic drop_summary();
+    int released;
+    int missing;
+    released = 0;
+    missing = 0;
+    foreach (drop_follow_list[i])
+      if (drop_follow_list[i].released)
+        released++;
+      else if (drop_follow_list[i].fate == MUST)
+        missing++;
+    $display("drop_tails: %0d late sections; %0d of %0d following sections released, %0d that had to leave missing",
+             drop_list.size(), released, drop_follow_list.size(), missing);
+  endtask
 
-  task automatic test_commit_hold();
+  // New slot settings in mid-run, as the write rules order: ports and release off, the
+  // buffer empty, then SLOT_SHIFT, HOLD and GRACE, then release and ports on again
+  task automatic slot_settings(int shift, int hold, int grace_slots);
+    logic [31:0] status;
+    wait_ports_idle();
+    drain();
+    apb.chain_begin();
+    for (int p = 0; p < PORTS; p++) begin
+      apb.write(part_addr(p, P_CTRL), 0);
+      sb.port_on[p] = 1'b0;
+    end
+    apb.chain_end();
+    apb.write(A_CTRL, 0);
+    for (int i = 0; i <= 20; i++) begin
+      apb.read(A_STATUS, status);
+      if (status[24])
+        break;
+      if (i == 20)
+        sb.fail($sformatf("STATUS %h: the buffer did not empty for new slot settings", status));
+      #100;
+    end
+    if (shift != sb.slot_shift)
+      apb.write(A_SLOT_SHIFT, shift);
+    sb.slot_shift = shift;
+    sb.due_cycle.delete();
+    sb.due_last_slot = -1;
+    apb.chain_begin();
+    for (int p = 0; p < PORTS; p++) begin
+      if (sb.hold[p] != hold)
+        apb.write(part_addr(p, P_HOLD), hold);
+      sb.hold[p] = hold;
+    end
+    apb.chain_end();
+    apb.write(A_GRACE, grace_slots);
+    sb.grace = grace_slots;
+    apb.write(A_CTRL, 1);
+    apb.chain_begin();
+    for (int p = 0; p < PORTS; p++) begin
+      apb.write(part_addr(p, P_CTRL), 1);
+      sb.port_on[p] = 1'b1;
+    end
+    apb.chain_end();
+  endtask
+
+  // Commits behind the queues: 25 frames open on every port close in one burst a port, all ports
+  // at once, every frame-ending fragment at 4 bytes (+hold_tail_min, +hold_tail_max), so that
+  // 200 commits meet at the timing wheel. Where (HOLD - 1) x slot is at least 320 ns no section
+  // may be dropped at append. Below that the bench cannot see when a commit reaches the wheel,
+  // so each section may leave or be dropped at append, and APPEND_DROP must count each drop. A
+  // section that leaves must leave within GRACE + 1 slots of its release slot, which also rules
+  // out a release a lap late. Any word lost at a port or XGEM header error fails the phase.
+  task automatic commit_burst(string label);
     int tail_min;
     int tail_max;
-    int hold;
-    int shift;
     int tails[PORTS][CONTEXTS];
     int released;
     int in_slot;
     int late_most;
     int lateness;
-    longint overflow;
+    bit edge_met;
+    logic [31:0] append_before;
     logic [31:0] append;
-    logic [31:0] late;
+    logic [31:0] value;
+    int flows[$];
+    int added;
+    section_c hold_list[$];
     section_c s;
     burst_c b;
     tail_min = 4;
-    tail_max = 32;
-    hold = 2;
-    shift = 6;
+    tail_max = 4;
     void'($value$plusargs("hold_tail_min=%d", tail_min));
     void'($value$plusargs("hold_tail_max=%d", tail_max));
-    void'($value$plusargs("hold_slots=%d", hold));
-    void'($value$plusargs("hold_slot_shift=%d", shift));
-    set_defaults();
-    for (int p = 0; p < PORTS; p++) begin
-      sb.hold[p] = hold;
-      sb.budget[p] = 300;
-      sb.age_limit[p] = 400;
-      sb.page_cap[p] = 256;
-    end
-    power_up();
-    configure(shift, 63);
+    edge_met = ((sb.hold[0] - 1) << sb.slot_shift) >= 320;
+    apb.read(A_APPEND_DROP, append_before);
 
-    // First fragments: every frame less its tail
+    // First fragments: every frame less its tail, on flows that hold an entry or still find one
     for (int p = 0; p < PORTS; p++) begin
+      flows.delete();
+      foreach (sb.flow_expected[key])
+        if (key >> 16 == p)
+          flows.push_back(key & 16'hFFFF);
+      added = 0;
+      for (int i = 0; i < 2 * CONTEXTS && flows.size() < CONTEXTS && sb.flows_hi[p] + added < CONTEXTS; i++)
+        if (!sb.flow_expected.exists((p << 16) | ('hF000 + i))) begin
+          flows.push_back('hF000 + i);
+          added++;
+        end
       b = sb.new_burst(p, 0);
       for (int i = 0; i < CONTEXTS; i++) begin
-        s = sb.new_section(p, $urandom_range(60, 96), 'hF000 + i);
+        s = sb.new_section(p, $urandom_range(60, 96), flows[i % flows.size()]);
         hold_list.push_back(s);
         tails[p][i] = $urandom_range(tail_min, tail_max);
         if (tails[p][i] > s.frame.size() - 4)
@@ -1567,9 +1656,11 @@ module fhr_tb;
     wait_ports_idle();
 
     // When a commit lands, the next slot to start may lie anywhere from now to 64 slots on
-    sb.append_check = 1'b1;
-    sb.append_n_lo = sb.slot_now();
-    sb.append_n_hi = sb.wrap16(sb.slot_now() + 64);
+    if (!edge_met) begin
+      sb.append_check = 1'b1;
+      sb.append_n_lo = sb.slot_now();
+      sb.append_n_hi = sb.wrap16(sb.slot_now() + 64);
+    end
 
     // Closing burst of every port at once
     for (int p = 0; p < PORTS; p++) begin
@@ -1581,10 +1672,12 @@ module fhr_tb;
       sb.enqueue_burst(p, b);
     end
     wait_ports_idle();
-    finish_checks(1'b0, 1'b0, 1'b1);
     sb.append_check = 1'b0;
 
-    // Every section released in its slot or counted as dropped at append
+    // 200 sections of up to three beats take about 10 slots of 64 ns to stream
+    drain(12);
+
+    // Released in time, or counted as dropped at append where the settings allow it
     released = 0;
     in_slot = 0;
     late_most = 0;
@@ -1599,24 +1692,52 @@ module fhr_tb;
       if (lateness > late_most)
         late_most = lateness;
       if (lateness > sb.grace + 1)
-        sb.fail($sformatf("section %0d (port %0d) released in slot %0d, %0d slots after its release slot %0d",
-                          s.id, s.port, s.r_seen, lateness, s.r_hi));
+        sb.fail($sformatf("%s: section %0d (port %0d) released in slot %0d, %0d slots after its release slot %0d",
+                          label, s.id, s.port, s.r_seen, lateness, s.r_hi));
     end
     apb.read(A_APPEND_DROP, append);
-    apb.read(A_LATE_DROP, late);
-    overflow = 0;
+    if (edge_met && append != append_before)
+      sb.fail($sformatf("%s: %0d sections dropped at append with HOLD %0d and %0d ns slots",
+                        label, append - append_before, sb.hold[0], 1 << sb.slot_shift));
+    if (!edge_met && released + append - append_before != hold_list.size())
+      sb.fail($sformatf("%s: %0d sections released and %0d dropped at append of %0d", label, released,
+                        append - append_before, hold_list.size()));
+    apb.chain_begin();
     for (int p = 0; p < PORTS; p++)
-      overflow += apb.counter_value[p][C_RX_OVERFLOW];
-    $display("commit_hold: %0d of %0d sections committed, %0d released, %0d of them by the end of their release slot range, at most %0d slots after it; APPEND_DROP %0d, LATE_DROP %0d, RX_OVERFLOW %0d",
-             apb.frames_ok, hold_list.size(), released, in_slot, late_most, append, late, overflow);
-    $display("FIGURE hold_append_drops %0d", append);
-    $display("FIGURE hold_sections_uncounted %0d", apb.frames_ok - released - append - late);
-    $display("FIGURE hold_lost_words %0d", overflow);
-    if (append == 0)
-      sb.fail("commit_hold: no section was dropped at append, so no commit reached the wheel after its slot had started");
+      foreach (phase_counter_list[k]) begin
+        apb.read(part_addr(p, P_COUNTERS + 4 * phase_counter_list[k]), value);
+        if (value != 0)
+          sb.fail($sformatf("%s: port %0d %s = %0d", label, p, counter_name(phase_counter_list[k]), value));
+      end
+    apb.chain_end();
+    $display("%s: HOLD %0d, %0d ns slots: %0d of %0d sections released, %0d of them by the end of their release slot range, at most %0d slots after it; %0d dropped at append",
+             label, sb.hold[0], 1 << sb.slot_shift, released, hold_list.size(), in_slot, late_most,
+             append - append_before);
+    $display("FIGURE %s_append_drops %0d", label, append - append_before);
   endtask
 
+  int phase_counter_list[2] = '{C_XGEM_HEC, C_RX_OVERFLOW};
 
+  // The same as a probe, at any HOLD and slot (+hold_slots, +hold_slot_shift)
+  task automatic test_commit_hold();
+    int hold;
+    int shift;
+    hold = 2;
+    shift = 6;
+    void'($value$plusargs("hold_slots=%d", hold));
+    void'($value$plusargs("hold_slot_shift=%d", shift));
+    set_defaults();
+    for (int p = 0; p < PORTS; p++) begin
+      sb.hold[p] = hold;
+      sb.budget[p] = 300;
+      sb.age_limit[p] = 400;
+      sb.page_cap[p] = 256;
+    end
+    power_up();
+    configure(shift, 63);
+    commit_burst("commit_hold");
+    finish_checks(1'b0, 1'b0, 1'b1);
+  endtask
 
   // Late: TREADY held past GRACE with HOLD 192, drops at append and at release
   task automatic test_late();
@@ -1832,6 +1953,16 @@ module fhr_tb;
     while (sb.sdiff(sb.slot_now(), slot_before) < 2)
       #20;
     sb.append_check = 1'b0;
+
+    // Frame-end bursts on all eight ports at the shortest HOLD of each slot length that files
+    // every section, then below that edge. GRACE 63 keeps the release side from dropping
+    // what the wheel filed (200 sections take about 9 slots of 64 ns to stream).
+    slot_settings(6, 7, 63);
+    commit_burst("hold_7_64ns");
+    slot_settings(7, 4, 63);
+    commit_burst("hold_4_128ns");
+    slot_settings(6, 2, 63);
+    commit_burst("hold_2_64ns");
     finish_checks();
   endtask
 
