@@ -13,7 +13,7 @@ include mk/readback.mk
 
 SIGNOFF_JOBS ?= 8
 
-.PHONY: help ci model early signoff xcheck bench-short-tails bench-drop-tails bench-commit-hold
+.PHONY: help ci model early signoff xcheck bench-short-tails bench-drop-tails bench-commit-hold bench-drop-short
 
 help:
 	@echo "make ci                 landing checks (function, model, partition flow to global placement, equivalence, early constraints)"
@@ -46,6 +46,12 @@ bench-drop-tails:
 
 bench-commit-hold:
 	tools/bench_run.sh commit_hold +test=tod_step +seed=1
+
+# Late short sections, 25 a port of 3 or 4 pages with no written descriptor, closed in the
+# shortest XGEM frames on all eight ports at once, a listed miss of the design
+# (signoff/pending, bench_drop_short)
+bench-drop-short:
+	tools/bench_run.sh drop_short +test=drop_tails +seed=1 +drop_count=25 +drop_min=257 +drop_max=512
 
 # Protocol models, outside CI
 model:

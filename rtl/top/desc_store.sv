@@ -177,6 +177,13 @@ module desc_store (
   assign release_read_done = release_pipe[1];
   assign reclaim_read_done = reclaim_pipe[1];
 
+  // The release engine never reads a descriptor that a link still waits to
+  // write: its COMMIT reaches the wheel only after the write (link_rx).
+  for (genvar p = 0; p < 8; p++) begin : g_read_after_write
+    assert property (@(posedge clk) disable iff (!rst_n)
+      !(release_read_valid && (write_valid_head[p] || write_valid_tail[p]) && (write_id[p] == release_read_id)));
+  end
+
   fhr_sram_256x64 u_desc_a (
     .clk   (clk),
     .ce    (ce_a),
