@@ -1287,6 +1287,9 @@ is 9,780 um², a square of 98.9 um. Both partition variants placed at 25
 contexts (run r002) agree. Their core is 99.1 x 99.4 um (9,851 um²) at 57.9%
 starting utilization, which is 5,700 um² of cells with the flops at about 70%
 of them, and their die is 100.2 x 100.4 um with a 0.54 um margin.
+In release 1.1 the job queue of 8 entries takes the partition to 27,468
+cells at its floorplan, a core of 10,350 um² at 58% and a die of 102.762 x
+102.870 um (layout trial r013).
 
 A partition has 188 signal pins. The 20 of the port bus, its clock and its
 reset face the PHY on the die edge, and so do the 8 of its scan chains, which
@@ -1379,6 +1382,35 @@ footprints over the outline's area. The figures are those of run A.
 
 The top cells are more than twice the 26,000 that the first plan assumed,
 and they move the outline from 610 to 613.44 um.
+
+In release 1.1 the partitions' job queue of 8 (Frame ends back to back) grew
+each partition's core from 9,851 to 10,350 um² at 58% starting utilization,
+and its die to 102.762 x 102.870 um. The top with its commit queues of 16 and
+the reclaim set synthesized to 67,956 cells. On the side frozen at 613.44 um
+the floorplan came to 54.56%, so the side is now 626.40 um (the grid step of
+4.32 um below the 628.37 um that 52% asks for), with a 313.20 um notch
+(layout trial r013 of commit 03c0378).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item, release 1.1
+     - Area (um²)
+   * - Eight partitions at 102.762 x 102.870 um
+     - 84,569
+   * - SRAMs
+     - 55,947
+   * - Top cells, 67,956 after synthesis, with every flop as its scan twin
+     - 13,474
+   * - Total
+     - 153,990
+   * - Utilization over 294,283 um²
+     - 52.3%
+
+The L's bounding box is then 392,377 um², 4.3% over the die-area goal of
+376,309 um² that the frozen outline set, and the goal is listed as open with
+this figure and its reason.
 
 Power grid and IR drop
 ----------------------
