@@ -621,3 +621,142 @@ The page allocator's opening comment gives the order of its free port as the
 release engine, then the reclaim engine, then FREE messages. The RTL, and the
 interface specification (Where requests meet), take FREE messages ahead of the
 reclaim engine, and the monitor's figures follow the RTL.
+
+Review of release 1.1's link
+----------------------------
+
+The change of the link for release 1.1 (design specification, Frame ends
+back to back, and the interface specification, Link) went before one
+reviewer who had no part in it and had only the requirements and the changed
+sections of both specifications, at commit 220ca89. The reviewer worked the
+cases below by hand and with small models of one port's link of the
+reviewer's own, which are not kept. Where a row says "read in the RTL", the
+answer comes from the RTL, which the reviewer did not read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 34 26
+
+   * - Row
+     - Finding
+     - Resolution
+     - Test
+   * - F1
+     - Drops of sections with no written descriptor free their pages in
+       FREEs of type 0 at the page map's one free a cycle. With 25 drops of 2
+       to 4 pages a port on all eight ports in 100 cycles (400 to 800 pages)
+       the FREEs wait at the top and hold their link FIFOs.
+     - Confirmed and open: 25 late sections of 3 or 4 pages a port lose 783
+       and 805 words (seeds 1 and 2). Listed as ``bench_drop_short``. A
+       short drop through the reclaim set needs a descriptor a drop, which
+       the grant rate and the pool do not give at this rate, and a map that
+       frees 8 pages a cycle costs about 8 decoders of 1,024 bits. Neither is
+       built.
+     - ``make bench-drop-short`` (fails, listed)
+   * - F2
+     - The QUOTA bound is 128 pages with an empty grant queue, not 120: 13
+       sections of 7 pages and 12 of 3, 63 DESCs and 138 messages. A job is
+       its DESCs and COMMIT only, so the backlog is about 10 jobs, not 7.
+     - Text corrected. The mix with the 7-page sections first is run as its
+       own case (Testbench plan, Cut frames).
+     - the fragments run's mix; ``make bench-mix-first``
+   * - F3
+     - When a job takes its descriptor is not stated; if at decision, 4
+       granted descriptors would make 8 entries act as 4. The block's grant
+       rate is not stated.
+     - Read in the RTL: the sequencer takes the descriptor when it sends the
+       first DESC, so queued jobs hold none. The allocator grants one page
+       and one descriptor a cycle for the block. Both now stated.
+     - the cut frames on all eight ports (seeds 1 to 5)
+   * - F4
+     - 256 descriptors do not cover 200 frame ends of a burst, 32 in the
+       grant queues and the sections still waiting for release: with whole
+       60-byte frames streaming at ``HOLD`` 7 and 64 ns slots before the
+       burst, about 332 are needed.
+     - Open, not run. The descriptors are the buffer's capacity in
+       sections, fixed by the SRAM sizes of the requirements. When none is
+       free, jobs wait for a grant and words can be lost. Listed in the
+       README's open items.
+     - proposed: stream 60-byte frames for 500 cycles at ``HOLD`` 7, then
+       close 25 contexts a port; not built
+   * - F5
+     - The store's two short writes a cycle are the burst's rate with no
+       margin, the release reads go first, and the 3- and 7-page mix needs
+       2.12 half writes a cycle.
+     - Text corrected. The bench's bursts run with the release engine idle
+       during the frame ends; a burst beside a streaming release is not run.
+     - proposed: the cut frames with release streaming; not built
+   * - F6
+     - A DESC leaves the FIFO head before its descriptor is written, so a
+       read of the descriptor could meet its write.
+     - Read in the RTL: a reclaim read is granted only when no link waits to
+       write, and the head map is set in the cycle after a write's grant,
+       before any read that follows sees it. A release read had no such
+       guard: a COMMIT could reach the wheel while its descriptor waited.
+       Fixed (e93fa0b): a commit leaves for the wheel only once no
+       descriptor of its port waits for the store.
+     - RTL assertion in ``desc_store``: no release read of a descriptor that
+       a link waits to write, in every bench run
+   * - F7
+     - "Next link" names both the wheel's list link and the descriptor's
+       link to D1.
+     - Text corrected: the reclaim engine follows the descriptor's next
+       field (bits 99:92) of a continued descriptor only.
+     - the errors run's seven late 2 KB sections a port
+   * - F8
+     - A FREE of type 2 waits at its head for the set's one mark a cycle, up
+       to about 8 cycles on eight ports, and the engine's margin is about 3
+       to 4 times, not 5. "Where requests meet" has no row for the set.
+     - Text corrected, and a row added.
+     - the errors run's late sections (no word lost, seeds 1 to 5)
+   * - F9
+     - The commit bound is about 342 cycles (330 ns), not 320 ns; the rule
+       with 320 ns gives ``HOLD`` 6 for 64 ns where the table says 7.
+     - Text corrected to 330 ns; the table stands. The tod_step run files
+       every section at ``HOLD`` 7 with 64 ns and 4 with 128 ns, and counts
+       every drop at ``HOLD`` 2 with 64 ns.
+     - the tod_step run's three frame-end bursts
+   * - F10
+     - Stale figures: a 60-byte section now takes 0.71 messages a cycle,
+       not 0.83; the reassembly row still says FREE for everything.
+     - Text corrected.
+     - the workload run
+   * - F11
+     - A 49-bit FIFO entry against 2 + 16 + 32 bits.
+     - Text: WRITE and DESC drop their always-zero tag bit 15 and COMMIT
+       its always-zero bit 6; FREE keeps its type, count and first page.
+       Read in the RTL.
+     - every run
+   * - F12
+     - A D1 with no page would list 8; when the ninth page opens is not
+       stated; a page taken for a held word that is dropped would leave the
+       grant count wrong.
+     - Read in the RTL: a page is taken with the WRITE of its word 0, and
+       D0 is written when the ninth page is taken, so D1 holds at least one
+       page (an RTL assertion in ``section_end``). Text added.
+     - assertion in every bench run
+   * - F13
+     - What an rx or core reset does to the words in the receive FIFO is not
+       stated in the reviewed sections.
+     - Unchanged in release 1.1; the reset runs sweep every cycle of a word
+       through the receive FIFO (Testbench plan, Resets). Not re-reviewed.
+     - the reset_rx run's FIFO sweep
+   * - F14
+     - The state that a core reset clears in the new units is not listed.
+     - Read in the RTL: the reclaim set, the engine, the FREE registers, the
+       commit queues, the head map and the credit stages reset. Text added.
+     - the reset_core and reset_min runs
+   * - F15
+     - The options table contradicts itself on the wider link and gives
+       no utilization for the chosen option.
+     - Text corrected with the layout trial's figures.
+     - none
+
+The reviewer worked these without finding a fault: the DESC packing, the
+2-page burst on one port, the credit loop, the commit queue of 17 a port
+draining, link order against frees, the release and reclaim engines never
+holding one page, a section dropped between D0's job and its end, the
+long-drop arithmetic and the job queue's area. The reviewer did not work the
+release latency with the head and tail halves, the pins, floorplan and
+timing, bank fairness, the context pipeline and the LONG_DROP stop at 16
+pages.
