@@ -396,7 +396,7 @@ close longer sections in such a burst than the design specification derives
 (Frame ends back to back), and words can be lost.
 
 A section is filed in time for its release slot R = C + ``HOLD`` when
-(``HOLD`` - 1) x slot is at least 320 ns: ``HOLD`` at least 7 with 64 ns
+(``HOLD`` - 1) x slot is at least 330 ns: ``HOLD`` at least 7 with 64 ns
 slots, 4 with 128 ns, 3 with 256 ns and 2 with 512 ns or 1,024 ns. With these
 settings no section is dropped at append, however many frames end at once.
 With smaller ones, which the write rules below still accept, a section that
@@ -666,12 +666,16 @@ descriptor: a FREE of type 0 with its pages, or two if it holds 5 to 8. A
 section whose D0 is written first writes D1, with a length that lists the
 pages D1 holds (128 x pages - 1), and then sends one FREE of type 2 naming
 D0. A section that holds nothing sends nothing. On a FREE of type 2 the top
-marks the descriptor in its reclaim set, which takes one mark a cycle and
-never refuses one, and a reclaim engine works through the set in the
-background: it reads each marked descriptor, frees the pages it lists (the
-count comes from its length field) and then the descriptor, and follows the
-next link when the descriptor is continued. A section dropped at append is
-marked in the same set.
+marks the descriptor in its reclaim set, which takes one mark a cycle, a
+drop at append first and then the ports in round robin, and a reclaim
+engine works through the set in the background: it reads each marked
+descriptor, frees the pages it lists (the count comes from its length field)
+and then the descriptor, and follows the descriptor's next field (bits
+99:92) when it is continued. A section dropped at append is marked in the
+same set. The partition takes a descriptor from its grant queue when it
+sends the first DESC of a one-descriptor section, and D0 and D1 together
+with the ninth page of a long one, so D1 always holds a page. The top grants
+at most one page and one descriptor a cycle for the whole block.
 
 Descriptor
 ----------
@@ -1163,7 +1167,10 @@ Resets at the ports
        PSLVERR, and an access waiting for the core side ends with PSLVERR.
        After release the top sweeps the wheel for 256 cycles, then sets
        ``init_done`` and starts granting. Each partition holds
-       ``LINK_FIFO_DEPTH`` credits.
+       ``LINK_FIFO_DEPTH`` credits. Every page and descriptor is free: the
+       reset clears the free maps to all free, the reclaim set and its
+       engine, the FREE registers and descriptor assembly, the commit
+       queues, the store's head map and the credit stages of the links.
    * - ``rx_rst_n[p]``
      - Port p ignores its bus. The fragment it was receiving ends bad and
        is freed. Everything else goes on. A burst that starts right after
@@ -1240,6 +1247,14 @@ Where requests meet
        of type 2 waits for no free: it marks its descriptor in the reclaim
        set, which takes one mark a cycle from the ports in round robin,
        after a drop at append.
+   * - Reclaim set
+     - marks from a drop at append and from eight ports' FREEs of type 2,
+       the engine taking a mark
+     - One mark a cycle, the drop at append first, then the ports in round
+       robin; a FREE waits in its register until it is marked. A descriptor
+       is marked at most once, because it is held by one section, and the
+       engine clears the mark it takes in the same cycle, so a mark and a
+       take never meet on one descriptor.
    * - Flow entry
      - lookup by one frame, update by the frame before it of the same flow
      - The outcome is as if frames were checked one at a time in

@@ -118,8 +118,10 @@ on it in this order.
      - ``CONTEXTS`` contexts found by a CAM on the XGEM port ID. A context
        holds the byte residue, a running CRC-32, the parsed Ethernet and
        eCPRI header fields, the first fragment's slot time, up to eight page
-       numbers and, from the ninth page on, its descriptor numbers. Ends
-       without a commit send FREE for everything the context holds.
+       numbers and, from the ninth page on, its descriptor numbers. It takes
+       a page with the WRITE of the page's word 0, and D0 and D1 with the
+       ninth page, so D1 always holds a page. Ends without a commit free
+       the pages in FREEs, or write D1 and free the section by D0.
        Fragments pass a lookup stage and two update stages (see Context
        pipeline below).
    * - ``section_end``
@@ -198,7 +200,9 @@ The top units are these.
      - Operation
    * - ``link_rx`` (8)
      - One register stage each way along the arm, and a receive FIFO
-       of ``LINK_FIFO_DEPTH`` entries of 49 bits stored as four interleaved
+       of ``LINK_FIFO_DEPTH`` entries of 49 bits (WRITE and DESC drop
+       their always-zero tag bit 15, COMMIT its always-zero bit 6, FREE
+       keeps its type, count and first page) stored as four interleaved
        columns. Its four oldest entries form the write window, with one
        lane per bank mod 4. Each lane offers the oldest unwritten WRITE of
        its banks in the window, and entries retire in order, up to four a
@@ -437,8 +441,10 @@ back for use at edge 8.
 owe the rest, and since the link brings at most one message a cycle the
 owed credits never build up over time.
 
-The link's average rate is highest for 60-byte sections, 15 WRITEs, 4 DESCs
-and a COMMIT for every 18 input words, 0.83 messages per cycle. The receive
+The link's average rate was highest for 60-byte sections, 15 WRITEs, 4 DESCs
+and a COMMIT for every 18 input words, 0.83 messages per cycle, with release
+1.0's four DESCs a descriptor. With 1 to 3 DESCs it is at most about 0.75 (a
+60-byte section takes 0.71), and the 0.83 below is kept as the bound. The receive
 FIFO, and so the credits, is ``LINK_FIFO_DEPTH`` = 12 entries.
 
 * 8 entries keep the link at one message per cycle around the loop.
@@ -552,11 +558,12 @@ each later one, because only the first names the descriptor and its
 specification, Messages). A section of up to 2 pages (256 bytes) takes one
 DESC, so its frame end needs 3 or 4 messages in 4 cycles, at or just inside
 the link's rate. Longer sections take more. A port's sections hold at most
-its ``QUOTA`` of pages less its grant queue, 120 of the default 128, and the
-25 frame ends need the most DESCs when 14 sections hold 3 pages (2 DESCs)
-and 11 hold 7 (3 DESCs): 61 DESCs, 25 COMMITs and up to 50 WRITEs, 136
-messages in 100 cycles, 36 more than the burst gives, about 7 jobs of 5
-messages. Those jobs wait in the partition's job queue, and once it is full
+its ``QUOTA`` of pages, the default 128, once its grant queue is used up,
+and the 25 frame ends need the most DESCs when 12 sections hold 3 pages (2
+DESCs) and 13 hold 7 (3 DESCs): 63 DESCs, 25 COMMITs and up to 50 WRITEs,
+138 messages in 100 cycles, 38 more than the burst gives. WRITEs go first,
+so a waiting job is its DESCs and COMMIT, 3 or 4 messages, and the backlog is
+about 10 jobs. Those jobs wait in the partition's job queue, and once it is full
 reassembly waits and the receive FIFO takes the port's words, 0.75 words for
 each message still to send. With ``QUOTA`` above 128 a single port can hold
 longer sections and needs more than this derivation gives, so the line-rate
@@ -628,15 +635,19 @@ was idle in 96% of the cycles.
 A drop now writes D1 like a committed frame end (up to 3 DESCs, its length
 listing the pages it holds) and sends one FREE of type 2 for D0. The top
 marks D0 in a reclaim set of 256 bits, one mark a cycle from the ports in
-round robin, and the FREE leaves the link FIFO at once. The reclaim engine
-works through the set in the background and follows D0's link to D1. So the
+round robin after a drop at append, and the FREE leaves the link FIFO once
+it is marked, within about 8 cycles with all eight ports dropping at once.
+The reclaim engine works through the set in the background and follows the
+next field (bits 99:92) of a continued descriptor, D0's field naming D1. So the
 drop costs the link 3 to 6 messages in 4 cycles, the same as a committed
 frame end with 7 or 8 pages, and the top's free rate no longer reaches the
 link. The engine needs about 4 cycles for a read and one cycle a page, 20
 cycles for a 16-page section and 2 x 8 = 16 of them page frees; eight ports
 that each end such a section every 700 cycles or so (2 KB at 0.75 words a
-cycle) need 0.18 page frees a cycle, so the engine keeps up about five times
-over once the burst has passed. While it works, the marked pages and
+cycle) need 0.18 page frees a cycle. The engine is last at the page map,
+after the release engine (up to 0.25 a cycle) and the FREEs of type 0, and a
+16-page section takes it about 24 cycles with two reads, so it keeps up
+about three to four times over once the burst has passed. While it works, the marked pages and
 descriptors are not free, and the grant queues run on the free ones: seven
 2 KB sections on each of eight ports hold 896 pages, and 64 more sit in the
 grant queues, which leaves the 32 short sections after them their pages.
@@ -654,9 +665,11 @@ of the frame end, whatever part of slot C is left. The wheel serves the ports'
 commit queues in round robin, one commit every two cycles, so a round of all
 eight ports takes at most 16 cycles. A commit has at most 16 others of its
 port ahead of it in the queue and holding register, so it waits at most 17
-rounds, 272 cycles, plus the slot takes (about 3%) and about 40 cycles of
-sequencer and link, about 330 cycles or 320 ns. So the block files every
-section that ends in time when (``HOLD`` - 1) x slot is at least 320 ns:
+rounds, 272 cycles, and one more round when it finds the queue full at the
+link FIFO head, 288 cycles. The slot takes add up to 12 cycles, the
+sequencer and link about 40, and the partition sees the slot time 2 cycles
+late, about 342 cycles or 330 ns. So the block files every
+section that ends in time when (``HOLD`` - 1) x slot is at least 330 ns:
 ``HOLD`` at least 7 with 64 ns slots, 4 with 128 ns, 3 with 256 ns and 2
 with 512 ns or more. The interface specification narrows the range of
 ``HOLD`` for which it promises no drop at append to these values. With
@@ -702,7 +715,8 @@ Options
      - about +3,600 registers at the top (+0.5 point of utilization)
      - 220
      - 80
-     - 2 DESCs a descriptor; the top passes its one point
+     - 2 DESCs a descriptor; the top goes past its one point (52.75% in
+       release 1.0)
    * - Queue of 4 written-descriptor FREEs in each ``link_rx``
      - +320 registers at the top
      - 188
@@ -717,8 +731,9 @@ Options
        store (RTL run, seed 1)
    * - Chosen: the same, with a store that writes two short descriptors a
        cycle, a job queue of 8 and a commit queue of 16
-     - partition about +4.3% cell area, outline grows; top about +2,000
-       registers more for the commit queues
+     - partition about +4.3% cell area, outline grows; top 67,956 cells
+       with 3,968 bits of commit queue (1,984 more than release 1.0's 8
+       entries), 52.3% on the grown L
      - 188
      - 48
      - every probe met on seeds 1 to 5 (RTL runs)
