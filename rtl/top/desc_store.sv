@@ -140,20 +140,24 @@ module desc_store (
     end
   end
 
-  logic [1:0] place_pipe;
+  // The head map is read at the address registered for the SRAMs, in the
+  // cycle in which they read, so that the address mux stays out of its path.
+  // No head of that descriptor is written in that cycle: a descriptor is read
+  // only after its write, and written again only after it is freed.
+  logic        head_in_b_out;
   logic [63:0] data_out_a;
   logic [63:0] data_out_b;
   logic [63:0] head_out;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      place_pipe <= '0;
+      head_in_b_out <= 1'b0;
     end else begin
-      place_pipe <= {place_pipe[0], head_place[read_id]};
+      head_in_b_out <= head_place[addr_a];
     end
   end
 
-  assign head_out = place_pipe[1] ? data_out_b : data_out_a;
+  assign head_out = head_in_b_out ? data_out_b : data_out_a;
 
   // layout of the interface specification
   always_comb begin
