@@ -1293,14 +1293,19 @@ module fhr_tb;
     sb.enqueue_burst(7, b);
 
     every_context();
-    cut_frames(2);
+    cut_frames(2, 4, 4);
 
     // The 200 long sections of the mix fall due in one or two slots and take about 27 slots
-    // of 128 ns to stream, so GRACE is raised to keep the release side from dropping them
+    // of 128 ns to stream, so GRACE is raised to keep the release side from dropping them.
+    // +cut_pages=73 closes the mix with the eleven 7-page frames in contexts 0 to 10 instead.
     wait_ports_idle();
     apb.write(A_GRACE, 63);
     sb.grace = 63;
-    cut_frames(37);
+    mix_pages = 37;
+    void'($value$plusargs("cut_pages=%d", mix_pages));
+    cut_frames(mix_pages, 4, 4);
+    // Third round, at GRACE 63: 2-page frames with frame-ending fragments of 4 to 64 bytes
+    cut_frames(2, 4, 64);
     wait_ports_idle();
     tready_mode = 0;
     finish_checks(1'b1, 1'b0, 1'b1);
@@ -1312,30 +1317,33 @@ module fhr_tb;
   // With 2 pages, the frames of 190 to 250 section bytes are cut at bytes 70 and 140; with 37,
   // 11 contexts of each port hold 7-page frames of 830 to 890 bytes cut at 280 and 560, and the
   // other 14 3-page frames of 300 to 360 bytes cut at 100 and 200, the mix that needs the most
-  // DESCs within a port's default QUOTA of 128 pages. The last cut leaves the frame-ending
-  // fragment at 4 bytes, the FCS alone (+cut_tail_min and +cut_tail_max widen it to 64), and
-  // every section ends inside a word, so that each frame end takes two WRITEs.
+  // DESCs within a port's default QUOTA of 128 pages, the 7-page ones spread over the contexts
+  // ((11 x context) mod 25 below 11); with 73, the same mix with the 7-page frames in contexts
+  // 0 to 10, first in the burst. The frame-ending fragment is of tail_min to tail_max bytes
+  // (+cut_tail_min and +cut_tail_max override both). At 4 bytes, the FCS alone, every section
+  // ends inside a word, so that each frame end takes two WRITEs. Above 4, the section takes its
+  // length from the tail, with the fragment before the tail ending at the last cut, so that
+  // every byte alignment of the section end is met.
   section_c cut_list[$];
   int cut_counter_list[6] = '{C_BURSTS, C_XGEM_HEC, C_FRAMES_OK, C_FCS, C_AGE_OUTS, C_RX_OVERFLOW};
+  int mix_pages;
 
-  task automatic cut_frames(int cut_pages);
+  task automatic cut_frames(int cut_pages, int tail_min, int tail_max);
     int cut_at[CONTEXTS][4];
     int tails[PORTS][CONTEXTS];
-    int tail_min;
-    int tail_max;
     int length;
     int flows[$];
     section_c open_list[PORTS][$];
     section_c s;
     burst_c b;
-    tail_min = 4;
-    tail_max = 4;
     void'($value$plusargs("cut_tail_min=%d", tail_min));
     void'($value$plusargs("cut_tail_max=%d", tail_max));
     for (int i = 0; i < CONTEXTS; i++) begin
       if (cut_pages == 37 && (i * 11) % CONTEXTS < 11)
         cut_at[i] = '{0, 280, 560, 830};
-      else if (cut_pages == 37)
+      else if (cut_pages == 73 && i < 11)
+        cut_at[i] = '{0, 280, 560, 830};
+      else if (cut_pages == 37 || cut_pages == 73)
         cut_at[i] = '{0, 100, 200, 300};
       else
         cut_at[i] = '{0, 70, 140, 190};
@@ -1349,6 +1357,8 @@ module fhr_tb;
       sb.page_cap[p] = 256;
     end
     apb.chain_end();
+    $display("cut_frames: %0d pages, frame ends of %0d to %0d bytes, sections %0d on, from %0t",
+             cut_pages, tail_min, tail_max, sb.sections.size(), $realtime);
 
     // The flow tables are full by now, so the frames take flows that hold an entry
     for (int p = 0; p < PORTS; p++) begin
@@ -1357,11 +1367,15 @@ module fhr_tb;
         if (key >> 16 == p)
           flows.push_back(key & 16'hFFFF);
       for (int i = 0; i < CONTEXTS; i++) begin
-        length = $urandom_range(cut_at[i][3], cut_at[i][3] + 60);
-        if (length % 4 == 0)
-          length += $urandom_range(1, 3);
-        s = sb.new_section(p, length, flows.size() != 0 ? flows[i % flows.size()] : sb.flow_id(p, i % 8));
         tails[p][i] = $urandom_range(tail_min, tail_max);
+        if (tail_max == 4) begin
+          length = $urandom_range(cut_at[i][3], cut_at[i][3] + 60);
+          if (length % 4 == 0)
+            length += $urandom_range(1, 3);
+        end else begin
+          length = cut_at[i][3] - 4 + tails[p][i];
+        end
+        s = sb.new_section(p, length, flows.size() != 0 ? flows[i % flows.size()] : sb.flow_id(p, i % 8));
         open_list[p].push_back(s);
         cut_list.push_back(s);
       end
