@@ -1297,13 +1297,14 @@ module fhr_tb;
 
     // The 200 long sections of the mix fall due in one or two slots and take about 27 slots
     // of 128 ns to stream, so GRACE is raised to keep the release side from dropping them.
-    // +cut_pages=73 closes the mix with the eleven 7-page frames in contexts 0 to 10 instead.
+    // The mix is closed twice: with the eleven 7-page frames spread over the contexts, then
+    // with them in contexts 0 to 10, first in the burst, where the job queue of 8 is the
+    // fullest (design review, finding F2).
     wait_ports_idle();
     apb.write(A_GRACE, 63);
     sb.grace = 63;
-    mix_pages = 37;
-    void'($value$plusargs("cut_pages=%d", mix_pages));
-    cut_frames(mix_pages, 4, 4);
+    cut_frames(37, 4, 4);
+    cut_frames(73, 4, 4);
     // Third round, at GRACE 63: 2-page frames with frame-ending fragments of 4 to 64 bytes
     cut_frames(2, 4, 64);
     wait_ports_idle();
@@ -1326,7 +1327,6 @@ module fhr_tb;
   // every byte alignment of the section end is met.
   section_c cut_list[$];
   int cut_counter_list[6] = '{C_BURSTS, C_XGEM_HEC, C_FRAMES_OK, C_FCS, C_AGE_OUTS, C_RX_OVERFLOW};
-  int mix_pages;
 
   task automatic cut_frames(int cut_pages, int tail_min, int tail_max);
     int cut_at[CONTEXTS][4];
