@@ -1,13 +1,19 @@
--- Ulua-FHR partition-to-top link, page and descriptor ownership, timing wheel
+-- Ulua-FHR partition-to-top link, page and descriptor ownership, timing
+-- wheel, reclaim set and reclaim engine
 
 -- Sizes
--- A descriptor lists one page here (eight in the design), so a section of two
--- pages takes D0 and D1 as a section of nine to sixteen pages does.
+-- A descriptor lists up to two pages here (eight in the design). D0 of a
+-- continued section lists one page and D1 the other, so a section of two
+-- pages is either one descriptor or D0 and D1, as sections of up to 8 and
+-- of 9 to 16 pages are in the design. A FREE of type 0 carries up to two
+-- pages (four in the design), and a descriptor takes one or two DESCs (one
+-- to three), a continued D0 always the most.
 -- Port 0 runs the whole link: grants, queues, credits, the receive FIFO and
--- its write window, and the gap marks of its flow. Port 1 is seen only where
--- it meets port 0 in the top: it takes pages and descriptors from the same
--- pools, holds pages, and files one-page sections in the same wheel slots,
--- each COMMIT decoded in one step.
+-- its write window, descriptor assembly, the FREE register, and the gap
+-- marks of its flow. Port 1 is seen only where it meets port 0 in the top:
+-- it takes pages and descriptors from the same pools, holds pages, and
+-- files one-page sections in the same wheel slots, each COMMIT decoded in
+-- one step, and its drops at append go to the same reclaim set.
 const
   PORTS: 2;
   PAGES: 3;
@@ -23,33 +29,62 @@ const
   OUTBOX: 3;
   FULL_PORT: 0;
   OTHER_PORT: 1;
+  DESC_PAGES: 2;
+  PARTS: 2;
 
 -- Protocol choices, each as the specification states it. run.sh builds one
--- case per choice with the earlier rule, and every case must fail.
-  FREE_READS_DESC: true;
+-- case per choice with the earlier or a plausible wrong rule, and every
+-- case must fail.
   TWO_PENDING_BITS: true;
   PREFETCH_FOLLOWS_APPEND: true;
   DECODE_AT_HEAD: true;
-  COUNT_NAMED_DESC: true;
   APPEND_LAST: SLOTS - 1;
+  -- the top writes a descriptor when its last DESC arrives
+  WRITE_AT_LAST_PART: true;
+  -- descriptors are counted from the taken field of a first DESC only
+  COUNT_TAKEN: true;
+  -- a FREE of type 0 frees every page it carries
+  FREE_ALL_PAGES: true;
+  -- a FREE of type 0 enters the FREE register only at the FIFO head
+  FREE_AT_HEAD: true;
+  -- a dropped section writes D1 before its FREE of type 2
+  D1_BEFORE_FREE: true;
+  -- a FREE of type 2 marks its descriptor only at the FIFO head
+  MARK_AT_HEAD: true;
+  -- the reclaim engine follows the next link of a continued descriptor
+  RECLAIM_FOLLOWS_NEXT: true;
 
+-- Page and descriptor numbers are scalarsets. Grants and port 1 take any
+-- free number, so states that differ only in the names of numbers are one
+-- state under the checker's symmetry reduction.
 type
   Port: 0..PORTS-1;
-  PageId: 0..PAGES-1;
-  DescId: 0..DESCS-1;
+  PageId: scalarset(PAGES);
+  DescId: scalarset(DESCS);
   SlotIndex: 0..SLOTS-1;
   Rel: -1..7;
   Lag: -1..LAG_MAX;
   Seq: 0..SEQ_SPAN;
   Kind: enum { WRITE, DESC, COMMIT, FREE };
+  -- type 1 (an unwritten descriptor) no longer exists
   FreeType: 0..2;
-  Owner: enum { POOL, GRANTED, SECTION, SENT_COMMIT, FILED, SENT_FREE };
-  Phase: enum { IDLE, ONE_PAGE, TWO_PAGES };
+  Owner: enum { POOL, GRANTED, SECTION, SENT_COMMIT, FILED, SENT_FREE,
+                MARKED, RECLAIM };
+  Phase: enum { IDLE, ONE_PAGE, TWO_PAGES, CONTINUED };
+  PageList: array[0..DESC_PAGES-1] of PageId;
 
+  -- WRITE: page[0]. DESC: first names desc, taken and the page count, and
+  -- carries page[0]; the last carries page[1], continued and next. A DESC
+  -- that is both carries all. FREE type 0: count pages, FREE type 2: desc.
+  -- The first DESC of a continued D0 also holds next for the checker only.
   Message: record
     kind: Kind;
-    page: PageId;
+    first: boolean;
+    last: boolean;
     desc: DescId;
+    taken: 0..2;
+    count: 0..DESC_PAGES;
+    page: PageList;
     continued: boolean;
     next: DescId;
     gap: boolean;
@@ -79,18 +114,29 @@ type
 
   Context: record
     phase: Phase;
-    first_page: PageId;
-    last_page: PageId;
+    page: PageList;
     head: DescId;
     tail: DescId;
     seq: Seq;
   end;
 
   Descriptor: record
-    page: PageId;
+    count: 1..DESC_PAGES;
+    page: PageList;
     continued: boolean;
     next: DescId;
     port: Port;
+  end;
+
+  Assembly: record
+    open: boolean;
+    desc: DescId;
+    image: Descriptor;
+  end;
+
+  FreeRegister: record
+    count: 0..DESC_PAGES;
+    page: PageList;
   end;
 
   WheelEntry: record
@@ -109,16 +155,23 @@ var
   page_queue: array[Port] of PageQueue;
   desc_queue: array[Port] of DescQueue;
 
-  -- link receive FIFOs
+  -- link receive FIFOs, descriptor assembly and FREE registers
   fifo: array[Port] of LinkFifo;
+  assembly: array[Port] of Assembly;
+  free_reg: array[Port] of FreeRegister;
 
   -- allocators
   page_free: array[PageId] of boolean;
   desc_free: array[DescId] of boolean;
   pages_out: array[Port] of 0..PAGE_QUEUE;
   descs_out: array[Port] of 0..DESC_QUEUE;
-  desc_out_bit: array[DescId] of boolean;
   pages_held: array[Port] of 0..PAGES;
+
+  -- reclaim set and reclaim engine
+  reclaim_mark: array[DescId] of boolean;
+  reclaim_busy: boolean;
+  reclaim_desc: DescId;
+  reclaim_left: 0..DESC_PAGES;
 
   -- buffer and descriptor store
   word_written: array[PageId] of boolean;
@@ -194,20 +247,43 @@ var m: Message;
 begin
   undefine m;
   m.kind := WRITE;
-  m.page := page;
+  m.page[0] := page;
   PushOutbox(p, m);
 end;
 
-procedure SendDesc(p: Port; d: DescId; page: PageId; continued: boolean; next: DescId);
+-- One DESC of descriptor d, part (1 or 2) of parts. The first part names
+-- the descriptor, its taken count and its page count, and carries page 0.
+-- The last carries the rest of the image.
+procedure SendDescPart(p: Port; d: DescId; taken: 0..2; image: Descriptor;
+                       part: 1..PARTS; parts: 1..PARTS);
 var m: Message;
 begin
   undefine m;
   m.kind := DESC;
-  m.desc := d;
-  m.page := page;
-  m.continued := continued;
-  if continued then m.next := next; end;
+  m.first := part = 1;
+  m.last := part = parts;
+  if part = 1 then
+    m.desc := d;
+    m.taken := taken;
+    m.count := image.count;
+    m.page[0] := image.page[0];
+    if taken = 2 then m.next := image.next; end;
+  end;
+  if part = parts then
+    if image.count = 2 then m.page[1] := image.page[1]; end;
+    m.continued := image.continued;
+    if image.continued then m.next := image.next; end;
+  end;
   PushOutbox(p, m);
+end;
+
+procedure SendDesc(p: Port; d: DescId; taken: 0..2; image: Descriptor; parts: 1..PARTS);
+begin
+  for part: 1..PARTS do
+    if part <= parts then
+      SendDescPart(p, d, taken, image, part, parts);
+    end;
+  end;
 end;
 
 procedure SendCommit(p: Port; d: DescId; gap: boolean; slot: Rel);
@@ -221,13 +297,26 @@ begin
   PushOutbox(p, m);
 end;
 
-procedure SendFree(p: Port; free_type: FreeType; id: 0..7);
+procedure SendFreePages(p: Port; count: 1..DESC_PAGES; pages: PageList);
 var m: Message;
 begin
   undefine m;
   m.kind := FREE;
-  m.free_type := free_type;
-  if free_type = 0 then m.page := id; else m.desc := id; end;
+  m.free_type := 0;
+  m.count := count;
+  for i: 0..DESC_PAGES-1 do
+    if i < count then m.page[i] := pages[i]; end;
+  end;
+  PushOutbox(p, m);
+end;
+
+procedure SendFreeWritten(p: Port; d: DescId);
+var m: Message;
+begin
+  undefine m;
+  m.kind := FREE;
+  m.free_type := 2;
+  m.desc := d;
   PushOutbox(p, m);
 end;
 
@@ -280,6 +369,7 @@ procedure FreeDesc(d: DescId; p: Port; from: Owner);
 begin
   assert !desc_free[d] "descriptor freed twice";
   assert desc_owner[d] = from & desc_port[d] = p "descriptor freed by a party that does not hold it";
+  assert !reclaim_mark[d] "descriptor freed while marked for reclaim";
   desc_free[d] := true;
   desc_owner[d] := POOL;
   undefine desc_port[d];
@@ -291,33 +381,73 @@ begin
   undefine section_seq[d];
 end;
 
--- A descriptor counts as used once, at the first message that names it.
-procedure CountDescUsed(p: Port; d: DescId);
+-- The pages that descriptor d lists move to a new owner
+procedure MoveListedPages(d: DescId; from: Owner; owner: Owner);
+var pg: PageId;
 begin
-  if COUNT_NAMED_DESC then
-    if desc_out_bit[d] then
-      desc_out_bit[d] := false;
-      descs_out[p] := descs_out[p] - 1;
-      desc_counted[d] := false;
+  for i: 0..DESC_PAGES-1 do
+    if i < store[d].count then
+      pg := store[d].page[i];
+      assert page_owner[pg] = from & page_port[pg] = store[d].port
+        "descriptor lists a page that its section does not hold";
+      page_owner[pg] := owner;
     end;
-  else
-    assert descs_out[p] > 0 "descriptor count underflow";
-    descs_out[p] := descs_out[p] - 1;
-    desc_counted[d] := false;
   end;
 end;
 
--- Free every page and descriptor of a section headed by d.
+-- Free every page and descriptor of a section headed by d, at release
 procedure FreeSection(d: DescId; p: Port; from: Owner);
-var second: DescId;
+var second: DescId; continued: boolean;
 begin
-  FreePage(store[d].page, p, from);
-  if store[d].continued then
+  assert !isundefined(store[d].count) "descriptor read for release before it is written";
+  continued := store[d].continued;
+  for i: 0..DESC_PAGES-1 do
+    if i < store[d].count then FreePage(store[d].page[i], p, from); end;
+  end;
+  if continued then
     second := store[d].next;
-    FreePage(store[second].page, p, from);
+    assert !isundefined(store[second].count) "descriptor read for release before it is written";
+    for i: 0..DESC_PAGES-1 do
+      if i < store[second].count then FreePage(store[second].page[i], p, from); end;
+    end;
     FreeDesc(second, p, from);
   end;
   FreeDesc(d, p, from);
+end;
+
+-- Reclaim set: one mark per step, never refused
+procedure Mark(d: DescId; from: Owner);
+begin
+  assert !reclaim_mark[d] "descriptor marked twice";
+  assert desc_owner[d] = from "descriptor marked by a party that does not hold it";
+  cover "section dropped at append marked in the reclaim set" from = SENT_COMMIT;
+  reclaim_mark[d] := true;
+  desc_owner[d] := MARKED;
+  undefine filed_slot[d];
+  undefine section_seq[d];
+end;
+
+-- Reclaim engine reads descriptor d and takes the pages that it lists
+procedure ReclaimRead(d: DescId);
+var p: Port;
+begin
+  assert !isundefined(store[d].count) "descriptor read for reclaim before it is written";
+  p := store[d].port;
+  assert desc_port[d] = p
+    & (desc_owner[d] = MARKED | desc_owner[d] = SENT_FREE | desc_owner[d] = SENT_COMMIT)
+    "reclaim of a descriptor that its section does not hold";
+  for i: 0..DESC_PAGES-1 do
+    if i < store[d].count then
+      assert page_port[store[d].page[i]] = p
+        & (page_owner[store[d].page[i]] = SENT_FREE | page_owner[store[d].page[i]] = SENT_COMMIT)
+        "reclaim of a page that its section does not hold";
+      page_owner[store[d].page[i]] := RECLAIM;
+    end;
+  end;
+  desc_owner[d] := RECLAIM;
+  reclaim_busy := true;
+  reclaim_desc := d;
+  reclaim_left := store[d].count;
 end;
 
 function PagesCounted(p: Port): 0..PAGES;
@@ -456,23 +586,96 @@ begin
   end;
 
   desc_owner[d] := FILED;
-  page_owner[store[d].page] := FILED;
+  MoveListedPages(d, SENT_COMMIT, FILED);
   if store[d].continued then
     second := store[d].next;
     desc_owner[second] := FILED;
-    page_owner[store[second].page] := FILED;
+    MoveListedPages(second, SENT_COMMIT, FILED);
+  end;
+end;
+
+procedure CheckListedWritten(d: DescId);
+begin
+  for i: 0..DESC_PAGES-1 do
+    if i < store[d].count then
+      assert word_written[store[d].page[i]] "COMMIT acted before the section's data was written";
+    end;
   end;
 end;
 
 procedure CheckWritten(d: DescId);
 var second: DescId;
 begin
-  assert !isundefined(store[d].page) "COMMIT before its descriptor";
-  assert word_written[store[d].page] "COMMIT acted before the section's data was written";
+  assert !isundefined(store[d].count) "COMMIT before its descriptor";
+  CheckListedWritten(d);
   if store[d].continued then
     second := store[d].next;
-    assert !isundefined(store[second].page) "COMMIT before its second descriptor";
-    assert word_written[store[second].page] "COMMIT acted before the section's data was written";
+    assert !isundefined(store[second].count) "COMMIT before its second descriptor";
+    CheckListedWritten(second);
+  end;
+end;
+
+-- Descriptor count at the top: taken from a first DESC
+procedure CountDesc(p: Port; m: Message);
+var n: 0..2;
+begin
+  if COUNT_TAKEN then
+    if m.first then n := m.taken; else n := 0; end;
+  else
+    n := 1;
+  end;
+  assert descs_out[p] >= n "descriptor count below zero";
+  descs_out[p] := descs_out[p] - n;
+  if m.first then
+    desc_counted[m.desc] := false;
+    if m.taken = 2 then desc_counted[m.next] := false; end;
+  end;
+end;
+
+-- Top decode of one DESC
+procedure DecodeDesc(p: Port; m: Message);
+var d: DescId;
+begin
+  CountDesc(p, m);
+  if m.first then
+    d := m.desc;
+    assert !assembly[p].open "DESC of another descriptor inside a descriptor's DESCs";
+    assert desc_port[d] = p & (desc_owner[d] = SECTION | desc_owner[d] = SENT_COMMIT | desc_owner[d] = SENT_FREE)
+      "DESC for a descriptor this port does not hold";
+    assert isundefined(store[d].count) "DESC for a descriptor already written";
+    assembly[p].desc := d;
+    assembly[p].image.count := m.count;
+    assembly[p].image.page[0] := m.page[0];
+    assembly[p].image.continued := false;
+    assembly[p].image.port := p;
+    if m.last | !WRITE_AT_LAST_PART then
+      cover "descriptor written from one DESC" m.last;
+      if m.last then
+        if m.count = 2 then assembly[p].image.page[1] := m.page[1]; end;
+        assembly[p].image.continued := m.continued;
+        if m.continued then assembly[p].image.next := m.next; end;
+      else
+        -- the earlier rule: a descriptor is what its first DESC carries
+        assembly[p].image.count := 1;
+      end;
+      store[d] := assembly[p].image;
+      undefine assembly[p];
+      assembly[p].open := false;
+    else
+      assembly[p].open := true;
+    end;
+  elsif WRITE_AT_LAST_PART then
+    assert assembly[p].open "later DESC without its first";
+    assert m.last "DESC past the last part";
+    d := assembly[p].desc;
+    cover "descriptor written from two DESCs" true;
+    cover "continued D0 written from two DESCs" m.continued;
+    if assembly[p].image.count = 2 then assembly[p].image.page[1] := m.page[1]; end;
+    assembly[p].image.continued := m.continued;
+    if m.continued then assembly[p].image.next := m.next; end;
+    store[d] := assembly[p].image;
+    undefine assembly[p];
+    assembly[p].open := false;
   end;
 end;
 
@@ -482,20 +685,10 @@ var d: DescId;
 begin
   switch m.kind
   case DESC:
-    d := m.desc;
-    assert desc_port[d] = p & (desc_owner[d] = SECTION | desc_owner[d] = SENT_COMMIT | desc_owner[d] = SENT_FREE)
-      "DESC for a descriptor this port does not hold";
-    assert isundefined(store[d].page) "DESC for a descriptor already written";
-    store[d].page := m.page;
-    store[d].continued := m.continued;
-    if m.continued then store[d].next := m.next; end;
-    store[d].port := p;
-    CountDescUsed(p, d);
-    if m.continued & COUNT_NAMED_DESC then
-      CountDescUsed(p, m.next);
-    end;
+    DecodeDesc(p, m);
 
   case COMMIT:
+    cover "COMMIT acts while the FREE register frees pages" free_reg[p].count > 0;
     d := m.desc;
     assert desc_owner[d] = SENT_COMMIT & desc_port[d] = p "COMMIT for a descriptor this port did not commit";
     CheckWritten(d);
@@ -504,9 +697,9 @@ begin
     else
       assert m.slot < 0 | lag > grace "section dropped at append while the release engine is within GRACE";
       cover "port 0 section dropped at append" true;
-      FreeSection(d, p, SENT_COMMIT);
-      if p != FULL_PORT then
-      elsif TWO_PENDING_BITS then
+      cover "port 0 continued section dropped at append" store[d].continued;
+      Mark(d, SENT_COMMIT);
+      if TWO_PENDING_BITS then
         append_pending[p] := true;
       else
         release_pending[p] := true;
@@ -517,15 +710,23 @@ begin
   case FREE:
     switch m.free_type
     case 0:
-      FreePage(m.page, p, SENT_FREE);
-    case 1:
-      if COUNT_NAMED_DESC then CountDescUsed(p, m.desc); end;
-      FreeDesc(m.desc, p, SENT_FREE);
+      cover "FREE of type 0 with two pages" m.count = 2;
+      assert free_reg[p].count = 0 "FREE register overwritten";
+      if FREE_ALL_PAGES then
+        free_reg[p].count := m.count;
+      else
+        free_reg[p].count := 1;
+      end;
+      for i: 0..DESC_PAGES-1 do
+        if i < free_reg[p].count then free_reg[p].page[i] := m.page[i]; end;
+      end;
     case 2:
-      cover "FREE of a written descriptor" true;
-      assert !isundefined(store[m.desc].page) "FREE type 2 of a descriptor not written";
-      FreePage(store[m.desc].page, p, SENT_FREE);
-      FreeDesc(m.desc, p, SENT_FREE);
+      d := m.desc;
+      assert !isundefined(store[d].count) "FREE of type 2 of a descriptor not written";
+      cover "FREE of type 2 of a continued D0" store[d].continued;
+      Mark(d, SENT_FREE);
+    else
+      error "FREE of a type that does not exist";
     end;
 
   else
@@ -541,6 +742,8 @@ begin
   undefine context;
   undefine outbox;
   undefine fifo;
+  undefine assembly;
+  undefine free_reg;
   undefine page_queue;
   undefine desc_queue;
   undefine store;
@@ -557,32 +760,30 @@ begin
   undefine filed_slot;
   undefine filed_position;
   undefine section_seq;
-  undefine desc_out_bit;
   undefine expected;
   undefine generated;
   undefine append_pending;
   undefine release_pending;
+  undefine reclaim_desc;
 
   context[OTHER_PORT].phase := IDLE;
   pages_held[OTHER_PORT] := 0;
   for p: FULL_PORT..FULL_PORT do
     context[p].phase := IDLE;
-    if p = FULL_PORT then
-      expected[p] := 1;
-      generated[p] := 1;
-    end;
+    expected[p] := 1;
+    generated[p] := 1;
     credits[p] := CREDITS;
     outbox[p].count := 0;
     fifo[p].count := 0;
+    assembly[p].open := false;
+    free_reg[p].count := 0;
     page_queue[p].count := 0;
     desc_queue[p].count := 0;
     pages_out[p] := 0;
     descs_out[p] := 0;
     pages_held[p] := 0;
-    if p = FULL_PORT then
-      append_pending[p] := false;
-      release_pending[p] := false;
-    end;
+    append_pending[p] := false;
+    release_pending[p] := false;
   end;
   for pg: PageId do
     page_free[pg] := true;
@@ -593,7 +794,7 @@ begin
     desc_free[d] := true;
     desc_owner[d] := POOL;
     desc_counted[d] := false;
-    if COUNT_NAMED_DESC then desc_out_bit[d] := false; end;
+    reclaim_mark[d] := false;
   end;
   for k: SlotIndex do
     wheel[k].count := 0;
@@ -601,6 +802,8 @@ begin
   prefetch := wheel[0];
   walking := false;
   walk_left := 0;
+  reclaim_busy := false;
+  reclaim_left := 0;
   lag := 0;
   hold := h;
   grace := g;
@@ -617,109 +820,154 @@ ruleset p: FULL_PORT..FULL_PORT do
 
   rule "start a section"
     context[p].phase = IDLE & outbox[p].count = 0 & page_queue[p].count > 0
-    & (p = FULL_PORT -> generated[p] < SEQ_SPAN)
+    & generated[p] < SEQ_SPAN
   ==>
   var pg: PageId;
   begin
     pg := TakePage(p);
     context[p].phase := ONE_PAGE;
-    context[p].first_page := pg;
-    if p = FULL_PORT then
-      context[p].seq := generated[p];
-      generated[p] := generated[p] + 1;
-    end;
+    context[p].page[0] := pg;
+    context[p].seq := generated[p];
+    generated[p] := generated[p] + 1;
     SendWrite(p, pg);
   end;
 
-  rule "second page opens"
-    context[p].phase = ONE_PAGE & outbox[p].count = 0
-    & page_queue[p].count > 0 & desc_queue[p].count >= 2
+  -- The section stays within one descriptor
+  rule "second page in one descriptor"
+    context[p].phase = ONE_PAGE & outbox[p].count = 0 & page_queue[p].count > 0
   ==>
-  var pg: PageId; d0: DescId; d1: DescId;
+  var pg: PageId;
   begin
     pg := TakePage(p);
-    d0 := TakeDesc(p);
-    d1 := TakeDesc(p);
-    SendDesc(p, d0, context[p].first_page, true, d1);
-    SendWrite(p, pg);
-    undefine context[p].first_page;
-    context[p].last_page := pg;
-    context[p].head := d0;
-    context[p].tail := d1;
+    context[p].page[1] := pg;
     context[p].phase := TWO_PAGES;
+    SendWrite(p, pg);
   end;
 
-  rule "good end of a one-page section"
-    context[p].phase = ONE_PAGE & outbox[p].count = 0 & desc_queue[p].count > 0
-  ==>
-  var d: DescId; gap: boolean; pg: PageId;
-  begin
-    d := TakeDesc(p);
-    pg := context[p].first_page;
-    gap := false;
-    if p = FULL_PORT then
+  -- The section passes one descriptor: D0 is written now, in two DESCs,
+  -- and the new page's WRITE goes before, between or after them.
+  ruleset w: 0..PARTS do
+    rule "second page opens D0"
+      context[p].phase = ONE_PAGE & outbox[p].count = 0
+      & page_queue[p].count > 0 & desc_queue[p].count >= 2
+    ==>
+    var pg: PageId; d0: DescId; d1: DescId; image: Descriptor;
+    begin
+      pg := TakePage(p);
+      d0 := TakeDesc(p);
+      d1 := TakeDesc(p);
+      undefine image;
+      image.count := 1;
+      image.page[0] := context[p].page[0];
+      image.continued := true;
+      image.next := d1;
+      image.port := 0;
+      for part: 0..PARTS do
+        if part = w then SendWrite(p, pg); end;
+        if part < PARTS then SendDescPart(p, d0, 2, image, part + 1, PARTS); end;
+      end;
+      context[p].page[1] := pg;
+      context[p].head := d0;
+      context[p].tail := d1;
+      context[p].phase := CONTINUED;
+    end;
+  end;
+
+  ruleset parts: 1..PARTS do
+    rule "good end of a one-descriptor section"
+      (context[p].phase = ONE_PAGE | context[p].phase = TWO_PAGES)
+      & outbox[p].count = 0 & desc_queue[p].count > 0
+    ==>
+    var d: DescId; gap: boolean; image: Descriptor;
+    begin
+      d := TakeDesc(p);
       gap := context[p].seq != expected[p];
       expected[p] := context[p].seq + 1;
       section_seq[d] := context[p].seq;
-    end;
-    SendDesc(p, d, pg, false, 0);
-    SendCommit(p, d, gap, lag + hold);
-    page_owner[pg] := SENT_COMMIT;
-    desc_owner[d] := SENT_COMMIT;
-    filed_slot[d] := lag + hold;
-    undefine context[p];
-    context[p].phase := IDLE;
-  end;
-
-  rule "good end of a two-page section"
-    context[p].phase = TWO_PAGES & outbox[p].count = 0
-  ==>
-  var gap: boolean; d0: DescId; d1: DescId;
-  begin
-    d0 := context[p].head;
-    d1 := context[p].tail;
-    gap := context[p].seq != expected[p];
-    expected[p] := context[p].seq + 1;
-    SendDesc(p, d1, context[p].last_page, false, 0);
-    SendCommit(p, d0, gap, lag + hold);
-    for pg: PageId do
-      if page_owner[pg] = SECTION & page_port[pg] = p then
-        page_owner[pg] := SENT_COMMIT;
+      undefine image;
+      if context[p].phase = ONE_PAGE then image.count := 1; else image.count := 2; end;
+      for i: 0..DESC_PAGES-1 do
+        if i < image.count then
+          image.page[i] := context[p].page[i];
+          page_owner[context[p].page[i]] := SENT_COMMIT;
+        end;
       end;
+      image.continued := false;
+      image.port := 0;
+      SendDesc(p, d, 1, image, parts);
+      SendCommit(p, d, gap, lag + hold);
+      desc_owner[d] := SENT_COMMIT;
+      filed_slot[d] := lag + hold;
+      undefine context[p];
+      context[p].phase := IDLE;
     end;
-    desc_owner[d0] := SENT_COMMIT;
-    desc_owner[d1] := SENT_COMMIT;
-    section_seq[d0] := context[p].seq;
-    filed_slot[d0] := lag + hold;
-    undefine context[p];
-    context[p].phase := IDLE;
-  end;
 
-  -- Bad frame end, late at the partition, age-out or reclaim
-  rule "section dropped in the partition"
-    context[p].phase != IDLE & outbox[p].count = 0
-  ==>
-  begin
-    if context[p].phase = ONE_PAGE then
-      SendFree(p, 0, context[p].first_page);
-    else
-      if FREE_READS_DESC then
-        SendFree(p, 2, context[p].head);
+    rule "good end of a continued section"
+      context[p].phase = CONTINUED & outbox[p].count = 0
+    ==>
+    var gap: boolean; d0: DescId; d1: DescId; image: Descriptor;
+    begin
+      d0 := context[p].head;
+      d1 := context[p].tail;
+      gap := context[p].seq != expected[p];
+      expected[p] := context[p].seq + 1;
+      undefine image;
+      image.count := 1;
+      image.page[0] := context[p].page[1];
+      image.continued := false;
+      image.port := 0;
+      SendDesc(p, d1, 0, image, parts);
+      SendCommit(p, d0, gap, lag + hold);
+      page_owner[context[p].page[0]] := SENT_COMMIT;
+      page_owner[context[p].page[1]] := SENT_COMMIT;
+      desc_owner[d0] := SENT_COMMIT;
+      desc_owner[d1] := SENT_COMMIT;
+      section_seq[d0] := context[p].seq;
+      filed_slot[d0] := lag + hold;
+      undefine context[p];
+      context[p].phase := IDLE;
+    end;
+
+    -- Bad frame end, late at the partition, age-out or reclaim. A section
+    -- whose D0 is written writes D1 and sends one FREE of type 2 of D0.
+    rule "continued section dropped in the partition"
+      context[p].phase = CONTINUED & outbox[p].count = 0
+    ==>
+    var image: Descriptor;
+    begin
+      undefine image;
+      image.count := 1;
+      image.page[0] := context[p].page[1];
+      image.continued := false;
+      image.port := 0;
+      if D1_BEFORE_FREE then
+        SendDesc(p, context[p].tail, 0, image, parts);
+        SendFreeWritten(p, context[p].head);
       else
-        SendFree(p, 1, context[p].head);
+        SendFreeWritten(p, context[p].head);
+        SendDesc(p, context[p].tail, 0, image, parts);
       end;
-      SendFree(p, 1, context[p].tail);
-      SendFree(p, 0, context[p].last_page);
+      page_owner[context[p].page[0]] := SENT_FREE;
+      page_owner[context[p].page[1]] := SENT_FREE;
+      desc_owner[context[p].head] := SENT_FREE;
+      desc_owner[context[p].tail] := SENT_FREE;
+      undefine context[p];
+      context[p].phase := IDLE;
+      Settle(p);
     end;
-    for pg: PageId do
-      if page_owner[pg] = SECTION & page_port[pg] = p then
-        page_owner[pg] := SENT_FREE;
-      end;
-    end;
-    for d: DescId do
-      if desc_owner[d] = SECTION & desc_port[d] = p then
-        desc_owner[d] := SENT_FREE;
-      end;
+  end;
+
+  -- A section with no written descriptor frees its pages in one FREE of
+  -- type 0.
+  rule "one-descriptor section dropped in the partition"
+    (context[p].phase = ONE_PAGE | context[p].phase = TWO_PAGES) & outbox[p].count = 0
+  ==>
+  var count: 1..DESC_PAGES;
+  begin
+    if context[p].phase = ONE_PAGE then count := 1; else count := 2; end;
+    SendFreePages(p, count, context[p].page);
+    for i: 0..DESC_PAGES-1 do
+      if i < count then page_owner[context[p].page[i]] := SENT_FREE; end;
     end;
     undefine context[p];
     context[p].phase := IDLE;
@@ -729,52 +977,38 @@ ruleset p: FULL_PORT..FULL_PORT do
 
 -- Top: grants
 
-  rule "grant a page"
-    pages_out[p] < PAGE_QUEUE & pages_held[p] < QUOTA
-    & exists pg: PageId do page_free[pg] end
-  ==>
-  var id: PageId; found: boolean;
-  begin
-    found := false;
-    for pg: PageId do
-      if !found & page_free[pg] then
-        id := pg;
-        found := true;
-      end;
+  ruleset pg: PageId do
+    rule "grant a page"
+      pages_out[p] < PAGE_QUEUE & pages_held[p] < QUOTA & page_free[pg]
+    ==>
+    begin
+      assert page_queue[p].count < PAGE_QUEUE "page grant to a full queue";
+      page_free[pg] := false;
+      pages_out[p] := pages_out[p] + 1;
+      pages_held[p] := pages_held[p] + 1;
+      page_owner[pg] := GRANTED;
+      page_port[pg] := p;
+      page_counted[pg] := true;
+      word_written[pg] := false;
+      page_queue[p].entry[page_queue[p].count] := pg;
+      page_queue[p].count := page_queue[p].count + 1;
     end;
-    assert page_queue[p].count < PAGE_QUEUE "page grant to a full queue";
-    page_free[id] := false;
-    pages_out[p] := pages_out[p] + 1;
-    pages_held[p] := pages_held[p] + 1;
-    page_owner[id] := GRANTED;
-    page_port[id] := p;
-    page_counted[id] := true;
-    word_written[id] := false;
-    page_queue[p].entry[page_queue[p].count] := id;
-    page_queue[p].count := page_queue[p].count + 1;
   end;
 
-  rule "grant a descriptor"
-    descs_out[p] < DESC_QUEUE & exists d: DescId do desc_free[d] end
-  ==>
-  var id: DescId; found: boolean;
-  begin
-    found := false;
-    for d: DescId do
-      if !found & desc_free[d] then
-        id := d;
-        found := true;
-      end;
+  ruleset d: DescId do
+    rule "grant a descriptor"
+      descs_out[p] < DESC_QUEUE & desc_free[d]
+    ==>
+    begin
+      assert desc_queue[p].count < DESC_QUEUE "descriptor grant to a full queue";
+      desc_free[d] := false;
+      descs_out[p] := descs_out[p] + 1;
+      desc_owner[d] := GRANTED;
+      desc_port[d] := p;
+      desc_counted[d] := true;
+      desc_queue[p].entry[desc_queue[p].count] := d;
+      desc_queue[p].count := desc_queue[p].count + 1;
     end;
-    assert desc_queue[p].count < DESC_QUEUE "descriptor grant to a full queue";
-    desc_free[id] := false;
-    descs_out[p] := descs_out[p] + 1;
-    if COUNT_NAMED_DESC then desc_out_bit[id] := true; end;
-    desc_owner[id] := GRANTED;
-    desc_port[id] := p;
-    desc_counted[id] := true;
-    desc_queue[p].entry[desc_queue[p].count] := id;
-    desc_queue[p].count := desc_queue[p].count + 1;
   end;
 
 -- Top: link receive
@@ -786,7 +1020,8 @@ ruleset p: FULL_PORT..FULL_PORT do
     ==>
     var pg: PageId;
     begin
-      pg := fifo[p].entry[i].page;
+      cover "bank write while a descriptor is assembled" assembly[p].open;
+      pg := fifo[p].entry[i].page[0];
       assert page_port[pg] = p
         & (page_owner[pg] = SECTION | page_owner[pg] = SENT_COMMIT | page_owner[pg] = SENT_FREE)
         "WRITE to a page this port does not hold";
@@ -797,10 +1032,15 @@ ruleset p: FULL_PORT..FULL_PORT do
       RemoveFifoEntry(p, i);
     end;
 
+    -- DESC, COMMIT and FREE act at the head, FREEs once the FREE register
+    -- is free. A FREE of type 2 marks its descriptor and leaves at once.
     rule "decode a message"
       i < fifo[p].count & fifo[p].entry[i].kind != WRITE
-      & (DECODE_AT_HEAD -> i = 0)
-      & forall j: 0..WINDOW-1 do j < i -> fifo[p].entry[j].kind = WRITE end
+      & (fifo[p].entry[i].kind = FREE -> free_reg[p].count = 0)
+      & ((i = 0 | !DECODE_AT_HEAD
+          | (!FREE_AT_HEAD & fifo[p].entry[i].kind = FREE & fifo[p].entry[i].free_type = 0))
+         & (forall j: 0..WINDOW-1 do j < i -> fifo[p].entry[j].kind = WRITE end)
+         | (!MARK_AT_HEAD & fifo[p].entry[i].kind = FREE & fifo[p].entry[i].free_type = 2))
     ==>
     var m: Message;
     begin
@@ -810,65 +1050,101 @@ ruleset p: FULL_PORT..FULL_PORT do
     end;
   end;
 
+  -- The page map takes the FREE register's pages one at a time
+  rule "free a page of a FREE of type 0"
+    free_reg[p].count > 0
+  ==>
+  begin
+    FreePage(free_reg[p].page[0], p, SENT_FREE);
+    for i: 0..DESC_PAGES-2 do
+      if i + 1 < free_reg[p].count then
+        free_reg[p].page[i] := free_reg[p].page[i+1];
+      end;
+    end;
+    undefine free_reg[p].page[DESC_PAGES-1];
+    free_reg[p].count := free_reg[p].count - 1;
+  end;
+
+end;
+
+-- Reclaim engine: reads a marked descriptor, frees the pages it lists one
+-- a step, then the descriptor, and follows the next link of a continued one.
+
+ruleset d: DescId do
+  rule "reclaim engine reads a marked descriptor"
+    !reclaim_busy & reclaim_mark[d]
+  ==>
+  begin
+    assert desc_owner[d] = MARKED "marked descriptor not held by the reclaim set";
+    reclaim_mark[d] := false;
+    ReclaimRead(d);
+  end;
+end;
+
+rule "reclaim engine frees a page"
+  reclaim_busy
+==>
+var d: DescId; p: Port; continued: boolean; next: DescId;
+begin
+  d := reclaim_desc;
+  p := store[d].port;
+  FreePage(store[d].page[store[d].count - reclaim_left], p, RECLAIM);
+  reclaim_left := reclaim_left - 1;
+  if reclaim_left = 0 then
+    continued := store[d].continued;
+    undefine next;
+    if continued then next := store[d].next; end;
+    FreeDesc(d, p, RECLAIM);
+    if continued & RECLAIM_FOLLOWS_NEXT then
+      cover "reclaim engine follows a next link" true;
+      ReclaimRead(next);
+    else
+      reclaim_busy := false;
+      undefine reclaim_desc;
+    end;
+  end;
 end;
 
 -- Port 1 at the top
 
-function FirstFreePage(): PageId;
-begin
-  for pg: PageId do
-    if page_free[pg] then return pg; end;
+ruleset pg: PageId do
+  rule "port 1 takes a page"
+    context[OTHER_PORT].phase = IDLE & pages_held[OTHER_PORT] < QUOTA & page_free[pg]
+  ==>
+  begin
+    page_free[pg] := false;
+    pages_held[OTHER_PORT] := pages_held[OTHER_PORT] + 1;
+    page_owner[pg] := SECTION;
+    page_port[pg] := OTHER_PORT;
+    word_written[pg] := true;
+    context[OTHER_PORT].phase := ONE_PAGE;
+    context[OTHER_PORT].page[0] := pg;
   end;
-  error "no free page";
-end;
-
-function FirstFreeDesc(): DescId;
-begin
-  for d: DescId do
-    if desc_free[d] then return d; end;
-  end;
-  error "no free descriptor";
-end;
-
-rule "port 1 takes a page"
-  context[OTHER_PORT].phase = IDLE & pages_held[OTHER_PORT] < QUOTA
-  & exists pg: PageId do page_free[pg] end
-==>
-var pg: PageId;
-begin
-  pg := FirstFreePage();
-  page_free[pg] := false;
-  pages_held[OTHER_PORT] := pages_held[OTHER_PORT] + 1;
-  page_owner[pg] := SECTION;
-  page_port[pg] := OTHER_PORT;
-  word_written[pg] := true;
-  context[OTHER_PORT].phase := ONE_PAGE;
-  context[OTHER_PORT].first_page := pg;
 end;
 
 rule "port 1 frees its page"
   context[OTHER_PORT].phase = ONE_PAGE
 ==>
 begin
-  FreePage(context[OTHER_PORT].first_page, OTHER_PORT, SECTION);
+  FreePage(context[OTHER_PORT].page[0], OTHER_PORT, SECTION);
   undefine context[OTHER_PORT];
   context[OTHER_PORT].phase := IDLE;
 end;
 
 -- A COMMIT may reach the top up to two slots after the frame completed
-ruleset delay: 0..2 do
+ruleset delay: 0..2; d: DescId do
   rule "port 1 commits its section"
-    context[OTHER_PORT].phase = ONE_PAGE & exists d: DescId do desc_free[d] end
+    context[OTHER_PORT].phase = ONE_PAGE & desc_free[d]
   ==>
-  var d: DescId; pg: PageId; slot: Rel;
+  var pg: PageId; slot: Rel;
   begin
-    d := FirstFreeDesc();
-    pg := context[OTHER_PORT].first_page;
+    pg := context[OTHER_PORT].page[0];
     desc_free[d] := false;
     desc_owner[d] := SENT_COMMIT;
     desc_port[d] := OTHER_PORT;
     page_owner[pg] := SENT_COMMIT;
-    store[d].page := pg;
+    store[d].count := 1;
+    store[d].page[0] := pg;
     store[d].continued := false;
     store[d].port := OTHER_PORT;
     undefine context[OTHER_PORT];
@@ -884,7 +1160,7 @@ ruleset delay: 0..2 do
       Append(OTHER_PORT, d, false, slot);
     else
       assert slot < 0 | lag > grace "section dropped at append while the release engine is within GRACE";
-      FreeSection(d, OTHER_PORT, SENT_COMMIT);
+      Mark(d, SENT_COMMIT);
     end;
   end;
 end;
@@ -919,21 +1195,27 @@ begin
   assert desc_owner[d] = FILED "release of a descriptor that is not filed";
   assert filed_slot[d] = -1 "section released in another slot";
   assert filed_position[d] = walk_position "section released out of commit order";
+  assert !isundefined(store[d].count) "descriptor read for release before it is written";
   p := store[d].port;
 
   if p != FULL_PORT then
     if !walk_late then
-      assert word_written[store[d].page] "section released before its data was written";
+      assert word_written[store[d].page[0]] "section released before its data was written";
     end;
   elsif walk_late then
     cover "port 0 section dropped late at release" true;
     release_pending[p] := true;
   else
-    assert word_written[store[d].page] "section released before its data was written";
-    if store[d].continued then
-      assert word_written[store[store[d].next].page] "section released before its data was written";
+    for i: 0..DESC_PAGES-1 do
+      if i < store[d].count then
+        assert word_written[store[d].page[i]] "section released before its data was written";
+      end;
     end;
-    cover "two-page section released" store[d].continued;
+    if store[d].continued then
+      assert word_written[store[store[d].next].page[0]] "section released before its data was written";
+    end;
+    cover "continued section released" store[d].continued;
+    cover "two-page descriptor released" store[d].count = 2;
     cover "release takes the release-pending mark" release_pending[p];
     mark := link_gap[d] | release_pending[p];
     release_pending[p] := false;
@@ -992,11 +1274,18 @@ invariant "grant counts equal the ids counted at each port"
     pages_out[p] = PagesCounted(p) & descs_out[p] = DescsCounted(p)
   end;
 
+invariant "a marked descriptor is written and held by the reclaim set"
+  forall d: DescId do
+    reclaim_mark[d] -> (desc_owner[d] = MARKED & !isundefined(store[d].count))
+  end;
+
 -- A page or descriptor that nobody holds once all traffic has drained has
 -- leaked.
 invariant "every page and descriptor returns once traffic drains"
   (context[FULL_PORT].phase = IDLE & context[OTHER_PORT].phase = IDLE
    & outbox[FULL_PORT].count = 0 & fifo[FULL_PORT].count = 0 & !walking
+   & free_reg[FULL_PORT].count = 0 & !reclaim_busy
+   & (forall d: DescId do !reclaim_mark[d] end)
    & forall k: SlotIndex do wheel[k].count = 0 end)
   ->
   ((forall pg: PageId do page_owner[pg] = POOL | page_owner[pg] = GRANTED end)

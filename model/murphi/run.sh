@@ -25,7 +25,7 @@ printf '%-34s %-8s %12s %8s  %s\n' model result states seconds note
 # run NAME SOURCE EXPECT: EXPECT empty means no error may be found
 run() {
   local name=$1 source=$2 expect=$3 status start seconds states result note
-  rumur --quiet --threads "$threads" --set-capacity 2147483648 \
+  rumur --quiet --threads "$threads" --symmetry-reduction heuristic --set-capacity 2147483648 \
     --output "$out/$name.c" "$source"
   cc -O2 -mcx16 -o "$out/$name" "$out/$name.c" -lpthread
 
@@ -82,18 +82,28 @@ run link "$here/link.m" ""
 run context_pipeline "$here/context_pipeline.m" ""
 
 # Link cases
-case_of link_free_without_type2 link "FREE_READS_DESC: true" "FREE_READS_DESC: false" \
-  "every page and descriptor returns once traffic drains"
 case_of link_one_pending_bit link "TWO_PENDING_BITS: true" "TWO_PENDING_BITS: false" \
   "gap mark on a section that follows its predecessor"
 case_of link_stale_prefetch link "PREFETCH_FOLLOWS_APPEND: true" "PREFETCH_FOLLOWS_APPEND: false" \
   "every page and descriptor returns once traffic drains"
 case_of link_decode_in_window link "DECODE_AT_HEAD: true" "DECODE_AT_HEAD: false" \
   "page freed before its WRITE reached the bank"
-case_of link_count_at_desc_only link "COUNT_NAMED_DESC: true" "COUNT_NAMED_DESC: false" \
-  "an id in the pool is not counted as granted"
 case_of link_window_254 link "APPEND_LAST: SLOTS - 1" "APPEND_LAST: SLOTS - 2" \
   "section dropped at append while the release engine is within GRACE"
+case_of link_desc_one_part link "WRITE_AT_LAST_PART: true" "WRITE_AT_LAST_PART: false" \
+  "every page and descriptor returns once traffic drains"
+case_of link_count_every_part link "COUNT_TAKEN: true" "COUNT_TAKEN: false" \
+  "descriptor count below zero"
+case_of link_free0_one_page link "FREE_ALL_PAGES: true" "FREE_ALL_PAGES: false" \
+  "every page and descriptor returns once traffic drains"
+case_of link_free0_in_window link "FREE_AT_HEAD: true" "FREE_AT_HEAD: false" \
+  "page freed before its WRITE reached the bank"
+case_of link_free2_before_d1 link "D1_BEFORE_FREE: true" "D1_BEFORE_FREE: false" \
+  "descriptor read for reclaim before it is written"
+case_of link_mark_on_arrival link "MARK_AT_HEAD: true" "MARK_AT_HEAD: false" \
+  "descriptor read for reclaim before it is written"
+case_of link_reclaim_without_next link "RECLAIM_FOLLOWS_NEXT: true" "RECLAIM_FOLLOWS_NEXT: false" \
+  "every page and descriptor returns once traffic drains"
 
 # Context pipeline cases
 case_of pipeline_lookup_blind context_pipeline "LOOKUP_SEES_PIPELINE: true" "LOOKUP_SEES_PIPELINE: false" \
