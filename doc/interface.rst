@@ -1117,6 +1117,36 @@ Resets at the ports
        access completes at once with an error. A write already passed to the
        core side takes effect, and a read's answer is discarded.
 
+A word lost at port p's receive FIFO is counted on ``rx_fwd_clk[p]``, and
+the count crosses into ``core_clk`` before it reaches ``RX_OVERFLOW``. The
+word is lost 3.5 ``rx_fwd_clk`` cycles after its last half is sampled at the
+pins (3 cycles in a burst that starts on a falling edge), and the counter
+holds it at most 7.25 cycles (9.3 ns) after that sample. A reset that meets such a count on its way leaves ``RX_OVERFLOW`` as
+follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Reset
+     - ``RX_OVERFLOW`` of port p
+   * - ``rx_rst_n[p]`` alone
+     - Keeps its count. A lost word whose last half was sampled at least 5
+       ``rx_fwd_clk`` cycles before ``rx_rst_n[p]`` falls is in it, one
+       sampled less than 3.5 cycles before is not, and one in between may be
+       or not. The reset clears the count on both sides of the crossing, and
+       a word is kept when its count reached the last ``core_clk`` stage
+       before the reset reached the ``core_clk`` side, which takes it 1 to 2
+       ``core_clk`` cycles. The reset also empties the FIFO. While the
+       partition takes no word from it (a port stopped at its ``QUOTA``), it
+       then holds the first 17 words that arrive, 16 in its entries and one
+       offered to the delineator, and every later word is lost and counted.
+   * - ``core_rst_n``, alone or with ``rx_rst_n[p]``
+     - Reads 0, and no word lost before the reset ends is counted after it,
+       because the reset clears the count on the ``rx_fwd_clk`` side, the
+       crossing and the counter, and holds them for far longer than a count
+       takes to cross.
+
 Each reset must be asserted for at least 64 ns with every clock running. The
 bridge answers PSLVERR to an access whose setup phase begins within 2
 ``pclk`` cycles after the later of ``presetn`` and ``core_rst_n`` rising,
@@ -1206,6 +1236,11 @@ Where requests meet
    * - Counter
      - count and APB read in one cycle
      - The read returns the value before the count.
+   * - ``RX_OVERFLOW``
+     - a lost word's count on its way into ``core_clk``, an rx or core reset
+     - As in Resets at the ports. An rx reset keeps the words lost at least
+       5 ``rx_fwd_clk`` cycles before it and none lost less than 3.5 cycles
+       before it, and a core reset leaves 0.
    * - cfg bus
      - a second APB access to a partition
      - It waits, with ``apb_pready`` low, until the first is answered.
