@@ -344,10 +344,10 @@ module fhr_tb;
     core_rst_n = 1'b1;
   endtask
 
-  task automatic wait_init_done(int limit = 40);
+  task automatic wait_init_done(int limit = 40, real settle_ns = 200.0);
     logic [31:0] status;
     bit error;
-    #200;
+    #(settle_ns);
     for (int i = 0; i < limit; i++) begin
       apb.access(1'b0, A_STATUS, 0, status, error);
       if (!error && status[25]) begin
@@ -357,6 +357,11 @@ module fhr_tb;
       #40;
     end
     sb.fail("STATUS.init_done never rose");
+  endtask
+
+  // The bridge serves accesses from the third pclk cycle after a reset ends
+  task automatic bridge_ready();
+    repeat (3) @(posedge pclk);
   endtask
 
   // Five edges of one port's clock give every port at least four after its rx reset
@@ -2337,6 +2342,8 @@ module fhr_tb;
     end else begin
       power_up();
       rx_fifo_sweep();
+      drop_rx_case();
+      drop_core_case();
     end
     finish_checks();
 
@@ -2663,7 +2670,7 @@ module fhr_tb;
   // One core reset, alone or with every rx reset, at eight offsets: port p's burst is delayed
   // by whole rx_fwd_clk cycles, and the ports' clocks lie an eighth of a period apart, so
   // offset first + 5q (q = 0 to 7) falls on port (42 - 5q) mod 8.
-  task automatic fifo_core_round(int kind, int first, int round);
+  task automatic fifo_core_round(int kind, int first, int round, bit wait_release = 1'b1);
     section_c s[PORTS];
     int offset[PORTS];
     int p;
@@ -2722,19 +2729,23 @@ module fhr_tb;
     end
     check_outputs_known(label);
 
-    // Counters at zero (RX_OVERFLOW of half the ports in turn), the pool whole, then every port
-    // takes a burst again
-    wait_init_done();
-    apb.check_pool();
+    // Counters at zero (RX_OVERFLOW of half the ports in turn), read while the top still sweeps
+    // the wheel, then init_done, the pool whole, and every port takes a burst again
     wait_ports_idle();
+    bridge_ready();
+    apb.chain_begin();
     for (int i = 4 * (round % 2); i < 4 * (round % 2) + 4; i++)
       apb.expect_value(part_addr(i, P_COUNTERS + 4 * C_RX_OVERFLOW), 0);
     apb.expect_value(part_addr(round % PORTS, P_COUNTERS + 4 * C_BURSTS), 0);
+    apb.chain_end();
+    wait_init_done(40, 0.0);
+    apb.check_pool();
     configure(6, 8);
     for (int i = 0; i < PORTS; i++)
       sb.enqueue_burst(i, sb.single_frames(i, 3, '{sb.good(i, 90, 9)}), 2);
     wait_ports_idle();
-    drain(1, 4000);
+    if (wait_release)
+      drain(1, 4000);
   endtask
 
   task automatic rx_fifo_sweep();
@@ -2764,10 +2775,258 @@ module fhr_tb;
     round = 0;
     for (int kind = SWEEP_CORE; kind <= SWEEP_BOTH; kind++) begin
       for (int first = FIFO_FIRST_STEP; first <= FIFO_LAST_STEP; first += CORE_OFFSET_STRIDE * PORTS)
-        fifo_core_round(kind, first, round++);
+        fifo_core_round(kind, first, round++, !(kind == SWEEP_BOTH && first + CORE_OFFSET_STRIDE * PORTS > FIFO_LAST_STEP));
       $display("reset_min: %s swept over steps %0d to %0d of the receive FIFO in steps of %0d",
                sweep_name(kind, 1'b1), FIFO_FIRST_STEP, FIFO_LAST_STEP, CORE_OFFSET_STRIDE);
     end
+  endtask
+
+  // Receive FIFO drop count. With QUOTA at 1 a port gets no page past the eight in its grant
+  // queue, so a frame of more than eight pages stalls it for good and fills its receive FIFO.
+  // Every word after that is lost and counted: it is written 28 steps of 161 ps after its last
+  // half is sampled, its Gray-coded count crosses three core_clk stages and the counter's input
+  // register, and RX_OVERFLOW holds it at most 58 steps after the half. A reset meets the word
+  // in flight when it starts from step 12 (the write side clears just before the write) to step
+  // 58. A stalled port loses a word in every rx_fwd_clk cycle, so one reset meets a lost word in
+  // every cycle of that window at once, and the ports' clocks, a step apart, give every step.
+  // An rx reset keeps the count of the words lost at least 5 cycles (40 steps) before it and of
+  // none lost less than 3.5 cycles before it, and the emptied FIFO of a stalled port then holds
+  // 17 words of the next burst and loses the rest. A core reset clears the count, and nothing
+  // lost before it may be counted after it.
+  localparam int STALL_BYTES = 1240;
+  localparam int STALL_LOST_WORD = 2 + 8 * 32 + RX_OVERFLOW_SLACK;
+  localparam int STREAM_WORDS = 13;
+  localparam int STREAM_BEFORE = 11;
+  localparam real COUNTED_NS = 5.0 * 2.0 * HALF_NS;
+  localparam real UNCOUNTED_NS = 3.5 * 2.0 * HALF_NS;
+  localparam int DROP_WINDOW_STEPS = 64;
+  localparam int FIFO_HOLDS = 17;
+  localparam int REFILL_LOST = 8;
+
+  // Later even seeds move both resets by one more step against core_clk, and swap the two kinds
+  // of the core case between the odd and the even ports
+  function automatic int drop_shift();
+    return (seed / 2 + 5) % 6;
+  endfunction
+
+  function automatic bit drop_swap();
+    return (seed / 2 + 1) % 2;
+  endfunction
+
+  task automatic set_quotas(int quota);
+    apb.chain_begin();
+    for (int p = 0; p < PORTS; p++)
+      apb.write(A_QUOTA + 12'(4 * p), quota);
+    apb.chain_end();
+  endtask
+
+  // A frame that stalls its port on a QUOTA of 1. Only its first eight pages and the words that
+  // the partition holds are taken, so every word from STALL_LOST_WORD on (counted from XGEM
+  // header word A) is lost, and its section never leaves.
+  function automatic section_c stall_frame(int p);
+    section_c s;
+    s = sb.good(p, STALL_BYTES, 5 + p % 3);
+    s.fault_mask = (1 << OUT_UNCOUNTED) | (1 << OUT_ANY_DROP);
+    sb.enqueue_burst(p, sb.single_frames(p, 2, '{s}), 2);
+    return s;
+  endfunction
+
+  // Capture time of the last half of word i of a frame, counted from XGEM header word A
+  function automatic realtime frame_word_time(section_c s, int i);
+    return s.t_first + (2 * i + 1) * HALF_NS;
+  endfunction
+
+  function automatic int steps_of(realtime t);
+    return $rtoi(t / STEP_NS);
+  endfunction
+
+  // With after_stall set, each port's stall frame must be over and its count across
+  task automatic read_overflow(output int value[PORTS], input bit after_stall = 1'b0);
+    logic [31:0] data;
+    apb.chain_begin();
+    for (int p = 0; p < PORTS; p++) begin
+      if (after_stall && (sb.half_q[p].size() != 0 || sb.trailer_time[p] > $realtime - 20.0))
+        sb.fail($sformatf("bench: port %0d is still sending its stall frame at its RX_OVERFLOW read", p));
+      apb.read(part_addr(p, P_COUNTERS + 4 * C_RX_OVERFLOW), data);
+      value[p] = int'(data);
+    end
+    apb.chain_end();
+  endtask
+
+  // rx_rst_n of every port at once, in a stream of lost words on every stalled port, and a burst
+  // into the emptied FIFO. Then the QUOTA is restored, the stalled frames end bad at the next
+  // burst, and its section must leave whole.
+  task automatic drop_rx_case();
+    section_c s[PORTS];
+    int count_before[PORTS];
+    int count_after[PORTS];
+    int lo;
+    int hi;
+    int lo_sum;
+    int hi_sum;
+    int rise_sum;
+    realtime reset_at;
+    realtime age;
+    realtime oldest;
+    string label;
+    label = "rx_rst_n in a stream of words lost at the receive FIFO";
+
+    // Each port's stall frame starts as soon as its QUOTA is written, and its count is read
+    // when the frame is over, which the order of the accesses gives
+    wait_ports_idle();
+    apb.chain_begin();
+    for (int p = 0; p < PORTS; p++) begin
+      apb.write(A_QUOTA + 12'(4 * p), 1);
+      s[p] = stall_frame(p);
+    end
+    apb.chain_end();
+    read_overflow(count_before, 1'b1);
+    for (int p = 0; p < PORTS; p++)
+      if (count_before[p] == 0)
+        sb.fail($sformatf("bench: port %0d lost no word of its stall frame, so its receive FIFO may not be full", p));
+
+    // The stream, every word of it lost, and the reset after word STREAM_BEFORE - 1 of port 0
+    @(posedge rx_fwd_clk[0]);
+    #0.88;
+    for (int p = 0; p < PORTS; p++)
+      sb.push_stream(p, STREAM_WORDS);
+    while (sb.half_q[PORTS - 1].size() == 2 * STREAM_WORDS)
+      @(posedge rx_fwd_clk[0]);
+    reset_at = sb.mark_time[0] + (2 * STREAM_BEFORE - 1) * HALF_NS + drop_shift() * STEP_NS + 0.05;
+    if (reset_at <= $realtime)
+      sb.fail($sformatf("bench: %s: the reset time has passed", label));
+    else
+      #(reset_at - $realtime);
+    for (int p = 0; p < PORTS; p++) begin
+      mute[p] = 1'b1;
+      sb.half_q[p].delete();
+      phy_paired[p] = 1'b0;
+      phy_valid[p] = 1'b0;
+      sb.rx_reset_uncertain(p);
+    end
+    rx_rst_n = '0;
+    #(RESET_MIN_NS);
+    rx_rst_n = '1;
+    unmute_ports();
+    check_outputs_known(label);
+    bridge_ready();
+
+    // Words sampled at least 5 cycles before the reset are counted, and none within 3.5
+    read_overflow(count_after);
+    lo_sum = 0;
+    hi_sum = 0;
+    rise_sum = 0;
+    oldest = 0.0;
+    for (int p = 0; p < PORTS; p++) begin
+      lo = 0;
+      hi = 0;
+      for (int i = 0; i < STREAM_WORDS; i++) begin
+        age = reset_at - (sb.mark_time[p] + (2 * i + 1) * HALF_NS);
+        if (age >= COUNTED_NS)
+          lo++;
+        if (age >= UNCOUNTED_NS)
+          hi++;
+        if (i == 0 && (p == 0 || age < oldest))
+          oldest = age;
+      end
+      if (count_after[p] - count_before[p] < lo || count_after[p] - count_before[p] > hi)
+        sb.fail($sformatf("%s: port %0d RX_OVERFLOW rose from %0d by %0d, expected %0d..%0d", label, p,
+                          count_before[p], count_after[p] - count_before[p], lo, hi));
+      lo_sum += lo;
+      hi_sum += hi;
+      rise_sum += count_after[p] - count_before[p];
+    end
+    if (steps_of(oldest) < DROP_WINDOW_STEPS)
+      sb.fail($sformatf("bench: %s: a port lost words only from %0d steps before the reset", label, steps_of(oldest)));
+    $display("reset_min: %s, at every step from 0 to %0d before it: RX_OVERFLOW rose by %0d over the ports, %0d..%0d expected",
+             label, steps_of(oldest), rise_sum, lo_sum, hi_sum);
+
+    // The next burst: the emptied FIFO holds its first 17 words and loses the rest, so the count
+    // restarted from 0 and misses no word
+    @(posedge rx_fwd_clk[0]);
+    #0.88;
+    for (int p = 0; p < PORTS; p++)
+      sb.push_stream(p, FIFO_HOLDS + REFILL_LOST);
+    wait_ports_idle();
+    #20;
+    count_before = count_after;
+    read_overflow(count_after);
+    for (int p = 0; p < PORTS; p++)
+      if (count_after[p] - count_before[p] != REFILL_LOST)
+        sb.fail($sformatf("%s: port %0d RX_OVERFLOW rose by %0d in the next burst of %0d words, expected %0d", label, p,
+                          count_after[p] - count_before[p], FIFO_HOLDS + REFILL_LOST, REFILL_LOST));
+
+    set_quotas(128);
+    for (int p = 0; p < PORTS; p++)
+      sb.enqueue_burst(p, sb.single_frames(p, 3, '{sb.good(p, 100, 9)}), 2);
+  endtask
+
+  // core_rst_n in a stream of lost words on every stalled port, with rx_rst_n of half the ports
+  // at the same time, so the other half take the core reset alone. Each port gets an offset of
+  // its own in every cycle, every second step for each kind. After the reset every port's count
+  // is 0, and once the ports are enabled again each one's next burst must leave whole.
+  task automatic drop_core_case();
+    section_c s[PORTS];
+    int count_after[PORTS];
+    realtime reset_at;
+    realtime oldest;
+    realtime tail;
+    string alone;
+    string both;
+    string label;
+    alone = drop_swap() ? "even" : "odd";
+    both = drop_swap() ? "odd" : "even";
+    label = $sformatf("core_rst_n alone (%s ports) and with rx_rst_n (%s ports) in a stream of words lost at the receive FIFO",
+                      alone, both);
+    wait_ports_idle();
+    set_quotas(1);
+    drain(1, 4000);
+
+    // Stall frames started in the same rx_fwd_clk cycle of every port, and the reset 10 words
+    // into the lost part of port 0's frame
+    wait_ports_idle();
+    @(posedge rx_fwd_clk[0]);
+    #0.88;
+    for (int p = 0; p < PORTS; p++)
+      s[p] = stall_frame(p);
+    while (!s[PORTS - 1].started)
+      @(posedge rx_fwd_clk[0]);
+    reset_at = frame_word_time(s[0], STALL_LOST_WORD + 10) + drop_shift() * STEP_NS + 0.05;
+    oldest = reset_at - frame_word_time(s[PORTS - 1], STALL_LOST_WORD);
+    tail = last_half_time(s[drop_swap() ? 0 : 1]) - reset_at;
+    if (steps_of(oldest) < DROP_WINDOW_STEPS || tail < 2.0 * HALF_NS * 4)
+      sb.fail($sformatf("bench: %s: lost words from %0d steps before the reset to %0d after it", label,
+                        steps_of(oldest), steps_of(tail)));
+    if (reset_at <= $realtime)
+      sb.fail($sformatf("bench: %s: the reset time has passed", label));
+    else
+      #(reset_at - $realtime);
+    for (int p = drop_swap(); p < PORTS; p += 2) begin
+      mute[p] = 1'b1;
+      sb.half_q[p].delete();
+      phy_paired[p] = 1'b0;
+      phy_valid[p] = 1'b0;
+    end
+    rx_rst_n = drop_swap() ? 8'h55 : 8'hAA;
+    core_reset(RESET_MIN_NS);
+    rx_rst_n = '1;
+    unmute_ports();
+    check_outputs_known(label);
+
+    // The counts read while the top sweeps the wheel
+    wait_ports_idle();
+    bridge_ready();
+    read_overflow(count_after);
+    for (int p = 0; p < PORTS; p++)
+      if (count_after[p] != 0)
+        sb.fail($sformatf("%s: port %0d RX_OVERFLOW = %0d after the reset, expected 0", label, p, count_after[p]));
+    $display("reset_min: %s, at every second step from 0 to %0d before it for each kind, the frames of the ports without rx_rst_n going on %0d steps after it",
+             label, steps_of(oldest), steps_of(tail));
+    wait_init_done(40, 0.0);
+    apb.check_pool();
+    configure(6, 8);
+    for (int p = 0; p < PORTS; p++)
+      sb.enqueue_burst(p, sb.single_frames(p, 3, '{sb.good(p, 100, 9)}), 2);
   endtask
 
   // Short run for the four-state simulator: no control output unknown after reset

@@ -16,6 +16,7 @@ package fhr_tb_pkg;
   localparam int TAG_END = 2;
   localparam int TAG_BURST_START = 3;
   localparam int TAG_BURST_END = 4;
+  localparam int TAG_MARK = 5;
 
   // Top registers
   localparam logic [11:0] A_ID = 12'h000;
@@ -327,6 +328,8 @@ package fhr_tb_pkg;
     int append_n_hi;
     longint burst_count = 0;
     bit ports_used[PORTS];
+    realtime mark_time[PORTS];
+    realtime trailer_time[PORTS];
 
     // Bank errors by the word that arrives at the stream: a single flip arrives corrected, a
     // double one as read
@@ -389,11 +392,15 @@ package fhr_tb_pkg;
     function void handle_tag(int p, int tag, realtime t);
       case (tag >> 24)
         TAG_FIRST, TAG_END: tag_section(p, tag, t);
+        TAG_MARK: mark_time[p] = t;
         TAG_BURST_START: begin
           burst_open[p] = port_on[p];
           burst_on[p] = port_on[p];
         end
-        default: burst_end(p, tag % (1 << 24));
+        default: begin
+          trailer_time[p] = t;
+          burst_end(p, tag % (1 << 24));
+        end
       endcase
     endfunction
 
@@ -930,6 +937,16 @@ package fhr_tb_pkg;
       h.valid = 1'b0;
       h.tag = 0;
       repeat (halves) half_q[p].push_back(h);
+    endfunction
+
+    // Burst words that no section expects, with the capture time of the first half kept in
+    // mark_time. The burst header fails its HEC, so whatever part of the burst is taken is
+    // discarded.
+    function void push_stream(int p, int words);
+      for (int i = 0; i < words; i++)
+        push_word(p, i == 0 ? burst_header(1, 0) ^ 32'h8000_0000 : 32'($urandom), i == 0,
+                  i == 0 ? TAG_MARK << 24 : 0, 0);
+      ports_used[p] = 1'b1;
     endfunction
 
     function void enqueue_burst(int p, burst_c b, int gap_halves = 6);
