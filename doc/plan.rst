@@ -1443,8 +1443,10 @@ rules of Sections in a row.
      - Every reset at 64 ns, alone and together, from a random start state
        in mid-traffic, then swept over every pclk and core_clk cycle of an
        APB handshake (odd seeds) or every rx_fwd_clk and core_clk cycle of a
-       word's passage through a receive FIFO (even seeds), each reset alone
-       and together. The drop-count crossing is not swept.
+       word's passage through a receive FIFO and of a lost word's count on
+       its way into ``RX_OVERFLOW`` (even seeds), each reset alone and
+       together. The lost words come one every rx_fwd_clk cycle from a port
+       stalled at its ``QUOTA``, and a lost word alone is not set up.
 
 Protocol model case 4 (link order) needs a directed test in the workload or
 fragments run and an assertion in ``link_rx``, and neither exists yet. Bit

@@ -185,10 +185,16 @@ Open:
   30 and 19 of 20, with 97 the only survivor, and the west draw, run on its
   own at commit 4f8c7d8, gave the same. The top's draw was not run on it. The partition's second draw (seed 2, south) left 13, 17,
   33, 92, 106 and 108 on the bench of release 1.0.
-- The drop-count crossing of the receive FIFO is not swept by the reset runs.
+- The drop-count crossing of the receive FIFO is swept by the reset_min run
+  (even seeds) with ports stalled at their `QUOTA`, which lose a word in every
+  rx_fwd_clk cycle. A lost word alone, and the shorter write of a burst that
+  starts on a falling edge, are not set up (test plan, Receive FIFO drop count).
+  The sweep lengthens that run from 18.2 to 23.0 us of simulated time.
 - The bench's twelve runs take 71 to 74 s together in r012, with the other
   level's run beside them, against the 40 s that the sign-off advises, which
-  slows gate-level runs and mutants.
+  slows gate-level runs and mutants. With the drop-count sweep (commit 2fd9634)
+  they took 70 s and 272 us of simulated time in a bench-only sign-off run on a
+  shared machine.
 - The top's DRC ran on two draws of 769 of its 3,844 windows each (the default
   and seed 2), and not on the rest.
 - The flat setup margin at SS is 0.98 ps, on the functional-mode bound of a
