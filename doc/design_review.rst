@@ -657,9 +657,10 @@ answer comes from the RTL, which the reviewer did not read.
      - The QUOTA bound is 128 pages with an empty grant queue, not 120: 13
        sections of 7 pages and 12 of 3, 63 DESCs and 138 messages. A job is
        its DESCs and COMMIT only, so the backlog is about 10 jobs, not 7.
-     - Text corrected. The mix with the 7-page sections first is run as its
-       own case (Testbench plan, Cut frames).
-     - the fragments run's mix; ``make bench-mix-first``
+     - Text corrected. The mix is run a second time with the 7-page
+       sections first (Testbench plan, Cut frames), and loses no word on
+       seeds 1 to 5.
+     - the fragments run's two mix rounds
    * - F3
      - When a job takes its descriptor is not stated; if at decision, 4
        granted descriptors would make 8 entries act as 4. The block's grant
