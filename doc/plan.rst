@@ -1507,10 +1507,10 @@ smallest sizes at which requests collide. Both found no error in the run
 recorded with the models, 13,921,300 states in 153 s for the link and
 13,444,416 states in 102 s for the pipeline, and each earlier rule that they
 rejected is kept as a case that must fail. The decisions that came from them
-stand in this specification: the FREE types, two pending-gap bits, the open
-prefetched slot, the link order, the append window of 0 to 255 slots, and the
-lookup and kill rules of the context pipeline. The link model counts a
-granted descriptor as used at the first message that names it, where the
-design counts from the ``taken`` field of a DESC of index 0. The two agree
-because a partition takes D0 and D1 together and always sends D0's DESC,
-which names D1, before any FREE of D1.
+stand in this specification: the FREE types (type 0 for the pages of a
+section with no written descriptor, type 2 for a written one, which the top
+marks for reclaim and frees with its next descriptor), two pending-gap bits,
+the open prefetched slot, the link order, the append window of 0 to 255
+slots, and the lookup and kill rules of the context pipeline. The link model
+counts descriptors from the ``taken`` field of a first DESC, as the design
+does, and a FREE never counts.
