@@ -1484,7 +1484,8 @@ resolves them as follows, and the review table lists them.
    the top reads it, frees the pages it lists and then the descriptor. Type
    1 frees a descriptor that was never written and type 0 a single page.
    The partition sends D0 as type 2, its second descriptor as type 1 and
-   its remaining pages as type 0.
+   its remaining pages as type 0. Release 1.1 retired type 1: a bad section with a written D0
+   writes D1 and sends one FREE of type 2 (Frame ends back to back).
 2. Whole-row reads blocked all sixteen banks for every beat of a short
    section. Reads now take the half row that the beat needs, pages of odd
    number start in the other half, and the receive FIFO covers the credit
@@ -1623,9 +1624,11 @@ Protocol models
 
 Two models check the link and the partition's context pipeline at the
 smallest sizes at which requests collide. Both found no error in the run
-recorded with the models, 13,921,300 states in 153 s for the link and
-13,444,416 states in 102 s for the pipeline, and each earlier rule that they
-rejected is kept as a case that must fail. The decisions that came from them
+recorded with the models for release 1.1 (``make model``, two threads),
+4,565,302 states in 126 s for the link, with page and descriptor numbers as
+symmetric sets, and 13,444,416 states in 117 s for the pipeline, and each
+earlier rule that they rejected is kept as a case that must fail, seven of
+them new for the release 1.1 link (Protocol models README). The decisions that came from them
 stand in this specification: the FREE types (type 0 for the pages of a
 section with no written descriptor, type 2 for a written one, which the top
 marks for reclaim and frees with its next descriptor), two pending-gap bits,
