@@ -35,9 +35,10 @@ ci:
 xcheck:
 	tools/xcheck.sh
 
-# Phases of the sign-off's runs, alone: cut frames with every frame end in a 12-byte XGEM frame
-# (fragments run), late long sections closing on all eight ports (errors run), and frame-end
-# bursts at the shortest HOLD of each slot length and below it (tod_step run)
+# Sign-off runs that hold the line-rate phases, alone: cut frames with every frame end in a
+# 12-byte XGEM frame and with frame ends of 4 to 64 bytes (fragments run), late long sections
+# closing on all eight ports (errors run), and frame-end bursts at the shortest HOLD of each
+# slot length and below it (tod_step run)
 bench-short-tails:
 	tools/bench_run.sh short_tails +test=fragments +seed=1
 
