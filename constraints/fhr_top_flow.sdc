@@ -36,9 +36,11 @@ set_output_delay {*}$scan_side -min 0 -add_delay $functional_outputs
 # The partitions' views also launch their cfg answers on scan_clk, which the functional mode
 # bounds at one core_clk period from the partition pin (fhr_top_func.sdc). The clock groups
 # above leave that crossing untimed here, so repair would not see the bound: the same wires
-# carry it here, from the partition pins. These are the farthest wires of the cfg bus, from
-# each arm's partitions to the bridge's answer registers at the inner corner.
-set_max_delay -ignore_clock_latency -from [get_pins {u_port_*/cfg_ack u_port_*/cfg_rdata[*]}] 964.506
+# carry it here, through the partition pins, so that the path still starts at the view's clock
+# pin and keeps its clock-to-output arc (-from a pin would start it at the pin). These are the
+# farthest wires of the cfg bus, from each arm's partitions to the bridge's answer registers at
+# the inner corner.
+set_max_delay -ignore_clock_latency -through [get_pins {u_port_*/cfg_ack u_port_*/cfg_rdata[*]}] 964.506
 
 # Resets, with the functional bounds. With test_mode free they also reach every flop through
 # the synchronizers' test bypass, which the same bounds then cover.
