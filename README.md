@@ -11,24 +11,31 @@ late ones and marking every sequence gap.
 
 ![Top layout](doc/images/fhr_top_routed.png)
 
-The picture is the routed top of release 1.0 (run r012, commit 3071a37),
-which is the same layout as the closing run r011: the eight partitions on
-their PHY edges, the sixteen banks in mirrored pairs around the inner corner of
-the L, the descriptor and wheel SRAMs in the vertical arm, and the stream pins
-on its top edge. The notch belongs to the OLT's timing unit. `make picture`
-redraws it from the routed DEF.
+The picture is the routed top of release 1.0 (run r012, commit 3071a37):
+the eight partitions on their PHY edges, the sixteen banks in mirrored pairs
+around the inner corner of the L, the descriptor and wheel SRAMs in the
+vertical arm, and the stream pins on its top edge. The notch belongs to the
+OLT's timing unit. `make picture` redraws it from the routed DEF.
 
-This is release 1.0 of the block, commit 3071a37. Its release run r012,
-`make release` from a clean checkout with an empty build folder, ended in
-SIGNOFF PASS with the sign-off's release bars on both partition variants and
-on the top, and the project's own checks passed
-([runs/r012_release.rst](runs/r012_release.rst)). The block is still not
-signed off at all its targets, because the line-rate target is not met for
-three inputs that the sign-off's runs do not send: frame ends all in the shortest
-XGEM frame, late long sections closing on all ports at once, and frame-end
-bursts with `HOLD` 2 and the shortest slots. Each loses words at the ports
-and stays listed in `signoff/pending` with its figure and cause (Open,
-below).
+Release 1.0 is commit 3071a37 (tag `release-1.0`), and the targets table
+below is its release run r012: SIGNOFF PASS with the sign-off's release bars
+on both partition variants and on the top, and every own check passed
+([runs/r012_release.rst](runs/r012_release.rst)). It is still buildable from
+its tag.
+
+Main now holds the RTL of release 1.1, which takes the three inputs that
+release 1.0 lost words on: frame ends all in the shortest XGEM frame, late
+long sections closing on all eight ports at once, and frame-end bursts at the
+shortest `HOLD` (design specification, Frame ends back to back). A descriptor
+goes in 1 to 3 DESCs instead of 4, a dropped long section in one FREE where
+release 1.0 sent up to 10, the top marks written descriptors for reclaim in a
+set that never holds the link, the descriptor store writes two short
+descriptors a cycle, and the job queue (8) and commit queues (16) hold what
+the link and the wheel cannot take at once. The partitions grew with the job
+queue, and the L with them, past the die-area goal of the frozen outline,
+which is listed. Release 1.1 has not had its closing or release run: its
+layout was tried (run r013) and its function signed off on the RTL only
+(State, below).
 
 ## Targets and results
 
@@ -58,7 +65,7 @@ are listed in [runs/runs.csv](runs/runs.csv).
 | Channels between partitions at most 12 um | 11.61 to 11.66 um | r012, floorplan check | met |
 | SLVT at most 28% of cells | 2.03% south, 1.68% west, 13.62% top, 4.66% over the block | r012, target check | met |
 | Static IR drop 3% per rail (2% top, 1% partition) | VDD 1.15% (0.26% partition + 0.89% top), VSS 1.46% (0.38% + 1.08%), the top fed at its 108 VDD and 95 VSS bump sites | r012, sign-off and target check | met |
-| No word lost at line rate on eight ports, without backpressure | 0 on the workload and in the cut frames with frame ends of 4 to 64 bytes (seeds 1 to 5); lost: 13 or 14 words a port with every frame end at 4 bytes, 594 to 616 words with seven late 2 KB sections closing a port on all eight ports (233 to 239 with one each), 42 to 56 words in frame-end bursts with `HOLD` 2 and 64 ns slots | r012, bench; `make bench-short-tails`, `bench-drop-tails`, `bench-commit-hold` | met for the sign-off's runs; not met for three listed inputs |
+| No word lost at line rate on eight ports, without backpressure | release 1.0 (r012): 0 on the workload and in the cut frames with frame ends of 4 to 64 bytes; lost 13 or 14 words a port with every frame end at 4 bytes, 594 to 616 words with seven late 2 KB sections a port on all eight ports, 42 to 56 words in frame-end bursts with `HOLD` 2 and 64 ns slots. Release 1.1 RTL (commit 5f6be5b, the bench's runs and `tools/bench_run.sh`, seeds 1 to 5): 0 in all of these, now phases of the sign-off's runs; lost 783 and 805 words (seeds 1, 2) with 25 late 3- or 4-page sections a port on all eight ports (`make bench-drop-short`) | r012, bench; release 1.1 RTL runs | met in release 1.0 for the sign-off's runs; release 1.1 RTL: met but for one listed input |
 | Release latency at most 9 cycles | 8 cycles | r012, bench | met |
 | One beat per cycle while a slot streams | `bench_release_stall_cycles` 0 | r012, bench | met |
 | Routing to M6 / M7 | 0 router violations at both levels | r012, sign-off | met |
@@ -67,143 +74,103 @@ are listed in [runs/runs.csv](runs/runs.csv).
 
 ## State
 
-Release 1.0 is commit 3071a37. Its release run r012 from a clean checkout
-ended in SIGNOFF PASS with the release bars on both partition variants and on
-the top, each level's figures within 2% of the record, and the project's own
-checks passed. It repeated the closing run r011 of commit f37148e exactly: the
-two commits differ only in documents and a comment, and every routed DEF and
-every sign-off and own-check figure came out the same. Three functional cases
-stay listed (the shortest frame ends in a row, late long sections on all
-ports at once, and frame-end bursts with `HOLD` 2 and the shortest slots,
-below). Commits after 3071a37 on main add the probes for the last two, a link
-monitor for the bench, new steps in three of the sign-off's bench runs that
-catch three of the partition's surviving mutants, and documents. They change
-no RTL, constraint or layout script, and the whole sign-off has not run on
-them: `make ci` runs the bench, coverage and the partition's mutants on every
-landing.
+Two states stand in this repository.
 
-The RTL is frozen. Since the freeze at commit 20d8b41 it changed twice, each
-time for a failing run named in its commit: the partition's section-end
-sequencer now decides each closed frame as it enters and works a queue of
-four compact jobs (f917f91), and each `link_rx` of the top holds up to eight
-commits for the timing wheel (9952450). Both follow from the cut-frame run,
-which lost words, and both went before a review of their own
-([doc/design_review.rst](doc/design_review.rst), Review of frame ends back
-to back).
+Release 1.0 is commit 3071a37 (tag `release-1.0`). Its release run r012
+from a clean checkout ended in SIGNOFF PASS with the release bars on both
+partition variants and on the top, each level's figures within 2% of the
+record, and the project's own checks passed. Its die is an L of 613.44 um
+less a 306.72 um notch, 282,231 um2, at 52.8% starting utilization. The
+targets table above, the picture, the integration notes
+([doc/integration.rst](doc/integration.rst)) and the lane report
+([runs/lane_report.txt](runs/lane_report.txt)) describe release 1.0.
 
-The die is an L: a 613.44 x 613.44 um bounding box less its upper-right
-306.72 x 306.72 um quarter (the notch), 282,231 um2 in all. The side is now
-held at that frozen value, and the synthesized top with its partitions and
-SRAMs fills it at 52.8% starting utilization. The origin is the outer
-lower-left corner. The chip-level view of the block, its pins, clocks,
-timing views, exceptions, power, resets and scan, is in
-[doc/integration.rst](doc/integration.rst).
+Main holds release 1.1's RTL, bench, constraints and flow, which are not yet
+signed off as a whole. The RTL changed for the failing runs named in each
+commit (the three line-rate inputs of release 1.0, and two findings of the
+layout trials), each change went before a review of its own
+([doc/design_review.rst](doc/design_review.rst), Review of release 1.1's
+link), and the link model was changed before the RTL and passes
+(`make model`, 15 of 15 runs as expected). The die is now an L of 626.40 um
+less a 313.20 um notch, 294,283 um2, at 52.4% starting utilization, with
+partitions of 102.762 x 102.870 um at 58%; its bounding box, 392,377 um2, is
+over the die-area goal of 376,309 um2 and is listed in `signoff/pending`
+with its reason (design specification, Top outline). The origin is the outer
+lower-left corner.
 
-Closed:
+Closed in release 1.0 (r012), and not yet repeated on release 1.1:
 
-- Release 1.0: the release run r012 with the sign-off's release bars, SIGNOFF
-  PASS on every level, the record check included (each level's main figures
-  within 2% of [runs/signoff.csv](runs/signoff.csv), written by r011).
-- Sign-off of both partition variants: SIGNOFF PASS, 27 checks each, with
-  mutants 29 of 30 and 17 of 20 (south) and 29 of 30 and 19 of 20 (west),
-  coverage 98.9% of lines and 97.4% of branches.
-- Sign-off of the top: SIGNOFF PASS, 31 checks, DRC, LVS, levels, goals
-  and record included, with mutants 28 of 30 and 20 of 20, coverage 98.8% of
-  lines and 97.9% of branches, power 268.1 mW on the workload.
+- The release run r012 with the sign-off's release bars, SIGNOFF PASS on
+  every level, the record check included (each level's main figures within
+  2% of [runs/signoff.csv](runs/signoff.csv), written by r011).
+- Sign-off of both partition variants (27 checks each) and of the top (31
+  checks, DRC, LVS, levels, goals and record included), with the mutant,
+  coverage and power figures in [runs/r012_release.rst](runs/r012_release.rst).
 - The project's own checks: flat timing across both levels in both modes at
   SS and FF, the lane report, the clock figures with every sink, the IR drop
   per rail over the levels, the floorplan checks of both levels, the SLVT
   share, the scan shift simulation of all three routed netlists, the
   four-state run and the read-back of the hand-off views (`make readback`).
-- Cut frames: all 25 contexts of every port close in one burst with frame
-  ends of 4 to 64 bytes, as the last phase of the sign-off's fragments run,
-  with no word lost and no section missing (seeds 1 to 5).
-- Bank bit errors are injected in the sign-off's workload run through a bank
-  model, as read and in stored words, so SEC-DED correction counts in the
-  bench, coverage and mutants.
-- Resets: the reset runs sweep every pclk and core_clk cycle of an APB
-  handshake, and every forwarded and core cycle of a word through a receive
-  FIFO, each reset alone and together. The sweep found the interface
-  specification's PSLVERR window after a reset (4 pclk cycles) longer than
-  the bridge's (2), with every early access served correctly, and the
-  specification was corrected.
-- The core_clk skew counts every sink. The top's SRAM clock pins are fed from
-  the tree by arrival (run r010), which took the top's skew with them from
-  100.4 ps to 66.0 ps.
-- The hand-off: `make handoff` builds the top's GDS, LEF, Liberty at SS, TT
-  and FF, netlist, SPEF and SDC, and each partition's GDS, LEF and Liberty,
-  each timing view in a session of its own corner. The read-back found the
-  top's LEF blocking the notch and reset tables off their templates; both
-  were fixed in the view stage, and the read-back passes in r012, with 114
-  arcs compared. The lane report is [runs/lane_report.txt](runs/lane_report.txt).
-- The view's core_clk clock tree path, 17 to 27 ps short of flat timing at
-  its latest pin, carries no derate: without derates, flat timing at TT puts
-  the latest register within 0.6 ps of it. The integration notes tell the
-  chip to add its own 5%.
-- DRC on further draws of both partition variants: seeds 2, 3 and 4, 36 of
-  121 windows each beside the default draw, with no marker (r011, the same
-  layout as r012).
-- DRC on the top's seed-2 draw, 769 more of its 3,844 windows, on the build
-  of r012 after the run (`make drc-draws DRC_SEEDS=2 DRC_LEVELS=fhr_top`):
-  PASS, with no judged marker.
-- The top's sign-off feeds its grid at the bump sites
-  ([signoff/fhr_top_power.toml](signoff/fhr_top_power.toml), held equal to the
-  grid stage's output), where before every M9 strap was fed.
+- DRC on seeds 2 to 4 of both partition variants and seed 2 of the top.
+
+Done for release 1.1 on main:
+
+- The three line-rate inputs of release 1.0 lose no word on the RTL, seeds 1
+  to 5, as phases of the sign-off's runs: every frame end of all 25 contexts
+  of all eight ports in a 12-byte XGEM frame, with 2-page sections and with
+  the 3- and 7-page mix that needs the most DESCs within the default `QUOTA`
+  (both orders), and again with frame ends of 4 to 64 bytes (fragments run);
+  seven late 2 KB sections a port closing on all eight ports at once,
+  followed by short frames (errors run); frame-end bursts at `HOLD` 7 with 64
+  ns slots and 4 with 128 ns, the shortest that the specification now allows
+  for no drop at append, with none dropped, and at `HOLD` 2 with 64 ns, where
+  every drop at append is counted (tod_step run). The three rows of release
+  1.0 are gone from `signoff/pending`. The landing check's bench (the
+  sign-off's bench and coverage on the top) passes them.
+- The derivation of each input at its worst case, with the options weighed
+  in a table with their cells, pins and link width, is in the design
+  specification (Frame ends back to back). The job queue of 8 that the link
+  needs for long sections is what grew the partitions: no option kept them
+  inside the frozen outline.
+- The drop-count crossing of the receive FIFO is swept over every cycle of
+  its window, each reset alone and together (reset_min run, even seeds), and
+  three faulty copies of the FIFO were seen to fail it (test plan, Receive
+  FIFO drop count).
+- The page allocator's opening comment gives its free port's order as the
+  RTL has it.
+- Layout trials (run r013,
+  [runs/r013_layout_trials.rst](runs/r013_layout_trials.rst)): both
+  partitions meet timing in the sign-off's slack check (south setup +44.6
+  ps, hold +10.5 ps); the top's first layout missed setup by 2.7 ps on port
+  7's cfg answer, behind a bound that the flow's constraints did not show
+  to repair, which the flow constraints now carry.
 
 Open:
 
-- The shortest frame ends in a row lose words (`bench_short_tails` in
-  `signoff/pending`): with all 25 frame ends of a port in 12-byte XGEM frames,
-  13 or 14 words a port are lost. They need about 16 job entries in the
-  partition (about 14% of its cell area, more than the frozen outline holds)
-  or fewer link messages for each frame end.
-- Frame ends that drop late long sections in a row lose words
-  (`bench_drop_tails` in `signoff/pending`, review F4): one port takes four
-  in a row and loses 2 words at five, and all eight ports at once lose 594 to
-  616 words with seven each, and 233 to 239 with a single one each
-  (`make bench-drop-tails`). On eight ports the FREEs of written descriptors
-  wait for the top's single reclaim engine and stop their ports' link FIFOs.
-  A queue of four written descriptors in each `link_rx`, built on the branch
-  `written-free-queue` and run on the RTL only, took the one-section case from
-  233 to 239 words to 44 to 57; the rest wait at the page map's single free
-  port (review, Changes that the link monitor points to). It is not in
-  release 1.0.
-- Commits that wait behind the top's commit queues with `HOLD` 2 and 64 ns
-  slots are dropped at append and all counted, but the same burst loses 42 to
-  56 words at the ports (`bench_commit_hold` in `signoff/pending`, review F6,
-  `make bench-commit-hold`), first while the partitions' job queues are full
-  and then while commits wait behind a wheel that stops for each drop at append.
-- Mutants that survive in release 1.0: at the top 11 (read-side reset of
-  port 1's receive FIFO) and 23 (port 4's forwarded clock inverted), each
-  with its reason in the test plan and none proved equivalent; in the
-  partition's default draw 12, 92, 97 and 99 (south) and 12 and 97 (west).
-  Since the release, new steps of the errors, reset_rx and APB runs catch
-  92, 99 and 12 in hand-made copies of those mutants at every port of their
-  layout (test plan, Default draws of the partition), and 97 is left with its
-  reason. On that bench, in the landing check's trial on commit 848c284, the
-  sign-off's mutant check of the south partition's default draw caught 30 of
-  30 and 19 of 20, with 97 the only survivor, and the west draw, run on its
-  own at commit 4f8c7d8, gave the same. The top's draw was not run on it. The partition's second draw (seed 2, south) left 13, 17,
-  33, 92, 106 and 108 on the bench of release 1.0.
-- The drop-count crossing of the receive FIFO is swept by the reset_min run
-  (even seeds) with ports stalled at their `QUOTA`, which lose a word in every
-  rx_fwd_clk cycle. A lost word alone, and the shorter write of a burst that
-  starts on a falling edge, are not set up (test plan, Receive FIFO drop count).
-  The sweep lengthens that run from 18.2 to 23.0 us of simulated time.
-- The bench's twelve runs take 71 to 74 s together in r012, with the other
-  level's run beside them, against the 40 s that the sign-off advises, which
-  slows gate-level runs and mutants. With the drop-count sweep (commit 2fd9634)
-  they took 70 s and 272 us of simulated time in a bench-only sign-off run on a
-  shared machine.
-- The top's DRC ran on two draws of 769 of its 3,844 windows each (the default
-  and seed 2), and not on the rest.
-- The flat setup margin at SS is 0.98 ps, on the functional-mode bound of a
-  scan input into a partition's receive FIFO, and the top's hold margin at FF
-  is 3.8 ps.
-- The page allocator's opening comment gives its free port's order as the
-  release engine, the reclaim engine, then FREE messages; the RTL serves FREE
-  messages ahead of the reclaim engine, as the interface specification says.
-  The comment is wrong, and is left for the next change of the RTL.
+- Release 1.1's closing run and release run: not run. Release 1.0 stays the
+  signed-off state.
+- A burst of drops of short sections on all eight ports loses words
+  (`bench_drop_short` in `signoff/pending`, review F1): 25 late sections of 3
+  or 4 pages a port, with no written descriptor, lose 783 and 805 words (seeds
+  1 and 2, `make bench-drop-short`), because their FREEs send about 700 pages
+  in 100 cycles against the page map's one free a cycle.
+- Found by the review and not run (review F4 and F5): the 256 descriptors do
+  not cover a burst of 200 frame ends while many sections wait for release
+  (about 332 needed with 60-byte frames streaming at `HOLD` 7 before it), and
+  the store's two writes a cycle have no margin for release reads during such
+  a burst.
+- The die-area goal (`signoff/pending`, above).
+- The top's mutant draw has not run on the new bench or the new RTL; its
+  survivors of release 1.0, 11 and 23, have arguments in the test plan and no
+  equivalence proof.
+- The bench's twelve runs take 302 us of simulated time, 75 to 88 s in a
+  bench-only sign-off run on a shared machine, against the 40 s that the
+  sign-off advises. The new phases added about 35 us; no idle time was taken
+  out yet.
+- The two thinnest margins of release 1.0 (flat setup +0.98 ps at SS on the
+  functional bound of a scan input into port 0's receive FIFO, and the top's
+  hold +3.8 ps at FF) are not read again on release 1.1's layout.
+- DRC beyond the default draws on release 1.1 (`make drc-draws`) is not run.
 - The SRAM views are typical only, so paths through the SRAMs and the power
   and IR figures are estimates.
 
@@ -222,9 +189,10 @@ Open:
 | `make check-targets` | Cell flavours and IR drop across the levels, and both floorplan checks |
 | `make scan-sim DESIGN=...` | The scan shift simulation of one level |
 | `make xcheck` | The four-state run: no control output unknown after reset |
-| `make bench-short-tails` | The cut frames with every frame end in the shortest XGEM frame, a listed miss |
-| `make bench-drop-tails` | Late long sections closed in the shortest XGEM frames on all eight ports at once, a listed miss |
-| `make bench-commit-hold` | Commits behind the queues with `HOLD` 2 and 64 ns slots on all eight ports at once, a listed miss |
+| `make bench-short-tails` | The fragments run alone, with the cut frames whose frame ends are all in the shortest XGEM frame |
+| `make bench-drop-tails` | The errors run alone, with seven late 2 KB sections a port closing on all eight ports at once |
+| `make bench-commit-hold` | The tod_step run alone, with the frame-end bursts at the shortest `HOLD` of each slot length and below it |
+| `make bench-drop-short` | 25 late short sections a port closing on all eight ports at once, a listed miss |
 | `make power-sources` | Copies the top grid's bump feed points into its sign-off configuration |
 | `make synth-all`, `make place DESIGN=...`, `make top-place` | Synthesis and layout stages on their own |
 | `make early DESIGN=...` | The sign-off of constraints and taps before routing |
