@@ -57,5 +57,23 @@ Trial 3, commit c24f144
 
 Two fixes: the store reads its head map at the SRAM address register, one
 cycle later (8ad8b28), and the top's flow constraints carry the functional
-mode's bound on the partitions' cfg answers from the partition pins
-(c24f144). Figures below.
+mode's bound on the partitions' cfg answers (c24f144), written as
+``set_max_delay -from`` the partition pins. The flow's route ECO reported
+setup +7.3 ps and hold +12.1 ps, and the top synthesized to 70,339 cells. The
+sign-off slack check failed by far more:
+
+::
+
+  fail setup/func/SS: -0.10228 ns (at least 0), u_port_3/cfg_rdata[2] to u_apb_bridge.arm_rdata[0][2]$_SDFF_PP0_/D; 4 of 47834 endpoints miss, by 0.1974 ns in all
+  figures: period_ns=0.96451 setup_slack_ns=-0.10228 hold_slack_ns=0.006799
+
+A bound ``-from`` a pin that is not a clock pin starts the path at that pin
+with no arrival, so the flow timed these wires without the view's 390 ps
+clock-to-output arc and gave them room that sign-off does not. Commit 5f6be5b
+writes the bound ``-through`` the pins.
+
+Trial 4, commit 5f6be5b
+-----------------------
+
+The flow's route ECO: setup +5.9 ps, hold +10.1 ps; the top at 67,838 cells
+at its floorplan, 52.33%.
