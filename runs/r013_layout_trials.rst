@@ -77,3 +77,13 @@ Trial 4, commit 5f6be5b
 
 The flow's route ECO: setup +5.9 ps, hold +10.1 ps; the top at 67,838 cells
 at its floorplan, 52.33%.
+The sign-off's slack and electrical checks on the top pass:
+
+::
+
+  PASS  slack        36 of 36 items passed, 769 s
+  figures: period_ns=0.96451 setup_slack_ns=0.019732 hold_slack_ns=0.011822
+
+Setup +19.7 ps and hold +11.8 ps, against +24.2 and +3.8 ps in release 1.0.
+The closing run started from this state (commit a732817, which adds only
+this record's first part).
