@@ -656,6 +656,21 @@ A drop of a section with no written descriptor sends its pages in FREEs of
 type 0, up to four a FREE, which the page map takes ahead of the reclaim
 engine, one page a cycle, in round robin over the ports.
 
+That rate does not hold a burst of such drops on all eight ports (review of
+release 1.1's link, F1): 25 late sections of 3 or 4 pages a port, closing in
+one burst, send about 200 FREEs with 700 pages in 100 cycles, and the
+bench loses 783 and 805 words (seeds 1 and 2). Every unit at the top that
+takes one such event a cycle for the block meets twice its rate here, as the
+wheel does for commits, and the commits' answer, a queue of 17 a port at the
+top, would take about 680 bits a port for FREEs of 4 pages (about 5,400
+registers for the block, some 2,000 um² or 0.7 point of the top's
+utilization). A page map that takes two FREEs of 4 pages a cycle needs eight
+row and column decodes of its 1,024 bits, roughly 8,000 to 10,000 cells. A
+short drop through the reclaim set needs a descriptor a drop, which the
+block's grant of one descriptor a cycle and the 256 descriptors do not give
+at this rate. None of these is built, and the case stands as an open item
+(``bench_drop_short``).
+
 Commits and the shortest hold
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
