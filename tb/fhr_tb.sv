@@ -3331,6 +3331,7 @@ module fhr_tb;
     endcase
     $display("%s: %0d sections released, %0d APB accesses of %0.1f ns on average, %0d errors", sb.test_name,
              sb.released_total, apb.accesses, apb.access_ns / (apb.accesses > 0 ? apb.accesses : 1), sb.errors);
+    $display("%s: %0.2f us of simulated time", sb.test_name, $realtime / 1000.0);
     finish_run();
   end
 
