@@ -344,7 +344,10 @@ module fhr_tb;
     core_rst_n = 1'b1;
   endtask
 
-  task automatic wait_init_done(int limit = 40, real settle_ns = 200.0);
+  // STATUS is read from the first cycle on: an access that the bridge still answers with
+  // PSLVERR, or a read before the free maps are written, is followed by another after 40 ns.
+  // The limit covers the 200 ns that the first read used to wait.
+  task automatic wait_init_done(int limit = 42, real settle_ns = 0.0);
     logic [31:0] status;
     bit error;
     #(settle_ns);
@@ -357,6 +360,24 @@ module fhr_tb;
       #40;
     end
     sb.fail("STATUS.init_done never rose");
+  endtask
+
+  // Read STATUS until it shows the idle pool (all free pages and descriptors back in the free
+  // maps and grant queues, buffer_empty and init_done), or until limit_ns have passed. A wait
+  // that only needs the buffer's pages back ends here as soon as they are; the check that
+  // follows it is unchanged.
+  task automatic wait_pool_idle(real limit_ns);
+    logic [31:0] status;
+    bit error;
+    realtime end_time;
+    end_time = $realtime + limit_ns;
+    while ($realtime + 100.0 < end_time) begin
+      apb.access(1'b0, A_STATUS, 0, status, error);
+      if (!error && status[10:0] == IDLE_FREE_PAGES && status[20:12] == IDLE_FREE_DESCS && status[24] && status[25])
+        return;
+    end
+    if ($realtime < end_time)
+      #(end_time - $realtime);
   endtask
 
   // The bridge serves accesses from the third pclk cycle after a reset ends
@@ -1952,7 +1973,16 @@ module fhr_tb;
     b = sb.new_burst(4, 0);
     b.frames.push_back(sb.fragment_of(z, sb.xgem_id(4, 0), 300, z.frame.size() - 300, 1'b1));
     sb.enqueue_burst(4, b);
-    #1500;
+
+    // The late starts have dropped every filed section, and the open frame has ended and been
+    // dropped, once the pool is idle again after the last fragment
+    begin
+      realtime step_end;
+      step_end = $realtime + 1500.0;
+      while (sb.half_q[4].size() != 0)
+        #10;
+      wait_pool_idle(step_end - $realtime);
+    end
     for (int p = 0; p < 4; p++)
       sb.generate_traffic(p, 600.0);
     wait_ports_idle();
@@ -2003,7 +2033,7 @@ module fhr_tb;
     apb.expect_value(A_PORT_EN, 0);
     apb.expect_value(A_SLOT_SHIFT, 8);
     apb.expect_value(A_GRACE, 8);
-    #200;
+    wait_pool_idle(200.0);
     apb.check_pool();
     for (int p = 0; p < PORTS; p += 7)
       apb.expect_value(A_QUOTA + 12'(4 * p), 128);
@@ -2347,7 +2377,7 @@ module fhr_tb;
     #1;
     first_access_after_reset("core reset");
     wait_init_done();
-    #200;
+    wait_pool_idle(200.0);
     apb.check_pool();
     apb.expect_value(A_CTRL, 0, 32'h1);
     apb.expect_value(A_PORT_EN, 0, 32'hFF);
@@ -2419,7 +2449,7 @@ module fhr_tb;
     int site;
     burst_c b;
     wait_ports_idle();
-    #400;
+    wait_pool_idle(400.0);
     for (int p = 0; p < PORTS; p++) begin
       lengths.delete();
       repeat (16) lengths.push_back(768);
@@ -2580,7 +2610,7 @@ module fhr_tb;
     join_none
     first_access_after_reset("all resets");
     wait_init_done();
-    #200;
+    wait_pool_idle(200.0);
     apb.check_pool();
   endtask
 
@@ -2898,7 +2928,7 @@ module fhr_tb;
       apb.expect_value(part_addr(i, P_COUNTERS + 4 * C_RX_OVERFLOW), 0);
     apb.expect_value(part_addr(round % PORTS, P_COUNTERS + 4 * C_BURSTS), 0);
     apb.chain_end();
-    wait_init_done(40, 0.0);
+    wait_init_done();
     apb.check_pool();
     configure(6, 8);
     for (int i = 0; i < PORTS; i++)
@@ -3182,7 +3212,7 @@ module fhr_tb;
         sb.fail($sformatf("%s: port %0d RX_OVERFLOW = %0d after the reset, expected 0", label, p, count_after[p]));
     $display("reset_min: %s, at every second step from 0 to %0d before it for each kind, the frames of the ports without rx_rst_n going on %0d steps after it",
              label, steps_of(oldest), steps_of(tail));
-    wait_init_done(40, 0.0);
+    wait_init_done();
     apb.check_pool();
     configure(6, 8);
     for (int p = 0; p < PORTS; p++)
