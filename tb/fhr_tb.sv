@@ -132,6 +132,9 @@ module fhr_tb;
   // In test mode the bench drives the port bus on scan_clk instead (scan_bursts)
   bit scan_drive = 1'b0;
 
+  // Time of the last valid half driven on each port bus
+  realtime last_valid_half[PORTS] = '{default: 0.0};
+
   // Halves are queued in pairs, so a pair starts only at a rising-edge half
   function automatic void drive_half(int p, bit rising);
     half_t h;
@@ -149,6 +152,8 @@ module fhr_tb;
     phy_data[p] = h.valid ? h.data : 16'($urandom);
     phy_start[p] = h.valid ? h.start : 1'b0;
     phy_valid[p] = h.valid;
+    if (h.valid)
+      last_valid_half[p] = $realtime;
     if (h.tag != 0)
       sb.handle_tag(p, h.tag, $realtime + 0.32);
   endfunction
@@ -488,10 +493,16 @@ module fhr_tb;
     end
   endtask
 
-  // End of a run: partition counters while the buffer drains, then the top and the pool
+  // End of a run: partition counters while the buffer drains, then the top and the pool. A
+  // port's counters are final once the partition has processed its last words, which it has
+  // PORT_SETTLE_NS after the last valid half on its bus: each port's reads wait for that time,
+  // taken from its own last word rather than from the last port's queue emptying.
+  localparam real PORT_SETTLE_NS = 420.0;
+
   task automatic finish_checks(bit rotate = 1'b0, bit overflow = 1'b0, bit all_counters = 1'b0);
     wait_ports_idle();
-    #400;
+    for (int p = 0; p < PORTS; p++)
+      apb.ready_at[p] = last_valid_half[p] + PORT_SETTLE_NS;
     apb.check_port_counters(all_counters, rotate ? seed + test_index : -1, overflow);
     drain();
     apb.check_top_counters();

@@ -1304,6 +1304,10 @@ package fhr_tb_pkg;
     longint frames_ok;
     logic [31:0] counter_value[PORTS][COUNTERS];
 
+    // A port's counters are read no earlier than this time (finish_checks sets it from the
+    // port's last word); the chain of reads breaks for the wait, so that no setup phase is held
+    realtime ready_at[PORTS];
+
     // APB reads cost about 80 ns each, so a port's counters that must read 0 are read only with
     // all_counters set, or one of them rotating with the port and the run when rotate is 0 or more
     task check_port_counters(bit all_counters, int rotate, bit overflow);
@@ -1316,6 +1320,11 @@ package fhr_tb_pkg;
         failures = sb.errors;
         if (!sb.ports_used[p])
           continue;
+        if ($realtime < ready_at[p]) begin
+          chain_end();
+          #(ready_at[p] - $realtime);
+          chain_begin();
+        end
         for (int k = 0; k < COUNTERS; k++) begin
           if (!all_counters && (sb.counter_hi[p][k] == 0 || (k == C_BURSTS && rotate < 0)) && k != C_FRAMES_OK
               && !(overflow && k == C_RX_OVERFLOW) && !(rotate >= 0 && k == (p + rotate) % COUNTERS))
