@@ -37,3 +37,7 @@ r012,2026-12-24,3071a37,fhr_port_west,sign-off,25,37388,10893,0.0534,0.000,0.010
 r012,2026-12-24,3071a37,fhr_top_flat,flat timing,25,,,0.0010,0.000,0.0071,,,282231,release 1.0; every figure equal to r011
 r012,2026-12-24,3071a37,fhr_top,sign-off,25,93364,,0.0242,0.000,0.0038,,0,282231,release 1.0 from a clean checkout; SIGNOFF PASS with the release bars (31 checks); record within 2%; DRC on 769 of 3844 windows
 r012,2026-12-24,3071a37,fhr_top,drc seed 2,25,,,,,,,0,282231,the top's DRC on the seed-2 draw of 769 of 3844 windows after the release run; PASS
+r013,2026-12-24,cd5ae6e,fhr_port_south,sign-off slack,25,,,0.0446,0.000,0.0105,,,10571,layout trial of the release 1.1 RTL; job queue of 8; partition core 10350 um2 at 58% (was 9851); slack and electrical checks only
+r013,2026-12-24,03c0378,fhr_top,sign-off slack,25,67956,,-0.0027,-0.003,0.0065,,,294283,layout trial; side 626.40 um at 52.33% (54.56% on the frozen 613.44 um); setup miss on u_port_7/cfg_ack behind the cfg bound that the flow did not see
+r013,2026-12-24,c24f144,fhr_top,sign-off slack,25,70339,,-0.1023,-0.197,0.0068,,,294283,layout trial; the cfg bound written -from the partition pins dropped the view's clock-to-output arc in the flow; 4 endpoints miss
+r013,2026-12-24,5f6be5b,fhr_top,sign-off slack,25,67838,,0.0197,0.000,0.0118,,,294283,layout trial; the cfg bound -through the partition pins; slack 36 of 36 and electrical pass; the closing run started from this state
