@@ -41,3 +41,7 @@ r013,2026-12-24,cd5ae6e,fhr_port_south,sign-off slack,25,,,0.0446,0.000,0.0105,,
 r013,2026-12-24,03c0378,fhr_top,sign-off slack,25,67956,,-0.0027,-0.003,0.0065,,,294283,layout trial; side 626.40 um at 52.33% (54.56% on the frozen 613.44 um); setup miss on u_port_7/cfg_ack behind the cfg bound that the flow did not see
 r013,2026-12-24,c24f144,fhr_top,sign-off slack,25,70339,,-0.1023,-0.197,0.0068,,,294283,layout trial; the cfg bound written -from the partition pins dropped the view's clock-to-output arc in the flow; 4 endpoints miss
 r013,2026-12-24,5f6be5b,fhr_top,sign-off slack,25,67838,,0.0197,0.000,0.0118,,,294283,layout trial; the cfg bound -through the partition pins; slack 36 of 36 and electrical pass; the closing run started from this state
+r014,2026-12-24,a732817,fhr_port_south,sign-off,25,27468,,0.0446,0.000,0.0105,,0,10571,first closing run of release 1.1 from a clean checkout; SIGNOFF PASS (26 checks); mutant survivors 92 97 98
+r014,2026-12-24,a732817,fhr_port_west,sign-off,25,27468,,0.0466,0.000,0.0112,,0,10571,first closing run of release 1.1; SIGNOFF PASS (26 checks); mutant survivors 92 97 98
+r014,2026-12-24,a732817,fhr_top,sign-off,25,,,,,,,,294283,first closing run of release 1.1; rebuilt failed on the power sources of the frozen side (fixed in 447d0bb); the rest of the report lost with the machine
+r014,2026-12-24,a732817,fhr_top_flat,flat timing,25,,,-0.0338,-0.136,0.0109,,,294283,insertion 637.0 ps over 595; setup misses on the scan-in bound into rx_fifo entry 1 (ports 0 to 3) and on m_axis_tready; hold 25.9 ps SS and 10.9 ps FF; top skew 72.7 ps
