@@ -1798,7 +1798,9 @@ module fhr_tb;
     section_c z_dropped;
     section_c z_long;
     section_c z_ahead;
+    section_c w_section;
     burst_c b;
+    burst_c w_burst;
     burst_c z_burst;
     burst_c ahead_burst;
     int z_slot;
@@ -1826,6 +1828,18 @@ module fhr_tb;
         send_ending_at(0, b, sb.slot_start_tod(start_slot + 4 * k) + 24);
       end
       flow_x_done = 1'b1;
+    join_none
+
+    // Flow W on port 4, between flow X's slots. Its sections in the stalled slots are dropped at
+    // release, so its next one must carry the gap mark, which the top takes from the flow field
+    // of port 4's descriptors.
+    fork
+      for (int k = 0; k < 21; k++) begin
+        w_section = sb.new_section(4, 80, 'h0A04);
+        w_burst = sb.new_burst(4, 0);
+        w_burst.frames.push_back(sb.whole(w_section, sb.xgem_id(4, 1)));
+        send_ending_at(4, w_burst, sb.slot_start_tod(start_slot + 2 + 4 * k) + 24);
+      end
     join_none
 
     // Flow Z on port 3: one section released before slot S, one filed after it
