@@ -40,6 +40,10 @@ set flow_scan_first_port 0
 # A chain must not end on a synchronizer's first stage, which may then drive nothing but
 # the next stage
 set flow_scan_not_last {_sync[a-z_]*\.(stage|chain)\[0\]}
+# Chains start on core_clk flops. One that started in the receive FIFO made the functional
+# mode's bound from a chain input into the forwarded-clock domain count the whole core_clk
+# insertion against one rx_fwd_clk period.
+set flow_scan_first_clock {*u_core_clock_mux*}
 
 # Capture column and its keep-out, before placement
 set flow_preplace_tcl flow/fhr_port/capture.tcl

@@ -20,6 +20,35 @@ set count [llength $flops]
 set chains $flow_scan_chains
 set band [expr {round(5.4 * $dbu)}]
 
+# The clock mux or gate that drives a flop, through the clock gates and buffers before it
+proc clock_source {inst} {
+  set term [$inst findITerm CLK]
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set net [$term getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set term [$driver findITerm CLK]
+    } elseif {[string match BUF* $master]} {
+      set term [$driver findITerm A]
+    } else {
+      return [$driver getName]
+    }
+  }
+  return ""
+}
+
 set by_x [lsort -integer -index 1 $flops]
 for {set chain 0} {$chain < $chains} {incr chain} {
   set first [expr {$chain * $count / $chains}]
@@ -42,6 +71,21 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       lappend falling $inst
     } else {
       lappend rising $inst
+    }
+  }
+  # A chain starts on a flop behind the named clock mux where it can, so that in functional
+  # mode its scan input meets only that clock's registers and crosses into no other domain
+  if {[info exists flow_scan_first_clock]} {
+    set group [expr {[llength $falling] ? "falling" : "rising"}]
+    set members [set $group]
+    set start 0
+    while {$start < [llength $members] && ![string match $flow_scan_first_clock [clock_source [lindex $members $start]]]} {
+      incr start
+    }
+    if {$start == [llength $members]} {
+      puts "Warning: chain $chain has no $group-edge flop behind $flow_scan_first_clock to start on"
+    } elseif {$start > 0} {
+      set $group [concat [list [lindex $members $start]] [lreplace $members $start $start]]
     }
   }
   set ordered [concat $falling $rising]
