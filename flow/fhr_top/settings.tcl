@@ -82,6 +82,9 @@ set flow_clock_rc_layer M5
 set flow_cts_root_buf BUFx12f_ASAP7_75t_L
 set flow_cts_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set flow_cts_max_skew 20
+# A balanced tree without skew spent on data paths. Skew on purpose made the whole tree
+# about 50 ps later, past the 595 ps insertion limit.
+set flow_cts_timing_driven 0
 set flow_cts_cluster_size 24
 set flow_cts_cluster_diameter 40
 

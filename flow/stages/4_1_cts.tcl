@@ -13,7 +13,11 @@ set cts_nets_args {}
 if {[info exists cts_nets]} {
   set cts_nets_args [list -clk_nets $cts_nets]
 }
-clock_tree_synthesis {*}$cts_nets_args -root_buf $flow_cts_root_buf -buf_list $flow_cts_buffers \
+set cts_timing_args {}
+if {[info exists flow_cts_timing_driven] && !$flow_cts_timing_driven} {
+  lappend cts_timing_args -no_timing
+}
+clock_tree_synthesis {*}$cts_nets_args {*}$cts_timing_args -root_buf $flow_cts_root_buf -buf_list $flow_cts_buffers \
   -max_skew $flow_cts_max_skew -sink_clustering_size $flow_cts_cluster_size \
   -sink_clustering_max_diameter $flow_cts_cluster_diameter
 
