@@ -1459,7 +1459,11 @@ and settings in ``flow/fhr_port`` and ``flow/fhr_top``. After the floorplan,
 the flops are swapped for their scan twins, taps and the grid go in, every
 port that switches gets a buffer, which repair may neither remove nor turn
 into an inverter, and a first timing-driven placement comes before the chains
-are stitched by location. The clock trees are built on the
+are stitched by location. In a partition each chain starts on a flop
+behind the core clock mux. A chain that started on a receive FIFO flop made
+its scan input a crossing into ``rx_fwd_clk`` in functional mode, whose bound
+of one forwarded period then had to hold the whole ``core_clk`` insertion,
+because the input delay counts from the tree's mean arrival. The clock trees are built on the
 legal placement, and the constraints are read again behind them so that the
 port budgets count from the tree's mean arrival. From the tree on, every
 stage repairs hold at the fast corner as well as the slow one. Global and
@@ -1469,14 +1473,20 @@ fillers and writes the netlist, DEF, SPEF and SDC. The GDS merge and the
 partitions' abstracts and timing views come last, each view in a session of
 its own with one corner loaded.
 
-Three choices in the trees are not what the tree builder does by itself. In
+Four choices in the trees are not what the tree builder does by itself. In
 a partition, the 36 capture flops move after the tree onto one buffer of their
 own, driven straight from the forwarded clock's mux, and the buffers between
 the ``rx_fwd_clk`` pin and that mux are removed; the domain-wide tree had
 given the capture flops about 200 ps of insertion, and the lane allows 150.
 At the top, the SRAMs' clock pins come off the net before the tree is built
 and join its nearest leaf afterwards, and the forwarded clocks run from their
-ports straight into the partitions. The clock muxes are an AND-OR of kit cells
+ports straight into the partitions. The top's tree is built balanced, without
+the skew that the tree builder would otherwise spend on data paths. On
+release 1.1's larger L that skew placed the whole tree about 50 ps later, at
+637 ps of insertion against the 595 ps limit, and the balanced tree gave
+563 ps (layout trial 3 of run r014). The partitions keep the builder's
+default. Built balanced as well, their trees raised the block's insertion to
+616 ps and missed hold in shift mode by 9.7 ps at FF (trial 4). The clock muxes are an AND-OR of kit cells
 (``rtl/synthesis/fhr_clock_mux.sv``), because the gate that synthesis made of
 the behavioural select passed both clocks whatever ``test_mode`` was, so
 timing could not hold the other clock off in either mode. The scan bypass of

@@ -95,3 +95,92 @@ by 5.9 ps, from ``m_axis_tready`` into ``u_release_engine.tdata_inverted``.
 Scan simulation of the three levels and the four-state run passed. The
 figures above come from the logs of this run, and the run's report
 folders were lost with the machine.
+
+Layout trials after the run
+---------------------------
+
+On a new machine, ``make -j3 handoff`` and ``make flat-timing`` at commit
+447d0bb reproduced the run's flat figures to the last digit (insertion
+636.980 ps, setup -33.797 ps), so the layout is deterministic. Each trial
+below is the same two targets in a clone with one change, from the stage
+that the change touches. The reports show two causes.
+
+- The scan-in paths start at the mean ``core_clk`` arrival, since the chain
+  ends' input delay counts from it (482 ps after it), and end on
+  ``rx_fwd_clk`` flops, whose bound of 1,286.008 ps ignores clock latency.
+  The chain's first flop is a receive FIFO entry, so every picosecond of
+  ``core_clk`` insertion comes off that bound. Inside the partition the
+  same path carries three hold buffers (122 ps) for shift mode.
+- The top's tree spends skew on data paths. Its partition branches and its
+  register branches both carry stacks of two or three buffers within 20 um
+  (about 60 ps), and the leaves of a sink 180 um from the root sit 14 levels
+  down. Built with the tree builder's ``-no_timing``, the same placement gave
+  a mean register latency of 573 ps at the tree stage, against 621 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 11 11 11 11 11 11
+
+   * - Trial (flat figures at SS, hold at FF)
+     - Insertion
+     - Setup
+     - Hold SS
+     - Hold FF
+     - Skew top
+     - Verdict
+   * - 0: 447d0bb as it stands
+     - 637.0 ps
+     - -33.8 ps
+     - +25.9 ps
+     - +10.9 ps
+     - 72.7 ps
+     - 3 fail
+   * - 2: top tree balanced (``-no_timing``)
+     - 583.6 ps
+     - -0.08 ps
+     - +1.5 ps
+     - +1.0 ps
+     - 62.2 ps
+     - 2 fail
+   * - 3: trial 2, and partition chains start on a core_clk flop
+     - 563.0 ps
+     - +37.0 ps
+     - +21.2 ps
+     - +11.6 ps
+     - 77.8 ps
+     - pass
+   * - 4: trial 3, and the partitions' trees balanced too
+     - 616.0 ps
+     - +25.0 ps
+     - +10.2 ps
+     - -9.7 ps (shift)
+     - 69.2 ps
+     - 3 fail
+   * - 3b: trial 3, with SRAM clock feeds taken from any level of the tree
+     - 561.6 ps
+     - +37.0 ps
+     - +25.1 ps
+     - +11.6 ps
+     - 91.4 ps
+     - 1 fail
+
+Trial 2's thin hold figures are output hold on ``m_axis_tdata`` at FF
+(+0.95 ps), whose budget counts from the mean arrival of all 108,000 sinks.
+Trial 3's top skew of 77.8 ps is set by two SRAM clock pins, ``u_bank_1``
+at 485.2 ps and ``u_bank_12`` at 563.0 ps. In trial 3b the feeds for the
+far banks came from earlier nets, but the spread grew, and the change was
+not kept. In trial 3 the sign-off's slack, electrical and crossings checks
+passed on both partitions (slack 30 of 30 items, electrical 13 of 13). The
+top's sign-off was not run on the trial. The closing run r015 started from
+trial 3's state, commit ab78159.
+
+Release 1.0's thinnest margins
+------------------------------
+
+The flat setup margin of +0.98 ps at SS in release 1.0 was this scan-in
+path into port 0's receive FIFO. It is structural: with the chain starting
+on a forwarded-clock flop, its slack falls by each picosecond that the
+``core_clk`` tree grows. Starting the chains on a ``core_clk`` flop removes
+the crossing from the functional mode, since that path is false for setup
+there (``scan_en`` is 0), and trial 3's worst flat setup path is a
+functional one at +37.0 ps.
