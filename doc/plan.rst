@@ -1459,11 +1459,14 @@ and settings in ``flow/fhr_port`` and ``flow/fhr_top``. After the floorplan,
 the flops are swapped for their scan twins, taps and the grid go in, every
 port that switches gets a buffer, which repair may neither remove nor turn
 into an inverter, and a first timing-driven placement comes before the chains
-are stitched by location. In a partition each chain starts on a flop
-behind the core clock mux. A chain that started on a receive FIFO flop made
-its scan input a crossing into ``rx_fwd_clk`` in functional mode, whose bound
-of one forwarded period then had to hold the whole ``core_clk`` insertion,
-because the input delay counts from the tree's mean arrival. The clock trees are built on the
+are stitched by location. In a partition a chain of rising-edge flops
+starts on one behind the core clock mux. A chain that started on a receive
+FIFO flop made its scan input a crossing into ``rx_fwd_clk`` in functional
+mode, whose bound of one forwarded period then had to hold the whole
+``core_clk`` insertion, because the input delay counts from the tree's mean
+arrival. Falling-edge flops still lead their chains, and only capture flops
+fall, so three chains start on one of those. That bound then ends half a
+forwarded period later and kept 171.7 ps in run r015. The clock trees are built on the
 legal placement, and the constraints are read again behind them so that the
 port budgets count from the tree's mean arrival. From the tree on, every
 stage repairs hold at the fast corner as well as the slow one. Global and

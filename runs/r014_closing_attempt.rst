@@ -182,5 +182,20 @@ path into port 0's receive FIFO. It is structural: with the chain starting
 on a forwarded-clock flop, its slack falls by each picosecond that the
 ``core_clk`` tree grows. Starting the chains on a ``core_clk`` flop removes
 the crossing from the functional mode, since that path is false for setup
-there (``scan_en`` is 0), and trial 3's worst flat setup path is a
-functional one at +37.0 ps.
+there (``scan_en`` is 0). Falling-edge flops lead their chains, so the three
+chains that hold capture flops still start on one of them, and their bound
+ends half a forwarded period later, with 171.7 ps to spare in r015. Trial
+3's worst flat setup path, the same in r015, is a functional one at +37.0
+ps, from port 4's ``u_reassembly.cw[31]`` to ``u_section_end.crc_check[23]``.
+
+The top's hold margin of +3.8 ps at FF in release 1.0 was read again on a
+rebuild of commit 3071a37 on this machine (``signoff run ... --only slack``,
+stopped after the functional mode): +4.0 ps at FF, on the input ``tod[21]``
+into ``u_release_engine.tod_q[21]``. The input's hold budget counts from the
+reference register at the mean arrival (298.3 ps at FF), while the capturing
+flop's clock arrives 51.7 ps later, so the path needs one hold buffer, and
+the flow's hold margin of 10 ps in the route ECO shrank to 4 ps after
+extraction. It is structural in the same way as the setup margin: a
+capture register that the tree clocks late against the mean takes its port
+hold out of repair. A larger hold margin in the route ECO, or the balanced
+tree of trial 3, widens it.
