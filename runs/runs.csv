@@ -45,3 +45,7 @@ r014,2026-12-24,a732817,fhr_port_south,sign-off,25,27468,,0.0446,0.000,0.0105,,0
 r014,2026-12-24,a732817,fhr_port_west,sign-off,25,27468,,0.0466,0.000,0.0112,,0,10571,first closing run of release 1.1; SIGNOFF PASS (26 checks); mutant survivors 92 97 98
 r014,2026-12-24,a732817,fhr_top,sign-off,25,,,,,,,,294283,first closing run of release 1.1; rebuilt failed on the power sources of the frozen side (fixed in 447d0bb); the rest of the report lost with the machine
 r014,2026-12-24,a732817,fhr_top_flat,flat timing,25,,,-0.0338,-0.136,0.0109,,,294283,insertion 637.0 ps over 595; setup misses on the scan-in bound into rx_fifo entry 1 (ports 0 to 3) and on m_axis_tready; hold 25.9 ps SS and 10.9 ps FF; top skew 72.7 ps
+r015,2026-12-24,ab78159,fhr_port_south,sign-off,25,27468,,0.0581,0.000,0.0111,,0,10571,closing run of release 1.1; SIGNOFF PASS (26 checks); mutant survivors 97 98; power 7.37 mW; logs lost with the machine
+r015,2026-12-24,ab78159,fhr_port_west,sign-off,25,27468,,0.0466,0.000,0.0112,,0,10571,closing run of release 1.1; SIGNOFF PASS (26 checks); mutant survivors 92 97 98; power 7.61 mW; logs lost with the machine
+r015,2026-12-24,ab78159,fhr_top,sign-off,25,,,,,,,,294283,closing run of release 1.1; cut off by the machine's shutdown after 11 checks passed (bench 25 of 25); no verdict
+r015,2026-12-24,ab78159,fhr_top_flat,flat timing,25,,,0.0370,0.000,0.0116,,,294283,own checks all passed; insertion 563.0 ps; top skew 77.8 ps; hold 21.2 ps SS and 11.6 ps FF
