@@ -1361,7 +1361,10 @@ module fhr_tb;
   // (+cut_tail_min and +cut_tail_max override both). At 4 bytes, the FCS alone, every section
   // ends inside a word, so that each frame end takes two WRITEs. Above 4, the section takes its
   // length from the tail, with the fragment before the tail ending at the last cut, so that
-  // every byte alignment of the section end is met.
+  // every byte alignment of the section end is met. +tail_whole_frames=N adds N whole frames of
+  // 190 to 250 section bytes (2 pages) behind the 25 frame ends of every closing burst, on the
+  // PORT_IDs of the contexts just closed and on flows that hold an entry (0, the default, adds
+  // none).
   section_c cut_list[$];
   int cut_counter_list[6] = '{C_BURSTS, C_XGEM_HEC, C_FRAMES_OK, C_FCS, C_AGE_OUTS, C_RX_OVERFLOW};
 
@@ -1370,11 +1373,14 @@ module fhr_tb;
     int tails[PORTS][CONTEXTS];
     int length;
     int flows[$];
+    int whole_frames;
     section_c open_list[PORTS][$];
     section_c s;
     burst_c b;
     void'($value$plusargs("cut_tail_min=%d", tail_min));
     void'($value$plusargs("cut_tail_max=%d", tail_max));
+    whole_frames = 0;
+    void'($value$plusargs("tail_whole_frames=%d", whole_frames));
     for (int i = 0; i < CONTEXTS; i++) begin
       if (cut_pages == 37 && (i * 11) % CONTEXTS < 11)
         cut_at[i] = '{0, 280, 560, 830};
@@ -1396,6 +1402,8 @@ module fhr_tb;
     apb.chain_end();
     $display("cut_frames: %0d pages, frame ends of %0d to %0d bytes, sections %0d on, from %0t",
              cut_pages, tail_min, tail_max, sb.sections.size(), $realtime);
+    if (whole_frames > 0)
+      $display("cut_frames: %0d whole 2-page frames behind the frame ends of every port", whole_frames);
 
     // The flow tables are full by now, so the frames take flows that hold an entry
     for (int p = 0; p < PORTS; p++) begin
@@ -1428,6 +1436,16 @@ module fhr_tb;
             default: b.frames.push_back(sb.fragment_of(s, 16'((i + 1) * 'h9E37), cut_at[i][round],
                                                        cut_at[i][round + 1] - cut_at[i][round], 1'b0));
           endcase
+        end
+
+        // Whole frames behind the frame ends
+        if (round == 3) begin
+          for (int k = 0; k < whole_frames; k++) begin
+            s = sb.new_section(p, $urandom_range(190, 250),
+                               flows.size() != 0 ? flows[(CONTEXTS + k) % flows.size()] : sb.flow_id(p, k % 8));
+            cut_list.push_back(s);
+            b.frames.push_back(sb.whole(s, 16'((k % CONTEXTS + 1) * 'h9E37)));
+          end
         end
         sb.enqueue_burst(p, b);
       end
