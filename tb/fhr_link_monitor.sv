@@ -43,7 +43,7 @@ module fhr_link_monitor_port #(
   input  logic       message_valid,
   input  logic       message_ready,
   input  logic       word_valid,
-  input  logic [2:0] job_count,
+  input  logic [4:0] job_count,
   input  logic       job_valid,
   input  logic       job_ready,
   input  logic       descriptor_wait,
@@ -112,6 +112,8 @@ module fhr_link_monitor_port #(
     H_NOT_READ,
     H_HEAD_WRITE,
     H_HEAD_DESC,
+    H_DESC_WAIT,
+    H_BEHIND_WORDS,
     H_COUNT
   } history_t;
 
@@ -313,7 +315,7 @@ module fhr_link_monitor_port #(
       end
       if (word_valid && credits == 5'd0)
         words_held++;
-      if (job_count == 3'(JOB_QUEUE)) begin
+      if (job_count == 5'(JOB_QUEUE)) begin
         job_full++;
         if (job_full_since < 0)
           job_full_since = cycle;
@@ -344,7 +346,9 @@ module fhr_link_monitor_port #(
       now[H_COMMIT] = enabled && head_valid && head_kind == MSG_COMMIT && commit_queue_full;
       now[H_FIFO_FULL] = (fifo_count == 5'(LINK_FIFO_DEPTH));
       now[H_NO_CREDIT] = (credits == 5'd0) && (message_valid || word_valid);
-      now[H_JOB_FULL] = (job_count == 3'(JOB_QUEUE));
+      now[H_JOB_FULL] = (job_count == 5'(JOB_QUEUE));
+      now[H_DESC_WAIT] = descriptor_wait;
+      now[H_BEHIND_WORDS] = message_valid && !message_ready && (credits != 5'd0) && word_valid;
       now[H_NOT_READ] = receive_valid && !receive_ready;
       now[H_HEAD_WRITE] = enabled && head_valid && !head_retire && head_kind == MSG_WRITE;
       now[H_HEAD_DESC] = enabled && head_valid && !head_retire && head_kind == MSG_DESC;
@@ -389,19 +393,21 @@ module fhr_link_monitor_port #(
              PORT, receive_stalled, lost_count, at(lost_first), lost_after_free_start, lost_after_commit_start, overflow,
              at(overflow_first), at(overflow_last));
     if (lost_count > 0)
-      $display("link_monitor: port %0d in the %0d cycles before a lost word, on average: FREE waiting %0.1f, COMMIT waiting %0.1f, link FIFO head held behind WRITE %0.1f and DESC %0.1f, link FIFO full %0.1f, link_tx without credit %0.1f, job queue full %0.1f, receive FIFO not read %0.1f",
+      $display("link_monitor: port %0d in the %0d cycles before a lost word, on average: FREE waiting %0.1f, COMMIT waiting %0.1f, link FIFO head held behind WRITE %0.1f and DESC %0.1f, link FIFO full %0.1f, link_tx without credit %0.1f, message held behind words %0.1f, job queue full %0.1f, descriptor wait %0.1f, receive FIFO not read %0.1f",
                PORT, WINDOW, average(lost_window[H_FREE]), average(lost_window[H_COMMIT]), average(lost_window[H_HEAD_WRITE]),
                average(lost_window[H_HEAD_DESC]), average(lost_window[H_FIFO_FULL]),
-               average(lost_window[H_NO_CREDIT]), average(lost_window[H_JOB_FULL]), average(lost_window[H_NOT_READ]));
+               average(lost_window[H_NO_CREDIT]), average(lost_window[H_BEHIND_WORDS]), average(lost_window[H_JOB_FULL]),
+               average(lost_window[H_DESC_WAIT]), average(lost_window[H_NOT_READ]));
     if (lost_first >= 0)
       $display("link_monitor: port %0d first word lost at cycle %0d (counted at %0d): FREE had waited %0d cycles in all, longest %0d, now %0d (%s); link FIFO full %s; link_tx held %s; job queue full %s; receive FIFO not read %s; COMMIT waits %0d",
                PORT, lost_first, overflow_first, at_loss_free_wait, at_loss_free_longest, at_loss_free_run,
                free_name(at_loss_free_type), since(at_loss_fifo_since), since(at_loss_sender_since),
                since(at_loss_job_since), since(at_loss_receive_since), at_loss_commit_wait);
     if (lost_first >= 0)
-      $display("link_monitor: port %0d in the %0d cycles before the first lost word: FREE waiting %0d, COMMIT waiting %0d, link FIFO full %0d, link_tx without credit %0d, job queue full %0d, receive FIFO not read %0d",
+      $display("link_monitor: port %0d in the %0d cycles before the first lost word: FREE waiting %0d, COMMIT waiting %0d, link FIFO full %0d, link_tx without credit %0d, message held behind words %0d, job queue full %0d, descriptor wait %0d, receive FIFO not read %0d",
                PORT, WINDOW, at_loss_window[H_FREE], at_loss_window[H_COMMIT], at_loss_window[H_FIFO_FULL],
-               at_loss_window[H_NO_CREDIT], at_loss_window[H_JOB_FULL], at_loss_window[H_NOT_READ]);
+               at_loss_window[H_NO_CREDIT], at_loss_window[H_BEHIND_WORDS], at_loss_window[H_JOB_FULL],
+               at_loss_window[H_DESC_WAIT], at_loss_window[H_NOT_READ]);
   endtask
 
 endmodule
