@@ -13,7 +13,8 @@ include mk/readback.mk
 
 SIGNOFF_JOBS ?= 8
 
-.PHONY: help ci model early signoff xcheck bench-short-tails bench-drop-tails bench-commit-hold bench-drop-short
+.PHONY: help ci model early signoff xcheck bench-short-tails bench-drop-tails bench-commit-hold bench-drop-short \
+  bench-short-whole
 
 help:
 	@echo "make ci                 landing checks (function, model, partition flow to global placement, equivalence, early constraints)"
@@ -53,6 +54,16 @@ bench-commit-hold:
 # (signoff/pending, bench_drop_short)
 bench-drop-short:
 	tools/bench_run.sh drop_short +test=drop_tails +seed=1 +drop_count=25 +drop_min=257 +drop_max=512
+
+# The fragments run with whole 2-page frames behind the 25 shortest frame ends of every
+# cut-frame burst on all eight ports at once, with the link monitor, a listed miss of the design
+# (signoff/pending, bench_short_whole). SHORT_WHOLE_FRAMES sets the whole frames a burst.
+SHORT_WHOLE_SEED ?= 1
+SHORT_WHOLE_FRAMES ?= 3
+
+bench-short-whole:
+	tools/bench_run.sh short_whole_$(SHORT_WHOLE_FRAMES)_s$(SHORT_WHOLE_SEED) +test=fragments \
+	  +seed=$(SHORT_WHOLE_SEED) +tail_whole_frames=$(SHORT_WHOLE_FRAMES) +link_monitor=1
 
 # Protocol models, outside CI
 model:
