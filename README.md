@@ -65,7 +65,7 @@ are listed in [runs/runs.csv](runs/runs.csv).
 | Channels between partitions at most 12 um | 11.61 to 11.66 um | r012, floorplan check | met |
 | SLVT at most 28% of cells | 2.03% south, 1.68% west, 13.62% top, 4.66% over the block | r012, target check | met |
 | Static IR drop 3% per rail (2% top, 1% partition) | VDD 1.15% (0.26% partition + 0.89% top), VSS 1.46% (0.38% + 1.08%), the top fed at its 108 VDD and 95 VSS bump sites | r012, sign-off and target check | met |
-| No word lost at line rate on eight ports, without backpressure | release 1.0 (r012): 0 on the workload and in the cut frames with frame ends of 4 to 64 bytes; lost 13 or 14 words a port with every frame end at 4 bytes, 594 to 616 words with seven late 2 KB sections a port on all eight ports, 42 to 56 words in frame-end bursts with `HOLD` 2 and 64 ns slots. Release 1.1 RTL (commit 5f6be5b, the bench's runs and `tools/bench_run.sh`, seeds 1 to 5): 0 in all of these, now phases of the sign-off's runs; lost 783 and 805 words (seeds 1, 2) with 25 late 3- or 4-page sections a port on all eight ports (`make bench-drop-short`) | r012, bench; release 1.1 RTL runs | met in release 1.0 for the sign-off's runs; release 1.1 RTL: met but for one listed input |
+| No word lost at line rate on eight ports, without backpressure | release 1.0 (r012): 0 on the workload and in the cut frames with frame ends of 4 to 64 bytes; lost 13 or 14 words a port with every frame end at 4 bytes, 594 to 616 words with seven late 2 KB sections a port on all eight ports, 42 to 56 words in frame-end bursts with `HOLD` 2 and 64 ns slots. Release 1.1 RTL (commit 5f6be5b, the bench's runs and `tools/bench_run.sh`, seeds 1 to 5): 0 in all of these, now phases of the sign-off's runs; lost 783 and 805 words (seeds 1, 2) with 25 late 3- or 4-page sections a port on all eight ports (`make bench-drop-short`), and 48 and 57 words (seeds 1, 2, commit 6ae49e5) with three whole frames behind the 25 shortest frame ends of every cut-frame burst (`make bench-short-whole`) | r012, bench; release 1.1 RTL runs | met in release 1.0 for the sign-off's runs; release 1.1 RTL: met but for two listed inputs |
 | Release latency at most 9 cycles | 8 cycles | r012, bench | met |
 | One beat per cycle while a slot streams | `bench_release_stall_cycles` 0 | r012, bench | met |
 | Routing to M6 / M7 | 0 router violations at both levels | r012, sign-off | met |
@@ -154,6 +154,13 @@ Open:
   or 4 pages a port, with no written descriptor, lose 783 and 805 words (seeds
   1 and 2, `make bench-drop-short`), because their FREEs send about 700 pages
   in 100 cycles against the page map's one free a cycle.
+- Whole frames behind a burst of the shortest frame ends lose words
+  (`bench_short_whole` in `signoff/pending`): with three whole 2-page frames
+  after the 25 frame ends of every cut-frame burst, 4 to 10 words a port and
+  every whole frame of the bursts hit (seeds 1 and 2, `make bench-short-whole`),
+  because the frame ends' DESCs and COMMITs wait in the full job queue while
+  section words keep the link, and the receive FIFO that holds the rest is
+  full when the whole frames arrive.
 - Found by the review and not run (review F4 and F5): the 256 descriptors do
   not cover a burst of 200 frame ends while many sections wait for release
   (about 332 needed with 60-byte frames streaming at `HOLD` 7 before it), and
@@ -193,6 +200,7 @@ Open:
 | `make bench-drop-tails` | The errors run alone, with seven late 2 KB sections a port closing on all eight ports at once |
 | `make bench-commit-hold` | The tod_step run alone, with the frame-end bursts at the shortest `HOLD` of each slot length and below it |
 | `make bench-drop-short` | 25 late short sections a port closing on all eight ports at once, a listed miss |
+| `make bench-short-whole` | The fragments run with whole frames behind the shortest frame ends of every cut-frame burst (`SHORT_WHOLE_SEED`, `SHORT_WHOLE_FRAMES`), a listed miss |
 | `make power-sources` | Copies the top grid's bump feed points into its sign-off configuration |
 | `make synth-all`, `make place DESIGN=...`, `make top-place` | Synthesis and layout stages on their own |
 | `make early DESIGN=...` | The sign-off of constraints and taps before routing |
