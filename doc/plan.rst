@@ -620,6 +620,20 @@ about 4.3% above release 1.0's, more than the one point of utilization (about
 grows at 58% starting utilization and the L with it (Partition footprint, Top
 outline).
 
+This derivation leaves the backlog of about 10 jobs in the job queue and the
+receive FIFO, and relies on the burst ending after its frame ends, so that
+the link drains them. It does not hold when whole frames follow the frame
+ends at line rate. Their section words take the link first, and the 24 to 28
+messages still queued need about 100 cycles, longer than a 2-page frame
+(about 70). In the 2-page rounds the top also grants one descriptor a cycle
+for the whole block, so with all eight ports closing each port gets one
+every 8 cycles against the one every 4 that its frame ends need, which the
+table above does not count. The bench measured this with three whole 2-page
+frames behind the 25 frame ends of every cut-frame burst (``make
+bench-short-whole``, seeds 1 and 2): 48 and 57 words lost, 4 to 10 a port,
+and every whole frame of the bursts hit. No change of the design has been
+derived for it yet, and it is listed (``bench_short_whole``).
+
 Frame ends that drop long sections
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
