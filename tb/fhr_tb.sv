@@ -1675,7 +1675,13 @@ module fhr_tb;
   // so each section may leave or be dropped at append, and APPEND_DROP must count each drop. A
   // section that leaves must leave within GRACE + 1 slots of its release slot, which also rules
   // out a release a lap late. Any word lost at a port or XGEM header error fails the phase.
-  task automatic commit_burst(string label);
+  // stream_frames puts that many whole 60-byte frames a port at line rate ahead of the frame ends
+  // in the closing burst, so that the sections waiting for release hold descriptors when the
+  // frame ends need theirs. backlog_frames sends that many whole frames of 60 to 64 bytes a port
+  // in a burst before the closing one, with TREADY held low from then until the closing bursts
+  // start, so that the release engine reads a descriptor every other cycle while the frame ends'
+  // descriptors are written. Both are 0 in the tod_step run.
+  task automatic commit_burst(string label, int stream_frames = 0, int backlog_frames = 0);
     int tail_min;
     int tail_max;
     int tails[PORTS][CONTEXTS];
@@ -1690,6 +1696,13 @@ module fhr_tb;
     int flows[$];
     int added;
     section_c hold_list[$];
+    section_c stream_list[PORTS][$];
+    section_c backlog_list[PORTS][$];
+    section_c extra_list[$];
+    int overflow[PORTS];
+    int missing;
+    longint lost;
+    string line;
     section_c s;
     burst_c b;
     tail_min = 4;
@@ -1711,6 +1724,19 @@ module fhr_tb;
           flows.push_back('hF000 + i);
           added++;
         end
+
+      // The backlog and stream frames end before the open frames of their flows, so they take
+      // their sequence IDs first
+      for (int k = 0; k < backlog_frames; k++) begin
+        s = sb.new_section(p, $urandom_range(60, 64), flows[k % flows.size()]);
+        backlog_list[p].push_back(s);
+        extra_list.push_back(s);
+      end
+      for (int k = 0; k < stream_frames; k++) begin
+        s = sb.new_section(p, 60, flows[k % flows.size()]);
+        stream_list[p].push_back(s);
+        extra_list.push_back(s);
+      end
       b = sb.new_burst(p, 0);
       for (int i = 0; i < CONTEXTS; i++) begin
         s = sb.new_section(p, $urandom_range(60, 96), flows[i % flows.size()]);
@@ -1724,6 +1750,19 @@ module fhr_tb;
     end
     wait_ports_idle();
 
+    // Release backlog, held until the closing bursts start
+    if (backlog_frames > 0) begin
+      tready_mode = 2;
+      for (int p = 0; p < PORTS; p++) begin
+        b = sb.new_burst(p, 2);
+        for (int k = 0; k < backlog_list[p].size(); k++)
+          b.frames.push_back(sb.whole(backlog_list[p][k], sb.xgem_id(p, 2)));
+        sb.enqueue_burst(p, b);
+      end
+      wait_ports_idle();
+      wait_slots(sb.hold[0] + 2);
+    end
+
     // When a commit lands, the next slot to start may lie anywhere from now to 64 slots on
     if (!edge_met) begin
       sb.append_check = 1'b1;
@@ -1734,12 +1773,16 @@ module fhr_tb;
     // Closing burst of every port at once
     for (int p = 0; p < PORTS; p++) begin
       b = sb.new_burst(p, 1);
+      for (int k = 0; k < stream_list[p].size(); k++)
+        b.frames.push_back(sb.whole(stream_list[p][k], sb.xgem_id(p, 3)));
       for (int i = 0; i < CONTEXTS; i++) begin
         s = hold_list[p * CONTEXTS + i];
         b.frames.push_back(sb.fragment_of(s, 16'((i + 1) * 'h9E37), s.frame.size() - tails[p][i], tails[p][i], 1'b1));
       end
       sb.enqueue_burst(p, b);
     end
+    if (backlog_frames > 0)
+      tready_mode = 0;
     wait_ports_idle();
     sb.append_check = 1'b0;
 
@@ -1777,24 +1820,60 @@ module fhr_tb;
         apb.read(part_addr(p, P_COUNTERS + 4 * phase_counter_list[k]), value);
         if (value != 0)
           sb.fail($sformatf("%s: port %0d %s = %0d", label, p, counter_name(phase_counter_list[k]), value));
+        if (phase_counter_list[k] == C_RX_OVERFLOW)
+          overflow[p] = value;
       end
     apb.chain_end();
     $display("%s: HOLD %0d, %0d ns slots: %0d of %0d sections released, %0d of them by the end of their release slot range, at most %0d slots after it; %0d dropped at append",
              label, sb.hold[0], 1 << sb.slot_shift, released, hold_list.size(), in_slot, late_most,
              append - append_before);
     $display("FIGURE %s_append_drops %0d", label, append - append_before);
+
+    // Words and sections lost with the stream or backlog frames
+    if (stream_frames > 0 || backlog_frames > 0) begin
+      missing = 0;
+      lost = 0;
+      released = 0;
+      foreach (extra_list[i])
+        hold_list.push_back(extra_list[i]);
+      foreach (hold_list[i])
+        if (hold_list[i].released) begin
+          released++;
+        end else if (hold_list[i].fate == MUST) begin
+          missing++;
+          lost += (hold_list[i].data.size() + 3) / 4;
+        end
+      line = $sformatf("%s: RX_OVERFLOW", label);
+      for (int p = 0; p < PORTS; p++) begin
+        line = {line, $sformatf(" %0d", overflow[p])};
+        lost += overflow[p];
+      end
+      $display("%s, ports 0 to 7", line);
+      $display("%s: %0d stream and %0d backlog frames a port; %0d of %0d sections released, %0d that had to leave missing, %0d dropped at append",
+               label, stream_frames, backlog_frames, released, hold_list.size(), missing, append - append_before);
+      $display("FIGURE %s_lost_words %0d", label, lost);
+      $display("FIGURE %s_sections_missing %0d", label, missing);
+    end
   endtask
 
   int phase_counter_list[2] = '{C_XGEM_HEC, C_RX_OVERFLOW};
 
-  // The same as a probe, at any HOLD and slot (+hold_slots, +hold_slot_shift)
+  // The same as a probe, at any HOLD and slot (+hold_slots, +hold_slot_shift), with whole 60-byte
+  // frames ahead of the frame ends (+hold_stream_frames) or a release backlog streaming beside
+  // them (+hold_release_backlog), both 0 by default
   task automatic test_commit_hold();
     int hold;
     int shift;
+    int stream_frames;
+    int backlog_frames;
     hold = 2;
     shift = 6;
+    stream_frames = 0;
+    backlog_frames = 0;
     void'($value$plusargs("hold_slots=%d", hold));
     void'($value$plusargs("hold_slot_shift=%d", shift));
+    void'($value$plusargs("hold_stream_frames=%d", stream_frames));
+    void'($value$plusargs("hold_release_backlog=%d", backlog_frames));
     set_defaults();
     for (int p = 0; p < PORTS; p++) begin
       sb.hold[p] = hold;
@@ -1804,7 +1883,7 @@ module fhr_tb;
     end
     power_up();
     configure(shift, 63);
-    commit_burst("commit_hold");
+    commit_burst("commit_hold", stream_frames, backlog_frames);
     finish_checks(1'b0, 1'b0, 1'b1);
   endtask
 
