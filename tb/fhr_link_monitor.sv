@@ -516,6 +516,66 @@ module fhr_link_monitor;
     end
   end
 
+  // descriptor pool and store, once the wheel sweep after reset is over
+  logic [8:0] desc_free;
+  logic [5:0] desc_queued;
+  logic       store_read;
+  logic [7:0] store_waiting;
+  logic [7:0] store_head_ack;
+  logic [7:0] store_tail_ack;
+  longint     desc_free_low;
+  longint     desc_free_low_cycle;
+  longint     desc_spare_low;
+  longint     desc_spare_low_cycle;
+  longint     desc_empty_cycles;
+  longint     store_read_cycles;
+  longint     store_wait_cycles;
+  longint     store_wait_read_cycles;
+  longint     store_halves;
+
+  assign desc_free = fhr_tb.dut.u_page_allocator.free_descs;
+  assign desc_queued = fhr_tb.dut.u_page_allocator.queued_descs;
+  assign store_read = fhr_tb.dut.u_desc_store.release_read_valid;
+  assign store_head_ack = fhr_tb.dut.u_desc_store.write_ack_head;
+  assign store_tail_ack = fhr_tb.dut.u_desc_store.write_ack_tail;
+  assign store_waiting = (fhr_tb.dut.u_desc_store.write_valid_head & ~store_head_ack)
+                       | (fhr_tb.dut.u_desc_store.write_valid_tail & ~store_tail_ack);
+
+  initial begin
+    desc_free_low = 256;
+    desc_free_low_cycle = -1;
+    desc_spare_low = 256;
+    desc_spare_low_cycle = -1;
+    desc_empty_cycles = 0;
+    store_read_cycles = 0;
+    store_wait_cycles = 0;
+    store_wait_read_cycles = 0;
+    store_halves = 0;
+  end
+
+  always @(posedge clk) begin
+    if (active && fhr_tb.core_up) begin
+      if (desc_free < desc_free_low) begin
+        desc_free_low = desc_free;
+        desc_free_low_cycle = cycle;
+      end
+      if (desc_free + desc_queued < desc_spare_low) begin
+        desc_spare_low = desc_free + desc_queued;
+        desc_spare_low_cycle = cycle;
+      end
+      if (desc_free == 9'd0)
+        desc_empty_cycles++;
+      if (store_read)
+        store_read_cycles++;
+      if (store_waiting != '0) begin
+        store_wait_cycles++;
+        if (store_read)
+          store_wait_read_cycles++;
+      end
+      store_halves += $countones(store_head_ack) + $countones(store_tail_ack);
+    end
+  end
+
   // one monitor a port, on its partition's nets
   `define FHR_PORT_MONITOR(n) \
   fhr_link_monitor_port #( \
@@ -593,6 +653,10 @@ module fhr_link_monitor;
       $display("link_monitor: top reclaim engine busy %0d cycles on %0d descriptors: read request %0d, read wait %0d, pages %0d (%0d of them yielding the page port), descriptor %0d",
                reclaim_cycles, reclaim_jobs, reclaim_state_cycles[1], reclaim_state_cycles[2], reclaim_state_cycles[3],
                reclaim_page_stalls, reclaim_state_cycles[4]);
+      $display("link_monitor: top descriptors low-water mark %0d free in the map at cycle %0d, %0d in the map and grant queues at cycle %0d (%0d taken from the grant queues), map empty %0d cycles",
+               desc_free_low, desc_free_low_cycle, desc_spare_low, desc_spare_low_cycle, 256 - desc_spare_low, desc_empty_cycles);
+      $display("link_monitor: top descriptor store release reads %0d cycles; a link waiting to write %0d cycles, %0d of them behind a release read; %0d halves written",
+               store_read_cycles, store_wait_cycles, store_wait_read_cycles, store_halves);
     end
   end
 
