@@ -14,7 +14,7 @@ include mk/readback.mk
 SIGNOFF_JOBS ?= 8
 
 .PHONY: help ci model early signoff xcheck bench-short-tails bench-drop-tails bench-commit-hold bench-drop-short \
-  bench-short-whole
+  bench-short-whole bench-desc-burst bench-store-release
 
 help:
 	@echo "make ci                 landing checks (function, model, partition flow to global placement, equivalence, early constraints)"
@@ -54,6 +54,29 @@ bench-commit-hold:
 # (signoff/pending, bench_drop_short)
 bench-drop-short:
 	tools/bench_run.sh drop_short +test=drop_tails +seed=1 +drop_count=25 +drop_min=257 +drop_max=512
+
+# The commit_hold probe at HOLD 7 with 64 ns slots, with whole 60-byte frames at line rate ahead of
+# the 25 shortest frame ends on all eight ports, so that the sections still waiting for release
+# hold descriptors when the frame ends need theirs (design review, release 1.1's link, F4), a
+# listed miss of the design (signoff/pending, bench_desc_burst). DESC_BURST_FRAMES sets the
+# frames a port.
+DESC_BURST_SEED ?= 1
+DESC_BURST_FRAMES ?= 29
+
+bench-desc-burst:
+	tools/bench_run.sh desc_burst_$(DESC_BURST_FRAMES)_s$(DESC_BURST_SEED) +test=commit_hold \
+	  +seed=$(DESC_BURST_SEED) +hold_slots=7 +hold_slot_shift=6 +hold_stream_frames=$(DESC_BURST_FRAMES)
+
+# The same probe with a held release backlog of 2-beat sections that streams while the frame ends
+# write their descriptors, so that the release engine reads the descriptor store every other
+# cycle (F5), a listed miss of the design (signoff/pending, bench_store_release).
+# STORE_RELEASE_FRAMES sets the backlog frames a port.
+STORE_RELEASE_SEED ?= 1
+STORE_RELEASE_FRAMES ?= 12
+
+bench-store-release:
+	tools/bench_run.sh store_release_$(STORE_RELEASE_FRAMES)_s$(STORE_RELEASE_SEED) +test=commit_hold \
+	  +seed=$(STORE_RELEASE_SEED) +hold_slots=7 +hold_slot_shift=6 +hold_release_backlog=$(STORE_RELEASE_FRAMES)
 
 # The fragments run with whole 2-page frames behind the 25 shortest frame ends of every
 # cut-frame burst on all eight ports at once, with the link monitor, a listed miss of the design
