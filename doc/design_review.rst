@@ -674,19 +674,31 @@ answer comes from the RTL, which the reviewer did not read.
        grant queues and the sections still waiting for release: with whole
        60-byte frames streaming at ``HOLD`` 7 and 64 ns slots before the
        burst, about 332 are needed.
-     - Open, not run. The descriptors are the buffer's capacity in
-       sections, fixed by the SRAM sizes of the requirements. When none is
-       free, jobs wait for a grant and words can be lost. Listed in the
-       README's open items.
-     - proposed: stream 60-byte frames for 500 cycles at ``HOLD`` 7, then
-       close 25 contexts a port; not built
+     - Confirmed and open. With 60-byte frames at line rate ahead of the
+       frame ends, all 256 descriptors are taken and the free map is empty
+       for 53 to 84 cycles in every run, and the sequencers wait for
+       descriptors. The words that these runs lose (4 and 5 on seeds 1 and
+       2) go at least 99 cycles before the map empties, behind DESCs that wait
+       for the store while the release engine reads the streamed sections
+       (F5). The descriptors are the buffer's capacity in sections, fixed by
+       the SRAM sizes of the requirements. Listed as ``bench_desc_burst``
+       and in the README's open items.
+     - ``make bench-desc-burst`` (29 frames a port at ``HOLD`` 7 with 64 ns
+       slots; fails, listed; Testbench plan, Frame ends behind a stream of
+       short frames)
    * - F5
      - The store's two short writes a cycle are the burst's rate with no
        margin, the release reads go first, and the 3- and 7-page mix needs
        2.12 half writes a cycle.
-     - Text corrected. The bench's bursts run with the release engine idle
-       during the frame ends; a burst beside a streaming release is not run.
-     - proposed: the cut frames with release streaming; not built
+     - Text corrected, and confirmed and open. With a release backlog of
+       2-beat sections streaming beside the frame ends of all eight ports,
+       the store writes one short descriptor a cycle, and 39 and 30 words are
+       lost (seeds 1 and 2) with at least 54 descriptors free. The 3- and
+       7-page mix leaves no pages for a backlog within ``QUOTA`` 128, so the
+       run closes 1-page sections. Listed as ``bench_store_release``.
+     - ``make bench-store-release`` (12 backlog frames a port at ``HOLD`` 7
+       with 64 ns slots; fails, listed; Testbench plan, Descriptor writes
+       beside a streaming release)
    * - F6
      - A DESC leaves the FIFO head before its descriptor is written, so a
        read of the descriptor could meet its write.
