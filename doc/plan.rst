@@ -634,6 +634,19 @@ bench-short-whole``, seeds 1 and 2): 48 and 57 words lost, 4 to 10 a port,
 and every whole frame of the bursts hit. No change of the design has been
 derived for it yet, and it is listed (``bench_short_whole``).
 
+The store's two writes a cycle also assume that the release engine is idle.
+Each release read takes both descriptor SRAMs, so while a backlog streams
+at one read every other cycle the store writes one short descriptor a cycle
+against the two that the frame ends bring. The DESCs then hold the link FIFO
+heads, the credits run out and the receive FIFOs overflow (``make
+bench-store-release``: 39 and 30 words lost on seeds 1 and 2, with at least
+54 descriptors free). With 29 whole 60-byte frames a port streaming ahead of
+the frame ends at ``HOLD`` 7, all 256 descriptors are taken, as the review
+of release 1.1's link expected (F4), but every word is lost about 100 cycles
+before the pool runs dry, behind the same store waits (``make
+bench-desc-burst``: 4 and 5 words on seeds 1 and 2). Both are listed
+(``bench_store_release``, ``bench_desc_burst``).
+
 Frame ends that drop long sections
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
