@@ -10,29 +10,43 @@ scan are, and what we read back from the views that we hand over. The design
 and its derivations are in the design specification, and what is seen at the
 pins and registers in the interface specification.
 
-Every figure here names the run it comes from. Run r011 is the closing run
-at commit f37148e, and every level passed its sign-off. Release 1.0 is
-commit 3071a37, whose release run r012 built the same layouts, views and
-figures as r011 and passed the sign-off with its release bars at every
-level, so every r011 figure here holds for the release. The read-back
-is our own run of ``make readback`` on the build of r011, which it only
-reads. Its flat timing at SS and FF equals r011's own flat timing. Tables
-that a script writes say so, and are renewed with ``make readback-tables``
-after each closing run.
+Every figure here names the run it comes from. These notes describe release
+1.1 as built by run r016, the closing run at commit c04aa4f, which built
+every level from a clean clone with an empty build folder. Release 1.1 has
+had its closing run but no release run yet. In r016 both partition variants
+passed their sign-off, and every project check that runs beside the top's
+sign-off passed (flat timing, the lane report, the floorplan and scan
+targets, the scan shift simulation, the four-state simulation and the
+read-back). The top's own sign-off of r016 had not finished when these notes
+were renewed. The figures that only it gives (the top's power, IR drop,
+exception count, DRC and LVS) are therefore still those of release 1.0, and
+each of them names run r012.
+
+Release 1.0 is tag release-1.0 (commit 3071a37), and its integration notes
+are the ones in that tag. Its release run r012 built the same layouts, views
+and figures as its closing run r011.
+
+The read-back is the closing run's own run of ``make readback`` on the build
+of r016, which it only reads. Its flat timing at SS and FF equals r016's own
+flat timing. Tables that a script writes say so, and are renewed with
+``make readback-tables`` after each closing run.
 
 Outline and placement
 =====================
 
-The block is an L: a square of 613.44 x 613.44 um less its upper-right
-quarter, the 306.72 x 306.72 um notch, which belongs to the OLT's timing unit.
-The L covers 282,231 um² (the sign-off's ``die_area_um2`` of 376,309 um² is
-its bounding box). The side was frozen with the RTL and is held there. With a
-commit queue in each ``link_rx`` the top's synthesis has 61,370 cells, for
-which the floorplan would size the square at 617.86 um, so the held L starts
-at 52.75% utilization instead of the planned 52% (r011, floorplan stage). The
-origin is the outer lower-left corner, and the block is placed unrotated
-(R0), because ports 0 to 3 must abut their PHYs on the bottom edge and ports
-4 to 7 on the left edge.
+The block is an L: a square of 626.40 x 626.40 um less its upper-right
+quarter, the 313.20 x 313.20 um notch, which belongs to the OLT's timing unit.
+The L covers 294,283 um², and its bounding box of 392,377 um² is what the
+sign-off counts as die area. Release 1.0 held a 613.44 um side, frozen with
+the RTL. In release 1.1 the job queue of 8 entries grew each partition
+(design specification, Partition footprint), and the top's synthesis has
+67,865 cells (r016), so the floorplan asks for a 628.37 um side at 52%
+utilization. The side is set at 626.40 um, the grid step below that, and the
+L starts at 52.33% (r016, floorplan stage). The bounding box is 4.3% over
+the die-area goal of 376,309 um² that the frozen outline set, and the goal is
+listed as open. The origin is the outer lower-left corner, and the block is
+placed unrotated (R0), because ports 0 to 3 must abut their PHYs on the
+bottom edge and ports 4 to 7 on the left edge.
 
 .. list-table::
    :header-rows: 1
@@ -41,26 +55,27 @@ origin is the outer lower-left corner, and the block is placed unrotated
    * - Item
      - Value
    * - Bounding box
-     - (0, 0) to (613.44, 613.44) um
+     - (0, 0) to (626.40, 626.40) um
    * - Notch
-     - (306.72, 306.72) to (613.44, 613.44) um, no cells and no wires of
+     - (313.20, 313.20) to (626.40, 626.40) um, no cells and no wires of
        the block
    * - Keep-out inside the block at the notch
      - the block's own routing blockage stands 0.5 um back from the notch
        edges, and its core stops 2.16 um short of the notch, top and right
-       edges
+       edges (r016)
    * - Partitions
-     - 100.656 x 100.71 um each (r011), 3.456 um back from the PHY edge,
-       11.664 um apart in their rows (places in the design specification,
-       Top outline)
+     - 102.762 x 102.870 um each (r016), 3.456 um back from the PHY edge,
+       with their lower-left corners at x (ports 0 to 3) or y (ports 4 to 7)
+       of 117.936, 232.416, 346.896 and 461.376 um, so 11.718 um apart along
+       the bottom edge and 11.610 um along the left edge (r016)
    * - Abstract
-     - ``fhr_top/views/fhr_top.lef``, ``CLASS BLOCK``, ``SIZE 613.44 BY
-       613.44``
+     - ``fhr_top/views/fhr_top.lef``, ``CLASS BLOCK``, ``SIZE 626.4 BY
+       626.4``
 
 The abstract's size is the bounding box, but its obstructions cover the L
-only. In the abstract of r011, on every layer from the wells to M9 and Pad,
-they are the L's two rectangles, (0, -0.023) to (613.44, 306.72) um and
-(0, 306.72) to (306.72, 613.44) um, so the notch is free for the timing unit
+only. In the abstract of r016, on every layer from the wells to M9 and Pad,
+they are the L's two rectangles, (0, -0.023) to (626.40, 313.20) um and
+(0, 313.20) to (313.20, 626.40) um, so the notch is free for the timing unit
 on every layer. The 0.023 um below the origin is the abstract writer's own
 margin on the bottom edge. The GDS outline (layer 235/0) is the same L.
 
@@ -80,9 +95,9 @@ on the M9 straps.
    * - Item
      - Value
    * - Bump sites
-     - 108 for VDD and 95 for VSS (r011), 16 um pads on a 50 um pitch, each
+     - 108 for VDD and 108 for VSS (r016), 16 um pads on a 50 um pitch, each
        rail's sites at the centres of the other's, every centre at least
-       10.16 um inside the L (13.44 um for the nearest in r011)
+       10.16 um inside the L (13.20 um for the nearest in r016)
    * - Bump file
      - ``fhr_top/2_4_pdn.bumps.csv`` (net, x, y and pad size in um), written
        by the power grid stage; ``2_4_pdn.sources.toml`` beside it lists the
@@ -91,9 +106,10 @@ on the M9 straps.
      - ``VDD`` and ``VSS`` on the M9 straps (and on M1, M2, M6 and M8)
 
 The top's sign-off feeds its grid at the bump sites. Its power sources are
-the M9 feed points under the pads, 720 for VDD and 636 for VSS in r011, kept
+the M9 feed points under the pads, 720 for VDD and 720 for VSS in r016, kept
 in ``signoff/fhr_top_power.toml``, a copy of the grid stage's list, which the
-sign-off checks against the build's. Run r009 still fed the grid along the
+sign-off checks against the build's (the check passed in r016). Release 1.0's
+grid, on its smaller L, had 720 and 636. Run r009 still fed the grid along the
 whole M9 straps, which gave a lower drop (Power and IR drop).
 
 Pins
