@@ -189,9 +189,9 @@ The chip's tree should balance against the latest clock pin of the block.
 Flat timing measures the latency from the ``core_clk`` pin to every register
 and SRAM clock pin of both levels with extracted parasitics and 5% derates.
 The top's SRAM clock pins are fed by arrival, and every skew figure below
-counts them with the registers. The SS and FF figures are r011's own flat
+counts them with the registers. The SS and FF figures are r016's own flat
 timing. Flat timing in the sign-off flow runs SS and FF only, so TT comes from
-the read-back on the build of r011 alone. The flat report gives the earliest
+the read-back on the build of r016 alone. The flat report gives the earliest
 and latest pin over the block and over each level, so the top's registers
 are not reported apart from its SRAMs. The view's row is the latency that the
 timer gives the top's Liberty in the read-back's wrapper.
@@ -205,58 +205,62 @@ timer gives the top's Liberty in the read-back's wrapper.
      - TT
      - FF
    * - Clock pins, earliest
-     - 515.7 (SRAM)
-     - 390.0
-     - 317.2
+     - 485.2 (SRAM)
+     - 368.8 (SRAM)
+     - 299.3
    * - Clock pins, latest
-     - 581.7 (SRAM)
-     - 439.8
-     - 362.4
+     - 563.0 (SRAM)
+     - 422.1 (SRAM)
+     - 344.3 (SRAM)
    * - SRAM clock pins, earliest and latest
-     - 515.7, 581.7
-     - 394.5, 433.1
-     - 327.1, 351.8
+     - 485.2, 563.0
+     - 368.8, 422.1
+     - 300.4, 344.3
    * - Partition registers, earliest and latest
-     - 541.4, 580.1
-     - 402.3, 429.0
-     - 320.2, 345.9
+     - 529.5, 561.3
+     - 387.1, 415.3
+     - 306.7, 333.5
    * - Skew over the block
-     - 66.0
-     - 49.7
-     - 45.2
+     - 77.8
+     - 53.4
+     - 45.0
    * - Skew inside one partition, most
+     - 14.8
+     - 13.5
      - 14.1
-     - 12.7
-     - 14.5
    * - Liberty view, clock tree path, least and most
-     - 475.2, 555.0
-     - 357.1, 419.4
-     - 290.1, 345.6
+     - 449.0, 540.7
+     - 341.4, 406.1
+     - 275.5, 331.4
 
-At TT and FF the extremes are registers of the top, in the input stage of
-``g_link[0]`` and in the release engine's buffer. At SS they are the clock
-pins of two SRAMs, ``u_bank_1`` and ``u_bank_13``. The view's clock tree path
-is shorter than flat timing at both ends, by 16.8 to 26.7 ps at the latest pin
-and by 27.1 to 40.5 ps at the earliest. A one-off run of flat timing on the
-build of r011 at TT, with the 5% derates taken out of a scratch copy of the
-constraints, showed the two causes. The view's clock tree path carries no
-derate, and the timer adds none to it in the wrapper: without derates, flat
-timing puts the latest register at 418.8 ps, against the view's 419.4. The
-view's least path is the earliest early arrival at any register, 357.3 ps in
-that run against the view's 357.1, while the table's earliest figure is the
-least late arrival under the late derate. A chip that balances its tree on
-the view should therefore apply its own 5% late derate to the view's clock
-tree path. 1.05 times the view's most lies within 1.1 ps of flat timing's
-latest pin at every corner (at SS against the SRAM pin). Taken without that
-derate, the view's mean latency would clock the block 22 to 34 ps early. The
-port arcs, which are what the chip times, agree within 4 ps (Views read
-back).
+At SS and TT both extremes are SRAM clock pins, ``u_bank_1`` the earliest
+and ``u_bank_12`` the latest. At FF the latest is ``u_bank_12`` as well, and
+the earliest is a register of the top's page allocator
+(``grant_valid[6]``). The skew of 77.8 ps at SS, between those two banks,
+lies 2.2 ps inside the 80 ps limit for one level. The view's clock tree path
+is shorter than flat timing at both ends, by 13.0 to 22.4 ps at the latest
+pin and by 23.9 to 36.2 ps at the earliest. A one-off run of flat timing on
+the build of r011 at TT, with the 5% derates taken out of a scratch copy of
+the constraints, showed the two causes. The view's clock tree path carries
+no derate, and the timer adds none to it in the wrapper: without derates,
+flat timing put the latest register at 418.8 ps, against the view's 419.4 in
+r011. The view's least path is the earliest early arrival at any register,
+357.3 ps in that run against the view's 357.1, while the table's earliest
+figure is the least late arrival under the late derate. That run was not
+repeated on r016. A chip that balances its tree on the view should therefore
+apply its own 5% late derate to the view's clock tree path. In r016, 1.05
+times the view's most lies 3.6 to 4.7 ps after flat timing's latest pin
+(the SRAM pin of ``u_bank_12`` at every corner), where in r011 it came within
+1.1 ps. Taken without that derate, the view's mean latency would clock the
+block 18 to 29 ps early (r016). The port arcs, which are what the chip times,
+agree within 5.6 ps (Views read back).
 
 The forwarded clocks run from their pins into the partitions without a top
-tree. Their insertion to the capture flops is 77.0 to 89.6 ps at SS and 44.6
-to 52.3 ps at FF, with 3.2 ps of skew at most among a lane's flops (r011, lane
-report). ``pclk`` reaches its registers 200 to 222 ps after its pin at SS by
-the view (read-back of r011). ``scan_clk`` insertion was not measured.
+tree. Their insertion to the capture flops is 77.1 to 82.5 ps at SS and 44.8
+to 48.2 ps at FF, with 3.4 ps of skew at most among a lane's flops (r016, lane
+report). ``pclk`` reaches its registers 134.6 to 149.4 ps after its pin at SS
+by the view, or 140.0 to 156.3 ps after the wrapper's port that drives the
+pin (read-back of r016). ``scan_clk`` insertion was not measured.
 
 Timing views
 ============
