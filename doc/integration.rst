@@ -332,12 +332,15 @@ Timing exceptions
 =================
 
 Every exception of each mode at each level is listed here with its reason.
-The sign-off counts 13 exceptions in a partition, which cover 22,370
-endpoints in the south variant and 22,302 in the west (run r011). For the top
-it counted 28 exceptions over its two modes, which cover 17,092 endpoints, in
-run r011 (16,952 in r009, before the commit queues). The sign-off gives no count for each exception, and we did
-not count them one by one. The clock derates and the SRAM derates in both
-modes of the top are not exceptions and are not counted.
+The sign-off counts 13 exceptions in a partition, which cover 23,424
+endpoints in the south variant and 23,404 in the west (run r016). For the top
+it counted 28 exceptions over its two modes, which covered 17,092 endpoints,
+in release 1.0's run r012. The constraints of the top's sign-off modes are
+unchanged since release 1.0, but the endpoints that they cover in release
+1.1 are not known until the top's sign-off of r016 reports them. The
+sign-off gives no count for each exception, and we did not count them one
+by one. The clock derates and the SRAM derates in both modes of the top are
+not exceptions and are not counted.
 
 Top, functional mode (``fhr_top_func.sdc`` and ``fhr_top_interfaces.sdc``):
 
@@ -469,7 +472,11 @@ logically exclusive clock group of ``scan_clk`` against the functional clocks
 behind the clock muxes, ``set_disable_inferred_clock_gating`` on the clock
 muxes (``test_mode`` is static) and, at the top, a false path from
 ``core_rst_n`` and ``presetn`` to the outputs, which they reach only through
-the test bypass. None of these is in a sign-off mode.
+the test bypass. Since release 1.1 the top's flow constraints also bound the
+paths through the partitions' ``cfg_ack`` and ``cfg_rdata`` pins to one
+``core_clk`` period, because the clock group would otherwise hide from repair
+the functional mode's bound on the views' ``scan_clk`` launch there. None of
+these is in a sign-off mode.
 
 Power and IR drop
 =================
@@ -492,18 +499,22 @@ run's figure.
    * - ``fhr_top``, partitions and SRAMs included
      - 268.1 mW
      - not run
-     - r011
+     - r012 (release 1.0)
    * - ``fhr_port_south``
-     - 7.46 mW
+     - 7.37 mW
      - not run
-     - r011
+     - r016
    * - ``fhr_port_west``
-     - 7.50 mW
+     - 7.61 mW
      - not run
-     - r011
+     - r016
 
-The top's row includes each partition at the power of its own run of r011,
-on the same workload. The SRAMs take 235.6 mW of it.
+The top's row is still release 1.0's. It includes each partition at the
+power of its own run in release 1.0 (7.46 mW south and 7.50 mW west, r012),
+on the same workload, and the SRAMs took 235.6 mW of it (r011, whose figures
+r012 repeated). The top's sign-off counts each partition at the power in
+that partition's own report, so its r016 figure will include the partitions
+of the table.
 
 The static IR limit of 3% per rail is shared out as 1% inside a partition and
 2% for the top, because a partition's drop adds to the top grid's drop where
@@ -518,24 +529,28 @@ it connects.
      - VSS
      - Run
    * - Partition, worse variant (limit 1%)
-     - 0.262% (west)
-     - 0.376% (south)
-     - r011
+     - 0.344% (south)
+     - 0.286% (west)
+     - r016
    * - Top (limit 2%)
      - 0.89%
      - 1.08%
-     - r011
+     - r012 (release 1.0)
    * - Partition and top (limit 3%)
      - 1.15%
      - 1.46%
-     - r011
+     - r012 (release 1.0)
 
-In r011 the south variant had 0.255% on VDD and 0.376% on VSS, the west one
-0.262% and 0.233%, each with its supply fed over its 19 pin shapes on M6.
-The top's grid is fed at its bump sites (720 VDD and 636 VSS feed points).
-In r009, fed along every M9 strap, the top dropped 0.56% and 0.73%. All
-power and IR figures rest on the SRAMs' typical views and on the fixed SRAM
-powers above, so they are estimates.
+In r016 the south variant had 0.344% on VDD and 0.263% on VSS, the west one
+0.282% and 0.286%, each with its supply fed over its 19 pin shapes on M6.
+The top's two rows are release 1.0's, on its 613.44 um L with the grid fed at
+720 VDD and 636 VSS feed points, and the sum there was taken with release
+1.0's partitions (0.262% on VDD, west, and 0.376% on VSS, south). Release
+1.1's grid is fed at 720 and 720 points (r016), and its drop and the sum are
+not known until the top's sign-off of r016 reports. In r009, fed along every
+M9 strap, the top dropped 0.56% and 0.73%. All power and IR figures rest on
+the SRAMs' typical views and on the fixed SRAM powers above, so they are
+estimates.
 
 Resets
 ======
