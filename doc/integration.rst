@@ -603,18 +603,18 @@ functional inputs meanwhile.
    * - 4 in each partition, 32 in all
      - ``scan_in[4p+3:4p]``, ``scan_out[4p+3:4p]`` for port p, on the
        partition's PHY edge
-     - 2,723 or 2,724
+     - 2,858 or 2,859
    * - 4 of the top
      - ``scan_in[35:32]``, ``scan_out[35:32]``, notch side edge
-     - 4,934 or 4,935
+     - 5,713 or 5,714
 
-The chain lengths are those of r011 (its stitching files and its scan shift
-simulation). The longest chain takes 4,935 shift cycles, 49.4 us at 100 MHz.
+The chain lengths are those of r016 (its stitching files and its scan shift
+simulation). The longest chain takes 5,714 shift cycles, 57.1 us at 100 MHz.
 During shift ``test_mode`` and ``scan_en`` are both 1: every clock mux passes
 ``scan_clk`` and every reset synchronizer is bypassed. In operation both are 0.
 ``test_mode`` is static and must be set before the clocks start. The scan
 shift simulation (``make scan-sim``) passed every chain of the routed
-netlists of all three levels in r011, with no mismatch and no unknown bit.
+netlists of all three levels in r016, with no mismatch and no unknown bit.
 
 Lane report
 ===========
@@ -623,21 +623,23 @@ The lane report is part of the hand-off. It gives the setup and hold margin
 of every captured bit of all eight lanes at SS and FF, with each lane's
 insertion, skew and data-minus-clock spread, against the budget derived in
 the design specification, section Lane capture budget. It is committed as
-``runs/lane_report.txt``, which ``make lane-handoff RUN=r011`` writes from the
-closing run's flat timing and the integrator commits. In r011 every lane was
-within budget, with setup 60.5 to 70.9 ps and hold 138.4 to 138.6 ps at SS,
-and setup 99.2 to 103.5 ps and hold 146.6 to 147.0 ps at FF.
+``runs/lane_report.txt``, which ``make lane-handoff RUN=<run>`` writes from
+the closing run's flat timing and the integrator commits. The committed file
+is still that of r011 (release 1.0), and r016's has not been written into it
+yet. In r016 every lane was within budget, with setup 49.0 to 78.0 ps and
+hold 123.2 to 134.2 ps at SS, and setup 85.8 to 106.0 ps and hold 139.6 to
+144.9 ps at FF. The data-minus-clock spread was 30.0 ps at most at SS and
+21.3 ps at FF, against the limit of 50 ps.
 
 Views read back
 ===============
 
 ``make readback READBACK_ROOT=BUILD`` reads a finished build as the chip team
 would, only reads that folder and writes to ``READBACK_DIR``
-(``build/readback`` unless given). We ran it on the build of r011 at commit
-f37148e, with the build's absolute path as ``READBACK_ROOT`` and the output in
-our own build folder, and every step passed. The closing run's own checks
-ran the same target on that build, and it passed there with the same arc
-comparison.
+(``build/readback`` unless given). The closing run's own checks ran it on
+the build of r016 at commit c04aa4f, with the build's absolute path as
+``READBACK_ROOT``, and every step passed. We have not run it apart from the
+closing run on this build, as we did on the build of r011.
 
 .. list-table::
    :header-rows: 1
@@ -654,10 +656,10 @@ comparison.
      - the wrapper timed at a few ports of each interface, the chip's 5%
        derates, the kit's BUFx4 driving every input and 4 fF on every
        output
-     - 108 arcs within -2.6 to +3.6 ps of flat timing (below)
+     - 108 arcs within -3.3 to +5.6 ps of flat timing (below)
    * - Top Liberty, every table
      - each table against its template, and the timer's read
-     - pass, 9,304 tables on 2,239 templates at SS, no warning
+     - pass, 9,304 tables on 2,512 templates at SS, no warning
    * - Partition Liberty, 6 files
      - the same
      - pass
@@ -668,14 +670,14 @@ comparison.
      - each LEF pin covered by a pin shape and labelled on the same metal in
        the GDS top cell, every label a LEF pin, the outline (235/0) at the
        LEF's size and origin, and the notch free in the LEF
-     - pass, 685 pins, no miss, the 94,077 um² notch free
+     - pass, 685 pins (693 labels), no miss, the 98,094 um² notch free
    * - Partition GDS against their LEFs
      - the same
-     - pass, 190 pins each, outline 100.656 x 100.71 um
+     - pass, 190 pins each, outline 102.762 x 102.870 um
    * - Flat timing, functional mode, SS, TT and FF
      - ``scripts/flat_timing.tcl`` on the same build, with the same port
        arcs
-     - setup +1.0 / +84.8 / +99.2 ps, hold +17.8 / +13.7 / +7.1 ps
+     - setup +37.0 / +71.8 / +85.8 ps, hold +21.2 / +17.3 / +11.6 ps
 
 An earlier read-back, on a build of commit a303e04, found two faults in the
 views, which the view stage no longer has. The reset pins' tables of the
@@ -685,7 +687,7 @@ tables did not fit their templates and others were read against the wrong
 index values without a warning. The view stage now gives each spliced table
 the first model's template of the same axes, or a copy of its own template
 under a new name. The top's abstract also obstructed the notch, and is now
-written with the notch cut out of every obstruction. In r011 no Liberty table
+written with the notch cut out of every obstruction. In r016 no Liberty table
 is off its template, so the arc comparison ran on the files as written. Its
 ports are those of the table below, and it leaves out the reset pins.
 
@@ -698,7 +700,8 @@ the Liberty, flat timing and their difference. The insertion rows compare the
 view's clock tree path with the earliest and latest ``core_clk`` pin of flat
 timing, for information only. Since the SRAM clock pins count with the
 registers, those two rows compare with the SRAM pins where they are the
-extremes (SS), although their labels speak of registers. Every other row must
+extremes (every corner but the earliest pin at FF), although their labels
+speak of registers. Every other row must
 agree within 10 ps.
 
 .. include:: integration_arcs.rst
@@ -707,7 +710,7 @@ In an earlier read-back, before r011, the Liberty's output delays
 timed without the chip's derates were about 5% short (longest) or long
 (shortest) against flat timing, 22 to 33 ps, while its setup and hold arcs
 agreed, which is how we found that the view's delay arcs carry no derate. We
-did not repeat that run on r011.
+did not repeat that run on r011 or r016.
 
 The read-back was seen to fail on a bad input with the views of r011. With
 the pin ``m_axis_tvalid`` taken out of a copy of the top's LEF, the Liberty
@@ -715,13 +718,16 @@ check found a Liberty pin that the LEF lacks in each corner's file, the GDS
 check a label with no LEF pin, and the timing step no path to the port at any
 corner. With ``m_axis_tdata[0]`` taken out instead, the earlier read-back
 could not build the wrapper (the bus had a gap), and its GDS check found the
-label. That case was not repeated on r011.
+label. That case was not repeated on r011, and neither case was repeated on
+the views of r016.
 
 Not read back: the shift mode and the scan ports' arcs, the reset pins' arcs,
 the ``rx_fwd_clk`` and ``scan_clk`` clock tree paths of the view, the copies
 of the parasitics and constraints beside the views (``views/*.spef``,
 ``views/*_sdc``), the DEF files, and the GDS by DRC or LVS, which the sign-off
 runs. Both partitions passed DRC, on 36 of their 121 windows, and LVS in
-r011, and the top's run of r011 was still going. The GDS holds the SRAMs as
+r016. The top passed DRC, on 769 of its 3,844 windows, and LVS in release
+1.0's run r012, and its DRC and LVS of r016 had not run when these notes were
+renewed. The GDS holds the SRAMs as
 empty cells, since the kit gives them no layout, so the chip's GDS merge must
 bring their layouts.
