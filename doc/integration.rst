@@ -18,9 +18,10 @@ passed their sign-off, and every project check that runs beside the top's
 sign-off passed (flat timing, the lane report, the floorplan and scan
 targets, the scan shift simulation, the four-state simulation and the
 read-back). The top's own sign-off of r016 had not finished when these notes
-were renewed. The figures that only it gives (the top's power, IR drop,
-exception count, DRC and LVS) are therefore still those of release 1.0, and
-each of them names run r012.
+were renewed, nor had the check of the targets that need its report (the
+drop per rail over both levels). The figures that only the top's sign-off
+gives (the top's power, IR drop, exception count, DRC and LVS) are therefore
+still those of release 1.0, and each of them names run r012.
 
 Release 1.0 is tag release-1.0 (commit 3071a37), and its integration notes
 are the ones in that tag. Its release run r012 built the same layouts, views
