@@ -1896,6 +1896,10 @@ module fhr_tb;
     section_c z_long;
     section_c z_ahead;
     section_c w_section;
+    section_c w_list[$];
+    section_c w_filed[$];
+    section_c w_late;
+    bit w_after;
     burst_c b;
     burst_c w_burst;
     burst_c z_burst;
@@ -1929,10 +1933,12 @@ module fhr_tb;
 
     // Flow W on port 4, between flow X's slots. Its sections in the stalled slots are dropped at
     // release, so its next one must carry the gap mark, which the top takes from the flow field
-    // of port 4's descriptors.
+    // of port 4's descriptors. Each section spans 3 pages, so that its descriptor is sent as two
+    // DESCs and the flow field loaded from the first must come through the second unchanged.
     fork
       for (int k = 0; k < 21; k++) begin
-        w_section = sb.new_section(4, 80, 'h0A04);
+        w_section = sb.new_section(4, 300, 'h0A04);
+        w_list.push_back(w_section);
         w_burst = sb.new_burst(4, 0);
         w_burst.frames.push_back(sb.whole(w_section, sb.xgem_id(4, 1)));
         send_ending_at(4, w_burst, sb.slot_start_tod(start_slot + 2 + 4 * k) + 24);
@@ -1978,9 +1984,21 @@ module fhr_tb;
       #20;
 
     // Slots S+1 on are started more than GRACE late
+    foreach (w_list[i])
+      if (w_list[i].ended && !w_list[i].released && w_list[i].fate != NEVER)
+        w_filed.push_back(w_list[i]);
     sb.classify_release_late(sb.slot_now(), 4, stall_slot, seen_slot);
     if (z_dropped == null || z_dropped.fate != NEVER)
       sb.fail("flow Z's section after slot S is not certain to be dropped late, so the long section case did not arise");
+
+    // Flow W needs a released section ahead of one certain to be dropped late, so that the
+    // scoreboard knows the flow's last SEQ_ID and checks the next section's mark exactly
+    w_late = null;
+    foreach (w_filed[i])
+      if (w_late == null && w_filed[i].fate == NEVER)
+        w_late = w_filed[i];
+    if (w_late == null || !w_list[0].released)
+      sb.fail("flow W has no section certain to be dropped late after a released one, so port 4's drop at release did not arise");
     tready_mode = 0;
     sb.append_n_hi = sb.wrap16(sb.slot_now() + 1);
 
@@ -2018,6 +2036,12 @@ module fhr_tb;
       sb.fail("the long section of flow Z after the drop at release left without the gap mark on its first beat");
     if (!z_ahead.released || z_ahead.last_cycle + 1 != z_long.first_cycle)
       sb.fail("the long section of flow Z did not follow port 4's section without an idle cycle, so it was not taken as its first descriptor landed");
+    w_after = 1'b0;
+    foreach (w_list[i])
+      if (w_late != null && w_list[i].id > w_late.id && w_list[i].released)
+        w_after = 1'b1;
+    if (!w_after)
+      sb.fail("flow W released no section after its drop at release, so its gap mark was not checked");
   endtask
 
   // Prefetch: commits into the slot after a prefetched one, with 64 ns slots and HOLD 2
