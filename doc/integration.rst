@@ -17,11 +17,10 @@ had its closing run but no release run yet. In r016 both partition variants
 passed their sign-off, and every project check that runs beside the top's
 sign-off passed (flat timing, the lane report, the floorplan and scan
 targets, the scan shift simulation, the four-state simulation and the
-read-back). The top's own sign-off of r016 had not finished when these notes
-were renewed, nor had the check of the targets that need its report (the
-drop per rail over both levels). The figures that only the top's sign-off
-gives (the top's power, IR drop, exception count, DRC and LVS) are therefore
-still those of release 1.0, and each of them names run r012.
+read-back). The top's sign-off passed every check but one goal, the die
+area of the grown L, which is listed, so its verdict is SIGNOFF OPEN. The
+check of the targets over both levels (the drop per rail and the SLVT
+share) passed after it.
 
 Release 1.0 is tag release-1.0 (commit 3071a37), and its integration notes
 are the ones in that tag. Its release run r012 built the same layouts, views
@@ -335,12 +334,9 @@ Timing exceptions
 Every exception of each mode at each level is listed here with its reason.
 The sign-off counts 13 exceptions in a partition, which cover 23,424
 endpoints in the south variant and 23,404 in the west (run r016). For the top
-it counted 28 exceptions over its two modes, which covered 17,092 endpoints,
-in release 1.0's run r012. The constraints of the top's sign-off modes are
-unchanged since release 1.0, but the endpoints that they cover in release
-1.1 are not known until the top's sign-off of r016 reports them. The
-sign-off gives no count for each exception, and we did not count them one
-by one. The clock derates and the SRAM derates in both modes of the top are
+it counted 28 exceptions over its two modes, which covered 19,302 endpoints
+in r016 (17,092 in release 1.0's run r012). The sign-off gives no count
+for each exception, and we did not count them one by one. The clock derates and the SRAM derates in both modes of the top are
 not exceptions and are not counted.
 
 Top, functional mode (``fhr_top_func.sdc`` and ``fhr_top_interfaces.sdc``):
@@ -498,9 +494,9 @@ run's figure.
      - SS, FF
      - Run
    * - ``fhr_top``, partitions and SRAMs included
-     - 268.1 mW
+     - 271.0 mW
      - not run
-     - r012 (release 1.0)
+     - r016
    * - ``fhr_port_south``
      - 7.37 mW
      - not run
@@ -510,12 +506,11 @@ run's figure.
      - not run
      - r016
 
-The top's row is still release 1.0's. It includes each partition at the
-power of its own run in release 1.0 (7.46 mW south and 7.50 mW west, r012),
-on the same workload, and the SRAMs took 235.6 mW of it (r011, whose figures
-r012 repeated). The top's sign-off counts each partition at the power in
-that partition's own report, so its r016 figure will include the partitions
-of the table.
+The top's row counts each partition at the power of its own run in the
+table. Its instance table in r016 gives 35.3 mW for the top's own cells and
+55.8 mW for the SRAMs' Liberty views, and the fixed SRAM powers (120 mW) and
+the eight partitions (59.9 mW) make up the rest. Release 1.0's top drew
+268.1 mW (r012).
 
 The static IR limit of 3% per rail is shared out as 1% inside a partition and
 2% for the top, because a partition's drop adds to the top grid's drop where
@@ -534,21 +529,20 @@ it connects.
      - 0.286% (west)
      - r016
    * - Top (limit 2%)
-     - 0.89%
-     - 1.08%
-     - r012 (release 1.0)
+     - 0.874%
+     - 0.793%
+     - r016
    * - Partition and top (limit 3%)
-     - 1.15%
-     - 1.46%
-     - r012 (release 1.0)
+     - 1.218%
+     - 1.078%
+     - r016
 
 In r016 the south variant had 0.344% on VDD and 0.263% on VSS, the west one
 0.282% and 0.286%, each with its supply fed over its 19 pin shapes on M6.
-The top's two rows are release 1.0's, on its 613.44 um L with the grid fed at
-720 VDD and 636 VSS feed points, and the sum there was taken with release
-1.0's partitions (0.262% on VDD, west, and 0.376% on VSS, south). Release
-1.1's grid is fed at 720 and 720 points (r016), and its drop and the sum are
-not known until the top's sign-off of r016 reports. In r009, fed along every
+The top's grid is fed at 720 VDD and 720 VSS feed points (r016). The sum
+adds the worse partition on each rail (south on VDD, west on VSS). Release
+1.0's 613.44 um L, fed at 720 and 636 points, dropped 0.89% and 1.08%, 1.15%
+and 1.46% with its partitions (r012). In r009, fed along every
 M9 strap, the top dropped 0.56% and 0.73%. All power and IR figures rest on
 the SRAMs' typical views and on the fixed SRAM powers above, so they are
 estimates.
@@ -626,8 +620,7 @@ insertion, skew and data-minus-clock spread, against the budget derived in
 the design specification, section Lane capture budget. It is committed as
 ``runs/lane_report.txt``, which ``make lane-handoff RUN=<run>`` writes from
 the closing run's flat timing and the integrator commits. The committed file
-is still that of r011 (release 1.0), and r016's has not been written into it
-yet. In r016 every lane was within budget, with setup 49.0 to 78.0 ps and
+is that of r016. In r016 every lane was within budget, with setup 49.0 to 78.0 ps and
 hold 123.2 to 134.2 ps at SS, and setup 85.8 to 106.0 ps and hold 139.6 to
 144.9 ps at FF. The data-minus-clock spread was 30.0 ps at most at SS and
 21.3 ps at FF, against the limit of 50 ps.
@@ -726,9 +719,8 @@ Not read back: the shift mode and the scan ports' arcs, the reset pins' arcs,
 the ``rx_fwd_clk`` and ``scan_clk`` clock tree paths of the view, the copies
 of the parasitics and constraints beside the views (``views/*.spef``,
 ``views/*_sdc``), the DEF files, and the GDS by DRC or LVS, which the sign-off
-runs. Both partitions passed DRC, on 36 of their 121 windows, and LVS in
-r016. The top passed DRC, on 769 of its 3,844 windows, and LVS in release
-1.0's run r012, and its DRC and LVS of r016 had not run when these notes were
-renewed. The GDS holds the SRAMs as
+runs. Both partitions passed DRC, on 36 of their 121 windows and on three
+further draws of 36 each, and LVS in r016. The top passed DRC on 794 of its
+3,969 windows, and LVS, in r016. The GDS holds the SRAMs as
 empty cells, since the kit gives them no layout, so the chip's GDS merge must
 bring their layouts.
