@@ -11,175 +11,152 @@ late ones and marking every sequence gap.
 
 ![Top layout](doc/images/fhr_top_routed.png)
 
-The picture is the routed top of release 1.0 (run r012, commit 3071a37):
-the eight partitions on their PHY edges, the sixteen banks in mirrored pairs
-around the inner corner of the L, the descriptor and wheel SRAMs in the
-vertical arm, and the stream pins on its top edge. The notch belongs to the
-OLT's timing unit. `make picture` redraws it from the routed DEF.
-
-Release 1.0 is commit 3071a37 (tag `release-1.0`), and the targets table
-below is its release run r012: SIGNOFF PASS with the sign-off's release bars
-on both partition variants and on the top, and every own check passed
-([runs/r012_release.rst](runs/r012_release.rst)). It is still buildable from
-its tag.
-
-Main now holds the RTL of release 1.1, which takes the three inputs that
-release 1.0 lost words on: frame ends all in the shortest XGEM frame, late
-long sections closing on all eight ports at once, and frame-end bursts at the
-shortest `HOLD` (design specification, Frame ends back to back). A descriptor
-goes in 1 to 3 DESCs instead of 4, a dropped long section in one FREE where
-release 1.0 sent up to 10, the top marks written descriptors for reclaim in a
-set that never holds the link, the descriptor store writes two short
-descriptors a cycle, and the job queue (8) and commit queues (16) hold what
-the link and the wheel cannot take at once. The partitions grew with the job
-queue, and the L with them, past the die-area goal of the frozen outline,
-which is listed. Release 1.1 has not had its closing or release run: its
-layout was tried (run r013) and its function signed off on the RTL only
-(State, below).
-
-## Targets and results
-
-Every figure below comes from the release run r012 of commit 3071a37, which
-built every level to GDS with its views, ran the sign-off command with its
-release bars on both partition variants and on the top, and ran the project's
-own checks ([runs/r012_release.rst](runs/r012_release.rst)). Its layouts,
-sign-off figures and own checks' figures equal those of the closing run r011
-of commit f37148e, whose figures the sign-off holds as its record
-([runs/signoff.csv](runs/signoff.csv)). Timing is at SS (0.63 V, 100 C) and FF
-with 5% derates and the clock uncertainty, on extracted parasitics. The runs
-are listed in [runs/runs.csv](runs/runs.csv).
-
-| Target (requirements) | Measured | Run | State |
-|---|---|---|---|
-| core_clk 1,036.8 MHz (0.9645 ns), partitions | setup +33.9 ps (south), +53.4 ps (west); hold +11.4 / +10.6 ps | r012, sign-off | met |
-| core_clk, top by its partition views | setup +24.2 ps (SS), hold +3.8 ps (FF), both modes, all 36 slack items | r012, sign-off | met |
-| core_clk, whole block, flat | setup +0.98 ps SS (a scan-in bound, see r011), hold +17.8 ps SS and +7.1 ps FF, both modes | r012, flat timing | met |
-| Lane capture at 777.6 MHz DDR, every bit of eight lanes | setup 60.5 to 70.9 ps, hold 138.4 to 138.6 ps at SS ([runs/lane_report.txt](runs/lane_report.txt)) | r012, lane report | met |
-| Lane: insertion 150 ps, skew 25 ps, spread 50 ps | 77.0 to 89.6 ps, at most 3.2 ps, at most 5.7 ps at SS | r012, lane report | met |
-| core_clk insertion 595 ps | 581.7 ps at SS | r012, flat timing | met |
-| core_clk skew 80 ps in a level, 100 ps across, every sink (SRAM clock pins included) | 66.0 ps top, 14.1 ps partition, 66.0 ps across, at SS | r012, flat timing | met |
-| Partition about 26,000 cells | 26,534 cells at CONTEXTS = 25 | r012, synthesis | met |
-| Top: corrected plan of 56,000 cells (the requirements' 19,000 was an estimate), ceiling 112,000 | 61,370 cells in synthesis, buffers and ties included | r012, synthesis and size check | met |
-| Die at most 376,309 um2 (bounding box of the frozen L) | 613.44 x 613.44 um, the L 282,231 um2 | r012, goals | met |
-| Starting utilization 58% / 52% | 57.9% partition, 52.8% top (within 1 point) | r012, floorplan checks | met |
-| Channels between partitions at most 12 um | 11.61 to 11.66 um | r012, floorplan check | met |
-| SLVT at most 28% of cells | 2.03% south, 1.68% west, 13.62% top, 4.66% over the block | r012, target check | met |
-| Static IR drop 3% per rail (2% top, 1% partition) | VDD 1.15% (0.26% partition + 0.89% top), VSS 1.46% (0.38% + 1.08%), the top fed at its 108 VDD and 95 VSS bump sites | r012, sign-off and target check | met |
-| No word lost at line rate on eight ports, without backpressure | release 1.0 (r012): 0 on the workload and in the cut frames with frame ends of 4 to 64 bytes; lost 13 or 14 words a port with every frame end at 4 bytes, 594 to 616 words with seven late 2 KB sections a port on all eight ports, 42 to 56 words in frame-end bursts with `HOLD` 2 and 64 ns slots. Release 1.1 RTL (commit 5f6be5b, the bench's runs and `tools/bench_run.sh`, seeds 1 to 5): 0 in all of these, now phases of the sign-off's runs; lost 783 and 805 words (seeds 1, 2) with 25 late 3- or 4-page sections a port on all eight ports (`make bench-drop-short`), and 48 and 57 words (seeds 1, 2, commit 6ae49e5) with three whole frames behind the 25 shortest frame ends of every cut-frame burst (`make bench-short-whole`) | r012, bench; release 1.1 RTL runs | met in release 1.0 for the sign-off's runs; release 1.1 RTL: met but for two listed inputs |
-| Release latency at most 9 cycles | 8 cycles | r012, bench | met |
-| One beat per cycle while a slot streams | `bench_release_stall_cycles` 0 | r012, bench | met |
-| Routing to M6 / M7 | 0 router violations at both levels | r012, sign-off | met |
-| Sign-off, partitions, release bars | SIGNOFF PASS on both variants, 27 checks each, the record within 2% | r012 | met |
-| Sign-off, top, release bars | SIGNOFF PASS, 31 checks (DRC on its default draw of 769 of 3,844 windows) | r012 | met |
+The picture is the routed top of release 1.1's closing run r016 (commit
+c04aa4f): the eight partitions on their PHY edges, the sixteen banks in
+mirrored pairs around the inner corner of the L, the descriptor and wheel
+SRAMs in the vertical arm, and the stream pins on its top edge. The notch
+belongs to the OLT's timing unit. `make picture` redraws it from the routed
+DEF.
 
 ## State
 
-Two states stand in this repository.
-
 Release 1.0 is commit 3071a37 (tag `release-1.0`). Its release run r012
-from a clean checkout ended in SIGNOFF PASS with the release bars on both
-partition variants and on the top, each level's figures within 2% of the
-record, and the project's own checks passed. Its die is an L of 613.44 um
-less a 306.72 um notch, 282,231 um2, at 52.8% starting utilization. The
-targets table above, the picture, the integration notes
-([doc/integration.rst](doc/integration.rst)) and the lane report
-([runs/lane_report.txt](runs/lane_report.txt)) describe release 1.0.
+ended in SIGNOFF PASS with the sign-off's release bars at every level
+([runs/r012_release.rst](runs/r012_release.rst)), and it stays buildable
+from its tag. It loses words on three line-rate inputs, which were its
+listed misses.
 
-Main holds release 1.1's RTL, bench, constraints and flow, which are not yet
-signed off as a whole. The RTL changed for the failing runs named in each
-commit (the three line-rate inputs of release 1.0, and two findings of the
-layout trials), each change went before a review of its own
-([doc/design_review.rst](doc/design_review.rst), Review of release 1.1's
-link), and the link model was changed before the RTL and passes
-(`make model`, 15 of 15 runs as expected). The die is now an L of 626.40 um
-less a 313.20 um notch, 294,283 um2, at 52.4% starting utilization, with
-partitions of 102.762 x 102.870 um at 58%; its bounding box, 392,377 um2, is
-over the die-area goal of 376,309 um2 and is listed in `signoff/pending`
-with its reason (design specification, Top outline). The origin is the outer
-lower-left corner.
+Main holds release 1.1, which takes those three inputs without a lost word.
+A descriptor goes in 1 to 3 DESCs instead of 4, a dropped long section in one
+FREE where release 1.0 sent up to 10, the top marks written descriptors for
+reclaim in a set that never holds the link, the descriptor store writes two
+short descriptors a cycle, and the job queue (8) and commit queues (16) hold
+what the link and the wheel cannot take at once (design specification, Frame
+ends back to back). The partitions grew with the job queue, and the L with
+them, past the die-area goal of the frozen outline.
 
-Closed in release 1.0 (r012), and not yet repeated on release 1.1:
+Release 1.1's closing run is r016, `make -j3 signoff SIGNOFF_FLAGS=--record`
+from a clean clone of commit c04aa4f with an empty build folder
+([runs/r016_closing.rst](runs/r016_closing.rst)). Every figure below names
+its run, and the r016 figures come from commit c04aa4f. Later commits change
+no RTL, constraint or layout script. They add bench runs behind options that
+the sign-off's runs do not set, give the late run's flow W longer sections
+(run r017 below), and change documents.
 
-- The release run r012 with the sign-off's release bars, SIGNOFF PASS on
-  every level, the record check included (each level's main figures within
-  2% of [runs/signoff.csv](runs/signoff.csv), written by r011).
-- Sign-off of both partition variants (27 checks each) and of the top (31
-  checks, DRC, LVS, levels, goals and record included), with the mutant,
-  coverage and power figures in [runs/r012_release.rst](runs/r012_release.rst).
-- The project's own checks: flat timing across both levels in both modes at
-  SS and FF, the lane report, the clock figures with every sink, the IR drop
-  per rail over the levels, the floorplan checks of both levels, the SLVT
-  share, the scan shift simulation of all three routed netlists, the
-  four-state run and the read-back of the hand-off views (`make readback`).
-- DRC on seeds 2 to 4 of both partition variants and seed 2 of the top.
+| Level | r016 (release 1.1, c04aa4f) | r012 (release 1.0, 3071a37) |
+|---|---|---|
+| fhr_port-south | SIGNOFF PASS, 26 checks | SIGNOFF PASS with release bars, 27 checks |
+| fhr_port-west | SIGNOFF PASS, 26 checks | SIGNOFF PASS with release bars, 27 checks |
+| fhr_top | SIGNOFF OPEN, 29 checks passed; open only the listed die-area goal | SIGNOFF PASS with release bars, 31 checks |
+| Own checks | all passed | all passed |
 
-Done for release 1.1 on main:
+Release 1.1 has no release run and no tag. The release bars let nothing stay
+open, and the die-area goal is listed, so `make release` cannot pass at the
+top until the outline is settled.
 
-- The three line-rate inputs of release 1.0 lose no word on the RTL, seeds 1
-  to 5, as phases of the sign-off's runs: every frame end of all 25 contexts
-  of all eight ports in a 12-byte XGEM frame, with 2-page sections and with
-  the 3- and 7-page mix that needs the most DESCs within the default `QUOTA`
-  (both orders), and again with frame ends of 4 to 64 bytes (fragments run);
-  seven late 2 KB sections a port closing on all eight ports at once,
-  followed by short frames (errors run); frame-end bursts at `HOLD` 7 with 64
-  ns slots and 4 with 128 ns, the shortest that the specification now allows
-  for no drop at append, with none dropped, and at `HOLD` 2 with 64 ns, where
-  every drop at append is counted (tod_step run). The three rows of release
-  1.0 are gone from `signoff/pending`. The landing check's bench (the
-  sign-off's bench and coverage on the top) passes them.
-- The derivation of each input at its worst case, with the options weighed
-  in a table with their cells, pins and link width, is in the design
-  specification (Frame ends back to back). The job queue of 8 that the link
-  needs for long sections is what grew the partitions: no option kept them
-  inside the frozen outline.
-- The drop-count crossing of the receive FIFO is swept over every cycle of
-  its window, each reset alone and together (reset_min run, even seeds), and
-  three faulty copies of the FIFO were seen to fail it (test plan, Receive
-  FIFO drop count).
-- The page allocator's opening comment gives its free port's order as the
-  RTL has it.
-- Layout trials (run r013,
-  [runs/r013_layout_trials.rst](runs/r013_layout_trials.rst)): both
-  partitions meet timing in the sign-off's slack check (south setup +44.6
-  ps, hold +10.5 ps); the top's first layout missed setup by 2.7 ps on port
-  7's cfg answer, behind a bound that the flow's constraints did not show
-  to repair, which the flow constraints now carry.
+## Targets and results
+
+Timing is at SS (0.63 V, 100 C) and FF with 5% derates and the clock
+uncertainty, on extracted parasitics. The runs are listed in
+[runs/runs.csv](runs/runs.csv), and the sign-off's figures of r016 are its
+record in [runs/signoff.csv](runs/signoff.csv).
+
+| Target (requirements) | Release 1.1, r016 | Release 1.0, r012 | State in r016 |
+|---|---|---|---|
+| core_clk 1,036.8 MHz (0.9645 ns), partitions | setup +58.1 ps (south), +46.6 ps (west); hold +11.1 / +11.2 ps | setup +33.9 / +53.4 ps; hold +11.4 / +10.6 ps | met |
+| core_clk, top by its partition views | setup +40.8 ps (SS), hold +9.0 ps (FF), both modes, all 36 slack items | setup +24.2 ps SS, hold +3.8 ps FF | met |
+| core_clk, whole block, flat, both modes | setup +37.0 ps SS, hold +21.2 ps SS and +10.7 ps FF | setup +0.98 ps SS, hold +17.8 ps SS and +7.1 ps FF | met |
+| Lane capture at 777.6 MHz DDR, every bit of eight lanes | setup 49.0 to 78.0 ps, hold 123.2 to 134.2 ps at SS | setup 60.5 to 70.9 ps, hold 138.4 to 138.6 ps | met |
+| Lane: insertion 150 ps, skew 25 ps, spread 50 ps | 77.1 to 82.5 ps, at most 3.4 ps, at most 30.0 ps at SS ([runs/lane_report.txt](runs/lane_report.txt)) | 77.0 to 89.6, 3.2, 5.7 ps | met |
+| core_clk insertion 595 ps | 563.0 ps at SS | 581.7 ps | met |
+| core_clk skew 80 ps in a level, 100 ps across, every sink (SRAM clock pins included) | 77.8 ps top, 14.8 ps partition, 77.8 ps across, at SS | 66.0, 14.1, 66.0 ps | met, 2.2 ps inside the limit |
+| Partition about 26,000 cells | 27,468 cells at CONTEXTS = 25 | 26,534 | met |
+| Top: corrected plan of 56,000 cells, ceiling 112,000 | 67,838 cells in synthesis | 61,370 | met |
+| Die at most 376,309 um2 (bounding box of the frozen L) | 626.40 x 626.40 um, 392,377 um2 (the L 294,283 um2) | 613.44 um side, 376,309 um2 | not met, listed |
+| Starting utilization 58% / 52% | 57.9% partition, 52.3% top | 57.9%, 52.8% | met |
+| Channels between partitions at most 12 um | 11.61 to 11.72 um | 11.61 to 11.66 um | met |
+| SLVT at most 28% of cells | 2.13% south, 2.06% west, 11.00% top, 4.36% over the block | 4.66% over the block | met |
+| Static IR drop 3% per rail (2% top, 1% partition) | VDD 1.22% (0.34% partition + 0.87% top), VSS 1.08% (0.29% + 0.79%), the top fed at its bump sites (720 feed points a rail) | VDD 1.15%, VSS 1.46% | met |
+| Power | 271.0 mW top at TT, partitions at 7.37 / 7.61 mW included | 268.1 mW top | for information |
+| No word lost at line rate on eight ports, without backpressure | 0 in the sign-off's twelve runs, whose phases hold release 1.0's three misses at their worst legal cases (seeds 1 to 5 on the RTL). Lost in four listed inputs (below) | 0 in the sign-off's runs; three listed misses | met for the sign-off's runs; four inputs listed |
+| Release latency at most 9 cycles | 7 cycles | 8 cycles | met |
+| One beat per cycle while a slot streams | `bench_release_stall_cycles` 0 | 0 | met |
+| Routing to M6 / M7 | routing check passed at both levels (5 of 5 items each) | 0 router violations | met |
+
+The four listed inputs lose words on release 1.1's RTL (`signoff/pending`,
+each with its run):
+
+| Input | Run | Lost |
+|---|---|---|
+| 25 late 3- or 4-page sections a port dropped on all eight ports at once (`bench_drop_short`) | `make bench-drop-short` | 783 and 805 words, seeds 1 and 2 |
+| Three whole 2-page frames behind the 25 shortest frame ends of every burst (`bench_short_whole`) | `make bench-short-whole` | 48 and 57 words |
+| 29 whole 60-byte frames a port ahead of the 25 shortest frame ends at `HOLD` 7 (`bench_desc_burst`, review F4) | `make bench-desc-burst` | 4 and 5 words |
+| A release backlog streaming while the 25 shortest frame ends write their descriptors (`bench_store_release`, review F5) | `make bench-store-release` | 39 and 30 words |
+
+The causes are given in the design specification (Frame ends back to back)
+and the test plan. No design change for them has been derived yet.
+
+## Closed and open
+
+Closed in release 1.1 (r016 unless named):
+
+- Every frame end of all 25 contexts of all eight ports in a 12-byte XGEM
+  frame, seven late 2 KB sections a port closing on all eight ports at once,
+  and frame-end bursts at the shortest `HOLD` that the specification allows
+  (7 with 64 ns slots, 4 with 128 ns) lose no word and drop no section that
+  arrived in time, seeds 1 to 5 on the RTL, as phases of the sign-off's runs.
+  Release 1.0's three rows are gone from `signoff/pending`.
+- The derivation of each input at its worst case, with the options weighed in
+  a table with their cells, pins and link width (design specification, Frame
+  ends back to back).
+- The link's review, with its findings and tests
+  ([doc/design_review.rst](doc/design_review.rst), Review of release 1.1's
+  link), and the link model, changed before the RTL (`make model`, 15 of 15
+  runs as expected).
+- The drop-count crossing of the receive FIFO swept over every cycle of its
+  window, each reset alone and together (reset_min run).
+- Sign-off of both partition variants and the project's own checks: flat
+  timing in both modes at SS and FF, the lane report, the clock figures with
+  every sink, the floorplan checks of both levels, the scan shift simulation
+  of all three routed netlists, the four-state run and the read-back of the
+  hand-off views (114 arcs, none off by more than 10 ps).
+- The top's sign-off passed every check but the listed die-area goal
+  (SIGNOFF OPEN): slack in both modes at three corners, power, IR drop, LVS,
+  DRC on its default draw of 794 of 3,969 windows, mutants, coverage and
+  the rest.
+- The two thinnest margins of release 1.0 were read (run records r014 and
+  r016). The flat setup margin (+0.98 ps) lay on a chain that started in port
+  0's receive FIFO, and is +37.0 ps with the chains started on a `core_clk`
+  flop. The top's hold at FF (+3.8 ps on `tod[21]`) is +9.0 ps in r016, on
+  another structural bound, from a top scan input into a partition's chain.
+- The page allocator's opening comment.
+- DRC on further draws: seeds 2, 3 and 4 of both partition variants on
+  r016's layout, each 36 of 121 windows, no violation.
 
 Open:
 
-- Release 1.1's closing run and release run: not run. Release 1.0 stays the
-  signed-off state.
-- A burst of drops of short sections on all eight ports loses words
-  (`bench_drop_short` in `signoff/pending`, review F1): 25 late sections of 3
-  or 4 pages a port, with no written descriptor, lose 783 and 805 words (seeds
-  1 and 2, `make bench-drop-short`), because their FREEs send about 700 pages
-  in 100 cycles against the page map's one free a cycle.
-- Whole frames behind a burst of the shortest frame ends lose words
-  (`bench_short_whole` in `signoff/pending`): with three whole 2-page frames
-  after the 25 frame ends of every cut-frame burst, 4 to 10 words a port and
-  every whole frame of the bursts hit (seeds 1 and 2, `make bench-short-whole`),
-  because the frame ends' DESCs and COMMITs wait in the full job queue while
-  section words keep the link, and the receive FIFO that holds the rest is
-  full when the whole frames arrive.
-- Found by the review and not run (review F4 and F5): the 256 descriptors do
-  not cover a burst of 200 frame ends while many sections wait for release
-  (about 332 needed with 60-byte frames streaming at `HOLD` 7 before it), and
-  the store's two writes a cycle have no margin for release reads during such
-  a burst.
-- The die-area goal (`signoff/pending`, above).
-- The top's mutant draw has not run on the new bench or the new RTL; its
-  survivors of release 1.0, 11 and 23, have arguments in the test plan and no
-  equivalence proof.
-- The bench's twelve runs take 302 us of simulated time, 75 to 88 s in a
-  bench-only sign-off run on a shared machine, against the 40 s that the
-  sign-off advises. The new phases added about 35 us; no idle time was taken
-  out yet.
-- The two thinnest margins of release 1.0 (flat setup +0.98 ps at SS on the
-  functional bound of a scan input into port 0's receive FIFO, and the top's
-  hold +3.8 ps at FF) are not read again on release 1.1's layout.
-- DRC beyond the default draws on release 1.1 (`make drc-draws`) is not run.
+- The die-area goal (`fhr_top:goals:die_area_um2` in `signoff/pending`): no
+  option inside the frozen outline took every frame end at line rate.
+- Release 1.1's release run and tag.
+- The four listed inputs above.
+- Mutant survivors. The top's default draw left 10, 13, 23 and 30 in r016
+  (26 of 30 and 20 of 20). With the late run's flow W sending 3-page
+  sections, the sign-off's mutant check caught 27 of 30 and 20 of 20 (r017,
+  commit a114c1c), and 13, 23 and 30 are left. The partitions' draws leave
+  97 and 98, and 92 on the west variant. Each survivor has a written
+  argument in the test plan, not a proof, and 92 has no test that catches it
+  for certain.
+- The bench's twelve runs took 72 s together in the top's sign-off of r016
+  and 92 to 96 s in the partitions', against the 40 s that the sign-off
+  advises. No idle time has been taken out yet.
+- DRC on the top's seeds 2 to 5 on release 1.1's layout: not run at this commit.
+- The top's clock skew of 77.8 ps is 2.2 ps inside its limit. It lies
+  between two SRAM clock pins, and a tree that feeds the SRAMs from any level
+  widened it in a trial.
 - The SRAM views are typical only, so paths through the SRAMs and the power
   and IR figures are estimates.
+- The integration notes ([doc/integration.rst](doc/integration.rst)) and
+  the lane report come from r016, not from a release run.
 
 ## Using it
 
@@ -199,8 +176,7 @@ Open:
 | `make bench-short-tails` | The fragments run alone, with the cut frames whose frame ends are all in the shortest XGEM frame |
 | `make bench-drop-tails` | The errors run alone, with seven late 2 KB sections a port closing on all eight ports at once |
 | `make bench-commit-hold` | The tod_step run alone, with the frame-end bursts at the shortest `HOLD` of each slot length and below it |
-| `make bench-drop-short` | 25 late short sections a port closing on all eight ports at once, a listed miss |
-| `make bench-short-whole` | The fragments run with whole frames behind the shortest frame ends of every cut-frame burst (`SHORT_WHOLE_SEED`, `SHORT_WHOLE_FRAMES`), a listed miss |
+| `make bench-drop-short`, `bench-short-whole`, `bench-desc-burst`, `bench-store-release` | The four listed inputs, each a listed miss (seed and size variables in the Makefile) |
 | `make power-sources` | Copies the top grid's bump feed points into its sign-off configuration |
 | `make synth-all`, `make place DESIGN=...`, `make top-place` | Synthesis and layout stages on their own |
 | `make early DESIGN=...` | The sign-off of constraints and taps before routing |
@@ -209,12 +185,12 @@ Open:
 
 The build folder is `build/`, which a developer makes a link to a folder
 under `/var/cache`. Stages run again only when the content of an input
-changes. In the release run r012 all three levels reached GDS with their
-views in 13 minutes on 15 cores (`make -j3`), both partition runs took 40
-minutes side by side with 7 cores each, most of it in mutants, and the top's
-run 122 minutes with 11 cores, most of it in DRC, with the own checks
-beside it. The top's run needs about 33 GB of memory: start nothing large
-beside it.
+changes. In r016 all three levels reached GDS with their views in 11
+minutes on 15 cores (`make -j3`), both partition runs took 48 minutes side
+by side with 7 cores each, most of it in mutants, and the top's run
+132 minutes with 11 cores, most of it in DRC, with the own checks beside
+it. The top's run needs about 33 GB of memory: start nothing large beside
+it.
 
 The project needs the installed `signoff` command, which is its sign-off:
 only SIGNOFF PASS counts as signed off. It also needs the ASAP7 platform of
@@ -229,7 +205,7 @@ tools, their versions and which one runs each step are listed in
 | Folder | Holds |
 |---|---|
 | `rtl/` | The RTL: `common/` (package and wrappers), `port/` (the partition), `top/`, `synthesis/` (the cell-level clock gate, clock mux and reset bypass that synthesis reads) |
-| `tb/` | The self-checking testbench, its twelve runs and its bank model |
+| `tb/` | The self-checking testbench, its twelve runs, its bank model and its link monitor |
 | `model/` | The reference model (Python) and the protocol models (`murphi/`) |
 | `tests/cases/` | Known-answer vectors that the model writes for the bench, and the good and bad inputs of the own checks (`checks/`) |
 | `constraints/` | The SDC of both levels, by mode (`func`, `shift`) |
