@@ -132,8 +132,18 @@ DRC on further draws
 After the partitions' runs, ``make drc-draws DRC_SEEDS="2 3 4"`` ran on each
 partition variant of this build with 3 cores, each seed on 36 of the die's
 121 windows. All six passed with no violation (508 to 566 s each). How far
-the draws overlap was not measured. The top's draws with seeds 2 to 5 had not
-run when this record was written.
+the draws overlap was not measured. After the top's run, ``make drc-draws DRC_SEEDS=2 DRC_LEVELS=fhr_top
+DRC_JOBS=12`` passed on the top, on another 794 of its 3,969 windows:
+
+::
+
+  PASS  drc          3 of 3 items passed, 6062 s
+        note: the deck ran on 794 of the die's 3969 windows; --seed draws others
+        note: 617414 markers lie in 15 rules that stock blocks break too, and are not judged
+
+A seed-3 draw of the top, started beside it with 6 cores, was stopped before
+it had finished so that seed 2 could finish in the session, and was not
+read. Seeds 3 to 5 of the top did not run.
 
 Before and after
 ----------------

@@ -57,3 +57,4 @@ r016,2026-12-24,c04aa4f,fhr_port_west,drc draws,25,,,,,,,0,10571,DRC seeds 2 3 4
 r016,2026-12-24,c04aa4f,fhr_top,sign-off,25,67838,,0.0408,0.000,0.0090,,0,294283,closing run of release 1.1; SIGNOFF OPEN (29 passed; open only the listed die-area goal: bounding box 392377 um2 against 376309); power 270.97 mW; IR 0.87% VDD 0.79% VSS; mutants 26 of 30 and 20 of 20 (survivors 10 13 23 30); DRC default draw 794 of 3969 windows; record written (21 figures)
 r016,2026-12-24,c04aa4f,block,target check,25,,,,,,,,294283,SLVT 4.36% of the block (11.00% top, 2.13% south, 2.06% west); IR per rail VDD 1.218% (0.344 partition + 0.874 top) and VSS 1.078% (0.286 + 0.793)
 r017,2026-12-25,a114c1c,fhr_top,mutants,25,,,,,,,,,sign-off lock design bench coverage mutants on the bench with flow W's 3-page sections; bench 25 of 25 (runs 92 s); mutants 27 of 30 and 20 of 20 (survivors 13 23 30; 10 caught by the late run)
+r016,2026-12-25,c04aa4f,fhr_top,drc draws,25,,,,,,,0,294283,DRC seed 2 (794 of 3969 windows); PASS (6062 s at 12 cores); a seed-3 draw was stopped unread; seeds 3 to 5 not run

@@ -130,8 +130,9 @@ Closed in release 1.1 (r016 unless named):
   flop. The top's hold at FF (+3.8 ps on `tod[21]`) is +9.0 ps in r016, on
   another structural bound, from a top scan input into a partition's chain.
 - The page allocator's opening comment.
-- DRC on further draws: seeds 2, 3 and 4 of both partition variants on
-  r016's layout, each 36 of 121 windows, no violation.
+- DRC on further draws of r016's layout: seeds 2, 3 and 4 of both partition
+  variants, each 36 of 121 windows, and seed 2 of the top, 794 of 3,969
+  windows, all with no violation.
 
 Open:
 
@@ -149,7 +150,9 @@ Open:
 - The bench's twelve runs took 72 s together in the top's sign-off of r016
   and 92 to 96 s in the partitions', against the 40 s that the sign-off
   advises. No idle time has been taken out yet.
-- DRC on the top's seeds 2 to 5 on release 1.1's layout: not run at this commit.
+- DRC on the top's seeds 3 to 5 on release 1.1's layout. A seed-3 draw was
+  started beside seed 2 and stopped unread, to let seed 2 finish in the
+  session.
 - The top's clock skew of 77.8 ps is 2.2 ps inside its limit. It lies
   between two SRAM clock pins, and a tree that feeds the SRAMs from any level
   widened it in a trial.
