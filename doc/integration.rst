@@ -721,6 +721,6 @@ of the parasitics and constraints beside the views (``views/*.spef``,
 ``views/*_sdc``), the DEF files, and the GDS by DRC or LVS, which the sign-off
 runs. Both partitions passed DRC, on 36 of their 121 windows and on three
 further draws of 36 each, and LVS in r016. The top passed DRC on 794 of its
-3,969 windows, and LVS, in r016. The GDS holds the SRAMs as
+3,969 windows and on a further draw of 794, and LVS, in r016. The GDS holds the SRAMs as
 empty cells, since the kit gives them no layout, so the chip's GDS merge must
 bring their layouts.
