@@ -51,10 +51,10 @@ r015,2026-12-24,ab78159,fhr_top,sign-off,25,,,,,,,,294283,closing run of release
 r015,2026-12-24,ab78159,fhr_top_flat,flat timing,25,,,0.0370,0.000,0.0116,,,294283,own checks all passed; insertion 563.0 ps; top skew 77.8 ps; hold 21.2 ps SS and 11.6 ps FF
 r016,2026-12-24,c04aa4f,fhr_port_south,sign-off,25,27468,,0.0581,0.000,0.0111,,0,10571,closing run of release 1.1 from a clean checkout; SIGNOFF PASS (26 checks); mutant survivors 97 98; power 7.37 mW; record written (21 figures)
 r016,2026-12-24,c04aa4f,fhr_port_west,sign-off,25,27468,,0.0466,0.000,0.0112,,0,10571,closing run of release 1.1; SIGNOFF PASS (26 checks); mutant survivors 92 97 98; power 7.61 mW; record written (21 figures)
-r016,2026-12-24,c04aa4f,fhr_top_flat,flat timing,25,,,0.0370,0.000,0.0107,,,294283,own checks: hold 21.2 ps SS and 11.6 ps FF functional, 10.7 ps FF shift; insertion 563.0 ps; top skew 77.8 ps; lanes setup 49.0 to 78.0 ps at SS; read-back 114 arcs, 0 misses
+r016,2026-12-24,c04aa4f,fhr_top_flat,flat timing,25,,,0.0370,0.000,0.0107,,,294283,own checks: hold 21.2 ps SS and 11.6 ps FF functional; 10.7 ps FF shift; insertion 563.0 ps; top skew 77.8 ps; lanes setup 49.0 to 78.0 ps at SS; read-back 114 arcs; 0 misses
 r016,2026-12-24,c04aa4f,fhr_port_south,drc draws,25,,,,,,,0,10571,DRC seeds 2 3 4 (36 of 121 windows each); PASS each (508 to 566 s at 3 cores)
 r016,2026-12-24,c04aa4f,fhr_port_west,drc draws,25,,,,,,,0,10571,DRC seeds 2 3 4 (36 of 121 windows each); PASS each (515 to 554 s at 3 cores)
 r016,2026-12-24,c04aa4f,fhr_top,sign-off,25,67838,,0.0408,0.000,0.0090,,0,294283,closing run of release 1.1; SIGNOFF OPEN (29 passed; open only the listed die-area goal: bounding box 392377 um2 against 376309); power 270.97 mW; IR 0.87% VDD 0.79% VSS; mutants 26 of 30 and 20 of 20 (survivors 10 13 23 30); DRC default draw 794 of 3969 windows; record written (21 figures)
-r016,2026-12-24,c04aa4f,block,target check,25,,,,,,,,294283,SLVT 4.36% of the block (11.00% top, 2.13% south, 2.06% west); IR per rail VDD 1.218% (0.344 partition + 0.874 top) and VSS 1.078% (0.286 + 0.793)
+r016,2026-12-24,c04aa4f,block,target check,25,,,,,,,,294283,SLVT 4.36% of the block (11.00% top; 2.13% south; 2.06% west); IR per rail VDD 1.218% (0.344 partition + 0.874 top) and VSS 1.078% (0.286 + 0.793)
 r017,2026-12-25,a114c1c,fhr_top,mutants,25,,,,,,,,,sign-off lock design bench coverage mutants on the bench with flow W's 3-page sections; bench 25 of 25 (runs 92 s); mutants 27 of 30 and 20 of 20 (survivors 13 23 30; 10 caught by the late run)
 r016,2026-12-25,c04aa4f,fhr_top,drc draws,25,,,,,,,0,294283,DRC seed 2 (794 of 3969 windows); PASS (6062 s at 12 cores); a seed-3 draw was stopped unread; seeds 3 to 5 not run
