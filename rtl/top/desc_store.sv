@@ -5,16 +5,21 @@
 // only its head, in whichever SRAM takes it first, and a map of 256 bits
 // records which. So the store writes two short descriptors a cycle. A read
 // takes both memories at one address and returns the descriptor in the
-// layout of the interface specification. The release engine reads first,
-// then the links write, each SRAM taking one link in round robin, and the
-// reclaim engine reads only when no link is waiting. The head gets the link's
-// port number.
+// layout of the interface specification, except a release read of the walk
+// register's descriptor when that one is short: it takes only the memory
+// that holds the head, and the other memory takes a link's write in the same
+// cycle. A second map of 256 bits records which descriptors are long. The
+// release engine reads first, then the links write, each SRAM taking one link
+// in round robin, and the reclaim engine reads only when no link is waiting.
+// The head gets the link's port number.
 module desc_store (
   input  logic         clk,
   input  logic         rst_n,
 
   input  logic         release_read_valid,
   input  logic [7:0]   release_read_id,
+  input  logic         release_read_walk,
+  input  logic [7:0]   release_walk_id,
   input  logic         reclaim_read_valid,
   input  logic [7:0]   reclaim_read_id,
   output logic         reclaim_read_grant,
@@ -32,9 +37,27 @@ module desc_store (
   output logic [7:0]   write_ack_tail
 );
 
+  // where each head is (1 for B), and which descriptors are long
+  logic [255:0] head_place;
+  logic [255:0] long_place;
+
+  // The walk register's descriptor is looked up from its register, beside
+  // the release engine's choice of read, so that the lookup stays off the
+  // path from the memories' outputs. A descriptor is read only after its
+  // write and written again only after it is freed, so both maps hold still
+  // while it can be read.
+  logic walk_short_in_a;
+  logic walk_short_in_b;
+
+  assign walk_short_in_a = !long_place[release_walk_id] && !head_place[release_walk_id];
+  assign walk_short_in_b = !long_place[release_walk_id] && head_place[release_walk_id];
+
   // arbitration: A takes heads, B takes tails and the heads of short
-  // descriptors that A does not take in the same cycle
+  // descriptors that A does not take in the same cycle, each memory only
+  // when no read takes it
   logic       read_now;
+  logic       read_a;
+  logic       read_b;
   logic [7:0] read_id;
   logic [7:0] request_a;
   logic [7:0] request_b;
@@ -43,9 +66,11 @@ module desc_store (
 
   assign reclaim_read_grant = reclaim_read_valid && !release_read_valid && (write_valid_head == '0) && (write_valid_tail == '0);
   assign read_now = release_read_valid || reclaim_read_grant;
+  assign read_a = reclaim_read_grant || (release_read_valid && !(release_read_walk && walk_short_in_b));
+  assign read_b = reclaim_read_grant || (release_read_valid && !(release_read_walk && walk_short_in_a));
   assign read_id = release_read_valid ? release_read_id : reclaim_read_id;
-  assign request_a = write_valid_head & {8{!release_read_valid}};
-  assign request_b = (write_valid_tail | (write_valid_head & write_short & ~winner_a)) & {8{!release_read_valid}};
+  assign request_a = write_valid_head & {8{!read_a}};
+  assign request_b = (write_valid_tail | (write_valid_head & write_short & ~winner_a)) & {8{!read_b}};
   assign write_ack_head = winner_a | (winner_b & write_short);
   assign write_ack_tail = winner_b & ~write_short;
 
@@ -93,18 +118,29 @@ module desc_store (
     end
   end
 
-  // where each head is: 1 for B
-  logic [255:0] head_place;
+  // A long head is written in A with its tail in B, in the same cycle or
+  // later, so a head in A of a writer that is not short marks it long.
+  logic long_in_a;
+
+  always_comb begin
+    long_in_a = 1'b0;
+    for (int p = 0; p < 8; p++) begin
+      long_in_a = long_in_a | (winner_a[p] & !write_short[p]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_place <= '0;
+      long_place <= '0;
     end else begin
       for (int d = 0; d < 256; d++) begin
         if ((winner_b != '0) && head_in_b && (id_b == 8'(d))) begin
           head_place[d] <= 1'b1;
+          long_place[d] <= 1'b0;
         end else if ((winner_a != '0) && (id_a == 8'(d))) begin
           head_place[d] <= 1'b0;
+          long_place[d] <= long_in_a;
         end
       end
     end
@@ -121,6 +157,7 @@ module desc_store (
   logic [63:0] wdata_b;
   logic [1:0]  release_pipe;
   logic [1:0]  reclaim_pipe;
+  logic        read_b_only;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -130,20 +167,25 @@ module desc_store (
       we_b <= 1'b0;
       release_pipe <= '0;
       reclaim_pipe <= '0;
+      read_b_only <= 1'b0;
     end else begin
       ce_a <= read_now || (winner_a != '0);
-      we_a <= !read_now && (winner_a != '0);
+      we_a <= !read_a && (winner_a != '0);
       ce_b <= read_now || (winner_b != '0);
-      we_b <= !read_now && (winner_b != '0);
+      we_b <= !read_b && (winner_b != '0);
+      read_b_only <= read_now && !read_a;
       release_pipe <= {release_pipe[0], release_read_valid};
       reclaim_pipe <= {reclaim_pipe[0], reclaim_read_grant};
     end
   end
 
-  // The head map is read at the address registered for the SRAMs, in the
-  // cycle in which they read, so that the address mux stays out of its path.
-  // No head of that descriptor is written in that cycle: a descriptor is read
-  // only after its write, and written again only after it is freed.
+  // The head map is read at the address registered for A, in the cycle in
+  // which the memories read, so that the address mux stays out of its path.
+  // A read that takes B alone has its head in B, and A may then hold a
+  // write's address. No head of the descriptor read is written in that cycle:
+  // a descriptor is read only after its write, and written again only after
+  // it is freed. A memory that no read and no write takes while the other
+  // reads repeats the read, so its output stays known.
   logic        head_in_b_out;
   logic [63:0] data_out_a;
   logic [63:0] data_out_b;
@@ -153,7 +195,7 @@ module desc_store (
     if (!rst_n) begin
       head_in_b_out <= 1'b0;
     end else begin
-      head_in_b_out <= head_place[addr_a];
+      head_in_b_out <= read_b_only || head_place[addr_a];
     end
   end
 
@@ -172,8 +214,8 @@ module desc_store (
   end
 
   always_ff @(posedge clk) begin
-    addr_a <= read_now ? read_id : id_a;
-    addr_b <= read_now ? read_id : id_b;
+    addr_a <= (read_a || (winner_a == '0)) ? read_id : id_a;
+    addr_b <= (read_b || (winner_b == '0)) ? read_id : id_b;
     wdata_a <= data_a;
     wdata_b <= data_b;
   end

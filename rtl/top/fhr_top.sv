@@ -703,6 +703,8 @@ module fhr_top (
   // descriptor store
   logic         release_read_valid;
   logic [7:0]   release_read_id;
+  logic         release_read_walk;
+  logic [7:0]   release_walk_id;
   logic         release_read_done;
 
   desc_store u_desc_store (
@@ -710,6 +712,8 @@ module fhr_top (
     .rst_n              (rst_n),
     .release_read_valid (release_read_valid),
     .release_read_id    (release_read_id),
+    .release_read_walk  (release_read_walk),
+    .release_walk_id    (release_walk_id),
     .reclaim_read_valid (reclaim_read_valid),
     .reclaim_read_id    (reclaim_read_id),
     .reclaim_read_grant (reclaim_read_grant),
@@ -819,6 +823,8 @@ module fhr_top (
     .section_pending     (section_pending),
     .desc_read_valid     (release_read_valid),
     .desc_read_id        (release_read_id),
+    .desc_read_walk      (release_read_walk),
+    .desc_walk_id        (release_walk_id),
     .desc_read_done      (release_read_done),
     .desc_pages          (desc_read_data[79:0]),
     .desc_length         (desc_read_data[89:80]),

@@ -39,6 +39,8 @@ module release_engine (
 
   output logic         desc_read_valid,
   output logic [7:0]   desc_read_id,
+  output logic         desc_read_walk,
+  output logic [7:0]   desc_walk_id,
   input  logic         desc_read_done,
   input  logic [79:0]  desc_pages,
   input  logic [9:0]   desc_length,
@@ -237,6 +239,11 @@ module release_engine (
   assign fetch_start = slot_start && take_prefetched && (open_count > 9'd1) && !fetch_second;
   assign walk_skip = walking && walk_read;
   assign desc_read_valid = fetch_second_early || fetch_second || fetch_walk || fetch_prefetch || fetch_start;
+
+  // A read of the walk register's descriptor, which the store looks up from
+  // that register to read a short one from the memory that holds it alone
+  assign desc_read_walk = fetch_walk && !fetch_start;
+  assign desc_walk_id = walk_id;
 
   always_comb begin
     if (fetch_second_early) begin
