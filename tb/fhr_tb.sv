@@ -2151,9 +2151,11 @@ module fhr_tb;
 
     // Frame-end bursts on all eight ports at the shortest HOLD of each slot length that files
     // every section, then below that edge. GRACE 63 keeps the release side from dropping
-    // what the wheel filed (200 sections take about 9 slots of 64 ns to stream).
+    // what the wheel filed (200 sections take about 9 slots of 64 ns to stream). The first
+    // has a release backlog of 12 two-beat sections a port streaming beside its frame ends,
+    // so that the descriptor store takes their writes beside a read every other cycle.
     slot_settings(6, 7, 63);
-    commit_burst("hold_7_64ns");
+    commit_burst("hold_7_64ns", 0, 12);
     slot_settings(7, 4, 63);
     commit_burst("hold_4_128ns");
     slot_settings(6, 2, 63);
