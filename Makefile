@@ -69,8 +69,8 @@ bench-desc-burst:
 
 # The same probe with a held release backlog of 2-beat sections that streams while the frame ends
 # write their descriptors, so that the release engine reads the descriptor store every other
-# cycle (F5), a listed miss of the design (signoff/pending, bench_store_release).
-# STORE_RELEASE_FRAMES sets the backlog frames a port.
+# cycle (F5). The tod_step run holds the same case at 12 frames; STORE_RELEASE_FRAMES sets the
+# backlog frames a port.
 STORE_RELEASE_SEED ?= 1
 STORE_RELEASE_FRAMES ?= 12
 

@@ -677,28 +677,36 @@ answer comes from the RTL, which the reviewer did not read.
      - Confirmed and open. With 60-byte frames at line rate ahead of the
        frame ends, all 256 descriptors are taken and the free map is empty
        for 53 to 84 cycles in every run, and the sequencers wait for
-       descriptors. The words that these runs lose (4 and 5 on seeds 1 and
-       2) go at least 99 cycles before the map empties, behind DESCs that wait
-       for the store while the release engine reads the streamed sections
-       (F5). The descriptors are the buffer's capacity in sections, fixed by
-       the SRAM sizes of the requirements. Listed as ``bench_desc_burst``
-       and in the README's open items.
+       descriptors. At commit 4328eb1 the words that these runs lost (4 and
+       5 on seeds 1 and 2) went at least 99 cycles before the map emptied,
+       behind DESCs that waited for the store while the release engine read
+       the streamed sections (F5). With F5 fixed (commit eff384f), 1 word is
+       lost on seed 1 and none on seeds 2 to 5, on a port whose sequencer
+       waits 217 cycles for descriptor grants while the pool is empty. The
+       descriptors are the buffer's capacity in sections, fixed by the SRAM
+       sizes of the requirements. Listed as ``bench_desc_burst`` and in the
+       README's open items.
      - ``make bench-desc-burst`` (29 frames a port at ``HOLD`` 7 with 64 ns
-       slots; fails, listed; Testbench plan, Frame ends behind a stream of
-       short frames)
+       slots; fails on seed 1, listed; Testbench plan, Frame ends behind a
+       stream of short frames)
    * - F5
      - The store's two short writes a cycle are the burst's rate with no
        margin, the release reads go first, and the 3- and 7-page mix needs
        2.12 half writes a cycle.
-     - Text corrected, and confirmed and open. With a release backlog of
+     - Text corrected, confirmed, and fixed. With a release backlog of
        2-beat sections streaming beside the frame ends of all eight ports,
-       the store writes one short descriptor a cycle, and 39 and 30 words are
-       lost (seeds 1 and 2) with at least 54 descriptors free. The 3- and
-       7-page mix leaves no pages for a backlog within ``QUOTA`` 128, so the
-       run closes 1-page sections. Listed as ``bench_store_release``.
-     - ``make bench-store-release`` (12 backlog frames a port at ``HOLD`` 7
-       with 64 ns slots; fails, listed; Testbench plan, Descriptor writes
-       beside a streaming release)
+       the store wrote one short descriptor a cycle, and 39 and 30 words were
+       lost (seeds 1 and 2, commit 4328eb1) with at least 54 descriptors
+       free. The 3- and 7-page mix leaves no pages for a backlog within
+       ``QUOTA`` 128, so the run closes 1-page sections. A release read of
+       the walk register's short descriptor now takes only the SRAM that
+       holds its head (commit eff384f, plan, Frame ends back to back), and
+       the case loses no word on seeds 1 to 5.
+     - the tod_step run's burst at ``HOLD`` 7 with 64 ns slots, which
+       streams 12 backlog frames a port beside it (15 words lost with the
+       store of commit 373e8e9), and ``make bench-store-release`` (seeds 1
+       to 5 pass; Testbench plan, Descriptor writes beside a streaming
+       release)
    * - F6
      - A DESC leaves the FIFO head before its descriptor is written, so a
        read of the descriptor could meet its write.

@@ -687,7 +687,11 @@ The fields below are the descriptor as the top reads it. ``u_desc_a`` and
 descriptor of more than 4 pages, or continued, has its head in ``u_desc_a``
 and its tail in ``u_desc_b``. A shorter one has only its head, written in
 whichever of the two takes it first, and a 256-bit register beside them
-records which, so that the store writes two short descriptors a cycle.
+records which, so that the store writes two short descriptors a cycle. A
+second 256-bit register records which descriptors are long. A release read
+of the next section of a slot that is streaming, when that section's
+descriptor is short, reads only the SRAM that holds its head, and the other
+SRAM takes a link's write in the same cycle; every other read takes both.
 
 .. list-table::
    :header-rows: 1

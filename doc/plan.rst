@@ -503,7 +503,7 @@ derives each at its worst legal case against the resources it uses.
    * - Descriptor store
      - in release 1.0 one descriptor written a cycle for the block (its two
        halves in the two SRAMs); now two a cycle of up to 4 pages, one in
-       each SRAM, after the release read
+       each SRAM, and one beside a release read of a short descriptor
    * - Timing wheel
      - one commit every two cycles for the block (read and write of the
        single-port slot SRAM), less two cycles for each slot's take
@@ -634,18 +634,47 @@ bench-short-whole``, seeds 1 and 2): 48 and 57 words lost, 4 to 10 a port,
 and every whole frame of the bursts hit. No change of the design has been
 derived for it yet, and it is listed (``bench_short_whole``).
 
-The store's two writes a cycle also assume that the release engine is idle.
-Each release read takes both descriptor SRAMs, so while a backlog streams
-at one read every other cycle the store writes one short descriptor a cycle
-against the two that the frame ends bring. The DESCs then hold the link FIFO
-heads, the credits run out and the receive FIFOs overflow (``make
-bench-store-release``: 39 and 30 words lost on seeds 1 and 2, with at least
-54 descriptors free). With 29 whole 60-byte frames a port streaming ahead of
-the frame ends at ``HOLD`` 7, all 256 descriptors are taken, as the review
-of release 1.1's link expected (F4), but every word is lost about 100 cycles
-before the pool runs dry, behind the same store waits (``make
-bench-desc-burst``: 4 and 5 words on seeds 1 and 2). Both are listed
-(``bench_store_release``, ``bench_desc_burst``).
+The store's two writes a cycle assumed at first that the release engine is
+idle. A release read took both descriptor SRAMs, so while a backlog streamed
+at one read every other cycle the store wrote one short descriptor a cycle
+against the two that the frame ends bring. The DESCs then held the link FIFO
+heads, the credits ran out and the receive FIFOs overflowed (``make
+bench-store-release`` at commit 4328eb1: 39 and 30 words lost on seeds 1 and
+2, with at least 54 descriptors free). A short descriptor needs only the
+memory that holds its head, so a release read of one now takes that memory
+alone and the other takes a write in the same cycle: one write in a read
+cycle and two in the others, 1.5 a cycle against the 2 of the burst while
+the backlog streams in two-beat sections. The store keeps a second map of
+256 bits, which descriptors are long, beside the head map. The lookup needs
+the descriptor's number before the read is chosen, and the read is chosen
+late in the cycle, from the memories' own outputs when a long section's
+second descriptor is read. So the store looks up only the release engine's
+walk register, which holds the next section of the slot being streamed and
+is a register at the start of the cycle, and every other read (a slot's
+first two sections, a second descriptor, a reclaim read) still takes both
+memories. In a streamed slot every section after the second is a walk read.
+One cycle more for the read, so that every read could be looked up from a
+register, stopped the release stream for 50 cycles in the workload run
+(RTL trial), against a limit of 0. With the walk reads alone the backlog
+case loses no word on seeds 1 to 5, and the sign-off's tod_step run now
+streams such a backlog beside its frame-end burst at ``HOLD`` 7 with 64 ns
+slots (15 words lost there with the store of commit 373e8e9, none with
+this one). The cost is the 256 flops of the map and a
+lookup of two bits.
+
+With 29 whole 60-byte frames a port streaming ahead of the frame ends at
+``HOLD`` 7, all 256 descriptors are taken, as the review of release 1.1's
+link expected (F4). With the store of one read-cycle write, 4 and 5 words
+were lost on seeds 1 and 2, about 100 cycles before the pool ran dry, behind
+the same store waits; now 1 word is lost on seed 1 and none on seeds 2 to 5
+(``make bench-desc-burst``). With 12 to 40 frames a port ahead (seeds 1 to
+5), every run took all 256 descriptors and emptied the free map for 59 to
+119 cycles, and only 29 frames on seed 1 lost a word: its port 5 waited 217
+cycles for descriptor grants with its job queue full 95. The descriptors are
+the buffer's capacity in sections, fixed by the SRAM sizes, and a mix that
+holds all of them while frame ends still need theirs is past what the buffer
+carries (Buffer residency and the workload mix). The case stays listed
+(``bench_desc_burst``).
 
 Frame ends that drop long sections
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
