@@ -14,7 +14,7 @@ include mk/readback.mk
 SIGNOFF_JOBS ?= 8
 
 .PHONY: help ci model early signoff xcheck bench-short-tails bench-drop-tails bench-commit-hold bench-drop-short \
-  bench-short-whole bench-desc-burst bench-store-release
+  bench-short-whole bench-desc-burst bench-store-release bench-long-ends
 
 help:
 	@echo "make ci                 landing checks (function, model, partition flow to global placement, equivalence, early constraints)"
@@ -77,6 +77,20 @@ STORE_RELEASE_FRAMES ?= 12
 bench-store-release:
 	tools/bench_run.sh store_release_$(STORE_RELEASE_FRAMES)_s$(STORE_RELEASE_SEED) +test=commit_hold \
 	  +seed=$(STORE_RELEASE_SEED) +hold_slots=7 +hold_slot_shift=6 +hold_release_backlog=$(STORE_RELEASE_FRAMES)
+
+# The commit_hold probe at HOLD 7 with 64 ns slots with the first LONG_ENDS_FRAMES of each port's 25
+# frame ends closing sections of 513 to 640 bytes (5 pages, a descriptor with both halves), so that
+# the descriptor store writes one such descriptor a cycle (design review of the store, F8), a
+# listed miss of the design (signoff/pending, bench_long_ends). LONG_ENDS_BACKLOG adds a release
+# backlog of that many frames a port.
+LONG_ENDS_SEED ?= 1
+LONG_ENDS_FRAMES ?= 13
+LONG_ENDS_BACKLOG ?= 0
+
+bench-long-ends:
+	tools/bench_run.sh long_ends_$(LONG_ENDS_FRAMES)_b$(LONG_ENDS_BACKLOG)_s$(LONG_ENDS_SEED) +test=commit_hold \
+	  +seed=$(LONG_ENDS_SEED) +hold_slots=7 +hold_slot_shift=6 +hold_long_frames=$(LONG_ENDS_FRAMES) \
+	  +hold_release_backlog=$(LONG_ENDS_BACKLOG) +link_monitor=1
 
 # The fragments run with whole 2-page frames behind the 25 shortest frame ends of every
 # cut-frame burst on all eight ports at once, with the link monitor, a listed miss of the design

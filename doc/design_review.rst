@@ -781,3 +781,128 @@ long-drop arithmetic and the job queue's area. The reviewer did not work the
 release latency with the head and tail halves, the pins, floorplan and
 timing, bank fairness, the context pipeline and the LONG_DROP stop at 16
 pages.
+
+Review of the descriptor store's shared read cycle
+--------------------------------------------------
+
+The store's write beside a release read of a short descriptor (design
+specification, Frame ends back to back, and the interface specification,
+Descriptor) went before one reviewer who had no part in it, at commit
+0da070f, with the requirements and those sections, and then the RTL of the
+change to check the conclusions. The reviewer ran the bench on copies of
+the commit, with a checker of the reviewer's own in ``desc_store`` that
+kept a copy of both SRAMs and both maps and compared every release and
+reclaim read, a bench option that made the first frame ends of the
+commit_hold run long, and two mutants of the store. None of these copies
+is kept. The checker failed on a bad input (4 errors with ``read_b_only``
+taken out of the head select) and saw no mismatch in the fourteen runs of
+seed 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 34 26
+
+   * - Row
+     - Finding
+     - Resolution
+     - Test
+   * - F1
+     - A short head in B read while A takes a write: the head comes from B
+       through ``read_b_only``, and the tail fields hold the other SRAM's
+       old contents, or X where that address was never written. Nothing
+       reads them: the issuer stops at the page count, the next field is
+       read only when continued, and reclaim reads take both SRAMs.
+     - Confirmed correct (RTL and the checker's runs, 42 reads beside a
+       write in bench-store-release and 103 in tod_step).
+     - the tod_step run's backlog phase; ``make bench-store-release``
+   * - F2
+     - The long bit is set when the head is written in A, whichever half
+       goes first, and ``link_rx`` holds the COMMIT until both halves are
+       written, so no descriptor is read before it is whole. The RTL comment
+       says the tail comes in the same cycle or later; the tail went first
+       49 times in the fragments run of seed 1.
+     - Confirmed correct. The comment is wrong and is to be corrected with
+       the next change of the store's RTL. The rule that a COMMIT acts only
+       after its descriptor is written is now stated in the interface
+       specification (Link, Messages).
+     - the fragments and workload runs catch a store that never sets the
+       long bit (reviewer's mutant)
+   * - F3
+     - Every head write updates both maps, on all three paths. A stale long
+       bit is safe but costs rate: a mutant that never clears it is caught
+       only by the fragments run of seed 1, through 7 lost words, and
+       passes the workload, tod_step and reset_apb runs.
+     - Confirmed correct for the data. Open: an assertion where a walk
+       read lands, checking the map's answer against the returned length
+       and continued bits, would catch such a mutant in every run; not
+       built yet.
+     - the fragments run (seed 1 only)
+   * - F4
+     - ``fetch_start`` implies that no walk is under way and ``fetch_walk``
+       that one is, so the two never meet and the term ``!fetch_start`` in
+       ``desc_read_walk`` is redundant, and a mutant that drops it cannot be
+       caught. The lookup is off the SRAM outputs, but ``desc_read_walk``
+       still depends on them through ``desc_continued``, the shape that
+       ``release_read_valid`` had before.
+     - Confirmed. The term stays until the next change of the release
+       engine, and a mutant of it would survive as an equivalent mutant.
+       The timing of the path is read in the closing run r018.
+     - none (equivalent); timing in r018
+   * - F5
+     - Reclaim reads, prefetch, slot-start and second-descriptor reads and
+       long walk reads still take both SRAMs.
+     - Confirmed (RTL).
+     - none needed
+   * - F6
+     - Every new register resets, and the four reset runs pass with the
+       checker, but no run is shown to reset the core during a walk read
+       with writes pending.
+     - Open: no run is known to hit that cycle.
+     - the reset_core and reset_min runs (cycle not shown)
+   * - F7
+     - A release read of a descriptor that a link is still writing was never
+       seen, in any run, by the checker or the RTL's assertion.
+     - Confirmed (runs).
+     - the store's read-after-write assertion in every run
+   * - F8
+     - The store's rate is in halves: two in an idle cycle, one beside a
+       short walk read, none beside a read that takes both. A long
+       descriptor takes both SRAMs, so frame ends of 5 to 8 pages write one
+       descriptor a cycle, and 13 of 25 frame ends a port at 5 pages lose
+       words (6 and 1 on seeds 1 and 2, with or without the change; 87 and
+       81 with a release backlog, 116 and 126 before the change).
+     - Confirmed and open. The derivation now counts halves (Frame ends
+       back to back), and the case is listed as ``bench_long_ends``.
+     - ``make bench-long-ends`` (fails, listed)
+   * - F9
+     - The fragments run fails on seed 5 at commit eff384f: port 0's
+       FRAMES_OK reads 239 of 240. The port's last COMMIT leaves after the
+       bench has started to read its counters, 420 ns after the port's last
+       word, because a partition counts a frame as it sends the COMMIT,
+       which can wait in the job queue.
+     - Confirmed and fixed in the bench: FRAMES_OK is read again every 100
+       ns until it reaches its count, for up to 2 us. The fragments run
+       passes seeds 1 to 5, and a copy of the RTL that misses one count
+       per port fails it.
+     - the fragments run, seeds 1 to 5
+   * - F10
+     - The plan gave 21 words lost in the tod_step run with the store of
+       commit 373e8e9; the reviewer measured 15, 14, 14, 9 and 12 on seeds
+       1 to 5.
+     - Text corrected to 15 (seed 1).
+     - the tod_step run
+   * - F11
+     - The residency arithmetic subtracts the grant queue's 4 descriptors
+       twice: a port has 27 descriptors for 60-byte sections, not 23, so
+       ``HOLD`` can be 8 with 64 ns slots, not 6.
+     - Text corrected (Buffer residency and the workload mix).
+     - none
+   * - F12
+     - The resource table and the interface specification should say that
+       the shared cycle is for walk reads and which halves the free SRAM
+       takes. ``+cut_pages=37`` is not a bench option.
+     - Text corrected.
+     - none
+
+The reviewer ran no synthesis or timing, no four-state run and no mutant
+draw of the sign-off.

@@ -656,7 +656,9 @@ oldest messages in its receive FIFO, but a DESC, COMMIT or FREE acts only
 once every older WRITE of that port has been granted to its bank. So a COMMIT
 never files a section with a word still unwritten, and a FREE never returns
 a page while a WRITE to it is still waiting. Messages other than WRITE act in
-the order sent.
+the order sent, and a COMMIT acts only once the descriptor of its port's
+DESCs before it is written in the store, so the release engine never reads
+a descriptor that is still being written.
 
 A section of up to 8 pages has one descriptor, written once the frame has
 ended good. A section of 9 to 16 pages has two. D0 is written when the ninth
@@ -691,7 +693,9 @@ records which, so that the store writes two short descriptors a cycle. A
 second 256-bit register records which descriptors are long. A release read
 of the next section of a slot that is streaming, when that section's
 descriptor is short, reads only the SRAM that holds its head, and the other
-SRAM takes a link's write in the same cycle; every other read takes both.
+SRAM takes a half of a link's write in the same cycle (any head in
+``u_desc_a``, a tail or a short head in ``u_desc_b``). Every other read
+takes both.
 
 .. list-table::
    :header-rows: 1

@@ -501,9 +501,11 @@ derives each at its worst legal case against the resources it uses.
    * - Link of one port
      - one message a cycle; section words go first
    * - Descriptor store
-     - in release 1.0 one descriptor written a cycle for the block (its two
-       halves in the two SRAMs); now two a cycle of up to 4 pages, one in
-       each SRAM, and one beside a release read of a short descriptor
+     - two halves a cycle, one in each SRAM: in release 1.0 one descriptor
+       a cycle (both halves), now two a cycle of up to 4 pages (a head
+       each) or one longer one; beside a release read of the walk
+       register's short descriptor the other SRAM takes one half (in A any
+       head, in B a tail or a short head)
    * - Timing wheel
      - one commit every two cycles for the block (read and write of the
        single-port slot SRAM), less two cycles for each slot's take
@@ -587,8 +589,8 @@ with the 6 filed leaves about 2 in the link FIFO and the job queue.
 
 The job queue holds what the link cannot send in time, and the bench measured
 the depth on seeds 1 to 5, with the commit queue of 16, every frame end at 4
-bytes, all eight ports at once (``+cut_tail_max=4``, and ``+cut_pages=37``
-for the 3- and 7-page mix), and counted the words lost in the receive FIFOs
+bytes, all eight ports at once (``+cut_tail_max=4``, and the fragments run's
+rounds of the 3- and 7-page mix), and counted the words lost in the receive FIFOs
 (``RX_OVERFLOW``).
 
 .. list-table::
@@ -661,6 +663,22 @@ streams such a backlog beside its frame-end burst at ``HOLD`` 7 with 64 ns
 slots (15 words lost there with the store of commit 373e8e9, none with
 this one). The cost is the 256 flops of the map and a
 lookup of two bits.
+
+These rates count descriptors of up to 4 pages, which have a head alone. A
+descriptor of 5 to 8 pages, or a continued D0, has a head in A and a tail in
+B, so the store writes one of them a cycle, idle or not. The review of the
+store's shared read cycle (F8) worked a burst in which 13 of each port's 25
+frame ends close 5-page sections: 104 long and 96 short descriptors, 304
+halves in about 100 cycles against the 200 that the two SRAMs take. The
+DESCs then hold the link FIFO heads as in release 1.0, and ``make
+bench-long-ends`` loses 6, 1, 0, 2 and 2 words on seeds 1 to 5, the same on
+seeds 1 and 2 as with the store of commit 373e8e9, and 71 to 87 with a
+release backlog streaming beside it. The same count of DESCs for 3-page
+sections, short descriptors, loses none, so the cause is the store's rate in
+halves and not the link. A half is 64 bits and the head has 4 spare, so
+page 4 cannot move into the head, and with the two SRAMs of the
+requirements no layout writes more than two halves a cycle. The case is
+listed (``bench_long_ends``).
 
 With 29 whole 60-byte frames a port streaming ahead of the frame ends at
 ``HOLD`` 7, all 256 descriptors are taken, as the review of release 1.1's
@@ -932,14 +950,18 @@ in half the 16-bit slot space. A ``BUDGET`` above 32,768 slots can make an
 on-time section read as late.
 
 Short sections alone are the hard case for descriptors. At 60 bytes a port
-brings 43.2 sections per microsecond, and the 23 descriptors it has left (28
-less 4 queued and 1 in use) last 0.53 us, so ``HOLD`` can be at most 6 with 64
-ns slots, and 256 ns slots cannot carry such traffic at all. The workload
-run's phase of short sections uses 128 ns slots and ``HOLD`` = 4 with
-sections of 60 to 96 bytes, 91.5 wire bytes and 34.0 sections per
-microsecond on average. Its 23 descriptors then last 0.68 us, the same as a
-section's wait of 5 slots and the commit path, so that phase runs with no
-descriptor margin.
+brings 43.2 sections per microsecond, and the 27 descriptors it has left (its
+28 less 1 in use; the 4 in its grant queue are already out of the 28) last
+0.625 us, so ``HOLD`` can be at most 8 with 64 ns slots ((8 + 1) x 64 ns
+and the 40 ns commit path), and 256 ns slots cannot carry such traffic at
+all. The workload run's phase of short sections uses 128 ns slots and
+``HOLD`` = 4 with sections of 60 to 96 bytes, 91.5 wire bytes and 34.0
+sections per microsecond on average. Its 27 descriptors then last 0.79 us
+against a section's wait of 5 slots and the commit path, 0.68 us. A burst of
+frame ends takes up to 25 descriptors a port at once on top of this, so a
+stream of short sections at line rate ahead of such a burst (the review of
+release 1.1's link, F4) needs about 49 a port at ``HOLD`` 7 with 64 ns
+slots, more than the 27, and the sequencers then wait for descriptors.
 
 Wheel window
 ------------

@@ -1684,6 +1684,9 @@ module fhr_tb;
   task automatic commit_burst(string label, int stream_frames = 0, int backlog_frames = 0);
     int tail_min;
     int tail_max;
+    int long_frames;
+    int long_min;
+    int long_max;
     int tails[PORTS][CONTEXTS];
     int released;
     int in_slot;
@@ -1707,8 +1710,14 @@ module fhr_tb;
     burst_c b;
     tail_min = 4;
     tail_max = 4;
+    long_frames = 0;
+    long_min = 513;
+    long_max = 640;
     void'($value$plusargs("hold_tail_min=%d", tail_min));
     void'($value$plusargs("hold_tail_max=%d", tail_max));
+    void'($value$plusargs("hold_long_frames=%d", long_frames));
+    void'($value$plusargs("hold_long_min=%d", long_min));
+    void'($value$plusargs("hold_long_max=%d", long_max));
     edge_met = ((sb.hold[0] - 1) << sb.slot_shift) >= 320;
     apb.read(A_APPEND_DROP, append_before);
 
@@ -1739,7 +1748,8 @@ module fhr_tb;
       end
       b = sb.new_burst(p, 0);
       for (int i = 0; i < CONTEXTS; i++) begin
-        s = sb.new_section(p, $urandom_range(60, 96), flows[i % flows.size()]);
+        s = sb.new_section(p, (i < long_frames) ? $urandom_range(long_min, long_max) : $urandom_range(60, 96),
+                           flows[i % flows.size()]);
         hold_list.push_back(s);
         tails[p][i] = $urandom_range(tail_min, tail_max);
         if (tails[p][i] > s.frame.size() - 4)
@@ -1786,8 +1796,9 @@ module fhr_tb;
     wait_ports_idle();
     sb.append_check = 1'b0;
 
-    // 200 sections of up to three beats take about 10 slots of 64 ns to stream
-    drain(12);
+    // 200 sections of up to three beats take about 10 slots of 64 ns to stream, and each long
+    // section up to 20 beats more
+    drain(12 + int'(real'(PORTS * long_frames * ((long_max + 31) / 32)) * core_period / real'(1 << sb.slot_shift)));
 
     // Released in time, or counted as dropped at append where the settings allow it
     released = 0;
@@ -1829,8 +1840,8 @@ module fhr_tb;
              append - append_before);
     $display("FIGURE %s_append_drops %0d", label, append - append_before);
 
-    // Words and sections lost with the stream or backlog frames
-    if (stream_frames > 0 || backlog_frames > 0) begin
+    // Words and sections lost with the stream, backlog or long frames
+    if (stream_frames > 0 || backlog_frames > 0 || long_frames > 0) begin
       missing = 0;
       lost = 0;
       released = 0;

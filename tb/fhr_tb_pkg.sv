@@ -1311,7 +1311,9 @@ package fhr_tb_pkg;
     // APB reads cost about 80 ns each, so a port's counters that must read 0 are read only with
     // all_counters set, or one of them rotating with the port and the run when rotate is 0 or more
     task check_port_counters(bit all_counters, int rotate, bit overflow);
+      localparam int FRAMES_SETTLE_NS = 2000;
       logic [31:0] value;
+      int settled_ns;
       int failures;
       string line;
       frames_ok = 0;
@@ -1330,6 +1332,20 @@ package fhr_tb_pkg;
               && !(overflow && k == C_RX_OVERFLOW) && !(rotate >= 0 && k == (p + rotate) % COUNTERS))
             continue;
           read(part_addr(p, P_COUNTERS + 4 * k), value);
+
+          // A partition counts a frame as it sends the COMMIT, which can wait in the job queue
+          // behind the link after the port's last word, so FRAMES_OK is read again until it
+          // reaches its expected count, for up to FRAMES_SETTLE_NS
+          if (k == C_FRAMES_OK) begin
+            settled_ns = 0;
+            while (int'(value) < sb.counter_lo[p][k] && settled_ns < FRAMES_SETTLE_NS) begin
+              chain_end();
+              #100;
+              settled_ns += 100;
+              chain_begin();
+              read(part_addr(p, P_COUNTERS + 4 * k), value);
+            end
+          end
           counter_value[p][k] = value;
           if (k == C_FRAMES_OK)
             frames_ok += value;
