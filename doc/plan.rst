@@ -632,9 +632,25 @@ for the whole block, so with all eight ports closing each port gets one
 every 8 cycles against the one every 4 that its frame ends need, which the
 table above does not count. The bench measured this with three whole 2-page
 frames behind the 25 frame ends of every cut-frame burst (``make
-bench-short-whole``, seeds 1 and 2): 48 and 57 words lost, 4 to 10 a port,
-and every whole frame of the bursts hit. No change of the design has been
-derived for it yet, and it is listed (``bench_short_whole``).
+bench-short-whole``): at commit 0da070f 51, 57, 56, 62 and 43 words lost on
+seeds 1 to 5, every one of them in the two rounds of the 3- and 7-page mix,
+where a frame end needs 2 or 3 DESCs, and none in the 2-page rounds.
+
+An RTL trial, not kept, cut one message from such frame ends: the last DESC
+of a committed one-descriptor section carried its commit, with the release
+slot as an offset of 0 to 15 from the slot time that the partition sees when
+it sends, which the top rebuilds from its own slot time delayed by the
+link's four register stages. The descriptor number stays in the DESC. A copy
+of the grant queues at the top cannot stand in for it, because reassembly
+takes D0 and D1 at a section's ninth page while an older job still waits to
+take its descriptor, so descriptors are not taken in the order of the
+messages. The words lost fell to 9, 34, 17, 16 and 52 on seeds 1 to 5 (128
+against 269), and the sequencers then waited for descriptor grants in 27 to
+64 of the 64 cycles before a lost word, with all 256 descriptors taken on
+seed 5. The trial cost 331 cells a partition (0.26% of its area) and 2,137
+at the top (296 um²), and made the top's commit register path about 105 ps
+worse before repair. It does not meet the case, whose limit is then the
+descriptor supply, and it is listed (``bench_short_whole``).
 
 The store's two writes a cycle assumed at first that the release engine is
 idle. A release read took both descriptor SRAMs, so while a backlog streamed
@@ -818,6 +834,14 @@ Options
      - 48
      - drops met; short frame ends lost 5 to 8 words a port behind the
        store (RTL run, seed 1)
+   * - Commit carried in the last DESC of a committed one-descriptor
+       section, on the chosen design (trial after release 1.1's store
+       change)
+     - +331 a partition (+0.26% area); top +2,137 (+296 um²)
+     - 188
+     - 48
+     - ``bench-short-whole`` 128 words lost on seeds 1 to 5 against 269;
+       then limited by descriptor grants (RTL trial); not kept
    * - Chosen: the same, with a store that writes two short descriptors a
        cycle, a job queue of 8 and a commit queue of 16
      - partition about +4.3% cell area, outline grows; top 67,956 cells
