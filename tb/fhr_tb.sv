@@ -1631,10 +1631,11 @@ module fhr_tb;
     wait_ports_idle();
     drain();
     apb.chain_begin();
-    for (int p = 0; p < PORTS; p++) begin
-      apb.write(part_addr(p, P_CTRL), 0);
-      sb.port_on[p] = 1'b0;
-    end
+    for (int p = 0; p < PORTS; p++)
+      if (sb.port_on[p]) begin
+        apb.write(part_addr(p, P_CTRL), 0);
+        sb.port_on[p] = 1'b0;
+      end
     apb.chain_end();
     apb.write(A_CTRL, 0);
     for (int i = 0; i <= 20; i++) begin
@@ -1657,7 +1658,8 @@ module fhr_tb;
       sb.hold[p] = hold;
     end
     apb.chain_end();
-    apb.write(A_GRACE, grace_slots);
+    if (grace_slots != sb.grace)
+      apb.write(A_GRACE, grace_slots);
     sb.grace = grace_slots;
     apb.write(A_CTRL, 1);
     apb.chain_begin();
@@ -1681,7 +1683,7 @@ module fhr_tb;
   // in a burst before the closing one, with TREADY held low from then until the closing bursts
   // start, so that the release engine reads a descriptor every other cycle while the frame ends'
   // descriptors are written. Both are 0 in the tod_step run.
-  task automatic commit_burst(string label, int stream_frames = 0, int backlog_frames = 0);
+  task automatic commit_burst(string label, int stream_frames = 0, int backlog_frames = 0, bit ports_off = 1'b0);
     int tail_min;
     int tail_max;
     int long_frames;
@@ -1796,6 +1798,30 @@ module fhr_tb;
     wait_ports_idle();
     sb.append_check = 1'b0;
 
+    // Receive counters of each port once it has processed its last words, and with ports_off
+    // the ports turned off for the next slot settings, all while the buffer drains
+    apb.chain_begin();
+    for (int p = 0; p < PORTS; p++) begin
+      if ($realtime < last_valid_half[p] + PORT_SETTLE_NS) begin
+        apb.chain_end();
+        #(last_valid_half[p] + PORT_SETTLE_NS - $realtime);
+        apb.chain_begin();
+      end
+      foreach (phase_counter_list[k]) begin
+        apb.read(part_addr(p, P_COUNTERS + 4 * phase_counter_list[k]), value);
+        if (value != 0)
+          sb.fail($sformatf("%s: port %0d %s = %0d", label, p, counter_name(phase_counter_list[k]), value));
+        if (phase_counter_list[k] == C_RX_OVERFLOW)
+          overflow[p] = value;
+      end
+    end
+    if (ports_off)
+      for (int p = 0; p < PORTS; p++) begin
+        apb.write(part_addr(p, P_CTRL), 0);
+        sb.port_on[p] = 1'b0;
+      end
+    apb.chain_end();
+
     // 200 sections of up to three beats take about 10 slots of 64 ns to stream, and each long
     // section up to 20 beats more
     drain(12 + int'(real'(PORTS * long_frames * ((long_max + 31) / 32)) * core_period / real'(1 << sb.slot_shift)));
@@ -1825,16 +1851,6 @@ module fhr_tb;
     if (!edge_met && released + append - append_before != hold_list.size())
       sb.fail($sformatf("%s: %0d sections released and %0d dropped at append of %0d", label, released,
                         append - append_before, hold_list.size()));
-    apb.chain_begin();
-    for (int p = 0; p < PORTS; p++)
-      foreach (phase_counter_list[k]) begin
-        apb.read(part_addr(p, P_COUNTERS + 4 * phase_counter_list[k]), value);
-        if (value != 0)
-          sb.fail($sformatf("%s: port %0d %s = %0d", label, p, counter_name(phase_counter_list[k]), value));
-        if (phase_counter_list[k] == C_RX_OVERFLOW)
-          overflow[p] = value;
-      end
-    apb.chain_end();
     $display("%s: HOLD %0d, %0d ns slots: %0d of %0d sections released, %0d of them by the end of their release slot range, at most %0d slots after it; %0d dropped at append",
              label, sb.hold[0], 1 << sb.slot_shift, released, hold_list.size(), in_slot, late_most,
              append - append_before);
@@ -2166,9 +2182,9 @@ module fhr_tb;
     // has a release backlog of 12 two-beat sections a port streaming beside its frame ends,
     // so that the descriptor store takes their writes beside a read every other cycle.
     slot_settings(6, 7, 63);
-    commit_burst("hold_7_64ns", 0, 12);
+    commit_burst("hold_7_64ns", 0, 12, 1'b1);
     slot_settings(7, 4, 63);
-    commit_burst("hold_4_128ns");
+    commit_burst("hold_4_128ns", 0, 0, 1'b1);
     slot_settings(6, 2, 63);
     commit_burst("hold_2_64ns");
     finish_checks();
