@@ -580,6 +580,24 @@ module fhr_tb;
              sb.stall_gaps, sb.stall_gap_max, sb.unclassified_idle);
   endtask
 
+  // Frames that a case needs late must be certain to be late at the partition, or the case did
+  // not arise. The wait before their last fragments takes BUDGET - HOLD + 2 slot starts, so at
+  // least BUDGET - HOLD + 1 slots lie between the latest slot that a first fragment can have met
+  // and the earliest that a frame end can meet.
+  localparam int LATE_MARGIN_SLOTS = 2;
+  section_c late_context_list[$];
+
+  function automatic void check_certain_late(const ref section_c list[$], string what);
+    int uncertain;
+    uncertain = 0;
+    foreach (list[i])
+      if (!list[i].ended || list[i].outcome_mask != (1 << OUT_LATE))
+        uncertain++;
+    if (uncertain != 0)
+      sb.fail($sformatf("%0d of the %0d %s are not certain to be late, so the case did not arise", uncertain,
+                        list.size(), what));
+  endfunction
+
   // Every context of every port open at once, then each frame ends more than BUDGET slots after
   // its first fragment, so that all of them must be dropped late. The runs that call this keep
   // BUDGET small. One first fragment more finds no context.
@@ -598,11 +616,12 @@ module fhr_tb;
       sb.count(p, C_CONTEXT_FULL, 1'b1);
     end
     wait_ports_idle();
-    wait_slots(sb.budget[0] - sb.hold[0] + 4);
+    wait_slots(sb.budget[0] - sb.hold[0] + LATE_MARGIN_SLOTS);
     for (int p = 0; p < PORTS; p++) begin
       b = sb.new_burst(p, 7);
       for (int i = 0; i < CONTEXTS; i++) begin
         s = open_list[p][i];
+        late_context_list.push_back(s);
         b.frames.push_back(sb.fragment_of(s, 16'(~((i + 1) * 'h9E37)), 20, s.frame.size() - 20, 1'b1));
       end
       sb.enqueue_burst(p, b);
@@ -747,6 +766,7 @@ module fhr_tb;
     // lost. A second burst follows a few idle halves later, while the FIFO is still full, and
     // must be lost whole, so that the full flag is also tested in cycles without a write.
     wait_ports_idle();
+    check_certain_late(late_context_list, "frames on every context");
     #500;
     apb.chain_begin();
     for (int p = 0; p < PORTS; p++)
@@ -1512,7 +1532,7 @@ module fhr_tb;
         sb.enqueue_burst(p, b);
       end
     wait_ports_idle();
-    wait_slots(sb.budget[0] - sb.hold[0] + 4);
+    wait_slots(sb.budget[0] - sb.hold[0] + LATE_MARGIN_SLOTS);
 
     // Last burst of every port at once: each FCS alone, then whole short frames
     for (int p = 0; p < ports; p++) begin
@@ -1593,6 +1613,7 @@ module fhr_tb;
         missing++;
         lost += (drop_follow_list[i].data.size() + 3) / 4;
       end
+    check_certain_late(drop_list, "late long sections");
     for (int p = 0; p < ports; p++) begin
       overflow += apb.counter_value[p][C_RX_OVERFLOW];
       late_counted += apb.counter_value[p][C_LATE];
@@ -1615,6 +1636,7 @@ module fhr_tb;
     int missing;
     released = 0;
     missing = 0;
+    check_certain_late(drop_list, "late long sections");
     foreach (drop_follow_list[i])
       if (drop_follow_list[i].released)
         released++;
@@ -2088,6 +2110,7 @@ module fhr_tb;
     // Slot time bits 15:13 at 0b011 here, the other way from the errors run
     late_contexts();
     wait_ports_idle();
+    check_certain_late(late_context_list, "frames on every context");
     for (int i = 0; i < 10; i++) begin
       p = i % PORTS;
       target = sb.wrap16(sb.slot_now() + 3);
