@@ -2672,15 +2672,33 @@ module fhr_tb;
     end
   endtask
 
+  // Once every port's last words are processed, all pages and descriptors are held
+  task automatic check_pool_full();
+    realtime settled;
+    logic [31:0] status;
+    wait_ports_idle();
+    settled = 0.0;
+    for (int p = 0; p < PORTS; p++)
+      if (last_valid_half[p] + PORT_SETTLE_NS > settled)
+        settled = last_valid_half[p] + PORT_SETTLE_NS;
+    if (settled > $realtime)
+      #(settled - $realtime);
+    apb.read(A_STATUS, status);
+    if (status[10:0] != 0 || status[20:12] != 0)
+      sb.fail($sformatf("STATUS %h: %0d free pages and %0d free descriptors with the whole buffer filled",
+                        status, status[10:0], status[20:12]));
+  endtask
+
   // APB reset in the middle of filling the whole buffer: the core keeps its state. The buffer is
-  // then filled a second time.
+  // then filled a second time. HOLD keeps the first sections filed for 6.7 us, about 0.6 us
+  // past the check of the full buffer.
   task automatic test_reset_apb();
     logic [31:0] value;
     bit error;
     set_defaults();
     for (int p = 0; p < PORTS; p++)
-      sb.hold[p] = 28;
-    sb.hold[3] = 29;
+      sb.hold[p] = 26;
+    sb.hold[3] = 27;
     power_up();
     configure(8, 8);
     pool_fill();
@@ -2688,7 +2706,7 @@ module fhr_tb;
     fork
       begin
         apb.access(1'b0, part_addr(3, P_HOLD), 0, value, error);
-        if (!error && value[7:0] != 29)
+        if (!error && value[7:0] != 27)
           sb.fail($sformatf("access across an APB reset read HOLD %h without PSLVERR", value));
       end
       begin
@@ -2704,13 +2722,15 @@ module fhr_tb;
     presetn = 1'b1;
     first_access_after_reset("APB reset");
     apb.expect_value(A_ID, 32'h4648_5201);
-    apb.expect_value(part_addr(3, P_HOLD), 29, 32'hFF);
+    apb.expect_value(part_addr(3, P_HOLD), 27, 32'hFF);
     apb.expect_value(A_CTRL, 1, 32'h1);
     apb.expect_value(A_PORT_EN, 32'hFF, 32'hFF);
     apb.expect_value(A_SLOT_SHIFT, 8, 32'hF);
+    check_pool_full();
     finish_checks();
 
     pool_fill();
+    check_pool_full();
     finish_checks();
   endtask
 
