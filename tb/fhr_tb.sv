@@ -2221,6 +2221,7 @@ module fhr_tb;
     logic [31:0] header_errors[PORTS];
     burst_c b;
     bit error;
+    realtime counted_by;
     int bad_shifts[3] = '{5, 11, 15};
     int bad_holds[2] = '{1, 193};
     logic [11:0] unmapped[6] = '{12'h018, 12'h0FC, 12'h3F0, 12'h814, 12'hA5C, 12'h806};
@@ -2411,11 +2412,18 @@ module fhr_tb;
     apb.expect_value(A_PORT_EN, 32'hFF, 32'hFF);
     finish_checks(1'b1);
 
-    // Counters for the test-mode burst below, read while the bridge is fast
+    // Counters before the test-mode burst below. Where the scoreboard knows a count exactly,
+    // the check after the burst starts from that count, and only the others are read.
     apb.chain_begin();
     for (int p = 0; p < PORTS; p++) begin
-      apb.read(part_addr(p, P_COUNTERS + 4 * C_BURSTS), bursts[p]);
-      apb.read(part_addr(p, P_COUNTERS + 4 * C_XGEM_HEC), header_errors[p]);
+      if (sb.counter_lo[p][C_BURSTS] == sb.counter_hi[p][C_BURSTS])
+        bursts[p] = sb.counter_lo[p][C_BURSTS];
+      else
+        apb.read(part_addr(p, P_COUNTERS + 4 * C_BURSTS), bursts[p]);
+      if (sb.counter_lo[p][C_XGEM_HEC] == sb.counter_hi[p][C_XGEM_HEC])
+        header_errors[p] = sb.counter_lo[p][C_XGEM_HEC];
+      else
+        apb.read(part_addr(p, P_COUNTERS + 4 * C_XGEM_HEC), header_errors[p]);
     end
     apb.chain_end();
 
@@ -2440,10 +2448,20 @@ module fhr_tb;
       sb.enqueue_burst(p, b);
     end
     scan_bursts();
-    #500;
+
+    // Port 0's count is read until it moves, for at most the 500 ns that the bursts had before,
+    // and the others, sent in the same scan_clk cycles, after it
+    counted_by = $realtime + 500.0;
+    do
+      apb.read(part_addr(0, P_COUNTERS + 4 * C_BURSTS), value);
+    while (value == bursts[0] && $realtime < counted_by);
+    if (value != bursts[0] + 1)
+      sb.fail($sformatf("register %h reads %h, expected %h", part_addr(0, P_COUNTERS + 4 * C_BURSTS), value,
+                        bursts[0] + 1));
     apb.chain_begin();
     for (int p = 0; p < PORTS; p++) begin
-      apb.expect_value(part_addr(p, P_COUNTERS + 4 * C_BURSTS), bursts[p] + 1);
+      if (p != 0)
+        apb.expect_value(part_addr(p, P_COUNTERS + 4 * C_BURSTS), bursts[p] + 1);
       apb.expect_value(part_addr(p, P_COUNTERS + 4 * C_XGEM_HEC), header_errors[p]);
     end
     apb.chain_end();
