@@ -412,8 +412,10 @@ module fhr_tb;
   // off until every reset has been held
   initial $assertoff;
 
-  // Start of every run: all resets, then defaults
-  task automatic power_up();
+  // Start of every run: all resets, then defaults. Without wait_core the run goes on once the
+  // bridge serves accesses, and configure writes its settings while the top still sweeps the
+  // wheel, then waits for init_done before it enables anything.
+  task automatic power_up(bit wait_core = 1'b1);
     sb.clear_counters();
     sb.scoreboard_core_reset();
     for (int p = 0; p < PORTS; p++)
@@ -424,7 +426,10 @@ module fhr_tb;
     core_rst_n = 1'b1;
     rx_rst_n = '1;
     unmute_ports();
-    wait_init_done();
+    if (wait_core)
+      wait_init_done();
+    else
+      bridge_ready();
   endtask
 
   task automatic configure(int shift, int grace_slots);
@@ -448,6 +453,8 @@ module fhr_tb;
       if (sb.quota[p] != 128)
         apb.write(A_QUOTA + 12'(4 * p), sb.quota[p]);
     end
+    if (!core_up)
+      wait_init_done();
     apb.write(A_CTRL, 1);
     apb.chain_begin();
     for (int p = 0; p < PORTS; p++) begin
@@ -550,7 +557,7 @@ module fhr_tb;
       sb.budget[p] = 300;
       sb.age_limit[p] = 64;
     end
-    power_up();
+    power_up(1'b0);
     configure(7, 8);
     sb.measure = 1'b1;
 
@@ -639,7 +646,7 @@ module fhr_tb;
     logic [31:0] overflow_before[PORTS];
     for (int p = 0; p < PORTS; p++)
       sb.budget[p] = 10;
-    power_up();
+    power_up(1'b0);
     configure(8, 8);
     tready_mode = 1;
     tready_percent = 80;
@@ -1101,6 +1108,9 @@ module fhr_tb;
       sb.budget[p] = 300;
       sb.age_limit[p] = 64;
     end
+
+    // The cut frames at the end of this run lose words when the earlier traffic moves against
+    // the slots, so this run still starts after init_done
     power_up();
     configure(7, 8);
     tready_mode = 1;
@@ -1583,7 +1593,7 @@ module fhr_tb;
       sb.page_cap[p] = 1024;
       sb.quota[p] = count * pages + followers + 16;
     end
-    power_up();
+    power_up(1'b0);
     configure(7, 8);
 
     late_long_sections(ports, count, length_min, length_max, followers);
@@ -1930,7 +1940,7 @@ module fhr_tb;
       sb.age_limit[p] = 400;
       sb.page_cap[p] = 256;
     end
-    power_up();
+    power_up(1'b0);
     configure(shift, 63);
     commit_burst("commit_hold", stream_frames, backlog_frames);
     finish_checks(1'b0, 1'b0, 1'b1);
@@ -1963,7 +1973,7 @@ module fhr_tb;
     sb.budget[0] = 300;
     sb.hold[1] = 2;
     sb.hold[2] = 2;
-    power_up();
+    power_up(1'b0);
     configure(6, 63);
     sb.check_timely = 1'b0;
     start_slot = sb.wrap16(sb.slot_now() + 2);
@@ -2104,7 +2114,7 @@ module fhr_tb;
       sb.hold[i] = 2;
       sb.budget[i] = 10;
     end
-    power_up();
+    power_up(1'b0);
     configure(6, 8);
 
     // Slot time bits 15:13 at 0b011 here, the other way from the errors run
@@ -2140,7 +2150,7 @@ module fhr_tb;
     int slot_before;
     set_defaults();
     sb.age_limit[4] = 2000;
-    power_up();
+    power_up(1'b0);
     configure(6, 8);
     sb.profile_burst_bytes = 400;
     sb.profile_gap_halves = 100;
@@ -2503,7 +2513,7 @@ module fhr_tb;
   task automatic test_reset_rx();
     section_c s;
     burst_c b;
-    power_up();
+    power_up(1'b0);
     configure(7, 8);
 
     // Every port: a burst short enough to lie whole in the receive FIFO, read out, then an rx
@@ -2568,7 +2578,7 @@ module fhr_tb;
     bit error;
     set_defaults();
     sb.hold[0] = 6;
-    power_up();
+    power_up(1'b0);
     configure(7, 8);
     tready_mode = 1;
     tready_percent = 85;
@@ -2717,7 +2727,7 @@ module fhr_tb;
     for (int p = 0; p < PORTS; p++)
       sb.hold[p] = 26;
     sb.hold[3] = 27;
-    power_up();
+    power_up(1'b0);
     configure(8, 8);
     pool_fill();
     #1500;
@@ -2766,7 +2776,7 @@ module fhr_tb;
       resets_from_random_state();
       apb_handshake_sweep();
     end else begin
-      power_up();
+      power_up(1'b0);
       rx_fifo_sweep();
       drop_rx_case();
       drop_core_case();
@@ -2788,7 +2798,7 @@ module fhr_tb;
     int port;
     for (int p = 0; p < PORTS; p++)
       sb.hold[p] = $urandom_range(2, 12);
-    power_up();
+    power_up(1'b0);
     configure($urandom_range(6, 8), $urandom_range(8, 63));
     tready_mode = 1;
     tready_percent = $urandom_range(50, 100);
@@ -3457,7 +3467,7 @@ module fhr_tb;
 
   // Short run for the four-state simulator: no control output unknown after reset
   task automatic test_xcheck();
-    power_up();
+    power_up(1'b0);
     configure(7, 8);
     sb.enqueue_burst(0, sb.single_frames(0, 0, '{sb.good(0, 100, 0), sb.good(0, 300, 1)}));
     sb.enqueue_burst(5, sb.single_frames(5, 0, '{sb.good(5, 64, 0)}));
