@@ -3056,7 +3056,6 @@ module fhr_tb;
     apb.expect_value(A_PORT_EN, 0, 32'hFF);
     for (int p = 0; p < PORTS; p++)
       apb.expect_value(part_addr(p, P_AGE_LIMIT), 32, 32'hFFFF);
-    configure(8, 8);
   endtask
 
   // Receive FIFO crossing. A port sends a burst of one frame, and the reset starts a number of
