@@ -594,7 +594,7 @@ module fhr_tb;
   localparam int LATE_MARGIN_SLOTS = 2;
   section_c late_context_list[$];
 
-  function automatic void check_certain_late(const ref section_c list[$], string what);
+  function automatic void check_certain_late(section_c list[$], string what);
     int uncertain;
     uncertain = 0;
     foreach (list[i])
