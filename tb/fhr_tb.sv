@@ -557,7 +557,10 @@ module fhr_tb;
       sb.budget[p] = 300;
       sb.age_limit[p] = 64;
     end
-    power_up(1'b0);
+
+    // The APB reads before the traffic take random data, so the run keeps its start after
+    // init_done and with it the traffic that its figures were measured on
+    power_up();
     configure(7, 8);
     sb.measure = 1'b1;
 
