@@ -60,8 +60,8 @@ bench-drop-short:
 # hold descriptors when the frame ends need theirs (design review, release 1.1's link, F4), a
 # listed miss of the design (signoff/pending, bench_desc_burst). DESC_BURST_FRAMES sets the
 # frames a port.
-DESC_BURST_SEED ?= 1
-DESC_BURST_FRAMES ?= 29
+DESC_BURST_SEED ?= 2
+DESC_BURST_FRAMES ?= 31
 
 bench-desc-burst:
 	tools/bench_run.sh desc_burst_$(DESC_BURST_FRAMES)_s$(DESC_BURST_SEED) +test=commit_hold \

@@ -682,12 +682,14 @@ answer comes from the RTL, which the reviewer did not read.
        behind DESCs that waited for the store while the release engine read
        the streamed sections (F5). With F5 fixed (commit eff384f), 1 word is
        lost on seed 1 and none on seeds 2 to 5, on a port whose sequencer
-       waits 217 cycles for descriptor grants while the pool is empty. The
+       waits 217 cycles for descriptor grants while the pool is empty. With
+       the bench of commit 184fff9, of 20 to 36 frames on seeds 1 to 5 only
+       31 frames on seed 2 loses a word. The
        descriptors are the buffer's capacity in sections, fixed by the SRAM
        sizes of the requirements. Listed as ``bench_desc_burst`` and in the
        README's open items.
-     - ``make bench-desc-burst`` (29 frames a port at ``HOLD`` 7 with 64 ns
-       slots; fails on seed 1, listed; Testbench plan, Frame ends behind a
+     - ``make bench-desc-burst`` (31 frames a port at ``HOLD`` 7 with 64 ns
+       slots, seed 2; fails, listed; Testbench plan, Frame ends behind a
        stream of short frames)
    * - F5
      - The store's two short writes a cycle are the burst's rate with no

@@ -687,9 +687,11 @@ store's shared read cycle (F8) worked a burst in which 13 of each port's 25
 frame ends close 5-page sections: 104 long and 96 short descriptors, 304
 halves in about 100 cycles against the 200 that the two SRAMs take. The
 DESCs then hold the link FIFO heads as in release 1.0, and ``make
-bench-long-ends`` loses 6, 1, 0, 2 and 2 words on seeds 1 to 5, the same on
-seeds 1 and 2 as with the store of commit 373e8e9, and 71 to 87 with a
-release backlog streaming beside it. The same count of DESCs for 3-page
+bench-long-ends`` lost 6, 1, 0, 2 and 2 words on seeds 1 to 5 with the bench
+of commit 4047557 (the same on seeds 1 and 2 as with the store of commit
+373e8e9) and loses 4, 0, 0, 0 and 7 with the bench of commit 184fff9, whose
+runs start their traffic a little earlier, and 57 to 88 with a release
+backlog streaming beside it. The same count of DESCs for 3-page
 sections, short descriptors, loses none, so the cause is the store's rate in
 halves and not the link. A half is 64 bits and the head has 4 spare, so
 page 4 cannot move into the head, and with the two SRAMs of the
@@ -700,11 +702,14 @@ With 29 whole 60-byte frames a port streaming ahead of the frame ends at
 ``HOLD`` 7, all 256 descriptors are taken, as the review of release 1.1's
 link expected (F4). With the store of one read-cycle write, 4 and 5 words
 were lost on seeds 1 and 2, about 100 cycles before the pool ran dry, behind
-the same store waits; now 1 word is lost on seed 1 and none on seeds 2 to 5
-(``make bench-desc-burst``). With 12 to 40 frames a port ahead (seeds 1 to
-5), every run took all 256 descriptors and emptied the free map for 59 to
-119 cycles, and only 29 frames on seed 1 lost a word: its port 5 waited 217
-cycles for descriptor grants with its job queue full 95. The descriptors are
+the same store waits. With the store's shared cycle and the bench of commit
+4047557, every run with 12 to 40 frames a port ahead (seeds 1 to 5) took all
+256 descriptors and emptied the free map for 59 to 119 cycles, and only 29
+frames on seed 1 lost a word: its port 5 waited 217 cycles for descriptor
+grants with its job queue full 95. With the bench of commit 184fff9, whose
+runs start their traffic a little earlier, 29 frames lose none on seeds 1 to
+5, and of 20 to 36 frames on seeds 1 to 5 only 31 frames on seed 2 loses a
+word (``make bench-desc-burst``, which now runs that case). The descriptors are
 the buffer's capacity in sections, fixed by the SRAM sizes, and a mix that
 holds all of them while frame ends still need theirs is past what the buffer
 carries (Buffer residency and the workload mix). The case stays listed
