@@ -58,3 +58,8 @@ r016,2026-12-24,c04aa4f,fhr_top,sign-off,25,67838,,0.0408,0.000,0.0090,,0,294283
 r016,2026-12-24,c04aa4f,block,target check,25,,,,,,,,294283,SLVT 4.36% of the block (11.00% top; 2.13% south; 2.06% west); IR per rail VDD 1.218% (0.344 partition + 0.874 top) and VSS 1.078% (0.286 + 0.793)
 r017,2026-12-25,a114c1c,fhr_top,mutants,25,,,,,,,,,sign-off lock design bench coverage mutants on the bench with flow W's 3-page sections; bench 25 of 25 (runs 92 s); mutants 27 of 30 and 20 of 20 (survivors 13 23 30; 10 caught by the late run)
 r016,2026-12-25,c04aa4f,fhr_top,drc draws,25,,,,,,,0,294283,DRC seed 2 (794 of 3969 windows); PASS (6062 s at 12 cores); a seed-3 draw was stopped unread; seeds 3 to 5 not run
+r018,2026-12-25,0da070f,fhr_port_south,sign-off,25,27468,,0.0581,0.000,0.0111,,0,10571,closing attempt with the store's shared read cycle; SIGNOFF PASS (26 checks); figures equal to r016's; mutant survivors 92 97 98; record not written (run stopped before the top)
+r018,2026-12-25,0da070f,fhr_port_west,sign-off,25,27468,,0.0466,0.000,0.0112,,0,10571,closing attempt; SIGNOFF PASS (26 checks); figures equal to r016's; mutant survivors 97 98
+r018,2026-12-25,0da070f,fhr_top_flat,flat timing,25,,,-0.0124,-0.031,0.0106,,,294283,own check FAIL: func SS setup -12.4 ps on three endpoints from m_axis_tready into the release engine (top's own timing +12.1 ps); hold 10.6 ps SS and 4.6 ps FF; the top's sign-off stopped after 11 checks passed
+r018,2026-12-25,218866d,fhr_top_flat,input ECO trial,25,,,0.0126,0.000,0.0115,,0,294283,stage 5_4_input_eco on a copy of r018's routed top; flat setup +12.6 ps SS and hold 11.5 ps SS and 5.8 ps FF; sign-off slack 36 of 36 (+24.7 / +10.8 ps) and electrical 13 of 13 at three times the slew margin (one slew 0.337 ns over 0.32 at the route ECO's margin)
+r018,2026-12-25,0da070f,fhr_port_south,drc draws,25,,,,,,,0,10571,DRC seeds 2 3 4 (36 of 121 windows each); PASS each (526 to 650 s at 3 cores)
