@@ -63,4 +63,4 @@ r018,2026-12-25,0da070f,fhr_port_west,sign-off,25,27468,,0.0466,0.000,0.0112,,0,
 r018,2026-12-25,0da070f,fhr_top_flat,flat timing,25,,,-0.0124,-0.031,0.0106,,,294283,own check FAIL: func SS setup -12.4 ps on three endpoints from m_axis_tready into the release engine (top's own timing +12.1 ps); hold 10.6 ps SS and 4.6 ps FF; the top's sign-off stopped after 11 checks passed
 r018,2026-12-25,218866d,fhr_top_flat,input ECO trial,25,,,0.0126,0.000,0.0115,,0,294283,stage 5_4_input_eco on a copy of r018's routed top; flat setup +12.6 ps SS and hold 11.5 ps SS and 5.8 ps FF; sign-off slack 36 of 36 (+24.7 / +10.8 ps) and electrical 13 of 13 at three times the slew margin (one slew 0.337 ns over 0.32 at the route ECO's margin)
 r018,2026-12-25,0da070f,fhr_port_south,drc draws,25,,,,,,,0,10571,DRC seeds 2 3 4 (36 of 121 windows each); PASS each (526 to 650 s at 3 cores)
-r018,2026-12-25,0da070f,fhr_port_west,drc draws,25,,,,,,,0,10571,DRC seeds 2 3 4 (36 of 121 windows each); PASS each (584 to 610 s at 3 cores)
+r018,2026-12-25,0da070f,fhr_port_west,drc draws,25,,,,,,,0,10571,DRC seeds 2 3 4 (36 of 121 windows each); PASS each (568 to 610 s at 3 cores)
