@@ -22,6 +22,14 @@ area of the grown L, which is listed, so its verdict is SIGNOFF OPEN. The
 check of the targets over both levels (the drop per rail and the SLVT
 share) passed after it.
 
+Release 1.1's later closing run r019 (commit 218866d) rebuilt every level
+with the descriptor store's shared read cycle and a setup ECO of the top's
+input ports on the routed database. Its partitions have the same figures as
+r016's, and its outline, notch, partition places, pins and bump sites are
+unchanged. The top's timing, power, IR and exception figures below are still
+r016's, and those of r019 are in the README and in its run record. The lane
+report is r019's.
+
 Release 1.0 is tag release-1.0 (commit 3071a37), and its integration notes
 are the ones in that tag. Its release run r012 built the same layouts, views
 and figures as its closing run r011.

@@ -678,7 +678,9 @@ case loses no word on seeds 1 to 5, and the sign-off's tod_step run now
 streams such a backlog beside its frame-end burst at ``HOLD`` 7 with 64 ns
 slots (15 words lost there with the store of commit 373e8e9, none with
 this one). The cost is the 256 flops of the map and a
-lookup of two bits.
+lookup of two bits, and with the layout's share the top went from 67,838
+cells in synthesis (run r016) to 69,790 (run r019), 52.4% starting
+utilization on the grown L.
 
 These rates count descriptors of up to 4 pages, which have a head alone. A
 descriptor of 5 to 8 pages, or a continued D0, has a head in A and a tail in

@@ -64,3 +64,8 @@ r018,2026-12-25,0da070f,fhr_top_flat,flat timing,25,,,-0.0124,-0.031,0.0106,,,29
 r018,2026-12-25,218866d,fhr_top_flat,input ECO trial,25,,,0.0126,0.000,0.0115,,0,294283,stage 5_4_input_eco on a copy of r018's routed top; flat setup +12.6 ps SS and hold 11.5 ps SS and 5.8 ps FF; sign-off slack 36 of 36 (+24.7 / +10.8 ps) and electrical 13 of 13 at three times the slew margin (one slew 0.337 ns over 0.32 at the route ECO's margin)
 r018,2026-12-25,0da070f,fhr_port_south,drc draws,25,,,,,,,0,10571,DRC seeds 2 3 4 (36 of 121 windows each); PASS each (526 to 650 s at 3 cores)
 r018,2026-12-25,0da070f,fhr_port_west,drc draws,25,,,,,,,0,10571,DRC seeds 2 3 4 (36 of 121 windows each); PASS each (568 to 610 s at 3 cores)
+r019,2026-12-25,218866d,fhr_port_south,sign-off,25,27468,,0.0581,0.000,0.0111,,0,10571,closing run of release 1.1 with the input ECO; SIGNOFF PASS (26 checks); figures equal to r016's; mutant survivors 92 97 98; record written (21 figures)
+r019,2026-12-25,218866d,fhr_port_west,sign-off,25,27468,,0.0466,0.000,0.0112,,0,10571,closing run; SIGNOFF PASS (26 checks); mutant survivors 97 98; record written (21 figures)
+r019,2026-12-25,218866d,fhr_top_flat,flat timing,25,,,0.0126,0.000,0.0058,,,294283,own checks all passed: hold 11.5 ps SS and 5.8 ps FF functional; 10.8 ps FF shift; insertion 579.3 ps; top skew 67.2 ps; lanes setup 48.6 to 78.1 ps at SS; read-back 114 arcs; 0 misses
+r019,2026-12-25,218866d,fhr_top,sign-off,25,69790,,0.0247,0.000,0.0108,,0,294283,closing run of release 1.1; SIGNOFF OPEN (29 passed; open only the listed die-area goal); power 270.2 mW; IR 0.79% VDD 0.66% VSS; mutants 27 of 30 and 20 of 20 (survivors 13 23 30); DRC default draw 794 of 3969 windows; LVS pass; bench runs 74 s; record written (21 figures)
+r019,2026-12-25,218866d,block,target check,25,,,,,,,,294283,SLVT 4.31% of the block (10.69% top; 2.13% south; 2.06% west); IR per rail VDD 1.13% (0.344 partition + 0.786 top) and VSS 0.94% (0.286 + 0.655)

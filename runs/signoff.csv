@@ -1,9 +1,11 @@
 name,figure,value
 fhr_port-south,bench_cut_lost_words,0
 fhr_port-south,bench_cut_sections_missing,0
-fhr_port-south,bench_hold_2_64ns_append_drops,129
+fhr_port-south,bench_hold_2_64ns_append_drops,131
 fhr_port-south,bench_hold_4_128ns_append_drops,0
 fhr_port-south,bench_hold_7_64ns_append_drops,0
+fhr_port-south,bench_hold_7_64ns_lost_words,0
+fhr_port-south,bench_hold_7_64ns_sections_missing,0
 fhr_port-south,bench_lost_words,0
 fhr_port-south,bench_release_latency_cycles,7
 fhr_port-south,bench_release_stall_cycles,0
@@ -22,9 +24,11 @@ fhr_port-south,timed_endpoints,46152
 fhr_port-south,wire_length_um,192450
 fhr_port-west,bench_cut_lost_words,0
 fhr_port-west,bench_cut_sections_missing,0
-fhr_port-west,bench_hold_2_64ns_append_drops,129
+fhr_port-west,bench_hold_2_64ns_append_drops,131
 fhr_port-west,bench_hold_4_128ns_append_drops,0
 fhr_port-west,bench_hold_7_64ns_append_drops,0
+fhr_port-west,bench_hold_7_64ns_lost_words,0
+fhr_port-west,bench_hold_7_64ns_sections_missing,0
 fhr_port-west,bench_lost_words,0
 fhr_port-west,bench_release_latency_cycles,7
 fhr_port-west,bench_release_stall_cycles,0
@@ -43,22 +47,24 @@ fhr_port-west,timed_endpoints,46152
 fhr_port-west,wire_length_um,193706
 fhr_top,bench_cut_lost_words,0
 fhr_top,bench_cut_sections_missing,0
-fhr_top,bench_hold_2_64ns_append_drops,129
+fhr_top,bench_hold_2_64ns_append_drops,131
 fhr_top,bench_hold_4_128ns_append_drops,0
 fhr_top,bench_hold_7_64ns_append_drops,0
+fhr_top,bench_hold_7_64ns_lost_words,0
+fhr_top,bench_hold_7_64ns_sections_missing,0
 fhr_top,bench_lost_words,0
 fhr_top,bench_release_latency_cycles,7
 fhr_top,bench_release_stall_cycles,0
-fhr_top,cell_area_um2,16992
+fhr_top,cell_area_um2,17015.3
 fhr_top,core_area_um2,389676
 fhr_top,die_area_um2,392377
-fhr_top,excepted_endpoints,19302
+fhr_top,excepted_endpoints,19848
 fhr_top,exceptions,28
-fhr_top,hold_slack_ns,0.008992
+fhr_top,hold_slack_ns,0.010835
 fhr_top,max_delays_ns,7.25051
 fhr_top,period_ns,0.964506
-fhr_top,power_mw,270.969
-fhr_top,setup_slack_ns,0.040846
-fhr_top,synth_cells,67838
-fhr_top,timed_endpoints,96401
-fhr_top,wire_length_um,1.43543e+06
+fhr_top,power_mw,270.201
+fhr_top,setup_slack_ns,0.024682
+fhr_top,synth_cells,69790
+fhr_top,timed_endpoints,97429
+fhr_top,wire_length_um,1.42293e+06

@@ -11,8 +11,8 @@ late ones and marking every sequence gap.
 
 ![Top layout](doc/images/fhr_top_routed.png)
 
-The picture is the routed top of release 1.1's closing run r016 (commit
-c04aa4f): the eight partitions on their PHY edges, the sixteen banks in
+The picture is the routed top of release 1.1's closing run r019 (commit
+218866d): the eight partitions on their PHY edges, the sixteen banks in
 mirrored pairs around the inner corner of the L, the descriptor and wheel
 SRAMs in the vertical arm, and the stream pins on its top edge. The notch
 belongs to the OLT's timing unit. `make picture` redraws it from the routed
@@ -30,20 +30,23 @@ Main holds release 1.1, which takes those three inputs without a lost word.
 A descriptor goes in 1 to 3 DESCs instead of 4, a dropped long section in one
 FREE where release 1.0 sent up to 10, the top marks written descriptors for
 reclaim in a set that never holds the link, the descriptor store writes two
-short descriptors a cycle, and the job queue (8) and commit queues (16) hold
-what the link and the wheel cannot take at once (design specification, Frame
-ends back to back). The partitions grew with the job queue, and the L with
-them, past the die-area goal of the frozen outline.
+short descriptors a cycle and one beside a release read of a short one, and
+the job queue (8) and commit queues (16) hold what the link and the wheel
+cannot take at once (design specification, Frame ends back to back). The
+partitions grew with the job queue, and the L with them, past the die-area
+goal of the frozen outline.
 
-Release 1.1's closing run is r016, `make -j3 signoff SIGNOFF_FLAGS=--record`
-from a clean clone of commit c04aa4f with an empty build folder
-([runs/r016_closing.rst](runs/r016_closing.rst)). Every figure below names
-its run, and the r016 figures come from commit c04aa4f. Later commits change
-no RTL, constraint or layout script. They add bench runs behind options that
-the sign-off's runs do not set, give the late run's flow W longer sections
-(run r017 below), and change documents.
+Release 1.1's closing run is r019, `make -j3 signoff SIGNOFF_FLAGS=--record`
+from a clean clone of commit 218866d with an empty build folder
+([runs/r019_closing.rst](runs/r019_closing.rst)). Every figure below names
+its run, and the r019 figures come from commit 218866d. Later commits change
+no RTL, bench, constraint or layout script, only documents and the run
+records. The closing attempt r018 at commit 0da070f
+([runs/r018_closing_attempt.rst](runs/r018_closing_attempt.rst)) found the
+flat timing of an input port 12.4 ps short, which the input ECO stage of
+commit 218866d repairs.
 
-| Level | r016 (release 1.1, c04aa4f) | r012 (release 1.0, 3071a37) |
+| Level | r019 (release 1.1, 218866d) | r012 (release 1.0, 3071a37) |
 |---|---|---|
 | fhr_port-south | SIGNOFF PASS, 26 checks | SIGNOFF PASS with release bars, 27 checks |
 | fhr_port-west | SIGNOFF PASS, 26 checks | SIGNOFF PASS with release bars, 27 checks |
@@ -51,54 +54,62 @@ the sign-off's runs do not set, give the late run's flow W longer sections
 | Own checks | all passed | all passed |
 
 Release 1.1 has no release run and no tag. The release bars let nothing stay
-open, and the die-area goal is listed, so `make release` cannot pass at the
-top until the outline is settled.
+open, and the die-area goal is listed, so `make release` cannot end in
+SIGNOFF PASS at the top while the outline stands, and the block is not
+signed off at that goal.
 
 ## Targets and results
 
 Timing is at SS (0.63 V, 100 C) and FF with 5% derates and the clock
 uncertainty, on extracted parasitics. The runs are listed in
-[runs/runs.csv](runs/runs.csv), and the sign-off's figures of r016 are its
+[runs/runs.csv](runs/runs.csv), and the sign-off's figures of r019 are its
 record in [runs/signoff.csv](runs/signoff.csv).
 
-| Target (requirements) | Release 1.1, r016 | Release 1.0, r012 | State in r016 |
+| Target (requirements) | Release 1.1, r019 | Release 1.0, r012 | State in r019 |
 |---|---|---|---|
 | core_clk 1,036.8 MHz (0.9645 ns), partitions | setup +58.1 ps (south), +46.6 ps (west); hold +11.1 / +11.2 ps | setup +33.9 / +53.4 ps; hold +11.4 / +10.6 ps | met |
-| core_clk, top by its partition views | setup +40.8 ps (SS), hold +9.0 ps (FF), both modes, all 36 slack items | setup +24.2 ps SS, hold +3.8 ps FF | met |
-| core_clk, whole block, flat, both modes | setup +37.0 ps SS, hold +21.2 ps SS and +10.7 ps FF | setup +0.98 ps SS, hold +17.8 ps SS and +7.1 ps FF | met |
-| Lane capture at 777.6 MHz DDR, every bit of eight lanes | setup 49.0 to 78.0 ps, hold 123.2 to 134.2 ps at SS | setup 60.5 to 70.9 ps, hold 138.4 to 138.6 ps | met |
-| Lane: insertion 150 ps, skew 25 ps, spread 50 ps | 77.1 to 82.5 ps, at most 3.4 ps, at most 30.0 ps at SS ([runs/lane_report.txt](runs/lane_report.txt)) | 77.0 to 89.6, 3.2, 5.7 ps | met |
-| core_clk insertion 595 ps | 563.0 ps at SS | 581.7 ps | met |
-| core_clk skew 80 ps in a level, 100 ps across, every sink (SRAM clock pins included) | 77.8 ps top, 14.8 ps partition, 77.8 ps across, at SS | 66.0, 14.1, 66.0 ps | met, 2.2 ps inside the limit |
+| core_clk, top by its partition views | setup +24.7 ps (SS), hold +10.8 ps (FF), both modes, all 36 slack items | setup +24.2 ps SS, hold +3.8 ps FF | met |
+| core_clk, whole block, flat, both modes | setup +12.6 ps SS, hold +11.5 ps SS and +5.8 ps FF | setup +0.98 ps SS, hold +17.8 ps SS and +7.1 ps FF | met |
+| Lane capture at 777.6 MHz DDR, every bit of eight lanes | setup 48.6 to 78.1 ps, hold 123.1 to 154.6 ps at SS | setup 60.5 to 70.9 ps, hold 138.4 to 138.6 ps | met |
+| Lane: insertion 150 ps, skew 25 ps, spread 50 ps | 77.1 to 82.5 ps, at most 3.4 ps, at most 15.2 ps at SS ([runs/lane_report.txt](runs/lane_report.txt)) | 77.0 to 89.6, 3.2, 5.7 ps | met |
+| core_clk insertion 595 ps | 579.3 ps at SS | 581.7 ps | met |
+| core_clk skew 80 ps in a level, 100 ps across, every sink (SRAM clock pins included) | 67.2 ps top, 14.8 ps partition, 67.2 ps across, at SS | 66.0, 14.1, 66.0 ps | met |
 | Partition about 26,000 cells | 27,468 cells at CONTEXTS = 25 | 26,534 | met |
-| Top: corrected plan of 56,000 cells, ceiling 112,000 | 67,838 cells in synthesis | 61,370 | met |
+| Top: corrected plan of 56,000 cells, ceiling 112,000 | 69,790 cells in synthesis | 61,370 | met |
 | Die at most 376,309 um2 (bounding box of the frozen L) | 626.40 x 626.40 um, 392,377 um2 (the L 294,283 um2) | 613.44 um side, 376,309 um2 | not met, listed |
-| Starting utilization 58% / 52% | 57.9% partition, 52.3% top | 57.9%, 52.8% | met |
+| Starting utilization 58% / 52% | 57.9% partition, 52.4% top | 57.9%, 52.8% | met |
 | Channels between partitions at most 12 um | 11.61 to 11.72 um | 11.61 to 11.66 um | met |
-| SLVT at most 28% of cells | 2.13% south, 2.06% west, 11.00% top, 4.36% over the block | 4.66% over the block | met |
-| Static IR drop 3% per rail (2% top, 1% partition) | VDD 1.22% (0.34% partition + 0.87% top), VSS 1.08% (0.29% + 0.79%), the top fed at its bump sites (720 feed points a rail) | VDD 1.15%, VSS 1.46% | met |
-| Power | 271.0 mW top at TT, partitions at 7.37 / 7.61 mW included | 268.1 mW top | for information |
-| No word lost at line rate on eight ports, without backpressure | 0 in the sign-off's twelve runs, whose phases hold release 1.0's three misses at their worst legal cases (seeds 1 to 5 on the RTL). Lost in four listed inputs (below) | 0 in the sign-off's runs; three listed misses | met for the sign-off's runs; four inputs listed |
+| SLVT at most 28% of cells | 2.13% south, 2.06% west, 10.69% top, 4.31% over the block | 4.66% over the block | met |
+| Static IR drop 3% per rail (2% top, 1% partition) | VDD 1.13% (0.34% partition + 0.79% top), VSS 0.94% (0.29% + 0.66%), the top fed at its bump sites (720 feed points a rail) | VDD 1.15%, VSS 1.46% | met |
+| Power | 270.2 mW top at TT, partitions at 7.37 / 7.61 mW included | 268.1 mW top | for information |
+| No word lost at line rate on eight ports, without backpressure | 0 in the sign-off's twelve runs, whose phases hold release 1.0's three misses at their worst legal cases and a release backlog beside a frame-end burst (seeds 1 to 5 on the RTL). Lost in four listed inputs (below) | 0 in the sign-off's runs; three listed misses | met for the sign-off's runs; four inputs listed |
 | Release latency at most 9 cycles | 7 cycles | 8 cycles | met |
 | One beat per cycle while a slot streams | `bench_release_stall_cycles` 0 | 0 | met |
 | Routing to M6 / M7 | routing check passed at both levels (5 of 5 items each) | 0 router violations | met |
 
 The four listed inputs lose words on release 1.1's RTL (`signoff/pending`,
-each with its run):
+each with its run, on the bench of commit 745c9da or later):
 
 | Input | Run | Lost |
 |---|---|---|
-| 25 late 3- or 4-page sections a port dropped on all eight ports at once (`bench_drop_short`) | `make bench-drop-short` | 783 and 805 words, seeds 1 and 2 |
-| Three whole 2-page frames behind the 25 shortest frame ends of every burst (`bench_short_whole`) | `make bench-short-whole` | 48 and 57 words |
-| 29 whole 60-byte frames a port ahead of the 25 shortest frame ends at `HOLD` 7 (`bench_desc_burst`, review F4) | `make bench-desc-burst` | 4 and 5 words |
-| A release backlog streaming while the 25 shortest frame ends write their descriptors (`bench_store_release`, review F5) | `make bench-store-release` | 39 and 30 words |
+| 25 late 3- or 4-page sections a port dropped on all eight ports at once (`bench_drop_short`) | `make bench-drop-short` | 795 and 808 words, seeds 1 and 2 |
+| Three whole 2-page frames behind the 25 shortest frame ends of every burst (`bench_short_whole`) | `make bench-short-whole` | 51, 57, 56, 62 and 43 words, seeds 1 to 5, all in the 3- and 7-page rounds |
+| 31 whole 60-byte frames a port ahead of the 25 shortest frame ends at `HOLD` 7, with all 256 descriptors taken (`bench_desc_burst`, review F4) | `make bench-desc-burst` | 1 word on seed 2; 20 to 36 frames on seeds 1 to 5 lose none otherwise |
+| 13 of each port's 25 frame ends closing 5-page sections, whose descriptors take both SRAMs (`bench_long_ends`, review of the store's shared read cycle, F8) | `make bench-long-ends` | 4, 0, 0, 0 and 7 words, seeds 1 to 5; 57 to 88 with a release backlog |
 
-The causes are given in the design specification (Frame ends back to back)
-and the test plan. No design change for them has been derived yet.
+A release backlog streaming beside the frame ends (release 1.1's
+`bench_store_release`, 39 and 30 words at commit 4328eb1) loses none since
+the store writes beside a release read of a short descriptor (commit
+eff384f), on seeds 1 to 5, and the sign-off's tod_step run now holds that
+case. The causes of the four are given in the design specification (Frame
+ends back to back, Buffer residency and the workload mix) and the test plan.
+A trial that carried the commit in the last DESC cut `bench_short_whole` from
+269 to 128 words over the five seeds and was not kept (design
+specification, Options).
 
 ## Closed and open
 
-Closed in release 1.1 (r016 unless named):
+Closed in release 1.1 (r019 unless named):
 
 - Every frame end of all 25 contexts of all eight ports in a 12-byte XGEM
   frame, seven late 2 KB sections a port closing on all eight ports at once,
@@ -106,13 +117,17 @@ Closed in release 1.1 (r016 unless named):
   (7 with 64 ns slots, 4 with 128 ns) lose no word and drop no section that
   arrived in time, seeds 1 to 5 on the RTL, as phases of the sign-off's runs.
   Release 1.0's three rows are gone from `signoff/pending`.
+- A release backlog of two-beat sections streaming beside a frame-end burst
+  at `HOLD` 7 with 64 ns slots (finding F5 of the review of release 1.1's
+  link) loses no word, seeds 1 to 5, as a phase of the tod_step run, and its
+  row is gone from `signoff/pending`.
 - The derivation of each input at its worst case, with the options weighed in
   a table with their cells, pins and link width (design specification, Frame
-  ends back to back).
-- The link's review, with its findings and tests
-  ([doc/design_review.rst](doc/design_review.rst), Review of release 1.1's
-  link), and the link model, changed before the RTL (`make model`, 15 of 15
-  runs as expected).
+  ends back to back), now counting the store's rate in halves.
+- The link's review and the review of the store's shared read cycle, with
+  their findings and tests ([doc/design_review.rst](doc/design_review.rst)),
+  and the link model, changed before the RTL (`make model`, 15 of 15 runs as
+  expected).
 - The drop-count crossing of the receive FIFO swept over every cycle of its
   window, each reset alone and together (reset_min run).
 - Sign-off of both partition variants and the project's own checks: flat
@@ -123,16 +138,21 @@ Closed in release 1.1 (r016 unless named):
 - The top's sign-off passed every check but the listed die-area goal
   (SIGNOFF OPEN): slack in both modes at three corners, power, IR drop, LVS,
   DRC on its default draw of 794 of 3,969 windows, mutants, coverage and
-  the rest.
+  the rest. The flat timing of an input port, 12.4 ps short in the closing
+  attempt r018, is +12.6 ps with the input ECO stage.
 - The two thinnest margins of release 1.0 were read (run records r014 and
   r016). The flat setup margin (+0.98 ps) lay on a chain that started in port
-  0's receive FIFO, and is +37.0 ps with the chains started on a `core_clk`
-  flop. The top's hold at FF (+3.8 ps on `tod[21]`) is +9.0 ps in r016, on
+  0's receive FIFO, and was +37.0 ps in r016 with the chains started on a
+  `core_clk` flop. The top's hold at FF (+3.8 ps on `tod[21]`) was +9.0 ps in r016 and is +10.8 ps in r019, on
   another structural bound, from a top scan input into a partition's chain.
 - The page allocator's opening comment.
-- DRC on further draws of r016's layout: seeds 2, 3 and 4 of both partition
-  variants, each 36 of 121 windows, and seed 2 of the top, 794 of 3,969
-  windows, all with no violation.
+- DRC on further draws of the partitions: seeds 2, 3 and 4 of both variants,
+  each 36 of 121 windows, on r018's partitions, whose figures equal r019's,
+  and before on r016's; seed 2 of the top, 794 of 3,969 windows, on r016's
+  layout. No violation in any.
+- The fragments run's counter read raced with the job queue on seed 5 and
+  now waits for FRAMES_OK to settle (test plan, Counters after the last
+  word).
 
 Open:
 
@@ -140,26 +160,27 @@ Open:
   option inside the frozen outline took every frame end at line rate.
 - Release 1.1's release run and tag.
 - The four listed inputs above.
-- Mutant survivors. The top's default draw left 10, 13, 23 and 30 in r016
-  (26 of 30 and 20 of 20). With the late run's flow W sending 3-page
-  sections, the sign-off's mutant check caught 27 of 30 and 20 of 20 (r017,
-  commit a114c1c), and 13, 23 and 30 are left. The partitions' draws leave
-  97 and 98, and 92 on the west variant. Each survivor has a written
-  argument in the test plan, not a proof, and 92 has no test that catches it
-  for certain.
-- The bench's twelve runs took 72 s together in the top's sign-off of r016
-  and 92 to 96 s in the partitions', against the 40 s that the sign-off
-  advises. No idle time has been taken out yet.
-- DRC on the top's seeds 3 to 5 on release 1.1's layout. A seed-3 draw was
-  started beside seed 2 and stopped unread, to let seed 2 finish in the
-  session.
-- The top's clock skew of 77.8 ps is 2.2 ps inside its limit. It lies
-  between two SRAM clock pins, and a tree that feeds the SRAMs from any level
-  widened it in a trial.
-- The SRAM views are typical only, so paths through the SRAMs and the power
-  and IR figures are estimates.
-- The integration notes ([doc/integration.rst](doc/integration.rst)) and
-  the lane report come from r016, not from a release run.
+- Mutant survivors. The top's default draw in r019 caught 27 of 30 over
+  all modules and 20 of 20 in control logic, and left 13, 23 and 30, as in
+  r017. The partitions' draws leave 92, 97 and 98 on the south variant and
+  97 and 98 on the west one. Each survivor has a written argument in the
+  test plan, not a proof, and 92 has no test that catches it for certain.
+- The bench's twelve runs take about 295 us of simulated time, and the
+  sign-off noted 74 s at the top and 79 and 83 s at the partitions for them in r019 against the 40 s it advises.
+  The 2,057 APB accesses alone take 162 us, about 38 s in the sign-off's
+  build, and nearly all of them are checks that the test plan names, so the
+  cuts of idle waits and repeated reads (commit 745c9da and before it)
+  saved 2.8% of the simulated time and no measurable seconds (test plan,
+  Waits and accesses after e452e46).
+- DRC on the top's seeds 2 to 5 on r019's layout. Seed 2 passed on r016's.
+- The assertion that the review of the store's shared read cycle proposes
+  (F3), and its comment correction (F2), wait for the next change of the
+  store's RTL; a mutant of the redundant term that F4 names would survive.
+- The top's clock skew margin, and the SRAM views, which are typical only,
+  so paths through the SRAMs and the power and IR figures are estimates.
+- The integration notes ([doc/integration.rst](doc/integration.rst)) give
+  r016's figures for the top; its partitions repeat in r018 and r019, and
+  the top's figures of r019 are in this file and its run record.
 
 ## Using it
 
@@ -179,7 +200,8 @@ Open:
 | `make bench-short-tails` | The fragments run alone, with the cut frames whose frame ends are all in the shortest XGEM frame |
 | `make bench-drop-tails` | The errors run alone, with seven late 2 KB sections a port closing on all eight ports at once |
 | `make bench-commit-hold` | The tod_step run alone, with the frame-end bursts at the shortest `HOLD` of each slot length and below it |
-| `make bench-drop-short`, `bench-short-whole`, `bench-desc-burst`, `bench-store-release` | The four listed inputs, each a listed miss (seed and size variables in the Makefile) |
+| `make bench-drop-short`, `bench-short-whole`, `bench-desc-burst`, `bench-long-ends` | The four listed inputs, each a listed miss (seed and size variables in the Makefile) |
+| `make bench-store-release` | A release backlog streaming beside the frame ends, alone (passes since commit eff384f) |
 | `make power-sources` | Copies the top grid's bump feed points into its sign-off configuration |
 | `make synth-all`, `make place DESIGN=...`, `make top-place` | Synthesis and layout stages on their own |
 | `make early DESIGN=...` | The sign-off of constraints and taps before routing |
@@ -188,10 +210,10 @@ Open:
 
 The build folder is `build/`, which a developer makes a link to a folder
 under `/var/cache`. Stages run again only when the content of an input
-changes. In r016 all three levels reached GDS with their views in 11
-minutes on 15 cores (`make -j3`), both partition runs took 48 minutes side
+changes. In r019 all three levels reached GDS with their views in 10
+minutes on 15 cores (`make -j3`), both partition runs took 51 minutes side
 by side with 7 cores each, most of it in mutants, and the top's run
-132 minutes with 11 cores, most of it in DRC, with the own checks beside
+100 minutes with 11 cores, most of it in DRC, with the own checks beside
 it. The top's run needs about 33 GB of memory: start nothing large beside
 it.
 
