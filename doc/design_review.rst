@@ -848,8 +848,9 @@ seed 1.
        ``release_read_valid`` had before.
      - Confirmed. The term stays until the next change of the release
        engine, and a mutant of it would survive as an equivalent mutant.
-       The timing of the path is read in the closing run r018.
-     - none (equivalent); timing in r018
+       The top's timing passed in the closing run r019, whose worst setup
+       path (+24.7 ps at SS) is elsewhere.
+     - none (equivalent); timing in r019
    * - F5
      - Reclaim reads, prefetch, slot-start and second-descriptor reads and
        long walk reads still take both SRAMs.
