@@ -50,10 +50,18 @@ bench-commit-hold:
 	tools/bench_run.sh commit_hold +test=tod_step +seed=1
 
 # Late short sections, 25 a port of 3 or 4 pages with no written descriptor, closed in the
-# shortest XGEM frames on all eight ports at once, a listed miss of the design
-# (signoff/pending, bench_drop_short)
+# shortest XGEM frames on all eight ports at once, with short frames behind them, a listed miss
+# of the design (signoff/pending, bench_drop_short). DROP_SHORT_COUNT sets the late sections a
+# port and DROP_SHORT_FOLLOWERS the short frames behind them (2 and 2 lose words too; 3 and 1 is
+# a phase of the errors run, which passes).
+DROP_SHORT_SEED ?= 1
+DROP_SHORT_COUNT ?= 25
+DROP_SHORT_FOLLOWERS ?= 4
+
 bench-drop-short:
-	tools/bench_run.sh drop_short +test=drop_tails +seed=1 +drop_count=25 +drop_min=257 +drop_max=512
+	tools/bench_run.sh drop_short_$(DROP_SHORT_COUNT)_f$(DROP_SHORT_FOLLOWERS)_s$(DROP_SHORT_SEED) +test=drop_tails \
+	  +seed=$(DROP_SHORT_SEED) +drop_count=$(DROP_SHORT_COUNT) +drop_min=257 +drop_max=512 \
+	  +drop_followers=$(DROP_SHORT_FOLLOWERS)
 
 # The commit_hold probe at HOLD 7 with 64 ns slots, with whole 60-byte frames at line rate ahead of
 # the 25 shortest frame ends on all eight ports, so that the sections still waiting for release

@@ -834,6 +834,16 @@ module fhr_tb;
     apb.chain_end();
     late_long_sections(PORTS, 7, 1921, MAX_SECTION, 4);
 
+    // Every port: three late sections of 257 to 512 bytes (3 or 4 pages, no written
+    // descriptor) closed the same way, with one short frame behind them. Their page FREEs
+    // wait for the page map's one free a cycle, and the short frames' messages then hold every
+    // port's link FIFO full for several cycles (2 to 40 on seeds 1 to 5 with the link
+    // monitor), so a partition that sends past its credits meets the link_rx assertion and
+    // loses words. With two short frames behind them words are lost, a listed miss
+    // (signoff/pending, bench_drop_short).
+    wait_ports_idle();
+    late_long_sections(PORTS, 3, 257, 512, 1);
+
     wait_ports_idle();
     tready_mode = 0;
     finish_checks(1'b1, 1'b0, 1'b1);
