@@ -849,6 +849,19 @@ Options
      - 48
      - ``bench-short-whole`` 128 words lost on seeds 1 to 5 against 269;
        then limited by descriptor grants (RTL trial); not kept
+   * - Page map taking all pages of two whole FREEs a cycle (one lane for
+       the even ports, one for the odd, beside the release or reclaim free),
+       on the chosen design (trial after release 1.1's bench of commit
+       9721743, branch ``trial/page-free-rate``)
+     - top 74,063 cells in synthesis against 69,817 (+6.1%, +4.9% cell
+       area), the page map 8,935 of them; about +0.2 point of top
+       utilization (estimate, not laid out)
+     - 188
+     - 48
+     - ``bench-drop-short`` 0 words at 25, 12 and 2 sections a port, seeds
+       1 to 5, against 773 to 832 at 25; the other listed inputs within a
+       few words of their rows; synthesis paths into the free count and
+       quota 36 ps worse; not kept for release 1.1 (RTL trial)
    * - Chosen: the same, with a store that writes two short descriptors a
        cycle, a job queue of 8 and a commit queue of 16
      - partition about +4.3% cell area, outline grows; top 67,956 cells
@@ -868,6 +881,25 @@ a deeper job queue, and 8 entries are the fewest that lost no word on any
 seed. No option kept the partition inside its frozen outline: the fewer
 messages alone leave 3 to 6 words lost a port, and a wider link costs the
 top more than its one point.
+
+Late short sections (``bench_drop_short``) need a page free rate that the
+chosen design does not have. At the worst legal case, 25 late sections a port
+of up to 4 pages closing in 12-byte XGEM frames (4 cycles each) on all eight
+ports at once, the block gets 200 FREEs of up to 800 pages in 100 cycles, 2
+FREEs and 8 pages a cycle, where the page map frees one page a cycle. A FREE
+that waits holds its link FIFO and credits, and a port can hold only about 20
+messages (its link FIFO and job queue). At one whole FREE a cycle the burst
+still leaves about 12 FREEs a port waiting; at two none. The trial in the
+table above frees two whole FREEs a cycle and lost no word in any case of
+the input. It is not in release 1.1, for these reasons: it is an
+architecture change that has had no review; with the FREEs no longer waiting,
+the errors run's phase of late short sections no longer fills a link FIFO,
+so partition mutant 92 (credits never 0) needs another test; the fragments
+case with whole frames (``bench_short_whole``) lost 1 to 5 more words on four
+of ten seeds and 18 fewer in all; and in synthesis, before repair, the paths
+into the free count and the quota counts lost 36 ps, and the release
+engine's walk path into the store moved from -248 to -473 ps for reasons not
+found.
 
 Buffer residency and the workload mix
 -------------------------------------
