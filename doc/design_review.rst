@@ -909,3 +909,251 @@ seed 1.
 
 The reviewer ran no synthesis or timing, no four-state run and no mutant
 draw of the sign-off.
+
+Review of the page map's free lanes
+-----------------------------------
+
+The page map's free side of the trial branch (design specification, the top
+units, Frame ends back to back with its derivations and the Options table,
+and the interface specification, Link and Where requests meet) went before
+one reviewer who had no part in it, at commit 15fda9a, with the requirements
+and those sections only. The reviewer worked the cases below by hand from
+the text. No figure in the table was measured, and every row is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 58 8 28
+
+   * - Row
+     - Finding
+     - Resolution
+     - Test
+   * - F1
+     - A section of 5 to 8 pages with no written descriptor sends two FREEs
+       of type 0, so 4-page sections are not the worst burst. With 25 late
+       5-page sections a port (125 pages, inside the default ``QUOTA`` of
+       128 when ``PAGE_CAP`` is 125 or more), a frame end needs 1 or 2
+       WRITEs and 2 FREEs, which fit its 4 link cycles. The eight ports then
+       bring 400 FREEs in 100 cycles, 4 a cycle against the lanes' 2, and
+       the section's own formula leaves 200 FREEs, 25 a port, against 12
+       link FIFO entries. At the sizing mix's ``PAGE_CAP`` of 96 the worst
+       is 17 sections of 5 pages and 8 of 1 page a port (93 pages, 42
+       FREEs), 3.4 FREEs a cycle and about 17 a port left at the end. One
+       port alone needs 0.5 FREEs a cycle, exactly the holding register's
+       rate, so "twice the rate that its port needs" holds only up to 4
+       pages. This is a defect of the derivation, and the arithmetic
+       predicts lost words at the chosen rate.
+     - Open
+     - ``make bench-drop-short`` with 25 late 5-page sections a port at
+       ``PAGE_CAP`` 125, and with the 17 and 8 mix at ``PAGE_CAP`` 96, on
+       all eight ports and on one port alone, seeds 1 to 5, counting
+       ``RX_OVERFLOW``
+   * - F2
+     - With 25 late sections of 1 to 4 pages on all eight ports, each lane
+       takes exactly the 1 FREE a cycle that its four ports bring, so the
+       lanes run with no margin. A FREE waits at most 3 cycles for its lane
+       and 1 for the holding register to load, about 4 cycles at the FIFO
+       head. The burst carries at most 0.75 messages a cycle, so 6 credits
+       are in flight and 6 spare, which covers 8 cycles of head wait. About
+       one FREE and three later messages wait a port, and the job queue
+       stays empty. One port alone needs 0.25 FREEs a cycle against the
+       register's 0.5. Confirmed correct. Any FREE beyond the 200, such as
+       a whole frame dropped behind the frame ends or a FREE held by an
+       older WRITE while a slot streams, is not drained until the burst
+       ends.
+     - Open
+     - ``make bench-drop-short`` at 25 sections of 4 pages, seeds 1 to 5,
+       with the longest wait of a FREE in its holding register reported
+       (at most 4 cycles expected), alone and with a release backlog
+       streaming beside it
+   * - F3
+     - With traffic on ports of one parity only (for example ports 0, 2, 4
+       and 6), the burst of F2 brings 1 FREE a cycle to one lane, its full
+       rate, while the other lane is idle. That holds, with no margin. In
+       the 5-page burst of F1 the one lane meets 2 FREEs a cycle against
+       1, where two lanes that could take any two of the eight ports would
+       meet the rate. Confirmed correct up to 4 pages a section, and a
+       defect in the F1 case, because the split halves the rate whenever
+       the two groups are loaded unevenly.
+     - Open
+     - ``make bench-drop-short`` with only the even ports sending, at 4-page
+       and at 5-page sections, seeds 1 to 5
+   * - F4
+     - A FREE acts only after every older WRITE of its port is granted, and
+       a lane frees its pages in the cycle it takes them, so the page leaves
+       the map after the last WRITE's bank grant and can reach a bank again
+       only through a new grant, the link and a WRITE, several cycles
+       later. A drop cannot race its own WRITEs at the top. Confirmed
+       correct. Messages says that a section's DESCs and WRITEs come before
+       its COMMIT or its FREE of type 2, but not that every WRITE of a
+       section dropped with no written descriptor (the held last full word
+       and a partial last word) comes before its FREE of type 0, or that
+       such a section sends no DESC. A WRITE after that FREE would land in
+       a page that may already be granted to another port. This is a gap in
+       the text.
+     - Open
+     - a link monitor check that no WRITE of a port names a page between
+       that port's FREE of it and the page's next grant, in the drop runs
+       and the errors run (sections ending in a partial word), and with an
+       rx reset in mid-fragment
+   * - F5
+     - A page is freed when the read of its last beat is issued, and it can
+       be granted from the next cycle, but a new WRITE to it needs a grant
+       to a partition, the link stages and a bank grant, by which time the
+       read has left the bank. The lanes do not change this path. Confirmed
+       correct.
+     - Open
+     - an assertion that no bank write lands in a page while a read of it
+       is outstanding, in the workload run
+   * - F6
+     - A page is held by one section and freed by exactly one of the release
+       engine, the reclaim engine or its port's FREE. The two FREEs of a
+       5 to 8-page section come from one port, so they use one lane in
+       different cycles. No two lanes can name one page in a cycle, and a
+       free and a grant of one number cannot meet because grants use the
+       map from the start of the cycle. Confirmed correct. Where requests
+       meet should say that two frees never name one page, as it does for
+       the other pairs. Page 0 is also the filler of a FREE's unused page
+       fields, so a lane that decoded a field beyond count + 1 would free
+       page 0 while another section holds it.
+     - Open
+     - an assertion that no free names a page that is already free, in
+       every run, and a case in which page 0 is held by a committed section
+       waiting for its slot while drops of 1 to 3 pages pass on both lanes
+   * - F7
+     - A port gets at most one FREE a cycle (its parity's lane) and the
+       lane 0 page, so its quota count takes off up to 5 pages, as stated,
+       and the 9 pages of one cycle belong to at least two ports. The count
+       can take a grant in the same cycle. Confirmed correct. The changed
+       text names no count of free pages for the block. If one exists it
+       must take 9 frees and a grant in one cycle.
+     - Open
+     - a port held at its ``QUOTA`` while one of its 4-page FREEs and a
+       release free of one of its pages leave in the same cycle, checking
+       that grants resume and its held pages never pass ``QUOTA``, and a
+       drop run that ends with every page back in the map
+   * - F8
+     - A core reset in mid-burst drops the FREEs that the top holds, which is
+       right because both maps become all free, and no partition can send
+       a FREE again before the 256-cycle sweep and its first grant. The
+       reset table lists the FREE registers, the free maps, the reclaim set
+       and the credit stages among what the reset clears, but not the
+       receive FIFOs, the forward link stages, the quota counts, the grant
+       queues or the lanes' round-robin pointers. A FREE left in a receive
+       FIFO or a forward stage would take pages off a quota count that
+       starts from 0. This is a gap in the text. The reset table names no
+       core reset of one partition alone, so in the text read that case
+       does not arise.
+     - Open
+     - the reset_core run with ``core_rst_n`` asserted while FREEs of type 0
+       sit in a forward link stage, a receive FIFO head and a holding
+       register waiting for its lane, then every port filled to its
+       ``QUOTA`` after ``init_done``, with its first WRITE in the first
+       cycle that its grant allows
+   * - F9
+     - An rx reset of one port ends its fragment bad, and the partition
+       frees that section behind its older messages. The core side goes on,
+       so the FREEs that the top holds are taken, and the new FREE takes its
+       lane like any other. In the F2 burst it is one FREE more than the
+       lanes' rate and drains after the burst. Confirmed correct.
+     - Open
+     - ``rx_rst_n`` of one port in the middle of ``bench-drop-short``, in a
+       cycle in which its FREE waits for its lane, checking that every page
+       returns and the other ports lose no word
+   * - F10
+     - Lane 0 serves the release engine first. The section gives the
+       release engine's frees as up to 0.25 a cycle, but 2-beat sections
+       (60 to 64 bytes) free a page every other cycle, 0.5 a cycle. Two
+       frees in consecutive cycles need a page with one beat, which only a
+       section's last page can be, so while a slot streams the reclaim
+       engine waits at most 2 cycles for the lane and gets at least half of
+       the cycles. A 16-page section then takes it about 40 cycles (8 for
+       two reads and up to 32 for the pages), not 24, and eight ports that
+       end one every 700 cycles use 320 of them, so the engine keeps up
+       about two times over, not three to four. Its reads come last at the
+       descriptor SRAMs, after the release reads and every link write, so
+       during a frame-end burst, while the store writes two halves a cycle,
+       it reads nothing. The text gives no rate for the release engine's
+       frees when it drops a late slot. If that is one page a cycle, lane 0
+       is closed to the reclaim engine for the whole drop. The 0.25 is an
+       error in the text, and the late-slot rate and the read wait are
+       gaps. The move from behind the FREEs to lane 0 removes the wait for
+       a FREE burst, which is confirmed.
+     - Open
+     - ``make bench-drop-tails`` with a backlog of 2-beat sections
+       streaming, and with a late slot dropped beside it, reporting the
+       cycles the reclaim engine waits for lane 0 and for an SRAM read
+   * - F11
+     - A dropped 9-page section (D0 written, D1 of one page) in the
+       shortest frame ends needs 1 or 2 WRITEs, one DESC and one FREE of
+       type 2, so each port can send a FREE of type 2 every 4 cycles, 2
+       marks a cycle for the block against the reclaim set's 1. ``QUOTA``
+       128 holds 13 or 14 such sections a port (10 at ``PAGE_CAP`` 96), 80
+       to 112 marks in 40 to 56 cycles, and at the end 5 to 7 FREEs a port
+       still wait. Each port then gets a mark every 8 cycles and its FIFO
+       head waits 8 cycles a FREE, all of its spare credit, and drops at
+       append go first and can take every other mark. Short drops between
+       the long ones wait behind them in the same holding register, so the
+       two lanes do not help them. The text's "within about 8 cycles with
+       all eight ports dropping at once" holds for one drop a port. This is
+       a defect of the derivation. The mark rate is the same shortfall that
+       the change removes for FREEs of type 0.
+     - Open
+     - ``make bench-drop-tails`` with 10 to 14 late 9-page sections a port
+       ending in 12-byte frames on all eight ports, alone and alternating
+       with 1-page drops, seeds 1 to 5, counting ``RX_OVERFLOW`` and the
+       longest wait of a FREE of type 2
+   * - F12
+     - After the F11 burst about 100 long sections are marked, holding about
+       900 pages and 200 descriptors. The engine takes them one at a time
+       at about 17 to 26 cycles each (two reads and nine pages at half to
+       full lane rate), so the last is freed about 1.6 to 2.5 us later, and
+       later still when its reads wait behind a burst of DESCs. New traffic
+       on eight ports takes about 0.19 pages a cycle against the 0.35 or
+       more that the engine returns, so the pool refills. The order in
+       which the engine takes marks from the 256-bit set is not stated. With
+       a fixed find-first a high-numbered mark waits until the set empties.
+       The text does not derive the engine's worst wait or how long marked
+       pages and descriptors stay out of the pool. This is a gap in the
+       text.
+     - Open
+     - the F11 case, reporting the reclaim set's largest occupancy and the
+       longest time that one mark stays set
+   * - F13
+     - The change adds 4,246 cells at the top in synthesis (74,063 against
+       69,817, which is not r019's 69,790) with no area, utilization or
+       timing figure and no layout. From r016 to r019, 1,834 cells moved
+       the top by about 0.1 point, so this is roughly 0.1 to 0.35 point
+       above 52.4%, to be set against the one point that the plan allows
+       the top. The new free path (round robin over four ports, a 4:1 mux
+       of holding registers, a masked 10-bit decode, a 9-input OR into
+       1,024 map bits and their summary level, and a subtract of up to 5
+       from a quota count) must settle in one core cycle, with each page
+       number fanning out across the whole map. The Options table's chosen
+       row still gives 67,956 cells and 52.3%, and its "the same" now reads
+       as the new trial. The bench figures name the bench commit but not
+       the RTL commits of the two variants, and the cell counts name no
+       run. This is a gap in the text.
+     - Open
+     - the CI flow through global placement of the top and ``signoff run
+       --early`` on it, with the worst path into the page map and the top's
+       utilization, recorded as a run in ``runs/``
+   * - F14
+     - Where requests meet gives each lane's choice as round robin among its
+       four ports but not where the round robin starts (the bank row says
+       from the port after the one it granted last). The order of frees
+       decides which numbers the find-first grants next, and those are seen
+       on the grant wires. The row needs either the rule or a statement
+       that the numbers granted are not specified. This is a gap in the
+       text.
+     - Open
+     - none beyond the text (a bench that predicts no page numbers)
+
+The reviewer read the requirements and, at commit 15fda9a, the top units
+list, Frame ends back to back with its derivations and Options table, and
+the first part of Buffer residency and the workload mix in the design
+specification, and in the interface specification the Link section
+(Messages, Descriptor, Pages, Grants and slot time), Resets at the ports and
+Where requests meet. The reviewer did not read the RTL, the testbench, the
+rest of either specification (among them Deadlines and release, Resets and
+the registers), ran no simulation, synthesis or timing, and built no model.
