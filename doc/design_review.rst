@@ -913,7 +913,10 @@ draw of the sign-off.
 Review of the page map's free lanes
 -----------------------------------
 
-The page map's free side of the trial branch (design specification, the top
+This section reviews a proposed change that release 1.1 does not carry: the
+page map that frees two whole FREEs a cycle, on branch ``trial/page-free-rate``
+(design specification, Frame ends back to back, Options). The reviewed
+sections are on that branch. The page map's free side of the trial branch (design specification, the top
 units, Frame ends back to back with its derivations and the Options table,
 and the interface specification, Link and Where requests meet) went before
 one reviewer who had no part in it, at commit 15fda9a, with the requirements
