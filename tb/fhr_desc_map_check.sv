@@ -43,6 +43,7 @@ module fhr_desc_map_check;
   longint   issued;
   longint   walk_checks;
   longint   other_checks;
+  longint   long_checks;
   longint   walk_mismatches;
   longint   other_mismatches;
 
@@ -53,6 +54,7 @@ module fhr_desc_map_check;
     issued = 0;
     walk_checks = 0;
     other_checks = 0;
+    long_checks = 0;
     walk_mismatches = 0;
     other_mismatches = 0;
   end
@@ -92,6 +94,8 @@ module fhr_desc_map_check;
       walk_checks++;
     else
       other_checks++;
+    if (long_read)
+      long_checks++;
   endfunction
 
   // The store looks a walk read up at the walk register and reads it at the
@@ -122,8 +126,8 @@ module fhr_desc_map_check;
   // The bench's final block has printed its verdict by now, so a failure here
   // prints one of its own after it.
   final begin
-    $display("desc_map_check: %0d release reads issued, %0d walk reads and %0d other release reads checked against the long map, mismatches %0d and %0d",
-             issued, walk_checks, other_checks, walk_mismatches, other_mismatches);
+    $display("desc_map_check: %0d release reads issued, %0d walk reads and %0d other release reads checked against the long map (%0d long descriptors), mismatches %0d and %0d",
+             issued, walk_checks, other_checks, long_checks, walk_mismatches, other_mismatches);
     if (issued > 0 && walk_checks + other_checks == 0) begin
       fhr_tb.sb.fail("descriptor long map: the run read descriptors but checked none");
       $display("BENCH FAIL (%0d errors)", fhr_tb.sb.errors);
