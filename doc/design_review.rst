@@ -834,11 +834,17 @@ seed 1.
        bit is safe but costs rate: a mutant that never clears it is caught
        only by the fragments run of seed 1, through 7 lost words, and
        passes the workload, tod_step and reset_apb runs.
-     - Confirmed correct for the data. Open: an assertion where a walk
-       read lands, checking the map's answer against the returned length
-       and continued bits, would catch such a mutant in every run; not
-       built yet.
-     - the fragments run (seed 1 only)
+     - Confirmed correct for the data. A bench check now compares the
+       long map, taken as each release read is issued, with the length and
+       continued bits of the descriptor that lands, at walk reads and at
+       every other release read. It runs in every ``tools/bench_run.sh``
+       run but not in the sign-off's bench, because it reads the design's
+       nets. The twelve runs pass it on seeds 1 to 5 (commit ff1a525). A
+       store that never clears the long bit fails 32 of those 55 runs with
+       it and 1 without it (fragments, seed 5), and one that never sets it
+       fails 41 and 13. The prefetch and tod_step runs read no long
+       descriptor and pass both.
+     - the descriptor map check (Testbench plan, Descriptor map check)
    * - F4
      - ``fetch_start`` implies that no walk is under way and ``fetch_walk``
        that one is, so the two never meet and the term ``!fetch_start`` in
