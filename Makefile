@@ -13,7 +13,7 @@ include mk/readback.mk
 
 SIGNOFF_JOBS ?= 8
 
-.PHONY: help ci model early signoff xcheck bench-short-tails bench-drop-tails bench-commit-hold bench-drop-short \
+.PHONY: help ci model early signoff xcheck bench-short-tails bench-drop-tails bench-commit-hold bench-drop-short bench-drop-written \
   bench-short-whole bench-desc-burst bench-store-release bench-long-ends
 
 help:
@@ -62,6 +62,20 @@ bench-drop-short:
 	tools/bench_run.sh drop_short_$(DROP_SHORT_COUNT)_f$(DROP_SHORT_FOLLOWERS)_s$(DROP_SHORT_SEED) +test=drop_tails \
 	  +seed=$(DROP_SHORT_SEED) +drop_count=$(DROP_SHORT_COUNT) +drop_min=257 +drop_max=512 \
 	  +drop_followers=$(DROP_SHORT_FOLLOWERS)
+
+# Late 9-page sections with D0 written, 6 a port with four short frames behind them, closed in the
+# shortest XGEM frames on all eight ports at once: each drop sends a FREE of D0 for the reclaim
+# set, which takes one mark a cycle, and a FREE of its last page, a listed miss of the design
+# (signoff/pending, bench_drop_written). DROP_WRITTEN_COUNT and DROP_WRITTEN_FOLLOWERS set the
+# sections a port and the short frames behind them.
+DROP_WRITTEN_SEED ?= 1
+DROP_WRITTEN_COUNT ?= 6
+DROP_WRITTEN_FOLLOWERS ?= 4
+
+bench-drop-written:
+	tools/bench_run.sh drop_written_$(DROP_WRITTEN_COUNT)_f$(DROP_WRITTEN_FOLLOWERS)_s$(DROP_WRITTEN_SEED) +test=drop_tails \
+	  +seed=$(DROP_WRITTEN_SEED) +drop_count=$(DROP_WRITTEN_COUNT) +drop_min=1025 +drop_max=1152 \
+	  +drop_followers=$(DROP_WRITTEN_FOLLOWERS)
 
 # The commit_hold probe at HOLD 7 with 64 ns slots, with whole 60-byte frames at line rate ahead of
 # the 25 shortest frame ends on all eight ports, so that the sections still waiting for release
