@@ -11,32 +11,36 @@ and its derivations are in the design specification, and what is seen at the
 pins and registers in the interface specification.
 
 Every figure here names the run it comes from. These notes describe release
-1.1 as built by its closing run r019 at commit 218866d, which built every
-level from a clean clone with an empty build folder. Release 1.1 has had its
-closing run but no release run yet. In r019 both partition variants passed
-their sign-off, and every project check that runs beside the top's sign-off
-passed (flat timing, the lane report, the floorplan and scan targets, the
-scan shift simulation, the four-state simulation and the read-back). The
-top's sign-off passed every check but one goal, the die area of the grown L,
-which is listed, so its verdict is SIGNOFF OPEN. The check of the targets
-over both levels (the drop per rail and the SLVT share) passed after it.
+1.1 as built by its release run r020 at commit 9721743, ``make release`` from
+a clean clone with an empty build folder. In r020 both partition variants
+passed their sign-off with the release bars, and every project check that
+runs beside the top's sign-off passed (flat timing, the lane report, the
+floorplan and scan targets, the scan shift simulation, the four-state
+simulation and the read-back). The top's sign-off passed every check but one
+goal, the die area of the grown L, which is listed; with the release bars a
+listed item fails, so its verdict is SIGNOFF FAIL, and the block is not
+signed off at that goal. The check of the targets over both levels (the drop
+per rail and the SLVT share) passed after it.
 
-Against release 1.1's earlier closing run r016 (commit c04aa4f), r019 adds
-the descriptor store's shared read cycle and a setup ECO of the top's input
-ports on the routed database. Its partitions have the same figures as
-r016's, and its outline, notch, partition places, pins and bump sites are
-unchanged. The figures below were read again from the build of r019 and its
-record. Only the further DRC draws did not run on r019's layouts, so those
-of earlier runs are given, with their runs (Views read back).
+Release 1.1's closing run r019 (commit 218866d) built the same layouts: the
+routed DEF and netlist of every level in r020 are byte for byte r019's, and
+every sign-off figure of every level equals r019's record. The figures below
+are r020's: they were read from the build of r019 and checked against the
+same files of r020, which differ only in run times and folder names. Against the earlier closing
+run r016 (commit c04aa4f), r019 added the descriptor store's shared read
+cycle and a setup ECO of the top's input ports on the routed database; the
+partitions' figures, the outline, notch, partition places, pins and bump sites
+are r016's. Only the further DRC draws did not all run on these layouts, so
+those of earlier runs are given too, with their runs (Views read back).
 
 Release 1.0 is tag release-1.0 (commit 3071a37), and its integration notes
 are the ones in that tag. Its release run r012 built the same layouts, views
 and figures as its closing run r011.
 
-The read-back is the closing run's own run of ``make readback`` on the build
-of r019, which it only reads. Its flat timing at SS and FF equals r019's own
+The read-back is the release run's own run of ``make readback`` on the build
+of r020, which it only reads. Its flat timing at SS and FF equals r020's own
 flat timing. Tables that a script writes say so, and are renewed with
-``make readback-tables`` after each closing run.
+``make readback-tables`` after each closing or release run.
 
 Outline and placement
 =====================
@@ -44,12 +48,12 @@ Outline and placement
 The block is an L: a square of 626.40 x 626.40 um less its upper-right
 quarter, the 313.20 x 313.20 um notch, which belongs to the OLT's timing unit.
 The L covers 294,283 um², and its bounding box of 392,377 um² is what the
-sign-off counts as die area (r019). Release 1.0 held a 613.44 um side, frozen
+sign-off counts as die area (r020). Release 1.0 held a 613.44 um side, frozen
 with the RTL. In release 1.1 the job queue of 8 entries grew each partition
 (design specification, Partition footprint), and the top's synthesis has
-69,817 cells (r019), the 8 partitions and 19 SRAMs among them, so the
+69,817 cells (r020), the 8 partitions and 19 SRAMs among them, so the
 floorplan asks for a 628.87 um side at 52% utilization. The side is set at
-626.40 um, the grid step below that, and the L starts at 52.41% (r019,
+626.40 um, the grid step below that, and the L starts at 52.41% (r020,
 floorplan stage). The bounding box is 4.3% over the die-area goal of 376,309
 um² that the frozen outline set, and the goal is listed as open. The origin is
 the outer lower-left corner, and the block is placed unrotated (R0), because
@@ -70,23 +74,23 @@ left edge.
    * - Keep-out inside the block at the notch
      - the block's own routing blockage stands 0.5 um back from the notch
        edges, and its core stops 2.16 um short of the notch, top and right
-       edges (r019)
+       edges (r020)
    * - Partitions
-     - 102.762 x 102.870 um each (r019), 3.456 um back from the PHY edge,
+     - 102.762 x 102.870 um each (r020), 3.456 um back from the PHY edge,
        with their lower-left corners at x (ports 0 to 3) or y (ports 4 to 7)
        of 117.936, 232.416, 346.896 and 461.376 um, so 11.718 um apart along
-       the bottom edge and 11.610 um along the left edge (r019)
+       the bottom edge and 11.610 um along the left edge (r020)
    * - Abstract
      - ``fhr_top/views/fhr_top.lef``, ``CLASS BLOCK``, ``SIZE 626.4 BY
        626.4``
 
 The abstract's size is the bounding box, but its obstructions cover the L
-only. In the abstract of r019, on every layer from the wells to M9 and Pad,
+only. In the abstract of r020, on every layer from the wells to M9 and Pad,
 they are the L's two rectangles, (0, -0.023) to (626.40, 313.20) um and
 (0, 313.20) to (313.20, 626.40) um, so the notch is free for the timing unit
 on every layer. The 0.023 um below the origin is the abstract writer's own
 margin on the bottom edge. The GDS outline (layer 235/0) is the same L
-(r019).
+(r020).
 
 Metal over the block
 --------------------
@@ -104,21 +108,21 @@ on the M9 straps.
    * - Item
      - Value
    * - Bump sites
-     - 108 for VDD and 108 for VSS (r019), 16 um pads on a 50 um pitch, each
+     - 108 for VDD and 108 for VSS (r020), 16 um pads on a 50 um pitch, each
        rail's sites at the centres of the other's, every centre at least
-       10.16 um inside the L (13.20 um for the nearest in r019)
+       10.16 um inside the L (13.20 um for the nearest in r020)
    * - Bump file
      - ``fhr_top/2_4_pdn.bumps.csv`` (net, x, y and pad size in um), written
        by the power grid stage; ``2_4_pdn.sources.toml`` beside it lists the
        M9 feed points under each pad
    * - Supply pins in the abstract
      - ``VDD`` and ``VSS`` on the M9 straps (and on M1, M2, M6 and M8,
-       r019)
+       r020)
 
 The top's sign-off feeds its grid at the bump sites. Its power sources are
-the M9 feed points under the pads, 720 for VDD and 720 for VSS in r019, kept
+the M9 feed points under the pads, 720 for VDD and 720 for VSS in r020, kept
 in ``signoff/fhr_top_power.toml``, a copy of the grid stage's list, which the
-sign-off checks against the build's (the check passed in r019). Release 1.0's
+sign-off checks against the build's (the check passed in r020). Release 1.0's
 grid, on its smaller L, had 720 and 636. Run r009 still fed the grid along the
 whole M9 straps, which gave a lower drop (Power and IR drop).
 
@@ -133,7 +137,7 @@ beside the release engine, and APB, ``core_clk`` and ``core_rst_n`` on the
 notch's lower edge at the inner corner, with ``scan_clk``, ``scan_en``,
 ``test_mode`` and the top's own chains on its side edge. Every pin is
 0.024 um wide and reaches 0.192 um into the block, on M5 across a horizontal
-edge and on M4 across a vertical one (r019). Positions are pin centres along
+edge and on M4 across a vertical one (r020). Positions are pin centres along
 the edge, in um from the origin.
 
 .. include:: integration_pins.rst
@@ -199,9 +203,9 @@ The chip's tree should balance against the latest clock pin of the block.
 Flat timing measures the latency from the ``core_clk`` pin to every register
 and SRAM clock pin of both levels with extracted parasitics and 5% derates.
 The top's SRAM clock pins are fed by arrival, and every skew figure below
-counts them with the registers. The SS and FF figures are r019's own flat
+counts them with the registers. The SS and FF figures are r020's own flat
 timing. Flat timing in the sign-off flow runs SS and FF only, so TT comes from
-the read-back on the build of r019 alone. The flat report gives the earliest
+the read-back on the build of r020 alone. The flat report gives the earliest
 and latest pin over the block and over each level, so the top's registers
 are not reported apart from its SRAMs. The view's row is the latency that the
 timer gives the top's Liberty in the read-back's wrapper.
@@ -243,7 +247,7 @@ timer gives the top's Liberty in the read-back's wrapper.
      - 350.5, 414.9
      - 283.6, 340.2
 
-In r019 the latest pin at every corner is a register of the release engine
+In r020 the latest pin at every corner is a register of the release engine
 (``beat_pipe[2][11]`` at SS, ``g_buffer[2].stored[247]`` at TT and FF). The
 earliest is the SRAM clock pin of the descriptor store's ``u_desc_a`` at SS, a
 register of a link input stage (``g_link[2].u_in_payload``) at TT and a
@@ -251,7 +255,7 @@ register of the write crossbar (``g_bank[8].wdata_inverted[4]``) at FF. The
 skew of 67.2 ps at SS, between ``u_desc_a`` and that release-engine register,
 lies 12.8 ps inside the 80 ps limit for one level. The view's clock tree path
 is shorter than flat timing at both ends, by 14.6 to 24.7 ps at the latest pin
-and by 22.4 to 41.7 ps at the earliest (r019). A one-off run of flat timing on
+and by 22.4 to 41.7 ps at the earliest (r020). A one-off run of flat timing on
 the build of r011 at TT, with the 5% derates taken out of a scratch copy of
 the constraints, showed the two causes. The view's clock tree path carries no
 derate, and the timer adds none to it in the wrapper: without derates, flat
@@ -259,20 +263,20 @@ timing put the latest register at 418.8 ps, against the view's 419.4 in r011.
 The view's least path is the earliest early arrival at any register, 357.3 ps
 in that run against the view's 357.1, while the table's earliest figure is the
 least late arrival under the late derate. That run was not repeated on r016 or
-r019. A chip that balances its tree on the view should therefore apply its own
-5% late derate to the view's clock tree path. In r019, 1.05 times the view's
+r020. A chip that balances its tree on the view should therefore apply its own
+5% late derate to the view's clock tree path. In r020, 1.05 times the view's
 most lies 2.4 to 3.0 ps after flat timing's latest pin (a release-engine
 register at every corner), where in r011 it came within 1.1 ps. Taken without
 that derate, the view's mean latency would clock the block 18 to 33 ps early
-(r019). The port arcs, which are what the chip times, agree within 5.9 ps
+(r020). The port arcs, which are what the chip times, agree within 5.9 ps
 (Views read back).
 
 The forwarded clocks run from their pins into the partitions without a top
 tree. Their insertion to the capture flops is 77.1 to 82.5 ps at SS and 44.8
-to 48.2 ps at FF, with 3.4 ps of skew at most among a lane's flops (r019, lane
+to 48.2 ps at FF, with 3.4 ps of skew at most among a lane's flops (r020, lane
 report). ``pclk`` reaches its registers 160.8 to 179.0 ps after its pin at SS
 by the view, or 165.5 to 185.2 ps after the wrapper's port that drives the
-pin (read-back of r019). ``scan_clk`` insertion was not measured.
+pin (read-back of r020). ``scan_clk`` insertion was not measured.
 
 Timing views
 ============
@@ -345,9 +349,9 @@ Timing exceptions
 
 Every exception of each mode at each level is listed here with its reason.
 The sign-off counts 13 exceptions in a partition, which cover 23,424
-endpoints in the south variant and 23,404 in the west (run r019). For the top
+endpoints in the south variant and 23,404 in the west (run r020). For the top
 it counted 28 exceptions over its two modes, which covered 19,848 endpoints
-in r019 (17,092 in release 1.0's run r012). The sign-off gives no count
+in r020 (17,092 in release 1.0's run r012). The sign-off gives no count
 for each exception, and we did not count them one by one. The clock derates and the SRAM derates in both modes of the top are
 not exceptions and are not counted.
 
@@ -508,18 +512,18 @@ run's figure.
    * - ``fhr_top``, partitions and SRAMs included
      - 270.2 mW
      - not run
-     - r019
+     - r020
    * - ``fhr_port_south``
      - 7.37 mW
      - not run
-     - r019
+     - r020
    * - ``fhr_port_west``
      - 7.61 mW
      - not run
-     - r019
+     - r020
 
 The top's row counts each partition at the power of its own run in the
-table. Its instance table in r019 gives 34.5 mW for the top's own cells and
+table. Its instance table in r020 gives 34.5 mW for the top's own cells and
 55.7 mW for the SRAMs' Liberty views, and the fixed SRAM powers (120 mW) and
 the eight partitions (59.9 mW) make up the rest. Release 1.0's top drew
 268.1 mW (r012).
@@ -539,19 +543,19 @@ it connects.
    * - Partition, worse variant (limit 1%)
      - 0.344% (south)
      - 0.286% (west)
-     - r019
+     - r020
    * - Top (limit 2%)
      - 0.786%
      - 0.655%
-     - r019
+     - r020
    * - Partition and top (limit 3%)
      - 1.130%
      - 0.941%
-     - r019
+     - r020
 
-In r019 the south variant had 0.344% on VDD and 0.263% on VSS, the west one
+In r020 the south variant had 0.344% on VDD and 0.263% on VSS, the west one
 0.282% and 0.286%, each with its supply fed over its 19 pin shapes on M6.
-The top's grid is fed at 720 VDD and 720 VSS feed points (r019). The sum
+The top's grid is fed at 720 VDD and 720 VSS feed points (r020). The sum
 adds the worse partition on each rail (south on VDD, west on VSS). Release
 1.0's 613.44 um L, fed at 720 and 636 points, dropped 0.89% and 1.08%, 1.15%
 and 1.46% with its partitions (r012). In r009, fed along every
@@ -615,13 +619,13 @@ functional inputs meanwhile.
      - ``scan_in[35:32]``, ``scan_out[35:32]``, notch side edge
      - 5,778
 
-The chain lengths are those of r019 (its stitching files and its scan shift
+The chain lengths are those of r020 (its stitching files and its scan shift
 simulation). The longest chain takes 5,778 shift cycles, 57.8 us at 100 MHz.
 During shift ``test_mode`` and ``scan_en`` are both 1: every clock mux passes
 ``scan_clk`` and every reset synchronizer is bypassed. In operation both are 0.
 ``test_mode`` is static and must be set before the clocks start. The scan
 shift simulation (``make scan-sim``) passed every chain of the routed
-netlists of all three levels in r019, with no mismatch and no unknown bit.
+netlists of all three levels in r020, with no mismatch and no unknown bit.
 
 Lane report
 ===========
@@ -632,7 +636,7 @@ insertion, skew and data-minus-clock spread, against the budget derived in
 the design specification, section Lane capture budget. It is committed as
 ``runs/lane_report.txt``, which ``make lane-handoff RUN=<run>`` writes from
 the closing run's flat timing and the integrator commits. The committed file
-is that of r019. In r019 every lane was within budget, with setup 48.6 to
+is that of r020. In r020 every lane was within budget, with setup 48.6 to
 78.1 ps and hold 123.1 to 154.6 ps at SS, and setup 92.6 to 106.0 ps and
 hold 139.6 to 155.8 ps at FF. The data-minus-clock spread was 15.2 ps at most
 at SS and 6.9 ps at FF, against the limit of 50 ps.
@@ -642,10 +646,11 @@ Views read back
 
 ``make readback READBACK_ROOT=BUILD`` reads a finished build as the chip team
 would, only reads that folder and writes to ``READBACK_DIR``
-(``build/readback`` unless given). The closing run's own checks ran it on
-the build of r019 at commit 218866d, with the build's absolute path as
-``READBACK_ROOT``, and every step passed. We have not run it apart from the
-closing run on this build, as we did on the build of r011.
+(``build/readback`` unless given). The release run's own checks ran it on
+the build of r020 at commit 9721743, with the build's absolute path as
+``READBACK_ROOT``, and every step passed, as the closing run's had on the
+build of r020. We have not run it apart from those runs on these builds, as
+we did on the build of r011.
 
 .. list-table::
    :header-rows: 1
@@ -693,7 +698,7 @@ tables did not fit their templates and others were read against the wrong
 index values without a warning. The view stage now gives each spliced table
 the first model's template of the same axes, or a copy of its own template
 under a new name. The top's abstract also obstructed the notch, and is now
-written with the notch cut out of every obstruction. In r019 no Liberty table
+written with the notch cut out of every obstruction. In r020 no Liberty table
 is off its template, so the arc comparison ran on the files as written. Its
 ports are those of the table below, and it leaves out the reset pins.
 
@@ -706,7 +711,7 @@ the Liberty, flat timing and their difference. The insertion rows compare the
 view's clock tree path with the earliest and latest ``core_clk`` pin of flat
 timing, for information only. Since the SRAM clock pins count with the
 registers, those two rows compare with an SRAM pin where it is the extreme
-(in r019 only the earliest pin at SS), although their labels speak of
+(in r020 only the earliest pin at SS), although their labels speak of
 registers. Every other row must agree within 10 ps.
 
 .. include:: integration_arcs.rst
@@ -715,7 +720,7 @@ In an earlier read-back, before r011, the Liberty's output delays
 timed without the chip's derates were about 5% short (longest) or long
 (shortest) against flat timing, 22 to 33 ps, while its setup and hold arcs
 agreed, which is how we found that the view's delay arcs carry no derate. We
-did not repeat that run on r011, r016 or r019.
+did not repeat that run on r011, r016, r020 or r020.
 
 The read-back was seen to fail on a bad input with the views of r011. With
 the pin ``m_axis_tvalid`` taken out of a copy of the top's LEF, the Liberty
@@ -724,16 +729,16 @@ check a label with no LEF pin, and the timing step no path to the port at any
 corner. With ``m_axis_tdata[0]`` taken out instead, the earlier read-back
 could not build the wrapper (the bus had a gap), and its GDS check found the
 label. That case was not repeated on r011, and neither case was repeated on
-the views of r016 or r019.
+the views of r016, r020 or r020.
 
 Not read back: the shift mode and the scan ports' arcs, the reset pins' arcs,
 the ``rx_fwd_clk`` and ``scan_clk`` clock tree paths of the view, the copies
 of the parasitics and constraints beside the views (``views/*.spef``,
 ``views/*_sdc``), the DEF files, and the GDS by DRC or LVS, which the sign-off
-runs. In r019 both partitions passed DRC on 36 of their 121 windows, and
-LVS, and the top passed DRC on 794 of its 3,969 windows, and LVS. No further
-DRC draw ran on the layouts of r019. Three further draws of 36 windows
-passed on each partition in r016 and again in r018 (r019's run record gives
-its partitions as r018's), and one further draw of 794 windows passed on the
-top in r016 only. The GDS holds the SRAMs as empty cells, since the kit gives
+runs. In r020 both partitions passed DRC on 36 of their 121 windows, and
+LVS, and the top passed DRC on 794 of its 3,969 windows, and LVS. Three
+further draws of 36 windows passed on each partition in r016 and again in
+r018, whose partitions are byte for byte r020's. The top's further draws on
+this layout are given in the run table (``runs/runs.csv``, r020); before it,
+one further draw of 794 windows passed on the top in r016. The GDS holds the SRAMs as empty cells, since the kit gives
 them no layout, so the chip's GDS merge must bring their layouts.

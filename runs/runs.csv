@@ -69,3 +69,7 @@ r019,2026-12-25,218866d,fhr_port_west,sign-off,25,27468,,0.0466,0.000,0.0112,,0,
 r019,2026-12-25,218866d,fhr_top_flat,flat timing,25,,,0.0126,0.000,0.0058,,,294283,own checks all passed: hold 11.5 ps SS and 5.8 ps FF functional; 10.8 ps FF shift; insertion 579.3 ps; top skew 67.2 ps; lanes setup 48.6 to 78.1 ps at SS; read-back 114 arcs; 0 misses
 r019,2026-12-25,218866d,fhr_top,sign-off,25,69790,,0.0247,0.000,0.0108,,0,294283,closing run of release 1.1; SIGNOFF OPEN (29 passed; open only the listed die-area goal); power 270.2 mW; IR 0.79% VDD 0.66% VSS; mutants 27 of 30 and 20 of 20 (survivors 13 23 30); DRC default draw 794 of 3969 windows; LVS pass; bench runs 74 s; record written (21 figures)
 r019,2026-12-25,218866d,block,target check,25,,,,,,,,294283,SLVT 4.31% of the block (10.69% top; 2.13% south; 2.06% west); IR per rail VDD 1.13% (0.344 partition + 0.786 top) and VSS 0.94% (0.286 + 0.655)
+r020,2026-12-25,9721743,fhr_port_south,sign-off,25,27468,,0.0581,0.000,0.0111,,0,10571,release run of release 1.1 from a clean checkout; SIGNOFF PASS with the release bars (27 checks); record 25 of 25 within r019's; layout byte for byte r019's; mutants 30 of 30 and 18 of 20 (survivors 97 98; 92 caught by the errors run's new phase); bench runs 72 s
+r020,2026-12-25,9721743,fhr_port_west,sign-off,25,27468,,0.0466,0.000,0.0112,,0,10571,release run; SIGNOFF PASS with the release bars (27 checks); record 25 of 25; mutants 30 of 30 and 18 of 20 (survivors 97 98); bench runs 74 s
+r020,2026-12-25,9721743,fhr_top_flat,flat timing,25,,,0.0126,0.000,0.0058,,,294283,release run; own checks all passed; every figure equal to r019's; lane report differs from r019's only in its header; read-back 114 arcs 0 misses
+r020,2026-12-25,9721743,fhr_top,sign-off,25,69790,,0.0247,0.000,0.0108,,0,294283,release run of release 1.1; SIGNOFF FAIL with the release bars (30 passed; failed only the goals: the listed die-area goal 392377 um2 against 376309); record 25 of 25; figures equal to r019's; mutants 27 of 30 and 20 of 20 (survivors 13 23 30); DRC default draw 794 of 3969 windows; bench runs 82 s

@@ -11,61 +11,63 @@ late ones and marking every sequence gap.
 
 ![Top layout](doc/images/fhr_top_routed.png)
 
-The picture is the routed top of release 1.1's closing run r019 (commit
-218866d): the eight partitions on their PHY edges, the sixteen banks in
-mirrored pairs around the inner corner of the L, the descriptor and wheel
-SRAMs in the vertical arm, and the stream pins on its top edge. The notch
-belongs to the OLT's timing unit. `make picture` redraws it from the routed
-DEF.
+The picture is the routed top of release 1.1's release run r020 (commit
+9721743), byte for byte the one of its closing run r019: the eight partitions
+on their PHY edges, the sixteen banks in mirrored pairs around the inner
+corner of the L, the descriptor and wheel SRAMs in the vertical arm, and the
+stream pins on its top edge. The notch belongs to the OLT's timing unit.
+`make picture` redraws it from the routed DEF.
 
 ## State
 
+Release 1.1 is tag `release-1.1`. Its release run r020 is `make -j3 release`
+from a clean clone of commit 9721743 with an empty build folder
+([runs/r020_release.rst](runs/r020_release.rst)). Every figure below names
+its run; the r020 figures come from commit 9721743, and every one of them
+equals the closing run r019's (commit 218866d,
+[runs/r019_closing.rst](runs/r019_closing.rst)), whose routed layouts r020
+built again byte for byte. Commits after 9721743 change no RTL, constraint or
+layout script: they add documents, run records, probe targets and a bench
+check that runs outside the sign-off (test plan, The descriptor map check).
+
+**Release 1.1 is not signed off.** Both partitions end in SIGNOFF PASS with
+the release bars. The top passes every check but the die-area goal of the
+grown L, which is listed in `signoff/pending`; with the release bars a listed
+item fails, so the top's verdict is SIGNOFF FAIL. Five line-rate inputs also
+stay listed (below). The release goes on from r020's routed database, as the
+requirements allow for a target that stays listed with its best figure and
+cause.
+
+| Level | r020 (release 1.1 release run, 9721743) | r019 (release 1.1 closing run, 218866d) | r012 (release 1.0, 3071a37) |
+|---|---|---|---|
+| fhr_port-south | SIGNOFF PASS with release bars, 27 checks | SIGNOFF PASS, 26 checks | SIGNOFF PASS with release bars, 27 checks |
+| fhr_port-west | SIGNOFF PASS with release bars, 27 checks | SIGNOFF PASS, 26 checks | SIGNOFF PASS with release bars, 27 checks |
+| fhr_top | SIGNOFF FAIL with release bars: 30 passed, failed only the listed die-area goal | SIGNOFF OPEN, 29 passed, open only the listed die-area goal | SIGNOFF PASS with release bars, 31 checks |
+| Own checks | all passed | all passed | all passed |
+
 Release 1.0 is commit 3071a37 (tag `release-1.0`). Its release run r012
-ended in SIGNOFF PASS with the sign-off's release bars at every level
+ended in SIGNOFF PASS with the release bars at every level
 ([runs/r012_release.rst](runs/r012_release.rst)), and it stays buildable
-from its tag. It loses words on three line-rate inputs, which were its
-listed misses.
-
-Main holds release 1.1, which takes those three inputs without a lost word.
-A descriptor goes in 1 to 3 DESCs instead of 4, a dropped long section in one
-FREE where release 1.0 sent up to 10, the top marks written descriptors for
-reclaim in a set that never holds the link, the descriptor store writes two
-short descriptors a cycle and one beside a release read of a short one, and
-the job queue (8) and commit queues (16) hold what the link and the wheel
-cannot take at once (design specification, Frame ends back to back). The
-partitions grew with the job queue, and the L with them, past the die-area
-goal of the frozen outline.
-
-Release 1.1's closing run is r019, `make -j3 signoff SIGNOFF_FLAGS=--record`
-from a clean clone of commit 218866d with an empty build folder
-([runs/r019_closing.rst](runs/r019_closing.rst)). Every figure below names
-its run, and the r019 figures come from commit 218866d. Later commits change
-no RTL, bench, constraint or layout script, only documents and the run
-records. The closing attempt r018 at commit 0da070f
-([runs/r018_closing_attempt.rst](runs/r018_closing_attempt.rst)) found the
-flat timing of an input port 12.4 ps short, which the input ECO stage of
-commit 218866d repairs.
-
-| Level | r019 (release 1.1, 218866d) | r012 (release 1.0, 3071a37) |
-|---|---|---|
-| fhr_port-south | SIGNOFF PASS, 26 checks | SIGNOFF PASS with release bars, 27 checks |
-| fhr_port-west | SIGNOFF PASS, 26 checks | SIGNOFF PASS with release bars, 27 checks |
-| fhr_top | SIGNOFF OPEN, 29 checks passed; open only the listed die-area goal | SIGNOFF PASS with release bars, 31 checks |
-| Own checks | all passed | all passed |
-
-Release 1.1 has no release run and no tag. The release bars let nothing stay
-open, and the die-area goal is listed, so `make release` cannot end in
-SIGNOFF PASS at the top while the outline stands, and the block is not
-signed off at that goal.
+from its tag. It loses words on three line-rate inputs, its listed misses,
+which release 1.1 takes without a lost word. In release 1.1 a descriptor
+goes in 1 to 3 DESCs instead of 4, a dropped long section in one FREE where
+release 1.0 sent up to 10, the top marks written descriptors for reclaim in a
+set that never holds the link, the descriptor store writes two short
+descriptors a cycle and one beside a release read of a short one, and the job
+queue (8) and commit queues (16) hold what the link and the wheel cannot take
+at once (design specification, Frame ends back to back). The partitions grew
+with the job queue, and the L with them, past the die-area goal of the frozen
+outline.
 
 ## Targets and results
 
 Timing is at SS (0.63 V, 100 C) and FF with 5% derates and the clock
 uncertainty, on extracted parasitics. The runs are listed in
 [runs/runs.csv](runs/runs.csv), and the sign-off's figures of r019 are its
-record in [runs/signoff.csv](runs/signoff.csv).
+record in [runs/signoff.csv](runs/signoff.csv), which r020's record checks
+passed at every level (25 of 25 items each).
 
-| Target (requirements) | Release 1.1, r019 | Release 1.0, r012 | State in r019 |
+| Target (requirements) | Release 1.1, r020 (every figure equal to r019's) | Release 1.0, r012 | State in r020 |
 |---|---|---|---|
 | core_clk 1,036.8 MHz (0.9645 ns), partitions | setup +58.1 ps (south), +46.6 ps (west); hold +11.1 / +11.2 ps | setup +33.9 / +53.4 ps; hold +11.4 / +10.6 ps | met |
 | core_clk, top by its partition views | setup +24.7 ps (SS), hold +10.8 ps (FF), both modes, all 36 slack items | setup +24.2 ps SS, hold +3.8 ps FF | met |
@@ -82,26 +84,37 @@ record in [runs/signoff.csv](runs/signoff.csv).
 | SLVT at most 28% of cells | 2.13% south, 2.06% west, 10.69% top, 4.31% over the block | 4.66% over the block | met |
 | Static IR drop 3% per rail (2% top, 1% partition) | VDD 1.13% (0.34% partition + 0.79% top), VSS 0.94% (0.29% + 0.66%), the top fed at its bump sites (720 feed points a rail) | VDD 1.15%, VSS 1.46% | met |
 | Power | 270.2 mW top at TT, partitions at 7.37 / 7.61 mW included | 268.1 mW top | for information |
-| No word lost at line rate on eight ports, without backpressure | 0 in the sign-off's twelve runs, whose phases hold release 1.0's three misses at their worst legal cases and a release backlog beside a frame-end burst (seeds 1 to 5 on the RTL). Lost in four listed inputs (below) | 0 in the sign-off's runs; three listed misses | met for the sign-off's runs; four inputs listed |
+| No word lost at line rate on eight ports, without backpressure | 0 in the sign-off's twelve runs, whose phases hold release 1.0's three misses at their worst legal cases, a release backlog beside a frame-end burst and a burst of late short drops that fills every link FIFO (seeds 1 to 5 on the RTL). Lost in five listed inputs (below) | 0 in the sign-off's runs; three listed misses | not met: five inputs listed |
 | Release latency at most 9 cycles | 7 cycles | 8 cycles | met |
 | One beat per cycle while a slot streams | `bench_release_stall_cycles` 0 | 0 | met |
 | Routing to M6 / M7 | routing check passed at both levels (5 of 5 items each) | 0 router violations | met |
 
-The four listed inputs lose words on release 1.1's RTL (`signoff/pending`,
+The five listed inputs lose words on release 1.1's RTL (`signoff/pending`,
 each with its run, on the bench of commit 745c9da or later):
 
 | Input | Run | Lost |
 |---|---|---|
-| 25 late 3- or 4-page sections a port dropped on all eight ports at once (`bench_drop_short`) | `make bench-drop-short` | 795 and 808 words, seeds 1 and 2 |
+| Late 3- or 4-page sections (no written descriptor) dropped on all eight ports at once, short frames behind them (`bench_drop_short`) | `make bench-drop-short` | 795 and 808 words at 25 a port, seeds 1 and 2; at 2 a port with 2 frames behind, 64 to 168 words (seeds 1 to 5); 5-page sections lose as much |
+| Late 9-page sections (D0 written, two FREEs a drop) on all eight ports at once (`bench_drop_written`, review of the page map's free lanes, F11) | `make bench-drop-written` | 2 words on seed 1 at 6 a port; 6 to 17 words on every seed at 13 a port |
 | Three whole 2-page frames behind the 25 shortest frame ends of every burst (`bench_short_whole`) | `make bench-short-whole` | 51, 57, 56, 62 and 43 words, seeds 1 to 5, all in the 3- and 7-page rounds |
 | 31 whole 60-byte frames a port ahead of the 25 shortest frame ends at `HOLD` 7, with all 256 descriptors taken (`bench_desc_burst`, review F4) | `make bench-desc-burst` | 1 word on seed 2; 20 to 36 frames on seeds 1 to 5 lose none otherwise |
-| 13 of each port's 25 frame ends closing 5-page sections, whose descriptors take both SRAMs (`bench_long_ends`, review of the store's shared read cycle, F8) | `make bench-long-ends` | 4, 0, 0, 0 and 7 words, seeds 1 to 5; 57 to 88 with a release backlog |
+| 13 of each port's 25 frame ends closing 5-page sections, whose descriptors take both SRAMs (`bench_long_ends`, review of the store's shared read cycle, F8) | `make bench-long-ends` | 4, 0, 0, 0 and 7 words in the receive FIFOs, seeds 1 to 5 (81, 0, 0, 0 and 106 with the missing frame ends' words); 57 to 88 with a release backlog |
+
+The short drops' cause is the page map's one free a cycle, and the 9-page
+drops' the reclaim set's one mark a cycle; both hold FREEs at the top, whose
+link FIFOs and credits then stall the partitions. An RTL trial on branch
+`trial/page-free-rate` gives each port two page-free lanes of its own: no
+case of 1 to 8 pages lost a word on seeds 1 to 5, at 80,149 top cells in
+synthesis against 69,817, and the 9-page drops still lose words. It has had
+a review of its first form (design review, the page map's free lanes), is not
+laid out, and is not in release 1.1 (design specification, Frame ends back to
+back, Options).
 
 A release backlog streaming beside the frame ends (release 1.1's
 `bench_store_release`, 39 and 30 words at commit 4328eb1) loses none since
 the store writes beside a release read of a short descriptor (commit
 eff384f), on seeds 1 to 5, and the sign-off's tod_step run now holds that
-case. The causes of the four are given in the design specification (Frame
+case. The causes of the five are given in the design specification (Frame
 ends back to back, Buffer residency and the workload mix) and the test plan.
 A trial that carried the commit in the last DESC cut `bench_short_whole` from
 269 to 128 words over the five seeds and was not kept (design
@@ -109,7 +122,7 @@ specification, Options).
 
 ## Closed and open
 
-Closed in release 1.1 (r019 unless named):
+Closed in release 1.1 (r020 unless named; r020's figures equal r019's):
 
 - Every frame end of all 25 contexts of all eight ports in a 12-byte XGEM
   frame, seven late 2 KB sections a port closing on all eight ports at once,
@@ -135,21 +148,35 @@ Closed in release 1.1 (r019 unless named):
   every sink, the floorplan checks of both levels, the scan shift simulation
   of all three routed netlists, the four-state run and the read-back of the
   hand-off views (114 arcs, none off by more than 10 ps).
+- The release run r020 (`make release` from a clean clone of 9721743), its
+  record checks against r019's record (25 of 25 at every level), and tag
+  `release-1.1`. The README's picture, targets, lane report and integration
+  notes are r020's.
 - The top's sign-off passed every check but the listed die-area goal
-  (SIGNOFF OPEN): slack in both modes at three corners, power, IR drop, LVS,
+  (SIGNOFF FAIL with the release bars, SIGNOFF OPEN without them in r019):
+  slack in both modes at three corners, power, IR drop, LVS,
   DRC on its default draw of 794 of 3,969 windows, mutants, coverage and
   the rest. The flat timing of an input port, 12.4 ps short in the closing
   attempt r018, is +12.6 ps with the input ECO stage.
+- Partition mutant 92 (link_tx's credits never 0) has a test that catches
+  it for certain: the errors run's phase of late short sections holds every
+  link FIFO full, and r020's draws caught it on both variants.
 - The two thinnest margins of release 1.0 were read (run records r014 and
   r016). The flat setup margin (+0.98 ps) lay on a chain that started in port
   0's receive FIFO, and was +37.0 ps in r016 with the chains started on a
-  `core_clk` flop. The top's hold at FF (+3.8 ps on `tod[21]`) was +9.0 ps in r016 and is +10.8 ps in r019, on
+  `core_clk` flop. The top's hold at FF (+3.8 ps on `tod[21]`) was +9.0 ps in r016 and is +10.8 ps in r020, on
   another structural bound, from a top scan input into a partition's chain.
 - The page allocator's opening comment.
 - DRC on further draws of the partitions: seeds 2, 3 and 4 of both variants,
-  each 36 of 121 windows, on r018's partitions, whose figures equal r019's,
-  and before on r016's; seed 2 of the top, 794 of 3,969 windows, on r016's
-  layout. No violation in any.
+  each 36 of 121 windows, on r018's partitions, which are byte for byte
+  r020's, and before on r016's; seed 2 of the top, 794 of 3,969 windows, on
+  r016's layout. No violation in any.
+- The descriptor store's long map has a direct check (design review of the
+  store's shared read cycle, F3): a bench check that compares the map's bit
+  at each release read with the descriptor that lands, which fails on both
+  mutants of the long bit. It runs in every run of `tools/bench_run.sh`, but
+  not in the sign-off's bench or CI, whose rules keep probes out of the
+  bench's files (test plan, The descriptor map check).
 - The fragments run's counter read raced with the job queue on seed 5 and
   now waits for FRAMES_OK to settle (test plan, Counters after the last
   word).
@@ -158,29 +185,27 @@ Open:
 
 - The die-area goal (`fhr_top:goals:die_area_um2` in `signoff/pending`): no
   option inside the frozen outline took every frame end at line rate.
-- Release 1.1's release run and tag.
-- The four listed inputs above.
-- Mutant survivors. The top's default draw in r019 caught 27 of 30 over
+- The five listed inputs above; release 1.1 is not signed off at line rate
+  for them. A page-map trial (branch `trial/page-free-rate`) meets the short
+  drops and is not in this release.
+- Mutant survivors. The top's default draw in r020 caught 27 of 30 over
   all modules and 20 of 20 in control logic, and left 13, 23 and 30, as in
-  r017. The partitions' draws leave 92, 97 and 98 on the south variant and
-  97 and 98 on the west one. Each survivor has a written argument in the
-  test plan, not a proof, and 92 has no test that catches it for certain.
+  r017 and r019. The partitions' draws leave 97 and 98 on both variants.
+  Each survivor has a written argument in the test plan, not a proof.
 - The bench's twelve runs take about 295 us of simulated time, and the
-  sign-off noted 74 s at the top and 79 and 83 s at the partitions for them in r019 against the 40 s it advises.
+  sign-off noted 82 s at the top and 72 and 74 s at the partitions for them in r020 against the 40 s it advises.
   The 2,057 APB accesses alone take 162 us, about 38 s in the sign-off's
   build, and nearly all of them are checks that the test plan names, so the
   cuts of idle waits and repeated reads (commit 745c9da and before it)
   saved 2.8% of the simulated time and no measurable seconds (test plan,
   Waits and accesses after e452e46).
-- DRC on the top's seeds 2 to 5 on r019's layout. Seed 2 passed on r016's.
-- The assertion that the review of the store's shared read cycle proposes
-  (F3), and its comment correction (F2), wait for the next change of the
-  store's RTL; a mutant of the redundant term that F4 names would survive.
+- DRC on the top's further draws of r020's layout: seeds 3 to 5 did not
+  run (seed 2: see the run table). Seed 2 passed on r016's layout.
+- The comment correction of the store's RTL (review of the store's shared
+  read cycle, F2) waits for its next change; a mutant of the redundant term
+  that F4 names would survive.
 - The top's clock skew margin, and the SRAM views, which are typical only,
   so paths through the SRAMs and the power and IR figures are estimates.
-- The integration notes ([doc/integration.rst](doc/integration.rst)) give
-  r016's figures for the top; its partitions repeat in r018 and r019, and
-  the top's figures of r019 are in this file and its run record.
 
 ## Using it
 
@@ -200,7 +225,7 @@ Open:
 | `make bench-short-tails` | The fragments run alone, with the cut frames whose frame ends are all in the shortest XGEM frame |
 | `make bench-drop-tails` | The errors run alone, with seven late 2 KB sections a port closing on all eight ports at once |
 | `make bench-commit-hold` | The tod_step run alone, with the frame-end bursts at the shortest `HOLD` of each slot length and below it |
-| `make bench-drop-short`, `bench-short-whole`, `bench-desc-burst`, `bench-long-ends` | The four listed inputs, each a listed miss (seed and size variables in the Makefile) |
+| `make bench-drop-short`, `bench-drop-written`, `bench-short-whole`, `bench-desc-burst`, `bench-long-ends` | The five listed inputs, each a listed miss (seed and size variables in the Makefile) |
 | `make bench-store-release` | A release backlog streaming beside the frame ends, alone (passes since commit eff384f) |
 | `make power-sources` | Copies the top grid's bump feed points into its sign-off configuration |
 | `make synth-all`, `make place DESIGN=...`, `make top-place` | Synthesis and layout stages on their own |
@@ -210,11 +235,12 @@ Open:
 
 The build folder is `build/`, which a developer makes a link to a folder
 under `/var/cache`. Stages run again only when the content of an input
-changes. In r019 all three levels reached GDS with their views in 10
-minutes on 15 cores (`make -j3`), both partition runs took 51 minutes side
+changes. In r020 all three levels reached GDS with their views in 10
+minutes on 15 cores (`make -j3`), both partition runs took 44 minutes side
 by side with 7 cores each, most of it in mutants, and the top's run
-100 minutes with 11 cores, most of it in DRC, with the own checks beside
-it. The top's run needs about 33 GB of memory: start nothing large beside
+130 minutes with 11 cores, most of it in DRC, with the own checks beside
+it and other simulations on the machine (100 minutes in r019 without
+them). The top's run needs about 33 GB of memory: start nothing large beside
 it.
 
 The project needs the installed `signoff` command, which is its sign-off:
