@@ -28,7 +28,7 @@ equals the closing run r019's (commit 218866d,
 [runs/r019_closing.rst](runs/r019_closing.rst)), whose routed layouts r020
 built again byte for byte. Commits after 9721743 change no RTL, constraint or
 layout script: they add documents, run records, probe targets and a bench
-check that runs outside the sign-off (test plan, The descriptor map check).
+check that runs outside the sign-off (test plan, Descriptor map check).
 
 **Release 1.1 is not signed off.** Both partitions end in SIGNOFF PASS with
 the release bars. The top passes every check but the die-area goal of the
@@ -52,7 +52,8 @@ from its tag. It loses words on three line-rate inputs, its listed misses,
 which release 1.1 takes without a lost word. In release 1.1 a descriptor
 goes in 1 to 3 DESCs instead of 4, a dropped long section in one FREE where
 release 1.0 sent up to 10, the top marks written descriptors for reclaim in a
-set that never holds the link, the descriptor store writes two short
+set (one mark a cycle, which 9-page drops on every port still outrun), the
+descriptor store writes two short
 descriptors a cycle and one beside a release read of a short one, and the job
 queue (8) and commit queues (16) hold what the link and the wheel cannot take
 at once (design specification, Frame ends back to back). The partitions grew
@@ -176,7 +177,7 @@ Closed in release 1.1 (r020 unless named; r020's figures equal r019's):
   at each release read with the descriptor that lands, which fails on both
   mutants of the long bit. It runs in every run of `tools/bench_run.sh`, but
   not in the sign-off's bench or CI, whose rules keep probes out of the
-  bench's files (test plan, The descriptor map check).
+  bench's files (test plan, Descriptor map check).
 - The fragments run's counter read raced with the job queue on seed 5 and
   now waits for FRAMES_OK to settle (test plan, Counters after the last
   word).
