@@ -739,6 +739,6 @@ runs. In r020 both partitions passed DRC on 36 of their 121 windows, and
 LVS, and the top passed DRC on 794 of its 3,969 windows, and LVS. Three
 further draws of 36 windows passed on each partition in r016 and again in
 r018, whose partitions are byte for byte r020's. The top's further draws on
-this layout are given in the run table (``runs/runs.csv``, r020); before it,
-one further draw of 794 windows passed on the top in r016. The GDS holds the SRAMs as empty cells, since the kit gives
+this layout: the seed-2 draw of 794 windows passed in r020, as it had in
+r016; seeds 3 to 5 did not run. The GDS holds the SRAMs as empty cells, since the kit gives
 them no layout, so the chip's GDS merge must bring their layouts.

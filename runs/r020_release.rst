@@ -152,8 +152,8 @@ Further draws
 -------------
 
 After the run, the top's DRC check ran on the seed-2 draw of this build
-(``make drc-draws DRC_SEEDS=2 DRC_LEVELS=fhr_top DRC_JOBS=12``); its result
-is in the run table. The partitions' further draws (seeds 2 to 4 of both
+(``make drc-draws DRC_SEEDS=2 DRC_LEVELS=fhr_top DRC_JOBS=12``, 5501 s):
+PASS on 794 of the die's 3,969 windows, with no violation of a judged rule. The partitions' further draws (seeds 2 to 4 of both
 variants, 36 of 121 windows each) passed on r018's partitions, which are byte
 for byte this run's.
 

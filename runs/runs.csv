@@ -73,3 +73,4 @@ r020,2026-12-25,9721743,fhr_port_south,sign-off,25,27468,,0.0581,0.000,0.0111,,0
 r020,2026-12-25,9721743,fhr_port_west,sign-off,25,27468,,0.0466,0.000,0.0112,,0,10571,release run; SIGNOFF PASS with the release bars (27 checks); record 25 of 25; mutants 30 of 30 and 18 of 20 (survivors 97 98); bench runs 74 s
 r020,2026-12-25,9721743,fhr_top_flat,flat timing,25,,,0.0126,0.000,0.0058,,,294283,release run; own checks all passed; every figure equal to r019's; lane report differs from r019's only in its header; read-back 114 arcs 0 misses
 r020,2026-12-25,9721743,fhr_top,sign-off,25,69790,,0.0247,0.000,0.0108,,0,294283,release run of release 1.1; SIGNOFF FAIL with the release bars (30 passed; failed only the goals: the listed die-area goal 392377 um2 against 376309); record 25 of 25; figures equal to r019's; mutants 27 of 30 and 20 of 20 (survivors 13 23 30); DRC default draw 794 of 3969 windows; bench runs 82 s
+r020,2026-12-25,9721743,fhr_top,drc seed 2,25,,,,,,,0,294283,the top's DRC on the seed-2 draw of 794 of 3969 windows of r020's layout after the release run (make drc-draws DRC_SEEDS=2 DRC_LEVELS=fhr_top DRC_JOBS=12; 5501 s); PASS

@@ -171,7 +171,7 @@ Closed in release 1.1 (r020 unless named; r020's figures equal r019's):
 - DRC on further draws of the partitions: seeds 2, 3 and 4 of both variants,
   each 36 of 121 windows, on r018's partitions, which are byte for byte
   r020's, and before on r016's; seed 2 of the top, 794 of 3,969 windows, on
-  r016's layout. No violation in any.
+  r016's layout and on r020's. No violation in any.
 - The descriptor store's long map has a direct check (design review of the
   store's shared read cycle, F3): a bench check that compares the map's bit
   at each release read with the descriptor that lands, which fails on both
@@ -201,7 +201,7 @@ Open:
   saved 2.8% of the simulated time and no measurable seconds (test plan,
   Waits and accesses after e452e46).
 - DRC on the top's further draws of r020's layout: seeds 3 to 5 did not
-  run (seed 2: see the run table). Seed 2 passed on r016's layout.
+  run. Seed 2 passed on r016's layout and on r020's.
 - The comment correction of the store's RTL (review of the store's shared
   read cycle, F2) waits for its next change; a mutant of the redundant term
   that F4 names would survive.
