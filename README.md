@@ -193,7 +193,8 @@ Open:
   all modules and 20 of 20 in control logic, and left 13, 23 and 30, as in
   r017 and r019. The partitions' draws leave 97 and 98 on both variants.
   Each survivor has a written argument in the test plan, not a proof.
-- The bench's twelve runs take about 295 us of simulated time, and the
+- The bench's twelve runs take about 298 us of simulated time (the errors
+  run's new phase added 2.45 us), and the
   sign-off noted 82 s at the top and 72 and 74 s at the partitions for them in r020 against the 40 s it advises.
   The 2,057 APB accesses alone take 162 us, about 38 s in the sign-off's
   build, and nearly all of them are checks that the test plan names, so the
