@@ -545,9 +545,11 @@ Late test and slot times
 
 F is the partition's ``slot_time`` input in the cycle its delineator takes
 header word A of the frame's first fragment, and C its ``slot_time`` in the
-cycle it takes the frame's last payload word. With ``HOLD`` and ``BUDGET`` of
-the port, the release slot is R = C + ``HOLD`` and the deadline
-F + ``BUDGET``, both modulo 2^16. The section is late when
+cycle it takes the frame's last payload word. For a frame closed by a
+fragment with PLI = 0, C is its ``slot_time`` in the cycle it takes that
+fragment's header word B. With ``HOLD`` and ``BUDGET`` of the port, the
+release slot is R = C + ``HOLD`` and the deadline F + ``BUDGET``, both
+modulo 2^16. The section is late when
 (R - (F + ``BUDGET``)) mod 2^16 is 1 to 32,767. Note that a ``BUDGET`` below
 R - F makes the section late, and a ``BUDGET`` above 32,768 can make an
 on-time section read as late.
