@@ -331,6 +331,8 @@ Bursts and XGEM frames
 ======================
 
 A burst is its header word, XGEM frames back to back and a trailer word.
+A burst of one word is counted in ``BURSTS``, and in ``BURST_HEC_ERR`` when
+its header is bad, and has no BIP-32 check.
 
 .. list-table::
    :header-rows: 1
@@ -432,7 +434,7 @@ that fails decides its counter.
      -
    * - KEY_INDEX not 0
      - frame discarded, the context of its PORT_ID (if open) ends bad
-     - ``TYPE_DROP``
+     - ``TYPE_DROP``, also when its payload reaches the trailer
    * - Header or payload reaching the trailer
      - rest of the burst discarded without a BIP-32 check. A payload ends
        its fragment's context bad, and a header touches no context.
@@ -466,7 +468,10 @@ that fails decides its counter.
 
 Every dropped frame frees all that it held. After a lost fragment, the rest
 of its frame opens a context of its own or arrives with none, and ends in
-``FCS_ERR`` or by age-out.
+``FCS_ERR`` or by age-out. When the words lost in the receive FIFO include a
+burst's last word, the fragment being received ends bad only when the port's
+next burst starts (or at an rx reset). Until then its frame keeps the pages
+and descriptors it holds, and ``buffer_empty`` stays 0.
 
 Frames and sections
 ===================
