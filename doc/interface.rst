@@ -575,8 +575,9 @@ late looks up its PC_ID.
 Only a committed section advances the expected SEQ_ID, so any section that
 the partition drops leaves the flow's next section marked. The top adds the
 marks for sections it drops itself (Release below). At the stream, a section
-carries the mark exactly when its SEQ_ID is not one more (modulo 256) than
-that of the flow's previous released section. A flow's first released
+of a flow whose SEQ_IDs only go forward carries the mark exactly when its
+SEQ_ID is not one more (modulo 256) than that of the flow's previous
+released section. A flow's first released
 section carries it only when an earlier section of the flow was dropped after
 the flow's entry was taken.
 
@@ -939,7 +940,8 @@ Partition registers
      - RW
      - 0
      - 0
-     - enable, bursts are discarded while 0
+     - enable, bursts are discarded while 0. Set it only once
+       ``STATUS.init_done`` is 1.
    * - 0x04
      - HOLD
      - RW
