@@ -85,7 +85,7 @@ passed at every level (25 of 25 items each).
 | SLVT at most 28% of cells | 2.13% south, 2.06% west, 10.69% top, 4.31% over the block | 4.66% over the block | met |
 | Static IR drop 3% per rail (2% top, 1% partition) | VDD 1.13% (0.34% partition + 0.79% top), VSS 0.94% (0.29% + 0.66%), the top fed at its bump sites (720 feed points a rail) | VDD 1.15%, VSS 1.46% | met |
 | Power | 270.2 mW top at TT, partitions at 7.37 / 7.61 mW included | 268.1 mW top | for information |
-| No word lost at line rate on eight ports, without backpressure | 0 in the sign-off's twelve runs, whose phases hold release 1.0's three misses at their worst legal cases, a release backlog beside a frame-end burst and a burst of late short drops that fills every link FIFO (seeds 1 to 5 on the RTL). Lost in five listed inputs (below) | 0 in the sign-off's runs; three listed misses | not met: five inputs listed |
+| No word lost at line rate on eight ports, without backpressure | 0 in the sign-off's twelve runs, whose phases hold release 1.0's three misses at their worst legal cases, a release backlog beside a frame-end burst and a burst of late short drops that fills every link FIFO (seeds 1 to 5 on the RTL). Lost in five listed inputs (below) and one open input (Closed and open) | 0 in the sign-off's runs; three listed misses | not met: five inputs listed |
 | Release latency at most 9 cycles | 7 cycles | 8 cycles | met |
 | One beat per cycle while a slot streams | `bench_release_stall_cycles` 0 | 0 | met |
 | Routing to M6 / M7 | routing check passed at both levels (5 of 5 items each) | 0 router violations | met |
@@ -117,6 +117,8 @@ the store writes beside a release read of a short descriptor (commit
 eff384f), on seeds 1 to 5, and the sign-off's tod_step run now holds that
 case. The causes of the five are given in the design specification (Frame
 ends back to back, Buffer residency and the workload mix) and the test plan.
+The interface specification (Bursts and XGEM frames) names them, and the open
+input of a release backlog below, as outside its line-rate promise.
 A trial that carried the commit in the last DESC cut `bench_short_whole` from
 269 to 128 words over the five seeds and was not kept (design
 specification, Options).
@@ -131,10 +133,6 @@ Closed in release 1.1 (r020 unless named; r020's figures equal r019's):
   (7 with 64 ns slots, 4 with 128 ns) lose no word and drop no section that
   arrived in time, seeds 1 to 5 on the RTL, as phases of the sign-off's runs.
   Release 1.0's three rows are gone from `signoff/pending`.
-- A release backlog of two-beat sections streaming beside a frame-end burst
-  at `HOLD` 7 with 64 ns slots (finding F5 of the review of release 1.1's
-  link) loses no word, seeds 1 to 5, as a phase of the tod_step run, and its
-  row is gone from `signoff/pending`.
 - The derivation of each input at its worst case, with the options weighed in
   a table with their cells, pins and link width (design specification, Frame
   ends back to back), now counting the store's rate in halves.
@@ -189,6 +187,11 @@ Open:
 - The five listed inputs above; release 1.1 is not signed off at line rate
   for them. A page-map trial (branch `trial/page-free-rate`) meets the short
   drops and is not in this release.
+- A release backlog of two-beat sections streaming beside a frame-end burst
+  at `HOLD` 7 with 64 ns slots (finding F5 of the review of release 1.1's
+  link) loses no word on seeds 1 to 5 as a phase of the tod_step run, but
+  with six whole 60- to 64-byte frames a port ahead of the 25 frame ends,
+  release 1.1's RTL lost one word on one seed of about 70.
 - Mutant survivors. The top's default draw in r020 caught 27 of 30 over
   all modules and 20 of 20 in control logic, and left 13, 23 and 30, as in
   r017 and r019. The partitions' draws leave 97 and 98 on both variants.
