@@ -1096,7 +1096,11 @@ empty the head descriptor is read again at once. Such an append reaches the
 top at least about 26 cycles before N falls due, so the re-read is done in
 time. A slot starts only once the previous slot's last read has been issued,
 which comes before that slot's last beat leaves, so the start rule adds
-nothing to the latency as counted.
+nothing to the latency as counted. The engine takes the open slot only in a
+cycle in which the wheel writes no append, so that no append can still
+change it. An append written as slot N falls due therefore holds the start
+for one cycle, and the first beat then leaves at cycle 9. The wheel writes
+an append at most every other cycle, so the hold is never longer.
 
 The engine frees a page when the read of its last beat is issued, not when
 the data returns. The read reaches the bank pins within 2 cycles, while a

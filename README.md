@@ -86,7 +86,7 @@ passed at every level (25 of 25 items each).
 | Static IR drop 3% per rail (2% top, 1% partition) | VDD 1.13% (0.34% partition + 0.79% top), VSS 0.94% (0.29% + 0.66%), the top fed at its bump sites (720 feed points a rail) | VDD 1.15%, VSS 1.46% | met |
 | Power | 270.2 mW top at TT, partitions at 7.37 / 7.61 mW included | 268.1 mW top | for information |
 | No word lost at line rate on eight ports, without backpressure | 0 in the sign-off's twelve runs, whose phases hold release 1.0's three misses at their worst legal cases, a release backlog beside a frame-end burst and a burst of late short drops that fills every link FIFO (seeds 1 to 5 on the RTL). Lost in five listed inputs (below) and one open input (Closed and open) | 0 in the sign-off's runs; three listed misses | not met: five inputs listed |
-| Release latency at most 9 cycles | 7 cycles | 8 cycles | met |
+| Release latency at most 9 cycles, counted as in the interface specification (Latency) | 9 cycles where an append is filed as the slot falls due, otherwise 8 (design specification, Release latency). The bench's own count in r020 is 7 | 8 (the bench's count) | met |
 | One beat per cycle while a slot streams | `bench_release_stall_cycles` 0 | 0 | met |
 | Routing to M6 / M7 | routing check passed at both levels (5 of 5 items each) | 0 router violations | met |
 
