@@ -907,8 +907,8 @@ in the free counts and as free for ``buffer_empty``. At idle, with every grant
 queue full, STATUS shows 960 free pages, 224 free descriptors,
 ``buffer_empty`` = 1 and ``init_done`` = 1. STATUS follows the free maps and
 the grant queues one cycle late. ``buffer_empty`` is registered, and the write
-rule below and the reload of N when ``release_enable`` rises use the same
-registered value. A page freed in a cycle counts for the quota from the next
+rule below and the rules for N in Starting a slot use the same registered
+value. A page freed in a cycle counts for the quota from the next
 cycle, which can delay a port's grant by one cycle but never lets it exceed
 its ``QUOTA``. A port above a lowered quota gets no page until it falls below
 it. ``RELEASED``, ``LATE_DROP`` and ``GAP_MARKS`` count one cycle after the
@@ -1140,12 +1140,14 @@ is freed when the read of its last beat is issued to the banks, and a page
 of a dropped section without being read. Descriptors are freed after their
 last use. The engine never skips a slot.
 
-At the first cycle that ``release_enable`` is 1 after core reset, N is set to
-``slot_time``. When ``release_enable`` rises later, N is set to
-``slot_time`` if the buffer is empty and otherwise keeps its value, so slots
-that fell due meanwhile are started in order, late ones dropped. When
-``release_enable`` falls, a slot under way is finished and no new slot
-starts.
+Until the first cycle that ``release_enable`` is 1 after core reset, N is set
+to ``slot_time`` in every cycle in which ``buffer_empty`` is 1 and keeps its
+value while ``buffer_empty`` is 0. When ``release_enable`` rises later, N is
+set to ``slot_time`` if ``buffer_empty`` is 1 and otherwise keeps its value.
+So N stands still while release is off and a section is filed, and at the
+enable the slots that fell due meanwhile are started in order from N, late
+ones dropped. When ``release_enable`` falls, a slot under way is finished and
+no new slot starts.
 
 The engine may read slot N's wheel entry and head descriptor before N is
 due. Until N starts, an append to slot N updates the engine's copy (tail and

@@ -1039,6 +1039,16 @@ which the take cleared and which the walk no longer reads, so an append there
 starts a fresh list. Each entry therefore holds sections of one slot only,
 and no entry needs lap bits.
 
+This needs N to stand still while sections are filed and no slot starts.
+Before release is first enabled after core reset, N follows the slot time
+only while ``buffer_empty`` is 1. A section's first page counts as used at
+the WRITE of its word 0, which reaches the top ahead of the section's DESC
+and COMMIT. ``buffer_empty`` falls, and N stops, three cycles after that
+WRITE, and the wheel takes the COMMIT four cycles after it at the earliest,
+so no section is filed against a moving N. At the enable the engine starts
+slots from N, and a section filed meanwhile streams within ``GRACE`` of its
+release slot or is dropped late, never a lap late.
+
 A section that completes in slot C has R = C + ``HOLD`` and is accepted when
 C + ``HOLD`` - N is at most 255. With ``HOLD`` at most 192 this holds
 whenever C - N is at most 63. The engine starts slot N on time as long as the

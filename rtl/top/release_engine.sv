@@ -173,14 +173,17 @@ module release_engine (
   // While walking no slot can start, so the walk register picks the link read
   assign link_read_id = walking ? walk_id : open_head;
 
-  // N follows the slot time until release is first enabled. A later enable
-  // with an empty buffer sets it again, and the wheel drops its open slot.
+  // Until release is first enabled, N follows the slot time only while the
+  // buffer is empty. The buffer_empty flag falls at least a cycle before the
+  // wheel can take the commit of a section, so no section is filed against a
+  // moving N. A later enable with an empty buffer sets N again, and the wheel
+  // drops its open slot.
   logic enable_q;
 
   assign next_slot_reset = next_slot_fixed && release_enable && !enable_q && buffer_empty;
 
   always_comb begin
-    if (!next_slot_fixed || next_slot_reset) begin
+    if ((!next_slot_fixed && buffer_empty) || next_slot_reset) begin
       next_slot_next = slot_time;
     end else if (slot_start) begin
       next_slot_next = next_slot + 16'd1;

@@ -122,8 +122,9 @@ module timing_wheel (
   // The window tests and the pending-bit lookup of an append are made in the
   // read stage, for N as it is then and for N one slot on. Between the stages
   // N moves by at most one slot, which always flips its low bit, so the write
-  // stage picks by that bit. Only a step of the time of day before release is
-  // first enabled moves N further, and then no slot is started.
+  // stage picks by that bit. N moves further only while the buffer is empty
+  // (following the slot time before release is first enabled, or set again
+  // at a later enable), and then no append is in the stages.
   logic [15:0] read_distance;
   logic        read_in_window;
   logic        read_in_window_moved;
@@ -383,5 +384,11 @@ module timing_wheel (
 
   assign link_next = link_entry[link_read_id][7:0];
   assign link_next_gap = link_entry[link_read_id][8];
+
+  // An append meets N at most one slot on from the N that its read stage
+  // tested, and before N is fixed it meets the same N.
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   (write_stage.valid && !write_stage.take) |-> (next_slot_fixed ? (16'(next_slot - $past(next_slot)) <= 16'd1)
+                                                                                 : (next_slot == $past(next_slot))));
 
 endmodule
