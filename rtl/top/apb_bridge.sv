@@ -151,6 +151,7 @@ module apb_bridge (
   logic        offset_locked;
   logic        hold_bad;
   logic        partition_error;
+  logic        partition_access;
   logic [2:0]  pending_partition;
 
   fhr_sync #(
@@ -176,6 +177,7 @@ module apb_bridge (
   assign offset_locked = held_write && ((offset == PORT_HOLD) || (offset == PORT_BUDGET)) && config_locked;
   assign hold_bad = held_write && (offset == PORT_HOLD) && ((held_data[7:0] < 8'd2) || (held_data[7:0] > 8'd192));
   assign partition_error = !offset_known || offset_locked || hold_bad;
+  assign partition_access = aligned && partition_range && !partition_error;
 
   assign reg_access = start && aligned && top_range;
   assign port_enable_index = pending_partition;
@@ -183,9 +185,6 @@ module apb_bridge (
   assign reg_address = held_address[7:0];
   assign reg_write_data = held_data[10:0];
 
-  // A core reset during an access clears the answer before the pclk side
-  // sees its reset, and an acknowledge still on its way there would take the
-  // answer as good. The error flag therefore resets to 1.
   // The answers of each arm's partitions are combined and registered before
   // the bridge uses them, because the far partitions' read data spends most
   // of a cycle on the wire. Only the partition with the one outstanding
@@ -209,8 +208,6 @@ module apb_bridge (
     if (!rst_n) begin
       core_state <= CORE_IDLE;
       acknowledge <= 1'b0;
-      response_data <= '0;
-      response_error <= 1'b1;
       cfg_req <= '0;
       cfg_write <= 1'b0;
       cfg_addr <= '0;
@@ -224,13 +221,8 @@ module apb_bridge (
       case (core_state)
         CORE_IDLE: begin
           if (start) begin
-            response_data <= '0;
-            response_error <= 1'b1;
             core_state <= CORE_ANSWER;
-            if (aligned && top_range) begin
-              response_data <= reg_read_data;
-              response_error <= reg_error;
-            end else if (aligned && partition_range && !partition_error) begin
+            if (partition_access) begin
               cfg_req[partition] <= 1'b1;
               cfg_write <= held_write;
               cfg_addr <= offset;
@@ -244,8 +236,6 @@ module apb_bridge (
         end
         CORE_PARTITION: begin
           if (arm_ack != 2'b00) begin
-            response_data <= cfg_write ? '0 : (arm_rdata[0] | arm_rdata[1]);
-            response_error <= 1'b0;
             core_state <= CORE_ANSWER;
           end
         end
@@ -257,6 +247,32 @@ module apb_bridge (
           end
         end
       endcase
+    end
+  end
+
+  // The response changes only in a cycle that answers an access. A core
+  // reset during an access clears it before the pclk side sees its reset, and
+  // an acknowledge still on its way there would take it as good. The error
+  // flag therefore resets to 1.
+  logic answering;
+
+  assign answering = rst_n && ((start && !partition_access) || ((core_state == CORE_PARTITION) && (arm_ack != 2'b00)));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      response_data <= '0;
+      response_error <= 1'b1;
+    end else if (answering) begin
+      if (core_state == CORE_PARTITION) begin
+        response_data <= cfg_write ? '0 : (arm_rdata[0] | arm_rdata[1]);
+        response_error <= 1'b0;
+      end else if (aligned && top_range) begin
+        response_data <= reg_read_data;
+        response_error <= reg_error;
+      end else begin
+        response_data <= '0;
+        response_error <= 1'b1;
+      end
     end
   end
 
