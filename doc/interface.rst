@@ -1174,9 +1174,10 @@ Resets at the ports
    * - ``core_rst_n``
      - ``m_axis_tvalid`` = 0, ``sec_valid`` = 0, no grants, ``cfg_ack`` = 0.
        Buffered and open sections are lost and counters read 0. APB answers
-       PSLVERR, and an access waiting for the core side ends with PSLVERR.
-       After release the top sweeps the wheel for 256 cycles, then sets
-       ``init_done`` and starts granting. Each partition holds
+       PSLVERR. An access that the core side has not answered ends with
+       PSLVERR, and one that it has answered ends with that answer, whole,
+       or with PSLVERR. After release the top sweeps the wheel for 256
+       cycles, then sets ``init_done`` and starts granting. Each partition holds
        ``LINK_FIFO_DEPTH`` credits. Every page and descriptor is free: the
        reset clears the free maps to all free, the reclaim set and its
        engine, the FREE registers and descriptor assembly, the commit

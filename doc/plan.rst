@@ -1411,7 +1411,10 @@ kit's scan flops have no asynchronous reset. Wide data registers that a valid
 bit qualifies have no reset (the receive FIFO storage, the lane words, the
 data and address at the bank pins, the stream data, the beat buffer and the
 link stage payload), since their contents are never used while the valid bit
-is 0. No port accepts a transfer while the logic behind it is in reset.
+is 0. The bridge's held response has no reset either, because a core reset
+can act while the acknowledge of an answered access is still crossing into
+pclk, and the pclk side then takes the response. No port accepts a transfer
+while the logic behind it is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -1427,7 +1430,8 @@ is 0. No port accepts a transfer while the logic behind it is in reset.
        sweeps the wheel SRAM for 256 cycles and only then grants pages and
        descriptors.
      - Stream idle, open contexts and buffered sections lost, counters
-       zero, an APB access in progress ends with PSLVERR.
+       zero, an APB access in progress ends with PSLVERR, or with its
+       answer whole if the core side had answered it.
    * - ``rx_rst_n[p]``
      - Port p's capture and packer and the write side of its receive FIFO,
        and through a synchronized copy the FIFO's read side. The fragment

@@ -250,19 +250,16 @@ module apb_bridge (
     end
   end
 
-  // The response changes only in a cycle that answers an access. A core
-  // reset during an access clears it before the pclk side sees its reset, and
-  // an acknowledge still on its way there would take it as good. The error
-  // flag therefore resets to 1.
+  // The response changes only in a cycle that answers an access, and has no
+  // reset. A core reset can act while the acknowledge of an answered access
+  // is still crossing into pclk, and the pclk side then takes the response,
+  // which must be whole.
   logic answering;
 
   assign answering = rst_n && ((start && !partition_access) || ((core_state == CORE_PARTITION) && (arm_ack != 2'b00)));
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      response_data <= '0;
-      response_error <= 1'b1;
-    end else if (answering) begin
+    if (answering) begin
       if (core_state == CORE_PARTITION) begin
         response_data <= cfg_write ? '0 : (arm_rdata[0] | arm_rdata[1]);
         response_error <= 1'b0;
@@ -275,5 +272,9 @@ module apb_bridge (
       end
     end
   end
+
+  // The check stays on in reset, and compares four-state values, so that it
+  // also holds while the response is unknown after power-up.
+  assert property (@(posedge clk) !answering |=> (response_data === $past(response_data)) && (response_error === $past(response_error)));
 
 endmodule
