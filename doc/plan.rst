@@ -1039,6 +1039,16 @@ which the take cleared and which the walk no longer reads, so an append there
 starts a fresh list. Each entry therefore holds sections of one slot only,
 and no entry needs lap bits.
 
+This needs N to stand still while sections are filed and no slot starts.
+Before release is first enabled after core reset, N follows the slot time
+only while ``buffer_empty`` is 1. A section's first page counts as used at
+the WRITE of its word 0, which reaches the top ahead of the section's DESC
+and COMMIT. ``buffer_empty`` falls, and N stops, three cycles after that
+WRITE, and the wheel takes the COMMIT four cycles after it at the earliest,
+so no section is filed against a moving N. At the enable the engine starts
+slots from N, and a section filed meanwhile streams within ``GRACE`` of its
+release slot or is dropped late, never a lap late.
+
 A section that completes in slot C has R = C + ``HOLD`` and is accepted when
 C + ``HOLD`` - N is at most 255. With ``HOLD`` at most 192 this holds
 whenever C - N is at most 63. The engine starts slot N on time as long as the
@@ -1405,7 +1415,10 @@ kit's scan flops have no asynchronous reset. Wide data registers that a valid
 bit qualifies have no reset (the receive FIFO storage, the lane words, the
 data and address at the bank pins, the stream data, the beat buffer and the
 link stage payload), since their contents are never used while the valid bit
-is 0. No port accepts a transfer while the logic behind it is in reset.
+is 0. The bridge's held response has no reset either, because a core reset
+can act while the acknowledge of an answered access is still crossing into
+pclk, and the pclk side then takes the response. No port accepts a transfer
+while the logic behind it is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -1421,7 +1434,8 @@ is 0. No port accepts a transfer while the logic behind it is in reset.
        sweeps the wheel SRAM for 256 cycles and only then grants pages and
        descriptors.
      - Stream idle, open contexts and buffered sections lost, counters
-       zero, an APB access in progress ends with PSLVERR.
+       zero, an APB access in progress ends with PSLVERR, or with its
+       answer whole if the core side had answered it.
    * - ``rx_rst_n[p]``
      - Port p's capture and packer and the write side of its receive FIFO,
        and through a synchronized copy the FIFO's read side. The fragment
