@@ -487,13 +487,14 @@ PORT_ID never holds two contexts and two first fragments never take one free
 context.
 
 A context is closed as bad and counted in ``AGE_OUTS`` when
-(``slot_time`` - S) mod 2^16 exceeds ``AGE_LIMIT``, with S the slot time at
-header word A of its last fragment. The age scan visits one context a cycle,
-so the close comes up to ``CONTEXTS`` cycles after the limit passes, and
-later while a fragment is being received, because a close waits for the gap
-between fragments. The pages held by a
-partition's open contexts are capped at ``PAGE_CAP``. When a frame with a
-context takes a page while these pages are at or above the cap, the oldest
+(``slot_time`` - S) mod 2^16 is above ``AGE_LIMIT`` and below 32,768, with S
+the slot time at header word A of its last fragment. A context whose S lies
+after a stepped-back ``slot_time`` is therefore not aged. The age scan visits
+one context a cycle, so the close comes up to ``CONTEXTS`` cycles after the
+limit passes, and later while a fragment is being received, because a close
+waits for the gap between fragments. The pages held by a partition's open
+contexts are capped at ``PAGE_CAP``. When a frame with a context takes a
+page while these pages are at or above the cap, the oldest
 other open context (by the order in which they were opened) is closed as bad
 and counted in ``RECLAIMS``. A context that is the only one open goes on past
 the cap. Only one reclaim is outstanding at a time, and a page taken past the
@@ -956,7 +957,8 @@ Partition registers
      - RW
      - 15:0
      - 32
-     - idle slots before an open context ages out
+     - idle slots before an open context ages out, 0 to 32,766 (32,767 and
+       above never age a context)
    * - 0x20
      - BURSTS
      - RO

@@ -317,8 +317,10 @@ module reassembly #(
   logic [15:0]           scan_idle;
   logic                  age_request;
 
+  // Only the half space ahead of S ages a context, so a backward step of the
+  // slot time never makes a context look old.
   assign scan_idle = slot_time - scan_last_q;
-  assign age_request = scan_valid_q && (scan_idle > age_limit);
+  assign age_request = scan_valid_q && !scan_idle[15] && (scan_idle > age_limit);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
