@@ -84,7 +84,8 @@ package fhr_pkg;
   localparam int CNT_FLOW_FULL     = 12;
   localparam int CNT_SEQ_GAPS      = 13;
   localparam int CNT_RX_OVERFLOW   = 14;
-  localparam int COUNTERS          = 15;
+  localparam int CNT_BUFFER_DROP   = 15;
+  localparam int COUNTERS          = 16;
 
   // frame fields
   localparam logic [15:0] PORT_ID_IDLE    = 16'hFFFF;

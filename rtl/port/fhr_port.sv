@@ -145,6 +145,7 @@ module fhr_port (
   logic        fifo_valid;
   logic [33:0] fifo_word;
   logic        fifo_ready;
+  logic        high_water;
   logic [1:0]  overflow_words;
 
   rx_capture u_rx_capture (
@@ -167,6 +168,7 @@ module fhr_port (
     .read_valid     (fifo_valid),
     .read_data      (fifo_word),
     .read_ready     (fifo_ready),
+    .high_water     (high_water),
     .overflow_words (overflow_words)
   );
 
@@ -234,6 +236,7 @@ module fhr_port (
   logic         desc_take_one;
   logic         job_valid;
   section_job_t job;
+  logic         job_buffer_drop;
   logic         job_ready;
   logic         count_key_drop;
   logic         count_context_full;
@@ -247,6 +250,7 @@ module fhr_port (
     .slot_time          (slot_time_q),
     .age_limit          (age_limit),
     .page_cap           (page_cap),
+    .high_water         (high_water),
     .ev_valid           (ev_valid),
     .ev_kind            (ev_kind),
     .ev_data            (ev_data),
@@ -270,6 +274,7 @@ module fhr_port (
     .desc_take_two      (desc_take_two),
     .job_valid          (job_valid),
     .job                (job),
+    .job_buffer_drop    (job_buffer_drop),
     .job_ready          (job_ready),
     .count_key_drop     (count_key_drop),
     .count_context_full (count_context_full),
@@ -300,6 +305,8 @@ module fhr_port (
   logic                 count_late_drop;
   logic                 count_flow_full;
   logic                 count_seq_gap;
+  logic                 count_buffer_drop;
+  logic                 count_grant_drop;
 
   section_end u_section_end (
     .clk                  (clk),
@@ -307,8 +314,10 @@ module fhr_port (
     .test_mode            (test_mode),
     .hold                 (hold),
     .budget               (budget),
+    .high_water           (high_water),
     .job_valid            (job_valid),
     .job                  (job),
+    .job_buffer_drop      (job_buffer_drop),
     .job_ready            (job_ready),
     .desc_count           (desc_count),
     .desc_id0             (desc_id0),
@@ -335,7 +344,9 @@ module fhr_port (
     .count_long_drop      (count_long_drop),
     .count_late_drop      (count_late_drop),
     .count_flow_full      (count_flow_full),
-    .count_seq_gap        (count_seq_gap)
+    .count_seq_gap        (count_seq_gap),
+    .count_buffer_drop    (count_buffer_drop),
+    .count_grant_drop     (count_grant_drop)
   );
 
   flow_table u_flow_table (
@@ -403,6 +414,7 @@ module fhr_port (
     increments[CNT_FLOW_FULL] = {1'b0, count_flow_full};
     increments[CNT_SEQ_GAPS] = {1'b0, count_seq_gap};
     increments[CNT_RX_OVERFLOW] = overflow_words;
+    increments[CNT_BUFFER_DROP] = {1'b0, count_buffer_drop} + {1'b0, count_grant_drop};
   end
 
   port_registers u_port_registers (

@@ -15,6 +15,7 @@ module reassembly #(
   input  logic [15:0]           slot_time,
   input  logic [15:0]           age_limit,
   input  logic [10:0]           page_cap,
+  input  logic                  high_water,
 
   input  logic                  ev_valid,
   input  logic [1:0]            ev_kind,
@@ -42,6 +43,7 @@ module reassembly #(
 
   output logic                  job_valid,
   output fhr_pkg::section_job_t job,
+  output logic                  job_buffer_drop,
   input  logic                  job_ready,
 
   output logic                  count_key_drop,
@@ -80,6 +82,7 @@ module reassembly #(
     logic            vlan;
     logic            type_bad;
     logic            too_long;
+    logic            buffer_drop;
     logic [15:0]     pc_id;
     logic [7:0]      seq_id;
   } context_t;
@@ -695,6 +698,7 @@ module reassembly #(
   context_t              context_table [CONTEXTS];
   context_t              cw;
   context_t              cw_next;
+  context_t              cw_update;
   context_t              cw_loaded;
   logic                  cw_active;
   logic                  cw_has_context;
@@ -712,6 +716,7 @@ module reassembly #(
   logic                  need_job;
   logic                  job_is_d0;
   logic                  job_end;
+  logic                  give_up;
   logic                  active_next;
   logic [9:0]            write_index;
   logic [31:0]           write_word;
@@ -725,7 +730,7 @@ module reassembly #(
   assign c_switch = c_valid && (c_kind == KIND_HDR || c_kind == KIND_KILL);
   assign c_takes_context = (c_kind == KIND_KILL) || (c_mode == MODE_NEW) || (c_mode == MODE_CONT) || (c_mode == MODE_LAST);
   assign write_index = cw.words - 10'd1;
-  assign writable = cw_active && (cw.words != '0) && !cw.type_bad && !cw.too_long;
+  assign writable = cw_active && (cw.words != '0) && !cw.type_bad && !cw.too_long && !cw.buffer_drop;
   assign frame_end = c_valid && c_kind == KIND_END && cw_active && (c_bad || cw_lf);
   assign release_pages = {1'b0, cw.page_slots} + (cw.desc0_written ? 5'd8 : 5'd0);
 
@@ -842,17 +847,22 @@ module reassembly #(
       job_end = 1'b1;
       active_next = 1'b0;
     end
+  end
 
-    // page and descriptor bookkeeping
-    if (need_descs) begin
-      cw_next.pages[0] = page_id;
-      cw_next.page_slots = 4'd1;
-      cw_next.desc0 = desc_id0;
-      cw_next.desc1 = desc_id1;
-      cw_next.desc0_written = 1'b1;
+  // page and descriptor bookkeeping
+  always_comb begin
+    cw_update = cw_next;
+    if (give_up) begin
+      cw_update.buffer_drop = 1'b1;
+    end else if (need_descs) begin
+      cw_update.pages[0] = page_id;
+      cw_update.page_slots = 4'd1;
+      cw_update.desc0 = desc_id0;
+      cw_update.desc1 = desc_id1;
+      cw_update.desc0_written = 1'b1;
     end else if (need_page) begin
-      cw_next.pages[write_index[7:5]] = page_id;
-      cw_next.page_slots = {1'b0, write_index[7:5]} + 4'd1;
+      cw_update.pages[write_index[7:5]] = page_id;
+      cw_update.page_slots = {1'b0, write_index[7:5]} + 4'd1;
     end
   end
 
@@ -863,20 +873,30 @@ module reassembly #(
   logic ok_page;
   logic ok_descs;
   logic ok_job;
+  logic ok_buffer;
+  logic ok_all;
 
   assign ok_write = !need_write || write_ready;
   assign ok_page = !need_page || page_available;
   assign ok_descs = !need_descs || (desc_count >= 3'd2);
   assign ok_job = !need_job || job_ready;
-  assign c_go = ok_write && ok_page && ok_descs && ok_job;
+  assign ok_buffer = ok_page && ok_descs;
+  assign ok_all = ok_write && ok_buffer && ok_job;
+
+  // A frame that lacks a page or descriptors while the receive FIFO is at its
+  // mark is given up and moves on, so the port bus is never held for buffer.
+  // The mark comes from a register, to keep this off the long paths.
+  assign give_up = high_water && !ok_buffer;
+  assign c_go = ok_all || give_up;
   assign stall_up = c_valid && (!c_go || c_hold);
 
-  assign write_valid = need_write && ok_page && ok_descs && ok_job;
+  assign write_valid = need_write && ok_buffer && ok_job;
   assign write_tag = {1'b0, write_page, write_index[4:0]};
   assign write_data = write_word;
-  assign page_take = need_page && c_go;
-  assign desc_take_two = need_descs && c_go;
-  assign job_valid = need_job && ok_write && ok_page && ok_descs;
+  assign page_take = need_page && ok_all;
+  assign desc_take_two = need_descs && ok_all;
+  assign job_valid = need_job && ok_write && ok_buffer;
+  assign job_buffer_drop = cw.buffer_drop;
 
   // job record
   always_comb begin
@@ -910,7 +930,7 @@ module reassembly #(
       cw_first_slot <= '0;
       held_pages <= '0;
     end else if (c_valid && c_go) begin
-      cw <= cw_next;
+      cw <= cw_update;
       cw_active <= active_next;
       if (c_switch) begin
         cw_has_context <= c_takes_context;

@@ -2,9 +2,13 @@
 // Gray-coded pointers cross through 3-stage synchronizers, and the read side
 // keeps one output register. A word that arrives while the FIFO is full is
 // dropped and counted in a Gray-coded counter that crosses the same way.
+// The read side flags, a cycle late, when it sees HIGH_WATER words or more.
 module rx_fifo #(
   parameter int DEPTH = fhr_pkg::RX_FIFO_DEPTH,
-  parameter int WIDTH = 34
+  parameter int WIDTH = 34,
+  // Up to 11 words can follow the one that reaches the mark before the write
+  // side sees the core side read again, so the mark leaves room for them.
+  parameter int HIGH_WATER = DEPTH - 11
 ) (
   input  logic             write_clk,
   input  logic             write_rst_n,
@@ -16,6 +20,7 @@ module rx_fifo #(
   output logic             read_valid,
   output logic [WIDTH-1:0] read_data,
   input  logic             read_ready,
+  output logic             high_water,
   output logic [1:0]       overflow_words
 );
 
@@ -24,6 +29,15 @@ module rx_fifo #(
 
   function automatic logic [PTR_BITS-1:0] to_gray(input logic [PTR_BITS-1:0] value);
     return value ^ (value >> 1);
+  endfunction
+
+  function automatic logic [PTR_BITS-1:0] gray_to_binary(input logic [PTR_BITS-1:0] value);
+    logic [PTR_BITS-1:0] result;
+    result[PTR_BITS-1] = value[PTR_BITS-1];
+    for (int i = PTR_BITS - 2; i >= 0; i--) begin
+      result[i] = result[i + 1] ^ value[i];
+    end
+    return result;
   endfunction
 
   function automatic logic [3:0] gray4_to_binary(input logic [3:0] value);
@@ -151,6 +165,11 @@ module rx_fifo #(
     .q          (drop_gray_sync)
   );
 
+  // words held, as the read side sees them
+  logic [PTR_BITS-1:0] held_words;
+
+  assign held_words = gray_to_binary(write_gray_sync) - read_binary;
+
   assign drop_now = gray4_to_binary(drop_gray_sync);
   assign overflow_words = 2'(drop_now - drop_seen);
 
@@ -162,11 +181,13 @@ module rx_fifo #(
       read_valid <= 1'b0;
       read_data <= '0;
       drop_seen <= '0;
+      high_water <= 1'b0;
     end else begin
       read_binary <= read_binary_next;
       read_gray <= read_gray_next;
       empty <= empty_next;
       drop_seen <= drop_now;
+      high_water <= (held_words >= PTR_BITS'(HIGH_WATER));
       if (read_take) begin
         read_valid <= 1'b1;
         read_data <= memory[read_binary[ADDR_BITS-1:0]];

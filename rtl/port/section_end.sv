@@ -14,9 +14,11 @@ module section_end (
   input  logic                          test_mode,
   input  logic [7:0]                    hold,
   input  logic [15:0]                   budget,
+  input  logic                          high_water,
 
   input  logic                          job_valid,
   input  fhr_pkg::section_job_t         job,
+  input  logic                          job_buffer_drop,
   output logic                          job_ready,
 
   input  logic [2:0]                    desc_count,
@@ -47,7 +49,9 @@ module section_end (
   output logic                          count_long_drop,
   output logic                          count_late_drop,
   output logic                          count_flow_full,
-  output logic                          count_seq_gap
+  output logic                          count_seq_gap,
+  output logic                          count_buffer_drop,
+  output logic                          count_grant_drop
 );
 
   import fhr_pkg::*;
@@ -153,6 +157,7 @@ module section_end (
   // cycle together, nor the two slot sums and the late compare.
   logic                 decide_d0;
   logic                 decide_end_frame;
+  logic                 decide_buffer_drop;
   logic                 decide_length_bad;
   logic                 decide_type_bad;
   logic [15:0]          decide_pc_id;
@@ -173,6 +178,7 @@ module section_end (
       decide_index <= '0;
       decide_d0 <= 1'b0;
       decide_end_frame <= 1'b0;
+      decide_buffer_drop <= 1'b0;
       decide_length_bad <= 1'b0;
       decide_type_bad <= 1'b0;
       decide_pc_id <= '0;
@@ -189,6 +195,7 @@ module section_end (
       decide_index <= write_index;
       decide_d0 <= job.d0_job;
       decide_end_frame <= (job.reason == END_FRAME);
+      decide_buffer_drop <= job_buffer_drop;
       decide_length_bad <= job.too_long || (total_bytes > 12'(MAX_SECTION + 4)) || (total_bytes < 12'(MIN_SECTION + 4));
       decide_type_bad <= job.type_bad;
       decide_pc_id <= job.pc_id;
@@ -220,12 +227,16 @@ module section_end (
     count_type_drop = 1'b0;
     count_late_drop = 1'b0;
     count_flow_full = 1'b0;
+    count_buffer_drop = 1'b0;
     flow_update_valid = 1'b0;
     flow_update_index = decided.flow;
     flow_update_pc_id = decide_pc_id;
     flow_update_expected = decide_seq_id + 8'd1;
     if (decide_d0) begin
       decided.drop = 1'b0;
+    end else if (decide_valid && decide_buffer_drop) begin
+      // given up in reassembly for want of pages or descriptors, however it ended
+      count_buffer_drop = 1'b1;
     end else if (decide_valid && decide_end_frame) begin
       if (decide_length_bad) begin
         count_long_drop = 1'b1;
@@ -324,6 +335,48 @@ module section_end (
   logic [1:0] taken;
 
   assign desc_granted = (desc_count != 3'd0);
+
+  // A committed section that waits for its descriptor while the receive FIFO
+  // is at its mark is dropped, so that the job queue drains and reassembly
+  // never holds the port bus for want of room in it.
+  logic grant_drop;
+
+  assign grant_drop = (state == S_GET_DESC) && !desc_granted && high_water;
+  assign count_grant_drop = grant_drop;
+
+  // Its flow has seen its SEQ_ID already, so the flow's next commit carries
+  // the gap mark from a pending bit. The mark of the head is registered: a
+  // COMMIT always follows at least one DESC cycle of the same head.
+  logic [CONTEXTS-1:0] gap_pending;
+  logic                head_gap_next;
+  logic                head_gap;
+
+  always_comb begin
+    head_gap_next = head_decision.gap;
+    for (int i = 0; i < CONTEXTS; i++) begin
+      if (gap_pending[i] && head_decision.flow == FLOW_BITS'(i)) begin
+        head_gap_next = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      gap_pending <= '0;
+      head_gap <= 1'b0;
+    end else begin
+      head_gap <= head_gap_next;
+      for (int i = 0; i < CONTEXTS; i++) begin
+        if (head_decision.flow == FLOW_BITS'(i)) begin
+          if (grant_drop) begin
+            gap_pending[i] <= 1'b1;
+          end else if (count_frames_ok) begin
+            gap_pending[i] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
 
   // DESCs of a descriptor: one for up to 2 pages, two for 3 to 6, three for
   // 7 or 8 and for D0, which also carries its next link
@@ -435,7 +488,7 @@ module section_end (
       S_COMMIT: begin
         msg_valid = 1'b1;
         msg_kind = MSG_COMMIT;
-        msg_tag = {head.desc0_written ? head.desc0 : last_desc, head_decision.gap, 1'b0, head_decision.flow};
+        msg_tag = {head.desc0_written ? head.desc0 : last_desc, head_gap, 1'b0, head_decision.flow};
         msg_data = {head.release_slot, 16'h0};
       end
       S_FREE_PAGES: begin
@@ -475,7 +528,7 @@ module section_end (
   assert property (@(posedge clk) disable iff (!rst_n) (state == S_DESC && !head.d0_job && head.desc0_written) |-> (head.page_slots != 4'd0));
 
   assign count_frames_ok = (state == S_COMMIT) && msg_ready;
-  assign count_seq_gap = count_frames_ok && head_decision.gap;
+  assign count_seq_gap = count_frames_ok && head_gap;
   assign job_done = ((state == S_COMMIT) && msg_ready)
                   || ((state == S_FREE_WRITTEN) && msg_ready)
                   || ((state == S_DESC) && msg_ready && last_part && head.d0_job)
@@ -509,6 +562,8 @@ module section_end (
               step <= 2'd1;
               state <= S_DESC;
             end
+          end else if (grant_drop) begin
+            state <= S_FREE_PAGES;
           end
         end
         S_DESC: begin
