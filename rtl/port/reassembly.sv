@@ -698,7 +698,6 @@ module reassembly #(
   context_t              context_table [CONTEXTS];
   context_t              cw;
   context_t              cw_next;
-  context_t              cw_update;
   context_t              cw_loaded;
   logic                  cw_active;
   logic                  cw_has_context;
@@ -716,6 +715,7 @@ module reassembly #(
   logic                  need_job;
   logic                  job_is_d0;
   logic                  job_end;
+  logic                  buffer_wait;
   logic                  give_up;
   logic                  active_next;
   logic [9:0]            write_index;
@@ -777,6 +777,8 @@ module reassembly #(
       // write the held word once the next one arrives, so the FCS is never written
       if (writable && write_index[9]) begin
         cw_next.too_long = 1'b1;
+      end else if (give_up) begin
+        cw_next.buffer_drop = 1'b1;
       end else if (writable) begin
         need_write = 1'b1;
         need_page = (write_index[4:0] == 5'd0);
@@ -835,6 +837,8 @@ module reassembly #(
       write_word = cw.held & final_mask;
       if (write_index[9]) begin
         cw_next.too_long = 1'b1;
+      end else if (give_up) begin
+        cw_next.buffer_drop = 1'b1;
       end else begin
         need_write = 1'b1;
         need_page = (write_index[4:0] == 5'd0);
@@ -847,22 +851,17 @@ module reassembly #(
       job_end = 1'b1;
       active_next = 1'b0;
     end
-  end
 
-  // page and descriptor bookkeeping
-  always_comb begin
-    cw_update = cw_next;
-    if (give_up) begin
-      cw_update.buffer_drop = 1'b1;
-    end else if (need_descs) begin
-      cw_update.pages[0] = page_id;
-      cw_update.page_slots = 4'd1;
-      cw_update.desc0 = desc_id0;
-      cw_update.desc1 = desc_id1;
-      cw_update.desc0_written = 1'b1;
+    // page and descriptor bookkeeping
+    if (need_descs) begin
+      cw_next.pages[0] = page_id;
+      cw_next.page_slots = 4'd1;
+      cw_next.desc0 = desc_id0;
+      cw_next.desc1 = desc_id1;
+      cw_next.desc0_written = 1'b1;
     end else if (need_page) begin
-      cw_update.pages[write_index[7:5]] = page_id;
-      cw_update.page_slots = {1'b0, write_index[7:5]} + 4'd1;
+      cw_next.pages[write_index[7:5]] = page_id;
+      cw_next.page_slots = {1'b0, write_index[7:5]} + 4'd1;
     end
   end
 
@@ -873,29 +872,34 @@ module reassembly #(
   logic ok_page;
   logic ok_descs;
   logic ok_job;
-  logic ok_buffer;
-  logic ok_all;
 
   assign ok_write = !need_write || write_ready;
   assign ok_page = !need_page || page_available;
   assign ok_descs = !need_descs || (desc_count >= 3'd2);
   assign ok_job = !need_job || job_ready;
-  assign ok_buffer = ok_page && ok_descs;
-  assign ok_all = ok_write && ok_buffer && ok_job;
-
-  // A frame that lacks a page or descriptors while the receive FIFO is at its
-  // mark is given up and moves on, so the port bus is never held for buffer.
-  // The mark comes from a register, to keep this off the long paths.
-  assign give_up = high_water && !ok_buffer;
-  assign c_go = ok_all || give_up;
+  assign c_go = ok_write && ok_page && ok_descs && ok_job;
   assign stall_up = c_valid && (!c_go || c_hold);
 
-  assign write_valid = need_write && ok_buffer && ok_job;
+  // A frame that has waited a cycle for a page or descriptors while the
+  // receive FIFO is at its mark is given up: it needs nothing more, so stage C
+  // moves on and the port bus is never held for buffer. Both terms are
+  // registers, to keep the stall paths short.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      buffer_wait <= 1'b0;
+    end else begin
+      buffer_wait <= c_valid && !c_go && !(ok_page && ok_descs);
+    end
+  end
+
+  assign give_up = buffer_wait && high_water;
+
+  assign write_valid = need_write && ok_page && ok_descs && ok_job;
   assign write_tag = {1'b0, write_page, write_index[4:0]};
   assign write_data = write_word;
-  assign page_take = need_page && ok_all;
-  assign desc_take_two = need_descs && ok_all;
-  assign job_valid = need_job && ok_write && ok_buffer;
+  assign page_take = need_page && c_go;
+  assign desc_take_two = need_descs && c_go;
+  assign job_valid = need_job && ok_write && ok_page && ok_descs;
   assign job_buffer_drop = cw.buffer_drop;
 
   // job record
@@ -930,7 +934,7 @@ module reassembly #(
       cw_first_slot <= '0;
       held_pages <= '0;
     end else if (c_valid && c_go) begin
-      cw <= cw_update;
+      cw <= cw_next;
       cw_active <= active_next;
       if (c_switch) begin
         cw_has_context <= c_takes_context;
