@@ -388,12 +388,24 @@ The partition checks and decides each closed frame in the cycle after it
 ends, and it sends the frame's last descriptor and COMMIT, or its FREEs, in
 the link cycles that section words leave free, holding up to 8 closed frames
 in a queue meanwhile. Words that arrive while both that queue and the
-receive FIFO are full are lost and counted in ``RX_OVERFLOW``. The block
-takes every burst at line rate, with no word lost, when every open frame of
-every port ends in a 12-byte XGEM frame in one burst, with each port's
-``QUOTA`` at most 128 (the default). With a higher ``QUOTA`` one port can
-close longer sections in such a burst than the design specification derives
-(Frame ends back to back), and words can be lost.
+receive FIFO are full are lost and counted in ``RX_OVERFLOW``.
+
+The block takes every burst at line rate, with no word lost, when every
+open frame of every port ends in a 12-byte XGEM frame in one burst, with each
+port's ``QUOTA`` at most 128 (the default). With a higher ``QUOTA`` one port
+can close longer sections in such a burst than the design specification
+derives (Frame ends back to back), and words can be lost.
+
+A port never holds its bus for want of pages or descriptors. While the
+partition's receive FIFO holds 5 words or more (its high-water mark, derived
+in the design specification, Receive FIFO high-water mark), a frame that has
+waited a cycle for a page or for descriptors is given up. It writes no more
+words, the rest of its fragments are taken and discarded, and at its end it
+is dropped with all that it holds freed. A committed section that waits for
+its descriptor while the mark is reached is dropped the same way. Both are
+counted in ``BUFFER_DROP`` (Frame checks). Note that the sequencers of a
+burst of frame ends on many ports wait for descriptors, so such a burst can
+lose sections this way, though never words.
 
 A section is filed in time for its release slot R = C + ``HOLD`` when
 (``HOLD`` - 1) x slot is at least 330 ns: ``HOLD`` at least 7 with 64 ns
@@ -444,6 +456,9 @@ that fails decides its counter.
    * - First fragment (LF = 0, no open context) with every context open
      - fragment discarded
      - ``CONTEXT_FULL``
+   * - Frame given up for want of a page or descriptors
+     - dropped however it ends, and no check below is made
+     - ``BUFFER_DROP``
    * - Frame length without FCS over 2,048 or under 60 bytes
      - dropped
      - ``LONG_DROP``
@@ -460,13 +475,18 @@ that fails decides its counter.
    * - New flow with the flow table full
      - dropped
      - ``FLOW_FULL``
+   * - Passed, but no descriptor while the receive FIFO is at its mark
+     - dropped after the flow table took its SEQ_ID, and the flow's next
+       committed section carries the gap mark
+     - ``BUFFER_DROP``
    * - Committed
      - sent to the top
      - ``FRAMES_OK``, and ``SEQ_GAPS`` when marked
 
-Every dropped frame frees all that it held. After a lost fragment, the rest
-of its frame opens a context of its own or arrives with none, and ends in
-``FCS_ERR`` or by age-out.
+Every dropped frame frees all that it held. A given-up frame that a kill
+ends (age-out, reclaim, key index) is counted in the kill's counter as well.
+After a lost fragment, the rest of its frame opens a context of its own or
+arrives with none, and ends in ``FCS_ERR`` or by age-out.
 
 Frames and sections
 ===================
@@ -1049,6 +1069,12 @@ Partition registers
      - 31:0
      - 0
      - words lost at the receive FIFO
+   * - 0x5C
+     - BUFFER_DROP
+     - RO
+     - 31:0
+     - 0
+     - sections dropped for want of pages or descriptors
 
 The age scan and the counters keep running while a partition is disabled, so
 its open contexts age out.

@@ -468,6 +468,51 @@ the ports whose receive FIFO holds at least 6 of its 12 entries, in round
 robin, and then the others in round robin. With that rule the workload run
 lost no word (Verification).
 
+Receive FIFO high-water mark
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A partition that runs out of pages or descriptors must not hold its port
+bus. The receive FIFO's read side therefore registers a flag while it counts
+``HIGH_WATER`` words or more (its synchronized write pointer less its read
+pointer), and reassembly and the sequencer give up a frame or section that
+waits for buffer while the flag is set (interface specification, Bursts and
+XGEM frames). The mark must leave room for every word that can arrive between
+the write that reaches it and the first write that the write side can take
+again once the core side reads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 15 15
+
+   * - Step, at its longest
+     - Core cycles
+     - Forwarded cycles
+   * - The write pointer crosses its three synchronizer stages
+     - 3
+     -
+   * - The flag register
+     - 1
+     -
+   * - The sequencer drops a waiting section and sends its two FREEs, the
+       job queue takes reassembly's job, stage A's queue frees a place, a
+       kill takes it, and the delineator reads (a frame given up in
+       reassembly takes 3 to 5 of these cycles)
+     - 6
+     -
+   * - The read pointer crosses its three stages and clears the full flag
+     -
+     - 4.5
+   * - Total
+     - 10
+     - 7.5 + 4.5 = 12
+
+In those 12 forwarded cycles 11 words arrive after the one that reaches the
+mark, so the mark is 16 - 11 = 5 words. A higher mark would need a deeper
+FIFO, because the same 11 words of reaction apply to any depth. Note that a
+burst of frame ends on many ports fills the FIFO past 5 words while its
+sequencers wait for descriptors (Frame ends back to back), so such bursts can
+lose sections to this rule.
+
 Link order
 ----------
 
