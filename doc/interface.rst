@@ -390,12 +390,24 @@ The partition checks and decides each closed frame in the cycle after it
 ends, and it sends the frame's last descriptor and COMMIT, or its FREEs, in
 the link cycles that section words leave free, holding up to 8 closed frames
 in a queue meanwhile. Words that arrive while both that queue and the
-receive FIFO are full are lost and counted in ``RX_OVERFLOW``. The block
-takes every burst at line rate, with no word lost, when every open frame of
-every port ends in a 12-byte XGEM frame in one burst, with each port's
-``QUOTA`` at most 128 (the default). With a higher ``QUOTA`` one port can
-close longer sections in such a burst than the design specification derives
-(Frame ends back to back), and words can be lost.
+receive FIFO are full are lost and counted in ``RX_OVERFLOW``.
+
+The block takes every burst at line rate, with no word lost, when every
+open frame of every port ends in a 12-byte XGEM frame in one burst, with each
+port's ``QUOTA`` at most 128 (the default). With a higher ``QUOTA`` one port
+can close longer sections in such a burst than the design specification
+derives (Frame ends back to back), and words can be lost.
+
+A port never holds its bus for want of pages or descriptors. While the
+partition's receive FIFO holds 5 words or more (its high-water mark, derived
+in the design specification, Receive FIFO high-water mark), a frame that has
+waited a cycle for a page or for descriptors is given up. It writes no more
+words, the rest of its fragments are taken and discarded, and at its end it
+is dropped with all that it holds freed. A committed section that waits for
+its descriptor while the mark is reached is dropped the same way. Both are
+counted in ``BUFFER_DROP`` (Frame checks). Note that the sequencers of a
+burst of frame ends on many ports wait for descriptors, so such a burst can
+lose sections this way, though never words.
 
 The promise does not cover the following inputs, which lose words in the
 receive FIFOs when they come on all eight ports at once:
@@ -463,6 +475,9 @@ that fails decides its counter.
    * - First fragment (LF = 0, no open context) with every context open
      - fragment discarded
      - ``CONTEXT_FULL``
+   * - Frame given up for want of a page or descriptors
+     - dropped however it ends, and no check below is made
+     - ``BUFFER_DROP``
    * - Frame length without FCS over 2,048 or under 60 bytes
      - dropped
      - ``LONG_DROP``
@@ -479,16 +494,22 @@ that fails decides its counter.
    * - New flow with the flow table full
      - dropped
      - ``FLOW_FULL``
+   * - Passed, but no descriptor while the receive FIFO is at its mark
+     - dropped after the flow table took its SEQ_ID, and the flow's next
+       committed section carries the gap mark
+     - ``BUFFER_DROP``
    * - Committed
      - sent to the top
      - ``FRAMES_OK``, and ``SEQ_GAPS`` when marked
 
-Every dropped frame frees all that it held. After a lost fragment, the rest
-of its frame opens a context of its own or arrives with none, and ends in
-``FCS_ERR`` or by age-out. When the words lost in the receive FIFO include a
-burst's last word, the fragment being received ends bad only when the port's
-next burst starts (or at an rx reset). Until then its frame keeps the pages
-and descriptors it holds, and ``buffer_empty`` stays 0.
+Every dropped frame frees all that it held. A given-up frame that a kill
+ends (age-out, reclaim, key index) is counted in the kill's counter as well.
+After a lost fragment, the rest of its frame opens a context of its own or
+arrives with none, and ends in ``FCS_ERR`` or by age-out. When the words lost
+in the receive FIFO include a burst's last word, the fragment being received
+ends bad only when the port's next burst starts (or at an rx reset). Until
+then its frame keeps the pages and descriptors it holds, and ``buffer_empty``
+stays 0.
 
 Frames and sections
 ===================
@@ -509,13 +530,14 @@ PORT_ID never holds two contexts and two first fragments never take one free
 context.
 
 A context is closed as bad and counted in ``AGE_OUTS`` when
-(``slot_time`` - S) mod 2^16 exceeds ``AGE_LIMIT``, with S the slot time at
-header word A of its last fragment. The age scan visits one context a cycle,
-so the close comes up to ``CONTEXTS`` cycles after the limit passes, and
-later while a fragment is being received, because a close waits for the gap
-between fragments. The pages held by a
-partition's open contexts are capped at ``PAGE_CAP``. When a frame with a
-context takes a page while these pages are at or above the cap, the oldest
+(``slot_time`` - S) mod 2^16 is above ``AGE_LIMIT`` and below 32,768, with S
+the slot time at header word A of its last fragment. A context whose S lies
+after a stepped-back ``slot_time`` is therefore not aged. The age scan visits
+one context a cycle, so the close comes up to ``CONTEXTS`` cycles after the
+limit passes, and later while a fragment is being received, because a close
+waits for the gap between fragments. The pages held by a partition's open
+contexts are capped at ``PAGE_CAP``. When a frame with a context takes a
+page while these pages are at or above the cap, the oldest
 other open context (by the order in which they were opened) is closed as bad
 and counted in ``RECLAIMS``. A context that is the only one open goes on past
 the cap. Only one reclaim is outstanding at a time, and a page taken past the
@@ -982,7 +1004,8 @@ Partition registers
      - RW
      - 15:0
      - 32
-     - idle slots before an open context ages out
+     - idle slots before an open context ages out, 0 to 32,766 (32,767 and
+       above never age a context)
    * - 0x20
      - BURSTS
      - RO
@@ -1073,6 +1096,12 @@ Partition registers
      - 31:0
      - 0
      - words lost at the receive FIFO
+   * - 0x5C
+     - BUFFER_DROP
+     - RO
+     - 31:0
+     - 0
+     - sections dropped for want of pages or descriptors
 
 The age scan and the counters keep running while a partition is disabled, so
 its open contexts age out.

@@ -105,7 +105,7 @@ on it in this order.
        word of a burst.
    * - ``rx_fifo``
      - both
-     - Asynchronous FIFO of 16 words of 34 bits, Gray pointers through
+     - Asynchronous FIFO of 32 words of 34 bits, Gray pointers through
        3-stage synchronizers. The write side fills at 0.75 of the rate at
        which the core side can read.
    * - ``xgem_delineator``
@@ -467,6 +467,51 @@ with plain round robin at every bank a later version of the workload run lost
 the ports whose receive FIFO holds at least 6 of its 12 entries, in round
 robin, and then the others in round robin. With that rule the workload run
 lost no word (Verification).
+
+Receive FIFO high-water mark
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A partition that runs out of pages or descriptors must not hold its port
+bus. The receive FIFO's read side therefore registers a flag while it counts
+``HIGH_WATER`` words or more (its synchronized write pointer less its read
+pointer), and reassembly and the sequencer give up a frame or section that
+waits for buffer while the flag is set (interface specification, Bursts and
+XGEM frames). The mark must leave room for every word that can arrive between
+the write that reaches it and the first write that the write side can take
+again once the core side reads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 15 15
+
+   * - Step, at its longest
+     - Core cycles
+     - Forwarded cycles
+   * - The write pointer crosses its three synchronizer stages
+     - 3
+     -
+   * - The flag register
+     - 1
+     -
+   * - The sequencer drops a waiting section and sends its two FREEs, the
+       job queue takes reassembly's job, stage A's queue frees a place, a
+       kill takes it, and the delineator reads (a frame given up in
+       reassembly takes 3 to 5 of these cycles)
+     - 6
+     -
+   * - The read pointer crosses its three stages and clears the full flag
+     -
+     - 4.5
+   * - Total
+     - 10
+     - 7.5 + 4.5 = 12
+
+In those 12 forwarded cycles 11 words arrive after the one that reaches the
+mark, so the mark is the depth less 11 words. The mark must also stay above
+what the FIFO holds while sequencers wait for descriptors in a burst of frame
+ends on every port (Frame ends back to back), or such bursts lose sections to
+this rule. The fragments run filled a 16-word FIFO to 13 words there, so the
+FIFO has 32 words and the mark is 21.
 
 Link order
 ----------

@@ -13,7 +13,7 @@ package fhr_pkg;
   localparam int DESCS           = 256;
   localparam int DESC_BITS       = 8;
   localparam int SLOTS           = 256;
-  localparam int RX_FIFO_DEPTH   = 16;
+  localparam int RX_FIFO_DEPTH   = 32;
   localparam int LINK_FIFO_DEPTH = 12;
   localparam int PAGE_QUEUE      = 8;
   localparam int DESC_QUEUE      = 4;
@@ -84,7 +84,8 @@ package fhr_pkg;
   localparam int CNT_FLOW_FULL     = 12;
   localparam int CNT_SEQ_GAPS      = 13;
   localparam int CNT_RX_OVERFLOW   = 14;
-  localparam int COUNTERS          = 15;
+  localparam int CNT_BUFFER_DROP   = 15;
+  localparam int COUNTERS          = 16;
 
   // frame fields
   localparam logic [15:0] PORT_ID_IDLE    = 16'hFFFF;

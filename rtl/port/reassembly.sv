@@ -15,6 +15,7 @@ module reassembly #(
   input  logic [15:0]           slot_time,
   input  logic [15:0]           age_limit,
   input  logic [10:0]           page_cap,
+  input  logic                  high_water,
 
   input  logic                  ev_valid,
   input  logic [1:0]            ev_kind,
@@ -42,6 +43,7 @@ module reassembly #(
 
   output logic                  job_valid,
   output fhr_pkg::section_job_t job,
+  output logic                  job_buffer_drop,
   input  logic                  job_ready,
 
   output logic                  count_key_drop,
@@ -80,6 +82,7 @@ module reassembly #(
     logic            vlan;
     logic            type_bad;
     logic            too_long;
+    logic            buffer_drop;
     logic [15:0]     pc_id;
     logic [7:0]      seq_id;
   } context_t;
@@ -317,8 +320,10 @@ module reassembly #(
   logic [15:0]           scan_idle;
   logic                  age_request;
 
+  // Only the half space ahead of S ages a context, so a backward step of the
+  // slot time never makes a context look old.
   assign scan_idle = slot_time - scan_last_q;
-  assign age_request = scan_valid_q && (scan_idle > age_limit);
+  assign age_request = scan_valid_q && !scan_idle[15] && (scan_idle > age_limit);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -710,6 +715,8 @@ module reassembly #(
   logic                  need_job;
   logic                  job_is_d0;
   logic                  job_end;
+  logic                  buffer_wait;
+  logic                  give_up;
   logic                  active_next;
   logic [9:0]            write_index;
   logic [31:0]           write_word;
@@ -723,7 +730,7 @@ module reassembly #(
   assign c_switch = c_valid && (c_kind == KIND_HDR || c_kind == KIND_KILL);
   assign c_takes_context = (c_kind == KIND_KILL) || (c_mode == MODE_NEW) || (c_mode == MODE_CONT) || (c_mode == MODE_LAST);
   assign write_index = cw.words - 10'd1;
-  assign writable = cw_active && (cw.words != '0) && !cw.type_bad && !cw.too_long;
+  assign writable = cw_active && (cw.words != '0) && !cw.type_bad && !cw.too_long && !cw.buffer_drop;
   assign frame_end = c_valid && c_kind == KIND_END && cw_active && (c_bad || cw_lf);
   assign release_pages = {1'b0, cw.page_slots} + (cw.desc0_written ? 5'd8 : 5'd0);
 
@@ -770,6 +777,8 @@ module reassembly #(
       // write the held word once the next one arrives, so the FCS is never written
       if (writable && write_index[9]) begin
         cw_next.too_long = 1'b1;
+      end else if (give_up) begin
+        cw_next.buffer_drop = 1'b1;
       end else if (writable) begin
         need_write = 1'b1;
         need_page = (write_index[4:0] == 5'd0);
@@ -828,6 +837,8 @@ module reassembly #(
       write_word = cw.held & final_mask;
       if (write_index[9]) begin
         cw_next.too_long = 1'b1;
+      end else if (give_up) begin
+        cw_next.buffer_drop = 1'b1;
       end else begin
         need_write = 1'b1;
         need_page = (write_index[4:0] == 5'd0);
@@ -869,12 +880,27 @@ module reassembly #(
   assign c_go = ok_write && ok_page && ok_descs && ok_job;
   assign stall_up = c_valid && (!c_go || c_hold);
 
+  // A frame that has waited a cycle for a page or descriptors while the
+  // receive FIFO is at its mark is given up: it needs nothing more, so stage C
+  // moves on and the port bus is never held for buffer. Both terms are
+  // registers, to keep the stall paths short.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      buffer_wait <= 1'b0;
+    end else begin
+      buffer_wait <= c_valid && !c_go && !(ok_page && ok_descs);
+    end
+  end
+
+  assign give_up = buffer_wait && high_water;
+
   assign write_valid = need_write && ok_page && ok_descs && ok_job;
   assign write_tag = {1'b0, write_page, write_index[4:0]};
   assign write_data = write_word;
   assign page_take = need_page && c_go;
   assign desc_take_two = need_descs && c_go;
   assign job_valid = need_job && ok_write && ok_page && ok_descs;
+  assign job_buffer_drop = cw.buffer_drop;
 
   // job record
   always_comb begin
