@@ -14,7 +14,7 @@ package fhr_pkg;
   localparam int DESC_BITS       = 8;
   localparam int SLOTS           = 256;
   localparam int RX_FIFO_DEPTH   = 16;
-  localparam int LINK_FIFO_DEPTH = 12;
+  localparam int LINK_FIFO_DEPTH = 20;
   localparam int PAGE_QUEUE      = 8;
   localparam int DESC_QUEUE      = 4;
   localparam int JOB_QUEUE       = 8;
