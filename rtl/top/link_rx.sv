@@ -181,25 +181,43 @@ module link_rx (
     end
   end
 
-  // The fields of every entry are also kept in registers in age order, so
-  // that the window logic starts from flops and never reads the storage.
-  // After a pop they shift toward the head, and the entry arriving now lands
-  // behind the stored ones.
-  head_t position [DEPTH];
-  logic  stored_valid [8];
-  head_t source [DEPTH + 4];
+  // The fields of the eight oldest entries are also kept in registers in age
+  // order, so that the window logic starts from flops. After a pop they shift
+  // toward the head, and the entry arriving now lands behind the stored ones.
+  // The four entries behind them refill the registers from the storage, two
+  // rows past the window in each column, so that the pop count, which comes
+  // late from the bank arbiters, selects among eight registers only, whatever
+  // the depth.
+  localparam int KEPT = 8;
+
+  head_t position [KEPT];
+  logic  stored_valid [KEPT];
+  head_t column_behind [4];
+  head_t source [KEPT + 4];
 
   always_comb begin
-    for (int s = 0; s < 8; s++) begin
+    for (int c = 0; c < 4; c++) begin
+      logic [ROW_BITS-1:0] row;
+      entry_t              stored_entry;
+      row = (2'(c) < read_column) ? next_row(read_row) : read_row;
+      stored_entry = entry[c][next_row(next_row(row))];
+      column_behind[c] = head_fields(stored_entry.kind, stored_entry.tag[5], stored_entry.tag[3:0]);
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < KEPT; s++) begin
       stored_valid[s] = (5'(s) < count);
     end
-    for (int s = 0; s < DEPTH + 4; s++) begin
+    for (int s = 0; s < KEPT + 4; s++) begin
       if (msg_valid && (count == 5'(s))) begin
         source[s] = incoming_head;
-      end else if (s < DEPTH) begin
-        source[s] = position[s % DEPTH];
+      end else if (s < KEPT) begin
+        source[s] = position[s % KEPT];
+      end else if (count > 5'(s)) begin
+        source[s] = column_behind[read_column + 2'(s - KEPT)];
       end else begin
-        source[s] = incoming_head;
+        source[s] = '0;
       end
     end
   end
@@ -369,7 +387,7 @@ module link_rx (
       credit <= 1'b0;
       urgent <= 1'b0;
       offer_valid <= '0;
-      for (int j = 0; j < DEPTH; j++) begin
+      for (int j = 0; j < KEPT; j++) begin
         position[j] <= '0;
       end
       for (int l = 0; l < 4; l++) begin
@@ -389,7 +407,7 @@ module link_rx (
       owed <= owed_next;
       credit <= (owed != 5'd0);
       urgent <= urgent_next;
-      for (int j = 0; j < DEPTH; j++) begin
+      for (int j = 0; j < KEPT; j++) begin
         for (int p = 0; p <= 4; p++) begin
           if (pop[p]) begin
             position[j] <= source[j + p];
