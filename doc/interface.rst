@@ -581,7 +581,7 @@ Messages
 
 A partition sends at most one message per core cycle, and every message
 costs one credit. After core reset it holds ``LINK_FIFO_DEPTH`` credits
-(12). The top returns a credit, as a one-cycle pulse on ``sec_credit``, for
+(20). The top returns a credit, as a one-cycle pulse on ``sec_credit``, for
 each message that leaves its receive FIFO, at most one a cycle, so the
 credits of messages that leave together come back over the following cycles.
 
@@ -1240,7 +1240,7 @@ Where requests meet
    * - Bank
      - half-row read of the release engine, writes of up to 8 ports
      - The read wins. Among writes, the bank first serves the ports whose
-       receive FIFO holds at least ``LINK_FIFO_DEPTH`` / 2 (6) entries and
+       receive FIFO holds at least ``LINK_FIFO_DEPTH`` / 2 (10) entries and
        then the others, within each group in round robin from the port after
        the one it granted last. A port offers at most four words a
        cycle, one for each bank mod 4, each the oldest unwritten WRITE of

@@ -371,8 +371,12 @@ ports bring 6 words per core cycle (199.07 Gb/s). The release side moves one
 A half-row read leaves the other eight banks free in every cycle, so the
 writes always have eight banks against six words. Within a page the beats
 alternate between the two halves. Two reads in a row fall on one half only
-where a page or a section ends, and every section has at least two beats
-(at least 60 bytes), so the longest run of reads on one half is 2 cycles.
+where a page ends, and three where a section ends in a page of one beat (129
+to 160 bytes, for example) and the next section starts on the same half, so
+the longest run of reads on one half is 3 cycles. Over longer spans a stream
+of sections of four pages or more reads each half in half of the cycles, and a
+stream of three-beat sections whose pages all start on one half reads that
+half in two cycles of three.
 Reading whole rows instead would block all sixteen banks on every read, and
 with three-beat sections (65 to 96 bytes) a port would get one write cycle
 in three, 0.67 words per cycle against 0.75 arriving.
@@ -441,32 +445,65 @@ back for use at edge 8.
 owe the rest, and since the link brings at most one message a cycle the
 owed credits never build up over time.
 
-The link's average rate was highest for 60-byte sections, 15 WRITEs, 4 DESCs
-and a COMMIT for every 18 input words, 0.83 messages per cycle, with release
-1.0's four DESCs a descriptor. With 1 to 3 DESCs it is at most about 0.75 (a
-60-byte section takes 0.71), and the 0.83 below is kept as the bound. The receive
-FIFO, and so the credits, is ``LINK_FIFO_DEPTH`` = 12 entries.
+A port sends at most about 0.76 messages a cycle at line rate. A section of
+n words arrives in n + 3 input words (its XGEM header and FCS) and needs n
+WRITEs, 1 to 3 DESCs for each of its descriptors and a COMMIT. The highest
+rate is that of an 11-page section, 321 WRITEs, 5 DESCs and a COMMIT in 324
+input words, or 0.757 a cycle. Sections of up to 2 pages stay below 0.75 (a
+60-byte section takes 0.71). Below, r = 0.76.
 
-* 8 entries keep the link at one message per cycle around the loop.
-* 4 entries are the write window, whose words can each wait a turn at their
-  bank.
+The receive FIFO at the top, and so the credits, is ``LINK_FIFO_DEPTH`` = 20
+entries, which cover the loop and the longest wait of a head WRITE at its bank.
 
-At the 0.83 average, 6.7 credits are in flight and 5.3 spare, so a head word
-can wait 6 cycles for its bank before the partition holds a message back,
-three times the longest run of reads on one half (2 cycles). Past that the
-partition's own receive FIFO takes the port's 0.75 words per cycle. It holds
-16 words, of which about 4 are taken by the pointer synchronizers' round trip,
-so it adds 12 / 0.75 = 16 cycles before a word is lost. A port that fell
-behind catches up at up to four bank writes per cycle while the link delivers
-at most one message per cycle. The arbitration wait among ports is not bounded
-by this arithmetic, so the workload run measures it with every port at line
-rate. The FIFO had 16 entries while the window had two lanes and the loop was
-10 cycles. With four lanes a port drains its window fast enough for 12, but
-with plain round robin at every bank a later version of the workload run lost
-2 words on seed 1. Each bank therefore serves first, after the release read,
-the ports whose receive FIFO holds at least 6 of its 12 entries, in round
-robin, and then the others in round robin. With that rule the workload run
-lost no word (Verification).
+* 6 entries (0.76 x 8) keep a port at its message rate around the loop.
+* 14 entries (0.76 x 18) cover the longest wait at a bank, 18 cycles, derived
+  below. The four entries of the write window are among them.
+
+A port offers at most one word to a bank at a time, and each bank serves the
+urgent ports (below) in round robin from the port after the one it granted
+last, so at most seven writes of other ports go to a bank ahead of a waiting
+word. Every section starts at word 0 of a page, in bank 0 or 8, so ports that
+send the same traffic at the same time all meet there, up to eight at once.
+While sections of four pages or more stream, any n cycles that hold at most
+one section end read one half in at most n / 2 + 1 of them, with n / 2
+rounded up. A bank is then free in 8 of any 18 cycles and takes the eight
+writes within 18 cycles, so a head WRITE waits at most W = 18 cycles, and the
+port whose word is last in the round waits that long. The other ports then
+move on ahead of it at the same pace, and every later bank serves them in the
+order in which they reach it, so the port stays up to W behind them for as
+long as they send the same traffic. Its credits are held for the loop and
+that wait, and it keeps its pace only if r x (8 + W) = 19.8 credits are free
+for it, which the 20 entries give. Its words then wait at the top, where the
+window writes up to four a cycle once the bank frees, and not in the
+partition.
+
+Each bank serves first, after the release read, the ports whose receive FIFO
+at the top holds at least half of its entries (10), in round robin, and then
+the others in round robin. A port that is not urgent can be passed by urgent
+ones more than seven times, but it holds fewer than 10 entries, so with the
+loop's 6 its credits are not short. In a round of eight, the port served k-th
+has waited about 2k cycles and holds about 1 + 1.5k entries, so only the last
+three are urgent afterwards. Where the ports meet again soon (two section
+starts close together, as with short first fragments), the port served last
+then waits for at most the other two, about 6 cycles, and not for all seven
+again.
+
+The partition's own receive FIFO holds 16 words, of which about 4 are taken
+by the pointer synchronizers' round trip, so it adds 12 words, 16 cycles of
+the port's 0.75 words a cycle. It takes what the credits leave. A section end
+sends its DESCs and COMMIT, up to 7 messages, in the cycles of the next XGEM
+header and FCS, so the loop and a wait can hold up to about 4 messages more
+than the average. A second meeting adds up to 6 cycles to W. A stream of
+three-beat sections whose pages all start on one half frees a bank in only 8
+of 24 cycles, so a wait behind it also reaches 24 cycles. A wait of 24 cycles
+holds 0.76 x 32 = 24.3 credits, and with a section end it puts about 8 words
+into the receive FIFO. Words there drain at only about 0.24 a cycle, the
+link's spare rate, so the receive FIFO covers one such wait at a time. A port
+that stayed 24 cycles behind would send 20 / 32 = 0.63 messages a cycle
+against its 0.76, and would lose a word after about 90 cycles. That case, all
+ports in step for that long while such a stream is released, is outside this
+bound. The workload run measures the wait with every port at line rate
+(Verification).
 
 Link order
 ----------
