@@ -2589,6 +2589,7 @@ module fhr_tb;
   task automatic test_reset_core();
     logic [31:0] value;
     bit error;
+    realtime phase_start;
     set_defaults();
     sb.hold[0] = 6;
     power_up(1'b0);
@@ -2646,6 +2647,13 @@ module fhr_tb;
     for (int p = 0; p < PORTS; p++)
       sb.generate_traffic(p, 600.0);
     finish_checks(1'b1);
+
+    phase_start = $realtime;
+    answer_across_core_reset();
+    $display("reset_core: read answers across a core reset took %0.2f us", ($realtime - phase_start) / 1000.0);
+    phase_start = $realtime;
+    filed_before_enable();
+    $display("reset_core: sections filed before the first release_enable took %0.2f us", ($realtime - phase_start) / 1000.0);
   endtask
 
   // Core reset while every port is in the middle of a long burst. The idle reset before it
@@ -2782,6 +2790,169 @@ module fhr_tb;
   realtime reset_end;
   int age_value[PORTS];
   string early_served[$];
+
+  // Read answer crossing into pclk at a core reset. A read of ID or of a partition's HOLD is
+  // answered by the core side, and core_rst_n falls while the acknowledge crosses the pclk
+  // synchronizer, at each offset below before the pclk edge at which the bridge takes the
+  // answer. That edge comes from an undisturbed read of the same register 19 pclk cycles
+  // earlier, which puts core_clk within 7 ps of the same phase, and the edge of the read itself
+  // gives the offset that was met. Each read must end with PSLVERR or with the whole value.
+  localparam int ANSWER_CALIBRATION_CYCLES = 19;
+  real answer_offsets_ns[8] = '{4.0, 3.0, 2.5, 2.0, 1.5, 1.0, 0.5, -0.5};
+
+  task automatic timed_read(input logic [11:0] address, output realtime setup_edge, output realtime answer_edge,
+                            output logic [31:0] value, output bit error);
+    fork
+      apb.access(1'b0, address, 0, value, error);
+      begin
+        wait (apb_bus.psel === 1'b1 && apb_bus.penable === 1'b0);
+        setup_edge = $realtime;
+        wait (apb_bus.penable === 1'b1 && apb_bus.pready === 1'b1);
+        answer_edge = $realtime;
+      end
+    join
+  endtask
+
+  task automatic answer_across_core_reset();
+    logic [11:0] address;
+    logic [31:0] expected;
+    logic [31:0] value;
+    bit error;
+    realtime calibration_setup;
+    realtime calibration_answer;
+    realtime case_setup;
+    realtime case_answer;
+    realtime reset_fall;
+    realtime target;
+    real met_ns;
+    int whole;
+    int refused;
+    int window_cases;
+    string label;
+    whole = 0;
+    refused = 0;
+    window_cases = 0;
+    foreach (answer_offsets_ns[i]) begin
+      address = i[0] ? part_addr(i % PORTS, P_HOLD) : A_ID;
+      expected = i[0] ? 32'd4 : 32'h4648_5201;
+      label = $sformatf("read of %h with core_rst_n falling %0.1f ns before the answer's pclk edge", address,
+                        answer_offsets_ns[i]);
+
+      // Undisturbed read, then the same read 19 pclk cycles later
+      @(posedge pclk);
+      #1;
+      timed_read(address, calibration_setup, calibration_answer, value, error);
+      if (error || value != expected)
+        sb.fail($sformatf("%s: the undisturbed read answered PSLVERR %0d, data %h", label, error, value));
+      target = calibration_setup + 10.0 * ANSWER_CALIBRATION_CYCLES - 9.0;
+      if (target > $realtime)
+        #(target - $realtime);
+      else
+        sb.fail($sformatf("bench: %s: the undisturbed read ended too late", label));
+      fork
+        timed_read(address, case_setup, case_answer, value, error);
+        begin
+          #(calibration_answer + 10.0 * ANSWER_CALIBRATION_CYCLES - answer_offsets_ns[i] - $realtime);
+          reset_fall = $realtime;
+          core_reset(RESET_MIN_NS);
+        end
+      join
+      met_ns = case_answer - reset_fall;
+      if (error) begin
+        refused++;
+      end else if (value !== expected) begin
+        sb.fail($sformatf("%s: answered OKAY with %h, expected the whole value %h or PSLVERR", label, value, expected));
+      end else begin
+        whole++;
+      end
+      if (met_ns >= 1.0 && met_ns <= 2.0)
+        window_cases++;
+      $display("reset_core: %s: met %0.2f ns before it, PSLVERR %0d, data %h", label, met_ns, error, value);
+      check_outputs_known(label);
+      repeat (4) @(posedge pclk);
+    end
+    if (window_cases == 0)
+      sb.fail("no core reset fell 1 to 2 ns before the pclk edge that takes a read answer, so the case did not arise");
+    $display("reset_core: read answers across core_rst_n: %0d whole, %0d PSLVERR, %0d cases 1 to 2 ns before the edge",
+             whole, refused, window_cases);
+    wait_init_done();
+  endtask
+
+  // Sections filed before the first release_enable after core reset. Every port is enabled with
+  // release off, and each files one section at HOLD 7 with 64 ns slots (BUDGET stays at 64, far
+  // above the 8 slots these sections take). Release is enabled once
+  // every release slot lies more than GRACE slots back, so each section must be dropped late and
+  // its flow's next section marked. A section left in the wheel would leave a lap later.
+  task automatic filed_before_enable();
+    section_c first[$];
+    section_c next[$];
+    section_c s;
+    logic [31:0] late;
+    logic [31:0] append;
+    int start;
+    int latest;
+    int released;
+    core_reset(100.0);
+    wait_init_done();
+    set_defaults();
+    for (int p = 0; p < PORTS; p++)
+      sb.hold[p] = 7;
+    apb.write(A_SLOT_SHIFT, 6);
+    sb.slot_shift = 6;
+    sb.grace = 8;
+    sb.due_cycle.delete();
+    sb.due_last_slot = -1;
+    apb.chain_begin();
+    for (int p = 0; p < PORTS; p++)
+      apb.write(part_addr(p, P_HOLD), sb.hold[p]);
+    for (int p = 0; p < PORTS; p++) begin
+      apb.write(part_addr(p, P_CTRL), 1);
+      sb.port_on[p] = 1'b1;
+    end
+    apb.chain_end();
+    start = sb.slot_now();
+    for (int p = 0; p < PORTS; p++) begin
+      s = sb.new_section(p, $urandom_range(100, 156), 'hE100 + p);
+      first.push_back(s);
+      sb.enqueue_burst(p, sb.single_frames(p, 0, '{s}));
+    end
+    wait_ports_idle();
+    latest = first[0].r_hi;
+    foreach (first[i])
+      if (sb.sdiff(first[i].r_hi, latest) > 0)
+        latest = first[i].r_hi;
+    while (sb.sdiff(sb.slot_now(), latest) <= sb.grace + 2)
+      #20;
+    apb.write(A_CTRL, 1);
+    sb.classify_release_late(sb.slot_now(), 1, sb.wrap16(start - 1), sb.wrap16(start - 1));
+    foreach (first[i])
+      if (first[i].fate != NEVER)
+        sb.fail($sformatf("bench: section %0d filed before the first release_enable is not certain to be late", first[i].id));
+
+    // The next section of every flow must carry the gap mark
+    for (int p = 0; p < PORTS; p++) begin
+      s = sb.new_section(p, 100, 'hE100 + p);
+      next.push_back(s);
+      sb.enqueue_burst(p, sb.single_frames(p, 0, '{s}));
+    end
+    finish_checks();
+    apb.chain_begin();
+    apb.read(A_LATE_DROP, late);
+    apb.read(A_APPEND_DROP, append);
+    apb.chain_end();
+    released = 0;
+    foreach (first[i])
+      released += first[i].released;
+    if (late + append + released != first.size())
+      sb.fail($sformatf("of %0d sections filed before the first release_enable after core reset, %0d left, %0d were dropped late and %0d at append",
+                        first.size(), released, late, append));
+    $display("reset_core: sections filed before the first release_enable: %0d released, %0d dropped late, %0d at append",
+             released, late, append);
+    foreach (next[i])
+      if (next[i].released && !next[i].marked)
+        sb.fail($sformatf("section %0d (port %0d, flow %h), next after a section filed before the first release_enable, left without the gap mark",
+                          next[i].id, next[i].port, next[i].pc_id));
+  endtask
 
   task automatic test_reset_min();
     set_defaults();

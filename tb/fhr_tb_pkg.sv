@@ -212,6 +212,7 @@ package fhr_tb_pkg;
     bit started;
     bit ended;
     bit released;
+    bit marked;
     bit dropped;
     realtime t_first;
     realtime t_end;
@@ -709,6 +710,7 @@ package fhr_tb_pkg;
         fail($sformatf("section %0d (port %0d, flow %h, seq %0d) released, but it must have been dropped",
                        s.id, port, s.pc_id, s.seq));
       s.released = 1'b1;
+      s.marked = user[3];
       s.first_cycle = first;
       s.last_cycle = last;
       s.r_seen = slot;
