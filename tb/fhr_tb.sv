@@ -1671,7 +1671,7 @@ module fhr_tb;
 
   // New slot settings in mid-run, as the write rules order: ports and release off, the
   // buffer empty, then SLOT_SHIFT, HOLD and GRACE, then release and ports on again
-  task automatic slot_settings(int shift, int hold, int grace_slots);
+  task automatic slot_settings(int shift, int hold, int grace_slots, int budget_slots = 0);
     logic [31:0] status;
     wait_ports_idle();
     drain();
@@ -1701,6 +1701,10 @@ module fhr_tb;
       if (sb.hold[p] != hold)
         apb.write(part_addr(p, P_HOLD), hold);
       sb.hold[p] = hold;
+      if (budget_slots > 0 && sb.budget[p] != budget_slots)
+        apb.write(part_addr(p, P_BUDGET), budget_slots);
+      if (budget_slots > 0)
+        sb.budget[p] = budget_slots;
     end
     apb.chain_end();
     if (grace_slots != sb.grace)
@@ -2161,6 +2165,7 @@ module fhr_tb;
     section_c z;
     burst_c b;
     int slot_before;
+    realtime phase_start;
     set_defaults();
     sb.age_limit[4] = 2000;
     power_up(1'b0);
@@ -2233,7 +2238,72 @@ module fhr_tb;
     commit_burst("hold_4_128ns", 0, 0, 1'b1);
     slot_settings(6, 2, 63);
     commit_burst("hold_2_64ns");
+    phase_start = $realtime;
+    step_back_open_frames();
+    $display("tod_step: backward steps with a frame open on every port took %0.2f us", ($realtime - phase_start) / 1000.0);
     finish_checks();
+  endtask
+
+  // Backward steps with a frame open on every port. Every port receives the first fragment of
+  // a frame early in slot S, the time of day then steps back to the middle of slot S - 1 (then
+  // S - 8 in the second round), and the closing fragments come three slots later. HOLD 20 puts
+  // every release slot after the next slot to start. No context may age out, since none is more
+  // than three slots idle, and every frame must leave in its release slot.
+  task automatic step_back_open_frames();
+    int step_slots[2] = '{1, 8};
+    section_c open_list[PORTS];
+    int flows[PORTS];
+    burst_c b;
+    int slot;
+    longint back;
+    logic [31:0] value;
+    slot_settings(6, 20, 63, 3000);
+
+    // The flow table is full after the frame-end bursts, so each port uses a flow it holds
+    for (int p = 0; p < PORTS; p++) begin
+      flows[p] = 'hE200 + p;
+      foreach (sb.flow_expected[key])
+        if (key >> 16 == p && flows[p] == 'hE200 + p)
+          flows[p] = key & 16'hFFFF;
+    end
+    apb.chain_begin();
+    for (int p = 0; p < PORTS; p++) begin
+      apb.write(part_addr(p, P_AGE_LIMIT), 200);
+      sb.age_limit[p] = 200;
+    end
+    apb.chain_end();
+    foreach (step_slots[r]) begin
+      slot = sb.wrap16(sb.slot_now() + 1);
+      #(real'(sb.slot_start_tod(slot) + 4 - sb.tod_value($realtime)));
+      for (int p = 0; p < PORTS; p++) begin
+        open_list[p] = sb.new_section(p, 396, flows[p]);
+        b = sb.new_burst(p, 5);
+        b.frames.push_back(sb.fragment_of(open_list[p], sb.xgem_id(p, 5), 0, 200, 1'b0));
+        sb.enqueue_burst(p, b);
+      end
+      #100;
+      back = sb.tod_value($realtime) - (sb.slot_start_tod(sb.wrap16(slot - step_slots[r])) + (1 << (sb.slot_shift - 1)));
+      sb.tod_offset -= back;
+      sb.epoch++;
+      sb.due_cycle.delete();
+      sb.due_last_slot = -1;
+      wait_slots(3);
+      for (int p = 0; p < PORTS; p++) begin
+        b = sb.new_burst(p, 5);
+        b.frames.push_back(sb.fragment_of(open_list[p], sb.xgem_id(p, 5), 200, open_list[p].frame.size() - 200, 1'b1));
+        sb.enqueue_burst(p, b);
+      end
+    end
+    wait_ports_idle();
+    #(PORT_SETTLE_NS);
+    apb.chain_begin();
+    for (int p = 0; p < PORTS; p++) begin
+      apb.read(part_addr(p, P_COUNTERS + 4 * C_AGE_OUTS), value);
+      if (value != 0)
+        sb.fail($sformatf("port %0d AGE_OUTS = %0d after backward steps of the time of day with a frame open",
+                          p, value));
+    end
+    apb.chain_end();
   endtask
 
   // Registers: values, defaults, the write rule and unmapped addresses
