@@ -640,6 +640,7 @@ module fhr_tb;
 
   // Errors: header and trailer checks, frame checks, key index, runts and long frames
   task automatic test_errors();
+    realtime phase_start;
     burst_c b;
     section_c s;
     section_c list[$];
@@ -853,6 +854,77 @@ module fhr_tb;
                           p, apb.counter_value[p][C_RX_OVERFLOW] - overflow_before[p],
                           apb.counter_value[p][C_RX_OVERFLOW], overflow_before[p]));
     drop_summary();
+    phase_start = $realtime;
+    quota_held_by_contexts();
+    $display("errors: a frame waiting for a page that the quota holds took %0.2f us", ($realtime - phase_start) / 1000.0);
+  endtask
+
+  // Counters of one port against the scoreboard's ranges
+  task automatic check_counters_of(int p, int list[$], string label);
+    logic [31:0] value;
+    apb.chain_begin();
+    foreach (list[i]) begin
+      apb.read(part_addr(p, P_COUNTERS + 4 * list[i]), value);
+      if (int'(value) < sb.counter_lo[p][list[i]] || int'(value) > sb.counter_hi[p][list[i]])
+        sb.fail($sformatf("%s: port %0d %s = %0d, expected %0d..%0d", label, p, counter_name(list[i]), value,
+                          sb.counter_lo[p][list[i]], sb.counter_hi[p][list[i]]));
+    end
+    apb.chain_end();
+  endtask
+
+  // A port whose open contexts and a frame in progress hold its whole QUOTA. With QUOTA 32 and
+  // AGE_LIMIT 8, port 0 takes one burst of two first fragments of 1,900 bytes (15 pages each) and
+  // a whole 700-byte frame, which then waits for a page that the quota never grants while the
+  // receive FIFO fills. That frame must be given up whole, both contexts must age out, and two
+  // later frames of the same flow must stream, the first of them marked. AGE_LIMIT stays above
+  // the burst's 6 slots, so that no context ages out before the frame waits, and the later
+  // frames come 7 and 10 slots after the burst, once both contexts have aged out.
+  task automatic quota_held_by_contexts();
+    int p;
+    section_c open_list[2];
+    section_c waiting;
+    section_c later[$];
+    burst_c b;
+    logic [31:0] released;
+    p = 0;
+    wait_ports_idle();
+    apb.chain_begin();
+    apb.write(A_QUOTA, 32);
+    apb.write(part_addr(p, P_AGE_LIMIT), 8);
+    apb.chain_end();
+    sb.quota[p] = 32;
+    sb.age_limit[p] = 8;
+    for (int i = 0; i < 2; i++)
+      open_list[i] = sb.good(p, 1946, i);
+    waiting = sb.good(p, 696, 2);
+    waiting.fault_mask = 1 << OUT_BUFFER;
+    b = sb.new_burst(p, 5);
+    for (int i = 0; i < 2; i++)
+      b.frames.push_back(sb.fragment_of(open_list[i], 'h1300 + i, 0, 1900, 1'b0));
+    b.frames.push_back(sb.whole(waiting, 'h1302));
+    sb.enqueue_burst(p, b);
+    sb.count(p, C_AGE_OUTS, 1'b1, 2);
+    wait_ports_idle();
+    for (int k = 0; k < 2; k++) begin
+      wait_slots(k == 0 ? 7 : 3);
+      later.push_back(sb.good(p, 96, 2));
+      sb.enqueue_burst(p, sb.single_frames(p, 5, '{later[k]}));
+    end
+    wait_ports_idle();
+    #(PORT_SETTLE_NS);
+    check_counters_of(p, '{C_RX_OVERFLOW, C_AGE_OUTS, C_FRAMES_OK, C_SEQ_GAPS}, "errors, quota held by contexts");
+    drain();
+    apb.read(A_RELEASED, released);
+    if (released != sb.released_count)
+      sb.fail($sformatf("RELEASED = %0d, the stream carried %0d sections", released, sb.released_count));
+    apb.check_pool();
+    foreach (later[k])
+      if (!later[k].released)
+        sb.fail($sformatf("section %0d (port %0d), %0d slots after the burst whose frame waited for a page, never left",
+                          later[k].id, p, k == 0 ? 7 : 10));
+      else if (k == 0 && !later[k].marked)
+        sb.fail($sformatf("section %0d (port %0d), next of its flow after the frame given up, left without the gap mark",
+                          later[k].id, p));
   endtask
 
   function automatic int rank_key(int i);

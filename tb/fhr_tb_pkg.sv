@@ -74,6 +74,7 @@ package fhr_tb_pkg;
   localparam int OUT_FLOW = 6;
   localparam int OUT_UNCOUNTED = 7;
   localparam int OUT_ANY_DROP = 8;
+  localparam int OUT_BUFFER = 9;
 
   // Partition counters, by register offset (0x20 + 4 * index)
   localparam int C_BURSTS = 0;
@@ -324,6 +325,7 @@ package fhr_tb_pkg;
     longint lost_words;
     bit check_timely = 1'b1;
     bit top_risk = 1'b0;
+    bit buffer_risk = 1'b0;
     bit append_check = 1'b0;
     int append_n_lo;
     int append_n_hi;
@@ -475,6 +477,10 @@ package fhr_tb_pkg;
           mask |= 1 << OUT_LATE;
       end
 
+      // Stress phases in which the buffer may run out: any section may be given up
+      if (buffer_risk && mask[OUT_COMMIT])
+        mask |= 1 << OUT_BUFFER;
+
       // Flow table
       gap = 0;
       if (mask[OUT_COMMIT]) begin
@@ -503,7 +509,7 @@ package fhr_tb_pkg;
       s.outcome_mask = mask;
 
       // Partition counters
-      for (int bit_index = 0; bit_index <= OUT_ANY_DROP; bit_index++) begin
+      for (int bit_index = 0; bit_index <= OUT_BUFFER; bit_index++) begin
         if (!mask[bit_index])
           continue;
         if (bit_index == OUT_ANY_DROP) begin
