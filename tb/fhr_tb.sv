@@ -105,8 +105,12 @@ module fhr_tb;
   // simulation four times faster than free-running phases would.
   localparam int STEP_PS[8] = '{161, 161, 160, 161, 161, 160, 161, 161};
 
+  // With +one_phase every forwarded clock runs in port 0's phase
+  int port_lag[PORTS];
+
   initial begin
     for (int p = 0; p < PORTS; p++) begin
+      port_lag[p] = $test$plusargs("one_phase") ? 0 : p;
       phy_clk[p] = 1'b0;
       phy_data[p] = '0;
       phy_start[p] = 1'b0;
@@ -118,7 +122,7 @@ module fhr_tb;
         if (core_on_grid && step % 3 == 1)
           core_clk = ~core_clk;
         for (int p = 0; p < PORTS; p++)
-          case ((step - p + 8) % 8)
+          case ((step - port_lag[p] + 8) % 8)
             0: phy_clk[p] = 1'b1;
             2: drive_half(p, 1'b0);
             4: phy_clk[p] = 1'b0;
@@ -534,6 +538,7 @@ module fhr_tb;
   real watchdog_ns = 80000.0;
 
   initial begin
+    void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
     #1;
     #(watchdog_ns);
     sb.fail("watchdog: the run did not finish");
@@ -549,6 +554,7 @@ module fhr_tb;
 
   // Workload: all ports at line rate, short and long sections, bursts cut across sites
   task automatic test_workload();
+    realtime phase_start;
     real duration;
     duration = 2600.0;
     void'($value$plusargs("duration_ns=%f", duration));
@@ -588,6 +594,178 @@ module fhr_tb;
     $display("workload: %0d sections released, %0d bursts, %0d latency samples, stalls %0d within sections and %0d in %0d gaps (longest %0d) between sections of one slot, %0d idle cycles between sections of unknown slots",
              sb.released_total, sb.burst_count, sb.latency_samples, sb.stall_within, sb.stall_cycles - sb.stall_within,
              sb.stall_gaps, sb.stall_gap_max, sb.unclassified_idle);
+
+    phase_start = $realtime;
+    equal_rounds();
+    $display("workload: rounds of equal traffic on every port took %0.2f us", ($realtime - phase_start) / 1000.0);
+    phase_start = $realtime;
+    buffer_shortage();
+    $display("workload: line rate with the descriptor pool run out took %0.2f us", ($realtime - phase_start) / 1000.0);
+  endtask
+
+  // The same traffic on every port at the same time, at about 80% of line rate: every round,
+  // a burst of a whole 286-byte frame, a whole 1,987-byte frame and the first fragments of 886, 15
+  // and 7 bytes of 900-, 200- and 150-byte frames, and right behind it a burst that closes those
+  // three. While a 2 KB section streams, six or seven ports need one bank in the same cycles. No
+  // word may be lost. The forwarded clocks run in one phase from here on, and the phase starts
+  // at 13 us (+equal_phase_ns) on every seed. +equal_rounds and +equal_period_ns set the rounds
+  // and their spacing.
+  localparam real EQUAL_EDGE_NS = 22528.037;
+  localparam real EQUAL_GRID_NS = 3.858;
+  localparam real EQUAL_START_NS = 66.963;
+
+  task automatic equal_rounds();
+    real equal_phase_ns = 13000.0;
+    int previous_slot;
+    real grid_offset;
+    int rounds;
+    real period;
+    realtime round_start;
+    int lengths[5] = '{282, 1983, 896, 196, 146};
+    int first_bytes[3] = '{886, 15, 7};
+    section_c list[5];
+    burst_c opening;
+    burst_c closing;
+    logic [31:0] value;
+    rounds = 6;
+    period = 1500.0;
+    void'($value$plusargs("equal_rounds=%d", rounds));
+    void'($value$plusargs("equal_period_ns=%f", period));
+    void'($value$plusargs("equal_phase_ns=%f", equal_phase_ns));
+    // The phase starts at one time on every seed, so that from its core reset on the design
+    // meets the same cycles whatever the data
+    wait_ports_idle();
+    if ($realtime > equal_phase_ns)
+      sb.fail($sformatf("bench: the rounds of equal traffic start at %0.1f ns, after %0.1f ns", $realtime,
+                        equal_phase_ns));
+    #(equal_phase_ns - $realtime);
+
+    // Every forwarded clock moves to port 0's phase while the ports and the core are in reset
+    for (int p = 0; p < PORTS; p++) begin
+      mute[p] = 1'b1;
+      phy_paired[p] = 1'b0;
+      phy_valid[p] = 1'b0;
+    end
+    rx_rst_n = '0;
+    fork
+      core_reset(100.0);
+      begin
+        #20;
+        for (int p = 0; p < PORTS; p++)
+          port_lag[p] = 0;
+      end
+    join
+    rx_rst_n = '1;
+    unmute_ports();
+    wait_init_done();
+    set_defaults();
+    configure(8, 63);
+
+    // Round 0 starts 67 ns after the core_clk edge that first sees a new slot, and that edge must
+    // hold one place in the 24-step clock grid. The rounds then meet the slots and the clocks
+    // cycle for cycle alike on every seed, because their timing does not depend on the data.
+    previous_slot = sb.slot_now();
+    forever begin
+      @(posedge core_clk);
+      if (sb.slot_now() == previous_slot)
+        continue;
+      previous_slot = sb.slot_now();
+      grid_offset = ($realtime - EQUAL_EDGE_NS) / EQUAL_GRID_NS;
+      if ($abs(grid_offset - $floor(grid_offset + 0.5)) * EQUAL_GRID_NS < 0.05)
+        break;
+    end
+    #(EQUAL_START_NS);
+    for (int r = 0; r < rounds; r++) begin
+      round_start = $realtime;
+      $display("equal_rounds: round %0d at %0.1f ns, %0d ns into slot %0d", r, round_start,
+               sb.tod_value($realtime) - sb.slot_start_tod(sb.slot_now()), sb.slot_now());
+      for (int p = 0; p < PORTS; p++) begin
+        foreach (list[i])
+          list[i] = sb.good(p, lengths[i], i);
+        opening = sb.new_burst(p, 5);
+        closing = sb.new_burst(p, 6);
+        for (int i = 0; i < 2; i++)
+          opening.frames.push_back(sb.whole(list[i], sb.xgem_id(p, 5)));
+        for (int i = 2; i < 5; i++) begin
+          opening.frames.push_back(sb.fragment_of(list[i], sb.xgem_id(p, 4 + i), 0, first_bytes[i - 2], 1'b0));
+          closing.frames.push_back(sb.fragment_of(list[i], sb.xgem_id(p, 4 + i), first_bytes[i - 2],
+                                                  list[i].frame.size() - first_bytes[i - 2], 1'b1));
+        end
+        sb.enqueue_burst(p, opening);
+        sb.enqueue_burst(p, closing);
+      end
+      #(round_start + period - $realtime);
+    end
+    wait_ports_idle();
+    #(PORT_SETTLE_NS);
+    apb.chain_begin();
+    for (int p = 0; p < PORTS; p++)
+      foreach (phase_counter_list[k]) begin
+        apb.read(part_addr(p, P_COUNTERS + 4 * phase_counter_list[k]), value);
+        if (value != 0)
+          sb.fail($sformatf("port %0d %s = %0d in rounds of equal traffic on every port", p,
+                            counter_name(phase_counter_list[k]), value));
+      end
+    apb.chain_end();
+  endtask
+
+  // Line rate with more short sections held than the descriptor pool holds: 1,024 ns slots with
+  // HOLD 2, every port at line rate for 2.5 us in bursts of about 350 to 1,050 words back to
+  // back, whole and fragmented frames of 60 to 204 bytes. Any of these sections may be given up for buffer, but no
+  // word may be lost and every frame must still be delineated and checked, so a frame on every
+  // port after the traffic must leave. +buffer_shortage_ns sets the traffic's length.
+  task automatic buffer_shortage();
+    real duration;
+    logic [31:0] value;
+    section_c after[$];
+    duration = 2500.0;
+    void'($value$plusargs("buffer_shortage_ns=%f", duration));
+    sb.measure = 1'b0;
+    for (int p = 0; p < PORTS; p++)
+      sb.age_limit[p] = 2000;
+    slot_settings(10, 2, 63, 3000);
+    apb.chain_begin();
+    for (int p = 0; p < PORTS; p++)
+      apb.write(part_addr(p, P_AGE_LIMIT), sb.age_limit[p]);
+    apb.chain_end();
+    sb.profile_short_percent = 50;
+    sb.profile_long_max = 204;
+    sb.profile_jumbo_percent = 0;
+    sb.profile_fragment_percent = 25;
+    sb.profile_cross_percent = 40;
+    sb.profile_burst_bytes = 2800;
+    sb.buffer_risk = 1'b1;
+    for (int p = 0; p < PORTS; p++)
+      sb.generate_traffic(p, duration);
+    wait_ports_idle();
+    sb.buffer_risk = 1'b0;
+    for (int p = 0; p < PORTS; p++) begin
+      after.push_back(sb.good(p, 100, 0));
+      sb.enqueue_burst(p, sb.single_frames(p, 0, '{after[p]}));
+    end
+    wait_ports_idle();
+    #(PORT_SETTLE_NS);
+    apb.chain_begin();
+    for (int p = 0; p < PORTS; p++)
+      foreach (phase_counter_list[k]) begin
+        apb.read(part_addr(p, P_COUNTERS + 4 * phase_counter_list[k]), value);
+        if (value != 0)
+          sb.fail($sformatf("port %0d %s = %0d with the descriptor pool run out", p,
+                            counter_name(phase_counter_list[k]), value));
+      end
+    apb.chain_end();
+
+    // Counters while the buffer drains, then the top and the pool. With 1,024 ns slots the drain
+    // waits one slot past the last release slot, not three.
+    for (int p = 0; p < PORTS; p++)
+      apb.ready_at[p] = last_valid_half[p] + PORT_SETTLE_NS;
+    apb.check_port_counters(1'b0, -1, 1'b1);
+    drain(1);
+    apb.check_top_counters();
+    foreach (after[p])
+      if (!after[p].released)
+        sb.fail($sformatf("section %0d (port %0d) after the traffic that ran the descriptor pool out never left",
+                          after[p].id, p));
   endtask
 
   // Frames that a case needs late must be certain to be late at the partition, or the case did
