@@ -2417,9 +2417,23 @@ module fhr_tb;
     int slot_before;
     realtime phase_start;
     set_defaults();
-    sb.age_limit[4] = 2000;
+    for (int p = 0; p < PORTS; p++) begin
+      sb.hold[p] = 7;
+      sb.age_limit[p] = 4000;
+    end
     power_up(1'b0);
-    configure(6, 8);
+    configure(6, 63);
+    frame_ends_behind_whole(4, 24, 1'b1, 4, 16);
+    $display("tod_step: frame ends behind whole frames took %0.2f us", $realtime / 1000.0);
+
+    // The steps of the time of day at HOLD 4 and GRACE 8, with AGE_LIMIT 2000 on port 4 alone
+    set_defaults();
+    sb.age_limit[4] = 2000;
+    slot_settings(6, 4, 8);
+    apb.chain_begin();
+    for (int p = 0; p < PORTS; p++)
+      apb.write(part_addr(p, P_AGE_LIMIT), sb.age_limit[p]);
+    apb.chain_end();
     sb.profile_burst_bytes = 400;
     sb.profile_gap_halves = 100;
     sb.profile_cross_percent = 0;
@@ -2491,6 +2505,108 @@ module fhr_tb;
     phase_start = $realtime;
     step_back_open_frames();
     $display("tod_step: backward steps with a frame open on every port took %0.2f us", ($realtime - phase_start) / 1000.0);
+    finish_checks();
+  endtask
+
+  // Frame ends right behind a few whole short frames, at HOLD 7 with 64 ns slots, GRACE 63 and
+  // AGE_LIMIT 4000 (BUDGET stays at 64, above the 35 slots that a frame here spans). Each round opens 25 frames of 60 to 245
+  // section bytes on every port (PORT_IDs 0x300 to 0x318), each but its FCS, then sends a burst of
+  // whole frames of 60 to 64 bytes and, as soon as the first of them streams, a burst of the 25
+  // FCS alone in random order. The whole frames empty the grant queues, so the frame ends wait
+  // for the block's one descriptor grant a cycle. No word may be lost. With together set the
+  // whole frames lead the closing burst instead, and with offset_ns set the closing burst of
+  // round r starts offset_ns + r x offset_step_ns into a slot. +end_rounds, +end_whole_frames,
+  // +end_together, +end_offset_ns and +end_offset_step_ns override them.
+  task automatic frame_ends_behind_whole(int rounds, int whole_frames, bit together, int offset_ns = -1,
+                                        int offset_step_ns = 0);
+    int flows[$];
+    int order[CONTEXTS];
+    section_c open_list[PORTS][CONTEXTS];
+    section_c whole_list[$];
+    burst_c bursts[PORTS];
+    burst_c b;
+    logic [31:0] value;
+    bit streaming;
+    void'($value$plusargs("end_rounds=%d", rounds));
+    void'($value$plusargs("end_offset_ns=%d", offset_ns));
+    void'($value$plusargs("end_offset_step_ns=%d", offset_step_ns));
+    void'($value$plusargs("end_whole_frames=%d", whole_frames));
+    if ($test$plusargs("end_together"))
+      together = 1'b1;
+    for (int r = 0; r < rounds; r++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        flows.delete();
+        foreach (sb.flow_expected[key])
+          if (key >> 16 == p)
+            flows.push_back(key & 16'hFFFF);
+        for (int i = flows.size(); i < CONTEXTS; i++)
+          flows.push_back('hE300 + i);
+        b = sb.new_burst(p, 6);
+        for (int i = 0; i < CONTEXTS; i++) begin
+          open_list[p][i] = sb.new_section(p, $urandom_range(60, 245), flows[i]);
+          b.frames.push_back(sb.fragment_of(open_list[p][i], 'h300 + i, 0, open_list[p][i].frame.size() - 4, 1'b0));
+        end
+        sb.enqueue_burst(p, b);
+      end
+      wait_ports_idle();
+
+      // Whole frames, then the frame ends in random order
+      whole_list.delete();
+      for (int p = 0; p < PORTS; p++) begin
+        bursts[p] = sb.new_burst(p, 7);
+        for (int k = 0; k < whole_frames; k++) begin
+          whole_list.push_back(sb.new_section(p, $urandom_range(60, 64), flows[k % CONTEXTS]));
+          bursts[p].frames.push_back(sb.whole(whole_list[whole_list.size() - 1], sb.xgem_id(p, 7)));
+        end
+        if (!together) begin
+          sb.enqueue_burst(p, bursts[p]);
+          bursts[p] = sb.new_burst(p, 6);
+        end
+      end
+      if (!together) begin
+        streaming = 1'b0;
+        while (!streaming) begin
+          @(posedge core_clk);
+          foreach (whole_list[i])
+            streaming |= whole_list[i].released || (in_section && current_port == whole_list[i].port);
+        end
+      end
+      if (offset_ns >= 0)
+        #(real'(sb.slot_start_tod(sb.wrap16(sb.slot_now() + 1)) + (offset_ns + r * offset_step_ns) % (1 << sb.slot_shift)
+                - sb.tod_value($realtime)));
+      for (int p = 0; p < PORTS; p++) begin
+        foreach (order[i])
+          order[i] = i;
+        order.shuffle();
+        foreach (order[i])
+          bursts[p].frames.push_back(sb.fragment_of(open_list[p][order[i]], 'h300 + order[i],
+                                                    open_list[p][order[i]].frame.size() - 4, 4, 1'b1));
+        sb.enqueue_burst(p, bursts[p]);
+      end
+      wait_ports_idle();
+    end
+    #(PORT_SETTLE_NS);
+    apb.chain_begin();
+    for (int p = 0; p < PORTS; p++) begin
+      apb.read(part_addr(p, P_COUNTERS + 4 * C_RX_OVERFLOW), value);
+      if (value != 0)
+        sb.fail($sformatf("port %0d RX_OVERFLOW = %0d with frame ends behind whole frames", p, value));
+    end
+    apb.chain_end();
+
+    // Up to 400 sections of up to eight beats take about 30 slots of 64 ns to stream
+    drain(32);
+  endtask
+
+  task automatic test_frame_ends();
+    set_defaults();
+    for (int p = 0; p < PORTS; p++) begin
+      sb.hold[p] = 7;
+      sb.age_limit[p] = 4000;
+    end
+    power_up(1'b0);
+    configure(6, 63);
+    frame_ends_behind_whole(4, 6, 1'b0);
     finish_checks();
   endtask
 
@@ -4072,6 +4188,7 @@ module fhr_tb;
       end
       "tod_step": begin
         test_index = 5;
+        watchdog_ns = 120000.0;
         test_tod_step();
       end
       "apb": begin
@@ -4105,6 +4222,10 @@ module fhr_tb;
       "commit_hold": begin
         test_index = 13;
         test_commit_hold();
+      end
+      "frame_ends": begin
+        test_index = 14;
+        test_frame_ends();
       end
       default: sb.fail($sformatf("unknown test %s", sb.test_name));
     endcase
