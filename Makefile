@@ -14,7 +14,7 @@ include mk/readback.mk
 SIGNOFF_JOBS ?= 8
 
 .PHONY: help ci model early signoff xcheck bench-short-tails bench-drop-tails bench-commit-hold bench-drop-short bench-drop-written \
-  bench-short-whole bench-desc-burst bench-store-release bench-long-ends
+  bench-short-whole bench-desc-burst bench-store-release bench-long-ends bench-equal-rounds bench-buffer-shortage bench-frame-ends
 
 help:
 	@echo "make ci                 landing checks (function, model, partition flow to global placement, equivalence, early constraints)"
@@ -123,6 +123,37 @@ SHORT_WHOLE_FRAMES ?= 3
 bench-short-whole:
 	tools/bench_run.sh short_whole_$(SHORT_WHOLE_FRAMES)_s$(SHORT_WHOLE_SEED) +test=fragments \
 	  +seed=$(SHORT_WHOLE_SEED) +tail_whole_frames=$(SHORT_WHOLE_FRAMES) +link_monitor=1
+
+# The workload run's rounds of equal traffic on every port at about 80% of line rate, at full
+# length: 45 rounds of 1.5 us from the run's fixed start after a core reset, with the forwarded
+# clocks in one phase (the sign-off's run has six). EQUAL_ROUNDS sets the rounds.
+EQUAL_ROUNDS_SEED ?= 1
+EQUAL_ROUNDS ?= 45
+
+bench-equal-rounds:
+	tools/bench_run.sh equal_rounds_$(EQUAL_ROUNDS)_s$(EQUAL_ROUNDS_SEED) +test=workload \
+	  +seed=$(EQUAL_ROUNDS_SEED) +equal_rounds=$(EQUAL_ROUNDS) +watchdog_ns=200000
+
+# The workload run's line rate with the descriptor pool run out, at full length: 15 us of short
+# frames on all eight ports at 1,024 ns slots and HOLD 2 (the sign-off's run has 2.5 us).
+# BUFFER_SHORTAGE_NS sets the length.
+BUFFER_SHORTAGE_SEED ?= 1
+BUFFER_SHORTAGE_NS ?= 15000
+
+bench-buffer-shortage:
+	tools/bench_run.sh buffer_shortage_$(BUFFER_SHORTAGE_NS)_s$(BUFFER_SHORTAGE_SEED) +test=workload \
+	  +seed=$(BUFFER_SHORTAGE_SEED) +buffer_shortage_ns=$(BUFFER_SHORTAGE_NS) +watchdog_ns=200000
+
+# Frame ends right behind whole short frames in their mildest form: four rounds, 6 whole
+# frames a port in a burst of their own, the 25 frame ends as soon as the first of them streams.
+# The tod_step run holds the variant with 24 whole frames leading the closing burst.
+# FRAME_ENDS_WHOLE sets the whole frames a port.
+FRAME_ENDS_SEED ?= 1
+FRAME_ENDS_WHOLE ?= 6
+
+bench-frame-ends:
+	tools/bench_run.sh frame_ends_$(FRAME_ENDS_WHOLE)_s$(FRAME_ENDS_SEED) +test=frame_ends \
+	  +seed=$(FRAME_ENDS_SEED) +end_whole_frames=$(FRAME_ENDS_WHOLE)
 
 # Protocol models, outside CI
 model:

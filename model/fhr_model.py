@@ -28,7 +28,7 @@ FCS_RESIDUE = 0x2144DF1C
 
 COUNTERS = ("bursts", "burst_hec_err", "xgem_hec_err", "bip_err", "frames_ok",
             "fcs_err", "type_drop", "long_drop", "late_drop", "context_full",
-            "reclaims", "age_outs", "flow_full", "seq_gaps", "rx_overflow")
+            "reclaims", "age_outs", "flow_full", "seq_gaps", "rx_overflow", "buffer_drop")
 
 
 # CRC-32 and frame check sequence
@@ -275,8 +275,11 @@ class Partition:
         context.last_slot = slot
 
     def age_scan(self, slot):
+        """A context idle for more than AGE_LIMIT slots closes; one whose slot lies ahead of the
+        slot time, after a backward step of the time of day, is not idle."""
         for port_id in list(self.open):
-            if ((slot - self.open[port_id].last_slot) & SLOT_MASK) > self.age_limit:
+            idle = (slot - self.open[port_id].last_slot) & SLOT_MASK
+            if self.age_limit < idle < 32768:
                 self._close(port_id)
                 self.counters["age_outs"] += 1
 

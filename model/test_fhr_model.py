@@ -128,6 +128,32 @@ def test_context_full_reclaim_and_age():
     assert partition.counters["age_outs"] == 2 and not partition.open
 
 
+def test_age_after_backward_step():
+    partition = m.Partition(age_limit=200)
+    frame = m.make_frame(m.make_section(0x5, 0, bytes(396)))
+    partition.burst(m.Burst(1, [m.XgemFrame(1, frame[:200], lf=0)]).words(), 1000)
+    partition.age_scan(999)
+    partition.age_scan(992)
+    assert partition.counters["age_outs"] == 0 and list(partition.open) == [1]
+    assert len(partition.burst(m.Burst(1, [m.XgemFrame(1, frame[200:])]).words(), 995)) == 1
+    partition.burst(m.Burst(1, [m.XgemFrame(2, frame[:200], lf=0)]).words(), 0)
+    partition.age_scan(201)
+    assert partition.counters["age_outs"] == 1
+
+
+def test_age_limit_top_of_range():
+    for limit, closes in ((32766, True), (32767, False), (0xFFFF, False)):
+        partition = m.Partition(age_limit=limit)
+        frame = m.make_frame(m.make_section(0x5, 0, bytes(100)))
+        partition.burst(m.Burst(1, [m.XgemFrame(1, frame[:50], lf=0)]).words(), 0)
+        partition.age_scan(32767)
+        assert (partition.counters["age_outs"] == 1) == closes
+
+
+def test_counter_list():
+    assert m.COUNTERS[-2:] == ("rx_overflow", "buffer_drop") and len(m.COUNTERS) == 16
+
+
 def test_release_order_late_and_window():
     top = m.Top(grace=2)
     top.enable(50)

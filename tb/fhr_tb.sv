@@ -1090,7 +1090,7 @@ module fhr_tb;
     end
     wait_ports_idle();
     #(PORT_SETTLE_NS);
-    check_counters_of(p, '{C_RX_OVERFLOW, C_AGE_OUTS, C_FRAMES_OK, C_SEQ_GAPS}, "errors, quota held by contexts");
+    check_counters_of(p, '{C_RX_OVERFLOW, C_AGE_OUTS, C_FRAMES_OK, C_SEQ_GAPS, C_BUFFER_DROP}, "errors, quota held by contexts");
     drain();
     apb.read(A_RELEASED, released);
     if (released != sb.released_count)
@@ -2424,16 +2424,16 @@ module fhr_tb;
     power_up(1'b0);
     configure(6, 63);
     frame_ends_behind_whole(4, 24, 1'b1, 4, 16);
+    finish_checks();
     $display("tod_step: frame ends behind whole frames took %0.2f us", $realtime / 1000.0);
 
-    // The steps of the time of day at HOLD 4 and GRACE 8, with AGE_LIMIT 2000 on port 4 alone
+    // The steps of the time of day start from a core reset, at HOLD 4 and GRACE 8 with
+    // AGE_LIMIT 2000 on port 4 alone, so that nothing of the phase above reaches them
+    core_reset(100.0);
+    wait_init_done();
     set_defaults();
     sb.age_limit[4] = 2000;
-    slot_settings(6, 4, 8);
-    apb.chain_begin();
-    for (int p = 0; p < PORTS; p++)
-      apb.write(part_addr(p, P_AGE_LIMIT), sb.age_limit[p]);
-    apb.chain_end();
+    configure(6, 8);
     sb.profile_burst_bytes = 400;
     sb.profile_gap_halves = 100;
     sb.profile_cross_percent = 0;
@@ -2683,7 +2683,7 @@ module fhr_tb;
     realtime counted_by;
     int bad_shifts[3] = '{5, 11, 15};
     int bad_holds[2] = '{1, 193};
-    logic [11:0] unmapped[6] = '{12'h018, 12'h0FC, 12'h3F0, 12'h814, 12'hA5C, 12'h806};
+    logic [11:0] unmapped[6] = '{12'h018, 12'h0FC, 12'h3F0, 12'h814, 12'hA60, 12'h806};
     section_c list[$];
     power_up();
     apb.expect_value(A_ID, 32'h4648_5201);

@@ -92,7 +92,8 @@ package fhr_tb_pkg;
   localparam int C_FLOW_FULL = 12;
   localparam int C_SEQ_GAPS = 13;
   localparam int C_RX_OVERFLOW = 14;
-  localparam int COUNTERS = 15;
+  localparam int C_BUFFER_DROP = 15;
+  localparam int COUNTERS = 16;
 
   function automatic string counter_name(int index);
     case (index)
@@ -110,7 +111,8 @@ package fhr_tb_pkg;
       C_AGE_OUTS: return "AGE_OUTS";
       C_FLOW_FULL: return "FLOW_FULL";
       C_SEQ_GAPS: return "SEQ_GAPS";
-      default: return "RX_OVERFLOW";
+      C_RX_OVERFLOW: return "RX_OVERFLOW";
+      default: return "BUFFER_DROP";
     endcase
   endfunction
 
@@ -124,6 +126,7 @@ package fhr_tb_pkg;
       OUT_LONG: return C_LONG;
       OUT_CONTEXT: return C_CONTEXT_FULL;
       OUT_FLOW: return C_FLOW_FULL;
+      OUT_BUFFER: return C_BUFFER_DROP;
       default: return -1;
     endcase
   endfunction
@@ -326,6 +329,7 @@ package fhr_tb_pkg;
     bit check_timely = 1'b1;
     bit top_risk = 1'b0;
     bit buffer_risk = 1'b0;
+    int buffer_sections[PORTS];
     bit append_check = 1'b0;
     int append_n_lo;
     int append_n_hi;
@@ -478,8 +482,10 @@ package fhr_tb_pkg;
       end
 
       // Stress phases in which the buffer may run out: any section may be given up
-      if (buffer_risk && mask[OUT_COMMIT])
+      if (buffer_risk && mask[OUT_COMMIT]) begin
         mask |= 1 << OUT_BUFFER;
+        buffer_sections[p]++;
+      end
 
       // Flow table
       gap = 0;
@@ -640,6 +646,8 @@ package fhr_tb_pkg;
         burst_open[p] = 1'b0;
       end
       clear_counters();
+      for (int p = 0; p < PORTS; p++)
+        buffer_sections[p] = 0;
       flow_expected.delete();
       last_seq.delete();
       flow_unsure.delete();
@@ -1323,6 +1331,8 @@ package fhr_tb_pkg;
       logic [31:0] value;
       int settled_ns;
       int failures;
+      int sum_lo;
+      int sum_hi;
       string line;
       frames_ok = 0;
       chain_begin();
@@ -1362,6 +1372,18 @@ package fhr_tb_pkg;
           if (int'(value) < sb.counter_lo[p][k] || int'(value) > sb.counter_hi[p][k])
             sb.fail($sformatf("port %0d %s = %0d, expected %0d..%0d", p, counter_name(k), value,
                               sb.counter_lo[p][k], sb.counter_hi[p][k]));
+        end
+
+        // A section that may be given up for buffer is either committed or dropped, so the two
+        // counters add up to the sections sent
+        if (sb.buffer_sections[p] > 0) begin
+          sum_lo = sb.counter_lo[p][C_FRAMES_OK] + sb.counter_lo[p][C_BUFFER_DROP] + sb.buffer_sections[p];
+          sum_hi = sb.counter_hi[p][C_FRAMES_OK] + sb.counter_lo[p][C_BUFFER_DROP];
+          if (int'(counter_value[p][C_FRAMES_OK] + counter_value[p][C_BUFFER_DROP]) < sum_lo
+              || int'(counter_value[p][C_FRAMES_OK] + counter_value[p][C_BUFFER_DROP]) > sum_hi)
+            sb.fail($sformatf("port %0d FRAMES_OK %0d and BUFFER_DROP %0d add up to %0d, expected %0d..%0d", p,
+                              counter_value[p][C_FRAMES_OK], counter_value[p][C_BUFFER_DROP],
+                              counter_value[p][C_FRAMES_OK] + counter_value[p][C_BUFFER_DROP], sum_lo, sum_hi));
         end
 
         // All counters of a port that failed, to help the diagnosis
