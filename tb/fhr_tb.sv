@@ -671,7 +671,8 @@ module fhr_tb;
         continue;
       previous_slot = sb.slot_now();
       grid_offset = ($realtime - EQUAL_EDGE_NS) / EQUAL_GRID_NS;
-      if ($abs(grid_offset - $floor(grid_offset + 0.5)) * EQUAL_GRID_NS < 0.05)
+      grid_offset = (grid_offset - $floor(grid_offset + 0.5)) * EQUAL_GRID_NS;
+      if (grid_offset > -0.05 && grid_offset < 0.05)
         break;
     end
     #(EQUAL_START_NS);
