@@ -105,8 +105,12 @@ module fhr_tb;
   // simulation four times faster than free-running phases would.
   localparam int STEP_PS[8] = '{161, 161, 160, 161, 161, 160, 161, 161};
 
+  // With +one_phase every forwarded clock runs in port 0's phase
+  int port_lag[PORTS];
+
   initial begin
     for (int p = 0; p < PORTS; p++) begin
+      port_lag[p] = $test$plusargs("one_phase") ? 0 : p;
       phy_clk[p] = 1'b0;
       phy_data[p] = '0;
       phy_start[p] = 1'b0;
@@ -118,7 +122,7 @@ module fhr_tb;
         if (core_on_grid && step % 3 == 1)
           core_clk = ~core_clk;
         for (int p = 0; p < PORTS; p++)
-          case ((step - p + 8) % 8)
+          case ((step - port_lag[p] + 8) % 8)
             0: phy_clk[p] = 1'b1;
             2: drive_half(p, 1'b0);
             4: phy_clk[p] = 1'b0;
@@ -534,6 +538,7 @@ module fhr_tb;
   real watchdog_ns = 80000.0;
 
   initial begin
+    void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
     #1;
     #(watchdog_ns);
     sb.fail("watchdog: the run did not finish");
@@ -549,6 +554,7 @@ module fhr_tb;
 
   // Workload: all ports at line rate, short and long sections, bursts cut across sites
   task automatic test_workload();
+    realtime phase_start;
     real duration;
     duration = 2600.0;
     void'($value$plusargs("duration_ns=%f", duration));
@@ -588,6 +594,179 @@ module fhr_tb;
     $display("workload: %0d sections released, %0d bursts, %0d latency samples, stalls %0d within sections and %0d in %0d gaps (longest %0d) between sections of one slot, %0d idle cycles between sections of unknown slots",
              sb.released_total, sb.burst_count, sb.latency_samples, sb.stall_within, sb.stall_cycles - sb.stall_within,
              sb.stall_gaps, sb.stall_gap_max, sb.unclassified_idle);
+
+    phase_start = $realtime;
+    equal_rounds();
+    $display("workload: rounds of equal traffic on every port took %0.2f us", ($realtime - phase_start) / 1000.0);
+    phase_start = $realtime;
+    buffer_shortage();
+    $display("workload: line rate with the descriptor pool run out took %0.2f us", ($realtime - phase_start) / 1000.0);
+  endtask
+
+  // The same traffic on every port at the same time, at about 80% of line rate: every round,
+  // a burst of a whole 286-byte frame, a whole 1,987-byte frame and the first fragments of 886, 15
+  // and 7 bytes of 900-, 200- and 150-byte frames, and right behind it a burst that closes those
+  // three. While a 2 KB section streams, six or seven ports need one bank in the same cycles. No
+  // word may be lost. The forwarded clocks run in one phase from here on, and the phase starts
+  // at 13 us (+equal_phase_ns) on every seed. +equal_rounds and +equal_period_ns set the rounds
+  // and their spacing.
+  localparam real EQUAL_EDGE_NS = 22528.037;
+  localparam real EQUAL_GRID_NS = 3.858;
+  localparam real EQUAL_START_NS = 66.963;
+
+  task automatic equal_rounds();
+    real equal_phase_ns = 13000.0;
+    int previous_slot;
+    real grid_offset;
+    int rounds;
+    real period;
+    realtime round_start;
+    int lengths[5] = '{282, 1983, 896, 196, 146};
+    int first_bytes[3] = '{886, 15, 7};
+    section_c list[5];
+    burst_c opening;
+    burst_c closing;
+    logic [31:0] value;
+    rounds = 6;
+    period = 1500.0;
+    void'($value$plusargs("equal_rounds=%d", rounds));
+    void'($value$plusargs("equal_period_ns=%f", period));
+    void'($value$plusargs("equal_phase_ns=%f", equal_phase_ns));
+    // The phase starts at one time on every seed, so that from its core reset on the design
+    // meets the same cycles whatever the data
+    wait_ports_idle();
+    if ($realtime > equal_phase_ns)
+      sb.fail($sformatf("bench: the rounds of equal traffic start at %0.1f ns, after %0.1f ns", $realtime,
+                        equal_phase_ns));
+    #(equal_phase_ns - $realtime);
+
+    // Every forwarded clock moves to port 0's phase while the ports and the core are in reset
+    for (int p = 0; p < PORTS; p++) begin
+      mute[p] = 1'b1;
+      phy_paired[p] = 1'b0;
+      phy_valid[p] = 1'b0;
+    end
+    rx_rst_n = '0;
+    fork
+      core_reset(100.0);
+      begin
+        #20;
+        for (int p = 0; p < PORTS; p++)
+          port_lag[p] = 0;
+      end
+    join
+    rx_rst_n = '1;
+    unmute_ports();
+    wait_init_done();
+    set_defaults();
+    configure(8, 63);
+
+    // Round 0 starts 67 ns after the core_clk edge that first sees a new slot, and that edge must
+    // hold one place in the 24-step clock grid. The rounds then meet the slots and the clocks
+    // cycle for cycle alike on every seed, because their timing does not depend on the data.
+    previous_slot = sb.slot_now();
+    forever begin
+      @(posedge core_clk);
+      if (sb.slot_now() == previous_slot)
+        continue;
+      previous_slot = sb.slot_now();
+      grid_offset = ($realtime - EQUAL_EDGE_NS) / EQUAL_GRID_NS;
+      grid_offset = (grid_offset - $floor(grid_offset + 0.5)) * EQUAL_GRID_NS;
+      if (grid_offset > -0.05 && grid_offset < 0.05)
+        break;
+    end
+    #(EQUAL_START_NS);
+    for (int r = 0; r < rounds; r++) begin
+      round_start = $realtime;
+      $display("equal_rounds: round %0d at %0.1f ns, %0d ns into slot %0d", r, round_start,
+               sb.tod_value($realtime) - sb.slot_start_tod(sb.slot_now()), sb.slot_now());
+      for (int p = 0; p < PORTS; p++) begin
+        foreach (list[i])
+          list[i] = sb.good(p, lengths[i], i);
+        opening = sb.new_burst(p, 5);
+        closing = sb.new_burst(p, 6);
+        for (int i = 0; i < 2; i++)
+          opening.frames.push_back(sb.whole(list[i], sb.xgem_id(p, 5)));
+        for (int i = 2; i < 5; i++) begin
+          opening.frames.push_back(sb.fragment_of(list[i], sb.xgem_id(p, 4 + i), 0, first_bytes[i - 2], 1'b0));
+          closing.frames.push_back(sb.fragment_of(list[i], sb.xgem_id(p, 4 + i), first_bytes[i - 2],
+                                                  list[i].frame.size() - first_bytes[i - 2], 1'b1));
+        end
+        sb.enqueue_burst(p, opening);
+        sb.enqueue_burst(p, closing);
+      end
+      #(round_start + period - $realtime);
+    end
+    wait_ports_idle();
+    #(PORT_SETTLE_NS);
+    apb.chain_begin();
+    for (int p = 0; p < PORTS; p++)
+      foreach (phase_counter_list[k]) begin
+        apb.read(part_addr(p, P_COUNTERS + 4 * phase_counter_list[k]), value);
+        if (value != 0)
+          sb.fail($sformatf("port %0d %s = %0d in rounds of equal traffic on every port", p,
+                            counter_name(phase_counter_list[k]), value));
+      end
+    apb.chain_end();
+  endtask
+
+  // Line rate with more short sections held than the descriptor pool holds: 1,024 ns slots with
+  // HOLD 2, every port at line rate for 2.5 us in bursts of about 350 to 1,050 words back to
+  // back, whole and fragmented frames of 60 to 204 bytes. Any of these sections may be given up for buffer, but no
+  // word may be lost and every frame must still be delineated and checked, so a frame on every
+  // port after the traffic must leave. +buffer_shortage_ns sets the traffic's length.
+  task automatic buffer_shortage();
+    real duration;
+    logic [31:0] value;
+    section_c after[$];
+    duration = 2500.0;
+    void'($value$plusargs("buffer_shortage_ns=%f", duration));
+    sb.measure = 1'b0;
+    for (int p = 0; p < PORTS; p++)
+      sb.age_limit[p] = 2000;
+    slot_settings(10, 2, 63, 3000);
+    apb.chain_begin();
+    for (int p = 0; p < PORTS; p++)
+      apb.write(part_addr(p, P_AGE_LIMIT), sb.age_limit[p]);
+    apb.chain_end();
+    sb.profile_short_percent = 50;
+    sb.profile_long_max = 204;
+    sb.profile_jumbo_percent = 0;
+    sb.profile_fragment_percent = 25;
+    sb.profile_cross_percent = 40;
+    sb.profile_burst_bytes = 2800;
+    sb.buffer_risk = 1'b1;
+    for (int p = 0; p < PORTS; p++)
+      sb.generate_traffic(p, duration);
+    wait_ports_idle();
+    sb.buffer_risk = 1'b0;
+    for (int p = 0; p < PORTS; p++) begin
+      after.push_back(sb.good(p, 100, 0));
+      sb.enqueue_burst(p, sb.single_frames(p, 0, '{after[p]}));
+    end
+    wait_ports_idle();
+    #(PORT_SETTLE_NS);
+    apb.chain_begin();
+    for (int p = 0; p < PORTS; p++)
+      foreach (phase_counter_list[k]) begin
+        apb.read(part_addr(p, P_COUNTERS + 4 * phase_counter_list[k]), value);
+        if (value != 0)
+          sb.fail($sformatf("port %0d %s = %0d with the descriptor pool run out", p,
+                            counter_name(phase_counter_list[k]), value));
+      end
+    apb.chain_end();
+
+    // Counters while the buffer drains, then the top and the pool. With 1,024 ns slots the drain
+    // waits one slot past the last release slot, not three.
+    for (int p = 0; p < PORTS; p++)
+      apb.ready_at[p] = last_valid_half[p] + PORT_SETTLE_NS;
+    apb.check_port_counters(1'b0, -1, 1'b1);
+    drain(1);
+    apb.check_top_counters();
+    foreach (after[p])
+      if (!after[p].released)
+        sb.fail($sformatf("section %0d (port %0d) after the traffic that ran the descriptor pool out never left",
+                          after[p].id, p));
   endtask
 
   // Frames that a case needs late must be certain to be late at the partition, or the case did
@@ -640,6 +819,7 @@ module fhr_tb;
 
   // Errors: header and trailer checks, frame checks, key index, runts and long frames
   task automatic test_errors();
+    realtime phase_start;
     burst_c b;
     section_c s;
     section_c list[$];
@@ -853,6 +1033,77 @@ module fhr_tb;
                           p, apb.counter_value[p][C_RX_OVERFLOW] - overflow_before[p],
                           apb.counter_value[p][C_RX_OVERFLOW], overflow_before[p]));
     drop_summary();
+    phase_start = $realtime;
+    quota_held_by_contexts();
+    $display("errors: a frame waiting for a page that the quota holds took %0.2f us", ($realtime - phase_start) / 1000.0);
+  endtask
+
+  // Counters of one port against the scoreboard's ranges
+  task automatic check_counters_of(int p, int list[$], string label);
+    logic [31:0] value;
+    apb.chain_begin();
+    foreach (list[i]) begin
+      apb.read(part_addr(p, P_COUNTERS + 4 * list[i]), value);
+      if (int'(value) < sb.counter_lo[p][list[i]] || int'(value) > sb.counter_hi[p][list[i]])
+        sb.fail($sformatf("%s: port %0d %s = %0d, expected %0d..%0d", label, p, counter_name(list[i]), value,
+                          sb.counter_lo[p][list[i]], sb.counter_hi[p][list[i]]));
+    end
+    apb.chain_end();
+  endtask
+
+  // A port whose open contexts and a frame in progress hold its whole QUOTA. With QUOTA 32 and
+  // AGE_LIMIT 8, port 0 takes one burst of two first fragments of 1,900 bytes (15 pages each) and
+  // a whole 700-byte frame, which then waits for a page that the quota never grants while the
+  // receive FIFO fills. That frame must be given up whole, both contexts must age out, and two
+  // later frames of the same flow must stream, the first of them marked. AGE_LIMIT stays above
+  // the burst's 6 slots, so that no context ages out before the frame waits, and the later
+  // frames come 7 and 10 slots after the burst, once both contexts have aged out.
+  task automatic quota_held_by_contexts();
+    int p;
+    section_c open_list[2];
+    section_c waiting;
+    section_c later[$];
+    burst_c b;
+    logic [31:0] released;
+    p = 0;
+    wait_ports_idle();
+    apb.chain_begin();
+    apb.write(A_QUOTA, 32);
+    apb.write(part_addr(p, P_AGE_LIMIT), 8);
+    apb.chain_end();
+    sb.quota[p] = 32;
+    sb.age_limit[p] = 8;
+    for (int i = 0; i < 2; i++)
+      open_list[i] = sb.good(p, 1946, i);
+    waiting = sb.good(p, 696, 2);
+    waiting.fault_mask = 1 << OUT_BUFFER;
+    b = sb.new_burst(p, 5);
+    for (int i = 0; i < 2; i++)
+      b.frames.push_back(sb.fragment_of(open_list[i], 'h1300 + i, 0, 1900, 1'b0));
+    b.frames.push_back(sb.whole(waiting, 'h1302));
+    sb.enqueue_burst(p, b);
+    sb.count(p, C_AGE_OUTS, 1'b1, 2);
+    wait_ports_idle();
+    for (int k = 0; k < 2; k++) begin
+      wait_slots(k == 0 ? 7 : 3);
+      later.push_back(sb.good(p, 96, 2));
+      sb.enqueue_burst(p, sb.single_frames(p, 5, '{later[k]}));
+    end
+    wait_ports_idle();
+    #(PORT_SETTLE_NS);
+    check_counters_of(p, '{C_RX_OVERFLOW, C_AGE_OUTS, C_FRAMES_OK, C_SEQ_GAPS, C_BUFFER_DROP}, "errors, quota held by contexts");
+    drain();
+    apb.read(A_RELEASED, released);
+    if (released != sb.released_count)
+      sb.fail($sformatf("RELEASED = %0d, the stream carried %0d sections", released, sb.released_count));
+    apb.check_pool();
+    foreach (later[k])
+      if (!later[k].released)
+        sb.fail($sformatf("section %0d (port %0d), %0d slots after the burst whose frame waited for a page, never left",
+                          later[k].id, p, k == 0 ? 7 : 10));
+      else if (k == 0 && !later[k].marked)
+        sb.fail($sformatf("section %0d (port %0d), next of its flow after the frame given up, left without the gap mark",
+                          later[k].id, p));
   endtask
 
   function automatic int rank_key(int i);
@@ -1671,7 +1922,7 @@ module fhr_tb;
 
   // New slot settings in mid-run, as the write rules order: ports and release off, the
   // buffer empty, then SLOT_SHIFT, HOLD and GRACE, then release and ports on again
-  task automatic slot_settings(int shift, int hold, int grace_slots);
+  task automatic slot_settings(int shift, int hold, int grace_slots, int budget_slots = 0);
     logic [31:0] status;
     wait_ports_idle();
     drain();
@@ -1701,6 +1952,10 @@ module fhr_tb;
       if (sb.hold[p] != hold)
         apb.write(part_addr(p, P_HOLD), hold);
       sb.hold[p] = hold;
+      if (budget_slots > 0 && sb.budget[p] != budget_slots)
+        apb.write(part_addr(p, P_BUDGET), budget_slots);
+      if (budget_slots > 0)
+        sb.budget[p] = budget_slots;
     end
     apb.chain_end();
     if (grace_slots != sb.grace)
@@ -2161,9 +2416,24 @@ module fhr_tb;
     section_c z;
     burst_c b;
     int slot_before;
+    realtime phase_start;
+    set_defaults();
+    for (int p = 0; p < PORTS; p++) begin
+      sb.hold[p] = 7;
+      sb.age_limit[p] = 4000;
+    end
+    power_up(1'b0);
+    configure(6, 63);
+    frame_ends_behind_whole(4, 24, 1'b1, 4, 16);
+    finish_checks();
+    $display("tod_step: frame ends behind whole frames took %0.2f us", $realtime / 1000.0);
+
+    // The steps of the time of day start from a core reset, at HOLD 4 and GRACE 8 with
+    // AGE_LIMIT 2000 on port 4 alone, so that nothing of the phase above reaches them
+    core_reset(100.0);
+    wait_init_done();
     set_defaults();
     sb.age_limit[4] = 2000;
-    power_up(1'b0);
     configure(6, 8);
     sb.profile_burst_bytes = 400;
     sb.profile_gap_halves = 100;
@@ -2233,7 +2503,174 @@ module fhr_tb;
     commit_burst("hold_4_128ns", 0, 0, 1'b1);
     slot_settings(6, 2, 63);
     commit_burst("hold_2_64ns");
+    phase_start = $realtime;
+    step_back_open_frames();
+    $display("tod_step: backward steps with a frame open on every port took %0.2f us", ($realtime - phase_start) / 1000.0);
     finish_checks();
+  endtask
+
+  // Frame ends right behind a few whole short frames, at HOLD 7 with 64 ns slots, GRACE 63 and
+  // AGE_LIMIT 4000 (BUDGET stays at 64, above the 35 slots that a frame here spans). Each round opens 25 frames of 60 to 245
+  // section bytes on every port (PORT_IDs 0x300 to 0x318), each but its FCS, then sends a burst of
+  // whole frames of 60 to 64 bytes and, as soon as the first of them streams, a burst of the 25
+  // FCS alone in random order. The whole frames empty the grant queues, so the frame ends wait
+  // for the block's one descriptor grant a cycle. No word may be lost. With together set the
+  // whole frames lead the closing burst instead, and with offset_ns set the closing burst of
+  // round r starts offset_ns + r x offset_step_ns into a slot. +end_rounds, +end_whole_frames,
+  // +end_together, +end_offset_ns and +end_offset_step_ns override them.
+  task automatic frame_ends_behind_whole(int rounds, int whole_frames, bit together, int offset_ns = -1,
+                                        int offset_step_ns = 0);
+    int flows[$];
+    int order[CONTEXTS];
+    section_c open_list[PORTS][CONTEXTS];
+    section_c whole_list[$];
+    burst_c bursts[PORTS];
+    burst_c b;
+    logic [31:0] value;
+    bit streaming;
+    void'($value$plusargs("end_rounds=%d", rounds));
+    void'($value$plusargs("end_offset_ns=%d", offset_ns));
+    void'($value$plusargs("end_offset_step_ns=%d", offset_step_ns));
+    void'($value$plusargs("end_whole_frames=%d", whole_frames));
+    if ($test$plusargs("end_together"))
+      together = 1'b1;
+    for (int r = 0; r < rounds; r++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        flows.delete();
+        foreach (sb.flow_expected[key])
+          if (key >> 16 == p)
+            flows.push_back(key & 16'hFFFF);
+        for (int i = flows.size(); i < CONTEXTS; i++)
+          flows.push_back('hE300 + i);
+        b = sb.new_burst(p, 6);
+        for (int i = 0; i < CONTEXTS; i++) begin
+          open_list[p][i] = sb.new_section(p, $urandom_range(60, 245), flows[i]);
+          b.frames.push_back(sb.fragment_of(open_list[p][i], 'h300 + i, 0, open_list[p][i].frame.size() - 4, 1'b0));
+        end
+        sb.enqueue_burst(p, b);
+      end
+      wait_ports_idle();
+
+      // Whole frames, then the frame ends in random order
+      whole_list.delete();
+      for (int p = 0; p < PORTS; p++) begin
+        bursts[p] = sb.new_burst(p, 7);
+        for (int k = 0; k < whole_frames; k++) begin
+          whole_list.push_back(sb.new_section(p, $urandom_range(60, 64), flows[k % CONTEXTS]));
+          bursts[p].frames.push_back(sb.whole(whole_list[whole_list.size() - 1], sb.xgem_id(p, 7)));
+        end
+        if (!together) begin
+          sb.enqueue_burst(p, bursts[p]);
+          bursts[p] = sb.new_burst(p, 6);
+        end
+      end
+      if (!together) begin
+        streaming = 1'b0;
+        while (!streaming) begin
+          @(posedge core_clk);
+          foreach (whole_list[i])
+            streaming |= whole_list[i].released || (in_section && current_port == whole_list[i].port);
+        end
+      end
+      if (offset_ns >= 0)
+        #(real'(sb.slot_start_tod(sb.wrap16(sb.slot_now() + 1)) + (offset_ns + r * offset_step_ns) % (1 << sb.slot_shift)
+                - sb.tod_value($realtime)));
+      for (int p = 0; p < PORTS; p++) begin
+        foreach (order[i])
+          order[i] = i;
+        order.shuffle();
+        foreach (order[i])
+          bursts[p].frames.push_back(sb.fragment_of(open_list[p][order[i]], 'h300 + order[i],
+                                                    open_list[p][order[i]].frame.size() - 4, 4, 1'b1));
+        sb.enqueue_burst(p, bursts[p]);
+      end
+      wait_ports_idle();
+    end
+    #(PORT_SETTLE_NS);
+    apb.chain_begin();
+    for (int p = 0; p < PORTS; p++) begin
+      apb.read(part_addr(p, P_COUNTERS + 4 * C_RX_OVERFLOW), value);
+      if (value != 0)
+        sb.fail($sformatf("port %0d RX_OVERFLOW = %0d with frame ends behind whole frames", p, value));
+    end
+    apb.chain_end();
+
+    // Up to 400 sections of up to eight beats take about 30 slots of 64 ns to stream
+    drain(32);
+  endtask
+
+  task automatic test_frame_ends();
+    set_defaults();
+    for (int p = 0; p < PORTS; p++) begin
+      sb.hold[p] = 7;
+      sb.age_limit[p] = 4000;
+    end
+    power_up(1'b0);
+    configure(6, 63);
+    frame_ends_behind_whole(4, 6, 1'b0);
+    finish_checks();
+  endtask
+
+  // Backward steps with a frame open on every port. Every port receives the first fragment of
+  // a frame early in slot S, the time of day then steps back to the middle of slot S - 1 (then
+  // S - 8 in the second round), and the closing fragments come three slots later. HOLD 20 puts
+  // every release slot after the next slot to start. No context may age out, since none is more
+  // than three slots idle, and every frame must leave in its release slot.
+  task automatic step_back_open_frames();
+    int step_slots[2] = '{1, 8};
+    section_c open_list[PORTS];
+    int flows[PORTS];
+    burst_c b;
+    int slot;
+    longint back;
+    logic [31:0] value;
+    slot_settings(6, 20, 63, 3000);
+
+    // The flow table is full after the frame-end bursts, so each port uses a flow it holds
+    for (int p = 0; p < PORTS; p++) begin
+      flows[p] = 'hE200 + p;
+      foreach (sb.flow_expected[key])
+        if (key >> 16 == p && flows[p] == 'hE200 + p)
+          flows[p] = key & 16'hFFFF;
+    end
+    apb.chain_begin();
+    for (int p = 0; p < PORTS; p++) begin
+      apb.write(part_addr(p, P_AGE_LIMIT), 200);
+      sb.age_limit[p] = 200;
+    end
+    apb.chain_end();
+    foreach (step_slots[r]) begin
+      slot = sb.wrap16(sb.slot_now() + 1);
+      #(real'(sb.slot_start_tod(slot) + 4 - sb.tod_value($realtime)));
+      for (int p = 0; p < PORTS; p++) begin
+        open_list[p] = sb.new_section(p, 396, flows[p]);
+        b = sb.new_burst(p, 5);
+        b.frames.push_back(sb.fragment_of(open_list[p], sb.xgem_id(p, 5), 0, 200, 1'b0));
+        sb.enqueue_burst(p, b);
+      end
+      #100;
+      back = sb.tod_value($realtime) - (sb.slot_start_tod(sb.wrap16(slot - step_slots[r])) + (1 << (sb.slot_shift - 1)));
+      sb.tod_offset -= back;
+      sb.epoch++;
+      sb.due_cycle.delete();
+      sb.due_last_slot = -1;
+      wait_slots(3);
+      for (int p = 0; p < PORTS; p++) begin
+        b = sb.new_burst(p, 5);
+        b.frames.push_back(sb.fragment_of(open_list[p], sb.xgem_id(p, 5), 200, open_list[p].frame.size() - 200, 1'b1));
+        sb.enqueue_burst(p, b);
+      end
+    end
+    wait_ports_idle();
+    #(PORT_SETTLE_NS);
+    apb.chain_begin();
+    for (int p = 0; p < PORTS; p++) begin
+      apb.read(part_addr(p, P_COUNTERS + 4 * C_AGE_OUTS), value);
+      if (value != 0)
+        sb.fail($sformatf("port %0d AGE_OUTS = %0d after backward steps of the time of day with a frame open",
+                          p, value));
+    end
+    apb.chain_end();
   endtask
 
   // Registers: values, defaults, the write rule and unmapped addresses
@@ -2247,7 +2684,7 @@ module fhr_tb;
     realtime counted_by;
     int bad_shifts[3] = '{5, 11, 15};
     int bad_holds[2] = '{1, 193};
-    logic [11:0] unmapped[6] = '{12'h018, 12'h0FC, 12'h3F0, 12'h814, 12'hA5C, 12'h806};
+    logic [11:0] unmapped[6] = '{12'h018, 12'h0FC, 12'h3F0, 12'h814, 12'hA60, 12'h806};
     section_c list[$];
     power_up();
     apb.expect_value(A_ID, 32'h4648_5201);
@@ -2589,6 +3026,7 @@ module fhr_tb;
   task automatic test_reset_core();
     logic [31:0] value;
     bit error;
+    realtime phase_start;
     set_defaults();
     sb.hold[0] = 6;
     power_up(1'b0);
@@ -2646,6 +3084,13 @@ module fhr_tb;
     for (int p = 0; p < PORTS; p++)
       sb.generate_traffic(p, 600.0);
     finish_checks(1'b1);
+
+    phase_start = $realtime;
+    answer_across_core_reset();
+    $display("reset_core: read answers across a core reset took %0.2f us", ($realtime - phase_start) / 1000.0);
+    phase_start = $realtime;
+    filed_before_enable();
+    $display("reset_core: sections filed before the first release_enable took %0.2f us", ($realtime - phase_start) / 1000.0);
   endtask
 
   // Core reset while every port is in the middle of a long burst. The idle reset before it
@@ -2782,6 +3227,169 @@ module fhr_tb;
   realtime reset_end;
   int age_value[PORTS];
   string early_served[$];
+
+  // Read answer crossing into pclk at a core reset. A read of ID or of a partition's HOLD is
+  // answered by the core side, and core_rst_n falls while the acknowledge crosses the pclk
+  // synchronizer, at each offset below before the pclk edge at which the bridge takes the
+  // answer. That edge comes from an undisturbed read of the same register 19 pclk cycles
+  // earlier, which puts core_clk within 7 ps of the same phase, and the edge of the read itself
+  // gives the offset that was met. Each read must end with PSLVERR or with the whole value.
+  localparam int ANSWER_CALIBRATION_CYCLES = 19;
+  real answer_offsets_ns[8] = '{4.0, 3.0, 2.5, 2.0, 1.5, 1.0, 0.5, -0.5};
+
+  task automatic timed_read(input logic [11:0] address, output realtime setup_edge, output realtime answer_edge,
+                            output logic [31:0] value, output bit error);
+    fork
+      apb.access(1'b0, address, 0, value, error);
+      begin
+        wait (apb_bus.psel === 1'b1 && apb_bus.penable === 1'b0);
+        setup_edge = $realtime;
+        wait (apb_bus.penable === 1'b1 && apb_bus.pready === 1'b1);
+        answer_edge = $realtime;
+      end
+    join
+  endtask
+
+  task automatic answer_across_core_reset();
+    logic [11:0] address;
+    logic [31:0] expected;
+    logic [31:0] value;
+    bit error;
+    realtime calibration_setup;
+    realtime calibration_answer;
+    realtime case_setup;
+    realtime case_answer;
+    realtime reset_fall;
+    realtime target;
+    real met_ns;
+    int whole;
+    int refused;
+    int window_cases;
+    string label;
+    whole = 0;
+    refused = 0;
+    window_cases = 0;
+    foreach (answer_offsets_ns[i]) begin
+      address = i[0] ? part_addr(i % PORTS, P_HOLD) : A_ID;
+      expected = i[0] ? 32'd4 : 32'h4648_5201;
+      label = $sformatf("read of %h with core_rst_n falling %0.1f ns before the answer's pclk edge", address,
+                        answer_offsets_ns[i]);
+
+      // Undisturbed read, then the same read 19 pclk cycles later
+      @(posedge pclk);
+      #1;
+      timed_read(address, calibration_setup, calibration_answer, value, error);
+      if (error || value != expected)
+        sb.fail($sformatf("%s: the undisturbed read answered PSLVERR %0d, data %h", label, error, value));
+      target = calibration_setup + 10.0 * ANSWER_CALIBRATION_CYCLES - 9.0;
+      if (target > $realtime)
+        #(target - $realtime);
+      else
+        sb.fail($sformatf("bench: %s: the undisturbed read ended too late", label));
+      fork
+        timed_read(address, case_setup, case_answer, value, error);
+        begin
+          #(calibration_answer + 10.0 * ANSWER_CALIBRATION_CYCLES - answer_offsets_ns[i] - $realtime);
+          reset_fall = $realtime;
+          core_reset(RESET_MIN_NS);
+        end
+      join
+      met_ns = case_answer - reset_fall;
+      if (error) begin
+        refused++;
+      end else if (value !== expected) begin
+        sb.fail($sformatf("%s: answered OKAY with %h, expected the whole value %h or PSLVERR", label, value, expected));
+      end else begin
+        whole++;
+      end
+      if (met_ns >= 1.0 && met_ns <= 2.0)
+        window_cases++;
+      $display("reset_core: %s: met %0.2f ns before it, PSLVERR %0d, data %h", label, met_ns, error, value);
+      check_outputs_known(label);
+      repeat (4) @(posedge pclk);
+    end
+    if (window_cases == 0)
+      sb.fail("no core reset fell 1 to 2 ns before the pclk edge that takes a read answer, so the case did not arise");
+    $display("reset_core: read answers across core_rst_n: %0d whole, %0d PSLVERR, %0d cases 1 to 2 ns before the edge",
+             whole, refused, window_cases);
+    wait_init_done();
+  endtask
+
+  // Sections filed before the first release_enable after core reset. Every port is enabled with
+  // release off, and each files one section at HOLD 7 with 64 ns slots (BUDGET stays at 64, far
+  // above the 8 slots these sections take). Release is enabled once
+  // every release slot lies more than GRACE slots back, so each section must be dropped late and
+  // its flow's next section marked. A section left in the wheel would leave a lap later.
+  task automatic filed_before_enable();
+    section_c first[$];
+    section_c next[$];
+    section_c s;
+    logic [31:0] late;
+    logic [31:0] append;
+    int start;
+    int latest;
+    int released;
+    core_reset(100.0);
+    wait_init_done();
+    set_defaults();
+    for (int p = 0; p < PORTS; p++)
+      sb.hold[p] = 7;
+    apb.write(A_SLOT_SHIFT, 6);
+    sb.slot_shift = 6;
+    sb.grace = 8;
+    sb.due_cycle.delete();
+    sb.due_last_slot = -1;
+    apb.chain_begin();
+    for (int p = 0; p < PORTS; p++)
+      apb.write(part_addr(p, P_HOLD), sb.hold[p]);
+    for (int p = 0; p < PORTS; p++) begin
+      apb.write(part_addr(p, P_CTRL), 1);
+      sb.port_on[p] = 1'b1;
+    end
+    apb.chain_end();
+    start = sb.slot_now();
+    for (int p = 0; p < PORTS; p++) begin
+      s = sb.new_section(p, $urandom_range(100, 156), 'hE100 + p);
+      first.push_back(s);
+      sb.enqueue_burst(p, sb.single_frames(p, 0, '{s}));
+    end
+    wait_ports_idle();
+    latest = first[0].r_hi;
+    foreach (first[i])
+      if (sb.sdiff(first[i].r_hi, latest) > 0)
+        latest = first[i].r_hi;
+    while (sb.sdiff(sb.slot_now(), latest) <= sb.grace + 2)
+      #20;
+    apb.write(A_CTRL, 1);
+    sb.classify_release_late(sb.slot_now(), 1, sb.wrap16(start - 1), sb.wrap16(start - 1));
+    foreach (first[i])
+      if (first[i].fate != NEVER)
+        sb.fail($sformatf("bench: section %0d filed before the first release_enable is not certain to be late", first[i].id));
+
+    // The next section of every flow must carry the gap mark
+    for (int p = 0; p < PORTS; p++) begin
+      s = sb.new_section(p, 100, 'hE100 + p);
+      next.push_back(s);
+      sb.enqueue_burst(p, sb.single_frames(p, 0, '{s}));
+    end
+    finish_checks();
+    apb.chain_begin();
+    apb.read(A_LATE_DROP, late);
+    apb.read(A_APPEND_DROP, append);
+    apb.chain_end();
+    released = 0;
+    foreach (first[i])
+      released += first[i].released;
+    if (late + append + released != first.size())
+      sb.fail($sformatf("of %0d sections filed before the first release_enable after core reset, %0d left, %0d were dropped late and %0d at append",
+                        first.size(), released, late, append));
+    $display("reset_core: sections filed before the first release_enable: %0d released, %0d dropped late, %0d at append",
+             released, late, append);
+    foreach (next[i])
+      if (next[i].released && !next[i].marked)
+        sb.fail($sformatf("section %0d (port %0d, flow %h), next after a section filed before the first release_enable, left without the gap mark",
+                          next[i].id, next[i].port, next[i].pc_id));
+  endtask
 
   task automatic test_reset_min();
     set_defaults();
@@ -3581,6 +4189,7 @@ module fhr_tb;
       end
       "tod_step": begin
         test_index = 5;
+        watchdog_ns = 120000.0;
         test_tod_step();
       end
       "apb": begin
@@ -3614,6 +4223,10 @@ module fhr_tb;
       "commit_hold": begin
         test_index = 13;
         test_commit_hold();
+      end
+      "frame_ends": begin
+        test_index = 14;
+        test_frame_ends();
       end
       default: sb.fail($sformatf("unknown test %s", sb.test_name));
     endcase
