@@ -361,8 +361,8 @@ module page_allocator (
   logic [3:0]  page_queue [8];
   logic [2:0]  desc_queue [8];
   logic [10:0] held [8];
-  logic [10:0] held_kept [8];
-  logic [10:0] held_granted [8];
+  logic [10:0] held_less [8];
+  logic [10:0] held_more [8];
   logic [7:0]  below_quota;
   logic [7:0]  desc_starved;
   logic [7:0]  page_request;
@@ -385,10 +385,13 @@ module page_allocator (
   // outcomes of this cycle's grant, so that no compare lies between the held
   // count and the grant arbiter. It leaves out a page freed in this cycle,
   // which can delay a grant by one cycle but never lets a port pass its quota.
+  logic [7:0] held_freed;
+
   always_comb begin
     for (int p = 0; p < 8; p++) begin
-      held_kept[p] = held[p] - 11'(page_free_valid && (page_free_port == 3'(p)));
-      held_granted[p] = held_kept[p] + 11'd1;
+      held_freed[p] = page_free_valid && (page_free_port == 3'(p));
+      held_less[p] = held[p] - 11'd1;
+      held_more[p] = held[p] + 11'd1;
     end
   end
 
@@ -455,6 +458,26 @@ module page_allocator (
     end
   end
 
+  // The free counts for every outcome of the cycle's free and grants are
+  // summed from the registers alone, and those late signals only pick one.
+  logic [10:0] free_pages_next;
+  logic [8:0]  free_descs_next;
+
+  always_comb begin
+    case ({page_free_valid, page_group_take})
+      3'b100: free_pages_next = free_pages + 11'd1;
+      3'b000, 3'b101, 3'b110: free_pages_next = free_pages;
+      3'b111, 3'b001, 3'b010: free_pages_next = free_pages - 11'd1;
+      default: free_pages_next = free_pages - 11'd2;
+    endcase
+    case ({desc_free_valid, desc_group_take})
+      3'b100: free_descs_next = free_descs + 9'd1;
+      3'b000, 3'b101, 3'b110: free_descs_next = free_descs;
+      3'b111, 3'b001, 3'b010: free_descs_next = free_descs - 9'd1;
+      default: free_descs_next = free_descs - 9'd2;
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       free_pages <= 11'(PAGES);
@@ -471,8 +494,8 @@ module page_allocator (
         below_quota[p] <= 1'b1;
       end
     end else begin
-      free_pages <= free_pages + 11'(page_free_valid) - 11'(page_group_take[0]) - 11'(page_group_take[1]);
-      free_descs <= free_descs + 9'(desc_free_valid) - 9'(desc_group_take[0]) - 9'(desc_group_take[1]);
+      free_pages <= free_pages_next;
+      free_descs <= free_descs_next;
       queued_pages <= queued_pages + 7'(page_group_take[0]) + 7'(page_group_take[1]) - 7'($countones(page_used));
       queued_descs <= queued_descs + 6'(desc_group_take[0]) + 6'(desc_group_take[1]) - desc_used_total;
       grant_valid <= page_winner | desc_winner;
@@ -485,7 +508,12 @@ module page_allocator (
         end
         page_queue[p] <= page_queue[p] + 4'(page_winner[p]) - 4'(page_used[p]);
         desc_queue[p] <= desc_queue[p] + 3'(desc_winner[p]) - 3'(desc_used[p]);
-        held[p] <= page_winner[p] ? held_granted[p] : held_kept[p];
+        // late free and grant pick a sum made from the register
+        case ({page_winner[p], held_freed[p]})
+          2'b10: held[p] <= held_more[p];
+          2'b01: held[p] <= held_less[p];
+          default: held[p] <= held[p];
+        endcase
         below_quota[p] <= page_winner[p] ? (held[p] + 11'd1 < quota[p]) : (held[p] < quota[p]);
       end
     end
