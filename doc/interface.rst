@@ -723,8 +723,8 @@ and then the descriptor, and follows the descriptor's next field (bits
 99:92) when it is continued. A section dropped at append is marked in the
 same set. The partition takes a descriptor from its grant queue when it
 sends the first DESC of a one-descriptor section, and D0 and D1 together
-with the ninth page of a long one, so D1 always holds a page. The top grants
-at most one page and one descriptor a cycle for the whole block.
+with the ninth page of a long one, so D1 always holds a page. The grant rates
+are given in Grants and slot time.
 
 Descriptor
 ----------
