@@ -823,9 +823,7 @@ module fhr_tb;
     burst_c b;
     section_c s;
     section_c list[$];
-    int lost;
-    int whole_lost;
-    burst_c lost_burst;
+    burst_c second_burst;
     logic [31:0] overflow_before[PORTS];
     for (int p = 0; p < PORTS; p++)
       sb.budget[p] = 10;
@@ -951,10 +949,12 @@ module fhr_tb;
       sb.enqueue_burst(p, b);
     end
 
-    // Every port: the receive FIFO overfilled. With QUOTA at 1 a port gets no page past the
-    // eight in its grant queue, so it stops at the fifth frame and the rest of the burst is
-    // lost. A second burst follows a few idle halves later, while the FIFO is still full, and
-    // must be lost whole, so that the full flag is also tested in cycles without a write.
+    // Every port: with QUOTA at 1 a port gets no page past the eight in its grant queue, so from
+    // the fifth frame of a burst on every frame of two pages or more must be given up whole,
+    // counted in BUFFER_DROP, while the port takes every word. The last of them waits for its
+    // second page with the receive FIFO below its mark until a second burst arrives four idle
+    // halves later. That burst must be taken and counted, and its one-page frames may each get a
+    // page or be given up.
     wait_ports_idle();
     check_certain_late(late_context_list, "frames on every context");
     #500;
@@ -965,25 +965,15 @@ module fhr_tb;
     for (int p = 0; p < PORTS; p++) begin
       list = '{sb.good(p, 200, 0), sb.good(p, 200, 1), sb.good(p, 200, 2), sb.good(p, 200, 0),
                sb.good(p, 1000, 1), sb.good(p, 300, 2), sb.good(p, 300, 0), sb.good(p, 300, 1)};
-      lost = 1;
-      for (int i = 4; i < list.size(); i++) begin
-        list[i].fault_mask = (1 << OUT_UNCOUNTED) | (1 << OUT_ANY_DROP);
-        lost += 2 + (list[i].frame.size() + 3) / 4;
-      end
+      for (int i = 4; i < list.size(); i++)
+        list[i].fault_mask = 1 << OUT_BUFFER;
       sb.enqueue_burst(p, sb.single_frames(p, 2, list), 4);
-      sb.count(p, C_RX_OVERFLOW, 1'b1, lost - RX_OVERFLOW_SLACK);
-      sb.count(p, C_RX_OVERFLOW, 1'b0, RX_OVERFLOW_SLACK);
-
-      // The second burst never reaches the delineator, so it is not counted in BURSTS
-      lost_burst = sb.single_frames(p, 1, '{sb.good(p, 120, 0), sb.good(p, 64, 1)});
-      whole_lost = 2;
-      foreach (lost_burst.frames[i]) begin
-        sb.sections[lost_burst.frames[i].end_of].fault_mask = 1 << OUT_UNCOUNTED;
-        whole_lost += 2 + (lost_burst.frames[i].payload.size() + 3) / 4;
+      second_burst = sb.single_frames(p, 1, '{sb.good(p, 120, 0), sb.good(p, 64, 1)});
+      foreach (second_burst.frames[i]) begin
+        sb.sections[second_burst.frames[i].end_of].fault_mask = (1 << OUT_COMMIT) | (1 << OUT_BUFFER);
+        sb.buffer_sections[p]++;
       end
-      sb.enqueue_burst(p, lost_burst);
-      sb.count(p, C_RX_OVERFLOW, 1'b1, whole_lost);
-      sb.count(p, C_BURSTS, 1'b1, -1);
+      sb.enqueue_burst(p, second_burst);
     end
     wait_ports_idle();
     #100;
@@ -1002,7 +992,7 @@ module fhr_tb;
     // Every port: seven late sections of 1,921 to 2,048 bytes closed in one burst of 12-byte
     // XGEM frames, all eight ports at once, with four short frames behind them. Each drop writes
     // D1 and sends one FREE of D0 for the top's reclaim set, and the short frames must arrive
-    // whole. RX_OVERFLOW already counts the QUOTA stop above, so it must not move from here on.
+    // whole, and RX_OVERFLOW must not move.
     wait_ports_idle();
     apb.chain_begin();
     for (int p = 0; p < PORTS; p++)
@@ -2616,22 +2606,30 @@ module fhr_tb;
   // S - 8 in the second round), and the closing fragments come three slots later. HOLD 20 puts
   // every release slot after the next slot to start. No context may age out, since none is more
   // than three slots idle, and every frame must leave in its release slot.
+  // The second round's frames file into earlier slots than the first's and leave first, so each
+  // round takes a flow of its own. On one flow the SEQ_IDs would leave out of order, and the
+  // stream's gap mark rule holds only for a flow whose SEQ_IDs go forward.
   task automatic step_back_open_frames();
     int step_slots[2] = '{1, 8};
     section_c open_list[PORTS];
-    int flows[PORTS];
+    int flows[2][PORTS];
+    int found;
     burst_c b;
     int slot;
     longint back;
     logic [31:0] value;
     slot_settings(6, 20, 63, 3000);
 
-    // The flow table is full after the frame-end bursts, so each port uses a flow it holds
+    // The flow table is full after the frame-end bursts, so each port uses two flows it holds
     for (int p = 0; p < PORTS; p++) begin
-      flows[p] = 'hE200 + p;
+      found = 0;
+      flows[0][p] = 'hE200 + p;
+      flows[1][p] = 'hE210 + p;
       foreach (sb.flow_expected[key])
-        if (key >> 16 == p && flows[p] == 'hE200 + p)
-          flows[p] = key & 16'hFFFF;
+        if (key >> 16 == p && found < 2) begin
+          flows[found][p] = key & 16'hFFFF;
+          found++;
+        end
     end
     apb.chain_begin();
     for (int p = 0; p < PORTS; p++) begin
@@ -2643,7 +2641,7 @@ module fhr_tb;
       slot = sb.wrap16(sb.slot_now() + 1);
       #(real'(sb.slot_start_tod(slot) + 4 - sb.tod_value($realtime)));
       for (int p = 0; p < PORTS; p++) begin
-        open_list[p] = sb.new_section(p, 396, flows[p]);
+        open_list[p] = sb.new_section(p, 396, flows[r][p]);
         b = sb.new_burst(p, 5);
         b.frames.push_back(sb.fragment_of(open_list[p], sb.xgem_id(p, 5), 0, 200, 1'b0));
         sb.enqueue_burst(p, b);
