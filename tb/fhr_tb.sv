@@ -3835,27 +3835,17 @@ module fhr_tb;
     end
   endtask
 
-  // Receive FIFO drop count. With QUOTA at 1 a port gets no page past the eight in its grant
-  // queue, so a frame of more than eight pages stalls it for good and fills its receive FIFO.
-  // Every word after that is lost and counted: it is written 28 steps of 161 ps after its last
-  // half is sampled, its Gray-coded count crosses three core_clk stages and the counter's input
-  // register, and RX_OVERFLOW holds it at most 58 steps after the half. A reset meets the word
-  // in flight when it starts from step 12 (the write side clears just before the write) to step
-  // 58. A stalled port loses a word in every rx_fwd_clk cycle, so one reset meets a lost word in
-  // every cycle of that window at once, and the ports' clocks, a step apart, give every step.
-  // An rx reset keeps the count of the words lost at least 5 cycles (40 steps) before it and of
-  // none lost less than 3.5 cycles before it, and the emptied FIFO of a stalled port then holds
-  // 17 words of the next burst and loses the rest. A core reset clears the count, and nothing
-  // lost before it may be counted after it.
+  // Resets at a QUOTA stop. With QUOTA at 1 a port gets no page past the eight in its grant
+  // queue, so a frame of more than eight pages waits for its ninth page. The port must not hold
+  // its bus for it: once the receive FIFO reaches its mark the frame is given up, counted in
+  // BUFFER_DROP, and every later word is taken. An rx reset and a core reset then meet the
+  // stream of words behind the frame given up, and RX_OVERFLOW must stay at 0 through both,
+  // with the 25 words into the emptied FIFO after the rx reset all taken.
   localparam int STALL_BYTES = 1240;
-  localparam int STALL_LOST_WORD = 2 + 8 * 32 + RX_OVERFLOW_SLACK;
+  localparam int QUOTA_STOP_WORD = 2 + 8 * 32 + RX_OVERFLOW_SLACK;
   localparam int STREAM_WORDS = 13;
   localparam int STREAM_BEFORE = 11;
-  localparam real COUNTED_NS = 5.0 * 2.0 * HALF_NS;
-  localparam real UNCOUNTED_NS = 3.5 * 2.0 * HALF_NS;
-  localparam int DROP_WINDOW_STEPS = 64;
-  localparam int FIFO_HOLDS = 17;
-  localparam int REFILL_LOST = 8;
+  localparam int REFILL_WORDS = 25;
 
   // Later even seeds move both resets by one more step against core_clk, and swap the two kinds
   // of the core case between the odd and the even ports
@@ -3874,13 +3864,11 @@ module fhr_tb;
     apb.chain_end();
   endtask
 
-  // A frame that stalls its port on a QUOTA of 1. Only its first eight pages and the words that
-  // the partition holds are taken, so every word from STALL_LOST_WORD on (counted from XGEM
-  // header word A) is lost, and its section never leaves.
+  // A frame that stops at a QUOTA of 1 in its ninth page and must be given up whole
   function automatic section_c stall_frame(int p);
     section_c s;
     s = sb.good(p, STALL_BYTES, 5 + p % 3);
-    s.fault_mask = (1 << OUT_UNCOUNTED) | (1 << OUT_ANY_DROP);
+    s.fault_mask = 1 << OUT_BUFFER;
     sb.enqueue_burst(p, sb.single_frames(p, 2, '{s}), 2);
     return s;
   endfunction
@@ -3922,8 +3910,9 @@ module fhr_tb;
     realtime reset_at;
     realtime age;
     realtime oldest;
+    logic [31:0] given_up[PORTS];
     string label;
-    label = "rx_rst_n in a stream of words lost at the receive FIFO";
+    label = "rx_rst_n in a stream of words behind a frame given up at the QUOTA";
 
     // Each port's stall frame starts as soon as its QUOTA is written, and its count is read
     // when the frame is over, which the order of the accesses gives
@@ -3935,9 +3924,15 @@ module fhr_tb;
     end
     apb.chain_end();
     read_overflow(count_before, 1'b1);
-    for (int p = 0; p < PORTS; p++)
-      if (count_before[p] == 0)
-        sb.fail($sformatf("bench: port %0d lost no word of its stall frame, so its receive FIFO may not be full", p));
+    apb.chain_begin();
+    for (int p = 0; p < PORTS; p++) begin
+      apb.read(part_addr(p, P_COUNTERS + 4 * C_BUFFER_DROP), given_up[p]);
+      if (count_before[p] != 0)
+        sb.fail($sformatf("%s: port %0d lost %0d words of the frame that waited at its QUOTA", label, p, count_before[p]));
+      if (given_up[p] == 0)
+        sb.fail($sformatf("%s: port %0d gave up no frame at its QUOTA of 1 (BUFFER_DROP 0)", label, p));
+    end
+    apb.chain_end();
 
     // The stream, every word of it lost, and the reset after word STREAM_BEFORE - 1 of port 0
     @(posedge rx_fwd_clk[0]);
@@ -3974,15 +3969,9 @@ module fhr_tb;
     for (int p = 0; p < PORTS; p++) begin
       lo = 0;
       hi = 0;
-      for (int i = 0; i < STREAM_WORDS; i++) begin
-        age = reset_at - (sb.mark_time[p] + (2 * i + 1) * HALF_NS);
-        if (age >= COUNTED_NS)
-          lo++;
-        if (age >= UNCOUNTED_NS)
-          hi++;
-        if (i == 0 && (p == 0 || age < oldest))
-          oldest = age;
-      end
+      age = reset_at - (sb.mark_time[p] + HALF_NS);
+      if (p == 0 || age < oldest)
+        oldest = age;
       if (count_after[p] - count_before[p] < lo || count_after[p] - count_before[p] > hi)
         sb.fail($sformatf("%s: port %0d RX_OVERFLOW rose from %0d by %0d, expected %0d..%0d", label, p,
                           count_before[p], count_after[p] - count_before[p], lo, hi));
@@ -3990,25 +3979,22 @@ module fhr_tb;
       hi_sum += hi;
       rise_sum += count_after[p] - count_before[p];
     end
-    if (steps_of(oldest) < DROP_WINDOW_STEPS)
-      sb.fail($sformatf("bench: %s: a port lost words only from %0d steps before the reset", label, steps_of(oldest)));
     $display("reset_min: %s, at every step from 0 to %0d before it: RX_OVERFLOW rose by %0d over the ports, %0d..%0d expected",
              label, steps_of(oldest), rise_sum, lo_sum, hi_sum);
 
-    // The next burst: the emptied FIFO holds its first 17 words and loses the rest, so the count
-    // restarted from 0 and misses no word
+    // The next burst, every word of it taken
     @(posedge rx_fwd_clk[0]);
     #0.88;
     for (int p = 0; p < PORTS; p++)
-      sb.push_stream(p, FIFO_HOLDS + REFILL_LOST);
+      sb.push_stream(p, REFILL_WORDS);
     wait_ports_idle();
     #20;
     count_before = count_after;
     read_overflow(count_after);
     for (int p = 0; p < PORTS; p++)
-      if (count_after[p] - count_before[p] != REFILL_LOST)
+      if (count_after[p] != count_before[p])
         sb.fail($sformatf("%s: port %0d RX_OVERFLOW rose by %0d in the next burst of %0d words, expected %0d", label, p,
-                          count_after[p] - count_before[p], FIFO_HOLDS + REFILL_LOST, REFILL_LOST));
+                          count_after[p] - count_before[p], REFILL_WORDS, 0));
 
     set_quotas(128);
     for (int p = 0; p < PORTS; p++)
@@ -4030,7 +4016,7 @@ module fhr_tb;
     string label;
     alone = drop_swap() ? "even" : "odd";
     both = drop_swap() ? "odd" : "even";
-    label = $sformatf("core_rst_n alone (%s ports) and with rx_rst_n (%s ports) in a stream of words lost at the receive FIFO",
+    label = $sformatf("core_rst_n alone (%s ports) and with rx_rst_n (%s ports) in a stream of words behind a frame given up at the QUOTA",
                       alone, both);
     wait_ports_idle();
     set_quotas(1);
@@ -4045,12 +4031,11 @@ module fhr_tb;
       s[p] = stall_frame(p);
     while (!s[PORTS - 1].started)
       @(posedge rx_fwd_clk[0]);
-    reset_at = frame_word_time(s[0], STALL_LOST_WORD + 10) + drop_shift() * STEP_NS + 0.05;
-    oldest = reset_at - frame_word_time(s[PORTS - 1], STALL_LOST_WORD);
+    reset_at = frame_word_time(s[0], QUOTA_STOP_WORD + 10) + drop_shift() * STEP_NS + 0.05;
+    oldest = reset_at - frame_word_time(s[PORTS - 1], QUOTA_STOP_WORD);
     tail = last_half_time(s[drop_swap() ? 0 : 1]) - reset_at;
-    if (steps_of(oldest) < DROP_WINDOW_STEPS || tail < 2.0 * HALF_NS * 4)
-      sb.fail($sformatf("bench: %s: lost words from %0d steps before the reset to %0d after it", label,
-                        steps_of(oldest), steps_of(tail)));
+    if (tail < 2.0 * HALF_NS * 4)
+      sb.fail($sformatf("bench: %s: the frames end %0d steps after the reset", label, steps_of(tail)));
     if (reset_at <= $realtime)
       sb.fail($sformatf("bench: %s: the reset time has passed", label));
     else
