@@ -399,7 +399,7 @@ can close longer sections in such a burst than the design specification
 derives (Frame ends back to back), and words can be lost.
 
 A port never holds its bus for want of pages or descriptors. While the
-partition's receive FIFO holds 5 words or more (its high-water mark, derived
+partition's receive FIFO holds 21 words or more (its high-water mark, derived
 in the design specification, Receive FIFO high-water mark), a frame that has
 waited a cycle for a page or for descriptors is given up. It writes no more
 words, the rest of its fragments are taken and discarded, and at its end it
@@ -1274,10 +1274,9 @@ follows.
        or not. The reset clears the count on both sides of the crossing, and
        a word is kept when its count reached the last ``core_clk`` stage
        before the reset reached the ``core_clk`` side, which takes it 1 to 2
-       ``core_clk`` cycles. The reset also empties the FIFO. While the
-       partition takes no word from it (a port stopped at its ``QUOTA``), it
-       then holds the first 17 words that arrive, 16 in its entries and one
-       offered to the delineator, and every later word is lost and counted.
+       ``core_clk`` cycles. The reset also empties the FIFO, which holds 33
+       words while the partition takes none (32 in its entries and one
+       offered to the delineator).
    * - ``core_rst_n``, alone or with ``rx_rst_n[p]``
      - Reads 0, and no word lost before the reset ends is counted after it,
        because the reset clears the count on the ``rx_fwd_clk`` side, the
