@@ -723,8 +723,8 @@ and then the descriptor, and follows the descriptor's next field (bits
 99:92) when it is continued. A section dropped at append is marked in the
 same set. The partition takes a descriptor from its grant queue when it
 sends the first DESC of a one-descriptor section, and D0 and D1 together
-with the ninth page of a long one, so D1 always holds a page. The grant rates
-are given in Grants and slot time.
+with the ninth page of a long one, so D1 always holds a page. The top grants
+at most one page and one descriptor a cycle for the whole block.
 
 Descriptor
 ----------
@@ -785,14 +785,8 @@ Grants and slot time
 
 The top hands each partition page and descriptor numbers ahead of use, at most
 one grant per cycle. It never has more than 8 pages and 4 descriptors granted
-and unused at one partition. For the whole block it grants at most two pages
-and two descriptors a cycle, one of each kind among partitions 0 to 3 and one
-among partitions 4 to 7. In the two cycles after the release engine frees a
-descriptor, which it does as it takes each descriptor of a section to stream
-or drop it, the block grants at most one descriptor. A partition with no
-descriptor granted and unused gets no page while a descriptor is free to
-grant. The top counts a page as used when it sees a WRITE of word 0 from
-that port, one cycle after the WRITE enters its receive FIFO.
+and unused at one partition. It counts a page as used when it sees a WRITE of
+word 0 from that port, one cycle after the WRITE enters its receive FIFO.
 Descriptors are counted from the ``taken`` field of the first DESC of a
 descriptor, which gives how many descriptors the partition took from its
 queue for it: 2 for D0 of a two-descriptor section (D1 is taken with it), 1

@@ -591,10 +591,6 @@ derives each at its worst legal case against the resources it uses.
    * - Timing wheel
      - one commit every two cycles for the block (read and write of the
        single-port slot SRAM), less two cycles for each slot's take
-   * - Page and descriptor grants
-     - two pages and two descriptors a cycle for the block, one grant a port
-       a cycle; one descriptor a cycle for two cycles after the release
-       engine frees one
    * - Page map, descriptor map
      - one free a cycle each, the release engine's first
    * - Reclaim engine
@@ -713,11 +709,14 @@ receive FIFO, and relies on the burst ending after its frame ends, so that
 the link drains them. It does not hold when whole frames follow the frame
 ends at line rate. Their section words take the link first, and the 24 to 28
 messages still queued need about 100 cycles, longer than a 2-page frame
-(about 70). The bench measured this with three whole 2-page frames behind
-the 25 frame ends of every cut-frame burst (``make bench-short-whole``): at
-commit 0da070f 51, 57, 56, 62 and 43 words lost on seeds 1 to 5, every one
-of them in the two rounds of the 3- and 7-page mix, where a frame end needs 2
-or 3 DESCs, and none in the 2-page rounds.
+(about 70). In the 2-page rounds the top also grants one descriptor a cycle
+for the whole block, so with all eight ports closing each port gets one
+every 8 cycles against the one every 4 that its frame ends need, which the
+table above does not count. The bench measured this with three whole 2-page
+frames behind the 25 frame ends of every cut-frame burst (``make
+bench-short-whole``): at commit 0da070f 51, 57, 56, 62 and 43 words lost on
+seeds 1 to 5, every one of them in the two rounds of the 3- and 7-page mix,
+where a frame end needs 2 or 3 DESCs, and none in the 2-page rounds.
 
 An RTL trial, not kept, cut one message from such frame ends: the last DESC
 of a committed one-descriptor section carried its commit, with the release
@@ -774,10 +773,9 @@ halves in about 100 cycles against the 200 that the two SRAMs take. The
 DESCs then hold the link FIFO heads as in release 1.0, and ``make
 bench-long-ends`` lost 6, 1, 0, 2 and 2 words on seeds 1 to 5 with the bench
 of commit 4047557 (the same on seeds 1 and 2 as with the store of commit
-373e8e9) and lost 4, 0, 0, 0 and 7 with the bench of commit 184fff9, whose
+373e8e9) and loses 4, 0, 0, 0 and 7 with the bench of commit 184fff9, whose
 runs start their traffic a little earlier, and 57 to 88 with a release
-backlog streaming beside it. With two descriptor grants a cycle (Grants at
-frame ends) it loses 4, 0, 0, 3 and 8. The same count of DESCs for 3-page
+backlog streaming beside it. The same count of DESCs for 3-page
 sections, short descriptors, loses none, so the cause is the store's rate in
 halves and not the link. A half is 64 bits and the head has 4 spare, so
 page 4 cannot move into the head, and with the two SRAMs of the
@@ -794,67 +792,12 @@ the same store waits. With the store's shared cycle and the bench of commit
 frames on seed 1 lost a word: its port 5 waited 217 cycles for descriptor
 grants with its job queue full 95. With the bench of commit 184fff9, whose
 runs start their traffic a little earlier, 29 frames lose none on seeds 1 to
-5, and of 20 to 36 frames on seeds 1 to 5 only 31 frames on seed 2 lost a
-word (``make bench-desc-burst``, which runs that case), with one descriptor
-grant a cycle for the block. With two (Grants at frame ends), runs of 20, 24,
-28, 31, 34 and 36 frames lose none on seeds 1 to 5. The descriptors are the
-buffer's capacity in sections, fixed by the SRAM sizes, and a mix that holds
-all of them while frame ends still need theirs is past what the buffer
-carries (Buffer residency and the workload mix), so these runs show margin
-and not a bound.
-
-Grants at frame ends
-~~~~~~~~~~~~~~~~~~~~
-
-A frame end takes at most one descriptor, for a section of up to 8 pages,
-because a longer one took D0 and D1 with its ninth page. It takes at most one
-page, when the section's last word starts a page (a section 1 to 4 bytes
-past a page boundary). In the burst above a port therefore needs up to one
-descriptor and one page every 4 cycles, and the block 2 of each a cycle.
-Whole short frames just ahead of the burst can use up a port's grant queue
-(4 descriptors and 8 pages), so the grants themselves must keep this rate.
-
-Each free map is split into two halves, 512 pages and 128 descriptors, each
-with a registered candidate. Ports 0 to 3 form one group and ports 4 to 7 the
-other, and each group has a round-robin arbiter for pages and one for
-descriptors. When both halves of a map hold a candidate, each group takes
-one, from halves that swap every cycle so that they drain alike. With one
-candidate the groups take turns at it. A port's grant bus carries one grant
-a cycle, so the descriptor arbiter passes over the port that wins a page,
-except that a port whose descriptor queue is empty asks for no page while
-the map holds a descriptor. With all four ports of a group asking, each gets
-a page and a descriptor every 4 cycles, in different cycles, which is the
-burst's rate. With the release engine idle the store writes two short
-descriptors a cycle, the same rate, so a port that enters the burst with an
-empty queue waits only the grant's round trip for each descriptor and falls
-no further behind. Ahead of the arbiters the requests read only registers
-(candidate valid bits, queue counts, the quota test and the swap bit), and
-the grant path is a page arbiter of four followed by a descriptor arbiter of
-four.
-
-Release 1.1 granted one page and one descriptor a cycle for the block, and
-no descriptor to a port in a cycle in which it won a page. With all eight
-ports closing, a port whose queue the whole frames had emptied got 12 or 13
-of its 25 descriptors in the burst, and the jobs waiting for the rest filled
-the job queue and then the receive FIFO.
-
-The store writes two short descriptors a cycle, but one in a cycle in which
-the release engine reads one, which it does every other cycle while it
-streams two-beat sections, 1.5 a cycle against the burst's 2. Grants beyond
-the store's rate turn waiting jobs into DESCs that hold the link FIFO heads,
-and the words behind them, until the store takes them. The engine frees each
-descriptor that it reads, so for two cycles after such a free the block
-grants one descriptor, not two. Beside a stream of two-beat sections the
-grants then run at one a cycle, 4 queued and 12.5 granted a port against 25
-frame ends, and up to 8.5 jobs a port wait by the end of the burst. Its job
-queue of 8 and its receive FIFO, whose 12 words (Link credits and receive
-FIFOs) hold 4 such frame ends, carry them. The port loses no descriptor grant to a page once its queue is empty, so this is
-the least that it gets. Beside longer sections the grants rise toward the
-store's rate (4/3 a cycle beside three-beat sections, against the store's
-5/3). With one cycle instead of two, the grants matched the store at 1.5 a
-cycle, the 32 descriptors already queued ran ahead of it as DESCs at the
-link FIFO heads, and ``make bench-store-release`` lost a word on seeds 1 and
-2 (RTL trial). With two cycles it loses none on seeds 1 to 5.
+5, and of 20 to 36 frames on seeds 1 to 5 only 31 frames on seed 2 loses a
+word (``make bench-desc-burst``, which now runs that case). The descriptors are
+the buffer's capacity in sections, fixed by the SRAM sizes, and a mix that
+holds all of them while frame ends still need theirs is past what the buffer
+carries (Buffer residency and the workload mix). The case stays listed
+(``bench_desc_burst``).
 
 Frame ends that drop long sections
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -902,9 +845,10 @@ top, would take about 680 bits a port for FREEs of 4 pages (about 5,400
 registers for the block, some 2,000 um² or 0.7 point of the top's
 utilization). A page map that takes two FREEs of 4 pages a cycle needs eight
 row and column decodes of its 1,024 bits, roughly 8,000 to 10,000 cells. A
-short drop through the reclaim set needs a descriptor a drop, which the 256
-descriptors do not give at this rate. None of these is built, and the case
-stands as an open item (``bench_drop_short``).
+short drop through the reclaim set needs a descriptor a drop, which the
+block's grant of one descriptor a cycle and the 256 descriptors do not give
+at this rate. None of these is built, and the case stands as an open item
+(``bench_drop_short``).
 
 Commits and the shortest hold
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -15,7 +15,8 @@ module free_map #(
   input  logic [ID_BITS-1:0] free_id,
   input  logic               take,
   output logic               candidate_valid,
-  output logic [ID_BITS-1:0] candidate_id
+  output logic [ID_BITS-1:0] candidate_id,
+  output logic [ID_BITS:0]   free_count
 );
 
   localparam int TOTAL      = 2 * GROUPS * WIDTH;
@@ -144,6 +145,7 @@ module free_map #(
       last_id <= '0;
       candidate_valid <= 1'b0;
       candidate_id <= '0;
+      free_count <= (ID_BITS + 1)'(TOTAL);
     end else begin
       first_valid <= (group_any[way] != '0);
       first_way <= way;
@@ -160,6 +162,7 @@ module free_map #(
       end else if (take) begin
         candidate_valid <= 1'b0;
       end
+      free_count <= free_count + (ID_BITS + 1)'(free_valid) - (ID_BITS + 1)'(take);
     end
   end
 

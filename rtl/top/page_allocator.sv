@@ -1,16 +1,12 @@
 // Page and descriptor allocator.
-// The page map and the descriptor map are each kept in two halves, and each half
-// holds a candidate. Ports 0 to 3 and ports 4 to 7 each take one page and one
-// descriptor a cycle, from opposite halves that swap every cycle, so the block
-// grants up to two pages and two descriptors a cycle, one grant a port. A port
-// whose descriptor queue is empty asks for no page while a descriptor is
-// offered to it. Each map has one free port per cycle: the release engine
-// first, then the pages of FREE messages in round robin over the ports, then
-// the reclaim engine. A FREE of a written descriptor and a section dropped at
-// append only mark the descriptor in a reclaim set, one mark a cycle, the drop
-// first. The reclaim engine takes marked descriptors one at a time, reads each,
-// frees the pages it lists and then the descriptor, and follows the next link
-// of a continued one.
+// Two free maps hold a candidate each, which goes to a port whose grant queue
+// has room and, for pages, whose held pages are below its quota. Each map has
+// one free port per cycle: the release engine first, then the pages of FREE
+// messages in round robin over the ports, then the reclaim engine. A FREE of a
+// written descriptor and a section dropped at append only mark the descriptor
+// in a reclaim set, one mark a cycle, the drop first. The reclaim engine takes
+// marked descriptors one at a time, reads each, frees the pages it lists and
+// then the descriptor, and follows the next link of a continued one.
 module page_allocator (
   input  logic        clk,
   input  logic        rst_n,
@@ -277,107 +273,58 @@ module page_allocator (
   assign link_free_ack = ({8{page_free_link}} & page_free_winner)
                        | ({8{written_take}} & written_winner);
 
-  // free maps, each in a lower and an upper half
-  logic [1:0] page_candidate_valid;
-  logic [8:0] page_candidate [2];
-  logic [1:0] page_take;
-  logic [1:0] desc_candidate_valid;
-  logic [6:0] desc_candidate [2];
-  logic [1:0] desc_take;
+  // free maps
+  logic       page_candidate_valid;
+  logic [9:0] page_candidate;
+  logic       page_take;
+  logic       desc_candidate_valid;
+  logic [7:0] desc_candidate;
+  logic       desc_take;
 
-  for (genvar h = 0; h < 2; h++) begin : g_half
-    free_map #(
-      .GROUPS (16),
-      .WIDTH  (16)
-    ) u_page_map (
-      .clk             (clk),
-      .rst_n           (rst_n),
-      .free_valid      (page_free_valid && (page_free_id[9] == h[0])),
-      .free_id         (page_free_id[8:0]),
-      .take            (page_take[h]),
-      .candidate_valid (page_candidate_valid[h]),
-      .candidate_id    (page_candidate[h])
-    );
+  free_map #(
+    .GROUPS (32),
+    .WIDTH  (16)
+  ) u_page_map (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .free_valid      (page_free_valid),
+    .free_id         (page_free_id),
+    .take            (page_take),
+    .candidate_valid (page_candidate_valid),
+    .candidate_id    (page_candidate),
+    .free_count      (free_pages)
+  );
 
-    free_map #(
-      .GROUPS (4),
-      .WIDTH  (16)
-    ) u_desc_map (
-      .clk             (clk),
-      .rst_n           (rst_n),
-      .free_valid      (desc_free_valid && (desc_free_id[7] == h[0])),
-      .free_id         (desc_free_id[6:0]),
-      .take            (desc_take[h]),
-      .candidate_valid (desc_candidate_valid[h]),
-      .candidate_id    (desc_candidate[h])
-    );
-  end
-
-  // Halves to port groups. With a pair of candidates, group g takes from half
-  // g ^ swap. With one, it goes to group swap alone, so the groups take turns
-  // at it, and so do the halves when both are ready. Everything here comes
-  // from registers.
-  logic       swap;
-  logic [1:0] release_desc_seen;
-  logic       page_pair;
-  logic [1:0] page_offer;
-  logic [1:0] page_half;
-  logic       desc_pair;
-  logic       desc_lone_half;
-  logic [1:0] desc_offer;
-  logic [1:0] desc_half;
-
-  // The descriptor store writes two short descriptors a cycle, but one in a
-  // cycle in which the release engine reads one, which it does every other
-  // cycle while it streams two-beat sections. The engine frees each
-  // descriptor that it reads, so for two cycles after such a free the block
-  // grants one descriptor, not two. The frame ends that the store cannot
-  // take then wait in the partitions' job queues, not as DESCs at the link
-  // FIFO heads, where they would hold the words behind them.
-  assign page_pair = (page_candidate_valid == 2'b11);
-  assign desc_pair = (desc_candidate_valid == 2'b11) && (release_desc_seen == 2'b00);
-  assign desc_lone_half = (desc_candidate_valid == 2'b11) ? swap : desc_candidate_valid[1];
-
-  always_comb begin
-    for (int g = 0; g < 2; g++) begin
-      page_offer[g] = page_pair || ((page_candidate_valid != 2'b00) && (1'(g) == swap));
-      page_half[g] = page_pair ? (1'(g) ^ swap) : page_candidate_valid[1];
-      desc_offer[g] = desc_pair || ((desc_candidate_valid != 2'b00) && (1'(g) == swap));
-      desc_half[g] = desc_pair ? (1'(g) ^ swap) : desc_lone_half;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      swap <= 1'b0;
-      release_desc_seen <= 2'b00;
-    end else begin
-      swap <= !swap;
-      release_desc_seen <= {release_desc_seen[0], release_desc_valid};
-    end
-  end
+  free_map #(
+    .GROUPS (8),
+    .WIDTH  (16)
+  ) u_desc_map (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .free_valid      (desc_free_valid),
+    .free_id         (desc_free_id),
+    .take            (desc_take),
+    .candidate_valid (desc_candidate_valid),
+    .candidate_id    (desc_candidate),
+    .free_count      (free_descs)
+  );
 
   // grant queues and quota
   logic [3:0]  page_queue [8];
   logic [2:0]  desc_queue [8];
   logic [10:0] held [8];
-  logic [10:0] held_less [8];
-  logic [10:0] held_more [8];
+  logic [10:0] held_kept [8];
+  logic [10:0] held_granted [8];
   logic [7:0]  below_quota;
-  logic [7:0]  desc_starved;
   logic [7:0]  page_request;
   logic [7:0]  page_winner;
   logic [7:0]  desc_request;
   logic [7:0]  desc_winner;
 
-  // A port with no descriptor left gives up its page turn while the map has
-  // one, so that the descriptor it needs is not lost to a page in the same
-  // cycle.
   always_comb begin
     for (int p = 0; p < 8; p++) begin
-      desc_starved[p] = (desc_queue[p] == 3'd0) && (desc_candidate_valid != 2'b00);
-      page_request[p] = enable && page_offer[p / 4] && (page_queue[p] < 4'(PAGE_QUEUE)) && below_quota[p] && !desc_starved[p];
-      desc_request[p] = enable && desc_offer[p / 4] && (desc_queue[p] < 3'(DESC_QUEUE)) && !page_winner[p];
+      page_request[p] = enable && page_candidate_valid && (page_queue[p] < 4'(PAGE_QUEUE)) && below_quota[p];
+      desc_request[p] = enable && desc_candidate_valid && (desc_queue[p] < 3'(DESC_QUEUE)) && !page_winner[p];
     end
   end
 
@@ -385,13 +332,10 @@ module page_allocator (
   // outcomes of this cycle's grant, so that no compare lies between the held
   // count and the grant arbiter. It leaves out a page freed in this cycle,
   // which can delay a grant by one cycle but never lets a port pass its quota.
-  logic [7:0] held_freed;
-
   always_comb begin
     for (int p = 0; p < 8; p++) begin
-      held_freed[p] = page_free_valid && (page_free_port == 3'(p));
-      held_less[p] = held[p] - 11'd1;
-      held_more[p] = held[p] + 11'd1;
+      held_kept[p] = held[p] - 11'(page_free_valid && (page_free_port == 3'(p)));
+      held_granted[p] = held_kept[p] + 11'd1;
     end
   end
 
@@ -419,69 +363,31 @@ module page_allocator (
     end
   end
 
-  // grant arbiters, one of each kind a port group
-  for (genvar g = 0; g < 2; g++) begin : g_group
-    round_robin #(
-      .N (4)
-    ) u_page_grant_arbiter (
-      .clk     (clk),
-      .rst_n   (rst_n),
-      .request (page_request[4 * g +: 4]),
-      .advance (1'b1),
-      .grant   (page_winner[4 * g +: 4])
-    );
+  assign page_take = (page_winner != '0);
+  assign desc_take = (desc_winner != '0);
 
-    round_robin #(
-      .N (4)
-    ) u_desc_grant_arbiter (
-      .clk     (clk),
-      .rst_n   (rst_n),
-      .request (desc_request[4 * g +: 4]),
-      .advance (1'b1),
-      .grant   (desc_winner[4 * g +: 4])
-    );
-  end
+  round_robin #(
+    .N (8)
+  ) u_page_grant_arbiter (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .request (page_request),
+    .advance (1'b1),
+    .grant   (page_winner)
+  );
 
-  logic [1:0] page_group_take;
-  logic [1:0] desc_group_take;
-
-  always_comb begin
-    for (int g = 0; g < 2; g++) begin
-      page_group_take[g] = (page_winner[4 * g +: 4] != 4'd0);
-      desc_group_take[g] = (desc_winner[4 * g +: 4] != 4'd0);
-    end
-    for (int h = 0; h < 2; h++) begin
-      page_take[h] = (page_group_take[0] && (page_half[0] == 1'(h)))
-                  || (page_group_take[1] && (page_half[1] == 1'(h)));
-      desc_take[h] = (desc_group_take[0] && (desc_half[0] == 1'(h)))
-                  || (desc_group_take[1] && (desc_half[1] == 1'(h)));
-    end
-  end
-
-  // The free counts for every outcome of the cycle's free and grants are
-  // summed from the registers alone, and those late signals only pick one.
-  logic [10:0] free_pages_next;
-  logic [8:0]  free_descs_next;
-
-  always_comb begin
-    case ({page_free_valid, page_group_take})
-      3'b100: free_pages_next = free_pages + 11'd1;
-      3'b000, 3'b101, 3'b110: free_pages_next = free_pages;
-      3'b111, 3'b001, 3'b010: free_pages_next = free_pages - 11'd1;
-      default: free_pages_next = free_pages - 11'd2;
-    endcase
-    case ({desc_free_valid, desc_group_take})
-      3'b100: free_descs_next = free_descs + 9'd1;
-      3'b000, 3'b101, 3'b110: free_descs_next = free_descs;
-      3'b111, 3'b001, 3'b010: free_descs_next = free_descs - 9'd1;
-      default: free_descs_next = free_descs - 9'd2;
-    endcase
-  end
+  round_robin #(
+    .N (8)
+  ) u_desc_grant_arbiter (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .request (desc_request),
+    .advance (1'b1),
+    .grant   (desc_winner)
+  );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      free_pages <= 11'(PAGES);
-      free_descs <= 9'(DESCS);
       queued_pages <= '0;
       queued_descs <= '0;
       grant_valid <= '0;
@@ -494,26 +400,15 @@ module page_allocator (
         below_quota[p] <= 1'b1;
       end
     end else begin
-      free_pages <= free_pages_next;
-      free_descs <= free_descs_next;
-      queued_pages <= queued_pages + 7'(page_group_take[0]) + 7'(page_group_take[1]) - 7'($countones(page_used));
-      queued_descs <= queued_descs + 6'(desc_group_take[0]) + 6'(desc_group_take[1]) - desc_used_total;
+      queued_pages <= queued_pages + 7'(page_take) - 7'($countones(page_used));
+      queued_descs <= queued_descs + 6'(desc_take) - desc_used_total;
       grant_valid <= page_winner | desc_winner;
       grant_kind <= desc_winner;
       for (int p = 0; p < 8; p++) begin
-        if (page_winner[p]) begin
-          grant_id[p] <= {page_half[p / 4], page_candidate[page_half[p / 4]]};
-        end else begin
-          grant_id[p] <= {2'b0, desc_half[p / 4], desc_candidate[desc_half[p / 4]]};
-        end
+        grant_id[p] <= page_winner[p] ? page_candidate : {2'b0, desc_candidate};
         page_queue[p] <= page_queue[p] + 4'(page_winner[p]) - 4'(page_used[p]);
         desc_queue[p] <= desc_queue[p] + 3'(desc_winner[p]) - 3'(desc_used[p]);
-        // late free and grant pick a sum made from the register
-        case ({page_winner[p], held_freed[p]})
-          2'b10: held[p] <= held_more[p];
-          2'b01: held[p] <= held_less[p];
-          default: held[p] <= held[p];
-        endcase
+        held[p] <= page_winner[p] ? held_granted[p] : held_kept[p];
         below_quota[p] <= page_winner[p] ? (held[p] + 11'd1 < quota[p]) : (held[p] < quota[p]);
       end
     end
