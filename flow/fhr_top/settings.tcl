@@ -6,11 +6,12 @@ set flow_sdc constraints/fhr_top_flow.sdc
 # Outline: an L whose notch belongs to the timing unit
 set flow_floorplan_tcl flow/fhr_top/floorplan.tcl
 set flow_utilization 0.52
-# The outline was frozen with the RTL at 613.44 um. Release 1.1's partitions grew at 58%
-# (a job queue of 8 for frame ends at line rate, design specification, Frame ends back to
-# back), and the held area then needs a side of 628.37 um for 52%; 626.40 um is the grid
-# step below it, 52.3%
-set flow_die_side 626.40
+# The outline was frozen with the RTL at 613.44 um. The partitions grew at 58% with the job
+# queue of 8 and the receive FIFO of 32 words, and the top with the link FIFOs of 20 entries
+# (design specification, Frame ends back to back, Receive FIFO high-water mark, Link credits
+# and receive FIFOs), so the held area needs a side of 642.43 um for 52%; 639.36 um is the
+# grid step below it, 52.5%
+set flow_die_side 639.36
 set flow_site asap7sc7p5t
 set flow_outline_grid 2.16
 set flow_core_margin 2.16
