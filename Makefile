@@ -52,8 +52,8 @@ bench-commit-hold:
 # Late short sections, 25 a port of 3 or 4 pages with no written descriptor, closed in the
 # shortest XGEM frames on all eight ports at once, with short frames behind them, a listed miss
 # of the design (signoff/pending, bench_drop_short). DROP_SHORT_COUNT sets the late sections a
-# port and DROP_SHORT_FOLLOWERS the short frames behind them (2 and 2 lose words too; 3 and 1 is
-# a phase of the errors run, which passes).
+# port and DROP_SHORT_FOLLOWERS the short frames behind them (2 and 2 lose no word; 3 and 1 is
+# a phase of the errors run).
 DROP_SHORT_SEED ?= 1
 DROP_SHORT_COUNT ?= 25
 DROP_SHORT_FOLLOWERS ?= 4
@@ -65,9 +65,8 @@ bench-drop-short:
 
 # Late 9-page sections with D0 written, 6 a port with four short frames behind them, closed in the
 # shortest XGEM frames on all eight ports at once: each drop sends a FREE of D0 for the reclaim
-# set, which takes one mark a cycle, and a FREE of its last page, a listed miss of the design
-# (signoff/pending, bench_drop_written). DROP_WRITTEN_COUNT and DROP_WRITTEN_FOLLOWERS set the
-# sections a port and the short frames behind them.
+# set, which takes one mark a cycle, and a FREE of its last page. DROP_WRITTEN_COUNT and
+# DROP_WRITTEN_FOLLOWERS set the sections a port and the short frames behind them.
 DROP_WRITTEN_SEED ?= 1
 DROP_WRITTEN_COUNT ?= 6
 DROP_WRITTEN_FOLLOWERS ?= 4
@@ -79,9 +78,8 @@ bench-drop-written:
 
 # The commit_hold probe at HOLD 7 with 64 ns slots, with whole 60-byte frames at line rate ahead of
 # the 25 shortest frame ends on all eight ports, so that the sections still waiting for release
-# hold descriptors when the frame ends need theirs (design review, release 1.1's link, F4), a
-# listed miss of the design (signoff/pending, bench_desc_burst). DESC_BURST_FRAMES sets the
-# frames a port.
+# hold descriptors when the frame ends need theirs (design review, release 1.1's link, F4).
+# DESC_BURST_FRAMES sets the frames a port.
 DESC_BURST_SEED ?= 2
 DESC_BURST_FRAMES ?= 31
 
@@ -102,9 +100,8 @@ bench-store-release:
 
 # The commit_hold probe at HOLD 7 with 64 ns slots with the first LONG_ENDS_FRAMES of each port's 25
 # frame ends closing sections of 513 to 640 bytes (5 pages, a descriptor with both halves), so that
-# the descriptor store writes one such descriptor a cycle (design review of the store, F8), a
-# listed miss of the design (signoff/pending, bench_long_ends). LONG_ENDS_BACKLOG adds a release
-# backlog of that many frames a port.
+# the descriptor store writes one such descriptor a cycle (design review of the store, F8).
+# LONG_ENDS_BACKLOG adds a release backlog of that many frames a port.
 LONG_ENDS_SEED ?= 1
 LONG_ENDS_FRAMES ?= 13
 LONG_ENDS_BACKLOG ?= 0
