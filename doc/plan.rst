@@ -1759,8 +1759,8 @@ resolves them as follows, and the review table lists them.
    writes D1 and sends one FREE of type 2 (Frame ends back to back).
 2. Whole-row reads blocked all sixteen banks for every beat of a short
    section. Reads now take the half row that the beat needs, pages of odd
-   number start in the other half, and the receive FIFO covers the credit
-   loop and the longest run of reads on one half, which is 2 cycles. The
+   number start in the other half, and the link FIFO covers the credit
+   loop and the longest wait at a bank (Link credits and receive FIFOs). The
    workload run has a phase of short sections only.
 3. One pending-gap bit per flow let a drop at append mark an earlier,
    continuous section. There are now two bits per port and flow. A drop at
