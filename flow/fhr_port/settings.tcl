@@ -57,7 +57,10 @@ set flow_place_density 0.70
 
 # Clock trees, with the capture flops on a buffer of their own
 set flow_cts_post_tcl flow/fhr_port/capture_clock.tcl
-set flow_capture_clock_buffer BUFx12f_ASAP7_75t_L
+# The capture flops must sit within 5% of the period (64.3 ps) of the domain's mean arrival. With
+# the receive FIFO of 32 words the domain's tree reaches 141 ps at SS, and a BUFx12f put the
+# capture flops 65.5 ps ahead of it, so the capture buffer is a slower one
+set flow_capture_clock_buffer BUFx6f_ASAP7_75t_R
 set flow_capture_clock_port rx_fwd_clk
 set flow_clock_rc_layer M5
 set flow_cts_root_buf BUFx12f_ASAP7_75t_L
