@@ -409,22 +409,12 @@ counted in ``BUFFER_DROP`` (Frame checks). Note that the sequencers of a
 burst of frame ends on many ports wait for descriptors, so such a burst can
 lose sections this way, though never words.
 
-The promise does not cover the following inputs, which lose words in the
-receive FIFOs when they come on all eight ports at once:
-
-* late sections of 3 to 5 pages, which have no written descriptor, dropped
-  at their frame ends with short frames behind them (from two a port with
-  two frames behind),
-* late 9-page sections, whose D0 is written, dropped at their frame ends
-  (from six a port),
-* three whole 2-page frames behind the 25 frame ends of a port's burst,
-* 31 whole 60-byte frames a port ahead of the 25 frame ends at ``HOLD`` 7
-  with 64 ns slots, which take all 256 descriptors,
-* six whole 60- to 64-byte frames a port ahead of the 25 frame ends at
-  ``HOLD`` 7 with 64 ns slots, streaming as two-beat sections while the
-  frame ends arrive,
-* 13 of each port's 25 frame ends closing 5-page sections, whose
-  descriptors take both descriptor SRAMs.
+The promise does not cover late sections of 3 to 5 pages, which have no
+written descriptor, dropped at their frame ends on all eight ports at once
+in such numbers that their FREEs outrun the page map's one free a cycle (25
+a port with short frames behind them lose words in the receive FIFOs, two a
+port lose none). Inputs that run a port out of pages or descriptors lose no
+word, and the sections given up are counted in ``BUFFER_DROP`` (above).
 
 A section is filed in time for its release slot R = C + ``HOLD`` when
 (``HOLD`` - 1) x slot is at least 330 ns: ``HOLD`` at least 7 with 64 ns
