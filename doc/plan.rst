@@ -732,7 +732,26 @@ against 269), and the sequencers then waited for descriptor grants in 27 to
 seed 5. The trial cost 331 cells a partition (0.26% of its area) and 2,137
 at the top (296 um²), and made the top's commit register path about 105 ps
 worse before repair. It does not meet the case, whose limit is then the
-descriptor supply, and it is listed (``bench_short_whole``).
+descriptor supply. With the receive FIFO of 32 words and the link FIFOs of
+20 entries the case loses no word on seeds 1 to 5, but the sequencers give
+up 2 to 3 sections a port for buffer on seeds 2, 3 and 5 (run r021), and it
+stays listed (``bench_short_whole``).
+
+Frame ends right behind whole short frames meet the same descriptor supply.
+The whole frames empty the ports' descriptor grant queues, and the 25 frame
+ends of a port then need 25 descriptors in about 100 cycles, of which one
+grant every 8 cycles brings 12.5. Up to 13 frame ends wait, 8 in the job
+queue and the rest in the receive FIFO at about 4 words each, 20 words
+against the high-water mark of 21 in the FIFO of 32 words. The waits are
+spread over the burst, so the FIFO stays below the mark, and the sequencers
+drain the queue at the same rate once the burst ends. With the FIFO of 16
+words the same burst lost words. The tod_step run holds 24 whole frames a
+port ahead of each of four closing bursts at ``HOLD`` 7 with 64 ns slots,
+and loses no word and gives up no section on seeds 1 to 5 (run r021). An
+allocator that grants two pages and two descriptors a cycle (each free map
+in two halves, one grant a port) was tried with the same FIFOs: it gave up 3
+to 12 sections a port in that phase, where one grant a cycle gives up none,
+and it was not kept.
 
 The store's two writes a cycle assumed at first that the release engine is
 idle. A release read took both descriptor SRAMs, so while a backlog streamed
@@ -779,8 +798,10 @@ backlog streaming beside it. The same count of DESCs for 3-page
 sections, short descriptors, loses none, so the cause is the store's rate in
 halves and not the link. A half is 64 bits and the head has 4 spare, so
 page 4 cannot move into the head, and with the two SRAMs of the
-requirements no layout writes more than two halves a cycle. The case is
-listed (``bench_long_ends``).
+requirements no layout writes more than two halves a cycle. The link FIFOs
+of 20 entries hold the DESCs that wait for the store, and ``make
+bench-long-ends`` loses no word on seeds 1 to 5, with or without a release
+backlog of 12 frames (run r021).
 
 With 29 whole 60-byte frames a port streaming ahead of the frame ends at
 ``HOLD`` 7, all 256 descriptors are taken, as the review of release 1.1's
@@ -796,8 +817,10 @@ runs start their traffic a little earlier, 29 frames lose none on seeds 1 to
 word (``make bench-desc-burst``, which now runs that case). The descriptors are
 the buffer's capacity in sections, fixed by the SRAM sizes, and a mix that
 holds all of them while frame ends still need theirs is past what the buffer
-carries (Buffer residency and the workload mix). The case stays listed
-(``bench_desc_burst``).
+carries (Buffer residency and the workload mix). With the receive FIFO of 32
+words the case loses no word on seeds 1 to 5 at 31 frames (run r021), and a
+sequencer whose descriptor does not come in time gives its section up at
+the high-water mark instead of holding the port.
 
 Frame ends that drop long sections
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
