@@ -74,3 +74,11 @@ r020,2026-12-25,9721743,fhr_port_west,sign-off,25,27468,,0.0466,0.000,0.0112,,0,
 r020,2026-12-25,9721743,fhr_top_flat,flat timing,25,,,0.0126,0.000,0.0058,,,294283,release run; own checks all passed; every figure equal to r019's; lane report differs from r019's only in its header; read-back 114 arcs 0 misses
 r020,2026-12-25,9721743,fhr_top,sign-off,25,69790,,0.0247,0.000,0.0108,,0,294283,release run of release 1.1; SIGNOFF FAIL with the release bars (30 passed; failed only the goals: the listed die-area goal 392377 um2 against 376309); record 25 of 25; figures equal to r019's; mutants 27 of 30 and 20 of 20 (survivors 13 23 30); DRC default draw 794 of 3969 windows; bench runs 82 s
 r020,2026-12-25,9721743,fhr_top,drc seed 2,25,,,,,,,0,294283,the top's DRC on the seed-2 draw of 794 of 3969 windows of r020's layout after the release run (make drc-draws DRC_SEEDS=2 DRC_LEVELS=fhr_top DRC_JOBS=12; 5501 s); PASS
+r021,2026-12-26,5072c52,fhr_port_south,synthesis,25,28577,12210,,,,,,,the repaired RTL: receive FIFO of 32 words and BUFFER_DROP; link credits of 20
+r021,2026-12-26,5072c52,fhr_top,synthesis,25,77392,26815,,,,,,,the repaired RTL: link FIFOs of 20 entries; one page and one descriptor grant a cycle
+r021,2026-12-26,cc3cec3,fhr_top,signoff slack+electrical,25,77392,,0.0002,0.000,-0.0072,,,306586,first layout of the repaired RTL at the 639.36 um side; FAIL: hold scan_in[30] to u_port_7/scan_in[2] -7.2 ps TT and m_axis_tready -1.6 ps shift FF; led to the hold ECO stage 5_5_hold_eco
+r021,2026-12-26,cfbbffe,fhr_port_south,sign-off,25,28577,,,,,,,,first sign-off of the repaired RTL; stopped after clocks FAILED: capture flops 65.4 ps ahead of the forwarded clock's mean arrival at SS (limit 64.3); led to the BUFx6f RVT capture buffer
+r021,2026-12-26,5072c52,fhr_top,signoff slack+electrical+clocks,25,77392,,,,,,,306586,final layout with 5_5_hold_eco: slack 36 of 36 and electrical passed; stopped before clocks reported to free the cores for the partitions
+r021,2026-12-26,5072c52,fhr_port_south,sign-off,25,28577,,0.0917,0.000,0.0101,,0,11208,closing run; SIGNOFF PASS (26 checks) with --record; mutants 29 of 30 and 16 of 20 (survivors 19 93 99 101 102); bench runs 106 s
+r021,2026-12-26,5072c52,fhr_port_west,sign-off,25,28577,,0.0796,0.000,0.0099,,0,11208,closing run; SIGNOFF PASS (26 checks) with --record; mutants 29 of 30 and 16 of 20 (survivors 19 93 99 101 102)
+r021,2026-12-26,5072c52,fhr_top_flat,flat timing,25,,,0.0175,0.000,0.0104,,,306586,own checks: flat setup and hold met in both modes; core_clk insertion 606.7 ps at SS over the 595 target and the top's skew 81.9 ps over 80 (FAILED); lane report, floorplan checks of both levels, scan shift simulation, four-state run and read-back passed

@@ -1,7 +1,7 @@
 name,figure,value
 fhr_port-south,bench_cut_lost_words,0
 fhr_port-south,bench_cut_sections_missing,0
-fhr_port-south,bench_hold_2_64ns_append_drops,131
+fhr_port-south,bench_hold_2_64ns_append_drops,134
 fhr_port-south,bench_hold_4_128ns_append_drops,0
 fhr_port-south,bench_hold_7_64ns_append_drops,0
 fhr_port-south,bench_hold_7_64ns_lost_words,0
@@ -9,22 +9,22 @@ fhr_port-south,bench_hold_7_64ns_sections_missing,0
 fhr_port-south,bench_lost_words,0
 fhr_port-south,bench_release_latency_cycles,7
 fhr_port-south,bench_release_stall_cycles,0
-fhr_port-south,cell_area_um2,7012.92
-fhr_port-south,core_area_um2,10350.2
-fhr_port-south,die_area_um2,10571.1
-fhr_port-south,excepted_endpoints,23424
+fhr_port-south,cell_area_um2,7542.34
+fhr_port-south,core_area_um2,10980.3
+fhr_port-south,die_area_um2,11207.8
+fhr_port-south,excepted_endpoints,24734
 fhr_port-south,exceptions,13
-fhr_port-south,hold_slack_ns,0.011121
+fhr_port-south,hold_slack_ns,0.010065
 fhr_port-south,max_delays_ns,7.25051
 fhr_port-south,period_ns,0.964506
-fhr_port-south,power_mw,7.36832
-fhr_port-south,setup_slack_ns,0.05805
-fhr_port-south,synth_cells,27468
-fhr_port-south,timed_endpoints,46152
-fhr_port-south,wire_length_um,192450
+fhr_port-south,power_mw,8.38042
+fhr_port-south,setup_slack_ns,0.091677
+fhr_port-south,synth_cells,28577
+fhr_port-south,timed_endpoints,48724
+fhr_port-south,wire_length_um,208773
 fhr_port-west,bench_cut_lost_words,0
 fhr_port-west,bench_cut_sections_missing,0
-fhr_port-west,bench_hold_2_64ns_append_drops,131
+fhr_port-west,bench_hold_2_64ns_append_drops,134
 fhr_port-west,bench_hold_4_128ns_append_drops,0
 fhr_port-west,bench_hold_7_64ns_append_drops,0
 fhr_port-west,bench_hold_7_64ns_lost_words,0
@@ -32,19 +32,19 @@ fhr_port-west,bench_hold_7_64ns_sections_missing,0
 fhr_port-west,bench_lost_words,0
 fhr_port-west,bench_release_latency_cycles,7
 fhr_port-west,bench_release_stall_cycles,0
-fhr_port-west,cell_area_um2,7058.63
-fhr_port-west,core_area_um2,10350.2
-fhr_port-west,die_area_um2,10571.1
-fhr_port-west,excepted_endpoints,23404
+fhr_port-west,cell_area_um2,7440.7
+fhr_port-west,core_area_um2,10980.3
+fhr_port-west,die_area_um2,11207.8
+fhr_port-west,excepted_endpoints,24786
 fhr_port-west,exceptions,13
-fhr_port-west,hold_slack_ns,0.011157
+fhr_port-west,hold_slack_ns,0.009918
 fhr_port-west,max_delays_ns,7.25051
 fhr_port-west,period_ns,0.964506
-fhr_port-west,power_mw,7.612
-fhr_port-west,setup_slack_ns,0.046639
-fhr_port-west,synth_cells,27468
-fhr_port-west,timed_endpoints,46152
-fhr_port-west,wire_length_um,193706
+fhr_port-west,power_mw,7.97021
+fhr_port-west,setup_slack_ns,0.079641
+fhr_port-west,synth_cells,28577
+fhr_port-west,timed_endpoints,48724
+fhr_port-west,wire_length_um,206480
 fhr_top,bench_cut_lost_words,0
 fhr_top,bench_cut_sections_missing,0
 fhr_top,bench_hold_2_64ns_append_drops,131
