@@ -715,10 +715,20 @@ module fhr_tb;
   // back, whole and fragmented frames of 60 to 204 bytes. Any of these sections may be given up for buffer, but no
   // word may be lost and every frame must still be delineated and checked, so a frame on every
   // port after the traffic must leave. +buffer_shortage_ns sets the traffic's length.
+  // The traffic runs on flows 14 to 19 only, each opened by one released frame beforehand, so
+  // that the gap mark of every section behind a given-up one is checked and the flow table's
+  // upper entries meet the drops too.
+  localparam int SHORTAGE_FLOW_FIRST = 14;
+  localparam int SHORTAGE_FLOWS = 6;
+
   task automatic buffer_shortage();
     real duration;
     logic [31:0] value;
     section_c after[$];
+    section_c opening[$];
+    int first_section;
+    int marked[PORTS];
+    int marked_total;
     duration = 2500.0;
     void'($value$plusargs("buffer_shortage_ns=%f", duration));
     sb.measure = 1'b0;
@@ -729,17 +739,32 @@ module fhr_tb;
     for (int p = 0; p < PORTS; p++)
       apb.write(part_addr(p, P_AGE_LIMIT), sb.age_limit[p]);
     apb.chain_end();
+
+    // One frame each of flows 5 to 19, so that each port's flow table holds 20 flows, in order
+    for (int p = 0; p < PORTS; p++) begin
+      opening.delete();
+      for (int flow = 5; flow < SHORTAGE_FLOW_FIRST + SHORTAGE_FLOWS; flow++)
+        opening.push_back(sb.good(p, 60, flow));
+      sb.enqueue_burst(p, sb.single_frames(p, 0, opening));
+    end
+    wait_ports_idle();
+    first_section = sb.sections.size();
+
     sb.profile_short_percent = 50;
     sb.profile_long_max = 204;
     sb.profile_jumbo_percent = 0;
     sb.profile_fragment_percent = 25;
     sb.profile_cross_percent = 40;
     sb.profile_burst_bytes = 2800;
+    sb.profile_flow_first = SHORTAGE_FLOW_FIRST;
+    sb.profile_flows = SHORTAGE_FLOWS;
     sb.buffer_risk = 1'b1;
     for (int p = 0; p < PORTS; p++)
       sb.generate_traffic(p, duration);
     wait_ports_idle();
     sb.buffer_risk = 1'b0;
+    sb.profile_flow_first = 0;
+    sb.profile_flows = 8;
     for (int p = 0; p < PORTS; p++) begin
       after.push_back(sb.good(p, 100, 0));
       sb.enqueue_burst(p, sb.single_frames(p, 0, '{after[p]}));
@@ -767,6 +792,18 @@ module fhr_tb;
       if (!after[p].released)
         sb.fail($sformatf("section %0d (port %0d) after the traffic that ran the descriptor pool out never left",
                           after[p].id, p));
+
+    // Marked sections, each behind a section of its flow that was given up
+    marked_total = 0;
+    for (int i = first_section; i < sb.sections.size(); i++)
+      if (sb.sections[i].released && sb.sections[i].marked) begin
+        marked[sb.sections[i].port]++;
+        marked_total++;
+      end
+    $display("workload: marked sections with the descriptor pool run out, ports 0 to 7: %0d %0d %0d %0d %0d %0d %0d %0d",
+             marked[0], marked[1], marked[2], marked[3], marked[4], marked[5], marked[6], marked[7]);
+    if (marked_total == 0)
+      sb.fail("no section was marked with the descriptor pool run out, so no mark behind a given-up section was checked");
   endtask
 
   // Frames that a case needs late must be certain to be late at the partition, or the case did

@@ -1114,6 +1114,7 @@ package fhr_tb_pkg;
     int profile_cross_percent = 40;
     int profile_sites = 4;
     int profile_flows = 8;
+    int profile_flow_first = 0;
     int profile_burst_bytes = 2500;
     int profile_gap_halves = 6;
     int profile_vlan_percent = 30;
@@ -1160,7 +1161,7 @@ package fhr_tb_pkg;
         end
         while (room > 80) begin
           length = profile_length();
-          s = new_section(p, length, flow_id(p, $urandom_range(0, profile_flows - 1)),
+          s = new_section(p, length, flow_id(p, profile_flow_first + $urandom_range(0, profile_flows - 1)),
                           $urandom_range(1, 100) <= profile_vlan_percent);
           if (s.frame.size() + 8 <= room) begin
             if ($urandom_range(1, 100) <= profile_fragment_percent)
