@@ -218,6 +218,7 @@ package fhr_tb_pkg;
     bit released;
     bit marked;
     bit dropped;
+    bit backward;
     realtime t_first;
     realtime t_end;
     int first_lo;
@@ -318,6 +319,8 @@ package fhr_tb_pkg;
     int last_seq[int];
     bit flow_unsure[int];
     bit flow_top_drop[int];
+    int completed_seq[int];
+    bit flow_mark_unsure[int];
     int top_late_lo;
     int top_late_hi;
     int top_append_lo;
@@ -492,6 +495,10 @@ package fhr_tb_pkg;
       if (mask[OUT_COMMIT]) begin
         certain = (mask == (1 << OUT_COMMIT));
         key = (p << 16) | s.pc_id;
+        if (completed_seq.exists(key) && ((s.seq - completed_seq[key]) & 255) inside {[128:255], 0})
+          s.backward = 1'b1;
+        else
+          completed_seq[key] = s.seq;
         if (flow_expected.exists(key)) begin
           gap = flow_expected[key] < 0 ? 2 : int'(s.seq != flow_expected[key]);
           flow_expected[key] = certain ? (s.seq + 1) & 255 : -1;
@@ -652,6 +659,8 @@ package fhr_tb_pkg;
       last_seq.delete();
       flow_unsure.delete();
       flow_top_drop.delete();
+      completed_seq.delete();
+      flow_mark_unsure.delete();
       top_late_lo = 0;
       top_late_hi = 0;
       top_append_lo = 0;
@@ -717,6 +726,8 @@ package fhr_tb_pkg;
         key = (port << 16) | e.pc_id;
         if (!last_seq.exists(key))
           flow_unsure[key] = 1'b1;
+        if (e.backward)
+          flow_mark_unsure[key] = 1'b1;
         expected[port].delete(i);
       end
       expected[port].delete(find_index(port, s));
@@ -741,8 +752,12 @@ package fhr_tb_pkg;
                        s.id, port, slot, s.r_hi, grace));
 
       // Gap mark follows the flow's sequence as released
+      // A dropped section that completed behind a later SEQ_ID of its flow may have taken the
+      // flow table's SEQ_ID, so the mark of the flow's next released section is not known
       key = (port << 16) | s.pc_id;
-      if (last_seq.exists(key)) begin
+      if (flow_mark_unsure.exists(key)) begin
+        flow_mark_unsure.delete(key);
+      end else if (last_seq.exists(key)) begin
         expect_gap = (s.seq != ((last_seq[key] + 1) & 255));
         if (user[3] != expect_gap)
           fail($sformatf("section %0d (port %0d, flow %h, seq %0d after %0d) gap mark %0d, expected %0d",
