@@ -10,55 +10,45 @@ scan are, and what we read back from the views that we hand over. The design
 and its derivations are in the design specification, and what is seen at the
 pins and registers in the interface specification.
 
-Every figure here names the run it comes from. These notes describe release
-1.1 as built by its release run r020 at commit 9721743, ``make release`` from
-a clean clone with an empty build folder. In r020 both partition variants
-passed their sign-off with the release bars, and every project check that
-runs beside the top's sign-off passed (flat timing, the lane report, the
-floorplan and scan targets, the scan shift simulation, the four-state
-simulation and the read-back). The top's sign-off passed every check but one
-goal, the die area of the grown L, which is listed; with the release bars a
-listed item fails, so its verdict is SIGNOFF FAIL, and the block is not
-signed off at that goal. The check of the targets over both levels (the drop
-per rail and the SLVT share) passed after it.
+Every figure here names the run it comes from. These notes describe the
+block as built by r021, the closing run of the repaired RTL, at commit
+@R021_COMMIT@. Against release 1.1's release run r020 (commit 9721743), r021
+has a receive FIFO of 32 words and the ``BUFFER_DROP`` counter in every
+partition, link FIFOs and credits of 20 entries a port at the top, the
+repaired release engine, APB bridge and reassembly rules of the interface
+specification, a capture clock buffer of RVT in the partitions, a hold ECO
+stage at the top and, with them, larger partitions and a 639.36 um L.
 
-Release 1.1's closing run r019 (commit 218866d) built the same layouts: the
-routed DEF and netlist of every level in r020 are byte for byte r019's, and
-every sign-off figure of every level equals r019's record. The figures below
-are r020's: they were read from the build of r019 and checked against the
-same files of r020, which differ only in run times and folder names. Against the earlier closing
-run r016 (commit c04aa4f), r019 added the descriptor store's shared read
-cycle and a setup ECO of the top's input ports on the routed database; the
-partitions' figures, the outline, notch, partition places, pins and bump sites
-are r016's. Only the further DRC draws did not all run on these layouts, so
-those of earlier runs are given too, with their runs (Views read back).
+In r021 the sign-off gave @SOUTH_VERDICT@ for ``fhr_port_south``,
+@WEST_VERDICT@ for ``fhr_port_west`` and @TOP_VERDICT@ for the top. The
+die-area goal of the L is listed as open (Outline and placement), so the
+block is not signed off at that goal.
 
-Release 1.0 is tag release-1.0 (commit 3071a37), and its integration notes
-are the ones in that tag. Its release run r012 built the same layouts, views
-and figures as its closing run r011.
+Release 1.1 remains tag release-1.1 (commit 9721743), and release 1.0 tag
+release-1.0 (commit 3071a37). The integration notes of each release are the
+ones in its tag.
 
-The read-back is the release run's own run of ``make readback`` on the build
-of r020, which it only reads. Its flat timing at SS and FF equals r020's own
-flat timing. Tables that a script writes say so, and are renewed with
-``make readback-tables`` after each closing or release run.
+The read-back is the closing run's own run of ``make readback`` on the build
+of r021, which it only reads. Tables that a script writes say so, and are
+renewed with ``make readback-tables`` after each closing or release run.
 
 Outline and placement
 =====================
 
-The block is an L: a square of 626.40 x 626.40 um less its upper-right
-quarter, the 313.20 x 313.20 um notch, which belongs to the OLT's timing unit.
-The L covers 294,283 um², and its bounding box of 392,377 um² is what the
-sign-off counts as die area (r020). Release 1.0 held a 613.44 um side, frozen
-with the RTL. In release 1.1 the job queue of 8 entries grew each partition
-(design specification, Partition footprint), and the top's synthesis has
-69,817 cells (r020), the 8 partitions and 19 SRAMs among them, so the
-floorplan asks for a 628.87 um side at 52% utilization. The side is set at
-626.40 um, the grid step below that, and the L starts at 52.41% (r020,
-floorplan stage). The bounding box is 4.3% over the die-area goal of 376,309
-um² that the frozen outline set, and the goal is listed as open. The origin is
-the outer lower-left corner, and the block is placed unrotated (R0), because
-ports 0 to 3 must abut their PHYs on the bottom edge and ports 4 to 7 on the
-left edge.
+The block is an L: a square of 639.36 x 639.36 um less its upper-right
+quarter, the 319.68 x 319.68 um notch, which belongs to the OLT's timing unit.
+The L covers 306,586 um², and its bounding box of 408,781 um² is what the
+sign-off counts as die area (r021). The outline frozen with the RTL had a
+613.44 um side. The job queue of 8 entries and the receive FIFO of 32 words
+grew each partition (design specification, Partition footprint), and the
+top's synthesis has 77,392 cells (r021), the 8 partitions and 19 SRAMs among
+them, so the floorplan asks for a 642.43 um side at 52% utilization. The side
+is set at 639.36 um, the grid step below that, and the L starts at 52.50%
+(r021, floorplan stage). The bounding box is 8.6% over the die-area goal of
+376,309 um² that the frozen outline set, and the goal is listed as open. The
+origin is the outer lower-left corner, and the block is placed unrotated (R0),
+because ports 0 to 3 must abut their PHYs on the bottom edge and ports 4 to 7
+on the left edge.
 
 .. list-table::
    :header-rows: 1
@@ -67,30 +57,30 @@ left edge.
    * - Item
      - Value
    * - Bounding box
-     - (0, 0) to (626.40, 626.40) um
+     - (0, 0) to (639.36, 639.36) um
    * - Notch
-     - (313.20, 313.20) to (626.40, 626.40) um, no cells and no wires of
+     - (319.68, 319.68) to (639.36, 639.36) um, no cells and no wires of
        the block
    * - Keep-out inside the block at the notch
      - the block's own routing blockage stands 0.5 um back from the notch
        edges, and its core stops 2.16 um short of the notch, top and right
-       edges (r020)
+       edges (r021)
    * - Partitions
-     - 102.762 x 102.870 um each (r020), 3.456 um back from the PHY edge,
+     - 105.894 x 105.840 um each (r021), 3.456 um back from the PHY edge,
        with their lower-left corners at x (ports 0 to 3) or y (ports 4 to 7)
-       of 117.936, 232.416, 346.896 and 461.376 um, so 11.718 um apart along
-       the bottom edge and 11.610 um along the left edge (r020)
+       of 120.960, 238.464, 355.968 and 473.472 um, so 11.610 um apart along
+       the bottom edge and 11.664 um along the left edge (r021)
    * - Abstract
-     - ``fhr_top/views/fhr_top.lef``, ``CLASS BLOCK``, ``SIZE 626.4 BY
-       626.4``
+     - ``fhr_top/views/fhr_top.lef``, ``CLASS BLOCK``, ``SIZE 639.36 BY
+       639.36``
 
 The abstract's size is the bounding box, but its obstructions cover the L
-only. In the abstract of r020, on every layer from the wells to M9 and Pad,
-they are the L's two rectangles, (0, -0.023) to (626.40, 313.20) um and
-(0, 313.20) to (313.20, 626.40) um, so the notch is free for the timing unit
+only. In the abstract of r021, on every layer from the wells to M9 and Pad,
+they are the L's two rectangles, (0, -0.023) to (639.36, 319.68) um and
+(0, 319.68) to (319.68, 639.36) um, so the notch is free for the timing unit
 on every layer. The 0.023 um below the origin is the abstract writer's own
 margin on the bottom edge. The GDS outline (layer 235/0) is the same L
-(r020).
+(r021).
 
 Metal over the block
 --------------------
@@ -108,23 +98,22 @@ on the M9 straps.
    * - Item
      - Value
    * - Bump sites
-     - 108 for VDD and 108 for VSS (r020), 16 um pads on a 50 um pitch, each
+     - 120 for VDD and 108 for VSS (r021), 16 um pads on a 50 um pitch, each
        rail's sites at the centres of the other's, every centre at least
-       10.16 um inside the L (13.20 um for the nearest in r020)
+       10.16 um inside the L (14.36 um for the nearest in r021)
    * - Bump file
      - ``fhr_top/2_4_pdn.bumps.csv`` (net, x, y and pad size in um), written
        by the power grid stage; ``2_4_pdn.sources.toml`` beside it lists the
        M9 feed points under each pad
    * - Supply pins in the abstract
      - ``VDD`` and ``VSS`` on the M9 straps (and on M1, M2, M6 and M8,
-       r020)
+       r021)
 
 The top's sign-off feeds its grid at the bump sites. Its power sources are
-the M9 feed points under the pads, 720 for VDD and 720 for VSS in r020, kept
+the M9 feed points under the pads, 813 for VDD and 720 for VSS in r021, kept
 in ``signoff/fhr_top_power.toml``, a copy of the grid stage's list, which the
-sign-off checks against the build's (the check passed in r020). Release 1.0's
-grid, on its smaller L, had 720 and 636. Run r009 still fed the grid along the
-whole M9 straps, which gave a lower drop (Power and IR drop).
+sign-off checks against the build's. In r021 the copy equals the list that
+the grid stage wrote.
 
 Pins
 ====
@@ -137,7 +126,7 @@ beside the release engine, and APB, ``core_clk`` and ``core_rst_n`` on the
 notch's lower edge at the inner corner, with ``scan_clk``, ``scan_en``,
 ``test_mode`` and the top's own chains on its side edge. Every pin is
 0.024 um wide and reaches 0.192 um into the block, on M5 across a horizontal
-edge and on M4 across a vertical one (r020). Positions are pin centres along
+edge and on M4 across a vertical one (r021). Positions are pin centres along
 the edge, in um from the origin.
 
 .. include:: integration_pins.rst
@@ -183,7 +172,7 @@ clock latency ignored (Timing exceptions).
    * - Crossing
      - Built as
    * - ``rx_fwd_clk[p]`` and ``core_clk``
-     - asynchronous FIFO of 16 words, Gray-coded pointers and drop count,
+     - asynchronous FIFO of 32 words, Gray-coded pointers and drop count,
        each bit through a 3-stage synchronizer
    * - ``pclk`` and ``core_clk``
      - request and acknowledge handshake, each through a 3-stage
@@ -272,7 +261,9 @@ that derate, the view's mean latency would clock the block 18 to 33 ps early
 (Views read back).
 
 The forwarded clocks run from their pins into the partitions without a top
-tree. Their insertion to the capture flops is 77.1 to 82.5 ps at SS and 44.8
+tree. In each partition the 36 capture flops hang on a clock buffer of their
+own, a BUFx6f of RVT (``BUFx6f_ASAP7_75t_R``), straight from the forwarded
+clock's mux (r021). Their insertion to the capture flops is 77.1 to 82.5 ps at SS and 44.8
 to 48.2 ps at FF, with 3.4 ps of skew at most among a lane's flops (r020, lane
 report). ``pclk`` reaches its registers 160.8 to 179.0 ps after its pin at SS
 by the view, or 165.5 to 185.2 ps after the wrapper's port that drives the
@@ -328,6 +319,14 @@ their cells.
    * - ``constraints/fhr_top_func.sdc``, ``fhr_top_shift.sdc``
      - the sign-off modes; they source the sign-off's ``sdc.tcl`` for the
        port budgets counted from the mean clock arrival
+
+The top's views are written from its routed database after two ECO stages.
+The input ECO (``5_4_input_eco``) repairs setup from the input ports against
+budgets that count from the block's mean clock arrival, which the
+partitions' trees make later than the top's registers alone do. The hold ECO
+(``5_5_hold_eco``) buffers the chain inputs against ``core_clk`` and the
+functional inputs against ``scan_clk``, two hold relations that the flow's
+constraints do not time.
 
 The views are written with ``test_mode`` free, so every pin carries its
 functional clock and ``scan_clk`` at once, and the reset pins take their
@@ -485,7 +484,7 @@ logically exclusive clock group of ``scan_clk`` against the functional clocks
 behind the clock muxes, ``set_disable_inferred_clock_gating`` on the clock
 muxes (``test_mode`` is static) and, at the top, a false path from
 ``core_rst_n`` and ``presetn`` to the outputs, which they reach only through
-the test bypass. Since release 1.1 the top's flow constraints also bound the
+the test bypass. The top's flow constraints also bound the
 paths through the partitions' ``cfg_ack`` and ``cfg_rdata`` pins to one
 ``core_clk`` period, because the clock group would otherwise hide from repair
 the functional mode's bound on the views' ``scan_clk`` launch there. None of
@@ -614,13 +613,13 @@ functional inputs meanwhile.
    * - 4 in each partition, 32 in all
      - ``scan_in[4p+3:4p]``, ``scan_out[4p+3:4p]`` for port p, on the
        partition's PHY edge
-     - 2,858 or 2,859
+     - 3,019 or 3,020
    * - 4 of the top
      - ``scan_in[35:32]``, ``scan_out[35:32]``, notch side edge
-     - 5,778
+     - 6,566
 
-The chain lengths are those of r020 (its stitching files and its scan shift
-simulation). The longest chain takes 5,778 shift cycles, 57.8 us at 100 MHz.
+The chain lengths are those of r021 (its stitching files). The longest chain
+takes 6,566 shift cycles, 65.7 us at 100 MHz.
 During shift ``test_mode`` and ``scan_en`` are both 1: every clock mux passes
 ``scan_clk`` and every reset synchronizer is bypassed. In operation both are 0.
 ``test_mode`` is static and must be set before the clocks start. The scan
@@ -646,11 +645,10 @@ Views read back
 
 ``make readback READBACK_ROOT=BUILD`` reads a finished build as the chip team
 would, only reads that folder and writes to ``READBACK_DIR``
-(``build/readback`` unless given). The release run's own checks ran it on
-the build of r020 at commit 9721743, with the build's absolute path as
-``READBACK_ROOT``, and every step passed, as the closing run's had on the
-build of r020. We have not run it apart from those runs on these builds, as
-we did on the build of r011.
+(``build/readback`` unless given). The closing run's own checks run it on
+the build of r021, with the build's absolute path as ``READBACK_ROOT``. The
+results below are those of r020's read-back, on the build of r020 at commit
+9721743, where every step passed.
 
 .. list-table::
    :header-rows: 1
@@ -690,16 +688,13 @@ we did on the build of r011.
        arcs
      - setup +12.6 / +76.4 / +92.6 ps, hold +11.5 / +8.4 / +5.8 ps
 
-An earlier read-back, on a build of commit a303e04, found two faults in the
-views, which the view stage no longer has. The reset pins' tables of the
-Liberty files had been spliced in from a second, functional-mode model with
-that model's template names, which mean other axes in the first, so some
-tables did not fit their templates and others were read against the wrong
-index values without a warning. The view stage now gives each spliced table
-the first model's template of the same axes, or a copy of its own template
-under a new name. The top's abstract also obstructed the notch, and is now
-written with the notch cut out of every obstruction. In r020 no Liberty table
-is off its template, so the arc comparison ran on the files as written. Its
+The view stage splices the reset pins' tables into each Liberty file from a
+second, functional-mode model, whose template names mean other axes in the
+first. It gives each spliced table the first model's template of the same
+axes, or a copy of its own template under a new name, so that every table
+fits its template and is read against its own index values. It writes the
+top's abstract with the notch cut out of every obstruction. In r021 no
+Liberty table is off its template, so the arc comparison ran on the files as written. Its
 ports are those of the table below, and it leaves out the reset pins.
 
 Each arc is measured alike in the wrapper and in flat timing: the port
@@ -716,20 +711,18 @@ registers. Every other row must agree within 10 ps.
 
 .. include:: integration_arcs.rst
 
-In an earlier read-back, before r011, the Liberty's output delays
-timed without the chip's derates were about 5% short (longest) or long
-(shortest) against flat timing, 22 to 33 ps, while its setup and hold arcs
-agreed, which is how we found that the view's delay arcs carry no derate. We
-did not repeat that run on r011, r016, r020 or r020.
+A read-back before r011 timed the Liberty's output delays without the chip's
+derates. They were about 5% short (longest) or long (shortest) against flat
+timing, 22 to 33 ps, while its setup and hold arcs agreed, which shows that
+the view's delay arcs carry no derate. That run has not been repeated.
 
 The read-back was seen to fail on a bad input with the views of r011. With
 the pin ``m_axis_tvalid`` taken out of a copy of the top's LEF, the Liberty
 check found a Liberty pin that the LEF lacks in each corner's file, the GDS
 check a label with no LEF pin, and the timing step no path to the port at any
-corner. With ``m_axis_tdata[0]`` taken out instead, the earlier read-back
+corner. With ``m_axis_tdata[0]`` taken out instead, a read-back before r011
 could not build the wrapper (the bus had a gap), and its GDS check found the
-label. That case was not repeated on r011, and neither case was repeated on
-the views of r016, r020 or r020.
+label. Neither case has been repeated on later views.
 
 Not read back: the shift mode and the scan ports' arcs, the reset pins' arcs,
 the ``rx_fwd_clk`` and ``scan_clk`` clock tree paths of the view, the copies
