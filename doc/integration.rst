@@ -192,12 +192,13 @@ The chip's tree should balance against the latest clock pin of the block.
 Flat timing measures the latency from the ``core_clk`` pin to every register
 and SRAM clock pin of both levels with extracted parasitics and 5% derates.
 The top's SRAM clock pins are fed by arrival, and every skew figure below
-counts them with the registers. The SS and FF figures are r020's own flat
+counts them with the registers. The SS and FF figures are r021's own flat
 timing. Flat timing in the sign-off flow runs SS and FF only, so TT comes from
-the read-back on the build of r020 alone. The flat report gives the earliest
-and latest pin over the block and over each level, so the top's registers
-are not reported apart from its SRAMs. The view's row is the latency that the
-timer gives the top's Liberty in the read-back's wrapper.
+the read-back alone. The flat report gives the earliest and latest pin over
+the block and over each level, so the top's registers are not reported apart
+from its SRAMs. The view's row is the latency that the timer gives the top's
+Liberty in the read-back's wrapper. The TT column and the view's row are
+those of r020's read-back.
 
 .. list-table::
    :header-rows: 1
@@ -208,64 +209,68 @@ timer gives the top's Liberty in the read-back's wrapper.
      - TT
      - FF
    * - Clock pins, earliest
-     - 512.1 (SRAM)
+     - 524.8 (SRAM)
      - 381.6
-     - 306.0
+     - 319.6
    * - Clock pins, latest
-     - 579.3
+     - 606.7
      - 433.2
-     - 354.9
+     - 373.0 (SRAM)
    * - SRAM clock pins, earliest and latest
-     - 512.1, 569.6
+     - 524.8, 597.6
      - 383.5, 423.7
-     - 311.6, 344.1
+     - 324.6, 373.0
    * - Partition registers, earliest and latest
-     - 539.2, 576.7
+     - 544.4, 581.7
      - 395.0, 422.8
-     - 313.7, 338.7
+     - 319.6, 350.7
+   * - Skew over the top
+     - 81.9
+     - not read
+     - 52.2
    * - Skew over the block
-     - 67.2
+     - 81.9
      - 51.6
-     - 48.9
+     - 53.4
    * - Skew inside one partition, most
-     - 14.8
+     - 19.0
      - 13.5
-     - 14.1
+     - 15.9
    * - Liberty view, clock tree path, least and most
      - 470.4, 554.6
      - 350.5, 414.9
      - 283.6, 340.2
 
-In r020 the latest pin at every corner is a register of the release engine
-(``beat_pipe[2][11]`` at SS, ``g_buffer[2].stored[247]`` at TT and FF). The
-earliest is the SRAM clock pin of the descriptor store's ``u_desc_a`` at SS, a
-register of a link input stage (``g_link[2].u_in_payload``) at TT and a
-register of the write crossbar (``g_bank[8].wdata_inverted[4]``) at FF. The
-skew of 67.2 ps at SS, between ``u_desc_a`` and that release-engine register,
-lies 12.8 ps inside the 80 ps limit for one level. The view's clock tree path
-is shorter than flat timing at both ends, by 14.6 to 24.7 ps at the latest pin
-and by 22.4 to 41.7 ps at the earliest (r020). A one-off run of flat timing on
+In r021 the latest pin at SS is a register of port 2's link receive FIFO
+(``g_link[2].u_link_rx.g_column[3].g_row[0].stored[33]``) at 606.7 ps, and
+the earliest is the clock pin of bank 8's SRAM (``u_bank_8``) at 524.8 ps.
+The latest pin lies 11.7 ps over the specification's insertion limit of
+595 ps, and the top's skew of 81.9 ps between those two pins lies 1.9 ps over
+the 80 ps limit for one level, while the block's skew stays inside its
+100 ps. Flat timing therefore fails on these two figures at SS. At FF the
+latest pin is the clock pin of bank 12's SRAM (``u_bank_12``) at 373.0 ps
+and the earliest a register of port 1's reassembly at 319.6 ps, and every
+figure is inside its limit. The partitions' skew is 19.0 ps at most (r021).
+
+A one-off run of flat timing on
 the build of r011 at TT, with the 5% derates taken out of a scratch copy of
-the constraints, showed the two causes. The view's clock tree path carries no
+the constraints, showed why the view's clock tree path is shorter than flat
+timing at both ends. The view's clock tree path carries no
 derate, and the timer adds none to it in the wrapper: without derates, flat
 timing put the latest register at 418.8 ps, against the view's 419.4 in r011.
 The view's least path is the earliest early arrival at any register, 357.3 ps
 in that run against the view's 357.1, while the table's earliest figure is the
-least late arrival under the late derate. That run was not repeated on r016 or
-r020. A chip that balances its tree on the view should therefore apply its own
-5% late derate to the view's clock tree path. In r020, 1.05 times the view's
-most lies 2.4 to 3.0 ps after flat timing's latest pin (a release-engine
-register at every corner), where in r011 it came within 1.1 ps. Taken without
-that derate, the view's mean latency would clock the block 18 to 33 ps early
-(r020). The port arcs, which are what the chip times, agree within 5.9 ps
-(Views read back).
+least late arrival under the late derate. A chip that balances its tree on
+the view should therefore apply its own 5% late derate to the view's clock
+tree path. The port arcs, which are what the chip times, are compared with
+flat timing in Views read back.
 
 The forwarded clocks run from their pins into the partitions without a top
 tree. In each partition the 36 capture flops hang on a clock buffer of their
 own, a BUFx6f of RVT (``BUFx6f_ASAP7_75t_R``), straight from the forwarded
-clock's mux (r021). Their insertion to the capture flops is 77.1 to 82.5 ps at SS and 44.8
-to 48.2 ps at FF, with 3.4 ps of skew at most among a lane's flops (r020, lane
-report). ``pclk`` reaches its registers 160.8 to 179.0 ps after its pin at SS
+clock's mux (r021). Their insertion to the capture flops is 95.9 to 107.9 ps
+at SS and 51.8 to 57.8 ps at FF, with 5.4 ps of skew at most among a lane's
+flops (r021, lane report). ``pclk`` reaches its registers 160.8 to 179.0 ps after its pin at SS
 by the view, or 165.5 to 185.2 ps after the wrapper's port that drives the
 pin (read-back of r020). ``scan_clk`` insertion was not measured.
 
@@ -524,8 +529,7 @@ run's figure.
 The top's row counts each partition at the power of its own run in the
 table. Its instance table in r020 gives 34.5 mW for the top's own cells and
 55.7 mW for the SRAMs' Liberty views, and the fixed SRAM powers (120 mW) and
-the eight partitions (59.9 mW) make up the rest. Release 1.0's top drew
-268.1 mW (r012).
+the eight partitions (59.9 mW) make up the rest.
 
 The static IR limit of 3% per rail is shared out as 1% inside a partition and
 2% for the top, because a partition's drop adds to the top grid's drop where
@@ -555,10 +559,7 @@ it connects.
 In r020 the south variant had 0.344% on VDD and 0.263% on VSS, the west one
 0.282% and 0.286%, each with its supply fed over its 19 pin shapes on M6.
 The top's grid is fed at 720 VDD and 720 VSS feed points (r020). The sum
-adds the worse partition on each rail (south on VDD, west on VSS). Release
-1.0's 613.44 um L, fed at 720 and 636 points, dropped 0.89% and 1.08%, 1.15%
-and 1.46% with its partitions (r012). In r009, fed along every
-M9 strap, the top dropped 0.56% and 0.73%. All power and IR figures rest on
+adds the worse partition on each rail (south on VDD, west on VSS). All power and IR figures rest on
 the SRAMs' typical views and on the fixed SRAM powers above, so they are
 estimates.
 
@@ -635,10 +636,11 @@ insertion, skew and data-minus-clock spread, against the budget derived in
 the design specification, section Lane capture budget. It is committed as
 ``runs/lane_report.txt``, which ``make lane-handoff RUN=<run>`` writes from
 the closing run's flat timing and the integrator commits. The committed file
-is that of r020. In r020 every lane was within budget, with setup 48.6 to
-78.1 ps and hold 123.1 to 154.6 ps at SS, and setup 92.6 to 106.0 ps and
-hold 139.6 to 155.8 ps at FF. The data-minus-clock spread was 15.2 ps at most
-at SS and 6.9 ps at FF, against the limit of 50 ps.
+names the run that it comes from in its first line. In r021 every lane is
+within budget, with setup 69.3 to 69.9 ps and hold 102.9 to 130.8 ps at SS,
+and setup 99.8 to 103.3 ps and hold 131.7 to 146.0 ps at FF. The
+data-minus-clock spread is 38.7 ps at most at SS and 15.7 ps at FF, against
+the limit of 50 ps.
 
 Views read back
 ===============
