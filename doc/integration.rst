@@ -22,7 +22,12 @@ stage at the top and, with them, larger partitions and a 639.36 um L.
 In r021 the sign-off gave @SOUTH_VERDICT@ for ``fhr_port_south``,
 @WEST_VERDICT@ for ``fhr_port_west`` and @TOP_VERDICT@ for the top. The
 die-area goal of the L is listed as open (Outline and placement), so the
-block is not signed off at that goal.
+block is not signed off at that goal. Of the project's checks that run beside
+the top's sign-off, flat timing fails at SS on the ``core_clk`` insertion
+(606.7 ps against the specification's 595 ps) and on the top's skew (81.9 ps
+against 80 ps), as core_clk insertion below gives. The lane report, the
+floorplan and scan targets, the scan shift simulation, the four-state
+simulation and the read-back passed.
 
 Release 1.1 remains tag release-1.1 (commit 9721743), and release 1.0 tag
 release-1.0 (commit 3071a37). The integration notes of each release are the
@@ -194,11 +199,10 @@ and SRAM clock pin of both levels with extracted parasitics and 5% derates.
 The top's SRAM clock pins are fed by arrival, and every skew figure below
 counts them with the registers. The SS and FF figures are r021's own flat
 timing. Flat timing in the sign-off flow runs SS and FF only, so TT comes from
-the read-back alone. The flat report gives the earliest and latest pin over
-the block and over each level, so the top's registers are not reported apart
-from its SRAMs. The view's row is the latency that the timer gives the top's
-Liberty in the read-back's wrapper. The TT column and the view's row are
-those of r020's read-back.
+the read-back on the build of r021 alone. The flat report gives the earliest
+and latest pin over the block and over each level, so the top's registers
+are not reported apart from its SRAMs. The view's row is the latency that the
+timer gives the top's Liberty in the read-back's wrapper.
 
 .. list-table::
    :header-rows: 1
@@ -210,40 +214,41 @@ those of r020's read-back.
      - FF
    * - Clock pins, earliest
      - 524.8 (SRAM)
-     - 381.6
+     - 397.5 (SRAM)
      - 319.6
    * - Clock pins, latest
      - 606.7
-     - 433.2
+     - 454.7
      - 373.0 (SRAM)
    * - SRAM clock pins, earliest and latest
      - 524.8, 597.6
-     - 383.5, 423.7
+     - 397.5, 454.1
      - 324.6, 373.0
    * - Partition registers, earliest and latest
      - 544.4, 581.7
-     - 395.0, 422.8
+     - 402.4, 432.8
      - 319.6, 350.7
    * - Skew over the top
      - 81.9
-     - not read
+     - 57.2
      - 52.2
    * - Skew over the block
      - 81.9
-     - 51.6
+     - 57.2
      - 53.4
    * - Skew inside one partition, most
      - 19.0
-     - 13.5
+     - 15.9
      - 15.9
    * - Liberty view, clock tree path, least and most
-     - 470.4, 554.6
-     - 350.5, 414.9
-     - 283.6, 340.2
+     - 483.6, 581.3
+     - 367.1, 435.8
+     - 294.4, 357.8
 
-In r021 the latest pin at SS is a register of port 2's link receive FIFO
-(``g_link[2].u_link_rx.g_column[3].g_row[0].stored[33]``) at 606.7 ps, and
-the earliest is the clock pin of bank 8's SRAM (``u_bank_8``) at 524.8 ps.
+In r021 the latest pin at SS and TT is a register of port 2's link receive
+FIFO (``g_link[2].u_link_rx.g_column[3].g_row[0].stored[33]``), at 606.7 ps
+at SS, and the earliest is the clock pin of bank 8's SRAM (``u_bank_8``), at
+524.8 ps at SS.
 The latest pin lies 11.7 ps over the specification's insertion limit of
 595 ps, and the top's skew of 81.9 ps between those two pins lies 1.9 ps over
 the 80 ps limit for one level, while the block's skew stays inside its
@@ -252,27 +257,31 @@ latest pin is the clock pin of bank 12's SRAM (``u_bank_12``) at 373.0 ps
 and the earliest a register of port 1's reassembly at 319.6 ps, and every
 figure is inside its limit. The partitions' skew is 19.0 ps at most (r021).
 
-A one-off run of flat timing on
-the build of r011 at TT, with the 5% derates taken out of a scratch copy of
-the constraints, showed why the view's clock tree path is shorter than flat
-timing at both ends. The view's clock tree path carries no
+The view's clock tree path is shorter than flat timing at both ends, by 15.2
+to 25.4 ps at the latest pin and by 25.2 to 41.2 ps at the earliest (r021).
+A one-off run of flat timing on the build of r011 at TT, with the 5% derates
+taken out of a scratch copy of the constraints, showed the two causes. The
+view's clock tree path carries no
 derate, and the timer adds none to it in the wrapper: without derates, flat
 timing put the latest register at 418.8 ps, against the view's 419.4 in r011.
 The view's least path is the earliest early arrival at any register, 357.3 ps
 in that run against the view's 357.1, while the table's earliest figure is the
-least late arrival under the late derate. A chip that balances its tree on
-the view should therefore apply its own 5% late derate to the view's clock
-tree path. The port arcs, which are what the chip times, are compared with
-flat timing in Views read back.
+least late arrival under the late derate. That run has not been repeated.
+A chip that balances its tree on the view should therefore apply its own 5%
+late derate to the view's clock tree path. In r021, 1.05 times the view's
+most lies 2.7 to 3.7 ps after flat timing's latest pin. Taken without that
+derate, the view's mean latency would clock the block 20 to 33 ps early
+(r021). The port arcs, which are what the chip times, agree within 3.2 ps
+(Views read back).
 
 The forwarded clocks run from their pins into the partitions without a top
 tree. In each partition the 36 capture flops hang on a clock buffer of their
 own, a BUFx6f of RVT (``BUFx6f_ASAP7_75t_R``), straight from the forwarded
 clock's mux (r021). Their insertion to the capture flops is 95.9 to 107.9 ps
 at SS and 51.8 to 57.8 ps at FF, with 5.4 ps of skew at most among a lane's
-flops (r021, lane report). ``pclk`` reaches its registers 160.8 to 179.0 ps after its pin at SS
-by the view, or 165.5 to 185.2 ps after the wrapper's port that drives the
-pin (read-back of r020). ``scan_clk`` insertion was not measured.
+flops (r021, lane report). ``pclk`` reaches its registers 173.9 to 198.8 ps
+after its pin at SS by the view, or 179.2 to 205.5 ps after the wrapper's
+port that drives the pin (read-back of r021). ``scan_clk`` insertion was not measured.
 
 Timing views
 ============
@@ -352,12 +361,12 @@ Timing exceptions
 =================
 
 Every exception of each mode at each level is listed here with its reason.
-The sign-off counts 13 exceptions in a partition, which cover 23,424
-endpoints in the south variant and 23,404 in the west (run r020). For the top
+The sign-off counts 13 exceptions in a partition, which cover 24,734
+endpoints in the south variant and 24,786 in the west (run r021). For the top
 it counted 28 exceptions over its two modes, which covered 19,848 endpoints
-in r020 (17,092 in release 1.0's run r012). The sign-off gives no count
-for each exception, and we did not count them one by one. The clock derates and the SRAM derates in both modes of the top are
-not exceptions and are not counted.
+in r020. The sign-off gives no count for each exception, and we did not
+count them one by one. The clock derates and the SRAM derates in both modes
+of the top are not exceptions and are not counted.
 
 Top, functional mode (``fhr_top_func.sdc`` and ``fhr_top_interfaces.sdc``):
 
@@ -483,7 +492,7 @@ Partition (``fhr_port_func.sdc``, ``fhr_port_interfaces.sdc`` and
 Flat timing adds ``constraints/flat_partition_crossings.sdc`` after a top mode:
 the partitions' own ``rx_fwd_clk_p`` to ``core_clk`` bounds and hold false
 paths (four lines for each port), which the top's modes do not need because
-the views hide those crossings. The views themselves were written from the
+the views hide those crossings. The views themselves are written from the
 flow's constraints (``fhr_top_flow.sdc``, ``fhr_port_flow.sdc``), which add a
 logically exclusive clock group of ``scan_clk`` against the functional clocks
 behind the clock muxes, ``set_disable_inferred_clock_gating`` on the clock
@@ -518,13 +527,13 @@ run's figure.
      - not run
      - r020
    * - ``fhr_port_south``
-     - 7.37 mW
+     - 8.38 mW
      - not run
-     - r020
+     - r021
    * - ``fhr_port_west``
-     - 7.61 mW
+     - 7.97 mW
      - not run
-     - r020
+     - r021
 
 The top's row counts each partition at the power of its own run in the
 table. Its instance table in r020 gives 34.5 mW for the top's own cells and
@@ -544,9 +553,9 @@ it connects.
      - VSS
      - Run
    * - Partition, worse variant (limit 1%)
-     - 0.344% (south)
-     - 0.286% (west)
-     - r020
+     - 0.314% (west)
+     - 0.286% (south)
+     - r021
    * - Top (limit 2%)
      - 0.786%
      - 0.655%
@@ -556,10 +565,12 @@ it connects.
      - 0.941%
      - r020
 
-In r020 the south variant had 0.344% on VDD and 0.263% on VSS, the west one
-0.282% and 0.286%, each with its supply fed over its 19 pin shapes on M6.
-The top's grid is fed at 720 VDD and 720 VSS feed points (r020). The sum
-adds the worse partition on each rail (south on VDD, west on VSS). All power and IR figures rest on
+In r021 the south variant has 0.293% on VDD and 0.286% on VSS, the west one
+0.314% and 0.245%, each with its supply fed over its 20 pin shapes on M6.
+The top's grid is fed at 813 VDD and 720 VSS feed points (r021). The top's
+rows and the sum are those of r020, on its 626.40 um L, until the top's
+sign-off of r021 writes its figures. The sum adds the worse partition on each
+rail. All power and IR figures rest on
 the SRAMs' typical views and on the fixed SRAM powers above, so they are
 estimates.
 
@@ -619,13 +630,13 @@ functional inputs meanwhile.
      - ``scan_in[35:32]``, ``scan_out[35:32]``, notch side edge
      - 6,566
 
-The chain lengths are those of r021 (its stitching files). The longest chain
-takes 6,566 shift cycles, 65.7 us at 100 MHz.
+The chain lengths are those of r021 (its stitching files and its scan shift
+simulation). The longest chain takes 6,566 shift cycles, 65.7 us at 100 MHz.
 During shift ``test_mode`` and ``scan_en`` are both 1: every clock mux passes
 ``scan_clk`` and every reset synchronizer is bypassed. In operation both are 0.
 ``test_mode`` is static and must be set before the clocks start. The scan
 shift simulation (``make scan-sim``) passed every chain of the routed
-netlists of all three levels in r020, with no mismatch and no unknown bit.
+netlists of all three levels in r021, with no mismatch and no unknown bit.
 
 Lane report
 ===========
@@ -647,10 +658,9 @@ Views read back
 
 ``make readback READBACK_ROOT=BUILD`` reads a finished build as the chip team
 would, only reads that folder and writes to ``READBACK_DIR``
-(``build/readback`` unless given). The closing run's own checks run it on
-the build of r021, with the build's absolute path as ``READBACK_ROOT``. The
-results below are those of r020's read-back, on the build of r020 at commit
-9721743, where every step passed.
+(``build/readback`` unless given). The closing run's own checks ran it on
+the build of r021, with the build's absolute path as ``READBACK_ROOT``, and
+every step passed. We have not run it apart from that run on this build.
 
 .. list-table::
    :header-rows: 1
@@ -667,10 +677,10 @@ results below are those of r020's read-back, on the build of r020 at commit
      - the wrapper timed at a few ports of each interface, the chip's 5%
        derates, the kit's BUFx4 driving every input and 4 fF on every
        output
-     - 108 arcs within -4.3 to +5.9 ps of flat timing (below)
+     - 108 arcs within -1.5 to +3.2 ps of flat timing (below)
    * - Top Liberty, every table
      - each table against its template, and the timer's read
-     - pass, 9,304 tables on 2,162 templates at SS, no warning
+     - pass, 9,304 tables on 2,337 templates at SS, no warning
    * - Partition Liberty, 6 files
      - the same
      - pass
@@ -681,14 +691,14 @@ results below are those of r020's read-back, on the build of r020 at commit
      - each LEF pin covered by a pin shape and labelled on the same metal in
        the GDS top cell, every label a LEF pin, the outline (235/0) at the
        LEF's size and origin, and the notch free in the LEF
-     - pass, 685 pins (693 labels), no miss, the 98,094 um² notch free
+     - pass, 685 pins (693 labels), no miss, the 102,195 um² notch free
    * - Partition GDS against their LEFs
      - the same
-     - pass, 190 pins each, outline 102.762 x 102.870 um
+     - pass, 190 pins each, outline 105.894 x 105.840 um
    * - Flat timing, functional mode, SS, TT and FF
      - ``scripts/flat_timing.tcl`` on the same build, with the same port
        arcs
-     - setup +12.6 / +76.4 / +92.6 ps, hold +11.5 / +8.4 / +5.8 ps
+     - setup +17.5 / +88.5 / +99.8 ps, hold +22.7 / +16.1 / +10.4 ps
 
 The view stage splices the reset pins' tables into each Liberty file from a
 second, functional-mode model, whose template names mean other axes in the
@@ -708,7 +718,7 @@ the Liberty, flat timing and their difference. The insertion rows compare the
 view's clock tree path with the earliest and latest ``core_clk`` pin of flat
 timing, for information only. Since the SRAM clock pins count with the
 registers, those two rows compare with an SRAM pin where it is the extreme
-(in r020 only the earliest pin at SS), although their labels speak of
+(in r021 the earliest pin at SS and TT and the latest at FF), although their labels speak of
 registers. Every other row must agree within 10 ps.
 
 .. include:: integration_arcs.rst
@@ -730,10 +740,8 @@ Not read back: the shift mode and the scan ports' arcs, the reset pins' arcs,
 the ``rx_fwd_clk`` and ``scan_clk`` clock tree paths of the view, the copies
 of the parasitics and constraints beside the views (``views/*.spef``,
 ``views/*_sdc``), the DEF files, and the GDS by DRC or LVS, which the sign-off
-runs. In r020 both partitions passed DRC on 36 of their 121 windows, and
-LVS, and the top passed DRC on 794 of its 3,969 windows, and LVS. Three
-further draws of 36 windows passed on each partition in r016 and again in
-r018, whose partitions are byte for byte r020's. The top's further draws on
-this layout: the seed-2 draw of 794 windows passed in r020, as it had in
-r016; seeds 3 to 5 did not run. The GDS holds the SRAMs as empty cells, since the kit gives
+runs. In r021 both partitions passed DRC on 36 of their 121 windows, and
+LVS. The top's DRC and LVS are those of its sign-off in r021, which had not
+ended when these notes were written. No further draw of DRC windows has run
+on the layouts of r021. The GDS holds the SRAMs as empty cells, since the kit gives
 them no layout, so the chip's GDS merge must bring their layouts.
