@@ -23,9 +23,9 @@ In r021 the sign-off gave @SOUTH_VERDICT@ for ``fhr_port_south``,
 @WEST_VERDICT@ for ``fhr_port_west`` and @TOP_VERDICT@ for the top. The
 die-area goal of the L is listed as open (Outline and placement), so the
 block is not signed off at that goal. Of the project's checks that run beside
-the top's sign-off, flat timing fails at SS on the ``core_clk`` insertion
-(606.7 ps against the specification's 595 ps) and on the top's skew (81.9 ps
-against 80 ps), as core_clk insertion below gives. The lane report, the
+the top's sign-off, flat timing fails at SS on two figures, the ``core_clk``
+insertion of 606.7 ps against the specification's 595 ps and the top's skew
+of 81.9 ps against 80 ps (core_clk insertion). The lane report, the
 floorplan and scan targets, the scan shift simulation, the four-state
 simulation and the read-back passed.
 
@@ -43,17 +43,18 @@ Outline and placement
 The block is an L: a square of 639.36 x 639.36 um less its upper-right
 quarter, the 319.68 x 319.68 um notch, which belongs to the OLT's timing unit.
 The L covers 306,586 um², and its bounding box of 408,781 um² is what the
-sign-off counts as die area (r021). The outline frozen with the RTL had a
-613.44 um side. The job queue of 8 entries and the receive FIFO of 32 words
-grew each partition (design specification, Partition footprint), and the
-top's synthesis has 77,392 cells (r021), the 8 partitions and 19 SRAMs among
-them, so the floorplan asks for a 642.43 um side at 52% utilization. The side
-is set at 639.36 um, the grid step below that, and the L starts at 52.50%
-(r021, floorplan stage). The bounding box is 8.6% over the die-area goal of
-376,309 um² that the frozen outline set, and the goal is listed as open. The
-origin is the outer lower-left corner, and the block is placed unrotated (R0),
-because ports 0 to 3 must abut their PHYs on the bottom edge and ports 4 to 7
-on the left edge.
+sign-off counts as die area (r021). The job queue of 8 entries and the
+receive FIFO of 32 words set each partition's size, and the link FIFOs of 20
+entries add to the top (design specification, Frame ends back to back,
+Receive FIFO high-water mark, and Link credits and receive FIFOs). The top's
+synthesis has 77,392 cells (r021), the 8 partitions and 19 SRAMs among them,
+so the floorplan asks for a 642.43 um side at 52% utilization. The side is set
+at 639.36 um, the grid step below that, and the L starts at 52.50% (r021,
+floorplan stage). The bounding box is 8.6% over the die-area goal of
+376,309 um² that the outline frozen with the RTL set (a 613.44 um side), and
+the goal is listed as open. The origin is the outer lower-left corner, and
+the block is placed unrotated (R0), because ports 0 to 3 must abut their PHYs
+on the bottom edge and ports 4 to 7 on the left edge.
 
 .. list-table::
    :header-rows: 1
@@ -246,33 +247,31 @@ timer gives the top's Liberty in the read-back's wrapper.
      - 294.4, 357.8
 
 In r021 the latest pin at SS and TT is a register of port 2's link receive
-FIFO (``g_link[2].u_link_rx.g_column[3].g_row[0].stored[33]``), at 606.7 ps
-at SS, and the earliest is the clock pin of bank 8's SRAM (``u_bank_8``), at
-524.8 ps at SS.
-The latest pin lies 11.7 ps over the specification's insertion limit of
+FIFO (``g_link[2].u_link_rx.g_column[3].g_row[0].stored[33]``), and the
+earliest is the clock pin of bank 8's SRAM (``u_bank_8``). At SS the latest
+pin, at 606.7 ps, lies 11.7 ps over the specification's insertion limit of
 595 ps, and the top's skew of 81.9 ps between those two pins lies 1.9 ps over
 the 80 ps limit for one level, while the block's skew stays inside its
 100 ps. Flat timing therefore fails on these two figures at SS. At FF the
-latest pin is the clock pin of bank 12's SRAM (``u_bank_12``) at 373.0 ps
-and the earliest a register of port 1's reassembly at 319.6 ps, and every
-figure is inside its limit. The partitions' skew is 19.0 ps at most (r021).
+latest pin is the clock pin of bank 12's SRAM (``u_bank_12``) and the
+earliest a register of port 1's reassembly, and every figure is inside its
+limit.
 
 The view's clock tree path is shorter than flat timing at both ends, by 15.2
 to 25.4 ps at the latest pin and by 25.2 to 41.2 ps at the earliest (r021).
 A one-off run of flat timing on the build of r011 at TT, with the 5% derates
 taken out of a scratch copy of the constraints, showed the two causes. The
-view's clock tree path carries no
-derate, and the timer adds none to it in the wrapper: without derates, flat
-timing put the latest register at 418.8 ps, against the view's 419.4 in r011.
-The view's least path is the earliest early arrival at any register, 357.3 ps
-in that run against the view's 357.1, while the table's earliest figure is the
-least late arrival under the late derate. That run has not been repeated.
-A chip that balances its tree on the view should therefore apply its own 5%
-late derate to the view's clock tree path. In r021, 1.05 times the view's
-most lies 2.7 to 3.7 ps after flat timing's latest pin. Taken without that
-derate, the view's mean latency would clock the block 20 to 33 ps early
-(r021). The port arcs, which are what the chip times, agree within 3.2 ps
-(Views read back).
+view's clock tree path carries no derate, and the timer adds none to it in
+the wrapper: without derates, flat timing put the latest register at
+418.8 ps, against the view's 419.4 in r011. The view's least path is the
+earliest early arrival at any register, 357.3 ps in that run against the
+view's 357.1, while the table's earliest figure is the least late arrival
+under the late derate. That run has not been repeated. A chip that balances
+its tree on the view should therefore apply its own 5% late derate to the
+view's clock tree path. In r021, 1.05 times the view's most lies 2.7 to
+3.7 ps after flat timing's latest pin. Taken without that derate, the view's
+mean latency would clock the block 20 to 33 ps early (r021). The port arcs,
+which are what the chip times, agree within 3.2 ps (Views read back).
 
 The forwarded clocks run from their pins into the partitions without a top
 tree. In each partition the 36 capture flops hang on a clock buffer of their
@@ -281,7 +280,8 @@ clock's mux (r021). Their insertion to the capture flops is 95.9 to 107.9 ps
 at SS and 51.8 to 57.8 ps at FF, with 5.4 ps of skew at most among a lane's
 flops (r021, lane report). ``pclk`` reaches its registers 173.9 to 198.8 ps
 after its pin at SS by the view, or 179.2 to 205.5 ps after the wrapper's
-port that drives the pin (read-back of r021). ``scan_clk`` insertion was not measured.
+port that drives the pin (read-back of r021). ``scan_clk`` insertion was not
+measured.
 
 Timing views
 ============
@@ -706,8 +706,9 @@ first. It gives each spliced table the first model's template of the same
 axes, or a copy of its own template under a new name, so that every table
 fits its template and is read against its own index values. It writes the
 top's abstract with the notch cut out of every obstruction. In r021 no
-Liberty table is off its template, so the arc comparison ran on the files as written. Its
-ports are those of the table below, and it leaves out the reset pins.
+Liberty table is off its template, so the arc comparison ran on the files as
+written. Its ports are those of the table below, and it leaves out the reset
+pins.
 
 Each arc is measured alike in the wrapper and in flat timing: the port
 against its clock with no delay outside the block and no clock uncertainty,
@@ -718,8 +719,8 @@ the Liberty, flat timing and their difference. The insertion rows compare the
 view's clock tree path with the earliest and latest ``core_clk`` pin of flat
 timing, for information only. Since the SRAM clock pins count with the
 registers, those two rows compare with an SRAM pin where it is the extreme
-(in r021 the earliest pin at SS and TT and the latest at FF), although their labels speak of
-registers. Every other row must agree within 10 ps.
+(in r021 the earliest pin at SS and TT and the latest at FF), although their
+labels speak of registers. Every other row must agree within 10 ps.
 
 .. include:: integration_arcs.rst
 
@@ -741,7 +742,7 @@ the ``rx_fwd_clk`` and ``scan_clk`` clock tree paths of the view, the copies
 of the parasitics and constraints beside the views (``views/*.spef``,
 ``views/*_sdc``), the DEF files, and the GDS by DRC or LVS, which the sign-off
 runs. In r021 both partitions passed DRC on 36 of their 121 windows, and
-LVS. The top's DRC and LVS are those of its sign-off in r021, which had not
-ended when these notes were written. No further draw of DRC windows has run
-on the layouts of r021. The GDS holds the SRAMs as empty cells, since the kit gives
-them no layout, so the chip's GDS merge must bring their layouts.
+LVS. The top's DRC and LVS run in its sign-off of r021, whose verdict is
+@TOP_VERDICT@. No further draw of DRC windows has run on the layouts of r021.
+The GDS holds the SRAMs as empty cells, since the kit gives them no layout,
+so the chip's GDS merge must bring their layouts.
