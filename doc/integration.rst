@@ -118,8 +118,7 @@ on the M9 straps.
 The top's sign-off feeds its grid at the bump sites. Its power sources are
 the M9 feed points under the pads, 813 for VDD and 720 for VSS in r021, kept
 in ``signoff/fhr_top_power.toml``, a copy of the grid stage's list, which the
-sign-off checks against the build's. In r021 the copy equals the list that
-the grid stage wrote.
+sign-off checks against the build's (the check passed in r021).
 
 Pins
 ====
