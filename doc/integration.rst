@@ -19,8 +19,8 @@ repaired release engine, APB bridge and reassembly rules of the interface
 specification, a capture clock buffer of RVT in the partitions, a hold ECO
 stage at the top and, with them, larger partitions and a 639.36 um L.
 
-In r021 the sign-off gave @SOUTH_VERDICT@ for ``fhr_port_south``,
-@WEST_VERDICT@ for ``fhr_port_west`` and @TOP_VERDICT@ for the top. The
+In r021 the sign-off gave SIGNOFF PASS for ``fhr_port_south`` and for
+``fhr_port_west`` (26 checks passed each), and @TOP_VERDICT@ for the top. The
 die-area goal of the L is listed as open (Outline and placement), so the
 block is not signed off at that goal. Of the project's checks that run beside
 the top's sign-off, flat timing fails at SS on two figures, the ``core_clk``
@@ -522,9 +522,9 @@ run's figure.
      - SS, FF
      - Run
    * - ``fhr_top``, partitions and SRAMs included
-     - 270.2 mW
+     - 276.2 mW
      - not run
-     - r020
+     - r021
    * - ``fhr_port_south``
      - 8.38 mW
      - not run
@@ -535,9 +535,9 @@ run's figure.
      - r021
 
 The top's row counts each partition at the power of its own run in the
-table. Its instance table in r020 gives 34.5 mW for the top's own cells and
-55.7 mW for the SRAMs' Liberty views, and the fixed SRAM powers (120 mW) and
-the eight partitions (59.9 mW) make up the rest.
+table. The instance table of the top's sign-off in r021 gives 35.1 mW for the
+top's own cells and 55.7 mW for the SRAMs' Liberty views, and the fixed SRAM
+powers (120 mW) and the eight partitions (65.4 mW) make up the rest.
 
 The static IR limit of 3% per rail is shared out as 1% inside a partition and
 2% for the top, because a partition's drop adds to the top grid's drop where
