@@ -534,10 +534,10 @@ run's figure.
      - not run
      - r021
 
-The top's row counts each partition at the power of its own run in the
-table. The instance table of the top's sign-off in r021 gives 35.1 mW for the
-top's own cells and 55.7 mW for the SRAMs' Liberty views, and the fixed SRAM
-powers (120 mW) and the eight partitions (65.4 mW) make up the rest.
+The top's row is the sum of the instance table of its sign-off in r021,
+35.1 mW for the top's own cells and 55.7 mW for the SRAMs' Liberty views, the
+fixed SRAM powers (120 mW) and the eight partitions at the power of their own
+runs in the table (65.4 mW).
 
 The static IR limit of 3% per rail is shared out as 1% inside a partition and
 2% for the top, because a partition's drop adds to the top grid's drop where
@@ -556,22 +556,21 @@ it connects.
      - 0.286% (south)
      - r021
    * - Top (limit 2%)
-     - 0.786%
-     - 0.655%
-     - r020
+     - 0.785%
+     - 0.631%
+     - r021
    * - Partition and top (limit 3%)
-     - 1.130%
-     - 0.941%
-     - r020
+     - 1.099%
+     - 0.917%
+     - r021
 
 In r021 the south variant has 0.293% on VDD and 0.286% on VSS, the west one
 0.314% and 0.245%, each with its supply fed over its 20 pin shapes on M6.
-The top's grid is fed at 813 VDD and 720 VSS feed points (r021). The top's
-rows and the sum are those of r020, on its 626.40 um L, until the top's
-sign-off of r021 writes its figures. The sum adds the worse partition on each
-rail. All power and IR figures rest on
-the SRAMs' typical views and on the fixed SRAM powers above, so they are
-estimates.
+The top's grid is fed at 813 VDD and 720 VSS feed points (r021), and its
+drop is read from the voltages that its sign-off wrote. The sum adds the
+worse partition on each rail (west on VDD, south on VSS). All power and IR
+figures rest on the SRAMs' typical views and on the fixed SRAM powers above,
+so they are estimates.
 
 Resets
 ======
