@@ -10,55 +10,51 @@ scan are, and what we read back from the views that we hand over. The design
 and its derivations are in the design specification, and what is seen at the
 pins and registers in the interface specification.
 
-Every figure here names the run it comes from. These notes describe release
-1.1 as built by its release run r020 at commit 9721743, ``make release`` from
-a clean clone with an empty build folder. In r020 both partition variants
-passed their sign-off with the release bars, and every project check that
-runs beside the top's sign-off passed (flat timing, the lane report, the
+Every figure here names the run it comes from. These notes describe the
+block as built by r021, the closing run of the repaired RTL, at commit
+@R021_COMMIT@. Against release 1.1's release run r020 (commit 9721743), r021
+has a receive FIFO of 32 words and the ``BUFFER_DROP`` counter in every
+partition, link FIFOs and credits of 20 entries a port at the top, the
+repaired release engine, APB bridge and reassembly rules of the interface
+specification, a capture clock buffer of RVT in the partitions, a hold ECO
+stage at the top and, with them, larger partitions and a 639.36 um L.
+
+In r021 the sign-off gave SIGNOFF PASS for ``fhr_port_south`` and for
+``fhr_port_west`` (26 checks passed each), and @TOP_VERDICT@ for the top. The
+die-area goal of the L is listed as open (Outline and placement), so the
+block is not signed off at that goal. Of the project's checks that run beside
+the top's sign-off, flat timing fails at SS on two figures, the ``core_clk``
+insertion of 606.7 ps against the specification's 595 ps and the top's skew
+of 81.9 ps against 80 ps (core_clk insertion). The lane report, the
 floorplan and scan targets, the scan shift simulation, the four-state
-simulation and the read-back). The top's sign-off passed every check but one
-goal, the die area of the grown L, which is listed; with the release bars a
-listed item fails, so its verdict is SIGNOFF FAIL, and the block is not
-signed off at that goal. The check of the targets over both levels (the drop
-per rail and the SLVT share) passed after it.
+simulation and the read-back passed.
 
-Release 1.1's closing run r019 (commit 218866d) built the same layouts: the
-routed DEF and netlist of every level in r020 are byte for byte r019's, and
-every sign-off figure of every level equals r019's record. The figures below
-are r020's: they were read from the build of r019 and checked against the
-same files of r020, which differ only in run times and folder names. Against the earlier closing
-run r016 (commit c04aa4f), r019 added the descriptor store's shared read
-cycle and a setup ECO of the top's input ports on the routed database; the
-partitions' figures, the outline, notch, partition places, pins and bump sites
-are r016's. Only the further DRC draws did not all run on these layouts, so
-those of earlier runs are given too, with their runs (Views read back).
+Release 1.1 remains tag release-1.1 (commit 9721743), and release 1.0 tag
+release-1.0 (commit 3071a37). The integration notes of each release are the
+ones in its tag.
 
-Release 1.0 is tag release-1.0 (commit 3071a37), and its integration notes
-are the ones in that tag. Its release run r012 built the same layouts, views
-and figures as its closing run r011.
-
-The read-back is the release run's own run of ``make readback`` on the build
-of r020, which it only reads. Its flat timing at SS and FF equals r020's own
-flat timing. Tables that a script writes say so, and are renewed with
-``make readback-tables`` after each closing or release run.
+The read-back is the closing run's own run of ``make readback`` on the build
+of r021, which it only reads. Tables that a script writes say so, and are
+renewed with ``make readback-tables`` after each closing or release run.
 
 Outline and placement
 =====================
 
-The block is an L: a square of 626.40 x 626.40 um less its upper-right
-quarter, the 313.20 x 313.20 um notch, which belongs to the OLT's timing unit.
-The L covers 294,283 um², and its bounding box of 392,377 um² is what the
-sign-off counts as die area (r020). Release 1.0 held a 613.44 um side, frozen
-with the RTL. In release 1.1 the job queue of 8 entries grew each partition
-(design specification, Partition footprint), and the top's synthesis has
-69,817 cells (r020), the 8 partitions and 19 SRAMs among them, so the
-floorplan asks for a 628.87 um side at 52% utilization. The side is set at
-626.40 um, the grid step below that, and the L starts at 52.41% (r020,
-floorplan stage). The bounding box is 4.3% over the die-area goal of 376,309
-um² that the frozen outline set, and the goal is listed as open. The origin is
-the outer lower-left corner, and the block is placed unrotated (R0), because
-ports 0 to 3 must abut their PHYs on the bottom edge and ports 4 to 7 on the
-left edge.
+The block is an L: a square of 639.36 x 639.36 um less its upper-right
+quarter, the 319.68 x 319.68 um notch, which belongs to the OLT's timing unit.
+The L covers 306,586 um², and its bounding box of 408,781 um² is what the
+sign-off counts as die area (r021). The job queue of 8 entries and the
+receive FIFO of 32 words set each partition's size, and the link FIFOs of 20
+entries add to the top (design specification, Frame ends back to back,
+Receive FIFO high-water mark, and Link credits and receive FIFOs). The top's
+synthesis has 77,392 cells (r021), the 8 partitions and 19 SRAMs among them,
+so the floorplan asks for a 642.43 um side at 52% utilization. The side is set
+at 639.36 um, the grid step below that, and the L starts at 52.50% (r021,
+floorplan stage). The bounding box is 8.6% over the die-area goal of
+376,309 um² that the outline frozen with the RTL set (a 613.44 um side), and
+the goal is listed as open. The origin is the outer lower-left corner, and
+the block is placed unrotated (R0), because ports 0 to 3 must abut their PHYs
+on the bottom edge and ports 4 to 7 on the left edge.
 
 .. list-table::
    :header-rows: 1
@@ -67,30 +63,30 @@ left edge.
    * - Item
      - Value
    * - Bounding box
-     - (0, 0) to (626.40, 626.40) um
+     - (0, 0) to (639.36, 639.36) um
    * - Notch
-     - (313.20, 313.20) to (626.40, 626.40) um, no cells and no wires of
+     - (319.68, 319.68) to (639.36, 639.36) um, no cells and no wires of
        the block
    * - Keep-out inside the block at the notch
      - the block's own routing blockage stands 0.5 um back from the notch
        edges, and its core stops 2.16 um short of the notch, top and right
-       edges (r020)
+       edges (r021)
    * - Partitions
-     - 102.762 x 102.870 um each (r020), 3.456 um back from the PHY edge,
+     - 105.894 x 105.840 um each (r021), 3.456 um back from the PHY edge,
        with their lower-left corners at x (ports 0 to 3) or y (ports 4 to 7)
-       of 117.936, 232.416, 346.896 and 461.376 um, so 11.718 um apart along
-       the bottom edge and 11.610 um along the left edge (r020)
+       of 120.960, 238.464, 355.968 and 473.472 um, so 11.610 um apart along
+       the bottom edge and 11.664 um along the left edge (r021)
    * - Abstract
-     - ``fhr_top/views/fhr_top.lef``, ``CLASS BLOCK``, ``SIZE 626.4 BY
-       626.4``
+     - ``fhr_top/views/fhr_top.lef``, ``CLASS BLOCK``, ``SIZE 639.36 BY
+       639.36``
 
 The abstract's size is the bounding box, but its obstructions cover the L
-only. In the abstract of r020, on every layer from the wells to M9 and Pad,
-they are the L's two rectangles, (0, -0.023) to (626.40, 313.20) um and
-(0, 313.20) to (313.20, 626.40) um, so the notch is free for the timing unit
+only. In the abstract of r021, on every layer from the wells to M9 and Pad,
+they are the L's two rectangles, (0, -0.023) to (639.36, 319.68) um and
+(0, 319.68) to (319.68, 639.36) um, so the notch is free for the timing unit
 on every layer. The 0.023 um below the origin is the abstract writer's own
 margin on the bottom edge. The GDS outline (layer 235/0) is the same L
-(r020).
+(r021).
 
 Metal over the block
 --------------------
@@ -108,23 +104,21 @@ on the M9 straps.
    * - Item
      - Value
    * - Bump sites
-     - 108 for VDD and 108 for VSS (r020), 16 um pads on a 50 um pitch, each
+     - 120 for VDD and 108 for VSS (r021), 16 um pads on a 50 um pitch, each
        rail's sites at the centres of the other's, every centre at least
-       10.16 um inside the L (13.20 um for the nearest in r020)
+       10.16 um inside the L (14.36 um for the nearest in r021)
    * - Bump file
      - ``fhr_top/2_4_pdn.bumps.csv`` (net, x, y and pad size in um), written
        by the power grid stage; ``2_4_pdn.sources.toml`` beside it lists the
        M9 feed points under each pad
    * - Supply pins in the abstract
      - ``VDD`` and ``VSS`` on the M9 straps (and on M1, M2, M6 and M8,
-       r020)
+       r021)
 
 The top's sign-off feeds its grid at the bump sites. Its power sources are
-the M9 feed points under the pads, 720 for VDD and 720 for VSS in r020, kept
+the M9 feed points under the pads, 813 for VDD and 720 for VSS in r021, kept
 in ``signoff/fhr_top_power.toml``, a copy of the grid stage's list, which the
-sign-off checks against the build's (the check passed in r020). Release 1.0's
-grid, on its smaller L, had 720 and 636. Run r009 still fed the grid along the
-whole M9 straps, which gave a lower drop (Power and IR drop).
+sign-off checks against the build's (the check passed in r021).
 
 Pins
 ====
@@ -137,7 +131,7 @@ beside the release engine, and APB, ``core_clk`` and ``core_rst_n`` on the
 notch's lower edge at the inner corner, with ``scan_clk``, ``scan_en``,
 ``test_mode`` and the top's own chains on its side edge. Every pin is
 0.024 um wide and reaches 0.192 um into the block, on M5 across a horizontal
-edge and on M4 across a vertical one (r020). Positions are pin centres along
+edge and on M4 across a vertical one (r021). Positions are pin centres along
 the edge, in um from the origin.
 
 .. include:: integration_pins.rst
@@ -183,7 +177,7 @@ clock latency ignored (Timing exceptions).
    * - Crossing
      - Built as
    * - ``rx_fwd_clk[p]`` and ``core_clk``
-     - asynchronous FIFO of 16 words, Gray-coded pointers and drop count,
+     - asynchronous FIFO of 32 words, Gray-coded pointers and drop count,
        each bit through a 3-stage synchronizer
    * - ``pclk`` and ``core_clk``
      - request and acknowledge handshake, each through a 3-stage
@@ -203,9 +197,9 @@ The chip's tree should balance against the latest clock pin of the block.
 Flat timing measures the latency from the ``core_clk`` pin to every register
 and SRAM clock pin of both levels with extracted parasitics and 5% derates.
 The top's SRAM clock pins are fed by arrival, and every skew figure below
-counts them with the registers. The SS and FF figures are r020's own flat
+counts them with the registers. The SS and FF figures are r021's own flat
 timing. Flat timing in the sign-off flow runs SS and FF only, so TT comes from
-the read-back on the build of r020 alone. The flat report gives the earliest
+the read-back on the build of r021 alone. The flat report gives the earliest
 and latest pin over the block and over each level, so the top's registers
 are not reported apart from its SRAMs. The view's row is the latency that the
 timer gives the top's Liberty in the read-back's wrapper.
@@ -219,64 +213,74 @@ timer gives the top's Liberty in the read-back's wrapper.
      - TT
      - FF
    * - Clock pins, earliest
-     - 512.1 (SRAM)
-     - 381.6
-     - 306.0
+     - 524.8 (SRAM)
+     - 397.5 (SRAM)
+     - 319.6
    * - Clock pins, latest
-     - 579.3
-     - 433.2
-     - 354.9
+     - 606.7
+     - 454.7
+     - 373.0 (SRAM)
    * - SRAM clock pins, earliest and latest
-     - 512.1, 569.6
-     - 383.5, 423.7
-     - 311.6, 344.1
+     - 524.8, 597.6
+     - 397.5, 454.1
+     - 324.6, 373.0
    * - Partition registers, earliest and latest
-     - 539.2, 576.7
-     - 395.0, 422.8
-     - 313.7, 338.7
+     - 544.4, 581.7
+     - 402.4, 432.8
+     - 319.6, 350.7
+   * - Skew over the top
+     - 81.9
+     - 57.2
+     - 52.2
    * - Skew over the block
-     - 67.2
-     - 51.6
-     - 48.9
+     - 81.9
+     - 57.2
+     - 53.4
    * - Skew inside one partition, most
-     - 14.8
-     - 13.5
-     - 14.1
+     - 19.0
+     - 15.9
+     - 15.9
    * - Liberty view, clock tree path, least and most
-     - 470.4, 554.6
-     - 350.5, 414.9
-     - 283.6, 340.2
+     - 483.6, 581.3
+     - 367.1, 435.8
+     - 294.4, 357.8
 
-In r020 the latest pin at every corner is a register of the release engine
-(``beat_pipe[2][11]`` at SS, ``g_buffer[2].stored[247]`` at TT and FF). The
-earliest is the SRAM clock pin of the descriptor store's ``u_desc_a`` at SS, a
-register of a link input stage (``g_link[2].u_in_payload``) at TT and a
-register of the write crossbar (``g_bank[8].wdata_inverted[4]``) at FF. The
-skew of 67.2 ps at SS, between ``u_desc_a`` and that release-engine register,
-lies 12.8 ps inside the 80 ps limit for one level. The view's clock tree path
-is shorter than flat timing at both ends, by 14.6 to 24.7 ps at the latest pin
-and by 22.4 to 41.7 ps at the earliest (r020). A one-off run of flat timing on
-the build of r011 at TT, with the 5% derates taken out of a scratch copy of
-the constraints, showed the two causes. The view's clock tree path carries no
-derate, and the timer adds none to it in the wrapper: without derates, flat
-timing put the latest register at 418.8 ps, against the view's 419.4 in r011.
-The view's least path is the earliest early arrival at any register, 357.3 ps
-in that run against the view's 357.1, while the table's earliest figure is the
-least late arrival under the late derate. That run was not repeated on r016 or
-r020. A chip that balances its tree on the view should therefore apply its own
-5% late derate to the view's clock tree path. In r020, 1.05 times the view's
-most lies 2.4 to 3.0 ps after flat timing's latest pin (a release-engine
-register at every corner), where in r011 it came within 1.1 ps. Taken without
-that derate, the view's mean latency would clock the block 18 to 33 ps early
-(r020). The port arcs, which are what the chip times, agree within 5.9 ps
-(Views read back).
+In r021 the latest pin at SS and TT is a register of port 2's link receive
+FIFO (``g_link[2].u_link_rx.g_column[3].g_row[0].stored[33]``), and the
+earliest is the clock pin of bank 8's SRAM (``u_bank_8``). At SS the latest
+pin, at 606.7 ps, lies 11.7 ps over the specification's insertion limit of
+595 ps, and the top's skew of 81.9 ps between those two pins lies 1.9 ps over
+the 80 ps limit for one level, while the block's skew stays inside its
+100 ps. Flat timing therefore fails on these two figures at SS. At FF the
+latest pin is the clock pin of bank 12's SRAM (``u_bank_12``) and the
+earliest a register of port 1's reassembly, and every figure is inside its
+limit.
+
+The view's clock tree path is shorter than flat timing at both ends, by 15.2
+to 25.4 ps at the latest pin and by 25.2 to 41.2 ps at the earliest (r021).
+A one-off run of flat timing on the build of r011 at TT, with the 5% derates
+taken out of a scratch copy of the constraints, showed the two causes. The
+view's clock tree path carries no derate, and the timer adds none to it in
+the wrapper: without derates, flat timing put the latest register at
+418.8 ps, against the view's 419.4 in r011. The view's least path is the
+earliest early arrival at any register, 357.3 ps in that run against the
+view's 357.1, while the table's earliest figure is the least late arrival
+under the late derate. That run has not been repeated. A chip that balances
+its tree on the view should therefore apply its own 5% late derate to the
+view's clock tree path. In r021, 1.05 times the view's most lies 2.7 to
+3.7 ps after flat timing's latest pin. Taken without that derate, the view's
+mean latency would clock the block 20 to 33 ps early (r021). The port arcs,
+which are what the chip times, agree within 3.2 ps (Views read back).
 
 The forwarded clocks run from their pins into the partitions without a top
-tree. Their insertion to the capture flops is 77.1 to 82.5 ps at SS and 44.8
-to 48.2 ps at FF, with 3.4 ps of skew at most among a lane's flops (r020, lane
-report). ``pclk`` reaches its registers 160.8 to 179.0 ps after its pin at SS
-by the view, or 165.5 to 185.2 ps after the wrapper's port that drives the
-pin (read-back of r020). ``scan_clk`` insertion was not measured.
+tree. In each partition the 36 capture flops hang on a clock buffer of their
+own, a BUFx6f of RVT (``BUFx6f_ASAP7_75t_R``), straight from the forwarded
+clock's mux (r021). Their insertion to the capture flops is 95.9 to 107.9 ps
+at SS and 51.8 to 57.8 ps at FF, with 5.4 ps of skew at most among a lane's
+flops (r021, lane report). ``pclk`` reaches its registers 173.9 to 198.8 ps
+after its pin at SS by the view, or 179.2 to 205.5 ps after the wrapper's
+port that drives the pin (read-back of r021). ``scan_clk`` insertion was not
+measured.
 
 Timing views
 ============
@@ -329,6 +333,14 @@ their cells.
      - the sign-off modes; they source the sign-off's ``sdc.tcl`` for the
        port budgets counted from the mean clock arrival
 
+The top's views are written from its routed database after two ECO stages.
+The input ECO (``5_4_input_eco``) repairs setup from the input ports against
+budgets that count from the block's mean clock arrival, which the
+partitions' trees make later than the top's registers alone do. The hold ECO
+(``5_5_hold_eco``) buffers the chain inputs against ``core_clk`` and the
+functional inputs against ``scan_clk``, two hold relations that the flow's
+constraints do not time.
+
 The views are written with ``test_mode`` free, so every pin carries its
 functional clock and ``scan_clk`` at once, and the reset pins take their
 arcs from functional mode. A chip mode that sets ``test_mode`` cannot reach
@@ -348,12 +360,12 @@ Timing exceptions
 =================
 
 Every exception of each mode at each level is listed here with its reason.
-The sign-off counts 13 exceptions in a partition, which cover 23,424
-endpoints in the south variant and 23,404 in the west (run r020). For the top
+The sign-off counts 13 exceptions in a partition, which cover 24,734
+endpoints in the south variant and 24,786 in the west (run r021). For the top
 it counted 28 exceptions over its two modes, which covered 19,848 endpoints
-in r020 (17,092 in release 1.0's run r012). The sign-off gives no count
-for each exception, and we did not count them one by one. The clock derates and the SRAM derates in both modes of the top are
-not exceptions and are not counted.
+in r020. The sign-off gives no count for each exception, and we did not
+count them one by one. The clock derates and the SRAM derates in both modes
+of the top are not exceptions and are not counted.
 
 Top, functional mode (``fhr_top_func.sdc`` and ``fhr_top_interfaces.sdc``):
 
@@ -479,13 +491,13 @@ Partition (``fhr_port_func.sdc``, ``fhr_port_interfaces.sdc`` and
 Flat timing adds ``constraints/flat_partition_crossings.sdc`` after a top mode:
 the partitions' own ``rx_fwd_clk_p`` to ``core_clk`` bounds and hold false
 paths (four lines for each port), which the top's modes do not need because
-the views hide those crossings. The views themselves were written from the
+the views hide those crossings. The views themselves are written from the
 flow's constraints (``fhr_top_flow.sdc``, ``fhr_port_flow.sdc``), which add a
 logically exclusive clock group of ``scan_clk`` against the functional clocks
 behind the clock muxes, ``set_disable_inferred_clock_gating`` on the clock
 muxes (``test_mode`` is static) and, at the top, a false path from
 ``core_rst_n`` and ``presetn`` to the outputs, which they reach only through
-the test bypass. Since release 1.1 the top's flow constraints also bound the
+the test bypass. The top's flow constraints also bound the
 paths through the partitions' ``cfg_ack`` and ``cfg_rdata`` pins to one
 ``core_clk`` period, because the clock group would otherwise hide from repair
 the functional mode's bound on the views' ``scan_clk`` launch there. None of
@@ -510,23 +522,22 @@ run's figure.
      - SS, FF
      - Run
    * - ``fhr_top``, partitions and SRAMs included
-     - 270.2 mW
+     - 276.2 mW
      - not run
-     - r020
+     - r021
    * - ``fhr_port_south``
-     - 7.37 mW
+     - 8.38 mW
      - not run
-     - r020
+     - r021
    * - ``fhr_port_west``
-     - 7.61 mW
+     - 7.97 mW
      - not run
-     - r020
+     - r021
 
-The top's row counts each partition at the power of its own run in the
-table. Its instance table in r020 gives 34.5 mW for the top's own cells and
-55.7 mW for the SRAMs' Liberty views, and the fixed SRAM powers (120 mW) and
-the eight partitions (59.9 mW) make up the rest. Release 1.0's top drew
-268.1 mW (r012).
+The top's row is the sum of the instance table of its sign-off in r021,
+35.1 mW for the top's own cells and 55.7 mW for the SRAMs' Liberty views, the
+fixed SRAM powers (120 mW) and the eight partitions at the power of their own
+runs in the table (65.4 mW).
 
 The static IR limit of 3% per rail is shared out as 1% inside a partition and
 2% for the top, because a partition's drop adds to the top grid's drop where
@@ -541,27 +552,25 @@ it connects.
      - VSS
      - Run
    * - Partition, worse variant (limit 1%)
-     - 0.344% (south)
-     - 0.286% (west)
-     - r020
+     - 0.314% (west)
+     - 0.286% (south)
+     - r021
    * - Top (limit 2%)
-     - 0.786%
-     - 0.655%
-     - r020
+     - 0.785%
+     - 0.631%
+     - r021
    * - Partition and top (limit 3%)
-     - 1.130%
-     - 0.941%
-     - r020
+     - 1.099%
+     - 0.917%
+     - r021
 
-In r020 the south variant had 0.344% on VDD and 0.263% on VSS, the west one
-0.282% and 0.286%, each with its supply fed over its 19 pin shapes on M6.
-The top's grid is fed at 720 VDD and 720 VSS feed points (r020). The sum
-adds the worse partition on each rail (south on VDD, west on VSS). Release
-1.0's 613.44 um L, fed at 720 and 636 points, dropped 0.89% and 1.08%, 1.15%
-and 1.46% with its partitions (r012). In r009, fed along every
-M9 strap, the top dropped 0.56% and 0.73%. All power and IR figures rest on
-the SRAMs' typical views and on the fixed SRAM powers above, so they are
-estimates.
+In r021 the south variant has 0.293% on VDD and 0.286% on VSS, the west one
+0.314% and 0.245%, each with its supply fed over its 20 pin shapes on M6.
+The top's grid is fed at 813 VDD and 720 VSS feed points (r021), and its
+drop is read from the voltages that its sign-off wrote. The sum adds the
+worse partition on each rail (west on VDD, south on VSS). All power and IR
+figures rest on the SRAMs' typical views and on the fixed SRAM powers above,
+so they are estimates.
 
 Resets
 ======
@@ -614,18 +623,18 @@ functional inputs meanwhile.
    * - 4 in each partition, 32 in all
      - ``scan_in[4p+3:4p]``, ``scan_out[4p+3:4p]`` for port p, on the
        partition's PHY edge
-     - 2,858 or 2,859
+     - 3,019 or 3,020
    * - 4 of the top
      - ``scan_in[35:32]``, ``scan_out[35:32]``, notch side edge
-     - 5,778
+     - 6,566
 
-The chain lengths are those of r020 (its stitching files and its scan shift
-simulation). The longest chain takes 5,778 shift cycles, 57.8 us at 100 MHz.
+The chain lengths are those of r021 (its stitching files and its scan shift
+simulation). The longest chain takes 6,566 shift cycles, 65.7 us at 100 MHz.
 During shift ``test_mode`` and ``scan_en`` are both 1: every clock mux passes
 ``scan_clk`` and every reset synchronizer is bypassed. In operation both are 0.
 ``test_mode`` is static and must be set before the clocks start. The scan
 shift simulation (``make scan-sim``) passed every chain of the routed
-netlists of all three levels in r020, with no mismatch and no unknown bit.
+netlists of all three levels in r021, with no mismatch and no unknown bit.
 
 Lane report
 ===========
@@ -636,21 +645,20 @@ insertion, skew and data-minus-clock spread, against the budget derived in
 the design specification, section Lane capture budget. It is committed as
 ``runs/lane_report.txt``, which ``make lane-handoff RUN=<run>`` writes from
 the closing run's flat timing and the integrator commits. The committed file
-is that of r020. In r020 every lane was within budget, with setup 48.6 to
-78.1 ps and hold 123.1 to 154.6 ps at SS, and setup 92.6 to 106.0 ps and
-hold 139.6 to 155.8 ps at FF. The data-minus-clock spread was 15.2 ps at most
-at SS and 6.9 ps at FF, against the limit of 50 ps.
+names the run that it comes from in its first line. In r021 every lane is
+within budget, with setup 69.3 to 69.9 ps and hold 102.9 to 130.8 ps at SS,
+and setup 99.8 to 103.3 ps and hold 131.7 to 146.0 ps at FF. The
+data-minus-clock spread is 38.7 ps at most at SS and 15.7 ps at FF, against
+the limit of 50 ps.
 
 Views read back
 ===============
 
 ``make readback READBACK_ROOT=BUILD`` reads a finished build as the chip team
 would, only reads that folder and writes to ``READBACK_DIR``
-(``build/readback`` unless given). The release run's own checks ran it on
-the build of r020 at commit 9721743, with the build's absolute path as
-``READBACK_ROOT``, and every step passed, as the closing run's had on the
-build of r020. We have not run it apart from those runs on these builds, as
-we did on the build of r011.
+(``build/readback`` unless given). The closing run's own checks ran it on
+the build of r021, with the build's absolute path as ``READBACK_ROOT``, and
+every step passed. We have not run it apart from that run on this build.
 
 .. list-table::
    :header-rows: 1
@@ -667,10 +675,10 @@ we did on the build of r011.
      - the wrapper timed at a few ports of each interface, the chip's 5%
        derates, the kit's BUFx4 driving every input and 4 fF on every
        output
-     - 108 arcs within -4.3 to +5.9 ps of flat timing (below)
+     - 108 arcs within -1.5 to +3.2 ps of flat timing (below)
    * - Top Liberty, every table
      - each table against its template, and the timer's read
-     - pass, 9,304 tables on 2,162 templates at SS, no warning
+     - pass, 9,304 tables on 2,337 templates at SS, no warning
    * - Partition Liberty, 6 files
      - the same
      - pass
@@ -681,26 +689,24 @@ we did on the build of r011.
      - each LEF pin covered by a pin shape and labelled on the same metal in
        the GDS top cell, every label a LEF pin, the outline (235/0) at the
        LEF's size and origin, and the notch free in the LEF
-     - pass, 685 pins (693 labels), no miss, the 98,094 um² notch free
+     - pass, 685 pins (693 labels), no miss, the 102,195 um² notch free
    * - Partition GDS against their LEFs
      - the same
-     - pass, 190 pins each, outline 102.762 x 102.870 um
+     - pass, 190 pins each, outline 105.894 x 105.840 um
    * - Flat timing, functional mode, SS, TT and FF
      - ``scripts/flat_timing.tcl`` on the same build, with the same port
        arcs
-     - setup +12.6 / +76.4 / +92.6 ps, hold +11.5 / +8.4 / +5.8 ps
+     - setup +17.5 / +88.5 / +99.8 ps, hold +22.7 / +16.1 / +10.4 ps
 
-An earlier read-back, on a build of commit a303e04, found two faults in the
-views, which the view stage no longer has. The reset pins' tables of the
-Liberty files had been spliced in from a second, functional-mode model with
-that model's template names, which mean other axes in the first, so some
-tables did not fit their templates and others were read against the wrong
-index values without a warning. The view stage now gives each spliced table
-the first model's template of the same axes, or a copy of its own template
-under a new name. The top's abstract also obstructed the notch, and is now
-written with the notch cut out of every obstruction. In r020 no Liberty table
-is off its template, so the arc comparison ran on the files as written. Its
-ports are those of the table below, and it leaves out the reset pins.
+The view stage splices the reset pins' tables into each Liberty file from a
+second, functional-mode model, whose template names mean other axes in the
+first. It gives each spliced table the first model's template of the same
+axes, or a copy of its own template under a new name, so that every table
+fits its template and is read against its own index values. It writes the
+top's abstract with the notch cut out of every obstruction. In r021 no
+Liberty table is off its template, so the arc comparison ran on the files as
+written. Its ports are those of the table below, and it leaves out the reset
+pins.
 
 Each arc is measured alike in the wrapper and in flat timing: the port
 against its clock with no delay outside the block and no clock uncertainty,
@@ -711,34 +717,30 @@ the Liberty, flat timing and their difference. The insertion rows compare the
 view's clock tree path with the earliest and latest ``core_clk`` pin of flat
 timing, for information only. Since the SRAM clock pins count with the
 registers, those two rows compare with an SRAM pin where it is the extreme
-(in r020 only the earliest pin at SS), although their labels speak of
-registers. Every other row must agree within 10 ps.
+(in r021 the earliest pin at SS and TT and the latest at FF), although their
+labels speak of registers. Every other row must agree within 10 ps.
 
 .. include:: integration_arcs.rst
 
-In an earlier read-back, before r011, the Liberty's output delays
-timed without the chip's derates were about 5% short (longest) or long
-(shortest) against flat timing, 22 to 33 ps, while its setup and hold arcs
-agreed, which is how we found that the view's delay arcs carry no derate. We
-did not repeat that run on r011, r016, r020 or r020.
+A read-back before r011 timed the Liberty's output delays without the chip's
+derates. They were about 5% short (longest) or long (shortest) against flat
+timing, 22 to 33 ps, while its setup and hold arcs agreed, which shows that
+the view's delay arcs carry no derate. That run has not been repeated.
 
 The read-back was seen to fail on a bad input with the views of r011. With
 the pin ``m_axis_tvalid`` taken out of a copy of the top's LEF, the Liberty
 check found a Liberty pin that the LEF lacks in each corner's file, the GDS
 check a label with no LEF pin, and the timing step no path to the port at any
-corner. With ``m_axis_tdata[0]`` taken out instead, the earlier read-back
+corner. With ``m_axis_tdata[0]`` taken out instead, a read-back before r011
 could not build the wrapper (the bus had a gap), and its GDS check found the
-label. That case was not repeated on r011, and neither case was repeated on
-the views of r016, r020 or r020.
+label. Neither case has been repeated on later views.
 
 Not read back: the shift mode and the scan ports' arcs, the reset pins' arcs,
 the ``rx_fwd_clk`` and ``scan_clk`` clock tree paths of the view, the copies
 of the parasitics and constraints beside the views (``views/*.spef``,
 ``views/*_sdc``), the DEF files, and the GDS by DRC or LVS, which the sign-off
-runs. In r020 both partitions passed DRC on 36 of their 121 windows, and
-LVS, and the top passed DRC on 794 of its 3,969 windows, and LVS. Three
-further draws of 36 windows passed on each partition in r016 and again in
-r018, whose partitions are byte for byte r020's. The top's further draws on
-this layout: the seed-2 draw of 794 windows passed in r020, as it had in
-r016; seeds 3 to 5 did not run. The GDS holds the SRAMs as empty cells, since the kit gives
-them no layout, so the chip's GDS merge must bring their layouts.
+runs. In r021 both partitions passed DRC on 36 of their 121 windows, and
+LVS. The top's DRC and LVS run in its sign-off of r021, whose verdict is
+@TOP_VERDICT@. No further draw of DRC windows has run on the layouts of r021.
+The GDS holds the SRAMs as empty cells, since the kit gives them no layout,
+so the chip's GDS merge must bring their layouts.
