@@ -12,7 +12,7 @@ pins and registers in the interface specification.
 
 Every figure here names the run it comes from. These notes describe the
 block as built by r021, the closing run of the repaired RTL, at commit
-@R021_COMMIT@. Against release 1.1's release run r020 (commit 9721743), r021
+5072c52. Against release 1.1's release run r020 (commit 9721743), r021
 has a receive FIFO of 32 words and the ``BUFFER_DROP`` counter in every
 partition, link FIFOs and credits of 20 entries a port at the top, the
 repaired release engine, APB bridge and reassembly rules of the interface

@@ -1585,7 +1585,9 @@ starting utilization, which is 5,700 um² of cells with the flops at about 70%
 of them, and their die is 100.2 x 100.4 um with a 0.54 um margin.
 In release 1.1 the job queue of 8 entries takes the partition to 27,468
 cells at its floorplan, a core of 10,350 um² at 58% and a die of 102.762 x
-102.870 um (layout trial r013).
+102.870 um (layout trial r013). The receive FIFO of 32 words (Receive FIFO
+high-water mark) takes it to 28,577 cells, a core of 10,980 um² at 58% and
+a die of 105.894 x 105.840 um (run r021).
 
 A partition has 188 signal pins. The 20 of the port bus, its clock and its
 reset face the PHY on the die edge, and so do the 8 of its scan chains, which
@@ -1685,24 +1687,27 @@ and its die to 102.762 x 102.870 um. The top with its commit queues of 16 and
 the reclaim set synthesized to 67,956 cells. On the side frozen at 613.44 um
 the floorplan came to 54.56%, so the side is now 626.40 um (the grid step of
 4.32 um below the 628.37 um that 52% asks for), with a 313.20 um notch
-(layout trial r013 of commit 03c0378).
+(layout trial r013 of commit 03c0378). The receive FIFO of 32 words grew the
+partitions again, and the link FIFOs of 20 entries took the top to 77,392
+cells, so the floorplan asks for 642.43 um and the side is 639.36 um, with a
+319.68 um notch (run r021).
 
 .. list-table::
    :header-rows: 1
    :widths: 60 40
 
-   * - Item, release 1.1
+   * - Item, run r021
      - Area (um²)
-   * - Eight partitions at 102.762 x 102.870 um
-     - 84,569
+   * - Eight partitions at 105.894 x 105.840 um
+     - 89,663
    * - SRAMs
      - 55,947
-   * - Top cells, 67,956 after synthesis, with every flop as its scan twin
-     - 13,474
+   * - Top cells, 77,392 after synthesis, with every flop as its scan twin
+     - 15,347
    * - Total
-     - 153,990
-   * - Utilization over 294,283 um²
-     - 52.3%
+     - 160,957
+   * - Utilization over 306,586 um²
+     - 52.5%
 
 The L's bounding box is then 392,377 um², 4.3% over the die-area goal of
 376,309 um² that the frozen outline set, and the goal is listed as open with
