@@ -11,201 +11,197 @@ late ones and marking every sequence gap.
 
 ![Top layout](doc/images/fhr_top_routed.png)
 
-The picture is the routed top of release 1.1's release run r020 (commit
-9721743), byte for byte the one of its closing run r019: the eight partitions
-on their PHY edges, the sixteen banks in mirrored pairs around the inner
-corner of the L, the descriptor and wheel SRAMs in the vertical arm, and the
-stream pins on its top edge. The notch belongs to the OLT's timing unit.
-`make picture` redraws it from the routed DEF.
+The picture is the routed top of the closing run r021 (commit 5072c52): the
+eight partitions on their PHY edges, the sixteen banks in mirrored pairs
+around the inner corner of the L, the descriptor and wheel SRAMs in the
+vertical arm, and the stream pins on its top edge. The notch belongs to the
+OLT's timing unit. `make picture` redraws it from the routed DEF.
 
 ## State
 
-Release 1.1 is tag `release-1.1`. Its release run r020 is `make -j3 release`
-from a clean clone of commit 9721743 with an empty build folder
-([runs/r020_release.rst](runs/r020_release.rst)). Every figure below names
-its run; the r020 figures come from commit 9721743, and every one of them
-equals the closing run r019's (commit 218866d,
-[runs/r019_closing.rst](runs/r019_closing.rst)), whose routed layouts r020
-built again byte for byte. Commits after 9721743 change no RTL, constraint or
-layout script: they add documents, run records, probe targets and a bench
-check that runs outside the sign-off (test plan, Descriptor map check).
+The RTL repairs seven faults of release 1.1 (tag `release-1.1`), each with a
+test in the bench that fails on release 1.1's RTL and passes on this one
+(test plan, the phases named in Closed below). The closing run r021 built
+every level again from commit 5072c52 and ran the sign-off on it
+([runs/r021_closing.rst](runs/r021_closing.rst)). Every figure below names
+its run; the r021 figures come from commit 5072c52. Later commits change no
+RTL, constraint or layout script: they add documents, run records and a
+bench check of the gap marks behind given-up sections (commit 3907517),
+which the sign-off of r021 did not run.
 
-**Release 1.1 is not signed off.** Both partitions end in SIGNOFF PASS with
-the release bars. The top passes every check but the die-area goal of the
-grown L, which is listed in `signoff/pending`; with the release bars a listed
-item fails, so the top's verdict is SIGNOFF FAIL. Five line-rate inputs also
-stay listed (below). The release goes on from r020's routed database, as the
-requirements allow for a target that stays listed with its best figure and
-cause.
+**r021 is signed off at the partitions, not at the top.** Both partition variants end in SIGNOFF PASS, and their record is written. The top's sign-off did not finish before this landing: its DRC runs at about four windows a minute on the grown L (794 windows), so lock, rebuilt, design, size, structure, placement, bench, crossings, coverage, equiv, grid, gatesim, electrical, parasitics, slack (36 of 36 items), corners, macros, power, rtl, mutants and ir had passed, and lvs, drc, clocks, routing, sdc, constrained, exceptions, levels, goals and record had not reported. The die-area goal stays listed, so the best verdict that this outline can reach is SIGNOFF OPEN. The project's own checks passed but for two clock figures of the flat timing at SS (below).
 
-| Level | r020 (release 1.1 release run, 9721743) | r019 (release 1.1 closing run, 218866d) | r012 (release 1.0, 3071a37) |
-|---|---|---|---|
-| fhr_port-south | SIGNOFF PASS with release bars, 27 checks | SIGNOFF PASS, 26 checks | SIGNOFF PASS with release bars, 27 checks |
-| fhr_port-west | SIGNOFF PASS with release bars, 27 checks | SIGNOFF PASS, 26 checks | SIGNOFF PASS with release bars, 27 checks |
-| fhr_top | SIGNOFF FAIL with release bars: 30 passed, failed only the listed die-area goal | SIGNOFF OPEN, 29 passed, open only the listed die-area goal | SIGNOFF PASS with release bars, 31 checks |
-| Own checks | all passed | all passed | all passed |
+| Level | r021 (closing run, 5072c52) | r020 (release 1.1, 9721743) |
+|---|---|---|
+| fhr_port-south | SIGNOFF PASS, 26 checks, record written | SIGNOFF PASS with release bars, 27 checks |
+| fhr_port-west | SIGNOFF PASS, 26 checks, record written | SIGNOFF PASS with release bars, 27 checks |
+| fhr_top | not finished at landing: 21 checks passed (below), 10 had not reported | SIGNOFF FAIL with release bars: failed only the listed die-area goal |
+| Own checks | all passed but flat timing, which misses the core clock's insertion (606.7 ps against 595) and the top's skew (81.9 ps against 80) at SS | all passed |
 
-Release 1.0 is commit 3071a37 (tag `release-1.0`). Its release run r012
-ended in SIGNOFF PASS with the release bars at every level
-([runs/r012_release.rst](runs/r012_release.rst)), and it stays buildable
-from its tag. It loses words on three line-rate inputs, its listed misses,
-which release 1.1 takes without a lost word. In release 1.1 a descriptor
-goes in 1 to 3 DESCs instead of 4, a dropped long section in one FREE where
-release 1.0 sent up to 10, the top marks written descriptors for reclaim in a
-set (one mark a cycle, which 9-page drops on every port still outrun), the
-descriptor store writes two short
-descriptors a cycle and one beside a release read of a short one, and the job
-queue (8) and commit queues (16) hold what the link and the wheel cannot take
-at once (design specification, Frame ends back to back). The partitions grew
-with the job queue, and the L with them, past the die-area goal of the frozen
-outline.
+The repairs, in the interface specification's terms:
+
+- A section filed before the first `release_enable` after core reset
+  streams within `GRACE` of its release slot or is dropped and counted. N
+  follows the slot time before that enable only while the buffer is empty.
+- A port never holds its bus for want of pages or descriptors. While its
+  receive FIFO holds 21 words or more, a frame that waits for a page or
+  descriptors, or a finished section that waits for its descriptor, is
+  given up whole and counted in the new partition counter `BUFFER_DROP`
+  (0x5C), and the flow's next section is marked. The receive FIFO grew
+  from 16 to 32 words so that this mark stays above what a burst of frame
+  ends fills (design specification, Receive FIFO high-water mark). A port
+  that reaches its `QUOTA` with open contexts therefore recovers, and a port
+  whose descriptors run out drops sections, not words.
+- A context ages out only when its idle time is above `AGE_LIMIT` and below
+  32,768 slots, so a backward step of the time of day ages out nothing.
+- The link FIFOs at the top and the credits grew from 12 to 20 entries a
+  port, which cover a head WRITE's longest wait at a bank behind the seven
+  other ports, 18 cycles (design specification, Link credits and receive
+  FIFOs). Eight ports sending the same traffic at the same time lose no word.
+- Frame ends right behind whole short frames: the page allocator still
+  grants one page and one descriptor a cycle for the block, and the waiting
+  frame ends sit in the job queue and the receive FIFO of 32 words, which
+  covers the burst that lost a word with 16 (design specification, Frame
+  ends back to back).
+- The APB bridge's held response changes only when the core side answers an
+  access, never on a core reset, so an answer crossing into pclk at a core
+  reset completes whole or with PSLVERR. An assertion in the bridge checks it.
+
+The partitions grew with the receive FIFO of 32 words and the top with the
+link FIFOs of 20 entries, so the L grew from a 626.40 um to a 639.36 um side
+at the starting utilization of 52%, further past the die-area goal of the
+frozen outline (listed).
 
 ## Targets and results
 
 Timing is at SS (0.63 V, 100 C) and FF with 5% derates and the clock
 uncertainty, on extracted parasitics. The runs are listed in
-[runs/runs.csv](runs/runs.csv), and the sign-off's figures of r019 are its
-record in [runs/signoff.csv](runs/signoff.csv), which r020's record checks
-passed at every level (25 of 25 items each).
+[runs/runs.csv](runs/runs.csv). The partitions' sign-off figures of r021 are
+their record in [runs/signoff.csv](runs/signoff.csv); the top's rows there
+are still r019's, since its run of r021 did not finish.
 
-| Target (requirements) | Release 1.1, r020 (every figure equal to r019's) | Release 1.0, r012 | State in r020 |
+| Target (requirements) | r021 (5072c52) | Release 1.1, r020 | State in r021 |
 |---|---|---|---|
-| core_clk 1,036.8 MHz (0.9645 ns), partitions | setup +58.1 ps (south), +46.6 ps (west); hold +11.1 / +11.2 ps | setup +33.9 / +53.4 ps; hold +11.4 / +10.6 ps | met |
-| core_clk, top by its partition views | setup +24.7 ps (SS), hold +10.8 ps (FF), both modes, all 36 slack items | setup +24.2 ps SS, hold +3.8 ps FF | met |
-| core_clk, whole block, flat, both modes | setup +12.6 ps SS, hold +11.5 ps SS and +5.8 ps FF | setup +0.98 ps SS, hold +17.8 ps SS and +7.1 ps FF | met |
-| Lane capture at 777.6 MHz DDR, every bit of eight lanes | setup 48.6 to 78.1 ps, hold 123.1 to 154.6 ps at SS | setup 60.5 to 70.9 ps, hold 138.4 to 138.6 ps | met |
-| Lane: insertion 150 ps, skew 25 ps, spread 50 ps | 77.1 to 82.5 ps, at most 3.4 ps, at most 15.2 ps at SS ([runs/lane_report.txt](runs/lane_report.txt)) | 77.0 to 89.6, 3.2, 5.7 ps | met |
-| core_clk insertion 595 ps | 579.3 ps at SS | 581.7 ps | met |
-| core_clk skew 80 ps in a level, 100 ps across, every sink (SRAM clock pins included) | 67.2 ps top, 14.8 ps partition, 67.2 ps across, at SS | 66.0, 14.1, 66.0 ps | met |
-| Partition about 26,000 cells | 27,468 cells at CONTEXTS = 25 | 26,534 | met |
-| Top: corrected plan of 56,000 cells, ceiling 112,000 | 69,790 cells in synthesis | 61,370 | met |
-| Die at most 376,309 um2 (bounding box of the frozen L) | 626.40 x 626.40 um, 392,377 um2 (the L 294,283 um2) | 613.44 um side, 376,309 um2 | not met, listed |
-| Starting utilization 58% / 52% | 57.9% partition, 52.4% top | 57.9%, 52.8% | met |
-| Channels between partitions at most 12 um | 11.61 to 11.72 um | 11.61 to 11.66 um | met |
-| SLVT at most 28% of cells | 2.13% south, 2.06% west, 10.69% top, 4.31% over the block | 4.66% over the block | met |
-| Static IR drop 3% per rail (2% top, 1% partition) | VDD 1.13% (0.34% partition + 0.79% top), VSS 0.94% (0.29% + 0.66%), the top fed at its bump sites (720 feed points a rail) | VDD 1.15%, VSS 1.46% | met |
-| Power | 270.2 mW top at TT, partitions at 7.37 / 7.61 mW included | 268.1 mW top | for information |
-| No word lost at line rate on eight ports, without backpressure | 0 in the sign-off's twelve runs, whose phases hold release 1.0's three misses at their worst legal cases, a release backlog beside a frame-end burst and a burst of late short drops that fills every link FIFO (seeds 1 to 5 on the RTL). Lost in five listed inputs (below) and one open input (Closed and open) | 0 in the sign-off's runs; three listed misses | not met: five inputs listed |
-| Release latency at most 9 cycles, counted as in the interface specification (Latency) | 9 cycles where an append is filed as the slot falls due, otherwise 8 (design specification, Release latency). The bench's own count in r020 is 7 | 8 (the bench's count) | met |
+| core_clk 1,036.8 MHz (0.9645 ns), partitions | setup +91.7 ps (south), +79.6 ps (west); hold +10.1 / +9.9 ps | setup +58.1 / +46.6 ps; hold +11.1 / +11.2 ps | met |
+| core_clk, top by its partition views | setup +19.5 ps (func SS), hold +9.0 ps (func FF) and +3.3 ps (shift FF), all 36 slack items | setup +24.7 ps SS, hold +10.8 ps FF | met |
+| core_clk, whole block, flat, both modes | setup +17.5 ps SS, hold +22.7 ps SS and +10.4 ps FF (shift +10.2 ps FF) | setup +12.6 ps SS, hold +11.5 ps SS and +5.8 ps FF | met |
+| Lane capture at 777.6 MHz DDR, every bit of eight lanes | setup 69.3 to 69.9 ps, hold 102.9 to 130.8 ps at SS | setup 48.6 to 78.1 ps, hold 123.1 to 154.6 ps | met |
+| Lane: insertion 150 ps, skew 25 ps, spread 50 ps | 95.9 to 107.9 ps, at most 5.4 ps, at most 38.7 ps at SS ([runs/lane_report.txt](runs/lane_report.txt)) | 77.1 to 82.5, 3.4, 15.2 ps | met |
+| core_clk insertion 595 ps | 606.7 ps at SS (373.0 ps at FF) | 579.3 ps | **not met**, by 11.7 ps |
+| core_clk skew 80 ps in a level, 100 ps across, every sink (SRAM clock pins included) | 81.9 ps top, 19.0 ps partition, 81.9 ps across, at SS | 67.2, 14.8, 67.2 ps | **not met** in the top, by 1.9 ps; met in the partitions and across |
+| Partition about 26,000 cells | 28,577 cells at CONTEXTS = 25 | 27,468 | over the plan by 10%, under the 52,000 ceiling |
+| Top: corrected plan of 56,000 cells, ceiling 112,000 | 77,392 cells in synthesis | 69,790 | under the ceiling |
+| Die at most 376,309 um2 (bounding box of the frozen L) | 639.36 x 639.36 um, 408,781 um2 (the L 306,586 um2) | 626.40 um side, 392,377 um2 | not met, listed |
+| Starting utilization 58% / 52% | 58.0% partition, 52.5% top | 57.9%, 52.4% | met |
+| Channels between partitions at most 12 um | 11.61 to 11.66 um | 11.61 to 11.72 um | met |
+| SLVT at most 28% of cells | not measured: the targets check over both levels runs after the top's sign-off, which did not finish | 4.31% over the block | open |
+| Static IR drop 3% per rail (2% top, 1% partition) | VDD 1.10% (0.31% partition + 0.79% top), VSS 0.92% (0.29% + 0.63%), from the sign-off's ir check at every level (the top's figures read from its voltage maps), the top fed at its bump sites (813 and 720 feed points) | VDD 1.13%, VSS 0.94% | met |
+| Power | partitions 8.38 (south) and 7.97 mW (west) at TT; the top's power check passed (13 of 13 items), and its total is written with the run's report, which did not finish | 270.2 mW top | for information |
+| No word lost at line rate on eight ports, without backpressure | 0 in the sign-off's twelve runs (seeds 1 to 5), whose phases now also hold the seven faults' inputs. Lost in one listed input; a second listed input gives sections up without losing words (below) | 0 in the sign-off's runs; five listed inputs | not met: one input listed, one listed for sections |
+| Release latency at most 9 cycles, counted as in the interface specification (Latency) | 9 cycles where an append is filed as the slot falls due, otherwise 8 (design specification, Release latency). The bench's own count is 7 in the sign-off's build | the same | met |
 | One beat per cycle while a slot streams | `bench_release_stall_cycles` 0 | 0 | met |
-| Routing to M6 / M7 | routing check passed at both levels (5 of 5 items each) | 0 router violations | met |
+| Routing to M6 / M7 | partitions: routing check passed (5 of 5 items each); top: not reported before the landing | routing check passed at both levels | met at the partitions, open at the top |
 
-The five listed inputs lose words on release 1.1's RTL (`signoff/pending`,
-each with its run, on the bench of commit 745c9da or later):
+The core clock's insertion and the top's skew missed their targets in the
+flat timing of r021 at SS: the side grew from 626.40 to 639.36 um, which
+lengthens the trunk from the root to the far banks, and the layout was not
+redone for it in this run. The sign-off command's own clock checks
+passed at both partitions (13 of 13 items each; port skew 50.6 ps against 64.3) and had not reported at the top.
 
-| Input | Run | Lost |
+Two inputs stay listed in `signoff/pending`, each with its run (bench of
+commit 5072c52):
+
+| Input | Run | Outcome on seeds 1 to 5 |
 |---|---|---|
-| Late 3- or 4-page sections (no written descriptor) dropped on all eight ports at once, short frames behind them (`bench_drop_short`) | `make bench-drop-short` | 795 and 808 words at 25 a port, seeds 1 and 2; at 2 a port with 2 frames behind, 64 to 168 words (seeds 1 to 5); 5-page sections lose as much |
-| Late 9-page sections (D0 written, two FREEs a drop) on all eight ports at once (`bench_drop_written`, review of the page map's free lanes, F11) | `make bench-drop-written` | 2 words on seed 1 at 6 a port; 6 to 17 words on every seed at 13 a port |
-| Three whole 2-page frames behind the 25 shortest frame ends of every burst (`bench_short_whole`) | `make bench-short-whole` | 51, 57, 56, 62 and 43 words, seeds 1 to 5, all in the 3- and 7-page rounds |
-| 31 whole 60-byte frames a port ahead of the 25 shortest frame ends at `HOLD` 7, with all 256 descriptors taken (`bench_desc_burst`, review F4) | `make bench-desc-burst` | 1 word on seed 2; 20 to 36 frames on seeds 1 to 5 lose none otherwise |
-| 13 of each port's 25 frame ends closing 5-page sections, whose descriptors take both SRAMs (`bench_long_ends`, review of the store's shared read cycle, F8) | `make bench-long-ends` | 4, 0, 0, 0 and 7 words in the receive FIFOs, seeds 1 to 5 (81, 0, 0, 0 and 106 with the missing frame ends' words); 57 to 88 with a release backlog |
+| 25 late 3- or 4-page sections a port (no written descriptor) dropped on all eight ports at once, four short frames behind them (`bench_drop_short`) | `make bench-drop-short` | 615 words lost in the receive FIFOs on seed 1; `drop_lost_words` 1,241, 1,229, 1,189, 1,303 and 1,277 with the short frames behind them. Two such sections a port with two frames behind lose none |
+| Three whole 2-page frames behind the 25 shortest frame ends of every burst (`bench_short_whole`) | `make bench-short-whole` | No word lost. Two to three sections a port given up for buffer on seeds 2, 3 and 5 (447, 158 and 486 words of sections that had to leave), none on seeds 1 and 4 |
 
-The short drops' cause is the page map's one free a cycle, and the 9-page
-drops' the reclaim set's one mark a cycle; both hold FREEs at the top, whose
-link FIFOs and credits then stall the partitions. An RTL trial on branch
-`trial/page-free-rate` gives each port two page-free lanes of its own: no
-case of 1 to 8 pages lost a word on seeds 1 to 5, at 80,149 top cells in
-synthesis against 69,817, and the 9-page drops still lose words. It has had
-a review of its first form (design review, the page map's free lanes), is not
-laid out, and is not in release 1.1 (design specification, Frame ends back to
-back, Options).
-
-A release backlog streaming beside the frame ends (release 1.1's
-`bench_store_release`, 39 and 30 words at commit 4328eb1) loses none since
-the store writes beside a release read of a short descriptor (commit
-eff384f), on seeds 1 to 5, and the sign-off's tod_step run now holds that
-case. The causes of the five are given in the design specification (Frame
-ends back to back, Buffer residency and the workload mix) and the test plan.
-The interface specification (Bursts and XGEM frames) names them, and the open
-input of a release backlog below, as outside its line-rate promise.
-A trial that carried the commit in the last DESC cut `bench_short_whole` from
-269 to 128 words over the five seeds and was not kept (design
-specification, Options).
+The short drops' cause is the page map's one free a cycle: their FREEs wait
+at the top and hold the link FIFOs and credits, and a late drop is no want
+of buffer, so the high-water mark does not act. Three inputs listed before
+now pass on seeds 1 to 5: late 9-page drops (`make bench-drop-written`, 6,
+7 and 13 a port), 31 whole 60-byte frames ahead of the frame ends
+(`make bench-desc-burst`) and 13 long frame ends a port
+(`make bench-long-ends`, with and without a release backlog of 12).
 
 ## Closed and open
 
-Closed in release 1.1 (r020 unless named; r020's figures equal r019's):
+Closed in r021 (commit 5072c52), each fault with its bench phase, which
+fails on release 1.1's RTL (be49698) and passes here on seeds 1 to 5 in the
+sign-off's runs:
 
-- Every frame end of all 25 contexts of all eight ports in a 12-byte XGEM
-  frame, seven late 2 KB sections a port closing on all eight ports at once,
-  and frame-end bursts at the shortest `HOLD` that the specification allows
-  (7 with 64 ns slots, 4 with 128 ns) lose no word and drop no section that
-  arrived in time, seeds 1 to 5 on the RTL, as phases of the sign-off's runs.
-  Release 1.0's three rows are gone from `signoff/pending`.
-- The derivation of each input at its worst case, with the options weighed in
-  a table with their cells, pins and link width (design specification, Frame
-  ends back to back), now counting the store's rate in halves.
-- The link's review and the review of the store's shared read cycle, with
-  their findings and tests ([doc/design_review.rst](doc/design_review.rst)),
-  and the link model, changed before the RTL (`make model`, 15 of 15 runs as
-  expected).
-- The drop-count crossing of the receive FIFO swept over every cycle of its
-  window, each reset alone and together (reset_min run).
-- Sign-off of both partition variants and the project's own checks: flat
-  timing in both modes at SS and FF, the lane report, the clock figures with
-  every sink, the floorplan checks of both levels, the scan shift simulation
-  of all three routed netlists, the four-state run and the read-back of the
-  hand-off views (114 arcs, none off by more than 10 ps).
-- The release run r020 (`make release` from a clean clone of 9721743), its
-  record checks against r019's record (25 of 25 at every level), and tag
-  `release-1.1`. The README's picture, targets, lane report and integration
-  notes are r020's.
-- The top's sign-off passed every check but the listed die-area goal
-  (SIGNOFF FAIL with the release bars, SIGNOFF OPEN without them in r019):
-  slack in both modes at three corners, power, IR drop, LVS,
-  DRC on its default draw of 794 of 3,969 windows, mutants, coverage and
-  the rest. The flat timing of an input port, 12.4 ps short in the closing
-  attempt r018, is +12.6 ps with the input ECO stage.
-- Partition mutant 92 (link_tx's credits never 0) has a test that catches
-  it for certain: the errors run's phase of late short sections holds every
-  link FIFO full, and r020's draws caught it on both variants.
-- The two thinnest margins of release 1.0 were read (run records r014 and
-  r016). The flat setup margin (+0.98 ps) lay on a chain that started in port
-  0's receive FIFO, and was +37.0 ps in r016 with the chains started on a
-  `core_clk` flop. The top's hold at FF (+3.8 ps on `tod[21]`) was +9.0 ps in r016 and is +10.8 ps in r020, on
-  another structural bound, from a top scan input into a partition's chain.
-- The page allocator's opening comment.
-- DRC on further draws of the partitions: seeds 2, 3 and 4 of both variants,
-  each 36 of 121 windows, on r018's partitions, which are byte for byte
-  r020's, and before on r016's; seed 2 of the top, 794 of 3,969 windows, on
-  r016's layout and on r020's. No violation in any.
-- The descriptor store's long map has a direct check (design review of the
-  store's shared read cycle, F3): a bench check that compares the map's bit
-  at each release read with the descriptor that lands, which fails on both
-  mutants of the long bit. It runs in every run of `tools/bench_run.sh`, but
-  not in the sign-off's bench or CI, whose rules keep probes out of the
-  bench's files (test plan, Descriptor map check).
-- The fragments run's counter read raced with the job queue on seed 5 and
-  now waits for FRAMES_OK to settle (test plan, Counters after the last
-  word).
+| Fault of release 1.1 | Phase (run) | On release 1.1's RTL |
+|---|---|---|
+| Sections filed before the first `release_enable` after core reset left a wheel lap late | filed before the first release enable (reset_core) | `LATE_DROP` 0, sections streamed about 254 slots late, next sections unmarked |
+| A port whose open contexts and a waiting frame held its `QUOTA` stopped for good | quota held by open contexts (errors) | `RX_OVERFLOW` rising by about 124 to 156 words, `AGE_OUTS` 0, later frames missing |
+| A backward step of the time of day aged out every open context | backward steps with a frame open (tod_step) | `AGE_OUTS` 2 on every port, all 16 frames missing |
+| Words lost at 80% of line rate with the same traffic on every port | equal traffic on every port, six rounds (workload); 45 rounds in `make bench-equal-rounds` | 1 word lost on port 0, seeds 1 to 5 |
+| A frame-end burst right behind whole short frames lost a word | frame ends behind 24 whole short frames (tod_step); the fault's own input in `make bench-frame-ends` | 1 to 3 words on seeds 1, 5 and 6 of 1 to 6 (the fault's own input lost none on 12 seeds) |
+| With the descriptor pool used up, the port lost hundreds of words | descriptor pool run out at 1,024 ns slots (workload); 15 us in `make bench-buffer-shortage` | 100 to 400 words a port, seeds 1 to 5 |
+| A core reset could tear an APB read answer crossing into pclk | read answer across a core reset (reset_core), and an assertion in the bridge that a core reset leaves the held response unchanged | the assertion fails at each of the run's three core resets; the ports cannot show the tear in a zero-delay simulation |
+
+Also closed in r021:
+
+- The interface specification's gaps and false statements: the latency
+  bound across empty slots (5 cycles each), C of a frame closed by a
+  fragment with PLI 0 (at its header word B), the key-index count at the
+  trailer, one-word bursts, a burst that lost its last word, `CTRL.enable`
+  only after `init_done`, the gap-mark rule for flows that go forward, the
+  inputs that the line-rate promise excludes, and the release latency as the
+  interface counts it (8 cycles, 9 when an append is filed as the slot falls
+  due). The `presetn` row stays as it was, because the pins do show
+  `apb_pready` = 1, `apb_pslverr` = 1 and `apb_prdata` = 0 from the second
+  `pclk` edge of the reset, with or without an access.
+- Three listed inputs of release 1.1 now lose no word on seeds 1 to 5 (above).
+- Sign-off of both partition variants in r021 (SIGNOFF PASS, record written), and at the top the sign-off's slack (36 of 36 items), mutants, IR, power, equivalence, crossings and the other checks named in State. The project's own checks passed but for flat timing's two clock figures at SS (Open).
+
+Closed in earlier runs and unchanged here: the derivation of each line-rate
+input at its worst case (design specification, Frame ends back to back),
+the link's review and the review of the store's shared read cycle with their
+tests ([doc/design_review.rst](doc/design_review.rst)), the link model
+(`make model`), the descriptor map check (test plan), and DRC on further
+draws of r020's layouts (seed 2 of the top, seeds 2 to 4 of both
+partitions).
 
 Open:
 
-- The die-area goal (`fhr_top:goals:die_area_um2` in `signoff/pending`): no
-  option inside the frozen outline took every frame end at line rate.
-- The five listed inputs above; release 1.1 is not signed off at line rate
-  for them. A page-map trial (branch `trial/page-free-rate`) meets the short
-  drops and is not in this release.
-- A release backlog of two-beat sections streaming beside a frame-end burst
-  at `HOLD` 7 with 64 ns slots (finding F5 of the review of release 1.1's
-  link) loses no word on seeds 1 to 5 as a phase of the tod_step run, but
-  with six whole 60- to 64-byte frames a port ahead of the 25 frame ends,
-  release 1.1's RTL lost one word on one seed of about 70.
-- Mutant survivors. The top's default draw in r020 caught 27 of 30 over
-  all modules and 20 of 20 in control logic, and left 13, 23 and 30, as in
-  r017 and r019. The partitions' draws leave 97 and 98 on both variants.
-  Each survivor has a written argument in the test plan, not a proof.
-- The bench's twelve runs take about 298 us of simulated time (the errors
-  run's new phase added 2.45 us), and the
-  sign-off noted 82 s at the top and 72 and 74 s at the partitions for them in r020 against the 40 s it advises.
-  The 2,057 APB accesses alone take 162 us, about 38 s in the sign-off's
-  build, and nearly all of them are checks that the test plan names, so the
-  cuts of idle waits and repeated reads (commit 745c9da and before it)
-  saved 2.8% of the simulated time and no measurable seconds (test plan,
-  Waits and accesses after e452e46).
-- DRC on the top's further draws of r020's layout: seeds 3 to 5 did not
-  run. Seed 2 passed on r016's layout and on r020's.
+- The die-area goal (`fhr_top:goals:die_area_um2` in `signoff/pending`):
+  the L is 639.36 um a side, 408,781 um2, against the frozen 376,309 um2.
+- The two listed inputs above.
+- Mutant survivors. The partitions' draws in r021 left 19, 93, 99, 101 and 102 on both variants (29 of 30 and 16 of 20 caught). A check added after r021 (commit 3907517, the descriptor-pool phase on flow entries 14 to 19) catches 19, 93 and 102 on the sign-off's own mutated netlists of both layouts, and 99 and 101 have written arguments in the test plan, not proofs. The top's draw left 13, 23 and 30 (as in r020, with their arguments) and 102 (control), the receive FIFO's full flag in a cycle without a write, which no legal input reaches any more (first weakness below).
+- The bench's twelve runs took 106 s at the partitions and 98 s at the top in r021's sign-off, against the 40 s it advises, since the faults' phases add about 55 us of simulated time to the 298 us before.
+- DRC on further draws of r021's layouts did not run; the sign-off's
+  default draw passed at every level.
+- Weaknesses found while making the repairs, not yet tested or mended:
+  - No legal input now stops a port, so the receive FIFO's full flag in
+    cycles without a write and its lost-word count under resets are no
+    longer reached by any run (test plan, Resets at a QUOTA stop), and
+    mutants there would survive.
+  - A section that the sequencer gives up has already passed the flow table,
+    so a pending bit marks the flow's next commit. For a flow whose sections
+    end out of SEQ_ID order (a backward time step) that can be a mark the
+    gap-mark rule does not give.
+  - A frame that waits for a page with fewer than 21 words behind it in the
+    receive FIFO waits until more words arrive, and age-outs wait with it.
+    No word is lost.
+  - After a full round of eight ports at one bank the round-robin pointer
+    sits on the last winner, so the next full round serves the same port
+    last again. Every section starts in bank 0 or 8, and one-word first
+    fragments on every port at once were not tried.
+  - The bench counts the release latency one cycle short of the interface's
+    count (8 where the interface counts 9).
+  - The equal-traffic phase fails on release 1.1's RTL only from its fixed
+    start time, and the frame-end phase on two of seeds 1 to 5, so a timing
+    change of the RTL could let either pass on a faulty design.
+  - A section filed more than 32,767 slots before the first enable (2.1 ms
+    at 64 ns slots) leaves a wrap of the slot time late, counted as on time.
+    The reference model does not hold the rule for N before the first
+    enable.
+  - Frame ends that each open a page (sections of 129 to 132 bytes) while
+    six whole frames a port begin to stream lose no word on r021's RTL in a
+    probe outside the repository (seeds 1 and 2), but sections go missing
+    there (6 and 11 errors of that probe's scoreboard), which are not yet
+    counted or explained. That input is not in the bench.
 - The comment correction of the store's RTL (review of the store's shared
   read cycle, F2) waits for its next change; a mutant of the redundant term
   that F4 names would survive.
@@ -230,7 +226,9 @@ Open:
 | `make bench-short-tails` | The fragments run alone, with the cut frames whose frame ends are all in the shortest XGEM frame |
 | `make bench-drop-tails` | The errors run alone, with seven late 2 KB sections a port closing on all eight ports at once |
 | `make bench-commit-hold` | The tod_step run alone, with the frame-end bursts at the shortest `HOLD` of each slot length and below it |
-| `make bench-drop-short`, `bench-drop-written`, `bench-short-whole`, `bench-desc-burst`, `bench-long-ends` | The five listed inputs, each a listed miss (seed and size variables in the Makefile) |
+| `make bench-drop-short`, `bench-short-whole` | The two listed inputs (seed and size variables in the Makefile) |
+| `make bench-drop-written`, `bench-desc-burst`, `bench-long-ends` | Three inputs that release 1.1 listed and that pass on seeds 1 to 5 since r021 |
+| `make bench-equal-rounds`, `bench-buffer-shortage`, `bench-frame-ends` | The full-length inputs of three repaired faults: equal traffic on every port for 45 rounds, the descriptor pool run out for 15 us, and frame ends right behind whole short frames |
 | `make bench-store-release` | A release backlog streaming beside the frame ends, alone (passes since commit eff384f) |
 | `make power-sources` | Copies the top grid's bump feed points into its sign-off configuration |
 | `make synth-all`, `make place DESIGN=...`, `make top-place` | Synthesis and layout stages on their own |
@@ -240,13 +238,12 @@ Open:
 
 The build folder is `build/`, which a developer makes a link to a folder
 under `/var/cache`. Stages run again only when the content of an input
-changes. In r020 all three levels reached GDS with their views in 10
-minutes on 15 cores (`make -j3`), both partition runs took 44 minutes side
-by side with 7 cores each, most of it in mutants, and the top's run
-130 minutes with 11 cores, most of it in DRC, with the own checks beside
-it and other simulations on the machine (100 minutes in r019 without
-them). The top's run needs about 33 GB of memory: start nothing large beside
-it.
+changes. In r021 each partition reached GDS with its views in about 4
+minutes and the top in about 15 (6 threads each), both partition runs took
+77 minutes side by side with 7 cores each, most of it in mutants, and the
+top's run more than 95 (unfinished at landing) minutes with 12 cores, most of it in DRC, with the own
+checks beside it. The top's run needs about 33 GB of memory: start nothing
+large beside it.
 
 The project needs the installed `signoff` command, which is its sign-off:
 only SIGNOFF PASS counts as signed off. It also needs the ASAP7 platform of
