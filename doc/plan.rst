@@ -957,7 +957,7 @@ Options
    * - Page map taking all pages of two whole FREEs a cycle (one lane for
        the even ports, one for the odd, beside the release or reclaim free),
        on the chosen design (trial after release 1.1's bench of commit
-       9721743, branch ``trial/page-free-rate``)
+       9721743, on a trial branch that this repository does not hold)
      - top 74,063 cells in synthesis against 69,817 (+6.1%, +4.9% cell
        area), the page map 8,935 of them; about +0.2 point of top
        utilization (estimate, not laid out)
