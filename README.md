@@ -170,8 +170,14 @@ Open:
 - The two listed inputs above.
 - Mutant survivors. The partitions' draws in r021 left 19, 93, 99, 101 and 102 on both variants (29 of 30 and 16 of 20 caught). A check added after r021 (commit 3907517, the descriptor-pool phase on flow entries 14 to 19) catches 19, 93 and 102 on the sign-off's own mutated netlists of both layouts, and 99 and 101 have written arguments in the test plan, not proofs. The top's draw left 13, 23 and 30 (as in r020, with their arguments) and 102 (control), the receive FIFO's full flag in a cycle without a write, which no legal input reaches any more (first weakness below).
 - The bench's twelve runs took 106 s at the partitions and 98 s at the top in r021's sign-off, against the 40 s it advises, since the faults' phases add about 55 us of simulated time to the 298 us before.
-- DRC on further draws of r021's layouts did not run; the sign-off's
-  default draw passed at every level.
+- The top's sign-off of r021 did not finish (State): its LVS, DRC, clock,
+  routing and constraint checks, levels, goals and record are not known for
+  this layout. DRC on further draws of r021's layouts did not run either;
+  the sign-off's default draw passed at both partitions.
+- The core clock's insertion (606.7 ps against 595) and the top's skew
+  (81.9 ps against 80) at SS in the flat timing of r021. The latest pin is a
+  storage register of port 2's link FIFO, whose rows grew to 20 entries on
+  the larger side; the top's tree was not rebuilt for it.
 - Weaknesses found while making the repairs, not yet tested or mended:
   - No legal input now stops a port, so the receive FIFO's full flag in
     cycles without a write and its lost-word count under resets are no
