@@ -16,7 +16,7 @@ TOP_FAST_LIBS = $(FAST_LIBS_fhr_top) $(PARTITION_LIBS:_SS.lib=_FF.lib)
 
 TOP_STAGES := 2_1_floorplan 2_2_scan_swap 2_3_tapcell 2_4_pdn 2_5_preplace \
               3_1_place_global 3_2_scan_stitch 3_3_repair_timing 3_4_place_detail \
-              4_1_cts 5_1_global_route 5_2_detail_route 5_3_route_eco 5_4_input_eco 5_5_hold_eco 6_1_final
+              4_1_cts 5_1_global_route 5_2_detail_route 5_3_route_eco 5_4_input_eco 5_5_hold_eco 5_6_clock_eco 6_1_final
 
 # $(call top_stage_rules,STAGE,PREVIOUS OUTPUT)
 define top_stage_rules
@@ -47,7 +47,7 @@ top-place-global: $(TOP_DIR)/3_2_scan_stitch.odb
 top-place: $(TOP_DIR)/3_4_place_detail.odb
 top-cts: $(TOP_DIR)/4_1_cts.odb
 top-global-route: $(TOP_DIR)/5_1_global_route.odb
-top-route: $(TOP_DIR)/5_5_hold_eco.odb
+top-route: $(TOP_DIR)/5_6_clock_eco.odb
 top-final: $(TOP_DIR)/6_1_final.odb
 top-gds: $(TOP_DIR)/final/fhr_top.gds
 

@@ -99,3 +99,12 @@ set flow_eco_slew_margin 5
 
 # Fillers and decaps, largest first
 set flow_fill_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R DECAPx10_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx4_ASAP7_75t_SL DECAPx2_ASAP7_75t_SL DECAPx1_ASAP7_75t_SL FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# Clock ECO on the routed database (5_6_clock_eco): latest core_clk sink of the top at SS, in
+# ps, 10 ps inside the specification's 595 for the difference between this stage's
+# extraction and sign-off's; cells whose branch holds a sink within the guard of the
+# earliest top sink stay as they are; rounds at most
+set flow_eco_clock_latest 585
+set flow_eco_clock_floor_guard 20
+set flow_eco_clock_rounds 400
+set flow_clock_mux_pattern u_core_clock_mux*
