@@ -1432,6 +1432,27 @@ mean gets a BUFx2 in front of its buffer, at most three. In run r010 no pin
 needed one, and the routed SRAM pins arrived at 478.0 to 525.5 ps at SS,
 inside the top registers' 475.0 to 544.9 ps.
 
+The tree builder's estimate of the latest sink can fall 20 to 25 ps short of
+the routed layout where a branch's wires come out longer than planned. In
+run r021 a register of port 2's link FIFO, behind its row's clock gate, was
+estimated at 582 ps and routed at 607 ps, over the 595 ps limit. A clock ECO
+on the routed database (stage ``5_6_clock_eco``) therefore takes the latest
+top sink at SS, tries each clock cell on its path below the clock mux at the
+next faster threshold voltage (RVT to LVT, LVT to SLVT), and keeps the swap
+that moves the sink most, as long as setup and hold stay where they were or
+inside the ECO's margins of 5 and 10 ps. A flavour of a cell has the same
+outline and pins, so a swap needs no placement or routing. A cell whose
+branch holds a sink within 20 ps of the earliest top sink is not swapped, so
+that the skew does not grow at its early end. The stage stops when every top
+sink is at 585 ps or less, and fails if one stays over. In run r022 it made
+30 swaps: 12 leaf buffers below two clock gates of port 6's link FIFO, the
+clock gate of a row of port 2's, 9 buffers of the release engine's gated
+branches, 5 SRAM clock buffers and 3 buffers of the register tree. The latest top sink went from 607.4 to
+584.9 ps and the earliest stayed at 525.5 ps, while the top's setup slack
+fell from 16.6 to 8.8 ps and its hold slack stayed at 10.3 ps in the stage's
+own timing. Flat timing of r022 at SS gives an insertion of 584.3 ps (bank
+14's SRAM) and a skew of 59.5 ps in the top and across the block.
+
 Lane capture budget
 -------------------
 
