@@ -862,6 +862,8 @@ module fhr_tb;
     section_c list[$];
     burst_c second_burst;
     logic [31:0] overflow_before[PORTS];
+    logic [31:0] overflow_now[PORTS];
+    logic [31:0] bursts_before[PORTS];
     for (int p = 0; p < PORTS; p++)
       sb.budget[p] = 10;
     power_up(1'b0);
@@ -1051,18 +1053,87 @@ module fhr_tb;
     wait_ports_idle();
     late_long_sections(PORTS, 3, 257, 512, 1);
 
+    // Every port: words lost in the receive FIFO behind late short sections, counted
+    // (Overflow behind late short sections, below)
+    wait_ports_idle();
+    #(PORT_SETTLE_NS);
+    apb.chain_begin();
+    for (int p = 0; p < PORTS; p++) begin
+      apb.read(part_addr(p, P_COUNTERS + 4 * C_RX_OVERFLOW), overflow_now[p]);
+      apb.read(part_addr(p, P_COUNTERS + 4 * C_BURSTS), bursts_before[p]);
+    end
+    apb.chain_end();
+    for (int p = 0; p < PORTS; p++)
+      if (overflow_now[p] != overflow_before[p])
+        sb.fail($sformatf("errors: port %0d lost %0d words behind the late long sections (RX_OVERFLOW %0d, was %0d)",
+                          p, overflow_now[p] - overflow_before[p], overflow_now[p], overflow_before[p]));
+    overflow_behind_late_sections();
+
     wait_ports_idle();
     tready_mode = 0;
     finish_checks(1'b1, 1'b0, 1'b1);
-    for (int p = 0; p < PORTS; p++)
-      if (apb.counter_value[p][C_RX_OVERFLOW] != overflow_before[p])
-        sb.fail($sformatf("errors: port %0d lost %0d words behind the late long sections (RX_OVERFLOW %0d, was %0d)",
-                          p, apb.counter_value[p][C_RX_OVERFLOW] - overflow_before[p],
-                          apb.counter_value[p][C_RX_OVERFLOW], overflow_before[p]));
+    overflow_count_check(overflow_now, bursts_before);
     drop_summary();
     phase_start = $realtime;
     quota_held_by_contexts();
     $display("errors: a frame waiting for a page that the quota holds took %0.2f us", ($realtime - phase_start) / 1000.0);
+  endtask
+
+  // Late short sections closed on every port at once, with one short frame behind them and a
+  // train of one-word bursts behind that. The short frame's WRITEs wait for credits that the
+  // page FREEs hold, so the receive FIFO stops with that frame at its head and fills with the
+  // train. Fewer than 32 words of the closing burst follow the frame's first word, so every word
+  // lost is a whole burst of the train, and the words lost on a port are the bursts sent less
+  // the rise of BURSTS. +overflow_sections and +overflow_train change the late sections a port
+  // and the bursts of the train.
+  int overflow_sections = 8;
+  int overflow_train = 64;
+  int overflow_bursts_sent[PORTS];
+  section_c overflow_next_list[$];
+
+  task automatic overflow_behind_late_sections();
+    section_c s;
+    void'($value$plusargs("overflow_sections=%d", overflow_sections));
+    void'($value$plusargs("overflow_train=%d", overflow_train));
+    late_long_sections(PORTS, overflow_sections, 257, 512, 1);
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = 0; i < overflow_train; i++)
+        sb.push_word(p, burst_header(16 * p + 7, $urandom_range(0, 511)), 1'b1, 0, 0);
+      sb.count(p, C_BURSTS, 1'b0, overflow_train);
+      sb.count(p, C_RX_OVERFLOW, 1'b0, overflow_train);
+      overflow_bursts_sent[p] = overflow_sections + 1 + overflow_train + 1;
+    end
+
+    // Next burst, once every FREE has had its turn at the page map
+    wait_ports_idle();
+    #(PORT_SETTLE_NS);
+    for (int p = 0; p < PORTS; p++) begin
+      s = sb.good(p, $urandom_range(60, 300), 3);
+      overflow_next_list.push_back(s);
+      sb.enqueue_burst(p, sb.single_frames(p, 3, '{s}));
+    end
+  endtask
+
+  // RX_OVERFLOW of every port against the train's bursts that BURSTS did not count
+  task automatic overflow_count_check(logic [31:0] overflow_before[PORTS], logic [31:0] bursts_before[PORTS]);
+    int lost;
+    int counted;
+    string line;
+    line = "errors: words lost behind late short sections, ports 0 to 7:";
+    for (int p = 0; p < PORTS; p++) begin
+      lost = overflow_bursts_sent[p] - int'(apb.counter_value[p][C_BURSTS] - bursts_before[p]);
+      counted = int'(apb.counter_value[p][C_RX_OVERFLOW] - overflow_before[p]);
+      line = {line, $sformatf(" %0d", counted)};
+      if (counted != lost)
+        sb.fail($sformatf("port %0d lost %0d words behind the late short sections, RX_OVERFLOW rose by %0d",
+                          p, lost, counted));
+      else if (lost == 0)
+        sb.fail($sformatf("port %0d lost no word behind the late short sections, so its count was not tested", p));
+    end
+    $display("%s", line);
+    foreach (overflow_next_list[i])
+      if (!overflow_next_list[i].released)
+        sb.fail($sformatf("port %0d's next burst after the lost words did not arrive whole", overflow_next_list[i].port));
   endtask
 
   // Counters of one port against the scoreboard's ranges
