@@ -1080,9 +1080,8 @@ module fhr_tb;
   endtask
 
   // Late short sections closed on every port at once, with one short frame behind them and a
-  // train of one-word bursts behind that. The short frame's WRITEs wait for credits that the
-  // page FREEs hold, so the receive FIFO stops with that frame at its head and fills with the
-  // train. Fewer than 32 words of the closing burst follow the frame's first word, so every word
+  // train of one-word bursts behind that. The short frame's WRITEs wait for credits behind the
+  // page FREEs, so the receive FIFO stops with that frame at its head and fills with the train. Fewer than 32 words of the closing burst follow the frame's first word, so every word
   // lost is a whole burst of the train, and the words lost on a port are the bursts sent less
   // the rise of BURSTS. +overflow_sections and +overflow_train change the late sections a port
   // and the bursts of the train.
@@ -1116,17 +1115,19 @@ module fhr_tb;
 
   // RX_OVERFLOW of every port against the train's bursts that BURSTS did not count
   task automatic overflow_count_check(logic [31:0] overflow_before[PORTS], logic [31:0] bursts_before[PORTS]);
+    int taken;
     int lost;
     int counted;
     string line;
     line = "errors: words lost behind late short sections, ports 0 to 7:";
     for (int p = 0; p < PORTS; p++) begin
-      lost = overflow_bursts_sent[p] - int'(apb.counter_value[p][C_BURSTS] - bursts_before[p]);
+      taken = int'(apb.counter_value[p][C_BURSTS] - bursts_before[p]);
+      lost = overflow_bursts_sent[p] - taken;
       counted = int'(apb.counter_value[p][C_RX_OVERFLOW] - overflow_before[p]);
       line = {line, $sformatf(" %0d", counted)};
       if (counted != lost)
-        sb.fail($sformatf("port %0d lost %0d words behind the late short sections, RX_OVERFLOW rose by %0d",
-                          p, lost, counted));
+        sb.fail($sformatf("port %0d took %0d of %0d bursts behind the late short sections, so it lost %0d words, and RX_OVERFLOW rose by %0d",
+                          p, taken, overflow_bursts_sent[p], lost, counted));
       else if (lost == 0)
         sb.fail($sformatf("port %0d lost no word behind the late short sections, so its count was not tested", p));
     end
