@@ -1081,7 +1081,8 @@ module fhr_tb;
 
   // Late short sections closed on every port at once, with one short frame behind them and a
   // train of one-word bursts behind that. The short frame's WRITEs wait for credits behind the
-  // page FREEs, so the receive FIFO stops with that frame at its head and fills with the train. Fewer than 32 words of the closing burst follow the frame's first word, so every word
+  // page FREEs, so the receive FIFO stops with that frame at its head and fills with the
+  // train. Fewer than 32 words of the closing burst follow the frame's first word, so every word
   // lost is a whole burst of the train, and the words lost on a port are the bursts sent less
   // the rise of BURSTS. +overflow_sections and +overflow_train change the late sections a port
   // and the bursts of the train.
@@ -4004,9 +4005,9 @@ module fhr_tb;
     apb.chain_end();
   endtask
 
-  // rx_rst_n of every port at once, in a stream of lost words on every stalled port, and a burst
-  // into the emptied FIFO. Then the QUOTA is restored, the stalled frames end bad at the next
-  // burst, and its section must leave whole.
+  // rx_rst_n of every port at once, in a stream of words behind the frame that each port gave
+  // up at its QUOTA, and a burst into the emptied FIFO. Then the QUOTA is restored, and the next
+  // burst's section must leave whole.
   task automatic drop_rx_case();
     section_c s[PORTS];
     int count_before[PORTS];
@@ -4043,7 +4044,7 @@ module fhr_tb;
     end
     apb.chain_end();
 
-    // The stream, every word of it lost, and the reset after word STREAM_BEFORE - 1 of port 0
+    // The stream, every word of it taken, and the reset after word STREAM_BEFORE - 1 of port 0
     @(posedge rx_fwd_clk[0]);
     #0.88;
     for (int p = 0; p < PORTS; p++)
@@ -4110,10 +4111,11 @@ module fhr_tb;
       sb.enqueue_burst(p, sb.single_frames(p, 3, '{sb.good(p, 100, 9)}), 2);
   endtask
 
-  // core_rst_n in a stream of lost words on every stalled port, with rx_rst_n of half the ports
-  // at the same time, so the other half take the core reset alone. Each port gets an offset of
-  // its own in every cycle, every second step for each kind. After the reset every port's count
-  // is 0, and once the ports are enabled again each one's next burst must leave whole.
+  // core_rst_n in a stream of words behind the frame given up at the QUOTA, with rx_rst_n of
+  // half the ports at the same time, so the other half take the core reset alone. Each port gets
+  // an offset of its own in every cycle, every second step for each kind. After the reset every
+  // port's count is 0, and once the ports are enabled again each one's next burst must leave
+  // whole.
   task automatic drop_core_case();
     section_c s[PORTS];
     int count_after[PORTS];
