@@ -11,30 +11,33 @@ and its derivations are in the design specification, and what is seen at the
 pins and registers in the interface specification.
 
 Every figure here names the run it comes from. These notes describe the
-block as built by r021, the closing run of the repaired RTL, at commit
-5072c52. Against release 1.1's release run r020 (commit 9721743), r021
-has a receive FIFO of 32 words and the ``BUFFER_DROP`` counter in every
-partition, link FIFOs and credits of 20 entries a port at the top, the
-repaired release engine, APB bridge and reassembly rules of the interface
-specification, a capture clock buffer of RVT in the partitions, a hold ECO
-stage at the top and, with them, larger partitions and a 639.36 um L.
+block as built by the closing runs of the repaired RTL. r021 built every
+level at commit 5072c52 and signed off the partitions. r022, at commit
+56a3e9b, laid the top out again with a clock ECO stage and signed it off,
+with the partitions and the top's layout up to that stage unchanged from
+r021, so a figure of r021 that those stages set holds for r022 as well.
+Against release 1.1's release run r020 (commit 9721743), the block has a
+receive FIFO of 32 words and the ``BUFFER_DROP`` counter in every partition,
+link FIFOs and credits of 20 entries a port at the top, the repaired release
+engine, APB bridge and reassembly rules of the interface specification, a
+capture clock buffer of RVT in the partitions, hold and clock ECO stages at
+the top and, with them, larger partitions and a 639.36 um L.
 
 In r021 the sign-off gave SIGNOFF PASS for ``fhr_port_south`` and for
-``fhr_port_west`` (26 checks passed each), and @TOP_VERDICT@ for the top. The
-die-area goal of the L is listed as open (Outline and placement), so the
-block is not signed off at that goal. Of the project's checks that run beside
-the top's sign-off, flat timing fails at SS on two figures, the ``core_clk``
-insertion of 606.7 ps against the specification's 595 ps and the top's skew
-of 81.9 ps against 80 ps (core_clk insertion). The lane report, the
-floorplan and scan targets, the scan shift simulation, the four-state
-simulation and the read-back passed.
+``fhr_port_west`` (26 checks passed each). In r022 it gave SIGNOFF OPEN for
+the top, with 29 checks passed and only the die-area goal open, which is
+listed (Outline and placement), so the block is not signed off at that goal.
+The project's checks that run beside the top's sign-off passed in r022: flat
+timing with every clock target, the lane report, the floorplan and scan
+targets, the scan shift simulation, the four-state simulation and the
+read-back.
 
 Release 1.1 remains tag release-1.1 (commit 9721743), and release 1.0 tag
 release-1.0 (commit 3071a37). The integration notes of each release are the
 ones in its tag.
 
 The read-back is the closing run's own run of ``make readback`` on the build
-of r021, which it only reads. Tables that a script writes say so, and are
+of r022, which it only reads. Tables that a script writes say so, and are
 renewed with ``make readback-tables`` after each closing or release run.
 
 Outline and placement
@@ -197,12 +200,12 @@ The chip's tree should balance against the latest clock pin of the block.
 Flat timing measures the latency from the ``core_clk`` pin to every register
 and SRAM clock pin of both levels with extracted parasitics and 5% derates.
 The top's SRAM clock pins are fed by arrival, and every skew figure below
-counts them with the registers. The SS and FF figures are r021's own flat
+counts them with the registers. The SS and FF figures are r022's own flat
 timing. Flat timing in the sign-off flow runs SS and FF only, so TT comes from
-the read-back on the build of r021 alone. The flat report gives the earliest
+the read-back on the build of r022 alone. The flat report gives the earliest
 and latest pin over the block and over each level, so the top's registers
 are not reported apart from its SRAMs. The view's row is the latency that the
-timer gives the top's Liberty in the read-back's wrapper.
+timer gives the top's Liberty in the read-back's wrapper, for the rising edge.
 
 .. list-table::
    :header-rows: 1
@@ -217,47 +220,45 @@ timer gives the top's Liberty in the read-back's wrapper.
      - 397.5 (SRAM)
      - 319.6
    * - Clock pins, latest
-     - 606.7
-     - 454.7
-     - 373.0 (SRAM)
+     - 584.3 (SRAM)
+     - 446.1 (SRAM)
+     - 368.6 (SRAM)
    * - SRAM clock pins, earliest and latest
-     - 524.8, 597.6
-     - 397.5, 454.1
-     - 324.6, 373.0
+     - 524.8, 584.3
+     - 397.5, 446.1
+     - 324.6, 368.6
    * - Partition registers, earliest and latest
      - 544.4, 581.7
      - 402.4, 432.8
      - 319.6, 350.7
    * - Skew over the top
-     - 81.9
-     - 57.2
-     - 52.2
+     - 59.5
+     - 48.6
+     - 47.8
    * - Skew over the block
-     - 81.9
-     - 57.2
-     - 53.4
+     - 59.5
+     - 48.6
+     - 49.0
    * - Skew inside one partition, most
      - 19.0
      - 15.9
      - 15.9
    * - Liberty view, clock tree path, least and most
-     - 483.6, 581.3
-     - 367.1, 435.8
-     - 294.4, 357.8
+     - 483.6, 560.0
+     - 367.1, 427.5
+     - 294.4, 353.7
 
-In r021 the latest pin at SS and TT is a register of port 2's link receive
-FIFO (``g_link[2].u_link_rx.g_column[3].g_row[0].stored[33]``), and the
-earliest is the clock pin of bank 8's SRAM (``u_bank_8``). At SS the latest
-pin, at 606.7 ps, lies 11.7 ps over the specification's insertion limit of
-595 ps, and the top's skew of 81.9 ps between those two pins lies 1.9 ps over
-the 80 ps limit for one level, while the block's skew stays inside its
-100 ps. Flat timing therefore fails on these two figures at SS. At FF the
-latest pin is the clock pin of bank 12's SRAM (``u_bank_12``) and the
-earliest a register of port 1's reassembly, and every figure is inside its
-limit.
+In r022 the earliest pin at SS and TT is the clock pin of bank 8's SRAM
+(``u_bank_8``), and the latest that of bank 14's SRAM (``u_bank_14``) at SS
+and bank 12's (``u_bank_12``) at TT and FF. At FF the earliest pin is a
+register of port 1's reassembly. Every figure is inside the specification's
+limits of 595 ps of insertion, 80 ps of skew within a level and 100 ps
+across the block, at every corner. The top's clock ECO holds the latest top
+sink to 585 ps at SS in its own timing (design specification, core_clk
+tree).
 
-The view's clock tree path is shorter than flat timing at both ends, by 15.2
-to 25.4 ps at the latest pin and by 25.2 to 41.2 ps at the earliest (r021).
+The view's clock tree path is shorter than flat timing at both ends, by 15.0
+to 24.3 ps at the latest pin and by 25.2 to 41.2 ps at the earliest (r022).
 A one-off run of flat timing on the build of r011 at TT, with the 5% derates
 taken out of a scratch copy of the constraints, showed the two causes. The
 view's clock tree path carries no derate, and the timer adds none to it in
@@ -267,9 +268,9 @@ earliest early arrival at any register, 357.3 ps in that run against the
 view's 357.1, while the table's earliest figure is the least late arrival
 under the late derate. That run has not been repeated. A chip that balances
 its tree on the view should therefore apply its own 5% late derate to the
-view's clock tree path. In r021, 1.05 times the view's most lies 2.7 to
+view's clock tree path. In r022, 1.05 times the view's most lies 2.8 to
 3.7 ps after flat timing's latest pin. Taken without that derate, the view's
-mean latency would clock the block 20 to 33 ps early (r021). The port arcs,
+mean latency would clock the block 20 to 33 ps early (r022). The port arcs,
 which are what the chip times, agree within 3.2 ps (Views read back).
 
 The forwarded clocks run from their pins into the partitions without a top
@@ -279,7 +280,7 @@ clock's mux (r021). Their insertion to the capture flops is 95.9 to 107.9 ps
 at SS and 51.8 to 57.8 ps at FF, with 5.4 ps of skew at most among a lane's
 flops (r021, lane report). ``pclk`` reaches its registers 173.9 to 198.8 ps
 after its pin at SS by the view, or 179.2 to 205.5 ps after the wrapper's
-port that drives the pin (read-back of r021). ``scan_clk`` insertion was not
+port that drives the pin (read-back of r022). ``scan_clk`` insertion was not
 measured.
 
 Timing views
@@ -333,13 +334,16 @@ their cells.
      - the sign-off modes; they source the sign-off's ``sdc.tcl`` for the
        port budgets counted from the mean clock arrival
 
-The top's views are written from its routed database after two ECO stages.
-The input ECO (``5_4_input_eco``) repairs setup from the input ports against
-budgets that count from the block's mean clock arrival, which the
+The top's views are written from its routed database after three ECO
+stages. The input ECO (``5_4_input_eco``) repairs setup from the input ports
+against budgets that count from the block's mean clock arrival, which the
 partitions' trees make later than the top's registers alone do. The hold ECO
 (``5_5_hold_eco``) buffers the chain inputs against ``core_clk`` and the
 functional inputs against ``scan_clk``, two hold relations that the flow's
-constraints do not time.
+constraints do not time. The clock ECO (``5_6_clock_eco``) moves clock cells
+on the paths of the latest ``core_clk`` sinks to a faster threshold voltage,
+until every top sink is within 585 ps at SS (design specification, core_clk
+tree).
 
 The views are written with ``test_mode`` free, so every pin carries its
 functional clock and ``scan_clk`` at once, and the reset pins take their
@@ -362,8 +366,8 @@ Timing exceptions
 Every exception of each mode at each level is listed here with its reason.
 The sign-off counts 13 exceptions in a partition, which cover 24,734
 endpoints in the south variant and 24,786 in the west (run r021). For the top
-it counted 28 exceptions over its two modes, which covered 19,848 endpoints
-in r020. The sign-off gives no count for each exception, and we did not
+it counted 28 exceptions over its two modes, which covered 19,552 endpoints
+in r022. The sign-off gives no count for each exception, and we did not
 count them one by one. The clock derates and the SRAM derates in both modes
 of the top are not exceptions and are not counted.
 
@@ -522,9 +526,9 @@ run's figure.
      - SS, FF
      - Run
    * - ``fhr_top``, partitions and SRAMs included
-     - 276.2 mW
+     - 276.3 mW
      - not run
-     - r021
+     - r022
    * - ``fhr_port_south``
      - 8.38 mW
      - not run
@@ -534,8 +538,8 @@ run's figure.
      - not run
      - r021
 
-The top's row is the sum of the instance table of its sign-off in r021,
-35.1 mW for the top's own cells and 55.7 mW for the SRAMs' Liberty views, the
+The top's row is the sum of the instance table of its sign-off in r022,
+35.2 mW for the top's own cells and 55.7 mW for the SRAMs' Liberty views, the
 fixed SRAM powers (120 mW) and the eight partitions at the power of their own
 runs in the table (65.4 mW).
 
@@ -557,16 +561,16 @@ it connects.
      - r021
    * - Top (limit 2%)
      - 0.785%
-     - 0.631%
-     - r021
+     - 0.632%
+     - r022
    * - Partition and top (limit 3%)
      - 1.099%
-     - 0.917%
-     - r021
+     - 0.918%
+     - r021 and r022
 
 In r021 the south variant has 0.293% on VDD and 0.286% on VSS, the west one
 0.314% and 0.245%, each with its supply fed over its 20 pin shapes on M6.
-The top's grid is fed at 813 VDD and 720 VSS feed points (r021), and its
+The top's grid is fed at 813 VDD and 720 VSS feed points (r021, r022), and its
 drop is read from the voltages that its sign-off wrote. The sum adds the
 worse partition on each rail (west on VDD, south on VSS). All power and IR
 figures rest on the SRAMs' typical views and on the fixed SRAM powers above,
@@ -634,7 +638,7 @@ During shift ``test_mode`` and ``scan_en`` are both 1: every clock mux passes
 ``scan_clk`` and every reset synchronizer is bypassed. In operation both are 0.
 ``test_mode`` is static and must be set before the clocks start. The scan
 shift simulation (``make scan-sim``) passed every chain of the routed
-netlists of all three levels in r021, with no mismatch and no unknown bit.
+netlists of all three levels in r022, with no mismatch and no unknown bit.
 
 Lane report
 ===========
@@ -645,7 +649,7 @@ insertion, skew and data-minus-clock spread, against the budget derived in
 the design specification, section Lane capture budget. It is committed as
 ``runs/lane_report.txt``, which ``make lane-handoff RUN=<run>`` writes from
 the closing run's flat timing and the integrator commits. The committed file
-names the run that it comes from in its first line. In r021 every lane is
+names the run that it comes from in its first line. In r022 every lane is
 within budget, with setup 69.3 to 69.9 ps and hold 102.9 to 130.8 ps at SS,
 and setup 99.8 to 103.3 ps and hold 131.7 to 146.0 ps at FF. The
 data-minus-clock spread is 38.7 ps at most at SS and 15.7 ps at FF, against
@@ -657,7 +661,7 @@ Views read back
 ``make readback READBACK_ROOT=BUILD`` reads a finished build as the chip team
 would, only reads that folder and writes to ``READBACK_DIR``
 (``build/readback`` unless given). The closing run's own checks ran it on
-the build of r021, with the build's absolute path as ``READBACK_ROOT``, and
+the build of r022, with the build's absolute path as ``READBACK_ROOT``, and
 every step passed. We have not run it apart from that run on this build.
 
 .. list-table::
@@ -696,14 +700,14 @@ every step passed. We have not run it apart from that run on this build.
    * - Flat timing, functional mode, SS, TT and FF
      - ``scripts/flat_timing.tcl`` on the same build, with the same port
        arcs
-     - setup +17.5 / +88.5 / +99.8 ps, hold +22.7 / +16.1 / +10.4 ps
+     - setup +8.6 / +88.5 / +99.8 ps, hold +22.7 / +16.1 / +10.7 ps
 
 The view stage splices the reset pins' tables into each Liberty file from a
 second, functional-mode model, whose template names mean other axes in the
 first. It gives each spliced table the first model's template of the same
 axes, or a copy of its own template under a new name, so that every table
 fits its template and is read against its own index values. It writes the
-top's abstract with the notch cut out of every obstruction. In r021 no
+top's abstract with the notch cut out of every obstruction. In r022 no
 Liberty table is off its template, so the arc comparison ran on the files as
 written. Its ports are those of the table below, and it leaves out the reset
 pins.
@@ -717,7 +721,7 @@ the Liberty, flat timing and their difference. The insertion rows compare the
 view's clock tree path with the earliest and latest ``core_clk`` pin of flat
 timing, for information only. Since the SRAM clock pins count with the
 registers, those two rows compare with an SRAM pin where it is the extreme
-(in r021 the earliest pin at SS and TT and the latest at FF), although their
+(in r022 both pins at SS and TT and the latest at FF), although their
 labels speak of registers. Every other row must agree within 10 ps.
 
 .. include:: integration_arcs.rst
@@ -740,7 +744,7 @@ the ``rx_fwd_clk`` and ``scan_clk`` clock tree paths of the view, the copies
 of the parasitics and constraints beside the views (``views/*.spef``,
 ``views/*_sdc``), the DEF files, and the GDS by DRC or LVS, which the sign-off
 runs. In r021 both partitions passed DRC on 36 of their 121 windows, and
-LVS. The top's DRC and LVS run in its sign-off of r021, whose verdict is
-@TOP_VERDICT@. No further draw of DRC windows has run on the layouts of r021.
+LVS. In r022 the top passed DRC on 820 of its 4,096 windows, and LVS. No
+further draw of DRC windows has run on these layouts.
 The GDS holds the SRAMs as empty cells, since the kit gives them no layout,
 so the chip's GDS merge must bring their layouts.
