@@ -83,3 +83,6 @@ r021,2026-12-26,5072c52,fhr_port_south,sign-off,25,28577,,0.0917,0.000,0.0101,,0
 r021,2026-12-26,5072c52,fhr_port_west,sign-off,25,28577,,0.0796,0.000,0.0099,,0,11208,closing run; SIGNOFF PASS (26 checks) with --record; mutants 29 of 30 and 16 of 20 (survivors 19 93 99 101 102)
 r021,2026-12-26,5072c52,fhr_top_flat,flat timing,25,,,0.0175,0.000,0.0104,,,306586,own checks: flat setup and hold met in both modes; core_clk insertion 606.7 ps at SS over the 595 target and the top's skew 81.9 ps over 80 (FAILED); lane report, floorplan checks of both levels, scan shift simulation, four-state run and read-back passed
 r021,2026-12-26,5072c52,fhr_top,sign-off (unfinished),25,77392,,0.0195,0.000,0.0033,,,306586,closing run with --record; not finished at the landing: 21 checks passed (slack 36 of 36; mutants 27 of 30 and 19 of 20 with survivors 13 23 30 and 102); lvs drc clocks routing sdc constrained exceptions levels goals record not reported; DRC 230 of 794 windows at 07:00
+r022,2026-12-26,5072c52,fhr_top,clock eco trial,25,77392,,0.0088,0.000,0.0103,,,306586,trial of 5_6_clock_eco on r021's routed database: latest top core_clk sink 607.4 -> 584.9 ps at SS in 30 flavour swaps; a first version without the setup guard reached 584.0 ps with setup -0.4 ps
+r022,2026-12-26,56a3e9b,fhr_top,layout,25,77392,,0.0088,0.000,0.0103,,,306586,top laid out again with 5_6_clock_eco (same 30 swaps); partitions unchanged from r021
+r022,2026-12-26,56a3e9b,fhr_top_flat,flat timing,25,,,0.0086,0.000,0.0107,,,306586,own checks passed: core_clk insertion 584.3 ps at SS (595 allowed) and top skew 59.5 ps (80 allowed); lane report; floorplan checks; scan shift simulation; four-state run; read-back

@@ -47,7 +47,7 @@ fhr_port-west,timed_endpoints,48724
 fhr_port-west,wire_length_um,206480
 fhr_top,bench_cut_lost_words,0
 fhr_top,bench_cut_sections_missing,0
-fhr_top,bench_hold_2_64ns_append_drops,131
+fhr_top,bench_hold_2_64ns_append_drops,134
 fhr_top,bench_hold_4_128ns_append_drops,0
 fhr_top,bench_hold_7_64ns_append_drops,0
 fhr_top,bench_hold_7_64ns_lost_words,0
@@ -55,16 +55,16 @@ fhr_top,bench_hold_7_64ns_sections_missing,0
 fhr_top,bench_lost_words,0
 fhr_top,bench_release_latency_cycles,7
 fhr_top,bench_release_stall_cycles,0
-fhr_top,cell_area_um2,17015.3
-fhr_top,core_area_um2,389676
-fhr_top,die_area_um2,392377
-fhr_top,excepted_endpoints,19848
+fhr_top,cell_area_um2,19620.3
+fhr_top,core_area_um2,406024
+fhr_top,die_area_um2,408781
+fhr_top,excepted_endpoints,19552
 fhr_top,exceptions,28
-fhr_top,hold_slack_ns,0.010835
+fhr_top,hold_slack_ns,0.003264
 fhr_top,max_delays_ns,7.25051
 fhr_top,period_ns,0.964506
-fhr_top,power_mw,270.201
-fhr_top,setup_slack_ns,0.024682
-fhr_top,synth_cells,69790
-fhr_top,timed_endpoints,97429
-fhr_top,wire_length_um,1.42293e+06
+fhr_top,power_mw,276.28
+fhr_top,setup_slack_ns,0.009876
+fhr_top,synth_cells,77365
+fhr_top,timed_endpoints,110165
+fhr_top,wire_length_um,1.51121e+06
