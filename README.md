@@ -11,7 +11,7 @@ late ones and marking every sequence gap.
 
 ![Top layout](doc/images/fhr_top_routed.png)
 
-The picture is the routed top of the closing run r021 (commit 5072c52): the
+The picture is the routed top of the closing run r022 (commit 56a3e9b): the
 eight partitions on their PHY edges, the sixteen banks in mirrored pairs
 around the inner corner of the L, the descriptor and wheel SRAMs in the
 vertical arm, and the stream pins on its top edge. The notch belongs to the
@@ -21,22 +21,37 @@ OLT's timing unit. `make picture` redraws it from the routed DEF.
 
 The RTL repairs seven faults of release 1.1 (tag `release-1.1`), each with a
 test in the bench that fails on release 1.1's RTL and passes on this one
-(test plan, the phases named in Closed below). The closing run r021 built
-every level again from commit 5072c52 and ran the sign-off on it
-([runs/r021_closing.rst](runs/r021_closing.rst)). Every figure below names
-its run; the r021 figures come from commit 5072c52. Later commits change no
-RTL, constraint or layout script: they add documents, run records and a
-bench check of the gap marks behind given-up sections (commit 3907517),
-which the sign-off of r021 did not run.
+(test plan, the phases named in Closed below). Run r021 built every level
+from the repaired RTL at commit 5072c52 and signed off both partition
+variants ([runs/r021_closing.rst](runs/r021_closing.rst)). The closing run
+r022 laid the top out again at commit 56a3e9b, which adds a clock ECO stage
+to the top's flow and changes nothing else, and signed it off
+([runs/r022_closing.rst](runs/r022_closing.rst)). The partitions' layouts
+did not change from r021 to r022. Every figure below names its run. The
+commits between r021 and r022 add documents, run records and a bench check
+of the gap marks behind given-up sections (commit 3907517), which r022's
+sign-off ran and r021's did not. The commits after r022 change no RTL,
+constraint or layout script: they add documents, run records and a bench
+phase that checks the count of words lost in a receive FIFO (commit
+1083997), which no sign-off has run yet.
 
-**r021 is signed off at the partitions, not at the top.** Both partition variants end in SIGNOFF PASS, and their record is written. The top's sign-off did not finish before this landing: its DRC runs at about four windows a minute on the grown L (794 windows), so lock, rebuilt, design, size, structure, placement, bench, crossings, coverage, equiv, grid, gatesim, electrical, parasitics, slack (36 of 36 items), corners, macros, power, rtl, mutants and ir had passed, and lvs, drc, clocks, routing, sdc, constrained, exceptions, levels, goals and record had not reported. The die-area goal stays listed, so the best verdict that this outline can reach is SIGNOFF OPEN. The project's own checks passed but for two clock figures of the flat timing at SS (below).
+**The closing layouts are signed off at every level but for the listed
+die-area goal.** Both partition variants end in SIGNOFF PASS in r021 on the
+layouts that r022 keeps. The top ends in SIGNOFF OPEN in r022: 29 checks
+passed (lock, rebuilt, design, size, structure, placement, bench, crossings,
+coverage, equiv, grid, parasitics, electrical, slack, corners, gatesim,
+macros, power, rtl, ir, mutants, exceptions, clocks, constrained, sdc,
+routing, lvs, drc and levels), and only goals stays open, on the die-area
+goal that `signoff/pending` lists. That is the best verdict this outline can
+reach. The project's own checks passed in r022, flat timing with every clock
+target met.
 
-| Level | r021 (closing run, 5072c52) | r020 (release 1.1, 9721743) |
+| Level | Closing runs (r021 at 5072c52, r022 at 56a3e9b) | r020 (release 1.1, 9721743) |
 |---|---|---|
-| fhr_port-south | SIGNOFF PASS, 26 checks, record written | SIGNOFF PASS with release bars, 27 checks |
-| fhr_port-west | SIGNOFF PASS, 26 checks, record written | SIGNOFF PASS with release bars, 27 checks |
-| fhr_top | not finished at landing: 21 checks passed (below), 10 had not reported | SIGNOFF FAIL with release bars: failed only the listed die-area goal |
-| Own checks | all passed but flat timing, which misses the core clock's insertion (606.7 ps against 595) and the top's skew (81.9 ps against 80) at SS | all passed |
+| fhr_port-south | r021: SIGNOFF PASS, 26 checks, record written | SIGNOFF PASS with release bars, 27 checks |
+| fhr_port-west | r021: SIGNOFF PASS, 26 checks, record written | SIGNOFF PASS with release bars, 27 checks |
+| fhr_top | r022: SIGNOFF OPEN, 29 checks passed, goals open on the listed die-area goal only, record written | SIGNOFF FAIL with release bars: failed only the listed die-area goal |
+| Own checks | r022: all passed, flat timing with the core clock's insertion at 584.3 ps (595 allowed) and the top's skew at 59.5 ps (80 allowed) at SS | all passed |
 
 The repairs, in the interface specification's terms:
 
@@ -76,37 +91,42 @@ frozen outline (listed).
 
 Timing is at SS (0.63 V, 100 C) and FF with 5% derates and the clock
 uncertainty, on extracted parasitics. The runs are listed in
-[runs/runs.csv](runs/runs.csv). The partitions' sign-off figures of r021 are
-their record in [runs/signoff.csv](runs/signoff.csv); the top's rows there
-are still r019's, since its run of r021 did not finish.
+[runs/runs.csv](runs/runs.csv). The sign-off's figures are its record in
+[runs/signoff.csv](runs/signoff.csv): the partitions' from r021 and the
+top's from r022. The partitions' rows below are r021's, the top's and the
+whole block's r022's.
 
-| Target (requirements) | r021 (5072c52) | Release 1.1, r020 | State in r021 |
+| Target (requirements) | r021 (5072c52) and r022 (56a3e9b) | Release 1.1, r020 | State |
 |---|---|---|---|
 | core_clk 1,036.8 MHz (0.9645 ns), partitions | setup +91.7 ps (south), +79.6 ps (west); hold +10.1 / +9.9 ps | setup +58.1 / +46.6 ps; hold +11.1 / +11.2 ps | met |
-| core_clk, top by its partition views | setup +19.5 ps (func SS), hold +9.0 ps (func FF) and +3.3 ps (shift FF), all 36 slack items | setup +24.7 ps SS, hold +10.8 ps FF | met |
-| core_clk, whole block, flat, both modes | setup +17.5 ps SS, hold +22.7 ps SS and +10.4 ps FF (shift +10.2 ps FF) | setup +12.6 ps SS, hold +11.5 ps SS and +5.8 ps FF | met |
+| core_clk, top by its partition views | r022: setup +9.9 ps (func SS), hold +9.3 ps (func FF) and +3.3 ps (shift FF), all 36 slack items | setup +24.7 ps SS, hold +10.8 ps FF | met |
+| core_clk, whole block, flat, both modes | r022: setup +8.6 ps SS, hold +22.7 ps SS and +10.7 ps FF (shift +10.7 ps FF) | setup +12.6 ps SS, hold +11.5 ps SS and +5.8 ps FF | met |
 | Lane capture at 777.6 MHz DDR, every bit of eight lanes | setup 69.3 to 69.9 ps, hold 102.9 to 130.8 ps at SS | setup 48.6 to 78.1 ps, hold 123.1 to 154.6 ps | met |
 | Lane: insertion 150 ps, skew 25 ps, spread 50 ps | 95.9 to 107.9 ps, at most 5.4 ps, at most 38.7 ps at SS ([runs/lane_report.txt](runs/lane_report.txt)) | 77.1 to 82.5, 3.4, 15.2 ps | met |
-| core_clk insertion 595 ps | 606.7 ps at SS (373.0 ps at FF) | 579.3 ps | **not met**, by 11.7 ps |
-| core_clk skew 80 ps in a level, 100 ps across, every sink (SRAM clock pins included) | 81.9 ps top, 19.0 ps partition, 81.9 ps across, at SS | 67.2, 14.8, 67.2 ps | **not met** in the top, by 1.9 ps; met in the partitions and across |
+| core_clk insertion 595 ps | r022: 584.3 ps at SS (368.6 ps at FF); r021 had 606.7 ps | 579.3 ps | met |
+| core_clk skew 80 ps in a level, 100 ps across, every sink (SRAM clock pins included) | r022: 59.5 ps top, 19.0 ps partition, 59.5 ps across, at SS; r021 had 81.9 ps in the top | 67.2, 14.8, 67.2 ps | met |
 | Partition about 26,000 cells | 28,577 cells at CONTEXTS = 25 | 27,468 | over the plan by 10%, under the 52,000 ceiling |
 | Top: corrected plan of 56,000 cells, ceiling 112,000 | 77,392 cells in synthesis | 69,790 | under the ceiling |
 | Die at most 376,309 um2 (bounding box of the frozen L) | 639.36 x 639.36 um, 408,781 um2 (the L 306,586 um2) | 626.40 um side, 392,377 um2 | not met, listed |
 | Starting utilization 58% / 52% | 58.0% partition, 52.5% top | 57.9%, 52.4% | met |
 | Channels between partitions at most 12 um | 11.61 to 11.66 um | 11.61 to 11.72 um | met |
-| SLVT at most 28% of cells | not measured: the targets check over both levels runs after the top's sign-off, which did not finish | 4.31% over the block | open |
-| Static IR drop 3% per rail (2% top, 1% partition) | VDD 1.10% (0.31% partition + 0.79% top), VSS 0.92% (0.29% + 0.63%), from the sign-off's ir check at every level (the top's figures read from its voltage maps), the top fed at its bump sites (813 and 720 feed points) | VDD 1.13%, VSS 0.94% | met |
-| Power | partitions 8.38 (south) and 7.97 mW (west) at TT; the top's power check passed (13 of 13 items), and its total is written with the run's report, which did not finish | 270.2 mW top | for information |
-| No word lost at line rate on eight ports, without backpressure | 0 in the sign-off's twelve runs (seeds 1 to 5), whose phases now also hold the seven faults' inputs. Lost in one listed input; a second listed input gives sections up without losing words (below) | 0 in the sign-off's runs; five listed inputs | not met: one input listed, one listed for sections |
+| SLVT at most 28% of cells | r022: 5.24% over the block (2.49% and 2.41% in the partitions, 12.53% in the top), fill, decap and tap cells left out | 4.31% over the block | met |
+| Static IR drop 3% per rail (2% top, 1% partition) | VDD 1.10% (0.31% partition in r021 + 0.78% top in r022), VSS 0.92% (0.29% + 0.63%), from the sign-off's ir check at every level, the top fed at its bump sites (813 and 720 feed points) | VDD 1.13%, VSS 0.94% | met |
+| Power | r022: 276.3 mW for the top at TT, which counts each partition at the power of its own run in r021 (8.38 mW south, 7.97 mW west) | 270.2 mW top | for information |
+| No word lost at line rate on eight ports, without backpressure | 0 in the sign-off's twelve runs (seeds 1 to 5), whose phases now also hold the seven faults' inputs. Lost in one listed input; a second listed input gives sections up without losing words (below). The errors run's overflow phase, added after r022, loses words on purpose with an input outside the promise, to check their count | 0 in the sign-off's runs; five listed inputs | not met: one input listed, one listed for sections |
 | Release latency at most 9 cycles, counted as in the interface specification (Latency) | 9 cycles where an append is filed as the slot falls due, otherwise 8 (design specification, Release latency). The bench's own count is 7 in the sign-off's build | the same | met |
 | One beat per cycle while a slot streams | `bench_release_stall_cycles` 0 | 0 | met |
-| Routing to M6 / M7 | partitions: routing check passed (5 of 5 items each); top: not reported before the landing | routing check passed at both levels | met at the partitions, open at the top |
+| Routing to M6 / M7 | routing check passed at the partitions in r021 (5 of 5 items each) and at the top in r022 (5 of 5) | routing check passed at both levels | met |
 
 The core clock's insertion and the top's skew missed their targets in the
-flat timing of r021 at SS: the side grew from 626.40 to 639.36 um, which
-lengthens the trunk from the root to the far banks, and the layout was not
-redone for it in this run. The sign-off command's own clock checks
-passed at both partitions (13 of 13 items each; port skew 50.6 ps against 64.3) and had not reported at the top.
+flat timing of r021 at SS, by 11.7 and 1.9 ps, at a register of port 2's
+link FIFO that the tree builder estimated 25 ps earlier than it routed. In
+r022 the top's clock ECO stage (design specification, core_clk tree) moved
+30 clock cells on the latest sinks' paths to a faster flavour of the same
+outline, and both figures are met with 10.7 and 20.5 ps to spare. The
+sign-off command's own clock checks passed at both partitions in r021 (13 of
+13 items each; port skew 50.6 ps against 64.3) and at the top in r022 (13
+of 13 items).
 
 Two inputs stay listed in `signoff/pending`, each with its run (bench of
 commit 5072c52):
@@ -126,9 +146,9 @@ now pass on seeds 1 to 5: late 9-page drops (`make bench-drop-written`, 6,
 
 ## Closed and open
 
-Closed in r021 (commit 5072c52), each fault with its bench phase, which
-fails on release 1.1's RTL (be49698) and passes here on seeds 1 to 5 in the
-sign-off's runs:
+Closed in r021 (commit 5072c52) and signed off in r021 and r022, each fault
+with its bench phase, which fails on release 1.1's RTL (be49698) and passes
+here on seeds 1 to 5 in the sign-off's runs:
 
 | Fault of release 1.1 | Phase (run) | On release 1.1's RTL |
 |---|---|---|
@@ -140,7 +160,7 @@ sign-off's runs:
 | With the descriptor pool used up, the port lost hundreds of words | descriptor pool run out at 1,024 ns slots (workload); 15 us in `make bench-buffer-shortage` | 100 to 400 words a port, seeds 1 to 5 |
 | A core reset could tear an APB read answer crossing into pclk | read answer across a core reset (reset_core), and an assertion in the bridge that a core reset leaves the held response unchanged | the assertion fails at each of the run's three core resets; the ports cannot show the tear in a zero-delay simulation |
 
-Also closed in r021:
+Also closed in r021 and r022:
 
 - The interface specification's gaps and false statements: the latency
   bound across empty slots (5 cycles each), C of a frame closed by a
@@ -153,7 +173,19 @@ Also closed in r021:
   `apb_pready` = 1, `apb_pslverr` = 1 and `apb_prdata` = 0 from the second
   `pclk` edge of the reset, with or without an access.
 - Three listed inputs of release 1.1 now lose no word on seeds 1 to 5 (above).
-- Sign-off of both partition variants in r021 (SIGNOFF PASS, record written), and at the top the sign-off's slack (36 of 36 items), mutants, IR, power, equivalence, crossings and the other checks named in State. The project's own checks passed but for flat timing's two clock figures at SS (Open).
+- Sign-off of both partition variants in r021 (SIGNOFF PASS, record
+  written), and of the top in r022 (SIGNOFF OPEN with only the listed
+  die-area goal open, 29 checks passed). The project's own checks passed in
+  r022.
+- The core clock's insertion and the top's skew at SS, missed in r021, met
+  in r022 by the top's clock ECO stage (584.3 ps against 595, 59.5 ps
+  against 80).
+- The receive FIFO's full flag in a cycle without a write, and the count of
+  words lost in operation: the errors run loses words in every receive FIFO
+  behind late short sections and checks that `RX_OVERFLOW` counts them
+  exactly (commit 1083997). It fails on the top's mutant 102 of r022's
+  sign-off, which that sign-off's bench left alive, on the sign-off's own
+  mutated design (run r022's record).
 
 Closed in earlier runs and unchanged here: the derivation of each line-rate
 input at its worst case (design specification, Frame ends back to back),
@@ -168,21 +200,23 @@ Open:
 - The die-area goal (`fhr_top:goals:die_area_um2` in `signoff/pending`):
   the L is 639.36 um a side, 408,781 um2, against the frozen 376,309 um2.
 - The two listed inputs above.
-- Mutant survivors. The partitions' draws in r021 left 19, 93, 99, 101 and 102 on both variants (29 of 30 and 16 of 20 caught). A check added after r021 (commit 3907517, the descriptor-pool phase on flow entries 14 to 19) catches 19, 93 and 102 on the sign-off's own mutated netlists of both layouts, and 99 and 101 have written arguments in the test plan, not proofs. The top's draw left 13, 23 and 30 (as in r020, with their arguments) and 102 (control), the receive FIFO's full flag in a cycle without a write, which no legal input reaches any more (first weakness below).
-- The bench's twelve runs took 106 s at the partitions and 98 s at the top in r021's sign-off, against the 40 s it advises, since the faults' phases add about 55 us of simulated time to the 298 us before.
-- The top's sign-off of r021 did not finish (State): its LVS, DRC, clock,
-  routing and constraint checks, levels, goals and record are not known for
-  this layout. DRC on further draws of r021's layouts did not run either;
-  the sign-off's default draw passed at both partitions.
-- The core clock's insertion (606.7 ps against 595) and the top's skew
-  (81.9 ps against 80) at SS in the flat timing of r021. The latest pin is a
-  storage register of port 2's link FIFO, whose rows grew to 20 entries on
-  the larger side; the top's tree was not rebuilt for it.
+- Mutant survivors. The partitions' draws in r021 left 19, 93, 99, 101 and 102 on both variants (29 of 30 and 16 of 20 caught). A check added after r021 (commit 3907517, the descriptor-pool phase on flow entries 14 to 19) catches 19, 93 and 102 on the sign-off's own mutated netlists of both layouts, and 99 and 101 have written arguments in the test plan, not proofs. The top's draw in r022 left 13, 23 and 30 (as in r020 and r021, with their arguments) and 102 (control), which the overflow phase added after the run catches (Closed); no sign-off has run that bench yet.
+- The bench's twelve runs took 106 s at the partitions in r021 and 92 s at the top in r022's sign-off, against the 40 s it advises, since the faults' phases add about 55 us of simulated time to the 298 us before; the overflow phase adds 1 to 2 s.
+- DRC on further draws of the closing layouts did not run; the sign-off's
+  default draw passed at both partitions in r021 and at the top in r022 (820
+  windows).
 - Weaknesses found while making the repairs, not yet tested or mended:
-  - No legal input now stops a port, so the receive FIFO's full flag in
-    cycles without a write and its lost-word count under resets are no
-    longer reached by any run (test plan, Resets at a QUOTA stop), and
-    mutants there would survive.
+  - No legal input stops a port any more, so no run loses a word at a
+    reset, and the lost-word count's crossing into core_clk under resets
+    (interface specification, Resets at the ports) is not swept (test plan,
+    Resets at a QUOTA stop).
+  - The line-rate promise excludes late short sections dropped on all eight
+    ports at once in such numbers that their FREEs outrun the page map, but
+    sections dropped at their frame end for a bad FCS send the same FREEs:
+    in a probe outside the repository (drop_tails with the FCS corrupted,
+    seed 1, commit 56a3e9b), four such sections a port with four short
+    frames behind them lost 6 to 16 words a port, and 25 a port lost 635
+    words. The interface's exclusion names late sections only.
   - A section that the sequencer gives up has already passed the flow table,
     so a pending bit marks the flow's next commit. For a flow whose sections
     end out of SEQ_ID order (a backward time step) that can be a mark the
@@ -211,8 +245,8 @@ Open:
 - The comment correction of the store's RTL (review of the store's shared
   read cycle, F2) waits for its next change; a mutant of the redundant term
   that F4 names would survive.
-- The top's clock skew margin, and the SRAM views, which are typical only,
-  so paths through the SRAMs and the power and IR figures are estimates.
+- The SRAM views, which are typical only, so paths through the SRAMs and
+  the power and IR figures are estimates.
 
 ## Using it
 
@@ -245,11 +279,11 @@ Open:
 The build folder is `build/`, which a developer makes a link to a folder
 under `/var/cache`. Stages run again only when the content of an input
 changes. In r021 each partition reached GDS with its views in about 4
-minutes and the top in about 15 (6 threads each), both partition runs took
-77 minutes side by side with 7 cores each, most of it in mutants, and the
-top's run more than 95 (unfinished at landing) minutes with 12 cores, most of it in DRC, with the own
-checks beside it. The top's run needs about 33 GB of memory: start nothing
-large beside it.
+minutes and the top in about 15 (6 threads each), and both partition runs
+took 77 minutes side by side with 7 cores each, most of it in mutants. In
+r022 the top's run took about 109 minutes with 12 cores, most of it in DRC
+(820 windows at about five a minute), with the own checks beside it. The
+top's run needs about 33 GB of memory: start nothing large beside it.
 
 The project needs the installed `signoff` command, which is its sign-off:
 only SIGNOFF PASS counts as signed off. It also needs the ASAP7 platform of
