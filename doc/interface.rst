@@ -409,11 +409,13 @@ counted in ``BUFFER_DROP`` (Frame checks). Note that the sequencers of a
 burst of frame ends on many ports wait for descriptors, so such a burst can
 lose sections this way, though never words.
 
-The promise does not cover late sections of 3 to 5 pages, which have no
-written descriptor, dropped at their frame ends on all eight ports at once
-in such numbers that their FREEs outrun the page map's one free a cycle (25
-a port with short frames behind them lose words in the receive FIFOs, two a
-port lose none). Inputs that run a port out of pages or descriptors lose no
+The promise does not cover sections of 3 to 5 pages, which have no written
+descriptor, dropped at their frame ends on all eight ports at once, late or
+for a bad FCS or another frame check, in such numbers that their FREEs
+outrun the page map's one free a cycle. Four late ones a port with four
+short frames behind them lose words in the receive FIFOs, and two a port
+with two behind them lose none. Every word lost is counted in
+``RX_OVERFLOW``. Inputs that run a port out of pages or descriptors lose no
 word, and the sections given up are counted in ``BUFFER_DROP`` (above).
 
 A section is filed in time for its release slot R = C + ``HOLD`` when

@@ -210,13 +210,13 @@ Open:
     reset, and the lost-word count's crossing into core_clk under resets
     (interface specification, Resets at the ports) is not swept (test plan,
     Resets at a QUOTA stop).
-  - The line-rate promise excludes late short sections dropped on all eight
-    ports at once in such numbers that their FREEs outrun the page map, but
-    sections dropped at their frame end for a bad FCS send the same FREEs:
-    in a probe outside the repository (drop_tails with the FCS corrupted,
-    seed 1, commit 56a3e9b), four such sections a port with four short
-    frames behind them lost 6 to 16 words a port, and 25 a port lost 635
-    words. The interface's exclusion names late sections only.
+  - Words are lost at fewer drops than the listed input: four late 3- or
+    4-page sections a port with four short frames behind them lose 1 to 21
+    words a port on seeds 1 to 5, and the same with the sections dropped for
+    a bad FCS instead of late lose 6 to 16 on seed 1 (probes outside the
+    repository, commit 56a3e9b). The interface specification's promise now
+    excludes both kinds of drop; the cause is the page map's one free a
+    cycle, which is not mended.
   - A section that the sequencer gives up has already passed the flow table,
     so a pending bit marks the flow's next commit. For a flow whose sections
     end out of SEQ_ID order (a backward time step) that can be a mark the
