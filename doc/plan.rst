@@ -1447,10 +1447,10 @@ that the skew does not grow at its early end. The stage stops when every top
 sink is at 585 ps or less, and fails if one stays over. In run r022 it made
 30 swaps: 12 leaf buffers below two clock gates of port 6's link FIFO, the
 clock gate of a row of port 2's, 9 buffers of the release engine's gated
-branches, 5 SRAM clock buffers and 3 buffers of the register tree. The latest top sink went from 607.4 to
-584.9 ps and the earliest stayed at 525.5 ps, while the top's setup slack
-fell from 16.6 to 8.8 ps and its hold slack stayed at 10.3 ps in the stage's
-own timing. Flat timing of r022 at SS gives an insertion of 584.3 ps (bank
+branches, 5 SRAM clock buffers and 3 buffers of the register tree. The
+latest top sink went from 607.4 to 584.9 ps and the earliest stayed at
+525.5 ps, while the top's setup slack fell from 16.6 to 8.8 ps and its hold
+slack stayed at 10.3 ps in the stage's own timing. Flat timing of r022 at SS gives an insertion of 584.3 ps (bank
 14's SRAM) and a skew of 59.5 ps in the top and across the block.
 
 Lane capture budget
