@@ -717,9 +717,13 @@ module fhr_tb;
   // port after the traffic must leave. +buffer_shortage_ns sets the traffic's length.
   // The traffic runs on flows 14 to 19 only, each opened by one released frame beforehand, so
   // that the gap mark of every section behind a given-up one is checked and the flow table's
-  // upper entries meet the drops too.
+  // upper entries meet the drops too. Between the traffic's four parts every port sends one
+  // short frame of each of flows 0 to 13 in one burst, in an order that turns from burst to
+  // burst and port to port. Flows 0 to 13 then also meet drops, both their own and other
+  // flows', with their marks checked exactly.
   localparam int SHORTAGE_FLOW_FIRST = 14;
   localparam int SHORTAGE_FLOWS = 6;
+  localparam int SHORTAGE_PARTS = 4;
 
   task automatic buffer_shortage();
     real duration;
@@ -760,7 +764,15 @@ module fhr_tb;
     sb.profile_flows = SHORTAGE_FLOWS;
     sb.buffer_risk = 1'b1;
     for (int p = 0; p < PORTS; p++)
-      sb.generate_traffic(p, duration);
+      for (int part = 0; part < SHORTAGE_PARTS; part++) begin
+        sb.generate_traffic(p, duration / SHORTAGE_PARTS);
+        if (part == SHORTAGE_PARTS - 1)
+          break;
+        opening.delete();
+        for (int k = 0; k < SHORTAGE_FLOW_FIRST; k++)
+          opening.push_back(sb.good(p, 60, (k + 4 * part + p) % SHORTAGE_FLOW_FIRST));
+        sb.enqueue_burst(p, sb.single_frames(p, 0, opening));
+      end
     wait_ports_idle();
     sb.buffer_risk = 1'b0;
     sb.profile_flow_first = 0;
