@@ -86,3 +86,6 @@ r021,2026-12-26,5072c52,fhr_top,sign-off (unfinished),25,77392,,0.0195,0.000,0.0
 r022,2026-12-26,5072c52,fhr_top,clock eco trial,25,77392,,0.0088,0.000,0.0103,,,306586,trial of 5_6_clock_eco on r021's routed database: latest top core_clk sink 607.4 -> 584.9 ps at SS in 30 flavour swaps; a first version without the setup guard reached 584.0 ps with setup -0.4 ps
 r022,2026-12-26,56a3e9b,fhr_top,layout,25,77392,,0.0088,0.000,0.0103,,,306586,top laid out again with 5_6_clock_eco (same 30 swaps); partitions unchanged from r021
 r022,2026-12-26,56a3e9b,fhr_top_flat,flat timing,25,,,0.0086,0.000,0.0107,,,306586,own checks passed: core_clk insertion 584.3 ps at SS (595 allowed) and top skew 59.5 ps (80 allowed); lane report; floorplan checks; scan shift simulation; four-state run; read-back
+r022,2026-12-26,56a3e9b,fhr_top,sign-off,25,77365,,0.0099,0.000,0.0033,,0,306586,closing run of the top with --record; SIGNOFF OPEN (29 passed; goals open on the listed die-area goal only); mutants 27 of 30 and 19 of 20 (survivors 13 23 30 102); lvs drc clocks routing levels passed; 109 min on 12 cores
+r023,2026-12-26,5344dfc,fhr_port_south,sign-off,25,28577,,0.0917,0.000,0.0101,,0,11208,partitions again with the bench of 5344dfc (same layout); SIGNOFF PASS (26 checks) with --record; mutants 30 of 30 and 17 of 20 (survivors 94 99 101); bench runs 88 s
+r023,2026-12-26,5344dfc,fhr_port_west,sign-off,25,28577,,0.0796,0.000,0.0099,,0,11208,partitions again with the bench of 5344dfc (same layout); SIGNOFF PASS (26 checks) with --record; mutants 30 of 30 and 17 of 20 (survivors 94 99 101); bench runs 89 s

@@ -17,7 +17,7 @@ fhr_port-south,exceptions,13
 fhr_port-south,hold_slack_ns,0.010065
 fhr_port-south,max_delays_ns,7.25051
 fhr_port-south,period_ns,0.964506
-fhr_port-south,power_mw,8.38042
+fhr_port-south,power_mw,8.41973
 fhr_port-south,setup_slack_ns,0.091677
 fhr_port-south,synth_cells,28577
 fhr_port-south,timed_endpoints,48724
@@ -40,7 +40,7 @@ fhr_port-west,exceptions,13
 fhr_port-west,hold_slack_ns,0.009918
 fhr_port-west,max_delays_ns,7.25051
 fhr_port-west,period_ns,0.964506
-fhr_port-west,power_mw,7.97021
+fhr_port-west,power_mw,8.0033
 fhr_port-west,setup_slack_ns,0.079641
 fhr_port-west,synth_cells,28577
 fhr_port-west,timed_endpoints,48724
