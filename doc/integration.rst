@@ -23,8 +23,9 @@ engine, APB bridge and reassembly rules of the interface specification, a
 capture clock buffer of RVT in the partitions, hold and clock ECO stages at
 the top and, with them, larger partitions and a 639.36 um L.
 
-In r021 the sign-off gave SIGNOFF PASS for ``fhr_port_south`` and for
-``fhr_port_west`` (26 checks passed each). In r022 it gave SIGNOFF OPEN for
+In r021, and again in r023 with the bench of commit 5344dfc, the sign-off
+gave SIGNOFF PASS for ``fhr_port_south`` and for ``fhr_port_west`` (26 checks passed
+each). In r022 it gave SIGNOFF OPEN for
 the top, with 29 checks passed and only the die-area goal open, which is
 listed (Outline and placement), so the block is not signed off at that goal.
 The project's checks that run beside the top's sign-off passed in r022: flat

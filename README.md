@@ -27,17 +27,23 @@ variants ([runs/r021_closing.rst](runs/r021_closing.rst)). The closing run
 r022 laid the top out again at commit 56a3e9b, which adds a clock ECO stage
 to the top's flow and changes nothing else, and signed it off
 ([runs/r022_closing.rst](runs/r022_closing.rst)). The partitions' layouts
-did not change from r021 to r022. Every figure below names its run. The
+did not change from r021 to r022, and run r023 signed both variants off
+again at commit 5344dfc with that commit's bench
+([runs/r023_partitions.rst](runs/r023_partitions.rst)). Every figure below
+names its run. The
 commits between r021 and r022 add documents, run records and a bench check
 of the gap marks behind given-up sections (commit 3907517), which r022's
 sign-off ran and r021's did not. The commits after r022 change no RTL,
 constraint or layout script: they add documents, run records and a bench
 phase that checks the count of words lost in a receive FIFO (commit
-1083997), which no sign-off has run yet.
+1083997), which r023's sign-off of the partitions ran and the top's has
+not. The last bench change, bursts of flows 0 to 13 in the descriptor-pool
+phase (commit 203054d), came after r023, and no sign-off has run it.
 
 **The closing layouts are signed off at every level but for the listed
-die-area goal.** Both partition variants end in SIGNOFF PASS in r021 on the
-layouts that r022 keeps. The top ends in SIGNOFF OPEN in r022: 29 checks
+die-area goal.** Both partition variants end in SIGNOFF PASS in r021 and
+again in r023 with the bench of commit 5344dfc, on the layouts that r022
+keeps. The top ends in SIGNOFF OPEN in r022: 29 checks
 passed (lock, rebuilt, design, size, structure, placement, bench, crossings,
 coverage, equiv, grid, parasitics, electrical, slack, corners, gatesim,
 macros, power, rtl, ir, mutants, exceptions, clocks, constrained, sdc,
@@ -46,10 +52,10 @@ goal that `signoff/pending` lists. That is the best verdict this outline can
 reach. The project's own checks passed in r022, flat timing with every clock
 target met.
 
-| Level | Closing runs (r021 at 5072c52, r022 at 56a3e9b) | r020 (release 1.1, 9721743) |
+| Level | Closing runs (r022 at 56a3e9b, r023 at 5344dfc) | r020 (release 1.1, 9721743) |
 |---|---|---|
-| fhr_port-south | r021: SIGNOFF PASS, 26 checks, record written | SIGNOFF PASS with release bars, 27 checks |
-| fhr_port-west | r021: SIGNOFF PASS, 26 checks, record written | SIGNOFF PASS with release bars, 27 checks |
+| fhr_port-south | r023: SIGNOFF PASS, 26 checks, record written (r021: the same) | SIGNOFF PASS with release bars, 27 checks |
+| fhr_port-west | r023: SIGNOFF PASS, 26 checks, record written (r021: the same) | SIGNOFF PASS with release bars, 27 checks |
 | fhr_top | r022: SIGNOFF OPEN, 29 checks passed, goals open on the listed die-area goal only, record written | SIGNOFF FAIL with release bars: failed only the listed die-area goal |
 | Own checks | r022: all passed, flat timing with the core clock's insertion at 584.3 ps (595 allowed) and the top's skew at 59.5 ps (80 allowed) at SS | all passed |
 
@@ -92,9 +98,10 @@ frozen outline (listed).
 Timing is at SS (0.63 V, 100 C) and FF with 5% derates and the clock
 uncertainty, on extracted parasitics. The runs are listed in
 [runs/runs.csv](runs/runs.csv). The sign-off's figures are its record in
-[runs/signoff.csv](runs/signoff.csv): the partitions' from r021 and the
-top's from r022. The partitions' rows below are r021's, the top's and the
-whole block's r022's.
+[runs/signoff.csv](runs/signoff.csv): the partitions' from r023 and the
+top's from r022. The partitions' layout figures below are r021's, which
+r023 repeats on the same layouts, and the top's and the whole block's are
+r022's.
 
 | Target (requirements) | r021 (5072c52) and r022 (56a3e9b) | Release 1.1, r020 | State |
 |---|---|---|---|
@@ -173,10 +180,10 @@ Also closed in r021 and r022:
   `apb_pready` = 1, `apb_pslverr` = 1 and `apb_prdata` = 0 from the second
   `pclk` edge of the reset, with or without an access.
 - Three listed inputs of release 1.1 now lose no word on seeds 1 to 5 (above).
-- Sign-off of both partition variants in r021 (SIGNOFF PASS, record
-  written), and of the top in r022 (SIGNOFF OPEN with only the listed
-  die-area goal open, 29 checks passed). The project's own checks passed in
-  r022.
+- Sign-off of both partition variants in r021 and r023 (SIGNOFF PASS,
+  record written in r023), and of the top in r022 (SIGNOFF OPEN with only
+  the listed die-area goal open, 29 checks passed). The project's own checks
+  passed in r022.
 - The core clock's insertion and the top's skew at SS, missed in r021, met
   in r022 by the top's clock ECO stage (584.3 ps against 595, 59.5 ps
   against 80).
@@ -200,11 +207,11 @@ Open:
 - The die-area goal (`fhr_top:goals:die_area_um2` in `signoff/pending`):
   the L is 639.36 um a side, 408,781 um2, against the frozen 376,309 um2.
 - The two listed inputs above.
-- Mutant survivors. The partitions' draws in r021 left 19, 93, 99, 101 and 102 on both variants (29 of 30 and 16 of 20 caught). A check added after r021 (commit 3907517, the descriptor-pool phase on flow entries 14 to 19) catches 19, 93 and 102 on the sign-off's own mutated netlists of both layouts, and 99 and 101 have written arguments in the test plan, not proofs. The top's draw in r022 left 13, 23 and 30 (as in r020 and r021, with their arguments) and 102 (control), which the overflow phase added after the run catches (Closed); no sign-off has run that bench yet.
-- The bench's twelve runs took 106 s at the partitions in r021 and 92 s at the top in r022's sign-off, against the 40 s it advises, since the faults' phases add about 55 us of simulated time to the 298 us before; the overflow phase adds 1 to 2 s.
+- Mutant survivors. The partitions' draws in r023, with the bench of commit 5344dfc, caught 30 of 30 and 17 of 20 on both variants and left 94, 99 and 101 (r021's draw had left 19, 93 and 102 besides 99 and 101, which the check of commit 3907517 catches). 99 and 101 have written arguments in the test plan, not proofs. 94 (the pending gap bit of flow entry 5 set by every sequencer drop) is caught by the descriptor-pool phase of commit 203054d, added after r023, on the check's own mutated netlist of the south layout; no sign-off has run that bench. The top's draw in r022 left 13, 23 and 30 (as in r020 and r021, with their arguments) and 102 (control), which the overflow phase added after that run catches (Closed); the top's sign-off has not run that bench.
+- The bench's twelve runs took 88 and 89 s at the partitions in r023 and 92 s at the top in r022's sign-off, and 108 s in a run of the sign-off's lock, design, bench and coverage checks at the final bench (commit a30c3a2), against the 40 s it advises. The faults' phases add about 55 us of simulated time to the 298 us before, the overflow phase 1 to 2 s and the bursts of flows 0 to 13 about 3 us.
 - DRC on further draws of the closing layouts did not run; the sign-off's
-  default draw passed at both partitions in r021 and at the top in r022 (820
-  windows).
+  default draw passed at both partitions in r021 and r023 and at the top in
+  r022 (820 windows).
 - Weaknesses found while making the repairs, not yet tested or mended:
   - No legal input stops a port any more, so no run loses a word at a
     reset, and the lost-word count's crossing into core_clk under resets
