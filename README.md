@@ -207,7 +207,7 @@ Open:
 - The die-area goal (`fhr_top:goals:die_area_um2` in `signoff/pending`):
   the L is 639.36 um a side, 408,781 um2, against the frozen 376,309 um2.
 - The two listed inputs above.
-- Mutant survivors. The partitions' draws in r023, with the bench of commit 5344dfc, caught 30 of 30 and 17 of 20 on both variants and left 94, 99 and 101 (r021's draw had left 19, 93 and 102 besides 99 and 101, which the check of commit 3907517 catches). 99 and 101 have written arguments in the test plan, not proofs. 94 (the pending gap bit of flow entry 5 set by every sequencer drop) is caught by the descriptor-pool phase of commit 203054d, added after r023, on the check's own mutated netlist of the south layout; no sign-off has run that bench. The top's draw in r022 left 13, 23 and 30 (as in r020 and r021, with their arguments) and 102 (control), which the overflow phase added after that run catches (Closed); the top's sign-off has not run that bench.
+- Mutant survivors. The partitions' draws in r023, with the bench of commit 5344dfc, caught 30 of 30 and 17 of 20 on both variants and left 94, 99 and 101 (r021's draw had left 19, 93 and 102 besides 99 and 101, which the check of commit 3907517 catches). 99 and 101 have written arguments in the test plan, not proofs. 94 (the pending gap bit of flow entry 5 set by every sequencer drop) is caught by the descriptor-pool phase of commit 203054d, added after r023, on the check's own mutated netlist of the south layout, and a trial of the landing check at commit 9ab12cd, whose mutants check of the south variant runs that bench, left only 99 and 101; no whole sign-off has run it. The top's draw in r022 left 13, 23 and 30 (as in r020 and r021, with their arguments) and 102 (control), which the overflow phase added after that run catches (Closed); the top's sign-off has not run that bench.
 - The bench's twelve runs took 88 and 89 s at the partitions in r023 and 92 s at the top in r022's sign-off, and 108 s in a run of the sign-off's lock, design, bench and coverage checks at the final bench (commit a30c3a2), against the 40 s it advises. The faults' phases add about 55 us of simulated time to the 298 us before, the overflow phase 1 to 2 s and the bursts of flows 0 to 13 about 3 us.
 - DRC on further draws of the closing layouts did not run; the sign-off's
   default draw passed at both partitions in r021 and r023 and at the top in
