@@ -1208,8 +1208,9 @@ With ``m_axis_tready`` held 1, the first beat of slot N has
 cycle in which the registered ``tod`` shows slot N due and the cycle after
 the previous slot's last beat. When slots that fell due empty lie between
 slot N and the last slot that streamed, the previous slot is that last one,
-and the bound grows by 5 cycles for each of those empty slots. Slots that
-fell due at a step of the time of day are not held to this bound.
+and each of those empty slots adds 5 cycles to the cycle after its last
+beat. Slots that fell due at a step of the time of day are not held to this
+bound.
 
 Resets at the ports
 ===================
