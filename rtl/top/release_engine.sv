@@ -117,6 +117,7 @@ module release_engine (
   logic [15:0] lag_next;
   logic        due_slot;
   logic        late_now;
+  logic        far_behind;
   logic        due;
 
   assign lag_next = tod_shifted - next_slot_next;
@@ -126,9 +127,11 @@ module release_engine (
     if (!rst_n) begin
       due_slot <= 1'b0;
       late_now <= 1'b0;
+      far_behind <= 1'b0;
     end else begin
-      due_slot <= !lag_next[15];
+      due_slot <= (lag_next < 16'd576);
       late_now <= (lag_next > {10'd0, grace});
+      far_behind <= !lag_next[15] && (lag_next >= 16'd576);
     end
   end
 
@@ -182,11 +185,34 @@ module release_engine (
 
   assign next_slot_reset = next_slot_fixed && release_enable && !enable_q && buffer_empty;
 
+  // N far behind the slot time moves on by a multiple of 256 slots, to 320 to
+  // 575 slots behind it. The wheel entry of N is N mod 256 and stays the same,
+  // so every entry keeps its list, and its sections are now 65 or more slots
+  // late and are dropped as the engine catches up. No slot starts in the cycle
+  // of the move, because due_slot is 0 whenever far_behind is 1.
+  logic [15:0] slot_time_behind;
+  logic        moved_borrow;
+  logic [15:0] next_slot_moved;
+
+  assign moved_borrow = (next_slot[7:0] > slot_time_behind[7:0]);
+  assign next_slot_moved = {slot_time_behind[15:8] - 8'(moved_borrow), next_slot[7:0]};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_time_behind <= 16'hFEC0;
+    end else begin
+      slot_time_behind <= tod_shifted - 16'd320;
+    end
+  end
+
+  // next N, the four cases exclusive
   always_comb begin
-    if ((!next_slot_fixed && buffer_empty) || next_slot_reset) begin
-      next_slot_next = slot_time;
-    end else if (slot_start) begin
+    if (slot_start) begin
       next_slot_next = next_slot + 16'd1;
+    end else if ((!next_slot_fixed && buffer_empty) || next_slot_reset) begin
+      next_slot_next = slot_time;
+    end else if (far_behind) begin
+      next_slot_next = next_slot_moved;
     end else begin
       next_slot_next = next_slot;
     end
@@ -744,6 +770,12 @@ module release_engine (
   assign m_axis_tdata = ~tdata_inverted;
 
   assert property (@(posedge clk) disable iff (!rst_n) buffer_push |-> (buffer_count < 3'(BUFFER_DEPTH)) || buffer_pop);
+
+  // N far behind
+  assert property (@(posedge clk) disable iff (!rst_n) slot_start |-> next_slot_fixed && !next_slot_reset && !far_behind);
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   ((16'(slot_time - next_slot) >= 16'd576) && (16'(slot_time - next_slot) <= 16'd32767))
+                   |=> (16'($past(slot_time) - next_slot) < 16'd576));
 
   // A long section is taken only with its second descriptor held, in flight
   // or read in that cycle, and that descriptor is in its register before the

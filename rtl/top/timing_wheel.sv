@@ -121,10 +121,14 @@ module timing_wheel (
 
   // The window tests and the pending-bit lookup of an append are made in the
   // read stage, for N as it is then and for N one slot on. Between the stages
-  // N moves by at most one slot, which always flips its low bit, so the write
-  // stage picks by that bit. N moves further only while the buffer is empty
-  // (following the slot time before release is first enabled, or set again
-  // at a later enable), and then no append is in the stages.
+  // N steps by at most one slot, which always flips its low bit, so the write
+  // stage picks by that bit. N moves further in two cases. While the buffer is
+  // empty it follows the slot time before release is first enabled, or is set
+  // again at a later enable, and then no append is in the stages. When it lies
+  // 576 or more slots behind the slot time, it moves on by a multiple of 256
+  // slots, which keeps its low bits. An append that meets that move is dropped,
+  // because its slot lies before the moved N. The read stage can have found it
+  // in the window when a step of the time of day came while it was on its way.
   logic [15:0] read_distance;
   logic        read_in_window;
   logic        read_in_window_moved;
@@ -137,7 +141,9 @@ module timing_wheel (
   logic        stage_is_next_moved;
   logic        stage_pending;
   logic        stage_slot_low;
+  logic [7:0]  stage_slot_high;
   logic        stage_moved;
+  logic        stage_moved_on;
 
   assign read_distance = read_stage.slot - next_slot;
   assign read_in_window = (read_distance <= 16'd255);
@@ -145,6 +151,7 @@ module timing_wheel (
   assign read_is_next = (read_distance == 16'd0);
   assign read_is_next_moved = (read_distance == 16'd1);
   assign stage_moved = (next_slot[0] != stage_slot_low);
+  assign stage_moved_on = !stage_moved && (next_slot[15:8] != stage_slot_high);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -154,6 +161,7 @@ module timing_wheel (
       stage_is_next_moved <= 1'b0;
       stage_pending <= 1'b0;
       stage_slot_low <= 1'b0;
+      stage_slot_high <= '0;
     end else begin
       stage_in_window <= read_in_window;
       stage_in_window_moved <= read_in_window_moved;
@@ -161,6 +169,7 @@ module timing_wheel (
       stage_is_next_moved <= read_is_next_moved;
       stage_pending <= read_pending;
       stage_slot_low <= next_slot[0];
+      stage_slot_high <= next_slot[15:8];
     end
   end
 
@@ -246,7 +255,7 @@ module timing_wheel (
   logic        appending;
   logic [7:0]  open_tail;
 
-  assign in_window = stage_moved ? stage_in_window_moved : stage_in_window;
+  assign in_window = !stage_moved_on && (stage_moved ? stage_in_window_moved : stage_in_window);
   assign to_open = open_valid && (stage_moved ? stage_is_next_moved : stage_is_next);
   assign gap_mark = write_stage.gap || stage_pending;
   assign appending = write_stage.valid && !write_stage.take && in_window;
@@ -386,9 +395,14 @@ module timing_wheel (
   assign link_next_gap = link_entry[link_read_id][8];
 
   // An append meets N at most one slot on from the N that its read stage
-  // tested, and before N is fixed it meets the same N.
+  // tested, and before N is fixed it meets the same N, unless N moved on by a
+  // multiple of 256 slots and the append is dropped, outside the window of the
+  // moved N.
   assert property (@(posedge clk) disable iff (!rst_n)
-                   (write_stage.valid && !write_stage.take) |-> (next_slot_fixed ? (16'(next_slot - $past(next_slot)) <= 16'd1)
-                                                                                 : (next_slot == $past(next_slot))));
+                   (write_stage.valid && !write_stage.take)
+                   |-> (next_slot_fixed ? (16'(next_slot - $past(next_slot)) <= 16'd1) : (next_slot == $past(next_slot)))
+                       || ((next_slot[7:0] == $past(next_slot[7:0]))
+                           && (16'(next_slot - $past(next_slot)) >= 16'd256) && (16'(next_slot - $past(next_slot)) <= 16'd32767)
+                           && !in_window && (16'(write_stage.slot - next_slot) > 16'd255)));
 
 endmodule
