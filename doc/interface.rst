@@ -1196,6 +1196,19 @@ enable the slots that fell due meanwhile are started in order from N, late
 ones dropped. When ``release_enable`` falls, a slot under way is finished and
 no new slot starts.
 
+N never stays 576 or more slots behind the slot time. In every cycle in which
+(``slot_time`` - N) mod 2^16 is 576 to 32,767, whether release is enabled or
+not, no slot starts and N moves on to N' = t - ((t - N) mod 256) with
+t = ``slot_time`` - 320. So N' equals N mod 256 and lies 320 to 575 slots
+behind the slot time. Sections filed before the move stay filed and now lie
+in slots 65 or more slots late, so the engine starts those slots in order
+from N' and drops the sections late as above. An append that meets the move
+is dropped at append. The engine then catches up at the rate of the latency
+bound below for empty slots, so sections are accepted again within about
+3,000 cycles. Every comparison of slots is made in half the 16-bit space, so
+a forward step of the time of day by more than 32,767 slots reads as a step
+backward, and N then waits for the slot time to come round to it.
+
 The engine may read slot N's wheel entry and head descriptor before N is
 due. Until N starts, an append to slot N updates the engine's copy (tail and
 count, and head if the slot was empty), and the section leaves in slot N.

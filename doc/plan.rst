@@ -1144,28 +1144,48 @@ which the take cleared and which the walk no longer reads, so an append there
 starts a fresh list. Each entry therefore holds sections of one slot only,
 and no entry needs lap bits.
 
-This needs N to stand still while sections are filed and no slot starts.
-Before release is first enabled after core reset, N follows the slot time
-only while ``buffer_empty`` is 1. A section's first page counts as used at
-the WRITE of its word 0, which reaches the top ahead of the section's DESC
-and COMMIT. ``buffer_empty`` falls, and N stops, three cycles after that
-WRITE, and the wheel takes the COMMIT four cycles after it at the earliest,
-so no section is filed against a moving N. At the enable the engine starts
-slots from N, and a section filed meanwhile streams within ``GRACE`` of its
-release slot or is dropped late, never a lap late.
+This needs N to stand still while sections are filed and no slot starts, or
+to move by whole laps. Before release is first enabled after core reset, N
+follows the slot time only while ``buffer_empty`` is 1. A section's first
+page counts as used at the WRITE of its word 0, which reaches the top ahead
+of the section's DESC and COMMIT. ``buffer_empty`` falls, and N stops, three
+cycles after that WRITE, and the wheel takes the COMMIT four cycles after it
+at the earliest, so no section is filed against a moving N. At the enable
+the engine starts slots from N, and a section filed meanwhile streams within
+``GRACE`` of its release slot or is dropped late.
+
+N must also never fall so far behind that the due test, which reads
+``slot_time`` - N in half the 16-bit space, takes it for a slot ahead. Release
+held off for 32,768 slots with a section filed (2.1 ms with 64 ns slots) or a
+step of the time of day would do that. So when the slot time lies 576 to
+32,767 slots past N, N moves on by whole laps to the slot 320 to 575 slots
+behind the slot time that keeps N mod 256. Every entry keeps its list, and
+each list's slot moves on by the same laps. The latest of them, N' + 255, is
+then at least 320 - 255 = 65 slots late, more than the largest ``GRACE`` of
+63, so every filed section is dropped late and none streams a lap late. The
+threshold of 576 = 320 + 256 is the smallest lag at which the move gains a
+lap. An append that meets the move is dropped, because its slot lies before
+N'. That includes one whose read stage found it in the window of the old N,
+which happens when a step of the time of day comes while its COMMIT is on its
+way, so the wheel keeps the high byte of N beside its low bit to see the move.
+After the move the engine walks the late slots at about 5 cycles each when
+empty, and is back within ``GRACE`` after at most 575 x 5 = 2,875 cycles and a
+few cycles for each filed section. The move takes a registered flag and the
+registered slot time less 320, so the next N is an 8-bit compare and
+decrement away from flops. The due test also reads a lag below 576, so no
+slot starts in the cycle of the move.
 
 A section that completes in slot C has R = C + ``HOLD`` and is accepted when
 C + ``HOLD`` - N is at most 255. With ``HOLD`` at most 192 this holds
 whenever C - N is at most 63. The engine starts slot N on time as long as the
 slot time is at most ``GRACE`` slots past N, and ``GRACE`` is at most 63, so
 an on-time section is never dropped at append while the engine keeps up. The
-limits are chosen so that 192 + 63 = 255 exactly. The window was first 0 to
-254 slots, and the link model found the failing case at this corner. With
-``HOLD`` = 192 and ``GRACE`` = 63 and the slot time exactly 63 slots past N,
-which is not late, a section completing then has R - N = 255 and was dropped
-at append. When TREADY holds the stream inside one slot for longer than that,
-N falls further behind, and sections that complete meanwhile are dropped at
-append, counted and marked as the interface specification states.
+limits are chosen so that 192 + 63 = 255 exactly. With ``HOLD`` = 192 and
+``GRACE`` = 63 and the slot time exactly 63 slots past N, which is not late, a
+section completing then has R - N = 255, the last slot of the window. When
+TREADY holds the stream inside one slot for longer than that, N falls further
+behind, and sections that complete meanwhile are dropped at append, counted
+and marked as the interface specification states.
 
 ``HOLD`` of at least 2 with slots of at least 64 ns (66 core cycles) and a
 commit path of about 40 cycles keeps R at or after N in normal operation, so
