@@ -113,6 +113,11 @@ module reassembly #(
   logic [INDEX_BITS-1:0] kill_index;
   logic [2:0]            kill_reason;
   logic                  kill_insert;
+  logic                  kill_bypass;
+  logic                  kill_checked;
+  logic                  bypass_clear_q;
+  logic                  header_taken_q;
+  logic                  bypass_busy;
 
   logic [CONTEXTS-1:0]   hit_vector;
   logic                  hit;
@@ -167,9 +172,15 @@ module reassembly #(
   logic [CONTEXTS-1:0]   allocate_vector;
   logic [CONTEXTS-1:0]   touch_vector;
 
+  // A kill of a context with no event in the pipeline closes it beside the
+  // pipeline, so it never waits behind a frame that stage C holds for a page.
+  // Any other kill enters the pipeline between fragments and follows their
+  // events. Both are decided from registers, and the bypass takes the
+  // cycle of stage A so that no header meets the close.
   assign kill_live = |(kill_onehot & dir_valid);
-  assign kill_insert = kill_pending && kill_live && !a_frag_open && a_space;
-  assign ev_ready = a_space && !kill_insert;
+  assign kill_bypass = kill_pending && kill_live && bypass_clear_q && !header_taken_q && !bypass_busy;
+  assign kill_insert = kill_pending && kill_live && kill_checked && !bypass_clear_q && !a_frag_open && a_space;
+  assign ev_ready = a_space && !kill_insert && !kill_bypass;
   assign a_fire = ev_valid && ev_ready;
 
   always_comb begin
@@ -234,7 +245,7 @@ module reassembly #(
       allocate_vector[i] = a_allocate && free_onehot[i];
       touch_vector[i] = allocate_vector[i] || (a_touch && !a_allocate && hit_vector[i]);
       close_vector[i] = (a_close_hit && hit_vector[i])
-                     || (kill_insert && kill_onehot[i])
+                     || ((kill_insert || kill_bypass) && kill_onehot[i])
                      || (a_close && !kill_insert && a_frag_index == INDEX_BITS'(i));
     end
   end
@@ -421,7 +432,7 @@ module reassembly #(
       end else if (victim_ready) begin
         reclaim_wanted <= 1'b0;
       end
-      if (kill_insert && kill_reason == END_RECLAIM) begin
+      if ((kill_insert || kill_bypass) && kill_reason == END_RECLAIM) begin
         reclaim_in_flight <= 1'b1;
       end else if (reclaim_done) begin
         reclaim_in_flight <= 1'b0;
@@ -429,7 +440,7 @@ module reassembly #(
 
       // One kill at a time, for an open context only. A close, or a header
       // that reuses the index, cancels it.
-      if (kill_insert) begin
+      if (kill_insert || kill_bypass) begin
         kill_pending <= 1'b0;
       end else if (kill_pending && !kill_live) begin
         kill_pending <= 1'b0;
@@ -451,8 +462,8 @@ module reassembly #(
     end
   end
 
-  assign count_age_out = kill_insert && (kill_reason == END_AGE);
-  assign count_reclaim = kill_insert && (kill_reason == END_RECLAIM);
+  assign count_age_out = (kill_insert || kill_bypass) && (kill_reason == END_AGE);
+  assign count_reclaim = (kill_insert || kill_bypass) && (kill_reason == END_RECLAIM);
 
   // ---------------------------------------------------------------------------
   // Stage B: byte alignment
@@ -726,6 +737,10 @@ module reassembly #(
   logic                  frame_end;
   logic [4:0]            release_pages;
   logic [10:0]           held_pages;
+  logic                  held_take;
+  logic [4:0]            held_release;
+  logic                  c_job_valid;
+  section_job_t          c_job;
 
   assign c_switch = c_valid && (c_kind == KIND_HDR || c_kind == KIND_KILL);
   assign c_takes_context = (c_kind == KIND_KILL) || (c_mode == MODE_NEW) || (c_mode == MODE_CONT) || (c_mode == MODE_LAST);
@@ -899,29 +914,28 @@ module reassembly #(
   assign write_data = write_word;
   assign page_take = need_page && c_go;
   assign desc_take_two = need_descs && c_go;
-  assign job_valid = need_job && ok_write && ok_page && ok_descs;
-  assign job_buffer_drop = cw.buffer_drop;
+  assign c_job_valid = need_job && ok_write && ok_page && ok_descs;
 
   // job record
   always_comb begin
-    job = '0;
-    job.d0_job = job_is_d0;
-    job.reason = c_bad ? c_reason : END_FRAME;
-    job.pages = cw.pages;
-    job.page_slots = cw.page_slots;
-    job.desc0 = job_is_d0 ? desc_id0 : cw.desc0;
-    job.desc1 = job_is_d0 ? desc_id1 : cw.desc1;
-    job.desc0_written = cw.desc0_written;
-    job.words = cw.words;
-    job.residue_bytes = c_residue.count;
-    job.residue = c_residue.bytes;
-    job.crc = cw.crc;
-    job.type_bad = cw.type_bad;
-    job.too_long = cw.too_long;
-    job.pc_id = cw.pc_id;
-    job.seq_id = cw.seq_id;
-    job.first_slot = cw_first_slot;
-    job.end_slot = c_slot;
+    c_job = '0;
+    c_job.d0_job = job_is_d0;
+    c_job.reason = c_bad ? c_reason : END_FRAME;
+    c_job.pages = cw.pages;
+    c_job.page_slots = cw.page_slots;
+    c_job.desc0 = job_is_d0 ? desc_id0 : cw.desc0;
+    c_job.desc1 = job_is_d0 ? desc_id1 : cw.desc1;
+    c_job.desc0_written = cw.desc0_written;
+    c_job.words = cw.words;
+    c_job.residue_bytes = c_residue.count;
+    c_job.residue = c_residue.bytes;
+    c_job.crc = cw.crc;
+    c_job.type_bad = cw.type_bad;
+    c_job.too_long = cw.too_long;
+    c_job.pc_id = cw.pc_id;
+    c_job.seq_id = cw.seq_id;
+    c_job.first_slot = cw_first_slot;
+    c_job.end_slot = c_slot;
   end
 
   always_ff @(posedge clk) begin
@@ -932,7 +946,6 @@ module reassembly #(
       cw_index <= '0;
       cw_lf <= 1'b0;
       cw_first_slot <= '0;
-      held_pages <= '0;
     end else if (c_valid && c_go) begin
       cw <= cw_next;
       cw_active <= active_next;
@@ -942,19 +955,26 @@ module reassembly #(
         cw_lf <= (c_kind == KIND_KILL) || c_lf;
         cw_first_slot <= c_slot;
       end
-      // pages held by open contexts, for the reclaim cap
-      if (job_end && cw_has_context) begin
-        held_pages <= held_pages - 11'(release_pages);
-      end else if (page_take && cw_has_context) begin
-        held_pages <= held_pages + 11'd1;
-      end
+    end
+  end
+
+  // pages held by open contexts, for the reclaim cap
+  assign held_take = c_valid && page_take && cw_has_context;
+  assign held_release = (c_valid && c_go && job_end && cw_has_context) ? release_pages : 5'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_pages <= '0;
+    end else begin
+      held_pages <= held_pages + 11'(held_take) - 11'(held_release) - 11'(bypass_release);
     end
   end
 
   // a context that needs a page past the cap reclaims the oldest other one
   assign reclaim_trigger = page_take && cw_has_context && (held_pages >= page_cap);
   assign reclaim_trigger_index = cw_index;
-  assign reclaim_done = job_valid && job_ready && job_end && c_bad && (c_reason == END_RECLAIM);
+  assign reclaim_done = (c_job_valid && job_ready && job_end && c_bad && (c_reason == END_RECLAIM))
+                     || (bypass_send && bypass_reason == END_RECLAIM);
 
   // context table, written back when the next header passes
   for (genvar i = 0; i < CONTEXTS; i++) begin : g_context
@@ -982,5 +1002,111 @@ module reassembly #(
 
     assign context_table[i] = entry;
   end
+
+  // ---------------------------------------------------------------------------
+  // Kill bypass
+
+  // A context is held while stage B or C keeps its slice in the working
+  // register, and in flight while an event that loads it is queued, in the
+  // stage C register, or its fragment is still passing stage A.
+  logic       kill_held;
+  logic       kill_in_flight;
+  logic [1:0] queue_entry_valid;
+  logic [1:0] queue_names_kill;
+
+  always_comb begin
+    for (int j = 0; j < 2; j++) begin
+      queue_entry_valid[j] = (a_queue_count == 2'd2) || (a_queue_count == 2'd1 && a_queue_read == 1'(j));
+      queue_names_kill[j] = queue_entry_valid[j]
+                         && a_queue[j].index == kill_index
+                         && (a_queue[j].kind == KIND_KILL
+                             || (a_queue[j].kind == KIND_HDR
+                                 && (a_queue[j].mode == MODE_NEW || a_queue[j].mode == MODE_CONT || a_queue[j].mode == MODE_LAST)));
+    end
+  end
+
+  assign kill_held = (cw_has_context && cw_index == kill_index)
+                  || (bw_has_context && bw_index == kill_index);
+  assign kill_in_flight = (|queue_names_kill)
+                       || (c_switch && c_takes_context && c_index == kill_index)
+                       || (a_frag_open && a_frag_has_context && a_frag_index == kill_index);
+
+  // The checks are registered and used a cycle later. A header taken by stage
+  // A in that cycle is the only event that can reach a stage unseen, so it
+  // defers the decision by a cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      kill_checked <= 1'b0;
+      bypass_clear_q <= 1'b0;
+      header_taken_q <= 1'b0;
+    end else begin
+      kill_checked <= kill_pending;
+      bypass_clear_q <= kill_pending && !kill_held && !kill_in_flight;
+      header_taken_q <= a_fire && ev_kind == EV_HDR;
+    end
+  end
+
+  // end job of a bypassed kill, from the stored slice
+  typedef struct packed {
+    logic [7:0][9:0] pages;
+    logic [3:0]      page_slots;
+    logic [7:0]      desc0;
+    logic [7:0]      desc1;
+    logic            desc0_written;
+    logic            buffer_drop;
+  } bypass_t;
+
+  bypass_t    bypass;
+  logic [2:0] bypass_reason;
+  logic       bypass_turn;
+  logic       bypass_send;
+  logic [4:0] bypass_release;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bypass_busy <= 1'b0;
+      bypass <= '0;
+      bypass_reason <= END_AGE;
+    end else if (kill_bypass) begin
+      bypass_busy <= 1'b1;
+      bypass.pages <= context_table[kill_index].pages;
+      bypass.page_slots <= context_table[kill_index].page_slots;
+      bypass.desc0 <= context_table[kill_index].desc0;
+      bypass.desc1 <= context_table[kill_index].desc1;
+      bypass.desc0_written <= context_table[kill_index].desc0_written;
+      bypass.buffer_drop <= context_table[kill_index].buffer_drop;
+      bypass_reason <= kill_reason;
+    end else if (bypass_send) begin
+      bypass_busy <= 1'b0;
+    end
+  end
+
+  // The bypass job takes the job port in a cycle that stage C does not send.
+  // A kill's job is read by the sequencer only for its pages, descriptors and
+  // reason, so the other fields stay those of stage C.
+  assign bypass_turn = bypass_busy && !c_job_valid;
+  assign bypass_send = bypass_turn && job_ready;
+  assign bypass_release = bypass_send ? ({1'b0, bypass.page_slots} + (bypass.desc0_written ? 5'd8 : 5'd0)) : 5'd0;
+
+  always_comb begin
+    job = c_job;
+    job_valid = c_job_valid || bypass_busy;
+    job_buffer_drop = cw.buffer_drop;
+    if (bypass_turn) begin
+      job.d0_job = 1'b0;
+      job.reason = bypass_reason;
+      job.pages = bypass.pages;
+      job.page_slots = bypass.page_slots;
+      job.desc0 = bypass.desc0;
+      job.desc1 = bypass.desc1;
+      job.desc0_written = bypass.desc0_written;
+      job_buffer_drop = bypass.buffer_drop;
+    end
+  end
+
+  // bypass hazards
+  assert property (@(posedge clk) disable iff (!rst_n) kill_bypass |-> !kill_held);
+  assert property (@(posedge clk) disable iff (!rst_n) kill_bypass |-> !kill_in_flight);
+  assert property (@(posedge clk) disable iff (!rst_n) kill_bypass |-> !(kill_insert || bypass_busy));
 
 endmodule
