@@ -175,8 +175,8 @@ module reassembly #(
   // A kill of a context with no event in the pipeline closes it beside the
   // pipeline, so it never waits behind a frame that stage C holds for a page.
   // Any other kill enters the pipeline between fragments and follows their
-  // events. Both are decided from registers, and the bypass takes the
-  // cycle of stage A so that no header meets the close.
+  // events. Both are decided from registers, and the bypass takes the cycle
+  // of stage A so that no header meets the close.
   assign kill_live = |(kill_onehot & dir_valid);
   assign kill_bypass = kill_pending && kill_live && bypass_clear_q && !header_taken_q && !bypass_busy;
   assign kill_insert = kill_pending && kill_live && kill_checked && !bypass_clear_q && !a_frag_open && a_space;
@@ -741,6 +741,10 @@ module reassembly #(
   logic [4:0]            held_release;
   logic                  c_job_valid;
   section_job_t          c_job;
+  logic [INDEX_BITS-1:0] table_index;
+  context_t              table_entry;
+  logic                  bypass_read;
+  logic                  bypass_wait;
 
   assign c_switch = c_valid && (c_kind == KIND_HDR || c_kind == KIND_KILL);
   assign c_takes_context = (c_kind == KIND_KILL) || (c_mode == MODE_NEW) || (c_mode == MODE_CONT) || (c_mode == MODE_LAST);
@@ -759,6 +763,11 @@ module reassembly #(
     endcase
   end
 
+  // table read, shared by a context load and the kill bypass
+  assign table_index = c_switch ? c_index : kill_index;
+  assign bypass_read = (kill_bypass || bypass_wait) && !c_switch;
+  assign table_entry = context_table[table_index];
+
   // context load for a header or kill
   always_comb begin
     cw_loaded = '0;
@@ -767,7 +776,7 @@ module reassembly #(
       if (cw_has_context && cw_index == c_index) begin
         cw_loaded = cw;
       end else begin
-        cw_loaded = context_table[c_index];
+        cw_loaded = table_entry;
       end
     end
   end
@@ -1057,40 +1066,54 @@ module reassembly #(
   } bypass_t;
 
   bypass_t    bypass;
+  logic       bypass_ready;
   logic [2:0] bypass_reason;
   logic       bypass_turn;
   logic       bypass_send;
   logic [4:0] bypass_release;
 
+  // The slice is read through stage C's port in a cycle in which stage C
+  // loads no context. Stage C loads at most every other cycle, so the read
+  // is at most a cycle late, and kill_index and the entry still hold then.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bypass_busy <= 1'b0;
+      bypass_wait <= 1'b0;
+      bypass_ready <= 1'b0;
       bypass <= '0;
       bypass_reason <= END_AGE;
-    end else if (kill_bypass) begin
-      bypass_busy <= 1'b1;
-      bypass.pages <= context_table[kill_index].pages;
-      bypass.page_slots <= context_table[kill_index].page_slots;
-      bypass.desc0 <= context_table[kill_index].desc0;
-      bypass.desc1 <= context_table[kill_index].desc1;
-      bypass.desc0_written <= context_table[kill_index].desc0_written;
-      bypass.buffer_drop <= context_table[kill_index].buffer_drop;
-      bypass_reason <= kill_reason;
-    end else if (bypass_send) begin
-      bypass_busy <= 1'b0;
+    end else begin
+      if (kill_bypass) begin
+        bypass_busy <= 1'b1;
+        bypass_reason <= kill_reason;
+      end else if (bypass_send) begin
+        bypass_busy <= 1'b0;
+      end
+      bypass_wait <= kill_bypass && c_switch;
+      if (bypass_read) begin
+        bypass_ready <= 1'b1;
+        bypass.pages <= table_entry.pages;
+        bypass.page_slots <= table_entry.page_slots;
+        bypass.desc0 <= table_entry.desc0;
+        bypass.desc1 <= table_entry.desc1;
+        bypass.desc0_written <= table_entry.desc0_written;
+        bypass.buffer_drop <= table_entry.buffer_drop;
+      end else if (bypass_send) begin
+        bypass_ready <= 1'b0;
+      end
     end
   end
 
   // The bypass job takes the job port in a cycle that stage C does not send.
   // A kill's job is read by the sequencer only for its pages, descriptors and
   // reason, so the other fields stay those of stage C.
-  assign bypass_turn = bypass_busy && !c_job_valid;
+  assign bypass_turn = bypass_ready && !c_job_valid;
   assign bypass_send = bypass_turn && job_ready;
   assign bypass_release = bypass_send ? ({1'b0, bypass.page_slots} + (bypass.desc0_written ? 5'd8 : 5'd0)) : 5'd0;
 
   always_comb begin
     job = c_job;
-    job_valid = c_job_valid || bypass_busy;
+    job_valid = c_job_valid || bypass_ready;
     job_buffer_drop = cw.buffer_drop;
     if (bypass_turn) begin
       job.d0_job = 1'b0;
@@ -1108,5 +1131,6 @@ module reassembly #(
   assert property (@(posedge clk) disable iff (!rst_n) kill_bypass |-> !kill_held);
   assert property (@(posedge clk) disable iff (!rst_n) kill_bypass |-> !kill_in_flight);
   assert property (@(posedge clk) disable iff (!rst_n) kill_bypass |-> !(kill_insert || bypass_busy));
+  assert property (@(posedge clk) disable iff (!rst_n) bypass_wait |-> !c_switch);
 
 endmodule
