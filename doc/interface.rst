@@ -524,12 +524,9 @@ context.
 A context is closed as bad and counted in ``AGE_OUTS`` when
 (``slot_time`` - S) mod 2^16 is above ``AGE_LIMIT`` and below 32,768, with S
 the slot time at header word A of its last fragment. A context whose S lies
-after a stepped-back ``slot_time`` is therefore not aged. The age scan visits
-one context a cycle, so the close comes up to ``CONTEXTS`` cycles after the
-limit passes, and later while a fragment is being received, because a close
-waits for the gap between fragments. The pages held by a partition's open
-contexts are capped at ``PAGE_CAP``. When a frame with a context takes a
-page while these pages are at or above the cap, the oldest
+after a stepped-back ``slot_time`` is therefore not aged. The pages held by a
+partition's open contexts are capped at ``PAGE_CAP``. When a frame with a
+context takes a page while these pages are at or above the cap, the oldest
 other open context (by the order in which they were opened) is closed as bad
 and counted in ``RECLAIMS``. A context that is the only one open goes on past
 the cap. Only one reclaim is outstanding at a time, and a page taken past the
@@ -537,13 +534,26 @@ cap meanwhile asks for none, so the held pages can exceed ``PAGE_CAP`` while
 a reclaim is outstanding. An rx reset closes the fragment being received as
 bad, and the port's other open contexts go on.
 
-Age-out and reclaim close a context between fragments, one at a time, in
-order with the fragments. An age-out is cancelled when a fragment of the
-context arrives before it takes effect, and the context stays open. A
-reclaim is not. A fragment that arrives before it takes effect joins the
-context and is freed with it. A later fragment of the same PORT_ID finds no
-context and starts a new frame, which ends as any frame with a lost fragment
-does.
+Age-out and reclaim close one context at a time. A context is busy from the
+cycle in which the delineator takes the header of one of its fragments until
+the header of a later fragment, of any PORT_ID, reaches the stage of
+reassembly that writes words to pages. A context that is not busy is closed
+beside the frames in the partition, so a frame that waits for a page or
+descriptors never delays the close, and the close frees the pages that such a
+frame may be waiting for. The age scan visits one context a cycle, and such a
+context is closed at most ``CONTEXTS`` + 2 cycles after its idle time passes
+``AGE_LIMIT``. A reclaim closes it at most 6 cycles after the page that asks
+for it is taken. A close comes later only while another close is pending, or
+while the end of the close before it waits for room in the section sequencer's
+job queue. A busy context is closed in order with its fragments, in the gap
+between fragments after those already taken, so the close comes later while a
+fragment is being received and while a frame of that context waits for a page.
+
+An age-out is cancelled when a fragment of the context arrives before it takes
+effect, and the context stays open. A reclaim is not. A fragment that arrives
+before it takes effect joins the context and is freed with it. A later
+fragment of the same PORT_ID finds no context and starts a new frame, which
+ends as any frame with a lost fragment does.
 
 Accepted frames
 ---------------
@@ -1096,7 +1106,8 @@ Partition registers
      - sections dropped for want of pages or descriptors
 
 The age scan and the counters keep running while a partition is disabled, so
-its open contexts age out.
+its open contexts age out as Reassembly states, also while a frame waits for a
+page.
 
 Write rules and errors
 ----------------------
