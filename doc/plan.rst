@@ -172,14 +172,36 @@ fragments and context ends in order.
   never take one free context, and a port ID never holds two contexts. A
   lookup that missed a context opened in flight was a counterexample of the
   pipeline model (Protocol models).
-* Age-out, the page-cap reclaim and an rx reset end a context through the same
-  pipeline, as a kill in a cycle without a fragment header, one at a time.
-  None of them writes the context table directly. A fragment whose header
-  passed the lookup before the kill still belongs to the old context and the
-  kill follows it. A later fragment of that port ID finds no context and
-  starts a new frame, which ends bad. In the model, a reclaim written straight
-  into the table let a fragment continue a context whose pages were already
-  freed.
+* Age-out and the page-cap reclaim end one context at a time, and neither
+  writes the context table. A kill of a context that no update stage holds and
+  that no event between the lookup and the second update stage names (a queued
+  header or kill, the stage register, or the fragment still in the lookup) is
+  made beside the pipeline. The lookup closes the context in a cycle of its
+  own, the slice is read through the second stage's table port, and the end
+  job goes to the sequencer in a cycle in which that stage sends none. A frame
+  that waits there for a page therefore never holds the close back, and the
+  close returns the pages that the frame may wait for. Any other kill enters
+  the pipeline in a cycle without a fragment header and follows the events
+  ahead of it. A fragment whose header passed the lookup before the kill still
+  belongs to the old context and the kill follows it. A later fragment of that
+  port ID finds no context and starts a new frame, which ends bad. In the
+  model, a reclaim written straight into the table let a fragment continue a
+  context whose pages were already freed. An rx reset ends the fragment being
+  received as an aborted frame.
+
+The test for a kill beside the pipeline is registered and used a cycle later,
+so that the delineator's ready still depends on registers only. A header taken
+by the lookup in that cycle is the only event that can pass unseen, and it
+defers the close by one cycle. An age-out is therefore closed at most
+``CONTEXTS`` + 2 cycles after the idle time passes ``AGE_LIMIT``. The scan
+compares the context within ``CONTEXTS`` - 1 cycles, and the kill register,
+the registered test and a deferring header add one cycle each. A reclaim is
+closed 3 cycles after the page that asks for it (the request, the victim and
+the test). Fragments close contexts in at most two cycles in a row (an aborted
+end and the next header), and each such close holds the victim back a cycle
+for the rank update. With a deferring header the reclaim is closed at most 6
+cycles after the page. Each close waits for the one before it, and for room in
+the job queue for that one's end job.
 
 A frame end hands its context's pages, descriptors, CRC, residue and parsed
 fields to ``section_end`` as a job, and the context is free again at once.
