@@ -1105,8 +1105,8 @@ module reassembly #(
   end
 
   // The bypass job takes the job port in a cycle that stage C does not send.
-  // A kill's job is read by the sequencer only for its pages, descriptors and
-  // reason, so the other fields stay those of stage C.
+  // The sequencer reads a kill's job only for its pages, descriptors, reason
+  // and give-up flag, so the other fields stay those of stage C.
   assign bypass_turn = bypass_ready && !c_job_valid;
   assign bypass_send = bypass_turn && job_ready;
   assign bypass_release = bypass_send ? ({1'b0, bypass.page_slots} + (bypass.desc0_written ? 5'd8 : 5'd0)) : 5'd0;
