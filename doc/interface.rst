@@ -547,7 +547,9 @@ for it is taken. A close comes later only while another close is pending, or
 while the end of the close before it waits for room in the section sequencer's
 job queue. A busy context is closed in order with its fragments, in the gap
 between fragments after those already taken, so the close comes later while a
-fragment is being received and while a frame of that context waits for a page.
+fragment is being received. A frame of that context that waits for a page or
+descriptors while its close is pending is given up (Bursts and XGEM frames),
+so the close never waits for buffer that only the close itself can free.
 
 An age-out is cancelled when a fragment of the context arrives before it takes
 effect, and the context stays open. A reclaim is not. A fragment that arrives

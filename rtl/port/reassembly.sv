@@ -906,17 +906,23 @@ module reassembly #(
 
   // A frame that has waited a cycle for a page or descriptors while the
   // receive FIFO is at its mark is given up: it needs nothing more, so stage C
-  // moves on and the port bus is never held for buffer. Both terms are
-  // registers, to keep the stall paths short.
+  // moves on and the port bus is never held for buffer. So is a frame whose
+  // own context has a close pending, which waits in order behind the frame and
+  // may be the only thing that can free its page. The terms are registers, to
+  // keep the stall paths short.
+  logic own_close_pending;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       buffer_wait <= 1'b0;
+      own_close_pending <= 1'b0;
     end else begin
       buffer_wait <= c_valid && !c_go && !(ok_page && ok_descs);
+      own_close_pending <= kill_pending && cw_has_context && kill_onehot[cw_index];
     end
   end
 
-  assign give_up = buffer_wait && high_water;
+  assign give_up = buffer_wait && (high_water || own_close_pending);
 
   assign write_valid = need_write && ok_page && ok_descs && ok_job;
   assign write_tag = {1'b0, write_page, write_index[4:0]};
