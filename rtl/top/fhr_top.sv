@@ -384,7 +384,8 @@ module fhr_top (
   logic [7:0]  commit_ack;
   logic [7:0]  link_free_valid;
   logic [1:0]  link_free_type [8];
-  logic [9:0]  link_free_id [8];
+  logic [1:0]  link_free_last [8];
+  logic [3:0][9:0] link_free_ids [8];
   logic [7:0]  link_free_ack;
 
   for (genvar p = 0; p < 8; p++) begin : g_link
@@ -466,7 +467,8 @@ module fhr_top (
       .commit_ack   (commit_ack[p]),
       .free_valid   (link_free_valid[p]),
       .free_type    (link_free_type[p]),
-      .free_id      (link_free_id[p]),
+      .free_last    (link_free_last[p]),
+      .free_ids     (link_free_ids[p]),
       .free_ack     (link_free_ack[p])
     );
   end
@@ -677,7 +679,8 @@ module fhr_top (
     .grant_id               (grant_id),
     .link_free_valid        (link_free_valid),
     .link_free_type         (link_free_type),
-    .link_free_id           (link_free_id),
+    .link_free_last         (link_free_last),
+    .link_free_ids          (link_free_ids),
     .link_free_ack          (link_free_ack),
     .release_page_valid     (release_page_valid),
     .release_page_id        (release_page_id),

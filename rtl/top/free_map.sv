@@ -3,16 +3,18 @@
 // alternate between the ways while both have free ids. The first stage picks
 // the first non-empty group of the preferred way and registers its bits; the
 // second picks the first bit, masking the id taken in the cycle before, since
-// the registered group was read before that id left the map.
+// the registered group was read before that id left the map. The map takes
+// FREES frees a cycle, each through a row and column decode of its own.
 module free_map #(
   parameter int GROUPS  = 32,
   parameter int WIDTH   = 16,
+  parameter int FREES   = 1,
   parameter int ID_BITS = $clog2(2 * GROUPS * WIDTH)
 ) (
   input  logic               clk,
   input  logic               rst_n,
-  input  logic               free_valid,
-  input  logic [ID_BITS-1:0] free_id,
+  input  logic [FREES-1:0]   free_valid,
+  input  logic [ID_BITS-1:0] free_id [FREES],
   input  logic               take,
   output logic               candidate_valid,
   output logic [ID_BITS-1:0] candidate_id,
@@ -104,34 +106,54 @@ module free_map #(
   assign load = found && (!candidate_valid || take);
 
   // Set and clear masks from row and column decodes, so that each map bit
-  // takes a small gate rather than an enable and a decode of its own. The
-  // reset comes in through the set decode and sets every bit.
+  // takes a few small gates rather than an enable and a decode of its own.
+  // The reset comes in through the first set decode and sets every bit.
   localparam int ROWS = TOTAL / 16;
 
-  logic [ROWS-1:0]  set_row;
-  logic [15:0]      set_column;
+  logic [ROWS-1:0]  set_row [FREES];
+  logic [15:0]      set_column [FREES];
   logic [ROWS-1:0]  clear_row;
   logic [15:0]      clear_column;
   logic [TOTAL-1:0] set_mask;
   logic [TOTAL-1:0] clear_mask;
 
   always_comb begin
+    for (int k = 0; k < FREES; k++) begin
+      for (int r = 0; r < ROWS; r++) begin
+        set_row[k][r] = ((k == 0) && !rst_n) || (free_valid[k] && (free_id[k][ID_BITS-1:4] == (ID_BITS - 4)'(r)));
+      end
+      for (int c = 0; c < 16; c++) begin
+        set_column[k][c] = ((k == 0) && !rst_n) || (free_id[k][3:0] == 4'(c));
+      end
+    end
     for (int r = 0; r < ROWS; r++) begin
-      set_row[r] = !rst_n || (free_valid && (free_id[ID_BITS-1:4] == (ID_BITS - 4)'(r)));
       clear_row[r] = load && (found_id[ID_BITS-1:4] == (ID_BITS - 4)'(r));
     end
     for (int c = 0; c < 16; c++) begin
-      set_column[c] = !rst_n || (free_id[3:0] == 4'(c));
       clear_column[c] = (found_id[3:0] == 4'(c));
     end
     for (int i = 0; i < TOTAL; i++) begin
-      set_mask[i] = set_row[i / 16] && set_column[i % 16];
+      set_mask[i] = 1'b0;
+      for (int k = 0; k < FREES; k++) begin
+        set_mask[i] = set_mask[i] | (set_row[k][i / 16] && set_column[k][i % 16]);
+      end
       clear_mask[i] = clear_row[i / 16] && clear_column[i % 16];
     end
   end
 
   always_ff @(posedge clk) begin
     used <= (used & ~set_mask) | clear_mask;
+  end
+
+  // The sum of this cycle's frees is added ahead of the take, which the grant
+  // arbiter settles late.
+  logic [ID_BITS:0] count_freed;
+
+  always_comb begin
+    count_freed = free_count;
+    for (int k = 0; k < FREES; k++) begin
+      count_freed = count_freed + (ID_BITS + 1)'(free_valid[k]);
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -162,7 +184,7 @@ module free_map #(
       end else if (take) begin
         candidate_valid <= 1'b0;
       end
-      free_count <= free_count + (ID_BITS + 1)'(free_valid) - (ID_BITS + 1)'(take);
+      free_count <= take ? count_freed - (ID_BITS + 1)'(1) : count_freed;
     end
   end
 

@@ -6,7 +6,7 @@
 // DESC, COMMIT and FREE at the head move into small holding registers: a
 // descriptor assembled from its 1 to 3 DESCs for the descriptor store, a
 // commit for the timing wheel (behind a short commit queue), and a FREE for
-// the allocator, which frees a FREE's pages one at a time.
+// the allocator, which takes all of a FREE's pages at once.
 module link_rx (
   input  logic        clk,
   input  logic        rst_n,
@@ -47,7 +47,8 @@ module link_rx (
 
   output logic        free_valid,
   output logic [1:0]  free_type,
-  output logic [9:0]  free_id,
+  output logic [1:0]  free_last,
+  output logic [3:0][9:0] free_ids,
   input  logic        free_ack
 );
 
@@ -451,10 +452,8 @@ module link_rx (
   assign desc_tail = {16'b0, desc_next, desc_pages[7], desc_pages[6], desc_pages[5], desc_pages[4]};
   assign desc_short = !desc_length[9] && !desc_continued;
 
-  // FREE register: a FREE of type 0 frees its count + 1 pages one at a time
-  logic [29:0] free_more;
-  logic [1:0]  free_left;
-
+  // FREE register: a FREE of type 0 lists its pages 0 to free_last, and a
+  // FREE of a descriptor names it in the first id
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       desc_valid_head <= 1'b0;
@@ -468,9 +467,8 @@ module link_rx (
       desc_next <= '0;
       free_valid <= 1'b0;
       free_type <= '0;
-      free_id <= '0;
-      free_more <= '0;
-      free_left <= '0;
+      free_last <= '0;
+      free_ids <= '0;
     end else begin
       if (desc_ack_head) begin
         desc_valid_head <= 1'b0;
@@ -479,13 +477,7 @@ module link_rx (
         desc_valid_tail <= 1'b0;
       end
       if (free_ack) begin
-        if ((free_type == FREE_PAGE) && (free_left != 2'd0)) begin
-          free_id <= free_more[9:0];
-          free_more <= free_more >> 10;
-          free_left <= free_left - 2'd1;
-        end else begin
-          free_valid <= 1'b0;
-        end
+        free_valid <= 1'b0;
       end
       if (head_move) begin
         case (head_kind)
@@ -527,9 +519,8 @@ module link_rx (
           MSG_FREE: begin
             free_valid <= 1'b1;
             free_type <= head_tag[11:10];
-            free_id <= head_tag[9:0];
-            free_more <= head_data[29:0];
-            free_left <= head_tag[13:12];
+            free_ids <= {head_data[29:0], head_tag[9:0]};
+            free_last <= head_tag[13:12];
           end
           default: begin
           end

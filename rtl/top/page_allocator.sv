@@ -1,10 +1,11 @@
 // Page and descriptor allocator.
 // Two free maps hold a candidate each, which goes to a port whose grant queue
-// has room and, for pages, whose held pages are below its quota. Each map has
-// one free port per cycle: the release engine first, then the pages of FREE
-// messages in round robin over the ports, then the reclaim engine. A FREE of a
-// written descriptor and a section dropped at append only mark the descriptor
-// in a reclaim set, one mark a cycle, the drop first. The reclaim engine takes
+// has room and, for pages, whose held pages are below its quota. The page map
+// takes two whole FREEs a cycle, one from the even and one from the odd ports,
+// beside the release engine's page and the reclaim engine's. The descriptor
+// map takes one free a cycle, the release engine's first. A FREE of a written
+// descriptor and a section dropped at append only mark the descriptor in a
+// reclaim set, one mark a cycle, the drop first. The reclaim engine takes
 // marked descriptors one at a time, reads each, frees the pages it lists and
 // then the descriptor, and follows the next link of a continued one.
 module page_allocator (
@@ -21,7 +22,8 @@ module page_allocator (
 
   input  logic [7:0]  link_free_valid,
   input  logic [1:0]  link_free_type [8],
-  input  logic [9:0]  link_free_id [8],
+  input  logic [1:0]  link_free_last [8],
+  input  logic [3:0][9:0] link_free_ids [8],
   output logic [7:0]  link_free_ack,
 
   input  logic        release_page_valid,
@@ -68,7 +70,7 @@ module page_allocator (
     written_id = '0;
     for (int p = 0; p < 8; p++) begin
       if (written_winner[p]) begin
-        written_id = written_id | link_free_id[p][7:0];
+        written_id = written_id | link_free_ids[p][0][7:0];
       end
     end
   end
@@ -217,50 +219,99 @@ module page_allocator (
     end
   end
 
-  // page free port
-  logic [7:0] page_free_request;
-  logic [7:0] page_free_winner;
-  logic       page_free_link;
-  logic       page_free_valid;
-  logic [9:0] page_free_id;
-  logic [2:0] page_free_port;
+  // Page frees. Each of two lanes takes one whole FREE of up to four pages a
+  // cycle, the even ports on lane 0 and the odd ports on lane 1, in round
+  // robin. Beside them the map takes the release engine's page and the
+  // reclaim engine's page, so a FREE never waits behind either.
+  logic [3:0]      lane_request [2];
+  logic [3:0]      lane_winner [2];
+  logic [1:0]      lane_take;
+  logic [7:0]      page_free_request;
+  logic [7:0]      page_free_winner;
+  // read by the testbench's link monitor alone
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic            page_free_link;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [3:0][9:0] lane_pages [2];
+  logic [1:0]      lane_last [2];
+  logic [2:0]      lane_port [2];
 
   always_comb begin
     for (int p = 0; p < 8; p++) begin
       page_free_request[p] = link_free_valid[p] && (link_free_type[p] == FREE_PAGE);
     end
-    // A link's FREE holds the words behind it in the receive FIFO, so it goes
-    // ahead of the reclaim of a written descriptor, which holds nothing.
-    page_free_link = !release_page_valid && (page_free_request != '0);
-    reclaim_page_ack = !release_page_valid && (page_free_request == '0) && reclaim_page_valid;
-    page_free_valid = release_page_valid || reclaim_page_valid || (page_free_request != '0);
-    page_free_id = '0;
-    page_free_port = '0;
-    if (release_page_valid) begin
-      page_free_id = release_page_id;
-      page_free_port = release_page_port;
-    end else if (page_free_request != '0) begin
-      for (int p = 0; p < 8; p++) begin
-        if (page_free_winner[p]) begin
-          page_free_id = page_free_id | link_free_id[p];
-          page_free_port = page_free_port | 3'(p);
+    for (int l = 0; l < 2; l++) begin
+      for (int i = 0; i < 4; i++) begin
+        lane_request[l][i] = page_free_request[2 * i + l];
+      end
+      lane_take[l] = (lane_request[l] != '0);
+      lane_pages[l] = '0;
+      lane_last[l] = '0;
+      lane_port[l] = '0;
+      for (int i = 0; i < 4; i++) begin
+        if (lane_winner[l][i]) begin
+          lane_pages[l] = lane_pages[l] | link_free_ids[2 * i + l];
+          lane_last[l] = lane_last[l] | link_free_last[2 * i + l];
+          lane_port[l] = lane_port[l] | 3'(2 * i + l);
         end
       end
-    end else begin
-      page_free_id = reclaim_pages[9:0];
-      page_free_port = reclaim_port;
+    end
+    for (int p = 0; p < 8; p++) begin
+      page_free_winner[p] = lane_winner[p % 2][p / 2];
     end
   end
 
-  round_robin #(
-    .N (8)
-  ) u_page_free_arbiter (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .request (page_free_request),
-    .advance (page_free_link),
-    .grant   (page_free_winner)
-  );
+  assign page_free_link = (lane_take != '0);
+  assign reclaim_page_ack = reclaim_page_valid;
+
+  for (genvar l = 0; l < 2; l++) begin : g_free_lane
+    round_robin #(
+      .N (4)
+    ) u_free_arbiter (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .request (lane_request[l]),
+      .advance (lane_take[l]),
+      .grant   (lane_winner[l])
+    );
+  end
+
+  // The frees are registered before the map and the held counts, so that the
+  // decodes, the free count and the quota test start from flops. A page
+  // reaches the map one cycle after it is taken.
+  localparam int PAGE_FREES = 10;
+
+  logic [PAGE_FREES-1:0] page_free_valid;
+  logic [9:0]            page_free_id [PAGE_FREES];
+  logic [2:0]            port_freed [8];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      page_free_valid <= '0;
+      for (int k = 0; k < PAGE_FREES; k++) begin
+        page_free_id[k] <= '0;
+      end
+      for (int p = 0; p < 8; p++) begin
+        port_freed[p] <= '0;
+      end
+    end else begin
+      for (int l = 0; l < 2; l++) begin
+        for (int j = 0; j < 4; j++) begin
+          page_free_valid[4 * l + j] <= lane_take[l] && (2'(j) <= lane_last[l]);
+          page_free_id[4 * l + j] <= lane_pages[l][j];
+        end
+      end
+      page_free_valid[8] <= release_page_valid;
+      page_free_id[8] <= release_page_id;
+      page_free_valid[9] <= reclaim_page_valid;
+      page_free_id[9] <= reclaim_pages[9:0];
+      for (int p = 0; p < 8; p++) begin
+        port_freed[p] <= ((lane_take[p % 2] && (lane_port[p % 2] == 3'(p))) ? {1'b0, lane_last[p % 2]} + 3'd1 : 3'd0)
+                       + 3'(release_page_valid && (release_page_port == 3'(p)))
+                       + 3'(reclaim_page_valid && (reclaim_port == 3'(p)));
+      end
+    end
+  end
 
   // descriptor free port: the release engine first, then the reclaim engine
   logic       desc_free_valid;
@@ -270,8 +321,7 @@ module page_allocator (
   assign desc_free_valid = release_desc_valid || reclaim_desc_valid;
   assign desc_free_id = release_desc_valid ? release_desc_id : reclaim_id;
 
-  assign link_free_ack = ({8{page_free_link}} & page_free_winner)
-                       | ({8{written_take}} & written_winner);
+  assign link_free_ack = page_free_winner | ({8{written_take}} & written_winner);
 
   // free maps
   logic       page_candidate_valid;
@@ -281,9 +331,16 @@ module page_allocator (
   logic [7:0] desc_candidate;
   logic       desc_take;
 
+  logic [0:0] desc_free_valid_bus;
+  logic [7:0] desc_free_id_bus [1];
+
+  assign desc_free_valid_bus[0] = desc_free_valid;
+  assign desc_free_id_bus[0] = desc_free_id;
+
   free_map #(
     .GROUPS (32),
-    .WIDTH  (16)
+    .WIDTH  (16),
+    .FREES  (PAGE_FREES)
   ) u_page_map (
     .clk             (clk),
     .rst_n           (rst_n),
@@ -297,12 +354,13 @@ module page_allocator (
 
   free_map #(
     .GROUPS (8),
-    .WIDTH  (16)
+    .WIDTH  (16),
+    .FREES  (1)
   ) u_desc_map (
     .clk             (clk),
     .rst_n           (rst_n),
-    .free_valid      (desc_free_valid),
-    .free_id         (desc_free_id),
+    .free_valid      (desc_free_valid_bus),
+    .free_id         (desc_free_id_bus),
     .take            (desc_take),
     .candidate_valid (desc_candidate_valid),
     .candidate_id    (desc_candidate),
@@ -330,11 +388,11 @@ module page_allocator (
 
   // The quota test is registered for the next cycle, made ahead for both
   // outcomes of this cycle's grant, so that no compare lies between the held
-  // count and the grant arbiter. It leaves out a page freed in this cycle,
+  // count and the grant arbiter. It leaves out the pages freed in this cycle,
   // which can delay a grant by one cycle but never lets a port pass its quota.
   always_comb begin
     for (int p = 0; p < 8; p++) begin
-      held_kept[p] = held[p] - 11'(page_free_valid && (page_free_port == 3'(p)));
+      held_kept[p] = held[p] - 11'(port_freed[p]);
       held_granted[p] = held_kept[p] + 11'd1;
     end
   end
