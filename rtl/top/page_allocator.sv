@@ -1,9 +1,10 @@
 // Page and descriptor allocator.
-// Two free maps hold a candidate each, which goes to a port whose grant queue
-// has room and, for pages, whose held pages are below its quota. The page map
-// takes two whole FREEs a cycle, one from the even and one from the odd ports,
-// beside the release engine's page and the reclaim engine's. The descriptor
-// map takes one free a cycle, the release engine's first. A FREE of a written
+// Each free map holds a candidate in each of its two ways, and up to two ports
+// a cycle take one each, every port from either way, while its grant queue has
+// room and, for pages, its held pages are below its quota. The page map takes
+// two whole FREEs a cycle, one from the even and one from the odd ports, beside
+// the release engine's page and the reclaim engine's, and the descriptor map
+// takes one free a cycle, the release engine's first. A FREE of a written
 // descriptor and a section dropped at append only mark the descriptor in a
 // reclaim set, one mark a cycle, the drop first. The reclaim engine takes
 // marked descriptors one at a time, reads each, frees the pages it lists and
@@ -323,14 +324,13 @@ module page_allocator (
 
   assign link_free_ack = page_free_winner | ({8{written_take}} & written_winner);
 
-  // free maps
-  logic       page_candidate_valid;
-  logic [9:0] page_candidate;
-  logic       page_take;
-  logic       desc_candidate_valid;
-  logic [7:0] desc_candidate;
-  logic       desc_take;
-
+  // free maps, each with a candidate in each of its two ways
+  logic [1:0] page_candidate_valid;
+  logic [9:0] page_candidate [2];
+  logic [1:0] page_take;
+  logic [1:0] desc_candidate_valid;
+  logic [7:0] desc_candidate [2];
+  logic [1:0] desc_take;
   logic [0:0] desc_free_valid_bus;
   logic [7:0] desc_free_id_bus [1];
 
@@ -367,7 +367,11 @@ module page_allocator (
     .free_count      (free_descs)
   );
 
-  // grant queues and quota
+  // Grants. Each kind has two winners a cycle from one round-robin pointer:
+  // the first request at or after the pointer and the last one before it,
+  // both found at once. The first winner takes the way that the kind prefers
+  // and the second the other way, so any port can take either candidate. A
+  // port that wins a page is left out of the descriptor requests.
   logic [3:0]  page_queue [8];
   logic [2:0]  desc_queue [8];
   logic [10:0] held [8];
@@ -375,15 +379,68 @@ module page_allocator (
   logic [10:0] held_granted [8];
   logic [7:0]  below_quota;
   logic [7:0]  page_request;
+  logic [7:0]  page_first;
+  logic [7:0]  page_second;
   logic [7:0]  page_winner;
+  logic [7:0]  page_above;
+  logic        page_prefer;
+  logic        page_first_way;
   logic [7:0]  desc_request;
+  logic [7:0]  desc_first;
+  logic [7:0]  desc_second;
   logic [7:0]  desc_winner;
+  logic [7:0]  desc_above;
+  logic        desc_prefer;
+  logic        desc_first_way;
+
+  function automatic logic [7:0] lowest(input logic [7:0] value);
+    return value & (~value + 8'd1);
+  endfunction
+
+  function automatic logic [7:0] highest(input logic [7:0] value);
+    logic [7:0] reversed;
+    logic [7:0] pick;
+    logic [7:0] result;
+    for (int i = 0; i < 8; i++) begin
+      reversed[i] = value[7 - i];
+    end
+    pick = lowest(reversed);
+    for (int i = 0; i < 8; i++) begin
+      result[i] = pick[7 - i];
+    end
+    return result;
+  endfunction
+
+  function automatic logic [7:0] above_of(input logic [7:0] winner);
+    return ~(winner | (winner - 8'd1));
+  endfunction
 
   always_comb begin
     for (int p = 0; p < 8; p++) begin
-      page_request[p] = enable && page_candidate_valid && (page_queue[p] < 4'(PAGE_QUEUE)) && below_quota[p];
-      desc_request[p] = enable && desc_candidate_valid && (desc_queue[p] < 3'(DESC_QUEUE)) && !page_winner[p];
+      page_request[p] = enable && (page_candidate_valid != '0) && (page_queue[p] < 4'(PAGE_QUEUE)) && below_quota[p];
     end
+    page_first = lowest(((page_request & page_above) != '0) ? (page_request & page_above) : page_request);
+    page_second = highest(((page_request & ~page_above) != '0) ? (page_request & ~page_above) : page_request);
+    if ((page_candidate_valid != 2'b11) || ((page_request & (page_request - 8'd1)) == '0)) begin
+      page_second = '0;
+    end
+    page_winner = page_first | page_second;
+    page_first_way = page_candidate_valid[page_prefer] ? page_prefer : !page_prefer;
+    page_take[0] = page_first_way ? (page_second != '0) : (page_first != '0);
+    page_take[1] = page_first_way ? (page_first != '0) : (page_second != '0);
+
+    for (int p = 0; p < 8; p++) begin
+      desc_request[p] = enable && (desc_candidate_valid != '0) && (desc_queue[p] < 3'(DESC_QUEUE)) && !page_winner[p];
+    end
+    desc_first = lowest(((desc_request & desc_above) != '0) ? (desc_request & desc_above) : desc_request);
+    desc_second = highest(((desc_request & ~desc_above) != '0) ? (desc_request & ~desc_above) : desc_request);
+    if ((desc_candidate_valid != 2'b11) || ((desc_request & (desc_request - 8'd1)) == '0)) begin
+      desc_second = '0;
+    end
+    desc_winner = desc_first | desc_second;
+    desc_first_way = desc_candidate_valid[desc_prefer] ? desc_prefer : !desc_prefer;
+    desc_take[0] = desc_first_way ? (desc_second != '0) : (desc_first != '0);
+    desc_take[1] = desc_first_way ? (desc_first != '0) : (desc_second != '0);
   end
 
   // The quota test is registered for the next cycle, made ahead for both
@@ -421,35 +478,16 @@ module page_allocator (
     end
   end
 
-  assign page_take = (page_winner != '0);
-  assign desc_take = (desc_winner != '0);
-
-  round_robin #(
-    .N (8)
-  ) u_page_grant_arbiter (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .request (page_request),
-    .advance (1'b1),
-    .grant   (page_winner)
-  );
-
-  round_robin #(
-    .N (8)
-  ) u_desc_grant_arbiter (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .request (desc_request),
-    .advance (1'b1),
-    .grant   (desc_winner)
-  );
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queued_pages <= '0;
       queued_descs <= '0;
       grant_valid <= '0;
       grant_kind <= '0;
+      page_above <= '0;
+      desc_above <= '0;
+      page_prefer <= 1'b0;
+      desc_prefer <= 1'b0;
       for (int p = 0; p < 8; p++) begin
         grant_id[p] <= '0;
         page_queue[p] <= '0;
@@ -458,12 +496,33 @@ module page_allocator (
         below_quota[p] <= 1'b1;
       end
     end else begin
-      queued_pages <= queued_pages + 7'(page_take) - 7'($countones(page_used));
-      queued_descs <= queued_descs + 6'(desc_take) - desc_used_total;
+      queued_pages <= queued_pages + 7'($countones(page_take)) - 7'($countones(page_used));
+      queued_descs <= queued_descs + 6'($countones(desc_take)) - desc_used_total;
       grant_valid <= page_winner | desc_winner;
       grant_kind <= desc_winner;
+      if (page_first != '0) begin
+        page_above <= above_of(page_first);
+      end
+      if (desc_first != '0) begin
+        desc_above <= above_of(desc_first);
+      end
+      // a single grant hands the other way the next one
+      if ((page_first != '0) && (page_second == '0)) begin
+        page_prefer <= !page_first_way;
+      end
+      if ((desc_first != '0) && (desc_second == '0)) begin
+        desc_prefer <= !desc_first_way;
+      end
       for (int p = 0; p < 8; p++) begin
-        grant_id[p] <= page_winner[p] ? page_candidate : {2'b0, desc_candidate};
+        if (page_first[p]) begin
+          grant_id[p] <= page_candidate[page_first_way];
+        end else if (page_second[p]) begin
+          grant_id[p] <= page_candidate[!page_first_way];
+        end else if (desc_first[p]) begin
+          grant_id[p] <= {2'b0, desc_candidate[desc_first_way]};
+        end else begin
+          grant_id[p] <= {2'b0, desc_candidate[!desc_first_way]};
+        end
         page_queue[p] <= page_queue[p] + 4'(page_winner[p]) - 4'(page_used[p]);
         desc_queue[p] <= desc_queue[p] + 3'(desc_winner[p]) - 3'(desc_used[p]);
         held[p] <= page_winner[p] ? held_granted[p] : held_kept[p];
