@@ -2,7 +2,7 @@
 // Each free map holds a candidate in each of its two ways, and up to two ports
 // a cycle take one each, every port from either way, while its grant queue has
 // room and, for pages, its held pages are below its quota. The page map takes
-// two whole FREEs a cycle, one from the even and one from the odd ports, beside
+// four whole FREEs a cycle, one from each pair of ports p and p + 4, beside
 // the release engine's page and the reclaim engine's, and the descriptor map
 // takes one free a cycle, the release engine's first. A FREE of a written
 // descriptor and a section dropped at append only mark the descriptor in a
@@ -220,54 +220,58 @@ module page_allocator (
     end
   end
 
-  // Page frees. Each of two lanes takes one whole FREE of up to four pages a
-  // cycle, the even ports on lane 0 and the odd ports on lane 1, in round
-  // robin. Beside them the map takes the release engine's page and the
-  // reclaim engine's page, so a FREE never waits behind either.
-  logic [3:0]      lane_request [2];
-  logic [3:0]      lane_winner [2];
-  logic [1:0]      lane_take;
+  // Page frees. Each of four lanes takes one whole FREE of up to four pages a
+  // cycle, lane l from ports l and l + 4 in turn. A port's FREE register
+  // fills at most every other cycle, so a FREE waits at most one cycle for its
+  // lane. Beside the lanes the map takes the release engine's page and the
+  // reclaim engine's page.
+  localparam int LANES = 4;
+  localparam int SHARE = 8 / LANES;
+
+  logic [SHARE-1:0] lane_request [LANES];
+  logic [SHARE-1:0] lane_winner [LANES];
+  logic [LANES-1:0] lane_take;
   logic [7:0]      page_free_request;
   logic [7:0]      page_free_winner;
   // read by the testbench's link monitor alone
   /* verilator lint_off UNUSEDSIGNAL */
   logic            page_free_link;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [3:0][9:0] lane_pages [2];
-  logic [1:0]      lane_last [2];
-  logic [2:0]      lane_port [2];
+  logic [3:0][9:0] lane_pages [LANES];
+  logic [1:0]      lane_last [LANES];
+  logic [2:0]      lane_port [LANES];
 
   always_comb begin
     for (int p = 0; p < 8; p++) begin
       page_free_request[p] = link_free_valid[p] && (link_free_type[p] == FREE_PAGE);
     end
-    for (int l = 0; l < 2; l++) begin
-      for (int i = 0; i < 4; i++) begin
-        lane_request[l][i] = page_free_request[2 * i + l];
+    for (int l = 0; l < LANES; l++) begin
+      for (int i = 0; i < SHARE; i++) begin
+        lane_request[l][i] = page_free_request[LANES * i + l];
       end
       lane_take[l] = (lane_request[l] != '0);
       lane_pages[l] = '0;
       lane_last[l] = '0;
       lane_port[l] = '0;
-      for (int i = 0; i < 4; i++) begin
+      for (int i = 0; i < SHARE; i++) begin
         if (lane_winner[l][i]) begin
-          lane_pages[l] = lane_pages[l] | link_free_ids[2 * i + l];
-          lane_last[l] = lane_last[l] | link_free_last[2 * i + l];
-          lane_port[l] = lane_port[l] | 3'(2 * i + l);
+          lane_pages[l] = lane_pages[l] | link_free_ids[LANES * i + l];
+          lane_last[l] = lane_last[l] | link_free_last[LANES * i + l];
+          lane_port[l] = lane_port[l] | 3'(LANES * i + l);
         end
       end
     end
     for (int p = 0; p < 8; p++) begin
-      page_free_winner[p] = lane_winner[p % 2][p / 2];
+      page_free_winner[p] = lane_winner[p % LANES][p / LANES];
     end
   end
 
   assign page_free_link = (lane_take != '0);
   assign reclaim_page_ack = reclaim_page_valid;
 
-  for (genvar l = 0; l < 2; l++) begin : g_free_lane
+  for (genvar l = 0; l < LANES; l++) begin : g_free_lane
     round_robin #(
-      .N (4)
+      .N (SHARE)
     ) u_free_arbiter (
       .clk     (clk),
       .rst_n   (rst_n),
@@ -280,7 +284,7 @@ module page_allocator (
   // The frees are registered before the map and the held counts, so that the
   // decodes, the free count and the quota test start from flops. A page
   // reaches the map one cycle after it is taken.
-  localparam int PAGE_FREES = 10;
+  localparam int PAGE_FREES = 4 * LANES + 2;
 
   logic [PAGE_FREES-1:0] page_free_valid;
   logic [9:0]            page_free_id [PAGE_FREES];
@@ -296,18 +300,18 @@ module page_allocator (
         port_freed[p] <= '0;
       end
     end else begin
-      for (int l = 0; l < 2; l++) begin
+      for (int l = 0; l < LANES; l++) begin
         for (int j = 0; j < 4; j++) begin
           page_free_valid[4 * l + j] <= lane_take[l] && (2'(j) <= lane_last[l]);
           page_free_id[4 * l + j] <= lane_pages[l][j];
         end
       end
-      page_free_valid[8] <= release_page_valid;
-      page_free_id[8] <= release_page_id;
-      page_free_valid[9] <= reclaim_page_valid;
-      page_free_id[9] <= reclaim_pages[9:0];
+      page_free_valid[4 * LANES] <= release_page_valid;
+      page_free_id[4 * LANES] <= release_page_id;
+      page_free_valid[4 * LANES + 1] <= reclaim_page_valid;
+      page_free_id[4 * LANES + 1] <= reclaim_pages[9:0];
       for (int p = 0; p < 8; p++) begin
-        port_freed[p] <= ((lane_take[p % 2] && (lane_port[p % 2] == 3'(p))) ? {1'b0, lane_last[p % 2]} + 3'd1 : 3'd0)
+        port_freed[p] <= ((lane_take[p % LANES] && (lane_port[p % LANES] == 3'(p))) ? {1'b0, lane_last[p % LANES]} + 3'd1 : 3'd0)
                        + 3'(release_page_valid && (release_page_port == 3'(p)))
                        + 3'(reclaim_page_valid && (reclaim_port == 3'(p)));
       end
