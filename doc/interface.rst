@@ -394,9 +394,11 @@ receive FIFO are full are lost and counted in ``RX_OVERFLOW``.
 
 The block takes every burst at line rate, with no word lost, when every
 open frame of every port ends in a 12-byte XGEM frame in one burst, with each
-port's ``QUOTA`` at most 128 (the default). With a higher ``QUOTA`` one port
-can close longer sections in such a burst than the design specification
-derives (Frame ends back to back), and words can be lost.
+port's ``QUOTA`` at most 128 (the default). This holds whether the frames
+are committed or dropped at their end by a frame check (Frame checks, below).
+With a higher ``QUOTA`` one port can close longer sections in such a burst
+than the design specification derives (Frame ends back to back), and words
+can be lost.
 
 A port never holds its bus for want of pages or descriptors. While the
 partition's receive FIFO holds 21 words or more (its high-water mark, derived
@@ -405,18 +407,11 @@ waited a cycle for a page or for descriptors is given up. It writes no more
 words, the rest of its fragments are taken and discarded, and at its end it
 is dropped with all that it holds freed. A committed section that waits for
 its descriptor while the mark is reached is dropped the same way. Both are
-counted in ``BUFFER_DROP`` (Frame checks). Note that the sequencers of a
-burst of frame ends on many ports wait for descriptors, so such a burst can
-lose sections this way, though never words.
-
-The promise does not cover sections of 3 to 5 pages, which have no written
-descriptor, dropped at their frame ends on all eight ports at once, late or
-for a bad FCS or another frame check, in such numbers that their FREEs
-outrun the page map's one free a cycle. Four late ones a port with four
-short frames behind them lose words in the receive FIFOs, and two a port
-with two behind them lose none. Every word lost is counted in
-``RX_OVERFLOW``. Inputs that run a port out of pages or descriptors lose no
-word, and the sections given up are counted in ``BUFFER_DROP`` (above).
+counted in ``BUFFER_DROP`` (Frame checks). The top grants up to two pages and
+two descriptors a cycle (Messages), so a burst of frame ends on every port
+gives no section up while the top holds free pages and descriptors. Inputs
+that run a port out of pages or descriptors lose no word, and the sections
+given up are counted in ``BUFFER_DROP``.
 
 A section is filed in time for its release slot R = C + ``HOLD`` when
 (``HOLD`` - 1) x slot is at least 330 ns: ``HOLD`` at least 7 with 64 ns
@@ -716,7 +711,10 @@ and then the descriptor, and follows the descriptor's next field (bits
 same set. The partition takes a descriptor from its grant queue when it
 sends the first DESC of a one-descriptor section, and D0 and D1 together
 with the ninth page of a long one, so D1 always holds a page. The top grants
-at most one page and one descriptor a cycle for the whole block.
+up to two pages and two descriptors a cycle for the whole block, at most one
+grant a port (Grants and slot time). It takes every page of a FREE of type 0
+in one cycle, and up to four such FREEs a cycle, one from each pair of ports
+p and p + 4.
 
 Descriptor
 ----------
@@ -1325,17 +1323,20 @@ Where requests meet
        append, which follows the COMMIT.
    * - Page or descriptor free map
      - frees (after release, FREE, reclaim) and grants in one cycle
-     - A grant uses the map as it stood at the start of the cycle. A number
-       freed in cycle t counts as free and can be granted from cycle t + 1,
-       so a free and a grant in one cycle never name the same number. Each
-       map takes one free a cycle, the release engine's first, then the pages of
-       FREE messages of type 0 in round robin over ports, then those of the
-       reclaim engine. A FREE goes ahead of the reclaim because the words
-       behind it in its receive FIFO hold the port's credits. A free that
-       waits is held until it is taken, so every free takes effect. A FREE
-       of type 2 waits for no free: it marks its descriptor in the reclaim
+     - A grant uses the map as it stood at the start of the cycle. A page
+       taken from a FREE or from the release or reclaim engine in cycle t
+       enters the map at the end of cycle t + 1, and a descriptor freed in
+       cycle t at the end of cycle t, so a free and a grant in one cycle
+       never name the same number. The page map takes every page of up to
+       four FREEs of type 0 a cycle, one from each pair of ports p and
+       p + 4 in round robin, beside the release engine's page and the
+       reclaim engine's page, so a FREE waits at most one cycle. The
+       descriptor map takes one free a cycle, the release engine's first,
+       then the reclaim engine's, which waits until it is taken. A FREE of
+       type 2 waits for no free: it marks its descriptor in the reclaim
        set, which takes one mark a cycle from the ports in round robin,
-       after a drop at append.
+       after a drop at append. Up to two grants of each kind are made a
+       cycle, to two different ports.
    * - Reclaim set
      - marks from a drop at append and from eight ports' FREEs of type 2,
        the engine taking a mark

@@ -208,8 +208,8 @@ The top units are these.
        its banks in the window, and entries retire in order, up to four a
        cycle. DESC, COMMIT and FREE act only at the head of the FIFO (see
        Link order below). Descriptor assembly from 1 to 3 DESCs, a FREE
-       register that frees a FREE's pages one at a time or marks its
-       descriptor for reclaim, and credit return.
+       register that hands the allocator all of a FREE's pages at once or
+       marks its descriptor for reclaim, and credit return.
    * - ``write_crossbar``
      - Per bank an arbiter (release read first, then round robin over the
        ports whose receive FIFO is at least half full, then round robin over
@@ -219,10 +219,13 @@ The top units are these.
        cycle and the mux stays 8:1.
    * - ``page_allocator``
      - 1,024-bit page free map and 256-bit descriptor free map with
-       two-level find-first, per-port grant queues and the per-port page
-       quota. Each map takes one free per cycle, from the release engine
-       first, then from FREE messages in round robin over the ports, then
-       from the reclaim engine. A 256-bit reclaim set takes the descriptors
+       two-level find-first and a candidate in each of two ways, up to two
+       page and two descriptor grants a cycle, per-port grant queues and the
+       per-port page quota. The page map takes every page of four FREEs a
+       cycle, one from each pair of ports p and p + 4, beside the release
+       engine's page and the reclaim engine's page. The descriptor map takes
+       one free a cycle, the release engine's first. A 256-bit reclaim set
+       takes the descriptors
        of FREEs of type 2 and of drops at append, one a cycle, and the
        reclaim engine reads each marked descriptor, frees its pages and
        itself, and follows its next link. A port's grant queue is
@@ -583,16 +586,22 @@ derives each at its worst legal case against the resources it uses.
    * - Link of one port
      - one message a cycle; section words go first
    * - Descriptor store
-     - two halves a cycle, one in each SRAM: in release 1.0 one descriptor
-       a cycle (both halves), now two a cycle of up to 4 pages (a head
-       each) or one longer one; beside a release read of the walk
-       register's short descriptor the other SRAM takes one half (in A any
-       head, in B a tail or a short head)
+     - two halves a cycle, one in each SRAM, so two descriptors of up to 4
+       pages (a head each) or one longer one. Beside a release read of the
+       walk register's short descriptor the other SRAM takes one half (in A
+       any head, in B a tail or a short head).
    * - Timing wheel
      - one commit every two cycles for the block (read and write of the
        single-port slot SRAM), less two cycles for each slot's take
-   * - Page map, descriptor map
-     - one free a cycle each, the release engine's first
+   * - Grants
+     - two pages and two descriptors a cycle for the block, at most one
+       grant a port
+   * - Page map
+     - every page of four FREEs of type 0 a cycle, one from each pair of
+       ports p and p + 4, and the release engine's and the reclaim engine's
+       page beside them
+   * - Descriptor map
+     - one free a cycle, the release engine's first
    * - Reclaim engine
      - one descriptor read at a time, then one page a cycle
 
@@ -709,14 +718,8 @@ receive FIFO, and relies on the burst ending after its frame ends, so that
 the link drains them. It does not hold when whole frames follow the frame
 ends at line rate. Their section words take the link first, and the 24 to 28
 messages still queued need about 100 cycles, longer than a 2-page frame
-(about 70). In the 2-page rounds the top also grants one descriptor a cycle
-for the whole block, so with all eight ports closing each port gets one
-every 8 cycles against the one every 4 that its frame ends need, which the
-table above does not count. The bench measured this with three whole 2-page
-frames behind the 25 frame ends of every cut-frame burst (``make
-bench-short-whole``): at commit 0da070f 51, 57, 56, 62 and 43 words lost on
-seeds 1 to 5, every one of them in the two rounds of the 3- and 7-page mix,
-where a frame end needs 2 or 3 DESCs, and none in the 2-page rounds.
+(about 70). The bench runs this case with three whole 2-page frames behind
+the 25 frame ends of every cut-frame burst (``make bench-short-whole``).
 
 An RTL trial, not kept, cut one message from such frame ends: the last DESC
 of a committed one-descriptor section carried its commit, with the release
@@ -732,26 +735,42 @@ against 269), and the sequencers then waited for descriptor grants in 27 to
 seed 5. The trial cost 331 cells a partition (0.26% of its area) and 2,137
 at the top (296 um²), and made the top's commit register path about 105 ps
 worse before repair. It does not meet the case, whose limit is then the
-descriptor supply. With the receive FIFO of 32 words and the link FIFOs of
-20 entries the case loses no word on seeds 1 to 5, but the sequencers give
-up 2 to 3 sections a port for buffer on seeds 2, 3 and 5 (run r021), and it
-stays listed (``bench_short_whole``).
+descriptor supply. With the receive FIFO of 32 words, the link FIFOs of 20
+entries and two descriptor grants a cycle the case loses no word on seeds 1
+to 5. The sequencers give up 2 or 3 sections a port on seeds 2, 3 and 5,
+and only while sections hold all 256 descriptors (the descriptor map is
+empty for 982 to 1,197 cycles of those runs). That is the buffer's capacity
+in sections, not the grant rate, since one grant a cycle gives up the same
+sections, and the case stays listed (``bench_short_whole``).
 
-Frame ends right behind whole short frames meet the same descriptor supply.
-The whole frames empty the ports' descriptor grant queues, and the 25 frame
-ends of a port then need 25 descriptors in about 100 cycles, of which one
-grant every 8 cycles brings 12.5. Up to 13 frame ends wait, 8 in the job
-queue and the rest in the receive FIFO at about 4 words each, 20 words
-against the high-water mark of 21 in the FIFO of 32 words. The waits are
-spread over the burst, so the FIFO stays below the mark, and the sequencers
-drain the queue at the same rate once the burst ends. With the FIFO of 16
-words the same burst lost words. The tod_step run holds 24 whole frames a
-port ahead of each of four closing bursts at ``HOLD`` 7 with 64 ns slots,
-and loses no word and gives up no section on seeds 1 to 5 (run r021). An
-allocator that grants two pages and two descriptors a cycle (each free map
-in two halves, one grant a port) was tried with the same FIFOs: it gave up 3
-to 12 sections a port in that phase, where one grant a cycle gives up none,
-and it was not kept.
+Frame ends right behind whole short frames need a grant for nearly every
+frame end. The whole frames empty the ports' grant queues, and the 25 frame
+ends of a port then need 25 descriptors in about 100 cycles, and a page each
+when the FCS opens the section's next page (sections of 129 to 132 bytes).
+On all eight ports that is 2 descriptors and 2 pages a cycle. The allocator
+grants up to two pages and two descriptors a cycle, at most one grant a
+port, and a port's frame ends need one grant every 2 cycles, so the grants
+keep pace with the burst and no frame end waits at the receive FIFO's mark
+while the top holds free pages and descriptors.
+
+Each free map keeps a candidate in each of its two ways (the low bit of the
+number), and the two winners of a cycle are the first requesting port at or
+after a round-robin pointer and the last one before it. A lone candidate,
+with one way empty, still goes to a requesting port in every cycle, so a
+shortage of one half of the numbers starves no group of ports. An allocator
+that splits the ports into two groups of four, each taking one grant of a
+kind a cycle, and hands a lone candidate to the group named by a bit that
+toggles every cycle, gives up 3 to 12 sections a port in the tod_step run on
+seeds 1 to 5 (RTL trial, commit 7cca112). The descriptors run out there, and
+they come back one every other cycle while the release engine streams
+two-beat sections, in step with that bit, so most of them go to one group
+while the other group's sequencers wait at the mark. The same allocator,
+with a lone candidate offered only to a group that asks for it and passed
+between the groups in turn, gives up none. The tod_step run holds 24 whole
+frames a port ahead of each of four closing bursts at ``HOLD`` 7 with 64 ns
+slots, and it loses no word and gives up no section on seeds 1 to 5. With
+six whole frames ahead and sections of 129 to 132 bytes, none is given up on
+seeds 1 to 8 (RTL runs).
 
 The store's two writes a cycle assumed at first that the release engine is
 idle. A release read took both descriptor SRAMs, so while a backlog streamed
@@ -825,53 +844,71 @@ the high-water mark instead of holding the port.
 Frame ends that drop long sections
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In release 1.0 a dropped section of 9 to 16 pages sent FREEs for D0, D1 and
-up to 8 pages, 10 messages. The top read D0 in a single reclaim engine that
-served one descriptor at a time in about 20 cycles, and the FREE of D0 waited
-in ``link_rx``'s one FREE register until the engine was free. With seven late
-2 KB sections a port on all eight ports at once, that FREE waited up to about
-150 cycles, its port's link FIFO and credits filled behind it, and the ports
-lost 594 to 616 words (``bench_drop_tails``), while the page map's free port
-was idle in 96% of the cycles.
+A frame end that drops its section, late or for any frame check, frees what
+the section holds. A section of up to 8 pages has no written descriptor and
+sends its pages in FREEs of type 0, four a FREE, so one FREE for up to 4
+pages and two for 5 to 8. A section of 9 to 16 pages writes D1 like a
+committed frame end (up to 3 DESCs, its length listing the pages it holds)
+and sends one FREE of type 2 for D0. So a drop sends 1 or 2 FREEs, or D1's
+DESCs and one FREE, where a committed frame end sends its DESCs and COMMIT.
 
-A drop now writes D1 like a committed frame end (up to 3 DESCs, its length
-listing the pages it holds) and sends one FREE of type 2 for D0. The top
-marks D0 in a reclaim set of 256 bits, one mark a cycle from the ports in
-round robin after a drop at append, and the FREE leaves the link FIFO once
-it is marked, within about 8 cycles with all eight ports dropping at once.
-The reclaim engine works through the set in the background and follows the
-next field (bits 99:92) of a continued descriptor, D0's field naming D1. So the
-drop costs the link 3 to 6 messages in 4 cycles, the same as a committed
-frame end with 7 or 8 pages, and the top's free rate no longer reaches the
-link. The engine needs about 4 cycles for a read and one cycle a page, 20
-cycles for a 16-page section and 2 x 8 = 16 of them page frees; eight ports
-that each end such a section every 700 cycles or so (2 KB at 0.75 words a
-cycle) need 0.18 page frees a cycle. The engine is last at the page map,
-after the release engine (up to 0.25 a cycle) and the FREEs of type 0, and a
-16-page section takes it about 24 cycles with two reads, so it keeps up
-about three to four times over once the burst has passed. While it works, the marked pages and
-descriptors are not free, and the grant queues run on the free ones: seven
-2 KB sections on each of eight ports hold 896 pages, and 64 more sit in the
-grant queues, which leaves the 32 short sections after them their pages.
+A FREE of type 0 leaves ``link_rx`` whole, with its page numbers, and the
+page map takes all of its pages in one cycle. The worst legal burst is 25
+late or dropped sections a port of up to 4 pages on all eight ports at once,
+200 FREEs and up to 800 pages in 100 cycles, 2 FREEs a cycle. Sections of 5
+to 8 pages send two FREEs in a frame end's 4 cycles, up to 4 a cycle for the
+block (23 sections of 5 pages fit a port's ``QUOTA`` of 128). A port's FREE
+register takes the next FREE only once it is empty, so a port sends at most
+one FREE every 2 cycles. The page map has four lanes, lane l taking one FREE
+a cycle from ports l and l + 4 in round robin, which is the most that two
+ports can send, so a FREE waits at most one cycle for its lane whatever the
+input. Two lanes of four ports each take the 3- and 4-page burst but not the
+5-page one, where they lose 8 to 19 words in the receive FIFOs and 3 to 9 of
+the frames behind on seeds 1 to 5 (RTL runs). The release engine's page (up
+to 0.25 a cycle) and the reclaim engine's page have free ports of their own
+beside the lanes, so the map takes up to 18 frees a cycle, each through a
+row and column decode of its 1,024 bits. The frees are registered once in
+front of the map, so the decodes, the free count and the held counts for
+``QUOTA`` start from flops, and a page reaches the map one cycle after its
+FREE is taken.
 
-A drop of a section with no written descriptor sends its pages in FREEs of
-type 0, up to four a FREE, which the page map takes ahead of the reclaim
-engine, one page a cycle, in round robin over the ports.
+A FREE of type 2 marks D0 in a reclaim set of 256 bits, which takes one
+mark a cycle, a drop at append first and then the ports in round robin, and
+the FREE leaves the link FIFO once it is marked, within about 8 cycles with
+all eight ports dropping at once. The reclaim engine works through the set
+in the background and follows the next field (bits 99:92) of a continued
+descriptor, D0's naming D1. It needs about 4 cycles for a read and then one
+cycle a page at its own free port, 20 cycles for a 16-page section. Eight
+ports that each end such a section every 700 cycles or so (2 KB at 0.75
+words a cycle) need 0.18 page frees a cycle, and the engine, at about 24
+cycles for a 16-page section with its two reads, keeps up three to four
+times over. While it works, the marked pages and descriptors are not
+free and the grant queues run on the free ones: seven 2 KB sections on each
+of eight ports hold 896 pages, and 64 more sit in the grant queues, which
+leaves the 32 short sections after them their pages.
 
-That rate does not hold a burst of such drops on all eight ports (review of
-release 1.1's link, F1): 25 late sections of 3 or 4 pages a port, closing in
-one burst, send about 200 FREEs with 700 pages in 100 cycles, and the
-bench loses 783 and 805 words (seeds 1 and 2). Every unit at the top that
-takes one such event a cycle for the block meets twice its rate here, as the
-wheel does for commits, and the commits' answer, a queue of 17 a port at the
-top, would take about 680 bits a port for FREEs of 4 pages (about 5,400
-registers for the block, some 2,000 um² or 0.7 point of the top's
-utilization). A page map that takes two FREEs of 4 pages a cycle needs eight
-row and column decodes of its 1,024 bits, roughly 8,000 to 10,000 cells. A
-short drop through the reclaim set needs a descriptor a drop, which the
-block's grant of one descriptor a cycle and the 256 descriptors do not give
-at this rate. None of these is built, and the case stands as an open item
-(``bench_drop_short``).
+The bench measures these drops with ``make bench-drop-short`` (late
+sections closed in 12-byte XGEM frames on all eight ports at once, with
+short frames behind them), setting ``DROP_SHORT_COUNT``,
+``DROP_SHORT_FOLLOWERS`` and, for other lengths, the run's ``+drop_min`` and
+``+drop_max``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Late sections a port, short frames behind them
+     - Words lost, seeds 1 to 5
+   * - 25 of 3 or 4 pages, 4 behind (``make bench-drop-short``)
+     - none
+   * - 25 of 3 or 4 pages, 20 behind
+     - none
+   * - 23 of 5 pages, 4 behind
+     - none
+   * - 14 of 8 pages, 4 behind
+     - none
+   * - 11 of 9 pages with D0 written, 4 behind
+     - none
 
 Commits and the shortest hold
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -954,27 +991,29 @@ Options
      - 48
      - ``bench-short-whole`` 128 words lost on seeds 1 to 5 against 269;
        then limited by descriptor grants (RTL trial); not kept
-   * - Page map taking all pages of two whole FREEs a cycle (one lane for
-       the even ports, one for the odd, beside the release or reclaim free),
-       on the chosen design (trial after release 1.1's bench of commit
-       9721743, on a trial branch that this repository does not hold)
-     - top 74,063 cells in synthesis against 69,817 (+6.1%, +4.9% cell
-       area), the page map 8,935 of them; about +0.2 point of top
+   * - Page map taking all pages of two whole FREEs a cycle, one lane for
+       the even ports and one for the odd, beside the release and reclaim
+       frees, with two page and two descriptor grants a cycle
+     - top 84,633 cells in synthesis, 7,241 above one free and one grant a
+       cycle (cell area +858 um², +1.2%)
+     - 188
+     - 48
+     - ``bench-drop-short`` 0 words on seeds 1 to 5; 23 late 5-page
+       sections a port lose 8 to 19 words (RTL runs)
+   * - Chosen: packed DESCs, drop as D1 and one FREE, reclaim set, a store
+       that writes two short descriptors a cycle, a job queue of 8, a
+       commit queue of 16, a page map taking four whole FREEs a cycle
+       beside the release and reclaim frees, and two page and two
+       descriptor grants a cycle
+     - partition about +4.3% cell area, outline grows; top 87,861 cells in
+       synthesis (cell area 70,239 um²), 10,469 cells and 1,425 um² (2.1%)
+       above one free and one grant a cycle, about +0.5 point of top
        utilization (estimate, not laid out)
      - 188
      - 48
-     - ``bench-drop-short`` 0 words at 25, 12 and 2 sections a port, seeds
-       1 to 5, against 773 to 832 at 25; the other listed inputs within a
-       few words of their rows; synthesis paths into the free count and
-       quota 36 ps worse; not kept for release 1.1 (RTL trial)
-   * - Chosen: the same, with a store that writes two short descriptors a
-       cycle, a job queue of 8 and a commit queue of 16
-     - partition about +4.3% cell area, outline grows; top 67,956 cells
-       with 3,968 bits of commit queue (1,984 more than release 1.0's 8
-       entries), 52.3% on the grown L
-     - 188
-     - 48
-     - every probe met on seeds 1 to 5 (RTL runs)
+     - every probe met on seeds 1 to 5 but the listed
+       ``bench_short_whole``, which gives sections up only while sections
+       hold all 256 descriptors (RTL runs)
 
 The chosen design cuts the work at its sources: fewer DESCs a frame end, a
 drop as one message where release 1.0 sent up to 10, a free rate at the top
@@ -987,24 +1026,17 @@ seed. No option kept the partition inside its frozen outline: the fewer
 messages alone leave 3 to 6 words lost a port, and a wider link costs the
 top more than its one point.
 
-Late short sections (``bench_drop_short``) need a page free rate that the
-chosen design does not have. At the worst legal case, 25 late sections a port
-of up to 4 pages closing in 12-byte XGEM frames (4 cycles each) on all eight
-ports at once, the block gets 200 FREEs of up to 800 pages in 100 cycles, 2
-FREEs and 8 pages a cycle, where the page map frees one page a cycle. A FREE
-that waits holds its link FIFO and credits, and a port can hold only about 20
-messages (its link FIFO and job queue). At one whole FREE a cycle the burst
-still leaves about 12 FREEs a port waiting; at two none. The trial in the
-table above frees two whole FREEs a cycle and lost no word in any case of
-the input. It is not in release 1.1, for these reasons: it is an
-architecture change that has had no review; with the FREEs no longer waiting,
-the errors run's phase of late short sections no longer fills a link FIFO,
-so partition mutant 92 (credits never 0) needs another test; the fragments
-case with whole frames (``bench_short_whole``) lost 1 to 5 more words on four
-of ten seeds and 18 fewer in all; and in synthesis, before repair, the paths
-into the free count and the quota counts lost 36 ps, and the release
-engine's walk path into the store moved from -248 to -473 ps for reasons not
-found.
+Late short sections (``bench_drop_short``) set the page free rate, up to 4
+FREEs a cycle for the block (Frame ends that drop long sections). A FREE
+that waits holds its link FIFO and credits, and a port can hold only about
+20 messages (its link FIFO and job queue). The chosen page map takes a FREE
+from every port as fast as the port's FREE register fills, at the cost of 17
+more row and column decodes of its 1,024 bits than one free a cycle. A
+timing run of the synthesized top with ideal clocks and no wire load (a
+check outside the flow, at commit 95e6df1) gives every endpoint of the
+allocator at least 155 ps of slack, against 119 ps for one free and one
+grant a cycle, and the latest path of the synthesis estimate stays the
+release engine's walk path into the store.
 
 Buffer residency and the workload mix
 -------------------------------------
