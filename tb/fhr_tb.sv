@@ -1089,6 +1089,7 @@ module fhr_tb;
     phase_start = $realtime;
     quota_held_by_contexts();
     $display("errors: a frame waiting for a page that the quota holds took %0.2f us", ($realtime - phase_start) / 1000.0);
+    age_behind_wait();
   endtask
 
   // Late short sections closed on every port at once, with one short frame behind them and a
@@ -1216,6 +1217,109 @@ module fhr_tb;
       else if (k == 0 && !later[k].marked)
         sb.fail($sformatf("section %0d (port %0d), next of its flow after the frame given up, left without the gap mark",
                           later[k].id, p));
+  endtask
+
+  // Open contexts that age out behind a frame waiting for a page. Ports 0 and 1 at QUOTA 32 and
+  // AGE_LIMIT 16 each take one burst: the first 1,900 bytes of two 1,950-byte frames (PORT_IDs
+  // 0x1300 and 0x1301, 15 pages each) and a whole frame of 264 to 300 bytes (0x1302), whose
+  // third page is needed 2 to 11 words before the trailer, so that the receive FIFO never
+  // reaches its mark. Port 1 is disabled right after its burst, which it finishes as it began.
+  // On both ports the two contexts must age out by 19 slots after their first fragments, the
+  // pages must return, the waiting frame must be committed and stream, and the buffer must empty
+  // so that a HOLD write is accepted.
+  task automatic age_behind_wait();
+    localparam int AGED_BY = 19;
+    section_c open_list[2][2];
+    section_c waiting[2];
+    burst_c b;
+    logic [31:0] value;
+    logic [31:0] status;
+    realtime phase_start;
+    phase_start = $realtime;
+    core_reset(100.0);
+    wait_init_done();
+    set_defaults();
+    for (int p = 0; p < PORTS; p++)
+      sb.budget[p] = 3000;
+    for (int p = 0; p < 2; p++) begin
+      sb.quota[p] = 32;
+      sb.age_limit[p] = 16;
+    end
+    configure(8, 8);
+    for (int p = 0; p < 2; p++) begin
+      for (int i = 0; i < 2; i++)
+        open_list[p][i] = sb.good(p, 1946, 8 + i);
+      waiting[p] = sb.good(p, $urandom_range(260, 296), 10);
+      b = sb.new_burst(p, 5);
+      for (int i = 0; i < 2; i++)
+        b.frames.push_back(sb.fragment_of(open_list[p][i], 'h1300 + i, 0, 1900, 1'b0));
+      b.frames.push_back(sb.whole(waiting[p], 'h1302));
+      sb.enqueue_burst(p, b);
+      sb.count(p, C_AGE_OUTS, 1'b1, 2);
+    end
+    wait_ports_idle();
+    apb.write(part_addr(1, P_CTRL), 0);
+    sb.port_on[1] = 1'b0;
+
+    // The frame commits once the contexts have aged out, so its release slot can be that late
+    for (int p = 0; p < 2; p++)
+      waiting[p].r_hi = sb.wrap16(open_list[p][1].first_hi + AGED_BY + sb.hold[p]);
+
+    // No age-out before the limit, both by AGED_BY slots, and the pages back
+    while (sb.sdiff(sb.slot_now(), open_list[0][0].first_lo + 16) < 0)
+      #10;
+    #20;
+    for (int p = 0; p < 2; p++) begin
+      apb.read(part_addr(p, P_COUNTERS + 4 * C_AGE_OUTS), value);
+      if (value != 0)
+        sb.fail($sformatf("age behind a waiting frame: port %0d AGE_OUTS = %0d 16 slots after its first fragments", p, value));
+    end
+    while (sb.sdiff(sb.slot_now(), open_list[1][1].first_hi + AGED_BY) < 0)
+      #10;
+    for (int p = 0; p < 2; p++) begin
+      apb.read(part_addr(p, P_COUNTERS + 4 * C_AGE_OUTS), value);
+      if (value != 2)
+        sb.fail($sformatf("age behind a waiting frame: port %0d (%s) AGE_OUTS = %0d %0d slots after its first fragments, expected 2",
+                          p, p == 0 ? "enabled" : "disabled", value, AGED_BY));
+    end
+    apb.read(A_STATUS, status);
+    if (status[10:0] < IDLE_FREE_PAGES - 6)
+      sb.fail($sformatf("age behind a waiting frame: STATUS shows %0d free pages %0d slots after the first fragments, expected %0d or more",
+                        status[10:0], AGED_BY, IDLE_FREE_PAGES - 6));
+
+    // Every frame streamed, the pool idle and empty, then a HOLD write accepted
+    wait_ports_idle();
+    for (int p = 0; p < PORTS; p++)
+      apb.ready_at[p] = last_valid_half[p] + PORT_SETTLE_NS;
+    apb.check_port_counters(1'b0, seed + test_index, 1'b0);
+    for (int p = 0; p < 2; p++)
+      check_counters_of(p, '{C_RX_OVERFLOW, C_BUFFER_DROP, C_AGE_OUTS, C_FRAMES_OK}, "age behind a waiting frame");
+    drain();
+    apb.check_top_counters();
+    foreach (waiting[p])
+      if (!waiting[p].released)
+        sb.fail($sformatf("age behind a waiting frame: section %0d (port %0d, %s), the frame that waited for a page, never left",
+                          waiting[p].id, p, p == 0 ? "enabled" : "disabled"));
+    apb.chain_begin();
+    for (int p = 0; p < PORTS; p++)
+      if (sb.port_on[p]) begin
+        apb.write(part_addr(p, P_CTRL), 0);
+        sb.port_on[p] = 1'b0;
+      end
+    apb.write(A_CTRL, 0);
+    apb.chain_end();
+    apb.write(part_addr(1, P_HOLD), 5);
+    apb.expect_value(part_addr(1, P_HOLD), 5, 32'hFF);
+    apb.write(part_addr(1, P_HOLD), sb.hold[1]);
+    apb.write(A_CTRL, 1);
+    apb.chain_begin();
+    for (int p = 0; p < PORTS; p++) begin
+      apb.write(part_addr(p, P_CTRL), 1);
+      sb.port_on[p] = 1'b1;
+    end
+    apb.chain_end();
+    $display("%s: open contexts aging out behind a frame waiting for a page took %0.2f us", sb.test_name,
+             ($realtime - phase_start) / 1000.0);
   endtask
 
   function automatic int rank_key(int i);
@@ -2481,6 +2585,7 @@ module fhr_tb;
         w_after = 1'b1;
     if (!w_after)
       sb.fail("flow W released no section after its drop at release, so its gap mark was not checked");
+    bad_fcs_frame_ends();
   endtask
 
   // Prefetch: commits into the slot after a prefetched one, with 64 ns slots and HOLD 2
@@ -2619,11 +2724,12 @@ module fhr_tb;
     step_back_open_frames();
     $display("tod_step: backward steps with a frame open on every port took %0.2f us", ($realtime - phase_start) / 1000.0);
     finish_checks();
+    frame_end_grants();
   endtask
 
   // Frame ends right behind a few whole short frames, at HOLD 7 with 64 ns slots, GRACE 63 and
   // AGE_LIMIT 4000 (BUDGET stays at 64, above the 35 slots that a frame here spans). Each round opens 25 frames of 60 to 245
-  // section bytes on every port (PORT_IDs 0x300 to 0x318), each but its FCS, then sends a burst of
+  // section bytes (length_min to length_max) on every port (PORT_IDs 0x300 to 0x318), each but its FCS, then sends a burst of
   // whole frames of 60 to 64 bytes and, as soon as the first of them streams, a burst of the 25
   // FCS alone in random order. The whole frames empty the grant queues, so the frame ends wait
   // for the block's one descriptor grant a cycle. No word may be lost. With together set the
@@ -2631,7 +2737,7 @@ module fhr_tb;
   // round r starts offset_ns + r x offset_step_ns into a slot. +end_rounds, +end_whole_frames,
   // +end_together, +end_offset_ns and +end_offset_step_ns override them.
   task automatic frame_ends_behind_whole(int rounds, int whole_frames, bit together, int offset_ns = -1,
-                                        int offset_step_ns = 0);
+                                        int offset_step_ns = 0, int length_min = 60, int length_max = 245);
     int flows[$];
     int order[CONTEXTS];
     section_c open_list[PORTS][CONTEXTS];
@@ -2656,7 +2762,7 @@ module fhr_tb;
           flows.push_back('hE300 + i);
         b = sb.new_burst(p, 6);
         for (int i = 0; i < CONTEXTS; i++) begin
-          open_list[p][i] = sb.new_section(p, $urandom_range(60, 245), flows[i]);
+          open_list[p][i] = sb.new_section(p, $urandom_range(length_min, length_max), flows[i]);
           b.frames.push_back(sb.fragment_of(open_list[p][i], 'h300 + i, 0, open_list[p][i].frame.size() - 4, 1'b0));
         end
         sb.enqueue_burst(p, b);
@@ -2699,6 +2805,8 @@ module fhr_tb;
       wait_ports_idle();
     end
     #(PORT_SETTLE_NS);
+    status_probing = 1'b0;
+    wait (!status_probe_busy);
     apb.chain_begin();
     for (int p = 0; p < PORTS; p++) begin
       apb.read(part_addr(p, P_COUNTERS + 4 * C_RX_OVERFLOW), value);
@@ -2721,6 +2829,126 @@ module fhr_tb;
     configure(6, 63);
     frame_ends_behind_whole(4, 6, 1'b0);
     finish_checks();
+  endtask
+
+  // Frame ends at the block's grant rate. Four rounds on all eight ports as in the frame-end
+  // phase, with six whole frames of 60 to 64 bytes in a burst of their own and sections of 125
+  // to 128 bytes, so that each closing FCS opens the frame's second page. The frame ends then
+  // need about two descriptors and a page each in about 100 cycles while the top holds plenty
+  // of both. No section may be given up.
+  bit status_probing = 1'b0;
+  bit status_probe_busy = 1'b0;
+
+  task automatic frame_end_grants();
+    int length_min = 129;
+    int length_max = 132;
+    int lowest_pages;
+    int lowest_descs;
+    logic [31:0] value;
+    logic [31:0] status;
+    realtime phase_start;
+    phase_start = $realtime;
+    core_reset(100.0);
+    wait_init_done();
+    set_defaults();
+    for (int p = 0; p < PORTS; p++) begin
+      sb.hold[p] = 7;
+      sb.budget[p] = 3000;
+      sb.age_limit[p] = 4000;
+    end
+    configure(6, 63);
+    void'($value$plusargs("grant_length_min=%d", length_min));
+    void'($value$plusargs("grant_length_max=%d", length_max));
+
+    // STATUS read back to back through the rounds, for the lowest free counts
+    lowest_pages = IDLE_FREE_PAGES;
+    lowest_descs = IDLE_FREE_DESCS;
+    status_probing = 1'b1;
+    status_probe_busy = 1'b1;
+    fork
+      begin
+        while (status_probing) begin
+          apb.read(A_STATUS, status);
+          if (int'(status[10:0]) < lowest_pages)
+            lowest_pages = int'(status[10:0]);
+          if (int'(status[20:12]) < lowest_descs)
+            lowest_descs = int'(status[20:12]);
+        end
+        status_probe_busy = 1'b0;
+      end
+    join_none
+    frame_ends_behind_whole(4, 6, 1'b0, -1, 0, length_min, length_max);
+    $display("%s: frame ends at the grant rate: lowest free pages %0d, lowest free descriptors %0d", sb.test_name,
+             lowest_pages, lowest_descs);
+    apb.chain_begin();
+    for (int p = 0; p < PORTS; p++) begin
+      apb.read(part_addr(p, P_COUNTERS + 4 * C_BUFFER_DROP), value);
+      if (value != 0)
+        sb.fail($sformatf("frame ends at the grant rate: port %0d BUFFER_DROP = %0d", p, value));
+    end
+    apb.chain_end();
+    finish_checks();
+    $display("%s: frame ends at the block's grant rate took %0.2f us", sb.test_name, ($realtime - phase_start) / 1000.0);
+  endtask
+
+  // Frame ends that drop 3- and 4-page sections for a bad FCS on every port at once. Six rounds
+  // 2.6 us apart on all eight ports (+fcs_rounds), at default slot settings with GRACE 63 and
+  // BUDGET and AGE_LIMIT at 3000. Each round is a burst of the first fragments of four frames of
+  // 260 to 507 bytes (PORT_IDs 0x2700 to 0x2703), each but its FCS, and 0.6 us after it a burst
+  // of the four FCS alone, each with one byte wrong, and four whole frames of 64 to 99 bytes.
+  // No word may be lost, FCS_ERR must count every bad section, and every good frame must stream.
+  int fcs_rounds = 6;
+
+  task automatic bad_fcs_frame_ends();
+    localparam real ROUND_NS = 2600.0;
+    section_c bad[PORTS][4];
+    section_c good_list[$];
+    burst_c b;
+    realtime round_start;
+    realtime phase_start;
+    void'($value$plusargs("fcs_rounds=%d", fcs_rounds));
+    phase_start = $realtime;
+    core_reset(100.0);
+    wait_init_done();
+    set_defaults();
+    for (int p = 0; p < PORTS; p++) begin
+      sb.budget[p] = 3000;
+      sb.age_limit[p] = 3000;
+    end
+    configure(8, 63);
+    for (int r = 0; r < fcs_rounds; r++) begin
+      round_start = $realtime;
+      for (int p = 0; p < PORTS; p++) begin
+        b = sb.new_burst(p, 4);
+        for (int i = 0; i < 4; i++) begin
+          bad[p][i] = sb.new_section(p, $urandom_range(260, 507), 'hE700 + i);
+          bad[p][i].frame[bad[p][i].frame.size() - 1 - $urandom_range(0, 3)] ^= 8'($urandom_range(1, 255));
+          bad[p][i].fault_mask = 1 << OUT_FCS;
+          b.frames.push_back(sb.fragment_of(bad[p][i], 'h2700 + i, 0, bad[p][i].frame.size() - 4, 1'b0));
+        end
+        sb.enqueue_burst(p, b);
+        sb.push_idle(p, int'(600.0 / HALF_NS));
+        b = sb.new_burst(p, 4);
+        for (int i = 0; i < 4; i++)
+          b.frames.push_back(sb.fragment_of(bad[p][i], 'h2700 + i, bad[p][i].frame.size() - 4, 4, 1'b1));
+        for (int k = 0; k < 4; k++) begin
+          good_list.push_back(sb.new_section(p, $urandom_range(60, 99), 'hE710 + k));
+          b.frames.push_back(sb.whole(good_list[good_list.size() - 1], sb.xgem_id(p, 4)));
+        end
+        sb.enqueue_burst(p, b);
+      end
+      #(round_start + ROUND_NS - $realtime);
+    end
+    wait_ports_idle();
+    #(PORT_SETTLE_NS);
+    for (int p = 0; p < PORTS; p++)
+      check_counters_of(p, '{C_RX_OVERFLOW, C_XGEM_HEC, C_BIP, C_FCS, C_FRAMES_OK}, "bad FCS at frame ends");
+    finish_checks();
+    foreach (good_list[i])
+      if (!good_list[i].released)
+        sb.fail($sformatf("bad FCS at frame ends: good section %0d (port %0d, flow %h) never left",
+                          good_list[i].id, good_list[i].port, good_list[i].pc_id));
+    $display("%s: frame ends dropped for a bad FCS took %0.2f us", sb.test_name, ($realtime - phase_start) / 1000.0);
   endtask
 
   // Backward steps with a frame open on every port. Every port receives the first fragment of
@@ -3211,6 +3439,7 @@ module fhr_tb;
     phase_start = $realtime;
     filed_before_enable();
     $display("reset_core: sections filed before the first release_enable took %0.2f us", ($realtime - phase_start) / 1000.0);
+    filed_across_steps();
   endtask
 
   // Core reset while every port is in the middle of a long burst. The idle reset before it
@@ -3509,6 +3738,121 @@ module fhr_tb;
       if (next[i].released && !next[i].marked)
         sb.fail($sformatf("section %0d (port %0d, flow %h), next after a section filed before the first release_enable, left without the gap mark",
                           next[i].id, next[i].port, next[i].pc_id));
+  endtask
+
+  // Sections filed more than 32,767 slots before an enable of release. One section a port is
+  // filed with release off (release_first 0, before the first enable after core reset) or with
+  // release running at HOLD 20 and then cleared before its slot. The time of day then steps
+  // forward by 32,000 slots and by 1,000 more, so that N lies 33,000 slots behind, which the
+  // engine would read as 32,536 slots ahead. At the enable every filed section must be dropped
+  // late, and the next section of each flow, sent 100 slots later once the engine has caught
+  // up, must stream in its slot with the gap mark.
+  task automatic enable_after_steps(bit release_first);
+    section_c first[$];
+    section_c next[$];
+    section_c s;
+    logic [31:0] late;
+    logic [31:0] append;
+    logic [31:0] released;
+    int key;
+    string label;
+    label = release_first ? "release cleared across forward steps" : "forward steps before the first release_enable";
+    core_reset(100.0);
+    wait_init_done();
+    set_defaults();
+    for (int p = 0; p < PORTS; p++) begin
+      sb.hold[p] = release_first ? 20 : 7;
+      sb.budget[p] = 3000;
+    end
+    if (release_first) begin
+      configure(6, 8);
+    end else begin
+      apb.write(A_SLOT_SHIFT, 6);
+      sb.slot_shift = 6;
+      sb.grace = 8;
+      sb.due_cycle.delete();
+      sb.due_last_slot = -1;
+      apb.chain_begin();
+      for (int p = 0; p < PORTS; p++) begin
+        apb.write(part_addr(p, P_HOLD), sb.hold[p]);
+        apb.write(part_addr(p, P_BUDGET), sb.budget[p]);
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        apb.write(part_addr(p, P_CTRL), 1);
+        sb.port_on[p] = 1'b1;
+      end
+      apb.chain_end();
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      s = sb.new_section(p, $urandom_range(100, 156), 'hE500 + 16 * release_first + p);
+      first.push_back(s);
+      sb.enqueue_burst(p, sb.single_frames(p, 0, '{s}));
+    end
+    wait_ports_idle();
+    #(PORT_SETTLE_NS);
+    if (release_first)
+      apb.write(A_CTRL, 0);
+    foreach (first[i])
+      if (release_first && (first[i].released || sb.sdiff(sb.slot_now(), first[i].r_lo) >= 0))
+        sb.fail($sformatf("bench: section %0d reached its slot before release was cleared", first[i].id));
+
+    // Two forward steps, then the enable
+    sb.tod_offset += longint'(32000) << sb.slot_shift;
+    sb.due_cycle.delete();
+    sb.due_last_slot = -1;
+    #200;
+    sb.tod_offset += longint'(1000) << sb.slot_shift;
+    sb.due_cycle.delete();
+    sb.due_last_slot = -1;
+    #200;
+    // Filed sections now lie more than 32,767 slots back, so they leave the expected lists, and
+    // one that streams meets no match
+    foreach (first[i]) begin
+      first[i].fate = NEVER;
+      first[i].dropped = 1'b1;
+      foreach (sb.expected[first[i].port][k])
+        if (sb.expected[first[i].port][k] == first[i]) begin
+          sb.expected[first[i].port].delete(k);
+          break;
+        end
+      key = (first[i].port << 16) | first[i].pc_id;
+      sb.flow_top_drop[key] = 1'b1;
+    end
+    sb.top_late_lo += first.size();
+    sb.top_late_hi += first.size();
+    apb.write(A_CTRL, 1);
+
+    wait_slots(100);
+    apb.chain_begin();
+    apb.read(A_LATE_DROP, late);
+    apb.read(A_APPEND_DROP, append);
+    apb.read(A_RELEASED, released);
+    apb.chain_end();
+    if (late != first.size() || append != 0 || released != 0)
+      sb.fail($sformatf("%s: 100 slots after the enable LATE_DROP = %0d, APPEND_DROP = %0d and RELEASED = %0d, expected %0d, 0 and 0",
+                        label, late, append, released, first.size()));
+    for (int p = 0; p < PORTS; p++) begin
+      s = sb.new_section(p, 100, first[p].pc_id);
+      next.push_back(s);
+      sb.enqueue_burst(p, sb.single_frames(p, 0, '{s}));
+    end
+    finish_checks();
+    foreach (next[i])
+      if (!next[i].released)
+        sb.fail($sformatf("%s: section %0d (port %0d, flow %h), sent 100 slots after the enable, never left",
+                          label, next[i].id, next[i].port, next[i].pc_id));
+      else if (!next[i].marked)
+        sb.fail($sformatf("%s: section %0d (port %0d, flow %h), next after a late drop, left without the gap mark",
+                          label, next[i].id, next[i].port, next[i].pc_id));
+  endtask
+
+  task automatic filed_across_steps();
+    realtime phase_start;
+    phase_start = $realtime;
+    enable_after_steps(1'b0);
+    enable_after_steps(1'b1);
+    $display("%s: sections filed across forward steps of 33,000 slots took %0.2f us", sb.test_name,
+             ($realtime - phase_start) / 1000.0);
   endtask
 
   task automatic test_reset_min();
@@ -4333,6 +4677,26 @@ module fhr_tb;
       "frame_ends": begin
         test_index = 14;
         test_frame_ends();
+      end
+      "steps_before_enable": begin
+        test_index = 15;
+        power_up();
+        filed_across_steps();
+      end
+      "age_behind_wait": begin
+        test_index = 16;
+        power_up();
+        age_behind_wait();
+      end
+      "frame_end_grants": begin
+        test_index = 17;
+        power_up();
+        frame_end_grants();
+      end
+      "bad_fcs_ends": begin
+        test_index = 18;
+        power_up();
+        bad_fcs_frame_ends();
       end
       default: sb.fail($sformatf("unknown test %s", sb.test_name));
     endcase
