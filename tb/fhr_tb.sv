@@ -2891,22 +2891,32 @@ module fhr_tb;
     $display("%s: frame ends at the block's grant rate took %0.2f us", sb.test_name, ($realtime - phase_start) / 1000.0);
   endtask
 
-  // Frame ends that drop 3- and 4-page sections for a bad FCS on every port at once. Six rounds
-  // 2.6 us apart on all eight ports (+fcs_rounds), at default slot settings with GRACE 63 and
-  // BUDGET and AGE_LIMIT at 3000. Each round is a burst of the first fragments of four frames of
-  // 260 to 507 bytes (PORT_IDs 0x2700 to 0x2703), each but its FCS, and 0.6 us after it a burst
-  // of the four FCS alone, each with one byte wrong, and four whole frames of 64 to 99 bytes.
+  // Frame ends that drop 3- and 4-page sections for a bad FCS on every port at once, at default
+  // slot settings with GRACE 63 and BUDGET and AGE_LIMIT at 3000. Rounds 2.6 us apart on all
+  // eight ports: a burst of the first fragments of four sections of 260 to 507 bytes (PORT_IDs
+  // from 0x2700), each frame but its FCS, and 0.6 us after it a burst of their FCS alone, each
+  // with one byte wrong, and four whole sections of 60 to 99 bytes. Six such rounds
+  // (+fcs_rounds, +fcs_sections) are followed by one with twelve bad sections a port
+  // (+fcs_long_rounds, +fcs_long_sections), because the six lose words only on some seeds
+  // when every forwarded clock runs at one frequency.
   // No word may be lost, FCS_ERR must count every bad section, and every good frame must stream.
   int fcs_rounds = 6;
+  int fcs_sections = 4;
+  int fcs_long_rounds = 1;
+  int fcs_long_sections = 12;
 
   task automatic bad_fcs_frame_ends();
     localparam real ROUND_NS = 2600.0;
-    section_c bad[PORTS][4];
+    int sections;
+    section_c bad[PORTS][CONTEXTS];
     section_c good_list[$];
     burst_c b;
     realtime round_start;
     realtime phase_start;
     void'($value$plusargs("fcs_rounds=%d", fcs_rounds));
+    void'($value$plusargs("fcs_sections=%d", fcs_sections));
+    void'($value$plusargs("fcs_long_rounds=%d", fcs_long_rounds));
+    void'($value$plusargs("fcs_long_sections=%d", fcs_long_sections));
     phase_start = $realtime;
     core_reset(100.0);
     wait_init_done();
@@ -2916,11 +2926,12 @@ module fhr_tb;
       sb.age_limit[p] = 3000;
     end
     configure(8, 63);
-    for (int r = 0; r < fcs_rounds; r++) begin
+    for (int r = 0; r < fcs_rounds + fcs_long_rounds; r++) begin
       round_start = $realtime;
+      sections = r < fcs_rounds ? fcs_sections : fcs_long_sections;
       for (int p = 0; p < PORTS; p++) begin
         b = sb.new_burst(p, 4);
-        for (int i = 0; i < 4; i++) begin
+        for (int i = 0; i < sections; i++) begin
           bad[p][i] = sb.new_section(p, $urandom_range(260, 507), 'hE700 + i);
           bad[p][i].frame[bad[p][i].frame.size() - 1 - $urandom_range(0, 3)] ^= 8'($urandom_range(1, 255));
           bad[p][i].fault_mask = 1 << OUT_FCS;
@@ -2929,7 +2940,7 @@ module fhr_tb;
         sb.enqueue_burst(p, b);
         sb.push_idle(p, int'(600.0 / HALF_NS));
         b = sb.new_burst(p, 4);
-        for (int i = 0; i < 4; i++)
+        for (int i = 0; i < sections; i++)
           b.frames.push_back(sb.fragment_of(bad[p][i], 'h2700 + i, bad[p][i].frame.size() - 4, 4, 1'b1));
         for (int k = 0; k < 4; k++) begin
           good_list.push_back(sb.new_section(p, $urandom_range(60, 99), 'hE710 + k));
