@@ -2908,6 +2908,8 @@ module fhr_tb;
   task automatic bad_fcs_frame_ends();
     localparam real ROUND_NS = 2600.0;
     int sections;
+    int position;
+    section_c s;
     section_c bad[PORTS][CONTEXTS];
     section_c good_list[$];
     burst_c b;
@@ -2932,9 +2934,11 @@ module fhr_tb;
       for (int p = 0; p < PORTS; p++) begin
         b = sb.new_burst(p, 4);
         for (int i = 0; i < sections; i++) begin
-          bad[p][i] = sb.new_section(p, $urandom_range(260, 507), 'hE700 + i);
-          bad[p][i].frame[bad[p][i].frame.size() - 1 - $urandom_range(0, 3)] ^= 8'($urandom_range(1, 255));
-          bad[p][i].fault_mask = 1 << OUT_FCS;
+          s = sb.new_section(p, $urandom_range(260, 507), 'hE700 + i);
+          position = s.frame.size() - 1 - $urandom_range(0, 3);
+          s.frame[position] = s.frame[position] ^ 8'($urandom_range(1, 255));
+          s.fault_mask = 1 << OUT_FCS;
+          bad[p][i] = s;
           b.frames.push_back(sb.fragment_of(bad[p][i], 'h2700 + i, 0, bad[p][i].frame.size() - 4, 1'b0));
         end
         sb.enqueue_burst(p, b);
