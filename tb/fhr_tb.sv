@@ -2727,6 +2727,10 @@ module fhr_tb;
     frame_end_grants();
   endtask
 
+  // STATUS reads beside the frame-end rounds, stopped before their counter reads
+  bit status_probing = 1'b0;
+  bit status_probe_busy = 1'b0;
+
   // Frame ends right behind a few whole short frames, at HOLD 7 with 64 ns slots, GRACE 63 and
   // AGE_LIMIT 4000 (BUDGET stays at 64, above the 35 slots that a frame here spans). Each round opens 25 frames of 60 to 245
   // section bytes (length_min to length_max) on every port (PORT_IDs 0x300 to 0x318), each but its FCS, then sends a burst of
@@ -2836,9 +2840,6 @@ module fhr_tb;
   // to 128 bytes, so that each closing FCS opens the frame's second page. The frame ends then
   // need about two descriptors and a page each in about 100 cycles while the top holds plenty
   // of both. No section may be given up.
-  bit status_probing = 1'b0;
-  bit status_probe_busy = 1'b0;
-
   task automatic frame_end_grants();
     int length_min = 129;
     int length_max = 132;
@@ -3755,6 +3756,11 @@ module fhr_tb;
                           next[i].id, next[i].port, next[i].pc_id));
   endtask
 
+  // +step_first_slots and +step_second_slots change the steps, so that the phase can also be
+  // seen to pass where N stays within 32,767 slots of the slot time
+  int step_first_slots = 32000;
+  int step_second_slots = 1000;
+
   // Sections filed more than 32,767 slots before an enable of release. One section a port is
   // filed with release off (release_first 0, before the first enable after core reset) or with
   // release running at HOLD 20 and then cleared before its slot. The time of day then steps
@@ -3812,11 +3818,11 @@ module fhr_tb;
         sb.fail($sformatf("bench: section %0d reached its slot before release was cleared", first[i].id));
 
     // Two forward steps, then the enable
-    sb.tod_offset += longint'(32000) << sb.slot_shift;
+    sb.tod_offset += longint'(step_first_slots) << sb.slot_shift;
     sb.due_cycle.delete();
     sb.due_last_slot = -1;
     #200;
-    sb.tod_offset += longint'(1000) << sb.slot_shift;
+    sb.tod_offset += longint'(step_second_slots) << sb.slot_shift;
     sb.due_cycle.delete();
     sb.due_last_slot = -1;
     #200;
@@ -3863,11 +3869,13 @@ module fhr_tb;
 
   task automatic filed_across_steps();
     realtime phase_start;
+    void'($value$plusargs("step_first_slots=%d", step_first_slots));
+    void'($value$plusargs("step_second_slots=%d", step_second_slots));
     phase_start = $realtime;
     enable_after_steps(1'b0);
     enable_after_steps(1'b1);
-    $display("%s: sections filed across forward steps of 33,000 slots took %0.2f us", sb.test_name,
-             ($realtime - phase_start) / 1000.0);
+    $display("%s: sections filed across forward steps of %0d and %0d slots took %0.2f us", sb.test_name,
+             step_first_slots, step_second_slots, ($realtime - phase_start) / 1000.0);
   endtask
 
   task automatic test_reset_min();
