@@ -405,8 +405,11 @@ partition's receive FIFO holds 21 words or more (its high-water mark, derived
 in the design specification, Receive FIFO high-water mark), a frame that has
 waited a cycle for a page or for descriptors is given up. It writes no more
 words, the rest of its fragments are taken and discarded, and at its end it
-is dropped with all that it holds freed. A committed section that waits for
-its descriptor while the mark is reached is dropped the same way. Both are
+is dropped with all that it holds freed. So is a frame that has waited a
+cycle for a page or for descriptors while an age-out or reclaim of its own
+context is pending (Reassembly), whatever the FIFO holds. A committed section
+that waits for its descriptor while the mark is reached is dropped the same
+way. Both are
 counted in ``BUFFER_DROP`` (Frame checks). The top grants up to two pages and
 two descriptors a cycle (Messages), so a burst of frame ends on every port
 gives no section up while the top holds free pages and descriptors. Inputs
@@ -416,9 +419,11 @@ given up are counted in ``BUFFER_DROP``.
 A section is filed in time for its release slot R = C + ``HOLD`` when
 (``HOLD`` - 1) x slot is at least 330 ns: ``HOLD`` at least 7 with 64 ns
 slots, 4 with 128 ns, 3 with 256 ns and 2 with 512 ns or 1,024 ns. With these
-settings no section is dropped at append, however many frames end at once.
-With smaller ones, which the write rules below still accept, a section that
-ends in a burst of frame ends on many ports can find its slot started; it is
+settings no section is dropped at append, however many frames end at once,
+unless its frame waited for a page or descriptors (a port at its ``QUOTA``)
+after its last payload word was taken: its commit comes that much later, and
+it is dropped at append when its slot has started by then. With smaller
+ones, which the write rules below still accept, a section that ends in a burst of frame ends on many ports can find its slot started; it is
 dropped at append and counted in ``APPEND_DROP``, never filed a lap late.
 
 Frame checks

@@ -1241,9 +1241,12 @@ module fhr_tb;
     set_defaults();
     for (int p = 0; p < PORTS; p++)
       sb.budget[p] = 3000;
+    // C of the waiting frame is the slot in which the delineator takes its last payload
+    // word, which can come before the wait, so HOLD covers the wait for the age-outs.
     for (int p = 0; p < 2; p++) begin
       sb.quota[p] = 32;
       sb.age_limit[p] = 16;
+      sb.hold[p] = AGED_BY + 5;
     end
     configure(8, 8);
     for (int p = 0; p < 2; p++) begin
