@@ -575,6 +575,14 @@ ends on every port (Frame ends back to back), or such bursts lose sections to
 this rule. The fragments run filled a 16-word FIFO to 13 words there, so the
 FIFO has 32 words and the mark is 21.
 
+A burst can end within 20 words of the cycle in which a frame starts to wait,
+and then the FIFO never reaches the mark. The wait ends when a close frees
+pages, and a close of another context is made beside the pipeline (Context
+pipeline). A close of the waiting frame's own context waits in order behind
+the frame, so reassembly also gives the frame up when a close of its own
+context is pending (a register, set from the pending kill's one-hot index and
+stage C's context index). The close then follows the fragment's end.
+
 Link order
 ----------
 
