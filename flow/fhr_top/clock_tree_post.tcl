@@ -78,16 +78,23 @@ if {![llength $latencies]} {
 set target [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
 puts [format "clock tree: SRAM target %.1f ps, the mean over %d registers" $target [llength $latencies]]
 
-# Delay of an SRAM branch over a feed's own arrival: the buffer, and the wire to the pin,
-# whose Elmore delay grows with the square of its length (ps, um)
+# Delay of an SRAM branch over a feed's own arrival in this estimate (ps). In run r024 the
+# routed branches of 4 to 149 um came out 13 ps (-33 to +17) before the feed's estimated
+# arrival plus the buffer, whatever their length, so the estimate aims that much after the
+# registers' mean and counts no wire delay. A quadratic wire term had put four long
+# branches 35 to 94 ps early.
 set sram_buffer_delay 59.0
-set sram_wire_delay 0.005
+set sram_wire_delay 0.0
+set sram_target_bias 13.0
 set sram_strong_length 50.0
 
 # Long branches crowd the router and every branch loads its feed's own leaves, so each
 # micron and each SRAM already on a feed costs a little arrival error (ps)
 set sram_length_cost 0.15
 set sram_share_cost 10.0
+
+# A feed within this length is taken whenever one exists (um)
+set sram_max_length 100.0
 set dbu [$block getDbUnitsPerMicron]
 set feed_arrival [dict create]
 set feed_users [dict create]
@@ -98,6 +105,7 @@ foreach entry $sram_clocks {
   lassign [$iterm getAvgXY] found px py
   set best {}
   set best_cost 1e18
+  set best_near 0
   foreach net [leaf_nets_under $root] {
     set leaf_driver [$net getFirstOutput]
     if {$leaf_driver eq "NULL"} continue
@@ -113,10 +121,13 @@ foreach entry $sram_clocks {
     if {$arrival eq ""} continue
     set estimate [expr {$arrival + $sram_buffer_delay + $sram_wire_delay * $length * $length}]
     set users [expr {[dict exists $feed_users [$feed getName]] ? [dict get $feed_users [$feed getName]] : 0}]
-    set cost [expr {abs($estimate - $target) + $sram_length_cost * $length + $sram_share_cost * $users}]
-    if {$cost < $best_cost} {
+    set cost [expr {abs($estimate - $target - $sram_target_bias) + $sram_length_cost * $length + $sram_share_cost * $users}]
+    set near [expr {$length <= $sram_max_length}]
+    if {$near < $best_near} continue
+    if {$near > $best_near || $cost < $best_cost} {
       set best [list $feed $dx $dy $length $estimate]
       set best_cost $cost
+      set best_near $near
     }
   }
   if {$best eq {}} {

@@ -22,6 +22,10 @@ repair_timing -hold -hold_margin $flow_eco_hold_margin
 # The hold buffers of this repair sit on the crossbar's long wires into the banks' data pins,
 # where sign-off's extraction read one slew 5% over the limit with the route ECO's margin
 repair_design -slew_margin [expr {3 * $flow_eco_slew_margin}]
+# The slew repair does not look at setup, and in run r024 it strung four small buffers
+# on a long net of the release engine's beat path (-45 ps after routing), so setup is
+# repaired again over its buffers
+repair_timing -setup -setup_margin $flow_eco_setup_margin
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $::env(STAGE_OUT).drc.rpt -droute_end_iter 64 -verbose 1

@@ -19,7 +19,7 @@ load_stage
 
 extract_for_timing $::env(STAGE_OUT).before.spef
 
-foreach name {flow_eco_clock_latest flow_eco_clock_floor_guard flow_eco_clock_rounds flow_clock_mux_pattern} {
+foreach name {flow_eco_clock_latest flow_eco_clock_skew flow_eco_clock_floor_guard flow_eco_clock_rounds flow_clock_mux_pattern} {
   if {![info exists $name]} {
     puts "Error: $name is not set"
     exit 1
@@ -221,13 +221,103 @@ for {set round 0} {$round < $flow_eco_clock_rounds} {incr round} {
   puts [format "clock eco: round %d %s %s -> %s, %s now %.1f ps" $round $name $from $to $worst $latency($worst)]
 }
 
+# Earliest sinks: while the top's skew is over its target, the earliest sink's clock cells
+# are tried at the next slower flavour, and the swap that moves it most is kept when no sink
+# of the cell's branch passes the insertion target and setup and hold keep their floors.
+# Behind a clock gate the builder balances coarsely, and in run r024 a release engine
+# buffer row stood 97 ps before the latest top sink.
+proc slower_master {name} {
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $name -> base flavour]} {
+    return {}
+  }
+  set next [dict get {SL L L R R {}} $flavour]
+  if {$next eq ""} {
+    return {}
+  }
+  if {[$::db findMaster $base$next] eq "NULL"} {
+    return {}
+  }
+  return $base$next
+}
+
+proc branch_ceiling {name} {
+  set latest {}
+  foreach pin $::under($name) {
+    if {$latest eq "" || $::latency($pin) > $::latency($latest)} {
+      set latest $pin
+    }
+  }
+  return $latest
+}
+
+set early_swaps 0
+set early_stuck {}
+for {set round 0} {$round < $flow_eco_clock_rounds} {incr round} {
+  lassign [extremes] low high
+  if {[lindex $high 1] - [lindex $low 1] <= $flow_eco_clock_skew} break
+  set early {}
+  foreach pin [array names latency] {
+    if {$pin in $early_stuck} continue
+    if {$early eq "" || $latency($pin) < $latency($early)} {
+      set early $pin
+    }
+  }
+  if {$early eq ""} break
+  set trials {}
+  foreach name $path($early) {
+    set inst [$block findInst $name]
+    set from [[$inst getMaster] getName]
+    set to [slower_master $from]
+    if {$to eq ""} continue
+    set ceiling_pin [branch_ceiling $name]
+    replace_cell $name $to
+    set gain [expr {[slow_arrival [get_pins $early]] - $latency($early)}]
+    set ceiling [slow_arrival [get_pins $ceiling_pin]]
+    replace_cell $name $from
+    if {$gain > 0.5 && $ceiling <= $flow_eco_clock_latest} {
+      lappend trials [list $gain $name $from $to]
+    }
+  }
+  set best {}
+  foreach trial [lsort -real -decreasing -index 0 $trials] {
+    lassign $trial gain name from to
+    replace_cell $name $to
+    set setup [worst_slack -max]
+    set hold [worst_slack -min]
+    if {$setup >= $setup_floor && $hold >= $hold_floor} {
+      set best [lrange $trial 1 end]
+      break
+    }
+    replace_cell $name $from
+  }
+  if {$best eq ""} {
+    lappend early_stuck $early
+    continue
+  }
+  lassign $best name from to
+  lappend swaps $best
+  incr early_swaps
+  set moved $under($name)
+  if {[info exists parent($name)] && $parent($name) ne ""} {
+    set moved $under($parent($name))
+  }
+  foreach pin $moved {
+    set latency($pin) [slow_arrival [get_pins $pin]]
+  }
+  puts [format "clock eco: early round %d %s %s -> %s, %s now %.1f ps" $round $name $from $to $early $latency($early)]
+}
+
 lassign [extremes] low high
-puts [format "clock eco: after %d swaps, earliest %.1f ps at %s, latest %.1f ps at %s" [llength $swaps] [lindex $low 1] [lindex $low 0] [lindex $high 1] [lindex $high 0]]
+puts [format "clock eco: after %d swaps (%d of them slower), earliest %.1f ps at %s, latest %.1f ps at %s" [llength $swaps] $early_swaps [lindex $low 1] [lindex $low 0] [lindex $high 1] [lindex $high 0]]
 report_worst_slack -max
 report_worst_slack -min
 report_stage
 if {[lindex $high 1] > $flow_eco_clock_latest} {
   puts [format "Error: %s stays at %.1f ps, over %.1f ps" [lindex $high 0] [lindex $high 1] $flow_eco_clock_latest]
+  exit 1
+}
+if {[lindex $high 1] - [lindex $low 1] > $flow_eco_clock_skew} {
+  puts [format "Error: the top's skew stays at %.1f ps, over %.1f ps" [expr {[lindex $high 1] - [lindex $low 1]}] $flow_eco_clock_skew]
   exit 1
 }
 save_stage
