@@ -23,16 +23,10 @@ module fhr_link_monitor_port #(
   input  logic       commit_ack,
   input  logic [4:0] fifo_count,
 
-  // allocator and wheel, shared by all ports
-  input  logic       page_release,
-  input  logic       page_reclaim,
-  input  logic       page_link,
-  input  logic       page_winner,
-  input  logic       desc_release,
-  input  logic       desc_reclaim,
-  input  logic       desc_link,
-  input  logic       desc_winner,
-  input  logic       reclaim_busy,
+  // page map lane and reclaim set, shared with other ports
+  input  logic       lane_partner_taken,
+  input  logic       mark_by_drop,
+  input  logic       mark_by_other_port,
   input  logic       wheel_drop,
   input  logic       wheel_take,
   input  logic       wheel_commit_take,
@@ -62,12 +56,11 @@ module fhr_link_monitor_port #(
   longint free_run;
   longint free_longest;
   logic [1:0] free_longest_type;
-  longint free_by_release;
-  longint free_by_reclaim;
-  longint free_by_link;
-  longint free_by_nothing;
-  longint written_by_reclaim;
-  longint written_by_drop;
+  longint page_by_partner;
+  longint page_by_nothing;
+  longint desc_by_drop;
+  longint desc_by_other_port;
+  longint desc_by_nothing;
   longint free_first;
 
   // link FIFO head
@@ -155,12 +148,11 @@ module fhr_link_monitor_port #(
     free_run = 0;
     free_longest = 0;
     free_longest_type = '0;
-    free_by_release = 0;
-    free_by_reclaim = 0;
-    free_by_link = 0;
-    free_by_nothing = 0;
-    written_by_reclaim = 0;
-    written_by_drop = 0;
+    page_by_partner = 0;
+    page_by_nothing = 0;
+    desc_by_drop = 0;
+    desc_by_other_port = 0;
+    desc_by_nothing = 0;
     free_first = -1;
     fifo_full = 0;
     fifo_full_since = -1;
@@ -231,7 +223,7 @@ module fhr_link_monitor_port #(
 
   always @(posedge clk) begin
     if (active) begin
-      // FREE held at the top, and who had the map's free port instead
+      // FREE held at the top, and what its lane or the reclaim set took instead
       if (free_valid && !free_ack) begin
         free_wait++;
         free_wait_type[free_type]++;
@@ -242,30 +234,18 @@ module fhr_link_monitor_port #(
           free_longest = free_run;
           free_longest_type = free_type;
         end
-        if (free_type == FREE_DESC) begin
-          if (desc_release)
-            free_by_release++;
-          else if (desc_reclaim)
-            free_by_reclaim++;
-          else if (desc_link && !desc_winner)
-            free_by_link++;
+        if (free_type == FREE_PAGE) begin
+          if (lane_partner_taken)
+            page_by_partner++;
           else
-            free_by_nothing++;
+            page_by_nothing++;
         end else begin
-          if (page_release)
-            free_by_release++;
-          else if (page_reclaim)
-            free_by_reclaim++;
-          else if (page_link && !page_winner)
-            free_by_link++;
+          if (mark_by_drop)
+            desc_by_drop++;
+          else if (mark_by_other_port)
+            desc_by_other_port++;
           else
-            free_by_nothing++;
-        end
-        if (free_type == FREE_DESC_WRITTEN) begin
-          if (wheel_drop)
-            written_by_drop++;
-          else if (reclaim_busy)
-            written_by_reclaim++;
+            desc_by_nothing++;
         end
       end else begin
         free_run = 0;
@@ -379,10 +359,10 @@ module fhr_link_monitor_port #(
   endfunction
 
   task automatic report();
-    $display("link_monitor: port %0d FREE waits %0d cycles (page %0d, descriptor %0d, written descriptor %0d), longest %0d (%s), first at %s; map's free port held by release %0d, reclaim %0d, other ports %0d, none %0d; written descriptor behind the reclaim engine %0d, behind a wheel drop %0d",
+    $display("link_monitor: port %0d FREE waits %0d cycles (page %0d, descriptor %0d, written descriptor %0d), longest %0d (%s), first at %s; page FREE behind port %0d on its lane %0d, behind nothing %0d; descriptor FREE behind the reclaim set marking a drop at append %0d, another port's FREE %0d, nothing %0d",
              PORT, free_wait, free_wait_type[FREE_PAGE], free_wait_type[FREE_DESC], free_wait_type[FREE_DESC_WRITTEN],
              free_longest, free_name(free_longest_type), at(free_first),
-             free_by_release, free_by_reclaim, free_by_link, free_by_nothing, written_by_reclaim, written_by_drop);
+             (PORT + 4) % 8, page_by_partner, page_by_nothing, desc_by_drop, desc_by_other_port, desc_by_nothing);
     $display("link_monitor: port %0d link FIFO head held %0d cycles behind WRITE, %0d DESC, %0d COMMIT, %0d FREE; FIFO full %0d cycles",
              PORT, head_held[MSG_WRITE], head_held[MSG_DESC], head_held[MSG_COMMIT], head_held[MSG_FREE], fifo_full);
     $display("link_monitor: port %0d COMMIT waits %0d cycles at a full queue, from %s to %s; %0d commits taken by the wheel, held %0d cycles (wheel on another port %0d, on a drop %0d, on its pipeline or a take %0d)",
@@ -440,30 +420,31 @@ module fhr_link_monitor;
     if (fhr_tb.dut.rst_n)
       cycle++;
 
-  // allocator and wheel
+  // page map lanes, reclaim set and wheel
+  logic [7:0] page_request;
   logic [7:0] page_winner;
-  logic [7:0] desc_winner;
   logic       page_release;
   logic       page_reclaim;
   logic       page_link;
-  logic       desc_release;
-  logic       desc_reclaim;
-  logic       desc_link;
+  logic       mark_drop;
+  logic       mark_take;
+  logic [7:0] mark_request;
+  logic [7:0] mark_winner;
   logic       reclaim_busy;
   logic       wheel_drop;
   logic       wheel_take;
   logic       wheel_commit_take;
   logic       wheel_stage_busy;
 
+  assign page_request = fhr_tb.dut.u_page_allocator.page_free_request;
   assign page_winner = fhr_tb.dut.u_page_allocator.page_free_winner;
-  // no link message frees a descriptor at the map since the reclaim set
-  assign desc_winner = '0;
   assign page_release = fhr_tb.dut.u_page_allocator.release_page_valid;
   assign page_reclaim = fhr_tb.dut.u_page_allocator.reclaim_page_ack;
   assign page_link = fhr_tb.dut.u_page_allocator.page_free_link;
-  assign desc_release = fhr_tb.dut.u_page_allocator.release_desc_valid;
-  assign desc_reclaim = fhr_tb.dut.u_page_allocator.reclaim_desc_ack;
-  assign desc_link = 1'b0;
+  assign mark_drop = fhr_tb.dut.u_page_allocator.drop_valid;
+  assign mark_take = fhr_tb.dut.u_page_allocator.written_take;
+  assign mark_request = fhr_tb.dut.u_page_allocator.written_request;
+  assign mark_winner = fhr_tb.dut.u_page_allocator.written_winner;
   assign reclaim_busy = (fhr_tb.dut.u_page_allocator.reclaim_state != 3'd0);
   assign wheel_drop = fhr_tb.dut.u_timing_wheel.drop_valid || fhr_tb.dut.u_timing_wheel.dropping;
   assign wheel_take = fhr_tb.dut.u_timing_wheel.take_needed;
@@ -471,7 +452,14 @@ module fhr_link_monitor;
   assign wheel_stage_busy = fhr_tb.dut.u_timing_wheel.read_stage.valid;
 
   // shared figures
-  longint page_port [4];
+  longint lane_taken [4];
+  longint lane_both;
+  longint release_pages;
+  longint reclaim_pages;
+  longint link_free_cycles;
+  longint marks_drop;
+  longint marks_port;
+  longint marks_refused;
   longint reclaim_cycles;
   longint reclaim_state_cycles [8];
   longint reclaim_page_stalls;
@@ -484,8 +472,15 @@ module fhr_link_monitor;
   assign reclaim_start = fhr_tb.dut.u_page_allocator.reclaim_start;
 
   initial begin
-    foreach (page_port[k])
-      page_port[k] = 0;
+    foreach (lane_taken[k])
+      lane_taken[k] = 0;
+    lane_both = 0;
+    release_pages = 0;
+    reclaim_pages = 0;
+    link_free_cycles = 0;
+    marks_drop = 0;
+    marks_port = 0;
+    marks_refused = 0;
     foreach (reclaim_state_cycles[k])
       reclaim_state_cycles[k] = 0;
     reclaim_cycles = 0;
@@ -496,14 +491,23 @@ module fhr_link_monitor;
 
   always @(posedge clk) begin
     if (active) begin
+      for (int l = 0; l < 4; l++) begin
+        if (page_winner[l] || page_winner[l + 4])
+          lane_taken[l]++;
+        if (page_request[l] && page_request[l + 4])
+          lane_both++;
+      end
+      if (page_link)
+        link_free_cycles++;
       if (page_release)
-        page_port[0]++;
-      else if (page_link)
-        page_port[1]++;
-      else if (page_reclaim)
-        page_port[2]++;
-      else
-        page_port[3]++;
+        release_pages++;
+      if (page_reclaim)
+        reclaim_pages++;
+      if (mark_drop)
+        marks_drop++;
+      if (mark_take)
+        marks_port++;
+      marks_refused += $countones(mark_request) - (mark_take ? 1 : 0);
       if (reclaim_busy)
         reclaim_cycles++;
       reclaim_state_cycles[reclaim_state]++;
@@ -595,15 +599,9 @@ module fhr_link_monitor;
     .commit_valid      (fhr_tb.dut.g_link[n].u_link_rx.commit_valid), \
     .commit_ack        (fhr_tb.dut.g_link[n].u_link_rx.commit_ack), \
     .fifo_count        (fhr_tb.dut.g_link[n].u_link_rx.count), \
-    .page_release      (page_release), \
-    .page_reclaim      (page_reclaim), \
-    .page_link         (page_link), \
-    .page_winner       (page_winner[n]), \
-    .desc_release      (desc_release), \
-    .desc_reclaim      (desc_reclaim), \
-    .desc_link         (desc_link), \
-    .desc_winner       (desc_winner[n]), \
-    .reclaim_busy      (reclaim_busy), \
+    .lane_partner_taken (page_winner[(n + 4) % 8]), \
+    .mark_by_drop      (mark_drop), \
+    .mark_by_other_port (mark_take && !mark_winner[n]), \
     .wheel_drop        (wheel_drop), \
     .wheel_take        (wheel_take), \
     .wheel_commit_take (wheel_commit_take), \
@@ -648,8 +646,11 @@ module fhr_link_monitor;
       u_port_5.report();
       u_port_6.report();
       u_port_7.report();
-      $display("link_monitor: top page free port over %0d cycles: release %0d, link FREEs %0d, reclaim %0d, idle %0d; wheel drop waiting or deciding %0d cycles",
-               cycle, page_port[0], page_port[1], page_port[2], page_port[3], drop_cycles);
+      $display("link_monitor: top page map over %0d cycles: page FREEs taken by lanes 0 to 3 %0d %0d %0d %0d (%0d cycles with any), %0d lane cycles with both ports asking; release engine pages %0d, reclaim engine pages %0d; wheel drop waiting or deciding %0d cycles",
+               cycle, lane_taken[0], lane_taken[1], lane_taken[2], lane_taken[3], link_free_cycles, lane_both,
+               release_pages, reclaim_pages, drop_cycles);
+      $display("link_monitor: top reclaim set marks %0d drops at append and %0d port FREEs, %0d port cycles waiting for a mark",
+               marks_drop, marks_port, marks_refused);
       $display("link_monitor: top reclaim engine busy %0d cycles on %0d descriptors: read request %0d, read wait %0d, pages %0d (%0d of them yielding the page port), descriptor %0d",
                reclaim_cycles, reclaim_jobs, reclaim_state_cycles[1], reclaim_state_cycles[2], reclaim_state_cycles[3],
                reclaim_page_stalls, reclaim_state_cycles[4]);
