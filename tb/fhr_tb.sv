@@ -876,6 +876,8 @@ module fhr_tb;
     logic [31:0] overflow_before[PORTS];
     logic [31:0] overflow_now[PORTS];
     logic [31:0] bursts_before[PORTS];
+    int credit_sections;
+    credit_sections = 13;
     for (int p = 0; p < PORTS; p++)
       sb.budget[p] = 10;
     power_up(1'b0);
@@ -1055,15 +1057,15 @@ module fhr_tb;
     apb.chain_end();
     late_long_sections(PORTS, 7, 1921, MAX_SECTION, 4);
 
-    // Every port: three late sections of 257 to 512 bytes (3 or 4 pages, no written
-    // descriptor) closed the same way, with one short frame behind them. Their page FREEs
-    // wait for the page map's one free a cycle, and the short frames' messages then hold every
-    // port's link FIFO full for several cycles (2 to 40 on seeds 1 to 5 with the link
-    // monitor), so a partition that sends past its credits meets the link_rx assertion and
-    // loses words. With two short frames behind them words are lost, a listed miss
-    // (signoff/pending, bench_drop_short).
+    // Every port: thirteen late sections of 1,025 to 1,152 bytes (9 pages, D0 written) closed
+    // the same way, with one short frame behind them. Each drop sends a FREE of D0, and the
+    // reclaim set marks one D0 a cycle for the block, so these FREEs hold the link FIFO heads
+    // while the short frames' words use up every port's credits. A partition that sends past
+    // its credits then meets the link_rx assertion and loses messages. +credit_sections sets the
+    // sections a port.
     wait_ports_idle();
-    late_long_sections(PORTS, 3, 257, 512, 1);
+    void'($value$plusargs("credit_sections=%d", credit_sections));
+    late_long_sections(PORTS, credit_sections, 1025, 1152, 1);
 
     // Every port: words lost in the receive FIFO behind late short sections, counted
     // (Overflow behind late short sections, below)
