@@ -52,8 +52,7 @@ bench-commit-hold:
 # Late short sections, 25 a port of 3 or 4 pages with no written descriptor, closed in the
 # shortest XGEM frames on all eight ports at once, with short frames behind them, a listed miss
 # of the design (signoff/pending, bench_drop_short). DROP_SHORT_COUNT sets the late sections a
-# port and DROP_SHORT_FOLLOWERS the short frames behind them (2 and 2 lose no word; 3 and 1 is
-# a phase of the errors run).
+# port and DROP_SHORT_FOLLOWERS the short frames behind them (2 and 2 lose no word).
 DROP_SHORT_SEED ?= 1
 DROP_SHORT_COUNT ?= 25
 DROP_SHORT_FOLLOWERS ?= 4
