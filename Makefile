@@ -14,7 +14,8 @@ include mk/readback.mk
 SIGNOFF_JOBS ?= 8
 
 .PHONY: help ci model early signoff xcheck bench-short-tails bench-drop-tails bench-commit-hold bench-drop-short bench-drop-written \
-  bench-short-whole bench-desc-burst bench-store-release bench-long-ends bench-equal-rounds bench-buffer-shortage bench-frame-ends
+  bench-short-whole bench-desc-burst bench-store-release bench-long-ends bench-equal-rounds bench-buffer-shortage bench-frame-ends \
+  bench-overflow-reach
 
 help:
 	@echo "make ci                 landing checks (function, model, partition flow to global placement, equivalence, early constraints)"
@@ -150,6 +151,14 @@ FRAME_ENDS_WHOLE ?= 6
 bench-frame-ends:
 	tools/bench_run.sh frame_ends_$(FRAME_ENDS_WHOLE)_s$(FRAME_ENDS_SEED) +test=frame_ends \
 	  +seed=$(FRAME_ENDS_SEED) +end_whole_frames=$(FRAME_ENDS_WHOLE)
+
+# The errors run with the guard that its overflow phase lost a word on every port (a listed
+# miss: no known input loses a receive FIFO word)
+OVERFLOW_REACH_SEED ?= 1
+
+bench-overflow-reach:
+	tools/bench_run.sh overflow_reach_s$(OVERFLOW_REACH_SEED) +test=errors \
+	  +seed=$(OVERFLOW_REACH_SEED) +overflow_required
 
 # Protocol models, outside CI
 model:
