@@ -409,12 +409,11 @@ is dropped with all that it holds freed. So is a frame that has waited a
 cycle for a page or for descriptors while an age-out or reclaim of its own
 context is pending (Reassembly), whatever the FIFO holds. A committed section
 that waits for its descriptor while the mark is reached is dropped the same
-way. Both are
-counted in ``BUFFER_DROP`` (Frame checks). The top grants up to two pages and
-two descriptors a cycle (Messages), so a burst of frame ends on every port
-gives no section up while the top holds free pages and descriptors. Inputs
-that run a port out of pages or descriptors lose no word, and the sections
-given up are counted in ``BUFFER_DROP``.
+way. All three are counted in ``BUFFER_DROP`` (Frame checks). The top grants
+up to two pages and two descriptors a cycle (Messages), so a burst of frame
+ends on every port gives no section up while the top holds free pages and
+descriptors. Inputs that run a port out of pages or descriptors lose no
+word, and the sections given up are counted in ``BUFFER_DROP``.
 
 A section is filed in time for its release slot R = C + ``HOLD`` when
 (``HOLD`` - 1) x slot is at least 330 ns: ``HOLD`` at least 7 with 64 ns
@@ -423,8 +422,9 @@ settings no section is dropped at append, however many frames end at once,
 unless its frame waited for a page or descriptors (a port at its ``QUOTA``)
 after its last payload word was taken: its commit comes that much later, and
 it is dropped at append when its slot has started by then. With smaller
-ones, which the write rules below still accept, a section that ends in a burst of frame ends on many ports can find its slot started; it is
-dropped at append and counted in ``APPEND_DROP``, never filed a lap late.
+ones, which the write rules below still accept, a section that ends in a
+burst of frame ends on many ports can find its slot started; it is dropped
+at append and counted in ``APPEND_DROP``, never filed a lap late.
 
 Frame checks
 ------------
