@@ -1502,11 +1502,16 @@ because left on they get a macro tree of their own that clocks them well
 before the flops that feed them. Once the register tree stands, each SRAM
 pin gets a buffer of its own, fed from the input net of one of the leaf
 buffers. The feed is chosen by arrival at SS, not by distance. For each
-candidate we estimate the pin's latency as the feed's arrival, plus 59 ps
-for the buffer, plus 0.005 ps/um² times the square of the branch length, and
-we take the candidate nearest the mean latency of the top's registers. Each
-micron of branch costs 0.15 ps and each SRAM already on the feed 10 ps, so
-that long branches and shared feeds are taken only where they pay. The
+candidate we estimate the pin's latency as the feed's arrival plus 59 ps
+for the buffer, and we take the candidate nearest 13 ps after the mean
+latency of the top's registers, among the feeds within 100 um of the pin
+where there is one. In the first layout of run r024 the routed branches of 4
+to 149 um came out a mean of 13 ps (-33 to +17) before that estimate,
+whatever their length, while a term for the wire that grew with the square
+of the branch's length had put four long branches 35 to 94 ps early (bank
+6's 149 um branch from a feed six levels up among them). Each micron of
+branch costs 0.15 ps and each SRAM already on the feed 10 ps, so that long
+branches and shared feeds are taken only where they pay. The
 buffer stands beside the feed's driver, so that the long wire hangs on the
 new buffer and not on the register leaves. It is a BUFx8, or a BUFx12f for a
 branch longer than 50 um. A pin that still lands more than 10 ps before the

@@ -103,10 +103,10 @@ set flow_fill_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_
 # Clock ECO on the routed database (5_6_clock_eco): latest core_clk sink of the top at SS, in
 # ps, 10 ps inside the specification's 595 for the difference between this stage's
 # extraction and sign-off's; cells whose branch holds a sink within the guard of the
-# earliest top sink stay as they are; the top's skew at SS, 6 ps inside the specification's
+# earliest top sink stay as they are; the top's skew at SS, 2 ps inside the specification's
 # 80; rounds at most
 set flow_eco_clock_latest 585
 set flow_eco_clock_floor_guard 20
-set flow_eco_clock_skew 74
+set flow_eco_clock_skew 78
 set flow_eco_clock_rounds 400
 set flow_clock_mux_pattern u_core_clock_mux*

@@ -14,6 +14,16 @@ set scan_side [at_mean_arrival scan_clk]
 set hold_budget [expr {-$flow_eco_hold_margin}]
 set_input_delay {*}$core_side -min $hold_budget -add_delay [get_ports {scan_in[*]}]
 set_input_delay {*}$scan_side -min $hold_budget -add_delay [get_ports {tod[*] m_axis_tready apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+
+# The input ECO's late budgets stay in force, so that the hold repair keeps setup on the
+# paths from tod and m_axis_tready. In run r024 this repair strung hold buffers on
+# m_axis_tready's paths into the release engine against the plain budgets, and flat timing
+# read -27 ps there. The stream outputs' early budget is 10 ps later than the constraints',
+# for the same difference of reference at the block (flat timing: -2.6 ps at SS).
+set input_margin 25
+set_input_delay {*}$core_side -max [expr {385 + $input_margin}] -add_delay [get_ports {tod[*]}]
+set_input_delay {*}$core_side -max [expr {480 + $input_margin}] -add_delay [get_ports m_axis_tready]
+set_output_delay {*}$core_side -min 10 -add_delay [get_ports {m_axis_tdata[*] m_axis_tkeep[*] m_axis_tlast m_axis_tuser[*] m_axis_tvalid}]
 report_worst_slack -max
 report_worst_slack -min
 

@@ -223,7 +223,7 @@ for {set round 0} {$round < $flow_eco_clock_rounds} {incr round} {
 
 # Earliest sinks: while the top's skew is over its target, the earliest sink's clock cells
 # are tried at the next slower flavour, and the swap that moves it most is kept when no sink
-# of the cell's branch passes the insertion target and setup and hold keep their floors.
+# of the cell's branch passes the latest sink and setup and hold keep their floors.
 # Behind a clock gate the builder balances coarsely, and in run r024 a release engine
 # buffer row stood 97 ps before the latest top sink.
 proc slower_master {name} {
@@ -252,17 +252,14 @@ proc branch_ceiling {name} {
 
 set early_swaps 0
 set early_stuck {}
+lassign [extremes] low high
+puts [format "clock eco: latest sinks done, earliest %.1f ps at %s, latest %.1f ps at %s" [lindex $low 1] [lindex $low 0] [lindex $high 1] [lindex $high 0]]
 for {set round 0} {$round < $flow_eco_clock_rounds} {incr round} {
   lassign [extremes] low high
   if {[lindex $high 1] - [lindex $low 1] <= $flow_eco_clock_skew} break
-  set early {}
-  foreach pin [array names latency] {
-    if {$pin in $early_stuck} continue
-    if {$early eq "" || $latency($pin) < $latency($early)} {
-      set early $pin
-    }
-  }
-  if {$early eq ""} break
+  # Only the earliest sink sets the skew: once it cannot move, the loop ends
+  set early [lindex $low 0]
+  if {$early in $early_stuck} break
   set trials {}
   foreach name $path($early) {
     set inst [$block findInst $name]
@@ -274,7 +271,7 @@ for {set round 0} {$round < $flow_eco_clock_rounds} {incr round} {
     set gain [expr {[slow_arrival [get_pins $early]] - $latency($early)}]
     set ceiling [slow_arrival [get_pins $ceiling_pin]]
     replace_cell $name $from
-    if {$gain > 0.5 && $ceiling <= $flow_eco_clock_latest} {
+    if {$gain > 0.5 && $ceiling <= [lindex $high 1]} {
       lappend trials [list $gain $name $from $to]
     }
   }
@@ -291,6 +288,7 @@ for {set round 0} {$round < $flow_eco_clock_rounds} {incr round} {
     replace_cell $name $from
   }
   if {$best eq ""} {
+    puts [format "clock eco: early round %d, no swap moves %s (%.1f ps): %d cells tried, %d under the insertion target" $round $early $latency($early) [llength $path($early)] [llength $trials]]
     lappend early_stuck $early
     continue
   }
@@ -304,7 +302,7 @@ for {set round 0} {$round < $flow_eco_clock_rounds} {incr round} {
   foreach pin $moved {
     set latency($pin) [slow_arrival [get_pins $pin]]
   }
-  puts [format "clock eco: early round %d %s %s -> %s, %s now %.1f ps" $round $name $from $to $early $latency($early)]
+  puts [format "clock eco: early round %d %s %s -> %s, %s now %.1f ps, latest %.1f ps" $round $name $from $to $early $latency($early) [lindex $high 1]]
 }
 
 lassign [extremes] low high
