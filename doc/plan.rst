@@ -1531,14 +1531,27 @@ inside the ECO's margins of 5 and 10 ps. A flavour of a cell has the same
 outline and pins, so a swap needs no placement or routing. A cell whose
 branch holds a sink within 20 ps of the earliest top sink is not swapped, so
 that the skew does not grow at its early end. The stage stops when every top
-sink is at 585 ps or less, and fails if one stays over. In run r022 it made
-30 swaps: 12 leaf buffers below two clock gates of port 6's link FIFO, the
+sink is at 585 ps or less, and fails if one stays over. It then takes the
+earliest top sink while the top's skew is over 78 ps, tries each clock cell
+on its path at the next slower flavour, and keeps the swap that moves that
+sink most, as long as no sink of the cell's branch passes the latest top sink
+and setup and hold keep the same floors. It stops when the earliest sink
+cannot move, and fails if the skew stays over 78 ps. Behind clock gates the
+tree builder balances coarsely: in run r024 the release engine's beat
+buffer rows and the wheel's link entries stood up to 97 ps before the latest
+top sink, and the stage made one faster swap (latest 588.4 to 576.2 ps) and
+39 slower ones (earliest 479.0 to 498.7 ps) in its own timing, with setup at
++7.5 ps and hold at +10.6 ps. In run r022 it made 30 swaps: 12 leaf buffers below two clock gates of port 6's link FIFO, the
 clock gate of a row of port 2's, 9 buffers of the release engine's gated
 branches, 5 SRAM clock buffers and 3 buffers of the register tree. The
 latest top sink went from 607.4 to 584.9 ps and the earliest stayed at
 525.5 ps, while the top's setup slack fell from 16.6 to 8.8 ps and its hold
-slack stayed at 10.3 ps in the stage's own timing. Flat timing of r022 at SS gives an insertion of 584.3 ps (bank
-14's SRAM) and a skew of 59.5 ps in the top and across the block.
+slack stayed at 10.3 ps in the stage's own timing. Flat timing of r022 at
+SS gives an insertion of 584.3 ps (bank 14's SRAM) and a skew of 59.5 ps in
+the top and across the block, and flat timing of r024 an insertion of 591.2
+ps (a register of port 7), a skew of 77.6 ps in the top and 93.4 ps across
+the block at SS, and 79.8 ps at FF, with the SRAM clock pins at 519.6 to
+555.7 ps.
 
 Lane capture budget
 -------------------
