@@ -89,3 +89,10 @@ r022,2026-12-26,56a3e9b,fhr_top_flat,flat timing,25,,,0.0086,0.000,0.0107,,,3065
 r022,2026-12-26,56a3e9b,fhr_top,sign-off,25,77365,,0.0099,0.000,0.0033,,0,306586,closing run of the top with --record; SIGNOFF OPEN (29 passed; goals open on the listed die-area goal only); mutants 27 of 30 and 19 of 20 (survivors 13 23 30 102); lvs drc clocks routing levels passed; 109 min on 12 cores
 r023,2026-12-26,5344dfc,fhr_port_south,sign-off,25,28577,,0.0917,0.000,0.0101,,0,11208,partitions again with the bench of 5344dfc (same layout); SIGNOFF PASS (26 checks) with --record; mutants 30 of 30 and 17 of 20 (survivors 94 99 101); bench runs 88 s
 r023,2026-12-26,5344dfc,fhr_port_west,sign-off,25,28577,,0.0796,0.000,0.0099,,0,11208,partitions again with the bench of 5344dfc (same layout); SIGNOFF PASS (26 checks) with --record; mutants 30 of 30 and 17 of 20 (survivors 94 99 101); bench runs 89 s
+r024,2026-12-26,b4b1a7f,fhr_port_south,synthesis,25,30429,12322,,,,,,,the four repairs: closes beside the context pipeline and the give-up of a frame whose own context's close is pending
+r024,2026-12-26,ef8eb3c,fhr_top,synthesis,25,88191,27138,,,,,,,the four repairs: move of N by whole laps; two page and two descriptor grants a cycle; page map of four whole FREEs a cycle
+r024,2026-12-26,b4b1a7f,fhr_port_south,layout,25,,,0.0491,0.000,0.0102,,,11208,partition laid out again from the repaired RTL (flow's own final timing at SS and FF)
+r024,2026-12-26,b4b1a7f,fhr_port_west,layout,25,,,0.0738,0.000,0.0111,,,11208,partition laid out again from the repaired RTL (flow's own final timing at SS and FF)
+r024,2026-12-26,faed426,fhr_top,layout trial,25,,,0.0049,0.000,0.0133,,,306586,first layouts of the repaired RTL: flat timing failed the top's skew (152.3 ps: bank 6's SRAM 106 ps early from a 149 um branch; then 97.3 ps at a gated branch of the release engine); led to the SRAM feed estimate without a wire term and the clock ECO's slower swaps
+r024,2026-12-26,5ce8b7d,fhr_top,layout,25,,,0.0075,0.000,0.0106,,,306586,closing layout: clock ECO 1 faster and 39 slower swaps (top sinks 498.7 to 576.2 ps at SS in the stage's timing)
+r024,2026-12-26,5ce8b7d,fhr_top_flat,flat timing,25,,,-0.0137,-0.0427,-0.0096,,,306586,own check failed: setup -13.7 ps m_axis_tready into the release engine and hold -9.6 ps at the m_axis_tdata outputs at SS; core_clk insertion 591.2 ps (595) and top skew 77.6 ps at SS, 79.8 ps at FF (80) met
