@@ -11,34 +11,33 @@ and its derivations are in the design specification, and what is seen at the
 pins and registers in the interface specification.
 
 Every figure here names the run it comes from. These notes describe the
-block as built by the closing runs of the repaired RTL. r021 built every
-level at commit 5072c52 and signed off the partitions. r022, at commit
-56a3e9b, laid the top out again with a clock ECO stage and signed it off,
-with the partitions and the top's layout up to that stage unchanged from
-r021, so a figure of r021 that those stages set holds for r022 as well.
-Against release 1.1's release run r020 (commit 9721743), the block has a
-receive FIFO of 32 words and the ``BUFFER_DROP`` counter in every partition,
-link FIFOs and credits of 20 entries a port at the top, the repaired release
-engine, APB bridge and reassembly rules of the interface specification, a
-capture clock buffer of RVT in the partitions, hold and clock ECO stages at
-the top and, with them, larger partitions and a 639.36 um L.
+block as built by the closing run r024, which laid out every level from the
+RTL that mends four faults of the repairs (the top's move of N by whole laps
+of the wheel, closes beside the partitions' context pipeline, two page and
+two descriptor grants a cycle, and a page map that takes every page of four
+FREEs a cycle). The partitions' layouts are those of commit b4b1a7f and the
+top's those of commit 5ce8b7d. Figures of earlier runs (r021, r022) are
+named as such where this page keeps them, and describe the layouts before
+r024.
 
-In r021, and again in r023 with the bench of commit 5344dfc, the sign-off
-gave SIGNOFF PASS for ``fhr_port_south`` and for ``fhr_port_west`` (26 checks passed
-each). In r022 it gave SIGNOFF OPEN for
-the top, with 29 checks passed and only the die-area goal open, which is
-listed (Outline and placement), so the block is not signed off at that goal.
-The project's checks that run beside the top's sign-off passed in r022: flat
-timing with every clock target, the lane report, the floorplan and scan
-targets, the scan shift simulation, the four-state simulation and the
-read-back.
+The sign-off of r024 did not complete. Both partition variants passed
+every check that reported, and failed gatesim by time-out (gate-level runs
+of the bench over 20 minutes on a loaded machine); their mutants had not
+finished. The top's full run was stopped by the machine's out-of-memory
+killer in its mutants check, after ten checks passed, and a run of its other
+checks without mutants, gatesim and drc followed. The project's checks that
+run beside the sign-off failed flat timing at the stream port (setup -13.7
+ps and hold -9.6 ps at SS), lane 4's spread (62.3 ps against 50) and the
+top's starting utilization (53.4%), and passed the clock targets, the
+scan shift simulation, the four-state simulation and the read-back. The
+README lists what is open.
 
 Release 1.1 remains tag release-1.1 (commit 9721743), and release 1.0 tag
 release-1.0 (commit 3071a37). The integration notes of each release are the
 ones in its tag.
 
 The read-back is the closing run's own run of ``make readback`` on the build
-of r022, which it only reads. Tables that a script writes say so, and are
+of r024, which it only reads. Tables that a script writes say so, and are
 renewed with ``make readback-tables`` after each closing or release run.
 
 Outline and placement

@@ -74,9 +74,57 @@ clock ECO takes about 6 of them.
 Sign-off
 --------
 
-@SIGNOFF@
+The partitions' runs started at 16:12 with 3 jobs each, at commit e7d0b77.
+A run of the top started with them was stopped within a minute, since flat
+timing had failed on that layout, and the top was laid out again. The top's run at commit 5ce8b7d started at 16:58 with 9 jobs,
+beside the partitions'.
+
+- The top's run passed lock, rebuilt, design, size, structure, equiv,
+  crossings, grid, placement and bench (25 of 25 items; the runs took 343 s
+  in all on the shared machine). About 47 minutes in, its mutants check
+  compiled two mutated netlists of the whole block at about 20 GB each,
+  beside the partitions' runs, and the machine's out-of-memory killer
+  stopped the run's driver (15 GB). The run wrote no verdict.
+- A run of the top's remaining checks without mutants, gatesim and drc
+  (``--only``, 4 jobs, its own folder) started at 18:39: passed lock, coverage, rtl, macros, electrical, parasitics, slack and corners, while power, ir, exceptions, clocks, constrained, sdc, routing, lvs and levels had not reported at landing. Its timing runs read setup +7.8 ps at func SS and hold +4.1 ps at func FF.
+- Partitions: both variants passed every check that reported before this record was
+written (24 at the south variant: lock, design, size, structure, lvs,
+placement, crossings, grid, electrical, parasitics, corners, slack, equiv,
+bench, power, routing, ir, coverage, rtl, exceptions, clocks, constrained,
+sdc and drc on 36 windows; 22 at the west, without power and ir), with
+setup +57.3 ps (south) and +89.1 ps (west) at func SS and hold +10.0 and
++10.7 ps at func FF in their timing runs. gatesim failed at both by
+time-out: the gate-level run of the fragments run (south) and of the
+errors run (west) on seed 1 gave no verdict within 20 minutes, and the runs
+behind them did not start. Mutants were still running when this record was
+written, and the runs wrote no verdict before the commit landed.
+
+The top's mutants, gatesim and drc checks did not run on this layout, and
+no record of r024 was written.
 
 Own checks
 ----------
 
-@OWN@
+``make own-checks`` exited 1, at a low priority beside the sign-off runs:
+
+- Flat timing met the clock targets (insertion 591.2 ps at SS and 370.9 ps
+  at FF; top skew 77.6 ps at SS and 79.8 ps at FF; block skew 93.4 ps at
+  SS) and missed at the stream port at SS: setup -13.7 ps from
+  ``m_axis_tready`` into the release engine's beat counter and data
+  registers, and hold -9.6 ps at the ``m_axis_tdata`` outputs. The top's
+  own timing of the same layout has setup +7.5 ps and hold +10.6 ps: the
+  constraints count the stream's budgets from the mean clock arrival of the
+  registers in view, which is 558 ps in the whole block, later than among
+  the top's registers, and the input and hold ECOs allow 25 and 10 ps for
+  that difference.
+- The lane report missed lane 4's data-minus-clock spread at SS (62.3 ps
+  against 50 ps): 13 of its 18 bits carry three hold buffers each, which the
+  route ECO put on them, and arrive about 60 ps after the other five. Their
+  functional hold is over 130 ps at SS and FF, so the buffers answer the
+  shift-side budget that the flow's constraints put on every functional
+  input. Every other lane figure was met.
+- The top's floorplan check missed its starting utilization (53.4% against
+  52% within 1 point) with the 10,799 cells that the repairs added; every
+  other floorplan and scan target was met at all three levels.
+- The scan shift simulation of all three levels, the four-state run and the
+  read-back passed.

@@ -96,3 +96,7 @@ r024,2026-12-26,b4b1a7f,fhr_port_west,layout,25,,,0.0738,0.000,0.0111,,,11208,pa
 r024,2026-12-26,faed426,fhr_top,layout trial,25,,,0.0049,0.000,0.0133,,,306586,first layouts of the repaired RTL: flat timing failed the top's skew (152.3 ps: bank 6's SRAM 106 ps early from a 149 um branch; then 97.3 ps at a gated branch of the release engine); led to the SRAM feed estimate without a wire term and the clock ECO's slower swaps
 r024,2026-12-26,5ce8b7d,fhr_top,layout,25,,,0.0075,0.000,0.0106,,,306586,closing layout: clock ECO 1 faster and 39 slower swaps (top sinks 498.7 to 576.2 ps at SS in the stage's timing)
 r024,2026-12-26,5ce8b7d,fhr_top_flat,flat timing,25,,,-0.0137,-0.0427,-0.0096,,,306586,own check failed: setup -13.7 ps m_axis_tready into the release engine and hold -9.6 ps at the m_axis_tdata outputs at SS; core_clk insertion 591.2 ps (595) and top skew 77.6 ps at SS, 79.8 ps at FF (80) met
+r024,2026-12-26,e7d0b77,fhr_port_south,sign-off,25,30429,,0.0573,,0.0100,,0,11208,not finished at landing: 24 checks passed (slack lvs drc routing clocks bench coverage equiv among them); gatesim FAILED by time-out (gate-level fragments run over 20 min on the loaded machine); mutants running; no record
+r024,2026-12-26,e7d0b77,fhr_port_west,sign-off,25,30429,,0.0891,,0.0107,,0,11208,not finished at landing: 22 checks passed (slack lvs drc routing clocks bench coverage equiv among them); gatesim FAILED by time-out (gate-level errors run over 20 min); mutants power ir running; no record
+r024,2026-12-26,5ce8b7d,fhr_top,sign-off,25,88191,,,,,,,306586,stopped by the out-of-memory killer in mutants (two 20 GB compiles beside the partitions' runs) after 10 checks passed (lock rebuilt design size structure equiv crossings grid placement bench); no verdict
+r024,2026-12-26,5ce8b7d,fhr_top,sign-off partial,25,88191,,0.0078,,0.0041,,,306586,--only the remaining checks without mutants gatesim drc; see runs/r024_closing.rst for what reported before landing
