@@ -86,18 +86,18 @@ beside the partitions'.
   beside the partitions' runs, and the machine's out-of-memory killer
   stopped the run's driver (15 GB). The run wrote no verdict.
 - A run of the top's remaining checks without mutants, gatesim and drc
-  (``--only``, 4 jobs, its own folder) started at 18:39: passed lock, coverage, rtl, macros, electrical, parasitics, slack and corners, while power, ir, exceptions, clocks, constrained, sdc, routing, lvs and levels had not reported at landing. Its timing runs read setup +7.8 ps at func SS and hold +4.1 ps at func FF.
+  (``--only``, 4 jobs, its own folder) started at 18:39: passed lock, coverage, rtl, macros, electrical, parasitics, slack and corners, while power, ir, exceptions, clocks, constrained, sdc, routing, lvs and levels had not reported when the run was stopped to land this commit. Its timing runs read setup +7.8 ps at func SS and hold +4.1 ps at func FF.
 - Partitions: both variants passed every check that reported before this record was
-written (24 at the south variant: lock, design, size, structure, lvs,
-placement, crossings, grid, electrical, parasitics, corners, slack, equiv,
-bench, power, routing, ir, coverage, rtl, exceptions, clocks, constrained,
-sdc and drc on 36 windows; 22 at the west, without power and ir), with
-setup +57.3 ps (south) and +89.1 ps (west) at func SS and hold +10.0 and
-+10.7 ps at func FF in their timing runs. gatesim failed at both by
-time-out: the gate-level run of the fragments run (south) and of the
-errors run (west) on seed 1 gave no verdict within 20 minutes, and the runs
-behind them did not start. Mutants were still running when this record was
-written, and the runs wrote no verdict before the commit landed.
+  written (24 at the south variant: lock, design, size, structure, lvs,
+  placement, crossings, grid, electrical, parasitics, corners, slack, equiv,
+  bench, power, routing, ir, coverage, rtl, exceptions, clocks, constrained,
+  sdc and drc on 36 windows; 22 at the west, without power and ir), with
+  setup +57.3 ps (south) and +89.1 ps (west) at func SS and hold +10.0 and
+  +10.7 ps at func FF in their timing runs. gatesim failed at both by
+  time-out: the gate-level run of the fragments run (south) and of the
+  errors run (west) on seed 1 gave no verdict within 20 minutes, and the runs
+  behind them did not start. Mutants had not finished when all runs were stopped
+  at 19:37 to land the commit, so the runs wrote no verdict.
 
 The top's mutants, gatesim and drc checks did not run on this layout, and
 no record of r024 was written.

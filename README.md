@@ -38,16 +38,16 @@ coverage, equiv, lvs and routing; gatesim failed at both by time-out, since the 
 equiv, crossings, grid, placement and bench) and was then stopped by the
 machine's out-of-memory killer, while its mutants check compiled two mutated
 netlists of about 20 GB each beside the partitions' runs. A run of the top's
-remaining checks without mutants, gatesim and drc followed (passed lock, coverage, rtl, macros, electrical, parasitics, slack and corners, while power, ir, exceptions, clocks, constrained, sdc, routing, lvs and levels had not reported at landing). The
+remaining checks without mutants, gatesim and drc followed (passed lock, coverage, rtl, macros, electrical, parasitics, slack and corners, while power, ir, exceptions, clocks, constrained, sdc, routing, lvs and levels had not reported when the run was stopped to land this commit). The
 top's mutants, gatesim and drc checks did not run on this layout. The
 project's own checks ran: flat timing misses at the stream port, lane 4's
 spread and the top's starting utilization fail, the rest pass (below).
 
 | Level | Closing run r024 | r022 and r023 (before the four repairs) |
 |---|---|---|
-| fhr_port-south | not finished: gatesim FAILED (time-out), 24 checks passed, mutants running at landing | r023: SIGNOFF PASS, 26 checks |
-| fhr_port-west | not finished: gatesim FAILED (time-out), 22 checks passed, mutants, power and ir running at landing | r023: SIGNOFF PASS, 26 checks |
-| fhr_top | not finished: full run stopped by the out-of-memory killer after 10 checks passed; the run of the remaining checks passed lock, coverage, rtl, macros, electrical, parasitics, slack and corners, while power, ir, exceptions, clocks, constrained, sdc, routing, lvs and levels had not reported at landing | r022: SIGNOFF OPEN, 29 checks passed, goals open on the listed die-area goal only |
+| fhr_port-south | not finished: gatesim FAILED (time-out), 24 checks passed, mutants unfinished when the runs were stopped to land this commit | r023: SIGNOFF PASS, 26 checks |
+| fhr_port-west | not finished: gatesim FAILED (time-out), 22 checks passed, mutants, power and ir unfinished when the runs were stopped to land this commit | r023: SIGNOFF PASS, 26 checks |
+| fhr_top | not finished: full run stopped by the out-of-memory killer after 10 checks passed; the run of the remaining checks passed lock, coverage, rtl, macros, electrical, parasitics, slack and corners, while power, ir, exceptions, clocks, constrained, sdc, routing, lvs and levels had not reported when the run was stopped to land this commit | r022: SIGNOFF OPEN, 29 checks passed, goals open on the listed die-area goal only |
 | Own checks | failed: flat timing (stream port at SS, below), lane 4's spread (62.3 ps, 50 allowed) and the top's starting utilization (53.4%, 52% within 1 point); passed: the clock targets in flat timing, the partitions' floorplan and scan targets, the scan shift simulation of all three levels, the four-state run and the read-back | r022: all passed |
 
 The repairs, in the interface specification's terms:
@@ -176,7 +176,7 @@ Open:
   either variant when this commit landed. The top's full run was stopped by
   the out-of-memory killer in its mutants check, and its mutants, gatesim
   and drc checks did not run on this layout; a run of its other checks
-  passed lock, coverage, rtl, macros, electrical, parasitics, slack and corners, while power, ir, exceptions, clocks, constrained, sdc, routing, lvs and levels had not reported at landing.
+  passed lock, coverage, rtl, macros, electrical, parasitics, slack and corners, while power, ir, exceptions, clocks, constrained, sdc, routing, lvs and levels had not reported when the run was stopped to land this commit.
 - Flat timing across both levels misses at the stream port at SS: setup by
   13.7 ps from `m_axis_tready` into the release engine and hold by 9.6 ps at
   the `m_axis_tdata` outputs. The constraints count the stream's budgets
