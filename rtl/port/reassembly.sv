@@ -908,21 +908,35 @@ module reassembly #(
   // receive FIFO is at its mark is given up: it needs nothing more, so stage C
   // moves on and the port bus is never held for buffer. So is a frame whose
   // own context has a close pending, which waits in order behind the frame and
-  // may be the only thing that can free its page. The terms are registers, to
-  // keep the stall paths short.
-  logic own_close_pending;
+  // may be the only thing that can free its page. So is a frame that has
+  // waited LONE_WAIT cycles while no other open context holds a page, since no
+  // close in the partition can then free one for it, and the port may take no
+  // more words. The terms are registers, to keep the stall paths short.
+  localparam int LONE_WAIT = 64;
+
+  logic                         own_close_pending;
+  logic                         others_hold;
+  logic [$clog2(LONE_WAIT):0]   lone_wait;
+
+  assign others_hold = cw_has_context ? (held_pages != 11'(release_pages)) : (held_pages != '0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       buffer_wait <= 1'b0;
       own_close_pending <= 1'b0;
+      lone_wait <= '0;
     end else begin
       buffer_wait <= c_valid && !c_go && !(ok_page && ok_descs);
       own_close_pending <= kill_pending && cw_has_context && kill_onehot[cw_index];
+      if (!buffer_wait || others_hold) begin
+        lone_wait <= '0;
+      end else if (!lone_wait[$clog2(LONE_WAIT)]) begin
+        lone_wait <= lone_wait + 1'b1;
+      end
     end
   end
 
-  assign give_up = buffer_wait && (high_water || own_close_pending);
+  assign give_up = buffer_wait && (high_water || own_close_pending || lone_wait[$clog2(LONE_WAIT)]);
 
   assign write_valid = need_write && ok_page && ok_descs && ok_job;
   assign write_tag = {1'b0, write_page, write_index[4:0]};
