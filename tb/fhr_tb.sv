@@ -1092,6 +1092,8 @@ module fhr_tb;
     quota_held_by_contexts();
     $display("errors: a frame waiting for a page that the quota holds took %0.2f us", ($realtime - phase_start) / 1000.0);
     age_behind_wait();
+    lone_wait();
+    last_close_returns();
   endtask
 
   // Late short sections closed on every port at once, with one short frame behind them and a
@@ -1324,6 +1326,226 @@ module fhr_tb;
     end
     apb.chain_end();
     $display("%s: open contexts aging out behind a frame waiting for a page took %0.2f us", sb.test_name,
+             ($realtime - phase_start) / 1000.0);
+  endtask
+
+  // A whole frame at a QUOTA of 0 that needs a ninth page with no other open context in its
+  // partition. Ports 3 and 4 are idle with their grant queues full when their QUOTA is written
+  // 0, so each keeps its 8 granted pages, and each then takes one burst with one whole frame of
+  // 1,034 to 1,084 bytes (PORT_ID 0x1400), whose ninth page is needed near the burst's trailer
+  // with the receive FIFO below its mark. Once the bursts have ended at the pins, port 3 and the
+  // release engine are disabled and port 4 stays enabled. Both frames must be given up and
+  // counted in BUFFER_DROP within 2 slots of the burst, their pages must return so that
+  // buffer_empty is 1 and a HOLD write is accepted, and with QUOTA 128 the next frame of each
+  // port must stream.
+  task automatic lone_wait();
+    localparam int PORT_OFF = 3;
+    localparam int PORT_ON = 4;
+    int ports[2];
+    section_c waiting[2];
+    section_c later[2];
+    burst_c b;
+    logic [31:0] value;
+    logic [31:0] status;
+    logic [31:0] unused;
+    bit error;
+    int p;
+    realtime phase_start;
+    realtime burst_end;
+    phase_start = $realtime;
+    ports = '{PORT_OFF, PORT_ON};
+    core_reset(100.0);
+    wait_init_done();
+    set_defaults();
+    for (int k = 0; k < PORTS; k++)
+      sb.budget[k] = 3000;
+    configure(8, 8);
+    wait_pool_idle(2000.0);
+    apb.check_pool();
+
+    // QUOTA 0 with the grant queues full, then one frame a port
+    apb.chain_begin();
+    foreach (ports[i])
+      apb.write(A_QUOTA + 12'(4 * ports[i]), 0);
+    apb.chain_end();
+    foreach (ports[i]) begin
+      p = ports[i];
+      sb.quota[p] = 0;
+      waiting[i] = sb.good(p, $urandom_range(1030, 1080), 11);
+      waiting[i].fault_mask = 1 << OUT_BUFFER;
+      b = sb.new_burst(p, 6);
+      b.frames.push_back(sb.whole(waiting[i], 'h1400));
+      sb.enqueue_burst(p, b);
+    end
+    wait_ports_idle();
+    apb.write(part_addr(PORT_OFF, P_CTRL), 0);
+    sb.port_on[PORT_OFF] = 1'b0;
+    apb.write(A_CTRL, 0);
+
+    // Given up within 2 slots of the burst
+    burst_end = last_valid_half[PORT_OFF] > last_valid_half[PORT_ON] ? last_valid_half[PORT_OFF] : last_valid_half[PORT_ON];
+    if ($realtime < burst_end + 2.0 * (1 << sb.slot_shift))
+      #(burst_end + 2.0 * (1 << sb.slot_shift) - $realtime);
+    foreach (ports[i]) begin
+      apb.read(part_addr(ports[i], P_COUNTERS + 4 * C_BUFFER_DROP), value);
+      if (value != 1)
+        sb.fail($sformatf("lone wait: port %0d (%s) BUFFER_DROP = %0d 2 slots after its burst, expected 1: its frame still waits for a ninth page that no close can free",
+                          ports[i], ports[i] == PORT_OFF ? "disabled" : "enabled", value));
+    end
+
+    // Pages back in the free map, none granted at QUOTA 0
+    for (int i = 0; i <= 20; i++) begin
+      apb.read(A_STATUS, status);
+      if (status[24])
+        break;
+      #100;
+    end
+    if (!status[24] || status[10:0] != IDLE_FREE_PAGES + 16 || status[20:12] != IDLE_FREE_DESCS)
+      sb.fail($sformatf("lone wait: STATUS %h after the drops: free pages %0d, free descriptors %0d, buffer_empty %0d, expected %0d, %0d and 1",
+                        status, status[10:0], status[20:12], status[24], IDLE_FREE_PAGES + 16, IDLE_FREE_DESCS));
+
+    // HOLD is written with every partition and the release engine disabled
+    apb.chain_begin();
+    for (int k = 0; k < PORTS; k++)
+      if (sb.port_on[k]) begin
+        apb.write(part_addr(k, P_CTRL), 0);
+        sb.port_on[k] = 1'b0;
+      end
+    apb.chain_end();
+    apb.access(1'b1, part_addr(PORT_OFF, P_HOLD), 5, unused, error);
+    if (error)
+      sb.fail("lone wait: HOLD write refused with every partition and the release engine disabled");
+    apb.expect_value(part_addr(PORT_OFF, P_HOLD), 5, 32'hFF);
+    apb.write(part_addr(PORT_OFF, P_HOLD), sb.hold[PORT_OFF]);
+
+    // QUOTA 128 again, and the next frame of each port streams
+    apb.chain_begin();
+    foreach (ports[i]) begin
+      apb.write(A_QUOTA + 12'(4 * ports[i]), 128);
+      sb.quota[ports[i]] = 128;
+    end
+    apb.chain_end();
+    apb.write(A_CTRL, 1);
+    apb.chain_begin();
+    for (int k = 0; k < PORTS; k++) begin
+      apb.write(part_addr(k, P_CTRL), 1);
+      sb.port_on[k] = 1'b1;
+    end
+    apb.chain_end();
+    #300;
+    foreach (ports[i]) begin
+      later[i] = sb.good(ports[i], $urandom_range(1030, 1080), 11);
+      b = sb.new_burst(ports[i], 6);
+      b.frames.push_back(sb.whole(later[i], 'h1400));
+      sb.enqueue_burst(ports[i], b);
+    end
+    wait_ports_idle();
+    for (int k = 0; k < PORTS; k++)
+      apb.ready_at[k] = last_valid_half[k] + PORT_SETTLE_NS;
+    apb.check_port_counters(1'b0, seed + test_index, 1'b0);
+    foreach (ports[i])
+      check_counters_of(ports[i], '{C_RX_OVERFLOW, C_BUFFER_DROP, C_FRAMES_OK}, "lone wait");
+    drain();
+    apb.check_top_counters();
+    foreach (later[i])
+      if (!later[i].released)
+        sb.fail($sformatf("lone wait: section %0d (port %0d), the frame after the one given up, never left",
+                          later[i].id, ports[i]));
+    $display("%s: a frame waiting for a page with no other open context took %0.2f us", sb.test_name,
+             ($realtime - phase_start) / 1000.0);
+  endtask
+
+  // Close to grant at port 2's pins: the cycle of the first message and of the FREE after the
+  // probe is armed, then the first page grant after that FREE
+  bit close_probe_armed = 1'b0;
+  longint close_first_cycle = -1;
+  longint close_free_cycle = -1;
+  longint close_grant_cycle = -1;
+
+  always @(posedge core_clk)
+    if (close_probe_armed) begin
+      if (close_first_cycle < 0 && dut.u_port_2.sec_valid === 1'b1)
+        close_first_cycle = cycle;
+      if (close_free_cycle < 0 && dut.u_port_2.sec_valid === 1'b1 && dut.u_port_2.sec_kind === 2'd3)
+        close_free_cycle = cycle;
+      else if (close_free_cycle >= 0 && close_grant_cycle < 0 && dut.u_port_2.grant_valid === 1'b1
+               && dut.u_port_2.grant_kind === 1'b0)
+        close_grant_cycle = cycle;
+    end
+
+  // A whole frame at its QUOTA behind one other open context, whose age-out frees the pages that
+  // it waits for. Port 2 at QUOTA 17, AGE_LIMIT 4 and HOLD 8 takes one burst with the first 1,900 bytes
+  // of a 1,950-byte frame (PORT_ID 0x1410, 15 pages) and a whole frame of 264 to 300 bytes
+  // (0x1411), which waits for its third page with the receive FIFO below its mark. The context
+  // must age out, and the frame must get its page, be committed and stream. The bench prints the
+  // core cycles from the close's FREE at the partition's pins to the next page grant there.
+  task automatic last_close_returns();
+    localparam int PORT = 2;
+    localparam int AGE = 4;
+    localparam int AGED_BY = AGE + 3;
+    section_c open_frame;
+    section_c waiting;
+    burst_c b;
+    logic [31:0] value;
+    realtime phase_start;
+    phase_start = $realtime;
+    core_reset(100.0);
+    wait_init_done();
+    set_defaults();
+    for (int k = 0; k < PORTS; k++)
+      sb.budget[k] = 3000;
+    sb.quota[PORT] = 17;
+    sb.age_limit[PORT] = AGE;
+    sb.hold[PORT] = AGE + 4;
+    configure(8, 8);
+    wait_pool_idle(2000.0);
+
+    open_frame = sb.good(PORT, 1946, 12);
+    waiting = sb.good(PORT, $urandom_range(260, 296), 13);
+    b = sb.new_burst(PORT, 7);
+    b.frames.push_back(sb.fragment_of(open_frame, 'h1410, 0, 1900, 1'b0));
+    b.frames.push_back(sb.whole(waiting, 'h1411));
+    sb.enqueue_burst(PORT, b);
+    sb.count(PORT, C_AGE_OUTS, 1'b1, 1);
+    wait_ports_idle();
+    waiting.r_hi = sb.wrap16(open_frame.first_hi + AGED_BY + sb.hold[PORT]);
+
+    // Still waiting, and still open, at the age limit
+    while (sb.sdiff(sb.slot_now(), open_frame.first_lo + AGE) < 0)
+      #10;
+    close_probe_armed = 1'b1;
+    apb.read(part_addr(PORT, P_COUNTERS + 4 * C_AGE_OUTS), value);
+    if (value != 0)
+      sb.fail($sformatf("last close returns: port %0d AGE_OUTS = %0d %0d slots after the first fragment", PORT, value, AGE));
+    apb.read(part_addr(PORT, P_COUNTERS + 4 * C_BUFFER_DROP), value);
+    if (value != 0)
+      sb.fail($sformatf("last close returns: port %0d BUFFER_DROP = %0d while an open context still holds pages, expected 0", PORT, value));
+
+    // Aged out, and the frame's page granted
+    while (sb.sdiff(sb.slot_now(), open_frame.first_hi + AGED_BY) < 0)
+      #10;
+    close_probe_armed = 1'b0;
+    apb.read(part_addr(PORT, P_COUNTERS + 4 * C_AGE_OUTS), value);
+    if (value != 1)
+      sb.fail($sformatf("last close returns: port %0d AGE_OUTS = %0d %0d slots after the first fragment, expected 1", PORT, value, AGED_BY));
+    if (close_free_cycle < 0 || close_grant_cycle < 0)
+      sb.fail($sformatf("last close returns: port %0d saw %s after the age limit", PORT,
+                        close_free_cycle < 0 ? "no FREE" : "no page grant after the FREE"));
+    else
+      $display("%s: close to page grant at port %0d's pins, %0d cycles from the close's first message, %0d from its FREE",
+               sb.test_name, PORT, close_grant_cycle - close_first_cycle, close_grant_cycle - close_free_cycle);
+
+    wait_ports_idle();
+    for (int k = 0; k < PORTS; k++)
+      apb.ready_at[k] = last_valid_half[k] + PORT_SETTLE_NS;
+    apb.check_port_counters(1'b0, seed + test_index, 1'b0);
+    check_counters_of(PORT, '{C_RX_OVERFLOW, C_BUFFER_DROP, C_AGE_OUTS, C_FRAMES_OK}, "last close returns");
+    drain();
+    apb.check_top_counters();
+    if (!waiting.released)
+      sb.fail($sformatf("last close returns: section %0d (port %0d), the frame that waited behind the last open context, never left",
+                        waiting.id, PORT));
+    $display("%s: a frame waiting for the pages of the last open context took %0.2f us", sb.test_name,
              ($realtime - phase_start) / 1000.0);
   endtask
 
@@ -4651,6 +4873,7 @@ module fhr_tb;
       end
       "errors": begin
         test_index = 1;
+        watchdog_ns = 100000.0;
         test_errors();
       end
       "fragments": begin
@@ -4725,6 +4948,16 @@ module fhr_tb;
         test_index = 18;
         power_up();
         bad_fcs_frame_ends();
+      end
+      "lone_wait": begin
+        test_index = 19;
+        power_up();
+        lone_wait();
+      end
+      "last_close_returns": begin
+        test_index = 20;
+        power_up();
+        last_close_returns();
       end
       default: sb.fail($sformatf("unknown test %s", sb.test_name));
     endcase
