@@ -1455,30 +1455,14 @@ module fhr_tb;
              ($realtime - phase_start) / 1000.0);
   endtask
 
-  // Close to grant at port 2's pins: the cycle of the first message and of the FREE after the
-  // probe is armed, then the first page grant after that FREE
+  // Port 2's close probe, bound in RTL runs outside sign-off, counts while this is set
   bit close_probe_armed = 1'b0;
-  longint close_first_cycle = -1;
-  longint close_free_cycle = -1;
-  longint close_grant_cycle = -1;
-
-  always @(posedge core_clk)
-    if (close_probe_armed) begin
-      if (close_first_cycle < 0 && dut.u_port_2.sec_valid === 1'b1)
-        close_first_cycle = cycle;
-      if (close_free_cycle < 0 && dut.u_port_2.sec_valid === 1'b1 && dut.u_port_2.sec_kind === 2'd3)
-        close_free_cycle = cycle;
-      else if (close_free_cycle >= 0 && close_grant_cycle < 0 && dut.u_port_2.grant_valid === 1'b1
-               && dut.u_port_2.grant_kind === 1'b0)
-        close_grant_cycle = cycle;
-    end
 
   // A whole frame at its QUOTA behind one other open context, whose age-out frees the pages that
-  // it waits for. Port 2 at QUOTA 17, AGE_LIMIT 4 and HOLD 8 takes one burst with the first 1,900 bytes
-  // of a 1,950-byte frame (PORT_ID 0x1410, 15 pages) and a whole frame of 264 to 300 bytes
-  // (0x1411), which waits for its third page with the receive FIFO below its mark. The context
-  // must age out, and the frame must get its page, be committed and stream. The bench prints the
-  // core cycles from the close's FREE at the partition's pins to the next page grant there.
+  // it waits for. Port 2 at QUOTA 17, AGE_LIMIT 4 and HOLD 8 takes one burst with the first
+  // 1,900 bytes of a 1,950-byte frame (PORT_ID 0x1410, 15 pages) and a whole frame of 264 to
+  // 300 bytes (0x1411), which waits for its third page with the receive FIFO below its mark. The
+  // context must age out, and the frame must get its page, be committed and stream.
   task automatic last_close_returns();
     localparam int PORT = 2;
     localparam int AGE = 4;
@@ -1528,13 +1512,6 @@ module fhr_tb;
     apb.read(part_addr(PORT, P_COUNTERS + 4 * C_AGE_OUTS), value);
     if (value != 1)
       sb.fail($sformatf("last close returns: port %0d AGE_OUTS = %0d %0d slots after the first fragment, expected 1", PORT, value, AGED_BY));
-    if (close_free_cycle < 0 || close_grant_cycle < 0)
-      sb.fail($sformatf("last close returns: port %0d saw %s after the age limit", PORT,
-                        close_free_cycle < 0 ? "no FREE" : "no page grant after the FREE"));
-    else
-      $display("%s: close to page grant at port %0d's pins, %0d cycles from the close's first message, %0d from its FREE",
-               sb.test_name, PORT, close_grant_cycle - close_first_cycle, close_grant_cycle - close_free_cycle);
-
     wait_ports_idle();
     for (int k = 0; k < PORTS; k++)
       apb.ready_at[k] = last_valid_half[k] + PORT_SETTLE_NS;
