@@ -26,7 +26,7 @@ import json, sys
 design = json.load(open("designs/fhr_top.json"))
 files = design["files"] + design["bench"]["files"]
 with open(sys.argv[1], "w") as listing:
-    listing.write("\n".join(["tb/fhr_bank_model.sv"] + files + ["tb/fhr_link_monitor.sv", "tb/fhr_desc_map_check.sv"]) + "\n")
+    listing.write("\n".join(["tb/fhr_bank_model.sv"] + files + ["tb/fhr_link_monitor.sv", "tb/fhr_desc_map_check.sv", "tb/fhr_close_probe.sv"]) + "\n")
 PY
 ls "$out"/fakeram*.v >> "$out/files.f"
 
@@ -37,8 +37,9 @@ status=$?
 set -e
 grep -E '^(cut|fragments|drop_tails|commit_hold|FIGURE)' "$out/run.log" | tail -n 14 || true
 grep -E '^link_monitor: .*(first word lost|cycles before|top )' "$out/run.log" || true
+grep -E '^close_probe: ' "$out/run.log" || true
 grep -E '^desc_map_check: ' "$out/run.log" || echo "$name: the descriptor map check printed no count"
-last=$(grep -v -e '^\s*$' -e '^link_monitor: ' -e '^desc_map_check: ' "$out/run.log" | tail -n 1)
+last=$(grep -v -e '^\s*$' -e '^link_monitor: ' -e '^desc_map_check: ' -e '^close_probe: ' "$out/run.log" | tail -n 1)
 if [ "$status" -ne 0 ] || [ "$last" != "BENCH PASS" ] || ! grep -q '^desc_map_check: ' "$out/run.log"; then
     echo "$name: FAIL (exit $status, log $out/run.log)"
     exit 1
