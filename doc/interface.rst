@@ -407,9 +407,13 @@ waited a cycle for a page or for descriptors is given up. It writes no more
 words, the rest of its fragments are taken and discarded, and at its end it
 is dropped with all that it holds freed. So is a frame that has waited a
 cycle for a page or for descriptors while an age-out or reclaim of its own
-context is pending (Reassembly), whatever the FIFO holds. A committed section
-that waits for its descriptor while the mark is reached is dropped the same
-way. All three are counted in ``BUFFER_DROP`` (Frame checks). The top grants
+context is pending (Reassembly), whatever the FIFO holds, and a frame that
+has waited 64 cycles for a page or for descriptors while no other open
+context of its partition holds a page, since no close can then free one. A
+whole frame that needs more pages than its port's ``QUOTA`` leaves is thus
+given up after the last words of a burst, and on a disabled port. A committed
+section that waits for its descriptor while the mark is reached is dropped
+the same way. All of these are counted in ``BUFFER_DROP`` (Frame checks). The top grants
 up to two pages and two descriptors a cycle (Messages), so a burst of frame
 ends on every port gives no section up while the top holds free pages and
 descriptors. Inputs that run a port out of pages or descriptors lose no

@@ -583,6 +583,20 @@ the frame, so reassembly also gives the frame up when a close of its own
 context is pending (a register, set from the pending kill's one-hot index and
 stage C's context index). The close then follows the fragment's end.
 
+Where no other open context holds a page, no close in the partition can free
+one for the waiting frame. A whole frame has no context, and on a port whose
+``QUOTA`` lies below the pages that the frame holds, or on a disabled port,
+no page and no word may ever come. Reassembly therefore also gives the frame
+up once it has waited ``LONE_WAIT`` = 64 cycles in a row while the pages that
+open contexts hold, less its own, are none (the count of held pages that the
+reclaim cap uses). The limit allows for the pages of the last other context
+to come back as a grant after its close: its end job, the FREE on the link,
+the page map, the allocator's registered quota test and the grant. On the
+bench the grant reaches the partition's pins 16 cycles after the close's
+first message leaves them, on every seed, to which the cycles inside the
+partition add a few (testbench plan, A frame behind the last open context).
+Closes queued behind other ports' FREEs at the page map can take longer.
+
 Link order
 ----------
 
