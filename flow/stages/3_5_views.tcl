@@ -137,6 +137,21 @@ if {$view eq "abstract"} {
 
 # Timing view of this corner, with the test controls free as in the flow's constraints
 set library ${view_out}_$view.lib
+
+# Clock summary of this corner for the parent: the core_clk registers and their mean arrival
+# from the clock pin. A view carries no register latency, so the parent adds this to the
+# arrival at the pin when it takes port budgets from the mean arrival of the whole block.
+set clock_sinks [::clock_arrival::sinks core_clk]
+if {[dict size $clock_sinks] != 1} {
+  puts "Error: no single-corner core_clk arrivals for the clock summary"
+  exit 1
+}
+set clock_pins [lindex [dict values $clock_sinks] 0]
+set clock_mean [::clock_arrival::mean $clock_pins]
+set summary [open ${view_out}_$view.clock w]
+puts $summary [format "core_clk %d %.3f" [dict size $clock_pins] $clock_mean]
+close $summary
+puts [format "view %s: core_clk %d registers, mean arrival %.1f ps" $view [dict size $clock_pins] $clock_mean]
 write_timing_model -library_name ${design}_$view -cell_name $design $library.merged
 
 # The reset pins' arcs come from functional mode. With the test controls free, a reset pin's
