@@ -26,10 +26,18 @@ set_output_delay {*}$scan_side -min 0 [get_ports {scan_out[*]}]
 
 # The tester holds the functional ports during shift with the budget of shift mode. Both
 # budgets stand on each port, so that repair also sees these paths under scan_clk.
-set functional_inputs [get_ports {rx_data[*] rx_start[*] rx_valid[*] tod[*] m_axis_tready apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set lane_inputs [get_ports {rx_data[*] rx_start[*] rx_valid[*]}]
+set functional_inputs [get_ports {tod[*] m_axis_tready apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
 set functional_outputs [get_ports {m_axis_tdata[*] m_axis_tkeep[*] m_axis_tlast m_axis_tuser[*] m_axis_tvalid apb_prdata[*] apb_pready apb_pslverr}]
 set_input_delay {*}$scan_side -max 4000 -add_delay $functional_inputs
 set_input_delay {*}$scan_side -min 0 -add_delay $functional_inputs
+set_input_delay {*}$scan_side -max 4000 -add_delay $lane_inputs
+# The lanes' early budget in shift stands 20 ps below sign-off's. This session's reference
+# pin is picked before extraction and reads the lanes' shift hold up to 14 ps short of
+# sign-off's (run r024 at FF), and repair then buffered some bits of a lane but not others,
+# which broke the lane's data-minus-clock spread. Unbuffered, the lanes held over 26 ps in
+# sign-off's shift mode in that run, and sign-off still holds them to the full budget.
+set_input_delay {*}$scan_side -min -20 -add_delay $lane_inputs
 set_output_delay {*}$scan_side -max 4000 -add_delay $functional_outputs
 set_output_delay {*}$scan_side -min 0 -add_delay $functional_outputs
 

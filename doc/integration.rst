@@ -335,12 +335,17 @@ their cells.
        port budgets counted from the mean clock arrival
 
 The top's views are written from its routed database after three ECO
-stages. The input ECO (``5_4_input_eco``) repairs setup from the input ports
-against budgets that count from the block's mean clock arrival, which the
-partitions' trees make later than the top's registers alone do. The hold ECO
+stages. Sign-off takes a port budget from the mean clock arrival of the
+layout that it reads: the top's registers in the top's own run, and every
+register of the block in flat timing, where the partitions' trees put the
+mean later. The input ECO (``5_4_input_eco``) takes the stream and ``tod``
+budgets against both means after extraction and repairs setup. The partitions' registers count
+from each partition view's clock summary (``views/fhr_port_*_SS.clock`` and
+``_FF.clock``: the count of ``core_clk`` registers and their mean arrival from
+the clock pin), added to the arrival at each instance's pin. The hold ECO
 (``5_5_hold_eco``) buffers the chain inputs against ``core_clk`` and the
 functional inputs against ``scan_clk``, two hold relations that the flow's
-constraints do not time. The clock ECO (``5_6_clock_eco``) moves clock cells
+constraints do not time, and keeps both budgets. The clock ECO (``5_6_clock_eco``) moves clock cells
 on the paths of the latest ``core_clk`` sinks to a faster threshold voltage,
 until every top sink is within 585 ps at SS (design specification, core_clk
 tree).

@@ -8,10 +8,11 @@ set flow_floorplan_tcl flow/fhr_top/floorplan.tcl
 set flow_utilization 0.52
 # The outline was frozen with the RTL at 613.44 um. The partitions grew at 58% with the job
 # queue of 8 and the receive FIFO of 32 words, and the top with the link FIFOs of 20 entries
-# (design specification, Frame ends back to back, Receive FIFO high-water mark, Link credits
-# and receive FIFOs), so the held area needs a side of 642.43 um for 52%; 639.36 um is the
-# grid step below it, 52.5%
-set flow_die_side 639.36
+# and the allocator and page map that grant two pages and free four FREEs a cycle (design
+# specification, Frame ends back to back, Receive FIFO high-water mark, Link credits and
+# receive FIFOs), so the held area needs a side of 647.16 um for 52%; 648.00 um is the grid
+# step above it
+set flow_die_side 648.00
 set flow_site asap7sc7p5t
 set flow_outline_grid 2.16
 set flow_core_margin 2.16
@@ -80,8 +81,12 @@ set flow_sram_clock_strong_buffer BUFx12f_ASAP7_75t_L
 set flow_sram_clock_delay_buffer BUFx2_ASAP7_75t_L
 set flow_direct_clock_ports {rx_fwd_clk*}
 set flow_clock_rc_layer M5
-set flow_cts_root_buf BUFx12f_ASAP7_75t_L
-set flow_cts_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# The tree is built in SLVT. It balances the top's registers against the partitions' pins
+# plus their own trees (about 240 ps at SS), so the trunk to those pins sets the insertion.
+# In LVT that trunk took two more levels on the 648 um L than on 639.36 um, and the tree
+# reached 697 ps at its estimate against 590 (run r025); in SLVT it reaches 572 ps.
+set flow_cts_root_buf BUFx12f_ASAP7_75t_SL
+set flow_cts_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set flow_cts_max_skew 20
 # A balanced tree without skew spent on data paths. Skew on purpose made the whole tree
 # about 50 ps later, past the 595 ps insertion limit.
@@ -96,6 +101,9 @@ set flow_hold_margin 15
 set flow_eco_setup_margin 5
 set flow_eco_hold_margin 10
 set flow_eco_slew_margin 5
+# Margin of the ECOs' port budgets against the top's and the block's mean clock arrival, for
+# the partitions' mean from their own extraction and the reference pin's derate
+set flow_eco_budget_margin 5
 
 # Fillers and decaps, largest first
 set flow_fill_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R DECAPx10_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx4_ASAP7_75t_SL DECAPx2_ASAP7_75t_SL DECAPx1_ASAP7_75t_SL FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

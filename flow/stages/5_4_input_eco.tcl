@@ -1,18 +1,15 @@
-# Setup ECO for the top's input ports on the routed database. A port budget counts from the
-# mean clock arrival of the layout, and in the whole block the partitions' own trees put that
-# mean later than the top's registers alone do, so a path from an input port to a top
-# register has less time in the block than in this stage's timing. In run r018 the flat
-# timing of m_axis_tready into the release engine was 24.5 ps worse than the top's (14.9 ps
-# of reference arrival, the rest path and capture), so this repair takes the inputs'
-# late budgets that much tighter, with the ECO's margin on top.
+# Setup ECO for the top's input ports on the routed database. Sign-off takes a port budget
+# from the mean clock arrival of the layout it reads: the top's registers in the top's own
+# run, every register of the block in flat timing, where the partitions' trees put the mean
+# later. This repair takes both budgets after extraction, with the partitions' registers
+# counted from their views' clock summaries.
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] block_reference.tcl]
 load_stage
 
 extract_for_timing $::env(STAGE_OUT).before.spef
-set input_margin 25
 set block_outside [at_mean_arrival core_clk]
-set_input_delay {*}$block_outside -max [expr {385 + $input_margin}] -add_delay [get_ports {tod[*]}]
-set_input_delay {*}$block_outside -max [expr {480 + $input_margin}] -add_delay [get_ports m_axis_tready]
+set_block_budgets $block_outside [block_reference_offsets $block_outside] $flow_eco_budget_margin
 report_worst_slack -max
 report_worst_slack -min
 

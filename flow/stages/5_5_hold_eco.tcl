@@ -6,6 +6,7 @@
 # by 1.6 ps). Here both budgets take the ECO's hold margin below the mean arrival, and only
 # paths under that margin get buffers.
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] block_reference.tcl]
 load_stage
 
 extract_for_timing $::env(STAGE_OUT).before.spef
@@ -15,15 +16,10 @@ set hold_budget [expr {-$flow_eco_hold_margin}]
 set_input_delay {*}$core_side -min $hold_budget -add_delay [get_ports {scan_in[*]}]
 set_input_delay {*}$scan_side -min $hold_budget -add_delay [get_ports {tod[*] m_axis_tready apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
 
-# The input ECO's late budgets stay in force, so that the hold repair keeps setup on the
-# paths from tod and m_axis_tready. In run r024 this repair strung hold buffers on
-# m_axis_tready's paths into the release engine against the plain budgets, and flat timing
-# read -27 ps there. The stream outputs' early budget is 10 ps later than the constraints',
-# for the same difference of reference at the block (flat timing: -2.6 ps at SS).
-set input_margin 25
-set_input_delay {*}$core_side -max [expr {385 + $input_margin}] -add_delay [get_ports {tod[*]}]
-set_input_delay {*}$core_side -max [expr {480 + $input_margin}] -add_delay [get_ports m_axis_tready]
-set_output_delay {*}$core_side -min 10 -add_delay [get_ports {m_axis_tdata[*] m_axis_tkeep[*] m_axis_tlast m_axis_tuser[*] m_axis_tvalid}]
+# The input ECO's budgets against both means stay in force, so that the hold repair keeps
+# setup on the paths from tod and m_axis_tready, and the stream outputs get their early
+# budget against the later mean
+set_block_budgets $core_side [block_reference_offsets $core_side] $flow_eco_budget_margin
 report_worst_slack -max
 report_worst_slack -min
 
