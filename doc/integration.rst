@@ -43,17 +43,18 @@ renewed with ``make readback-tables`` after each closing or release run.
 Outline and placement
 =====================
 
-The block is an L: a square of 639.36 x 639.36 um less its upper-right
-quarter, the 319.68 x 319.68 um notch, which belongs to the OLT's timing unit.
-The L covers 306,586 um², and its bounding box of 408,781 um² is what the
-sign-off counts as die area (r021). The job queue of 8 entries and the
+The block is an L: a square of 648.00 x 648.00 um less its upper-right
+quarter, the 324.00 x 324.00 um notch, which belongs to the OLT's timing unit.
+The L covers 314,928 um², and its bounding box of 419,904 um² is what the
+sign-off counts as die area (r025). The job queue of 8 entries and the
 receive FIFO of 32 words set each partition's size, and the link FIFOs of 20
-entries add to the top (design specification, Frame ends back to back,
+entries, the allocator's two grants a cycle and the page map's four FREEs a
+cycle add to the top (design specification, Frame ends back to back,
 Receive FIFO high-water mark, and Link credits and receive FIFOs). The top's
-synthesis has 77,392 cells (r021), the 8 partitions and 19 SRAMs among them,
-so the floorplan asks for a 642.43 um side at 52% utilization. The side is set
-at 639.36 um, the grid step below that, and the L starts at 52.50% (r021,
-floorplan stage). The bounding box is 8.6% over the die-area goal of
+synthesis has 88,191 cells (r025), the 8 partitions and 19 SRAMs among them,
+so the floorplan asks for a 647.16 um side at 52% utilization. The side is
+set at 648.00 um, the grid step above that, and the L starts at 51.86%
+(r025, floorplan stage). The bounding box is 11.6% over the die-area goal of
 376,309 um² that the outline frozen with the RTL set (a 613.44 um side), and
 the goal is listed as open. The origin is the outer lower-left corner, and
 the block is placed unrotated (R0), because ports 0 to 3 must abut their PHYs
@@ -66,27 +67,27 @@ on the bottom edge and ports 4 to 7 on the left edge.
    * - Item
      - Value
    * - Bounding box
-     - (0, 0) to (639.36, 639.36) um
+     - (0, 0) to (648.00, 648.00) um
    * - Notch
-     - (319.68, 319.68) to (639.36, 639.36) um, no cells and no wires of
+     - (324.00, 324.00) to (648.00, 648.00) um, no cells and no wires of
        the block
    * - Keep-out inside the block at the notch
      - the block's own routing blockage stands 0.5 um back from the notch
        edges, and its core stops 2.16 um short of the notch, top and right
        edges (r021)
    * - Partitions
-     - 105.894 x 105.840 um each (r021), 3.456 um back from the PHY edge,
+     - 106.380 x 106.380 um each (r025), 3.456 um back from the PHY edge,
        with their lower-left corners at x (ports 0 to 3) or y (ports 4 to 7)
-       of 120.960, 238.464, 355.968 and 473.472 um, so 11.610 um apart along
-       the bottom edge and 11.664 um along the left edge (r021)
+       of 121.824, 240.192, 358.560 and 476.928 um, so 11.988 um apart along
+       both edges (r025)
    * - Abstract
-     - ``fhr_top/views/fhr_top.lef``, ``CLASS BLOCK``, ``SIZE 639.36 BY
-       639.36``
+     - ``fhr_top/views/fhr_top.lef``, ``CLASS BLOCK``, ``SIZE 648 BY
+       648``
 
 The abstract's size is the bounding box, but its obstructions cover the L
-only. In the abstract of r021, on every layer from the wells to M9 and Pad,
-they are the L's two rectangles, (0, -0.023) to (639.36, 319.68) um and
-(0, 319.68) to (319.68, 639.36) um, so the notch is free for the timing unit
+only. In the abstract of r025, on every layer from the wells to M9 and Pad,
+they are the L's two rectangles, (0, -0.023) to (648.00, 324.00) um and
+(0, 324.00) to (324.00, 648.00) um, so the notch is free for the timing unit
 on every layer. The 0.023 um below the origin is the abstract writer's own
 margin on the bottom edge. The GDS outline (layer 235/0) is the same L
 (r021).

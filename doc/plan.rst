@@ -1824,8 +1824,11 @@ the floorplan came to 54.56%, so the side is now 626.40 um (the grid step of
 4.32 um below the 628.37 um that 52% asks for), with a 313.20 um notch
 (layout trial r013 of commit 03c0378). The receive FIFO of 32 words grew the
 partitions again, and the link FIFOs of 20 entries took the top to 77,392
-cells, so the floorplan asks for 642.43 um and the side is 639.36 um, with a
-319.68 um notch (run r021).
+cells, so the floorplan asked for 642.43 um and the side was 639.36 um, with a
+319.68 um notch (run r021). The allocator's two grants a cycle and the page
+map's four FREEs a cycle took the top to 88,191 cells, 53.4% on that side,
+so the side is 648.00 um, the grid step above the 647.16 um that 52% asks
+for, with a 324.00 um notch and 51.86% (run r025).
 
 .. list-table::
    :header-rows: 1
