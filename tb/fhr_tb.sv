@@ -1526,6 +1526,143 @@ module fhr_tb;
              ($realtime - phase_start) / 1000.0);
   endtask
 
+  // A context with no later header behind its fragment stays busy, so it ages out in the gap
+  // after that fragment. Ports 0 and 4 at AGE_LIMIT 4 each take one burst of a single first
+  // fragment of 600 bytes (5 pages) and nothing after it. Each context must still be open at the
+  // age limit, must age out by 2 slots past it, and must give its pages back.
+  task automatic busy_age_out();
+    localparam int AGE = 4;
+    localparam int AGED_BY = AGE + 2;
+    int ports[2] = '{0, 4};
+    section_c open_frame[2];
+    burst_c b;
+    logic [31:0] value;
+    logic [31:0] status;
+    realtime phase_start;
+    phase_start = $realtime;
+    core_reset(100.0);
+    wait_init_done();
+    set_defaults();
+    foreach (ports[n])
+      sb.age_limit[ports[n]] = AGE;
+    configure(8, 8);
+    wait_pool_idle(2000.0);
+
+    foreach (ports[n]) begin
+      open_frame[n] = sb.good(ports[n], 1000, 14);
+      b = sb.new_burst(ports[n], 7);
+      b.frames.push_back(sb.fragment_of(open_frame[n], 'h1420 + n, 0, 600, 1'b0));
+      sb.enqueue_burst(ports[n], b);
+      sb.count(ports[n], C_AGE_OUTS, 1'b1, 1);
+    end
+    wait_ports_idle();
+
+    // Still open at the age limit
+    while (sb.sdiff(sb.slot_now(), open_frame[0].first_lo + AGE) < 0)
+      #10;
+    foreach (ports[n]) begin
+      apb.read(part_addr(ports[n], P_COUNTERS + 4 * C_AGE_OUTS), value);
+      if (value != 0)
+        sb.fail($sformatf("busy age-out: port %0d AGE_OUTS = %0d %0d slots after its fragment", ports[n], value, AGE));
+    end
+
+    // Aged out, and every page back
+    foreach (ports[n])
+      while (sb.sdiff(sb.slot_now(), open_frame[n].first_hi + AGED_BY) < 0)
+        #10;
+    foreach (ports[n]) begin
+      apb.read(part_addr(ports[n], P_COUNTERS + 4 * C_AGE_OUTS), value);
+      if (value != 1)
+        sb.fail($sformatf("busy age-out: port %0d AGE_OUTS = %0d %0d slots after its fragment, expected 1", ports[n], value, AGED_BY));
+    end
+    wait_pool_idle(1000.0);
+    apb.read(A_STATUS, status);
+    if (status[10:0] != IDLE_FREE_PAGES)
+      sb.fail($sformatf("busy age-out: STATUS shows %0d free pages after the age-outs, expected %0d", status[10:0], IDLE_FREE_PAGES));
+    for (int k = 0; k < PORTS; k++)
+      apb.ready_at[k] = last_valid_half[k] + PORT_SETTLE_NS;
+    apb.check_port_counters(1'b0, seed + test_index, 1'b0);
+    foreach (ports[n])
+      check_counters_of(ports[n], '{C_RX_OVERFLOW, C_BUFFER_DROP, C_AGE_OUTS, C_FRAMES_OK}, "busy age-out");
+    drain();
+    apb.check_top_counters();
+    $display("%s: two busy contexts aged out and freed their pages in %0.2f us", sb.test_name,
+             ($realtime - phase_start) / 1000.0);
+  endtask
+
+  // A page taken past the cap while a reclaim is outstanding asks for none. Ports 0 and 4 at
+  // PAGE_CAP 3 each take a burst of three first fragments, V and W of one page each and X of
+  // 132 bytes, whose last word starts its second page and is written with its next fragment.
+  // A later burst brings a first fragment T, whose page reclaims V, and right after it the
+  // second fragment of X, which takes its second page while that reclaim is outstanding. W must
+  // stay open and commit with the last fragments of W, X and T, with RECLAIMS at 1.
+  task automatic one_reclaim();
+    int ports[2] = '{0, 4};
+    section_c victim[2];
+    section_c older[2];
+    section_c straddle[2];
+    section_c taker[2];
+    burst_c b;
+    logic [31:0] value;
+    realtime phase_start;
+    phase_start = $realtime;
+    core_reset(100.0);
+    wait_init_done();
+    set_defaults();
+    foreach (ports[n])
+      sb.page_cap[ports[n]] = 3;
+    configure(8, 8);
+    wait_pool_idle(2000.0);
+
+    foreach (ports[n]) begin
+      victim[n] = sb.good(ports[n], 600, 15);
+      older[n] = sb.good(ports[n], 100, 16);
+      straddle[n] = sb.good(ports[n], 200, 17);
+      taker[n] = sb.good(ports[n], 100, 18);
+      b = sb.new_burst(ports[n], 7);
+      b.frames.push_back(sb.fragment_of(victim[n], 'h1430 + 4 * n, 0, 20, 1'b0));
+      b.frames.push_back(sb.fragment_of(older[n], 'h1431 + 4 * n, 0, 20, 1'b0));
+      b.frames.push_back(sb.fragment_of(straddle[n], 'h1432 + 4 * n, 0, 132, 1'b0));
+      sb.enqueue_burst(ports[n], b);
+    end
+    wait_ports_idle();
+    foreach (ports[n]) begin
+      b = sb.new_burst(ports[n], 7);
+      b.frames.push_back(sb.fragment_of(taker[n], 'h1433 + 4 * n, 0, 8, 1'b0));
+      b.frames.push_back(sb.fragment_of(straddle[n], 'h1432 + 4 * n, 132, 8, 1'b0));
+      sb.enqueue_burst(ports[n], b);
+      sb.count(ports[n], C_RECLAIMS, 1'b1, 1);
+    end
+    wait_ports_idle();
+    #200;
+    foreach (ports[n]) begin
+      apb.read(part_addr(ports[n], P_COUNTERS + 4 * C_RECLAIMS), value);
+      if (value != 1)
+        sb.fail($sformatf("one reclaim: port %0d RECLAIMS = %0d after its second burst, expected 1", ports[n], value));
+    end
+
+    // W, X and T end good
+    foreach (ports[n]) begin
+      b = sb.new_burst(ports[n], 7);
+      b.frames.push_back(sb.fragment_of(older[n], 'h1431 + 4 * n, 20, older[n].frame.size() - 20, 1'b1));
+      b.frames.push_back(sb.fragment_of(straddle[n], 'h1432 + 4 * n, 140, straddle[n].frame.size() - 140, 1'b1));
+      b.frames.push_back(sb.fragment_of(taker[n], 'h1433 + 4 * n, 8, taker[n].frame.size() - 8, 1'b1));
+      sb.enqueue_burst(ports[n], b);
+    end
+    wait_ports_idle();
+    for (int k = 0; k < PORTS; k++)
+      apb.ready_at[k] = last_valid_half[k] + PORT_SETTLE_NS;
+    apb.check_port_counters(1'b0, seed + test_index, 1'b0);
+    foreach (ports[n])
+      check_counters_of(ports[n], '{C_RX_OVERFLOW, C_BUFFER_DROP, C_RECLAIMS, C_FRAMES_OK}, "one reclaim");
+    drain();
+    apb.check_top_counters();
+    foreach (ports[n])
+      if (!older[n].released || !straddle[n].released || !taker[n].released)
+        sb.fail($sformatf("one reclaim: port %0d, a frame that the reclaim must leave open never left", ports[n]));
+    $display("%s: one reclaim for two pages past the cap took %0.2f us", sb.test_name, ($realtime - phase_start) / 1000.0);
+  endtask
+
   function automatic int rank_key(int i);
     return 16'h3C00 + 16'h111 * i;
   endfunction
@@ -4935,6 +5072,16 @@ module fhr_tb;
         test_index = 20;
         power_up();
         last_close_returns();
+      end
+      "busy_age_out": begin
+        test_index = 21;
+        power_up();
+        busy_age_out();
+      end
+      "one_reclaim": begin
+        test_index = 22;
+        power_up();
+        one_reclaim();
       end
       default: sb.fail($sformatf("unknown test %s", sb.test_name));
     endcase
