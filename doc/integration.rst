@@ -11,33 +11,21 @@ and its derivations are in the design specification, and what is seen at the
 pins and registers in the interface specification.
 
 Every figure here names the run it comes from. These notes describe the
-block as built by the closing run r024, which laid out every level from the
-RTL that mends four faults of the repairs (the top's move of N by whole laps
-of the wheel, closes beside the partitions' context pipeline, two page and
-two descriptor grants a cycle, and a page map that takes every page of four
-FREEs a cycle). The partitions' layouts are those of commit b4b1a7f and the
-top's those of commit 5ce8b7d. Figures of earlier runs (r021, r022) are
-named as such where this page keeps them, and describe the layouts before
-r024.
+block as built by the closing run r025, which laid out every level from the
+RTL that gives up a frame waiting alone for a page, on an L of 648.00 um
+with its clock tree in SLVT. The partitions' layouts are those of commit
+0d69f9c and the top's those of commit 1c48c7f. Figures of earlier runs
+(r021, r022, r024) are named as such where this page keeps them, and
+describe the layouts before r025.
 
-The sign-off of r024 did not complete. Both partition variants passed
-every check that reported, and failed gatesim by time-out (gate-level runs
-of the bench over 20 minutes on a loaded machine); their mutants had not
-finished. The top's full run was stopped by the machine's out-of-memory
-killer in its mutants check, after ten checks passed, and a run of its other
-checks without mutants, gatesim and drc followed. The project's checks that
-run beside the sign-off failed flat timing at the stream port (setup -13.7
-ps and hold -9.6 ps at SS), lane 4's spread (62.3 ps against 50) and the
-top's starting utilization (53.4%), and passed the clock targets, the
-scan shift simulation, the four-state simulation and the read-back. The
-README lists what is open.
+The sign-off of r025 passed at both partition variants (SIGNOFF PASS, 26 checks each). The top's run passed every check that reported before the notes were written (25 checks, slack among them); mutants, drc, routing, levels, goals, record had not reported, so the top has no verdict. The project's checks that run beside the sign-off passed: flat timing of both modes, the lane report, the floorplan and scan targets, the scan shift simulation, the four-state simulation and the read-back. The README lists what is open.
 
 Release 1.1 remains tag release-1.1 (commit 9721743), and release 1.0 tag
 release-1.0 (commit 3071a37). The integration notes of each release are the
 ones in its tag.
 
 The read-back is the closing run's own run of ``make readback`` on the build
-of r024, which it only reads. Tables that a script writes say so, and are
+of r025, which it only reads. Tables that a script writes say so, and are
 renewed with ``make readback-tables`` after each closing or release run.
 
 Outline and placement

@@ -100,3 +100,12 @@ r024,2026-12-26,e7d0b77,fhr_port_south,sign-off,25,30429,,0.0573,,0.0100,,0,1120
 r024,2026-12-26,e7d0b77,fhr_port_west,sign-off,25,30429,,0.0891,,0.0107,,0,11208,not finished at landing: 22 checks passed (slack lvs drc routing clocks bench coverage equiv among them); gatesim FAILED by time-out (gate-level errors run over 20 min); mutants power ir running; no record
 r024,2026-12-26,5ce8b7d,fhr_top,sign-off,25,88191,,,,,,,306586,stopped by the out-of-memory killer in mutants (two 20 GB compiles beside the partitions' runs) after 10 checks passed (lock rebuilt design size structure equiv crossings grid placement bench); no verdict
 r024,2026-12-26,5ce8b7d,fhr_top,sign-off partial,25,88191,,0.0078,,0.0041,,,306586,--only the remaining checks without mutants gatesim drc; see runs/r024_closing.rst for what reported before landing
+r025,2026-12-26,cef1033,fhr_port_south,synthesis,25,28972,12329,,,,,,,lone-wait give-up: a frame that has waited 64 cycles for a page or descriptors while no other open context holds a page is given up
+r025,2026-12-26,cef1033,fhr_port_south,layout,25,,,0.0624,0.000,0.0108,,,11317,partition laid out again from the repaired RTL (flow's own final timing at SS and FF); a second build from the same inputs gave the same DEF
+r025,2026-12-26,cef1033,fhr_port_west,layout,25,,,0.0453,0.000,0.0106,,,11317,partition laid out again from the repaired RTL (flow's own final timing at SS and FF)
+r025a,2026-12-26,0d69f9c,fhr_top,layout trial,25,,,,,,,,314928,L at 648.00 um with the LVT tree: 9 to 20 levels and 412.7 to 696.8 ps at the tree's estimate (639.36 um: 319.0 to 589.8 ps); top sinks 628.9 to 703.3 ps at the clock ECO; stopped there
+r025b,2026-12-26,0d69f9c,fhr_top,layout trial,25,,,-0.1800,-5.693,0.0146,,,314928,SLVT tree (273.7 to 571.6 ps) with the block's budgets in the constraints from the tree on: read before extraction they put the block's mean 77 ps after the top's; -179.9 ps after the tree stage; stopped at detailed routing and the budgets moved to the ECOs alone
+r025,2026-12-26,1c48c7f,fhr_top,layout,25,,,0.0071,0.000,0.0125,,,314928,closing layout: SLVT tree; input ECO offsets +7.7 ps (block after top at SS) and -6.3 ps (FF); clock ECO no swap (top sinks 500.5 to 559.8 ps)
+r025,2026-12-26,1c48c7f,fhr_top_flat,flat timing,25,,,0.0071,0.000,0.0106,,,314928,own check passed: setup +7.1 ps SS, hold +27.1 ps SS and +10.6 ps FF; core_clk insertion 569.0 ps, top skew 59.5 ps, block skew 69.1 ps at SS; every lane met, spread at most 30.4 ps
+r025,2026-12-27,0d69f9c,fhr_port_south,sign-off,25,28972,,0.0703,,0.0104,,0,11317,SIGNOFF PASS 26 checks (5 jobs beside the other variant; 8700 s); mutant survivors 21 99 101
+r025,2026-12-27,0d69f9c,fhr_port_west,sign-off,25,28972,,0.0512,,0.0108,,0,11317,SIGNOFF PASS 26 checks (5 jobs; 8594 s); mutant survivors 21 99 101

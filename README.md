@@ -11,7 +11,7 @@ late ones and marking every sequence gap.
 
 ![Top layout](doc/images/fhr_top_routed.png)
 
-The picture is the routed top of the closing run r024 (commit 5ce8b7d): the
+The picture is the routed top of the closing run r025 (commit 1c48c7f): the
 eight partitions on their PHY edges, the sixteen banks in mirrored pairs
 around the inner corner of the L, the descriptor and wheel SRAMs in the
 vertical arm, and the stream pins on its top edge. The notch belongs to the
@@ -19,62 +19,47 @@ OLT's timing unit. `make picture` redraws it from the routed DEF.
 
 ## State
 
-The RTL mends four faults left by the repairs of release 1.1's faults, each
-with a test in the bench that fails on the RTL of commit 99b59bc and passes
-on this one (Closed, below). Run r024 built every level from the mended RTL
-and ran the sign-off on every level
-([runs/r024_closing.rst](runs/r024_closing.rst)): the partitions at commit
-e7d0b77 and the top at commit 5ce8b7d. The two
-commits hold the same RTL and bench; the commits between them change only
-the top's flow scripts (the SRAM clock feeds, the input and hold ECOs and
-the clock ECO) and documents. Every figure below names its run, and the
-figures of this page come from r024 unless a row names another run.
+The RTL gives up a frame that waits alone for a page: a frame that has
+waited 64 cycles for a page or descriptors while no other open context of
+its partition holds a page is given up and counted in `BUFFER_DROP`, so a
+whole frame at a `QUOTA` below its own pages no longer waits for good after
+a burst's last words or on a disabled port (interface specification, Bursts
+and XGEM frames). The bench phase for it fails on the RTL of commit a156e7f
+and passes on this one (Closed, below). Run r025 built every level from this
+RTL ([runs/r025_closing.rst](runs/r025_closing.rst)), with a top flow that
+mends the misses of r024's layout: the partitions at commit 0d69f9c and the
+top at commit 1c48c7f. The commits between them change only the top's flow
+scripts and constraints, and documents. Every figure below names its run,
+and the figures of this page come from r025 unless a row names another run.
 
-**No level is signed off whole in r024.** The sign-off runs did not all
-finish before this commit landed. Both partition variants passed every
-check that had reported (24 checks at the south variant and 22 at the west), among them slack, clocks, bench,
-coverage, equiv, lvs and routing; gatesim failed at both by time-out, since the gate-level runs of the fragments run (south) and the errors run (west) gave no verdict within the sign-off's 20 minutes each on the loaded machine and the runs behind them did not start, and mutants (at the west variant also power and ir) had not finished. The top's full run at commit
-5ce8b7d passed its first ten checks (lock, rebuilt, design, size, structure,
-equiv, crossings, grid, placement and bench) and was then stopped by the
-machine's out-of-memory killer, while its mutants check compiled two mutated
-netlists of about 20 GB each beside the partitions' runs. A run of the top's
-remaining checks without mutants, gatesim and drc followed (passed lock, coverage, rtl, macros, electrical, parasitics, slack and corners, while power, ir, exceptions, clocks, constrained, sdc, routing, lvs and levels had not reported when the run was stopped to land this commit). The
-top's mutants, gatesim and drc checks did not run on this layout. The
-project's own checks ran: flat timing misses at the stream port, lane 4's
-spread and the top's starting utilization fail, the rest pass (below).
+**The top is not signed off in r025.** Both partition variants passed the sign-off (SIGNOFF PASS, 26 checks each). The top's run at commit 1c48c7f passed every check that reported before this commit landed (25 of them, slack among them) while mutants, drc, routing, levels, goals, record were still running, so it has no verdict. The project's own checks passed.
 
-| Level | Closing run r024 | r022 and r023 (before the four repairs) |
+| Level | Closing run r025 | r024 (before this repair) |
 |---|---|---|
-| fhr_port-south | not finished: gatesim FAILED (time-out), 24 checks passed, mutants unfinished when the runs were stopped to land this commit | r023: SIGNOFF PASS, 26 checks |
-| fhr_port-west | not finished: gatesim FAILED (time-out), 22 checks passed, mutants, power and ir unfinished when the runs were stopped to land this commit | r023: SIGNOFF PASS, 26 checks |
-| fhr_top | not finished: full run stopped by the out-of-memory killer after 10 checks passed; the run of the remaining checks passed lock, coverage, rtl, macros, electrical, parasitics, slack and corners, while power, ir, exceptions, clocks, constrained, sdc, routing, lvs and levels had not reported when the run was stopped to land this commit | r022: SIGNOFF OPEN, 29 checks passed, goals open on the listed die-area goal only |
-| Own checks | failed: flat timing (stream port at SS, below), lane 4's spread (62.3 ps, 50 allowed) and the top's starting utilization (53.4%, 52% within 1 point); passed: the clock targets in flat timing, the partitions' floorplan and scan targets, the scan shift simulation of all three levels, the four-state run and the read-back | r022: all passed |
+| fhr_port-south | SIGNOFF PASS, 26 checks (commit 0d69f9c, 5 jobs; 2 h 25 min beside the other variant) | not finished: gatesim failed by time-out |
+| fhr_port-west | SIGNOFF PASS, 26 checks (commit 0d69f9c, 5 jobs; 2 h 23 min) | not finished: gatesim failed by time-out |
+| fhr_top | not finished at landing: 25 checks passed (lock, rebuilt, design, size, structure, placement, crossings, equiv, bench, coverage, grid, power, parasitics, electrical, slack, corners, rtl, ir, gatesim, macros, exceptions, clocks, constrained, sdc, lvs), mutants, drc, routing, levels, goals, record had not reported; no verdict | not finished: stopped by the out-of-memory killer |
+| Own checks | passed: flat timing of both modes at SS and FF, the lane report, the floorplan and scan targets of all three levels (the top at 51.9%), the scan shift simulation of all three levels, the four-state run and the read-back (`make own-checks`, exit 0) | failed: flat timing at the stream port, lane 4's spread, the top's starting utilization |
 
-The repairs, in the interface specification's terms:
+The top's flow changed in four places for r025 (design specification and
+integration notes, Timing views):
 
-- N, the next slot to start, never stays 576 or more slots behind the slot
-  time. Whenever it lies 576 to 32,767 slots behind, whether release is
-  enabled or not, it moves on by whole laps of the wheel to 320 to 575
-  slots behind, so the sections filed meanwhile are dropped late and
-  counted, their flows marked, and new sections are accepted again within
-  about 3,000 cycles (Starting a slot).
-- An age-out or reclaim close of a context that the pipeline does not hold
-  is made beside it, so a frame that waits for a page never delays it, and
-  the close frees the pages that frame may wait for. A frame whose own
-  context's close is pending is given up and counted in `BUFFER_DROP`
-  (Reassembly; Bursts and XGEM frames).
-- The top grants up to two pages and two descriptors a cycle for the block,
-  still one grant a port a cycle, so frame-end bursts on every port give no
-  section up while the buffer holds free pages and descriptors (Messages).
-- The page map takes every page of four FREEs a cycle, one lane for each
-  pair of ports, beside the release and reclaim engines' frees, so drops at
-  frame end for any frame check, late ones included, no longer hold the
-  links (Bursts and XGEM frames). The interface's exclusion of such drops
-  from the line-rate promise is gone.
+- The L's side is 648.00 um, the grid step above the 647.16 um that 52%
+  asks for with the repairs' cells, so the top starts at 51.9%.
+- The clock tree is built in SLVT. It balances the top's registers against
+  the partitions' pins plus their own trees, and in LVT the trunk to those
+  pins took two more levels on the larger L (697 ps at the tree's estimate,
+  against 572 ps in SLVT).
+- The input and hold ECOs take the stream and `tod` budgets against both the
+  top's and the block's mean clock arrival after extraction, the
+  partitions' registers counted from their views' clock summaries, in
+  place of fixed allowances that r024's tree exceeded by 32 ps.
+- The lanes' shift-side early budget in the flow's constraints stands 20 ps
+  below sign-off's, so that repair no longer buffers some bits of a lane and
+  not others. Sign-off holds the lanes to the full budget.
 
-The top grew from 77,392 to 88,191 cells in synthesis with the page map's
-lanes and the second grants, and each partition from 28,577 to 30,429 cells
-with the closes beside the pipeline. The L keeps its 639.36 um side.
+The ECO stages 5_3 to 5_6 all run. The clock ECO found the top's sinks
+within its bounds in r025 and made no swap.
 
 ## Targets and results
 
@@ -83,41 +68,40 @@ uncertainty, on extracted parasitics. The runs are listed in
 [runs/runs.csv](runs/runs.csv), and the sign-off's figures are its record
 in [runs/signoff.csv](runs/signoff.csv).
 
-| Target (requirements) | r024 | Before the four repairs (r022, r023) | State |
+| Target (requirements) | r025 | r024 | State |
 |---|---|---|---|
-| core_clk 1,036.8 MHz (0.9645 ns), partitions | setup +57.3 ps (south), +89.1 ps (west) at func SS; hold +10.0 / +10.7 ps at func FF (the sign-off's slack check, 30 of 30 items each) | setup +91.7 / +79.6 ps; hold +10.1 / +9.9 ps | met |
-| core_clk, top by its partition views | the timing runs of the top's partial sign-off read setup +7.8 ps (func SS) and hold +17.9 ps (SS) and +4.1 ps (func FF); its slack check passed | setup +9.9 ps (func SS), hold +9.3 ps (func FF) and +3.3 ps (shift FF) | met |
-| core_clk, whole block, flat, both modes | setup -13.7 ps at SS (m_axis_tready into the release engine; +69.3 ps at FF), hold -9.6 ps at SS and +4.7 ps at FF at the stream outputs (shift +17.8 ps SS, +10.2 ps FF) | setup +8.6 ps SS, hold +22.7 ps SS and +10.7 ps FF | not met (Open) |
-| Lane capture at 777.6 MHz DDR, every bit of eight lanes | setup 7.5 to 67.9 ps (lane 4 lowest), hold 105.8 to 177.0 ps at SS | setup 69.3 to 69.9 ps, hold 102.9 to 130.8 ps at SS | met |
-| Lane: insertion 150 ps, skew 25 ps, spread 50 ps | 92.9 to 105.0 ps, at most 3.9 ps, 4.0 to 62.3 ps at SS: lane 4's 13 data bits carry three hold buffers each from the route ECO (functional hold is over 130 ps at both corners, so they answer the flow's shift-side budget on the functional inputs), about 60 ps over its other five bits ([runs/lane_report.txt](runs/lane_report.txt)) | 95.9 to 107.9 ps, at most 5.4 ps, at most 38.7 ps at SS | not met (lane 4's spread) |
-| core_clk insertion 595 ps | 591.2 ps at SS (370.9 ps at FF) | 584.3 ps | met |
-| core_clk skew 80 ps in a level, 100 ps across, every sink (SRAM clock pins included) | 77.6 ps top, 17.7 ps partition, 93.4 ps across at SS; 79.8 ps top and across at FF | 59.5 ps top, 19.0 ps partition, 59.5 ps across | met |
-| Partition about 26,000 cells | 30,429 cells in synthesis at CONTEXTS = 25 | 28,577 | over the plan by 17%, under the 52,000 ceiling |
-| Top: corrected plan of 56,000 cells, ceiling 112,000 | 88,191 cells in synthesis | 77,392 | under the ceiling |
-| Die at most 376,309 um2 (bounding box of the frozen L) | 639.36 x 639.36 um, 408,781 um2 (the L 306,586 um2) | the same | not met, listed |
-| Starting utilization 58% / 52% | 57.9% partition, 53.4% top (the floorplan checks) | 58.0% partition, 52.5% top | not met at the top (52% within 1 point) |
-| Channels between partitions at most 12 um | 11.61 to 11.66 um | the same | met |
-| SLVT at most 28% of cells | about 4.7% over the block (1.9% and 2.0% in the partitions, 11.9% in the top), counted from the final netlists with fill, decap and tap cells left out; `make check-targets-final` did not run | 5.24% over the block | met |
-| Static IR drop 3% per rail (2% top, 1% partition) | VDD 0.35% at the south partition (its sign-off's ir check); the top's and the west variant's ir checks had not reported | VDD 1.10%, VSS 0.92% | not measured in full |
-| Power | not read from r024's runs | 276.3 mW for the top at TT | for information |
-| No word lost at line rate on eight ports, without backpressure | 0 in the sign-off's twelve runs (seeds 1 to 5), which now hold the four faults' inputs, and in the late short drops that release 1.1 listed. One listed input gives sections up while the pool is dry, without losing words | one input listed for lost words, one for sections | met; one input listed for sections |
+| core_clk 1,036.8 MHz (0.9645 ns), partitions | setup +70.3 ps (south), +51.2 ps (west) at func SS; hold +10.4 / +10.8 ps at func FF (the sign-off's slack check, 30 of 30 items each) | setup +57.3 / +89.1 ps; hold +10.0 / +10.7 ps | met |
+| core_clk, top by its partition views | setup +5.5 ps (func SS), hold +12.6 ps (func FF) in the top sign-off's timing runs; its slack check passed | setup +7.8 ps (func SS), hold +4.1 ps (func FF), from a partial run | met |
+| core_clk, whole block, flat, both modes | setup +7.1 ps at SS and +80.6 ps at FF, hold +27.1 ps at SS and +10.6 ps at FF; shift hold +27.1 ps SS, +7.1 ps FF | setup -13.7 ps at SS, hold -9.6 ps at SS | met |
+| Lane capture at 777.6 MHz DDR, every bit of eight lanes | setup 21.3 to 82.7 ps, hold 122.7 to 155.9 ps at SS | setup 7.5 to 67.9 ps, hold 105.8 to 177.0 ps | met |
+| Lane: insertion 150 ps, skew 25 ps, spread 50 ps | 90.0 to 100.0 ps, at most 4.3 ps, 2.8 to 30.4 ps at SS ([runs/lane_report.txt](runs/lane_report.txt)) | 92.9 to 105.0 ps, at most 3.9 ps, 4.0 to 62.3 ps | met |
+| core_clk insertion 595 ps | 569.0 ps at SS (372.6 ps at FF) | 591.2 ps | met |
+| core_clk skew 80 ps in a level, 100 ps across, every sink (SRAM clock pins included) | 59.5 ps top, 69.1 ps across at SS; 59.1 ps top and across at FF | 77.6 ps top, 93.4 ps across | met |
+| Partition about 26,000 cells | 28,972 cells in synthesis at CONTEXTS = 25 | 30,429 | over the plan by 11%, under the 52,000 ceiling |
+| Top: corrected plan of 56,000 cells, ceiling 112,000 | 88,191 cells in synthesis | 88,191 | under the ceiling |
+| Die at most 376,309 um2 (bounding box of the frozen L) | 648.00 x 648.00 um, 419,904 um2 (the L 314,928 um2) | 639.36 um, 408,781 um2 | not met, listed |
+| Starting utilization 58% / 52% | 58.0% partition, 51.9% top (the floorplan checks) | 57.9% / 53.4% | met |
+| Channels between partitions at most 12 um | 11.99 um along both edges | 11.61 to 11.66 um | met |
+| SLVT at most 28% of cells | 4.74% over the block (2.22% and 1.92% in the partitions, 11.47% in the top with its SLVT clock tree), from the final netlists with fill, decap and tap cells left out (`make check-targets-final`) | about 4.7% | met |
+| Static IR drop 3% per rail (2% top, 1% partition) | VDD 0.78% and VSS 0.63% at the top (its sign-off's ir check passed, with ideal supplies at 813 and 720 bump feed points); VDD 0.33% and 0.32%, VSS 0.29% and 0.31% at the south and west partitions (their ir checks) | not measured in full | met at each level; the sum per rail across the levels was not computed (`make check-targets-final` needs the top's finished report) |
+| Power | 0.280 W for the top at TT, the total that its ir run reports (its power check passed); 8.90 mW and 8.34 mW for the south and west partitions | not read | for information |
+| No word lost at line rate on eight ports, without backpressure | 0 in the sign-off's twelve runs (seeds 1 to 5), which hold the faults' inputs of this and earlier repairs. One listed input gives sections up while the pool is dry, without losing words | the same | met; one input listed for sections |
 | Release latency at most 9 cycles, counted as in the interface specification (Latency) | 9 cycles where an append is filed as the slot falls due, otherwise 8 (design specification, Release latency). The bench's own count is 7 in the sign-off's build | the same | met |
 | One beat per cycle while a slot streams | `bench_release_stall_cycles` 0 | 0 | met |
-| Routing to M6 / M7 | routing check passed at both partitions (5 of 5 items each); the top's had not reported | routing check passed at both levels | met at the partitions, not measured at the top |
+| Routing to M6 / M7 | routing check passed at both partitions (5 of 5 items each); the top's had not reported at landing | passed at the partitions | met at the partitions, not measured at the top |
 
-The listed items in `signoff/pending`, each with its run (bench of commit
-465675f):
+The listed items in `signoff/pending`, each with its run:
 
-| Item | Run | Outcome on seeds 1 to 5 |
+| Item | Run | Outcome |
 |---|---|---|
-| The die-area goal (`fhr_top:goals:die_area_um2`) | the top's sign-off | the L's bounding box is 639.36 x 639.36 um, 408,781 um2, against the frozen 376,309 um2 |
-| Three whole 2-page frames behind the 25 shortest frame ends of every burst (`bench_short_whole`) | `make bench-short-whole` | No word lost. One to three sections a port given up for buffer on seeds 1, 2, 3 and 5 (54, 447, 158 and 486 words of sections that had to leave), none on seed 4, while the sections hold all 256 descriptors |
-| The errors run's overflow phase with its guard that a word was lost (`bench_overflow_reach`) | `make bench-overflow-reach` | fails on every seed: no port loses a word, so the count of lost words is tested only at 0 |
+| The die-area goal (`fhr_top:goals:die_area_um2`) | the top's sign-off | the L's bounding box is 648.00 x 648.00 um, 419,904 um2, against the frozen 376,309 um2 |
+| Three whole 2-page frames behind the 25 shortest frame ends of every burst (`bench_short_whole`) | `make bench-short-whole` | No word lost. One to three sections a port given up for buffer on seeds 1, 2, 3 and 5 (54, 447, 158 and 486 words of sections that had to leave), none on seed 4, while the sections hold all 256 descriptors (bench of commit 465675f; seed 1 again at commit a7ae7a9: 54 words, one section) |
+| The errors run's overflow phase with its guard that a word was lost (`bench_overflow_reach`) | `make bench-overflow-reach` | fails on every seed: no port loses a word, so the count of lost words is tested only at 0 (seed 1 again at commit a7ae7a9: the same) |
 
 The late short drops that release 1.1 listed (`make bench-drop-short`, 25
 late 3- or 4-page sections a port on all eight ports) lose no word and miss
-no section on seeds 1 to 5 with the page map of four FREEs a cycle, and the
-inputs that release 1.1 listed before them still pass (`make
+no section on seeds 1 to 5 with the page map of four FREEs a cycle (r024),
+and the inputs that release 1.1 listed before them still pass (`make
 bench-drop-written`, `bench-desc-burst`, `bench-long-ends`). Given-up
 sections of `bench_short_whole` are what the interface specifies for an
 input that runs the pool dry; the one-grant allocator gave up the same
@@ -125,82 +109,55 @@ sections, so their cause is the buffer's capacity in descriptors.
 
 ## Closed and open
 
-Closed in r024, each fault with its bench phase, which fails on the RTL of
-commit 99b59bc and passes here on seeds 1 to 5 (test plan, Limits of the
-buffer and of line rate):
+Closed in r025:
 
-| Fault of the repairs at 99b59bc | Phase (run) | On the RTL of 99b59bc |
+| Item | Test or figure | Before |
 |---|---|---|
-| Sections filed more than 32,767 slots before an enable of release waited a wrap of the slot time and left as if on time | sections filed across forward steps of the time of day, release off since reset and cleared at `HOLD` 20 (reset_core) | `LATE_DROP` and `RELEASED` 0 after 100 slots, then `APPEND_DROP` 8 and every next section lost |
-| A port at its `QUOTA` whose waiting frame needs a page in the last words of a burst kept its open contexts until its next burst, for good when disabled | contexts that age out behind a frame waiting for a page, one port enabled and one disabled (errors) | `AGE_OUTS` 0 after 19 slots, 912 free pages, both waiting frames lost, a `HOLD` write refused |
-| Frame-end bursts beside whole short frames gave sections up while the top held free descriptors | frame ends at the block's grant rate, four rounds on all eight ports (tod_step) | one section given up and lost on seeds 1, 4 and 5 |
-| Frame ends dropping 3- to 4-page sections for a bad FCS on every port at once lost words | frame ends dropped for a bad FCS, six rounds of four and one of twelve a port (late) | `RX_OVERFLOW` 36 to 47 words a port on seed 1, good frames lost, `XGEM_HEC_ERR` from the lost words |
+| A whole frame that needs more pages than its port's `QUOTA` leaves, in the last words of a burst, waited for good on a disabled port and until the next burst on an enabled one | errors run, phase lone_wait (`+test=lone_wait`): ports at `QUOTA` 0 with one whole frame of 1,034 to 1,084 bytes, one port and release disabled after the burst and one left enabled; `BUFFER_DROP` 1 on both two slots later, `buffer_empty` 1, a `HOLD` write accepted, and the next frame streams at `QUOTA` 128. Phase last_close_returns (`+test=last_close_returns`): a frame behind the last open context still gets its page once that context ages out (the page comes back 16 cycles after the close at the partition's pins) | on the RTL of a156e7f lone_wait fails on seeds 1 to 5 (`BUFFER_DROP` 0, 960 free pages, `buffer_empty` 0, the `HOLD` write refused); last_close_returns fails on seeds 1 to 5 with the limit at 4 cycles on a copy outside the repository |
+| Flat timing at the stream port | setup +7.1 ps and hold +27.1 ps at SS (flat timing of r025) | -13.7 and -9.6 ps (r024) |
+| Lane 4's spread | 30.4 ps, the largest of the eight lanes (lane report of r025) | 62.3 ps (r024) |
+| The top's starting utilization | 51.9% (the top's floorplan check) | 53.4% (r024) |
+| Sign-off of the partitions run to a verdict | both partition variants SIGNOFF PASS, gatesim's longest gate-level run 353 s | r024: gatesim failed by time-out |
 
-Also closed in r024:
-
-- The late short drops that release 1.1 listed (`bench_drop_short`) lose no
-  word on seeds 1 to 5, and the interface's line-rate promise no longer
-  excludes drops at frame end.
-- A busy context at its `QUOTA`: a frame whose own context's close is
-  pending is given up, so a 1,040-byte first fragment at a `QUOTA` of 8 on a
-  disabled port ages out 16 slots after its burst instead of holding its
-  pages (a probe outside the repository, seed 1).
-- The interface specification's latency across empty slots: each empty slot
-  between slot N and the last streamed slot adds 5 cycles to the cycle after
-  that slot's last beat, and the 9-cycle bound counts from the later of that
-  cycle and the due cycle (Latency).
-- The core clock's insertion and skew on the new layout (591.2 ps and 77.6
-  ps at SS), after three changes to the top's flow: SRAM clock feeds chosen
-  without a wire term, a setup repair after the input ECO's slew repair, and
-  a clock ECO that also slows the earliest top sinks (design specification,
-  core_clk tree).
-- Partition mutant 92 of r020's draw (credits never 0) is caught again by
-  the errors run's credit phase of late 9-page sections, on scratch copies
-  of both variants.
-
-Closed in earlier runs and unchanged here: the seven faults of release 1.1
-(r021, r022; their phases stay in the bench), the derivation of each
-line-rate input at its worst case (design specification, Frame ends back to
-back), the link's review and the review of the store's shared read cycle
-with their tests ([doc/design_review.rst](doc/design_review.rst)), the link
-model (`make model`) and the descriptor map check (test plan).
+Closed in r024 and unchanged here: the four faults left by the repairs of
+release 1.1's faults (the move of N by whole laps of the wheel, closes
+beside the context pipeline, two page and two descriptor grants a cycle,
+and a page map that takes every page of four FREEs a cycle), each with its
+phase in the reset_core, errors, tod_step and late runs, and the
+interface's latency across empty slots. Closed in earlier runs and unchanged
+here: the seven faults of release 1.1 (r021, r022; their phases stay in the
+bench), the derivation of each line-rate input at its worst case (design
+specification, Frame ends back to back), the link's review and the review
+of the store's shared read cycle with their tests
+([doc/design_review.rst](doc/design_review.rst)), the link model (`make
+model`) and the descriptor map check (test plan).
 
 Open:
 
-- Sign-off of every level in r024 is not complete. Both partition
-  variants failed gatesim by time-out: the gate-level runs of the fragments
-  run (south) and the errors run (west) gave no verdict within 20 minutes
-  each, on a machine loaded with three sign-off runs, and the runs behind
-  them did not start. The bench's four new phases add about 100 us of
-  simulated time to the runs that time out. Mutants had not finished at
-  either variant when this commit landed. The top's full run was stopped by
-  the out-of-memory killer in its mutants check, and its mutants, gatesim
-  and drc checks did not run on this layout; a run of its other checks
-  passed lock, coverage, rtl, macros, electrical, parasitics, slack and corners, while power, ir, exceptions, clocks, constrained, sdc, routing, lvs and levels had not reported when the run was stopped to land this commit.
-- Flat timing across both levels misses at the stream port at SS: setup by
-  13.7 ps from `m_axis_tready` into the release engine and hold by 9.6 ps at
-  the `m_axis_tdata` outputs. The constraints count the stream's budgets
-  from the mean clock arrival of the registers in view. In the whole block
-  that is 558 ps, at a partition's register, later than the mean of the
-  top's own registers that the top's layout and sign-off see, so the top
-  meets these paths alone while the whole block misses them. The input and
-  hold ECOs allow 25 ps and 10 ps for that difference, which r024's tree
-  exceeds by the misses (about 40 and 20 ps would cover them, an estimate);
-  no layout with a larger allowance has run.
+- The top's sign-off of r025 had not finished when this commit landed: 25 checks passed (lock, rebuilt, design, size, structure, placement, crossings, equiv, bench, coverage, grid, power, parasitics, electrical, slack, corners, rtl, ir, gatesim, macros, exceptions, clocks, constrained, sdc, lvs); mutants, drc, routing, levels, goals, record had not reported. It needs the machine to itself for about 3 hours with swap added for its 20 GB compiles.
+- The partitions' mutant check passed with three survivors at both
+  variants: 21 and 101, which two phases added after the sign-off
+  (`+test=busy_age_out` and `+test=one_reclaim`, commit 064ac36) catch on
+  copies of the RTL outside the repository, and 99, which cannot act with
+  `test_mode` at 0 by a proof of the sequencer alone outside the repository
+  (test plan, Surviving mutants). The two phases run alone and are not in
+  the sign-off's list of runs, so r025's sign-off did not run them.
 - The two listed inputs above (`bench_short_whole`, `bench_overflow_reach`)
   and the die-area goal.
 - No known input loses a word in a receive FIFO, so `RX_OVERFLOW`'s count
   of lost words is tested only at 0 in operation, and top mutant 102 of
   r022's draw (the receive FIFO's full flag in a cycle without a write)
   would survive.
-- The bench's twelve runs took 343 s at the top and 362 s at the south partition in r024's sign-offs on the loaded machine (88 to 108 s before the four phases, measured alone) in r024's sign-off, against the
-  40 s it advises; the four new phases add about 100 us of simulated time.
+- The bench's twelve runs took 418 s (south) and 403 s (west) in r025's partition sign-offs, against the 40 s that the sign-off advises; gatesim's longest gate-level run took 353 s of its 20 minutes.
 - DRC on further draws of the closing layouts did not run; the sign-off's
   default draw is the one in the table above.
 - Weaknesses found while making the repairs, not yet tested or mended:
-  - A whole frame without a context that needs more pages than its port's
-    `QUOTA` leaves waits for the receive FIFO's mark, and on a disabled port
-    for good (found by reading the RTL).
+  - The 64-cycle limit of the lone wait covers the return of a closed
+    context's pages as a grant on one quiet port (16 cycles at the
+    partition's pins, a few more inside it). With many FREEs queued at the
+    page map from several ports at once the grant could come later, and a
+    frame that the rule lets wait would be given up and counted in
+    `BUFFER_DROP`; no run has probed that.
   - An age-out decided in the cycle of a fragment's header, or the cycle
     after, is not cancelled by it, and the context closes after that
     fragment (seen once in the fragments run, seed 1, inside the interface's
@@ -269,14 +226,14 @@ Open:
 
 The build folder is `build/`, which a developer makes a link to a folder
 under `/var/cache`. Stages run again only when the content of an input
-changes. In r024 each partition reached GDS with its views in about 8
-minutes and the top in about 15 (6 threads each). The top's sign-off needs
-the machine to itself: in r024, run with 9 jobs beside both partitions'
-runs, its mutants check compiled two mutated netlists of about 20 GB each
-while its driver held 15 GB, and the out-of-memory killer stopped it. In
-r022, alone with 12 jobs, it took about 109 minutes, most of it in DRC. The
-partitions' runs with 3 jobs each took over three hours in r024 on the
-shared machine, most of it in mutants and gatesim.
+changes, so an edit to a level's settings or constraints, comments
+included, runs that level again from its floorplan. In r025 each partition
+reached GDS with its views in about 8 minutes and the top in about 20 (6
+threads each). The partitions' sign-offs took about 2 h 25 min each, with 5
+jobs side by side. The top's sign-off needs the machine to itself: its
+mutant and gate-level compiles hold about 20 GB each beside a 15 GB driver,
+more than the machine's 47 GB, and in r025 it ran with 10 jobs on swap
+files added for it (up to 39 GB of swap in use).
 
 The project needs the installed `signoff` command, which is its sign-off:
 only SIGNOFF PASS counts as signed off. It also needs the ASAP7 platform of
